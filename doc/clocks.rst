@@ -82,10 +82,8 @@ The constraint file gives ``FREQUENCY`` for the three clock pins (oscillator
 outputs, the edge clocks and the CLKDIVF outputs from them, and the run log
 lists every derived constraint. No multicycle or false path is set. nextpnr
 does not time paths between unrelated clocks, so every crossing is a
-synchronizer or a gray-coded FIFO. ``syn/pnr_summary.py`` lists the worst
-routed delay between each pair of clocks and fails a run where it exceeds the
-shorter of the two clock periods, so that a gray-coded pointer never has two
-bits in flight at one capture edge.
+synchronizer or a gray-coded FIFO, and each routed crossing path is checked
+against its own bound as described under `Crossings`_.
 
 Resets
 ------
@@ -152,8 +150,138 @@ Status
 levels, synchronized by the bridge for ``DOMAIN_STATUS``. ``rx_in_reset`` is
 the rx reset synchronized into the pix domain for the pixel lanes.
 
-Crossings at the top level
---------------------------
+Crossings
+---------
+
+Every signal that leaves one clock domain for another is listed in
+``syn/crossings.csv``, one row per crossing, with its clocks, the patterns
+that name its source and destination cells, its synchronizer and its rule.
+``syn/crossings_clocks.csv`` names each clock by the port that drives it and
+gives its period. After routing, every path from a register of one clock to a
+register of another is taken from the routed design and judged by the row it
+belongs to.
+
+Rules
+~~~~~
+
+Each crossing follows one of four rules.
+
+* ``gray``: a pointer or counter in gray code through ``sync_bit``. One bit
+  changes per source edge, so the destination reads a valid code word as long
+  as the changes arrive in order. The spread of the routed delays across the
+  bits of one bus (skew) must therefore stay below the shorter of the source
+  and destination periods. Each bit must also arrive within one destination
+  period, so the synchronizer delay stays at the two cycles that the FIFO
+  flags and the ``lists_done`` freeze count on.
+* ``handshake``: a data bus that is held still while a request level crosses
+  and is loaded in the destination only after the level has passed two
+  synchronizer stages. Every data path must be shorter than the given number
+  of destination periods.
+* ``single``: a single-bit synchronizer of a pulse, a toggle or a request
+  level. Correctness needs no bound, and we bound each path by one destination
+  period so that the latency the handshakes count on holds.
+* ``level``: a reset or a static level. Its end is delayed as much as its
+  start, so there is no bound on the delay. The RTL holds the level for the
+  minimum time in the table below, which must be at least two destination
+  periods into a synchronizer and at least the 0.567 ns set pulse width into
+  an asynchronous set (``LSR``).
+
+The handshake bounds are two destination periods throughout:
+
+* Register bus: the request payload is loaded one usb cycle before the
+  request level rises. The domain loads it after the level has passed
+  ``u_request``, at the earliest one usb period plus two domain periods after
+  it changed. The answer travels back the same way through ``u_answer``.
+* Host read: the address and length are loaded one usb cycle before
+  ``command_level`` rises, and the mem side takes them after ``u_command``.
+* FIFO storage: an ``async_fifo`` entry is written at the source edge that
+  also advances the gray write pointer. The read side uses it at the earliest
+  three destination edges later (two synchronizer stages and the registered
+  empty flag), so two periods leave a period of margin. The data path starts
+  at the LUT RAM write clock, because the RAM is read without a clock.
+
+Minimum hold times of the levels:
+
+==================  =================================  ========
+Level               Held for at least                  Hold
+==================  =================================  ========
+power-on request    256 oscillator cycles              10.24 us
+soft reset request  128 usb cycles                     1.28 us
+domain resets       hold count plus three cycles       1.00 us
+tx start request    15 oscillator cycles after a lock  600 ns
+``link_lost``       one pix cycle                      10 ns
+tx clock start      four oscillator cycles (``STOP``,  160 ns
+                    divider reset)
+PLL lock            no minimum                         none
+==================  =================================  ========
+
+A PLL lock is taken by the asynchronous set of the domain reset synchronizer,
+which catches a loss of lock of any width. The ``DOMAIN_STATUS`` copy and the
+oscillator-side lock synchronizer of PLL C can miss a loss of lock shorter
+than two of their periods.
+
+Crossing list
+~~~~~~~~~~~~~
+
+============================  ===========  ===========================  =========  ======
+Crossing                      Clocks       Synchronizer                 Rule       Bound
+============================  ===========  ===========================  =========  ======
+``power_on_request``          osc to all   ``domain_reset``             level      hold
+                              and usb
+``soft_reset_request``        usb to all   ``domain_reset``             level      hold
+``pll_unlock_request``        lock to      ``domain_reset``             level      none
+                              pix, mem,
+                              plan, tx
+``tx_start_request``          osc to tx    ``domain_reset``             level      hold
+``link_lost_request``         pix to rx    ``domain_reset``             level      hold
+``tx_clock_start``            osc to the   ECLKSYNCB ``STOP``,          level      hold
+                              tx clock     CLKDIVF ``RST``
+``pll_c_lock_osc``            lock to osc  ``sync_bit``                 level      none
+``pll_lock_status``           lock to usb  ``sync_bit``                 level      none
+``reset_levels``              any to any   ``sync_bit``, reset value 1  level      hold
+``stripe_write_pointer``      rx to pix    ``sync_bit``                 gray       period
+``stripe_read_pointer``       pix to rx    ``sync_bit``                 gray       period
+``stripe_storage``            rx to pix    write pointer                handshake  2
+``occupancy_write_pointer``   pix to plan  ``sync_bit``                 gray       period
+``occupancy_read_pointer``    plan to pix  ``sync_bit``                 gray       period
+``occupancy_storage``         pix to plan  write pointer                handshake  2
+``lists_done``                plan to pix  ``sync_bit``                 gray       period
+``descriptor_write_pointer``  plan to tx   ``sync_bit``                 gray       period
+``descriptor_read_pointer``   tx to plan   ``sync_bit``                 gray       period
+``descriptor_storage``        plan to tx   write pointer                handshake  2
+``queue_commit``              plan to tx   ``sync_bit``                 gray       period
+``queue_read``                tx to plan   ``sync_bit``                 gray       period
+``queue_flushing``            plan to tx   ``sync_bit``                 single     period
+``queue_tx_held``             tx to plan   ``sync_bit``                 single     period
+``rx_activity``               rx to pix    ``sync_bit``                 single     period
+``tables_granted``            pix to usb   ``sync_bit``                 single     period
+``register_request_level``    usb to all   ``sync_bit``                 single     period
+``register_request``          usb to all   request level                handshake  2
+``register_answer_level``     all to usb   ``sync_bit``                 single     period
+``register_answer``           all to usb   answer level                 handshake  2
+``staging_write_pointer``     pix to mem   ``sync_bit``                 gray       period
+``staging_read_pointer``      mem to pix   ``sync_bit``                 gray       period
+``list_write_pointer``        plan to mem  ``sync_bit``                 gray       period
+``list_read_pointer``         mem to plan  ``sync_bit``                 gray       period
+``host_write_pointer``        mem to usb   ``sync_bit``                 gray       period
+``host_read_pointer``         usb to mem   ``sync_bit``                 gray       period
+``host_command_level``        usb to mem   ``sync_bit``                 single     period
+``host_command``              usb to mem   command level                handshake  2
+``host_answer_level``         mem to usb   ``sync_bit``                 single     period
+============================  ===========  ===========================  =========  ======
+
+"All" means the five register bus domains rx, pix, mem, plan and tx. The
+bound is the delay bound in destination periods (a gray bus also has its skew
+bound), or for a level whether a hold time is stated. The
+``reset_levels`` row covers every domain reset that a peer samples as data:
+the peer resets of each FIFO, the domain and usb resets in ``regbus_cdc``,
+``rx_in_reset``, the plan reset of the ``lists_done`` freeze, the tx reset
+in the move queue and ``DOMAIN_STATUS``. The data of the mem FIFOs
+(``mem_fifo``) is held in block RAM with one port per clock, so it has no
+fabric path between the clocks.
+
+Top-level crossings
+~~~~~~~~~~~~~~~~~~~
 
 Three crossings are built at the top level, in ``fyne_top`` and
 ``clock_reset``. The others belong to the units.
@@ -172,3 +300,116 @@ does not cover. The pix copy is therefore frozen while the plan reset, seen
 through its own synchronizer, is asserted. The gray path has two more
 register stages than that synchronizer, so the freeze always starts before
 the cleared count can arrive, and ends after it is stable.
+
+Routed paths
+~~~~~~~~~~~~
+
+``syn/crossings_extract.py`` runs inside nextpnr-ecp5 after routing
+(``--post-route``) in every seed of ``make pnr`` and ``make pnr-seeds``, and
+writes ``crossings.json`` next to the seed's report. ``make crossings
+SEED=n`` extracts them again from a seed's ``routed.json``, which nextpnr
+reloads with its placement and routing.
+
+* Each cell port gets the timing role that nextpnr gives it: a register input
+  or output on its clock, or a path through a LUT, a carry or a LUT RAM read.
+  The contents of a LUT RAM count as a register on the write clock, so a
+  FIFO's storage read is a crossing path, which nextpnr does not time.
+* A clock is named by the port that drives it (a PLL output, a CLKDIVF or a
+  clock pin), found through the global and edge clock buffers, so the name
+  nextpnr gives a routed clock net does not matter.
+* The delay of a path is the sum of the routed net delays that the router
+  reports, plus the worst-corner cell figures of the speed grade 8 database:
+  0.395 ns clock to output, 0.18 ns per LUT, 0.717 ns from a LUT RAM write to
+  its output, 4.263 ns from a block RAM clock, and 0.287 ns set-up of a set or
+  clear input. We keep the longest and the shortest route between each pair
+  of registers.
+* Paths from and to pins are left out. Their timing belongs to the interface
+  budgets. The one asynchronous input, ``move_stall``, goes through
+  ``sync_bit`` in ``tx_link`` and is therefore not in the list.
+
+``syn/crossing_check.py``, called by ``syn/pnr_summary.py --crossings``,
+matches each path with the first row whose clocks and patterns fit. The
+patterns are regular expressions on ``cell.port@file``, where the file is the
+first RTL file in the cell's ``src`` attribute. The file matters because
+yosys names a cell after a net it drives, which can belong to the next
+module, and merges synchronizers that sample the same signal. The check
+fails a run when:
+
+* a crossing path matches no row,
+* a row has no routed path (a stale list),
+* a path breaks its rule, or
+* the path file is missing, cannot be parsed, reports a failed extraction, a
+  cell type it cannot time or a clock that the clock list does not name.
+
+The self-test of the checks (``ci-selftest``) places and routes a small
+design with ``async_fifo`` and ``toggle_sync`` between two clocks
+(``tests/cases/crossing_pair``), once as it is and once with an unsynchronized
+register planted, and then spoils the routed paths with one late pointer bit,
+a stale row, a missing file, a cut file and a failed extraction. Each must
+fail.
+
+Results
+~~~~~~~
+
+We ran the extraction on two routed images recorded in
+``runs/pnr_four_seeds.rst``: seed 1 of the receiver-in-the-tree run and seed 3
+of the four-seed run. Both predate the mem domain, so the nine mem rows are
+stale in both and the check fails on them alone. Delays are in ns.
+
+============================  ======  ======  ======  ======
+Crossing                      Seed 1  Seed 3  Skew 1  Skew 3
+                              worst   worst
+============================  ======  ======  ======  ======
+``power_on_request``          3.04    3.56    -       -
+``soft_reset_request``        2.20    2.46    -       -
+``pll_unlock_request``        8.66    9.21    -       -
+``tx_start_request``          2.44    2.06    -       -
+``link_lost_request``         3.37    7.02    -       -
+``tx_clock_start``            1.52    1.28    -       -
+``pll_c_lock_osc``            3.33    2.28    -       -
+``pll_lock_status``           6.83    7.58    -       -
+``reset_levels``              3.36    5.08    -       -
+``stripe_write_pointer``      1.26    1.31    0.36    0.54
+``stripe_read_pointer``       1.37    1.34    0.40    0.43
+``stripe_storage``            12.31   12.12   -       -
+``occupancy_write_pointer``   1.31    1.32    0.40    0.38
+``occupancy_read_pointer``    1.12    1.58    0.21    0.81
+``occupancy_storage``         2.63    10.01   -       -
+``lists_done``                1.54    1.53    0.63    0.76
+``descriptor_write_pointer``  1.36    0.94    0.59    0.17
+``descriptor_read_pointer``   1.13    1.11    0.22    0.20
+``descriptor_storage``        3.79    2.31    -       -
+``queue_commit``              1.39    1.12    0.47    0.21
+``queue_read``                1.32    1.78    0.41    0.84
+``queue_flushing``            1.13    0.91    -       -
+``queue_tx_held``             0.91    1.02    -       -
+``rx_activity``               1.11    0.91    -       -
+``tables_granted``            0.91    1.53    -       -
+``register_request_level``    1.13    1.18    -       -
+``register_request``          1.63    1.66    -       -
+``register_answer_level``     1.02    1.63    -       -
+``register_answer``           5.05    4.73    -       -
+============================  ======  ======  ======  ======
+
+Every routed crossing path matched a row, and none broke its bound. The
+largest skew, 0.84 ns, is an eighth of the tightest skew bound (6.67 ns).
+Seed 3 has the 7.02 ns pix to rx path that the old pair bound of 6.67 ns
+would have failed. It is ``link_lost`` into the rx reset request, a level.
+
+We also placed and routed seed 1 again from the same netlist with the
+extraction in the flow. The routed design was identical to the first run,
+and so were the crossing paths and delays. The extraction took 57 s of the
+1,191 s run, with other runs sharing the machine, and the peak memory stayed
+at 2.62 GB, as in the run without it.
+
+The nine mem rows were checked on an out-of-context run of ``mem_core``, the
+mem unit without its pads, with each clock at its own port. Its 98 crossing
+paths all matched a mem row and stayed within their bounds (worst skew
+0.23 ns, worst host command path 1.43 ns against 15 ns). The staging, list
+and host FIFOs hold their data in block RAM, so they have no storage rows.
+
+In both images the storage of the stripe FIFOs reached pixel lane registers
+through up to 16 LUTs (26,474 paths on seed 1, worst 12.31 ns against
+20 ns), because the guard then passed the FIFO word to the lane without a
+register. The guard in the tree now registers the word, which a new run will
+show as paths that end in ``rx_pix_guard``.

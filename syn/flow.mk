@@ -22,7 +22,7 @@ SEEDS      := $(SEED) 2 3 4
 SYN_RTL := rtl/common/fyne_pkg.sv \
            $(filter-out rtl/common/fyne_pkg.sv,$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 
-.PHONY: synth pack pins pnr pnr-seeds bit ooc
+.PHONY: synth pack pins pnr pnr-seeds crossings bit ooc
 
 # SYNTHESIS
 synth: $(TOP_JSON)
@@ -65,12 +65,14 @@ PNR_FLAGS := --placer static --router router2
 # folder for the run record.
 $(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF)
 	@mkdir -p $(@D)
-	/usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \
+	rm -f $(@D)/crossings.json
+	CROSSINGS_OUT=$(@D)/crossings.json /usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \
 	nextpnr-ecp5 $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) $(PNR_FLAGS) --seed $* \
+	  --post-route syn/crossings_extract.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
 	  --log $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/nextpnr.rc
 	$(PYTHON) syn/pnr_summary.py --report $(@D)/report.json --log $(@D)/pnr.log \
-	  > $(@D)/summary.partial; rc=$$?; cat $(@D)/summary.partial; \
+	  --crossings $(@D)/crossings.json > $(@D)/summary.partial; rc=$$?; cat $(@D)/summary.partial; \
 	  test $$rc = 0 -a "$$(cat $(@D)/nextpnr.rc)" = 0
 	mv $(@D)/summary.partial $@
 
@@ -84,6 +86,15 @@ pnr:
 pnr-seeds:
 	-$(MAKE) --no-print-directory -k $(foreach s,$(SEEDS),$(TOP_DIR)/seed_$(s)/summary.txt)
 	$(PYTHON) syn/pnr_summary.py --compare $(foreach s,$(SEEDS),$(TOP_DIR)/seed_$(s)/summary.txt)
+
+# CROSSINGS
+# Extracts the crossing paths of a routed seed again, for a changed crossing
+# list or extraction script, without placing and routing.
+crossings:
+	CROSSINGS_OUT=$(TOP_DIR)/seed_$(SEED)/crossings.json nextpnr-ecp5 $(DEVICE) \
+	  --json $(TOP_DIR)/seed_$(SEED)/routed.json --lpf $(LPF) --run syn/crossings_extract.py \
+	  --log $(TOP_DIR)/seed_$(SEED)/crossings.log > /dev/null 2>&1
+	$(PYTHON) syn/crossing_check.py $(TOP_DIR)/seed_$(SEED)/crossings.json
 
 # BITSTREAM
 bit: $(TOP_DIR)/seed_$(SEED)/summary.txt

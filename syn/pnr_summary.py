@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 import argparse
+import io
 import json
 import re
 import sys
 from pathlib import Path
+
+import crossing_check
 
 RESOURCES = [("LUT4", "TRELLIS_COMB"), ("FF", "TRELLIS_FF"), ("EBR", "DP16KD"),
              ("MULT18", "MULT18X18D"), ("IO", "TRELLIS_IO"), ("PLL", "EHXPLLL")]
@@ -72,9 +75,11 @@ def summarize(report_path, log_path, io_required=True):
 
 
 def crossing_bound(summary, source, sink):
-    # A crossing between two clocks is bounded by the shorter of their periods,
-    # so that a gray-coded pointer or a synchronized level never changes twice
-    # within one capture. Paths to or from a port have no bound here.
+    # Without the routed crossing paths, a pair of clocks is bounded by the
+    # shorter of their periods. Paths to or from a port have no bound here.
+    # With them, each path is judged by its own crossing instead.
+    if summary.get("crossings") is not None:
+        return None
     periods = []
     for edge in (source, sink):
         net = edge.replace("posedge ", "").replace("negedge ", "")
@@ -93,9 +98,21 @@ def crossings_failed(summary):
     return failed
 
 
+def crossing_result(paths_file):
+    """(passed, printed table) of the crossing check on one run's paths."""
+    out = io.StringIO()
+    try:
+        ok = crossing_check.run_check(paths_file, out=out)
+    except crossing_check.CrossingError as error:
+        print(f"error: {error}", file=out)
+        ok = False
+    return ok, out.getvalue()
+
+
 def passed(summary):
+    crossings_ok = summary["crossings"][0] if summary.get("crossings") is not None else True
     return (all(status == "PASS" for _, _, status in summary["fmax"].values())
-            and summary["hold"] == 0 and crossings_failed(summary) == 0)
+            and summary["hold"] == 0 and crossings_failed(summary) == 0 and crossings_ok)
 
 
 def print_summary(summary, out=sys.stdout):
@@ -108,13 +125,21 @@ def print_summary(summary, out=sys.stdout):
         print(f"{clock_name(net):<12} {target:>8.2f} {achieved:>8.2f} {status:>6}", file=out)
     print(file=out)
     print(f"hold violations: {summary['hold']}", file=out)
-    print(f"cross-domain paths: {len(summary['cross'])}, over their bound: {crossings_failed(summary)}", file=out)
+    if summary.get("crossings") is not None:
+        print(f"worst path of each clock pair: {len(summary['cross'])}, judged by the crossing check",
+              file=out)
+    else:
+        print(f"cross-domain paths: {len(summary['cross'])}, over their bound: {crossings_failed(summary)}",
+              file=out)
     for source, sink, delay in summary["cross"]:
         bound = crossing_bound(summary, source, sink)
         limit = "     -" if bound is None else f"{bound:6.2f}"
         status = "" if bound is None else ("PASS" if delay <= bound else "FAIL")
         print(f"  {clock_name(source):<18} -> {clock_name(sink):<18} {delay:7.2f} ns  bound {limit}  {status}",
               file=out)
+    if summary.get("crossings") is not None:
+        print(file=out)
+        print(summary["crossings"][1], end="", file=out)
     print(f"result: {'PASS' if passed(summary) else 'FAIL'}", file=out)
 
 
@@ -124,7 +149,9 @@ def compare(directories):
         directory = Path(directory)
         seed = directory.name.replace("seed_", "")
         try:
-            results.append((seed, summarize(directory / "report.json", directory / "pnr.log")))
+            summary = summarize(directory / "report.json", directory / "pnr.log")
+            summary["crossings"] = crossing_result(directory / "crossings.json")
+            results.append((seed, summary))
         except (MissingSection, FileNotFoundError, json.JSONDecodeError) as error:
             print(f"seed {seed}: {error}", file=sys.stderr)
             results.append((seed, None))
@@ -137,7 +164,13 @@ def compare(directories):
             row += f" {s['fmax'][net][0]:>10.2f}" if s and net in s["fmax"] else f" {'-':>10}"
         print(row)
     print(f"{'hold violations':<21}" + "".join(f" {s['hold'] if s else '-':>10}" for _, s in results))
-    print(f"{'crossings over bound':<21}" + "".join(f" {crossings_failed(s) if s else '-':>10}" for _, s in results))
+    print(f"{'crossing check':<21}" + "".join(
+        f" {('PASS' if s['crossings'][0] else 'FAIL') if s else '-':>10}" for _, s in results))
+    for seed, s in results:
+        if s and not s["crossings"][0]:
+            reason = [line for line in s["crossings"][1].splitlines()
+                      if line.startswith(("crossings:", "error:"))]
+            print(f"seed {seed} {reason[-1] if reason else 'crossing check failed'}", file=sys.stderr)
     verdicts = [bool(s) and passed(s) for _, s in results]
     print(f"{'result':<21}" + "".join(f" {'PASS' if v else 'FAIL':>10}" for v in verdicts))
     # The committed seed must pass, and at least one of the others.
@@ -149,6 +182,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--log")
     parser.add_argument("--no-io", action="store_true", help="out-of-context run without I/O")
+    parser.add_argument("--crossings", help="routed crossing paths, checked against syn/crossings.csv")
     parser.add_argument("--compare", nargs="+", metavar="SUMMARY",
                         help="seed summaries, committed seed first")
     args = parser.parse_args()
@@ -159,6 +193,8 @@ def main():
         parser.error("--report and --log are needed")
     try:
         summary = summarize(args.report, args.log, io_required=not args.no_io)
+        if args.crossings:
+            summary["crossings"] = crossing_result(args.crossings)
     except (MissingSection, FileNotFoundError, json.JSONDecodeError) as error:
         print(f"error: {error}", file=sys.stderr)
         sys.exit(2)
