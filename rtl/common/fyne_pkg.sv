@@ -104,6 +104,49 @@ package fyne_pkg;
     logic [11:0] holes;
   } list_desc_t;
 
+  // PIX TO MEM RECORD STREAM
+  // Crop lines and crops belong to the newest frame start. Words and the
+  // frame end carry their frame, because a frame closes while the next one
+  // is already being received.
+  typedef enum logic [2:0] {
+    PR_FRAME_START = 3'd0,  // data[15:0] frame, data[16] tables open
+    PR_CROP_LINE   = 3'd1,  // data[6:0] site row, data[10:8] crop line, 100 crops follow
+    PR_CROP        = 3'd2,  // pixel u - 5 at data[12(u-5)+11 : 12(u-5)], site columns in order
+    PR_WORD        = 3'd3,  // data[67:52] frame, data[51:32] byte offset in the slot, data[31:0] word
+    PR_FRAME_END   = 3'd4   // data[3:0] status, data[4] drift valid, data[14:8] ROWS, data[31:16] frame
+  } pix_record_kind_e;
+
+  typedef struct packed {
+    pix_record_kind_e kind;
+    logic [71:0]      data;
+  } pix_record_t;
+
+  localparam int STAGING_LOG2 = 9;     // 512 entries, 4,608 bytes of crops
+
+  // PLAN TO MEM LIST STREAM
+  typedef enum logic [1:0] {
+    LR_TARGET = 2'd0,   // summary word 4 of the list's frame, ahead of its header
+    LR_WORD   = 2'd1,   // header, moves and trailer 0, as on the link
+    LR_LAST   = 2'd2    // trailer 1
+  } list_record_kind_e;
+
+  typedef struct packed {
+    list_record_kind_e kind;
+    logic [31:0]       word;
+  } list_record_t;
+
+  // SDRAM GEOMETRY
+  // Two x16 parts side by side make one 32-bit word. The bank bits sit just
+  // above the column, so a sequential stream moves to the next bank at each
+  // 2 KiB page.
+  localparam int SDRAM_COL_W  = 9;
+  localparam int SDRAM_BANK_W = 2;
+  localparam int SDRAM_ROW_W  = 13;
+  localparam int SDRAM_WORD_ADDR_W = SDRAM_COL_W + SDRAM_BANK_W + SDRAM_ROW_W;  // 64 MiB
+  localparam int RECORD_SLOTS = 96;
+  localparam logic [31:0] SLOT_BYTES = 32'h000A_0000;
+  localparam int HOST_BURST_MAX = 64;  // words per SDRAM read burst for the host
+
   // REGISTER BUS
   localparam int REG_ADDR_W = 24;
   typedef struct packed {
