@@ -346,14 +346,307 @@ Port               Dir    Use
 =================  =====  =================================================
 
 Crop tap
-~~~~~~~~
+--------
 
-The crop tap is not built, because the record writer that consumes it is not
-built either. It belongs in lane stage S0, which holds the raw pixel with its
-row roles (site row and ``v``) and column roles (site column and ``u``). The
-tap passes pixels with ``u`` and ``v`` in 5 to 10 as (site row, crop line
-``v - 5``, site column, ``u - 5``). The record writer computes the address, so
-the tap may be delayed by any amount.
+The crop tap records the central 6x6 pixels of every window (``u`` and ``v``
+from 5 to 10), raw. Each lane registers the words it accepts on a crop line
+(``v`` in 5 to 10 of a site row below ``ROWS``) and passes on the pixels whose
+``u`` is in 5 to 10, with their site column and ``u - 5``, and the line end.
+That is one register stage in the lane and nothing else, so the tap never
+holds the lane. The rest sits in ``pix_crop_tap.sv``, one per lane, which
+``pix_top`` instantiates next to the record unit.
+
+The tap assembles the six pixels of a site and writes one entry into the
+lane's crop FIFO one cycle after the pixel with ``u = 10``. At the line end it
+writes a marker, which carries the pixels of a site that the stripe cuts off
+(its left part, without ``u = 10``). The first entry of the next lane then
+holds the right part of that site, without ``u = 5``. An entry holds:
+
+=============  =====  =====================================================
+Field          Bits   Content
+=============  =====  =====================================================
+``marker``     1      end of the lane's crop line
+``has_site``   1      the entry holds pixels of a site
+``frame``      2      frame number mod 4, counted from the lane's frame starts
+``line``       10     ``6 i + v - 5`` for site row ``i``
+``column``     7      site column
+``first``      1      the entry holds ``u = 5``
+``last``       1      the entry holds ``u = 10``
+``pixels``     72     pixel ``u - 5`` at bits ``12(u - 5) + 11`` to ``12(u - 5)``
+=============  =====  =====================================================
+
+The FIFO holds 512 entries and never stops the lane. The 23 bits that the
+merger compares (all fields but the pixels) are kept in one block RAM and the
+72 pixel bits in two more, each 512 x 36. The record unit reads the keys
+ahead at ``read_pointer`` and the pixels of its head at ``pixel_pointer``,
+and both RAMs have a registered output one cycle after the address. The
+head pointer frees places. It comes back to the tap through a register, so
+the free space that the tap sees is never more than the true one. A site
+entry is written only when two places are free and a marker when one is
+free, so a line that overflows usually still ends with its marker. Entries
+that find no place are dropped, and the merger sends their crops as zeros.
+
+The record unit reads a place only after it has seen the write pointer pass
+it, so a read that meets the write of the same place is never used. Both
+memories are therefore marked ``no_rw_check``, which keeps yosys from adding
+a read-during-write bypass of 95 flip-flops and a multiplexer per lane.
+
+We derive the depth at the link rate. A lane writes at most 15 entries a line
+(13 or 14 whole sites, a part at each stripe edge and the marker). The merger
+follows lane 0 through the line and then drains lanes 1 to 7, about 16 cycles
+each, so lane 7 waits about 112 cycles after its own line has ended and
+writes about 10 entries of the next line meanwhile. That needs 25 places.
+The receiver holds only 60 words of a stripe, so the lanes cannot drift
+further apart without losing pixels first. The other 487 places hold about
+32 crop lines, which is what a block RAM gives anyway. They let the stream
+be held for about 11,000 cycles inside the crop lines of a frame before
+crops are lost.
+
+Record stream
+-------------
+
+``pix_top`` hands the record writer one stream of ``pix_record_t`` entries
+through ``rec_valid``, ``rec_ready`` and ``rec_entry`` into the pix-to-mem
+staging FIFO. ``pix_record.sv`` builds it from three sources, in this order of
+priority:
+
+* the merger, which sends the frame starts, crop lines and crops,
+* the occupancy rows of the site unit, four words each,
+* the words that follow a frame's result, and its frame end.
+
+The stream keeps these rules:
+
+* ``PR_FRAME_START`` comes at every frame start, after every crop of the frame
+  before and ahead of any entry of its own frame.
+* Every ``PR_CROP_LINE`` is followed by exactly 100 ``PR_CROP``, site columns
+  0 to 99, unless the frame aborts. Crop lines run from row 0, line 0 to row
+  ``ROWS - 1``, line 5.
+* A ``PR_WORD`` of frame ``N`` comes after the frame start of ``N`` and before
+  its frame end. Words of ``N`` can follow crops of ``N + 1``.
+* ``PR_FRAME_END`` is the last entry of its frame. Every frame that starts
+  gets one, except when a pix reset clears the stream and every queue.
+
+All inputs from the frame control and the site unit are registered once on
+entry, together, so the events keep their order and the frame control's
+decisions stay off the paths of the record logic.
+
+Merger
+~~~~~~
+
+Each lane keeps the keys of its next four entries in registers beside the
+merger, which the key RAM output writes directly. A lane reads its key RAM
+only while one of the four is free, counting a read under way, and refills
+as soon as the merger takes an entry. The pixels stay in their RAM, which is
+read at the head pointer. They leave it in the cycle after the merger's
+decision, when the output stage forms the crop, and a part that is held is
+taken into its register in that cycle too.
+
+For each crop line the merger sends ``PR_CROP_LINE`` and then walks the lane
+FIFOs from lane 0 to lane 7, at most one entry a cycle. It keeps the next
+site column and compares it with the column of the head entry:
+
+* The head is the next column: it is sent, or, when it is the part carried by
+  a marker, kept and ORed with the first entry of the next lane if that holds
+  the same site.
+* The head is a later column: the missing crop is sent as zeros.
+* The head belongs to an earlier line or frame: it is discarded.
+* The head belongs to a later line or frame, or the lane's FIFO is empty after
+  the frame has all its lines, or the head is the marker: the merger moves on
+  to the next lane.
+
+After lane 7, columns still missing are sent as zeros. The count rule is kept
+in every case, because the writer places crops by counting. A frame that
+aborts, or closes as ABORTED, is given up where the merger stands. A frame
+start that finds another one waiting also gives up the frame in progress,
+which only a stream held for a whole frame can cause.
+
+The merger decides its step from registers alone, with one signal per action
+so that each consumer takes a single bit. Each cycle it compares
+the current lane's head with the merger's frame, line, next column and held
+column, and the entry behind the head with the column after that, and
+registers both results. The compares show the state of the cycle before, so
+the merger waits one cycle after every change of lane, column, held part or
+head. A site taken while another entry of the lane is queued needs no wait,
+because the compare of that entry is the one for the next step. The compare
+inputs are the lane's own head pointer and the registered next column, so no
+adder or lane decode sits in front of them.
+
+A lane with a run of sites therefore gives one crop a cycle. Each lane costs
+about three more cycles (the wait on entering it, its marker and the wait
+after a straddling site), and a zero or discard costs a wait as well. We
+estimate a crop line at 101 entries and 27 such cycles, 128 cycles of the
+172 of a line, which leaves the words 44 cycles on each crop line. This
+figure is counted from the design and was not measured in simulation. The merger's entries pass one register and a three-entry
+queue, so its decisions do not wait for ``rec_ready``. A held stream backs up
+into the lane FIFOs, which then drop entries.
+
+Words
+~~~~~
+
+Rows are queued as the site unit emits them (four rows deep) and sent at
+``0x400 + 16 i + 4 w``. Each result of the divider, in frame order, starts the
+rest of the frame's words:
+
+============  ========================  ================================
+Frame         Rows                      Histogram
+============  ========================  ================================
+closed        ``ROWS`` to 99 as zeros   the counts at ``0xC00 + 4 b``
+tables open   0 to 99 as zeros          256 zeros
+ABORTED       none                      none
+============  ========================  ================================
+
+Summary words 1, 3, 5 and 6 follow for every frame. Word 6 counts the line
+ends that lane 0 took for the frame, so a frame cut inside a line may count
+that line. ``PR_FRAME_END`` then goes out once the merger is past the frame
+and no row of it is queued. The values of ``x0``, ``y0``, ``HIST_SHIFT``,
+``ROWS``, the tables state and the head frame number are kept from the frame
+start in a table of four frames. A word waits while the merger has an entry
+in flight, so no word overtakes its frame start and no frame end overtakes a
+crop.
+
+The site unit's histogram is read through ``hist_addr``, which is a port of
+``pix_top``. We keep a second histogram beside it (``pix_record_hist.sv``, two
+block RAMs), counted from ``site_valid`` and ``site_sum`` in the same way, and
+read it at the stream's pace, one count every three cycles. A count is read,
+registered, incremented and written back, and the new counts of the two sites
+ahead are taken instead of the read when the bins match. A frame's counts
+stay there until the next frame closes.
+
+Ports and register
+~~~~~~~~~~~~~~~~~~
+
+==============  =====  ========================================================
+Port            Dir    Use
+==============  =====  ========================================================
+``rec_valid``   out    an entry is offered, held until taken, low in reset
+``rec_ready``   in     the staging FIFO takes the entry
+``rec_entry``   out    ``pix_record_t``
+==============  =====  ========================================================
+
+==========  ==========  ====  ==============================================
+Address     Name        Type  Content
+==========  ==========  ====  ==============================================
+0x200014    CROP_DROPS  RO    crops sent with pixels missing, saturating 16
+                              bit, cleared by a pix reset
+==========  ==========  ====  ==============================================
+
+A crop counts when one of its parts was dropped in a lane FIFO, so
+``CROP_DROPS`` stays 0 while the staging keeps up.
+
+Resources and timing
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of ``pix_top`` with the lane FIFOs in LUT RAM and in block RAM, with
+the same lanes and site unit, gives the cost of the move. The LUT4 places
+count a carry cell as two and a LUT RAM cell as six, as nextpnr does.
+
+==============  ===========  ==========  ========
+Cell            LUT RAM      Block RAM   Change
+==============  ===========  ==========  ========
+LUT4            20,654       20,956      +302
+CCU2C           3,887        3,907       +20
+DPR16X4         1,101        717         -384
+LUT4 places     35,034       33,072      -1,962
+TRELLIS_FF      24,943       25,195      +252
+DP16KD          77           101         +24
+==============  ===========  ==========  ========
+
+Each tap now takes 167 LUT4, 152 flip-flops and three block RAMs, against
+275 LUT4, 144 flip-flops and 48 LUT RAM cells before. ``pix_record`` takes
+3,501 LUT4, 2,526 flip-flops, 45 LUT RAM cells and the two block RAMs of the
+record histogram. That is 1,054 LUT4 more than before, for the key registers
+of the lanes and their selection.
+
+We time ``pix_record`` alone, out of context at 133 MHz with ``--placer
+static``, on three seeds side by side. The first line is the merger with the
+heads in LUT RAM.
+
+=========================================  ======  ======  ======
+RTL                                        Seed 1  Seed 2  Seed 3
+=========================================  ======  ======  ======
+heads in LUT RAM, step decided per lane    96.4    93.8    97.7
+keys in block RAM, registered compares     106.5   107.3   104.9
+one bit per action                         112.2   115.3   115.0
+record histogram pipelined                 120.1   121.3   116.8
+one-hot lane select                        108.3   114.6   109.8
+histogram shift registered                 118.5   123.4   127.5
+=========================================  ======  ======  ======
+
+Each line adds to the one above. The one-hot lane select was kept although
+its own run was slower, because that run was limited by the histogram shift,
+which the next line registers. The target of 133 MHz is not met on any seed.
+Two paths limit the merger now, each about 8.1 to 8.4 ns:
+
+* the current lane's head or follower key, selected by the lane's slot
+  pointer and the one-hot lane, into the line and column compares and the
+  flag registers (seeds 1 and 3),
+* the registered flags through the action bits and ``merge_emit`` into the
+  output stage and the arbiter (seed 2).
+
+The whole pix domain was not placed again with these changes.
+
+Limits
+~~~~~~
+
+* Four queued rows, four results and two waiting frame starts are held. A
+  stream held for more than about 400 cycles while rows arrive, or for a
+  whole frame, loses rows or frame starts. The lane FIFOs hold about 11,000
+  cycles of crop lines, so in a closed frame the rows are lost first.
+* The record histogram of a frame is overwritten when the next frame closes
+  before it has been sent.
+
+Testbench
+~~~~~~~~~
+
+``make -C tb/unit/pix crop`` builds ``tb_crop.cpp``, which feeds the stripes as
+``tb_pix.cpp`` does and writes every record entry to a stream file, and
+``crop_cases.py`` writes the cases and checks the streams against
+``model/fyne_model/detector.py`` and ``record.py``. The check packs the crops
+of each line the way the writer does (four sites, 24 pixels, into nine 32-bit
+little-endian words) and compares them with ``detector.crops``, and it checks
+the order rules above, every occupancy and histogram word, the summary words
+and each frame end. Cases with random gaps let the lanes drift further apart
+than the sensor link allows, so there a crop may be zeros in part, but every
+such crop must be counted in ``CROP_DROPS``. The link-rate and gapless cases
+must match exactly.
+
+===================  =========================================  ========  ==============  ======
+Case                 Content                                    Crops     Differ, drops   Result
+===================  =========================================  ========  ==============  ======
+``crop_basic``       ``x0 = 37``, ``y0 = 5``, 4 rows, 20% gaps  4,800     0, 0            pass
+``crop_origin_max``  ``x0 = y0 = 76``, 3 rows, no gaps, a bad   3,600     0, 0            pass
+                     line
+``crop_link``        link rate, ``x0 = y0 = 0``, 6 rows, 5      14,400    0, 0            pass
+                     frames, an rx reset in line 0, a bad line
+``crop_pressure``    link rate, ``rec_ready`` low 45% of        7,200     0, 0            pass
+                     cycles and for 3,000 cycles in a frame
+``crop_skew``        stripe 7 at a third of the rate, 16 rows   19,200    0, 0            pass
+``crop_overflow``    link rate, 10 rows, a tables-open frame    18,000    1,602, 1,602    pass
+                     with ``rec_ready`` low for 20,000 cycles
+``crop_open``        a frame with the tables open, a restart    10,200    0, 0            pass
+                     at line 70, a lost clock at line 45
+``crop_reset``       pix reset at line 40, ``CROP_DROPS`` read  7,400     0, 0            pass
+                     in the first cycle after it
+===================  =========================================  ========  ==============  ======
+
+The table gives seed 1, and seeds 2 and 3 (``SEED=2``) give the same
+figures. Since the lane FIFOs moved to block RAM, only ``crop_overflow``
+drops crops. Its frame has the tables open, so no occupancy row waits while
+the stream is held. ``tb_pix.cpp`` passes all its cases with the crop
+path in place and ``rec_ready`` low throughout, which shows that a blocked
+stream never holds a lane. The check was seen to fail on a crop pixel, a
+missing crop and an occupancy bit altered in a stream file, and on a planted
+fault in the merger that sends a straddling site without its left part
+(``crop_link``, 288 crops). With the present merger, the same fault and a
+record histogram that misses the count of the site just before were both
+seen to fail ``crop_link``.
+
+Not covered:
+
+* a tables-open frame whose geometry changes in mid-frame,
+* a stream held for a whole frame, and the row, result and frame start
+  queues running full,
+* a full-size frame.
 
 Results
 -------
@@ -532,6 +825,136 @@ Run  Fmax (MHz)  Limiting path and change made after it
                  into the divider's start, 8.8 ns of which 7.1 ns routing.
                  It passes.
 ===  ==========  ============================================================
+
+Reset tree and the last paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In run B of the whole image the pix reset was the worst path on three of four
+seeds, because one register drove the reset of every flip-flop of the domain
+through 10.8 to 11.6 ns of routing. ``pix_top`` now has a reset tree. Every
+register of the tree is set by ``rst`` directly, so the whole domain still
+enters reset at once, and the release passes down a chain with one register
+per group. We use a chain because yosys merges parallel copies of a register
+whatever their attributes. The register port keeps ``rst`` itself and answers
+a request in the first cycle after the reset, as before.
+
+===========================================  ==============  ===========
+Group                                        Leaves reset    Reset loads
+===========================================  ==============  ===========
+register port                                with ``rst``    70
+frame controller, token queue, grant         1 cycle later   243
+record writer                                2 cycles later  stubbed
+site unit                                    3 cycles later  67
+drift divider (own register in the site      4 cycles later  425
+unit)
+lane ``k`` with its crop tap and its stage   ``k + 4``       183 to 184
+of the table and control chains              cycles later
+===========================================  ==============  ===========
+
+The loads are the flip-flops whose reset input each copy drives in the
+synthesized netlist of the last runs below, where all eleven chain registers,
+the divider's register and the copies described next are present. A frame
+start needs lane 0's registered ``waiting`` and comes 6 cycles after ``rst``
+at the earliest, and it reaches lane ``k`` ``k + 2`` cycles later. The first
+table write can reach lane ``k`` ``k + 6`` cycles after ``rst``. Every lane and
+every stage of the table chain therefore runs before the first start or table
+write arrives. ``stripe_ready`` of a lane is low from the assertion of
+``rst`` until its own release. The drift sums lost their reset,
+because every frame start clears them before any division.
+
+Each further change answers a path that a run named:
+
+* Kernel read address (seed 2 before, 7.6 ns). The class of each kernel bank
+  is looked up from the class cache in S0 and registered, so the kernel block
+  RAMs take their read address from registers only.
+* Row start (seed 3 before, 8.2 ns from ``slots_ready`` to the ``owner``
+  enable). The column walk returns to its start whenever the site unit is not
+  issuing, so a row start only sets ``busy`` and ``issuing``.
+* Multipliers (seed 1 before, 9.8 ns). In synthesis every product uses a
+  MULT18X18D with its own input and output registers (``REG_INPUTA_CLK``,
+  ``REG_INPUTB_CLK`` and ``REG_OUTPUT_CLK`` on ``CLK0``), which stand in for
+  ``raw_product`` and ``mid_product``. The routes to and from the multiplier
+  columns then carry no multiplier delay. Simulation takes the two registers
+  in RTL instead (``ifdef SYNTHESIS``), so the lane has the same depth in both.
+  Lane 3 alone reaches 175.7 MHz with them, against 137.0 to 144.4 MHz for the
+  lanes before.
+* Frame start (seed 3 with the reset tree, 8.5 ns). Lane 0's ``waiting`` took
+  3.0 ns of routing into ``start_now`` and went on to the site unit's frame
+  start enables. The controller now registers it like the other lane events,
+  so a frame starts one cycle later.
+* Close (seed 1 with the multipliers, 8.2 ns from ``rows_done`` through the
+  row start and ``idle`` into the close). The site unit's ``idle`` is now a
+  register, so a close comes one cycle later. A row that becomes ready in the
+  cycle after ``idle`` was sampled cannot belong to a closing frame, because
+  the lanes mark the last slot of a frame in the same cycle as their last
+  line events, ``slots_ready`` follows one cycle later and ``closing`` two.
+* Accumulator reads. yosys had merged the eight lanes' ``read_slot`` and
+  ``read_enable`` registers into one, which drove 1,392 loads across the eight
+  lanes.
+  The site unit now gives each lane its own read enable, set only for the
+  owner and, for a straddling site, the next lane, and each lane registers a
+  one-hot slot select.
+* Partial select. ``p2_owner`` chose the partial of one of eight lanes and
+  drove about 1,300 multiplexer inputs. One flag per lane for the left part
+  and one for the right part replace it.
+* Kernel loads. Every kernel bank has its own write address and data
+  register, loaded only for writes to that bank, so the copies stay apart and
+  each can sit at its block RAM.
+* Table memories. The kernel, class, offset and threshold memories are marked
+  ``no_rw_check``. Tables are written only under the grant, when no frame that
+  started closed is in the lanes, so a read that meets a write may return
+  either value. This removes the read-during-write bypass that yosys adds
+  otherwise (30 LUTs and 48 flip-flops for one 1,024 x 18 block RAM).
+
+These runs replaced ``pix_record`` and ``pix_crop_tap`` by modules with the
+same ports and zero outputs, so they time the detector alone. With the record
+stream in place, the reset tree run reached 61.5, 63.5 and 62.6 MHz, and
+every seed ended in the record writer: a crop FIFO read pointer through the
+LUT RAM, the merger and ``start_next`` into ``start_queue``, about 20 LUT
+levels and 16 ns. ``make -C tb/unit/pix timing-top`` times the domain with the
+record stream.
+
+Fmax of ``pix_top`` alone in MHz at the 133 MHz target. Each line adds to
+the one above, and a dash is a seed that was not routed to the end.
+
+=============================================  ======  ======  ======
+RTL                                            Seed 1  Seed 2  Seed 3
+=============================================  ======  ======  ======
+before (commit 2fddacd)                        101.7   131.3   121.8
+reset tree, kernel copies, class lookup in     \-      \-      118.1
+S0, row start, read enables, partial select,
+``no_rw_check``
+multipliers with their own registers           121.8   \-      \-
+frame start registered at the controller       121.9   \-      \-
+``idle`` registered                            \-      \-      \-
+=============================================  ======  ======  ======
+
+.. code-block:: text
+
+   Info: Max frequency for clock 'clk': 121.85 MHz (FAIL at 133.00 MHz)
+   Info:   clk-to-q  0.40  0.40 Source g_lane[0].u_lane.read_slot_TRELLIS_FF_Q.Q
+   Info:      logic  0.18  4.31 Source close_now_LUT4_Z.F
+   Info: 1.48 ns logic, 6.73 ns routing
+
+The 133 MHz aim for ``pix_top`` alone is still not met on any routed seed.
+The last routed run (seed 1 of the fourth line) ended in the close: the site
+unit's ``rows_done`` through the row start, ``idle`` and ``close_now`` into an
+enable of the site unit, 8.2 ns with 6.7 ns of routing. The same path limited
+seed 1 of the line before it. Registering ``idle`` removes it from the close,
+but that RTL was not routed to the end. Each seed took 35 to 45 minutes on a
+loaded machine, router1 needed 790 s or more once the multipliers had their
+own registers (257 to 299 s before), and the runs of seeds 2 and 3 were
+stopped unfinished. The placement estimates of the last RTL were 102.1 MHz on
+seed 1 and those of the line before 88.7, 120.6 and 83.2 MHz, which do not
+rank the lines. The register mode of the multipliers is not simulated by any
+testbench, and the full image was not placed and routed again.
+
+The unit suite passes after every step, with seeds 1 to 3 for the last one.
+Events move by one or two cycles: the cycle counts of the cases grow by 1 to 9
+cycles, and ``back_to_back`` and ``back_to_back_max`` now peak at 30 words on
+a stripe (29 before) against the 60 that the receiver holds. The top-level
+testbench passes its 13 short cases with these files in the image of commit
+2fddacd, whose top level does not connect the record stream yet.
 
 Testbench
 ~~~~~~~~~

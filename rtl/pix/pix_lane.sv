@@ -24,12 +24,14 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
 
   output logic [1:0]           slot_full,
   input  logic [1:0]           slot_collect,
-  input  logic                 read_enable,
+  input  logic                 read_enable,   // this lane's partial is read
   input  logic                 read_slot,
   input  logic [3:0]           read_index,
   output logic [PARTIAL_W-1:0] read_data,
 
-  input  table_write_t         table_write
+  input  table_write_t         table_write,
+
+  output pix_crop_defs::crop_tap_t crop_tap
 );
   localparam logic [128*COL_ENTRY_W-1:0] COLUMNS = column_table(LANE);
   localparam int CLASS_FIRST = class_first(LANE);
@@ -83,11 +85,14 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   end
 
   // TABLE WRITES
+  // Tables are written only under the grant, while no frame that started
+  // closed is in the lanes. Their memories are therefore marked no_rw_check,
+  // which drops the read-during-write bypass that yosys would otherwise add.
   table_write_t table_q;
 
   logic [3:0]          kernel_we;
-  logic [9:0]          kernel_waddr;
-  logic [KENTRY_W-1:0] kernel_wdata;
+  logic [9:0]          kernel_waddr [4];
+  logic [KENTRY_W-1:0] kernel_wdata [4];
   logic                class_we;
   logic [11:0]         class_waddr;
   logic [3:0]          class_wdata;
@@ -116,9 +121,15 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       offset_we    <= table_q.kind == TW_OFFSET && offset_local < 11'(STRIPE_COLS);
     end
 
+  // Each kernel bank has its own write address and data, loaded only for
+  // writes to that bank. The copies therefore differ, synthesis keeps them,
+  // and each can be placed at its block RAM.
   always_ff @(posedge clk) begin
-    kernel_waddr  <= table_q.index[9:0];
-    kernel_wdata  <= table_q.data;
+    for (int b = 0; b < 4; b++)
+      if (table_q.index[11:10] == 2'(b)) begin
+        kernel_waddr[b] <= table_q.index[9:0];
+        kernel_wdata[b] <= table_q.data;
+      end
     class_waddr   <= {table_row, class_local[4:0]};
     class_wdata   <= table_q.data[3:0];
     offset_waddr  <= offset_local[7:0];
@@ -337,7 +348,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
 
   assign load_done = !load_busy && !load_write;
 
-  logic [3:0] class_mem [4096];
+  (* no_rw_check *) logic [3:0] class_mem [4096];
   wire [11:0] class_raddr = {load_row, 5'(col_low - 7'(CLASS_FIRST)) + {1'b0, load_count}};
 
   always_ff @(posedge clk)
@@ -355,7 +366,8 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic [1:0]         s0_col_valid;
   logic [3:0]         s0_col_local [2];
   logic [2:0]         s0_u_low [2];
-  logic [PIXEL_W-1:0] offset_mem [256];
+  logic [3:0]         s0_class [4];      // by kernel bank
+  (* no_rw_check *) logic [PIXEL_W-1:0] offset_mem [256];
   logic [PIXEL_W-1:0] offset_q;
   logic [PIXEL_W-1:0] offset_out;
 
@@ -370,6 +382,27 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   always_ff @(posedge clk or posedge rst)
     if (rst) s0_valid <= 1'b0;
     else     s0_valid <= pipe_accept && !flush;
+
+  // CROP TAP
+  // Pixels with u and v in 5..10 of a site in the grid, raw, with the line
+  // ends of crop lines. The crop path never holds the lane.
+  wire crop_line = line_v >= 4'd5 && line_v <= 4'd10 && line_site >= 0
+                   && line_site < $signed({1'b0, rows});
+  wire crop_word = pipe_accept && !flush && crop_line;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      crop_tap <= '0;
+    end else begin
+      crop_tap.pixel    <= crop_word && stripe_word.kind == PW_PIXEL && col_u >= 4'd5 && col_u <= 4'd10
+                           && site_in_grid;
+      crop_tap.line_end <= crop_word && stripe_word.kind == PW_LINE_END;
+      crop_tap.value    <= stripe_word.data[PIXEL_W-1:0];
+      crop_tap.column   <= col_site[6:0];
+      crop_tap.slot     <= 3'(col_u - 4'd5);
+      crop_tap.row      <= line_site[6:0];
+      crop_tap.line     <= 3'(line_v - 4'd5);
+    end
 
   always_ff @(posedge clk) begin
     s0_end   <= stripe_word.kind == PW_LINE_END;
@@ -391,6 +424,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       s0_col_local[1] <= col_local[3:0] - 4'd1;
       s0_u_low[1]     <= col_u[2:0] + 3'd4;
     end
+
+    for (int b = 0; b < 4; b++)
+      s0_class[b] <= class_cache[line_roles[b/2].row[0]][(b % 2 == 0 || col_u >= 4'd8) ? col_local[3:0]
+                                                                                        : col_local[3:0] - 4'd1];
   end
 
   // STAGE 1: KERNEL READ AND OFFSET REGISTER
@@ -404,15 +441,13 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic [3:0]          s1_col_local [2];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic [KENTRY_W-1:0] kernel_mem [1024];
-    logic [3:0]          site_class;
+    (* no_rw_check *) logic [KENTRY_W-1:0] kernel_mem [1024];
     logic [9:0]          kernel_raddr;
 
-    assign site_class   = class_cache[s0_rows[b/2].row[0]][s0_col_local[b%2]];
-    assign kernel_raddr = {site_class, s0_rows[b/2].v_low, s0_u_low[b%2]};
+    assign kernel_raddr = {s0_class[b], s0_rows[b/2].v_low, s0_u_low[b%2]};
 
     always_ff @(posedge clk)
-      if (kernel_we[b]) kernel_mem[kernel_waddr] <= kernel_wdata;
+      if (kernel_we[b]) kernel_mem[kernel_waddr[b]] <= kernel_wdata[b];
 
     always_ff @(posedge clk)
       kernel_q[b] <= kernel_mem[kernel_raddr];
@@ -471,9 +506,8 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
 
   // STAGE 3: PRODUCTS
   // The multipliers sit in fixed columns, often far from the rest of the lane,
-  // so their outputs pass two registers on the way here. The first can then
-  // be placed next to the multiplier.
-  logic signed [PRODUCT_W-1:0] raw_product [4][3];  // [bank][occ, x, y]
+  // so the products take two cycles and pass a third register on the way here.
+  logic signed [WEIGHT_W:0]    s2_weight [4][3];    // [bank][occ, x, y]
   logic                raw_valid, raw_end, raw_good, raw_last;
   row_roles_t          raw_rows;
   logic [1:0]          raw_col_valid;
@@ -498,18 +532,60 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       s3_valid  <= mid_valid && !flush;
     end
 
-  always_ff @(posedge clk) begin
+  always_comb
     for (int b = 0; b < 4; b++) begin
-      logic signed [WEIGHT_W:0] weight [3];
-      weight[0] = $signed({1'b0, s2_weights[b][17:12]});
-      weight[1] = $signed({s2_weights[b][11], s2_weights[b][11:6]});
-      weight[2] = $signed({s2_weights[b][5], s2_weights[b][5:0]});
-      for (int k = 0; k < 3; k++) begin
-        logic signed [PRODUCT_W-1:0] product;
-        product = s2_operand[b] * weight[k];
-        raw_product[b][k] <= product;
-      end
+      s2_weight[b][0] = $signed({1'b0, s2_weights[b][17:12]});
+      s2_weight[b][1] = $signed({s2_weights[b][11], s2_weights[b][11:6]});
+      s2_weight[b][2] = $signed({s2_weights[b][5], s2_weights[b][5:0]});
     end
+
+`ifdef SYNTHESIS
+  // The multiplier's own input and output registers stand in for raw_product
+  // and mid_product, so neither route to the fixed multiplier column carries
+  // its 3 ns of logic. yosys does not infer these registers, so the primitive
+  // is instantiated here, and simulation takes the two registers below.
+  for (genvar b = 0; b < 4; b++) begin : g_product_bank
+    for (genvar k = 0; k < 3; k++) begin : g_product
+      wire [17:0] a = 18'(s2_operand[b]);
+      wire [17:0] m = 18'(s2_weight[b][k]);
+      wire [35:0] p;
+
+      MULT18X18D #(
+        .REG_INPUTA_CLK ("CLK0"),
+        .REG_INPUTB_CLK ("CLK0"),
+        .REG_OUTPUT_CLK ("CLK0")
+      ) u_multiplier (
+          .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]), .A8(a[8]),
+          .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]), .A15(a[15]), .A16(a[16]), .A17(a[17]),
+          .B0(m[0]), .B1(m[1]), .B2(m[2]), .B3(m[3]), .B4(m[4]), .B5(m[5]), .B6(m[6]), .B7(m[7]), .B8(m[8]),
+          .B9(m[9]), .B10(m[10]), .B11(m[11]), .B12(m[12]), .B13(m[13]), .B14(m[14]), .B15(m[15]), .B16(m[16]), .B17(m[17]),
+          .C0(1'b0), .C1(1'b0), .C2(1'b0), .C3(1'b0), .C4(1'b0), .C5(1'b0), .C6(1'b0), .C7(1'b0), .C8(1'b0),
+          .C9(1'b0), .C10(1'b0), .C11(1'b0), .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
+          .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+          .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
+          .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+          .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+          .P0(p[0]), .P1(p[1]), .P2(p[2]), .P3(p[3]), .P4(p[4]), .P5(p[5]), .P6(p[6]), .P7(p[7]), .P8(p[8]),
+          .P9(p[9]), .P10(p[10]), .P11(p[11]), .P12(p[12]), .P13(p[13]), .P14(p[14]), .P15(p[15]), .P16(p[16]), .P17(p[17]),
+          .P18(p[18]), .P19(p[19]), .P20(p[20]), .P21(p[21]), .P22(p[22]), .P23(p[23]), .P24(p[24]), .P25(p[25]), .P26(p[26]),
+          .P27(p[27]), .P28(p[28]), .P29(p[29]), .P30(p[30]), .P31(p[31]), .P32(p[32]), .P33(p[33]), .P34(p[34]), .P35(p[35])
+      );
+
+      assign mid_product[b][k] = $signed(p[PRODUCT_W-1:0]);
+    end
+  end
+`else
+  logic signed [PRODUCT_W-1:0] raw_product [4][3];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++)
+      for (int k = 0; k < 3; k++)
+        raw_product[b][k] <= PRODUCT_W'(s2_operand[b] * s2_weight[b][k]);
+    mid_product <= raw_product;
+  end
+`endif
+
+  always_ff @(posedge clk) begin
     raw_end       <= s2_end;
     raw_good      <= s2_good;
     raw_last      <= s2_last;
@@ -517,7 +593,6 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     raw_col_valid <= s2_col_valid;
     raw_col_local <= s2_col_local;
 
-    mid_product   <= raw_product;
     mid_end       <= raw_end;
     mid_good      <= raw_good;
     mid_last      <= raw_last;
@@ -618,13 +693,12 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // Four banks by row slot and column parity, eight entries each. The two row
   // roles of a line always use different slots, so no bank takes two sums in
   // one cycle. The site unit reads only full slots, which take no sums.
-  logic                 read_enable_q, read_slot_q;
+  logic [1:0]           read_select;    // slot being read
   logic [3:0]           read_index_q;
   logic [PARTIAL_W-1:0] bank_read [2][2];
 
   always_ff @(posedge clk) begin
-    read_enable_q <= read_enable;
-    read_slot_q   <= read_slot;
+    read_select   <= read_enable ? 2'(1 << read_slot) : 2'd0;
     read_index_q  <= read_index;
   end
 
@@ -659,7 +733,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
         stored <= request_first ? '0 : current;
       end
 
-      assign raddr   = (read_enable_q && read_slot_q == s[0]) ? read_index_q[3:1] : request_entry;
+      assign raddr   = read_select[s] ? read_index_q[3:1] : request_entry;
       assign current = accumulator[raddr];
       assign bank_read[s][p] = current;
 
@@ -673,7 +747,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   end
 
   always_ff @(posedge clk)
-    read_data <= bank_read[read_slot_q][read_index_q[0]];
+    read_data <= bank_read[read_select[1]][read_index_q[0]];
 
   // ROW AND FRAME EVENTS
   // They are taken one stage after the last hand-over of the line, when its

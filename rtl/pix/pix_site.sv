@@ -17,7 +17,7 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
 
   input  logic [LANES-1:0][1:0]             slot_full,
   output logic [1:0]                        slot_collect,
-  output logic                              read_enable,
+  output logic [LANES-1:0]                  read_enable,   // lanes whose partial is read
   output logic                              read_slot,
   output logic [LANES-1:0][3:0]             read_index,
   input  logic [LANES-1:0][PARTIAL_W-1:0]   read_data,
@@ -105,9 +105,10 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   logic                       p1_valid, p1_straddle, p1_last;
   logic [6:0]                 p1_col;
   logic [2:0]                 p1_owner;
-  logic                       p2_valid, p2_straddle, p2_last;
+  logic                       p2_valid, p2_last;
   logic [6:0]                 p2_col;
-  logic [2:0]                 p2_owner;
+  logic [LANES-1:0]           p2_left, p2_right;   // lanes that hold the two parts
+  logic [PARTIAL_W-1:0]       left_part, right_part;
   logic signed [THRESH_W-1:0] p3_threshold, p4_threshold;
   logic                       p3_valid, p3_last;
   logic [6:0]                 p3_col;
@@ -141,9 +142,11 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       h1_valid     <= 1'b0;
       slot_collect <= '0;
       row_valid    <= 1'b0;
+      idle         <= 1'b0;
     end else begin
       slot_collect <= '0;
       row_valid    <= 1'b0;
+      idle         <= !busy && !row_ready && !row_valid && hold == '0;
       p0_valid     <= issuing;
       p1_valid     <= p0_valid;
       p2_valid     <= p1_valid;
@@ -152,13 +155,18 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       p5_valid     <= p4_valid;
       h1_valid     <= p5_valid && detect;
 
+      // The column walk returns to its start whenever it is not issuing, so
+      // the row start only sets two flags.
       if (row_ready) begin
-        busy         <= 1'b1;
-        issuing      <= 1'b1;
+        busy    <= 1'b1;
+        issuing <= 1'b1;
+      end
+
+      if (!issuing) begin
         issue_col    <= '0;
         owner        <= '0;
         owner_offset <= {1'b0, x0};
-      end else if (issuing) begin
+      end else begin
         issue_col <= issue_col + 7'd1;
         if (issue_col == 7'(GRID - 1)) issuing <= 1'b0;
         if (owner_offset + 8'(PITCH) >= 8'(STRIPE_COLS)) begin
@@ -200,19 +208,35 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       end
     end
 
-  assign idle        = !busy && !row_ready && !row_valid && hold == '0;
-  assign read_enable = p0_valid;
+  // idle is a cycle old when the controller sees it. A row that becomes ready
+  // in that cycle cannot belong to a closing frame, because its last slot
+  // reaches slots_ready a cycle before the lanes' last line events make the
+  // frame close.
   assign read_slot   = rows_done[0];
   assign row_index   = rows_done - 7'd1;
 
   always_comb
-    for (int k = 0; k < LANES; k++)
-      read_index[k] = (3'(k) == p0_owner) ? p0_local : p0_next_local;
+    for (int k = 0; k < LANES; k++) begin
+      read_index[k]  = (3'(k) == p0_owner) ? p0_local : p0_next_local;
+      read_enable[k] = p0_valid && (3'(k) == p0_owner || (p0_straddle && 3'(k) == 3'(p0_owner + 3'd1)));
+    end
+
+  // The partials are chosen by one flag per lane instead of a lane number,
+  // because three select bits had fanned out to all 648 bits of the eight lanes.
+  always_comb begin
+    left_part  = '0;
+    right_part = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (p2_left[k])  left_part  |= read_data[k];
+      if (p2_right[k]) right_part |= read_data[k];
+    end
+  end
 
   // THRESHOLDS
   // Five banks of 2,048 entries, each registered on its own before the bank
   // is selected, because the block RAM output and a five-way multiplexer do
-  // not fit in one cycle at 133 MHz.
+  // not fit in one cycle at 133 MHz. Thresholds are written only under the
+  // grant, so the banks are marked no_rw_check like the lanes' tables.
   localparam int THRESHOLD_BANKS = 5;
 
   wire [13:0] threshold_raddr = row_base + 14'(p0_col);
@@ -220,7 +244,7 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   logic [THRESHOLD_BANKS-1:0][THRESH_W-1:0] threshold_q, p2_thresholds;
 
   for (genvar b = 0; b < THRESHOLD_BANKS; b++) begin : g_threshold
-    logic [THRESH_W-1:0] threshold_mem [2048];
+    (* no_rw_check *) logic [THRESH_W-1:0] threshold_mem [2048];
 
     always_ff @(posedge clk)
       if (threshold_we && threshold_waddr[13:11] == b[2:0])
@@ -252,8 +276,10 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
 
     // P2
     p2_col       <= p1_col;
-    p2_owner     <= p1_owner;
-    p2_straddle  <= p1_straddle;
+    for (int k = 0; k < LANES; k++) begin
+      p2_left[k]  <= p1_owner == 3'(k);
+      p2_right[k] <= p1_straddle && 3'(p1_owner + 3'd1) == 3'(k);
+    end
     p2_last      <= p1_last;
     p2_bank       <= p1_bank;
     p2_thresholds <= threshold_q;
@@ -261,8 +287,8 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
     // P3
     p3_col       <= p2_col;
     p3_last      <= p2_last;
-    p3_left      <= read_data[p2_owner];
-    p3_right     <= p2_straddle ? read_data[3'(p2_owner + 3'd1)] : '0;
+    p3_left      <= left_part;
+    p3_right     <= right_part;
     p3_threshold <= p2_thresholds[p2_bank];
 
     // P4
@@ -292,15 +318,12 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   assign site_sum.y   = p5_y;
 
   // DRIFT SUMS
+  // The sums are cleared at every frame start, which comes before any division.
   logic signed [39:0] total_o;
   logic signed [40:0] total_x, total_y;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      total_o <= '0;
-      total_x <= '0;
-      total_y <= '0;
-    end else if (frame_begin) begin
+  always_ff @(posedge clk)
+    if (frame_begin) begin
       total_o <= '0;
       total_x <= '0;
       total_y <= '0;
@@ -310,9 +333,17 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       total_y <= total_y + 41'(p5_y);
     end
 
+  // The divider has a reset register of its own, released a cycle after the
+  // site unit, so that neither copy drives more than a few hundred flip-flops.
+  logic divider_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) divider_rst <= 1'b1;
+    else     divider_rst <= 1'b0;
+
   pix_drift_divider u_divider (
     .clk          (clk),
-    .rst          (rst),
+    .rst          (divider_rst),
     .start        (divide_start),
     .enable       (divide_enable),
     .total_o      (total_o),

@@ -24,7 +24,11 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   input  logic [7:0]                hist_addr = '0,
   output logic [HIST_COUNT_W-1:0]   hist_count,     // one cycle after hist_addr
   output logic                      site_valid,
-  output partial_t                  site_sum
+  output partial_t                  site_sum,
+
+  output logic                      rec_valid,      // into the pix-to-mem staging FIFO
+  input  logic                      rec_ready,
+  output pix_record_t               rec_entry
 );
   // TABLE REGISTERS
   // They keep their values through a pix reset, like the table memories.
@@ -36,6 +40,30 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   /* verilator lint_on PROCASSINIT */
 
   logic tables_request;
+
+  // RESET TREE
+  // rst sets every register of the tree at once, and the release travels down
+  // a chain with one register per group, so no copy drives more than one
+  // group. A chain is used because yosys merges parallel copies of a register
+  // whatever their attributes. The frame controller leaves reset one cycle
+  // after rst, the record writer and site unit follow, and lane k leaves it
+  // k + 4 cycles after rst, so every lane is running before a frame start can
+  // reach it through the control chain. The register port takes rst itself
+  // and answers in the first cycle after it.
+  localparam int RESET_GROUPS = LANES + 3;
+
+  logic [RESET_GROUPS-1:0] reset_chain;    // control, record, site, lanes 0 to 7
+  logic                    control_rst, record_rst, site_rst;
+  logic [LANES-1:0]        lane_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_chain <= '1;
+    else     reset_chain <= {reset_chain[RESET_GROUPS-2:0], 1'b0};
+
+  assign control_rst = reset_chain[0];
+  assign record_rst  = reset_chain[1];
+  assign site_rst    = reset_chain[2];
+  assign lane_rst    = reset_chain[RESET_GROUPS-1:3];
 
   // FRAME STATE
   // The receiving frame owns the lanes. The closing frame has all its lines
@@ -52,6 +80,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic         frame_start, lane_flush, counting;
   logic         fault;               // link_lost or rx_in_reset, registered
   logic         restart_any, bad_any;
+  logic         zero_waiting;        // lane 0 holds line 0, registered
   logic [LANES-1:0] done_event;
   logic         start_due, end_due;  // tokens of the receiving frame held behind the closing one
   logic         closing, close_open, close_bad;
@@ -67,6 +96,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic [15:0]  last_frame;
   logic         last_drift_valid;
   logic signed [DRIFT_W-1:0] last_drift_x, last_drift_y;
+  logic [15:0]  crop_drops;          // crops recorded with pixels missing
 
   // REGISTER PORT
   wire [19:0] address      = reg_req.addr[19:0];
@@ -134,6 +164,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
           20'h00011: rsp.rdata <= {last_drift_y, last_drift_x};
           20'h00012: rsp.rdata <= {last_frame, 11'd0, last_drift_valid, last_status};
           20'h00013: rsp.rdata <= {31'd0, link_lost};
+          20'h00014: rsp.rdata <= {16'd0, crop_drops};
           default:   rsp.error <= !is_table;
         endcase
       end
@@ -164,20 +195,35 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   table_write_t table_chain [LANES];
   logic [2:0]   control_chain [LANES];   // {frame_start, flush, link fault}
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      for (int k = 0; k < LANES; k++) begin
-        table_chain[k]   <= '0;
-        control_chain[k] <= '0;
-      end
-    end else begin
-      table_chain[0]   <= table_a;
-      control_chain[0] <= {frame_start, lane_flush, fault};
-      for (int k = 1; k < LANES; k++) begin
-        table_chain[k]   <= table_chain[k-1];
-        control_chain[k] <= control_chain[k-1];
-      end
+  table_write_t table_feed [LANES];
+  logic [2:0]   control_feed [LANES];
+
+  always_comb begin
+    table_feed[0]   = table_a;
+    control_feed[0] = {frame_start, lane_flush, fault};
+    for (int k = 1; k < LANES; k++) begin
+      table_feed[k]   = table_chain[k-1];
+      control_feed[k] = control_chain[k-1];
     end
+  end
+
+  // Stage k takes lane k's reset, because it sits with that lane.
+  for (genvar k = 0; k < LANES; k++) begin : g_chain
+    table_write_t table_stage;
+    logic [2:0]   control_stage;
+
+    always_ff @(posedge clk or posedge lane_rst[k])
+      if (lane_rst[k]) begin
+        table_stage   <= '0;
+        control_stage <= '0;
+      end else begin
+        table_stage   <= table_feed[k];
+        control_stage <= control_feed[k];
+      end
+
+    assign table_chain[k]   = table_stage;
+    assign control_chain[k] = control_stage;
+  end
 
   // GEOMETRY
   // x0, y0 and rows reach the lanes through the same kind of chain. They
@@ -212,14 +258,16 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0][1:0]              slot_full;
   logic [1:0]                         slot_collect;
-  logic                               read_enable, read_slot;
+  logic [LANES-1:0]                   read_enable;
+  logic                               read_slot;
   logic [LANES-1:0][3:0]              read_index;
   logic [LANES-1:0][PARTIAL_W-1:0]    read_data;
+  pix_crop_defs::crop_tap_t [LANES-1:0] crop_tap;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     pix_lane #(.LANE(k)) u_lane (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (lane_rst[k]),
       .stripe_valid (stripe_valid[k]),
       .stripe_ready (stripe_ready[k]),
       .stripe_word  (stripe_word[k]),
@@ -236,11 +284,12 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
       .done         (lane_done[k]),
       .slot_full    (slot_full[k]),
       .slot_collect (slot_collect),
-      .read_enable  (read_enable),
+      .read_enable  (read_enable[k]),
       .read_slot    (read_slot),
       .read_index   (read_index[k]),
       .read_data    (read_data[k]),
-      .table_write  (table_chain[k])
+      .table_write  (table_chain[k]),
+      .crop_tap     (crop_tap[k])
     );
   end
 
@@ -254,7 +303,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
 
   pix_site u_site (
     .clk             (clk),
-    .rst             (rst),
+    .rst             (site_rst),
     .x0              (x0),
     .rows            (rows),
     .hist_shift      (hist_shift),
@@ -294,24 +343,26 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // Registered before any decision, because the receiver's levels and the
   // lanes' flags arrive from across the die. The lane events keep their
   // relative order, so a bad last line still arrives with its done flag.
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      fault       <= 1'b0;
-      restart_any <= 1'b0;
-      bad_any     <= 1'b0;
-      done_event  <= '0;
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
+      fault        <= 1'b0;
+      zero_waiting <= 1'b0;
+      restart_any  <= 1'b0;
+      bad_any      <= 1'b0;
+      done_event   <= '0;
     end else begin
-      fault       <= link_lost || rx_in_reset;
-      restart_any <= |lane_restart;
-      bad_any     <= |lane_bad;
-      done_event  <= lane_done;
+      fault        <= link_lost || rx_in_reset;
+      zero_waiting <= lane_waiting[0];
+      restart_any  <= |lane_restart;
+      bad_any      <= |lane_bad;
+      done_event   <= lane_done;
     end
 
   // FRAME CONTROL
   // Lane events count only once COUNT_DELAY cycles have passed after the
   // start. By then every lane has been flushed of the frame before, whose
   // last events may still be on their way.
-  wire start_now    = frame_state == F_IDLE && lane_waiting[0] && !fault
+  wire start_now    = frame_state == F_IDLE && zero_waiting && !fault
                       && !start_due && !end_due && !result_pending;
   wire abort_now    = frame_state == F_RECEIVE && (fault || (counting && restart_any));
   wire all_done     = counting && &(lanes_done | done_event);
@@ -344,8 +395,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   assign site_abort  = abort_now && site_active && !closing;
   assign site_finish = close_now;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
       frame_state  <= F_IDLE;
       counting     <= 1'b0;
       frame_count  <= '0;
@@ -424,8 +475,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   assign divide_start  = (result_request || result_pending) && !divider_busy;
   assign divide_enable = close_now && close_drift;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
       divide_start_q  <= 1'b0;
       divide_enable_q <= 1'b0;
       final_status   <= ST_OK;
@@ -452,8 +503,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
     end
 
   // LAST FRAME
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
       last_status      <= ST_OK;
       last_frame       <= '0;
       last_drift_valid <= 1'b0;
@@ -532,8 +583,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   assign tok_valid = queue_count != '0;
   assign tok       = queue[0];
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
       push_q      <= 1'b0;
       queue_count <= '0;
       frame_lost  <= 1'b0;
@@ -569,6 +620,72 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
       default: ;
     endcase
 
+  // RECORD STREAM
+  // Each lane's crop tap fills its FIFO, whose read side is in the record
+  // unit. The tap takes the start and flush from the lane's own stage of the
+  // control chain.
+  pix_crop_defs::crop_key_t [LANES-1:0]            crop_key;
+  logic [LANES-1:0][pix_crop_defs::CROP_W-1:0]     crop_pixels;
+  logic [LANES-1:0][pix_crop_defs::CROP_PTR_W-1:0] crop_write_pointer, crop_read_pointer, crop_pixel_pointer;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_crop
+    pix_crop_tap u_tap (
+      .clk           (clk),
+      .rst           (lane_rst[k]),
+      .tap           (crop_tap[k]),
+      .frame_start   (control_chain[k][2]),
+      .flush         (control_chain[k][1]),
+      .write_pointer (crop_write_pointer[k]),
+      .read_pointer  (crop_read_pointer[k]),
+      .read_key      (crop_key[k]),
+      .pixel_pointer (crop_pixel_pointer[k]),
+      .read_pixels   (crop_pixels[k])
+    );
+  end
+
+  pix_record #(.LANES(LANES)) u_record (
+    .clk           (clk),
+    .rst           (record_rst),
+    .crop_key      (crop_key),
+    .crop_pixels   (crop_pixels),
+    .crop_write_pointer(crop_write_pointer),
+    .crop_read_pointer (crop_read_pointer),
+    .crop_pixel_pointer(crop_pixel_pointer),
+    .frame_start   (start_now),
+    .start_frame   (frame_count),
+    .start_open    (tables_request),
+    .x0            (x0),
+    .y0            (y0),
+    .rows          (rows),
+    .hist_shift    (hist_shift),
+    .head_seen     (stripe_valid[0] && stripe_word[0].kind == PW_LINE_START),
+    .head_number   (stripe_word[0].data[11:0]),
+    .line_end      (stripe_valid[0] && stripe_ready[0] && stripe_word[0].kind == PW_LINE_END),
+    .receive_end   (hand_over || abort_now),
+    .receive_abort (abort_now),
+    .receive_frame (frame_number),
+    .close         (close_now),
+    .close_frame   (close_number),
+    .close_status  (close_status),
+    .site_abort    (site_abort),
+    .row_valid     (row_valid && site_active && !site_open && !site_abort),
+    .row_frame     (site_number),
+    .row_index     (row_index),
+    .row_bits      (row_bits),
+    .site_valid    (site_valid),
+    .site_occ      (site_sum.occ),
+    .result_valid  (result_valid),
+    .result_frame  (final_frame),
+    .result_status (final_status),
+    .drift_valid   (drift_valid),
+    .drift_x       (drift_x),
+    .drift_y       (drift_y),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_entry     (rec_entry),
+    .crop_drops    (crop_drops)
+  );
+
   // TABLE GRANT
   // closed_mark is the list count at which every frame that started closed
   // has its list. Both counts are rebased after a pix reset and when the
@@ -583,8 +700,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   wire [1:0] closed_held  = (receive_open && !frame_open) ? in_progress : 2'(closing && !close_open);
   wire       lists_fell   = $signed(lists_done - lists_last) < 0;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
       lists_expected <= '0;
       closed_mark    <= '0;
       lists_last     <= '0;

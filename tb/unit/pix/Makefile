@@ -13,7 +13,7 @@ DIV := $(BUILD)/divider/Vpix_drift_divider
 
 .PHONY: all test build cases full divider timing timing-top clean
 
-all: test
+all: test crop
 
 build: $(BIN)
 
@@ -55,3 +55,5 @@ timing-top:
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/cases
+
+include crop.mk

@@ -4,17 +4,21 @@ cd "$(dirname "$0")/../../.."
 out=${1:-build/pix/timing}
 shift || true
 units=${*:-lanes site}
+rtl=${RTL_DIR:-rtl}
 mkdir -p "$out"
 freq=133
 status=0
 
-common="rtl/common/fyne_pkg.sv rtl/pix/pix_defs.sv"
-site_files="$common rtl/pix/pix_drift_divider.sv rtl/pix/pix_site.sv"
-top_files="$site_files rtl/pix/pix_lane.sv rtl/pix/pix_top.sv"
+common="$rtl/common/fyne_pkg.sv $rtl/pix/pix_defs.sv $(ls $rtl/pix/*_defs.sv | grep -v /pix_defs.sv | tr '\n' ' ')"
+site_files="$common $rtl/pix/pix_drift_divider.sv $rtl/pix/pix_site.sv"
+top_files="$common $(ls $rtl/pix/*.sv | grep -v _defs.sv | tr '\n' ' ')"
+
+# The primitive library is read for the multiplier's port list only.
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
 
 synthesize() {
   local name=$1 top=$2 files=$3 options=$4
-  yosys -q -l "$out/$name.synth.log" -p "read_slang $files --top $top $options; synth_ecp5 -nowidelut -top $top -json $out/$name.json" \
+  yosys -q -l "$out/$name.synth.log" -p "read_slang $files --top $top $options -v $cells; synth_ecp5 -nowidelut -top $top -json $out/$name.json" \
     > /dev/null 2>&1 || { echo "FAIL $name: synthesis"; status=1; return 1; }
 }
 
@@ -47,7 +51,7 @@ for unit in $units; do
   case $unit in
     lanes)
       for lane in 0 1 2 3 4 5 6 7; do
-        synthesize lane$lane pix_lane "$common rtl/pix/pix_lane.sv" "-G LANE=$lane" && { place lane$lane 1 & jobs+=("lane$lane 1"); }
+        synthesize lane$lane pix_lane "$common $rtl/pix/pix_lane.sv" "-G LANE=$lane" && { place lane$lane 1 & jobs+=("lane$lane 1"); }
       done ;;
     site)
       synthesize site pix_site "$site_files" "" && { place site 1 & jobs+=("site 1"); } ;;

@@ -1,0 +1,839 @@
+// Record stream of the pixel domain: crop merger, record words and frame marks.
+module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
+  parameter int LANES = 8
+) (
+  input  logic                    clk,
+  input  logic                    rst,
+
+  input  crop_key_t [LANES-1:0]                    crop_key,            // lane FIFO at crop_read_pointer
+  input  logic [LANES-1:0][CROP_W-1:0]             crop_pixels,         // lane FIFO at crop_pixel_pointer
+  input  logic [LANES-1:0][CROP_PTR_W-1:0]         crop_write_pointer,
+  output logic [LANES-1:0][CROP_PTR_W-1:0]         crop_read_pointer,
+  output logic [LANES-1:0][CROP_PTR_W-1:0]         crop_pixel_pointer,
+
+  input  logic                    frame_start,
+  input  logic [15:0]             start_frame,
+  input  logic                    start_open,
+  input  logic [6:0]              x0,
+  input  logic [6:0]              y0,
+  input  logic [6:0]              rows,
+  input  logic [4:0]              hist_shift,
+  input  logic                    head_seen,       // stripe 0 presents a line start
+  input  logic [11:0]             head_number,
+  input  logic                    line_end,        // stripe 0 line end taken
+  input  logic                    receive_end,     // the receiving frame has all its lines or aborts
+  input  logic                    receive_abort,
+  input  logic [15:0]             receive_frame,
+  input  logic                    close,
+  input  logic [15:0]             close_frame,
+  input  logic [3:0]              close_status,
+  input  logic                    site_abort,
+
+  input  logic                    row_valid,
+  input  logic [15:0]             row_frame,
+  input  logic [6:0]              row_index,
+  input  logic [GRID-1:0]         row_bits,
+  input  logic                    site_valid,
+  input  logic signed [SUM_W-1:0] site_occ,
+
+  input  logic                    result_valid,
+  input  logic [15:0]             result_frame,
+  input  logic [3:0]              result_status,
+  input  logic                    drift_valid,
+  input  logic [DRIFT_W-1:0]      drift_x,
+  input  logic [DRIFT_W-1:0]      drift_y,
+
+  output logic                    rec_valid,
+  input  logic                    rec_ready,
+  output pix_record_t             rec_entry,
+  output logic [15:0]             crop_drops
+);
+  localparam logic [19:0] OCCUPANCY_AT = 20'h00400;
+  localparam logic [19:0] HISTOGRAM_AT = 20'h00C00;
+  localparam logic [19:0] SUMMARY_AT   = 20'h00020;
+
+  function automatic pix_record_t record_word(logic [15:0] frame, logic [19:0] offset, logic [31:0] word);
+    pix_record_t entry;
+    entry.kind = PR_WORD;
+    entry.data = {4'd0, frame, offset, word};
+    return entry;
+  endfunction
+
+  // INPUT REGISTERS
+  // Every input enters one cycle late, all together, so the events keep
+  // their order and the frame control's decisions stay off the paths here.
+  logic                    frame_start_q, start_open_q, head_seen_q, line_end_q;
+  logic                    receive_end_q, receive_abort_q, close_q, site_abort_q;
+  logic                    row_valid_q, site_valid_q, result_valid_q, drift_valid_q;
+  logic [15:0]             start_frame_q, receive_frame_q, close_frame_q, row_frame_q, result_frame_q;
+  logic [6:0]              x0_q, y0_q, rows_q, row_index_q;
+  logic [4:0]              hist_shift_q;
+  logic [11:0]             head_number_q;
+  logic [3:0]              close_status_q, result_status_q;
+  logic [GRID-1:0]         row_bits_q;
+  logic signed [SUM_W-1:0] site_occ_q;
+  logic [DRIFT_W-1:0]      drift_x_q, drift_y_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      frame_start_q  <= 1'b0;
+      head_seen_q    <= 1'b0;
+      line_end_q     <= 1'b0;
+      receive_end_q  <= 1'b0;
+      close_q        <= 1'b0;
+      site_abort_q   <= 1'b0;
+      row_valid_q    <= 1'b0;
+      site_valid_q   <= 1'b0;
+      result_valid_q <= 1'b0;
+    end else begin
+      frame_start_q  <= frame_start;
+      head_seen_q    <= head_seen;
+      line_end_q     <= line_end;
+      receive_end_q  <= receive_end;
+      close_q        <= close;
+      site_abort_q   <= site_abort;
+      row_valid_q    <= row_valid;
+      site_valid_q   <= site_valid;
+      result_valid_q <= result_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    start_open_q    <= start_open;
+    start_frame_q   <= start_frame;
+    x0_q            <= x0;
+    y0_q            <= y0;
+    rows_q          <= rows;
+    hist_shift_q    <= hist_shift;
+    head_number_q   <= head_number;
+    receive_abort_q <= receive_abort;
+    receive_frame_q <= receive_frame;
+    close_frame_q   <= close_frame;
+    close_status_q  <= close_status;
+    row_frame_q     <= row_frame;
+    row_index_q     <= row_index;
+    row_bits_q      <= row_bits;
+    site_occ_q      <= site_occ;
+    result_frame_q  <= result_frame;
+    result_status_q <= result_status;
+    drift_valid_q   <= drift_valid;
+    drift_x_q       <= drift_x;
+    drift_y_q       <= drift_y;
+  end
+
+  // OUTPUT REGISTER
+  logic go;
+
+  assign go = !rec_valid || rec_ready;
+
+  // FRAME TABLE
+  // What the words of a frame need from its start, by frame number mod 4.
+  typedef struct packed {
+    logic        open;
+    logic [6:0]  rows;
+    logic [6:0]  x0;
+    logic [6:0]  y0;
+    logic [4:0]  hist_shift;
+    logic [11:0] head;
+    logic [10:0] lines;
+  } frame_info_t;
+
+  frame_info_t info [4];
+  logic [11:0] head_q;
+  logic [10:0] lines;
+  logic        receiving;
+
+  always_ff @(posedge clk) begin
+    if (head_seen_q) head_q <= head_number_q;
+    if (frame_start_q)
+      info[start_frame_q[1:0]] <= '{open: start_open_q, rows: rows_q, x0: x0_q, y0: y0_q, hist_shift: hist_shift_q,
+                                  head: head_q, lines: '0};
+    if (receive_end_q) info[receive_frame_q[1:0]].lines <= lines;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      receiving  <= 1'b0;
+      lines      <= '0;
+    end else begin
+      if (frame_start_q) begin
+        receiving <= 1'b1;
+        lines     <= '0;
+      end else begin
+        if (receive_end_q) receiving <= 1'b0;
+        if (receiving && line_end_q) lines <= lines + 11'd1;
+      end
+    end
+
+  // RECEPTION ENDS
+  // Once a frame has all its lines, an empty lane FIFO means that lane has
+  // nothing more for the frame. The lanes write their last entry long before
+  // the frame control sees the last line end.
+  logic        ended_any;
+  logic [15:0] ended_frame;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ended_any   <= 1'b0;
+      ended_frame <= '0;
+    end else if (receive_end_q) begin
+      ended_any   <= 1'b1;
+      ended_frame <= receive_frame_q;
+    end
+
+  // START QUEUE
+  typedef struct packed {
+    logic [15:0] frame;
+    logic        open;
+    logic [6:0]  rows;
+    logic        aborted;
+  } start_entry_t;
+
+  start_entry_t start_queue [2];
+  logic [1:0]   start_count;
+  logic         start_pop;
+
+  wire abandon_receive = receive_end_q && receive_abort_q;
+  wire abandon_close   = close_q && close_status_q == ST_ABORTED;
+
+  // MERGER
+  typedef enum logic [1:0] {M_IDLE, M_LINE, M_SITES} merge_state_e;
+
+  merge_state_e      merge_state;
+  logic [15:0]       merge_frame;     // frame of the last frame start sent
+  logic [6:0]        merge_rows, merge_row;
+  logic [2:0]        merge_crop_line;
+  logic [9:0]        merge_line;
+  logic [3:0]        lane;
+  logic [6:0]        column;          // next site column
+  logic              column_done;     // all 100 columns of the line sent
+  logic              held_valid, held_first, held_last;
+  logic [6:0]        held_column;
+  logic [CROP_W-1:0] held_pixels;
+  logic              merge_emit, merge_space, merge_abandon;
+  logic              out_valid, out_crop, out_complete;
+
+  // LANE FIFO HEADS
+  // Each lane keeps the keys of its next entries in four registers that the
+  // block RAM output writes directly. A read is issued only while a register
+  // is free for it, counting the read already under way. The pixels stay in
+  // their RAM, which is read at the head pointer.
+  localparam int SLOTS = 4;
+
+  crop_key_t [LANES-1:0][SLOTS-1:0] slot;
+  logic [LANES-1:0][1:0]            slot_read, slot_follow, slot_write;
+  logic [LANES-1:0][2:0]            slot_count;
+  logic [LANES-1:0]                 reading, crop_pop, lane_empty, head_change;
+  logic [LANES-1:0][CROP_PTR_W-1:0] write_seen;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_head
+    wire fetch = write_seen[k] != crop_read_pointer[k] && slot_count[k] + 3'(reading[k]) < 3'(SLOTS);
+
+    assign lane_empty[k]  = slot_count[k] == '0 && !reading[k] && write_seen[k] == crop_read_pointer[k];
+    assign head_change[k] = crop_pop[k] || (slot_count[k] == '0 && reading[k]);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        write_seen[k]         <= '0;
+        crop_read_pointer[k]  <= '0;
+        crop_pixel_pointer[k] <= '0;
+        reading[k]            <= 1'b0;
+        slot_read[k]          <= '0;
+        slot_follow[k]        <= 2'd1;
+        slot_write[k]         <= '0;
+        slot_count[k]         <= '0;
+      end else begin
+        write_seen[k] <= crop_write_pointer[k];
+        reading[k]    <= fetch;
+        if (fetch)       crop_read_pointer[k] <= crop_read_pointer[k] + 1'b1;
+        if (reading[k])  slot_write[k] <= slot_write[k] + 2'd1;
+        if (crop_pop[k]) begin
+          slot_read[k]          <= slot_follow[k];
+          slot_follow[k]        <= slot_follow[k] + 2'd1;
+          crop_pixel_pointer[k] <= crop_pixel_pointer[k] + 1'b1;
+        end
+        slot_count[k] <= slot_count[k] - 3'(crop_pop[k]) + 3'(reading[k]);
+      end
+
+    always_ff @(posedge clk)
+      if (reading[k]) slot[k][slot_write[k]] <= crop_key[k];
+  end
+
+  // HEAD FLAGS
+  // The current lane's head and the entry behind it are compared into
+  // registers, and the step is decided from those alone. The compares show
+  // the state of the cycle before, so the merger waits a cycle after every
+  // change. A site taken with another entry behind it needs no wait, because
+  // that entry was compared with the next column for this case.
+  typedef struct packed {
+    logic stale;       // an earlier line or frame than the merger's
+    logic beyond;      // a later line or frame
+    logic current;
+  } place_t;
+
+  function automatic place_t place_of(logic [1:0] entry_frame, logic [9:0] entry_line);
+    place_t     result;
+    logic [1:0] difference;
+    difference     = entry_frame - merge_frame[1:0];
+    result.stale   = difference == 2'd3 || (difference == 2'd0 && entry_line < merge_line);
+    result.beyond  = difference == 2'd1 || difference == 2'd2
+                     || (difference == 2'd0 && entry_line > merge_line);
+    result.current = difference == 2'd0 && entry_line == merge_line;
+    return result;
+  endfunction
+
+  typedef struct packed {
+    logic valid, empty, stale, beyond, current, marker, has_site, low, high, same_held;
+  } flags_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic flags_t flags_of(logic valid, logic empty, crop_key_t entry, logic [6:0] next_column);
+  /* verilator lint_on UNUSEDSIGNAL */
+    flags_t result;
+    place_t place;
+    place            = place_of(entry.frame, entry.line);
+    result.valid     = valid;
+    result.empty     = empty;
+    result.stale     = valid && place.stale;
+    result.beyond    = valid && place.beyond;
+    result.current   = valid && place.current;
+    result.marker    = entry.marker;
+    result.has_site  = entry.has_site;
+    result.low       = entry.column < next_column;
+    result.high      = entry.column > next_column;
+    result.same_held = entry.column == held_column;
+    return result;
+  endfunction
+
+  crop_key_t   head, follower;
+  flags_t      head_flags, follower_flags, flags;
+  logic        settled, advanced, ended;
+
+  // Each lane picks its own head first, and the lane is then selected by a
+  // one-hot copy of its number, so the compares start two levels deep.
+  crop_key_t   [LANES-1:0] lane_head, lane_follower;
+  logic        [LANES-1:0] lane_onehot;      // lane as one hot, none after lane 7
+  logic        [6:0]       column_next;      // column + 1
+
+  always_comb begin
+    head     = '0;
+    follower = '0;
+    for (int k = 0; k < LANES; k++) begin
+      lane_head[k]     = slot[k][slot_read[k]];
+      lane_follower[k] = slot[k][slot_follow[k]];
+      head             = head | (lane_onehot[k] ? lane_head[k] : '0);
+      follower         = follower | (lane_onehot[k] ? lane_follower[k] : '0);
+    end
+  end
+
+  assign flags = advanced ? follower_flags : head_flags;
+
+  always_ff @(posedge clk) begin
+    head_flags     <= flags_of(slot_count[lane[2:0]] != '0, lane_empty[lane[2:0]], head, column);
+    follower_flags <= flags_of(slot_count[lane[2:0]] >= 3'd2, 1'b0, follower, column_next);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) ended <= 1'b0;
+    else     ended <= ended_any && $signed(ended_frame - merge_frame) >= 0;
+
+  // STEP DECISION
+  // One bit per action, so every consumer of the decision takes a single bit.
+  typedef struct packed {
+    logic discard, next_lane, zero, site, hold, merge, held, line_done;
+  } actions_t;
+
+  actions_t act;
+
+  always_comb begin
+    logic same_site, place_next;
+    same_site  = flags.current && !flags.marker && flags.same_held;
+    place_next = !held_valid && !flags.stale && flags.current && flags.has_site && !flags.low;
+    act = '0;
+    if (merge_state == M_SITES && lane[3]) begin
+      act.held      = held_valid;
+      act.zero      = !held_valid && !column_done;
+      act.line_done = !held_valid && column_done;
+    end else if (merge_state == M_SITES && (settled || advanced)) begin
+      act.discard   = flags.stale || (!held_valid && flags.current && (flags.has_site ? flags.low : !flags.marker));
+      act.merge     = held_valid && !flags.stale && same_site;
+      act.held      = held_valid && !flags.stale && !same_site && (flags.valid || (flags.empty && ended));
+      act.next_lane = !held_valid && !flags.stale
+                      && (flags.current ? !flags.has_site && flags.marker : flags.beyond || (flags.empty && ended));
+      act.zero      = place_next && flags.high;
+      act.hold      = place_next && !flags.high && flags.marker;
+      act.site      = place_next && !flags.high && !flags.marker;
+    end
+  end
+
+  wire action_emits = act.zero || act.site || act.merge || act.held;
+  wire action_pops  = act.discard || act.site || act.hold || act.merge || (act.next_lane && flags.current);
+  wire step         = !action_emits || merge_space;
+
+  always_comb
+    case (merge_state)
+      M_IDLE:  merge_emit = merge_space && start_count != '0;
+      M_LINE:  merge_emit = merge_space;
+      default: merge_emit = merge_space && action_emits;
+    endcase
+
+  always_comb begin
+    crop_pop = '0;
+    if (step && action_pops) crop_pop[lane[2:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      settled  <= 1'b0;
+      advanced <= 1'b0;
+    end else begin
+      settled  <= merge_state == M_SITES && !merge_abandon && !(step && act != '0)
+                  && !head_change[lane[2:0]];
+      advanced <= merge_state == M_SITES && !merge_abandon && step && act.site
+                  && slot_count[lane[2:0]] >= 3'd2;
+    end
+
+  // A frame is given up when it aborts, and also when a second frame start
+  // waits behind it, which only a stream held for a whole frame causes.
+  assign merge_abandon = merge_state != M_IDLE
+                         && ((abandon_receive && receive_frame_q == merge_frame)
+                             || (abandon_close && close_frame_q == merge_frame)
+                             || (frame_start_q && start_count != '0));
+
+  wire last_line = merge_crop_line == 3'd5 && merge_row == merge_rows - 7'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      merge_state     <= M_IDLE;
+      merge_frame     <= 16'hFFFF;
+      merge_rows      <= '0;
+      merge_row       <= '0;
+      merge_crop_line <= '0;
+      merge_line      <= '0;
+      lane            <= '0;
+      lane_onehot     <= LANES'(1);
+      column          <= '0;
+      column_next     <= 7'd1;
+      column_done     <= 1'b0;
+      held_valid      <= 1'b0;
+      crop_drops      <= '0;
+    end else begin
+      case (merge_state)
+        M_IDLE:
+          if (merge_emit) begin
+            merge_frame     <= start_queue[0].frame;
+            merge_rows      <= start_queue[0].rows;
+            merge_row       <= '0;
+            merge_crop_line <= '0;
+            merge_line      <= '0;
+            if (!start_queue[0].aborted) merge_state <= M_LINE;
+          end
+        M_LINE:
+          if (merge_emit) begin
+            merge_state <= M_SITES;
+            lane        <= '0;
+            lane_onehot <= LANES'(1);
+            column      <= '0;
+            column_next <= 7'd1;
+            column_done <= 1'b0;
+            held_valid  <= 1'b0;
+          end
+        default:
+          if (step)
+            unique case (1'b1)
+              act.next_lane: begin
+                lane        <= lane + 4'd1;
+                lane_onehot <= lane_onehot << 1;
+              end
+              act.zero, act.site: begin
+                column      <= column_next;
+                column_next <= column_next + 7'd1;
+                column_done <= column == 7'd99;
+              end
+              act.hold: begin
+                held_valid  <= 1'b1;
+                lane        <= lane + 4'd1;
+                lane_onehot <= lane_onehot << 1;
+              end
+              act.merge, act.held: begin
+                held_valid  <= 1'b0;
+                column      <= held_column + 7'd1;
+                column_next <= held_column + 7'd2;
+                column_done <= held_column == 7'd99;
+              end
+              act.line_done: begin
+                merge_state <= last_line ? M_IDLE : M_LINE;
+                merge_line  <= merge_line + 10'd1;
+                if (merge_crop_line == 3'd5) begin
+                  merge_crop_line <= '0;
+                  merge_row       <= merge_row + 7'd1;
+                end else begin
+                  merge_crop_line <= merge_crop_line + 3'd1;
+                end
+              end
+              default: ;
+            endcase
+      endcase
+
+      if (merge_abandon) merge_state <= M_IDLE;
+
+      if (out_valid && out_crop && !out_complete && crop_drops != 16'hFFFF)
+        crop_drops <= crop_drops + 16'd1;
+    end
+
+  // The pixels of a part come from the RAM a cycle after it is held.
+  logic       out_hold;
+  logic [2:0] out_lane;
+
+  always_ff @(posedge clk) begin
+    if (act.hold) begin
+      held_column <= head.column;
+      held_first  <= head.first;
+      held_last   <= head.last;
+    end
+    if (out_hold) held_pixels <= crop_pixels[out_lane];
+  end
+
+  // Start queue entries are marked when their frame aborts before it reaches the merger.
+  assign start_pop = merge_state == M_IDLE && merge_space && start_count != '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start_count <= '0;
+    end else begin
+      case ({frame_start_q, start_pop})
+        2'b10:   start_count <= (start_count == 2'd2) ? 2'd2 : start_count + 2'd1;
+        2'b01:   start_count <= start_count - 2'd1;
+        default: ;
+      endcase
+    end
+
+  // Abort marks are decided on the entries as they stand and follow them
+  // when the queue moves.
+  start_entry_t start_next [2];
+  logic [1:0]   start_mark;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++)
+      start_mark[e] = (abandon_receive && start_queue[e].frame == receive_frame_q)
+                      || (abandon_close && start_queue[e].frame == close_frame_q);
+
+    start_next = start_queue;
+    start_next[0].aborted = start_queue[0].aborted || start_mark[0];
+    start_next[1].aborted = start_queue[1].aborted || start_mark[1];
+    if (start_pop) start_next[0] = start_next[1];
+    if (frame_start_q) begin
+      if (start_count == 2'd0 || (start_count == 2'd1 && start_pop))
+        start_next[0] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
+      else
+        start_next[1] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
+    end
+  end
+
+  always_ff @(posedge clk)
+    start_queue <= start_next;
+
+  // MERGER OUTPUT STAGE
+  // The merger only notes what it sends, and the entry is formed in the next
+  // cycle, when the head's pixels leave their RAM. The held part cannot
+  // change in that cycle, because holding a new part never emits. The queue
+  // has room for the entry in this stage.
+  logic              out_head, out_held, out_head_first, out_head_last;
+  pix_record_t       out_mark;         // frame start or crop line
+  pix_record_t       merge_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) out_valid <= 1'b0;
+    else     out_valid <= merge_emit;
+
+  always_ff @(posedge clk) begin
+    out_crop       <= merge_state == M_SITES;
+    out_head       <= act.site || act.merge;
+    out_held       <= act.merge || act.held;
+    out_head_first <= head.first;
+    out_head_last  <= head.last;
+    out_hold       <= act.hold;
+    out_lane       <= lane[2:0];
+    out_mark.kind  <= (merge_state == M_IDLE) ? PR_FRAME_START : PR_CROP_LINE;
+    out_mark.data  <= (merge_state == M_IDLE) ? {55'd0, start_queue[0].open, start_queue[0].frame}
+                                              : {61'd0, merge_crop_line, 1'b0, merge_row};
+  end
+
+  assign out_complete = ((out_head && out_head_first) || (out_held && held_first))
+                        && ((out_head && out_head_last) || (out_held && held_last));
+
+  always_comb begin
+    merge_entry = out_mark;
+    if (out_crop) begin
+      merge_entry.kind = PR_CROP;
+      merge_entry.data = (out_head ? crop_pixels[out_lane] : '0) | (out_held ? held_pixels : '0);
+    end
+  end
+
+  // MERGER QUEUE
+  // Three entries, so the merger decides from its own registers alone and
+  // still hands over one entry a cycle while the stream takes them.
+  pix_record_t merge_queue [3];
+  logic [1:0]  merge_count;
+  logic        merge_take;
+
+  assign merge_space = 3'(merge_count) + 3'(out_valid) < 3'd3;
+  assign merge_take  = go && merge_count != '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      merge_count <= '0;
+    end else begin
+      case ({out_valid, merge_take})
+        2'b10:   merge_count <= merge_count + 2'd1;
+        2'b01:   merge_count <= merge_count - 2'd1;
+        default: ;
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    if (merge_take) begin
+      merge_queue[0] <= merge_queue[1];
+      merge_queue[1] <= merge_queue[2];
+    end
+    if (out_valid)
+      merge_queue[2'(merge_count) - 2'(merge_take)] <= merge_entry;
+  end
+
+  // Words of a frame follow its frame start, and the frame end follows
+  // everything of its frame.
+  function automatic logic started(logic [15:0] frame);
+    return $signed(merge_frame - frame) >= 0;
+  endfunction
+
+  function automatic logic crops_done(logic [15:0] frame);
+    return $signed(merge_frame - frame) > 0 || (merge_frame == frame && merge_state == M_IDLE);
+  endfunction
+
+  // ROW QUEUE
+  typedef struct packed {
+    logic [15:0]     frame;
+    logic [6:0]      row;
+    logic [GRID-1:0] bits;
+  } row_entry_t;
+
+  row_entry_t row_queue [4];
+  logic [2:0] row_write, row_read;
+  logic [1:0] row_word;
+  row_entry_t row_head;
+  logic       row_out, row_take;
+
+  wire [2:0] row_count = row_write - row_read;
+
+  assign row_head = row_queue[row_read[1:0]];
+  assign row_out  = row_count != '0 && started(row_head.frame);
+
+  always_ff @(posedge clk)
+    if (row_valid_q && row_count != 3'd4)
+      row_queue[row_write[1:0]] <= '{frame: row_frame_q, row: row_index_q, bits: row_bits_q};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      row_write <= '0;
+      row_read  <= '0;
+      row_word  <= '0;
+    end else begin
+      if (row_valid_q && row_count != 3'd4) row_write <= row_write + 3'd1;
+      if (row_take) begin
+        row_word <= row_word + 2'd1;
+        if (row_word == 2'd3) row_read <= row_read + 3'd1;
+      end
+    end
+
+  logic [127:0] row_padded;
+  logic [31:0]  row_data;
+
+  assign row_padded = {28'd0, row_head.bits};
+  assign row_data   = row_padded[32*row_word +: 32];
+
+  // RESULT QUEUE
+  typedef struct packed {
+    logic [15:0]        frame;
+    logic [3:0]         status;
+    logic               drift_valid;
+    logic [DRIFT_W-1:0] drift_x;
+    logic [DRIFT_W-1:0] drift_y;
+  } result_entry_t;
+
+  result_entry_t result_queue [4];
+  logic [2:0]    result_write, result_read;
+
+  wire [2:0]     result_count = result_write - result_read;
+  result_entry_t result_head;
+
+  assign result_head = result_queue[result_read[1:0]];
+
+  always_ff @(posedge clk)
+    if (result_valid_q && result_count != 3'd4)
+      result_queue[result_write[1:0]] <= '{frame: result_frame_q, status: result_status_q,
+                                           drift_valid: drift_valid_q, drift_x: drift_x_q, drift_y: drift_y_q};
+
+  // FRAME WORDS
+  // After each result: the zero rows, the histogram, summary words 1, 3, 5
+  // and 6, and the frame end.
+  typedef enum logic [2:0] {W_IDLE, W_ROWS, W_HIST, W_SUMMARY, W_END} word_state_e;
+
+  word_state_e   word_state;
+  result_entry_t finishing;
+  frame_info_t   finishing_info;
+  logic [6:0]    zero_row;
+  logic [1:0]    zero_word, summary_index;
+  logic [7:0]    bin;
+  logic          bin_ready, bin_read;
+  logic          word_out, word_take;
+  pix_record_t   word_entry;
+  logic [HIST_COUNT_W-1:0] bin_count, bin_count_q;
+
+  wire result_load = word_state == W_IDLE && result_count != '0 && started(result_head.frame);
+  wire row_pending = row_count != '0 && row_head.frame == finishing.frame;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      result_write <= '0;
+      result_read  <= '0;
+      word_state   <= W_IDLE;
+      bin_read     <= 1'b0;
+      bin_ready    <= 1'b0;
+    end else begin
+      if (result_valid_q && result_count != 3'd4) result_write <= result_write + 3'd1;
+      if (result_load) result_read <= result_read + 3'd1;
+
+      // The count leaves its block RAM late in the cycle, so it is registered
+      // once more and a bin takes three cycles.
+      bin_read  <= word_state == W_HIST && !word_take;
+      bin_ready <= word_state == W_HIST && !word_take && bin_read;
+
+      case (word_state)
+        W_IDLE:
+          if (result_load) begin
+            if (result_head.status == ST_ABORTED)                         word_state <= W_SUMMARY;
+            else if (!info[result_head.frame[1:0]].open
+                     && info[result_head.frame[1:0]].rows == 7'(GRID))    word_state <= W_HIST;
+            else                                                          word_state <= W_ROWS;
+          end
+        W_ROWS:
+          if (word_take && zero_word == 2'd3 && zero_row == 7'(GRID - 1)) word_state <= W_HIST;
+        W_HIST:
+          if (word_take && bin == 8'd255) word_state <= W_SUMMARY;
+        W_SUMMARY:
+          if (word_take && summary_index == 2'd3) word_state <= W_END;
+        default:
+          if (word_take) word_state <= W_IDLE;
+      endcase
+    end
+
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      finishing      <= result_head;
+      finishing_info <= info[result_head.frame[1:0]];
+      zero_row       <= info[result_head.frame[1:0]].open ? 7'd0 : info[result_head.frame[1:0]].rows;
+      zero_word      <= '0;
+      summary_index  <= '0;
+      bin            <= '0;
+    end
+
+    if (word_take)
+      case (word_state)
+        W_ROWS: begin
+          zero_word <= zero_word + 2'd1;
+          if (zero_word == 2'd3) zero_row <= zero_row + 7'd1;
+        end
+        W_HIST:    bin <= bin + 8'd1;
+        W_SUMMARY: summary_index <= summary_index + 2'd1;
+        default: ;
+      endcase
+  end
+
+  always_ff @(posedge clk)
+    bin_count_q <= bin_count;
+
+  pix_record_hist u_hist (
+    .clk          (clk),
+    .rst          (rst),
+    .hist_shift   (hist_shift_q),
+    .site_valid   (site_valid_q),
+    .site_occ     (site_occ_q),
+    .finish       (close_q),
+    .frame_abort  (site_abort_q),
+    .export_addr  (bin),
+    .export_count (bin_count)
+  );
+
+  always_comb begin
+    logic [31:0] summary;
+    logic [19:0] summary_offset;
+
+    case (summary_index)
+      2'd0: begin
+        summary        = finishing.drift_valid ? {finishing.drift_y, finishing.drift_x} : 32'd0;
+        summary_offset = SUMMARY_AT + 20'h04;
+      end
+      2'd1: begin
+        summary        = {11'd0, finishing_info.hist_shift, 1'b0, finishing_info.y0, 1'b0, finishing_info.x0};
+        summary_offset = SUMMARY_AT + 20'h0C;
+      end
+      2'd2: begin
+        summary        = {20'd0, finishing_info.head};
+        summary_offset = SUMMARY_AT + 20'h14;
+      end
+      default: begin
+        summary        = {21'd0, finishing_info.lines};
+        summary_offset = SUMMARY_AT + 20'h18;
+      end
+    endcase
+
+    word_out   = 1'b0;
+    word_entry = '0;
+    case (word_state)
+      W_ROWS: begin
+        word_out   = 1'b1;
+        word_entry = record_word(finishing.frame, OCCUPANCY_AT + {9'd0, zero_row, 4'd0} + {16'd0, zero_word, 2'd0}, '0);
+      end
+      W_HIST: begin
+        word_out   = finishing_info.open || bin_ready;
+        word_entry = record_word(finishing.frame, HISTOGRAM_AT + {10'd0, bin, 2'd0},
+                                 finishing_info.open ? 32'd0 : 32'(bin_count_q));
+      end
+      W_SUMMARY: begin
+        word_out   = 1'b1;
+        word_entry = record_word(finishing.frame, summary_offset, summary);
+      end
+      W_END: begin
+        word_out   = crops_done(finishing.frame) && !row_pending;
+        word_entry.kind = PR_FRAME_END;
+        word_entry.data = {40'd0, finishing.frame, 1'b0, finishing_info.rows, 3'd0, finishing.drift_valid,
+                           finishing.status};
+      end
+      default: ;
+    endcase
+  end
+
+  // ARBITER
+  // Crops first, because a lane FIFO that overflows loses crops, then the
+  // occupancy rows, whose queue is short, then the frame words. A word waits
+  // while the merger holds an entry, so no word overtakes its frame start and
+  // no frame end overtakes a crop.
+  wire merge_idle = merge_count == '0 && !out_valid;
+
+  assign row_take  = go && merge_idle && row_out;
+  assign word_take = go && merge_idle && !row_out && word_out;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rec_valid <= 1'b0;
+      rec_entry <= '0;
+    end else if (go) begin
+      rec_valid <= merge_count != '0 || (merge_idle && (row_out || word_out));
+      if (merge_count != '0)
+        rec_entry <= merge_queue[0];
+      else if (row_out)
+        rec_entry <= record_word(row_head.frame,
+                                 OCCUPANCY_AT + {9'd0, row_head.row, 4'd0} + {16'd0, row_word, 2'd0}, row_data);
+      else
+        rec_entry <= word_entry;
+    end
+endmodule
