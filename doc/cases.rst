@@ -24,6 +24,16 @@ hist_shift         ``HIST_SHIFT``
 photons            mean detected photons of an atom, background and read
                    noise as in ``model/fyne_model/synth.py``
 gap                TRAIN symbols before each frame (at least 86)
+skew               lag of each pair behind the bit boundary in ps, one row of
+                   16 for every frame, or one row per frame (the last row
+                   repeats), default ``12p`` for pair ``p``
+skew_walk          ``{"step", "low", "high"}``: from the single skew row,
+                   every frame adds a seeded uniform step within
+                   ``±step`` to each pair, reflected into ``[low, high]``
+jitter             peak of the uniform jitter on every data edge in ps,
+                   default 100
+record_slots       slots in the SDRAM ring, 96 or 2, default 96
+record_scenario    directed host sequence on the record, below, default none
 events             list of injected events, below
 =================  ==========================================================
 
@@ -43,8 +53,11 @@ stop_clock          frame, line, us: the forwarded clock stops at the start
                     of that line for that many microseconds, with the data
                     held, and the head then carries on with the same line
 reset               frame, line, domain: ``SOFT_RESET`` of one domain at the
-                    start of that line
-stall               frame, line, us: the controller holds stall
+                    start of that line. A tx reset may give ``list_words``
+                    instead of a line, see below
+stall               frame, line, us or ``periods`` (frame periods): the
+                    controller holds stall. Optional ``overrun``, allowed
+                    or required
 tables              frame, line, action (open, close), with optional new
                     ``target`` and threshold seed
 ==================  ========================================================
@@ -70,6 +83,277 @@ frame_NNN/drift.txt       ``drift_x drift_y valid`` in decimal
 frame_NNN/hist.hex        256 lines
 frame_NNN/moves.hex       expected link words, header to trailer 1
 frame_NNN/truth.hex       known loading, same layout as occ.hex
+frame_NNN/skew.txt        16 skews of the frame in ps
+jitter.txt                jitter in ps
+frame_NNN/overrun.hex     the OVERRUN list the frame may send instead
+overrun.txt               per stall with an overrun key: first and last case
+                          frame that may overrun, 1 when one is required
+frame_NNN/cut.txt         list words after which a tx reset fires
+frame_NNN/record.txt      ``closed`` or ``open``, then slot and sequence
+frame_NNN/header.hex      the 8 header words the host must read
+frame_NNN/summary.hex     the 8 summary words
+frame_NNN/mask.hex        the bits of ``summary.hex`` that are compared
+frame_NNN/occupancy.hex   occupancy area, ``4 rows`` words
+frame_NNN/histogram.hex   histogram area, 256 words
+frame_NNN/crops.hex       crop area, ``1,350 rows`` words
 ========================  ====================================================
 
 Frames are numbered from 0 after reset, in the order sent.
+
+Sensor head
+-----------
+
+Every pair has its own skew, which changes at the first TRAIN symbol of a
+frame, and every data edge is moved by a fresh draw from a uniform
+distribution of ``±jitter``. The forwarded clock has no jitter and its edges
+sit in the middle of the nominal bit. At 600 Mb/s a bit is 1,666.7 ps, so
+with the default 100 ps the eye, where a sample never sees the wrong bit, is
+1,466.7 ps wide. A sample within 100 ps of a nominal edge gets the wrong bit
+on part of the transitions, up to one half at the edge. With the default
+skews of 0 to 180 ps and no DELAY taps, the clock edge lies 653 to 833 ps
+after the nominal data edge, so every sample is at least 553 ps inside the
+eye.
+
+Between frames a skew may rise freely, up to 6,000 ps, and fall by less than
+a bit minus twice the jitter. A larger fall would let a new edge overtake one
+still pending, which the generator refuses.
+
+Training cases
+~~~~~~~~~~~~~~
+
+``ci_train_eye`` moves the eye of every pair by more than half a bit
+(833 ps) at each of its three frame changes:
+
+=====  ====================  ==================  ==============================
+Frame  Skews                 Move from previous  Nominal edge from the sample
+=====  ====================  ==================  ==============================
+0      ``12p``               none                653 to 833 ps before
+1      2,460 to 2,540 ps     2,280 to 2,540 ps   40 ps before to 40 ps after
+2      3,313 to 3,413 ps     853 to 883 ps       754 to 854 ps before
+3      4,186 to 4,286 ps     853 to 883 ps       19 to 119 ps after
+=====  ====================  ==================  ==============================
+
+The last column is for zero taps. Each frame puts the edges near the sample
+point of taps that suited the frame before, and frames 1 and 3 also near the
+sample point of zero taps. Against a receiver without training, frames 1 and
+3 are lost and frame 2 arrives with the frame number that frame 1 should
+have had.
+The case writes no register of the rx domain, and ``delay_untouched``
+counts, at the FT601 pins, every write that reaches a ``DELAY`` address. It
+passes only if the receiver finds the eye by itself in the 86-symbol gaps.
+
+``ci_train_walk`` walks the skews within 0 to 600 ps in steps of up to
+150 ps, which stays inside the eye at zero taps.
+
+Stalls and overrun
+------------------
+
+Without stalls the queue drains faster than any frame fills it, and every
+list must equal the model's. A stall without an ``overrun`` key is accepted
+only when all lists of the case fit the 16,384-word queue together, so its
+lists must equal the model's too.
+
+A stall with an ``overrun`` key lets a frame send the OVERRUN list (header
+status 4, no moves, trailer 0 with count, status 4 and holes 0, and its
+CRC) instead of the model's list when the frame is received or planned
+between the start of the stall and 2 ms after its end. We take 2 ms because
+a full queue drains within about 1.4 ms at the test controller's slowest
+sweep pace (2 us a sweep). Only frames with status OK and at least one move
+have an OVERRUN list. Every other list must equal the model's.
+``required`` needs at least one OVERRUN list among those frames, and the
+generator refuses it when their moves fit the queue. The descriptor FIFO
+holds 32 lists, which no stall here comes near.
+
+=====================  =========================================================
+Case                   Stalls
+=====================  =========================================================
+``ci_stall_periods``   0.5, 1.5 and 3 frame periods on 8-row frames of 174 us,
+                       about 450 words a list, so no overrun is possible and
+                       every list must equal the model's
+``full_stall_periods`` 0.5 and 1.5 periods on full frames (2,203 us, about
+                       6,800 moves a list), overrun allowed
+``full_stall_overrun`` 3 periods from line 5 of frame 1, overrun required.
+                       Lists 0, 1 and 2 hold about 20,400 moves, so the queue
+                       fills during list 2, and frame 5 must equal the model
+=====================  =========================================================
+
+Reset on the wires
+------------------
+
+A tx reset with ``list_words`` fires once the controller has taken that many
+words of the frame's list, header included. The controller then holds stall
+until the reset has been written, because the host can be busy with a record
+read for longer than the rest of the list takes. At most four more words of
+the list arrive, and the rest is still in the queue when the reset lands.
+Following the tx row of the reset table in ``spec.rst``:
+
+* the cut list is lost, and the controller must drop it without a trailer
+  (``list_cut``),
+* the next frame, open at the planner when the reset arrives, is sent as
+  ABORTED,
+* no committed list waits behind the cut one, because the generator refuses
+  any stall or other event in the two frames, so no other list is lost,
+* every later list equals the model's.
+
+The list must have at least 100 words after the cut, and the case must have
+a later frame. ``ci_tx_reset_wire`` cuts frame 1 after 40 words, in its row
+sweeps, and frame 3 after 300 words, in its column sweeps.
+
+Record readback
+---------------
+
+The testbench host reads every frame's record through the bridge as
+``record.rst`` prescribes. It reads the header, then the summary, the moves,
+the occupancy, the histogram and the crops in SDRAM reads of at most 1,024
+words, so that the register polls of the testbench get the bridge in
+between, then the header again, and accepts only two equal closed headers with
+no error flag in any response. Until the header shows the closed mark and the
+frame's sequence, it polls it every 10 us, for at most the frame time plus
+3 ms. Short cases read only what their frames wrote (``4 rows`` occupancy
+words and ``1,350 rows`` crop words).
+
+The model assigns slots and sequences as the writer does from power-up: slot
+0 and sequence 1 for the first frame, then one more for every frame that
+starts with the mem domain out of reset. A mem reset leaves the record of its
+frame open, and the writer resumes after the newest header, so the order is
+unchanged. A frame whose status is ABORTED is compared on its header,
+summary and moves. Its drift, drift valid bit, ``ROWS``, window settings, head
+frame number and lines received depend on when and how the frame was cut and
+are masked. A POISONED frame
+keeps everything but the drift, and its areas are not compared, because the
+model does not run the detector on it. A frame that started with the tables
+open is not planned and records the target registers as they were at its
+start, which depends on when the host wrote them, so its summary word 4 is
+masked.
+
+==================  =========================================================
+Check               Compares
+==================  =========================================================
+record_accept       the record of every closed frame is accepted in time
+record_header       the 8 header words with ``header.hex``
+record_summary      the summary with ``summary.hex`` under ``mask.hex``
+record_moves        the moves area with ``moves.hex``
+record_occupancy    the occupancy rows with ``occupancy.hex``
+record_histogram    the histogram with ``histogram.hex``
+record_crops        the crop area with ``crops.hex``
+record_abandoned    an abandoned record still has its open header after the
+                    next frame
+record_registers    ``RECORD_SLOT``, ``RECORD_SEQUENCE`` and
+                    ``RECORDS_CLOSED`` after the last frame
+records             every closed record accepted
+sdram               every rule of the SDRAM part table, below
+==================  =========================================================
+
+The record comparison makes the histogram and the occupancy visible from
+the pins. The occupancy probe on ``u_pix`` stays as well.
+
+SDRAM model
+~~~~~~~~~~~
+
+``sdram_model.sv`` counts an error for every breach of these rules, and any
+error fails the ``sdram`` check:
+
+* ``tRCD``, ``tRP``, ``tRAS`` (at least 6 cycles, at most 120 us),
+  ``tRC``, ``tWR``, ``tRRD``, ``tRFC`` and ``tMRD`` as in the part table of
+  ``record.rst``,
+* an access to a bank without an open row, an ACTIVE on an open bank, a
+  refresh or mode load with a bank open,
+* the power-up sequence: 200 us of NOP from the first clock, PRECHARGE ALL,
+  two AUTO REFRESH, LOAD MODE REGISTER with ``0x030`` (burst length 1,
+  sequential, CAS latency 3), before any ACTIVE,
+* refresh: from the first mode load, one refresh is owed every 1,041 cycles
+  and at most 8 may be owed. Refreshes pulled in beyond 8 do not count,
+* a WRITE within the CAS latency of a READ, because with the data masks tied
+  low the read data would still be on the bus.
+
+Read data is driven from ``tAC`` after the clock edge before the CAS latency
+edge until ``tOH`` after that edge, and between ``tOH`` and ``tAC`` of
+back-to-back reads the bus carries the inverted word, so a capture outside
+the window reads wrong data. We take ``tAC`` = 5.4 ns, ``tOH`` = 2.7 ns and
+a loop delay of 3 ns from the interface timing of ``record.rst``. The whole
+loop delay is put on the clock, commands and write data on their way to the
+parts. ``+sdram_tac_ps``, ``+sdram_toh_ps`` and ``+sdram_board_ps`` change
+them. Commands count from the first NOP, because before their first clock
+the simulated output registers hold random values, which the asynchronous
+reset holds at NOP on the device.
+
+The model also counts data cycles (READ and WRITE commands) and busy cycles
+(any command, a ``tRCD``, ``tRP`` or ``tRFC`` wait, or read data in flight)
+while the testbench holds its window open.
+
+Directed cases
+~~~~~~~~~~~~~~
+
+Each case is named after the design-review finding it covers.
+
+============================  =================================================
+Case                          Sequence and checks
+============================  =================================================
+``ci_record_r2_reopen``       R2, two-slot ring, 400 us gaps. 10 us before
+                              frame 2 the host reads slot 0's header (frame 0,
+                              sequence 1). After frame 2's first crop line it
+                              reads that crop line, the occupancy and the
+                              header, which must be frame 2's open header with
+                              sequence 3. The host must reject, and the crop
+                              line must already be frame 2's. Frame 2 is then
+                              accepted from slot 0 and compared
+``ci_record_r2_reset``        R2, two-slot ring. Once frames 0 and 1 are
+                              accepted, the host reads slot 0's header and
+                              summary, resets pix and mem together and waits
+                              for both, all before frame 2. Frame 2 is
+                              numbered 0 and must reopen slot 0 with sequence
+                              3, so the next header read rejects. Frame 2 is
+                              then accepted and compared
+``ci_record_r4_longest_read`` R4, two 800-line frames. From frame 1's first
+                              crop line the host reads 65,535 words at a time,
+                              back to back, until the frame has ended. Frame
+                              1's crops must be complete, and
+                              ``STAGING_PEAK`` is printed and must lie within
+                              the 4,608-byte staging. The frames are long so
+                              that the ``FRAME_STATUS`` polls of both frames
+                              still find their frame after a read
+``ci_record_r5_skew``         R5. Pair skews spread over 0 to 600 ps, a
+                              30 us stall, and host reads queued sixteen at a
+                              time, 64 words each, through every frame. Crops
+                              must equal the model
+``ci_record_r9_usb_reset``    R9. After frame 0 is accepted the host reads
+                              16,384 words of it, and the usb domain is reset
+                              after 1,000 have arrived. No word may arrive
+                              after the reset, and the next ``ID`` read and
+                              SDRAM read are answered correctly
+``ci_record_c4_mem_reset``    C4, 400-line frames. At frame 1 line 200 the host
+                              reads 16,384 words of slot 0 with an ``ID`` read
+                              queued behind, and the mem domain is reset after
+                              1,000 words. The response has all 16,384 words,
+                              zeros from the completed count on, error bit 4
+                              and a count of at least 1,000. The ``ID`` read
+                              behind it is answered without a flag. Frame 1's
+                              record stays open and frames 2 and 3 are
+                              recorded
+``ci_record_mem_reset``       mem reset alone at frame 1 line 40 with the
+                              host reads of ``ci_record_r5_skew`` going on. The reset event's loop of
+                              4-word SDRAM reads gives the first access after
+                              the reset (``reset_first_access``). Frame 1 is
+                              abandoned and frames 2 and 3 are recorded
+``full_record_stream``        R3, four full frames back to back, 60x60 target,
+                              fill 0.5. Besides the readback, the host reads
+                              the crops of the newest accepted record without
+                              pause. It fails below 125 MB/s from the first
+                              line of frame 0 to the end of the last frame,
+                              or on any crop difference
+============================  =================================================
+
+A SOFT_RESET write is decoded only after the response of the command ahead
+of it, so the host cannot reset a domain while an SDRAM read is being
+answered. Only a PLL A lock loss does that on the device, and it resets pix
+as well. ``ci_record_r9_usb_reset`` and ``ci_record_c4_mem_reset`` therefore
+drive the one-cycle pulse on the bridge's ``soft_reset`` output, where the
+write would have put it.
+
+The two-slot cases need a second Verilator model of the same sources built
+with ``RECORD_SLOTS_2``, which sets the writer's slot count to 2. ``make tb``
+builds both, and ``run_cases.py`` picks the model by ``record_slots``.
+``full_record_stream`` writes ``build/tb/full/full_record_stream.record.txt``
+with the SDRAM cycles, data and busy cycles, efficiency, host words and
+MB/s, the crop bytes compared for each frame and ``STAGING_PEAK``.
+``TB_RECORD=0`` skips the readback for work on other units.

@@ -23,7 +23,16 @@ TB_RTL := rtl/common/fyne_pkg.sv \
           $(filter-out rtl/common/fyne_pkg.sv,$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 TB_PRIMS := $(sort $(wildcard sim/ecp5/*.v))
 TB_SRC := $(TB_RTL) tb/top/tb_pkg.sv tb/top/sensor_head.sv tb/top/ft601_host.sv \
-          tb/top/move_controller.sv tb/top/sdram_model.sv tb/top/tb_top.sv
+          tb/top/move_controller.sv tb/top/sdram_model.sv tb/top/record_check.sv tb/top/tb_top.sv
+
+# The two-slot ring is a second model of the same sources, for the cases
+# whose definition sets record_slots to 2.
+TB_OBJ_SLOTS2 := $(TB_DIR)/obj_slots2
+TB_BIN_SLOTS2 := $(TB_OBJ_SLOTS2)/Vtb_top
+TB_RECORD     ?= 1
+TB_SLOTS2_CASES := $(basename $(notdir $(shell grep -l '"record_slots": *2' tests/cases/*.json 2>/dev/null)))
+TB_BINS        = $(TB_BIN) $(if $(filter $(TB_SLOTS2_CASES),$(TB_CASES)),$(TB_BIN_SLOTS2))
+TB_RUN_FLAGS   = --bin-slots2 $(TB_BIN_SLOTS2) $(if $(filter 0,$(TB_RECORD)),--no-record)
 
 .PHONY: tools tb tb-build tb-full tb-coverage ci ci-checks ci-selftest planted planted-draw print-ci-checks
 
@@ -43,7 +52,10 @@ lint:
 	bash scripts/lint.sh
 
 # TESTBENCH
-tb-build: $(TB_BIN)
+# The second model is built only for a case list that needs it, side by side
+# with the first, so it costs little time.
+tb-build:
+	@$(MAKE) --no-print-directory -j2 $(TB_BINS)
 
 $(TB_BIN): $(TB_SRC) $(TB_PRIMS) tb/lint.vlt tb/tb.mk
 	@mkdir -p $(TB_OBJ)
@@ -52,13 +64,20 @@ $(TB_BIN): $(TB_SRC) $(TB_PRIMS) tb/lint.vlt tb/tb.mk
 	  -CFLAGS -O1 tb/lint.vlt $(TB_SRC) $(TB_PRIMS) > $(TB_DIR)/build.log 2>&1 \
 	  || { tail -40 $(TB_DIR)/build.log; exit 1; }
 
-tb: $(TB_BIN)
+$(TB_BIN_SLOTS2): $(TB_SRC) $(TB_PRIMS) tb/lint.vlt tb/tb.mk
+	@mkdir -p $(TB_OBJ_SLOTS2)
+	$(VERILATOR) --binary --timing --timescale 1ps/1fs -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_top -Mdir $(TB_OBJ_SLOTS2) -O2 --x-assign unique --x-initial unique \
+	  -DRECORD_SLOTS_2 -CFLAGS -O1 tb/lint.vlt $(TB_SRC) $(TB_PRIMS) > $(TB_DIR)/build_slots2.log 2>&1 \
+	  || { tail -40 $(TB_DIR)/build_slots2.log; exit 1; }
+
+tb: tb-build
 	$(PYTHON) tb/top/run_cases.py --bin $(TB_BIN) --cases $(CASE_DIR) --out $(TB_DIR)/runs \
-	  --timeout $(TB_TIMEOUT) $(TB_PLUSFLAGS) $(TB_CASES)
+	  --timeout $(TB_TIMEOUT) $(TB_RUN_FLAGS) $(TB_PLUSFLAGS) $(TB_CASES)
 
 tb-full: $(TB_BIN)
 	$(PYTHON) tb/top/run_cases.py --bin $(TB_BIN) --cases $(CASE_DIR) --out $(TB_DIR)/full \
-	  --timeout 14400 --latency $(TB_PLUSFLAGS) $(TB_FULL_CASES)
+	  --timeout 14400 --latency $(TB_RUN_FLAGS) $(TB_PLUSFLAGS) $(TB_FULL_CASES)
 
 # LINE COVERAGE
 TB_COV_OBJ := $(TB_DIR)/coverage_obj

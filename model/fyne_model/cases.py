@@ -7,7 +7,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from . import detector, link, planner, synth
+from . import detector, link, planner, record, synth
 from .replay import replay
 
 GRID = 100
@@ -15,6 +15,8 @@ LINE_MAX = 2048
 LINE_US = 1.72
 TX_CLEAR_US = 600.0
 QUEUE_WORDS = 16384
+SYMBOL_US = 0.02
+BIT_PS = 1666.6667
 DOMAINS = ("rx", "pix", "plan", "tx", "mem", "usb")
 ABORTING_DOMAINS = ("rx", "pix", "plan", "tx")
 
@@ -36,6 +38,11 @@ DEFAULTS = {
     "gap": 86,
     "loading": [],
     "exact_detection": False,
+    "skew": None,
+    "skew_walk": None,
+    "jitter": 100.0,
+    "record_slots": 96,
+    "record_scenario": "",
     "events": [],
 }
 
@@ -67,6 +74,7 @@ def complete(definition):
         raise CaseError("gap must be at least 86 TRAIN symbols")
     if not 0 <= case["hist_shift"] <= 26:
         raise CaseError("hist_shift must lie in 0..26")
+    head_skews(case)
     for event in case["events"]:
         check_event(event, case)
     return case
@@ -74,6 +82,11 @@ def complete(definition):
 
 def check_event(event, case):
     kind = event.get("type")
+    if kind == "reset" and "list_words" in event:
+        check_list_reset(event, case)
+        return
+    if kind == "stall":
+        check_stall(event, case)
     frame, line = event.get("frame"), event.get("line")
     if not (isinstance(frame, int) and 0 <= frame < case["frames"]):
         raise CaseError(f"event {event} names no frame of the case")
@@ -155,6 +168,9 @@ def frame_outcomes(case):
     outcomes = []
 
     for f in range(case["frames"]):
+        if f in record.pix_resets_before(case):
+            counter = 0
+            open_request = False
 
         # frame start latches the tables state and the target
         started_open = open_request
@@ -163,9 +179,12 @@ def frame_outcomes(case):
         outcome = FrameOutcome(number=counter, target=target, thresholds_from=thresholds_from)
         counter = (counter + 1) & 0xFFFF
 
-        aborted = poisoned = False
+        aborted = cut_before(case, f)
+        poisoned = False
         for index, event in by_frame[f]:
             kind = event["type"]
+            if "list_words" in event:
+                continue
             if kind == "tables":
                 if event["action"] == "open":
                     open_request = True
@@ -203,12 +222,161 @@ def frame_outcomes(case):
 
 def check_queue(case, lists):
     # Without stalls the queue drains faster than any frame fills it. With
-    # stalls we only accept cases whose lists all fit the queue together.
-    stalls = [e for e in case["events"] if e["type"] == "stall"]
+    # stalls we only accept cases whose lists all fit the queue together,
+    # unless every stall names the frames that may overrun.
+    stalls = [e for e in case["events"] if e["type"] == "stall" and "overrun" not in e]
     total = sum(len(words) for words in lists)
     if stalls and total > QUEUE_WORDS:
         raise CaseError(f"{total} list words with stalls may overrun the queue,"
                         " which the model does not predict")
+
+
+# HEAD
+# Every pair has its own skew, a lag behind the common bit boundary, which
+# may change from frame to frame. A skew may fall by less than a bit minus
+# twice the jitter between frames, or the head would reorder two edges.
+
+SKEW_MAX_PS = 6000.0
+
+
+def head_skews(case):
+    jitter = case["jitter"]
+    if not 0 <= jitter <= BIT_PS / 4:
+        raise CaseError("jitter must lie in 0 to a quarter bit")
+    frames, pairs = case["frames"], link.PAIRS
+    table = case["skew"]
+    if table is None:
+        table = [[12.0 * p for p in range(pairs)]]
+    elif table and not isinstance(table[0], list):
+        table = [table]
+    if not table:
+        raise CaseError("skew needs at least one row")
+    for row in table:
+        if len(row) != pairs or not all(0 <= s <= SKEW_MAX_PS for s in row):
+            raise CaseError(f"skew rows need {pairs} values in 0..{SKEW_MAX_PS:.0f} ps")
+    skews = np.array([table[min(f, len(table) - 1)] for f in range(frames)], dtype=float)
+
+    walk = case["skew_walk"]
+    if walk is not None:
+        step, low, high = (float(walk.get(key, -1)) for key in ("step", "low", "high"))
+        if not (len(table) == 1 and step > 0 and 0 <= low < high <= SKEW_MAX_PS):
+            raise CaseError("skew_walk needs step, low and high, and one skew row")
+        if not ((skews[0] >= low) & (skews[0] <= high)).all():
+            raise CaseError("the skews must start inside the walk's bounds")
+        rng = np.random.default_rng([case["seed"], 7])
+        for f in range(1, frames):
+            moved = skews[f - 1] + rng.uniform(-step, step, pairs)
+            moved = np.where(moved < low, 2 * low - moved, moved)
+            skews[f] = np.where(moved > high, 2 * high - moved, moved)
+
+    drop = (skews[:-1] - skews[1:]).max(initial=0.0)
+    if drop >= BIT_PS - 2 * jitter:
+        raise CaseError(f"a skew falls by {drop:.0f} ps between frames")
+    return skews
+
+
+def write_head(case, folder):
+    with open(os.path.join(folder, "jitter.txt"), "w") as handle:
+        handle.write(f"{case['jitter']:.1f}\n")
+    for f, row in enumerate(head_skews(case)):
+        frame_folder = os.path.join(folder, f"frame_{f:03d}")
+        with open(os.path.join(frame_folder, "skew.txt"), "w") as handle:
+            handle.write("".join(f"{s:.1f}\n" for s in row))
+
+
+# STALL OVERRUN
+# A stall may give a duration in frame periods. One with an overrun key lets
+# the lists written while it is held, or while the queue drains after it, be
+# sent as OVERRUN instead. A full queue drains within DRAIN_US at the test
+# controller's slowest sweep pace.
+
+DRAIN_US = 2000.0
+
+
+def frame_period_us(case):
+    return case["lines"] * LINE_US + case["gap"] * SYMBOL_US
+
+
+def check_stall(event, case):
+    if "periods" in event:
+        if not event["periods"] > 0:
+            raise CaseError(f"event {event} needs a positive number of periods")
+        event["us"] = round(event["periods"] * frame_period_us(case), 1)
+    if event.get("overrun", "allowed") not in ("allowed", "required"):
+        raise CaseError(f"event {event}: overrun is allowed or required")
+
+
+def overrun_windows(case):
+    period = frame_period_us(case)
+    windows = []
+    for event in case["events"]:
+        if event["type"] != "stall" or "overrun" not in event:
+            continue
+        start = event["frame"] * period + case["gap"] * SYMBOL_US + event["line"] * LINE_US
+        end = start + event["us"] + DRAIN_US
+        frames = [f for f in range(case["frames"])
+                  if f * period < end and (f + 1) * period + TX_CLEAR_US > start]
+        windows.append((frames[0], frames[-1], event["overrun"] == "required"))
+    return windows
+
+
+def write_overrun(case, folder, outcomes, lists):
+    windows = overrun_windows(case)
+    if not windows:
+        return
+    for first, last, required in windows:
+        words = sum(len(lists[f]) - 3 for f in range(first, last + 1))
+        if required and words <= QUEUE_WORDS:
+            raise CaseError(f"frames {first} to {last} hold {words} moves, which cannot"
+                            " overrun the queue")
+        for f in range(first, last + 1):
+            if outcomes[f].status == planner.STATUS_OK and len(lists[f]) > 3:
+                write_lines(os.path.join(folder, f"frame_{f:03d}", "overrun.hex"),
+                            planner.list_words(outcomes[f].number, planner.STATUS_OVERRUN,
+                                               None), 8)
+    with open(os.path.join(folder, "overrun.txt"), "w") as handle:
+        handle.write("".join(f"{first} {last} {int(required)}\n"
+                             for first, last, required in windows))
+
+
+# RESET ON THE WIRES
+# A tx reset given by list_words fires once the controller has taken that
+# many words of the frame's list. The cut list is lost, and the next frame,
+# which the planner has open by then, is ABORTED. No stall or other event may
+# touch the two frames, so no committed list waits behind the cut one.
+
+CUT_MARGIN = 100
+
+
+def check_list_reset(event, case):
+    frame, words = event.get("frame"), event.get("list_words")
+    if event.get("domain") != "tx":
+        raise CaseError(f"event {event}: only a tx reset can fire on list words")
+    if not (isinstance(frame, int) and 0 <= frame < case["frames"] - 1):
+        raise CaseError(f"event {event} needs a frame with a later frame")
+    if not (isinstance(words, int) and words >= 1):
+        raise CaseError(f"event {event} needs list_words of at least 1")
+    event["line"] = -1
+    for other in case["events"]:
+        if (other is not event and other.get("type") != "tables"
+                and other.get("frame") in (frame, frame + 1)):
+            raise CaseError(f"event {other} falls on the frames of {event}")
+
+
+def cut_before(case, f):
+    return any(event["type"] == "reset" and "list_words" in event and event["frame"] == f - 1
+               for event in case["events"])
+
+
+def write_cuts(case, folder, lists):
+    for event in case["events"]:
+        if event["type"] != "reset" or "list_words" not in event:
+            continue
+        f, words = event["frame"], event["list_words"]
+        if words + CUT_MARGIN > len(lists[f]):
+            raise CaseError(f"frame {f} sends {len(lists[f])} words, too few to cut after {words}")
+        with open(os.path.join(folder, f"frame_{f:03d}", "cut.txt"), "w") as handle:
+            handle.write(f"{words}\n")
 
 
 # OUTPUT
@@ -223,6 +391,65 @@ def write_bits(path, occ):
         for row in occ:
             value = sum(1 << int(j) for j in np.flatnonzero(row))
             handle.write(f"{value:025x}\n")
+
+
+# RECORD
+# The expected record of each frame, as the host reads it: the header with
+# its slot and sequence, the summary with a mask of the bits that depend on
+# timing, and the areas that the frame writes. Areas a frame does not write
+# have no file.
+def record_positions(case):
+    if case["record_slots"] not in (2, record.SLOTS):
+        raise CaseError("record_slots must be 2 or 96")
+    if case["record_scenario"] not in record.SCENARIOS:
+        raise CaseError(f"record_scenario must be one of {sorted(record.SCENARIOS)}")
+    return record.ring_positions([True] * case["frames"], case["record_slots"])
+
+
+def write_record(folder, case, f, outcome, position, frame, words, plan, detection):
+    slot, sequence = position
+    status = outcome.status
+    abandoned = f in record.abandoned_frames(case)
+    mark = record.MARK_OPEN if abandoned else record.MARK_CLOSED
+    rows = case["rows"]
+
+    drift_x = drift_y = drift_valid = 0
+    if detection is not None:
+        drift_x, drift_y, drift_valid = detection[2]
+    mask = record.SUMMARY_FULL_MASK
+    if status == planner.STATUS_ABORTED:
+        mask = record.SUMMARY_ABORTED_MASK
+    elif status == planner.STATUS_POISONED:
+        mask = record.SUMMARY_POISONED_MASK
+    elif status == planner.STATUS_TABLES_OPEN:
+        mask = record.SUMMARY_TABLES_OPEN_MASK
+    moves = len(words) - 3
+    holes = plan.holes if plan is not None else 0
+    summary = record.summary(status, drift_valid, rows, outcome.number, drift_x, drift_y, moves,
+                             holes, case["x0"], case["y0"], case["hist_shift"], outcome.target,
+                             f & 0xFFF, case["lines"])
+
+    with open(os.path.join(folder, "record.txt"), "w") as handle:
+        handle.write(f"{'open' if abandoned else 'closed'} {slot} {sequence}\n")
+    write_lines(os.path.join(folder, "header.hex"),
+                record.header(outcome.number, slot, sequence, mark), 8)
+    write_lines(os.path.join(folder, "summary.hex"), summary, 8)
+    write_lines(os.path.join(folder, "mask.hex"), mask, 8)
+
+    # areas of a frame that ran to its end
+    if status in (planner.STATUS_ABORTED, planner.STATUS_POISONED):
+        return
+    if detection is not None:
+        occ, sums, _ = detection
+        hist = detector.histogram(sums, case["hist_shift"])
+    else:
+        occ = np.zeros((rows, GRID), dtype=bool)
+        hist = np.zeros(detector.HIST_BINS, dtype=np.int64)
+    occ_words = record.words_of(record.occupancy_bytes(occ))[:4 * rows]
+    write_lines(os.path.join(folder, "occupancy.hex"), occ_words, 8)
+    write_lines(os.path.join(folder, "histogram.hex"), hist, 8)
+    crop_words = record.words_of(detector.crops(frame, case["x0"], case["y0"], rows))
+    write_lines(os.path.join(folder, "crops.hex"), crop_words, 8)
 
 
 def generate(definition, out_root, verbose=True):
@@ -259,6 +486,7 @@ def generate(definition, out_root, verbose=True):
 
     # FRAMES
     outcomes = frame_outcomes(case)
+    positions = record_positions(case)
     lists = []
     summary = []
     for f, outcome in enumerate(outcomes):
@@ -298,11 +526,16 @@ def generate(definition, out_root, verbose=True):
 
         words = planner.list_words(outcome.number, status, plan)
         write_lines(os.path.join(frame_folder, "moves.hex"), words, 8)
+        write_record(frame_folder, case, f, outcome, positions[f], frame, words, plan,
+                     (occ, So, (dx, dy, valid)) if outcome.detected else None)
         lists.append(words)
         summary.append((f, outcome.number, status, len(words) - 3,
                         plan.holes if plan else 0, errors))
 
     check_queue(case, lists)
+    write_head(case, folder)
+    write_overrun(case, folder, outcomes, lists)
+    write_cuts(case, folder, lists)
     if verbose:
         for f, number, status, moves, holes, errors in summary:
             print(f"{case['name']} frame {f}: number {number} status {status}"

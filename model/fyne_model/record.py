@@ -48,3 +48,99 @@ def record_bytes(occ, hist, words, crop_data, header=b"", summary=b""):
     place(slot, MOVES_AT, words_bytes(words), MOVES_BYTES)
     place(slot, CROPS_AT, crop_data, CROPS_BYTES)
     return bytes(slot)
+
+
+# HEADER AND SUMMARY
+MARK_OPEN = 0x4F50454E
+MARK_CLOSED = 0x434C5344
+WORDS = 8
+
+
+def header(frame, slot, sequence, mark=MARK_CLOSED):
+    return [mark & 0xFFFFFFFF, (frame & 0xFFFF) | (slot & 0x7F) << 16,
+            sequence & 0xFFFFFFFF, 0, 0, 0, 0, 0]
+
+
+def target_word(target):
+    r0, c0, height, width = target
+    return (r0 & 0x7F) | (c0 & 0x7F) << 8 | (height & 0x3F) << 16 | (width & 0x3F) << 24
+
+
+def summary(status, drift_valid, rows, frame, drift_x, drift_y, moves, holes, x0, y0,
+            hist_shift, target, head_frame, lines):
+    return [
+        (status & 0xF) | (int(drift_valid) & 1) << 4 | (rows & 0x7F) << 8 | (frame & 0xFFFF) << 16,
+        (drift_x & 0xFFFF) | (drift_y & 0xFFFF) << 16,
+        (moves & 0x1FFF) | (holes & 0xFFF) << 16,
+        (x0 & 0x7F) | (y0 & 0x7F) << 8 | (hist_shift & 0x1F) << 16,
+        target_word(target),
+        head_frame & 0xFFF,
+        lines & 0x7FF,
+        0,
+    ]
+
+
+# Bits of the summary that depend on when a frame was cut short. An aborted
+# frame keeps its status, frame, counts and target. A pix reset closes the pix
+# side with ROWS 0 and may leave words 1, 3, 5 and 6 unwritten.
+SUMMARY_ABORTED_MASK = [0xFFFF000F, 0x00000000, 0xFFFFFFFF, 0x00000000, 0xFFFFFFFF,
+                        0x00000000, 0x00000000, 0xFFFFFFFF]
+SUMMARY_POISONED_MASK = [0xFFFF7F0F, 0x00000000, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF,
+                         0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF]
+SUMMARY_FULL_MASK = [0xFFFFFFFF] * WORDS
+
+# A frame that starts with the tables open is not planned, and its summary
+# holds the target registers as they were at its start, which depends on when
+# the host wrote them during the open window.
+SUMMARY_TABLES_OPEN_MASK = [0xFFFFFFFF] * 4 + [0x00000000] + [0xFFFFFFFF] * 3
+
+
+# RING
+# Every frame that starts while the mem domain is out of reset takes the next
+# slot and the next sequence, starting at slot 0 and sequence 1. A mem reset
+# leaves the abandoned record open, and the writer resumes after the newest
+# header, so it does not change the order.
+def ring_positions(recorded, slots=SLOTS):
+    positions = []
+    sequence = 0
+    for taken in recorded:
+        if not taken:
+            positions.append(None)
+            continue
+        sequence += 1
+        positions.append(((sequence - 1) % slots, sequence))
+    return positions
+
+
+def words_of(data):
+    data = bytes(data)
+    if len(data) % 4:
+        data += bytes(4 - len(data) % 4)
+    return np.frombuffer(data, dtype="<u4").astype(np.int64).tolist()
+
+
+# DIRECTED SCENARIOS
+# A scenario is a host sequence that the testbench runs against the record.
+# Two of them reset domains at times that no case event can name.
+SCENARIOS = {
+    "": "none",
+    "reopen": "host reads slot 0 while frame 2 reopens it",
+    "reset_between": "pix and mem reset between two host reads, before frame 2",
+    "longest_read": "65,535-word reads from the first crop line of frame 1",
+    "host_load": "host reads in 64-word steps through every frame",
+    "usb_reset_read": "usb reset during a read of frame 0's record",
+    "mem_reset_read": "mem reset 1,000 words into a 16,384-word read, in frame 1",
+    "stream": "host reads every record flat out",
+}
+
+
+def pix_resets_before(case):
+    return {2} if case.get("record_scenario") == "reset_between" else set()
+
+
+def abandoned_frames(case):
+    frames = {event["frame"] for event in case.get("events", [])
+              if event["type"] == "reset" and event.get("domain") == "mem"}
+    if case.get("record_scenario") == "mem_reset_read":
+        frames.add(1)
+    return frames

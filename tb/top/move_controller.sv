@@ -15,7 +15,10 @@ module move_controller (
   real long_stall_us = 0.0;       // one long random stall, 0 for none
 
   // EXPECTED LISTS
+  // A stalled frame may send its OVERRUN list instead of the model's list,
+  // and a list cut by a reset on the wires is expected as an empty entry.
   logic [31:0] expected [$][$];
+  logic [31:0] overrun_list [$][$];  // per case frame, empty when not allowed
   int          expected_frame [$];
   int          next_expected = 0;
 
@@ -28,6 +31,9 @@ module move_controller (
   int skid_level_max = 0;
   realtime list_time [$];         // header arrival, per received list
   int      list_frame [$];
+  int      overrun_frames [$];    // case frames that came as OVERRUN
+  int      cut_frames [$];        // header frames of lists dropped without a trailer
+  event    word_taken;            // after every list word
 
   // DESERIALIZER
   logic [15:0] shift0 = '0;
@@ -99,9 +105,12 @@ module move_controller (
     int    frame = words[0][15:0];
     int    found = -1;
     string where;
+    logic [31:0] reference [$];
 
     for (int n = next_expected; n < expected.size(); n++)
-      if (expected[n].size() != 0 && expected[n][0] == words[0]) begin
+      if (expected[n].size() != 0 && expected[n][0] == words[0]
+          || n < overrun_list.size() && overrun_list[n].size() != 0
+             && overrun_list[n][0] == words[0]) begin
         found = n;
         break;
       end
@@ -116,13 +125,20 @@ module move_controller (
                                expected_frame[n]));
     next_expected = found + 1;
 
+    if (expected[found].size() == 0 || expected[found][0] != words[0]) begin
+      reference = overrun_list[found];
+      overrun_frames.push_back(expected_frame[found]);
+    end else begin
+      reference = expected[found];
+    end
+
     where = "";
-    if (words.size() != expected[found].size())
-      where = $sformatf("length %0d, expected %0d", words.size(), expected[found].size());
+    if (words.size() != reference.size())
+      where = $sformatf("length %0d, expected %0d", words.size(), reference.size());
     foreach (words[n]) begin
-      if (n >= expected[found].size()) break;
-      if (words[n] != expected[found][n]) begin
-        where = $sformatf("word %0d is %08x, expected %08x", n, words[n], expected[found][n]);
+      if (n >= reference.size()) break;
+      if (words[n] != reference[n]) begin
+        where = $sformatf("word %0d is %08x, expected %08x", n, words[n], reference[n]);
         break;
       end
     end
@@ -176,6 +192,7 @@ module move_controller (
       2'b01: begin
         if (list_open) begin
           lists_cut++;
+          cut_frames.push_back(current[0][15:0]);
           $display("controller: list of frame %0d dropped without a trailer", current[0][15:0]);
         end
         current.delete();
@@ -183,6 +200,7 @@ module move_controller (
         list_open = 1'b1;
         list_time.push_back($realtime);
         list_frame.push_back(word[15:0]);
+        -> word_taken;
       end
       2'b10, 2'b11: begin
         if (!list_open) begin
@@ -194,13 +212,17 @@ module move_controller (
           list_open = 1'b0;
           close_list();
         end
+        -> word_taken;
       end
       default: begin
         fail("link_word", $sformatf("word %08x is neither idle nor a list word", word));
         realignments++;
         phase = -1;
         idle_seen = 0;
-        if (list_open) lists_cut++;
+        if (list_open) begin
+          lists_cut++;
+          cut_frames.push_back(current[0][15:0]);
+        end
         list_open = 1'b0;
       end
     endcase

@@ -44,7 +44,28 @@ def frame_time(case, scale):
 def time_limit(case, scale):
     held_us = sum(event.get("us", 0.0) for event in case["events"])
     return (SETUP_US + SETUP_ROW_US * case["rows"]
-            + case["frames"] * (frame_time(case, scale) + PLAN_MARGIN_US) + held_us)
+            + case["frames"] * (frame_time(case, scale) + PLAN_MARGIN_US) + held_us
+            + record_time(case))
+
+
+# The host reads each record once it is closed, and the last one after the
+# last list, at about 10 us per 1,000 words. The longest read holds the
+# bridge for two reads of 65,535 words.
+RECORD_US = 3000.0
+RECORD_WORDS_US = 0.012
+
+
+def record_time(case):
+    words = case["rows"] * (1350 + 4) + 256 + 7203 + 16
+    extra = 2 * 65535 * RECORD_WORDS_US if case.get("record_scenario") == "longest_read" else 0.0
+    return RECORD_US + case["frames"] * words * RECORD_WORDS_US + extra
+
+
+def record_plusargs(case, out, name):
+    return [f"+record_slots={case.get('record_slots', 96)}",
+            f"+record_scenario={case.get('record_scenario', '')}",
+            f"+gap={case['gap']}",
+            f"+record_report={(out / (name + '.record.txt')).resolve()}"]
 
 
 # A listed miss is a check that is known to fail, with its reason in the
@@ -62,7 +83,8 @@ def known_misses(path):
     return misses
 
 
-def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed=()):
+def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed=(),
+             binary_slots2=None, record=True):
     case_dir = (cases / name).resolve()
     log_path = out / f"{name}.log"
     definition = case_dir / "case.json"
@@ -71,6 +93,11 @@ def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed
         return name, False, f"no generated case in {case_dir}"
 
     case = json.loads(definition.read_text())
+    if case.get("record_slots", 96) == 2:
+        if binary_slots2 is None or not binary_slots2.is_file():
+            log_path.write_text(f"no two-slot testbench model at {binary_slots2}\n")
+            return name, False, "the case needs the two-slot model, which is not built"
+        binary = binary_slots2
     events_path = out / f"{name}.events"
     events_path.write_text("".join(line + "\n" for line in event_lines(case, case_dir)))
 
@@ -83,6 +110,9 @@ def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed
                f"+timeout_us={time_limit(case, scale):.0f}",
                f"+frame_us={frame_time(case, scale):.0f}",
                f"+verilator+seed+{case['seed'] + 1}"]
+    command += record_plusargs(case, out, name)
+    if not record:
+        command.append("+no_record")
     if latency:
         command.append("+latency")
     if coverage:
@@ -130,6 +160,10 @@ def main():
     parser.add_argument("--latency", action="store_true")
     parser.add_argument("--coverage", action="store_true")
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--bin-slots2", type=Path, default=None,
+                        help="model built with RECORD_SLOTS_2, for record_slots 2")
+    parser.add_argument("--no-record", action="store_true",
+                        help="skip the record readback, for work on other units")
     parser.add_argument("--misses", type=Path,
                         default=Path(__file__).resolve().parent / "known_misses.txt")
     parser.add_argument("names", nargs="*")
@@ -148,7 +182,8 @@ def main():
         results = list(pool.map(
             lambda name: run_case(args.bin, args.cases, args.out, name, args.timeout,
                                   args.latency, args.coverage, args.plusarg,
-                                  misses.get(name, ())), args.names))
+                                  misses.get(name, ()), args.bin_slots2,
+                                  not args.no_record), args.names))
 
     failed = 0
     for name, passed, detail in results:

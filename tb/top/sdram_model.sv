@@ -9,134 +9,369 @@ module sdram_model (
   input  wire        sdram_we_n,
   inout  wire [31:0] sdram_dq
 );
-  import tb_pkg::*;
+  // PART FIGURES
+  // Cycles at 133.33 MHz. The data window is not in the part table: tAC and
+  // tOH are typical of 133 MHz parts at CAS latency 3 and can be overridden.
+  localparam int T_RCD = 3;
+  localparam int T_RP = 3;
+  localparam int T_RAS = 6;
+  localparam int T_RAS_MAX = 16000;           // 120 us
+  localparam int T_RC = 9;
+  localparam int T_WR = 2;                    // last write data to precharge
+  localparam int T_RFC = 9;
+  localparam int T_MRD = 2;
+  localparam int T_RRD = 2;
+  localparam int CAS_LATENCY = 3;
+  localparam int REFRESH_INTERVAL = 1041;
+  localparam int REFRESH_POSTPONE_MAX = 8;
+  localparam realtime POWER_UP = 200.0e6;     // 200 us of NOP first
+  localparam realtime HOLD = 300.0;           // inputs sampled this long before the edge
 
-  localparam realtime HOLD = 300.0;          // input hold before the edge is sampled
-  localparam realtime ACCESS = 2000.0;       // clock to data out
-  localparam realtime REFRESH_LIMIT = 15.6e6; // longest gap between refreshes, 2 x tREFI
+  realtime access_time = 5400.0;              // tAC, clock to data valid
+  realtime output_hold = 2700.0;              // tOH, data held after the next edge
+  realtime board_delay = 3000.0;              // loop delay, pins to parts and back
 
-  // INPUT HOLD
-  // The device samples what was on the pins just before the clock edge, so
-  // the inputs are seen through a short delay.
-  wire [12:0] a_held;
-  wire [1:0]  ba_held;
-  wire [2:0]  command_held;
-  wire [31:0] dq_held;
+  initial begin
+    if (!$value$plusargs("sdram_tac_ps=%f", access_time)) access_time = 5400.0;
+    if (!$value$plusargs("sdram_toh_ps=%f", output_hold)) output_hold = 2700.0;
+    if (!$value$plusargs("sdram_board_ps=%f", board_delay)) board_delay = 3000.0;
+  end
 
-  assign #(HOLD) a_held = sdram_a;
-  assign #(HOLD) ba_held = sdram_ba;
-  assign #(HOLD) command_held = {sdram_ras_n, sdram_cas_n, sdram_we_n};
-  assign #(HOLD) dq_held = sdram_dq;
+  // BOARD AND INPUT HOLD
+  // The whole loop delay is put on the way in, so the clock, the commands and
+  // the write data reach the parts together, and read data returns at once.
+  // Inputs are seen a hold time late, so each edge samples what was on the
+  // pins just before it.
+  logic        clock_seen = 1'b0;
+  logic [12:0] a_held = '0;
+  logic [1:0]  ba_held = '0;
+  logic [2:0]  command_held = 3'b111;
+  logic [31:0] dq_held = '0;
+
+  always @(sdram_clk) clock_seen <= #(board_delay) sdram_clk;
+  always @(sdram_a) a_held <= #(board_delay + HOLD) sdram_a;
+  always @(sdram_ba) ba_held <= #(board_delay + HOLD) sdram_ba;
+  always @(sdram_ras_n or sdram_cas_n or sdram_we_n)
+    command_held <= #(board_delay + HOLD) {sdram_ras_n, sdram_cas_n, sdram_we_n};
+  always @(sdram_dq) dq_held <= #(board_delay + HOLD) sdram_dq;
+
+  localparam logic [2:0] CMD_MODE      = 3'b000;
+  localparam logic [2:0] CMD_REFRESH   = 3'b001;
+  localparam logic [2:0] CMD_PRECHARGE = 3'b010;
+  localparam logic [2:0] CMD_ACTIVE    = 3'b011;
+  localparam logic [2:0] CMD_WRITE     = 3'b100;
+  localparam logic [2:0] CMD_READ      = 3'b101;
+  localparam logic [2:0] CMD_TERMINATE = 3'b110;
+  localparam logic [2:0] CMD_NOP       = 3'b111;
 
   // STATE
-  logic [31:0] memory [logic [23:0]];       // {bank, row[12:0], column[8:0]}
+  logic [31:0] memory [logic [23:0]];         // {bank, row, column}
   bit          row_open [4];
   logic [12:0] open_row [4];
-  int          cas_latency = 3;
-  int          burst_length = 1;
+  longint      activated_at [4];
+  longint      precharged_at [4];
+  longint      written_at [4];
+  longint      activate_any_at = -1000;
+  longint      precharge_command_at = -1000;
+  longint      refresh_at = -1000;
+  longint      mode_at = -1000;
+  longint      read_at = -1000;
+  longint      edge_count = 0;
+  realtime     first_edge_time = -1.0;
+
+  typedef enum int { INIT_POWER, INIT_PRECHARGED, INIT_DONE } init_e;
+  init_e       init_state = INIT_POWER;
+  int          init_refreshes = 0;
   bit          mode_set = 1'b0;
+  int          cas_latency = CAS_LATENCY;
 
-  typedef struct { logic [1:0] bank; logic [8:0] column; int left; bit write; } burst_t;
-  burst_t burst = '{bank: 0, column: 0, left: 0, write: 0};
-  logic [31:0] read_pipe [$];
-  int          read_due [$];
-  longint unsigned edge_count = 0;
+  // refresh debt: intervals owed, at most 8 pulled in
+  bit          refresh_running = 1'b0;
+  int          refresh_phase = 0;
+  int          refresh_debt = 0;
+  int          refresh_debt_max = 0;
 
+  logic [31:0] read_data [$];
+  longint      read_due [$];
+  logic [31:0] dq_out = '0;
+  bit          dq_drive = 1'b0;
+
+  assign sdram_dq = dq_drive ? dq_out : 32'bz;
+
+  initial
+    for (int b = 0; b < 4; b++) begin
+      activated_at[b] = -1000;
+      precharged_at[b] = -1000;
+      written_at[b] = -1000;
+    end
+
+  // COUNTERS
   int errors = 0;
   int reads = 0;
   int writes = 0;
   int refreshes = 0;
-  realtime last_refresh = 0;
-  realtime refresh_gap_max = 0;
+  int activates = 0;
+  longint refresh_gap_max = 0;
 
-  logic [31:0] dq_out;
-  bit          dq_drive = 1'b0;
-  assign sdram_dq = dq_drive ? dq_out : 32'bz;
+  // Efficiency is taken over a window that the testbench opens and closes.
+  bit     window_open = 1'b0;
+  longint window_cycles = 0;
+  longint window_data = 0;
+  longint window_busy = 0;
 
-  function automatic logic [23:0] key(logic [1:0] bank, logic [8:0] column);
-    return {bank, open_row[bank], column};
-  endfunction
+  bit trace;
+  bit port_seen_idle = 1'b0;
+  initial trace = $test$plusargs("sdram_trace");
+
+  // Errors are counted by rule, the text up to its first colon.
+  int errors_of [string];
 
   function automatic void error(string text);
+    string rule = text;
+    for (int k = 0; k < text.len(); k++)
+      if (text[k] == ":") begin
+        rule = text.substr(0, k - 1);
+        break;
+      end
     errors++;
-    if (errors <= 10) $display("sdram: %s at %0.3f us", text, $realtime / 1.0e6);
+    if (!errors_of.exists(rule)) errors_of[rule] = 0;
+    errors_of[rule]++;
+    if (errors_of[rule] <= 5)
+      $display("sdram: %s at cycle %0d, %0.3f us", text, edge_count, $realtime / 1.0e6);
   endfunction
 
-  function automatic void start_burst(bit write, logic [1:0] bank, logic [8:0] column);
-    if (!row_open[bank]) error($sformatf("access to bank %0d with no open row", bank));
-    burst = '{bank: bank, column: column, left: burst_length, write: write};
+  function automatic void need(bit ok, string text);
+    if (!ok) error(text);
   endfunction
 
-  // One beat of the burst in progress: writes take the bus now, reads are
-  // queued for the CAS latency.
-  function automatic void burst_beat();
-    logic [23:0] address;
-    if (burst.left == 0) return;
-    address = key(burst.bank, burst.column);
-    if (burst.write) begin
-      memory[address] = dq_held;
+  // The gap to an earlier command, in cycles of this clock
+  function automatic longint since(longint at);
+    return edge_count - at;
+  endfunction
+
+  function automatic void close_bank(int bank, longint at);
+    need(since(activated_at[bank]) >= T_RAS,
+         $sformatf("tRAS: bank %0d precharged %0d cycles after ACTIVE", bank,
+                   since(activated_at[bank])));
+    need(since(activated_at[bank]) <= T_RAS_MAX,
+         $sformatf("tRAS max: bank %0d open for %0d cycles", bank, since(activated_at[bank])));
+    need(at - written_at[bank] >= T_WR,
+         $sformatf("tWR: bank %0d precharged %0d cycles after its last write", bank,
+                   at - written_at[bank]));
+    row_open[bank] = 1'b0;
+    precharged_at[bank] = at;
+  endfunction
+
+  function automatic bit all_idle();
+    foreach (row_open[b])
+      if (row_open[b]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic longint last_precharge();
+    longint latest = precharge_command_at;
+    foreach (precharged_at[b])
+      if (precharged_at[b] > latest) latest = precharged_at[b];
+    return latest;
+  endfunction
+
+  // COMMAND CHECKS
+  function automatic void activate(int bank, logic [12:0] row);
+    need(init_state == INIT_DONE, "ACTIVE before the initialization sequence ended");
+    need(!row_open[bank], $sformatf("ACTIVE on bank %0d with a row open", bank));
+    need(since(precharged_at[bank]) >= T_RP,
+         $sformatf("tRP: bank %0d activated %0d cycles after PRECHARGE", bank,
+                   since(precharged_at[bank])));
+    need(since(activated_at[bank]) >= T_RC,
+         $sformatf("tRC: bank %0d activated %0d cycles after its last ACTIVE", bank,
+                   since(activated_at[bank])));
+    need(since(activate_any_at) >= T_RRD,
+         $sformatf("tRRD: ACTIVE %0d cycles after the last ACTIVE", since(activate_any_at)));
+    row_open[bank] = 1'b1;
+    open_row[bank] = row;
+    activated_at[bank] = edge_count;
+    activate_any_at = edge_count;
+    activates++;
+  endfunction
+
+  function automatic void access(bit write, int bank, logic [12:0] address);
+    logic [23:0] key;
+    need(mode_set, "READ or WRITE before the mode register was loaded");
+    if (!row_open[bank]) begin
+      error($sformatf("%s to bank %0d with no open row", write ? "WRITE" : "READ", bank));
+      return;
+    end
+    need(since(activated_at[bank]) >= T_RCD,
+         $sformatf("tRCD: %s %0d cycles after ACTIVE on bank %0d", write ? "WRITE" : "READ",
+                   since(activated_at[bank]), bank));
+    key = {2'(bank), open_row[bank], address[8:0]};
+
+    if (write) begin
+      // DQM is strapped low, so read data still due would fight the write data.
+      need(since(read_at) > cas_latency,
+           $sformatf("WRITE %0d cycles after a READ, while its data is on the bus",
+                     since(read_at)));
+      memory[key] = dq_held;
+      written_at[bank] = edge_count;
       writes++;
     end else begin
-      read_pipe.push_back(memory.exists(address) ? memory[address] : 32'h0);
-      read_due.push_back(int'(edge_count) + cas_latency);
+      read_data.push_back(memory.exists(key) ? memory[key] : 32'h0);
+      read_due.push_back(edge_count + cas_latency);
+      read_at = edge_count;
       reads++;
     end
-    burst.column = (burst.column & ~9'(burst_length - 1))
-                   | ((burst.column + 9'd1) & 9'(burst_length - 1));
-    burst.left--;
+
+    // auto precharge, burst length 1
+    if (address[10]) begin
+      longint start = write ? edge_count + T_WR : edge_count + 1;
+      if (start < activated_at[bank] + T_RAS) start = activated_at[bank] + T_RAS;
+      row_open[bank] = 1'b0;
+      precharged_at[bank] = start;
+    end
+  endfunction
+
+  function automatic void precharge(bit all, int bank);
+    if (init_state == INIT_POWER) begin
+      need(all, "PRECHARGE of one bank before PRECHARGE ALL of the initialization");
+      need($realtime - first_edge_time >= POWER_UP,
+           $sformatf("first command after %0.1f us of NOP, 200 us needed",
+                     ($realtime - first_edge_time) / 1.0e6));
+      init_state = INIT_PRECHARGED;
+      init_refreshes = 0;
+    end
+    for (int b = 0; b < 4; b++)
+      if ((all || b == bank) && row_open[b]) close_bank(b, edge_count);
+    precharge_command_at = edge_count;
+  endfunction
+
+  function automatic void refresh();
+    need(init_state != INIT_POWER, "AUTO REFRESH before PRECHARGE ALL of the initialization");
+    need(all_idle(), "AUTO REFRESH with a bank open");
+    need(since(last_precharge()) >= T_RP,
+         $sformatf("tRP: AUTO REFRESH %0d cycles after PRECHARGE", since(last_precharge())));
+    if (refreshes > 0 && since(refresh_at) > refresh_gap_max) refresh_gap_max = since(refresh_at);
+    refresh_at = edge_count;
+    refreshes++;
+    if (init_state == INIT_PRECHARGED) init_refreshes++;
+    if (refresh_running && refresh_debt > -REFRESH_POSTPONE_MAX) refresh_debt--;
+  endfunction
+
+  // A LOAD MODE REGISTER before the power-up wait is counted and otherwise
+  // ignored, so that it does not start the refresh count.
+  function automatic void load_mode(logic [12:0] value);
+    if (init_state == INIT_POWER) begin
+      error($sformatf("LOAD MODE REGISTER %04x before PRECHARGE ALL of the initialization", value));
+      return;
+    end
+    need(init_state != INIT_PRECHARGED || init_refreshes >= 2,
+         $sformatf("LOAD MODE REGISTER after %0d AUTO REFRESH, 2 needed", init_refreshes));
+    need(all_idle(), "LOAD MODE REGISTER with a bank open");
+    need(since(last_precharge()) >= T_RP,
+         $sformatf("tRP: LOAD MODE REGISTER %0d cycles after PRECHARGE", since(last_precharge())));
+    need(value == 13'h030,
+         $sformatf("mode %04x, expected burst length 1, sequential, CAS latency 3 (0030)",
+                   value));
+    cas_latency = int'(value[6:4]);
+    mode_set = 1'b1;
+    mode_at = edge_count;
+    init_state = INIT_DONE;
+    if (!refresh_running) begin
+      refresh_running = 1'b1;
+      refresh_phase = 0;
+      refresh_debt = 0;
+    end
   endfunction
 
   // COMMANDS
-  always @(posedge sdram_clk) begin
+  always @(posedge clock_seen) begin
+    logic [2:0] command;
+    bit busy;
     edge_count++;
-    case (command_held)
-      3'b011: begin
-        if (row_open[ba_held]) error($sformatf("activate on open bank %0d", ba_held));
-        row_open[ba_held] = 1'b1;
-        open_row[ba_held] = a_held;
-      end
-      3'b101, 3'b100: begin
-        if (!mode_set) error("access before the mode register was loaded");
-        start_burst(command_held == 3'b100, ba_held, a_held[8:0]);
-        burst_beat();
-        if (a_held[10] && burst.left == 0) row_open[ba_held] = 1'b0;
-      end
-      3'b110: burst.left = 0;
-      3'b010: begin
-        if (a_held[10]) row_open = '{default: 1'b0};
-        else row_open[ba_held] = 1'b0;
-      end
-      3'b001: begin
-        foreach (row_open[b])
-          if (row_open[b]) error("refresh with a bank open");
-        if (refreshes > 0 && $realtime - last_refresh > refresh_gap_max)
-          refresh_gap_max = $realtime - last_refresh;
-        refreshes++;
-        last_refresh = $realtime;
-      end
-      3'b000: begin
-        cas_latency = a_held[6:4];
-        case (a_held[2:0])
-          3'd0: burst_length = 1;
-          3'd1: burst_length = 2;
-          3'd2: burst_length = 4;
-          3'd3: burst_length = 8;
-          default: burst_length = 512;
-        endcase
-        if (cas_latency != 2 && cas_latency != 3) error("CAS latency other than 2 or 3");
-        mode_set = 1'b1;
-      end
-      default: burst_beat();
+    if (first_edge_time < 0.0) first_edge_time = $realtime;
+    command = command_held;
+    if ($isunknown(command)) command = CMD_NOP;
+
+    // Commands count once a NOP has been seen. Before their first clock the
+    // simulated output registers hold random start values, which on the
+    // device are held at NOP by the asynchronous reset.
+    if (command == CMD_NOP) port_seen_idle = 1'b1;
+    if (!port_seen_idle) command = CMD_NOP;
+
+    if (trace && command != CMD_NOP)
+      $display("sdram: cycle %0d command %03b bank %0d a %04x", edge_count, command, ba_held,
+               a_held);
+
+    // spacing that applies to every command
+    if (command != CMD_NOP && command != CMD_TERMINATE) begin
+      need(since(refresh_at) >= T_RFC,
+           $sformatf("tRFC: command %03b %0d cycles after AUTO REFRESH", command,
+                     since(refresh_at)));
+      need(since(mode_at) >= T_MRD,
+           $sformatf("tMRD: command %03b %0d cycles after LOAD MODE REGISTER", command,
+                     since(mode_at)));
+    end
+
+    case (command)
+      CMD_ACTIVE:    activate(int'(ba_held), a_held);
+      CMD_READ:      access(1'b0, int'(ba_held), a_held);
+      CMD_WRITE:     access(1'b1, int'(ba_held), a_held);
+      CMD_PRECHARGE: precharge(a_held[10], int'(ba_held));
+      CMD_REFRESH:   refresh();
+      CMD_MODE:      load_mode(a_held);
+      default: ;
     endcase
 
+    // REFRESH INTERVAL
+    if (refresh_running) begin
+      refresh_phase++;
+      if (refresh_phase == REFRESH_INTERVAL) begin
+        refresh_phase = 0;
+        refresh_debt++;
+        if (refresh_debt > refresh_debt_max) refresh_debt_max = refresh_debt;
+        need(refresh_debt <= REFRESH_POSTPONE_MAX,
+             $sformatf("refresh: %0d intervals of 1,041 cycles owed", refresh_debt));
+        foreach (row_open[b])
+          need(!row_open[b] || since(activated_at[b]) <= T_RAS_MAX,
+               $sformatf("tRAS max: bank %0d open for %0d cycles", b, since(activated_at[b])));
+      end
+    end
+
+    // EFFICIENCY
+    if (window_open) begin
+      busy = command != CMD_NOP || since(refresh_at) < T_RFC
+             || since(last_precharge()) < T_RP || since(activate_any_at) < T_RCD
+             || read_due.size() != 0;
+      window_cycles++;
+      window_busy += busy;
+      window_data += command == CMD_READ || command == CMD_WRITE;
+    end
+
     // DATA OUT
-    #(ACCESS / 2.0);
-    dq_drive = 1'b0;
-    #(ACCESS / 2.0);
-    if (read_due.size() != 0 && read_due[0] == int'(edge_count) + 1) begin
-      dq_out = read_pipe.pop_front();
+    // Read data is valid from tAC after the edge before its CAS latency edge
+    // to tOH after that edge. Between tOH and tAC of back-to-back reads the
+    // bus carries the inverted word, so a capture outside the window fails.
+    #(output_hold);
+    if (read_due.size() != 0 && read_due[0] == edge_count + 1) begin
+      dq_out = ~read_data[0];
+      dq_drive = 1'b1;
+    end else begin
+      dq_drive = 1'b0;
+    end
+    #(access_time - output_hold);
+    if (read_due.size() != 0 && read_due[0] == edge_count + 1) begin
+      dq_out = read_data.pop_front();
       void'(read_due.pop_front());
       dq_drive = 1'b1;
     end
   end
+
+  function automatic void final_checks();
+    foreach (row_open[b])
+      need(!row_open[b] || since(activated_at[b]) <= T_RAS_MAX,
+           $sformatf("tRAS max: bank %0d open for %0d cycles at the end", b,
+                     since(activated_at[b])));
+    foreach (errors_of[rule]) $display("sdram: %0d errors of %s", errors_of[rule], rule);
+    $display("sdram: %0d reads, %0d writes, %0d activates, %0d refreshes, longest refresh gap %0d cycles, at most %0d intervals owed",
+             reads, writes, activates, refreshes, refresh_gap_max, refresh_debt_max);
+  endfunction
 endmodule

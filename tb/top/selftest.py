@@ -1,4 +1,5 @@
 import argparse
+import json
 import os
 import shutil
 import subprocess
@@ -109,6 +110,40 @@ def tb_selftest(out, binary, cases):
                f"{'fails' if failed else 'passes'}, expected a '{reason}' line")
 
 
+# RECORD READBACK
+# Each area of the record is compared with the model, so a changed expected
+# word in any of them must fail the case on that area's check.
+def record_selftest(out, binary, cases):
+    source = cases / BASE_CASE
+    folder = out / "record_cases"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    if not source.is_dir():
+        record("record", False, f"{source} missing")
+        return
+
+    changes = {
+        "bad_record_crops": ("frame_001/crops.hex", 100, 5, "FAIL record_crops"),
+        "bad_record_histogram": ("frame_000/histogram.hex", 10, 0, "FAIL record_histogram"),
+        "bad_record_occupancy": ("frame_002/occupancy.hex", 1, 2, "FAIL record_occupancy"),
+        "bad_record_summary": ("frame_000/summary.hex", 1, 0, "FAIL record_summary"),
+        "bad_record_header": ("frame_001/header.hex", 1, 3, "FAIL record_header"),
+    }
+    for name, (path, line, bit, _) in changes.items():
+        shutil.copytree(source, folder / name)
+        flip_hex_line(folder / name / path, line, bit)
+
+    code, text = run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
+                      str(folder), "--out", str(out / "record_runs"), *changes])
+    for name, (path, line, bit, reason) in changes.items():
+        log = out / "record_runs" / f"{name}.log"
+        body = log.read_text() if log.is_file() else ""
+        failed = f"FAIL {name}:" in text
+        record(f"tb_{name}", failed and reason in body,
+               f"bit {bit} of line {line} of {path} {'fails' if failed else 'passes'}, "
+               f"expected a '{reason}' line")
+
+
 # PINS
 def pins_selftest(out):
     lpf = ROOT / "constraints" / "fyne_top.lpf"
@@ -130,6 +165,205 @@ def pins_selftest(out):
     code, text = run(["make", "--no-print-directory", "pins", f"LPF={slow}"])
     record("pins_frequency", code != 0 and "FREQUENCY 12.5" in text,
            f"pin check with osc_clk at 12.5 MHz exits {code}")
+
+
+# SDRAM MODEL
+# Every rule of the part table gets a command sequence that breaks it once,
+# and the clean sequence must pass with every read captured at its edge.
+POWER_UP_NOPS = 26700      # 200.25 us at 7.5 ns
+
+
+def sdram_script(change=None):
+    init_nops = 20000 if change == "power_up" else POWER_UP_NOPS
+    lines = [f"NOP {init_nops}", "PREA", "NOP 3", "REF", "NOP 9"]
+    if change != "init_refresh":
+        lines += ["REF", "NOP 9"]
+    lines += ["MRS 020" if change == "mode" else "MRS 030"]
+    lines += [] if change == "tmrd" else ["NOP 1"]
+
+    # two banks written and read back
+    lines += ["ACT 0 0005", "NOP 1" if change == "trcd" else "NOP 2",
+              "WR 0 000 11111111", "WR 0 001 22222222", "NOP 1", "ACT 1 0007", "NOP 2",
+              "WR 1 010 33333333"]
+    lines += ["PRE 1", "NOP 20"] if change == "twr" else ["NOP 2"]
+    lines += ["RD 0 000 11111111", "RD 0 001 22222222", "RD 1 010 33333333"]
+    lines += ["WR 0 002 44444444"] if change == "read_write" else []
+    lines += ["NOP 4", "PRE 0", "PRE 1", "NOP 2"]
+
+    # one broken rule, ending with every bank closed
+    lines += {
+        "tras": ["ACT 0 0009", "NOP 2", "PRE 0", "NOP 3"],
+        "trp": ["ACT 0 0009", "NOP 5", "PRE 0", "ACT 0 000a", "NOP 5", "PRE 0", "NOP 3"],
+        "trc": ["ACT 0 0009", "NOP 2", "RDA 0 000 00000000", "NOP 3", "ACT 0 0005", "NOP 5",
+                "PRE 0", "NOP 3"],
+        "trrd": ["ACT 0 0009", "ACT 1 0009", "NOP 6", "PREA", "NOP 3"],
+        "closed_bank": ["RD 2 000 00000000", "NOP 4"],
+        "refresh_open": ["ACT 3 0001", "NOP 6", "REF", "NOP 9", "PRE 3", "NOP 3"],
+        "tras_max": ["ACT 3 0001", "NOP 16100", "PRE 3", "NOP 3"],
+    }.get(change, [])
+
+    # refresh loop with one auto-precharge write and read in each interval
+    skipped = range(2, 12) if change == "refresh" else ()
+    for k in range(14):
+        if k in skipped:
+            lines += ["NOP 10"]
+        else:
+            lines += ["REF", "NOP 4" if change == "trfc" and k == 3 else "NOP 9"]
+        lines += ["ACT 2 0010", "NOP 2", f"WRA 2 {k:03x} {0xA0000000 + k:08x}", "NOP 12",
+                  "ACT 2 0010", "NOP 2", f"RDA 2 {k:03x} {0xA0000000 + k:08x}", "NOP 990"]
+    if change == "before_init":
+        lines = ["NOP 10", "ACT 0 0001", "NOP 3"] + lines
+    if change == "early_mode":
+        lines = ["NOP 10", "MRS 000", "NOP 3"] + lines
+    return "\n".join(lines) + "\n"
+
+
+SDRAM_BAD = {
+    "power_up": "200 us needed",
+    "init_refresh": "after 1 AUTO REFRESH",
+    "mode": "expected burst length 1",
+    "tmrd": "tMRD",
+    "trcd": "tRCD",
+    "trrd": "tRRD",
+    "twr": "tWR",
+    "read_write": "while its data is on the bus",
+    "tras": "tRAS:",
+    "trp": "tRP:",
+    "trc": "tRC:",
+    "closed_bank": "with no open row",
+    "refresh_open": "AUTO REFRESH with a bank open",
+    "tras_max": "tRAS max",
+    "refresh": "intervals of 1,041 cycles owed",
+    "trfc": "tRFC",
+    "before_init": "ACTIVE before the initialization",
+    "early_mode": "LOAD MODE REGISTER 0000 before PRECHARGE ALL",
+}
+
+
+def sdram_selftest(out):
+    folder = out / "sdram"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    code, text = run(["verilator", "--binary", "--timing", "--timescale", "1ps/1fs",
+                      "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "sdram_drive",
+                      "-Mdir", str(folder / "obj"), "tb/top/sdram_model.sv",
+                      "tb/top/sdram_drive.sv"])
+    binary = folder / "obj" / "Vsdram_drive"
+    if code != 0 or not binary.is_file():
+        record("sdram_build", False, f"verilator exits {code}: {text[-400:]}")
+        return
+
+    def play(name, change, *extra):
+        script = folder / f"{name}.cmd"
+        script.write_text(sdram_script(change))
+        code, text = run([str(binary), f"+script={script}", "+sdram_board_ps=0", *extra])
+        if "+sdram_board_ps=3000" in extra:
+            code, text = run([str(binary), f"+script={script}", *extra])
+        (folder / f"{name}.log").write_text(text)
+        summary = [line for line in text.splitlines() if line.startswith("drive: ")
+                   and "model errors" in line]
+        return code, text, summary[-1] if summary else ""
+
+    reads = sum(line.startswith("RD") for line in sdram_script().splitlines())
+    code, text, summary = play("clean", None)
+    record("sdram_clean", code == 0 and summary.endswith(
+        f"{reads} reads captured, 0 mismatches, 0 model errors"),
+        summary or f"exit {code}, no summary")
+
+    code, text, summary = play("late_capture", None, "+capture_ps=3750")
+    record("sdram_late_capture", f"{reads} reads captured" in summary
+           and " 0 mismatches" not in summary,
+           f"capture 3.75 ns after the CAS latency edge: {summary}")
+
+    code, text, summary = play("board_delay", None, "+sdram_board_ps=3000", "+capture_ps=3750")
+    record("sdram_board_delay", f"{reads} reads captured, 0 mismatches" in summary,
+           f"3 ns loop delay, capture 3.75 ns after the edge: {summary}")
+
+    for change, message in SDRAM_BAD.items():
+        code, text, summary = play(change, change)
+        flagged = any(line.startswith("sdram: ") and message in line
+                      for line in text.splitlines())
+        record(f"sdram_{change}", flagged and " 0 model errors" not in summary,
+               f"expected a '{message}' error: {summary or 'no summary'}")
+
+
+# CROSSINGS
+# A small design with two clocks is placed and routed with the extraction
+# script, once as it is and once with an unsynchronized register planted.
+# The routed paths of the clean design are then spoiled one way at a time.
+PAIR = ROOT / "tests" / "cases" / "crossing_pair"
+
+
+def routed_pair(folder, defines):
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = ["rtl/common/fyne_pkg.sv", "rtl/common/sync_bit.sv", "rtl/common/async_fifo.sv",
+               "rtl/common/toggle_sync.sv", str(PAIR / "pair.sv")]
+    code, text = run(["yosys", "-q", "-l", str(folder / "synth.log"), "-p",
+                      f"read_slang {defines} --top pair --allow-use-before-declare {' '.join(sources)}; "
+                      f"synth_ecp5 -nowidelut -top pair -json {folder / 'pair.json'}"])
+    if code != 0:
+        return None
+    paths = folder / "crossings.json"
+    paths.unlink(missing_ok=True)
+    run(["nextpnr-ecp5", "--85k", "--package", "CABGA381", "--speed", "8", "--out-of-context",
+         "--placer", "static", "--freq", "100", "--json", str(folder / "pair.json"),
+         "--post-route", "syn/crossings_extract.py", "--log", str(folder / "pnr.log")],
+        env={**os.environ, "CROSSINGS_OUT": str(paths)})
+    return paths
+
+
+def crossing_check(paths, crossing_list=PAIR / "crossings.csv"):
+    return run([sys.executable, "syn/crossing_check.py", str(paths), "--list", str(crossing_list),
+                "--clocks", str(PAIR / "clocks.csv")])
+
+
+def crossings_selftest(out):
+    folder = out / "crossings"
+    shutil.rmtree(folder, ignore_errors=True)
+    clean = routed_pair(folder / "clean", "")
+    planted = routed_pair(folder / "planted", "-DPLANT_UNLISTED")
+    if clean is None or planted is None or not clean.is_file() or not planted.is_file():
+        record("crossings", False, f"the routed pair design was not made, see {folder}")
+        return
+
+    code, text = crossing_check(clean)
+    record("crossings_clean", code == 0 and "crossings: PASS" in text,
+           f"clean pair exits {code}")
+
+    code, text = crossing_check(planted)
+    record("crossings_unlisted", code == 1 and "unlisted: a -> b" in text and "b_copy" in text,
+           f"planted unsynchronized register exits {code}")
+
+    # One bit of the read pointer, from the 7.5 ns clock to the 10 ns one,
+    # arrives 8 ns late, which is within its period but beyond the skew bound.
+    data = json.loads(clean.read_text())
+    bits = [p for p in data["paths"] if ".u_rd_ptr.meta_" in p["destination"]]
+    bits[0]["delay"] = bits[0]["delay_min"] = bits[0]["delay"] + 8.0
+    skewed = folder / "skewed.json"
+    skewed.write_text(json.dumps(data))
+    code, text = crossing_check(skewed)
+    record("crossings_skew", code == 1 and "read_pointer: skew" in text,
+           f"read pointer with one late bit exits {code}")
+
+    stale_list = folder / "stale.csv"
+    stale_list.write_text((PAIR / "crossings.csv").read_text() +
+                          "gone,b,a,x,^u_nothing\\.meta_,sync_bit,single,\n")
+    code, text = crossing_check(clean, stale_list)
+    record("crossings_stale", code == 1 and "stale: gone" in text, f"listed crossing with no path exits {code}")
+
+    code, text = crossing_check(folder / "absent.json")
+    record("crossings_missing", code == 2 and "missing" in text, f"missing path file exits {code}")
+
+    cut = folder / "cut.json"
+    cut.write_text(clean.read_text()[:200])
+    code, text = crossing_check(cut)
+    record("crossings_unparsed", code == 2 and "cannot be parsed" in text, f"cut path file exits {code}")
+
+    failed = folder / "failed.json"
+    failed.write_text(json.dumps({"format": "crossing paths 1", "error": "Traceback\nKeyError: 'x'\n"}))
+    code, text = crossing_check(failed)
+    record("crossings_extraction", code == 2 and "extraction failed" in text,
+           f"failed extraction exits {code}")
 
 
 # PLANTED BUGS
@@ -159,14 +393,24 @@ def main():
     parser.add_argument("--bin", type=Path, required=True)
     parser.add_argument("--cases", type=Path, required=True)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--only", action="append", default=[],
+                        help="run only this group of bad inputs, may be repeated")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
-    summary_selftest(args.out)
-    lint_selftest(args.out)
-    tb_selftest(args.out, args.bin, args.cases)
-    pins_selftest(args.out)
-    planted_selftest(args.out, args.cases)
+    steps = {
+        "summary": lambda: summary_selftest(args.out),
+        "lint": lambda: lint_selftest(args.out),
+        "tb": lambda: tb_selftest(args.out, args.bin, args.cases),
+        "sdram": lambda: sdram_selftest(args.out),
+        "record": lambda: record_selftest(args.out, args.bin, args.cases),
+        "pins": lambda: pins_selftest(args.out),
+        "crossings": lambda: crossings_selftest(args.out),
+        "planted": lambda: planted_selftest(args.out, args.cases),
+    }
+    for name, step in steps.items():
+        if not args.only or name in args.only:
+            step()
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")

@@ -1,8 +1,7 @@
 // Camera head model: serializes the case's symbol streams on 16 DDR pairs.
 `timescale 1ps / 1fs
 module sensor_head #(
-  parameter int PAIRS = 16,
-  parameter int SKEW_GROUPS = 4
+  parameter int PAIRS = 16
 ) (
   output logic             sensor_clk,
   output logic [PAIRS-1:0] sensor_data
@@ -15,7 +14,8 @@ module sensor_head #(
   real   bit_ps = 1666.6667;      // 600 Mb/s a pair
   real   drift_ppm = 300.0;       // peak frequency deviation
   real   drift_period_us = 170.0; // period of the frequency wander
-  real   skew_ps [SKEW_GROUPS] = '{0.0, 60.0, 120.0, 180.0};
+  real   jitter_ps = 0.0;         // peak of the uniform jitter on each data edge
+  real   skew_ps [PAIRS];         // lag of each pair behind the bit boundary
 
   // EVENTS
   case_event_t crc_events[$];
@@ -32,16 +32,41 @@ module sensor_head #(
 
   logic [11:0] symbols [PAIRS][$];
   logic [PAIRS-1:0] next_bits;
+  logic [PAIRS-1:0] last_bits;
   event bit_tick;
 
-  // SKEW
-  // Pairs change their bit a fixed time after the common boundary, in four
-  // groups rather than sixteen, because every distinct edge time costs a
-  // full evaluation of the design.
-  for (genvar g = 0; g < SKEW_GROUPS; g++) begin : g_skew
-    always @(bit_tick) begin
-      #(skew_ps[g]);
-      for (int p = g; p < PAIRS; p += SKEW_GROUPS) sensor_data[p] = next_bits[p];
+  // SKEW AND JITTER
+  // Each pair changes its bit its own skew after the common boundary, moved
+  // by a fresh uniform draw within the jitter, so a sampler that sits near
+  // an edge sees either bit. The draw lies in 0 to twice the jitter, and the
+  // clock edge is held back by the jitter to keep it centred. Only changes
+  // are scheduled, because every distinct edge time costs one evaluation of
+  // the whole design.
+  // An intra-assignment delay blocks the process in Verilator, so the edges
+  // wait in a queue per pair instead, which lets a skew exceed one bit time.
+  function automatic real edge_delay(int p);
+    real draw = $urandom_range(20000) / 10000.0;
+    return skew_ps[p] + jitter_ps * draw;
+  endfunction
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    realtime edge_time [$];
+    logic    edge_level [$];
+    event    edge_added;
+
+    always @(bit_tick)
+      if (next_bits[p] !== last_bits[p]) begin
+        last_bits[p] = next_bits[p];
+        edge_time.push_back($realtime + edge_delay(p));
+        edge_level.push_back(next_bits[p]);
+        -> edge_added;
+      end
+
+    initial forever begin
+      if (edge_time.size() == 0) @(edge_added);
+      if (edge_time[0] > $realtime) #(edge_time[0] - $realtime);
+      sensor_data[p] = edge_level.pop_front();
+      void'(edge_time.pop_front());
     end
   end
 
@@ -54,9 +79,9 @@ module sensor_head #(
     for (int k = 11; k >= 0; k--) begin
       for (int p = 0; p < PAIRS; p++) next_bits[p] = word[p][k];
       -> bit_tick;
-      #(bit_time() / 2.0);
+      #(bit_time() / 2.0 + jitter_ps);
       sensor_clk = ~sensor_clk;
-      #(bit_time() / 2.0);
+      #(bit_time() / 2.0 - jitter_ps);
     end
   endtask
 
@@ -65,6 +90,43 @@ module sensor_head #(
     for (int p = 0; p < PAIRS; p++) word[p] = 12'hFC0;
     send_symbol(word);
   endtask
+
+  // HEAD SETTINGS
+  // The case gives every frame its sixteen skews and the jitter in
+  // picoseconds. New skews take effect with the frame's first TRAIN symbol.
+  function automatic bit load_skew(int frame);
+    int  fd;
+    real value;
+    string path = $sformatf("%s/skew.txt", frame_dir(case_dir, frame));
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail("head", {"cannot open ", path});
+      return 1'b0;
+    end
+    for (int p = 0; p < PAIRS; p++)
+      if ($fscanf(fd, "%f", value) != 1) begin
+        fail("head", $sformatf("%s: pair %0d has no skew", path, p));
+        $fclose(fd);
+        return 1'b0;
+      end else begin
+        skew_ps[p] = value;
+      end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  function automatic bit load_jitter();
+    int  fd;
+    string path = {case_dir, "/jitter.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0 || $fscanf(fd, "%f", jitter_ps) != 1) begin
+      fail("head", {"no jitter in ", path});
+      if (fd != 0) $fclose(fd);
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
 
   // FRAME LOADING
   // A crc_error event inverts bit 0 of the line's first pixel on one pair,
@@ -101,7 +163,7 @@ module sensor_head #(
         if (crc == symbols[p][start + 84])
           symbols[p][start + 4][0] = ~symbols[p][start + 4][0];
       end
-    return 1'b1;
+    return load_skew(frame);
   endfunction
 
   // STREAM
@@ -112,8 +174,12 @@ module sensor_head #(
     sensor_clk = 1'b0;
     sensor_data = '0;
     next_bits = '0;
+    last_bits = '0;
+    foreach (skew_ps[p]) skew_ps[p] = 0.0;
     #1000;
 
+    // the settings arrive with the plusargs at time 0
+    if (frames > 0 && !(load_jitter() && load_skew(0))) frames = 0;
     while (!go) send_train();
 
     for (int frame = 0; frame < frames; frame++) begin

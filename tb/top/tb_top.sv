@@ -59,6 +59,11 @@ module tb_top;
     .sdram_clk, .sdram_a, .sdram_ba, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_dq
   );
 
+  // RECORD READBACK
+  // The host reads every frame's record through the bridge and compares it
+  // with the model, and runs the case's directed record sequence.
+  record_check records ();
+
   // CASE SETTINGS
   string case_dir;
   string case_name;
@@ -155,7 +160,10 @@ module tb_top;
       void'(read_hex({folder, "/moves.hex"}, values));
       foreach (values[n]) words.push_back(values[n][31:0]);
       if (words.size() < 3) fail("setup", $sformatf("frame %0d has no expected list", f));
-      controller.expected.push_back(words);
+      cut_words.push_back(read_cut(f));
+      if (cut_words[f] > 0) controller.expected.push_back(no_list);
+      else controller.expected.push_back(words);
+      controller.overrun_list.push_back(read_overrun_list(f));
       controller.expected_frame.push_back(f);
       expected_number.push_back(words.size() != 0 ? words[0][15:0] : 32'hFFFF_FFFF);
       expected_status.push_back(words.size() != 0 ? words[0][29:26] : 32'hF);
@@ -172,6 +180,7 @@ module tb_top;
     end
     head.frames = frames;
     head.case_dir = case_dir;
+    read_overrun_windows();
   endfunction
 
   // TABLE LOADING
@@ -379,6 +388,162 @@ module tb_top;
     end
   end
 
+  // OVERRUN AND CUT LISTS
+  // overrun.txt holds, per stall that may overrun the queue, the first and
+  // last case frame allowed to send OVERRUN and whether one is required. A
+  // frame's cut.txt gives the list word after which a tx reset fires, and
+  // that list is expected to be dropped without a trailer.
+  int cut_words [$];                   // per case frame, 0 for none
+  bit cut_fired [int];
+  int overrun_first [$];
+  int overrun_last [$];
+  bit overrun_required [$];
+  typedef logic [31:0] word_queue_t [$];
+  word_queue_t no_list;
+
+  function automatic int read_cut(int f);
+    int fd;
+    int words = 0;
+    string path = {frame_dir(case_dir, f), "/cut.txt"};
+    if (!file_exists(path)) return 0;
+    fd = $fopen(path, "r");
+    if ($fscanf(fd, "%d", words) != 1 || words < 1) begin
+      fail("setup", {"no word count in ", path});
+      words = 0;
+    end
+    $fclose(fd);
+    return words;
+  endfunction
+
+  function automatic word_queue_t read_overrun_list(int f);
+    logic [127:0] values[$];
+    word_queue_t words;
+    string path = {frame_dir(case_dir, f), "/overrun.hex"};
+    if (!file_exists(path)) return words;
+    void'(read_hex(path, values));
+    foreach (values[n]) words.push_back(values[n][31:0]);
+    return words;
+  endfunction
+
+  function automatic void read_overrun_windows();
+    int fd;
+    int first, last, required;
+    string path = {case_dir, "/overrun.txt"};
+    if (!file_exists(path)) return;
+    fd = $fopen(path, "r");
+    while ($fscanf(fd, "%d %d %d\n", first, last, required) == 3) begin
+      if (first < 0 || last < first || last >= frames || required > 1 || required < 0)
+        fail("setup", $sformatf("%s: window %0d to %0d, required %0d", path, first, last,
+                                required));
+      overrun_first.push_back(first);
+      overrun_last.push_back(last);
+      overrun_required.push_back(required != 0);
+    end
+    if (!$feof(fd)) fail("setup", {"unparsed line in ", path});
+    $fclose(fd);
+  endfunction
+
+  function automatic int lists_due();
+    int count = 0;
+    foreach (controller.expected[n]) count += controller.expected[n].size() != 0;
+    return count;
+  endfunction
+
+  task automatic cut_on_wires(int f, int words);
+    case_event_t item;
+    forever begin
+      @(controller.word_taken);
+      if (controller.list_open && controller.current.size() >= words
+          && controller.current[0][15:0] == expected_number[f][15:0])
+        break;
+    end
+    $display("tb: tx reset after %0d words of the list of case frame %0d", words, f);
+    cut_fired[f] = 1'b1;
+    item.kind = EV_RESET;
+    item.frame = f;
+    item.line = -1;
+    item.domain = DOM_TX;
+
+    // Stall is held until the reset is written, because the host may be busy
+    // with a record read for longer than the rest of the list takes.
+    controller.event_stall = 1'b1;
+    domain_reset(item);
+    controller.event_stall = 1'b0;
+  endtask
+
+  task automatic start_cuts();
+    foreach (cut_words[f])
+      if (cut_words[f] > 0)
+        fork
+          automatic int frame = f;
+          cut_on_wires(frame, cut_words[frame]);
+        join_none
+  endtask
+
+  function automatic void check_stalls_and_cuts();
+    foreach (overrun_first[w]) begin
+      int count = 0;
+      foreach (controller.overrun_frames[k])
+        count += controller.overrun_frames[k] >= overrun_first[w]
+                 && controller.overrun_frames[k] <= overrun_last[w];
+      check(count > 0 || !overrun_required[w], "overrun",
+            $sformatf("case frames %0d to %0d: %0d lists sent as OVERRUN, %0d required",
+                      overrun_first[w], overrun_last[w], count, overrun_required[w]));
+    end
+    foreach (cut_words[f])
+      if (cut_words[f] > 0) begin
+        bit dropped = 1'b0;
+        foreach (controller.cut_frames[k])
+          dropped |= controller.cut_frames[k] == expected_number[f][15:0];
+        check(cut_fired.exists(f) && dropped, "list_cut",
+              $sformatf("case frame %0d: tx reset after %0d words fired %0d, list dropped %0d",
+                        f, cut_words[f], cut_fired.exists(f), dropped));
+      end
+    check(delay_writes == 0, "delay_untouched",
+          $sformatf("%0d DELAY writes seen on the bridge", delay_writes));
+  endfunction
+
+  // DELAY WRITES
+  // Commands are parsed where they leave the FT601 model, so that a case can
+  // show that the receiver found its taps without a DELAY write. The parser
+  // starts over whenever the host has nothing queued, which also covers a
+  // usb reset that drops part of a packet.
+  int          delay_writes = 0;
+  int          command_index = 0;
+  logic [31:0] command_header;
+
+  function automatic void take_command_word(logic [31:0] word);
+    logic [23:0] first;
+    logic [23:0] last;
+    case (command_index)
+      0: begin
+        command_header = word;
+        command_index = 1;
+      end
+      1: begin
+        first = word[23:0];
+        last = first + 24'(command_header[15:0]) - 24'd1;
+        if (command_header[31:24] == 8'h01 && command_header[15:0] != 0) begin
+          if (first <= 24'h10000F && last >= 24'h100000) delay_writes++;
+          command_index = 2;
+        end else begin
+          command_index = 0;
+        end
+      end
+      default: begin
+        command_index++;
+        if (command_index - 2 >= int'(command_header[15:0])) command_index = 0;
+      end
+    endcase
+  endfunction
+
+  always @(posedge usb_clk)
+    if (usb_reset_n === 1'b1 && usb_rd_n === 1'b0 && usb_oe_n === 1'b0 && usb_rxf_n === 1'b0)
+      take_command_word(usb_data);
+
+  always @(negedge usb_clk)
+    if (host.to_device.size() == 0) command_index = 0;
+
   // FRAME STATUS AND DRIFT
   // FRAME_STATUS and DRIFT hold the last frame, so they are polled from 20 us
   // after the frame's last pixel until its number shows, for one frame time.
@@ -506,6 +671,7 @@ module tb_top;
     read_settings();
     read_events();
     read_expected();
+    start_cuts();
     for (int f = 0; f < frames; f++) rows_seen.push_back(0);
     $display("tb: case %s, %0d frames of %0d site rows", case_name, frames, rows);
 
@@ -519,6 +685,8 @@ module tb_top;
       #(1.0e6);
     check($realtime <= limit, "timeout", $sformatf("%0.1f us simulated, limit %0.1f us",
                                                    $realtime / 1.0e6, timeout_us));
+    while (!records.done && $realtime <= limit) #(1.0e6);
+    check(records.done, "record_timeout", "every record read back within the time limit");
     #(20.0e6);
     if (measure_latency) report_latency();
     report_status();
@@ -559,10 +727,12 @@ module tb_top;
     check(row_errors == 0, "occupancy", $sformatf("%0d rows compared, %0d differ",
                                                   rows_checked, row_errors));
     for (int n = controller.next_expected; n < controller.expected.size(); n++)
-      fail("list", $sformatf("case frame %0d: list never arrived", controller.expected_frame[n]));
-    check(controller.lists_matched == controller.expected.size(), "lists",
+      if (controller.expected[n].size() != 0)
+        fail("list", $sformatf("case frame %0d: list never arrived", controller.expected_frame[n]));
+    check(controller.lists_matched == lists_due(), "lists",
           $sformatf("%0d of %0d lists equal the model, %0d cut", controller.lists_matched,
-                    controller.expected.size(), controller.lists_cut));
+                    lists_due(), controller.lists_cut));
+    check_stalls_and_cuts();
     check(controller.words_after_stall_max <= STALL_WORDS_MAX, "stall_bound",
           $sformatf("at most %0d words after stall, skid level at most %0d",
                     controller.words_after_stall_max, controller.skid_level_max));
@@ -570,6 +740,8 @@ module tb_top;
           "bridge", $sformatf("%0d responses, %0d protocol errors, %0d bus fights, %0d bad BE",
                               host.responses, host.protocol_errors, host.bus_fights,
                               host.bad_byte_enables));
+    records.final_checks();
+    memory.final_checks();
     check(memory.errors == 0, "sdram", $sformatf("%0d reads, %0d writes, %0d refreshes, %0d errors",
                                                  memory.reads, memory.writes, memory.refreshes,
                                                  memory.errors));
