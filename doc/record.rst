@@ -67,6 +67,8 @@ Word  Bits    Field
 7     31:0    0
 ====  ======  ==========================================================
 
+Words 0, 2, 4 and 7 are written by the record writer when it closes the
+record. Words 1, 3, 5 and 6 come from the pix side as ``PR_WORD`` entries.
 A frame that started with the tables open has no occupancy, histogram or
 drift, and those areas are written as zeros. The moves area always holds the
 list as sent, header to trailer 1.
@@ -74,32 +76,118 @@ list as sent, header to trailer 1.
 Writing a record
 ----------------
 
-The writer has two paths into the controller. Crops go through the 4 KB crop
-staging buffer and win arbitration. Everything else goes through the record
-queue in the order it is issued. A write counts as done when the controller has
-issued it to the SDRAM, so any later read of that address returns the new
-data. For frame ``N`` in slot ``s``:
+The writer takes two streams, both through dual-clock FIFOs in block RAM inside
+``mem_top``. The pix stream (``pix_record_t``, 512 x 75 bits) doubles as the
+crop staging buffer. The list stream (``list_record_t``, 512 x 34 bits) carries
+every list as the planner read it back from its queue. The writer feeds two
+paths into the scheduler:
 
-1. At frame start the writer puts the open header for ``N`` into the record
-   queue and makes ``s`` the slot being written.
-2. The crop staging holds back the crops of ``N`` until the open header has
-   been written. Occupancy rows, the histogram and the moves go into the
-   record queue behind the open header, so queue order is enough for them.
-3. The summary is written when the list of ``N`` has been committed or
-   discarded.
-4. When every earlier write of the record is done, including the last crop
-   word, the writer puts the closed header into the record queue.
+* The crop path packs crops into words and wins arbitration.
+* The record queue carries everything else in the order it is issued: headers,
+  the pix side's words, the move lists, the summary and the closed mark.
+
+A write counts as done when the scheduler has issued it to the SDRAM, so any
+later read of that address returns the new data. The writer counts pushes and
+issues on both paths, and a mark is the push count after the last write that a
+later step must wait for.
+
+Pix stream
+~~~~~~~~~~
+
+==================  =========================================================
+Entry               Action
+==================  =========================================================
+``PR_FRAME_START``  Open a record in the next slot of the ring with the next
+                    sequence. Push the open header into the record queue,
+                    word 0 (the open mark) first, then words 1 to 7. A frame
+                    that starts with the tables open also gets zeros in its
+                    occupancy (words 0x100 to 0x28F), histogram (0x300 to
+                    0x3FF) and summary word 1.
+``PR_CROP_LINE``    Wait until the open header of the newest record is done,
+                    then start a crop line at word
+                    ``base + 0x4000 + (6 row + line) x 225``. A line outside
+                    100 rows or 6 lines, or one without an open record, drops
+                    its crops.
+``PR_CROP``         Append the 72 bits to the line's bit stream, LSB first. A
+                    full 32-bit word goes into the crop path each cycle, so a
+                    line of 100 crops is exactly 225 words. Crops past the
+                    100th are dropped.
+``PR_WORD``         Write the word at ``base + offset / 4`` of the record with
+                    that frame whose pix side is still open. An offset at or
+                    above 0xA0000, or a frame with no such record, drops it.
+``PR_FRAME_END``    Close the pix side of the record with that frame. Keep the
+                    drift valid flag and ``ROWS`` for summary word 0, and set
+                    the record's crop mark to the crop push count.
+==================  =========================================================
+
+The writer takes at most one entry of each stream every two mem cycles, so
+that both FIFOs are popped from a flop. A crop needs 2.25 cycles of word
+output, so this never limits the crop path.
+
+Crop lines and crops belong to the newest record. A new crop line, a frame
+start or a pix flush drops the bits of an unfinished line, which can only
+follow an abort. Entries that arrive while the header scan runs after a mem
+reset are dropped, so writing restarts at the next frame start.
+
+List stream
+~~~~~~~~~~~
+
+``LR_TARGET`` is kept for the next header. A header (the first ``LR_WORD``)
+is matched by its frame number to a record in flight whose list has not
+started. The header goes to word 0x400 of the record, each following word to
+the next word, and trailer 0 also gives the move count, status and holes.
+``LR_LAST`` writes trailer 1 and ends the list. Words past the 8,192 of the
+moves area are dropped.
+
+A header that matches no record waits while the pix stream still holds
+entries, because its frame start may not have been written yet. Once the pix
+stream is empty the list is dropped up to its ``LR_LAST``. When a list starts
+for the newer record of two, the older record's list can no longer come,
+because lists come in frame order, and the older record is closed without it.
+
+Closing
+~~~~~~~
+
+A record is closed when its pix side and its list are done and the crop path
+has issued up to its crop mark. The writer then pushes summary words 0, 2, 4
+and 7 and last the closed mark into the record queue, so queue order puts them
+after every list and pix word of the record. Word 0 holds the trailer status,
+and ABORTED (3) when the list did not end with trailer 1. Word 2 is zero in
+that case. Word 4 is the ``LR_TARGET`` word, or zero when none came. Summary
+words 1, 3, 5 and 6 are whatever the pix side wrote with ``PR_WORD``.
 
 The crops of ``N + 1`` start while the moves and closed header of ``N`` are
-still pending, so two records are in flight at once, always in different
-slots. With 96 slots a record is closed long before its slot comes round
-again. The writer checks this and treats a frame start on a slot whose record
-is still open as a fault that drops the new frame's record.
+still pending, so up to two records are in flight, and with at least two slots
+they are always in different slots.
 
-A frame that ends ABORTED is closed with what arrived. Its crop area and the
-occupancy rows after the abort keep stale bytes from the slot's previous
-record, and only the header, summary and moves are valid. The summary gives the
-lines received.
+Special cases
+~~~~~~~~~~~~~
+
+=====================================  =======================================
+Case                                   Rule
+=====================================  =======================================
+Frame start with two records in        The older record is closed at once with
+flight                                 what it has. A missing list gives status
+                                       ABORTED. Then the new record opens in
+                                       the next slot, which is therefore never
+                                       a slot whose record is still open.
+No list for 2^24 cycles (126 ms)       The record is closed as above.
+after the pix side closed
+Pix flush (pix reset seen by the       Every record in flight closes its pix
+staging FIFO)                          side as if ``PR_FRAME_END`` came with
+                                       ``ROWS`` 0 and drift invalid. Its list
+                                       is still awaited.
+Plan flush (plan reset seen by the     A list being written ends without
+list FIFO)                             trailer 1, so its record closes as
+                                       ABORTED with what arrived.
+``LR_TARGET`` inside a list            Same as a plan flush for that list.
+ABORTED frame                          Closed with what arrived. The crop area
+                                       and the occupancy rows after the abort
+                                       keep stale bytes of the slot's previous
+                                       record. Only header, summary and moves
+                                       are valid, and the summary gives the
+                                       lines received.
+=====================================  =======================================
 
 Host acceptance
 ---------------
@@ -122,41 +210,343 @@ next frame start.
 Registers
 ---------
 
-The mem domain adds these registers at bits 23:20 = 5.
+The mem domain answers reads of these registers at bits 23:20 = 5. Every
+other mem address, and every write, is answered with the error flag, which the
+bridge reports as bit 3. Each request gets exactly one answer, one mem cycle
+later.
 
 ==========  ================  ====  =====================================
 Address     Name              Type  Content
 ==========  ================  ====  =====================================
-0x500000    RECORD_SLOT       RO    [6:0] slot being written, [8] its
-                                    record is open, [31:16] its frame
-0x500001    RECORD_SEQUENCE   RO    sequence of that record
+0x500000    RECORD_SLOT       RO    [6:0] slot of the newest record, [8]
+                                    that record is still open, [31:16] its
+                                    frame. Zero before the first record
+                                    after a mem reset.
+0x500001    RECORD_SEQUENCE   RO    sequence of that record, 0 before the
+                                    first
 0x500002    RECORDS_CLOSED    RO    records closed since the mem reset
-0x500003    STAGING_PEAK      RO    crop staging high-water mark, bytes,
-                                    since the mem reset
+0x500003    STAGING_PEAK      RO    staging high-water mark since the mem
+                                    reset, in bytes of crops (entries of
+                                    the pix stream x 9)
 ==========  ================  ====  =====================================
 
+Resets
+------
+
+No port of ``mem_top`` accepts a transfer while the logic behind it is in
+reset. Every crossing is an async FIFO or a level handshake and is flushed
+while either side is in reset.
+
 Mem reset
----------
+~~~~~~~~~
 
-A reset of the mem domain alone has these effects:
-
-* The record being written is abandoned. Its header stays open, so the host
-  never accepts it, and the slot is reused in its turn.
-* Writes waiting in the crop staging and the record queue are dropped.
-* After the reset the writer reads the 96 headers. It takes the newest record
-  to be the one with the largest sequence among those with an open or closed
-  mark, and continues after it with the next slot and the next sequence. When
-  no header carries a mark, it starts at slot 0 with sequence 1.
+* ``pix_ready`` and ``list_ready`` stay high and the entries are dropped, so a
+  mem reset never holds the lanes or the planner.
+* The records in flight are abandoned. Their headers stay open, so the host
+  never accepts them, and the slots are reused in their turn.
+* Writes waiting in the crop path and the record queue are dropped.
+* The SDRAM is initialized again without the 200 us wait (see Controller),
+  so refresh stops for little more than the reset itself and the ring keeps
+  its contents.
+* The writer then reads word 0 and word 2 of every slot. It takes the newest
+  record to be the one with the largest sequence among those with an open or
+  closed mark, and continues after it with the next slot and the next
+  sequence. When no header carries a mark, it starts at slot 0 with sequence
+  1.
 * Record writing restarts at the next frame start after that scan.
-* An SDRAM read in progress is ended by the bridge. The response still carries
-  exactly the length it announced, with the unread words sent as 0, and its
-  status word gives the words completed and sets error bit 4. The next command
-  is taken as usual.
+* A host read in progress keeps its length. The usb side sends the words it
+  has not received as 0 with ``host_word_lost``, and the bridge ends the
+  response with error bit 4. A read started while mem is in reset is padded in
+  the same way at once. The next command is taken as usual.
 
 Resuming after the newest record matters. If the writer started again at slot
 0 with sequence 1, a pix reset together with a mem reset (a PLL A lock loss
 does both) would give the first new record the same header as the old record
 in slot 0, and a host read across the reset would accept a mix of the two.
+
+Other domains
+~~~~~~~~~~~~~
+
+======  ==================================================================
+Reset   Effect in the mem domain
+======  ==================================================================
+pix     Staging FIFO flushed, records in flight close their pix side (see
+        Special cases).
+plan    List FIFO flushed, a list being written ends as ABORTED.
+usb     The read engine drops the command and the data still in flight and
+        then lowers its acknowledge. ``host_idle`` stays low until the usb
+        side has seen that, so no command meets words owed to an older one.
+======  ==================================================================
+
+Controller
+----------
+
+The two x16 parts form one 32-bit word. The word address is
+``{row[12:0], bank[1:0], column[8:0]}``, so a sequential stream moves to the
+next bank at each 2 KiB page. Host byte addresses drop bits 1:0 and 31:26, and
+consecutive words wrap at 64 MiB.
+
+The scheduler keeps one row open per bank and works on one request at a time.
+A request in the row of the request before it is a hit at once and is issued
+in the next cycle, one READ or WRITE per cycle with burst length 1, so
+consecutive words go at full rate. Any other request is looked up in the bank
+table in the cycle after it is taken, which costs one cycle at each change of
+row or bank. A miss precharges the bank if another row is open, then
+activates the row. Rows in other banks stay open, so two streams in different
+banks only pay the lookup and the bus turnaround when they alternate. Auto
+precharge is never used.
+
+All part figures are assumed (typical 133 MHz parts at CAS latency 3). The
+controller and every testbench model use the same table.
+
+==============================  ==============  =======================
+Figure                          Value           Cycles of 7.5 ns
+==============================  ==============  =======================
+CAS latency                                     3
+``tRCD``, ``tRP``               20 ns           3 each
+``tRAS``                        45 ns, 120 us   6 min, 16,000 max
+``tRC``                         67.5 ns         9
+``tWR``, last data to PRE       15 ns           2
+``tRFC``                        66 ns           9
+``tMRD``                                        2
+``tRRD``                        15 ns           2
+READ to WRITE                                   5 (CL + 2)
+Refresh                         8,192 per 64    one per 1,041 on average,
+                                ms              at most 8 postponed
+==============================  ==============  =======================
+
+READ to WRITE is ours. The parts drive the last read word until ``tHZ``
+(5.4 ns) after the edge that follows its CAS latency edge, and the data masks
+are strapped, so a write must wait until the bus is free.
+
+Power-up runs once after configuration: 26,700 cycles (200.25 us) of NOP with
+the clock running, PRECHARGE ALL, two AUTO REFRESH ``tRFC`` apart, LOAD MODE
+REGISTER with 0x030 (burst length 1, sequential, CAS latency 3, programmed
+write burst), then ``tMRD`` before the first ACTIVE. A flag without reset
+remembers that it ran. After a later mem reset the controller waits 8 cycles
+and repeats the sequence from PRECHARGE ALL, because a second 200 us wait
+would stop refresh long enough to lose the ring.
+
+A refresh is owed every 1,000 cycles, a little more often than needed. It is
+taken as soon as the current request misses or there is none, and is forced
+between two requests once four are owed, which keeps the part's limit of 8
+with margin. A refresh is PRECHARGE ALL, ``tRP``, AUTO REFRESH and ``tRFC``.
+Every row is closed at least that often, which also bounds ``tRAS``.
+
+The arbiter feeds the scheduler through a four-entry buffer and keeps one
+source for a run. The source of a run is chosen a cycle before its first
+take, so a new run starts a cycle after the last one ends:
+
+============  ========  ==============================================
+Source        Priority  Run
+============  ========  ==============================================
+Crop path     1         while it has words
+Header scan   2         two words (only after a mem reset)
+Record queue  3         while it has words, alternating with host runs
+Host reads    3         one burst of at most 64 words
+============  ========  ==============================================
+
+A read returns 8 cycles after the scheduler's decision register (7 when the
+falling-edge capture below is chosen).
+
+Pins and I/O cells
+------------------
+
+Every SDRAM register sits in the I/O cells (SIOLOGIC on the top banks), and the
+scheduler's decision registers in the fabric feed them. A pack of ``mem_top``
+with the pins of ``pins.rst`` places 51 SIOLOGIC and leaves no SDRAM flop in
+the fabric.
+
+=======================  ====================================================
+Pins                     Cell
+=======================  ====================================================
+``sdram_clk``            ODDRX1F, ``D0 = 0``, ``D1 = 1``, the inverted clock
+address, bank, command   ODDRX1F with ``D0 = D1`` as the output register
+``sdram_dq`` out         ODDRX1F with ``D0 = D1``
+``sdram_dq`` enable      flop with ``syn_useioff`` on the ``T`` input of an
+                         instantiated ``TRELLIS_IO``, one per pin (TSREG)
+``sdram_dq`` in          IDDRX1F, one half used (see Interface timing)
+=======================  ====================================================
+
+What nextpnr-ecp5 0.11.1 packs, found with small designs:
+
+* ODDRX1F and IDDRX1F always go into the I/O cell, also on the SIOLOGIC of
+  banks 0 and 1.
+* A flop marked ``syn_useioff`` goes into the input, output or tristate
+  register when it connects straight to the pad and every flop of that cell
+  has the same reset (LSR) net. A flop with an asynchronous reset next to a
+  DDR cell without one fails packing, so no SDRAM I/O flop has a reset. The
+  release register is set during reset through its fabric source instead.
+* The tristate flop packs only when it drives ``T`` of the pad directly. With
+  ``assign pin = oe ? q : 'z`` synthesis puts an inverter between flop and
+  pad, so the pad is instantiated as ``TRELLIS_IO``.
+* Synthesis merges 32 equal release flops into one, which then cannot sit in
+  32 cells. ``(* keep *)`` on the process keeps them apart.
+* The output DDR cells have no reset. A cleared cell would drive
+  ``RAS = CAS = WE = 0``, which is LOAD MODE REGISTER, because chip select is
+  strapped low.
+
+Interface timing
+----------------
+
+Command and write data leave the I/O cells at the rising edge, and the parts
+see the inverted clock, which rises half a cycle later. Clock and data leave
+through the same cell type in the same bank, so only their skew counts. Read
+data is launched by the parts on the delayed clock and comes back through the
+board, so the loop delay ``d`` (pad output delay, clock trace, data trace and
+input buffer) decides which edge can capture it.
+
+Figures marked A are assumed and must be checked against the parts and the
+board.
+
+===================================  =======  ====
+Figure                               Value    Note
+===================================  =======  ====
+``tIS`` input setup at the parts     1.5 ns   A
+``tIH`` input hold at the parts      0.8 ns   A
+``tAC`` clock to data, CL 3          5.4 ns   A
+``tOH`` data hold after the edge     2.7 ns   A
+Output skew, clock to any pin        0.5 ns   A
+Trace mismatch, clock to any pin     0.2 ns   A
+Loop delay ``d``                     3-5 ns   A
+Capture setup and hold at IDDRX1F    0.5 ns   A
+===================================  =======  ====
+
+Commands and write data at the parts:
+
+* Setup: 3.75 - 0.5 - 0.2 = 3.05 ns against 1.5 ns, 1.55 ns margin.
+* Hold: 3.75 - 0.5 - 0.2 = 3.05 ns against 0.8 ns, 2.25 ns margin.
+
+Read data: the READ decided at edge ``E`` reaches the parts at ``E + 1.5``
+cycles plus ``d``. Counting from ``E`` in ns, the word is valid at the image's
+pins from ``31.65 + d`` to ``36.45 + d``.
+
+* Rising-edge capture at ``E + 5`` (37.5 ns, the default) works for
+  ``1.05 + tH <= d <= 5.85 - tSU``, which is 1.55 to 5.35 ns with the
+  figures above. For the assumed 3 to 5 ns the margin is 0.35 ns on setup at
+  5 ns and 1.45 ns on hold at 3 ns.
+* Falling-edge capture at ``E + 4.5`` (``READ_ON_FALL = 1``) works for
+  ``d <= 2.1 - tSU``, a board whose loop delay is below about 1.6 ns.
+
+The read window is the tightest figure of the interface and has no margin for
+a slow pad. It must be measured on the board, and ``READ_ON_FALL`` chooses the
+edge. A simulation model of the parts must see the clock and the commands
+through a delay in the working range, or it checks a capture that the board
+does not have. The unit testbench uses 3 ns.
+
+Host reads
+----------
+
+``host_start`` is taken while ``host_idle`` is high. The usb side holds the
+address and length and raises a request level, which the mem side takes
+through a two-flop synchronizer and answers with an acknowledge level. The mem
+side cuts the command into bursts of at most ``HOST_BURST_MAX`` (64) words and
+starts a burst only when the 128-word return FIFO has room for all of it,
+counting the words still in flight. The room is judged from counts two cycles
+old, so a burst waits until 66 words are free. The usb side counts the words it
+delivers, exactly ``host_length`` per start, and lowers the request after the
+last. The mem side lowers its acknowledge once all its reads have returned,
+and ``host_idle`` rises when the usb side sees that.
+
+A mem reset flushes the return FIFO and is seen on the usb side through the
+FIFO's reset synchronizer, where the remaining words are padded as lost. A
+usb reset drops the request level. The mem side then stops issuing, drops the
+returns still in flight and lowers its acknowledge, whose synchronizer resets
+high on the usb side, so ``host_idle`` cannot rise before the mem side is
+idle.
+
+Slot count
+----------
+
+``mem_top`` has a parameter ``SLOT_COUNT`` (default ``RECORD_SLOTS``, 96).
+Directed cases cut the ring to two slots by setting it to 2, which
+``fyne_top`` does when the testbench defines ``RECORD_SLOTS_2``. The scan,
+the ring and the slot field of the header all follow the parameter. The
+parameter ``INIT_CYCLES`` gives the power-up wait and must stay at its
+default for the parts.
+
+Timing and size
+---------------
+
+``make -f tb/unit/mem/mem.mk ooc-mem`` places and routes ``mem_core``, which
+is ``mem_top`` without the pads, out of context with the static placer.
+``MEM_SEED`` picks the seed (1 by default). Each clock is timed a third above
+its own frequency, so the mem clock is timed at 177 MHz.
+
+=====  =====  =====================  =====================
+Clock  Aim    Before, seeds 1, 2, 3  After, seeds 1, 2, 3
+=====  =====  =====================  =====================
+mem    177    125.4, 129.1, 124.9    159.4, 162.9, 162.1
+pix    133    185.2, 199.8, 197.0    330.4, 312.3, 281.4
+plan   120    209.2, 223.1, 201.6    316.1, 320.4, 293.9
+usb    133    177.1, 164.6, 187.8    189.6, 182.3, 187.8
+=====  =====  =====================  =====================
+
+Figures are Fmax in MHz before and after the changes below. The mem clock
+still misses its aim on every seed, by 8 to 10%, but it now clears its own
+133.33 MHz by a fifth. The other clocks pass. From one netlist change to the
+next the mem result moved by up to 10 MHz on the same seed, so a single run
+says little about a single change.
+
+The paths were cut at their causes, each found in the critical path report
+of a run and then removed:
+
+* The arbiter chose its source and took from it in one cycle, so the take ran
+  from the sources' valid flags through the choice into the host read
+  engine's counters (7.75 ns from ``u_arbiter.pick`` through two carry
+  chains of ``u_host``). The source is now chosen a cycle ahead into a
+  one-hot grant. The host read engine's request valid and the header scan's
+  valid are registers, and the host engine judges the return FIFO's room from
+  registered counts.
+* The crop line index used a multiplier straight from the entry register,
+  and the ``MULT18X18D`` alone took 3.07 ns. The index is now formed from
+  shifts in a step of its own.
+* The record writer's decisions ran into the record table through six to
+  eight LUT levels. The table writes of a frame end, a forced close, and the
+  start and end of a list now happen a cycle after the step that decides
+  them, a register copies the active flag of the current list, a list starts
+  from a match judged in the cycle before, each pix state acts on its own
+  take, the frame number, kind and offset check of an entry are decoded when
+  it is taken, and the flush levels of both crossings are registered, so a
+  flush acts on the writer a cycle after the FIFO hides its entries.
+* Slot bases are kept as pages of 2^15 words, so header, summary, moves and
+  pix word addresses need no 24-bit adder. Crops are shifted into place when
+  they are loaded, because the fill before crop ``k`` is 8 (``k`` mod 4).
+* The holding registers, the crop register and the scheduler's request
+  registers load whenever they are free, and their valid flags alone say
+  whether they hold anything, which keeps decisions out of the wide enables.
+* The scheduler's timer, refresh debt and gap checks are registered flags.
+  The hit check compares with the request before, which the arbiter works out
+  when it fills its buffer, and any other request is looked up a cycle later.
+  Address, bank and data go to the pads every cycle from registers, and only
+  the command depends on the decision.
+* The FIFOs and queues select between precomputed pointer, count and full
+  values instead of adding after the push or pop. ``STAGING_PEAK`` is summed
+  and compared in two steps.
+
+The worst mem paths of the last run (6.14 to 6.27 ns against 5.65 ns) have
+six or seven LUT levels with routes of 0.5 to 1.3 ns each:
+
+* seed 1, the staging FIFO's read side into the pix state of the writer
+* seed 2, the arbiter's source register through the row compare into its
+  buffer
+* seed 3, the entry's frame number through the record match into the writer
+
+They are the next to pipeline. The compare of the record match and of the
+arbiter's row check can each move a cycle earlier.
+
+None of these changes alters a record's contents, the ordering rules above
+or a register. Some steps take a cycle longer, and the rates are those of the
+unit testbench below.
+
+=============  ======  ==========================================
+Resource       Count   Use
+=============  ======  ==========================================
+LUT4           3,029   plus 417 CCU2C carry cells
+TRELLIS_FF     2,738
+DP16KD         5       staging FIFO 3, list FIFO 1, host FIFO 1
+DPR16X4        135     record and crop queues, output buffers
+=============  ======  ==========================================
 
 Sizes and rates
 ---------------
@@ -264,8 +654,9 @@ Total                                             101
 ================================================  ========
 
 101 cycles are 0.76 us, in which another 396 bytes of crops arrive. The peak is
-therefore 1,547 + 396 = 1,943 bytes, and the 4 KB staging (two EBR as 512 x 36)
-has a margin of 2,153 bytes. The backlog drains in about 4.1 us of the 10.32 us
+therefore 1,547 + 396 = 1,943 bytes. The staging FIFO holds 512 entries of 9
+bytes of crops (4,608 bytes, three EBR as 512 x 36 for the 75-bit entry), so
+the margin is 2,665 bytes. The backlog drains in about 4.1 us of the 10.32 us
 without crop pixels. A host burst of 512 words would take 531 cycles, in which
 2,084 bytes of crops arrive, and a 2 KB buffer would overflow. Host bursts are
 capped at 64 words for this reason.
@@ -342,3 +733,86 @@ data words, zeros after the reset point, and a status word with error bit 4
 and the words completed. A register read issued in the first usb cycle after
 the response must be answered normally, and the abandoned record must stay
 open.
+
+Unit testbench
+~~~~~~~~~~~~~~
+
+``make -f tb/unit/mem/mem.mk tb-mem`` runs ``tb/unit/mem/tb_mem.sv`` in
+Verilator. It drives ``mem_top`` with four slots through the primitive models
+and a checking model of the parts (``sdram_check.sv``) behind a 3 ns board
+delay. The model keeps the memory contents and fails a run on any of these:
+
+* a command before the power-up PRECHARGE ALL, a wait below 200 us, fewer
+  than two AUTO REFRESH before LOAD MODE REGISTER, a mode word other than
+  0x030
+* ``tRCD``, ``tRP``, ``tRAS`` minimum and maximum, ``tRC``, ``tWR``,
+  ``tRFC``, ``tMRD`` and ``tRRD``
+* more than 8 refresh intervals of 1,041 cycles owed
+* a column command to a closed bank, auto precharge, or a WRITE less than 5
+  cycles after a READ
+
+Read data is driven from ``tAC`` after the edge before the CAS latency edge
+to ``tOH`` after it, and released outside that window.
+
+The sequence starts from a ring whose newest header is in slot 2 (sequence
+42) and whose slot 3 carries a mark that is not a record. Every list carries a
+target of its own frame. The testbench also fails a run when the writer's
+copy of the current list's active flag differs from the record table outside
+the cycle in which the table is written.
+
+==========================================  ================================
+Step                                        Check
+==========================================  ================================
+Scan after power-up                         frame 0 goes to slot 3, sequence
+                                            43
+Frames 0 and 1 overlapping (frame 0's       every word of both records,
+words and end after frame 1's start), 300   crops, moves, summary and
+and 25 moves                                header
+Frame 2 with the tables open, empty list    zeroed occupancy and histogram,
+                                            RECORD_SLOT, RECORD_SEQUENCE
+Host reads of a closed record, also while   every word against the memory
+frame 3 streams
+Mem reset at word 500 of a 3,000-word read  3,000 words, the rest lost and
+                                            zero
+Read started during a mem reset             all words lost at once
+Frame after the mem reset                   slot 3, sequence 47, closed
+Usb reset at word 700 of a read, then a     the new read is correct
+read at once
+Pix reset in the middle of a frame          record closed with its frame,
+                                            status ABORTED
+Frames 6, 7 and 8 before any of their       record 6 closed by the third
+lists, then the lists of 7 and 8            frame start, ABORTED with word 2
+                                            zero, records 7 and 8 complete
+==========================================  ================================
+
+Results of the last run:
+
+=============================================  ==============================
+Item                                           Result
+=============================================  ==============================
+Record words compared (three, four records,    7,804, 10,631, 10,631,
+after the mem reset, after the forced close),  5,854, 0 wrong
+wrong
+Host words delivered (lost), bad               9,042 (2,509), 0
+SDRAM timing errors                            0
+``tb-mem-selftest`` (model ``tRCD`` of 4)      120 ``tRCD`` errors, run fails
+=============================================  ==============================
+
+``tb-mem-rate`` runs one frame of 100 site rows at the sensor's line time,
+with each crop line pushed at the pix clock at the start of its line, while
+the host reads 16,384-word commands back to back. It has no lists or pix
+words, which are about 5% of the record.
+
+=========================  ==============
+Quantity                   Result
+=========================  ==============
+Window                     283,860 cycles
+Data cycles                249,696
+Efficiency                 88.0%
+Host                       215.5 MB/s
+``STAGING_PEAK``           909 bytes
+=========================  ==============
+
+Not covered by the unit testbench: the 126 ms list time-out, a plan reset in
+the middle of a list, a ring of 96 slots, and the efficiency with lists and a
+stalled move link.

@@ -10,3 +10,15 @@ module LUT4 #(
   output Z
 );
 endmodule
+
+// I/O buffer with its tristate control, declared for elaboration only.
+(* blackbox *)
+module TRELLIS_IO #(
+  parameter DIR = "INPUT"
+) (
+  inout  B,
+  input  I,
+  input  T,
+  output O
+);
+endmodule

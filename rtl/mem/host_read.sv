@@ -1,0 +1,196 @@
+// Host read engine, split between the usb and mem domains.
+module host_read
+  import fyne_pkg::*;
+(
+  // USB SIDE
+  input  logic        usb_clk,
+  input  logic        usb_rst,
+  input  logic        host_start,
+  input  logic [31:0] host_address,
+  input  logic [15:0] host_length,
+  output logic        host_idle,
+  output logic        host_word_valid,
+  input  logic        host_word_ready,
+  output logic [31:0] host_word,
+  output logic        host_word_lost,
+
+  // MEM SIDE
+  input  logic        clk,
+  input  logic        rst,
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic [SDRAM_WORD_ADDR_W-1:0] req_addr,
+  output logic        req_last,            // last word of a burst
+  input  logic        ret_valid,
+  input  logic [31:0] ret_data
+);
+  localparam int FIFO_LOG2 = 7;
+  localparam int FIFO_DEPTH = 1 << FIFO_LOG2;
+
+  // RETURN FIFO
+  logic                 fifo_wr_valid, fifo_wr_ready, fifo_rd_valid, fifo_rd_ready;
+  logic [31:0]          fifo_rd_data;
+  logic [FIFO_LOG2:0]   fifo_wr_count;
+  logic [FIFO_LOG2:0]   unused_rd_count;  // the usb side counts words itself
+  logic                 mem_in_reset, unused_wr_peer_reset;
+
+  mem_fifo #(.WIDTH(32), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
+    .wr_clk(clk), .wr_rst(rst),
+    .wr_valid(fifo_wr_valid), .wr_ready(fifo_wr_ready), .wr_data(ret_data), .wr_count(fifo_wr_count),
+    .rd_clk(usb_clk), .rd_rst(usb_rst),
+    .rd_valid(fifo_rd_valid), .rd_ready(fifo_rd_ready), .rd_data(fifo_rd_data), .rd_count(unused_rd_count),
+    .wr_peer_reset(unused_wr_peer_reset), .rd_peer_reset(mem_in_reset)
+  );
+
+  // USB SIDE
+  // The command travels as a level with address and length held still, and
+  // the mem side answers with a level that stays up until its requests have
+  // all returned. Words are counted here, so a mem reset only changes where
+  // the padding starts.
+  typedef enum logic [2:0] { U_IDLE, U_SETUP, U_RUN, U_PAD, U_FINISH } usb_state_e;
+
+  usb_state_e  usb_state;
+  logic        command_level, ack_level, ack_seen;
+  logic [23:0] command_addr;
+  logic [15:0] command_length, words_left;
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_ack (.clk(usb_clk), .rst(usb_rst), .d(ack_level), .q(ack_seen));
+
+  assign host_idle       = usb_state == U_IDLE && !ack_seen;
+  assign host_word_valid = (usb_state == U_RUN && fifo_rd_valid) || usb_state == U_PAD;
+  assign host_word       = usb_state == U_RUN ? fifo_rd_data : 32'd0;
+  assign host_word_lost  = usb_state == U_PAD;
+  assign fifo_rd_ready   = usb_state == U_RUN && host_word_ready;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      usb_state      <= U_IDLE;
+      command_level  <= 1'b0;
+      command_addr   <= '0;
+      command_length <= '0;
+      words_left     <= '0;
+    end else
+      case (usb_state)
+        U_IDLE:
+          if (host_start && host_idle && host_length != 0) begin
+            command_addr   <= host_address[25:2];
+            command_length <= host_length;
+            words_left     <= host_length;
+            usb_state      <= mem_in_reset ? U_PAD : U_SETUP;
+          end
+
+        // payload settles one cycle ahead of the level
+        U_SETUP: begin
+          command_level <= 1'b1;
+          usb_state     <= U_RUN;
+        end
+
+        U_RUN:
+          if (mem_in_reset) begin
+            command_level <= 1'b0;
+            usb_state     <= U_PAD;
+          end else if (fifo_rd_valid && host_word_ready) begin
+            words_left <= words_left - 1'b1;
+            if (words_left == 16'd1) begin
+              command_level <= 1'b0;
+              usb_state     <= U_FINISH;
+            end
+          end
+
+        U_PAD:
+          if (host_word_ready) begin
+            words_left <= words_left - 1'b1;
+            if (words_left == 16'd1) usb_state <= U_FINISH;
+          end
+
+        U_FINISH:
+          if (!ack_seen) usb_state <= U_IDLE;
+
+        default:
+          usb_state <= U_IDLE;
+      endcase
+
+  // MEM SIDE
+  typedef enum logic [1:0] { M_IDLE, M_RUN, M_DRAIN } mem_state_e;
+
+  mem_state_e  mem_state;
+  logic        command_seen;
+  logic [23:0] next_addr;
+  logic [15:0] to_request;
+  logic [6:0]  burst_left;
+  logic [7:0]  in_flight;
+  logic [FIFO_LOG2+1:0] used;
+  logic                 room_ok;
+
+  sync_bit u_command (.clk(clk), .rst(rst), .d(command_level), .q(command_seen));
+
+  assign req_addr      = next_addr;
+  assign req_last      = burst_left == 7'd1;
+  assign fifo_wr_valid = ret_valid && mem_state == M_RUN;
+
+  logic take;
+  assign take = req_valid && req_ready;
+
+  // room was reserved before each burst, so the FIFO never refuses a word
+  logic unused;
+  assign unused = ^{fifo_wr_ready, unused_rd_count, unused_wr_peer_reset,
+                    host_address[31:26], host_address[1:0]};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mem_state  <= M_IDLE;
+      req_valid  <= 1'b0;
+      used       <= '0;
+      room_ok    <= 1'b0;
+      ack_level  <= 1'b0;
+      next_addr  <= '0;
+      to_request <= '0;
+      burst_left <= '0;
+      in_flight  <= '0;
+    end else begin
+      in_flight <= in_flight + 8'(take) - 8'(ret_valid);
+
+      // Room is judged from the counts of two cycles before. The takes of
+      // those two cycles are not yet counted, so two more words than a burst
+      // must be free.
+      used    <= (FIFO_LOG2+2)'(fifo_wr_count) + (FIFO_LOG2+2)'(in_flight);
+      room_ok <= used <= (FIFO_LOG2+2)'(FIFO_DEPTH - HOST_BURST_MAX - 2);
+
+      case (mem_state)
+        M_IDLE:
+          if (command_seen) begin
+            next_addr  <= command_addr;
+            to_request <= command_length;
+            ack_level  <= 1'b1;
+            mem_state  <= M_RUN;
+          end
+
+        M_RUN:
+          if (!command_seen) begin
+            req_valid  <= 1'b0;
+            burst_left <= '0;
+            to_request <= '0;
+            mem_state  <= M_DRAIN;
+          end else begin
+            if (take) begin
+              next_addr  <= next_addr + 1'b1;
+              burst_left <= burst_left - 1'b1;
+              req_valid  <= burst_left != 7'd1;
+            end else if (!req_valid && to_request != 0 && room_ok) begin
+              burst_left <= to_request > 16'(HOST_BURST_MAX) ? 7'(HOST_BURST_MAX) : 7'(to_request);
+              to_request <= to_request > 16'(HOST_BURST_MAX) ? to_request - 16'(HOST_BURST_MAX) : 16'd0;
+              req_valid  <= 1'b1;
+            end
+          end
+
+        // returns of an abandoned command are dropped before the level falls
+        default:
+          if (in_flight == 0 || (in_flight == 1 && ret_valid)) begin
+            if (!command_seen) begin
+              ack_level <= 1'b0;
+              mem_state <= M_IDLE;
+            end
+          end
+      endcase
+    end
+endmodule

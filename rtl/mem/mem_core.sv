@@ -1,0 +1,173 @@
+// Mem domain logic behind the SDRAM pads.
+module mem_core
+  import fyne_pkg::*;
+#(
+  parameter int SLOT_COUNT = RECORD_SLOTS,
+  parameter int INIT_CYCLES = 26700,
+  parameter bit READ_ON_FALL = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         reg_valid,
+  input  reg_req_t     reg_req,
+  output logic         rsp_valid,
+  output reg_rsp_t     rsp,
+
+  input  logic         pix_clk,
+  input  logic         pix_rst,
+  input  logic         pix_valid,
+  output logic         pix_ready,
+  input  pix_record_t  pix_entry,
+
+  input  logic         plan_clk,
+  input  logic         plan_rst,
+  input  logic         list_valid,
+  output logic         list_ready,
+  input  list_record_t list_entry,
+
+  input  logic         usb_clk,
+  input  logic         usb_rst,
+  input  logic         host_start,
+  input  logic [31:0]  host_address,
+  input  logic [15:0]  host_length,
+  output logic         host_idle,
+  output logic         host_word_valid,
+  input  logic         host_word_ready,
+  output logic [31:0]  host_word,
+  output logic         host_word_lost,
+
+  output logic [2:0]   cmd_q,
+  output logic [12:0]  a_q,
+  output logic [1:0]   ba_q,
+  output logic [31:0]  dq_q,
+  output logic         dq_release_q,
+  input  logic [31:0]  dq_in
+);
+  localparam logic [1:0] SRC_CROP   = 2'd0;
+  localparam logic [1:0] SRC_RECORD = 2'd1;
+  localparam logic [1:0] SRC_SCAN   = 2'd2;
+  localparam logic [1:0] SRC_HOST   = 2'd3;
+
+  // PIX CROSSING
+  // The staging FIFO is the crossing. While the mem domain is in reset the
+  // pix side sees the FIFO held and its entries are taken and dropped, so a
+  // mem reset never stalls the lanes.
+  logic                  pix_fifo_ready, mem_in_reset_pix, pix_out_valid, pix_out_take, pix_flush;
+  pix_record_t           pix_out;
+  logic [STAGING_LOG2:0] pix_count, unused_pix_wr_count;
+
+  mem_fifo #(.WIDTH($bits(pix_record_t)), .DEPTH_LOG2(STAGING_LOG2)) u_pix_fifo (
+    .wr_clk(pix_clk), .wr_rst(pix_rst),
+    .wr_valid(pix_valid), .wr_ready(pix_fifo_ready), .wr_data(pix_entry), .wr_count(unused_pix_wr_count),
+    .rd_clk(clk), .rd_rst(rst),
+    .rd_valid(pix_out_valid), .rd_ready(pix_out_take), .rd_data(pix_out), .rd_count(pix_count),
+    .wr_peer_reset(mem_in_reset_pix), .rd_peer_reset(pix_flush)
+  );
+
+  assign pix_ready = pix_fifo_ready || mem_in_reset_pix;
+
+  // PLAN CROSSING
+  logic                  list_fifo_ready, mem_in_reset_plan, list_out_valid, list_out_take, list_flush;
+  list_record_t          list_out;
+  logic [STAGING_LOG2:0] unused_list_wr_count, unused_list_rd_count;
+
+  mem_fifo #(.WIDTH($bits(list_record_t)), .DEPTH_LOG2(STAGING_LOG2)) u_list_fifo (
+    .wr_clk(plan_clk), .wr_rst(plan_rst),
+    .wr_valid(list_valid), .wr_ready(list_fifo_ready), .wr_data(list_entry), .wr_count(unused_list_wr_count),
+    .rd_clk(clk), .rd_rst(rst),
+    .rd_valid(list_out_valid), .rd_ready(list_out_take), .rd_data(list_out), .rd_count(unused_list_rd_count),
+    .wr_peer_reset(mem_in_reset_plan), .rd_peer_reset(list_flush)
+  );
+
+  assign list_ready = list_fifo_ready || mem_in_reset_plan;
+
+  // SCHEDULER
+  logic        ctrl_ready, req_valid, req_ready, req_write;
+  logic [SDRAM_WORD_ADDR_W-1:0] req_addr;
+  logic [31:0] req_data;
+  logic [1:0]  req_source;
+  logic        req_same_row;
+  logic        issued, ret_valid;
+  logic [1:0]  issued_source, ret_source;
+  logic [31:0] ret_data;
+
+  sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .READ_ON_FALL(READ_ON_FALL)) u_ctrl (
+    .clk, .rst, .ready(ctrl_ready),
+    .req_valid, .req_ready, .req_write, .req_addr, .req_data, .req_source, .req_same_row,
+    .issued, .issued_source, .ret_valid, .ret_source, .ret_data,
+    .cmd_q, .a_q, .ba_q, .dq_q, .dq_release_q, .dq_in
+  );
+
+  // SOURCES
+  logic [3:0]  src_valid, src_take, src_last;
+  logic [SDRAM_WORD_ADDR_W-1:0] crop_addr, record_addr, scan_addr, host_addr;
+  logic [31:0] crop_data, record_data;
+  logic        host_last, scan_last;
+
+  mem_arbiter u_arbiter (
+    .clk, .rst,
+    .src_valid, .src_take, .src_last,
+    .crop_addr, .crop_data, .record_addr, .record_data, .scan_addr, .host_addr,
+    .out_valid(req_valid), .out_ready(req_ready), .out_write(req_write),
+    .out_addr(req_addr), .out_data(req_data), .out_source(req_source), .out_same_row(req_same_row)
+  );
+
+  assign src_last[SRC_CROP]   = 1'b0;
+  assign src_last[SRC_RECORD] = 1'b0;
+  assign src_last[SRC_SCAN]   = scan_last;
+  assign src_last[SRC_HOST]   = host_last;
+
+  // RECORD WRITER
+  logic [31:0] reg_slot, reg_sequence, reg_closed, reg_peak;
+
+  record_writer #(.SLOT_COUNT(SLOT_COUNT)) u_writer (
+    .clk, .rst, .ctrl_ready,
+    .pix_valid(pix_out_valid), .pix_take(pix_out_take), .pix_entry(pix_out),
+    .pix_flush, .pix_count,
+    .list_valid(list_out_valid), .list_take(list_out_take), .list_entry(list_out), .list_flush,
+    .crop_valid(src_valid[SRC_CROP]), .crop_take(src_take[SRC_CROP]), .crop_addr, .crop_data,
+    .record_valid(src_valid[SRC_RECORD]), .record_take(src_take[SRC_RECORD]), .record_addr, .record_data,
+    .scan_valid(src_valid[SRC_SCAN]), .scan_take(src_take[SRC_SCAN]), .scan_addr, .scan_last,
+    .scan_ret_valid(ret_valid && ret_source == SRC_SCAN), .scan_ret_data(ret_data),
+    .crop_issued(issued && issued_source == SRC_CROP),
+    .record_issued(issued && issued_source == SRC_RECORD),
+    .reg_slot, .reg_sequence, .reg_closed, .reg_peak
+  );
+
+  // HOST READS
+  host_read u_host (
+    .usb_clk, .usb_rst, .host_start, .host_address, .host_length, .host_idle,
+    .host_word_valid, .host_word_ready, .host_word, .host_word_lost,
+    .clk, .rst,
+    .req_valid(src_valid[SRC_HOST]), .req_ready(src_take[SRC_HOST]), .req_addr(host_addr),
+    .req_last(host_last),
+    .ret_valid(ret_valid && ret_source == SRC_HOST), .ret_data
+  );
+
+  // REGISTERS
+  // Reads of 0x500000 to 0x500003 answer, every other access is an error.
+  logic reg_hit;
+
+  assign reg_hit = !reg_req.write && reg_req.addr[23:20] == DOM_MEM && reg_req.addr[19:2] == '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      rsp_valid <= 1'b0;
+      rsp       <= '0;
+    end else begin
+      rsp_valid <= reg_valid;
+      if (reg_valid) begin
+        rsp.error <= !reg_hit;
+        case (reg_req.addr[1:0])
+          2'd0:    rsp.rdata <= reg_hit ? reg_slot : 32'd0;
+          2'd1:    rsp.rdata <= reg_hit ? reg_sequence : 32'd0;
+          2'd2:    rsp.rdata <= reg_hit ? reg_closed : 32'd0;
+          default: rsp.rdata <= reg_hit ? reg_peak : 32'd0;
+        endcase
+      end
+    end
+
+  logic unused;
+  assign unused = ^{unused_pix_wr_count, unused_list_wr_count, unused_list_rd_count, reg_req.wdata};
+endmodule

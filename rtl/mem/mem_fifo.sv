@@ -1,0 +1,163 @@
+// Dual-clock FIFO in block RAM with a registered read, flushed while either side is in reset.
+module mem_fifo #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                wr_clk,
+  input  logic                wr_rst,
+  input  logic                wr_valid,
+  output logic                wr_ready,
+  input  logic [WIDTH-1:0]    wr_data,
+  output logic [DEPTH_LOG2:0] wr_count,       // entries as seen by the write side, never low
+
+  input  logic                rd_clk,
+  input  logic                rd_rst,
+  output logic                rd_valid,
+  input  logic                rd_ready,
+  output logic [WIDTH-1:0]    rd_data,
+  output logic [DEPTH_LOG2:0] rd_count,       // entries as seen by the read side, never high
+
+  output logic                wr_peer_reset,  // read side in reset, seen in wr_clk
+  output logic                rd_peer_reset   // write side in reset, seen in rd_clk
+);
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  logic [WIDTH-1:0] ram [DEPTH];
+
+  function automatic logic [PW-1:0] to_gray(logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [PW-1:0] to_binary(logic [PW-1:0] gray);
+    logic [PW-1:0] value;
+    for (int i = 0; i < PW; i++) value[i] = ^(gray >> i);
+    return value;
+  endfunction
+
+  // RESET HANDSHAKE
+  sync_bit #(.RESET_VALUE(1'b1)) u_rd_rst_to_wr (.clk(wr_clk), .rst(wr_rst), .d(rd_rst), .q(wr_peer_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) u_wr_rst_to_rd (.clk(rd_clk), .rst(rd_rst), .d(wr_rst), .q(rd_peer_reset));
+
+  // WRITE SIDE
+  // Pointer, count and full flag are computed for both outcomes from
+  // registers, and the push only selects, so no adder follows it.
+  logic [PW-1:0] wr_bin, wr_bin_step, wr_gray, rd_gray_q, rd_gray_w, rd_bin_w;
+  logic [PW-1:0] wr_used, wr_used_step;
+  logic          wr_full, push;
+
+  sync_bit #(.WIDTH(PW)) u_rd_ptr (.clk(wr_clk), .rst(wr_rst), .d(rd_gray_q), .q(rd_gray_w));
+
+  assign wr_ready = !wr_peer_reset && !wr_full;
+  assign push     = wr_valid && wr_ready;
+
+  assign wr_used      = wr_bin - rd_bin_w;
+  assign wr_used_step = wr_bin_step - rd_bin_w;
+
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst) begin
+      wr_bin      <= '0;
+      wr_bin_step <= PW'(1);
+      wr_gray     <= '0;
+      rd_bin_w    <= '0;
+      wr_full     <= 1'b0;
+      wr_count    <= '0;
+    end else if (wr_peer_reset) begin
+      wr_bin      <= '0;
+      wr_bin_step <= PW'(1);
+      wr_gray     <= '0;
+      rd_bin_w    <= '0;
+      wr_full     <= 1'b0;
+      wr_count    <= '0;
+    end else begin
+      rd_bin_w <= to_binary(rd_gray_w);
+      if (push) begin
+        wr_bin      <= wr_bin_step;
+        wr_bin_step <= wr_bin_step + 1'b1;
+        wr_gray     <= to_gray(wr_bin_step);
+        wr_count    <= wr_used_step;
+        wr_full     <= wr_used_step[PW-1];
+      end else begin
+        wr_count    <= wr_used;
+        wr_full     <= wr_used[PW-1];
+      end
+    end
+
+  always_ff @(posedge wr_clk)
+    if (push) ram[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
+
+  // READ SIDE
+  // The RAM read register feeds a four-entry output buffer. A read is started
+  // from registered counts only, so the consumer's ready never reaches the
+  // block RAM, and the buffer still takes a word every cycle.
+  logic [PW-1:0]    rd_bin, rd_bin_step, wr_gray_r, wr_bin_r, wr_bin_next;
+  logic             ahead, ahead_step;   // rd_bin and rd_bin + 1 short of the write pointer
+  logic             fetch, ram_valid, pop;
+  logic [WIDTH-1:0] ram_q;
+  logic [WIDTH-1:0] buffer [4];
+  logic [1:0]       buffer_wr, buffer_rd;
+  logic [2:0]       buffered;
+  logic [PW-1:0]    rd_stored, rd_held;  // the two terms of rd_count, a cycle earlier
+
+  sync_bit #(.WIDTH(PW)) u_wr_ptr (.clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_r));
+
+  assign rd_valid    = buffered != 0 && !rd_peer_reset;
+  assign rd_data     = buffer[buffer_rd];
+  assign pop         = rd_valid && rd_ready;
+  assign wr_bin_next = to_binary(wr_gray_r);
+  assign fetch       = !rd_peer_reset && (ram_valid ? ahead_step : ahead) && 3'(buffered) + 3'(ram_valid) <= 3'd3;
+
+  always_ff @(posedge rd_clk or posedge rd_rst)
+    if (rd_rst) begin
+      rd_bin      <= '0;
+      rd_bin_step <= PW'(1);
+      ahead       <= 1'b0;
+      ahead_step  <= 1'b0;
+      rd_gray_q   <= '0;
+      wr_bin_r    <= '0;
+      ram_valid   <= 1'b0;
+      buffered    <= '0;
+      buffer_wr   <= '0;
+      buffer_rd   <= '0;
+      rd_count    <= '0;
+      rd_stored   <= '0;
+      rd_held     <= '0;
+    end else if (rd_peer_reset) begin
+      rd_bin      <= '0;
+      rd_bin_step <= PW'(1);
+      ahead       <= 1'b0;
+      ahead_step  <= 1'b0;
+      rd_gray_q   <= '0;
+      wr_bin_r    <= '0;
+      ram_valid   <= 1'b0;
+      buffered    <= '0;
+      buffer_wr   <= '0;
+      buffer_rd   <= '0;
+      rd_count    <= '0;
+      rd_stored   <= '0;
+      rd_held     <= '0;
+    end else begin
+      wr_bin_r   <= wr_bin_next;
+      ahead      <= rd_bin != wr_bin_next;
+      ahead_step <= rd_bin_step != wr_bin_next;
+      if (fetch) begin
+        rd_bin      <= rd_bin_step;
+        rd_bin_step <= rd_bin_step + 1'b1;
+        rd_gray_q   <= to_gray(rd_bin_step);
+      end
+      rd_stored  <= wr_bin_r - rd_bin;
+      rd_held    <= (PW)'(buffered) + (PW)'(ram_valid);
+      rd_count   <= rd_stored + rd_held;
+      ram_valid  <= fetch;
+      buffered   <= buffered + 3'(ram_valid) - 3'(pop);
+      buffer_wr  <= buffer_wr + 2'(ram_valid);
+      buffer_rd  <= buffer_rd + 2'(pop);
+    end
+
+  always_ff @(posedge rd_clk)
+    if (fetch) ram_q <= ram[rd_bin[DEPTH_LOG2-1:0]];
+
+  // output buffer, a ring of four so that a pop only moves a pointer
+  always_ff @(posedge rd_clk)
+    if (ram_valid) buffer[buffer_wr] <= ram_q;
+endmodule

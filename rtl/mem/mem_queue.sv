@@ -1,0 +1,73 @@
+// Single-clock queue with registered flags and a four-entry output buffer.
+module mem_queue #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH_LOG2 = 5
+) (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             wr_valid,
+  output logic             wr_ready,
+  input  logic [WIDTH-1:0] wr_data,
+
+  output logic             rd_valid,
+  input  logic             rd_ready,
+  output logic [WIDTH-1:0] rd_data
+);
+  localparam int PW = DEPTH_LOG2 + 1;
+
+  logic [WIDTH-1:0] ram [1 << DEPTH_LOG2];
+  logic [PW-1:0]    wr_ptr, rd_ptr;
+  logic             push, fetch, pop, ram_valid;
+  logic [WIDTH-1:0] ram_q;
+  logic [WIDTH-1:0] buffer [4];
+  logic [1:0]       buffer_wr, buffer_rd;
+  logic [2:0]       buffered;
+  logic [PW-1:0]    stored;             // entries in the RAM
+
+  // Both flags come from registers, so neither side's decision reaches the other.
+  assign push     = wr_valid && wr_ready;
+  assign rd_valid = buffered != 0;
+  assign rd_data  = buffer[buffer_rd];
+  assign pop      = rd_valid && rd_ready;
+  assign fetch    = stored != 0 && 3'(buffered) + 3'(ram_valid) <= 3'd3;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      wr_ptr    <= '0;
+      rd_ptr    <= '0;
+      stored    <= '0;
+      wr_ready  <= 1'b1;
+      ram_valid <= 1'b0;
+      buffered  <= '0;
+      buffer_wr <= '0;
+      buffer_rd <= '0;
+    end else begin
+      wr_ptr    <= wr_ptr + PW'(push);
+      rd_ptr    <= rd_ptr + PW'(fetch);
+      // push and fetch only select among results computed from registers
+      if (push && !fetch) begin
+        stored   <= stored + 1'b1;
+        wr_ready <= stored < PW'((1 << DEPTH_LOG2) - 1);
+      end else if (fetch && !push) begin
+        stored   <= stored - 1'b1;
+        wr_ready <= 1'b1;
+      end else begin
+        wr_ready <= stored < PW'(1 << DEPTH_LOG2);
+      end
+      ram_valid <= fetch;
+      buffered  <= buffered + 3'(ram_valid) - 3'(pop);
+      buffer_wr <= buffer_wr + 2'(ram_valid);
+      buffer_rd <= buffer_rd + 2'(pop);
+    end
+
+  always_ff @(posedge clk)
+    if (push) ram[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
+
+  always_ff @(posedge clk)
+    if (fetch) ram_q <= ram[rd_ptr[DEPTH_LOG2-1:0]];
+
+  // a ring of four, so that a pop only moves a pointer
+  always_ff @(posedge clk)
+    if (ram_valid) buffer[buffer_wr] <= ram_q;
+endmodule

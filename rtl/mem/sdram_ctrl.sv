@@ -1,0 +1,362 @@
+// SDRAM command scheduler with one open row per bank and burst length 1.
+module sdram_ctrl
+  import fyne_pkg::*;
+#(
+  parameter int INIT_CYCLES    = 26700,   // 200 us at 133.33 MHz, plus margin
+  parameter int REFRESH_CYCLES = 1000,    // below the 1,041 of 7.8125 us
+  parameter bit READ_ON_FALL   = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  output logic        ready,              // initialized, commands are taken
+
+  // REQUESTS
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic        req_write,
+  input  logic [SDRAM_WORD_ADDR_W-1:0] req_addr,
+  input  logic [31:0] req_data,
+  input  logic [1:0]  req_source,
+  input  logic        req_same_row,       // same row and bank as the request before
+
+  output logic        issued,             // a read or write went out
+  output logic [1:0]  issued_source,
+  output logic        ret_valid,
+  output logic [1:0]  ret_source,
+  output logic [31:0] ret_data,
+
+  // TO THE PADS
+  output logic [2:0]  cmd_q,              // {ras_n, cas_n, we_n}
+  output logic [12:0] a_q,
+  output logic [1:0]  ba_q,
+  output logic [31:0] dq_q,
+  output logic        dq_release_q,       // 1 releases the data bus
+  input  logic [31:0] dq_in               // read sample from the pads
+);
+  // COMMANDS AND PART TIMING
+  localparam logic [2:0] CMD_LMR   = 3'b000;
+  localparam logic [2:0] CMD_REF   = 3'b001;
+  localparam logic [2:0] CMD_PRE   = 3'b010;
+  localparam logic [2:0] CMD_ACT   = 3'b011;
+  localparam logic [2:0] CMD_WRITE = 3'b100;
+  localparam logic [2:0] CMD_READ  = 3'b101;
+  localparam logic [2:0] CMD_NOP   = 3'b111;
+
+  // Counters are loaded with the cycle count minus one.
+  localparam logic [3:0] T_RCD  = 4'd2;
+  localparam logic [3:0] T_RP   = 4'd2;
+  localparam logic [3:0] T_RAS  = 4'd5;
+  localparam logic [3:0] T_RC   = 4'd8;
+  localparam logic [3:0] T_WR   = 4'd1;
+  localparam logic [3:0] T_RFC  = 4'd8;
+  localparam logic [3:0] T_MRD  = 4'd1;
+  localparam logic [3:0] T_RRD  = 4'd1;
+  localparam logic [3:0] T_TURN = 4'd4;   // read to write, bus released by the part
+
+  // burst length 1, sequential, CAS latency 3, programmed write burst
+  localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_000;
+
+  localparam int READ_STAGES = READ_ON_FALL ? 7 : 8;   // decision register to ret_data
+  localparam int URGENT_DEBT = 4;
+
+  // POWER-UP FLAG
+  // Kept over a mem reset on purpose. The 200 us wait runs once after
+  // configuration. A later mem reset goes straight to precharge and refresh,
+  // because a second wait would stop refresh long enough to lose the ring.
+  /* verilator lint_off PROCASSINIT */
+  logic powered_up = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  // INITIALIZATION
+  typedef enum logic [2:0] { I_WAIT, I_PRE, I_REF1, I_REF2, I_LMR, I_RUN } init_state_e;
+
+  init_state_e init_state;
+  logic [15:0] init_count;
+  logic [3:0]  gap_count;
+
+  assign ready = init_state == I_RUN;
+
+  // BANK STATE
+  logic [3:0]        bank_open;
+  logic [12:0]       bank_row [4];
+  logic [3:0]        rcd_count [4];
+  logic [3:0]        pre_count [4];
+  logic [3:0]        act_count [4];
+  logic [3:0]        rrd_count, turn_count;
+
+  // Zero flags are registers. A timer is zero when it was at most 1 in the
+  // cycle before and was not loaded then, because every load sets 1 or more.
+  logic [3:0]        rcd_ok, pre_ok, act_ok;
+  logic              rrd_ok, turn_ok, gap_ok;
+
+  // REFRESH DEBT
+  logic [10:0] refresh_timer;
+  logic [3:0]  debt;
+  logic        debt_any, debt_urgent;
+  logic        ref_busy;
+  logic [1:0]  ref_step;
+
+  // CURRENT REQUEST
+  logic        cur_valid, cur_write, cur_hit;
+  logic        cur_known;           // cur_hit is valid
+  logic [SDRAM_WORD_ADDR_W-1:0] cur_addr;
+  logic [31:0] cur_data;
+  logic [1:0]  cur_source;
+  logic [1:0]  cur_bank;
+  logic [12:0] cur_row;
+
+  assign cur_bank = cur_addr[SDRAM_COL_W +: SDRAM_BANK_W];
+  assign cur_row  = cur_addr[SDRAM_COL_W + SDRAM_BANK_W +: SDRAM_ROW_W];
+
+  // A request in the row of the request before it is a hit at once while that
+  // one is still current, because the arbiter compares the two when it fills
+  // its buffer. Any other request is looked up in the bank table in the cycle
+  // after it is taken, which costs one cycle only at a change of row or bank.
+  logic        same_row;
+
+  assign same_row = cur_valid && req_same_row;
+
+  // DECISION
+  logic ref_start, do_rw, do_pre, do_act, normal;
+
+  assign normal    = ready && !ref_busy && gap_ok;
+  assign ref_start = normal && (debt_urgent || (debt_any && (!cur_valid || !cur_hit)));
+  assign do_rw     = normal && !ref_start && cur_valid && cur_hit && rcd_ok[cur_bank]
+                     && (!cur_write || turn_ok);
+  assign do_pre    = normal && !ref_start && cur_valid && cur_known && !cur_hit && bank_open[cur_bank]
+                     && pre_ok[cur_bank];
+  assign do_act    = normal && !ref_start && cur_valid && cur_known && !cur_hit && !bank_open[cur_bank]
+                     && act_ok[cur_bank] && rrd_ok;
+
+  assign req_ready = ready && !ref_busy && !ref_start && (!cur_valid || do_rw);
+
+  logic       pre_all, ref_issue, debt_up, gap_load;
+  logic [3:0] debt_next;
+
+  assign pre_all   = ref_busy && ref_step == 2'd0 && bank_open != 0 && &pre_ok;
+  assign ref_issue = ref_busy && ref_step == 2'd1 && &act_ok;
+  assign debt_up   = ready && refresh_timer == 11'(REFRESH_CYCLES - 1) && debt != 4'hF;
+  assign debt_next = debt + 4'(debt_up) - 4'(ref_issue);
+  assign gap_load  = init_state == I_PRE || ref_issue
+                     || ((init_state == I_REF1 || init_state == I_REF2 || init_state == I_LMR) && gap_count == 0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      init_state    <= I_WAIT;
+      init_count    <= '0;
+      gap_count     <= '0;
+      bank_open     <= '0;
+      rrd_count     <= '0;
+      turn_count    <= '0;
+      rcd_ok        <= '1;
+      pre_ok        <= '1;
+      act_ok        <= '1;
+      rrd_ok        <= 1'b1;
+      turn_ok       <= 1'b1;
+      gap_ok        <= 1'b1;
+      debt_any      <= 1'b0;
+      debt_urgent   <= 1'b0;
+      refresh_timer <= '0;
+      debt          <= '0;
+      ref_busy      <= 1'b0;
+      ref_step      <= '0;
+      cur_valid     <= 1'b0;
+      cur_write     <= 1'b0;
+      cur_hit       <= 1'b0;
+      cur_known     <= 1'b0;
+      cur_addr      <= '0;
+      cur_data      <= '0;
+      cur_source    <= '0;
+      cmd_q         <= CMD_NOP;
+      a_q           <= '0;
+      ba_q          <= '0;
+      dq_q          <= '0;
+      dq_release_q  <= 1'b1;
+      issued        <= 1'b0;
+      issued_source <= '0;
+      for (int b = 0; b < 4; b++) begin
+        bank_row[b]  <= '0;
+        rcd_count[b] <= '0;
+        pre_count[b] <= '0;
+        act_count[b] <= '0;
+      end
+    end else begin
+      cmd_q        <= CMD_NOP;
+      dq_release_q <= 1'b1;
+      issued       <= 1'b0;
+
+      // Address, bank and data are loaded every cycle from registers alone,
+      // because the parts ignore them under NOP. The command decides.
+      dq_q <= cur_data;
+      ba_q <= init_state == I_LMR ? 2'd0 : cur_bank;
+      if (!ready) a_q <= init_state == I_LMR ? MODE_WORD : 13'h0400;
+      else if (ref_busy) a_q <= 13'h0400;
+      else if (cur_hit) a_q <= {4'd0, cur_addr[SDRAM_COL_W-1:0]};
+      else a_q <= {cur_row[12:11], cur_row[10] && !bank_open[cur_bank], cur_row[9:0]};
+
+      // timers
+      if (gap_count != 0) gap_count <= gap_count - 1'b1;
+      if (rrd_count != 0) rrd_count <= rrd_count - 1'b1;
+      if (turn_count != 0) turn_count <= turn_count - 1'b1;
+
+      rrd_ok  <= rrd_count <= 4'd1 && !do_act;
+      turn_ok <= turn_count <= 4'd1 && !(do_rw && !cur_write);
+      gap_ok  <= gap_count <= 4'd1 && !gap_load;
+      for (int b = 0; b < 4; b++) begin
+        rcd_ok[b] <= rcd_count[b] <= 4'd1 && !(do_act && cur_bank == 2'(b));
+        pre_ok[b] <= pre_count[b] <= 4'd1 && !((do_act || (do_rw && cur_write)) && cur_bank == 2'(b));
+        act_ok[b] <= act_count[b] <= 4'd1 && !(pre_all || ((do_act || do_pre) && cur_bank == 2'(b)));
+      end
+      for (int b = 0; b < 4; b++) begin
+        if (rcd_count[b] != 0) rcd_count[b] <= rcd_count[b] - 1'b1;
+        if (pre_count[b] != 0) pre_count[b] <= pre_count[b] - 1'b1;
+        if (act_count[b] != 0) act_count[b] <= act_count[b] - 1'b1;
+      end
+
+      // power-up and mode register
+      case (init_state)
+        I_WAIT: begin
+          init_count <= init_count + 1'b1;
+          if (init_count == 16'(INIT_CYCLES) || (powered_up && init_count == 16'd8))
+            init_state <= I_PRE;
+        end
+
+        I_PRE: begin
+          cmd_q      <= CMD_PRE;
+          gap_count  <= T_RP;
+          init_state <= I_REF1;
+        end
+
+        I_REF1, I_REF2:
+          if (gap_count == 0) begin
+            cmd_q      <= CMD_REF;
+            gap_count  <= T_RFC;
+            init_state <= init_state == I_REF1 ? I_REF2 : I_LMR;
+          end
+
+        I_LMR:
+          if (gap_count == 0) begin
+            cmd_q      <= CMD_LMR;
+            gap_count  <= T_MRD;
+            init_state <= I_RUN;
+          end
+
+        default: ;
+      endcase
+
+      // refresh debt
+      if (ready) begin
+        if (refresh_timer == 11'(REFRESH_CYCLES - 1)) refresh_timer <= '0;
+        else refresh_timer <= refresh_timer + 1'b1;
+      end
+
+      // refresh: precharge all, then one auto refresh
+      if (ref_start) begin
+        ref_busy <= 1'b1;
+        ref_step <= 2'd0;
+      end
+
+      if (ref_busy)
+        case (ref_step)
+          2'd0: begin
+            if (pre_all) cmd_q <= CMD_PRE;
+            if (pre_all || bank_open == 0) ref_step <= 2'd1;
+          end
+
+          2'd1:
+            if (ref_issue) begin
+              cmd_q     <= CMD_REF;
+              gap_count <= T_RFC;
+              ref_step  <= 2'd2;
+            end
+
+          default:
+            if (gap_count == 0) ref_busy <= 1'b0;
+        endcase
+
+      debt        <= debt_next;
+      debt_any    <= debt_next != 0;
+      debt_urgent <= debt_next >= 4'(URGENT_DEBT);
+
+      if (pre_all) begin
+        bank_open <= '0;
+        for (int b = 0; b < 4; b++)
+          if (act_count[b] <= T_RP) act_count[b] <= T_RP;
+      end
+
+      // row commands
+      if (do_pre) begin
+        cmd_q               <= CMD_PRE;
+        bank_open[cur_bank] <= 1'b0;
+        if (act_count[cur_bank] <= T_RP) act_count[cur_bank] <= T_RP;
+      end
+
+      if (do_act) begin
+        cmd_q               <= CMD_ACT;
+        bank_open[cur_bank] <= 1'b1;
+        bank_row[cur_bank]  <= cur_row;
+        rcd_count[cur_bank] <= T_RCD;
+        pre_count[cur_bank] <= T_RAS;
+        act_count[cur_bank] <= T_RC;
+        rrd_count           <= T_RRD;
+        cur_hit             <= 1'b1;
+      end
+
+      // column commands
+      if (do_rw) begin
+        cmd_q         <= cur_write ? CMD_WRITE : CMD_READ;
+        dq_release_q  <= !cur_write;
+        issued        <= 1'b1;
+        issued_source <= cur_source;
+        if (cur_write) begin
+          if (pre_count[cur_bank] <= T_WR) pre_count[cur_bank] <= T_WR;
+        end else begin
+          turn_count <= T_TURN;
+        end
+      end
+
+      // next request
+      // The request registers load whenever the current one is gone or
+      // going, and cur_valid says whether a request was taken, which keeps
+      // the arbiter's valid and the refresh decision out of their enable.
+      if (!cur_valid || do_rw) begin
+        cur_valid  <= req_valid && req_ready;
+        cur_write  <= req_write;
+        cur_addr   <= req_addr;
+        cur_data   <= req_data;
+        cur_source <= req_source;
+        cur_hit    <= same_row;
+        cur_known  <= same_row;
+      end else if (!cur_known) begin
+        cur_hit   <= bank_open[cur_bank] && bank_row[cur_bank] == cur_row;
+        cur_known <= 1'b1;
+      end
+
+      if (pre_all) begin
+        cur_hit   <= 1'b0;
+        cur_known <= 1'b1;
+      end
+    end
+
+  always_ff @(posedge clk)
+    if (init_state == I_LMR && gap_count == 0) powered_up <= 1'b1;
+
+  // READ RETURN
+  logic [READ_STAGES-1:0] ret_pipe;
+  logic [1:0]             ret_source_pipe [READ_STAGES];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      ret_pipe <= '0;
+      for (int i = 0; i < READ_STAGES; i++) ret_source_pipe[i] <= '0;
+      ret_data <= '0;
+    end else begin
+      ret_pipe           <= {ret_pipe[READ_STAGES-2:0], do_rw && !cur_write};
+      ret_source_pipe[0] <= cur_source;
+      for (int i = 1; i < READ_STAGES; i++) ret_source_pipe[i] <= ret_source_pipe[i-1];
+      ret_data <= dq_in;
+    end
+
+  assign ret_valid  = ret_pipe[READ_STAGES-1];
+  assign ret_source = ret_source_pipe[READ_STAGES-1];
+endmodule

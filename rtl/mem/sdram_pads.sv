@@ -1,0 +1,57 @@
+// SDRAM pins with their registers in the I/O cells and the forwarded clock.
+module sdram_pads #(
+  parameter bit READ_ON_FALL = 1'b0
+) (
+  input  logic        clk,
+
+  input  logic [2:0]  cmd_q,
+  input  logic [12:0] a_q,
+  input  logic [1:0]  ba_q,
+  input  logic [31:0] dq_q,
+  input  logic        dq_release_q,
+  output logic [31:0] dq_in,
+
+  output logic        sdram_clk,
+  output logic [12:0] sdram_a,
+  output logic [1:0]  sdram_ba,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  inout  wire  [31:0] sdram_dq
+);
+  // CLOCK
+  // The forwarded clock is inverted, so the parts sample commands and data in
+  // the middle of the cycle in which they are driven.
+  ODDRX1F u_clk (.SCLK(clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
+
+  // ADDRESS AND COMMAND
+  // An output DDR cell with both halves equal is the output register. Its
+  // reset is left unused, because a cleared cell would drive LOAD MODE.
+  logic [17:0] out_d, out_q;
+
+  assign out_d = {cmd_q, ba_q, a_q};
+  assign {sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a} = out_q;
+
+  for (genvar i = 0; i < 18; i++) begin : g_out
+    ODDRX1F u_reg (.SCLK(clk), .RST(1'b0), .D0(out_d[i]), .D1(out_d[i]), .Q(out_q[i]));
+  end
+
+  // DATA
+  // Each bit has its own release flop so that every one can sit in the tristate
+  // register of its I/O cell. The read sample is one half of the input DDR
+  // cell. The rising half suits the loop delay of the assumed board, and the
+  // falling half a loop delay below about 2 ns.
+  for (genvar i = 0; i < 32; i++) begin : g_dq
+    (* syn_useioff *) logic release_q;
+    logic out_bit, in_bit, rise, fall;
+
+    // keep on the process stops synthesis from merging the 32 equal flops
+    (* keep *) always_ff @(posedge clk) release_q <= dq_release_q;
+
+    ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_q[i]), .D1(dq_q[i]), .Q(out_bit));
+    TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(sdram_dq[i]), .I(out_bit), .T(release_q), .O(in_bit));
+    IDDRX1F u_in (.SCLK(clk), .RST(1'b0), .D(in_bit), .Q0(rise), .Q1(fall));
+
+    assign dq_in[i] = READ_ON_FALL ? fall : rise;
+  end
+endmodule

@@ -1,0 +1,53 @@
+BUILD ?= build
+MEM_BUILD := $(BUILD)/mem
+
+MEM_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv $(sort $(wildcard rtl/mem/*.sv))
+MEM_SIM := sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/TRELLIS_IO.v
+MEM_TB  := tb/unit/mem/sdram_check.sv tb/unit/mem/tb_mem.sv
+
+.PHONY: tb-mem tb-mem-selftest tb-mem-rate ooc-mem
+
+# UNIT TEST
+$(MEM_BUILD)/tb/tb_mem: $(MEM_RTL) $(MEM_SIM) $(MEM_TB)
+	@mkdir -p $(MEM_BUILD)/tb
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module tb_mem -Mdir $(MEM_BUILD)/tb/obj -o ../tb_mem \
+	  $(MEM_RTL) $(MEM_SIM) $(MEM_TB) > $(MEM_BUILD)/tb/build.log 2>&1 \
+	  || { tail -20 $(MEM_BUILD)/tb/build.log; exit 1; }
+
+tb-mem: $(MEM_BUILD)/tb/tb_mem
+	$(MEM_BUILD)/tb/tb_mem | tee $(MEM_BUILD)/tb/run.log | grep -E "^(tb|mem|sdram):"
+	grep -q "^mem: PASS" $(MEM_BUILD)/tb/run.log
+
+# The timing checker must reject a controller that activates one cycle too
+# early for the part, so the model is given a tRCD of four cycles.
+tb-mem-selftest: $(MEM_BUILD)/tb/tb_mem
+	$(MEM_BUILD)/tb/tb_mem +bad_trcd=4 > $(MEM_BUILD)/tb/selftest.log 2>&1 || true
+	grep -q "^sdram: ERROR.*tRCD" $(MEM_BUILD)/tb/selftest.log
+	! grep -q "^mem: PASS" $(MEM_BUILD)/tb/selftest.log
+	@echo "mem: checker self-test rejected the short tRCD"
+
+# One full-size frame of crops with the host reading flat out
+tb-mem-rate: $(MEM_BUILD)/tb/tb_mem
+	$(MEM_BUILD)/tb/tb_mem +rate | tee $(MEM_BUILD)/tb/rate.log | grep -E "^(rate|sdram):"
+	grep -q "^rate:" $(MEM_BUILD)/tb/rate.log
+	! grep -q "^sdram: ERROR" $(MEM_BUILD)/tb/rate.log
+
+# OUT OF CONTEXT TIMING
+# mem_core is everything but the pads, which need pins. Each clock is timed a
+# third above its own frequency. MEM_SEED picks the placer seed.
+MEM_OOC  := $(MEM_BUILD)/ooc
+MEM_SEED ?= 1
+
+ooc-mem:
+	@mkdir -p $(MEM_OOC)
+	yosys -q -l $(MEM_OOC)/synth.log -p "\
+	  read_slang --top mem_core $(filter-out %/mem_top.sv %/sdram_pads.sv,$(MEM_RTL)); \
+	  synth_ecp5 -nowidelut -top mem_core -json $(MEM_OOC)/mem_core.json; \
+	  tee -q -o $(MEM_OOC)/utilization.txt stat" > /dev/null
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(MEM_SEED) \
+	  --pre-pack tb/unit/mem/ooc_clocks.py --json $(MEM_OOC)/mem_core.json \
+	  --report $(MEM_OOC)/report$(MEM_SEED).json --log $(MEM_OOC)/pnr$(MEM_SEED).log > /dev/null 2>&1 \
+	  || { grep -E "ERROR" $(MEM_OOC)/pnr$(MEM_SEED).log; exit 1; }
+	grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|MULT18X18D" $(MEM_OOC)/utilization.txt
+	grep "Max frequency" $(MEM_OOC)/pnr$(MEM_SEED).log | tail -4

@@ -1,0 +1,518 @@
+// Unit testbench of the mem domain against a checking SDRAM model.
+`timescale 1ps / 1ps
+module tb_mem;
+  import fyne_pkg::*;
+
+  localparam int SLOTS = 4;
+  localparam logic [31:0] MARK_OPEN   = 32'h4F50_454E;
+  localparam logic [31:0] MARK_CLOSED = 32'h434C_5344;
+  localparam int SLOT_WORDS = 32'h28000;
+
+  // CLOCKS AND RESETS
+  logic clk = 0, pix_clk = 0, plan_clk = 0, usb_clk = 0;
+  logic rst = 0, pix_rst = 0, plan_rst = 0, usb_rst = 0;
+
+  initial begin
+    #1;
+    rst = 1; pix_rst = 1; plan_rst = 1; usb_rst = 1;
+  end
+
+  always #3750 clk = !clk;
+  always #5000 pix_clk = !pix_clk;
+  always #5555 plan_clk = !plan_clk;
+  initial begin
+    #1234;
+    forever #5000 usb_clk = !usb_clk;
+  end
+
+  // DUT
+  logic         reg_valid = 0, rsp_valid;
+  reg_req_t     reg_req = '0;
+  reg_rsp_t     rsp;
+  logic         pix_valid, pix_ready, list_valid, list_ready;
+  pix_record_t  pix_entry;
+  list_record_t list_entry;
+  logic         host_start = 0, host_idle, host_word_valid, host_word_ready = 1, host_word_lost;
+  logic [31:0]  host_address = 0, host_word;
+  logic [15:0]  host_length = 0;
+  logic         sdram_clk, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [12:0]  sdram_a;
+  logic [1:0]   sdram_ba;
+  wire  [31:0]  sdram_dq;
+
+  mem_top #(.SLOT_COUNT(SLOTS)) dut (
+    .clk, .rst, .reg_valid, .reg_req, .rsp_valid, .rsp,
+    .pix_clk, .pix_rst, .pix_valid, .pix_ready, .pix_entry,
+    .plan_clk, .plan_rst, .list_valid, .list_ready, .list_entry,
+    .usb_clk, .usb_rst, .host_start, .host_address, .host_length, .host_idle,
+    .host_word_valid, .host_word_ready, .host_word, .host_word_lost,
+    .sdram_clk, .sdram_a, .sdram_ba, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_dq
+  );
+
+  // BOARD
+  // The clock and the commands reach the parts 3 ns after the image's clock
+  // edge, which stands for the output delay of the pads and the traces. Read
+  // data comes back through the same delay because the parts launch it from
+  // the late clock.
+  localparam int BOARD_PS = 3000;
+
+  logic        part_clk, part_ras_n, part_cas_n, part_we_n;
+  logic [12:0] part_a;
+  logic [1:0]  part_ba;
+
+  assign #(BOARD_PS) part_clk = sdram_clk;
+  assign #(BOARD_PS) {part_ras_n, part_cas_n, part_we_n, part_ba, part_a} =
+                     {sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a};
+
+  sdram_check u_sdram (
+    .sdram_clk(part_clk), .sdram_a(part_a), .sdram_ba(part_ba),
+    .sdram_ras_n(part_ras_n), .sdram_cas_n(part_cas_n), .sdram_we_n(part_we_n), .sdram_dq
+  );
+
+  int errors = 0;
+
+  task automatic fail(string what);
+    errors++;
+    if (errors <= 30) $display("tb: ERROR at %0t ps: %s", $time, what);
+  endtask
+
+  // STREAM DRIVERS
+  pix_record_t  pix_queue [$];
+  list_record_t list_queue [$];
+
+  // Inputs change and outputs are sampled on the falling edge, where the
+  // ready flags already hold the value of the next rising edge.
+  logic pix_fire = 0, list_fire = 0;
+
+  initial begin
+    pix_valid  = 0;
+    pix_entry  = '0;
+    list_valid = 0;
+    list_entry = '0;
+  end
+
+  always @(negedge pix_clk) begin
+    if (pix_fire && pix_queue.size() != 0) void'(pix_queue.pop_front());
+    pix_valid = pix_queue.size() != 0 && !pix_rst;
+    pix_entry = pix_queue.size() != 0 ? pix_queue[0] : '0;
+    pix_fire  = pix_valid && pix_ready;
+  end
+
+  always @(negedge plan_clk) begin
+    if (list_fire && list_queue.size() != 0) void'(list_queue.pop_front());
+    list_valid = list_queue.size() != 0 && !plan_rst;
+    list_entry = list_queue.size() != 0 ? list_queue[0] : '0;
+    list_fire  = list_valid && list_ready;
+  end
+
+  // EXPECTED CONTENTS
+  logic [31:0] expected [int];
+
+  function automatic pix_record_t pix_rec(pix_record_kind_e kind, logic [71:0] data);
+    pix_record_t entry;
+    entry.kind = kind;
+    entry.data = data;
+    return entry;
+  endfunction
+
+  function automatic list_record_t list_rec(list_record_kind_e kind, logic [31:0] word);
+    list_record_t entry;
+    entry.kind = kind;
+    entry.word = word;
+    return entry;
+  endfunction
+
+  // Queues one frame's pix entries up to its crops, and returns the entries
+  // that close it so the caller can interleave them with the next frame.
+  task automatic frame_pix(int frame, int slot, int rows, bit tables_open, int status,
+                           output pix_record_t tail [$]);
+    int base = slot * SLOT_WORDS;
+    foreach (expected[address])
+      if (address >= base && address < base + SLOT_WORDS) expected.delete(address);
+    pix_queue.push_back(pix_rec(PR_FRAME_START, 72'({tables_open, 16'(frame)})));
+    for (int r = 0; r < rows; r++)
+      for (int line = 0; line < 6; line++) begin
+        logic [7199:0] bits;
+        pix_queue.push_back(pix_rec(PR_CROP_LINE, 72'({3'(line), 1'b0, 7'(r)})));
+        for (int c = 0; c < 100; c++) begin
+          logic [71:0] crop = {$urandom, $urandom, $urandom};
+          bits[72*c +: 72] = crop;
+          pix_queue.push_back(pix_rec(PR_CROP, crop));
+        end
+        for (int w = 0; w < 225; w++)
+          expected[base + 'h4000 + (r * 6 + line) * 225 + w] = bits[32*w +: 32];
+      end
+
+    tail = {};
+    for (int r = 0; r < rows; r++)
+      for (int w = 0; w < 4; w++) begin
+        logic [31:0] value = $urandom;
+        tail.push_back(pix_rec(PR_WORD, {4'd0, 16'(frame), 20'('h400 + 16 * r + 4 * w), value}));
+        if (!tables_open) expected[base + 'h100 + 4 * r + w] = value;
+      end
+    foreach (tail[i]) if (tables_open) tail[i].data[31:0] = 0;
+    for (int w = 1; w < 7; w += 2) begin
+      logic [31:0] value = $urandom;
+      tail.push_back(pix_rec(PR_WORD, {4'd0, 16'(frame), 20'('h20 + 4 * w), value}));
+      expected[base + 8 + w] = value;
+    end
+    tail.push_back(pix_rec(PR_WORD, {4'd0, 16'(frame), 20'('h38), 32'(rows * 12)}));
+    expected[base + 14] = rows * 12;
+    tail.push_back(pix_rec(PR_FRAME_END, 72'({16'(frame), 1'b0, 7'(rows), 3'd0, 1'b1, 4'(status)})));
+    if (tables_open) begin
+      for (int w = 0; w < 400; w++) expected[base + 'h100 + w] = 0;
+      for (int w = 0; w < 256; w++) expected[base + 'h300 + w] = 0;
+    end
+  endtask
+
+  task automatic frame_list(int frame, int slot, int moves, int status, int rows);
+    int base = slot * SLOT_WORDS;
+    logic [31:0] target = {2'd0, 6'(60 - frame), 2'd0, 6'd60, 1'b0, 7'(20 + frame), 1'b0, 7'd20};
+    logic [31:0] word;
+    list_queue.push_back(list_rec(LR_TARGET, target));
+    word = {2'b01, 4'(status), 10'd0, 16'(frame)};
+    list_queue.push_back(list_rec(LR_WORD, word));
+    expected[base + 'h400] = word;
+    for (int m = 0; m < moves; m++) begin
+      word = {2'b10, 23'($urandom), 7'd0};
+      list_queue.push_back(list_rec(LR_WORD, word));
+      expected[base + 'h401 + m] = word;
+    end
+    word = {3'b110, 13'(moves), 4'(status), 12'(7 * frame)};
+    list_queue.push_back(list_rec(LR_WORD, word));
+    expected[base + 'h401 + moves] = word;
+    word = {3'b111, 13'd0, 16'($urandom)};
+    list_queue.push_back(list_rec(LR_LAST, word));
+    expected[base + 'h402 + moves] = word;
+    expected[base + 8]  = {16'(frame), 1'b0, 7'(rows), 3'd0, 1'b1, 4'(status)};
+    expected[base + 10] = {4'd0, 12'(7 * frame), 3'd0, 13'(moves)};
+    expected[base + 12] = target;
+    expected[base + 15] = 0;
+  endtask
+
+  task automatic expect_header(int frame, int slot, int seq, logic [31:0] mark);
+    int base = slot * SLOT_WORDS;
+    expected[base]     = mark;
+    expected[base + 1] = {9'd0, 7'(slot), 16'(frame)};
+    expected[base + 2] = seq;
+    for (int w = 3; w < 8; w++) expected[base + w] = 0;
+  endtask
+
+  task automatic check_memory(string what);
+    int bad = 0;
+    foreach (expected[address])
+      if (u_sdram.peek(address) !== expected[address]) begin
+        bad++;
+        if (bad <= 5)
+          fail($sformatf("%s: word %h is %h, expected %h", what, address, u_sdram.peek(address),
+                         expected[address]));
+      end
+    $display("tb: %s: %0d words compared, %0d wrong", what, expected.size(), bad);
+  endtask
+
+  // REGISTER ACCESS
+  task automatic reg_read(int address, output logic [31:0] data, output logic error);
+    @(negedge clk);
+    reg_valid = 1;
+    reg_req   = '{write: 1'b0, addr: 24'(address), wdata: 32'd0};
+    @(negedge clk);
+    reg_valid = 0;
+    while (!rsp_valid) @(negedge clk);
+    data  = rsp.rdata;
+    error = rsp.error;
+  endtask
+
+  // HOST READS
+  logic [31:0] host_data [$];
+  logic        host_lost [$];
+
+  always @(negedge usb_clk)
+    if (host_word_valid && host_word_ready && !usb_rst) begin
+      host_data.push_back(host_word);
+      host_lost.push_back(host_word_lost);
+    end
+
+  task automatic host_read(int byte_address, int length);
+    host_data = {};
+    host_lost = {};
+    @(negedge usb_clk);
+    while (!host_idle) @(negedge usb_clk);
+    host_start   = 1;
+    host_address = byte_address;
+    host_length  = 16'(length);
+    @(negedge usb_clk);
+    host_start = 0;
+    while (host_data.size() < length) @(negedge usb_clk);
+  endtask
+
+  task automatic check_host(string what, int byte_address, int length, bit allow_lost);
+    int bad = 0, lost = 0;
+    for (int i = 0; i < length; i++)
+      if (host_lost[i]) begin
+        lost++;
+        if (host_data[i] != 0) bad++;
+        if (!allow_lost) bad++;
+      end else if (lost != 0) begin
+        bad++;
+      end else if (host_data[i] !== u_sdram.peek(byte_address / 4 + i)) begin
+        bad++;
+        if (bad <= 3)
+          fail($sformatf("%s: word %0d is %h, memory %h", what, i, host_data[i],
+                         u_sdram.peek(byte_address / 4 + i)));
+      end
+    if (bad != 0) fail($sformatf("%s: %0d bad words", what, bad));
+    $display("tb: %s: %0d words, %0d lost, %0d bad", what, length, lost, bad);
+  endtask
+
+  task automatic wait_closed(int count);
+    logic [31:0] data;
+    logic        error;
+    int          waited = 0;
+    do begin
+      repeat (200) @(posedge clk);
+      reg_read(32'h500002, data, error);
+      waited++;
+    end while (data < count && waited < 2000);
+    if (data < count) fail($sformatf("only %0d records closed, expected %0d", data, count));
+  endtask
+
+  // TRACE
+  // +trace prints the header and summary writes as they enter the record queue.
+  bit trace = 0;
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk)
+    if (trace && dut.u_core.u_writer.rq_push && dut.u_core.u_writer.u_record_queue.wr_data[32 +: 24] % SLOT_WORDS < 16)
+      $display("trace: %0t record word %h = %h", $time, dut.u_core.u_writer.u_record_queue.wr_data[32 +: 24],
+               dut.u_core.u_writer.u_record_queue.wr_data[31:0]);
+
+  always @(posedge pix_clk)
+    if (trace && pix_valid && pix_ready && pix_entry.kind != PR_CROP)
+      $display("trace: %0t pix port %s %h", $time, pix_entry.kind.name(), pix_entry.data);
+
+  always @(posedge clk)
+    if (trace && dut.u_core.u_writer.pix_take && dut.u_core.u_writer.pix_kind != PR_CROP)
+      $display("trace: %0t pix %s %h", $time, dut.u_core.u_writer.pix_kind.name(), dut.u_core.u_writer.pix_entry.data);
+
+  // WRITER COPIES
+  // The writer keeps the active flag of the current list in a register of its
+  // own, which must equal the record table's entry except in the cycle after
+  // a list starts or ends, when the table is written.
+  always @(posedge clk)
+    if (!rst && !dut.u_core.u_writer.list_started && !dut.u_core.u_writer.list_ended
+        && !dut.u_core.u_writer.list_cut
+        && dut.u_core.u_writer.list_active
+           !== dut.u_core.u_writer.rec_list_active[dut.u_core.u_writer.list_current])
+      fail("list_active differs from the record table");
+
+  // RATE RUN
+  // One frame of 100 site rows at the sensor's line time, crops pushed at the
+  // pix clock at the start of each crop line, while the host reads 16,384-word
+  // commands back to back. Efficiency is data cycles over all cycles.
+  task automatic rate_run();
+    longint start_ps, stop_ps;
+    int     reads0, writes0, host_words = 0;
+    bit     frame_done = 0;
+    logic [31:0] data;
+    logic        error;
+
+    start_ps = $time;
+    reads0   = u_sdram.reads;
+    writes0  = u_sdram.writes;
+    fork
+      begin
+        pix_queue.push_back(pix_rec(PR_FRAME_START, 72'd0));
+        for (int r = 0; r < 100; r++)
+          for (int line = 0; line < 12; line++) begin
+            if (line < 6) begin
+              pix_queue.push_back(pix_rec(PR_CROP_LINE, 72'({3'(line), 1'b0, 7'(r)})));
+              for (int c = 0; c < 100; c++) pix_queue.push_back(pix_rec(PR_CROP, {$urandom, $urandom, $urandom}));
+            end
+            #1720000;
+          end
+        frame_done = 1;
+      end
+      while (!frame_done) begin
+        host_read((host_words * 4) % 'h100000, 16384);
+        host_words += 16384;
+      end
+    join
+    stop_ps = $time;
+    reg_read(32'h500003, data, error);
+    $display("rate: %0d cycles, %0d data cycles, efficiency %.1f%%, host %.1f MB/s, staging peak %0d bytes",
+             (stop_ps - start_ps) / 7500, u_sdram.reads - reads0 + u_sdram.writes - writes0,
+             100.0 * (u_sdram.reads - reads0 + u_sdram.writes - writes0) / ((stop_ps - start_ps) / 7500.0),
+             host_words * 4.0 / ((stop_ps - start_ps) / 1.0e6), data);
+  endtask
+
+  // SEQUENCE
+  initial begin
+    pix_record_t tail0 [$], tail1 [$], tail2 [$], tail3 [$];
+    logic [31:0] data;
+    logic        error;
+    int          bad_trcd, at;
+
+    if ($value$plusargs("bad_trcd=%d", bad_trcd)) u_sdram.t_rcd = bad_trcd;
+
+    // ring contents before power-up: slot 2 is the newest
+    u_sdram.poke(0 * SLOT_WORDS, MARK_CLOSED);
+    u_sdram.poke(0 * SLOT_WORDS + 2, 7);
+    u_sdram.poke(1 * SLOT_WORDS, MARK_CLOSED);
+    u_sdram.poke(1 * SLOT_WORDS + 2, 41);
+    u_sdram.poke(2 * SLOT_WORDS, MARK_OPEN);
+    u_sdram.poke(2 * SLOT_WORDS + 2, 42);
+    u_sdram.poke(3 * SLOT_WORDS, 32'h1234_5678);
+    u_sdram.poke(3 * SLOT_WORDS + 2, 99);
+
+    #100000;
+    rst = 0; pix_rst = 0; plan_rst = 0; usb_rst = 0;
+    wait (dut.u_core.u_writer.scan_done);
+
+    if ($test$plusargs("rate")) begin
+      rate_run();
+      $finish;
+    end
+
+    // register map
+    reg_read(32'h500004, data, error);
+    if (!error) fail("unmapped mem register answered without error");
+    reg_read(32'h500001, data, error);
+    if (error || data != 0) fail("RECORD_SEQUENCE before any record");
+
+    // frames 0 and 1 overlap: frame 0 closes while frame 1 is received
+    frame_pix(0, 3, 2, 0, ST_OK, tail0);
+    frame_pix(1, 0, 2, 0, ST_OK, tail1);
+    at = pix_queue.size() - 12 * 101;
+    foreach (tail0[i]) pix_queue.insert(at + i, tail0[i]);
+    expect_header(0, 3, 43, MARK_CLOSED);
+    expect_header(1, 0, 44, MARK_CLOSED);
+    #300000000;
+    frame_list(0, 3, 300, ST_OK, 2);
+    foreach (tail1[i]) pix_queue.push_back(tail1[i]);
+    frame_list(1, 0, 25, ST_OK, 2);
+    wait_closed(2);
+
+    // frame 2 starts with the tables open and its list is a status-only list
+    frame_pix(2, 1, 1, 1, ST_TABLES_OPEN, tail2);
+    foreach (tail2[i]) pix_queue.push_back(tail2[i]);
+    frame_list(2, 1, 0, ST_TABLES_OPEN, 1);
+    expect_header(2, 1, 45, MARK_CLOSED);
+
+    wait_closed(3);
+    check_memory("three records");
+
+    reg_read(32'h500000, data, error);
+    if (data != {16'd2, 7'd0, 1'b0, 1'b0, 7'd1}) fail($sformatf("RECORD_SLOT %h", data));
+    reg_read(32'h500001, data, error);
+    if (data != 45) fail($sformatf("RECORD_SEQUENCE %0d", data));
+    reg_read(32'h500003, data, error);
+    $display("tb: STAGING_PEAK %0d bytes", data);
+
+    // host reads of a closed record
+    host_read(3 * SLOT_WORDS * 4, 16);
+    check_host("header and summary", 3 * SLOT_WORDS * 4, 16, 0);
+    host_read(3 * SLOT_WORDS * 4 + 'h10000, 2700);
+    check_host("crop area", 3 * SLOT_WORDS * 4 + 'h10000, 2700, 0);
+
+    // host read while a frame streams
+    frame_pix(3, 2, 2, 0, ST_OK, tail3);
+    foreach (tail3[i]) pix_queue.push_back(tail3[i]);
+    host_read(0 * SLOT_WORDS * 4 + 'h10000, 2700);
+    check_host("crop area during a frame", 0 * SLOT_WORDS * 4 + 'h10000, 2700, 0);
+    frame_list(3, 2, 100, ST_OK, 2);
+    expect_header(3, 2, 46, MARK_CLOSED);
+    wait_closed(4);
+    check_memory("four records");
+
+    // mem reset in the middle of a host read
+    fork
+      host_read(3 * SLOT_WORDS * 4 + 'h10000, 3000);
+      begin
+        while (host_data.size() < 500) @(posedge usb_clk);
+        rst = 1;
+        repeat (150) @(posedge clk);
+        rst = 0;
+      end
+    join
+    check_host("read across a mem reset", 3 * SLOT_WORDS * 4 + 'h10000, 3000, 1);
+    if (host_lost.size() == 0 || !host_lost[2999]) fail("no lost words after the mem reset");
+
+    // a read started while mem is in reset is lost at once
+    rst = 1;
+    host_read(0, 10);
+    check_host("read during a mem reset", 0, 10, 1);
+    rst = 0;
+
+    // after the reset the writer resumes after slot 2, sequence 46
+    wait (dut.u_core.u_writer.scan_done);
+    frame_pix(4, 3, 1, 0, ST_OK, tail0);
+    foreach (tail0[i]) pix_queue.push_back(tail0[i]);
+    frame_list(4, 3, 10, ST_OK, 1);
+    expect_header(4, 3, 47, MARK_CLOSED);
+    wait_closed(1);
+    check_memory("record after a mem reset");
+    host_read(3 * SLOT_WORDS * 4, 16);
+    check_host("header after a mem reset", 3 * SLOT_WORDS * 4, 16, 0);
+
+    // usb reset in the middle of a host read, then a read at once
+    fork
+      host_read(0 * SLOT_WORDS * 4 + 'h10000, 3000);
+    join_none
+    while (host_data.size() < 700) @(posedge usb_clk);
+    usb_rst = 1;
+    repeat (20) @(posedge usb_clk);
+    disable fork;
+    host_start = 0;
+    usb_rst = 0;
+    host_read(0 * SLOT_WORDS * 4 + 'h10000, 600);
+    check_host("read after a usb reset", 0 * SLOT_WORDS * 4 + 'h10000, 600, 0);
+
+    // pix reset in the middle of a frame: the record closes as aborted
+    frame_pix(5, 0, 2, 0, ST_OK, tail1);
+    wait (pix_queue.size() < 800);
+    pix_rst = 1;
+    pix_queue = {};
+    repeat (50) @(posedge pix_clk);
+    pix_rst = 0;
+    frame_list(5, 0, 0, ST_ABORTED, 0);
+    wait_closed(2);
+    data = u_sdram.peek(8);
+    if (u_sdram.peek(0) != MARK_CLOSED || u_sdram.peek(1) != {9'd0, 7'd0, 16'd5} || data[3:0] != ST_ABORTED)
+      fail("record cut by a pix reset");
+
+    // a third frame start closes the oldest record, whose list never came
+    frame_pix(6, 1, 1, 0, ST_OK, tail0);
+    foreach (tail0[i]) pix_queue.push_back(tail0[i]);
+    frame_pix(7, 2, 1, 0, ST_OK, tail1);
+    foreach (tail1[i]) pix_queue.push_back(tail1[i]);
+    frame_pix(8, 3, 1, 0, ST_OK, tail2);
+    foreach (tail2[i]) pix_queue.push_back(tail2[i]);
+    wait (pix_queue.size() == 0);
+    repeat (2000) @(posedge clk);
+    frame_list(7, 2, 5, ST_OK, 1);
+    frame_list(8, 3, 6, ST_OK, 1);
+    expect_header(7, 2, 50, MARK_CLOSED);
+    expect_header(8, 3, 51, MARK_CLOSED);
+    wait_closed(5);
+    data = u_sdram.peek(SLOT_WORDS + 8);
+    if (u_sdram.peek(SLOT_WORDS) != MARK_CLOSED || data != {16'd6, 1'b0, 7'd1, 3'd0, 1'b1, 4'(ST_ABORTED)}
+        || u_sdram.peek(SLOT_WORDS + 10) != 0)
+      fail($sformatf("record closed by a third frame start: summary %h", data));
+    // slot 0 holds the frame cut by the pix reset and slot 1 the forced close
+    for (int address = 0; address < 2 * SLOT_WORDS; address++) expected.delete(address);
+    check_memory("records after a forced close");
+
+    repeat (100) @(posedge clk);
+    $display("tb: sdram model: %0d writes, %0d reads, %0d activates, %0d refreshes, %0d timing errors",
+             u_sdram.writes, u_sdram.reads, u_sdram.activates, u_sdram.refreshes, u_sdram.errors);
+    if (errors == 0 && u_sdram.errors == 0) $display("mem: PASS");
+    else $display("mem: FAIL (%0d testbench, %0d sdram errors)", errors, u_sdram.errors);
+    $finish;
+  end
+
+  initial begin
+    #40_000_000_000;
+    $display("mem: FAIL (time-out)");
+    $finish;
+  end
+endmodule
