@@ -175,6 +175,10 @@ def draw(args):
     taken = {(row["file"], row["line"]) for row in rows}
     rng = random.Random(args.seed)
     rtl, other = pool_files(ROOT)
+    if args.under:
+        rtl = [name for name in rtl if name.startswith(tuple(args.under))]
+        if not rtl:
+            raise SystemExit(f"no RTL file under {' '.join(args.under)}")
     next_id = 1 + max((int(row["id"]) for row in rows), default=0)
 
     wanted = [("rtl", rtl)] * max(0, args.count - 1) + [("other", other)]
@@ -362,6 +366,8 @@ def main():
     drawing.add_argument("--table", type=Path, required=True)
     drawing.add_argument("--count", type=int, default=3)
     drawing.add_argument("--seed", type=int, default=1)
+    drawing.add_argument("--under", nargs="+", default=[],
+                         help="draw the RTL rows only from files under these paths")
     running = commands.add_parser("run")
     running.add_argument("--table", type=Path, required=True)
     running.add_argument("--work", type=Path, required=True)
