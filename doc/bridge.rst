@@ -4,10 +4,10 @@ USB bridge and register bus
 The bridge runs on the FT601 clock (``usb_clk``, 100 MHz). ``ft601_port``
 moves words between the FT601 pins and two 512-word buffers, one EBR each.
 ``command_engine`` takes command packets from the command buffer, carries out
-one register access at a time through ``regbus_master``, and writes the
-response packets into the response buffer, in command order. The master owns
-the usb registers and one ``regbus_cdc`` crossing for each of the five other
-domains.
+one register access at a time through ``regbus_master`` or one SDRAM read
+through the mem domain's read engine, and writes the response packets into
+the response buffer, in command order. The master owns the usb registers and
+one ``regbus_cdc`` crossing for each of the five other domains.
 
 ======================  ================================================
 Module                  Content
@@ -32,8 +32,11 @@ can only follow commands.
 
 * Read. ``usb_oe_n`` goes low, then ``usb_rd_n`` one cycle later. A word is
   taken at every edge with ``usb_rd_n`` and ``usb_rxf_n`` low. Reading stops
-  when ``usb_rxf_n`` goes high or when fewer than 8 words of room are left,
-  which covers the words already under way. ``usb_oe_n`` returns high one
+  when ``usb_rxf_n`` goes high or when fewer than 8 words of room are left.
+  The room flag is a register one cycle behind the buffer count, so the pin
+  sequencer decides from flip-flops only. After the count first reaches 504,
+  at most three more words are pushed, one of them because the flag lags,
+  which leaves 5 of the 512 entries unused. ``usb_oe_n`` returns high one
   cycle after ``usb_rd_n``, and one more idle cycle passes before the port
   drives the bus.
 * Write. The port drives the bus and ``usb_wr_n`` low with the first word.
@@ -92,8 +95,11 @@ closes with the status word.
   length 0.
 * A register read puts one data word in the response per access, 0 for an
   access with an error, so the response always has ``length`` data words.
-* An SDRAM read answers ``length`` zero words and flag 4, and counts no
-  completed word, because the SDRAM unit is not built yet.
+* An SDRAM read waits until ``sdram_idle`` is high, pulses ``sdram_start``
+  with the command's address and length, writes the response header and
+  then forwards exactly ``length`` words from the read engine. A word that
+  comes with ``sdram_word_lost`` goes out as 0, sets flag 4 and is not
+  counted as completed.
 * An unknown opcode gets a header with length 0 and a status word with flag
   3. Only word 0 is consumed, and the next word is read as a header.
 * A known opcode with length 0 consumes its address word and gets a header
@@ -148,7 +154,7 @@ next request.
 * The domain side takes no request while it sees the usb domain in reset.
 * After a timeout the crossing stays busy until the late answer arrives or
   the domain is reset. The late answer is dropped, since the access is marked
-  abandoned and its tag no longer matches. Later accesses to that domain wait
+  abandoned. Later accesses to that domain wait
   for the crossing within their own 1,024 cycles.
 * A timed-out write can still take effect when the domain answers late.
 
@@ -159,25 +165,69 @@ The payload and answer buses cross without synchronizers. They are held still
 from one cycle before the level that qualifies them until the level returns,
 so they need a maximum delay of one destination period in the constraints.
 
-An access that starts within about three usb cycles after a domain's reset
+An access that starts within about four usb cycles after a domain's reset
 ends can still see the domain in reset and end with flag 1. The host should
 read ``DOMAIN_STATUS`` after a reset before it accesses that domain.
+
+A crossing keeps its 4-bit tag counting through a usb reset. An access that
+the domain still holds from before the reset (one that timed out, or one cut
+by the reset) can then answer while the first request after the reset is up,
+because the domain side raises its answer level whenever it sees a request.
+That answer carries the old tag, so the usb side drops it, lowers the
+request, waits for the answer level to fall and sends the same request
+again. The domain had not taken it, so the request is carried out once. The
+``abandoned`` mark alone does not cover this case, because the usb reset
+clears it.
+
+Master stage
+~~~~~~~~~~~~
+
+The master sits with the FIFO port, while each crossing sits near its
+domain. Every signal between the master and a crossing passes one register
+at the crossing: the start, the abandon and the request payload on the way
+out, and ``free``, the domain reset, the answer valid and the answer on the
+way back. The placer can put these registers half way, so no route crosses
+the die in one cycle. A start that meets a crossing which is no longer free
+(its domain entered reset, or an answer from before a usb reset is still up)
+waits in the crossing as pending, and a domain reset or an abandon drops it.
+
+The registers add two usb cycles to every access. The master's 1,024 cycles
+still count from the start of the access, and the rules of the table above
+are unchanged. An answer that reaches the crossing in the last cycle before
+the timeout arrives at the master one cycle later and is dropped, and the
+access ends with flag 2. The domain reset is seen one cycle later as well,
+which makes the window after a domain reset one cycle longer.
 
 SDRAM reads and resets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-When the SDRAM unit is added, the read engine in the mem domain streams words
-to the bridge through a dual-clock FIFO, and the bridge counts them against
-``length``.
+The read engine belongs to the mem domain. Its usb side is on these ports of
+``bridge_top``, all in ``usb_clk``:
 
-* A mem reset during a read ends the stream. The bridge pads the response
-  with zero words up to ``length``, sets flag 4 in the status word, and the
-  next command is handled normally.
-* A usb reset during a read abandons the response. The bridge raises an abort
-  level to the read engine, which drops its remaining count and the words in
-  flight and acknowledges. The bridge takes no command until the
-  acknowledgement has arrived, so no stale word is sent ahead of the next
-  response.
+====================  =========  ============================================
+Port                  Direction  Use
+====================  =========  ============================================
+``sdram_start``       out        one-cycle pulse, only while ``sdram_idle``
+``sdram_address``     out        byte address of word 1 of the command
+``sdram_length``      out        words, 1 to 65,535
+``sdram_idle``        in         the engine takes a start
+``sdram_word_valid``  in         a word of the read
+``sdram_word_ready``  out        the response buffer takes it
+``sdram_word``        in         the word
+``sdram_word_lost``   in         the word could not be read (mem reset)
+====================  =========  ============================================
+
+The engine delivers exactly ``length`` words for each start, and the bridge
+counts them against ``length``.
+
+* A mem reset during a read turns the remaining words into lost words. They
+  go out as 0, the status word sets flag 4 and counts only the words that
+  were read, and the next command is handled normally.
+* A usb reset during a read abandons the response. The read engine drops its
+  remaining count and the words in flight and acknowledges, and it shows
+  ``sdram_idle`` only after that. The next SDRAM read waits for
+  ``sdram_idle``, so no stale word is sent ahead of its response. Register
+  commands do not wait.
 
 Unit testbench
 --------------
@@ -185,8 +235,12 @@ Unit testbench
 ``tb/unit/bridge/tb_bridge.sv`` drives the pins with an FT601 model that
 changes its outputs 2 ns after the edge, reports itself full on random
 cycles and has random gaps in its data. Five domain models on their own
-clocks answer from one common store after 0 to 4 cycles. ``make -f
-tb/unit/bridge/bridge.mk tb-bridge`` runs it.
+clocks answer from one common store after 0 to 4 cycles. A model of the read
+engine's usb side gives words from a function of the address with gaps on
+20% of the cycles, marks a chosen range of words as lost, fails when it is
+started while busy, and after a usb reset stays busy for 200 cycles before
+it shows ``sdram_idle``. ``make -f tb/unit/bridge/bridge.mk tb-bridge`` runs
+it.
 
 ===================================================  ======================
 Case                                                 Result
@@ -197,36 +251,66 @@ table write and target write before the grant        flag 0, no effect
 ``TABLES`` write before the grant                    accepted
 unknown opcode, then a read in the same burst        flag 3, read answered
 domain 7                                             flag 3, zero data
-SDRAM read of 16 words                               16 zeros, flag 4
+SDRAM read of 300 words                              300 completed, equal
+SDRAM read across the 64 MiB wrap                    64 completed, equal
+SDRAM read of 256 words, words 100 to 179 lost       176 completed, flag 4,
+                                                     80 zeros
+SDRAM read of 1 word, of length 0                    1 completed, flag 3
 plan domain held in reset, 3 words                   flag 1, zero data
 rx reset 2 us into an access                         flag 1, zero data
 access as the rx reset ends                          flag 1
 next rx access                                       answered
 mem read answered after 1,500 mem cycles             flag 2
 next mem read                                        own data, no flag
+mem read answered after 1,300 mem cycles (975 usb)   own data, no flag
+mem read answered after 1,420 mem cycles (1,065      flag 2
+usb), then a mem read                                own data, no flag
+mem read timed out, usb reset, mem read at once      own data, no flag
 tx domain that never answers, 2 words                flag 2
 tx write after its reset                             accepted
 usb reset in a 512-word write, read right after      answered
+usb reset in a 2,000-word SDRAM read, register read  answered, then 40 words
+right after, then an SDRAM read                      equal
 ``SOFT_RESET`` write                                 one pulse
 ===================================================  ======================
 
 The testbench fails when the FT601 never takes words (a copy of
 ``ft601_port`` that ignores ``usb_txe_n``): it reports short responses and
-wrong data. Removing the tag and abandon test in a copy of ``regbus_cdc`` is
-not caught, because the busy crossing already keeps a late answer away from
-the next access. The tag is a second guard.
+wrong data. A copy of ``regbus_cdc`` without the tag compare fails the case
+of the timed-out mem read followed by a usb reset, with the old answer
+(0xBAD0_0030) taken for the new read. A copy that drops the mismatched
+answer without sending the request again fails it with flag 2. A command
+engine that sends lost words as read, or that starts an SDRAM read without
+waiting for ``sdram_idle``, fails the SDRAM cases.
 
 Timing
 ------
 
 ``make -f tb/unit/bridge/bridge.mk ooc-bridge`` places the bridge alone out of
-context at 133 MHz. Without pads the tristate buffers are mapped to AND gates.
+context at 133 MHz (``SEED`` selects the placer seed). Without pads the
+tristate buffers are mapped to AND gates. Before and after the master stage
+and the SDRAM read path:
 
-=========  ===========  ====  ==========  =====
-Clock      Fmax         LUT   Flip-flop   EBR
-=========  ===========  ====  ==========  =====
-usb_clk    156 MHz      645   1,459       2
-dom_clk    331 MHz min
-=========  ===========  ====  ==========  =====
+======  =====  =====  ==========  =========================  ===
+Design  LUT4   FF     Seed        usb_clk (MHz)              EBR
+======  =====  =====  ==========  =========================  ===
+before  645    1,459  1, 2, 3     159.8, 147.2, 159.1        2
+after   703    1,746  1, 2, 3     142.5, 154.3, 154.4        2
+room    701    1,747  1, 2        151.6, 155.7               2
+======  =====  =====  ==========  =========================  ===
 
-Most flip-flops are the payload and answer registers of the five crossings.
+The domain clocks reach 320 MHz or more on every run. Most flip-flops are
+the payload and answer registers of the five crossings, and the master
+stage adds 287. In the before and after rows the worst usb path runs from
+the command buffer's pointers through the room compare into the response
+buffer's read enable (6.3 to 7.0 ns). Out of context the crossings sit next
+to the master, so these runs cannot show the shorter routes across the die.
+
+The first placement of the whole image stretched that path to 10.50 ns
+(7.91 ns of routing), from the command buffer's read pointer through the
+carry chain of the room compare into the enables of ``usb_oe_n``,
+``usb_wr_n`` and the output word. The room row registers the flag, as
+described under FT601 port. The room compare then ends at a flip-flop, and
+the worst usb path out of context moves into the register master (response
+buffer input to the master's read data enables, 6.4 to 6.6 ns). The whole
+image has not been placed again.

@@ -11,8 +11,11 @@ read only at word boundaries.
 Pipeline
 --------
 
-* A descriptor register and a move word register are filled from the queue
-  whenever they are empty or emptied in the same cycle. The word register
+* A descriptor register and a move word register are filled from the queue.
+  Both ready outputs are flip-flops, set for the next cycle when the register
+  will be empty then, so a word is fetched in the cycle after the load that
+  emptied its register. That leaves three cycles before the next load, and a
+  list with its words waiting goes out without idle words. The word register
   is filled only while the current list still has words to fetch, so a list
   never takes a word of the next one.
 * In the last cycle of a word the framer picks the next word. With stall
@@ -174,6 +177,9 @@ random traffic                 40 lists of 0 to 40 moves, a quarter of them
                                discarded, random stalls and a slow drain
 long stalls                    10 lists of 60 moves with stalls of 50 to
                                400 words and gaps in the queue
+full rate                      lists of 200, 1 and 7 moves with the words
+                               waiting and no stall, no idle word may
+                               appear inside a list
 stall at header start          stall raised as the type bits of a header
                                arrive (``finish_list``), at most 4 words
                                must follow
@@ -188,6 +194,9 @@ registers                      ``LISTS_SENT``, ``STALL_CYCLES``,
                                ``TX_STATUS``
 =============================  ==============================================
 
+Every cycle of the run also checks that neither ready output is asserted in
+reset.
+
 The peak number of words after stall is printed at the end, which is the
 ``short_skid`` case. ``make -f tb/unit/tx/tx.mk tb-tx`` runs it.
 
@@ -197,7 +206,7 @@ Results
 ====================================  =========
 Figure                                Value
 ====================================  =========
-lists accepted                        55
+lists accepted                        58
 lists cut by resets                   3
 peak words after stall                2
 peak idle words after release         3
@@ -205,13 +214,32 @@ skid buffer peak                      6 of 9
 ====================================  =========
 
 A copy of ``tx_link`` in which the framer finishes a list regardless of stall
-fails the testbench with 5 to 8 words after stall and a skid overflow.
+fails the testbench with 5 to 8 words after stall and a skid overflow. A copy
+that opens the word fetch one load late fails the full rate case with 3 idle
+words inside lists, and a copy whose ``word_ready`` leaves reset high fails
+the reset check.
 
 Timing
 ------
 
 ``make -f tb/unit/tx/tx.mk ooc-tx`` places ``tx_link`` alone out of context at
-200 MHz. It reaches 220 MHz with 322 LUTs and 298 flip-flops. The gearing
-primitives are left out because they need their pins. The path from the stall
-synchronizer and the fetch registers through the next-word multiplexer into
-the output word is the longest.
+200 MHz (``SEED`` selects the placer seed). It takes 322 LUTs, 46 carry cells
+and 298 flip-flops. The gearing primitives are left out because they need
+their pins.
+
+====  ======================  ======================
+Seed  combinational ready     registered ready
+====  ======================  ======================
+1     222.5 MHz               229.9 MHz
+2     216.5 MHz               249.9 MHz
+3     242.4 MHz               not run
+====  ======================  ======================
+
+With the registered ready it takes 293 LUTs and 302 flip-flops. In the first
+placement of the whole image the worst tx path ran from the phase counter
+through the load decision and ``word_ready`` into the enables of the move
+queue's output registers (8.08 ns, 6.43 ns of it routing). Both ready
+outputs are now flip-flops, so the route across the die starts at a register
+and only the queue's own enable logic follows it. Out of context the queue's
+side of that path is 4.39 ns (``plan_top`` seed 1, ``word_valid`` to the
+output register enables). The whole image has not been placed again.

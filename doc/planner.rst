@@ -17,6 +17,7 @@ File                   Content
 ``plan_sched.sv``      frame tokens, need vector, row and column jobs, grid
 ``plan_merge.sv``      sweeps into the queue, commit or rewind, list records
 ``move_queue.sv``      dual-clock commit-or-discard queue of move words
+``move_queue_ram.sv``  the queue's 23 block RAMs
 =====================  ======================================================
 
 Ports
@@ -35,8 +36,8 @@ Port                                   Clock  Use
 ``word``                                      after each descriptor
 ``lists_done``                         plan   lists committed or discarded,
                                               wraps
-``rec_valid``, ``rec_word``            plan   every list as on the link, no
-                                              backpressure
+``rec_valid``, ``rec_ready``,          plan   every list for the record, as
+``rec_entry``                                 ``list_record_t`` entries
 ``reg_valid``, ``reg_req``,            plan   register port, one answer per
 ``rsp_valid``, ``rsp``                        request in the next cycle
 =====================================  =====  =================================
@@ -168,8 +169,8 @@ Move queue
 ----------
 
 The queue holds 16,384 words. Only move words are stored, so the two type
-bits and the seven zero bits are constant, and synthesis keeps 23 block RAMs
-of 16,384 x 1. The plan side keeps a tail and a commit point. A commit makes
+bits and the seven zero bits are constant and 23 block RAMs of 16,384 x 1
+hold the rest. The plan side keeps a tail and a commit point. A commit makes
 the tail visible to the tx side through a gray-coded pointer, and a rewind
 returns the tail to the commit point. The tx side reads only up to the commit
 point and returns its read pointer in gray code.
@@ -177,19 +178,65 @@ point and returns its read pointer in gray code.
 The record stream is read back through the plan side port in the cycles when
 the merge is not writing. A list stays in the queue until both the
 transmitter and the readback are past it, so the readback never sees a word
-overwritten. The stream is header, moves, trailer 0 and trailer 1, with the
-CRC-16 of the move link, one word a cycle when the port is free. The
-readback's hold on the queue is registered. While it is set it only moves
-forward, so a cycle-old hold is the safer one.
+overwritten. The readback's hold on the queue is registered. While it is set
+it only moves forward, so a cycle-old hold is the safer one.
 
-On the tx side the block RAM is read every cycle at the read pointer, and the
-words pass through a three-entry skid buffer and then two output registers.
-The skid sees a ready that is a flip-flop, so ``word_ready``, which the
-transmitter makes from its reset and framing logic, reaches only the output
-registers. A read is started from a registered count of unread committed
-words. The count is two cycles old, so the reads still in the RAM pipeline are
-taken off it, and because the commit point only moves forward outside a flush,
-it never promises a word that is not there.
+Each list goes out on the record port as these entries, one a cycle while
+the mem side takes them and the queue port is free:
+
+==============  =========================================================
+Kind            Word
+==============  =========================================================
+``LR_TARGET``   the target latched at the list's frame start: [6:0]
+                ``r0``, [14:8] ``c0``, [21:16] ``H``, [29:24] ``W``, the
+                low bits of the four registers, also for BAD_TARGET lists
+``LR_WORD``     header, moves and trailer 0, as on the link
+``LR_LAST``     trailer 1, with the CRC-16 of the link
+==============  =========================================================
+
+The scheduler puts the latched target into every end entry of the sweep
+sequence, because the next frame can start before the merge reaches the end
+of the list. A list whose frame start was not seen (an end token without a
+start, or the rest of a frame after a plan reset) carries the target
+registers as they were at the last start or the plan reset.
+
+The entries leave through an eight-entry FIFO, and ``rec_entry`` is its
+head. Every entry reserves its place when it is started, a queue word at its
+grant, so the two reads in flight always find room and the readback simply
+stops while ``rec_ready`` is low. A mem side that is slow or stops taking
+entries holds the planner back in two ways:
+
+* The list being read back keeps its words in the queue. New lists fill the
+  rest, and a list that finds the queue full is sent as OVERRUN, as it would
+  be with a stalled controller.
+* The record queue holds four lists besides the one being read back. When it
+  is full the merge waits at the end of the next list, then the scheduler,
+  and the rows wait in the pix to plan crossing.
+
+The mem side holds ``rec_ready`` high while it is in reset, so a mem reset
+never holds the planner.
+
+On the tx side the block RAMs are read every cycle, and the words pass
+through a three-entry skid buffer and then two output registers. The skid
+sees a ready that is a flip-flop, so ``word_ready`` reaches only the output
+registers. ``word_ready`` is itself a flip-flop in the transmitter, so no
+logic lies on the long route between the queue's RAMs and the framer. A
+read is started from a registered count of unread committed words. The count
+is two cycles old, so the reads of the last two cycles are taken off it, and
+because the commit point only moves forward outside a flush, it never
+promises a word that is not there. A read is started only while the skid has
+room for it and for the reads still in the RAM pipeline.
+
+The RAMs are instantiated in ``move_queue_ram`` with the output register of
+port B, because Yosys maps no ECP5 block RAM with its output register and
+the array alone has a clock-to-output time of 4.26 ns. Each group of six
+RAMs has its own copy of the read address. A copy follows the read pointer
+one cycle behind, counting from its own value with a registered enable, so
+the copies can sit by their RAMs and synthesis keeps them apart. A word
+therefore reaches the skid three cycles after its read is started, one more
+than before. The RTL model of the RAMs, used in every simulation, has the
+same two cycles from address to data. A simulation of the synthesized
+netlist needs a ``DP16KD`` model that honours ``REGMODE_B``.
 
 Descriptors cross in a 32-entry ``async_fifo`` and leave it through two
 registers, so the FIFO's read pointer sees a ready that is a flip-flop and the
@@ -288,7 +335,8 @@ Resets
 A plan reset empties the engines, the sweep sequence, the queue on both sides
 and the descriptor FIFO. Rows of the frame in progress are dropped until the
 next frame start, and its end token gives an ABORTED list. A record list being
-read back is cut without its trailer.
+read back is cut without its trailer, and the entries waiting in the record
+FIFO are dropped.
 
 A tx reset holds the plan side of the queue until the tx side has shown that
 its pointers are back at zero and the readback is finished. Words of a list
@@ -313,24 +361,44 @@ placer seed, 1 by default). The plan clock is timed at 120 MHz, a third above
 Unit            LUT4   CCU2C  LUT RAM   FF     EBR  clk (MHz)    tx_clk (MHz)
 ==============  =====  =====  ========  =====  ===  ===========  ===========
 assign_engine   398    136    32        398    3    175.8
-plan_top        6,144  1,676  314       5,954  50   143.3        197.2
+plan_top        6,273  1,711  339       6,061  50   138.5        227.7
 ==============  =====  =====  ========  =====  ===  ===========  ===========
 
-``plan_top`` takes 12,864 LUT sites after packing (15% of the device), well
+``plan_top`` takes 13,235 LUT sites after packing (16% of the device), well
 inside the 20,100 LUTs budgeted for the engines and the merge. Its 50 block
 RAMs are 3 per engine, 23 for the queue and 3 for the grid.
 
-The plan clock passes on every seed we ran. Its worst paths are now the
-grid block RAM output through the merge's write-back and the last-word
-compare of an engine's emission. The tx side misses 200 MHz by 1
-to 6%, depending on the seed. On every seed its worst path is the block RAM
-clock-to-output time of the queue (4.26 ns) and one route to the first
-register. Yosys maps no ECP5 block RAM with its output register, and the
-simulation model of ``DP16KD`` ignores ``REGMODE``, so we keep the fabric
-register rather than a RAM that would behave differently in a netlist
-simulation. The path leaves 2.4 ns for that route at 150 MHz. Until it is
-shortened, ``make -C tb/unit/plan timing`` stops with an error at the tx
-clock.
+Fmax in MHz of ``plan_top`` on three seeds, before and after the record port
+and the queue's tx port were changed:
+
+=======  ======  ====  ======  =====
+Clock    Target  Seed  Before  After
+=======  ======  ====  ======  =====
+clk      120     1     143.3   138.5
+clk      120     2     132.6   142.1
+clk      120     3     137.4   138.7
+tx_clk   200     1     197.2   227.7
+tx_clk   200     2     197.4   245.3
+tx_clk   200     3     189.0   226.6
+=======  ======  ====  ======  =====
+
+Seeds 4 and 5, run after the change only, give 135.5 and 138.1 MHz on the
+plan clock and 225.9 and 237.1 MHz on the tx clock.
+
+The plan clock passes on every seed. Its worst paths are an engine's state
+into the scheduler, the emission counters of an engine and the grid block
+RAM read back into its write port, all outside the record port. On the tx
+side the block RAM clock-to-output time (4.26 ns) and one route to the first
+register set the limit before. With the output register of port B the RAM's
+clock-to-output time is 0.72 ns, and the worst tx paths are now the read
+start into the read pointer and the skid's enables (4.1 to 4.4 ns).
+
+A first version gave every address copy the read start itself as its
+enable. On seed 2 that net ran to copies placed by their RAMs and failed at
+178.0 MHz, which is why the copies now follow one cycle behind on a
+registered enable. In the whole image the read address reached 32 block
+RAMs across the die in 7.1 ns. Each copy now drives six RAMs, but no
+whole-image run has shown the gain yet.
 
 Timing closure
 --------------
@@ -416,9 +484,12 @@ well.
 * The planner testbench feeds whole frames as tokens through a 32-token model
   of the crossing, frames every list from the descriptors and words on the tx
   side with ``word_ready`` low a quarter of the time, and compares it with
-  the expected list. It checks the record stream the same way. It fails if
-  the crossing overflows or a list takes more than 90,000 cycles from its end
-  token to the end of its record list.
+  the expected list. It takes the record stream with ``rec_ready`` driven by
+  the scenario and checks it the same way, together with the kind of every
+  entry and the target entry ahead of each header. It fails if the crossing
+  overflows or, where the scenario does not hold ``rec_ready`` low, a list
+  takes more than 90,000 cycles from its end token to the end of its record
+  list.
 * The four-state check holds every input at a known value and fails on any
   unknown control output during and after reset.
 
@@ -436,6 +507,13 @@ resets     ``up_reset``, plan reset and tx reset at row 20, a tx reset with
            right after the plan reset
 anomalies  a start inside an open frame, a missing row, a row of another
            frame and an end without a start
+records    ``rec_ready`` low on a third of the cycles over three targets,
+           one of them illegal, a target written inside a frame,
+           ``rec_ready`` held low for 120,000 cycles over six lists, which
+           fills the record queue and holds the merge (36,825 cycles), and
+           for 200,000
+           cycles over three dense frames, which fills the move queue and
+           must send a list as OVERRUN
 =========  ================================================================
 
 ``make -C tb/unit/plan test-full`` runs the same scenarios at full size,
@@ -446,8 +524,8 @@ Run                             Result
 ==============================  =============================================
 engine                          2,015 jobs, 33,119 moves, 0 errors, at most
                                 2,827 cycles from load to done
-test, five scenarios            41 lists, 0 errors
-test-full, frames               10 lists, at most 22,899 cycles from end
+test, six scenarios             56 lists, 0 errors
+test-full, frames               10 lists, at most 22,900 cycles from end
                                 token to record, 20,334 for the last list,
                                 at most 10 tokens in the crossing
 test-full, overrun              11 lists, OVERRUN lists seen, none lost
@@ -464,7 +542,11 @@ testbenches:
   ``targets``, but only since the short lists were added, because it reads
   past the commit point only when a list of two words meets an idle queue,
 * a skid count kept over a flush passes every scenario, because no reset
-  scenario finds words in the skid.
+  scenario finds words in the skid,
+* a record FIFO that takes entries without reserving room fails ``records``
+  with cut and mixed lists, and a target entry made from the target
+  registers instead of the latched target fails it at the list whose target
+  was written inside its frame.
 
 Not covered yet: a flush with words in the tx skid buffer, a simulation of
 the synthesized netlist, the descriptor FIFO filled to 32 lists, a plan

@@ -22,7 +22,17 @@ module bridge_top import fyne_pkg::*; (
   input  logic              tables_granted, // pix domain level
   output logic [5:0]        soft_reset,     // rx, pix, plan, tx, mem, usb
   input  logic [5:0]        domain_in_reset,
-  input  logic [2:0]        pll_locked
+  input  logic [2:0]        pll_locked,
+
+  // SDRAM read engine of the mem domain, usb side
+  output logic              sdram_start,
+  output logic [31:0]       sdram_address,
+  output logic [15:0]       sdram_length,
+  input  logic              sdram_idle,
+  input  logic              sdram_word_valid,
+  output logic              sdram_word_ready,
+  input  logic [31:0]       sdram_word,
+  input  logic              sdram_word_lost
 );
   logic        command_valid, command_ready;
   logic [31:0] command_word;
@@ -52,7 +62,10 @@ module bridge_top import fyne_pkg::*; (
     .response_valid(response_valid), .response_ready(response_ready), .response_word(response_word),
     .access_start(access_start), .access_write(access_write),
     .access_address(access_address), .access_data(access_data),
-    .access_done(access_done), .access_read_data(access_read_data), .access_error(access_error)
+    .access_done(access_done), .access_read_data(access_read_data), .access_error(access_error),
+    .sdram_start(sdram_start), .sdram_address(sdram_address), .sdram_length(sdram_length),
+    .sdram_idle(sdram_idle), .sdram_word_valid(sdram_word_valid), .sdram_word_ready(sdram_word_ready),
+    .sdram_word(sdram_word), .sdram_word_lost(sdram_word_lost)
   );
 
   regbus_master u_master (

@@ -17,7 +17,16 @@ module command_engine (
   output logic [31:0] access_data,
   input  logic        access_done,
   input  logic [31:0] access_read_data,
-  input  logic [4:0]  access_error
+  input  logic [4:0]  access_error,
+
+  output logic        sdram_start,
+  output logic [31:0] sdram_address,
+  output logic [15:0] sdram_length,
+  input  logic        sdram_idle,
+  input  logic        sdram_word_valid,
+  output logic        sdram_word_ready,
+  input  logic [31:0] sdram_word,
+  input  logic        sdram_word_lost
 );
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_READ  = 8'h02;
@@ -26,13 +35,15 @@ module command_engine (
   localparam int ERR_ADDRESS = 3;
   localparam int ERR_SDRAM   = 4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     C_HEADER,
     C_ADDRESS,
+    C_SDRAM_WAIT,
     C_RESPONSE_HEADER,
     C_WORD,
     C_WAIT,
     C_RESULT,
+    C_SDRAM_WORD,
     C_STATUS
   } command_state_e;
 
@@ -43,7 +54,7 @@ module command_engine (
   logic [15:0]    index;
   logic [15:0]    completed;
   logic [15:0]    flags;
-  logic [23:0]    address;
+  logic [31:0]    address;
   logic [31:0]    result;
   logic [4:0]     result_error;
   logic           known;
@@ -52,10 +63,11 @@ module command_engine (
 
   // STREAM HANDSHAKES
   always_comb begin
-    command_ready  = 1'b0;
-    response_valid = 1'b0;
-    response_word  = '0;
-    access_start   = 1'b0;
+    command_ready    = 1'b0;
+    response_valid   = 1'b0;
+    response_word    = '0;
+    access_start     = 1'b0;
+    sdram_word_ready = 1'b0;
 
     case (state)
       C_HEADER:
@@ -84,6 +96,13 @@ module command_engine (
           response_word  = result;
         end
 
+      // a word lost to a mem reset goes out as 0
+      C_SDRAM_WORD: begin
+        response_valid   = sdram_word_valid;
+        response_word    = sdram_word_lost ? 32'd0 : sdram_word;
+        sdram_word_ready = response_ready;
+      end
+
       C_STATUS: begin
         response_valid = 1'b1;
         response_word  = {completed, flags};
@@ -94,7 +113,9 @@ module command_engine (
   end
 
   assign access_write   = opcode == OP_WRITE;
-  assign access_address = address + 24'(index);
+  assign access_address = address[23:0] + 24'(index);
+  assign sdram_address  = address;
+  assign sdram_length   = length;
   assign access_data    = command_word;
 
   // PACKET SEQUENCE
@@ -110,7 +131,10 @@ module command_engine (
       address         <= '0;
       result          <= '0;
       result_error    <= '0;
+      sdram_start     <= 1'b0;
     end else begin
+      sdram_start <= 1'b0;
+
       case (state)
         C_HEADER:
           if (command_valid) begin
@@ -129,9 +153,16 @@ module command_engine (
             flags[ERR_ADDRESS] <= 1'b1;
             state <= C_RESPONSE_HEADER;
           end else if (command_valid) begin
-            address <= command_word[23:0];
+            address <= command_word;
             if (length == 0) flags[ERR_ADDRESS] <= 1'b1;
-            state <= C_RESPONSE_HEADER;
+            state <= opcode == OP_SDRAM && length != 0 ? C_SDRAM_WAIT : C_RESPONSE_HEADER;
+          end
+
+        // the read engine is idle only after it has dropped an abandoned read
+        C_SDRAM_WAIT:
+          if (sdram_idle) begin
+            sdram_start <= 1'b1;
+            state       <= C_RESPONSE_HEADER;
           end
 
         C_RESPONSE_HEADER:
@@ -140,9 +171,7 @@ module command_engine (
 
         C_WORD:
           if (opcode == OP_SDRAM) begin
-            result       <= '0;
-            result_error <= 5'(1 << ERR_SDRAM);
-            state        <= C_RESULT;
+            state <= C_SDRAM_WORD;
           end else if (access_start) begin
             state <= C_WAIT;
           end
@@ -160,6 +189,14 @@ module command_engine (
             if (result_error == '0) completed <= completed + 1'b1;
             index <= index + 1'b1;
             state <= (index == length - 1'b1) ? C_STATUS : C_WORD;
+          end
+
+        C_SDRAM_WORD:
+          if (sdram_word_valid && response_ready) begin
+            if (sdram_word_lost) flags[ERR_SDRAM] <= 1'b1;
+            else completed <= completed + 1'b1;
+            index <= index + 1'b1;
+            if (index == length - 1'b1) state <= C_STATUS;
           end
 
         C_STATUS:

@@ -21,7 +21,8 @@ module ft601_port #(
   input  logic [31:0] response_word
 );
   // Reading stops this many words before the command buffer is full, which
-  // covers the words already requested from the FT601 and the input registers.
+  // covers the words already requested from the FT601, the input registers
+  // and the cycle by which the room flag lags the buffer.
   localparam int READ_MARGIN = 8;
 
   typedef enum logic [2:0] {
@@ -67,7 +68,14 @@ module ft601_port #(
   logic                command_room;
 
   assign command_push = read_in && !rxf_in;
-  assign command_room = command_used < (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - READ_MARGIN);
+
+  // The room flag is a register, so the pin sequencer decides from flip-flops
+  // only and the buffer's pointer compare stays off the pin paths.
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst)
+      command_room <= 1'b0;
+    else
+      command_room <= command_used < (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - READ_MARGIN);
 
   // The command buffer always has room, because reading stops READ_MARGIN words early.
   /* verilator lint_off PINCONNECTEMPTY */

@@ -5,9 +5,9 @@ module regbus_cdc import fyne_pkg::*; #(
   input  logic     usb_clk,
   input  logic     usb_rst,
   input  logic     start,           // only while free
-  input  reg_req_t request,
+  input  reg_req_t request,         // with start
   input  logic     abandon,
-  output logic     free,
+  output logic     free,            // a cycle old, like every output here
   output logic     domain_reset,    // target reset level, seen in usb_clk
   output logic     response_valid,
   output reg_rsp_t response,
@@ -26,6 +26,35 @@ module regbus_cdc import fyne_pkg::*; #(
   // so a side that comes out of reset never mistakes a stale level for a new
   // request, and a late answer is never taken for a later one.
 
+  // MASTER STAGE
+  // The crossings sit near their domains, far from the master, so every
+  // signal between the master and a crossing passes one register here. A
+  // start that meets a crossing no longer free waits as pending, and a reset
+  // or an abandon drops it.
+  logic     start_q, abandon_q, pending;
+  reg_req_t request_q;
+  logic     free_now, reset_now, valid_now;
+  reg_rsp_t response_now;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      start_q        <= 1'b0;
+      abandon_q      <= 1'b0;
+      request_q      <= '0;
+      free           <= 1'b0;
+      domain_reset   <= 1'b1;
+      response_valid <= 1'b0;
+      response       <= '0;
+    end else begin
+      start_q        <= start;
+      abandon_q      <= abandon;
+      request_q      <= request;
+      free           <= free_now;
+      domain_reset   <= reset_now;
+      response_valid <= valid_now;
+      response       <= response_now;
+    end
+
   // USB SIDE
   typedef enum logic [1:0] { U_IDLE, U_SETUP, U_REQUEST, U_RETURN } usb_state_e;
 
@@ -34,37 +63,57 @@ module regbus_cdc import fyne_pkg::*; #(
   reg_req_t         request_hold;
   logic [TAG_W-1:0] request_tag;
   logic             abandoned;
+  logic             retry;
   logic             answer_seen;
 
   logic             answer_level;
   reg_rsp_t         answer_hold;
   logic [TAG_W-1:0] answer_tag;
 
-  sync_bit #(.RESET_VALUE(1'b1)) u_domain_reset (.clk(usb_clk), .rst(usb_rst), .d(dom_rst), .q(domain_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) u_domain_reset (.clk(usb_clk), .rst(usb_rst), .d(dom_rst), .q(reset_now));
   sync_bit u_answer (.clk(usb_clk), .rst(usb_rst), .d(answer_level), .q(answer_seen));
 
-  assign free = usb_state == U_IDLE && !answer_seen && !domain_reset;
+  assign free_now = usb_state == U_IDLE && !pending && !answer_seen && !reset_now;
+
+  // The tag keeps counting through a usb reset. An access that the domain
+  // still holds from before the reset then answers with a tag that differs
+  // from the next one, and that request is sent again.
+  // verilator lint_off PROCASSINIT
+  logic [TAG_W-1:0] next_tag = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge usb_clk)
+    if (usb_state == U_IDLE && (start_q || pending) && !answer_seen && !reset_now && !abandon_q)
+      next_tag <= next_tag + 1'b1;
 
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
-      usb_state      <= U_IDLE;
-      request_level  <= 1'b0;
-      request_hold   <= '0;
-      request_tag    <= '0;
-      abandoned      <= 1'b0;
-      response_valid <= 1'b0;
-      response       <= '0;
+      usb_state     <= U_IDLE;
+      pending       <= 1'b0;
+      request_level <= 1'b0;
+      request_hold  <= '0;
+      request_tag   <= '0;
+      abandoned     <= 1'b0;
+      retry         <= 1'b0;
+      valid_now     <= 1'b0;
+      response_now  <= '0;
     end else begin
-      response_valid <= 1'b0;
+      valid_now <= 1'b0;
 
       case (usb_state)
-        U_IDLE:
-          if (start && free) begin
-            request_hold <= request;
-            request_tag  <= request_tag + 1'b1;
+        U_IDLE: begin
+          if (start_q) pending <= 1'b1;
+          if (reset_now || abandon_q) begin
+            pending <= 1'b0;
+          end else if ((start_q || pending) && !answer_seen) begin
+            pending      <= 1'b0;
+            request_hold <= request_q;
+            request_tag  <= next_tag;
             abandoned    <= 1'b0;
+            retry        <= 1'b0;
             usb_state    <= U_SETUP;
           end
+        end
 
         // payload settles one cycle ahead of the level
         U_SETUP: begin
@@ -73,26 +122,31 @@ module regbus_cdc import fyne_pkg::*; #(
         end
 
         U_REQUEST:
-          if (domain_reset) begin
+          if (reset_now) begin
             request_level <= 1'b0;
             usb_state     <= U_RETURN;
           end else if (answer_seen) begin
-            if (!abandoned && !abandon && answer_tag == request_tag) begin
-              response_valid <= 1'b1;
-              response       <= answer_hold;
+            if (answer_tag != request_tag) begin
+              retry <= !abandoned && !abandon_q;
+            end else if (!abandoned && !abandon_q) begin
+              valid_now    <= 1'b1;
+              response_now <= answer_hold;
             end
             request_level <= 1'b0;
             usb_state     <= U_RETURN;
           end
 
         U_RETURN:
-          if (!answer_seen) usb_state <= U_IDLE;
+          if (!answer_seen) begin
+            retry     <= 1'b0;
+            usb_state <= retry && !reset_now && !abandoned && !abandon_q ? U_SETUP : U_IDLE;
+          end
 
         default:
           usb_state <= U_IDLE;
       endcase
 
-      if (abandon && usb_state != U_IDLE) abandoned <= 1'b1;
+      if (abandon_q && usb_state != U_IDLE) abandoned <= 1'b1;
     end
 
   // DOMAIN SIDE

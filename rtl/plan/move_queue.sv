@@ -5,7 +5,9 @@ module move_queue import fyne_pkg::*; (
 
   // plan side
   input  logic        append,
-  input  logic [31:0] append_word,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] append_word,      // type and zero bits are constant
+  // verilator lint_on UNUSEDSIGNAL
   output logic        space,
   input  logic        commit,
   input  logic        rewind,
@@ -47,23 +49,32 @@ module move_queue import fyne_pkg::*; (
 
   // STORAGE
   // Port A serves both the writer and the record readback, port B belongs to
-  // the transmitter.
-  logic [31:0]   queue [DEPTH];
-  logic [AW-1:0] a_addr;
-  logic          a_write;
-  logic [31:0]   write_word;
-  logic [31:0]   ram_word;
-  logic          b_read;
-  logic [AW:0]   tx_read;
+  // the transmitter. Only move words are queued, so the type bits and the
+  // seven zero bits are not stored.
+  localparam int STORED = 23;
+  localparam int COPIES = 4;
 
-  always_ff @(posedge clk) begin
-    if (a_write) queue[a_addr] <= write_word;
-    readback_word <= queue[a_addr];
-  end
+  logic [AW-1:0]              a_addr;
+  logic                       a_write;
+  logic [STORED-1:0]          write_word;
+  logic [STORED-1:0]          a_data, b_data;
+  logic                       b_read;
+  logic [AW:0]                tx_read;
+  logic [COPIES-1:0][AW-1:0]  read_copy;   // tx_read for each group of RAMs
+  logic [31:0]                ram_word_q;
 
   // The tx port reads every cycle, so b_read reaches no block RAM enable.
-  always_ff @(posedge tx_clk)
-    ram_word <= queue[tx_read[AW-1:0]];
+  // Each group of RAMs gets its own copy of the read address, a cycle behind
+  // tx_read. A copy counts from its own value with read_pending, a flip-flop,
+  // as its enable, so the copies can sit by their RAMs and synthesis cannot
+  // merge them.
+  move_queue_ram #(.WIDTH(STORED), .COPIES(COPIES)) u_ram (
+    .clk, .write(a_write), .a_addr, .write_data(write_word), .a_data,
+    .tx_clk, .b_addr(read_copy), .b_data
+  );
+
+  assign readback_word = {WT_MOVE, a_data, 7'd0};
+  assign ram_word_q    = {WT_MOVE, b_data, 7'd0};
 
   // PLAN SIDE POINTERS
   logic        plan_flushing_tx, tx_hold, tx_held;
@@ -88,7 +99,7 @@ module move_queue import fyne_pkg::*; (
     space        <= !flushing && !rst && used_tx < (AW+1)'(DEPTH - 2)
                  && !(hold_valid && used_hold >= (AW+1)'(DEPTH - 2));
     a_write      <= append && space && !flushing && !rst;
-    write_word   <= append_word;
+    write_word   <= append_word[29:7];
   end
 
   assign a_addr         = a_write ? tail[AW-1:0] : readback_addr;
@@ -132,8 +143,8 @@ module move_queue import fyne_pkg::*; (
 
   logic [31:0] skid [SKID];
   logic [1:0]  skid_count;
-  logic [31:0] ram_word_q;
-  logic        read_pending, word_pending, pop, skid_valid;
+  logic        read_pending, word_pending, data_pending, pop, skid_valid;
+  logic [2:0]  in_flight;
   logic        spare_valid;
   logic [31:0] spare_word;
   logic [AW:0] unread;                 // committed words not yet read, a cycle ago
@@ -151,8 +162,8 @@ module move_queue import fyne_pkg::*; (
   assign tx_hold     = plan_flushing_tx;
   assign words_ready = read_pending && word_pending ? unread_three
                      : read_pending || word_pending ? unread_two : unread_one;
-  assign b_read      = !tx_hold && words_ready
-                    && 2'(skid_count + 2'(read_pending) + 2'(word_pending)) < 2'(SKID);
+  assign in_flight   = 3'(read_pending) + 3'(word_pending) + 3'(data_pending);
+  assign b_read      = !tx_hold && words_ready && 3'(skid_count) + in_flight < 3'(SKID);
   assign skid_valid  = skid_count != 2'd0;
   assign pop         = skid_valid && !spare_valid;
 
@@ -160,11 +171,13 @@ module move_queue import fyne_pkg::*; (
     if (tx_rst) begin
       commit_tx    <= '0;
       tx_read      <= '0;
+      read_copy    <= '0;
       tx_read_gray <= '0;
       tx_held      <= 1'b1;
       skid_count   <= 2'd0;
       read_pending <= 1'b0;
       word_pending <= 1'b0;
+      data_pending <= 1'b0;
       unread       <= '0;
       unread_one   <= 1'b0;
       unread_two   <= 1'b0;
@@ -172,11 +185,13 @@ module move_queue import fyne_pkg::*; (
     end else if (tx_hold) begin
       commit_tx    <= '0;
       tx_read      <= '0;
+      read_copy    <= '0;
       tx_read_gray <= '0;
       tx_held      <= 1'b1;
       skid_count   <= 2'd0;
       read_pending <= 1'b0;
       word_pending <= 1'b0;
+      data_pending <= 1'b0;
       unread       <= '0;
       unread_one   <= 1'b0;
       unread_two   <= 1'b0;
@@ -190,18 +205,20 @@ module move_queue import fyne_pkg::*; (
       commit_tx    <= from_gray(commit_gray_tx);
       read_pending <= b_read;
       word_pending <= read_pending;
+      data_pending <= word_pending;
       if (b_read) begin
         tx_read      <= tx_read + 1'b1;
         tx_read_gray <= to_gray(tx_read + 1'b1);
       end
-      skid_count <= skid_count + 2'(word_pending) - 2'(pop);
+      if (read_pending)
+        for (int c = 0; c < COPIES; c++) read_copy[c] <= read_copy[c] + 1'b1;
+      skid_count <= skid_count + 2'(data_pending) - 2'(pop);
     end
 
   always_ff @(posedge tx_clk) begin
-    ram_word_q <= ram_word;
     for (int k = 0; k < SKID; k++) begin
       if (pop && k < SKID - 1) skid[k] <= skid[k + 1];
-      if (word_pending && 2'(k) == skid_count - 2'(pop)) skid[k] <= ram_word_q;
+      if (data_pending && 2'(k) == skid_count - 2'(pop)) skid[k] <= ram_word_q;
     end
   end
 

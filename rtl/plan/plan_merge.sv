@@ -17,6 +17,7 @@ module plan_merge import fyne_pkg::*; #(
   input  logic [3:0]                   seq_status,
   input  logic [11:0]                  seq_holes,
   input  logic [31:0]                  seq_time,
+  input  logic [31:0]                  seq_target,
   output logic                         merge_idle,
 
   // engines
@@ -57,7 +58,8 @@ module plan_merge import fyne_pkg::*; #(
 
   // list records
   output logic                         rec_valid,
-  output logic [31:0]                  rec_word,
+  input  logic                         rec_ready,
+  output list_record_t                 rec_entry,
 
   // status
   output logic [31:0]                  lists,
@@ -80,6 +82,7 @@ module plan_merge import fyne_pkg::*; #(
   logic [3:0]  status;
   logic [11:0] holes;
   logic [31:0] end_time;
+  logic [31:0] target;
 
   // LIST IN PROGRESS
   logic [12:0] move_count;
@@ -152,6 +155,7 @@ module plan_merge import fyne_pkg::*; #(
         status   <= seq_status;
         holes    <= seq_holes;
         end_time <= seq_time;
+        target   <= seq_target;
         if (seq_valid && seq_end) state <= M_END;
         else if (seq_valid) state <= M_WAIT;
       end
@@ -223,6 +227,7 @@ module plan_merge import fyne_pkg::*; #(
     logic [12:0] count;
     logic [11:0] holes;
     logic [14:0] start;
+    logic [31:0] target;
   } record_t;
 
   record_t    record_mem [4];
@@ -234,12 +239,42 @@ module plan_merge import fyne_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (end_ready)
-      record_mem[record_wr[1:0]] <= {desc_out, committed};
+      record_mem[record_wr[1:0]] <= {desc_out, committed, target};
+  end
+
+  // RECORD OUTPUT
+  // Entries leave through an eight-entry FIFO. Every entry is reserved when
+  // it is started, a queue read at its grant, so the two reads in flight
+  // always find room however long rec_ready stays low.
+  localparam int OUT_DEPTH = 8;
+
+  list_record_t out_mem [OUT_DEPTH];
+  logic [3:0]   out_wr, out_rd;
+  logic [3:0]   reserved;              // entries in the FIFO and reads in flight
+  logic         room, claim, push, pop;
+  list_record_t push_entry;
+
+  assign room      = reserved != 4'(OUT_DEPTH);
+  assign pop       = rec_valid && rec_ready;
+  assign rec_valid = out_wr != out_rd;
+  assign rec_entry = out_mem[out_rd[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (push) out_mem[out_wr[2:0]] <= push_entry;
+    if (rst) begin
+      out_wr   <= 4'd0;
+      out_rd   <= 4'd0;
+      reserved <= 4'd0;
+    end else begin
+      if (push) out_wr <= out_wr + 4'd1;
+      if (pop)  out_rd <= out_rd + 4'd1;
+      reserved <= reserved + 4'(claim) - 4'(pop);
+    end
   end
 
   // READBACK
   typedef enum logic [2:0] {
-    R_IDLE, R_HEADER, R_MOVES, R_TRAILER0, R_TRAILER1
+    R_IDLE, R_TARGET, R_HEADER, R_MOVES, R_TRAILER0, R_TRAILER1
   } read_state_e;
 
   read_state_e read_state;
@@ -248,6 +283,7 @@ module plan_merge import fyne_pkg::*; #(
   logic        word_pending, word_ready;
   logic [31:0] word_held;
   logic [15:0] crc;
+  logic [31:0] header_word, trailer0_word;
 
   function automatic logic [15:0] crc16_word(logic [15:0] crc_in, logic [31:0] data);
     logic [15:0] value;
@@ -257,8 +293,40 @@ module plan_merge import fyne_pkg::*; #(
     return value;
   endfunction
 
-  assign readback_read = read_state == R_MOVES && requested != record.count;
+  assign header_word   = {WT_HEADER, record.status, 10'd0, record.frame};
+  assign trailer0_word = {WT_TRAILER, 1'b0, record.count, record.status, record.holes};
+
+  assign readback_read = read_state == R_MOVES && requested != record.count && room;
   assign readback_addr = read_addr[13:0];
+
+  always_comb begin
+    push       = 1'b0;
+    push_entry = {LR_WORD, word_held};
+    case (read_state)
+      R_TARGET: begin
+        push       = room;
+        push_entry = {LR_TARGET, record.target};
+      end
+      R_HEADER: begin
+        push       = room;
+        push_entry = {LR_WORD, header_word};
+      end
+      R_MOVES:
+        push = word_ready;
+      R_TRAILER0: begin
+        push       = room;
+        push_entry = {LR_WORD, trailer0_word};
+      end
+      R_TRAILER1: begin
+        push       = room;
+        push_entry = {LR_LAST, WT_TRAILER, 1'b1, 13'd0, crc};
+      end
+      default: ;
+    endcase
+  end
+
+  // Words of the queue were reserved at their grant and are not counted again.
+  assign claim = readback_grant || (push && read_state != R_MOVES);
 
   // The hold is registered, which keeps the record RAM read out of the
   // queue's space check. While it is valid it only moves forward, so a
@@ -266,13 +334,13 @@ module plan_merge import fyne_pkg::*; #(
   // transmitter still holds the same words, and no list is committed while
   // the queue is flushed.
   always_ff @(posedge clk) begin
-    hold_valid <= read_state == R_HEADER || read_state == R_MOVES || record_wr != record_rd;
-    hold_addr  <= read_state == R_HEADER ? record.start
+    hold_valid <= read_state == R_TARGET || read_state == R_HEADER || read_state == R_MOVES
+               || record_wr != record_rd;
+    hold_addr  <= read_state == R_TARGET || read_state == R_HEADER ? record.start
                 : read_state == R_MOVES ? read_addr : record_head.start;
   end
 
   always_ff @(posedge clk) begin
-    rec_valid    <= 1'b0;
     word_pending <= readback_grant;
     word_ready   <= word_pending;
     word_held    <= readback_word;
@@ -286,17 +354,18 @@ module plan_merge import fyne_pkg::*; #(
         delivered <= 13'd0;
         if (record_wr != record_rd) begin
           record_rd  <= record_rd + 3'd1;
-          read_state <= R_HEADER;
+          read_state <= R_TARGET;
         end
       end
 
+      R_TARGET:
+        if (room) read_state <= R_HEADER;
+
       R_HEADER: begin
-        read_addr  <= record.start;
-        rec_valid  <= 1'b1;
-        rec_word   <= {WT_HEADER, record.status, 10'd0, record.frame};
-        crc        <= crc16_word(CRC16_INIT, {WT_HEADER, record.status, 10'd0, record.frame});
-        if (record.count == 13'd0) read_state <= R_TRAILER0;
-        else read_state <= R_MOVES;
+        read_addr <= record.start;
+        crc       <= crc16_word(CRC16_INIT, header_word);
+        if (room && record.count == 13'd0) read_state <= R_TRAILER0;
+        else if (room) read_state <= R_MOVES;
       end
 
       R_MOVES: begin
@@ -305,8 +374,6 @@ module plan_merge import fyne_pkg::*; #(
           requested <= requested + 13'd1;
         end
         if (word_ready) begin
-          rec_valid <= 1'b1;
-          rec_word  <= word_held;
           crc       <= crc16_word(crc, word_held);
           delivered <= delivered + 13'd1;
           if (delivered + 13'd1 == record.count) read_state <= R_TRAILER0;
@@ -314,17 +381,14 @@ module plan_merge import fyne_pkg::*; #(
       end
 
       R_TRAILER0: begin
-        rec_valid  <= 1'b1;
-        rec_word   <= {WT_TRAILER, 1'b0, record.count, record.status, record.holes};
-        crc        <= crc16_word(crc, {WT_TRAILER, 1'b0, record.count, record.status, record.holes});
-        read_state <= R_TRAILER1;
+        if (room) begin
+          crc        <= crc16_word(crc, trailer0_word);
+          read_state <= R_TRAILER1;
+        end
       end
 
-      R_TRAILER1: begin
-        rec_valid  <= 1'b1;
-        rec_word   <= {WT_TRAILER, 1'b1, 13'd0, crc};
-        read_state <= R_IDLE;
-      end
+      R_TRAILER1:
+        if (room) read_state <= R_IDLE;
 
       default: read_state <= R_IDLE;
     endcase
@@ -333,7 +397,6 @@ module plan_merge import fyne_pkg::*; #(
       read_state   <= R_IDLE;
       record_wr    <= 3'd0;
       record_rd    <= 3'd0;
-      rec_valid    <= 1'b0;
       word_pending <= 1'b0;
       word_ready   <= 1'b0;
     end

@@ -35,6 +35,7 @@ module plan_sched import fyne_pkg::*; #(
   output logic [3:0]          seq_status,
   output logic [11:0]         seq_holes,
   output logic [31:0]         seq_time,
+  output logic [31:0]         seq_target,     // summary word 4 of the list's frame
   input  logic                merge_idle,     // every entry handed over so far is finished
 
   // grid port of the merge
@@ -59,6 +60,7 @@ module plan_sched import fyne_pkg::*; #(
   logic        aborted;
   logic [6:0]  next_row;
   logic [6:0]  row0, col0, height, width;
+  logic [31:0] target_word;
   logic        target_legal;
   logic        tables_open;
 
@@ -144,7 +146,7 @@ module plan_sched import fyne_pkg::*; #(
   // SEQUENCE FIFO
   // Full is registered from the pointers and declared three entries early,
   // because it lags one push and a push is registered as well.
-  localparam int SEQ_W = 1 + 3 + 1 + 7 + 16 + 4 + 12 + 32;
+  localparam int SEQ_W = 1 + 3 + 1 + 7 + 16 + 4 + 12 + 32 + 32;
 
   logic [SEQ_W-1:0] seq_mem [16];
   logic [4:0]       seq_wr, seq_rd;
@@ -152,8 +154,12 @@ module plan_sched import fyne_pkg::*; #(
   logic [SEQ_W-1:0] seq_in;
 
   assign seq_valid = seq_wr != seq_rd;
-  assign {seq_end, seq_engine, seq_axis, seq_line, seq_frame, seq_status, seq_holes, seq_time}
-         = seq_mem[seq_rd[3:0]];
+  assign {seq_end, seq_engine, seq_axis, seq_line, seq_frame, seq_status, seq_holes, seq_time,
+          seq_target} = seq_mem[seq_rd[3:0]];
+
+  // The latched target goes with every end entry, since the next frame can
+  // start before the merge reaches the end of this one.
+  assign target_word = {2'd0, width[5:0], 2'd0, height[5:0], 1'b0, col0, 1'b0, row0};
 
   always_ff @(posedge clk) begin
     if (seq_push) seq_mem[seq_wr[3:0]] <= seq_in;
@@ -281,7 +287,7 @@ module plan_sched import fyne_pkg::*; #(
             // a start inside an open frame ends that frame as aborted
             if (open) begin
               seq_push <= 1'b1;
-              seq_in   <= {1'b1, 3'd0, 1'b0, 7'd0, frame, ST_ABORTED, 12'd0, now};
+              seq_in   <= {1'b1, 3'd0, 1'b0, 7'd0, frame, ST_ABORTED, 12'd0, now, target_word};
             end
           end else if (token_row) begin
             if (open && token_same_frame) begin
@@ -405,7 +411,7 @@ module plan_sched import fyne_pkg::*; #(
         position    <= position + 7'd1;
         if (position == 7'(GRID - 1)) begin
           seq_push <= 1'b1;
-          seq_in   <= {1'b0, load_engine, 1'b0, row, 16'd0, 4'd0, 12'd0, 32'd0};
+          seq_in   <= {1'b0, load_engine, 1'b0, row, 16'd0, 4'd0, 12'd0, 32'd0, 32'd0};
           state    <= S_TOKEN;
         end
       end
@@ -445,7 +451,7 @@ module plan_sched import fyne_pkg::*; #(
 
       S_COLUMN_PUSH: begin
         seq_push <= 1'b1;
-        seq_in   <= {1'b0, load_engine, 1'b1, column, 16'd0, 4'd0, 12'd0, 32'd0};
+        seq_in   <= {1'b0, load_engine, 1'b1, column, 16'd0, 4'd0, 12'd0, 32'd0, 32'd0};
         if (column_count < height) holes <= holes + 12'(height - column_count);
         column <= column + 7'd1;
         if (column == col0 + width - 7'd1) state <= S_END;
@@ -455,7 +461,7 @@ module plan_sched import fyne_pkg::*; #(
       S_END: begin
         if (!seq_full) begin
           seq_push <= 1'b1;
-          seq_in   <= {1'b1, 3'd0, 1'b0, 7'd0, end_frame, end_status, holes, end_time};
+          seq_in   <= {1'b1, 3'd0, 1'b0, 7'd0, end_frame, end_status, holes, end_time, target_word};
           state    <= S_TOKEN;
         end
       end
@@ -463,11 +469,16 @@ module plan_sched import fyne_pkg::*; #(
       default: state <= S_TOKEN;
     endcase
 
+    // A list whose start was lost to the reset carries the target registers.
     if (rst) begin
       state    <= S_TOKEN;
       open     <= 1'b0;
       aborted  <= 1'b0;
       seq_push <= 1'b0;
+      row0     <= 7'(target_row0);
+      col0     <= 7'(target_col0);
+      height   <= 7'(target_rows);
+      width    <= 7'(target_cols);
     end
   end
 endmodule

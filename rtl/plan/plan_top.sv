@@ -20,7 +20,8 @@ module plan_top import fyne_pkg::*; (
   output logic [15:0] lists_done,
 
   output logic        rec_valid,
-  output logic [31:0] rec_word,
+  input  logic        rec_ready,
+  output list_record_t rec_entry,
 
   input  logic        reg_valid,
   input  reg_req_t    reg_req,
@@ -101,7 +102,7 @@ module plan_top import fyne_pkg::*; (
   logic [15:0]     seq_frame;
   logic [3:0]      seq_status;
   logic [11:0]     seq_holes;
-  logic [31:0]     seq_time;
+  logic [31:0]     seq_time, seq_target;
   logic [6:0]      grid_read_row, grid_write_row;
   logic [GRID-1:0] grid_q, grid_write_bits;
   logic            grid_write;
@@ -113,7 +114,7 @@ module plan_top import fyne_pkg::*; (
     .target_row0, .target_col0, .target_rows, .target_cols, .now,
     .engine_idle, .load_valid, .load_source, .load_target, .load_last,
     .seq_valid, .seq_ready, .seq_end, .seq_engine, .seq_axis, .seq_line,
-    .seq_frame, .seq_status, .seq_holes, .seq_time, .merge_idle,
+    .seq_frame, .seq_status, .seq_holes, .seq_time, .seq_target, .merge_idle,
     .grid_read_row, .grid_q, .grid_write, .grid_write_row, .grid_write_bits
   );
 
@@ -129,13 +130,13 @@ module plan_top import fyne_pkg::*; (
   plan_merge #(.ENGINES(ENGINES)) u_merge (
     .clk, .rst, .now,
     .seq_valid, .seq_ready, .seq_end, .seq_engine, .seq_axis, .seq_line,
-    .seq_frame, .seq_status, .seq_holes, .seq_time, .merge_idle,
+    .seq_frame, .seq_status, .seq_holes, .seq_time, .seq_target, .merge_idle,
     .engine_done, .emit_start, .move_valid, .move_last, .move_from, .move_to, .emit_done,
     .grid_read_row, .grid_q, .grid_write, .grid_write_row, .grid_write_bits,
     .append, .append_word, .space, .commit, .rewind, .committed, .flushing,
     .hold_valid, .hold_addr, .readback_read, .readback_addr, .readback_grant, .readback_word,
     .desc_push, .desc_out(desc_in), .desc_space,
-    .rec_valid, .rec_word,
+    .rec_valid, .rec_ready, .rec_entry,
     .lists, .last_list, .last_counts, .overruns, .plan_cycles
   );
 

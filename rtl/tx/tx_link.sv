@@ -58,15 +58,28 @@ module tx_link import fyne_pkg::*; (
   logic [11:0] current_holes;
   logic [31:0] word_held;
   logic [12:0] to_fetch, to_send;
+  logic        fetch_open, fetch_one;     // to_fetch != 0, to_fetch == 1
   logic [15:0] crc;
   logic        crc_covered, crc_restart;
   logic        consume_desc, consume_word;
+  logic        take_desc, take_word;
 
   assign consume_desc = load && framer == F_READY && desc_full && !stall;
   assign consume_word = load && framer == F_MOVES && word_full && !stall;
-  assign desc_ready   = !rst && (!desc_full || consume_desc);
-  assign word_ready   = !rst && framer == F_MOVES && to_fetch != 0 &&
-                        (!word_full || consume_word);
+  assign take_desc    = desc_valid && desc_ready;
+  assign take_word    = word_valid && word_ready;
+
+  // Both ready outputs are flip-flops, because the queue and the descriptor
+  // FIFO sit far from the framer. Each is set for the next cycle from the
+  // next state of its holding register, so no extra entry is needed. A word
+  // is fetched in the cycle after the load that empties its register, three
+  // cycles ahead of the next load.
+  logic desc_full_next, word_full_next, fetch_open_next;
+
+  assign desc_full_next  = take_desc || (desc_full && !consume_desc);
+  assign word_full_next  = take_word || (word_full && !consume_word);
+  assign fetch_open_next = consume_desc ? desc_held.count != 0
+                         : fetch_open && !(take_word && fetch_one);
 
   // NEXT WORD
   logic [31:0] header_word, trail0_word, trail1_word, next_word;
@@ -102,6 +115,10 @@ module tx_link import fyne_pkg::*; (
       current_holes  <= '0;
       to_fetch     <= '0;
       to_send      <= '0;
+      fetch_open   <= 1'b0;
+      fetch_one    <= 1'b0;
+      desc_ready   <= 1'b0;
+      word_ready   <= 1'b0;
       crc          <= CRC16_INIT;
       crc_covered  <= 1'b0;
       crc_restart  <= 1'b0;
@@ -154,20 +171,22 @@ module tx_link import fyne_pkg::*; (
           endcase
       end
 
-      if (desc_valid && desc_ready) begin
-        desc_full <= 1'b1;
-        desc_held <= desc;
-      end else if (consume_desc) begin
-        desc_full <= 1'b0;
-      end
+      // FETCH
+      desc_full  <= desc_full_next;
+      word_full  <= word_full_next;
+      fetch_open <= fetch_open_next;
+      desc_ready <= !desc_full_next;
+      word_ready <= fetch_open_next && !word_full_next;
 
-      if (word_valid && word_ready) begin
-        word_full <= 1'b1;
+      if (take_desc) desc_held <= desc;
+
+      if (take_word) begin
         word_held <= word;
         to_fetch  <= to_fetch - 1'b1;
-      end else if (consume_word) begin
-        word_full <= 1'b0;
+        fetch_one <= to_fetch == 13'd2;
       end
+
+      if (consume_desc) fetch_one <= desc_held.count == 13'd1;
     end
 
   // OUTPUT WORD AND SLICES

@@ -22,6 +22,8 @@ tb-bridge: $(BRIDGE_BUILD)/tb/tb_bridge
 # OUT OF CONTEXT TIMING
 # Out of context the data and byte-enable tristates have no pad, so they are
 # mapped to plain gates that keep the enable in the timing paths.
+SEED ?= 1
+
 ooc-bridge:
 	@mkdir -p $(BRIDGE_BUILD)/ooc
 	yosys -q -l $(BRIDGE_BUILD)/ooc/synth.log -p "\
@@ -30,7 +32,7 @@ ooc-bridge:
 	  techmap -map tb/unit/bridge/ooc_tbuf.v t:\$$_TBUF_; opt_clean; \
 	  tee -q -o $(BRIDGE_BUILD)/ooc/utilization.txt stat; \
 	  write_json $(BRIDGE_BUILD)/ooc/bridge_top.json" > /dev/null
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 133 \
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) --freq 133 \
 	  --json $(BRIDGE_BUILD)/ooc/bridge_top.json --log $(BRIDGE_BUILD)/ooc/pnr.log > /dev/null 2>&1 \
 	  || { grep -E "ERROR" $(BRIDGE_BUILD)/ooc/pnr.log; exit 1; }
 	grep -E "LUT4|TRELLIS_FF|DP16KD" $(BRIDGE_BUILD)/ooc/utilization.txt

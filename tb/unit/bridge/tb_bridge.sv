@@ -27,6 +27,9 @@ module tb_bridge;
   logic        tables_granted = 1'b0;
   logic [5:0]  soft_reset;
   logic [2:0]  pll_locked = 3'b111;
+  logic        sdram_start, sdram_idle, sdram_word_valid, sdram_word_ready, sdram_word_lost;
+  logic [31:0] sdram_address, sdram_word;
+  logic [15:0] sdram_length;
 
   always #5000 usb_clk = ~usb_clk;
   always #3333 dom_clk[0] = ~dom_clk[0];   // rx 150 MHz
@@ -44,7 +47,10 @@ module tb_bridge;
     .dom_reg_valid(dom_reg_valid), .dom_reg_req(dom_reg_req),
     .dom_rsp_valid(dom_rsp_valid), .dom_rsp(dom_rsp),
     .tables_granted(tables_granted), .soft_reset(soft_reset),
-    .domain_in_reset({usb_rst, dom_rst}), .pll_locked(pll_locked)
+    .domain_in_reset({usb_rst, dom_rst}), .pll_locked(pll_locked),
+    .sdram_start(sdram_start), .sdram_address(sdram_address), .sdram_length(sdram_length),
+    .sdram_idle(sdram_idle), .sdram_word_valid(sdram_word_valid), .sdram_word_ready(sdram_word_ready),
+    .sdram_word(sdram_word), .sdram_word_lost(sdram_word_lost)
   );
 
   int errors = 0;
@@ -126,6 +132,59 @@ module tb_bridge;
       end
   end
 
+  // SDRAM READ ENGINE
+  // Stands in for the usb side of the mem domain's read engine. Words come
+  // with random gaps, a word inside the lost window comes as 0 with the lost
+  // flag, and after a usb reset the engine stays busy until it has dropped
+  // the read and acknowledged.
+  localparam int ACK_CYCLES = 200;
+
+  int          read_left, read_index, lost_from = -1, lost_to = -1, read_gap_percent = 20;
+  int          idle_delay;
+  logic [23:0] read_address;
+  bit          engine_idle = 1'b1;
+
+  function automatic logic [31:0] sdram_value(logic [23:0] word_address);
+    return {word_address[7:0], word_address} ^ 32'h5D3C_0000;
+  endfunction
+
+  assign sdram_idle = engine_idle && idle_delay == 0 && !usb_rst;
+
+  always @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      read_left        = 0;
+      engine_idle      = 1'b0;
+      idle_delay       = ACK_CYCLES;
+      sdram_word_valid <= 1'b0;
+    end else begin
+      if (sdram_word_valid && sdram_word_ready) begin
+        read_left--;
+        read_index++;
+        read_address = read_address + 1'b1;
+      end
+      if (idle_delay > 0) begin
+        idle_delay--;
+        if (idle_delay == 0) engine_idle = 1'b1;
+      end
+      if (sdram_start) begin
+        if (!sdram_idle) fail("SDRAM read started while the engine was busy");
+        engine_idle  = 1'b0;
+        read_left    = sdram_length;
+        read_index   = 0;
+        read_address = sdram_address[25:2];
+      end else if (!engine_idle && read_left == 0 && idle_delay == 0) begin
+        idle_delay = 3;
+      end
+      if (read_left > 0 && (!sdram_word_valid || sdram_word_ready)) begin
+        sdram_word_valid <= $urandom_range(0, 99) >= read_gap_percent;
+        sdram_word_lost  <= read_index >= lost_from && read_index < lost_to;
+        sdram_word       <= read_index >= lost_from && read_index < lost_to ? 32'hDEAD_0000
+                                                                            : sdram_value(read_address);
+      end else if (read_left == 0) begin
+        sdram_word_valid <= 1'b0;
+      end
+    end
+
   // PACKETS
   int sequence_number = 0;
 
@@ -164,6 +223,34 @@ module tb_bridge;
       if (i < header[15:0]) data.push_back(from_device.pop_front());
       else {completed, flags} = from_device.pop_front();
     end
+  endtask
+
+  task automatic sdram_read(input logic [31:0] address, input int length, input int lost_first,
+                            input int lost_last, input string what);
+    words_t      data;
+    logic [15:0] completed, flags;
+    int          lost;
+    lost_from = lost_first;
+    lost_to   = lost_last;
+    to_device.push_back({OP_SDRAM, 8'(sequence_number), 16'(length)});
+    to_device.push_back(address);
+    sequence_number++;
+    receive(OP_SDRAM, data, completed, flags);
+    if (data.size() != length) fail($sformatf("%s: %0d words for %0d", what, data.size(), length));
+    lost = 0;
+    foreach (data[i]) begin
+      if (i >= lost_first && i < lost_last) begin
+        lost++;
+        if (data[i] != 0) fail($sformatf("%s: lost word %0d is %h", what, i, data[i]));
+      end else if (data[i] != sdram_value(address[25:2] + 24'(i))) begin
+        fail($sformatf("%s: word %0d is %h, expected %h", what, i, data[i],
+                       sdram_value(address[25:2] + 24'(i))));
+        break;
+      end
+    end
+    expect_status(what, completed, flags, length - lost, lost != 0 ? 16'h0010 : 16'h0);
+    lost_from = -1;
+    lost_to   = -1;
   endtask
 
   task automatic write_words(input logic [23:0] address, input words_t data,
@@ -262,12 +349,14 @@ module tb_bridge;
     read_words(24'h700000, 2, back, completed, flags);
     expect_status("unknown domain", completed, flags, 0, 16'h0008);
 
-    // SDRAM read before the SDRAM unit exists
-    send(OP_SDRAM, 24'h001000, 16, none);
+    // SDRAM reads, one with words lost to a mem reset in its middle
+    sdram_read(32'h0123_4567, 300, -1, -1, "SDRAM read of 300 words");
+    sdram_read(32'h03FF_FFF0, 64, -1, -1, "SDRAM read across the 64 MiB wrap");
+    sdram_read(32'h0000_A000, 256, 100, 180, "SDRAM read with words 100 to 179 lost");
+    sdram_read(32'h0000_B000, 1, -1, -1, "SDRAM read of one word");
+    send(OP_SDRAM, 24'h001000, 0, none);
     receive(OP_SDRAM, back, completed, flags);
-    if (back.size() != 16) fail("SDRAM read length");
-    foreach (back[i]) if (back[i] != 0) fail("SDRAM read data not zero");
-    expect_status("SDRAM read", completed, flags, 0, 16'h0010);
+    expect_status("SDRAM read of length 0", completed, flags, 0, 16'h0008);
 
     // domain held in reset
     dom_rst[2] = 1'b1;
@@ -311,6 +400,38 @@ module tb_bridge;
     if (back[0] != 32'h0000_5A5A) fail($sformatf("late answer taken: %h", back[0]));
     expect_status("mem read after an abandoned access", completed, flags, 1, 16'h0);
 
+    // answers just inside and just outside the 1,024 usb cycles
+    late_value[4] = 32'h0000_5050;
+    answer_delay[4] = 1300;
+    read_words(24'h500050, 1, back, completed, flags);
+    if (back[0] != 32'h0000_5050) fail($sformatf("answer after 975 usb cycles: %h", back[0]));
+    expect_status("mem read answered after 1300 mem cycles", completed, flags, 1, 16'h0);
+    answer_delay[4] = 1420;
+    read_words(24'h500050, 1, back, completed, flags);
+    expect_status("mem read answered after 1420 mem cycles", completed, flags, 0, 16'h0004);
+    answer_delay[4] = 0;
+    read_words(24'h500020, 1, back, completed, flags);
+    expect_status("mem read after the late answer", completed, flags, 1, 16'h0);
+
+    // Timeout, then a usb reset, and an access to the same domain right
+    // after it. The domain still holds the timed-out access and answers it
+    // while the new request is up. Only the tag tells the answers apart.
+    store[int'(24'h500030)] = 32'hBAD0_0030;
+    store[int'(24'h500040)] = 32'h0000_C3C3;
+    answer_delay[4] = 1500;
+    read_words(24'h500030, 1, back, completed, flags);
+    expect_status("mem read without answer, before a usb reset", completed, flags, 0, 16'h0004);
+    answer_delay[4] = 0;
+    #1;
+    usb_rst = 1'b1;
+    repeat (3) @(posedge usb_clk);
+    #1;
+    usb_rst = 1'b0;
+    read_words(24'h500040, 1, back, completed, flags);
+    if (back[0] != 32'h0000_C3C3) fail($sformatf("answer of the access before the usb reset taken: %h", back[0]));
+    expect_status("mem read in the first cycle after a usb reset", completed, flags, 1, 16'h0);
+    repeat (50) @(posedge usb_clk);
+
     // domain that never answers
     answer_delay[3] = NEVER;
     read_words(24'h400000, 2, back, completed, flags);
@@ -340,6 +461,26 @@ module tb_bridge;
     read_words(24'h000003, 1, back, completed, flags);
     if (back[0] != 0) fail("SCRATCH survived the usb reset");
     expect_status("read in the first cycle after usb reset", completed, flags, 1, 16'h0);
+
+    // usb reset in an SDRAM read, then a register read in the first cycle
+    // after it and a read that must carry no word of the abandoned one
+    write_words(24'h000003, one(32'h0BAD_CAFE), completed, flags);
+    to_device.push_back({OP_SDRAM, 8'(sequence_number), 16'd2000});
+    to_device.push_back(32'h0010_0000);
+    sequence_number++;
+    while (from_device.size() < 300) @(posedge usb_clk);
+    #1;
+    usb_rst = 1'b1;
+    to_device.delete();
+    from_device.delete();
+    repeat (3) @(posedge usb_clk);
+    #1;
+    usb_rst = 1'b0;
+    read_words(24'h000003, 1, back, completed, flags);
+    if (back[0] != 0) fail("SCRATCH survived the usb reset");
+    expect_status("register read in the first cycle after a usb reset in an SDRAM read",
+                  completed, flags, 1, 16'h0);
+    sdram_read(32'h0020_0000, 40, -1, -1, "SDRAM read after the abandoned one");
 
     // soft reset pulse
     soft_seen = 1'b0;

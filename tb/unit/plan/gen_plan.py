@@ -42,14 +42,18 @@ class Scenario:
 
     def set_target(self, target):
         self.target = target
-        self.commands.append("idle")
+        self.commands.append(f"idle {len(self.lists)}")
         for k, value in enumerate(target):
             self.commands.append(f"reg {k} {value}")
 
+    def target_word(self):
+        r0, c0, h, w = self.target
+        return (w & 0x3F) << 24 | (h & 0x3F) << 16 | (c0 & 0x7F) << 8 | (r0 & 0x7F)
+
     def expect(self, words, overrun_ok=False):
-        frame, status = words[0] & 0xFFFF, words[0] >> 26 & 0xF
+        frame = words[0] & 0xFFFF
         alternate = golden.list_words(frame, ST_OVERRUN) if overrun_ok else []
-        self.lists.append((words, alternate))
+        self.lists.append((words, alternate, self.target_word()))
 
     def expected_ok(self, rows):
         sweeps, holes = golden.plan(rows, self.target)
@@ -105,8 +109,8 @@ class Scenario:
     def write(self, folder, name):
         Path(folder, f"{name}.cmd").write_text("\n".join(self.commands + ["end"]) + "\n")
         lines = []
-        for words, alternate in self.lists:
-            lines.append(f"list {len(words)} {len(alternate)}")
+        for words, alternate, target in self.lists:
+            lines.append(f"list {len(words)} {len(alternate)} {target:08x}")
             lines += [f"{w:08x}" for w in words + alternate]
         Path(folder, f"{name}.exp").write_text("\n".join(lines + ["end"]) + "\n")
 
@@ -284,15 +288,66 @@ def anomalies(rng, full):
     # rows of another frame are dropped, and an end without a start aborts
     s.token(TK_ROW, 999, 0, 0, rows[0])
     s.token(TK_FRAME_END, 777, status=ST_OK)
-    s.lists.append((golden.list_words(777, ST_ABORTED), []))
+    s.expect(golden.list_words(777, ST_ABORTED))
     s.wait(2000)
     s.frame_tokens(s.rows(20, 0.5))
     s.next_frame()
     return s
 
 
+def records(rng, full):
+    """The mem side refuses record entries at random and for long stretches."""
+    s = Scenario(rng, 600)
+    s.commands.append("budget 0")
+
+    # ready low on a third of the cycles
+    s.commands.append("rec_busy 33")
+    for target in [(20, 20, 60, 60), (30, 2, 7, 13), (20, 20, 61, 10)]:
+        s.set_target(target)
+        s.frame_tokens(s.rows(20, 0.5))
+        s.next_frame()
+    s.commands.append("rec_busy 0")
+
+    # a target written inside a frame applies from the next frame start
+    s.set_target((20, 20, 60, 60))
+    rows = s.rows(20, 0.5)
+    s.frame_tokens(rows, stop_row=10)
+    for k, value in enumerate((10, 30, 40, 50)):
+        s.commands.append(f"reg {k} {value}")
+    for i in range(10, 20):
+        s.wait(600)
+        s.token(TK_ROW, s.frame, i, 0, rows[i])
+    s.wait(600)
+    s.token(TK_FRAME_END, s.frame, status=ST_OK)
+    s.expect(s.expected_ok(rows))
+    s.next_frame()
+    s.target = (10, 30, 40, 50)
+    s.frame_tokens(s.rows(20, 0.5))
+    s.next_frame()
+
+    # ready held low over six short lists, which fill the record queue and
+    # hold the merge at the end of the sixth
+    s.set_target((20, 20, 60, 60))
+    s.commands.append("rec_hold 120000")
+    for _ in range(6):
+        s.frame_tokens(s.rows(20, 0.5))
+        s.next_frame()
+    s.wait(100000)
+
+    # ready held low over dense frames: the queue fills behind the readback
+    s.commands.append("rec_hold 200000")
+    for _ in range(3):
+        s.frame_tokens(s.rows(100, 0.55), overrun_ok=True)
+        s.next_frame()
+    s.commands.append("require_overrun")
+    s.wait(60000)
+    s.frame_tokens(s.rows(30, 0.5))
+    s.next_frame()
+    return s
+
+
 SCENARIOS = {"frames": frames, "targets": targets, "overrun": overrun, "resets": resets,
-             "anomalies": anomalies}
+             "anomalies": anomalies, "records": records}
 
 
 def main():

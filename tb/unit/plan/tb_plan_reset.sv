@@ -14,7 +14,8 @@ module tb_plan_reset;
 
   logic        tok_ready, desc_valid, word_valid, rec_valid, rsp_valid;
   list_desc_t  desc;
-  logic [31:0] word, rec_word;
+  logic [31:0] word;
+  list_record_t rec_entry;
   logic [15:0] lists_done;
   reg_rsp_t    rsp;
   int          errors = 0;
@@ -22,7 +23,7 @@ module tb_plan_reset;
   plan_top dut (
     .clk, .rst, .tok_valid(1'b0), .tok_ready, .tok('0), .up_reset(1'b0),
     .tx_clk, .tx_rst, .desc_valid, .desc_ready(1'b1), .desc, .word_valid, .word_ready(1'b1), .word,
-    .lists_done, .rec_valid, .rec_word, .reg_valid(1'b0), .reg_req('0), .rsp_valid, .rsp
+    .lists_done, .rec_valid, .rec_ready(1'b1), .rec_entry, .reg_valid(1'b0), .reg_req('0), .rsp_valid, .rsp
   );
 
   task automatic check(string when);

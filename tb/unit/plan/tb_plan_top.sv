@@ -21,8 +21,8 @@ module tb_plan_top;
   list_desc_t  desc;
   logic [31:0] word;
   logic [15:0] lists_done;
-  logic        rec_valid;
-  logic [31:0] rec_word;
+  logic        rec_valid, rec_ready;
+  list_record_t rec_entry;
   logic        reg_valid, rsp_valid;
   reg_req_t    reg_req;
   reg_rsp_t    rsp;
@@ -39,21 +39,22 @@ module tb_plan_top;
   // EXPECTED LISTS
   typedef logic [31:0] words_t [$];
 
-  words_t expected [$];
-  words_t alternate [$];
-  int     errors;
+  words_t      expected [$];
+  words_t      alternate [$];
+  logic [31:0] targets [$];
+  int          errors;
 
   task automatic load_expected(string path);
     int fd, count, alternates;
     string keyword;
-    logic [31:0] value;
+    logic [31:0] value, target;
     fd = $fopen(path, "r");
     if (fd == 0) $fatal(1, "cannot open %s", path);
     forever begin
       words_t list, other;
       void'($fscanf(fd, "%s", keyword));
       if (keyword != "list") break;
-      void'($fscanf(fd, "%d %d", count, alternates));
+      void'($fscanf(fd, "%d %d %h", count, alternates, target));
       for (int k = 0; k < count; k++) begin
         void'($fscanf(fd, "%h", value));
         list.push_back(value);
@@ -64,6 +65,7 @@ module tb_plan_top;
       end
       expected.push_back(list);
       alternate.push_back(other);
+      targets.push_back(target);
     end
     $fclose(fd);
   endtask
@@ -103,45 +105,95 @@ module tb_plan_top;
   end
 
   // RECORD STREAM
-  words_t rec_list;
-  int     rec_index;
-  int     latency, latency_worst;
-  bit     overrun_seen;
-  bit     check_budget = 1'b1;
+  // rec_ready is set at the falling edge, and an entry counts as taken when
+  // it is valid and ready at that edge.
+  words_t      rec_list;
+  logic [31:0] rec_target;
+  bit          rec_target_seen;
+  int          rec_index;
+  int          rec_hold, rec_busy, rec_held_cycles;
+  int          latency, latency_worst;
+  bit          overrun_seen;
+  bit          check_budget = 1'b1;
 
-  always @(negedge clk) begin
-    if (rec_valid) begin
-      if (rec_word[31:30] == WT_HEADER) rec_list = {};
-      rec_list.push_back(rec_word);
-      if (rec_word[31:29] == {WT_TRAILER, 1'b1}) begin
-        if (rec_index >= expected.size()) begin
-          $display("record: unexpected list %s", describe(rec_list));
-          errors++;
-        end else if (same(rec_list, expected[rec_index])) begin
-          if (end_times.size() != 0 && rec_list[0][29:26] == ST_OK) begin
-            latency = cycle - end_times[0];
-            if (latency > latency_worst) latency_worst = latency;
-            if (check_budget && latency > BUDGET) begin
-              $display("record: list of frame %0d took %0d cycles", rec_list[0][15:0], latency);
-              errors++;
-            end
-          end
-        end else if (alternate[rec_index].size() != 0 && same(rec_list, alternate[rec_index])) begin
-          overrun_seen = 1'b1;
-        end else begin
-          $display("record: list %0d is %s, expected %s", rec_index, describe(rec_list),
-                   describe(expected[rec_index]));
-          foreach (rec_list[k])
-            if (k < expected[rec_index].size() && rec_list[k] !== expected[rec_index][k]) begin
-              $display("  first difference at word %0d: %08x, expected %08x", k, rec_list[k],
-                       expected[rec_index][k]);
-              break;
-            end
+  task automatic check_record_list();
+    if (rec_index >= expected.size()) begin
+      $display("record: unexpected list %s", describe(rec_list));
+      errors++;
+    end else if (same(rec_list, expected[rec_index])) begin
+      if (end_times.size() != 0 && rec_list[0][29:26] == ST_OK) begin
+        latency = cycle - end_times[0];
+        if (latency > latency_worst) latency_worst = latency;
+        if (check_budget && latency > BUDGET) begin
+          $display("record: list of frame %0d took %0d cycles", rec_list[0][15:0], latency);
           errors++;
         end
-        if (end_times.size() != 0) void'(end_times.pop_front());
-        rec_index++;
       end
+    end else if (alternate[rec_index].size() != 0 && same(rec_list, alternate[rec_index])) begin
+      overrun_seen = 1'b1;
+    end else begin
+      $display("record: list %0d is %s, expected %s", rec_index, describe(rec_list),
+               describe(expected[rec_index]));
+      foreach (rec_list[k])
+        if (k < expected[rec_index].size() && rec_list[k] !== expected[rec_index][k]) begin
+          $display("  first difference at word %0d: %08x, expected %08x", k, rec_list[k],
+                   expected[rec_index][k]);
+          break;
+        end
+      errors++;
+    end
+    if (rec_index < expected.size() && rec_target !== targets[rec_index]) begin
+      $display("record: list %0d has target %08x, expected %08x", rec_index, rec_target,
+               targets[rec_index]);
+      errors++;
+    end
+    if (end_times.size() != 0) void'(end_times.pop_front());
+    rec_index++;
+  endtask
+
+  always @(negedge clk) begin
+    if (rec_hold > 0) rec_hold--;
+    rec_ready = rec_hold == 0 && $urandom_range(99) >= rec_busy;
+    if (!rec_ready) rec_held_cycles++;
+    if (rec_valid && rec_ready) begin
+      case (rec_entry.kind)
+        LR_TARGET: begin
+          if (rec_target_seen) begin
+            $display("record: two target entries in a row");
+            errors++;
+          end
+          rec_target      = rec_entry.word;
+          rec_target_seen = 1'b1;
+          rec_list        = {};
+        end
+        LR_WORD: begin
+          if (rec_entry.word[31:30] == WT_HEADER) begin
+            if (!rec_target_seen) begin
+              $display("record: header of frame %0d without a target entry", rec_entry.word[15:0]);
+              errors++;
+            end
+            rec_target_seen = 1'b0;
+            rec_list = {};
+          end
+          if (rec_entry.word[31:29] == {WT_TRAILER, 1'b1}) begin
+            $display("record: trailer 1 not marked last");
+            errors++;
+          end
+          rec_list.push_back(rec_entry.word);
+        end
+        LR_LAST: begin
+          if (rec_entry.word[31:29] != {WT_TRAILER, 1'b1}) begin
+            $display("record: last entry %08x is not trailer 1", rec_entry.word);
+            errors++;
+          end
+          rec_list.push_back(rec_entry.word);
+          check_record_list();
+        end
+        default: begin
+          $display("record: entry kind %0d", rec_entry.kind);
+          errors++;
+        end
+      endcase
     end
   end
 
@@ -279,13 +331,17 @@ module tb_plan_top;
         end
         "stall": void'($fscanf(fd, "%d", stall));
         "idle": begin
+          void'($fscanf(fd, "%d", value));
           count = 0;
-          while (rec_index < expected.size() && count < 400000) begin
+          while (rec_index < value && count < 400000) begin
             @(negedge clk);
             count++;
           end
         end
         "require_overrun": want_overrun = 1'b1;
+        "rec_hold": void'($fscanf(fd, "%d", rec_hold));
+        "rec_busy": void'($fscanf(fd, "%d", rec_busy));
+        "budget": void'($fscanf(fd, "%d", check_budget));
         "up_reset": begin
           void'($fscanf(fd, "%d", count));
           up_reset = 1'b1;
@@ -298,6 +354,7 @@ module tb_plan_top;
           rst = 1'b1;
           crossing = {};
           end_times = {};
+          rec_target_seen = 1'b0;
           repeat (count) @(negedge clk);
           rst = 1'b0;
 
@@ -342,9 +399,9 @@ module tb_plan_top;
     end
 
     reg_access(1'b0, 20'h00014, 32'd0, read_value, read_error);
-    $display("%s: %0d lists on the record stream, %0d on the link, worst %0d cycles from frame end token to the end of its record list (PLAN_CYCLES %0d), crossing high %0d, longest stall %0d, lists_done %0d, %0d errors",
+    $display("%s: %0d lists on the record stream, %0d on the link, worst %0d cycles from frame end token to the end of its record list (PLAN_CYCLES %0d), crossing high %0d, longest stall %0d, lists_done %0d, rec_ready low %0d cycles, %0d errors",
              path, rec_index, link_index, latency_worst, read_value, crossing_high,
-             stalled_longest, lists_done, errors);
+             stalled_longest, lists_done, rec_held_cycles, errors);
     if (errors != 0) $fatal(1, "plan_top test FAILED");
     $display("plan_top test PASSED");
     $finish;

@@ -113,6 +113,10 @@ module tb_tx;
     if (word_queue.size() != 0) word <= word_queue[0];
   end
 
+  // No transfer is accepted while the transmitter is in reset.
+  always @(posedge clk)
+    if (rst && (desc_ready || word_ready)) fail("ready asserted in reset");
+
   // CONTROLLER DESERIALIZER
   logic [15:0] shift_high = '0, shift_low = '0;
   logic        locked = 1'b0;
@@ -138,6 +142,7 @@ module tb_tx;
   int          after_stall_peak = 0;
   int          idle_after_release = 0;
   int          resume_peak = 0;
+  int          idle_in_list = 0;
 
   function automatic void set_stall(bit level);
     if (level && !move_stall) begin
@@ -192,7 +197,9 @@ module tb_tx;
     kind = w[31:30];
     case (kind)
       WT_IDLE:
-        if (w != LINK_IDLE) begin
+        if (w == LINK_IDLE) begin
+          if (decoder != D_OUT) idle_in_list++;
+        end else begin
           framing_errors++;
           locked = 1'b0;
           close_list(1'b1);
@@ -346,6 +353,16 @@ module tb_tx;
     end
     wait_sent();
     word_gap = 0;
+
+    // full rate: with words waiting and no stall, a list has no idle word
+    drain_percent = 100;
+    make_list(200, ST_OK);
+    make_list(1, ST_OK);
+    make_list(7, ST_OK);
+    idle_in_list = 0;
+    wait_sent();
+    if (idle_in_list != 0) fail($sformatf("%0d idle words inside lists at full rate", idle_in_list));
+    $display("tx: full rate, %0d idle words inside lists", idle_in_list);
 
     // stall raised as a header starts, the finish_list counterexample
     drain_percent = 100;

@@ -20,13 +20,15 @@ tb-tx: $(TX_BUILD)/tb/tb_tx
 
 # OUT OF CONTEXT TIMING
 # The framing logic alone, without the gearing primitives, at 200 MHz.
+SEED ?= 1
+
 ooc-tx:
 	@mkdir -p $(TX_BUILD)/ooc
 	yosys -q -l $(TX_BUILD)/ooc/synth.log -p "\
 	  read_slang --top tx_link rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv rtl/tx/tx_link.sv; \
 	  synth_ecp5 -nowidelut -top tx_link -json $(TX_BUILD)/ooc/tx_link.json; \
 	  tee -q -o $(TX_BUILD)/ooc/utilization.txt stat" > /dev/null
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --freq 200 \
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) --freq 200 \
 	  --json $(TX_BUILD)/ooc/tx_link.json --log $(TX_BUILD)/ooc/pnr.log > /dev/null 2>&1 \
 	  || { grep -E "ERROR" $(TX_BUILD)/ooc/pnr.log; exit 1; }
 	grep -E "LUT4|TRELLIS_FF" $(TX_BUILD)/ooc/utilization.txt
