@@ -5,9 +5,11 @@ The receiver turns the 16 data pairs and the forwarded clock of the sensor
 link into eight stripe streams in the pix domain, one per pixel lane. The
 forwarded 300 MHz clock drives the ECLKSYNCB of bank 7 and an ECLKBRIDGECS,
 whose output has its own ECLKSYNCB for bank 6. A CLKDIVF divides the bank 7
-edge clock by two into ``rx_clk`` (150 MHz). No PLL sits in the path. Every pair passes a DELAYF and
-an IDDRX2F, which delivers four bits per ``rx_clk`` cycle, so a 12-bit symbol
-takes three cycles.
+edge clock by two into ``rx_clk`` (150 MHz). No PLL sits in the path. Every
+pair passes a DELAYF and an IDDRX2F, which delivers four bits per ``rx_clk``
+cycle, so a 12-bit symbol takes three cycles. In every frame gap each pair
+sets its own DELAYF to the centre of its eye from the TRAIN pattern, so the
+link follows skew that changes between frames without the host.
 
 Design
 ------
@@ -32,26 +34,107 @@ Word alignment
 A symbol can start at one of four bit offsets in each of three cycle slots,
 which gives the twelve bit phases. The aligner takes four bits at its offset
 from the last seven received and shifts them into the symbol, so the bit slip
-is a 4-to-1 selection on four bits. While unlocked, it judges one phase at a
-time. A TRAIN symbol counts towards the 8 in a row that lock the pair, and any
-other symbol moves the phase by one bit. The symbol after a slip is corrupt
-and is skipped. TRAIN (0xFC0) has period 12, so only one phase matches inside
-a gap.
+is a 4-to-1 selection on four bits.
 
-Trying all twelve phases takes at most 24 symbols and locking 8 more, which
-is 32 of the at least 86 TRAIN symbols of a gap. A framing error from the
-parser unlocks the pair at its current phase, so a pair whose phase is still
-right relocks after 8 TRAIN symbols of the next gap.
+While unlocked, the aligner takes its phase from the data. TRAIN (0xFC0)
+rises from 0 to 1 once a symbol, at its first bit, so the position of that
+rise among the last eight bits gives the offset, and the cycle slot gives the
+slot. Every rise that disagrees with the current phase moves the phase there
+at once. The next two symbols may mix the old and the new phase and are
+skipped, and 8 TRAIN symbols in a row then lock the pair. A pair therefore
+locks within 11 symbols of TRAIN, whatever its phase was before. A framing
+error from the parser unlocks the pair, and the tap training holds it
+unlocked while it searches.
+
+Tap training
+~~~~~~~~~~~~
+
+Each pair has its own trainer (``rx_train``) next to its DELAYF. It finds one
+edge of the eye by walking the tap up from 0 while TRAIN is received, and then
+sets the tap half a bit past the middle of that edge, which is the centre of
+the next eye. Whole-bit moves of the eye are taken up by the aligner.
+
+The edge check needs no word lock. TRAIN repeats every 12 bits, which is
+exactly three ``rx_clk`` cycles, so every bit must equal the bit received
+three cycles before. A sampling point inside an eye never sees a difference.
+A sampling point near an edge sees the jitter, and a tap step across a clean
+edge shifts the stream by one bit, which shows up as a difference within
+three cycles. The first and the last tap with a difference bound the edge,
+and 12 cycles (6 taps) without a difference end it.
+
+A search runs as follows:
+
+- A gap starts when a locked pair receives the EOL of a frame's last line
+  with a matching CRC or TRAIN where a packet may start, or when an unlocked
+  pair has received four blocks of 12 bits that look like TRAIN. A block looks like TRAIN when at most two of
+  its bits differ from the block before, because only the two transitions of
+  a TRAIN symbol can move.
+- The trainer holds the aligner unlocked and keeps LOADN low for 12 cycles,
+  which returns the DELAYF to tap 0 and lets the jump leave the edge check.
+- The tap then rises by one every two cycles until an edge is found.
+- The centre is ``(first + last) / 2 + 31``, which is half a bit (33 taps)
+  less the two taps by which the check lags the tap. The aligner is released
+  as soon as the edge is known and locks while the tap walks to the centre,
+  inside the eye.
+
+The trainer takes one gap start and waits for a block of data before it takes
+the next, so it runs once in every gap. LOCK shows the pair unlocked while it
+searches, and no framing error is counted for it. A tap moves only within 240 cycles of
+a gap start, or while the pair is unlocked, so no tap moves while a frame's
+line packets are being received. A block of data during the walk up ends the
+search at once.
+
+Budget
+~~~~~~
+
+=========================================================  ===============
+Item                                                       Figure
+=========================================================  ===============
+bit time at 600 Mb/s                                       1,666.7 ps
+DELAYF tap (model, assumed for the part)                   25 ps
+one bit in taps                                            66.7
+DELAYF range, 128 taps                                     3,175 ps, 1.9 bits
+tap rate (assumed limit of MOVE)                           1 per 2 cycles
+shortest gap, 86 symbols                                   258 cycles
+first edge above tap 0, at most one bit and the edge       70 taps
+walk from tap 0 to the centre, at most 70 + 31             101 taps
+LOADN hold and walk, 12 + 2 x 101                          214 cycles
+move window after the gap start                            240 cycles
+relock after release (1 + 2 + 8 symbols)                   33 cycles
+=========================================================  ===============
+
+Every tap up to the edge and 6 taps beyond it is tested, two cycles (eight
+bits, 1.3 TRAIN transitions) each, so a single sweep of up to 76 taps both
+finds the edge and places the centre. The relock overlaps the walk to the
+centre, so a search ends before the window closes. The gap start of a locked
+pair comes at least four cycles after the gap begins, and that of an unlocked
+pair at least four blocks into it, so the window always closes inside the
+gap. The testbench measures 63 to 73 symbols from the start of an 86-symbol
+gap until every pair is locked again.
+
+A gap that is too short cuts the search. If the edge was not yet found, the
+first data block ends the search, the pair stays unlocked, and the line
+controller refuses the frame because a pair is missing from its first line.
+If the edge was found, the pair may already be locked inside the eye, and
+the tap stops where the window closes. Either way the next gap trains again.
+An unlocked pair starts its search four blocks later than a locked one, so
+after a lost clock or an rx reset a short gap is the first to fail.
+
+The centre offset depends on the assumed tap. At 30 ps a bit would be 56
+taps, and the same offset would put the sampling point 5 taps (150 ps) off
+centre.
 
 Packets
 ~~~~~~~
 
 While locked, the parser expects SOL0 or TRAIN where a packet may start, then
 SOL1, the two header symbols, 80 pixels, the CRC and EOL. Any other symbol in
-those places is a framing error. The CRC-12 is computed four bits a cycle over
-the three cycles of each symbol, so it is complete when the next symbol
-arrives. One nibble network serves all three steps, and the CRC is cleared
-while SOL1 is expected. A packet is handed to the stripe buffers only when the line
+those places is a framing error. The CRC-12 takes each symbol in two 6-bit
+steps in the two cycles after it arrives, so it is complete when the next
+symbol arrives. Because the update is linear, the data term of a
+step is computed and registered a cycle ahead, and the loop holds only the
+6-bit shift of the CRC and one XOR. The CRC is cleared while SOL1 is
+expected. A packet is handed to the stripe buffers only when the line
 controller accepts packets at its SOL0.
 
 Line admission
@@ -135,7 +218,7 @@ passes two registers and then a chain with one register per group:
 =======  ===================================================================
 Tree     Groups, in chain order
 =======  ===================================================================
-rx       line controller and counters, then stripes 0 to 7 (delay steppers,
+rx       line controller and counters, then stripes 0 to 7 (trainers,
          aligners and parsers of both pairs, writer, FIFO write side)
 pix      stripes 0 to 7 (FIFO read side and guard)
 =======  ===================================================================
@@ -162,9 +245,9 @@ is synchronized into pix. ``link_lost`` is asserted after 100 pix cycles (1 us)
 without a change and cleared at the next change. It is 0 after a pix reset.
 
 After a lost clock the clock and reset unit holds rx in reset. The reset
-clears the aligners, parsers, writers and counters, and flushes the FIFOs.
-The pairs relock on the next TRAIN gap and the receiver is armed again by the
-next line 0.
+clears the trainers, aligners, parsers, writers and counters, returns every
+DELAYF to tap 0 and flushes the FIFOs. The pairs train and relock in the next
+TRAIN gap and the receiver is armed again by the next line 0.
 
 Ports
 -----
@@ -198,7 +281,7 @@ Registers
 ============  ==============  ====  =================================================
 Offset        Name            Type  Behaviour
 ============  ==============  ====  =================================================
-0x00000+p     DELAY           RW    taps of pair ``p``, kept through an rx reset
+0x00000+p     DELAY           RW    tap training of pair ``p``, see below
 0x00010       LOCK            RO    bit ``p`` set while pair ``p`` is word-locked
 0x00011       CRC_ERRORS      RO    one count per pair and packet with a CRC mismatch
 0x00012       FRAMING_ERRORS  RO    one count per framing error of a locked pair, plus
@@ -219,11 +302,24 @@ delayed group reset, so a request in the first cycle after the reset is
 answered, and its DELAY write takes effect. A request taken before ``rx_rst``
 rises is still answered.
 
-Every delay stepper keeps its own copy of its DELAY value in a register,
-which is placed next to it. The DELAY value steps its DELAYF one tap every
-four rx cycles. An rx reset
-holds LOADN low, which returns the line to zero taps, and the stepper then
-walks back to the register value. DIRECTION low adds a tap.
+DELAY has these fields:
+
+=====  ======  ================================================================
+Bits   Access  Content
+=====  ======  ================================================================
+6:0    RW      write: tap of a held pair. Read: tap now set on the DELAYF
+8      RW      hold: no training, the tap is walked to bits 6:0
+9      RO      the last training of the pair found an edge
+=====  ======  ================================================================
+
+Other bits read as 0 and are ignored on a write. Hold is 0 after
+configuration, so every pair trains. A held pair walks one tap every two
+cycles under the same rule as the training, within 240 cycles of a gap start
+or while it is unlocked, so a write takes effect in the next gap. The hold bit
+and the held tap are kept through an rx reset. The reset itself returns the
+DELAYF to tap 0 and clears bit 9, and a held pair walks back to its tap in
+the next gap. Each trainer keeps its own copy of its DELAY value in a
+register, which is placed next to it. DIRECTION low adds a tap.
 
 Budgets
 -------
@@ -277,32 +373,47 @@ Interface Building Blocks.
   simulation.
 - DELAYF delays by 25 ps a tap, 0 to 127 taps, stepped on a rising MOVE.
   LOADN low returns it to DEL_VALUE. CFLAG is set by a move past either end.
+  Under Verilator each edge is scheduled in a process of its own, because
+  Verilator suspends a process for an intra-assignment delay and lost edges
+  once the delay exceeded a bit. Icarus keeps the transport delay, and both
+  give the same output for a 2,500 ps delay.
 
-Two facts remain unconfirmed: that Q0 of IDDRX2F is the earliest bit, and that
-DIRECTION low adds a DELAYF tap. We searched the ECP5 and ECP5-5G High-Speed
+Four facts remain unconfirmed: that Q0 of IDDRX2F is the earliest bit, that
+DIRECTION low adds a DELAYF tap, that a tap is 25 ps, and that MOVE may rise
+every second ``rx_clk`` cycle. We searched the ECP5 and ECP5-5G High-Speed
 I/O Interface technical note and the ECP5 and ECP5-5G Family Data Sheet for
 both. The parts we could read (Introduction, External Interface Description,
 High-Speed I/O Interface Building Blocks, the timing preferences of the generic
 DDR interfaces and the 7:1 alignment module) give neither the IDDRX2F output
-waveform nor the DELAYF port description. Both are assumptions that bring-up
-must check. A reversed bit order inside the gearbox word is fixed by reversing
+waveform nor the DELAYF port description, its tap step or the fastest MOVE.
+These are assumptions that bring-up must check. A reversed bit order inside the gearbox word is fixed by reversing
 ``rx_bits`` in ``rx_top``, and a reversed DIRECTION by inverting
 ``delay_direction`` there.
 
 Verification
 ------------
 
-``make -C tb/unit/rx`` builds the testbench with Verilator and runs it. The
-head model serializes the symbols of ten frames of four lines on all 16
-pairs, with a 100-symbol TRAIN gap before each frame. The forwarded clock
-wanders by 200 ppm over a 20 us period. Pair ``p`` lags by ``(7p mod 6)``
-whole bits and by ``10 + (53p mod 300)`` ps, and its DELAY register is set to
-``p`` taps. The lanes drop ``stripe_ready`` on about one cycle in twenty.
+``make -C tb/unit/rx`` builds the testbench with Verilator and runs it twice,
+once as below and once with every pair held at tap 0, which must fail. The
+head model serializes the symbols of 14 frames of four lines on all 16 pairs,
+with an 86-symbol TRAIN gap before each frame and 200 TRAIN symbols before the
+first. The forwarded clock wanders by 200 ppm over a 20 us period. Every bit
+edge of every pair is moved by a uniform random jitter of up to 80 ps either
+way. Pair ``p`` in frame ``f`` lags by
+
+``1000 + 1666.7 (7p mod 6) + (53p mod 300) + ((131p + 71f + 37pf) mod 401) - 200`` ps,
+
+plus ``850 + 40p`` ps from frame 10 on, less ``900 + 35 (15 - p)`` ps from
+frame 12 on, and plus ``880 + 10p`` ps from the end of frame 13, whose last
+line is replaced by TRAIN. Every step exceeds half a bit on every pair. A new
+lag takes effect at the third bit of the frame's gap. No DELAY register is written
+except in the hold check. The lanes drop ``stripe_ready`` on about one cycle
+in twenty.
 
 =====  ============================================  =======================================
 Frame  Event                                         Expected on the stripes
 =====  ============================================  =======================================
-0      none                                          lines 0 to 3 good
+0      none, then all 16 DELAY registers read        lines 0 to 3 good
 1      pixel bit flipped on pair 5, line 2           line 2 bad on stripe 2 only
 2      EOL of pair 9, line 1 replaced                line 1 bad on stripe 4, lines 2 and 3
                                                      not delivered
@@ -312,21 +423,48 @@ Frame  Event                                         Expected on the stripes
                                                      bad, rest of the frame dropped
 5      none                                          lines 0 to 3 good
 6      rx reset for 200 ns in line 1, DELAY[3] read  line 0 good, line 1 padded and bad
-       in the first cycle after the reset
+       in the first cycle after the reset (0)
 7      none                                          lines 0 to 3 good
 8      pix reset for 100 ns in line 2                lines 0 and 1 good, nothing more
 9      none                                          lines 0 to 3 good
+10     every eye 850 to 1,450 ps later, then all     lines 0 to 3 good
+       16 DELAY registers read
+11     none                                          lines 0 to 3 good
+12     every eye 900 to 1,425 ps earlier, then all   lines 0 to 3 good
+       DELAY registers read, DELAY[15] held at its
+       trained tap plus 5
+13     DELAY[15] read back (0x300 + tap) and         lines 0 to 2 good, line 3 not sent
+       released, line 3 replaced by TRAIN, every
+       eye 880 to 1,030 ps later, then all 16
+       DELAY registers read
 =====  ============================================  =======================================
 
 The checker verifies on every stripe that each line is LINE_START, 160 pixels
 and LINE_END, that every good line carries exactly the pixels of the head
-model, and that the list of (frame, line, good) records equals the table. It
-also checks that ``link_lost`` rises 0.8 to 1.5 us after the clock stops and
-falls within 0.5 us of its return, that an unknown offset is answered with
-an error, and that every register answer is a single pulse exactly three
-cycles after its request.
+model, and that the list of (frame, line, good) records equals the table.
+After frames 0, 10, 12 and the cut frame 13 it reads every DELAY register and requires bit 9
+set and a sampling point within 200 ps of an eye centre, where the centre is
+a total delay of a whole number of bits. It also checks that ``link_lost``
+rises 0.8 to 1.5 us after the clock stops and falls within 0.5 us of its
+return, that an unknown offset is answered with an error, and that every
+register answer is a single pulse exactly four cycles after its request.
 
-Result: PASS, 33 lines on each stripe, 97 us simulated.
+==========================================  ===============================================
+Run                                         Result
+==========================================  ===============================================
+training on                                 PASS, 48 lines on each stripe, 132 us simulated
+trained sampling points                     -51 to +61 ps from the eye centre (64 reads)
+gap start to every pair locked again        63 to 73 of 86 symbols
+every pair held at tap 0 (``+hold_all``)    FAIL as required: 88 line records wrong, 56 of
+                                            64 sampling points outside 200 ps
+no gap start from TRAIN (copy of the RTL)   FAIL as required: 2 sampling points wrong after
+                                            the cut frame
+seeds 1 to 5 instead of 7                   PASS, -64 to +87 ps, relock by 72 symbols
+jitter of 150 ps (copy of the testbench)    PASS, -62 to +75 ps, relock by 74 symbols
+76-symbol gaps (copy of the testbench)      PASS, relock after 63 to 71 symbols
+66-symbol gaps (copy of the testbench)      frames 5 to 7 lost after the lost clock and the
+                                            rx reset, every other frame good
+==========================================  ===============================================
 
 Timing
 ------
@@ -336,7 +474,93 @@ Timing
 (``--placer static``) on seeds 1, 2 and 3. ``rx_clk`` is constrained to 200 MHz
 and ``pix_clk`` to 133 MHz, a third above their use. The I/O primitives, the
 ECLK and DELAYF paths and the IDDRX2F-to-fabric transfer are not timed here,
-because they only place at pins.
+because they only place at pins. Packing ``rx_top`` itself out of context
+stops at the first of them:
+
+.. code-block:: text
+
+   ERROR: DELAYF 'g_pair[9].u_delay' must be connected directly to top level input or output
+
+With the training
+~~~~~~~~~~~~~~~~~
+
+The tree as found, with the second register request stage, no longer met the
+last row of the table further down. It reached 195.9, 193.7 and 197.4 MHz,
+and its worst paths ran from the parser's state into the synchronous clear of
+its CRC register. The training then cost another 8 to 10 MHz. The worst paths
+of that run were the trainer's target selection into its step comparison,
+the 24-bit header compares of the line controller, and the writer's take
+into the enables of its queue:
+
+.. code-block:: text
+
+   seed 3  Source g_pair[15].u_align ... u_train.direction (CCU2C carry) ... DI
+           1.80 ns logic, 3.54 ns routing
+   seed 1  Source g_pair[0].u_packet.header ... u_control.same (5 LUT4) ... DI
+           1.29 ns logic, 4.03 ns routing
+   ERROR: Max frequency for clock  'rx_clk': 187.41 MHz (FAIL at 200.00 MHz)
+
+We made these changes, one run each, until every seed met the clock:
+
+- The stepper takes its target and its move permission from registers, and
+  the search its end checks (tap 127, centre reached) and its gap start.
+- The line controller compares headers in six 4-bit pieces and combines them
+  a cycle later, with the arrivals delayed to match.
+- The parser clears its CRC from a register one cycle behind the state, with
+  priority over the update, and decodes the covered states into a register.
+- The aligner registers the comparison of a TRAIN start with its phase.
+- The writer's spare register loads whenever it is empty rather than on each
+  take, and the last column is a flag set one pixel ahead.
+
+=====================================================  =====================  =====================
+Run                                                    rx_clk, seeds 1/2/3    pix_clk, seeds 1/2/3
+=====================================================  =====================  =====================
+tree as found, no training                             195.9 / 193.7 / 197.4  210.8 / 224.7 / 219.3
+training added                                         187.7 / 186.9 / 187.4  215.6 / 220.3 / 214.5
+step target, header pieces, CRC clear register         191.5 / 191.7 / 181.0
+CRC clear priority, spare loads while empty            199.7 / 183.4 / 195.4
+registered end checks and TRAIN start compare          198.3 / 194.3 / 190.5
+covered states, gap start and last column registered   213.5 / 217.1 / 209.8  215.9 / 226.2 / 224.2
+and a gap start from TRAIN where a packet may start    221.9 / 220.4 / 216.9  217.6 / 222.3 / 220.2
+target                                                 200.0                  133.3
+=====================================================  =====================  =====================
+
+The last row is the final state, and both clocks meet their targets on all
+three seeds. Its worst ``rx_clk`` paths stay inside one pair or one stripe:
+a pair buffer's read index into its write enable (seed 1), the trainer's
+state into the enable of its band registers (seed 2) and the aligner's phase
+into the parser's CRC (seed 3), each with 1.1 to 1.4 ns of logic and 3.1 to
+3.5 ns of routing. The whole image has not been placed with the training.
+
+Parser CRC in the whole image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first placement of the whole image put the worst ``rx_clk`` path in a
+parser's CRC loop (``g_pair[11]``, 8.96 ns, 7.67 ns of it routing over five
+LUT hops), where the nibble update chained four LUT levels. The CRC now
+steps six bits a cycle from a registered data term, and each step bit is
+split into two kept nets, the terms of CRC bits 11:8 and the rest with the
+data term, because synthesis otherwise shares terms between bits and chains
+four LUTs again. The CRC is still complete when the next symbol arrives, so
+``crc_error`` and ``line_good`` keep their timing.
+
+===========================================  ======  =========  ===========
+Parser, synthesized alone                    LUT4    CRC loop   data term
+===========================================  ======  =========  ===========
+nibble update                                76      4 levels   none
+6-bit steps, registered data term            84      4 levels   4 levels
+and kept terms                               93      2 levels   3 levels
+===========================================  ======  =========  ===========
+
+The data term path starts at the aligner's symbol register of the same pair
+and ends at a register, and it is not a loop. Out of context ``rx_core``
+reached 220.9 MHz on seed 1 before the change and 219.0 and 224.3 MHz on
+seeds 1 and 2 after it, with its worst paths in a stripe writer and a
+trainer. It grew from 7,157 to 7,432 LUT4 and from 6,397 to 6,509
+flip-flops. The whole image has not been placed again.
+
+History
+~~~~~~~
 
 The first version closed at 160.7 to 168.5 MHz on ``rx_clk``. The writer's
 output queue, the pair buffer head registers, the registered header compares
@@ -422,8 +646,8 @@ FIFO flags from registered pointers, push selects      208.0 / 223.4 / 213.4  23
 target                                                 200.0                  133.3
 =====================================================  =====================  =====================
 
-The last row is the final state: both clocks meet their targets on every
-seed. The FIFO now compares both outcomes of each flag from registered
+The last row was the final state of that pass, and both clocks met their
+targets on every seed. The FIFO now compares both outcomes of each flag from registered
 pointers and lets the push or pop choose, which removed the adder from the
 path described below. The two middle rows differ only by a register that synthesis merges, so the
 spread between placements of nearly the same netlist is about 8 MHz a seed.
@@ -441,7 +665,32 @@ Before the last row the worst paths sat inside one pair or one stripe:
 Size
 ----
 
-Synthesis of ``rx_core`` before and after, and of the per-pair modules alone:
+Synthesis of ``rx_core`` as found and with the training, and of the changed
+per-pair modules alone:
+
+=====================  ===============  ===============
+Item                   As found         With training
+=====================  ===============  ===============
+``rx_core`` LUT4       5,439            7,157
+``rx_core`` FF         4,639            6,397
+``rx_core`` CCU2C      551              743
+TRELLIS_DPR16X4        160              160
+``rx_delay_step``      17 LUT4, 20 FF   removed
+``rx_train``           none             113 LUT4, 109 FF, 23 CCU2C
+``rx_align``           48 LUT4, 32 FF   59 LUT4, 44 FF
+``rx_packet``          82 LUT4, 83 FF   76 LUT4, 87 FF
+``rx_line_control``    467 LUT4, 78 FF  410 LUT4, 184 FF
+=====================  ===============  ===============
+
+The training adds about 100 LUT4 and 90 flip-flops a pair. Its flip-flops are
+the bit history of the edge check (16), the tap, edge and centre registers
+(36), the window counter (8), the copies of the setting and the registered
+step target (16) and the state. The line controller's header pieces add 96
+flip-flops and save 57 LUT4. No EBR is used. The core is now nearly three
+times the 2,500 LUTs of the estimate.
+
+Earlier figures
+~~~~~~~~~~~~~~~
 
 =====================  ===========  ===========
 Item                   Before       After
@@ -459,27 +708,34 @@ TRELLIS_DPR16X4        160          160
 The aligner lost its twelve TRAIN counters, its four TRAIN comparators and the
 12-bit 4-to-1 selection. The parser's CRC had two nibble networks, one for the
 first nibble of a symbol and one for the other two, and now has one. The delay
-stepper takes its direction and its step from one comparison. The writer grew
-by its output queue, which the timing needed. No EBR is used. The core is
-still twice the 2,500 LUTs of the estimate, mostly in the per-pair logic (148
-LUT4 a pair, 2,400 in all), the header compares (about 200) and the eight pix
-guards (about 500).
+stepper took its direction and its step from one comparison. The writer grew
+by its output queue, which the timing needed.
 
-The reset trees, the register pipeline and the guard buffers take
+The reset trees, the register pipeline and the guard buffers took
 ``rx_core`` from 5,016 LUT4 and 3,814 flip-flops (with the registered FIFO
-flags) to 5,230 LUT4 and 4,512 flip-flops. Most of the 698 new flip-flops are
+flags) to 5,230 LUT4 and 4,512 flip-flops. Most of the 698 new flip-flops were
 the two buffer words of each guard (400) and the DELAY copies next to the
 steppers (112).
 
 Known limits
 ------------
 
-- A pixel pattern that repeats 0xFC0 at one phase 8 times can lock a hunting
-  pair mid-frame. The next symbol is then a framing error, which is counted.
+- A pixel pattern that repeats 0xFC0 at one phase 8 times can lock an
+  unlocked pair mid-frame. The next symbol is then a framing error, which is
+  counted.
+- The training depends on three assumed figures of the part: a 25 ps tap,
+  MOVE every second cycle and the two-tap lag of the edge check. A tap of
+  another size moves the trained point off centre (150 ps at 30 ps a tap).
+- An unlocked pair can start a search inside a frame on data that repeats
+  every 12 bits, such as a saturated region. Its taps then move while other
+  pairs receive, but the pair itself is not receiving and the frame is
+  already lost on it.
+- A gap shorter than about 76 symbols can cost the frame after it.
+- The training runs once, at the start of a gap. An eye that moves later in
+  a long gap is not followed until the next gap.
 - A lane that exceeds its stall budget costs the rest of the frame.
-- The reset trees and the register pipeline have been timed out of context
-  only. Their effect on the whole image is not yet measured.
+- The reset trees, the register pipeline and the training have been timed out
+  of context only. Their effect on the whole image is not yet measured.
 - A group leaves reset up to 11 cycles after the reset port, and the register
   port answers four cycles after a request.
-- The core is twice the LUT estimate of the unit.
-- The testbench does not force a hunt through all twelve phases on one pair.
+- The core is nearly three times the LUT estimate of the unit.

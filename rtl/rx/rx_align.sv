@@ -1,9 +1,10 @@
-// Word alignment of one pair: slips one bit at a time until TRAIN repeats.
+// Word alignment of one pair: takes the bit phase from the start of TRAIN.
 module rx_align import fyne_pkg::*; (
   input  logic        clk,
   input  logic        rst,
   input  logic [3:0]  nibble,        // bit 3 received first
   input  logic        unlock,
+  input  logic        hold,          // tap training in progress, stay unlocked
   output logic        locked,
   output logic        symbol_valid,
   output logic [11:0] symbol,
@@ -13,8 +14,8 @@ module rx_align import fyne_pkg::*; (
   // The phase is a bit offset inside the nibble and a cycle slot out of three,
   // so twelve phases in all. The offset selects four bits from the last seven
   // received, and three such nibbles make the symbol.
-  logic [2:0]  previous;
-  logic [6:0]  recent;
+  logic [3:0]  previous;
+  logic [7:0]  recent;
   logic [3:0]  shifted;
   logic [7:0]  assembled;
   logic [11:0] candidate;
@@ -27,7 +28,7 @@ module rx_align import fyne_pkg::*; (
   assign at_phase  = slot == phase_slot;
 
   always_ff @(posedge clk) begin
-    previous  <= nibble[2:0];
+    previous  <= nibble;
     assembled <= {assembled[3:0], shifted};
   end
 
@@ -53,24 +54,63 @@ module rx_align import fyne_pkg::*; (
                     candidate == SYM_SOL1, candidate == SYM_SOL0};
   end
 
+  // TRAIN START
+  // TRAIN rises from 0 to 1 once a symbol, at its first bit. A rise at bit
+  // 3 + k of the recent bits means the symbol starts at offset k, and it is
+  // complete two slots later.
+  logic       start_seen;
+  logic [1:0] start_offset, start_slot;
+
+  always_ff @(posedge clk) begin
+    start_seen   <= 1'b0;
+    start_offset <= '0;
+    for (int k = 3; k >= 0; k--)
+      if (recent[k + 3] && !recent[k + 4]) begin
+        start_seen   <= 1'b1;
+        start_offset <= 2'(k);
+      end
+    start_slot <= (slot == 2'd0) ? 2'd2 : slot - 2'd1;
+  end
+
+  // A start that disagrees with the phase is registered once more, to keep
+  // the comparison off the enables of the phase registers.
+  logic       start_differs;
+  logic [1:0] new_offset, new_slot;
+
+  always_ff @(posedge clk) begin
+    start_differs <= start_seen && {start_slot, start_offset} != {phase_slot, phase_offset};
+    new_offset    <= start_offset;
+    new_slot      <= start_slot;
+  end
+
   // TRAIN HUNT
-  // A slip corrupts the next symbol, which is skipped before the new phase is
-  // judged. Twelve phases take at most 24 symbols to try, well inside a gap.
+  // While unlocked, the phase follows every TRAIN start that disagrees with
+  // it. The next two symbols may mix the old and the new phase and are
+  // skipped, and then 8 TRAIN symbols in a row lock the pair.
   logic [2:0] run;
-  logic       settle;
+  logic [1:0] settle;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       locked       <= 1'b0;
       run          <= '0;
-      settle       <= 1'b0;
+      settle       <= '0;
       phase_slot   <= '0;
       phase_offset <= '0;
+    end else if (hold) begin
+      locked <= 1'b0;
+      run    <= '0;
+      settle <= 2'd2;
     end else if (locked) begin
       if (unlock) locked <= 1'b0;
+    end else if (start_differs) begin
+      phase_slot   <= new_slot;
+      phase_offset <= new_offset;
+      run          <= '0;
+      settle       <= 2'd2;
     end else if (strobe) begin
-      if (settle) begin
-        settle <= 1'b0;
+      if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
       end else if (symbol_code[3]) begin
         run <= run + 3'd1;
         if (run == 3'(TRAIN_LOCK - 1)) begin
@@ -78,11 +118,7 @@ module rx_align import fyne_pkg::*; (
           run    <= '0;
         end
       end else begin
-        run          <= '0;
-        settle       <= 1'b1;
-        phase_offset <= phase_offset + 2'd1;
-        if (phase_offset == 2'd3)
-          phase_slot <= (phase_slot == 2'd2) ? 2'd0 : phase_slot + 2'd1;
+        run <= '0;
       end
     end
 endmodule

@@ -47,7 +47,8 @@ module rx_core import fyne_pkg::*; #(
   end
 
   // PAIRS
-  logic [PAIRS-1:0][6:0]  delay;
+  logic [PAIRS-1:0][6:0]  delay_setting, delay_taps;
+  logic [PAIRS-1:0]       delay_hold, eye_found, training, frame_end, train_start;
   logic [PAIRS-1:0]       locked, symbol_valid, framing_error, crc_error;
   logic [PAIRS-1:0][11:0] symbol;
   logic [PAIRS-1:0][3:0]  symbol_code;
@@ -59,13 +60,21 @@ module rx_core import fyne_pkg::*; #(
   logic [23:0]            start_header;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    rx_delay_step u_delay (
-      .clk       (rx_clk),
-      .rst       (rx_reset[p/2 + 1]),
-      .target    (delay[p]),
-      .loadn     (delay_loadn[p]),
-      .move      (delay_move[p]),
-      .direction (delay_direction[p])
+    rx_train u_train (
+      .clk         (rx_clk),
+      .rst         (rx_reset[p/2 + 1]),
+      .nibble      (rx_bits[p]),
+      .locked      (locked[p]),
+      .frame_end   (frame_end[p]),
+      .train_start (train_start[p]),
+      .hold        (delay_hold[p]),
+      .setting     (delay_setting[p]),
+      .loadn       (delay_loadn[p]),
+      .move        (delay_move[p]),
+      .direction   (delay_direction[p]),
+      .taps        (delay_taps[p]),
+      .found       (eye_found[p]),
+      .training    (training[p])
     );
 
     rx_align u_align (
@@ -73,6 +82,7 @@ module rx_core import fyne_pkg::*; #(
       .rst          (rx_reset[p/2 + 1]),
       .nibble       (rx_bits[p]),
       .unlock       (framing_error[p]),
+      .hold         (training[p]),
       .locked       (locked[p]),
       .symbol_valid (symbol_valid[p]),
       .symbol       (symbol[p]),
@@ -97,7 +107,9 @@ module rx_core import fyne_pkg::*; #(
       .pixel         (pixel[p]),
       .line_done     (line_done[p]),
       .line_good     (line_good[p]),
-      .line_failed   (line_failed[p])
+      .line_failed   (line_failed[p]),
+      .frame_end     (frame_end[p]),
+      .train_start   (train_start[p])
     );
 
     assign drop[p] = flush || overflow[p];
@@ -197,7 +209,10 @@ module rx_core import fyne_pkg::*; #(
     .reg_req         (reg_req),
     .rsp_valid       (rsp_valid),
     .rsp             (rsp),
-    .delay           (delay),
+    .delay_setting   (delay_setting),
+    .delay_hold      (delay_hold),
+    .delay_taps      (delay_taps),
+    .eye_found       (eye_found),
     .locked          (locked),
     .crc_error       (crc_error),
     .framing_error   (framing_error),

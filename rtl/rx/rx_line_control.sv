@@ -43,7 +43,8 @@ module rx_line_control import fyne_pkg::*; (
     end
 
   // HEADER COLLECTION
-  logic [PAIRS-1:0] arrived;
+  // Arrivals are counted a cycle late, to match the two-stage header check.
+  logic [PAIRS-1:0] arrived, header_seen;
   logic [3:0]       wait_count;
   logic             decide;
 
@@ -51,25 +52,33 @@ module rx_line_control import fyne_pkg::*; (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      arrived    <= '0;
-      wait_count <= '0;
+      header_seen <= '0;
+      arrived     <= '0;
+      wait_count  <= '0;
     end else if (decide) begin
-      arrived    <= '0;
-      wait_count <= '0;
+      header_seen <= header_valid;
+      arrived     <= '0;
+      wait_count  <= '0;
     end else begin
-      arrived <= arrived | header_valid;
+      header_seen <= header_valid;
+      arrived <= arrived | header_seen;
       if (|arrived) wait_count <= wait_count + 4'd1;
     end
 
   // HEADER CHECK
-  // Each header is compared with pair 0 a cycle after it changes. The result
-  // is ready when its arrival bit is, because arrival is registered too.
-  logic             checking;
-  logic             all_arrived, agree, frame_start;
-  logic [PAIRS-1:0] same;
+  // Each header is compared with pair 0 in six 4-bit pieces a cycle after it
+  // changes, and the pieces are combined in the next cycle. The result is
+  // ready when its arrival bit is, because arrival is delayed as much.
+  logic                  checking;
+  logic                  all_arrived, agree, frame_start;
+  logic [PAIRS-1:0][5:0] piece_same;
+  logic [PAIRS-1:0]      same;
 
   always_ff @(posedge clk)
-    for (int p = 0; p < PAIRS; p++) same[p] <= header[p] == header[0];
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int i = 0; i < 6; i++) piece_same[p][i] <= header[p][4*i +: 4] == header[0][4*i +: 4];
+      same[p] <= &piece_same[p];
+    end
 
   always_ff @(posedge clk)
     if (decide) begin

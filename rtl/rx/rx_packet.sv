@@ -18,7 +18,9 @@ module rx_packet import fyne_pkg::*; (
   output logic [11:0] pixel,
   output logic        line_done,       // packet ended with a good EOL
   output logic        line_good,       // with line_done: CRC matched
-  output logic        line_failed      // handed-off packet broke off
+  output logic        line_failed,     // handed-off packet broke off
+  output logic        frame_end,       // last line of a frame ended with a good CRC
+  output logic        train_start      // first TRAIN where a packet may start
 );
   typedef enum logic [2:0] {
     EXPECT_START,
@@ -30,20 +32,28 @@ module rx_packet import fyne_pkg::*; (
     EXPECT_EOL
   } state_e;
 
-  function automatic logic [11:0] crc12_nibble(logic [11:0] crc, logic [3:0] data);
+  function automatic logic [11:0] crc12_six(logic [11:0] crc, logic [5:0] data);
     logic [11:0] next = crc;
-    for (int i = 3; i >= 0; i--) begin
+    for (int i = 5; i >= 0; i--) begin
       logic feedback = next[11] ^ data[i];
       next = {next[10:0], 1'b0} ^ (feedback ? CRC12_POLY : 12'h000);
     end
     return next;
   endfunction
 
+  // CRC bits that reach bit b of the CRC after one 6-bit step
+  function automatic logic [11:0] step_mask(logic [3:0] b);
+    logic [11:0] mask = '0;
+    for (int k = 0; k < 12; k++) begin
+      logic [11:0] stepped = crc12_six(12'(1) << k, 6'd0);
+      mask[k] = stepped[b];
+    end
+    return mask;
+  endfunction
+
   state_e      state;
   logic [6:0]  pixel_count;
   logic [11:0] crc;
-  logic [7:0]  crc_pending;     // low bits of the last covered symbol
-  logic [1:0]  crc_nibbles;
   logic        crc_match;
   logic        gap_seen;
   logic        bad_symbol;
@@ -65,35 +75,72 @@ module rx_packet import fyne_pkg::*; (
   end
 
   // CRC
-  // One nibble network serves the whole symbol. The first nibble goes in as
-  // the symbol arrives and the other two in the next two cycles, so the CRC
-  // is complete when the next symbol arrives.
-  logic       covered;
-  logic [3:0] crc_nibble;
+  // A symbol enters the CRC as two 6-bit steps in the two cycles after it
+  // arrives, so the CRC is complete when the next symbol arrives three cycles
+  // later. The data term of each step is registered a cycle ahead, because
+  // the update is linear, which leaves the loop one 6-bit shift and an XOR.
+  //
+  // The covered states are decoded a cycle after the state changes, which is
+  // early enough, because symbols come three cycles apart.
+  logic        covered, covering;
+  logic        step_first, stepping;
+  logic [5:0]  low_bits;
+  logic [11:0] data_term;
 
-  assign covered    = symbol_valid && locked &&
-                      (state == EXPECT_HDR0 || state == EXPECT_HDR1 || state == TAKE_PIXELS);
-  assign crc_nibble = covered ? symbol[11:8] : crc_pending[7:4];
+  always_ff @(posedge clk)
+    covering <= state == EXPECT_HDR0 || state == EXPECT_HDR1 || state == TAKE_PIXELS;
+
+  assign covered = symbol_valid && covering;
+
+  // The selected bits are kept, so the select stays ahead of the XOR network
+  // and the data term takes three LUT levels instead of four.
+  (* keep *) logic [5:0] step_bits;
+
+  assign step_bits = covered ? symbol[11:6] : low_bits;
 
   always_ff @(posedge clk) begin
-    if (covered || crc_nibbles != 2'd0)
-      crc <= crc12_nibble(crc, crc_nibble);
-    else if (state == EXPECT_SOL1)
-      crc <= '0;
-
-    if (covered)
-      crc_pending <= symbol[7:0];
-    else
-      crc_pending <= {crc_pending[3:0], 4'd0};
+    if (covered) low_bits <= symbol[5:0];
+    data_term <= crc12_six(12'h000, step_bits);
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      crc_nibbles <= '0;
-    else if (covered)
-      crc_nibbles <= 2'd2;
-    else if (crc_nibbles != 2'd0)
-      crc_nibbles <= crc_nibbles - 2'd1;
+    if (rst) begin
+      step_first <= 1'b0;
+      stepping   <= 1'b0;
+    end else begin
+      step_first <= covered;
+      stepping   <= covered || step_first;
+    end
+
+  // Each bit of the step is an XOR of up to seven CRC bits and its data
+  // term. The terms from CRC bits 11:8 and from the rest are kept as separate
+  // nets, which holds the loop to two LUT levels. Without them synthesis
+  // shares terms between bits and chains four LUTs.
+  logic [11:0] next_crc;
+
+  for (genvar b = 0; b < 12; b++) begin : g_step
+    localparam logic [11:0] MASK = step_mask(4'(b));
+
+    (* keep *) logic upper_term, lower_term;
+
+    assign upper_term = ^(crc & MASK & 12'hF00);
+    assign lower_term = ^(crc & MASK & 12'h0FF) ^ data_term[b];
+    assign next_crc[b] = upper_term ^ lower_term;
+  end
+
+  // The clear is a register one cycle behind the state and takes priority,
+  // so the register's reset input sees no logic. It never meets a step,
+  // because it ends two cycles before HDR0 arrives.
+  logic clearing;
+
+  always_ff @(posedge clk) begin
+    clearing <= state == EXPECT_SOL1;
+
+    if (clearing)
+      crc <= '0;
+    else if (stepping)
+      crc <= next_crc;
+  end
 
   // PACKET DATA
   // These registers are read only with a valid flag, so they have no reset.
@@ -128,6 +175,8 @@ module rx_packet import fyne_pkg::*; (
       pixel_valid   <= 1'b0;
       line_done     <= 1'b0;
       line_failed   <= 1'b0;
+      frame_end     <= 1'b0;
+      train_start   <= 1'b0;
     end else begin
       framing_error <= 1'b0;
       crc_error     <= 1'b0;
@@ -135,6 +184,8 @@ module rx_packet import fyne_pkg::*; (
       pixel_valid   <= 1'b0;
       line_done     <= 1'b0;
       line_failed   <= 1'b0;
+      frame_end     <= 1'b0;
+      train_start   <= 1'b0;
 
       if (drop)
         active <= 1'b0;
@@ -153,7 +204,8 @@ module rx_packet import fyne_pkg::*; (
         unique case (state)
           EXPECT_START:
             if (is_train) begin
-              gap_seen <= 1'b1;
+              gap_seen    <= 1'b1;
+              train_start <= !gap_seen;
             end else begin
               active    <= accepting && !drop;
               after_gap <= gap_seen;
@@ -184,6 +236,7 @@ module rx_packet import fyne_pkg::*; (
 
           EXPECT_EOL: begin
             line_done <= active && !drop;
+            frame_end <= crc_match && header[23];
             active    <= 1'b0;
             state     <= EXPECT_START;
           end

@@ -8,7 +8,10 @@ module rx_registers import fyne_pkg::*; (
   output logic             rsp_valid,
   output reg_rsp_t         rsp,
 
-  output logic [PAIRS-1:0][6:0] delay,
+  output logic [PAIRS-1:0][6:0] delay_setting,
+  output logic [PAIRS-1:0] delay_hold,
+  input  logic [PAIRS-1:0][6:0] delay_taps,
+  input  logic [PAIRS-1:0] eye_found,
   input  logic [PAIRS-1:0] locked,
   input  logic [PAIRS-1:0] crc_error,
   input  logic [PAIRS-1:0] framing_error,
@@ -19,13 +22,16 @@ module rx_registers import fyne_pkg::*; (
   localparam logic [19:0] ADDR_FRAMING_ERRORS = 20'h00012;
 
   // TAP SETTINGS
-  // The taps keep their value through an rx reset, because the link must come
-  // back after a lost clock without the host writing them again.
+  // A setting keeps its value through an rx reset, so a held pair comes back
+  // at its tap after a lost clock without the host writing it again.
   /* verilator lint_off PROCASSINIT */
-  logic [PAIRS-1:0][6:0] delay_setting = '0;
+  logic [PAIRS-1:0][7:0] setting = '0;    // {hold, tap}
   /* verilator lint_on PROCASSINIT */
 
-  assign delay = delay_setting;
+  for (genvar p = 0; p < PAIRS; p++) begin : g_setting
+    assign delay_hold[p]    = setting[p][7];
+    assign delay_setting[p] = setting[p][6:0];
+  end
 
   // ERROR COUNTERS
   // The events are registered, counted by groups of four pairs, summed and
@@ -85,12 +91,20 @@ module rx_registers import fyne_pkg::*; (
   // is answered four cycles after reg_valid. The request is gated with rx_rst
   // itself rather than the group reset, so a request in the first cycle after
   // rx_rst falls is still taken.
-  logic       incoming_valid, incoming_write, incoming_delay, incoming_status;
+  //
+  // The two valid flags start clear at configuration, because rx_clk may
+  // run before rx_rst is first asserted and a stray write would change a
+  // setting that no reset restores.
+  /* verilator lint_off PROCASSINIT */
+  logic       incoming_valid = 1'b0;
+  logic       request_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic       incoming_write, incoming_delay, incoming_status;
   logic [3:0] incoming_index;
-  logic [6:0] incoming_data;
-  logic       request_valid, request_write, request_delay, request_status;
+  logic [7:0] incoming_data;
+  logic       request_write, request_delay, request_status;
   logic [3:0] request_index;
-  logic [6:0] request_data;
+  logic [7:0] request_data;
 
   always_ff @(posedge clk) begin
     incoming_valid  <= reg_valid && !domain_reset;
@@ -98,7 +112,7 @@ module rx_registers import fyne_pkg::*; (
     incoming_delay  <= reg_req.addr[19:4] == '0;
     incoming_status <= reg_req.addr[19:2] == ADDR_LOCK[19:2] && reg_req.addr[1:0] != 2'd3;
     incoming_index  <= reg_req.addr[3:0];
-    incoming_data   <= reg_req.wdata[6:0];
+    incoming_data   <= {reg_req.wdata[8], reg_req.wdata[6:0]};
 
     request_valid  <= incoming_valid && !domain_reset;
     request_write  <= incoming_write;
@@ -110,19 +124,20 @@ module rx_registers import fyne_pkg::*; (
 
   // ACCESS
   logic        access_valid, access_delay, access_error;
-  logic [6:0]  delay_word;
+  logic [9:0]  delay_word;
   logic [15:0] status_word, lock_seen;
 
   always_ff @(posedge clk)
     if (request_valid && request_write && request_delay)
-      delay_setting[request_index] <= request_data;
+      setting[request_index] <= request_data;
 
   always_ff @(posedge clk) begin
     lock_seen    <= locked;
     access_valid <= request_valid;
     access_delay <= request_delay;
     access_error <= !request_delay && (request_write || !request_status);
-    delay_word   <= request_write ? 7'd0 : delay_setting[request_index];
+    delay_word   <= request_write ? 10'd0 : {eye_found[request_index], setting[request_index][7],
+                                                 1'b0, delay_taps[request_index]};
     unique case (request_index[1:0])
       ADDR_LOCK[1:0]:           status_word <= lock_seen;
       ADDR_CRC_ERRORS[1:0]:     status_word <= crc_errors;

@@ -28,6 +28,7 @@ module rx_stripe_writer import fyne_pkg::*; (
 
   state_e      state;
   logic [7:0]  column;
+  logic        last_column;      // column is the last pixel of the line
   logic [23:0] start_data;
 
   // PAIR BUFFERS
@@ -118,8 +119,8 @@ module rx_stripe_writer import fyne_pkg::*; (
   // OUTPUT QUEUE
   // Two registers sit between the writer and the FIFO. The FIFO's ready
   // signal only moves words between them and never reaches the pair buffers.
-  // The data registers ignore reader_reset, and the spare loads on every
-  // take, to keep the enables short. Only the valid bits decide.
+  // The data registers ignore reader_reset, and the spare loads whenever it
+  // is empty, to keep the enables short. Only the valid bits decide.
   logic unload;
 
   assign unload = !fifo_valid || fifo_ready;
@@ -135,7 +136,7 @@ module rx_stripe_writer import fyne_pkg::*; (
 
   always_ff @(posedge clk) begin
     if (unload) held <= spare_valid ? spare : word;
-    if (take) spare <= word;
+    if (!spare_valid) spare <= word;
   end
 
   always_comb begin
@@ -147,8 +148,13 @@ module rx_stripe_writer import fyne_pkg::*; (
   // LINE POSITION
   always_ff @(posedge clk) begin
     if (state == IDLE && start) start_data <= header;
-    if (state == WRITE_START) column <= '0;
-    else if (take) column <= column + 8'd1;
+    if (state == WRITE_START) begin
+      column      <= '0;
+      last_column <= 1'b0;
+    end else if (take) begin
+      column      <= column + 8'd1;
+      last_column <= column == 8'(STRIPE_COLS - 2);
+    end
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -163,7 +169,7 @@ module rx_stripe_writer import fyne_pkg::*; (
         WRITE_START:
           if (take) state <= WRITE_PIXELS;
         WRITE_PIXELS:
-          if (take && column == 8'(STRIPE_COLS - 1)) state <= WRITE_END;
+          if (take && last_column) state <= WRITE_END;
         WRITE_END:
           if (take) state <= IDLE;
         default:

@@ -42,12 +42,30 @@ module DELAYF #(
     end
 
   // TRANSPORT DELAY
-  // Zero taps bypass the delayed assignment, because Verilator does not
-  // schedule a computed delay of zero in the same time step.
+  // An intra-assignment delay suspends the process in Verilator, so a delay
+  // longer than the bit time would lose edges there. Under Verilator every
+  // edge is scheduled in a process of its own instead. Icarus keeps the usual
+  // transport delay, because it does not keep the task's value alive for the
+  // forked process. Zero taps bypass the delay, because a computed delay of
+  // zero is not scheduled in the same time step.
   /* verilator lint_off ZERODLY */
+`ifdef VERILATOR
+  task automatic arrive(input integer delay_ps, input reg value);
+    fork
+      begin
+        #(delay_ps) delayed = value;
+      end
+    join_none
+  endtask
+
+  always @(A)
+    if (taps == 0) delayed <= A;
+    else           arrive(taps * TAP_PS, A);
+`else
   always @(A)
     if (taps == 0) delayed <= A;
     else           delayed <= #(taps * TAP_PS) A;
+`endif
   /* verilator lint_on ZERODLY */
 
   assign Z     = delayed;

@@ -1,5 +1,5 @@
 ROOT  := $(abspath ../../..)
-BUILD := $(ROOT)/build/rx
+BUILD ?= $(ROOT)/build/rx
 
 RTL := $(ROOT)/rtl/common/fyne_pkg.sv \
        $(ROOT)/rtl/common/sync_bit.sv \
@@ -12,9 +12,9 @@ MODELS := $(addprefix $(ROOT)/sim/ecp5/,ECLKSYNCB.v ECLKBRIDGECS.v CLKDIVF.v DEL
 VERILATOR_FLAGS := --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style \
                    --x-assign unique --x-initial unique -j 0 -CFLAGS -O1
 
-.PHONY: all run clean
+.PHONY: all run check-fails clean
 
-all: run
+all: run check-fails
 
 $(BUILD)/obj/Vtb_rx: $(RTL) $(MODELS) tb_rx.sv
 	mkdir -p $(BUILD)
@@ -24,8 +24,16 @@ run: $(BUILD)/obj/Vtb_rx
 	cd $(BUILD) && ./obj/Vtb_rx +verilator+seed+7 +verilator+rand+reset+2 > tb_rx.out 2>&1; status=$$?; \
 	  cat tb_rx.out; test $$status -eq 0 && grep -q '^PASS' tb_rx.out
 
+# With every pair held at tap 0 the same stimulus must fail.
+check-fails: $(BUILD)/obj/Vtb_rx
+	cd $(BUILD) && ./obj/Vtb_rx +verilator+seed+7 +verilator+rand+reset+2 +hold_all > tb_rx_hold_all.out 2>&1; \
+	  status=$$?; tail -3 tb_rx_hold_all.out; \
+	  if [ $$status -ne 0 ] && grep -q '^\[.*FAIL tb_rx' tb_rx_hold_all.out; then \
+	    echo "PASS check-fails: the untrained link fails"; \
+	  else echo "FAIL check-fails: the untrained link was not caught"; exit 1; fi
+
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/tb_rx.out
+	rm -rf $(BUILD)/obj $(BUILD)/tb_rx.out $(BUILD)/tb_rx_hold_all.out
 
 # OUT-OF-CONTEXT TIMING
 # The core is timed without the I/O primitives, which nextpnr only places at

@@ -4,9 +4,10 @@ module tb_rx;
   import fyne_pkg::*;
 
   // SCENARIO
-  localparam int GAP_SYMBOLS   = 100;
+  localparam int LEAD_SYMBOLS  = 200;  // TRAIN before the first gap
+  localparam int GAP_SYMBOLS   = 86;
   localparam int FRAME_LINES   = 4;
-  localparam int FRAMES        = 10;
+  localparam int FRAMES        = 14;
   localparam int FRAME_SYMBOLS = GAP_SYMBOLS + FRAME_LINES * LINE_SYMBOLS;
 
   localparam int CRC_FRAME = 1, CRC_PAIR = 5, CRC_LINE = 2;
@@ -15,6 +16,15 @@ module tb_rx;
   localparam int RX_RESET_FRAME = 6, RX_RESET_LINE = 1;
   localparam int PIX_RESET_FRAME = 8, PIX_RESET_LINE = 2;
   localparam int CUT_SYMBOL = 40;   // position inside the line where a stop or reset hits
+  localparam int MOVE_UP_FRAME = 10, MOVE_DOWN_FRAME = 12;
+  localparam int CUT_FRAME = 13;    // its last line is TRAIN, and every eye moves then
+  localparam int HOLD_PAIR = 15, HOLD_STEP = 5;   // held tap, moved from the trained one
+
+  // Bit time, DELAYF tap and the limits of the tap check.
+  localparam real BIT_PS     = 1666.667;
+  localparam real TAP_PS     = 25.0;
+  localparam real JITTER_PS  = 80.0;     // every edge, uniform within +-JITTER_PS
+  localparam real CENTRE_PS  = 200.0;    // trained sampling point from the eye centre
 
   // Forwarded half period of 300 MHz and its slow +-200 ppm wander.
   localparam real HALF_PERIOD_PS = 1666.667;
@@ -22,6 +32,8 @@ module tb_rx;
   localparam real DRIFT_PERIOD_PS = 20.0e6;
 
   int errors = 0;
+  int tap_errors = 0;
+  bit hold_all, hold_pair;
 
   // CLOCKS AND RESETS
   logic sensor_clk = 1'b0;
@@ -54,7 +66,7 @@ module tb_rx;
   reset_sync u_pix_reset (.clk(pix_clk), .rst_in(power_on || soft_pix_reset), .rst_out(pix_rst));
 
   // DEVICE UNDER TEST
-  logic [15:0]      sensor_data;
+  logic [15:0]      sensor_data = '0;
   logic [7:0]       stripe_valid, stripe_ready;
   pix_word_t [7:0]  stripe_word;
   logic             reg_valid = 1'b0;
@@ -124,34 +136,61 @@ module tb_rx;
   function automatic logic [11:0] stream_symbol(int pair, longint index);
     longint offset;
     int frame;
+    index -= LEAD_SYMBOLS;
     if (index < 0) return SYM_TRAIN;
     frame  = int'(index / FRAME_SYMBOLS);
     offset = index % FRAME_SYMBOLS;
     if (frame >= FRAMES || offset < GAP_SYMBOLS) return SYM_TRAIN;
     offset -= GAP_SYMBOLS;
+    if (frame == CUT_FRAME && offset >= (FRAME_LINES - 1) * LINE_SYMBOLS) return SYM_TRAIN;
     return packet_symbol(pair, frame, int'(offset / LINE_SYMBOLS), int'(offset % LINE_SYMBOLS));
   endfunction
 
-  // Every pair lags by a whole number of bits and by a fraction of a bit.
-  // The fraction plus the DELAYF taps set below stays under half a bit. The
-  // fraction is never zero, because Verilator gives a zero continuous delay
-  // a different order against the clock edge than a real wire.
-  function automatic int skew_bits(int pair);
-    return (pair * 7) % 6;
+  // PAIR SKEW
+  // Each pair has its own delay, a few bits plus a fraction, which wanders
+  // by up to 200 ps from frame to frame. At the gap of MOVE_UP_FRAME every
+  // pair moves later by 850 to 1,450 ps, and at MOVE_DOWN_FRAME earlier by
+  // 900 to 1,425 ps, both more than half a bit. A change takes effect at the
+  // third bit of the frame's gap, inside the run of ones of TRAIN, because a
+  // shorter delay at an edge would cut the last bit of the EOL before it.
+  function automatic real skew_ps(int pair, int frame);
+    real skew = 1000.0 + BIT_PS * ((pair * 7) % 6) + (pair * 53) % 300;
+    skew += real'((pair * 131 + frame * 71 + pair * frame * 37) % 401) - 200.0;
+    if (frame >= MOVE_UP_FRAME)   skew += 850.0 + 40.0 * pair;
+    if (frame >= MOVE_DOWN_FRAME) skew -= 900.0 + 35.0 * (15 - pair);
+    if (frame > CUT_FRAME)        skew += 880.0 + 10.0 * pair;
+    return skew;
   endfunction
 
-  function automatic int skew_ps(int pair);
-    return 10 + (pair * 53) % 300;
+  // The TRAIN that replaces the last line of CUT_FRAME counts as the next
+  // frame's gap.
+  function automatic longint cut_start_bit();
+    return 12 * (LEAD_SYMBOLS + longint'(CUT_FRAME) * FRAME_SYMBOLS + GAP_SYMBOLS
+                 + (FRAME_LINES - 1) * LINE_SYMBOLS);
   endfunction
 
-  logic [15:0] serial_bit = '0;
+  function automatic int skew_frame(longint index);
+    longint symbol_index = (index - 2) / 12 - LEAD_SYMBOLS;
+    if (symbol_index < 0) return 0;
+    if (index - 2 >= cut_start_bit()) return CUT_FRAME + 1;
+    return int'(symbol_index / FRAME_SYMBOLS);
+  endfunction
 
-  for (genvar p = 0; p < 16; p++) begin : g_line
-    assign #(skew_ps(p)) sensor_data[p] = serial_bit[p];
-  end
+  // A zero delay is avoided, because Verilator orders it against the clock
+  // edge differently from a real wire.
+  function automatic real jitter_ps();
+    return (real'($urandom % 1001) / 500.0 - 1.0) * JITTER_PS;
+  endfunction
+
+  task automatic drive_later(int pair, real delay_ps, logic value);
+    fork begin
+      #(delay_ps);
+      sensor_data[pair] = value;
+    end join_none
+  endtask
 
   longint bit_index = 0;
-  longint symbol_base [16];
+  longint symbol_base = -1;
   logic [11:0] current_symbol [16];
   logic stop_done = 1'b0;
   logic rx_reset_done = 1'b0;
@@ -159,7 +198,7 @@ module tb_rx;
   real  edge_time = 0.0;
 
   function automatic longint cut_bit(int frame, int line);
-    return 12 * (longint'(frame) * FRAME_SYMBOLS + GAP_SYMBOLS + line * LINE_SYMBOLS + CUT_SYMBOL);
+    return 12 * (LEAD_SYMBOLS + longint'(frame) * FRAME_SYMBOLS + GAP_SYMBOLS + line * LINE_SYMBOLS + CUT_SYMBOL);
   endfunction
 
   task automatic wait_until(real when);
@@ -168,23 +207,19 @@ module tb_rx;
 
   initial begin : serializer
     real    half;
-    longint pair_bit, symbol_index;
-    for (int p = 0; p < 16; p++) symbol_base[p] = -1;
+    int     frame;
     forever begin
       half = HALF_PERIOD_PS * (1.0 + DRIFT_PPM * 1.0e-6 * $sin(6.2831853 * edge_time / DRIFT_PERIOD_PS));
 
-      // data changes half way between clock edges
+      // data leaves the head half way between clock edges
       wait_until(edge_time + half / 2.0);
-      for (int p = 0; p < 16; p++) begin
-        pair_bit     = bit_index - skew_bits(p);
-        symbol_index = pair_bit < 0 ? -1 : pair_bit / 12;
-        if (symbol_index != symbol_base[p]) begin
-          symbol_base[p]    = symbol_index;
-          current_symbol[p] = stream_symbol(p, symbol_index);
-        end
-        serial_bit[p] <= pair_bit < 0 ? SYM_TRAIN[11 - int'((pair_bit + 1200) % 12)]
-                                      : current_symbol[p][11 - int'(pair_bit % 12)];
+      if (bit_index / 12 != symbol_base) begin
+        symbol_base = bit_index / 12;
+        for (int p = 0; p < 16; p++) current_symbol[p] = stream_symbol(p, symbol_base);
       end
+      frame = skew_frame(bit_index);
+      for (int p = 0; p < 16; p++)
+        drive_later(p, skew_ps(p, frame) + jitter_ps(), current_symbol[p][11 - int'(bit_index % 12)]);
       edge_time += half;
       wait_until(edge_time);
       sensor_clk = ~sensor_clk;
@@ -349,6 +384,7 @@ module tb_rx;
       if (line == RX_RESET_LINE) good = 1'b0;
     end
     if (frame == PIX_RESET_FRAME && line >= PIX_RESET_LINE) return 1'b0;
+    if (frame == CUT_FRAME && line == FRAME_LINES - 1) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -379,29 +415,86 @@ module tb_rx;
   always @(posedge link_lost) lost_rise = $realtime;
   always @(negedge link_lost) lost_fall = $realtime;
 
+  // RELOCK TIME
+  // Symbols from the start of each gap until every pair is locked again
+  // with no training under way. The line check decides pass or fail, and
+  // this only reports how much of the gap the training used.
+  int relock_worst = 0;
+
+  initial begin : relock_monitor
+    longint gap_bit;
+    int     symbols;
+    for (int f = 1; f < FRAMES; f++) begin
+      gap_bit = frame_start_bit(f);
+      wait (bit_index >= gap_bit + 12);
+      wait (|u_dut.u_core.training || !(&u_dut.u_core.locked) || bit_index >= gap_bit + 12 * GAP_SYMBOLS);
+      wait ((&u_dut.u_core.locked && !(|u_dut.u_core.training)) || bit_index >= gap_bit + 12 * GAP_SYMBOLS);
+      symbols = int'((bit_index - gap_bit) / 12);
+      if (symbols > relock_worst) relock_worst = symbols;
+      $display("gap %0d: locked again after %0d symbols", f, symbols);
+    end
+  end
+
+  // TAP CHECK
+  // A trained tap must put the sampling point within CENTRE_PS of an eye
+  // centre. The clock edge is centred on the undelayed data, so a total delay
+  // that is a whole number of bits is the centre.
+  task automatic check_taps(input int frame);
+    logic [31:0] rdata;
+    logic        error;
+    real         offset;
+    for (int p = 0; p < 16; p++) begin
+      register_access(1'b0, 20'(p), '0, rdata, error);
+      offset = skew_ps(p, frame) + TAP_PS * real'(rdata[6:0]);
+      offset -= BIT_PS * $floor(offset / BIT_PS + 0.5);
+      if (p == HOLD_PAIR && hold_pair) continue;
+      if (error || rdata[8] != hold_all || (!hold_all && !rdata[9])
+          || offset > CENTRE_PS || offset < -CENTRE_PS) begin
+        $display("ERROR frame %0d pair %0d: DELAY 0x%03h, sampling %0.0f ps from the eye centre",
+                 frame, p, rdata, offset);
+        tap_errors++;
+      end else begin
+        $display("frame %0d pair %0d: tap %0d, %0.0f ps from the eye centre", frame, p, rdata[6:0], offset);
+      end
+    end
+  endtask
+
   // SEQUENCE
   function automatic longint frame_start_bit(int frame);
-    return 12 * longint'(frame) * FRAME_SYMBOLS;
+    return 12 * (LEAD_SYMBOLS + longint'(frame) * FRAME_SYMBOLS);
+  endfunction
+
+  // A bit index inside the first line of a frame, after its gap.
+  function automatic longint first_line_bit(int frame);
+    return frame_start_bit(frame) + 12 * (GAP_SYMBOLS + 20);
   endfunction
 
   initial begin : scenario
     logic [31:0] rdata, first_rdata;
     logic        error, first_error;
+    logic [6:0]  hold_tap;
+
+    hold_all  = $test$plusargs("hold_all");
+    hold_pair = 1'b0;
 
     #300000 power_on = 1'b0;
     wait (!rx_rst);
 
-    // taps are written before the first frame and kept through every reset
-    for (int p = 0; p < 16; p++) register_access(1'b1, 20'(p), 32'(p), rdata, error);
-    expect_register(20'h00003, 32'd3, "DELAY[3]");
+    // with +hold_all every pair is held at tap 0, which the checks must catch
+    if (hold_all)
+      for (int p = 0; p < 16; p++) register_access(1'b1, 20'(p), 32'h100, rdata, error);
     register_access(1'b0, 20'h00013, '0, rdata, error);
     if (!error) begin
       $display("ERROR unknown rx register answered without error");
       errors++;
     end
 
+    // trained taps of the first frame
+    wait (bit_index > first_line_bit(0));
+    check_taps(0);
+
     // after frame 3: one CRC and one framing error so far
-    wait (bit_index > frame_start_bit(STOP_FRAME) - 600);
+    wait (bit_index > frame_start_bit(STOP_FRAME) - 12 * (GAP_SYMBOLS + 20));
     expect_register(20'h00010, 32'h0000FFFF, "LOCK");
     expect_register(20'h00011, 32'd1, "CRC_ERRORS");
     expect_register(20'h00012, 32'd1, "FRAMING_ERRORS");
@@ -419,7 +512,8 @@ module tb_rx;
       errors++;
     end
 
-    // access in the first cycle after the rx reset that follows the soft reset
+    // access in the first cycle after the rx reset that follows the soft
+    // reset: the tap is back at 0 and nothing is trained yet
     wait (rx_reset_done);
     wait (rx_rst);
     @(negedge rx_rst);
@@ -428,16 +522,38 @@ module tb_rx;
     reg_req   <= '{write: 1'b0, addr: {DOM_RX, 20'h00003}, wdata: '0};
     @(posedge rx_clk);
     await_answer(first_rdata, first_error);
-    if (first_rdata != 32'd3 || first_error) begin
+    if (first_rdata != (hold_all ? 32'h100 : 32'h0) || first_error) begin
       $display("ERROR first access after rx reset: data 0x%08h error %0b", first_rdata, first_error);
       errors++;
     end
 
-    wait (bit_index > frame_start_bit(FRAMES) + 1800);
+    // every eye has moved by more than half a bit
+    wait (bit_index > first_line_bit(MOVE_UP_FRAME));
+    check_taps(MOVE_UP_FRAME);
+    wait (bit_index > first_line_bit(MOVE_DOWN_FRAME));
+    check_taps(MOVE_DOWN_FRAME);
+
+    // a held pair walks to its setting in the next gap and stays there
+    register_access(1'b0, 20'(HOLD_PAIR), '0, rdata, error);
+    hold_tap = (rdata[6:0] > 7'd100) ? rdata[6:0] - 7'(HOLD_STEP) : rdata[6:0] + 7'(HOLD_STEP);
+    register_access(1'b1, 20'(HOLD_PAIR), 32'h100 | 32'(hold_tap), rdata, error);
+    hold_pair = 1'b1;
+    wait (bit_index > first_line_bit(FRAMES - 1));
+    expect_register(20'(HOLD_PAIR), (hold_all ? 32'h100 : 32'h300) | 32'(hold_tap), "DELAY[15] held");
+    register_access(1'b1, 20'(HOLD_PAIR), hold_all ? 32'h100 : 32'h0, rdata, error);
+    hold_pair = 1'b0;
+
+    // a frame without its last line still starts a gap, in which every eye
+    // moves by more than half a bit again
+    wait (bit_index > cut_start_bit() + 12 * (GAP_SYMBOLS + 14));
+    check_taps(CUT_FRAME + 1);
+
+    wait (bit_index > frame_start_bit(FRAMES) + 12 * (GAP_SYMBOLS + 20));
     expect_register(20'h00010, 32'h0000FFFF, "LOCK");
     compare_lines();
-    if (errors == 0) $display("PASS tb_rx: %0d lines on stripe 0", delivered[0].size());
-    else $fatal(1, "FAIL tb_rx: %0d errors", errors);
+    $display("%0d line errors, %0d tap errors, longest relock %0d symbols", errors, tap_errors, relock_worst);
+    if (errors == 0 && tap_errors == 0) $display("PASS tb_rx: %0d lines on stripe 0", delivered[0].size());
+    else $fatal(1, "FAIL tb_rx: %0d errors", errors + tap_errors);
     $finish;
   end
 
