@@ -76,6 +76,8 @@ module fyne_top
   occ_token_t  tok;
   logic [15:0] lists_done_pix;
 
+  logic        pix_rec_valid, pix_rec_ready;
+  pix_record_t pix_rec_entry;
   logic                      result_valid, drift_valid, site_valid;
   logic signed [DRIFT_W-1:0] drift_x, drift_y;
   logic [HIST_COUNT_W-1:0]   hist_count;
@@ -90,9 +92,16 @@ module fyne_top
     .reg_valid(dom_reg_valid[1]), .reg_req(dom_reg_req[1]),
     .rsp_valid(dom_rsp_valid[1]), .rsp(dom_rsp[1]),
     .result_valid(result_valid), .drift_x(drift_x), .drift_y(drift_y),
-    .drift_valid(drift_valid), .hist_addr(8'd0), .hist_count(hist_count),
-    .site_valid(site_valid), .site_sum(site_sum)
+    .drift_valid(drift_valid), .hist_count(hist_count),
+    .site_valid(site_valid), .site_sum(site_sum),
+    .rec_valid(pix_rec_valid), .rec_ready(pix_rec_ready), .rec_entry(pix_rec_entry)
   );
+
+  // The results leave through the record stream. These ports serve the
+  // unit testbench only.
+  logic unused_pix_results;
+  assign unused_pix_results = ^{result_valid, drift_x, drift_y, drift_valid, hist_count,
+                                site_valid, site_sum};
 
   // OCCUPANCY CROSSING
   logic       plan_tok_valid, plan_tok_ready, plan_up_reset;
@@ -112,8 +121,8 @@ module fyne_top
   list_desc_t  desc;
   logic [31:0] word;
   logic [15:0] lists_done_plan;
-  logic        rec_valid;
-  logic [31:0] rec_word;
+  logic         list_rec_valid, list_rec_ready;
+  list_record_t list_rec_entry;
 
   plan_top u_plan (
     .clk(plan_clk), .rst(plan_rst),
@@ -123,7 +132,7 @@ module fyne_top
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .word_valid(word_valid), .word_ready(word_ready), .word(word),
     .lists_done(lists_done_plan),
-    .rec_valid(rec_valid), .rec_word(rec_word),
+    .rec_valid(list_rec_valid), .rec_ready(list_rec_ready), .rec_entry(list_rec_entry),
     .reg_valid(dom_reg_valid[2]), .reg_req(dom_reg_req[2]),
     .rsp_valid(dom_rsp_valid[2]), .rsp(dom_rsp[2])
   );
@@ -169,6 +178,10 @@ module fyne_top
   );
 
   // USB BRIDGE
+  logic        sdram_start, sdram_idle, sdram_word_valid, sdram_word_ready, sdram_word_lost;
+  logic [31:0] sdram_address, sdram_word;
+  logic [15:0] sdram_length;
+
   bridge_top u_bridge (
     .usb_clk(usb_clk), .usb_rst(usb_rst),
     .usb_data(usb_data), .usb_be(usb_be),
@@ -179,33 +192,36 @@ module fyne_top
     .dom_reg_valid(dom_reg_valid), .dom_reg_req(dom_reg_req),
     .dom_rsp_valid(dom_rsp_valid), .dom_rsp(dom_rsp),
     .tables_granted(tables_granted), .soft_reset(soft_reset),
-    .domain_in_reset(domain_in_reset), .pll_locked(pll_locked)
+    .domain_in_reset(domain_in_reset), .pll_locked(pll_locked),
+    .sdram_start(sdram_start), .sdram_address(sdram_address), .sdram_length(sdram_length),
+    .sdram_idle(sdram_idle), .sdram_word_valid(sdram_word_valid),
+    .sdram_word_ready(sdram_word_ready), .sdram_word(sdram_word),
+    .sdram_word_lost(sdram_word_lost)
   );
 
   // MEMORY
-  logic [31:0] sdram_dq_out;
-  logic        sdram_dq_oe;
+  // The testbench cuts the ring to two slots for its overwrite cases.
+`ifdef RECORD_SLOTS_2
+  localparam int SLOTS = 2;
+`else
+  localparam int SLOTS = RECORD_SLOTS;
+`endif
 
-  mem_stub u_mem (
+  mem_top #(.SLOT_COUNT(SLOTS)) u_mem (
     .clk(mem_clk), .rst(mem_rst),
     .reg_valid(dom_reg_valid[4]), .reg_req(dom_reg_req[4]),
     .rsp_valid(dom_rsp_valid[4]), .rsp(dom_rsp[4]),
-    .sdram_a(sdram_a), .sdram_ba(sdram_ba),
+    .pix_clk(pix_clk), .pix_rst(pix_rst),
+    .pix_valid(pix_rec_valid), .pix_ready(pix_rec_ready), .pix_entry(pix_rec_entry),
+    .plan_clk(plan_clk), .plan_rst(plan_rst),
+    .list_valid(list_rec_valid), .list_ready(list_rec_ready), .list_entry(list_rec_entry),
+    .usb_clk(usb_clk), .usb_rst(usb_rst),
+    .host_start(sdram_start), .host_address(sdram_address), .host_length(sdram_length),
+    .host_idle(sdram_idle), .host_word_valid(sdram_word_valid),
+    .host_word_ready(sdram_word_ready), .host_word(sdram_word),
+    .host_word_lost(sdram_word_lost),
+    .sdram_clk(sdram_clk), .sdram_a(sdram_a), .sdram_ba(sdram_ba),
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
-    .sdram_dq_out(sdram_dq_out), .sdram_dq_oe(sdram_dq_oe), .sdram_dq_in(sdram_dq)
+    .sdram_dq(sdram_dq)
   );
-
-  assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 'z;
-
-  // RECORD SOURCES
-  // The record writer in the mem domain takes these once the SDRAM
-  // controller replaces the stub.
-  logic unused_record;
-  assign unused_record = ^{result_valid, drift_x, drift_y, drift_valid, hist_count,
-                           site_valid, site_sum, rec_valid, rec_word};
-
-  // SDRAM CLOCK
-  // The forwarded clock is inverted, so the devices sample commands and data
-  // in the middle of the cycle in which they are driven.
-  ODDRX1F u_sdram_clk (.SCLK(mem_clk), .RST(1'b0), .D0(1'b0), .D1(1'b1), .Q(sdram_clk));
 endmodule

@@ -376,7 +376,8 @@ def planted_selftest(out, cases):
     table = folder / "table.csv"
     table.write_text(
         "id,file,line,operator,occurrence,fault,status,note\n"
-        "1,rtl/top/mem_stub.sv,if (rst) rsp_valid <= 1'b0;,negate_if,0,rst -> !(rst),,\n"
+        "1,rtl/mem/record_writer.sv,if (staging_bytes > reg_peak[12:0]) reg_peak <= 32'(staging_bytes);,"
+        "flip_relation,0,> -> <=,,\n"
         "2,rtl/top/fyne_top.sv,no such line,negate_if,0,x,,\n")
     code, text = run([sys.executable, "scripts/plant_bugs.py", "run", "--table", str(table),
                       "--work", str(folder / "work"), "--cases", str(cases),
