@@ -254,7 +254,7 @@ def run(command, cwd, log, timeout):
 def checks_for(kind, cases, tb_cases):
     make = ["make", "--no-print-directory"]
     if kind == "rtl":
-        return ([make + ["tb-build"]],
+        return ([make + ["tb-build", f"TB_CASES={' '.join(tb_cases)}"]],
                 [make + ["lint"],
                  make + ["tb", f"CASE_DIR={cases}", f"TB_CASES={' '.join(tb_cases)}"]])
     if kind == "constraints":
@@ -374,7 +374,7 @@ def main():
     running.add_argument("--cases", type=Path, required=True)
     running.add_argument("--tb-cases", nargs="+", default=["ci_basic"])
     running.add_argument("--baseline", type=Path)
-    running.add_argument("--jobs", type=int, default=3)
+    running.add_argument("--jobs", type=int, default=4)
     running.add_argument("--timeout", type=int, default=1200)
     running.add_argument("--keep", action="store_true")
     args = parser.parse_args()

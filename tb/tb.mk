@@ -114,7 +114,7 @@ planted-draw:
 # its exit code in NAME.rc, so one failure never stops the others. A phony
 # target without a recipe exits 0, so it is turned into a failure here. The
 # ordering lines below serialize only the checks that feed each other.
-CI_TIMEOUT ?= 1500
+CI_TIMEOUT ?= 2700
 
 CI_FLAGS_planted := PLANTED_FLAGS="--baseline $(CI_DIR)"
 

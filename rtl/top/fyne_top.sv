@@ -54,8 +54,22 @@ module fyne_top
   reg_req_t [4:0] dom_reg_req;
   reg_rsp_t [4:0] dom_rsp;
 
+  // MEM RESET COPY
+  // The mem reset arrives from the clock unit across the die. Two registers
+  // on its way let the placer put the one that drives the whole mem domain
+  // beside it. The assert stays asynchronous, and the register bus sees the
+  // same copy, so it never reaches a mem port that is still in reset.
+  logic [1:0] mem_rst_stage;
+  logic       mem_rst_local;
+
+  always_ff @(posedge mem_clk or posedge mem_rst)
+    if (mem_rst) mem_rst_stage <= 2'b11;
+    else mem_rst_stage <= {mem_rst_stage[0], 1'b0};
+
+  assign mem_rst_local = mem_rst_stage[1];
+
   assign dom_clk = {mem_clk, tx_clk, plan_clk, pix_clk, rx_clk};
-  assign dom_rst = {mem_rst, tx_rst, plan_rst, pix_rst, rx_rst};
+  assign dom_rst = {mem_rst_local, tx_rst, plan_rst, pix_rst, rx_rst};
 
   // SENSOR LINK
   logic [7:0] stripe_valid, stripe_ready;
@@ -208,7 +222,7 @@ module fyne_top
 `endif
 
   mem_top #(.SLOT_COUNT(SLOTS)) u_mem (
-    .clk(mem_clk), .rst(mem_rst),
+    .clk(mem_clk), .rst(mem_rst_local),
     .reg_valid(dom_reg_valid[4]), .reg_req(dom_reg_req[4]),
     .rsp_valid(dom_rsp_valid[4]), .rsp(dom_rsp[4]),
     .pix_clk(pix_clk), .pix_rst(pix_rst),

@@ -4,6 +4,7 @@ import os
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
@@ -14,7 +15,7 @@ results = []
 
 def record(name, ok, detail):
     results.append(ok)
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
 
 
 def run(command, env=None, cwd=ROOT):
@@ -409,9 +410,11 @@ def main():
         "crossings": lambda: crossings_selftest(args.out),
         "planted": lambda: planted_selftest(args.out, args.cases),
     }
-    for name, step in steps.items():
-        if not args.only or name in args.only:
-            step()
+    # The groups share no file, so they run side by side.
+    chosen = [step for name, step in steps.items() if not args.only or name in args.only]
+    with ThreadPoolExecutor(max_workers=len(chosen)) as pool:
+        for future in [pool.submit(step) for step in chosen]:
+            future.result()
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
