@@ -338,15 +338,23 @@ def run_all(args):
 
     live = caught = constraint_live = 0
     failed = False
+    # A row listed as missed stays in the run. Its miss is reported and does
+    # not fail the check, but a catch does, so the listing is kept true.
     for row, verdict, detail in results:
-        ok = verdict == "caught"
-        print(f"{'PASS' if ok else 'FAIL'} bug {row['id']} {row['file']} {row['operator']}"
-              f" ({row['fault']}): {verdict}, {detail}")
+        listed = row["status"] == "missed"
+        ok = verdict == "caught" and not listed
+        label = "PASS" if ok else "MISS" if listed and verdict == "missed" else "FAIL"
+        note = f" (listed miss: {row['note']})" if listed else ""
+        print(f"{label} bug {row['id']} {row['file']} {row['operator']}"
+              f" ({row['fault']}): {verdict}, {detail}{note}")
+        if listed and verdict == "caught":
+            print(f"FAIL bug {row['id']} is listed as missed but was caught, update the table")
+            failed = True
         if verdict in ("caught", "missed"):
-            live += 1
-            constraint_live += kind_of(row["file"]) != "rtl"
+            live += not listed
+            constraint_live += kind_of(row["file"]) != "rtl" and not listed
         caught += ok
-        failed |= verdict == "missed"
+        failed |= verdict == "missed" and not listed
     for row in rows:
         if row["status"] == "equivalent":
             print(f"NOTE bug {row['id']} is listed as equivalent: {row['note']}")
@@ -355,8 +363,9 @@ def run_all(args):
         print(f"FAIL {live} live bugs, {constraint_live} in constraints or flow;"
               f" at least {MIN_LIVE} and 1 are needed, draw more")
         failed = True
-    print(f"{caught} passed, {len(results) - caught} failed")
-    return 1 if failed or caught < len(results) else 0
+    listed_misses = sum(row["status"] == "missed" for row, verdict, _ in results if verdict == "missed")
+    print(f"{caught} passed, {len(results) - caught - listed_misses} failed, {listed_misses} listed misses")
+    return 1 if failed or caught + listed_misses < len(results) else 0
 
 
 def main():

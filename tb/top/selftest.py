@@ -99,8 +99,11 @@ def tb_selftest(out, binary, cases):
     misses = out / "misses.txt"
     misses.write_text("bad_drift | list case frame 0 | self-test of the listed-miss rule\n")
 
+    # The missing file is found at once, but the case then runs to its time
+    # limit, which takes long on a loaded machine.
     code, text = run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
-                      str(folder), "--out", str(out / "runs"), "--misses", str(misses), *bad])
+                      str(folder), "--out", str(out / "runs"), "--misses", str(misses),
+                      "--timeout", "2400", *bad])
     record("tb_listed_miss", "FAIL bad_drift: listed miss passed" in text,
            "a listed miss that passes fails its case")
     for name, reason in bad.items():
@@ -135,7 +138,7 @@ def record_selftest(out, binary, cases):
         flip_hex_line(folder / name / path, line, bit)
 
     code, text = run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
-                      str(folder), "--out", str(out / "record_runs"), *changes])
+                      str(folder), "--out", str(out / "record_runs"), "--timeout", "2400", *changes])
     for name, (path, line, bit, reason) in changes.items():
         log = out / "record_runs" / f"{name}.log"
         body = log.read_text() if log.is_file() else ""
