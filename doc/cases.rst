@@ -164,18 +164,18 @@ have an OVERRUN list. Every other list must equal the model's.
 generator refuses it when their moves fit the queue. The descriptor FIFO
 holds 32 lists, which no stall here comes near.
 
-=====================  =========================================================
-Case                   Stalls
-=====================  =========================================================
-``ci_stall_periods``   0.5, 1.5 and 3 frame periods on 8-row frames of 174 us,
-                       about 450 words a list, so no overrun is possible and
-                       every list must equal the model's
-``full_stall_periods`` 0.5 and 1.5 periods on full frames (2,203 us, about
-                       6,800 moves a list), overrun allowed
-``full_stall_overrun`` 3 periods from line 5 of frame 1, overrun required.
-                       Lists 0, 1 and 2 hold about 20,400 moves, so the queue
-                       fills during list 2, and frame 5 must equal the model
-=====================  =========================================================
+======================  =========================================================
+Case                    Stalls
+======================  =========================================================
+``ci_stall_periods``    0.5, 1.5 and 3 frame periods on 8-row frames of 174 us,
+                        about 450 words a list, so no overrun is possible and
+                        every list must equal the model's
+``full_stall_periods``  0.5 and 1.5 periods on full frames (2,203 us, about
+                        6,800 moves a list), overrun allowed
+``full_stall_overrun``  3 periods from line 5 of frame 1, overrun required.
+                        Lists 0, 1 and 2 hold about 20,400 moves, so the queue
+                        fills during list 2, and frame 5 must equal the model
+======================  =========================================================
 
 Reset on the wires
 ------------------
@@ -286,62 +286,63 @@ Directed cases
 
 Each case is named after the design-review finding it covers.
 
-============================  =================================================
-Case                          Sequence and checks
-============================  =================================================
-``ci_record_r2_reopen``       R2, two-slot ring, 400 us gaps. 10 us before
-                              frame 2 the host reads slot 0's header (frame 0,
-                              sequence 1). After frame 2's first crop line it
-                              reads that crop line, the occupancy and the
-                              header, which must be frame 2's open header with
-                              sequence 3. The host must reject, and the crop
-                              line must already be frame 2's. Frame 2 is then
-                              accepted from slot 0 and compared
-``ci_record_r2_reset``        R2, two-slot ring. Once frames 0 and 1 are
-                              accepted, the host reads slot 0's header and
-                              summary, resets pix and mem together and waits
-                              for both, all before frame 2. Frame 2 is
-                              numbered 0 and must reopen slot 0 with sequence
-                              3, so the next header read rejects. Frame 2 is
-                              then accepted and compared
-``ci_record_r4_longest_read`` R4, two 800-line frames. From frame 1's first
-                              crop line the host reads 65,535 words at a time,
-                              back to back, until the frame has ended. Frame
-                              1's crops must be complete, and
-                              ``STAGING_PEAK`` is printed and must lie within
-                              the 4,608-byte staging. The frames are long so
-                              that the ``FRAME_STATUS`` polls of both frames
-                              still find their frame after a read
-``ci_record_r5_skew``         R5. Pair skews spread over 0 to 600 ps, a
-                              30 us stall, and host reads queued sixteen at a
-                              time, 64 words each, through every frame. Crops
-                              must equal the model
-``ci_record_r9_usb_reset``    R9. After frame 0 is accepted the host reads
-                              16,384 words of it, and the usb domain is reset
-                              after 1,000 have arrived. No word may arrive
-                              after the reset, and the next ``ID`` read and
-                              SDRAM read are answered correctly
-``ci_record_c4_mem_reset``    C4, 400-line frames. At frame 1 line 200 the host
-                              reads 16,384 words of slot 0 with an ``ID`` read
-                              queued behind, and the mem domain is reset after
-                              1,000 words. The response has all 16,384 words,
-                              zeros from the completed count on, error bit 4
-                              and a count of at least 1,000. The ``ID`` read
-                              behind it is answered without a flag. Frame 1's
-                              record stays open and frames 2 and 3 are
-                              recorded
-``ci_record_mem_reset``       mem reset alone at frame 1 line 40 with the
-                              host reads of ``ci_record_r5_skew`` going on. The reset event's loop of
-                              4-word SDRAM reads gives the first access after
-                              the reset (``reset_first_access``). Frame 1 is
-                              abandoned and frames 2 and 3 are recorded
-``full_record_stream``        R3, four full frames back to back, 60x60 target,
-                              fill 0.5. Besides the readback, the host reads
-                              the crops of the newest accepted record without
-                              pause. It fails below 125 MB/s from the first
-                              line of frame 0 to the end of the last frame,
-                              or on any crop difference
-============================  =================================================
+==============================  =================================================
+Case                            Sequence and checks
+==============================  =================================================
+``ci_record_r2_reopen``         R2, two-slot ring, 400 us gaps. 10 us before
+                                frame 2 the host reads slot 0's header (frame 0,
+                                sequence 1). After frame 2's first crop line it
+                                reads that crop line, the occupancy and the
+                                header, which must be frame 2's open header with
+                                sequence 3. The host must reject, and the crop
+                                line must already be frame 2's. Frame 2 is then
+                                accepted from slot 0 and compared
+``ci_record_r2_reset``          R2, two-slot ring. Once frames 0 and 1 are
+                                accepted, the host reads slot 0's header and
+                                summary, resets pix and mem together and waits
+                                for both, all before frame 2. Frame 2 is
+                                numbered 0 and must reopen slot 0 with sequence
+                                3, so the next header read rejects. Frame 2 is
+                                then accepted and compared
+``ci_record_r4_longest_read``   R4, two 800-line frames. From frame 1's first
+                                crop line the host reads 65,535 words at a time,
+                                back to back, until the frame has ended. Frame
+                                1's crops must be complete, and
+                                ``STAGING_PEAK`` is printed and must lie within
+                                the 4,608-byte staging. The frames are long so
+                                that the ``FRAME_STATUS`` polls of both frames
+                                still find their frame after a read
+``ci_record_r5_skew``           R5. Pair skews spread over 0 to 600 ps, a
+                                30 us stall, and host reads queued sixteen at a
+                                time, 64 words each, through every frame. Crops
+                                must equal the model
+``ci_record_r9_usb_reset``      R9. After frame 0 is accepted the host reads
+                                16,384 words of it, and the usb domain is reset
+                                after 1,000 have arrived. No word may arrive
+                                after the reset, and the next ``ID`` read and
+                                SDRAM read are answered correctly
+``ci_record_c4_mem_reset``      C4, 400-line frames. At frame 1 line 200 the host
+                                reads 16,384 words of slot 0 with an ``ID`` read
+                                queued behind, and the mem domain is reset after
+                                1,000 words. The response has all 16,384 words,
+                                zeros from the completed count on, error bit 4
+                                and a count of at least 1,000. The ``ID`` read
+                                behind it is answered without a flag. Frame 1's
+                                record stays open and frames 2 and 3 are
+                                recorded
+``ci_record_mem_reset``         mem reset alone at frame 1 line 40 with the
+                                host reads of ``ci_record_r5_skew`` going on.
+                                The reset event's loop of
+                                4-word SDRAM reads gives the first access after
+                                the reset (``reset_first_access``). Frame 1 is
+                                abandoned and frames 2 and 3 are recorded
+``full_record_stream``          R3, four full frames back to back, 60x60 target,
+                                fill 0.5. Besides the readback, the host reads
+                                the crops of the newest accepted record without
+                                pause. It fails below 125 MB/s from the first
+                                line of frame 0 to the end of the last frame,
+                                or on any crop difference
+==============================  =================================================
 
 A SOFT_RESET write is decoded only after the response of the command ahead
 of it, so the host cannot reset a domain while an SDRAM read is being

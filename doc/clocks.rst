@@ -99,6 +99,11 @@ inversions folded into the table. In the first full run, synthesis had built
 the rx request from a LUT that it shared with pixel lane logic, and a request
 that depends on unrelated switching inputs can glitch the reset.
 
+The mem reset then passes two more registers in ``fyne_top``, set at once by
+the reset and released one after the other, and that copy is what the mem
+domain and its register crossing see. Run D had ended the mem clock on the
+single register that drove the whole mem domain across the die.
+
 ======  ============================================  ===========  =======
 Domain  Sources                                       Hold cycles  Hold
 ======  ============================================  ===========  =======
@@ -351,48 +356,59 @@ fail.
 Results
 ~~~~~~~
 
-We ran the extraction on two routed images recorded in
-``runs/pnr_four_seeds.rst``: seed 1 of the receiver-in-the-tree run and seed 3
-of the four-seed run. Both predate the mem domain, so the nine mem rows are
-stale in both and the check fails on them alone. Delays are in ns.
+Run E of the whole image (``runs/pnr_record_path.rst``, commit e1bb02a with
+the crossing list of commit 3f2a36b) gives these routed figures on seeds 2
+and 3, in ns. Every one of the 2,699 crossing paths of each seed matched a
+row, and none broke its bound.
 
-============================  ======  ======  ======  ======
-Crossing                      Seed 1  Seed 3  Skew 1  Skew 3
-                              worst   worst
-============================  ======  ======  ======  ======
-``power_on_request``          3.04    3.56    -       -
-``soft_reset_request``        2.20    2.46    -       -
-``pll_unlock_request``        8.66    9.21    -       -
-``tx_start_request``          2.44    2.06    -       -
-``link_lost_request``         3.37    7.02    -       -
-``tx_clock_start``            1.52    1.28    -       -
-``pll_c_lock_osc``            3.33    2.28    -       -
-``pll_lock_status``           6.83    7.58    -       -
-``reset_levels``              3.36    5.08    -       -
-``stripe_write_pointer``      1.26    1.31    0.36    0.54
-``stripe_read_pointer``       1.37    1.34    0.40    0.43
-``stripe_storage``            12.31   12.12   -       -
-``occupancy_write_pointer``   1.31    1.32    0.40    0.38
-``occupancy_read_pointer``    1.12    1.58    0.21    0.81
-``occupancy_storage``         2.63    10.01   -       -
-``lists_done``                1.54    1.53    0.63    0.76
-``descriptor_write_pointer``  1.36    0.94    0.59    0.17
-``descriptor_read_pointer``   1.13    1.11    0.22    0.20
-``descriptor_storage``        3.79    2.31    -       -
-``queue_commit``              1.39    1.12    0.47    0.21
-``queue_read``                1.32    1.78    0.41    0.84
-``queue_flushing``            1.13    0.91    -       -
-``queue_tx_held``             0.91    1.02    -       -
-``rx_activity``               1.11    0.91    -       -
-``tables_granted``            0.91    1.53    -       -
-``register_request_level``    1.13    1.18    -       -
-``register_request``          1.63    1.66    -       -
-``register_answer_level``     1.02    1.63    -       -
-``register_answer``           5.05    4.73    -       -
-============================  ======  ======  ======  ======
+==============================  ======  ======  ======  ======  ======
+Crossing                        Paths   Seed 2  Seed 3  Skew 2  Skew 3
+                                        worst   worst
+==============================  ======  ======  ======  ======  ======
+``power_on_request``            21      3.48    2.80    -       -
+``soft_reset_request``          15      2.27    2.67    -       -
+``pll_unlock_request``          12      8.93    9.53    -       -
+``tx_start_request``            3       2.33    2.14    -       -
+``link_lost_request``           3       3.50    3.19    -       -
+``tx_clock_start``              2       1.90    1.73    -       -
+``pll_c_lock_osc``              1       1.77    1.93    -       -
+``pll_lock_status``             3       7.41    7.15    -       -
+``reset_levels``                36      3.23    3.85    -       -
+``stripe_write_pointer``        48      1.60    1.77    0.54    0.87
+``stripe_read_pointer``         48      1.42    1.35    0.61    0.57
+``stripe_storage``              832     4.04    3.87    -       -
+``occupancy_write_pointer``     6       1.34    1.18    0.35    0.26
+``occupancy_read_pointer``      6       1.13    1.32    0.20    0.54
+``occupancy_storage``           328     5.20    6.06    -       -
+``lists_done``                  16      1.63    1.31    0.72    0.40
+``descriptor_write_pointer``    6       1.41    1.46    0.47    0.44
+``descriptor_read_pointer``     6       1.25    1.36    0.34    0.58
+``descriptor_storage``          180     3.82    3.75    -       -
+``queue_commit``                15      1.17    1.19    0.25    0.41
+``queue_read``                  15      1.29    1.13    0.38    0.21
+``queue_flushing``              1       1.19    0.96    -       -
+``queue_tx_held``               1       0.92    0.97    -       -
+``rx_activity``                 1       1.80    1.13    -       -
+``tables_granted``              1       1.46    1.58    -       -
+``register_request_level``      5       1.80    1.43    -       -
+``register_request``            200     1.84    1.87    -       -
+``register_answer_level``       5       1.32    1.32    -       -
+``register_answer``             785     6.00    4.40    -       -
+``staging_write_pointer``       10      1.13    1.32    0.35    0.54
+``staging_read_pointer``        10      1.16    1.02    0.25    0.25
+``list_write_pointer``          10      1.13    1.17    0.20    0.39
+``list_read_pointer``           10      1.23    1.37    0.45    0.45
+``host_write_pointer``          8       1.40    1.20    0.49    0.43
+``host_read_pointer``           8       1.15    1.21    0.37    0.35
+``host_command_level``          1       0.92    1.10    -       -
+``host_command``                40      1.89    1.90    -       -
+``host_answer_level``           1       1.13    0.91    -       -
+==============================  ======  ======  ======  ======  ======
 
-Every routed crossing path matched a row, and none broke its bound. The
-largest skew, 0.84 ns, is an eighth of the tightest skew bound (6.67 ns).
+The check was first used on two images that predate the mem domain, seed 1
+of the receiver-in-the-tree run and seed 3 of the four-seed run
+(``runs/pnr_four_seeds.rst``). There every routed crossing path matched a row
+and none broke its bound, but the nine mem rows were stale. The largest skew, 0.84 ns, is an eighth of the tightest skew bound (6.67 ns).
 Seed 3 has the 7.02 ns pix to rx path that the old pair bound of 6.67 ns
 would have failed. It is ``link_lost`` into the rx reset request, a level.
 

@@ -115,7 +115,8 @@ Word    Bits    Field
 
 A register write or read of length ``n`` accesses ``n`` consecutive word
 addresses. An SDRAM read returns ``length`` 32-bit words from consecutive
-addresses.
+addresses. Its byte address uses bits 25:2, so bits 1:0 and 31:26 are ignored
+and a read that passes the end of the 64 MiB wraps to address 0.
 
 Responses
 ~~~~~~~~~
@@ -153,6 +154,62 @@ whose reset ended less than four usb cycles before an access can still answer
 it with bit 1, because the usb side sees the release through a synchronizer.
 The host reads ``DOMAIN_STATUS`` or retries such an access.
 
+Outcomes
+~~~~~~~~
+
+The bridge carries out one command at a time, in command order, and one
+register access at a time within a command. Two accesses to one address
+therefore take effect in command order, and the order of the domains'
+register writes is the order of the commands. Every access ends in exactly
+one of these outcomes:
+
+==========================================  ====================================
+Access and answer                           Effect
+==========================================  ====================================
+write, no flag                              done before the answer
+write, bit 0 (tables not granted)           none
+write, bit 1, domain in reset at the start  none
+write, bit 1, domain entered reset during   undefined, and then cleared by the
+the access                                  reset unless it was a table write
+write, bit 2 (no answer in 1,024 cycles)    may still take effect later when
+                                            the domain answers. The host reads
+                                            the register back to find out.
+write, bit 3 (read-only or unknown)         none
+read, any flag                              data word 0, no effect
+SDRAM read, no flag                         ``length`` words as stored when
+                                            each was read
+SDRAM read, bit 4                           the words after a mem reset are 0
+                                            and not counted as completed
+==========================================  ====================================
+
+No register read has a side effect. A later access to a domain whose last
+access timed out waits, within its own 1,024 cycles, until the late answer
+has arrived or the domain has been reset, and the late answer is dropped. An
+access to a domain that still holds an access from before a usb reset is
+carried out normally once that access has ended.
+
+Where the host meets the record writer:
+
+* An SDRAM read of a slot that is being written returns each word as it was
+  when read, so a record read across its own rewrite mixes two frames. The
+  header protocol of ``record.rst`` (section Host acceptance) detects this,
+  and the host must follow it.
+* Crop writes go before host reads, and host reads are cut into bursts of at
+  most 64 words, so a host read never loses a crop.
+* A usb reset during a response abandons the response. The bridge takes its
+  next command only after the mem side has dropped the rest of that read.
+* A ``SOFT_RESET`` write that resets the usb domain may lose its own response.
+* A ``SOFT_RESET`` write is carried out after the response of the command
+  before it, so it cannot cut an SDRAM read that is under way.
+
+Where the host meets the frame flow:
+
+* Table writes are accepted only while the tables are granted. A grant waits
+  until every frame that started has closed, and a frame that starts while
+  the tables are open is sent as TABLES_OPEN (``spec.rst``).
+* Table registers are latched at frame start, so a write takes effect from
+  the next frame start on.
+
 Register map
 ------------
 
@@ -180,11 +237,21 @@ rx domain
 ==========  ==============  ====  =========================================
 Address     Name            Type  Content
 ==========  ==============  ====  =========================================
-0x100000+p  DELAY           RW    pair ``p`` DELAYF taps, 0 to 127
+0x100000+p  DELAY           RW    pair ``p``: write [6:0] tap, [8] hold;
+                                  read [6:0] tap now, [8] hold, [9] the
+                                  last training found an edge
 0x100010    LOCK            RO    bit ``p``: pair ``p`` word-locked
 0x100011    CRC_ERRORS      RO    lines with a CRC error, saturating 16 bit
 0x100012    FRAMING_ERRORS  RO    framing errors, saturating 16 bit
 ==========  ==============  ====  =========================================
+
+Each pair trains its own DELAYF tap in every frame gap from the TRAIN pattern
+and sets it at the centre of the eye it finds (``rx.rst``). A pair with hold
+set does not train, and its tap is walked to the written value. Hold is clear
+after configuration, and the tap and hold are kept through an rx reset. A tap
+moves only in the first 240 rx cycles of a gap or while its pair is not
+word-locked, never while a frame's packets arrive. ``LOCK`` reads 0 for a pair
+while it trains, and no framing error is counted for that.
 
 pix domain
 ~~~~~~~~~~
@@ -203,6 +270,9 @@ Address                Name          Type   Content
 0x200012               FRAME_STATUS  RO     [3:0] status, [4] drift valid,
                                             [31:16] frame, last frame
 0x200013               LINK_STATUS   RO     [0] sensor clock lost
+0x200014               CROP_DROPS    RO     crops recorded as zeros because
+                                            a lane's crop buffer was full,
+                                            saturating 16 bit
 0x210000+256k+16v+u    KERNEL        table  18-bit entry of class ``k``
 0x220000+128i+j        CLASS         table  class of site ``(i, j)``
 0x230000+128i+j        THRESHOLD     table  27-bit signed threshold
@@ -246,8 +316,8 @@ mem domain
 
 The mem registers (``RECORD_SLOT``, ``RECORD_SEQUENCE``, ``RECORDS_CLOSED``
 and ``STAGING_PEAK`` at 0x500000 to 0x500003) are given with the record in
-``record.rst``. Until the SDRAM unit is built, the mem domain answers every
-access with bit 3.
+``record.rst``, section Registers. Every other mem address and every mem write
+is answered with bit 3.
 
 Record
 ------

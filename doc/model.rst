@@ -190,7 +190,11 @@ cases, and the generator refuses a definition that would need them:
   (600 us after the frame start), so that the previous list has gone out
   before the queue is flushed.
 * OVERRUN is not predicted. A case with stalls is refused when the lists of
-  all its frames together exceed the 16,384-word queue.
+  all its frames together exceed the 16,384-word queue, unless its stall
+  event allows an overrun. The generator then writes the frames whose list
+  may be sent as OVERRUN, and the testbench accepts either list for them.
+* A tx reset that fires on the wires loses the list being sent and aborts the
+  next frame, and the generator keeps other events away from both frames.
 * Every ``stop_clock`` is taken to be long enough to be seen as a lost clock.
 
 Record
@@ -198,9 +202,21 @@ Record
 
 ``record_bytes(occ, hist, words, crop_data, header, summary)`` returns one
 640 KiB slot. The occupancy, histogram, move and crop areas follow the Record
-section of the interface note, with 32-bit values little-endian. The header
-and summary are passed in as bytes and placed unchanged, because their words
-are defined in the record note.
+section of the interface note, with 32-bit values little-endian.
+``header(frame, slot, sequence, mark)`` and ``summary(...)`` give the header
+and summary words of the record note, and ``target_word`` gives summary word
+4.
+
+``ring_positions`` gives each frame its slot and sequence. Every frame that
+starts while the mem domain is out of reset takes the next slot and the next
+sequence from slot 0 and sequence 1, and a mem reset leaves the abandoned
+record open without changing that order, because the writer resumes after
+the newest header. The model assumes that the record before a mem reset has
+already closed. For every recorded frame the generator writes the expected
+header, summary and areas beside the other expected files. Summary fields
+that depend on when a frame was cut (drift and window settings of ABORTED
+frames, drift of POISONED frames, the target word of a frame that started
+with the tables open) are given with a mask.
 
 Commands
 --------

@@ -552,3 +552,34 @@ Not covered yet: a flush with words in the tx skid buffer, a simulation of
 the synthesized netlist, the descriptor FIFO filled to 32 lists, a plan
 reset in the middle of a record list, and the routed delays of the two
 crossings, which nextpnr does not time between unrelated clocks.
+
+Holes against the atom count
+----------------------------
+
+No plan can leave fewer holes than ``max(0, H x W - atoms)``, the bound that
+the atom count sets. The row phase gives a target column at most one atom per
+row, so the planner is not guaranteed to reach it, but it does on every
+full-size case. The figures come from the reference model on the case
+definitions of commit 2fddacd (``make cases``), which the top-level testbench
+matches word for word.
+
+=======================  =====  ======  =====  =====  =====
+Case, frame              Atoms  Target  Bound  Holes  Moves
+=======================  =====  ======  =====  =====  =====
+full_fill50, 0           4,981  3,600   0      0      6,814
+full_fill50, 1           5,000  3,600   0      0      6,836
+full_origin_max, 0       5,016  3,600   0      0      7,062
+full_origin_max, 1       4,982  3,600   0      0      7,050
+full_rows_empty_full, 0  4,496  3,600   0      0      6,537
+full_single_site, 0      4,967  1       0      0      2
+full_starvation, 0       7,000  3,600   0      0      4,800
+full_stop_clock, 2       5,002  3,600   0      0      6,848
+full_thirty_per_row, 0   3,000  3,600   600    600    5,304
+full_thirty_per_row, 1   3,000  3,600   600    600    5,304
+full_thirty_per_row, 2   3,000  3,600   600    600    5,297
+full_too_few, 0          3,018  3,600   582    582    5,355
+=======================  =====  ======  =====  =====  =====
+
+Frames 0 and 1 of ``full_stop_clock`` are ABORTED and carry no moves. With 30
+atoms in every row the 3,000 atoms cannot fill 3,600 target sites, so the 600
+holes of ``full_thirty_per_row`` are the least possible.

@@ -153,8 +153,11 @@ has issued up to its crop mark. The writer then pushes summary words 0, 2, 4
 and 7 and last the closed mark into the record queue, so queue order puts them
 after every list and pix word of the record. Word 0 holds the trailer status,
 and ABORTED (3) when the list did not end with trailer 1. Word 2 is zero in
-that case. Word 4 is the ``LR_TARGET`` word, or zero when none came. Summary
-words 1, 3, 5 and 6 are whatever the pix side wrote with ``PR_WORD``.
+that case. Word 4 is the ``LR_TARGET`` word, or zero when none came. It
+holds the target registers as the planner latched them at the frame start,
+so for a frame that started with the tables open it can show a target that
+was being rewritten. Summary words 1, 3, 5 and 6 are whatever the pix side
+wrote with ``PR_WORD``.
 
 The crops of ``N + 1`` start while the moves and closed header of ``N`` are
 still pending, so up to two records are in flight, and with at least two slots

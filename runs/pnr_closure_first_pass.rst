@@ -105,7 +105,7 @@ the crossings of the five domains (8.7 and 9.6 ns of routing), so the master
 needs a register per crossing. tx and rx moved within the spread between
 seeds, with the causes given above.
 
-``placement.png`` shows seed 1 of run B, with the tiles coloured by the unit
+The placement picture of this record showed seed 1 of run B, with the tiles coloured by the unit
 that has the most cells there: rx orange, pix blue, the occupancy FIFO
 purple, plan green, tx red, bridge brown, clocks and resets yellow and
 top-level glue light grey. The receiver holds the left edge, the lanes fill

@@ -76,7 +76,7 @@ so it stays counted as a failure.
 Placement
 ---------
 
-``placement.png`` now shows seed 1 of the later run B
+The placement picture later showed seed 1 of run B
 (``pnr_closure_first_pass.rst``), drawn the same way as the picture of this
 run: the tiles coloured by the unit with
 the most cells in each tile, darker where more cells are placed. The colours,
