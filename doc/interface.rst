@@ -199,8 +199,14 @@ Where the host meets the record writer:
 * A usb reset during a response abandons the response. The bridge takes its
   next command only after the mem side has dropped the rest of that read.
 * A ``SOFT_RESET`` write that resets the usb domain may lose its own response.
-* A ``SOFT_RESET`` write is carried out after the response of the command
-  before it, so it cannot cut an SDRAM read that is under way.
+* A ``SOFT_RESET`` write is carried out as soon as its data word enters the
+  bridge's 512-word command buffer, also while an earlier command waits for
+  the read engine or streams an SDRAM read. Its response still comes in
+  command order. The host can therefore end a read that does not progress
+  by resetting mem, and the read then ends with bit 4. Only the first data
+  word of a write packet that starts at ``SOFT_RESET`` is taken this way,
+  and commands more than 512 words behind an unfinished response reach the
+  buffer only as it drains.
 
 Where the host meets the frame flow:
 
@@ -256,28 +262,33 @@ while it trains, and no framing error is counted for that.
 pix domain
 ~~~~~~~~~~
 
-=====================  ============  =====  ================================
-Address                Name          Type   Content
-=====================  ============  =====  ================================
-0x200000               TABLES        RW     write [0] open request; read
-                                            [0] request, [1] granted
-0x200001               X0            table  0 to 76, default 0
-0x200002               Y0            table  0 to 76, default 0
-0x200003               ROWS          table  1 to 100, default 100
-0x200004               HIST_SHIFT    table  0 to 26, default 8
-0x200010               FRAME_COUNT   RO     frames started
-0x200011               DRIFT         RO     {drift_y, drift_x}, last frame
-0x200012               FRAME_STATUS  RO     [3:0] status, [4] drift valid,
-                                            [31:16] frame, last frame
-0x200013               LINK_STATUS   RO     [0] sensor clock lost
-0x200014               CROP_DROPS    RO     crops recorded as zeros because
-                                            a lane's crop buffer was full,
-                                            saturating 16 bit
-0x210000+256k+16v+u    KERNEL        table  18-bit entry of class ``k``
-0x220000+128i+j        CLASS         table  class of site ``(i, j)``
-0x230000+128i+j        THRESHOLD     table  27-bit signed threshold
-0x240000+x             OFFSET        table  12-bit offset of column ``x``
-=====================  ============  =====  ================================
+=====================  ==============  =====  ================================
+Address                Name            Type   Content
+=====================  ==============  =====  ================================
+0x200000               TABLES          RW     write [0] open request; read
+                                              [0] request, [1] granted
+0x200001               X0              table  0 to 76, default 0
+0x200002               Y0              table  0 to 76, default 0
+0x200003               ROWS            table  1 to 100, default 100
+0x200004               HIST_SHIFT      table  0 to 26, default 8
+0x200010               FRAME_COUNT     RO     frames started
+0x200011               DRIFT           RO     {drift_y, drift_x}, last frame
+0x200012               FRAME_STATUS    RO     [3:0] status, [4] drift valid,
+                                              [31:16] frame, last frame
+0x200013               LINK_STATUS     RO     [0] sensor clock lost
+0x200014               CROP_DROPS      RO     crops recorded as zeros because
+                                              a lane's crop buffer was full,
+                                              saturating 16 bit
+0x200015               RECORD_LOSSES   RO     occupancy words, results and
+                                              frame starts that the pix side
+                                              dropped because the record
+                                              stream was held, saturating 16
+                                              bit
+0x210000+256k+16v+u    KERNEL          table  18-bit entry of class ``k``
+0x220000+128i+j        CLASS           table  class of site ``(i, j)``
+0x230000+128i+j        THRESHOLD       table  27-bit signed threshold
+0x240000+x             OFFSET          table  12-bit offset of column ``x``
+=====================  ==============  =====  ================================
 
 Defaults after a pix reset: kernel entries, classes, thresholds and offsets are
 whatever the memories held (they are not cleared).

@@ -49,6 +49,8 @@ Word  Bits    Field
 ====  ======  ==========================================================
 0     3:0     status, as in the list trailer
 0     4       drift valid
+0     5       incomplete: the pix side lost entries of this frame or
+              never closed it
 0     14:8    site rows of the frame (``ROWS``)
 0     31:16   frame number
 1     15:0    ``drift_x``
@@ -116,7 +118,8 @@ Entry               Action
                     that frame whose pix side is still open. An offset at or
                     above 0xA0000, or a frame with no such record, drops it.
 ``PR_FRAME_END``    Close the pix side of the record with that frame. Keep the
-                    drift valid flag and ``ROWS`` for summary word 0, and set
+                    drift valid flag, the entries lost flag (data bit 5) and
+                    ``ROWS`` for summary word 0, and set
                     the record's crop mark to the crop push count.
 ==================  =========================================================
 
@@ -153,7 +156,10 @@ has issued up to its crop mark. The writer then pushes summary words 0, 2, 4
 and 7 and last the closed mark into the record queue, so queue order puts them
 after every list and pix word of the record. Word 0 holds the trailer status,
 and ABORTED (3) when the list did not end with trailer 1. Word 2 is zero in
-that case. Word 4 is the ``LR_TARGET`` word, or zero when none came. It
+that case. Bit 5 of word 0 is set when ``PR_FRAME_END`` came with its entries
+lost flag, and when the record closes while its pix side is still open
+(a frame start with two records in flight, or the list time limit). A pix
+flush closes the pix side without setting it. Word 4 is the ``LR_TARGET`` word, or zero when none came. It
 holds the target registers as the planner latched them at the frame start,
 so for a frame that started with the tables open it can show a target that
 was being rewritten. Summary words 1, 3, 5 and 6 are whatever the pix side

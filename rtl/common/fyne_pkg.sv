@@ -113,7 +113,7 @@ package fyne_pkg;
     PR_CROP_LINE   = 3'd1,  // data[6:0] site row, data[10:8] crop line, 100 crops follow
     PR_CROP        = 3'd2,  // pixel u - 5 at data[12(u-5)+11 : 12(u-5)], site columns in order
     PR_WORD        = 3'd3,  // data[67:52] frame, data[51:32] byte offset in the slot, data[31:0] word
-    PR_FRAME_END   = 3'd4   // data[3:0] status, data[4] drift valid, data[14:8] ROWS, data[31:16] frame
+    PR_FRAME_END   = 3'd4   // data[3:0] status, data[4] drift valid, data[5] entries lost, data[14:8] ROWS, data[31:16] frame
   } pix_record_kind_e;
 
   typedef struct packed {
