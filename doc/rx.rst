@@ -234,7 +234,7 @@ configuration.
 Registers that are only read together with a valid flag have no reset. These
 are the aligner's shift registers and symbol, the parser's header, pixel, CRC
 and pixel count, the pair buffer heads, the writer's queue data and the line
-controller's header compares.
+controller's header compares and line header.
 
 Lost clock
 ~~~~~~~~~~
@@ -267,7 +267,7 @@ stripe_word     out    ``pix_word_t`` per stripe
 link_lost       out    pix domain level
 reg_valid       in     rx domain request strobe
 reg_req         in     ``reg_req_t``, offset in ``addr[19:0]``
-rsp_valid       out    four cycles after ``reg_valid``
+rsp_valid       out    six cycles after ``reg_valid``
 rsp             out    ``reg_rsp_t``
 ==============  =====  ======================================================
 
@@ -294,13 +294,25 @@ has no effect.
 
 The register bus enters next to the bridge, and the pairs sit at the pins on
 the other side of the device. The request is therefore registered where it
-enters and once more on the way across, the read is split over two
-registers and the answer is registered again, so every request is answered
-exactly four cycles after
-``reg_valid``. A request is taken only while ``rx_rst`` itself is low, not the
-delayed group reset, so a request in the first cycle after the reset is
-answered, and its DELAY write takes effect. A request taken before ``rx_rst``
-rises is still answered.
+enters and once more on the way across, where a DELAY access is decoded into
+a write or read strobe per pair. Each pair then has one register stage of its
+own in each direction:
+
+- towards the trainer, the write strobe with the tap and hold to be written
+- back from the trainer, its tap, hold and edge flag, held at zero unless the
+  pair is read
+
+The data register of a pair loads only on its own strobe, because synthesis
+merges sixteen copies that share an enable into one. The sixteen returned
+words are combined by an OR into one register, and the answer is registered
+once more. Every request is therefore answered exactly six cycles after
+``reg_valid``, and every net between the register file and a trainer belongs
+to one pair. A write reaches its trainer two cycles after the decode, and a
+read samples its trainer one cycle after the decode, so a read that follows a
+write sees the written value. A request is taken only while ``rx_rst`` itself
+is low, not the delayed group reset, so a request in the first cycle after
+the reset is answered, and its DELAY write takes effect. A request taken
+before ``rx_rst`` rises is still answered.
 
 DELAY has these fields:
 
@@ -318,8 +330,9 @@ cycles under the same rule as the training, within 240 cycles of a gap start
 or while it is unlocked, so a write takes effect in the next gap. The hold bit
 and the held tap are kept through an rx reset. The reset itself returns the
 DELAYF to tap 0 and clears bit 9, and a held pair walks back to its tap in
-the next gap. Each trainer keeps its own copy of its DELAY value in a
-register, which is placed next to it. DIRECTION low adds a tap.
+the next gap. The DELAY value of a pair is held only in its trainer, in
+registers without reset that start clear at configuration. DIRECTION low adds
+a tap.
 
 Budgets
 -------
@@ -447,7 +460,7 @@ set and a sampling point within 200 ps of an eye centre, where the centre is
 a total delay of a whole number of bits. It also checks that ``link_lost``
 rises 0.8 to 1.5 us after the clock stops and falls within 0.5 us of its
 return, that an unknown offset is answered with an error, and that every
-register answer is a single pulse exactly four cycles after its request.
+register answer is a single pulse exactly six cycles after its request.
 
 ==========================================  ===============================================
 Run                                         Result
@@ -559,6 +572,63 @@ seeds 1 and 2 after it, with its worst paths in a stripe writer and a
 trainer. It grew from 7,157 to 7,432 LUT4 and from 6,397 to 6,509
 flip-flops. The whole image has not been placed again.
 
+DELAY register across the device
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the four seeds of the next whole image, ``rx_clk`` reached 102 to 128 MHz
+against 150 MHz. On every seed the worst path started at the request
+register next to the bridge and crossed the device to the pins, where the
+DELAY read multiplexer sat among the trainers whose taps it selected:
+
+.. code-block:: text
+
+   seed 1  Source u_rx.u_core.u_registers.request_index_TRELLIS_FF_Q_1.Q
+           Net u_rx.u_core.u_registers.request_index[1] (98,32) -> (9,35)  6.58 ns
+           ... g_pair[9].u_train ... g_pair[15].u_train ... u_registers.delay_word DI
+           1.12 ns logic, 8.69 ns routing
+   seed 4  Net u_rx.u_core.u_registers.request_index[0] (86,32) -> (8,32)  5.09 ns
+           ... five LUT levels of the read multiplexer ... u_registers.delay_word DI
+           1.29 ns logic, 8.03 ns routing
+
+The same register also decoded the write enables of the sixteen settings.
+The DELAY value now lives in its trainer, and each pair has one register
+stage in each direction, as described under Registers. The request register
+holds a one-hot strobe per pair, so no LUT sits between it and the pair
+stages, and the read is an OR of sixteen words that are zero unless read.
+
+Out of context the core is placed freely, so these routes stay short and the
+change hardly shows. ``make -C tb/unit/rx timing-floor`` therefore keeps the
+pairs in a region along the left edge (``rx_floor.py``, columns 2 to 34) and
+the request and answer registers at columns 96 to 104, as in the whole image.
+
+==============================  =======================  =======================
+``rx_clk`` (MHz)                ``timing``, seeds 1/2/3  ``timing-floor``, 1/2/3
+==============================  =======================  =======================
+as found                        219.0 / 224.3 / 216.9    162.6 / 163.0 / 160.9
+pair stages and shared header   216.6 / 217.4 / 222.9    214.7 / 203.2 / 212.5
+target                          200.0                    200.0
+==============================  =======================  =======================
+
+Without the floorplan the two netlists differ by no more than the spread
+between seeds. With it, every seed of the core as found failed on the same
+path, from the request register through the decoded write enable into the CE
+of a setting register, with 5.2 to 5.3 ns of routing:
+
+.. code-block:: text
+
+   seed 1  Source u_registers.request_valid_TRELLIS_FF_Q.Q
+           Net u_registers.request_valid (96,30) -> (46,28)             2.36 ns
+           Net u_registers.request_valid_LUT4_C_Z[2] (46,28) -> (20,29)  1.46 ns
+           Sink u_registers.setting_TRELLIS_FF_Q_48.CE
+           0.94 ns logic, 5.21 ns routing
+
+With the pair stages, the worst paths of seeds 1 and 3 stay inside a stripe
+(a parser's line flags into its writer's queue, an aligner's phase into its
+parser). On seed 2 the worst path is the decode of the incoming request into
+a read strobe, whose register was placed halfway across (2.69 ns on one
+route), which passes at 203.2 MHz. ``pix_clk`` passed on every run, at 216.9
+MHz or more. The whole image has not been placed with these changes.
+
 History
 ~~~~~~~
 
@@ -665,6 +735,83 @@ Before the last row the worst paths sat inside one pair or one stripe:
 Size
 ----
 
+We synthesize ``rx_top`` with its hierarchy kept (``read_slang
+--keep-hierarchy`` and ``synth_ecp5 -noflatten``) to see where the logic goes.
+Each row counts every copy of a module. The flat ``rx_core`` is a little
+smaller, because synthesis then merges equal registers of different modules,
+such as the trainer's nibble register and slot counter with the aligner's.
+
+=====================  ======  ===============  ===========  ===============  =======
+Module                 Copies  LUT4             CCU2C        FF               DPR16X4
+=====================  ======  ===============  ===========  ===============  =======
+``rx_train``           16      1,792 / 1,824    368 / 368    1,744 / 1,744    0 / 0
+``rx_packet``          16      1,472 / 1,486    64 / 64      1,504 / 1,504    0 / 0
+``rx_align``           16      960 / 975        0 / 0        704 / 704        0 / 0
+``rx_stripe_writer``   8       688 / 680        32 / 32      584 / 392        0 / 0
+``rx_pair_buffer``     16      352 / 352        96 / 96      384 / 384        48 / 48
+``async_fifo``         8       736 / 728        96 / 96      528 / 528        112 / 112
+``rx_pix_guard``       8       792 / 800        56 / 56      584 / 584        0 / 0
+``rx_line_control``    1       407 / 404        3 / 3        184 / 207        0 / 0
+``rx_registers``       1       272 / 238        24 / 24      322 / 538        0 / 0
+``rx_clock_watch``     1       15 / 15          4 / 4        14 / 14          0 / 0
+``rx_core`` itself     1       24 / 24          0 / 0        21 / 21          0 / 0
+total                          7,510 / 7,526    743 / 743    6,573 / 6,620    160 / 160
+flat ``rx_core``               7,432 / 7,436    743 / 743    6,509 / 6,556    160 / 160
+=====================  ======  ===============  ===========  ===============  =======
+
+Each cell gives the figure before and after the changes below. The FIFO
+rows include their pointer and reset synchronizers. No module uses EBR.
+Changes of a few LUT4 in modules whose RTL did not change, such as the
+aligner, come from synthesis.
+
+The receiver is about three times the 2,500 LUTs of the estimate, and the
+table shows why. The sixteen pairs each have a trainer, an aligner and a
+parser, about 270 LUT4, 27 CCU2C and 250 flip-flops a pair and more than
+half of the core. The eight stripes each have a writer with two pair
+buffers, a FIFO and a guard, about 320 LUT4 and 20 DPR16X4 a stripe. The
+line controller's header compares and the register file make up the rest.
+
+We looked for logic that the function does not need:
+
+- The sixteen DELAY settings were held twice, in the register file and in a
+  copy next to each trainer. They are now held only in the trainers, which
+  saves 128 flip-flops, but the pair stages of the register port add 344.
+- Each stripe writer kept its own copy of the line header for LINE_START.
+  All writers load it at the same start, while every writer is idle, and a
+  LINE_START always leaves before its line's LINE_END, so one register in
+  the line controller, loaded at start, now serves all eight. This saves
+  168 flip-flops.
+- Every counter is as wide as its range. The line controller's wait counter
+  had one bit too many.
+- The only ``keep`` attributes are the parser's CRC terms, which cost 9 LUT4
+  a pair and hold the CRC loop to two LUT levels.
+- The trainer's centre offset is now one adder, which saves 7 LUT4 a trainer
+  synthesized alone and is lost in the noise of the whole core.
+
+These were tried or weighed and not taken:
+
+- Sharing the trainer's arithmetic. Every pair trains in the same gap, and
+  the stepper, its comparison and the window counter run on every pair for
+  up to 214 of the 240 cycles. Only the centre sum runs once a training, two
+  8-bit adders a pair. One unit for all pairs would take up to 15 of the 26
+  spare cycles of the window, needs a 14-bit 16-to-1 selection and sends its
+  result back along the whole edge, which is what the register stages just
+  removed. One unit per stripe would save at most about 10 LUT4 a stripe
+  after its selection and arbitration.
+- Pair buffers in EBR. With ``ram_style = "block"`` each buffer takes one
+  DP16KD and its head register moves into the block. The core then has 16
+  DP16KD, 48 fewer DPR16X4, 96 fewer flip-flops and 290 fewer packed LUTs,
+  but the block output drives the writer's word select directly, and the
+  placement estimate fell to 131 to 137 MHz at 200 MHz (seeds 1 and 3,
+  stopped before routing). Using the block's output register needs a second
+  head word in each buffer to keep the pop rate, which we have not written.
+- The stripe FIFOs hold 112 of the 160 DPR16X4. ``async_fifo`` reads its
+  memory without a clock, because the guard takes a word in the cycle it
+  sees it, so it cannot use EBR as it stands.
+
+When the training was added
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 Synthesis of ``rx_core`` as found and with the training, and of the changed
 per-pair modules alone:
 
@@ -734,8 +881,11 @@ Known limits
 - The training runs once, at the start of a gap. An eye that moves later in
   a long gap is not followed until the next gap.
 - A lane that exceeds its stall budget costs the rest of the frame.
-- The reset trees, the register pipeline and the training have been timed out
-  of context only. Their effect on the whole image is not yet measured.
+- The DELAY pair stages and the shared line header have been timed out of
+  context only, with and without the floorplan. Their effect on the whole
+  image is not yet measured.
 - A group leaves reset up to 11 cycles after the reset port, and the register
-  port answers four cycles after a request.
-- The core is nearly three times the LUT estimate of the unit.
+  port answers six cycles after a request.
+- The core is about three times the LUT estimate of the unit, and no EBR is
+  used. Moving the pair buffers and the stripe FIFOs into block RAM needs a
+  read pipeline in each, which is not written.

@@ -47,8 +47,9 @@ module rx_core import fyne_pkg::*; #(
   end
 
   // PAIRS
-  logic [PAIRS-1:0][6:0]  delay_setting, delay_taps;
-  logic [PAIRS-1:0]       delay_hold, eye_found, training, frame_end, train_start;
+  logic [PAIRS-1:0][7:0]  setting_data;
+  logic [PAIRS-1:0][6:0]  delay_taps;
+  logic [PAIRS-1:0]       setting_write, delay_hold, eye_found, training, frame_end, train_start;
   logic [PAIRS-1:0]       locked, symbol_valid, framing_error, crc_error;
   logic [PAIRS-1:0][11:0] symbol;
   logic [PAIRS-1:0][3:0]  symbol_code;
@@ -57,24 +58,25 @@ module rx_core import fyne_pkg::*; #(
   logic [PAIRS-1:0]       pixel_valid, line_done, line_good, line_failed;
   logic [PAIRS-1:0][11:0] pixel;
   logic                   accepting, flush, start, header_mismatch;
-  logic [23:0]            start_header;
+  logic [23:0]            line_header;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     rx_train u_train (
-      .clk         (rx_clk),
-      .rst         (rx_reset[p/2 + 1]),
-      .nibble      (rx_bits[p]),
-      .locked      (locked[p]),
-      .frame_end   (frame_end[p]),
-      .train_start (train_start[p]),
-      .hold        (delay_hold[p]),
-      .setting     (delay_setting[p]),
-      .loadn       (delay_loadn[p]),
-      .move        (delay_move[p]),
-      .direction   (delay_direction[p]),
-      .taps        (delay_taps[p]),
-      .found       (eye_found[p]),
-      .training    (training[p])
+      .clk           (rx_clk),
+      .rst           (rx_reset[p/2 + 1]),
+      .nibble        (rx_bits[p]),
+      .locked        (locked[p]),
+      .frame_end     (frame_end[p]),
+      .train_start   (train_start[p]),
+      .setting_write (setting_write[p]),
+      .setting_data  (setting_data[p]),
+      .loadn         (delay_loadn[p]),
+      .move          (delay_move[p]),
+      .direction     (delay_direction[p]),
+      .taps          (delay_taps[p]),
+      .found         (eye_found[p]),
+      .held          (delay_hold[p]),
+      .training      (training[p])
     );
 
     rx_align u_align (
@@ -133,7 +135,7 @@ module rx_core import fyne_pkg::*; #(
     .accepting       (accepting),
     .flush           (flush),
     .start           (start),
-    .start_header    (start_header),
+    .line_header     (line_header),
     .header_mismatch (header_mismatch)
   );
 
@@ -148,7 +150,7 @@ module rx_core import fyne_pkg::*; #(
       .flush       (flush),
       .reader_reset(fifo_peer_reset[k]),
       .start       (start),
-      .header      (start_header),
+      .header      (line_header),
       .idle        (writer_idle[k]),
       .pixel_valid (pixel_valid[2*k +: 2]),
       .pixel       (pixel[2*k +: 2]),
@@ -209,9 +211,10 @@ module rx_core import fyne_pkg::*; #(
     .reg_req         (reg_req),
     .rsp_valid       (rsp_valid),
     .rsp             (rsp),
-    .delay_setting   (delay_setting),
-    .delay_hold      (delay_hold),
+    .setting_write   (setting_write),
+    .setting_data    (setting_data),
     .delay_taps      (delay_taps),
+    .delay_hold      (delay_hold),
     .eye_found       (eye_found),
     .locked          (locked),
     .crc_error       (crc_error),

@@ -14,7 +14,7 @@ module rx_line_control import fyne_pkg::*; (
   output logic                   accepting,
   output logic                   flush,
   output logic                   start,
-  output logic [23:0]            start_header,
+  output logic [23:0]            line_header,     // header of the last admitted line
   output logic                   header_mismatch
 );
   // Headers of one line may arrive this many cycles apart, which covers a
@@ -70,6 +70,7 @@ module rx_line_control import fyne_pkg::*; (
   // changes, and the pieces are combined in the next cycle. The result is
   // ready when its arrival bit is, because arrival is delayed as much.
   logic                  checking;
+  logic [23:0]           start_header;
   logic                  all_arrived, agree, frame_start;
   logic [PAIRS-1:0][5:0] piece_same;
   logic [PAIRS-1:0]      same;
@@ -92,6 +93,12 @@ module rx_line_control import fyne_pkg::*; (
     if (rst) checking <= 1'b0;
     else     checking <= decide;
 
+  // LINE HEADER
+  // One register serves every writer's LINE_START. It changes only at the
+  // next start, when every writer is idle and its LINE_START has left.
+  always_ff @(posedge clk)
+    if (start) line_header <= start_header;
+
   // DECISION
   // The writers usually still hold the tail of the previous line when the
   // next headers agree, because two pairs deliver exactly what a lane takes.
@@ -99,8 +106,8 @@ module rx_line_control import fyne_pkg::*; (
   // can hold the new line's first pixels.
   localparam int WAIT_CYCLES = 32;
 
-  logic       admit, waiting;
-  logic [5:0] wait_cycles;
+  logic                           admit, waiting;
+  logic [$clog2(WAIT_CYCLES)-1:0] wait_cycles;
 
   assign admit = all_arrived && agree && !fault && (armed || frame_start);
 
@@ -120,14 +127,14 @@ module rx_line_control import fyne_pkg::*; (
       if (fault) armed <= 1'b0;
 
       if (checking) wait_cycles <= '0;
-      else if (waiting) wait_cycles <= wait_cycles + 6'd1;
+      else if (waiting) wait_cycles <= wait_cycles + 1'b1;
 
       if (checking || waiting) begin
         if (admit && writers_ready) begin
           armed   <= 1'b1;
           start   <= 1'b1;
           waiting <= 1'b0;
-        end else if (admit && (checking || wait_cycles != 6'(WAIT_CYCLES - 1))) begin
+        end else if (admit && (checking || wait_cycles != $bits(wait_cycles)'(WAIT_CYCLES - 1))) begin
           waiting <= 1'b1;
         end else begin
           armed           <= 1'b0;

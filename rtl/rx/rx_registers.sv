@@ -1,37 +1,26 @@
-// Receiver registers: tap settings, lock and error counters.
+// Receiver registers: tap access, lock and error counters.
 module rx_registers import fyne_pkg::*; (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             domain_reset,     // rx_rst as it arrives, not delayed by the reset tree
-  input  logic             reg_valid,
-  input  reg_req_t         reg_req,
-  output logic             rsp_valid,
-  output reg_rsp_t         rsp,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  domain_reset,    // rx_rst as it arrives, not delayed by the reset tree
+  input  logic                  reg_valid,
+  input  reg_req_t              reg_req,
+  output logic                  rsp_valid,
+  output reg_rsp_t              rsp,
 
-  output logic [PAIRS-1:0][6:0] delay_setting,
-  output logic [PAIRS-1:0] delay_hold,
+  output logic [PAIRS-1:0]      setting_write,
+  output logic [PAIRS-1:0][7:0] setting_data,    // {hold, tap}
   input  logic [PAIRS-1:0][6:0] delay_taps,
-  input  logic [PAIRS-1:0] eye_found,
-  input  logic [PAIRS-1:0] locked,
-  input  logic [PAIRS-1:0] crc_error,
-  input  logic [PAIRS-1:0] framing_error,
-  input  logic             header_mismatch
+  input  logic [PAIRS-1:0]      delay_hold,
+  input  logic [PAIRS-1:0]      eye_found,
+  input  logic [PAIRS-1:0]      locked,
+  input  logic [PAIRS-1:0]      crc_error,
+  input  logic [PAIRS-1:0]      framing_error,
+  input  logic                  header_mismatch
 );
   localparam logic [19:0] ADDR_LOCK           = 20'h00010;
   localparam logic [19:0] ADDR_CRC_ERRORS     = 20'h00011;
   localparam logic [19:0] ADDR_FRAMING_ERRORS = 20'h00012;
-
-  // TAP SETTINGS
-  // A setting keeps its value through an rx reset, so a held pair comes back
-  // at its tap after a lost clock without the host writing it again.
-  /* verilator lint_off PROCASSINIT */
-  logic [PAIRS-1:0][7:0] setting = '0;    // {hold, tap}
-  /* verilator lint_on PROCASSINIT */
-
-  for (genvar p = 0; p < PAIRS; p++) begin : g_setting
-    assign delay_hold[p]    = setting[p][7];
-    assign delay_setting[p] = setting[p][6:0];
-  end
 
   // ERROR COUNTERS
   // The events are registered, counted by groups of four pairs, summed and
@@ -85,26 +74,28 @@ module rx_registers import fyne_pkg::*; (
     end
 
   // REQUEST
-  // The request passes two registers on its way in and the answer one on its
-  // way out, because the register bus and the pairs sit on opposite sides of
-  // the device and one route across it takes most of a cycle. Every request
-  // is answered four cycles after reg_valid. The request is gated with rx_rst
-  // itself rather than the group reset, so a request in the first cycle after
-  // rx_rst falls is still taken.
+  // The request passes two registers on its way in, because the register bus
+  // and the pairs sit on opposite sides of the device and one route across it
+  // takes most of a cycle. The second register decodes a DELAY access into one
+  // strobe per pair. The request is gated with rx_rst itself rather than the
+  // group reset, so a request in the first cycle after rx_rst falls is still
+  // taken.
   //
-  // The two valid flags start clear at configuration, because rx_clk may
-  // run before rx_rst is first asserted and a stray write would change a
+  // The valid flags and strobes start clear at configuration, because rx_clk
+  // may run before rx_rst is first asserted and a stray write would change a
   // setting that no reset restores.
   /* verilator lint_off PROCASSINIT */
-  logic       incoming_valid = 1'b0;
-  logic       request_valid = 1'b0;
+  logic             incoming_valid = 1'b0;
+  logic             request_valid = 1'b0;
+  logic [PAIRS-1:0] request_write_pair = '0;
+  logic [PAIRS-1:0] request_read_pair = '0;
   /* verilator lint_on PROCASSINIT */
-  logic       incoming_write, incoming_delay, incoming_status;
-  logic [3:0] incoming_index;
-  logic [7:0] incoming_data;
-  logic       request_write, request_delay, request_status;
-  logic [3:0] request_index;
-  logic [7:0] request_data;
+  logic             incoming_write, incoming_delay, incoming_status;
+  logic [3:0]       incoming_index;
+  logic [7:0]       incoming_data;
+  logic             request_write, request_delay, request_status;
+  logic [1:0]       request_index;
+  logic [7:0]       request_data;
 
   always_ff @(posedge clk) begin
     incoming_valid  <= reg_valid && !domain_reset;
@@ -118,27 +109,78 @@ module rx_registers import fyne_pkg::*; (
     request_write  <= incoming_write;
     request_delay  <= incoming_delay;
     request_status <= incoming_status;
-    request_index  <= incoming_index;
+    request_index  <= incoming_index[1:0];
     request_data   <= incoming_data;
+    for (int p = 0; p < PAIRS; p++) begin
+      request_write_pair[p] <= incoming_valid && !domain_reset && incoming_delay && incoming_write
+                               && incoming_index == 4'(p);
+      request_read_pair[p]  <= incoming_valid && !domain_reset && incoming_delay && !incoming_write
+                               && incoming_index == 4'(p);
+    end
+  end
+
+  // PAIR STAGES
+  // One register stage per pair each way, so no net of the register file
+  // reaches all sixteen trainers in one cycle. A write reaches its trainer two
+  // cycles after the request register and a read samples the trainer one
+  // cycle after it, so a read that follows a write sees the written value.
+  /* verilator lint_off PROCASSINIT */
+  logic [PAIRS-1:0]      pair_read = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [PAIRS-1:0][9:0] pair_answer;   // {found, hold, 0, tap}, zero unless read
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    /* verilator lint_off PROCASSINIT */
+    logic write_strobe = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic [7:0] write_data;
+
+    // The data register loads only for its own pair. With a common enable
+    // synthesis would merge the sixteen copies into one.
+    always_ff @(posedge clk) begin
+      if (request_write_pair[p]) write_data <= request_data;
+      write_strobe   <= request_write_pair[p];
+      pair_read[p]   <= request_read_pair[p];
+      pair_answer[p] <= pair_read[p] ? {eye_found[p], delay_hold[p], 1'b0, delay_taps[p]} : 10'd0;
+    end
+
+    assign setting_write[p] = write_strobe;
+    assign setting_data[p]  = write_data;
   end
 
   // ACCESS
-  logic        access_valid, access_delay, access_error;
-  logic [9:0]  delay_word;
-  logic [15:0] status_word, lock_seen;
+  // The control bits wait for the pair stages, and the answer comes six
+  // cycles after reg_valid.
+  typedef struct packed {
+    logic       valid;
+    logic       delay;
+    logic       error;
+    logic [1:0] index;
+  } access_t;
 
-  always_ff @(posedge clk)
-    if (request_valid && request_write && request_delay)
-      setting[request_index] <= request_data;
+  /* verilator lint_off PROCASSINIT */
+  access_t [2:0] access = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic [9:0]    gathered, delay_word;
+  logic [15:0]   status_word, lock_seen;
 
   always_ff @(posedge clk) begin
-    lock_seen    <= locked;
-    access_valid <= request_valid;
-    access_delay <= request_delay;
-    access_error <= !request_delay && (request_write || !request_status);
-    delay_word   <= request_write ? 10'd0 : {eye_found[request_index], setting[request_index][7],
-                                                 1'b0, delay_taps[request_index]};
-    unique case (request_index[1:0])
+    access[0] <= '{valid: request_valid,
+                   delay: request_delay,
+                   error: !request_delay && (request_write || !request_status),
+                   index: request_index};
+    access[2:1] <= access[1:0];
+  end
+
+  always_comb begin
+    gathered = '0;
+    for (int p = 0; p < PAIRS; p++) gathered = gathered | pair_answer[p];
+  end
+
+  always_ff @(posedge clk) begin
+    lock_seen  <= locked;
+    delay_word <= gathered;
+    unique case (access[1].index)
       ADDR_LOCK[1:0]:           status_word <= lock_seen;
       ADDR_CRC_ERRORS[1:0]:     status_word <= crc_errors;
       ADDR_FRAMING_ERRORS[1:0]: status_word <= framing_errors;
@@ -148,10 +190,10 @@ module rx_registers import fyne_pkg::*; (
 
   // ANSWER
   always_ff @(posedge clk) begin
-    rsp_valid <= access_valid;
-    rsp.error <= access_valid && access_error;
-    if (!access_valid || access_error) rsp.rdata <= '0;
-    else if (access_delay) rsp.rdata <= 32'(delay_word);
+    rsp_valid <= access[2].valid;
+    rsp.error <= access[2].valid && access[2].error;
+    if (!access[2].valid || access[2].error) rsp.rdata <= '0;
+    else if (access[2].delay) rsp.rdata <= 32'(delay_word);
     else rsp.rdata <= 32'(status_word);
   end
 endmodule

@@ -5,7 +5,7 @@ module rx_stripe_writer import fyne_pkg::*; (
   input  logic              flush,
   input  logic              reader_reset,           // reader in reset, the FIFO is flushed
   input  logic              start,
-  input  logic [23:0]       header,
+  input  logic [23:0]       header,          // of the line being written, held until the next start
   output logic              idle,            // no line open and the FIFO took every word
 
   input  logic [1:0]        pixel_valid,     // index 0 even pair, 1 odd pair
@@ -29,7 +29,6 @@ module rx_stripe_writer import fyne_pkg::*; (
   state_e      state;
   logic [7:0]  column;
   logic        last_column;      // column is the last pixel of the line
-  logic [23:0] start_data;
 
   // PAIR BUFFERS
   logic [1:0]       empty, pop;
@@ -79,8 +78,8 @@ module rx_stripe_writer import fyne_pkg::*; (
 
   // WORD SOURCE
   // A queue entry keeps the word kind and twelve data bits. LINE_START takes
-  // its data from start_data on the way out, which cannot change before the
-  // queue has passed the LINE_END of that line.
+  // its data from the line controller's header on the way out, which cannot
+  // change before the queue has passed the LINE_END of that line.
   typedef struct packed {
     pix_kind_e   kind;
     logic [11:0] value;
@@ -142,12 +141,11 @@ module rx_stripe_writer import fyne_pkg::*; (
   always_comb begin
     fifo_word.kind = held.kind;
     fifo_word.data = {12'd0, held.blank ? 12'd0 : held.value};
-    if (held.kind == PW_LINE_START) fifo_word.data = start_data;
+    if (held.kind == PW_LINE_START) fifo_word.data = header;
   end
 
   // LINE POSITION
   always_ff @(posedge clk) begin
-    if (state == IDLE && start) start_data <= header;
     if (state == WRITE_START) begin
       column      <= '0;
       last_column <= 1'b0;

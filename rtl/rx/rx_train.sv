@@ -9,29 +9,32 @@ module rx_train #(
   input  logic       locked,
   input  logic       frame_end,        // last line of a frame ended with a good CRC
   input  logic       train_start,      // TRAIN where a packet may start
-  input  logic       hold,             // training off, walk to the setting instead
-  input  logic [6:0] setting,
+  input  logic       setting_write,
+  input  logic [7:0] setting_data,     // {hold, tap}
   output logic       loadn,
   output logic       move,
   output logic       direction,        // high removes a tap
   output logic [6:0] taps,
   output logic       found,            // the last training found an edge
+  output logic       held,             // training off, the tap walks to the setting
   output logic       training          // keeps the aligner unlocked
 );
   localparam int LOAD_CYCLES  = 12;    // at tap 0 until the jump has left the edge check
   localparam int GUARD_CYCLES = 12;    // clean cycles after the last mismatch end an edge
   localparam int TRAIN_BLOCKS = 4;     // blocks like TRAIN that start a gap on an unlocked pair
 
-  // SETTING COPY
-  // The register file sits far from the pins, so the setting is copied next
-  // to the stepper.
-  logic [6:0] setting_copy;
-  logic       hold_copy;
+  // SETTING
+  // The setting has no reset, so a held pair comes back at its tap after a
+  // lost clock without the host writing it again.
+  /* verilator lint_off PROCASSINIT */
+  logic [6:0] setting = '0;
+  logic       hold = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk) begin
-    setting_copy <= setting;
-    hold_copy    <= hold;
-  end
+  always_ff @(posedge clk)
+    if (setting_write) {hold, setting} <= setting_data;
+
+  assign held = hold;
 
   // EDGE CHECK
   // TRAIN repeats every three cycles, so each bit must equal the bit received
@@ -125,7 +128,7 @@ module rx_train #(
   logic [3:0] count;
   logic       band, step_phase, pending, may_move, at_top, at_centre;
 
-  assign centre_raw = 8'(centre_sum[7:1]) + 8'(centre_sum[0]) + 8'(CENTRE_OFFSET);
+  assign centre_raw = 8'(centre_sum[7:1]) + (centre_sum[0] ? 8'(CENTRE_OFFSET + 1) : 8'(CENTRE_OFFSET));
 
   // The sweep walks up. A held pair walks to its setting while it is
   // unlocked or in a gap, and a trained pair stays where it is.
@@ -133,7 +136,7 @@ module rx_train #(
     unique case (state)
       SWEEP, PLACE: target = 7'd127;
       CENTRE:       target = centre;
-      default:      target = hold_copy ? setting_copy : taps;
+      default:      target = hold ? setting : taps;
     endcase
   end
 
@@ -189,7 +192,7 @@ module rx_train #(
       // SEARCH
       unique case (state)
         IDLE:
-          if (gap_start && !hold_copy) begin
+          if (gap_start && !hold) begin
             state    <= LOAD;
             training <= 1'b1;
             found    <= 1'b0;
@@ -244,7 +247,7 @@ module rx_train #(
       endcase
 
       // A held pair or a closed window ends the search where it is.
-      if (state != IDLE && (hold_copy || window == '0)) begin
+      if (state != IDLE && (hold || window == '0)) begin
         state    <= IDLE;
         training <= 1'b0;
       end

@@ -57,3 +57,15 @@ $(BUILD)/rx_core_timing_%.json: $(BUILD)/rx_core.json rx_clocks.py always
 
 timing: $(foreach seed,$(SEEDS),$(BUILD)/rx_core_timing_$(seed).json)
 	grep -H "Max frequency for clock" $(foreach seed,$(SEEDS),$(BUILD)/rx_core_pnr_$(seed).log)
+
+# The same with the pairs held at the left edge and the register port at the
+# right, which brings back the routes across the device.
+.PHONY: timing-floor
+
+$(BUILD)/rx_core_floor_%.json: $(BUILD)/rx_core.json rx_clocks.py rx_floor.py always
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
+	  --seed $* --freq 200 --pre-pack rx_clocks.py --pre-place rx_floor.py --json $< --report $@ \
+	  --log $(BUILD)/rx_core_floor_$*.log
+
+timing-floor: $(foreach seed,$(SEEDS),$(BUILD)/rx_core_floor_$(seed).json)
+	grep -H "Max frequency for clock" $(foreach seed,$(SEEDS),$(BUILD)/rx_core_floor_$(seed).log)
