@@ -15,6 +15,8 @@ Module                  Content
 ``bridge_top``          the port list of the unit, FT601 reset and
                         wake-up held inactive
 ``ft601_port``          pin sequencer, command and response buffers
+``command_parser``      packet tracker at the command buffer input,
+                        early ``SOFT_RESET``
 ``bridge_fifo``         single-clock FIFO with a registered read
 ``command_engine``      packet decoder and response writer
 ``regbus_master``       address decode, table and reset rules, timeout,
@@ -104,6 +106,54 @@ closes with the status word.
   3. Only word 0 is consumed, and the next word is read as a header.
 * A known opcode with length 0 consumes its address word and gets a header
   with length 0 and flag 3.
+
+The engine's outputs to the register master are flip-flops, so an access
+starts one cycle after its data word leaves the buffer. Words from the SDRAM
+read engine enter a two-entry buffer whose ready is a flip-flop. The
+response buffer's ready is registered one cycle behind its count, which
+leaves one of its 512 entries unused.
+
+SOFT_RESET ahead of the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A command can wait in the engine for a long time, for instance an SDRAM read
+whose mem side has stopped, or a read waiting for ``sdram_idle``. So that the
+host can still reset a domain, ``command_parser`` follows the packet
+structure of every word written into the command buffer and carries out a
+``SOFT_RESET`` write as its data word enters the buffer:
+
+* It applies the engine's rules. A header with an unknown opcode is one word,
+  a known opcode is followed by its address word, and only a write with a
+  nonzero length has data words, ``length`` of them.
+* When a write packet's address is ``0x000002`` (bits 23:0, as the engine
+  uses them), its first data word gives a one-cycle pulse on ``soft_reset``
+  for each bit set, one cycle after the word is written into the buffer.
+* The word is marked in a spare bit of the buffer's block RAM. When the
+  engine reaches it, the access and its response go as usual, but the
+  register master does not pulse again.
+* The later words of that packet, and a write that reaches ``0x000002`` in a
+  later word, are carried out by the engine in command order, as before.
+
+The parser decodes each word's opcode as well and stores the result in the
+two remaining bits, because the block RAM output leaves too little of the
+cycle for the decode. Both the parser and the engine are cleared by the usb
+reset and by nothing else, and the buffer passes every word once and in
+order, so the two cannot get out of step. A usb reset clears the buffer, and
+the host must send whole packets after it.
+
+The buffer holds about 500 words. While the engine waits, the port keeps
+reading until the buffer is full, and the rest stays in the FT601. A
+``SOFT_RESET`` packet queued more than about 500 words behind the waiting
+command therefore reaches the parser only when the engine moves on, and has
+no early effect. The host should keep the commands that follow a long or
+possibly stuck read short, or send the reset first.
+
+After a mem reset the read in progress ends with its remaining words as 0
+and flag 4, because the read engine pads a read cut by a mem reset. A read
+waiting for ``sdram_idle`` starts once the engine has dropped what it held,
+and while mem is still in reset all its words come back as 0 with flag 4.
+A usb bit resets the bridge within a few cycles, and the response of the
+``SOFT_RESET`` write is usually lost.
 
 Register bus
 ------------
@@ -272,7 +322,34 @@ usb reset in a 512-word write, read right after      answered
 usb reset in a 2,000-word SDRAM read, register read  answered, then 40 words
 right after, then an SDRAM read                      equal
 ``SOFT_RESET`` write                                 one pulse
+read engine of the mem domain (``host_read``) for    700 completed, equal
+an SDRAM read of 700 words
+mem side stalled after 1,000 words of a 4,096-word   read ends with flag 4,
+read, then ``SOFT_RESET`` of mem                     1,075 completed, zeros
+                                                     after, one mem pulse,
+                                                     write answered, next
+                                                     read of 300 equal
+usb reset while the memory holds its returns, then   read waits for the
+an SDRAM read of 100 words and ``SOFT_RESET`` of     engine, then ends with
+mem                                                  flag 4 and 100 zeros,
+                                                     next read equal
+write of 3 words from ``SOFT_RESET``                 one pulse (first word),
+                                                     flag 3 for the third
+write of 2 words from ``0x000001``                   one pulse, in order
+table write whose data holds a whole write packet    no pulse
+to ``SOFT_RESET``
+write of length 0 to ``SOFT_RESET``, then a read     flag 3, no pulse, read
+                                                     answered
+unknown opcode, then a write to ``SOFT_RESET``       flag 3, then one pulse
+``SOFT_RESET`` of usb behind a stalled read          usb reset, next read
+                                                     and SDRAM read answered
 ===================================================  ======================
+
+The ``SOFT_RESET`` cases use ``host_read`` and ``mem_fifo`` of the mem domain
+with a memory model whose requests and returns can be held, and a mem reset
+of 134 mem cycles after each mem pulse. A monitor checks on every word that
+the engine takes that it carries the mark exactly when it is the first data
+word of a write to ``0x000002``.
 
 The testbench fails when the FT601 never takes words (a copy of
 ``ft601_port`` that ignores ``usb_txe_n``): it reports short responses and
@@ -282,6 +359,12 @@ of the timed-out mem read followed by a usb reset, with the old answer
 answer without sending the request again fails it with flag 2. A command
 engine that sends lost words as read, or that starts an SDRAM read without
 waiting for ``sdram_idle``, fails the SDRAM cases.
+
+Five copies with a fault in the early ``SOFT_RESET`` each fail the
+testbench: a parser that never marks a word (the stalled reads never end),
+one that gives a write of length 0 a data word, one that marks every data
+word of a packet, one that takes an unknown opcode for a known one, and a
+master that pulses a marked word again.
 
 Timing
 ------
@@ -297,6 +380,7 @@ Design  LUT4   FF     Seed        usb_clk (MHz)              EBR
 before  645    1,459  1, 2, 3     159.8, 147.2, 159.1        2
 after   703    1,746  1, 2, 3     142.5, 154.3, 154.4        2
 room    701    1,747  1, 2        151.6, 155.7               2
+engine  841    1,853  1, 2, 3     183.0, 179.3, 175.4        2
 ======  =====  =====  ==========  =========================  ===
 
 The domain clocks reach 320 MHz or more on every run. Most flip-flops are
@@ -312,5 +396,22 @@ carry chain of the room compare into the enables of ``usb_oe_n``,
 ``usb_wr_n`` and the output word. The room row registers the flag, as
 described under FT601 port. The room compare then ends at a flip-flop, and
 the worst usb path out of context moves into the register master (response
-buffer input to the master's read data enables, 6.4 to 6.6 ns). The whole
-image has not been placed again.
+buffer input to the master's read data enables, 6.4 to 6.6 ns).
+
+In run E of the whole image seed 1 missed the usb clock at 97.6 MHz. Its
+worst path (10.24 ns, 8.23 ns of it routing) started at the engine's opcode
+register, decoded the opcode, and went through the combinational access
+start and the response buffer's handshake into the enables of the master's
+read data, nine LUTs in all. The engine row fixes the cause:
+
+* the opcode is decoded as each word enters the command buffer and stored
+  with it, and the engine keeps the decoded class in flip-flops,
+* the start, address, data and write flag of an access leave the engine
+  from flip-flops and stay there until the access is done, so the master's
+  own copies were removed,
+* the response buffer's ready is a register, and SDRAM words enter through
+  a two-entry buffer, so neither handshake passes the buffer count or the
+  mem side's logic.
+
+The worst usb path out of context is now 5.5 to 5.7 ns. The whole image has
+not been placed again with these changes.

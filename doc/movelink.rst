@@ -223,8 +223,8 @@ Timing
 ------
 
 ``make -f tb/unit/tx/tx.mk ooc-tx`` places ``tx_link`` alone out of context at
-200 MHz (``SEED`` selects the placer seed). It takes 322 LUTs, 46 carry cells
-and 298 flip-flops. The gearing primitives are left out because they need
+200 MHz (``SEED`` selects the placer seed). It first took 322 LUTs, 46 carry
+cells and 298 flip-flops. The gearing primitives are left out because they need
 their pins.
 
 ====  ======================  ======================
@@ -242,4 +242,50 @@ queue's output registers (8.08 ns, 6.43 ns of it routing). Both ready
 outputs are now flip-flops, so the route across the die starts at a register
 and only the queue's own enable logic follows it. Out of context the queue's
 side of that path is 4.39 ns (``plan_top`` seed 1, ``word_valid`` to the
-output register enables). The whole image has not been placed again.
+output register enables).
+
+Runs D and E of the whole image missed the tx clock on three of seven seeds
+(139.5 to 148.3 MHz against 150). Their worst paths had three causes:
+
+* Run D seed 1 (6.74 ns). The queue's flush flag went through six LUTs of
+  the read decision (the skid count sum and the unread thresholds) into the
+  enables of the read pointer. Seed 2 of run D ended the same chain at the
+  gray read pointer.
+* Run E seed 3 (7.03 ns). A group copy of the queue's read address drove
+  the address of a RAM 52 columns away, 6.46 ns of routing, because the six
+  RAMs of one group were spread over the die.
+* Run E seed 4 (7.17 ns). The phase counter sat by the output slices at the
+  pins, and its route to the framer's load enables took 5.41 ns.
+
+We fixed each at its cause:
+
+* The read decision is taken a cycle ahead. Two flip-flops hold whether a
+  read may start in the next cycle if this cycle reads and if it does not,
+  and ``b_read`` picks one of them with ``read_pending``. The read pointer's
+  enable is then one LUT after flip-flops, and the flush flag only clears
+  registers.
+* Each RAM registers its own copy of the read address next to it (322
+  flip-flops, marked ``keep`` so that synthesis does not merge them). A word
+  now reaches the skid four cycles after its read starts, and the skid's
+  room check counts the extra stage.
+* The framer takes its load and CRC steps from a one-hot ring of its own.
+  The two-bit counter stays with the output slices. Both start from
+  configuration at phase 0 and never reset, so they stay in step.
+* ``word_ready`` reaches every register of the queue's output stage through
+  one LUT. The terms without it are kept as separate nets, and only the
+  spare flag's input lies two LUTs behind it. Before, two enables lay three
+  LUTs behind.
+
+Out of context at 200 MHz, three seeds each (``tx_link`` alone, and
+``move_queue`` with 120 MHz on its plan side, which ``make -f
+tb/unit/tx/tx.mk ooc-queue`` places):
+
+================  =====================  =====================
+Unit              before (MHz)           after (MHz)
+================  =====================  =====================
+``tx_link``       229.9, 249.9, 227.7    253.7, 254.6, 251.2
+queue tx port     240.3, 239.6, 221.2    265.3, 225.2, 249.5
+queue plan side   208.9, 206.4, 206.2    198.1, 202.4, 187.8
+================  =====================  =====================
+
+The whole image has not been placed again with these changes.

@@ -34,18 +34,21 @@ module bridge_top import fyne_pkg::*; (
   input  logic [31:0]       sdram_word,
   input  logic              sdram_word_lost
 );
-  logic        command_valid, command_ready;
+  logic        command_valid, command_ready, command_reset_taken;
+  logic [2:0]  command_class;
   logic [31:0] command_word;
+  logic [5:0]  early_reset, access_reset;
   logic        response_valid, response_ready;
   logic [31:0] response_word;
 
-  logic        access_start, access_write, access_done;
+  logic        access_start, access_write, access_reset_taken, access_done;
   logic [23:0] access_address;
   logic [31:0] access_data, access_read_data;
   logic [4:0]  access_error;
 
   assign usb_reset_n  = 1'b1;
   assign usb_wakeup_n = 1'b1;
+  assign soft_reset   = early_reset | access_reset;
 
   ft601_port u_port (
     .usb_clk(usb_clk), .usb_rst(usb_rst),
@@ -53,15 +56,17 @@ module bridge_top import fyne_pkg::*; (
     .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n),
     .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
     .command_valid(command_valid), .command_ready(command_ready), .command_word(command_word),
+    .command_reset_taken(command_reset_taken), .command_class(command_class), .early_reset(early_reset),
     .response_valid(response_valid), .response_ready(response_ready), .response_word(response_word)
   );
 
   command_engine u_engine (
     .usb_clk(usb_clk), .usb_rst(usb_rst),
     .command_valid(command_valid), .command_ready(command_ready), .command_word(command_word),
+    .command_reset_taken(command_reset_taken), .command_class(command_class),
     .response_valid(response_valid), .response_ready(response_ready), .response_word(response_word),
     .access_start(access_start), .access_write(access_write),
-    .access_address(access_address), .access_data(access_data),
+    .access_address(access_address), .access_data(access_data), .access_reset_taken(access_reset_taken),
     .access_done(access_done), .access_read_data(access_read_data), .access_error(access_error),
     .sdram_start(sdram_start), .sdram_address(sdram_address), .sdram_length(sdram_length),
     .sdram_idle(sdram_idle), .sdram_word_valid(sdram_word_valid), .sdram_word_ready(sdram_word_ready),
@@ -71,11 +76,12 @@ module bridge_top import fyne_pkg::*; (
   regbus_master u_master (
     .usb_clk(usb_clk), .usb_rst(usb_rst),
     .start(access_start), .write(access_write), .address(access_address), .write_data(access_data),
+    .reset_taken(access_reset_taken),
     .done(access_done), .read_data(access_read_data), .error(access_error),
     .dom_clk(dom_clk), .dom_rst(dom_rst),
     .dom_reg_valid(dom_reg_valid), .dom_reg_req(dom_reg_req),
     .dom_rsp_valid(dom_rsp_valid), .dom_rsp(dom_rsp),
-    .tables_granted(tables_granted), .soft_reset(soft_reset),
+    .tables_granted(tables_granted), .soft_reset(access_reset),
     .domain_in_reset(domain_in_reset), .pll_locked(pll_locked)
   );
 endmodule

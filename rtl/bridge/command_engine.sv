@@ -6,6 +6,8 @@ module command_engine (
   input  logic        command_valid,
   output logic        command_ready,
   input  logic [31:0] command_word,
+  input  logic        command_reset_taken,
+  input  logic [2:0]  command_class,     // {known, write, SDRAM read} of a header word
 
   output logic        response_valid,
   input  logic        response_ready,
@@ -15,6 +17,7 @@ module command_engine (
   output logic        access_write,
   output logic [23:0] access_address,
   output logic [31:0] access_data,
+  output logic        access_reset_taken,  // SOFT_RESET already carried out at the buffer
   input  logic        access_done,
   input  logic [31:0] access_read_data,
   input  logic [4:0]  access_error,
@@ -28,10 +31,6 @@ module command_engine (
   input  logic [31:0] sdram_word,
   input  logic        sdram_word_lost
 );
-  localparam logic [7:0] OP_WRITE = 8'h01;
-  localparam logic [7:0] OP_READ  = 8'h02;
-  localparam logic [7:0] OP_SDRAM = 8'h03;
-
   localparam int ERR_ADDRESS = 3;
   localparam int ERR_SDRAM   = 4;
 
@@ -49,25 +48,52 @@ module command_engine (
 
   command_state_e state;
   logic [7:0]     opcode;
+  logic           op_write, op_read, op_sdram, known, empty;   // from the header and its length
   logic [7:0]     sequence_number;
   logic [15:0]    length;
   logic [15:0]    index;
+  logic           last;            // index is length - 1
   logic [15:0]    completed;
   logic [15:0]    flags;
   logic [31:0]    address;
   logic [31:0]    result;
   logic [4:0]     result_error;
-  logic           known;
 
-  assign known = opcode == OP_WRITE || opcode == OP_READ || opcode == OP_SDRAM;
+  // SDRAM WORD INPUT
+  // Words from the read engine enter a two-entry buffer, so the ready
+  // returned to the mem side is a flip-flop and the response buffer's
+  // handshake stays inside the bridge.
+  logic        head_valid, spare_valid, head_lost, spare_lost, take_word, pop_word;
+  logic [31:0] head_word, spare_word;
 
-  // STREAM HANDSHAKES
+  assign sdram_word_ready = !spare_valid;
+  assign take_word        = sdram_word_valid && !spare_valid;
+  assign pop_word         = state == C_SDRAM_WORD && head_valid && response_ready;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      head_lost   <= 1'b0;
+      spare_lost  <= 1'b0;
+      head_word   <= '0;
+      spare_word  <= '0;
+    end else if (!head_valid || pop_word) begin
+      head_valid  <= spare_valid || take_word;
+      head_lost   <= spare_valid ? spare_lost : sdram_word_lost;
+      head_word   <= spare_valid ? spare_word : sdram_word_lost ? 32'd0 : sdram_word;
+      spare_valid <= 1'b0;
+    end else if (take_word) begin
+      spare_valid <= 1'b1;
+      spare_lost  <= sdram_word_lost;
+      spare_word  <= sdram_word_lost ? 32'd0 : sdram_word;
+    end
+
+  // RESPONSE STREAM
   always_comb begin
-    command_ready    = 1'b0;
-    response_valid   = 1'b0;
-    response_word    = '0;
-    access_start     = 1'b0;
-    sdram_word_ready = 1'b0;
+    command_ready  = 1'b0;
+    response_valid = 1'b0;
+    response_word  = '0;
 
     case (state)
       C_HEADER:
@@ -78,29 +104,21 @@ module command_engine (
 
       C_RESPONSE_HEADER: begin
         response_valid = 1'b1;
-        response_word  = {opcode | 8'h80, sequence_number,
-                          (opcode == OP_READ || opcode == OP_SDRAM) ? length : 16'd0};
+        response_word  = {opcode | 8'h80, sequence_number, op_read || op_sdram ? length : 16'd0};
       end
 
       C_WORD:
-        if (opcode == OP_WRITE) begin
-          command_ready = 1'b1;
-          access_start  = command_valid;
-        end else if (opcode == OP_READ) begin
-          access_start = 1'b1;
-        end
+        command_ready = op_write;
 
       C_RESULT:
-        if (opcode != OP_WRITE) begin
+        if (!op_write) begin
           response_valid = 1'b1;
           response_word  = result;
         end
 
-      // a word lost to a mem reset goes out as 0
       C_SDRAM_WORD: begin
-        response_valid   = sdram_word_valid;
-        response_word    = sdram_word_lost ? 32'd0 : sdram_word;
-        sdram_word_ready = response_ready;
+        response_valid = head_valid;
+        response_word  = head_word;
       end
 
       C_STATUS: begin
@@ -112,33 +130,48 @@ module command_engine (
     endcase
   end
 
-  assign access_write   = opcode == OP_WRITE;
-  assign access_address = address[23:0] + 24'(index);
-  assign sdram_address  = address;
-  assign sdram_length   = length;
-  assign access_data    = command_word;
+  assign sdram_address = address;
+  assign sdram_length  = length;
 
   // PACKET SEQUENCE
+  // Every output to the register master is a flip-flop, because the master
+  // decodes the address and its crossings in the same cycle.
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
-      state           <= C_HEADER;
-      opcode          <= '0;
-      sequence_number <= '0;
-      length          <= '0;
-      index           <= '0;
-      completed       <= '0;
-      flags           <= '0;
-      address         <= '0;
-      result          <= '0;
-      result_error    <= '0;
-      sdram_start     <= 1'b0;
+      state              <= C_HEADER;
+      opcode             <= '0;
+      op_write           <= 1'b0;
+      op_read            <= 1'b0;
+      op_sdram           <= 1'b0;
+      known              <= 1'b0;
+      empty              <= 1'b0;
+      sequence_number    <= '0;
+      length             <= '0;
+      index              <= '0;
+      last               <= 1'b0;
+      completed          <= '0;
+      flags              <= '0;
+      address            <= '0;
+      result             <= '0;
+      result_error       <= '0;
+      sdram_start        <= 1'b0;
+      access_start       <= 1'b0;
+      access_write       <= 1'b0;
+      access_address     <= '0;
+      access_data        <= '0;
+      access_reset_taken <= 1'b0;
     end else begin
-      sdram_start <= 1'b0;
+      sdram_start  <= 1'b0;
+      access_start <= 1'b0;
 
       case (state)
         C_HEADER:
           if (command_valid) begin
             opcode          <= command_word[31:24];
+            known           <= command_class[2];
+            op_write        <= command_class[1];
+            op_sdram        <= command_class[0];
+            op_read         <= command_class[2] && !command_class[1] && !command_class[0];
             sequence_number <= command_word[23:16];
             length          <= command_word[15:0];
             index           <= '0;
@@ -148,15 +181,18 @@ module command_engine (
           end
 
         // an unknown opcode keeps the next word as the following header
-        C_ADDRESS:
+        C_ADDRESS: begin
+          empty <= length == 16'd0;
+          last  <= length == 16'd1;
           if (!known) begin
             flags[ERR_ADDRESS] <= 1'b1;
             state <= C_RESPONSE_HEADER;
           end else if (command_valid) begin
             address <= command_word;
-            if (length == 0) flags[ERR_ADDRESS] <= 1'b1;
-            state <= opcode == OP_SDRAM && length != 0 ? C_SDRAM_WAIT : C_RESPONSE_HEADER;
+            if (length == 16'd0) flags[ERR_ADDRESS] <= 1'b1;
+            state <= op_sdram && length != 16'd0 ? C_SDRAM_WAIT : C_RESPONSE_HEADER;
           end
+        end
 
         // the read engine is idle only after it has dropped an abandoned read
         C_SDRAM_WAIT:
@@ -167,13 +203,16 @@ module command_engine (
 
         C_RESPONSE_HEADER:
           if (response_ready)
-            state <= (!known || length == 0) ? C_STATUS : C_WORD;
+            state <= !known || empty ? C_STATUS : op_sdram ? C_SDRAM_WORD : C_WORD;
 
         C_WORD:
-          if (opcode == OP_SDRAM) begin
-            state <= C_SDRAM_WORD;
-          end else if (access_start) begin
-            state <= C_WAIT;
+          if (op_read || command_valid) begin
+            access_start       <= 1'b1;
+            access_write       <= op_write;
+            access_address     <= address[23:0] + 24'(index);
+            access_data        <= command_word;
+            access_reset_taken <= op_write && command_reset_taken;
+            state              <= C_WAIT;
           end
 
         C_WAIT:
@@ -184,19 +223,22 @@ module command_engine (
           end
 
         C_RESULT:
-          if (opcode == OP_WRITE || response_ready) begin
+          if (op_write || response_ready) begin
             flags[4:0] <= flags[4:0] | result_error;
             if (result_error == '0) completed <= completed + 1'b1;
             index <= index + 1'b1;
-            state <= (index == length - 1'b1) ? C_STATUS : C_WORD;
+            last  <= index + 16'd2 == length;
+            state <= last ? C_STATUS : C_WORD;
           end
 
+        // a word lost to a mem reset goes out as 0
         C_SDRAM_WORD:
-          if (sdram_word_valid && response_ready) begin
-            if (sdram_word_lost) flags[ERR_SDRAM] <= 1'b1;
+          if (pop_word) begin
+            if (head_lost) flags[ERR_SDRAM] <= 1'b1;
             else completed <= completed + 1'b1;
             index <= index + 1'b1;
-            if (index == length - 1'b1) state <= C_STATUS;
+            last  <= index + 16'd2 == length;
+            if (last) state <= C_STATUS;
           end
 
         C_STATUS:

@@ -15,6 +15,9 @@ module ft601_port #(
   output logic        command_valid,
   input  logic        command_ready,
   output logic [31:0] command_word,
+  output logic        command_reset_taken,  // SOFT_RESET of this word already carried out
+  output logic [2:0]  command_class,        // opcode decoded on the way in, for a header
+  output logic [5:0]  early_reset,
 
   input  logic        response_valid,
   output logic        response_ready,
@@ -77,12 +80,28 @@ module ft601_port #(
     else
       command_room <= command_used < (DEPTH_LOG2 + 1)'((1 << DEPTH_LOG2) - READ_MARGIN);
 
+  // SOFT_RESET AHEAD OF THE ENGINE
+  // A SOFT_RESET write is carried out as its data word enters the buffer, so
+  // that a command stuck in the engine can be ended by a reset. The mark
+  // travels in the spare width of the block RAM, and the engine's access
+  // then leaves the reset alone. The opcode is decoded here as well, because
+  // the block RAM output leaves little time for decoding after it.
+  logic       reset_taken;
+  logic [2:0] opcode_class;
+
+  command_parser u_parser (
+    .usb_clk(usb_clk), .usb_rst(usb_rst),
+    .push(command_push), .word(data_in),
+    .reset_taken(reset_taken), .opcode_class(opcode_class), .early_reset(early_reset)
+  );
+
   // The command buffer always has room, because reading stops READ_MARGIN words early.
   /* verilator lint_off PINCONNECTEMPTY */
-  bridge_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) u_command (
+  bridge_fifo #(.WIDTH(36), .DEPTH_LOG2(DEPTH_LOG2)) u_command (
     .clk(usb_clk), .rst(usb_rst),
-    .in_valid(command_push), .in_ready(), .in_data(data_in),
-    .out_valid(command_valid), .out_ready(command_ready), .out_data(command_word),
+    .in_valid(command_push), .in_ready(), .in_data({opcode_class, reset_taken, data_in}),
+    .out_valid(command_valid), .out_ready(command_ready),
+    .out_data({command_class, command_reset_taken, command_word}),
     .used(command_used)
   );
 

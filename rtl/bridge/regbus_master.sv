@@ -4,9 +4,10 @@ module regbus_master import fyne_pkg::*; (
   input  logic              usb_rst,
 
   input  logic              start,
-  input  logic              write,
+  input  logic              write,           // held from start until done, like the next three
   input  logic [23:0]       address,
   input  logic [31:0]       write_data,
+  input  logic              reset_taken,     // SOFT_RESET carried out already
   output logic              done,
   output logic [31:0]       read_data,
   output logic [4:0]        error,
@@ -40,10 +41,9 @@ module regbus_master import fyne_pkg::*; (
   sync_bit #(.WIDTH(6), .RESET_VALUE(6'h3F)) u_in_reset (.clk(usb_clk), .rst(usb_rst), .d(domain_in_reset), .q(in_reset));
   sync_bit #(.WIDTH(3)) u_locked (.clk(usb_clk), .rst(usb_rst), .d(pll_locked), .q(locked));
 
-  // LATCHED ACCESS
-  logic        write_latched;
-  logic [23:0] address_latched;
-  logic [31:0] data_latched;
+  // ADDRESS FIELDS
+  // The command engine holds the access in its own registers until done,
+  // so the inputs are decoded directly.
   logic [3:0]  domain_code;
   logic [2:0]  target;
   logic        table_write;
@@ -53,7 +53,7 @@ module regbus_master import fyne_pkg::*; (
   reg_rsp_t   cdc_response [5];
   reg_req_t   request;
 
-  assign request = {write_latched, address_latched, data_latched};
+  assign request = {write, address, write_data};
 
   for (genvar d = 0; d < 5; d++) begin : g_domain
     regbus_cdc u_cdc (
@@ -69,16 +69,16 @@ module regbus_master import fyne_pkg::*; (
 
   // ADDRESS DECODE
 
-  assign domain_code = address_latched[23:20];
+  assign domain_code = address[23:20];
   assign target      = 3'(domain_code - 4'd1);
 
   always_comb begin
     table_write = 1'b0;
-    if (write_latched && domain_code == DOM_PIX)
-      table_write = (address_latched[19:0] >= 20'h00001 && address_latched[19:0] <= 20'h00004) ||
-                    (address_latched[19:16] >= 4'h1 && address_latched[19:16] <= 4'h4);
-    else if (write_latched && domain_code == DOM_PLAN)
-      table_write = address_latched[19:0] <= 20'h00003;
+    if (write && domain_code == DOM_PIX)
+      table_write = (address[19:0] >= 20'h00001 && address[19:0] <= 20'h00004) ||
+                    (address[19:16] >= 4'h1 && address[19:16] <= 4'h4);
+    else if (write && domain_code == DOM_PLAN)
+      table_write = address[19:0] <= 20'h00003;
   end
 
   // ACCESS SEQUENCE
@@ -104,9 +104,6 @@ module regbus_master import fyne_pkg::*; (
       done            <= 1'b0;
       read_data       <= '0;
       error           <= '0;
-      write_latched   <= 1'b0;
-      address_latched <= '0;
-      data_latched    <= '0;
       scratch         <= '0;
       soft_reset      <= '0;
     end else begin
@@ -116,9 +113,6 @@ module regbus_master import fyne_pkg::*; (
       case (state)
         M_IDLE:
           if (start) begin
-            write_latched   <= write;
-            address_latched <= address;
-            data_latched    <= write_data;
             read_data       <= '0;
             error           <= '0;
             timer           <= '0;
@@ -127,11 +121,11 @@ module regbus_master import fyne_pkg::*; (
 
         M_DECODE:
           if (domain_code == DOM_USB) begin
-            case (address_latched[19:0])
-              20'h00000: if (!write_latched) read_data <= DEVICE_ID;
-              20'h00001: if (!write_latched) read_data <= {15'd0, granted, 5'd0, locked, 2'd0, in_reset};
-              20'h00002: if (write_latched) soft_reset <= data_latched[5:0];
-              20'h00003: if (write_latched) scratch <= data_latched; else read_data <= scratch;
+            case (address[19:0])
+              20'h00000: if (!write) read_data <= DEVICE_ID;
+              20'h00001: if (!write) read_data <= {15'd0, granted, 5'd0, locked, 2'd0, in_reset};
+              20'h00002: if (write && !reset_taken) soft_reset <= write_data[5:0];
+              20'h00003: if (write) scratch <= write_data; else read_data <= scratch;
               default:   error[ERR_ADDRESS] <= 1'b1;
             endcase
             state <= M_DONE;
@@ -165,7 +159,7 @@ module regbus_master import fyne_pkg::*; (
         M_WAIT: begin
           timer <= timer + 1'b1;
           if (cdc_valid[target]) begin
-            read_data          <= write_latched || cdc_response[target].error ? 32'd0 : cdc_response[target].rdata;
+            read_data          <= write || cdc_response[target].error ? 32'd0 : cdc_response[target].rdata;
             error[ERR_ADDRESS] <= cdc_response[target].error;
             state              <= M_DONE;
           end else if (cdc_reset[target]) begin

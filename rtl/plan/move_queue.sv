@@ -66,8 +66,9 @@ module move_queue import fyne_pkg::*; (
   // The tx port reads every cycle, so b_read reaches no block RAM enable.
   // Each group of RAMs gets its own copy of the read address, a cycle behind
   // tx_read. A copy counts from its own value with read_pending, a flip-flop,
-  // as its enable, so the copies can sit by their RAMs and synthesis cannot
-  // merge them.
+  // as its enable, so synthesis cannot merge the copies. Each RAM registers
+  // its own address once more, because the RAMs of one group can lie half
+  // the die apart.
   move_queue_ram #(.WIDTH(STORED), .COPIES(COPIES)) u_ram (
     .clk, .write(a_write), .a_addr, .write_data(write_word), .a_data,
     .tx_clk, .b_addr(read_copy), .b_data
@@ -138,74 +139,82 @@ module move_queue import fyne_pkg::*; (
   // TX SIDE
   // Words pass through a three-entry skid buffer, so word_ready never reaches
   // the block RAM clock enables, and the RAM output is registered before the
-  // skid mux.
+  // skid mux. A read reaches the skid four cycles after b_read, through
+  // read_pending, address_pending, word_pending and data_pending.
   localparam int SKID = 3;
 
   logic [31:0] skid [SKID];
   logic [1:0]  skid_count;
-  logic        read_pending, word_pending, data_pending, pop, skid_valid;
-  logic [2:0]  in_flight;
+  logic        read_pending, address_pending, word_pending, data_pending, pop, skid_valid;
   logic        spare_valid;
   logic [31:0] spare_word;
   logic [AW:0] unread;                 // committed words not yet read, a cycle ago
+  logic [2:0]  settled;                // skid entries and reads in flight after this cycle, without b_read
   logic        unread_one, unread_two, unread_three;
-  logic        words_ready;
+  logic        read_next_after_read, read_next_after_idle;
 
   sync_bit #(.RESET_VALUE(1'b1)) u_flushing (.clk(tx_clk), .rst(tx_rst), .d(flushing), .q(plan_flushing_tx));
   sync_bit #(.WIDTH(AW + 1)) u_commit (.clk(tx_clk), .rst(tx_rst), .d(commit_gray), .q(commit_gray_tx));
 
-  // The unread count and its thresholds are registered, so they describe
-  // the pointers of two cycles ago. The reads of those two cycles are still
-  // in read_pending and word_pending and are taken off. The commit point
-  // only moves forward outside a flush, so the late count never overstates
-  // what is there.
-  assign tx_hold     = plan_flushing_tx;
-  assign words_ready = read_pending && word_pending ? unread_three
-                     : read_pending || word_pending ? unread_two : unread_one;
-  assign in_flight   = 3'(read_pending) + 3'(word_pending) + 3'(data_pending);
-  assign b_read      = !tx_hold && words_ready && 3'(skid_count) + in_flight < 3'(SKID);
-  assign skid_valid  = skid_count != 2'd0;
-  assign pop         = skid_valid && !spare_valid;
+  // READ DECISION
+  // b_read is chosen by read_pending between two flip-flops that were
+  // decided a cycle ahead, one for each outcome of the cycle before. The
+  // unread count describes the pointers of two cycles ago, so the reads of
+  // the last two cycles are taken off. The commit point only moves forward
+  // outside a flush, so the late count never overstates what is there.
+  assign tx_hold    = plan_flushing_tx;
+  assign b_read     = read_pending ? read_next_after_read : read_next_after_idle;
+  assign skid_valid = skid_count != 2'd0;
+  assign pop        = skid_valid && !spare_valid;
+
+  assign unread_one   = unread != '0;
+  assign unread_two   = unread[AW:1] != '0;
+  assign unread_three = unread[AW:2] != '0 || unread[1:0] == 2'd3;
+  assign settled      = 3'(skid_count) + 3'(data_pending) - 3'(pop)
+                      + 3'(read_pending) + 3'(address_pending) + 3'(word_pending);
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      commit_tx    <= '0;
-      tx_read      <= '0;
-      read_copy    <= '0;
-      tx_read_gray <= '0;
-      tx_held      <= 1'b1;
-      skid_count   <= 2'd0;
-      read_pending <= 1'b0;
-      word_pending <= 1'b0;
-      data_pending <= 1'b0;
-      unread       <= '0;
-      unread_one   <= 1'b0;
-      unread_two   <= 1'b0;
-      unread_three <= 1'b0;
+      commit_tx            <= '0;
+      tx_read              <= '0;
+      read_copy            <= '0;
+      tx_read_gray         <= '0;
+      tx_held              <= 1'b1;
+      skid_count           <= 2'd0;
+      read_pending         <= 1'b0;
+      address_pending      <= 1'b0;
+      word_pending         <= 1'b0;
+      data_pending         <= 1'b0;
+      unread               <= '0;
+      read_next_after_read <= 1'b0;
+      read_next_after_idle <= 1'b0;
     end else if (tx_hold) begin
-      commit_tx    <= '0;
-      tx_read      <= '0;
-      read_copy    <= '0;
-      tx_read_gray <= '0;
-      tx_held      <= 1'b1;
-      skid_count   <= 2'd0;
-      read_pending <= 1'b0;
-      word_pending <= 1'b0;
-      data_pending <= 1'b0;
-      unread       <= '0;
-      unread_one   <= 1'b0;
-      unread_two   <= 1'b0;
-      unread_three <= 1'b0;
+      commit_tx            <= '0;
+      tx_read              <= '0;
+      read_copy            <= '0;
+      tx_read_gray         <= '0;
+      tx_held              <= 1'b1;
+      skid_count           <= 2'd0;
+      read_pending         <= 1'b0;
+      address_pending      <= 1'b0;
+      word_pending         <= 1'b0;
+      data_pending         <= 1'b0;
+      unread               <= '0;
+      read_next_after_read <= 1'b0;
+      read_next_after_idle <= 1'b0;
     end else begin
-      tx_held      <= 1'b0;
-      unread       <= commit_tx - tx_read;
-      unread_one   <= unread >= (AW+1)'(1);
-      unread_two   <= unread >= (AW+1)'(2);
-      unread_three <= unread >= (AW+1)'(3);
-      commit_tx    <= from_gray(commit_gray_tx);
-      read_pending <= b_read;
-      word_pending <= read_pending;
-      data_pending <= word_pending;
+      tx_held         <= 1'b0;
+      unread          <= commit_tx - tx_read;
+      commit_tx       <= from_gray(commit_gray_tx);
+      read_pending    <= b_read;
+      address_pending <= read_pending;
+      word_pending    <= address_pending;
+      data_pending    <= word_pending;
+
+      // next cycle's read if this cycle reads, and if it does not
+      read_next_after_read <= (read_pending ? unread_three : unread_two) && settled < 3'd2;
+      read_next_after_idle <= (read_pending ? unread_two : unread_one) && settled < 3'd3;
+
       if (b_read) begin
         tx_read      <= tx_read + 1'b1;
         tx_read_gray <= to_gray(tx_read + 1'b1);
@@ -225,19 +234,24 @@ module move_queue import fyne_pkg::*; (
   // WORD OUTPUT
   // word_ready of the transmitter comes from its reset and framing logic, so
   // words leave through two registers, and the skid sees a ready that is a
-  // flip-flop. Both are emptied with the skid.
+  // flip-flop. Both are emptied with the skid. word_ready arrives from across
+  // the die, so the terms without it are kept as nets of their own and
+  // word_ready passes one LUT to every register here.
+  (* keep *) logic fill_next;         // a word for the output, out of hold
+  (* keep *) logic word_kept;         // the output word stays unless taken
+  (* keep *) logic spare_next;        // a second word waits behind the output
+
+  assign fill_next  = !tx_hold && (spare_valid || skid_valid);
+  assign word_kept  = !tx_hold && word_valid;
+  assign spare_next = !tx_hold && word_valid && (spare_valid || skid_valid);
+
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       word_valid  <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (tx_hold) begin
-      word_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!word_valid || word_ready) begin
-      word_valid  <= spare_valid || skid_valid;
-      spare_valid <= 1'b0;
-    end else if (skid_valid && !spare_valid) begin
-      spare_valid <= 1'b1;
+    end else begin
+      word_valid  <= fill_next || (word_kept && !word_ready);
+      spare_valid <= spare_next && !word_ready;
     end
 
   always_ff @(posedge tx_clk) begin

@@ -11,9 +11,17 @@ module move_queue_ram #(
 
   input  logic                   tx_clk,
   input  logic [COPIES-1:0][13:0] b_addr,
-  output logic [WIDTH-1:0]       b_data        // two cycles after the address
+  output logic [WIDTH-1:0]       b_data        // three cycles after the address
 );
   localparam int GROUP = (WIDTH + COPIES - 1) / COPIES;
+
+  // Each RAM registers its own copy of the read address next to it. The
+  // copies are kept, or synthesis would merge those of one group again.
+  logic [WIDTH-1:0][13:0] b_near;
+
+  (* keep *)
+  always_ff @(posedge tx_clk)
+    for (int k = 0; k < WIDTH; k++) b_near[k] <= b_addr[k / GROUP];
 
 `ifdef SYNTHESIS
   // Yosys maps no block RAM with its output register, so the RAMs are
@@ -23,7 +31,7 @@ module move_queue_ram #(
     logic [13:0] b;
     logic [17:0] a_out, b_out;
 
-    assign b = b_addr[k / GROUP];
+    assign b = b_near[k];
     assign a_data[k] = a_out[0];
     assign b_data[k] = b_out[0];
 
@@ -74,7 +82,7 @@ module move_queue_ram #(
   end
 
   always_ff @(posedge tx_clk) begin
-    for (int k = 0; k < WIDTH; k++) b_raw[k] <= queue[b_addr[k / GROUP]][k];
+    for (int k = 0; k < WIDTH; k++) b_raw[k] <= queue[b_near[k]][k];
     b_data <= b_raw;
   end
 `endif

@@ -37,17 +37,24 @@ module tx_link import fyne_pkg::*; (
   sync_bit #(.RESET_VALUE(1'b1)) u_stall (.clk(clk), .rst(rst), .d(move_stall), .q(stall));
 
   // WORD PHASE
-  // The phase counter and the output word take no reset. A tx reset lets the
-  // word on the wires finish and keeps the word boundary, so the controller
-  // keeps its alignment and sees only whole words.
-  logic [1:0] phase;
+  // The phase counters and the output word take no reset. A tx reset lets
+  // the word on the wires finish and keeps the word boundary, so the
+  // controller keeps its alignment and sees only whole words. The output
+  // slices sit by the pins and the framer does not, so each has its own
+  // counter. The ring starts at phase 0 like the counter.
+  logic [1:0] phase;            // output slices
+  logic [3:0] beat;             // framer, one-hot phase
   logic       load;
 
   initial phase = 2'd0;
+  initial beat  = 4'b0001;
 
-  always_ff @(posedge clk) phase <= phase + 1'b1;
+  always_ff @(posedge clk) begin
+    phase <= phase + 1'b1;
+    beat  <= {beat[2:0], beat[3]};
+  end
 
-  assign load = phase == 2'd3;
+  assign load = beat[3];
 
   // FETCH REGISTERS
   framer_e     framer;
@@ -129,9 +136,9 @@ module tx_link import fyne_pkg::*; (
 
       // The CRC takes the word just loaded in two halves over the next two
       // cycles, which keeps the XOR tree out of the load path.
-      if (phase == 2'd0 && crc_covered)
+      if (beat[0] && crc_covered)
         crc <= crc_half(crc_restart ? CRC16_INIT : crc, out_word[31:16]);
-      if (phase == 2'd1 && crc_covered)
+      if (beat[1] && crc_covered)
         crc <= crc_half(crc, out_word[15:0]);
 
       if (load) begin

@@ -2,17 +2,20 @@ BUILD ?= build
 BRIDGE_BUILD := $(BUILD)/bridge
 
 BRIDGE_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv \
-              rtl/bridge/bridge_fifo.sv rtl/bridge/ft601_port.sv rtl/bridge/regbus_cdc.sv \
+              rtl/bridge/bridge_fifo.sv rtl/bridge/command_parser.sv rtl/bridge/ft601_port.sv rtl/bridge/regbus_cdc.sv \
               rtl/bridge/regbus_master.sv rtl/bridge/command_engine.sv rtl/bridge/bridge_top.sv
+
+# The read engine of the mem domain is simulated with the bridge.
+BRIDGE_TB_RTL := rtl/mem/mem_fifo.sv rtl/mem/host_read.sv
 
 .PHONY: tb-bridge ooc-bridge
 
 # UNIT TEST
-$(BRIDGE_BUILD)/tb/tb_bridge: $(BRIDGE_RTL) tb/unit/bridge/tb_bridge.sv
+$(BRIDGE_BUILD)/tb/tb_bridge: $(BRIDGE_RTL) $(BRIDGE_TB_RTL) tb/unit/bridge/tb_bridge.sv
 	@mkdir -p $(BRIDGE_BUILD)/tb
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
 	  --top-module tb_bridge -Mdir $(BRIDGE_BUILD)/tb/obj -o ../tb_bridge \
-	  $(BRIDGE_RTL) tb/unit/bridge/tb_bridge.sv > $(BRIDGE_BUILD)/tb/build.log 2>&1 \
+	  $(BRIDGE_RTL) $(BRIDGE_TB_RTL) tb/unit/bridge/tb_bridge.sv > $(BRIDGE_BUILD)/tb/build.log 2>&1 \
 	  || { tail -20 $(BRIDGE_BUILD)/tb/build.log; exit 1; }
 
 tb-bridge: $(BRIDGE_BUILD)/tb/tb_bridge

@@ -13,13 +13,16 @@ module tb_bridge;
 
   // CLOCKS AND DUT
   logic        usb_clk = 1'b0;
-  logic        usb_rst = 1'b1;
+  logic        usb_rst_pin = 1'b1, usb_rst_soft = 1'b0;
+  logic        usb_rst;
   wire  [31:0] usb_data;
   wire  [3:0]  usb_be;
   logic        usb_txe_n = 1'b1, usb_rxf_n = 1'b1;
   logic        usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n;
   logic [4:0]  dom_clk = '0;
   logic [4:0]  dom_rst = '1;
+  logic [4:0]  dom_reset;                // dom_rst with the mem reset that SOFT_RESET gives
+  logic        mem_soft_reset = 1'b0;
   logic [4:0]  dom_reg_valid;
   reg_req_t [4:0] dom_reg_req;
   logic [4:0]  dom_rsp_valid = '0;
@@ -30,6 +33,9 @@ module tb_bridge;
   logic        sdram_start, sdram_idle, sdram_word_valid, sdram_word_ready, sdram_word_lost;
   logic [31:0] sdram_address, sdram_word;
   logic [15:0] sdram_length;
+
+  assign usb_rst   = usb_rst_pin || usb_rst_soft;
+  assign dom_reset = dom_rst | {mem_soft_reset, 4'b0};
 
   always #5000 usb_clk = ~usb_clk;
   always #3333 dom_clk[0] = ~dom_clk[0];   // rx 150 MHz
@@ -43,11 +49,11 @@ module tb_bridge;
     .usb_txe_n(usb_txe_n), .usb_rxf_n(usb_rxf_n),
     .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
     .usb_reset_n(usb_reset_n), .usb_wakeup_n(usb_wakeup_n),
-    .dom_clk(dom_clk), .dom_rst(dom_rst),
+    .dom_clk(dom_clk), .dom_rst(dom_reset),
     .dom_reg_valid(dom_reg_valid), .dom_reg_req(dom_reg_req),
     .dom_rsp_valid(dom_rsp_valid), .dom_rsp(dom_rsp),
     .tables_granted(tables_granted), .soft_reset(soft_reset),
-    .domain_in_reset({usb_rst, dom_rst}), .pll_locked(pll_locked),
+    .domain_in_reset({usb_rst, dom_reset}), .pll_locked(pll_locked),
     .sdram_start(sdram_start), .sdram_address(sdram_address), .sdram_length(sdram_length),
     .sdram_idle(sdram_idle), .sdram_word_valid(sdram_word_valid), .sdram_word_ready(sdram_word_ready),
     .sdram_word(sdram_word), .sdram_word_lost(sdram_word_lost)
@@ -101,8 +107,8 @@ module tb_bridge;
     bit       pending;
     reg_req_t held;
 
-    always @(posedge dom_clk[d] or posedge dom_rst[d])
-      if (dom_rst[d]) begin
+    always @(posedge dom_clk[d] or posedge dom_reset[d])
+      if (dom_reset[d]) begin
         pending          <= 1'b0;
         dom_rsp_valid[d] <= 1'b0;
       end else begin
@@ -148,16 +154,19 @@ module tb_bridge;
     return {word_address[7:0], word_address} ^ 32'h5D3C_0000;
   endfunction
 
-  assign sdram_idle = engine_idle && idle_delay == 0 && !usb_rst;
+  logic        model_idle, model_valid, model_lost;
+  logic [31:0] model_word;
+
+  assign model_idle = engine_idle && idle_delay == 0 && !usb_rst;
 
   always @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
       read_left        = 0;
       engine_idle      = 1'b0;
       idle_delay       = ACK_CYCLES;
-      sdram_word_valid <= 1'b0;
+      model_valid <= 1'b0;
     end else begin
-      if (sdram_word_valid && sdram_word_ready) begin
+      if (model_valid && sdram_word_ready && !use_host_read) begin
         read_left--;
         read_index++;
         read_address = read_address + 1'b1;
@@ -166,8 +175,8 @@ module tb_bridge;
         idle_delay--;
         if (idle_delay == 0) engine_idle = 1'b1;
       end
-      if (sdram_start) begin
-        if (!sdram_idle) fail("SDRAM read started while the engine was busy");
+      if (sdram_start && !use_host_read) begin
+        if (!model_idle) fail("SDRAM read started while the engine was busy");
         engine_idle  = 1'b0;
         read_left    = sdram_length;
         read_index   = 0;
@@ -175,14 +184,107 @@ module tb_bridge;
       end else if (!engine_idle && read_left == 0 && idle_delay == 0) begin
         idle_delay = 3;
       end
-      if (read_left > 0 && (!sdram_word_valid || sdram_word_ready)) begin
-        sdram_word_valid <= $urandom_range(0, 99) >= read_gap_percent;
-        sdram_word_lost  <= read_index >= lost_from && read_index < lost_to;
-        sdram_word       <= read_index >= lost_from && read_index < lost_to ? 32'hDEAD_0000
-                                                                            : sdram_value(read_address);
+      if (read_left > 0 && (!model_valid || sdram_word_ready)) begin
+        model_valid <= $urandom_range(0, 99) >= read_gap_percent;
+        model_lost  <= read_index >= lost_from && read_index < lost_to;
+        model_word  <= read_index >= lost_from && read_index < lost_to ? 32'hDEAD_0000
+                                                                       : sdram_value(read_address);
       end else if (read_left == 0) begin
-        sdram_word_valid <= 1'b0;
+        model_valid <= 1'b0;
       end
+    end
+
+  // HOST READ ENGINE OF THE MEM DOMAIN
+  // The SOFT_RESET cases use the read engine itself, with a memory whose
+  // requests and returns can be held. A SOFT_RESET of mem holds the mem
+  // reset for 134 mem cycles, as the clock and reset unit does.
+  localparam int MEM_LATENCY = 6;
+
+  bit          use_host_read = 1'b0;
+  bit          mem_request_stall = 1'b0, mem_return_stall = 1'b0;
+  logic        host_idle, host_valid, host_lost;
+  logic [31:0] host_read_word;
+  logic        request_valid, request_ready, request_last, return_valid;
+  logic [SDRAM_WORD_ADDR_W-1:0] request_address;
+  logic [31:0] return_data;
+  int          mem_soft_count = 0;
+  bit          mem_soft_request = 1'b0;
+
+  host_read u_host_read (
+    .usb_clk(usb_clk), .usb_rst(usb_rst),
+    .host_start(sdram_start && use_host_read), .host_address(sdram_address), .host_length(sdram_length),
+    .host_idle(host_idle), .host_word_valid(host_valid), .host_word_ready(sdram_word_ready && use_host_read),
+    .host_word(host_read_word), .host_word_lost(host_lost),
+    .clk(dom_clk[4]), .rst(dom_reset[4]),
+    .req_valid(request_valid), .req_ready(request_ready), .req_addr(request_address),
+    .req_last(request_last), .ret_valid(return_valid), .ret_data(return_data)
+  );
+
+  assign sdram_idle       = use_host_read ? host_idle : model_idle;
+  assign sdram_word_valid = use_host_read ? host_valid : model_valid;
+  assign sdram_word       = use_host_read ? host_read_word : model_word;
+  assign sdram_word_lost  = use_host_read ? host_lost : model_lost;
+  assign request_ready    = !mem_request_stall;
+
+  logic [SDRAM_WORD_ADDR_W-1:0] mem_pipe[$];
+  int                           mem_age[$];
+
+  always @(posedge dom_clk[4] or posedge dom_reset[4])
+    if (dom_reset[4]) begin
+      mem_pipe.delete();
+      mem_age.delete();
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= 1'b0;
+      foreach (mem_age[i]) mem_age[i]++;
+      if (mem_age.size() != 0 && mem_age[0] >= MEM_LATENCY && !mem_return_stall) begin
+        return_valid <= 1'b1;
+        return_data  <= sdram_value(mem_pipe.pop_front());
+        void'(mem_age.pop_front());
+      end
+      if (request_valid && request_ready) begin
+        mem_pipe.push_back(request_address);
+        mem_age.push_back(0);
+      end
+    end
+
+  always @(posedge usb_clk) if (soft_reset[4]) mem_soft_request = 1'b1;
+
+  always @(posedge dom_clk[4]) begin
+    if (mem_soft_request) begin
+      mem_soft_request = 1'b0;
+      mem_soft_count   = 134;
+    end
+    if (mem_soft_count > 0) mem_soft_count--;
+    mem_soft_reset <= mem_soft_count > 0;
+  end
+
+  // A SOFT_RESET of usb resets the bridge for a few cycles.
+  int usb_soft_count = 0;
+
+  always @(posedge usb_clk) begin
+    if (soft_reset[5]) usb_soft_count = 4;
+    else if (usb_soft_count > 0) usb_soft_count--;
+    usb_rst_soft <= usb_soft_count > 0;
+  end
+
+  // SOFT_RESET PULSES AND MARKS
+  // Every word that reaches the engine marked as carried out must be the
+  // first data word of a write packet to SOFT_RESET, and every such word
+  // must be marked.
+  int soft_pulses [6] = '{default: 0};
+
+  always @(posedge usb_clk)
+    for (int b = 0; b < 6; b++) if (soft_reset[b]) soft_pulses[b]++;
+
+  always @(posedge usb_clk)
+    if (!usb_rst && dut.u_engine.state == dut.u_engine.C_WORD && dut.u_engine.op_write
+        && dut.command_valid) begin
+      if (dut.command_reset_taken != (dut.u_engine.index == 0 && dut.u_engine.address[23:0] == 24'h000002))
+        fail($sformatf("word %0d of a write to %h has mark %b", dut.u_engine.index,
+                       dut.u_engine.address[23:0], dut.command_reset_taken));
+    end else if (!usb_rst && dut.command_valid && dut.command_ready && dut.command_reset_taken) begin
+      fail("marked word taken outside write data");
     end
 
   // PACKETS
@@ -278,6 +380,39 @@ module tb_bridge;
       $display("bridge: %s, completed %0d flags %h", what, completed, flags);
   endtask
 
+  task automatic write_words_queued(input logic [23:0] address, input words_t data);
+    send(OP_WRITE, address, data.size(), data);
+  endtask
+
+  // A read cut by a mem reset carries all its words, the completed ones
+  // first and zeros from there on.
+  task automatic check_cut_read(string what, logic [31:0] address, int length, words_t data,
+                                logic [15:0] completed, logic [15:0] flags, int least);
+    if (data.size() != length) fail($sformatf("%s: %0d words for %0d", what, data.size(), length));
+    foreach (data[i])
+      if (i < completed && data[i] != sdram_value(address[25:2] + 24'(i))) begin
+        fail($sformatf("%s: word %0d is %h", what, i, data[i]));
+        break;
+      end else if (i >= completed && data[i] != 0) begin
+        fail($sformatf("%s: word %0d after the cut is %h", what, i, data[i]));
+        break;
+      end
+    if (flags != 16'h0010 || completed < least || completed >= length)
+      fail($sformatf("%s: completed %0d flags %h", what, completed, flags));
+    else
+      $display("bridge: %s, completed %0d flags %h", what, completed, flags);
+  endtask
+
+  // exactly one pulse on each bit of the mask since pulses_before
+  int pulses_before [6];
+
+  task automatic expect_pulses(string what, logic [5:0] mask);
+    repeat (4) @(posedge usb_clk);
+    for (int b = 0; b < 6; b++)
+      if (soft_pulses[b] - pulses_before[b] != int'(mask[b]))
+        fail($sformatf("%s: %0d pulses on bit %0d", what, soft_pulses[b] - pulses_before[b], b));
+  endtask
+
   function automatic words_t one(logic [31:0] value);
     words_t w;
     w.push_back(value);
@@ -288,6 +423,7 @@ module tb_bridge;
   words_t      data, back, none;
   logic [15:0] completed, flags;
   logic        soft_seen;
+  int          stalled_at, guard;
 
   always @(posedge usb_clk) if (soft_reset != 0) soft_seen <= 1'b1;
 
@@ -295,7 +431,7 @@ module tb_bridge;
     $display("bridge: start");
     repeat (10) @(posedge usb_clk);
     #1;
-    usb_rst = 1'b0;
+    usb_rst_pin = 1'b0;
     dom_rst = '0;
     repeat (20) @(posedge usb_clk);
 
@@ -423,10 +559,10 @@ module tb_bridge;
     expect_status("mem read without answer, before a usb reset", completed, flags, 0, 16'h0004);
     answer_delay[4] = 0;
     #1;
-    usb_rst = 1'b1;
+    usb_rst_pin = 1'b1;
     repeat (3) @(posedge usb_clk);
     #1;
-    usb_rst = 1'b0;
+    usb_rst_pin = 1'b0;
     read_words(24'h500040, 1, back, completed, flags);
     if (back[0] != 32'h0000_C3C3) fail($sformatf("answer of the access before the usb reset taken: %h", back[0]));
     expect_status("mem read in the first cycle after a usb reset", completed, flags, 1, 16'h0);
@@ -452,12 +588,12 @@ module tb_bridge;
     send(OP_WRITE, 24'h220000, 512, data);
     repeat (300) @(posedge usb_clk);
     #1;
-    usb_rst = 1'b1;
+    usb_rst_pin = 1'b1;
     to_device.delete();
     from_device.delete();
     repeat (3) @(posedge usb_clk);
     #1;
-    usb_rst = 1'b0;
+    usb_rst_pin = 1'b0;
     read_words(24'h000003, 1, back, completed, flags);
     if (back[0] != 0) fail("SCRATCH survived the usb reset");
     expect_status("read in the first cycle after usb reset", completed, flags, 1, 16'h0);
@@ -470,12 +606,12 @@ module tb_bridge;
     sequence_number++;
     while (from_device.size() < 300) @(posedge usb_clk);
     #1;
-    usb_rst = 1'b1;
+    usb_rst_pin = 1'b1;
     to_device.delete();
     from_device.delete();
     repeat (3) @(posedge usb_clk);
     #1;
-    usb_rst = 1'b0;
+    usb_rst_pin = 1'b0;
     read_words(24'h000003, 1, back, completed, flags);
     if (back[0] != 0) fail("SCRATCH survived the usb reset");
     expect_status("register read in the first cycle after a usb reset in an SDRAM read",
@@ -487,6 +623,155 @@ module tb_bridge;
     write_words(24'h000002, one(32'h04), completed, flags);
     repeat (4) @(posedge usb_clk);
     if (!soft_seen) fail("SOFT_RESET gave no pulse");
+
+    // SOFT_RESET WHILE A READ WAITS
+    use_host_read = 1'b1;
+    txe_busy_percent = 0;
+    rxf_gap_percent  = 0;
+    repeat (300) @(posedge usb_clk);
+    sdram_read(32'h0030_0000, 700, -1, -1, "SDRAM read through the read engine");
+
+    // mem reset in a read that the mem side stalls after 1,000 words
+    pulses_before = soft_pulses;
+    to_device.push_back({OP_SDRAM, 8'(sequence_number), 16'd4096});
+    to_device.push_back(32'h0040_0000);
+    sequence_number++;
+    guard = 0;
+    while (from_device.size() < 1001 && guard < 100000) begin
+      @(posedge usb_clk);
+      guard++;
+    end
+    mem_request_stall = 1'b1;
+    repeat (2000) @(posedge usb_clk);
+    stalled_at = from_device.size();
+    repeat (500) @(posedge usb_clk);
+    if (from_device.size() != stalled_at) fail("the stalled read still progresses");
+    write_words_queued(24'h000002, one(32'h10));
+    receive(OP_SDRAM, back, completed, flags);
+    check_cut_read("mem reset in a stalled SDRAM read", 32'h0040_0000, 4096, back, completed, flags, 1000);
+    receive(OP_WRITE, none, completed, flags);
+    expect_status("SOFT_RESET of mem behind the stalled read", completed, flags, 1, 16'h0);
+    expect_pulses("SOFT_RESET of mem behind the stalled read", 6'b010000);
+    mem_request_stall = 1'b0;
+    repeat (200) @(posedge usb_clk);
+    sdram_read(32'h0050_0000, 300, -1, -1, "SDRAM read after the mem reset");
+
+    // mem reset while a read waits for the engine to become idle
+    mem_return_stall = 1'b1;
+    to_device.push_back({OP_SDRAM, 8'(sequence_number), 16'd2000});
+    to_device.push_back(32'h0060_0000);
+    sequence_number++;
+    repeat (300) @(posedge usb_clk);
+    if (from_device.size() != 1) fail("words arrived although the memory holds its returns");
+    #1;
+    usb_rst_pin = 1'b1;
+    to_device.delete();
+    from_device.delete();
+    repeat (3) @(posedge usb_clk);
+    #1;
+    usb_rst_pin = 1'b0;
+    repeat (20) @(posedge usb_clk);
+    if (sdram_idle) fail("read engine idle with requests still out");
+    pulses_before = soft_pulses;
+    to_device.push_back({OP_SDRAM, 8'(sequence_number), 16'd100});
+    to_device.push_back(32'h0070_0000);
+    sequence_number++;
+    repeat (100) @(posedge usb_clk);
+    if (int'(dut.u_engine.state) != 2) fail("SDRAM read is not waiting for the engine");
+    write_words_queued(24'h000002, one(32'h10));
+    guard = 0;
+    while (!mem_soft_reset && guard < 100000) begin
+      @(posedge usb_clk);
+      guard++;
+    end
+    if (!mem_soft_reset) fail("no mem reset from the early SOFT_RESET");
+    mem_return_stall = 1'b0;
+    receive(OP_SDRAM, back, completed, flags);
+    check_cut_read("mem reset while a read waits for the engine", 32'h0070_0000, 100, back, completed,
+                   flags, 0);
+    receive(OP_WRITE, none, completed, flags);
+    expect_status("SOFT_RESET of mem behind the waiting read", completed, flags, 1, 16'h0);
+    expect_pulses("SOFT_RESET of mem behind the waiting read", 6'b010000);
+    repeat (200) @(posedge usb_clk);
+    sdram_read(32'h0080_0000, 200, -1, -1, "SDRAM read after the engine came back");
+
+    // only the first word of a write to SOFT_RESET is taken early, the
+    // second goes to SCRATCH and the third to an unknown address
+    pulses_before = soft_pulses;
+    data.delete();
+    data.push_back(32'h04);
+    data.push_back(32'h08);
+    data.push_back(32'h01);
+    write_words(24'h000002, data, completed, flags);
+    expect_status("write of 3 words from SOFT_RESET", completed, flags, 2, 16'h0008);
+    expect_pulses("write of 3 words from SOFT_RESET", 6'b000100);
+    read_words(24'h000003, 1, back, completed, flags);
+    if (back[0] != 32'h08) fail($sformatf("SCRATCH %h after the write from SOFT_RESET", back[0]));
+
+    // a write that reaches SOFT_RESET in its second word pulses in command order
+    pulses_before = soft_pulses;
+    data.delete();
+    data.push_back(32'h0);
+    data.push_back(32'h02);
+    write_words(24'h000001, data, completed, flags);
+    expect_status("write of 2 words from DOMAIN_STATUS", completed, flags, 2, 16'h0);
+    expect_pulses("write of 2 words from DOMAIN_STATUS", 6'b000010);
+
+    // a packet to SOFT_RESET hidden in the data of a table write
+    pulses_before = soft_pulses;
+    data.delete();
+    data.push_back({OP_WRITE, 8'd0, 16'd1});
+    data.push_back(32'h0000_0002);
+    data.push_back(32'h0000_001F);
+    data.push_back(32'h0000_001F);
+    write_words(24'h230000, data, completed, flags);
+    expect_status("table write whose data looks like SOFT_RESET", completed, flags, 4, 16'h0);
+    expect_pulses("table write whose data looks like SOFT_RESET", 6'b000000);
+
+    // a write of length 0 to SOFT_RESET has no data word
+    pulses_before = soft_pulses;
+    send(OP_WRITE, 24'h000002, 0, none);
+    send(OP_READ, 24'h000000, 1, none);
+    receive(OP_WRITE, back, completed, flags);
+    expect_status("write of length 0 to SOFT_RESET", completed, flags, 0, 16'h0008);
+    receive(OP_READ, back, completed, flags);
+    if (back.size() != 1 || back[0] != 32'h46A2_0001) fail("read behind a write of length 0");
+    expect_pulses("write of length 0 to SOFT_RESET", 6'b000000);
+
+    // an unknown opcode is one word, and the words behind it are commands
+    pulses_before = soft_pulses;
+    to_device.push_back({8'h44, 8'(sequence_number), 16'd2});
+    sequence_number++;
+    send(OP_WRITE, 24'h000002, 1, one(32'h08));
+    receive(8'h44, back, completed, flags);
+    expect_status("unknown opcode ahead of SOFT_RESET", completed, flags, 0, 16'h0008);
+    receive(OP_WRITE, back, completed, flags);
+    expect_status("SOFT_RESET behind an unknown opcode", completed, flags, 1, 16'h0);
+    expect_pulses("SOFT_RESET behind an unknown opcode", 6'b001000);
+
+    // usb reset taken early while a read is stalled from its first word
+    mem_request_stall = 1'b1;
+    to_device.push_back({OP_SDRAM, 8'(sequence_number), 16'd1000});
+    to_device.push_back(32'h0090_0000);
+    sequence_number++;
+    repeat (200) @(posedge usb_clk);
+    pulses_before = soft_pulses;
+    write_words_queued(24'h000002, one(32'h20));
+    guard = 0;
+    while (!usb_rst_soft && guard < 100000) begin
+      @(posedge usb_clk);
+      guard++;
+    end
+    if (!usb_rst_soft) fail("no usb reset from the early SOFT_RESET");
+    expect_pulses("SOFT_RESET of usb behind a stalled read", 6'b100000);
+    to_device.delete();
+    from_device.delete();
+    while (usb_rst_soft) @(posedge usb_clk);
+    read_words(24'h000000, 1, back, completed, flags);
+    expect_status("read after the usb reset of a stalled read", completed, flags, 1, 16'h0);
+    mem_request_stall = 1'b0;
+    sdram_read(32'h00A0_0000, 100, -1, -1, "SDRAM read after the usb reset");
+    use_host_read = 1'b0;
 
     $display("bridge: %0d commands", sequence_number);
     if (errors != 0) $fatal(1, "bridge: FAIL, %0d errors", errors);

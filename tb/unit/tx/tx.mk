@@ -33,3 +33,21 @@ ooc-tx:
 	  || { grep -E "ERROR" $(TX_BUILD)/ooc/pnr.log; exit 1; }
 	grep -E "LUT4|TRELLIS_FF" $(TX_BUILD)/ooc/utilization.txt
 	grep "Max frequency" $(TX_BUILD)/ooc/pnr.log | tail -1
+
+# The move queue alone, its tx port at 200 MHz and its plan side at 120 MHz.
+QUEUE_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv rtl/plan/move_queue_ram.sv rtl/plan/move_queue.sv
+
+.PHONY: ooc-queue
+
+ooc-queue:
+	@mkdir -p $(TX_BUILD)/ooc_queue
+	yosys -q -l $(TX_BUILD)/ooc_queue/synth.log -p "\
+	  read_slang --top move_queue $(QUEUE_RTL) -v $$(yosys-config --datdir)/ecp5/cells_bb.v; \
+	  synth_ecp5 -nowidelut -top move_queue -json $(TX_BUILD)/ooc_queue/move_queue.json; \
+	  tee -q -o $(TX_BUILD)/ooc_queue/utilization.txt stat" > /dev/null
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) \
+	  --pre-pack tb/unit/plan/clocks.py --json $(TX_BUILD)/ooc_queue/move_queue.json \
+	  --log $(TX_BUILD)/ooc_queue/pnr.log > /dev/null 2>&1 \
+	  || { grep -E "ERROR" $(TX_BUILD)/ooc_queue/pnr.log; exit 1; }
+	grep -E "LUT4|TRELLIS_FF|CCU2C|DP16KD" $(TX_BUILD)/ooc_queue/utilization.txt
+	grep "Max frequency" $(TX_BUILD)/ooc_queue/pnr.log | tail -2
