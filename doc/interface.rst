@@ -5,6 +5,60 @@ This note gives what is seen at the device's ports and registers. The
 functional rules behind it are in ``spec.rst``. The pin and bank plan is in
 ``pins.rst``.
 
+Ports
+-----
+
+Each port has its pin, bank and I/O standard in ``pins.rst``. An LVDS port
+names the true pin of its pair.
+
+=====================  ===  ========  ====  ==========  ===========================
+Port                   Dir  Standard  Bank  Clock       Content
+=====================  ===  ========  ====  ==========  ===========================
+``osc_clk``            in   LVCMOS25  6     itself      25 MHz reference of the
+                                                        PLLs
+``sensor_clk``         in   LVDS      7     itself      forwarded sensor clock,
+                                                        300 MHz
+``sensor_data[15:0]``  in   LVDS      6, 7  sensor_clk  line packets and TRAIN
+``move_clk``           out  LVDS      2     tx          300 MHz, a quarter bit
+                                                        after the data
+``move_data[1:0]``     out  LVDS      2     move_clk    move link words
+``move_stall``         in   LVDS      2     none        stall level
+``sdram_clk``          out  LVCMOS33  0     mem         mem clock, inverted
+``sdram_a[12:0]``      out  LVCMOS33  0     sdram_clk   address of both parts
+``sdram_ba[1:0]``      out  LVCMOS33  0     sdram_clk   bank
+``sdram_ras_n``        out  LVCMOS33  0     sdram_clk   command
+``sdram_cas_n``        out  LVCMOS33  0     sdram_clk   command
+``sdram_we_n``         out  LVCMOS33  0     sdram_clk   command
+``sdram_dq[31:0]``     io   LVCMOS33  0, 1  sdram_clk   data, one 32-bit word
+``usb_clk``            in   LVCMOS33  3     itself      FT601 clock, 100 MHz
+``usb_data[31:0]``     io   LVCMOS33  3     usb_clk     FIFO data
+``usb_be[3:0]``        io   LVCMOS33  1     usb_clk     0xF with every word sent,
+                                                        not read
+``usb_txe_n``          in   LVCMOS33  1     usb_clk     FT601 has space, pulled up
+``usb_rxf_n``          in   LVCMOS33  1     usb_clk     FT601 has data, pulled up
+``usb_wr_n``           out  LVCMOS33  1     usb_clk     write strobe
+``usb_rd_n``           out  LVCMOS33  1     usb_clk     read strobe
+``usb_oe_n``           out  LVCMOS33  1     usb_clk     FT601 output enable
+``usb_reset_n``        out  LVCMOS33  8     none        held high
+``usb_wakeup_n``       out  LVCMOS33  8     none        held high
+=====================  ===  ========  ====  ==========  ===========================
+
+The ports behave as follows outside normal traffic:
+
+* ``move_clk`` and both data pairs stand still while PLL C is unlocked and
+  for the gearbox start after each lock (``clocks.rst``). Otherwise
+  ``move_clk`` runs without a break, and the data pairs carry idle words
+  whenever no list is sent, also while the tx domain is in reset.
+* ``sdram_clk`` runs while PLL A is locked. While the mem domain is in reset
+  the command is NOP and ``sdram_dq`` is released. The command sequence,
+  power-up included, is given in ``record.rst`` (section Controller).
+* The image drives ``usb_data`` and ``usb_be`` only while ``usb_wr_n`` is low.
+  While the usb domain is in reset the three strobes are high and the bus is
+  released. Every word from the host is taken whole, whatever its byte
+  enables.
+* The sensor pairs and ``move_stall`` are inputs only. Frames that arrive
+  while the rx domain is in reset are lost (see Sensor link).
+
 Sensor link
 -----------
 
@@ -48,6 +102,12 @@ error also drops the lock, which is regained from the next frame gap.
 A line 0 starts a frame. A line with the last-line bit ends it. A line 0 that
 arrives before the previous frame's last line aborts the previous frame.
 
+While the rx domain is in reset the image takes nothing from the pairs. The
+frame in progress when the reset starts is ABORTED. A frame whose line 0
+comes while the reset lasts is not received at all. It gets no frame number,
+list or record, and ``FRAME_COUNT`` does not count it. After the reset each
+pair locks again in the next TRAIN gap, and the next line 0 starts a frame.
+
 Move link
 ---------
 
@@ -55,8 +115,7 @@ The image sends a forwarded clock and two data pairs, and receives one stall
 pair, all LVDS at 2.5 V on bank 2. The clock runs at 300 MHz, shifted 90
 degrees from the data, and each data pair carries one bit per clock edge. A
 32-bit word goes out as bits 31:16 on D0 (``move_data[0]``) and bits 15:0 on
-D1 (``move_data[1]``), MSB first, so a
-word takes 16 bit times (26.7 ns).
+D1 (``move_data[1]``), MSB first, so a word takes 16 bit times (26.7 ns).
 
 Words
 ~~~~~
@@ -92,6 +151,18 @@ non-idle words go out, so the controller's skid buffer must keep at least that
 many words free above its stall mark, plus its own input pipeline. After stall
 is released, non-idle words resume within 8 words.
 
+The image samples stall only at word boundaries. A word that has started
+always goes out whole, so a stall that rises or falls within a word acts at
+a later boundary, and the limit of 4 words counts from the pin whatever the
+phase of the word on the wires. A stall pulse shorter than a word can be
+missed. Stall is taken as asserted for the first cycles after a tx reset.
+
+A tx reset lets the word on the wires finish and then sends idle until the
+next list. A reset that meets a word boundary can leave one mixed word, which
+the controller rejects as malformed or by the CRC. The list in progress when
+the reset came has no trailer 1, and the controller must drop it. Committed
+lists not yet sent are lost (``spec.rst``, Resets).
+
 USB bridge
 ----------
 
@@ -113,8 +184,12 @@ Word    Bits    Field
 2..     31:0    register write data, ``length`` words
 ======  ======  ========================================================
 
-A register write or read of length ``n`` accesses ``n`` consecutive word
-addresses. An SDRAM read returns ``length`` 32-bit words from consecutive
+The bridge parses the stream of words, not the FT601 transfers, so a transfer
+may hold several packets or end inside one. A register write or read of length
+``n`` accesses ``n`` consecutive word addresses, and each access is decoded
+and answered on its own address, also where the run crosses into another
+domain. Every access of a command is carried out, whatever the outcome of the
+ones before it. An SDRAM read returns ``length`` 32-bit words from consecutive
 addresses. Its byte address uses bits 25:2, so bits 1:0 and 31:26 are ignored
 and a read that passes the end of the 64 MiB wraps to address 0.
 
@@ -128,8 +203,8 @@ Word    Bits    Field
 0       23:16   sequence number
 0       15:0    length: 0 for a write, the command's length for a read
 1..n    31:0    read data
-last    31:16   words completed without error
-last    15:0    error flags
+last    31:16   accesses or words completed without error
+last    15:0    error flags, the OR over the command
 ======  ======  ========================================================
 
 A read response always carries exactly ``length`` data words. Words that could
@@ -148,10 +223,10 @@ Bit   Meaning
 An unknown opcode or a length of 0 is answered with a header of length 0 and
 a status word with bit 3 set, and the rest of the packet is taken as following
 commands. A write to a read-only register or to an unknown address is ignored.
-The rx, pix and plan domains flag it with bit 3. The usb domain's own
-registers do not flag it. A domain
-whose reset ended less than four usb cycles before an access can still answer
-it with bit 1, because the usb side sees the release through a synchronizer.
+It is flagged with bit 3, except a write to ``ID``, ``DOMAIN_STATUS`` or a tx
+register, which is ignored without a flag. A domain whose reset ended less
+than five usb cycles before an access can still answer it with bit 1, because
+the usb side sees the release through a synchronizer and a register stage.
 The host reads ``DOMAIN_STATUS`` or retries such an access.
 
 Outcomes
@@ -163,30 +238,54 @@ therefore take effect in command order, and the order of the domains'
 register writes is the order of the commands. Every access ends in exactly
 one of these outcomes:
 
-==========================================  ====================================
-Access and answer                           Effect
-==========================================  ====================================
-write, no flag                              done before the answer
-write, bit 0 (tables not granted)           none
-write, bit 1, domain in reset at the start  none
-write, bit 1, domain entered reset during   undefined, and then cleared by the
-the access                                  reset unless it was a table write
-write, bit 2 (no answer in 1,024 cycles)    may still take effect later when
-                                            the domain answers. The host reads
-                                            the register back to find out.
-write, bit 3 (read-only or unknown)         none
-read, any flag                              data word 0, no effect
-SDRAM read, no flag                         ``length`` words as stored when
-                                            each was read
-SDRAM read, bit 4                           the words after a mem reset are 0
-                                            and not counted as completed
-==========================================  ====================================
+==============================================  ================================
+Access and answer                               Effect
+==============================================  ================================
+write, no flag                                  done before the answer
+write, bit 0 (tables not granted)               none
+write, bit 1, domain in reset at the start      none
+write, bit 1, domain entered reset during it    undefined, and then cleared by
+                                                the reset unless the register
+                                                keeps its value through that
+                                                reset (tables, ``DELAY``)
+write, bit 2 (no answer in 1,024 cycles)        may still take effect later
+                                                when the domain answers. The
+                                                host reads the register back to
+                                                find out.
+write, bit 3 (read-only, unknown, bad value)    none
+read, any flag                                  data word 0, no effect
+SDRAM read, no flag                             ``length`` words as stored when
+                                                each was read
+SDRAM read, bit 4                               the words after a mem reset are
+                                                0 and not counted as completed
+==============================================  ================================
 
 No register read has a side effect. A later access to a domain whose last
 access timed out waits, within its own 1,024 cycles, until the late answer
 has arrived or the domain has been reset, and the late answer is dropped. An
 access to a domain that still holds an access from before a usb reset is
-carried out normally once that access has ended.
+carried out normally once that access has ended. A domain whose clock runs
+answers within a few of its own cycles, so bit 2 points to a stopped domain
+clock.
+
+Where an access meets the logic of its domain:
+
+* A read that meets an update of the same register in one cycle returns the
+  value before or after it. The order is free, and no update is lost. An
+  event counted in the cycle a domain reset asserts is lost with the count.
+* Registers are read one at a time, never as one snapshot. To pair
+  ``DRIFT`` with ``FRAME_STATUS``, or ``LAST_COUNTS`` with ``LAST_LIST``, the
+  host reads the register with the frame field before and after the other
+  one and keeps the pair when the frame has not changed.
+* A ``DELAY`` write with hold set ends a training run of that pair where it
+  is, and the tap then walks to the written value whenever a tap may move
+  (see rx domain below). A write with hold clear does not disturb a training
+  run in progress and lets the pair train again from the next gap. A read
+  during a walk shows the tap reached so far.
+* A pix reset clears ``RECORD_LOSSES`` and ``CROP_DROPS``. Entries that wait
+  in the staging FIFO at the reset are dropped by its flush and not counted,
+  and the records concerned close their pix side (``record.rst``, Special
+  cases).
 
 Where the host meets the record writer:
 
@@ -199,136 +298,207 @@ Where the host meets the record writer:
 * A usb reset during a response abandons the response. The bridge takes its
   next command only after the mem side has dropped the rest of that read.
 * A ``SOFT_RESET`` write that resets the usb domain may lose its own response.
+  The usb reset also clears the command buffer, so the commands behind it
+  and the responses not yet sent are lost, and the host must send whole
+  packets after it.
 * A ``SOFT_RESET`` write is carried out as soon as its data word enters the
   bridge's 512-word command buffer, also while an earlier command waits for
   the read engine or streams an SDRAM read. Its response still comes in
-  command order. The host can therefore end a read that does not progress
-  by resetting mem, and the read then ends with bit 4. Only the first data
-  word of a write packet that starts at ``SOFT_RESET`` is taken this way,
-  and commands more than 512 words behind an unfinished response reach the
-  buffer only as it drains.
+  command order, and the write is not carried out a second time. The host
+  can therefore end a read that does not progress by resetting mem, and the
+  read then ends with bit 4. Only the first data word of a write packet that
+  starts at ``SOFT_RESET`` is taken this way. Its later words, and a write
+  that reaches ``SOFT_RESET`` in a later word, are carried out in command
+  order. Commands more than 512 words behind an unfinished response reach
+  the buffer only as it drains.
+* An SDRAM read that starts while mem is in reset returns all its words as 0
+  with bit 4.
 
 Where the host meets the frame flow:
 
 * Table writes are accepted only while the tables are granted. A grant waits
-  until every frame that started has closed, and a frame that starts while
-  the tables are open is sent as TABLES_OPEN (``spec.rst``).
+  until every frame that started closed has its list committed or
+  discarded, and a frame that starts while the tables are open is sent as
+  TABLES_OPEN (``spec.rst``).
+* An open request written while a frame runs does not change that frame.
+  Frames that start after the request start open, and the grant follows the
+  list of the last frame that started closed.
+* A table write that meets a frame start needs the grant, so that frame
+  starts open and is not detected or planned. Its record can show a target
+  that was being rewritten (``record.rst``, Closing).
+* Writing 0 to ``TABLES`` ends the grant at once, and the usb side sees the
+  end before the next access, so a table write after it is refused with bit
+  0. A pix table write that the pix domain itself finds without the grant is
+  refused with bit 3. Neither has an effect.
 * Table registers are latched at frame start, so a write takes effect from
-  the next frame start on.
+  the first frame that starts closed after it, and every write accepted
+  before the close is in place before that frame's first pixel.
 
 Register map
 ------------
 
-Addresses are 24-bit word addresses. Bits 23:20 select the clock domain.
-Table registers accept writes only while the tables are granted. Tables are
-write-only and read as 0.
+Addresses are 24-bit word addresses. Bits 23:20 select the clock domain, and
+domains 6 to 15 are answered with bit 3. Table registers accept writes only
+while the tables are granted. The pix tables read as 0 without a flag, and
+the target registers of the plan domain read back what was written.
+
+The Reset column gives the value after a reset of the register's own domain.
+"Kept" means that the register keeps its value through that reset and holds
+the default given under Content after configuration. Bits not listed read as
+0 and are ignored on a write. A counter wraps unless it is said to saturate.
 
 usb domain
 ~~~~~~~~~~
 
-==========  ==============  ====  =========================================
-Address     Name            Type  Content
-==========  ==============  ====  =========================================
-0x000000    ID              RO    0x46A2_0001
-0x000001    DOMAIN_STATUS   RO    [5:0] in reset (rx, pix, plan, tx, mem,
-                                  usb), [10:8] PLL A, B, C locked,
-                                  [16] tables granted
-0x000002    SOFT_RESET      WO    bit per domain as above, 1 pulses reset
-0x000003    SCRATCH         RW    32 bits
-==========  ==============  ====  =========================================
+==========  ==============  ====  =====  ==================================
+Address     Name            Type  Reset  Content
+==========  ==============  ====  =====  ==================================
+0x000000    ID              RO    const  0x46A2_0001
+0x000001    DOMAIN_STATUS   RO    live   [5:0] in reset (rx, pix, plan,
+                                         tx, mem, usb), [10:8] PLL A, B, C
+                                         locked, [16] tables granted
+0x000002    SOFT_RESET      WO           [5:0] one bit per domain as above,
+                                         reads as 0
+0x000003    SCRATCH         RW    0      32 bits
+==========  ==============  ====  =====  ==================================
+
+``DOMAIN_STATUS`` shows the levels through synchronizers, a few usb cycles
+late. A 1 written to a ``SOFT_RESET`` bit holds that domain in reset for
+about 2.3 us (``clocks.rst``, Soft reset), and ``DOMAIN_STATUS`` shows when
+it has ended.
 
 rx domain
 ~~~~~~~~~
 
-==========  ==============  ====  =========================================
-Address     Name            Type  Content
-==========  ==============  ====  =========================================
-0x100000+p  DELAY           RW    pair ``p``: write [6:0] tap, [8] hold;
-                                  read [6:0] tap now, [8] hold, [9] the
-                                  last training found an edge
-0x100010    LOCK            RO    bit ``p``: pair ``p`` word-locked
-0x100011    CRC_ERRORS      RO    lines with a CRC error, saturating 16 bit
-0x100012    FRAMING_ERRORS  RO    framing errors, saturating 16 bit
-==========  ==============  ====  =========================================
+==========  ==============  ====  =====  ==================================
+Address     Name            Type  Reset  Content
+==========  ==============  ====  =====  ==================================
+0x100000+p  DELAY           RW    kept   pair ``p``: write [6:0] tap, [8]
+                                         hold, read [6:0] tap now, [8]
+                                         hold, [9] the last training found
+                                         an edge, all 0 after configuration
+0x100010    LOCK            RO    live   bit ``p``: pair ``p`` word-locked
+0x100011    CRC_ERRORS      RO    0      one per pair and line packet with
+                                         a CRC mismatch, saturating 16 bit
+0x100012    FRAMING_ERRORS  RO    0      one per framing error of a locked
+                                         pair, plus one per line refused
+                                         because the pairs' headers
+                                         disagree, saturating 16 bit
+==========  ==============  ====  =====  ==================================
 
 Each pair trains its own DELAYF tap in every frame gap from the TRAIN pattern
 and sets it at the centre of the eye it finds (``rx.rst``). A pair with hold
-set does not train, and its tap is walked to the written value. Hold is clear
-after configuration, and the tap and hold are kept through an rx reset. A tap
-moves only in the first 240 rx cycles of a gap or while its pair is not
-word-locked, never while a frame's packets arrive. ``LOCK`` reads 0 for a pair
-while it trains, and no framing error is counted for that.
+set does not train, and its tap is walked to the written value. The written
+tap and hold are kept through an rx reset, but the reset returns every DELAYF
+to tap 0 and clears bit 9, so until the next gap a read shows tap 0 and a
+held pair walks back to its tap then. A tap moves only in the first 240 rx
+cycles of a gap or while its pair is not word-locked, never while a frame's
+packets arrive. ``LOCK`` reads 0 for a pair while it trains, and no framing
+error is counted for that.
 
 pix domain
 ~~~~~~~~~~
 
-=====================  ==============  =====  ================================
-Address                Name            Type   Content
-=====================  ==============  =====  ================================
-0x200000               TABLES          RW     write [0] open request; read
-                                              [0] request, [1] granted
-0x200001               X0              table  0 to 76, default 0
-0x200002               Y0              table  0 to 76, default 0
-0x200003               ROWS            table  1 to 100, default 100
-0x200004               HIST_SHIFT      table  0 to 26, default 8
-0x200010               FRAME_COUNT     RO     frames started
-0x200011               DRIFT           RO     {drift_y, drift_x}, last frame
-0x200012               FRAME_STATUS    RO     [3:0] status, [4] drift valid,
-                                              [31:16] frame, last frame
-0x200013               LINK_STATUS     RO     [0] sensor clock lost
-0x200014               CROP_DROPS      RO     crops recorded as zeros because
-                                              a lane's crop buffer was full,
-                                              saturating 16 bit
-0x200015               RECORD_LOSSES   RO     occupancy words, results and
-                                              frame starts that the pix side
-                                              dropped because the record
-                                              stream was held, saturating 16
-                                              bit
-0x210000+256k+16v+u    KERNEL          table  18-bit entry of class ``k``
-0x220000+128i+j        CLASS           table  class of site ``(i, j)``
-0x230000+128i+j        THRESHOLD       table  27-bit signed threshold
-0x240000+x             OFFSET          table  12-bit offset of column ``x``
-=====================  ==============  =====  ================================
+=====================  ==============  =====  =====  ============================
+Address                Name            Type   Reset  Content
+=====================  ==============  =====  =====  ============================
+0x200000               TABLES          RW     0      write [0] open request,
+                                                     read [0] request, [1]
+                                                     granted
+0x200001               X0              table  kept   0 to 76, default 0
+0x200002               Y0              table  kept   0 to 76, default 0
+0x200003               ROWS            table  kept   1 to 100, default 100
+0x200004               HIST_SHIFT      table  kept   0 to 26, default 8
+0x200010               FRAME_COUNT     RO     0      frames started, 16 bit,
+                                                     the number of the next
+                                                     frame
+0x200011               DRIFT           RO     0      {drift_y, drift_x} of the
+                                                     last frame that ended
+0x200012               FRAME_STATUS    RO     0      [3:0] pix status, [4] drift
+                                                     valid, [31:16] frame, of
+                                                     the last frame that ended
+0x200013               LINK_STATUS     RO     0      [0] sensor clock lost, live
+0x200014               CROP_DROPS      RO     0      crops recorded as zeros
+                                                     because a lane's crop
+                                                     buffer was full,
+                                                     saturating 16 bit
+0x200015               RECORD_LOSSES   RO     0      record entries that the
+                                                     pix side dropped because
+                                                     the record stream was
+                                                     held, saturating 16 bit
+0x210000+256k+16v+u    KERNEL          table  kept   18-bit entry of class
+                                                     ``k`` at ``(u, v)``
+0x220000+128i+j        CLASS           table  kept   4-bit class of site
+                                                     ``(i, j)``
+0x230000+128i+j        THRESHOLD       table  kept   27-bit signed threshold
+0x240000+x             OFFSET          table  kept   12-bit offset of column
+                                                     ``x``
+=====================  ==============  =====  =====  ============================
 
-Defaults after a pix reset: kernel entries, classes, thresholds and offsets are
-whatever the memories held (they are not cleared).
+A write of ``X0``, ``Y0``, ``ROWS`` or ``HIST_SHIFT`` outside its range is
+answered with bit 3 and has no effect. A table address outside the grid
+(``i`` or ``j`` above 99, ``x`` above 1,279, ``k`` above 15) is an unknown
+address. The kernel entries, classes, thresholds and offsets have no
+default. They hold whatever the memories held, and a pix reset does not
+clear them.
+
+``FRAME_STATUS`` and ``DRIFT`` change together, once for every frame that
+ends, in frame order, aborted and open frames included. The pix status is
+OK, TABLES_OPEN, POISONED or ABORTED as the pix side ends the frame. The
+status sent on the move link, which can also be OVERRUN, BAD_TARGET or
+ABORTED by a plan or tx reset, is in ``LAST_LIST``. ``RECORD_LOSSES`` adds 4
+for each occupancy row, and 1 for each result, frame start, frame whose crops
+were given up and histogram that was dropped (``detector.rst``, Losses).
 
 plan domain
 ~~~~~~~~~~~
 
-==========  ==============  =====  ========================================
-Address     Name            Type   Content
-==========  ==============  =====  ========================================
-0x300000    TARGET_ROW0     table  ``r0``, default 20
-0x300001    TARGET_COL0     table  ``c0``, default 20
-0x300002    TARGET_ROWS     table  ``H``, default 60
-0x300003    TARGET_COLS     table  ``W``, default 60
-0x300010    LISTS           RO     lists committed or discarded
-0x300011    LAST_LIST       RO     [15:0] frame, [19:16] status
-0x300012    LAST_COUNTS     RO     [12:0] moves, [27:16] holes
-0x300013    OVERRUNS        RO     frames sent as OVERRUN
-0x300014    PLAN_CYCLES     RO     plan cycles from the frame end token
-                                   to commit, last OK list
-==========  ==============  =====  ========================================
+==========  ==============  =====  =====  ===================================
+Address     Name            Type   Reset  Content
+==========  ==============  =====  =====  ===================================
+0x300000    TARGET_ROW0     table  kept   ``r0``, default 20
+0x300001    TARGET_COL0     table  kept   ``c0``, default 20
+0x300002    TARGET_ROWS     table  kept   ``H``, default 60
+0x300003    TARGET_COLS     table  kept   ``W``, default 60
+0x300010    LISTS           RO     0      lists committed or discarded
+0x300011    LAST_LIST       RO     0      [15:0] frame, [19:16] status of
+                                          the newest list
+0x300012    LAST_COUNTS     RO     0      [12:0] moves, [27:16] holes of
+                                          the newest list
+0x300013    OVERRUNS        RO     0      lists sent as OVERRUN
+0x300014    PLAN_CYCLES     RO     0      plan cycles from the frame end
+                                          token to commit, newest OK list
+==========  ==============  =====  =====  ===================================
+
+The target registers take any 32-bit value. The target is checked when a
+frame starts, and a frame that latches an illegal one is sent as BAD_TARGET
+(``spec.rst``, Planner). ``LISTS``, ``LAST_LIST``, ``LAST_COUNTS`` and
+``OVERRUNS`` change together as each list is committed or discarded, and
+``PLAN_CYCLES`` only with an OK list. The counters are 32 bits.
 
 tx domain
 ~~~~~~~~~
 
-==========  ==============  ====  =========================================
-Address     Name            Type  Content
-==========  ==============  ====  =========================================
-0x400000    LISTS_SENT      RO    lists whose trailer has gone out
-0x400001    STALL_CYCLES    RO    tx cycles with stall asserted
-0x400002    TX_STATUS       RO    [0] stall, synchronized
-==========  ==============  ====  =========================================
+==========  ==============  ====  =====  ==================================
+Address     Name            Type  Reset  Content
+==========  ==============  ====  =====  ==================================
+0x400000    LISTS_SENT      RO    0      lists whose trailer 1 has gone
+                                         out, 32 bit
+0x400001    STALL_CYCLES    RO    0      tx cycles with stall asserted,
+                                         32 bit
+0x400002    TX_STATUS       RO    live   [0] stall, synchronized
+==========  ==============  ====  =====  ==================================
+
+Writes to these three addresses are ignored without a flag. Any other tx
+address is answered with bit 3.
 
 mem domain
 ~~~~~~~~~~
 
 The mem registers (``RECORD_SLOT``, ``RECORD_SEQUENCE``, ``RECORDS_CLOSED``
 and ``STAGING_PEAK`` at 0x500000 to 0x500003) are given with the record in
-``record.rst``, section Registers. Every other mem address and every mem write
-is answered with bit 3.
+``record.rst``, section Registers. They are read-only and cleared by a mem
+reset. Every other mem address and every mem write is answered with bit 3.
 
 Record
 ------
