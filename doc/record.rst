@@ -125,7 +125,12 @@ Entry               Action
 
 The writer takes at most one entry of each stream every two mem cycles, so
 that both FIFOs are popped from a flop. A crop needs 2.25 cycles of word
-output, so this never limits the crop path.
+output, so this never limits the crop path. List entries are held one cycle
+more before they act, because their frame numbers are compared with the
+record table and their kinds decoded in that cycle. A list therefore goes at
+one word every three cycles, 21,600 cycles (162 us) for the longest. Pix words
+and frame ends are compared as they are taken and are not held, because every
+cycle that a word spends in the writer holds the crops behind it.
 
 Crop lines and crops belong to the newest record. A new crop line, a frame
 start or a pix flush drops the bits of an unfinished line, which can only
@@ -157,9 +162,10 @@ and 7 and last the closed mark into the record queue, so queue order puts them
 after every list and pix word of the record. Word 0 holds the trailer status,
 and ABORTED (3) when the list did not end with trailer 1. Word 2 is zero in
 that case. Bit 5 of word 0 is set when ``PR_FRAME_END`` came with its entries
-lost flag, and when the record closes while its pix side is still open
-(a frame start with two records in flight, or the list time limit). A pix
-flush closes the pix side without setting it. Word 4 is the ``LR_TARGET`` word, or zero when none came. It
+lost flag, and when a frame start with two records in flight closes a
+record whose pix side is still open. The list time limit runs only after the
+pix side has closed, so it never sets the bit. A pix flush closes the pix side
+without setting it. Word 4 is the ``LR_TARGET`` word, or zero when none came. It
 holds the target registers as the planner latched them at the frame start,
 so for a frame that started with the tables open it can show a target that
 was being rewritten. Summary words 1, 3, 5 and 6 are whatever the pix side
@@ -296,14 +302,14 @@ next bank at each 2 KiB page. Host byte addresses drop bits 1:0 and 31:26, and
 consecutive words wrap at 64 MiB.
 
 The scheduler keeps one row open per bank and works on one request at a time.
-A request in the row of the request before it is a hit at once and is issued
-in the next cycle, one READ or WRITE per cycle with burst length 1, so
-consecutive words go at full rate. Any other request is looked up in the bank
-table in the cycle after it is taken, which costs one cycle at each change of
-row or bank. A miss precharges the bank if another row is open, then
-activates the row. Rows in other banks stay open, so two streams in different
-banks only pay the lookup and the bus turnaround when they alternate. Auto
-precharge is never used.
+A request in the row of the request before it from the same source is a hit at
+once and is issued in the next cycle, one READ or WRITE per cycle with burst
+length 1, so consecutive words go at full rate. Any other request is looked up
+in the bank table in the cycle after it is taken, which costs one cycle at
+each change of row, bank or source. A miss precharges the bank if another row
+is open, then activates the row. Rows in other banks stay open, so two streams
+in different banks only pay the lookup and the bus turnaround when they
+alternate. Auto precharge is never used.
 
 All part figures are assumed (typical 133 MHz parts at CAS latency 3). The
 controller and every testbench model use the same table.
@@ -343,7 +349,9 @@ with margin. A refresh is PRECHARGE ALL, ``tRP``, AUTO REFRESH and ``tRFC``.
 Every row is closed at least that often, which also bounds ``tRAS``.
 
 The arbiter feeds the scheduler through a four-entry buffer and keeps one
-source for a run. The source of a run is chosen a cycle before its first
+source for a run. The scheduler takes requests into a two-entry buffer of its
+own whose room flag is a register, so the arbiter's pop never waits on the
+scheduler's decision. The source of a run is chosen a cycle before its first
 take, so a new run starts a cycle after the last one ends:
 
 ============  ========  ==============================================
@@ -355,16 +363,22 @@ Record queue  3         while it has words, alternating with host runs
 Host reads    3         one burst of at most 64 words
 ============  ========  ==============================================
 
-A read returns 8 cycles after the scheduler's decision register (7 when the
-falling-edge capture below is chosen).
+A read returns 10 cycles after the scheduler's decision register (9 when the
+falling-edge capture below is chosen). Two of them are the pin-side stage
+below.
 
 Pins and I/O cells
 ------------------
 
-Every SDRAM register sits in the I/O cells (SIOLOGIC on the top banks), and the
-scheduler's decision registers in the fabric feed them. A pack of ``mem_top``
-with the pins of ``pins.rst`` places 51 SIOLOGIC and leaves no SDRAM flop in
-the fabric.
+Every SDRAM register sits in the I/O cells (SIOLOGIC on the top banks). They
+are fed by one stage of fabric registers in ``sdram_pads``, which carry the
+command, address, write data and release on the way out and the read sample
+on the way back. The stage leaves the scheduler and the writer free to stay
+together while its registers sit by the pins, the data bits 8 to 31 in bank 1
+and the rest in bank 0. Command and release are held at NOP and released in
+reset. A pack of ``mem_top`` with the pins of ``pins.rst`` placed 51 SIOLOGIC
+and left no I/O register in the fabric before the stage was added, and it was
+not packed again since.
 
 =======================  ====================================================
 Pins                     Cell
@@ -426,9 +440,9 @@ Commands and write data at the parts:
 * Setup: 3.75 - 0.5 - 0.2 = 3.05 ns against 1.5 ns, 1.55 ns margin.
 * Hold: 3.75 - 0.5 - 0.2 = 3.05 ns against 0.8 ns, 2.25 ns margin.
 
-Read data: the READ decided at edge ``E`` reaches the parts at ``E + 1.5``
-cycles plus ``d``. Counting from ``E`` in ns, the word is valid at the image's
-pins from ``31.65 + d`` to ``36.45 + d``.
+Read data: the READ that the pin-side stage takes at edge ``E`` reaches the
+parts at ``E + 1.5`` cycles plus ``d``. Counting from ``E`` in ns, the word is
+valid at the image's pins from ``31.65 + d`` to ``36.45 + d``.
 
 * Rising-edge capture at ``E + 5`` (37.5 ns, the default) works for
   ``1.05 + tH <= d <= 5.85 - tSU``, which is 1.55 to 5.35 ns with the
@@ -482,23 +496,21 @@ is ``mem_top`` without the pads, out of context with the static placer.
 ``MEM_SEED`` picks the seed (1 by default). Each clock is timed a third above
 its own frequency, so the mem clock is timed at 177 MHz.
 
-=====  =====  =====================  =====================
-Clock  Aim    Before, seeds 1, 2, 3  After, seeds 1, 2, 3
-=====  =====  =====================  =====================
-mem    177    125.4, 129.1, 124.9    159.4, 162.9, 162.1
-pix    133    185.2, 199.8, 197.0    330.4, 312.3, 281.4
-plan   120    209.2, 223.1, 201.6    316.1, 320.4, 293.9
-usb    133    177.1, 164.6, 187.8    189.6, 182.3, 187.8
-=====  =====  =====================  =====================
+=====  =====  =====================  =====================  =====================
+Clock  Aim    Before, seeds 1, 2, 3  First round            Second round
+=====  =====  =====================  =====================  =====================
+mem    177    125.4, 129.1, 124.9    159.4, 162.9, 162.1    170.1, 175.6, 172.6
+pix    133    185.2, 199.8, 197.0    330.4, 312.3, 281.4    309.9, 282.3, 310.1
+plan   120    209.2, 223.1, 201.6    316.1, 320.4, 293.9    312.2, 307.0, 300.8
+usb    133    177.1, 164.6, 187.8    189.6, 182.3, 187.8    186.9, 189.6, 187.7
+=====  =====  =====================  =====================  =====================
 
-Figures are Fmax in MHz before and after the changes below. The mem clock
-still misses its aim on every seed, by 8 to 10%, but it now clears its own
-133.33 MHz by a fifth. The other clocks pass. From one netlist change to the
-next the mem result moved by up to 10 MHz on the same seed, so a single run
-says little about a single change.
+Figures are Fmax in MHz before and after each of two rounds of changes. The
+mem clock still misses its aim on every seed of the last netlist, by 1 to 4%,
+and one intermediate netlist met it on one seed (178.9 MHz). The other clocks
+pass.
 
-The paths were cut at their causes, each found in the critical path report
-of a run and then removed:
+The first round cut these causes:
 
 * The arbiter chose its source and took from it in one cycle, so the take ran
   from the sources' valid flags through the choice into the host read
@@ -525,37 +537,90 @@ of a run and then removed:
   registers load whenever they are free, and their valid flags alone say
   whether they hold anything, which keeps decisions out of the wide enables.
 * The scheduler's timer, refresh debt and gap checks are registered flags.
-  The hit check compares with the request before, which the arbiter works out
-  when it fills its buffer, and any other request is looked up a cycle later.
   Address, bank and data go to the pads every cycle from registers, and only
   the command depends on the decision.
 * The FIFOs and queues select between precomputed pointer, count and full
-  values instead of adding after the push or pop. ``STAGING_PEAK`` is summed
-  and compared in two steps.
+  values instead of adding after the push or pop.
 
-The worst mem paths of the last run (6.14 to 6.27 ns against 5.65 ns) have
-six or seven LUT levels with routes of 0.5 to 1.3 ns each:
+The second round took each cause from the critical path report of a run, with
+the register names recovered from the fan-in of each end point:
 
-* seed 1, the staging FIFO's read side into the pix state of the writer
-* seed 2, the arbiter's source register through the row compare into its
-  buffer
-* seed 3, the entry's frame number through the record match into the writer
+* The scheduler's ready ran from its decision (``do_rw``) into the arbiter's
+  pop, ring pointer and room flag, six LUT levels across two units. The
+  scheduler now takes requests into a two-entry buffer whose room flag is a
+  register, and its own ready, the refresh tick and both debt flags are
+  registers or select among compares of registers.
+* The arbiter compared each entry's row with the entry before it after the
+  source mux. Each access is now compared with its own source's access
+  before it while it is taken, and a change of source is looked up instead.
+* The record match compared an entry's 16-bit frame number with the record
+  table in the cycle that used it. A pix entry is now compared as it is
+  taken, in both places that a word and a frame end carry the frame, and a
+  list header is compared a cycle ahead and acts once it has been held a
+  cycle. Holding pix words a cycle as well was tried first. It raised
+  ``STAGING_PEAK`` of the top-level case ``ci_basic`` from 2,673 to 4,626
+  bytes, a full staging FIFO, because each occupancy, histogram and summary
+  word holds the crops of the next frame behind it.
+* A list word's take ran into the move count, the trailer and the list state.
+  List words are decoded a cycle ahead and counted a cycle after their take,
+  and an unmatched header is dropped from registers alone.
+* The line flag of the crop path had six writers. It has one set and one
+  clear term now, the column compare is a register, and the crop register
+  is free only when empty, which keeps the packer out of the head's take.
+* The record and crop queues moved to block RAM, whose 4 ns clock-to-output
+  needs a fabric register before the output ring.
+* The header scan compared each sequence with the newest found in the cycle
+  of its return, and a forced close cleared the list flag from the frame
+  start decision. Both act a cycle later now.
 
-They are the next to pipeline. The compare of the record match and of the
-arbiter's row check can each move a cycle earlier.
+The seeds move by up to 15 MHz from one netlist to the next, so the runs are
+listed in order:
+
+===================================================  =====================
+Change                                               mem, seeds 1, 2, 3
+===================================================  =====================
+Start of the second round                            159.4, 162.9, 162.1
+Scheduler buffer, own-source row check, frame        166.2, 167.7, 153.7
+compares registered, pin-side stage
+List words decoded a cycle ahead                     167.6, 165.5, 160.6
+List words counted a cycle after their take          155.6, 160.8, 161.8
+Queues in block RAM, drop from registers             143.7, 161.3, 161.6
+Line flag, ready register                            173.9, 170.5, 163.4
+Block RAM output register                            167.5, 178.9, 169.9
+Scan compare and crop register                       173.1, 175.3, 160.6
+Refresh tick, debt flags, list flag                  159.0, 170.1, 175.0
+Pix frames compared at their take                    170.1, 175.6, 172.6
+===================================================  =====================
+
+The worst paths of the last run (5.70 to 5.88 ns against 5.65 ns):
+
+* seed 1, the staging FIFO's read side through the pix head's take and the
+  crop register's full flag into the writer's pix state, seven LUT levels
+* seed 2, the record queue's fetch flag into the writer's choice of the
+  record to close, four LUT levels with routes of up to 1.1 ns
+* seed 3, the list FIFO's read pointer compare into its own fetch, seven
+  LUT levels
 
 None of these changes alters a record's contents, the ordering rules above
-or a register. Some steps take a cycle longer, and the rates are those of the
-unit testbench below.
+or a register. List words take a cycle longer each, and the rates are those
+of the unit testbench below.
 
-=============  ======  ==========================================
-Resource       Count   Use
-=============  ======  ==========================================
-LUT4           3,029   plus 417 CCU2C carry cells
-TRELLIS_FF     2,738
-DP16KD         5       staging FIFO 3, list FIFO 1, host FIFO 1
-DPR16X4        135     record and crop queues, output buffers
-=============  ======  ==========================================
+Resources of ``mem_core`` synthesized flat for the timing runs:
+
+=============  =======  =======  ==========================================
+Resource       Before   After    Use
+=============  =======  =======  ==========================================
+LUT4           3,029    2,902
+CCU2C          417      418
+TRELLIS_FF     2,738    2,792
+DP16KD         5        9        staging FIFO 3, list FIFO 1, host FIFO 1,
+                                 record and crop queues 2 each
+DPR16X4        135      94       output rings, arbiter ring, scheduler
+                                 buffer
+=============  =======  =======  ==========================================
+
+The pin-side stage adds 83 flip-flops in ``sdram_pads``, which is not in
+``mem_core``.
 
 Sizes and rates
 ---------------
@@ -788,10 +853,17 @@ Frame after the mem reset                   slot 3, sequence 47, closed
 Usb reset at word 700 of a read, then a     the new read is correct
 read at once
 Pix reset in the middle of a frame          record closed with its frame,
-                                            status ABORTED
+                                            status ABORTED, summary bit 5
+                                            clear
 Frames 6, 7 and 8 before any of their       record 6 closed by the third
 lists, then the lists of 7 and 8            frame start, ABORTED with word 2
                                             zero, records 7 and 8 complete
+Frame 9 whose frame end has the entries     summary bit 5 set, the rest of
+lost bit                                    the record as sent
+Frame 10 without its frame end, then        record 10 closed by the start of
+frames 11 and 12                            frame 12 with summary word 0 of
+                                            ABORTED, ``ROWS`` 0 and bit 5
+                                            set, records 11 and 12 complete
 ==========================================  ================================
 
 Results of the last run:
@@ -800,11 +872,11 @@ Results of the last run:
 Item                                           Result
 =============================================  ==============================
 Record words compared (three, four records,    7,804, 10,631, 10,631,
-after the mem reset, after the forced close),  5,854, 0 wrong
-wrong
+after the mem reset, after the forced close,   5,854, 7,240, 0 wrong
+with the incomplete flag), wrong
 Host words delivered (lost), bad               9,042 (2,509), 0
 SDRAM timing errors                            0
-``tb-mem-selftest`` (model ``tRCD`` of 4)      120 ``tRCD`` errors, run fails
+``tb-mem-selftest`` (model ``tRCD`` of 4)      149 ``tRCD`` errors, run fails
 =============================================  ==============================
 
 ``tb-mem-rate`` runs one frame of 100 site rows at the sensor's line time,
@@ -815,11 +887,11 @@ words, which are about 5% of the record.
 =========================  ==============
 Quantity                   Result
 =========================  ==============
-Window                     283,860 cycles
+Window                     284,414 cycles
 Data cycles                249,696
-Efficiency                 88.0%
-Host                       215.5 MB/s
-``STAGING_PEAK``           909 bytes
+Efficiency                 87.8%
+Host                       215.1 MB/s
+``STAGING_PEAK``           918 bytes
 =========================  ==============
 
 Not covered by the unit testbench: the 126 ms list time-out, a plan reset in

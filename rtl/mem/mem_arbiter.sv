@@ -41,7 +41,7 @@ module mem_arbiter
   logic [59:0] slot [4];               // {same row, write, source, addr, data}
   logic [58:0] entry;
   logic        entry_same;
-  logic [SDRAM_WORD_ADDR_W-SDRAM_COL_W-1:0] last_row;   // bank and row of the last entry
+  logic [1:0]  last_pick;              // source of the last entry
 
   assign out_valid = held != 0;
   assign {out_same_row, out_write, out_source, out_addr, out_data} = slot[slot_rd];
@@ -73,14 +73,34 @@ module mem_arbiter
   logic [1:0]  pick_q;
   logic [55:0] crop_held, record_held;
   logic [23:0] scan_held, host_held;
+  logic [3:0]  held_same;              // in the row of the same source's access before
 
   assign push = |src_take;
 
+  // ROW CHECK
+  // Each access is compared with the one its own source gave before, while it
+  // is taken, so no compare follows the choice. An entry whose source differs
+  // from the entry before it is looked up by the scheduler instead.
+  localparam int ROW_MSB = SDRAM_WORD_ADDR_W - 1;
+  localparam int ROW_LSB = SDRAM_COL_W;
+
   always_ff @(posedge clk) begin
-    if (src_take[SRC_CROP]) crop_held <= {crop_addr, crop_data};
-    if (src_take[SRC_RECORD]) record_held <= {record_addr, record_data};
-    if (src_take[SRC_SCAN]) scan_held <= scan_addr;
-    if (src_take[SRC_HOST]) host_held <= host_addr;
+    if (src_take[SRC_CROP]) begin
+      crop_held           <= {crop_addr, crop_data};
+      held_same[SRC_CROP] <= crop_addr[ROW_MSB:ROW_LSB] == crop_held[32+ROW_MSB:32+ROW_LSB];
+    end
+    if (src_take[SRC_RECORD]) begin
+      record_held           <= {record_addr, record_data};
+      held_same[SRC_RECORD] <= record_addr[ROW_MSB:ROW_LSB] == record_held[32+ROW_MSB:32+ROW_LSB];
+    end
+    if (src_take[SRC_SCAN]) begin
+      scan_held           <= scan_addr;
+      held_same[SRC_SCAN] <= scan_addr[ROW_MSB:ROW_LSB] == scan_held[ROW_MSB:ROW_LSB];
+    end
+    if (src_take[SRC_HOST]) begin
+      host_held           <= host_addr;
+      held_same[SRC_HOST] <= host_addr[ROW_MSB:ROW_LSB] == host_held[ROW_MSB:ROW_LSB];
+    end
     pick_q <= {grant[SRC_SCAN] || grant[SRC_HOST], grant[SRC_RECORD] || grant[SRC_HOST]};
   end
 
@@ -92,14 +112,12 @@ module mem_arbiter
       default:    entry = {1'b0, pick_q, host_held, 32'd0};
     endcase
 
-  // The scheduler's row check is made here, against the entry before, so
-  // that it does not follow the ring's read.
-  assign entry_same = entry[32 + SDRAM_COL_W +: SDRAM_WORD_ADDR_W - SDRAM_COL_W] == last_row;
+  assign entry_same = held_same[pick_q] && pick_q == last_pick;
 
   always_ff @(posedge clk)
     if (push_q) begin
       slot[slot_wr] <= {entry_same, entry};
-      last_row      <= entry[32 + SDRAM_COL_W +: SDRAM_WORD_ADDR_W - SDRAM_COL_W];
+      last_pick     <= pick_q;
     end
 
   always_ff @(posedge clk or posedge rst)

@@ -16,10 +16,12 @@ module mem_queue #(
 );
   localparam int PW = DEPTH_LOG2 + 1;
 
-  logic [WIDTH-1:0] ram [1 << DEPTH_LOG2];
+  // The entries go in block RAM, which is free in this domain, rather than
+  // in LUT RAM.
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] ram [1 << DEPTH_LOG2];
   logic [PW-1:0]    wr_ptr, rd_ptr;
-  logic             push, fetch, pop, ram_valid;
-  logic [WIDTH-1:0] ram_q;
+  logic             push, fetch, pop, ram_valid, data_valid;
+  logic [WIDTH-1:0] ram_q, ram_data;
   logic [WIDTH-1:0] buffer [4];
   logic [1:0]       buffer_wr, buffer_rd;
   logic [2:0]       buffered;
@@ -30,21 +32,22 @@ module mem_queue #(
   assign rd_valid = buffered != 0;
   assign rd_data  = buffer[buffer_rd];
   assign pop      = rd_valid && rd_ready;
-  assign fetch    = stored != 0 && 3'(buffered) + 3'(ram_valid) <= 3'd3;
+  assign fetch    = stored != 0 && 3'(buffered) + 3'(ram_valid) + 3'(data_valid) <= 3'd3;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      wr_ptr    <= '0;
-      rd_ptr    <= '0;
-      stored    <= '0;
-      wr_ready  <= 1'b1;
-      ram_valid <= 1'b0;
-      buffered  <= '0;
-      buffer_wr <= '0;
-      buffer_rd <= '0;
+      wr_ptr     <= '0;
+      rd_ptr     <= '0;
+      stored     <= '0;
+      wr_ready   <= 1'b1;
+      ram_valid  <= 1'b0;
+      data_valid <= 1'b0;
+      buffered   <= '0;
+      buffer_wr  <= '0;
+      buffer_rd  <= '0;
     end else begin
-      wr_ptr    <= wr_ptr + PW'(push);
-      rd_ptr    <= rd_ptr + PW'(fetch);
+      wr_ptr     <= wr_ptr + PW'(push);
+      rd_ptr     <= rd_ptr + PW'(fetch);
       // push and fetch only select among results computed from registers
       if (push && !fetch) begin
         stored   <= stored + 1'b1;
@@ -55,19 +58,28 @@ module mem_queue #(
       end else begin
         wr_ready <= stored < PW'(1 << DEPTH_LOG2);
       end
-      ram_valid <= fetch;
-      buffered  <= buffered + 3'(ram_valid) - 3'(pop);
-      buffer_wr <= buffer_wr + 2'(ram_valid);
-      buffer_rd <= buffer_rd + 2'(pop);
+      ram_valid  <= fetch;
+      data_valid <= ram_valid;
+      buffered   <= buffered + 3'(data_valid) - 3'(pop);
+      buffer_wr  <= buffer_wr + 2'(data_valid);
+      buffer_rd  <= buffer_rd + 2'(pop);
     end
 
   always_ff @(posedge clk)
     if (push) ram[wr_ptr[DEPTH_LOG2-1:0]] <= wr_data;
 
+  // The read runs every cycle, and ram_q is used only in the cycle after a
+  // fetch. The entry at the read pointer is never written in that cycle,
+  // because a full queue takes no push.
   always_ff @(posedge clk)
-    if (fetch) ram_q <= ram[rd_ptr[DEPTH_LOG2-1:0]];
+    ram_q <= ram[rd_ptr[DEPTH_LOG2-1:0]];
+
+  // The block RAM output is registered once more in the fabric, because its
+  // clock-to-output delay leaves no room for the route into the ring.
+  always_ff @(posedge clk)
+    ram_data <= ram_q;
 
   // a ring of four, so that a pop only moves a pointer
   always_ff @(posedge clk)
-    if (ram_valid) buffer[buffer_wr] <= ram_q;
+    if (data_valid) buffer[buffer_wr] <= ram_data;
 endmodule

@@ -70,7 +70,7 @@ module mem_top
   );
 
   sdram_pads #(.READ_ON_FALL(READ_ON_FALL)) u_pads (
-    .clk,
+    .clk, .rst,
     .cmd_q, .a_q, .ba_q, .dq_q, .dq_release_q, .dq_in,
     .sdram_clk, .sdram_a, .sdram_ba, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_dq
   );

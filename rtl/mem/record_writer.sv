@@ -77,6 +77,7 @@ module record_writer
   pix_record_t  head;
   list_record_t lhead;
   logic         head_valid, head_take, lhead_valid, lhead_take;
+  logic         lhead_trailer;          // the entry is trailer 0 of a list
 
   assign pix_take  = pix_valid && !head_valid && !pix_flushing;
   assign list_take = list_valid && !lhead_valid && !list_flushing;
@@ -95,8 +96,7 @@ module record_writer
       else if (lhead_take) lhead_valid <= 1'b0;
     end
 
-  // The frame number and the offset check of a pix entry are taken with it.
-  logic [15:0] head_frame;
+  // The offset check and the kind of a pix entry are taken with it.
   logic        head_offset_ok;
   logic [4:0]  head_is;                     // kind of the entry, one-hot
 
@@ -105,13 +105,11 @@ module record_writer
       head           <= pix_entry;
       head_offset_ok <= pix_entry.data[51:32] < 20'(SLOT_BYTES);
       head_is        <= 5'(8'd1 << pix_entry.kind);
-      case (pix_entry.kind)
-        PR_WORD:      head_frame <= pix_entry.data[67:52];
-        PR_FRAME_END: head_frame <= pix_entry.data[31:16];
-        default:      head_frame <= pix_entry.data[15:0];
-      endcase
     end
-    if (list_take) lhead <= list_entry;
+    if (list_take) begin
+      lhead         <= list_entry;
+      lhead_trailer <= list_entry.kind == LR_WORD && list_entry.word[31:29] == 3'b110;
+    end
   end
 
   // ISSUE COUNTS
@@ -130,7 +128,7 @@ module record_writer
   logic [8:0]  rec_page [2];                // slot base in units of 2^15 words
   logic [31:0] rec_seq [2];
   logic [3:0]  rec_status [2];
-  logic [1:0]  rec_drift_valid;
+  logic [1:0]  rec_drift_valid, rec_incomplete;
   logic [6:0]  rec_rows [2];
   logic [12:0] rec_count [2];
   logic [11:0] rec_holes [2];
@@ -203,7 +201,10 @@ module record_writer
 
   // A crop waits in its own register, so the packer decides from flops. The
   // register takes the head whenever it is free and only crop_full says
-  // whether it holds a crop, which keeps the wide enable short.
+  // whether it holds a crop, which keeps the wide enable short. It is free
+  // only when empty, not when being emptied, which keeps the packer out of
+  // the head's take. A crop every two cycles still outruns the 2.25 cycles
+  // of words it makes.
   logic        crop_full, crop_free, crop_load, packer_idle;
   logic [95:0] crop_bits;
   logic [6:0]  line_column;
@@ -211,7 +212,7 @@ module record_writer
   assign pack_idle   = pack_fill[6:5] == 2'd0;
   assign pack_emit   = !pack_idle && cq_ready;
   assign pack_accept = crop_full && (pack_idle || (pack_emit && !pack_fill[6]));
-  assign crop_free   = !crop_full || pack_accept;
+  assign crop_free   = !crop_full;
   assign crop_load   = crop_offer && crop_free;
   assign packer_idle = pack_idle && !crop_full;
 
@@ -236,6 +237,7 @@ module record_writer
   logic [14:0]      zero_offset;
   logic [23:0]      word_addr [2];      // the word's address in either record
   logic             line_live;         // a line is open and has had fewer than 100 crops
+  logic             line_open, line_clear, column_last;
   logic [6:0]       line_row;
   logic [2:0]       line_sub;
   logic [9:0]       line_index;
@@ -245,17 +247,36 @@ module record_writer
   logic [9:0]       zero_count;
   logic             opening, open_tables;
   logic             force_old, force_close, force_index;
-  logic             frame_ended, end_drift;
+  logic             frame_ended, end_drift, end_lost;
   logic [6:0]       end_rows;
   logic [15:0]      end_mark;
 
   assign pix_kind = head.kind;
 
+  // FRAME MATCH
+  // A pix entry's frame is compared with the record table as it is taken,
+  // in both places that a word and a frame end carry it. The table's frames
+  // change only when a record opens, and that step holds its frame start in
+  // the head register, so no compare goes stale. A list header is compared a
+  // cycle ahead and matched once it has been held for a cycle, and not in the
+  // cycle after a record opens.
+  logic [1:0] word_frame_eq, end_frame_eq, head_frame_eq, list_frame_eq;
+  logic       lhead_aged, frame_written;
+
+  always_ff @(posedge clk)
+    if (pix_take)
+      for (int k = 0; k < 2; k++) begin
+        word_frame_eq[k] <= rec_frame[k] == pix_entry.data[67:52];
+        end_frame_eq[k]  <= rec_frame[k] == pix_entry.data[31:16];
+      end
+
+  assign head_frame_eq = head_is[PR_WORD] ? word_frame_eq : end_frame_eq;
+
   always_comb begin
     pix_match_found = 1'b0;
     pix_match       = 1'b0;
     for (int k = 1; k >= 0; k--)
-      if (rec_valid[k] && !rec_pix_done[k] && rec_frame[k] == head_frame) begin
+      if (rec_valid[k] && !rec_pix_done[k] && head_frame_eq[k]) begin
         pix_match_found = 1'b1;
         pix_match       = 1'(k);
       end
@@ -332,6 +353,13 @@ module record_writer
                     && packer_idle && !(&rec_valid);
   assign open_now = pix_state == P_OPEN && head_valid && !pix_flushing;
 
+  // The line flag has one set and one clear term. Crop loads come at least
+  // two cycles apart, so the column compare can be a register.
+  assign line_open  = pix_state == P_GATE && !pix_held && !pix_held_q && header_reached;
+  assign line_clear = line_take || open_now || (crop_load && column_last)
+                      || (pix_state == P_MATCH && match_take && head_is[PR_FRAME_END] && match_found_q
+                          && match_q == newest);
+
   // a word or frame end is matched to its record in one cycle and used in the next
 
   // a frame start with two records in flight closes the older one first
@@ -366,6 +394,11 @@ module record_writer
   logic [LIST_WAIT_LOG2:0] list_wait;
   logic         pix_pending, list_wait_clear;
 
+  // A list word is written from flags decoded in the cycle before, so each
+  // entry is held a cycle before it is used, and a list goes at one word
+  // every three cycles.
+  logic         body_write, body_step;
+
   assign list_word     = lhead.word;
   assign list_found_ok = list_found_q && rec_valid[list_match_q] && !rec_list_done[list_match_q]
                          && !rec_list_active[list_match_q] && !force_close;
@@ -382,7 +415,7 @@ module record_writer
     list_match_found = 1'b0;
     list_match       = 1'b0;
     for (int k = 1; k >= 0; k--)
-      if (rec_valid[k] && !rec_list_done[k] && !rec_list_active[k] && rec_frame[k] == list_word[15:0]) begin
+      if (rec_valid[k] && !rec_list_done[k] && !rec_list_active[k] && list_frame_eq[k]) begin
         list_match_found = 1'b1;
         list_match       = 1'(k);
       end
@@ -400,8 +433,7 @@ module record_writer
             list_addr = {rec_page[list_match_q], MOVES_WORD};
           end
         L_BODY:
-          if (list_active && lhead.kind != LR_TARGET
-              && !move_index[13]) begin
+          if (list_active && body_write) begin
             list_want = 1'b1;
             list_addr = {list_page, MOVES_WORD + 15'(move_index)};
           end
@@ -417,7 +449,7 @@ module record_writer
         L_MATCH:  lhead_take = list_start_ok ? list_grant : !list_found_q && !pix_pending;
         L_BODY:
           if (!list_active || lhead.kind == LR_TARGET) lhead_take = 1'b0;
-          else lhead_take = list_want ? list_grant : 1'b1;
+          else lhead_take = list_want ? list_grant : lhead_aged;
         default:
           lhead_take = lhead.kind != LR_TARGET;
       endcase
@@ -429,7 +461,9 @@ module record_writer
   logic [1:0] closable;
 
   // The crop marks are compared a cycle ahead. A mark is final once the pix
-  // side is done, so the comparison is trusted only a cycle after that.
+  // side is done, so the comparison is trusted only a cycle after that. Once
+  // reached, the mark stays reached until the record reopens, because the
+  // issue count wraps while a record waits a long time for its list.
   logic [1:0] crop_reached, pix_settled;
 
   always_comb
@@ -449,8 +483,8 @@ module record_writer
     case (close_word)
       3'd0: begin
         close_addr = {close_page, 15'd8};
-        close_data = {rec_frame[close_index], 1'b0, rec_rows[close_index], 3'd0,
-                      rec_drift_valid[close_index],
+        close_data = {rec_frame[close_index], 1'b0, rec_rows[close_index], 2'd0,
+                      rec_incomplete[close_index], rec_drift_valid[close_index],
                       rec_list_ok[close_index] ? rec_status[close_index] : ST_ABORTED};
       end
       3'd1: begin
@@ -477,7 +511,10 @@ module record_writer
   logic        scan_mark_ok, scan_found, scan_more, scan_all_back, scan_best_last;
   logic [6:0]  scan_best_slot;
   logic [8:0]  scan_ret_page, scan_best_page;
-  logic [31:0] scan_best_seq;
+  logic [31:0] scan_best_seq, scan_seq;
+  logic        scan_seq_back, scan_seq_newer;
+  logic [6:0]  scan_seq_slot;
+  logic [8:0]  scan_seq_page;
 
   assign scan_valid = ctrl_ready && !scan_done && scan_more;
   assign scan_addr  = {scan_issue_page, 13'd0, scan_issue_count[0], 1'b0};
@@ -485,7 +522,9 @@ module record_writer
 
   // STATE
   logic        list_wait_over;
-  logic [12:0] staging_bytes;
+  logic [12:0] staging_bytes, staging_peak;   // at most 512 entries of 9 bytes
+
+  assign reg_peak = 32'(staging_peak);
   assign list_wait_over = list_wait[LIST_WAIT_LOG2];
 
   always_ff @(posedge clk or posedge rst)
@@ -505,6 +544,7 @@ module record_writer
       rec_list_active  <= '0;
       rec_list_ok      <= '0;
       rec_drift_valid  <= '0;
+      rec_incomplete   <= '0;
       newest           <= 1'b0;
       for (int k = 0; k < 2; k++) begin
         rec_frame[k]       <= '0;
@@ -530,6 +570,11 @@ module record_writer
       crop_full        <= 1'b0;
       pix_state        <= P_SCAN;
       match_found_q    <= 1'b0;
+      list_frame_eq    <= '0;
+      lhead_aged       <= 1'b0;
+      body_write       <= 1'b0;
+      body_step        <= 1'b0;
+      frame_written    <= 1'b0;
       match_q          <= 1'b0;
       word_want_q      <= 1'b0;
       zero_offset      <= '0;
@@ -537,6 +582,7 @@ module record_writer
       word_addr[1]     <= '0;
       list_page        <= '0;
       line_live        <= 1'b0;
+      column_last      <= 1'b0;
       line_column      <= '0;
       line_row         <= '0;
       line_sub         <= '0;
@@ -550,6 +596,7 @@ module record_writer
       force_close      <= 1'b0;
       force_index      <= 1'b0;
       end_drift        <= 1'b0;
+      end_lost         <= 1'b0;
       end_rows         <= '0;
       end_mark         <= '0;
       list_state       <= L_HEADER;
@@ -586,10 +633,15 @@ module record_writer
       scan_ret_page    <= '0;
       scan_best_page   <= '0;
       scan_best_seq    <= '0;
+      scan_seq_back    <= 1'b0;
+      scan_seq_newer   <= 1'b0;
+      scan_seq         <= '0;
+      scan_seq_slot    <= '0;
+      scan_seq_page    <= '0;
       reg_slot         <= '0;
       reg_sequence     <= '0;
       reg_closed       <= '0;
-      reg_peak         <= '0;
+      staging_peak     <= '0;
       staging_bytes    <= '0;
     end else begin
       // the step of the ring is ready a cycle after each move, well before the next frame start
@@ -603,7 +655,8 @@ module record_writer
       header_reached <= reached(record_done, header_mark);
       pix_held_q     <= pix_held;
       pix_settled    <= rec_pix_done;
-      for (int k = 0; k < 2; k++) crop_reached[k] <= reached(crop_done, rec_crop_mark[k]);
+      for (int k = 0; k < 2; k++)
+        crop_reached[k] <= rec_pix_done[k] && (crop_reached[k] || reached(crop_done, rec_crop_mark[k]));
 
       // issue counts
       crop_pushed   <= crop_pushed + 16'(cq_push);
@@ -625,14 +678,23 @@ module record_writer
         end else begin
           scan_ret_slot <= scan_ret_slot + 1'b1;
           scan_ret_page <= scan_ret_page + SLOT_PAGES;
-          if (scan_mark_ok && (!scan_found || scan_ret_data > scan_best_seq)) begin
-            scan_found     <= 1'b1;
-            scan_best_slot <= scan_ret_slot;
-            scan_best_last <= scan_ret_slot == 7'(SLOT_COUNT - 1);
-            scan_best_page <= scan_ret_page;
-            scan_best_seq  <= scan_ret_data;
-          end
         end
+      end
+
+      // A sequence is compared as it returns and taken as the newest a cycle
+      // later. The next slot's sequence returns two cycles after it at the
+      // earliest, and the ring position is set a cycle after that.
+      scan_seq_back  <= scan_ret_valid && !scan_done && scan_ret_count[0] && scan_mark_ok;
+      scan_seq_newer <= !scan_found || scan_ret_data > scan_best_seq;
+      scan_seq       <= scan_ret_data;
+      scan_seq_slot  <= scan_ret_slot;
+      scan_seq_page  <= scan_ret_page;
+      if (scan_seq_back && scan_seq_newer) begin
+        scan_found     <= 1'b1;
+        scan_best_slot <= scan_seq_slot;
+        scan_best_last <= scan_seq_slot == 7'(SLOT_COUNT - 1);
+        scan_best_page <= scan_seq_page;
+        scan_best_seq  <= scan_seq;
       end
 
       // the ring position is set a cycle after the last scan word returned
@@ -662,13 +724,18 @@ module record_writer
         endcase
       end
       if (pack_emit) pack_addr <= pack_addr + 1'b1;
-      if (crop_load) begin
-        line_column <= line_column + 1'b1;
-        if (line_column == 7'd99) line_live <= 1'b0;
-      end
+      if (crop_load) line_column <= line_column + 1'b1;
+      column_last <= line_column == 7'd99;
+      line_live   <= !pix_flushing && (line_open || (line_live && !line_clear));
 
       if (crop_load) crop_full <= 1'b1;
       else if (pack_accept) crop_full <= 1'b0;
+
+      // list frame compare
+      for (int k = 0; k < 2; k++) list_frame_eq[k] <= rec_frame[k] == list_word[15:0];
+      lhead_aged    <= lhead_valid;
+      body_write    <= list_state == L_BODY && lhead_valid && lhead.kind != LR_TARGET && !move_index[13];
+      frame_written <= open_now;
 
       // pix stream
       frame_ended <= 1'b0;
@@ -679,7 +746,6 @@ module record_writer
 
         P_IDLE:
           if (line_take) begin
-            line_live   <= 1'b0;
             line_column <= '0;
             pack_fill   <= '0;
             pack_bits   <= '0;
@@ -703,7 +769,6 @@ module record_writer
         P_OPEN:
           if (pix_flushing) pix_state <= P_IDLE;
           else if (open_now) begin
-            line_live                   <= 1'b0;
             newest                      <= free_entry;
             rec_valid[free_entry]       <= 1'b1;
             rec_pix_done[free_entry]    <= 1'b0;
@@ -712,6 +777,7 @@ module record_writer
             if (free_entry == list_current) list_active <= 1'b0;
             rec_list_ok[free_entry]     <= 1'b0;
             rec_drift_valid[free_entry] <= 1'b0;
+            rec_incomplete[free_entry]  <= 1'b0;
             rec_frame[free_entry]       <= head.data[15:0];
             rec_slot[free_entry]        <= next_slot;
             rec_page[free_entry]        <= next_page;
@@ -744,9 +810,9 @@ module record_writer
             if (head_is[PR_FRAME_END] && match_found_q) begin
               frame_ended <= 1'b1;
               end_drift   <= head.data[4];
+              end_lost    <= head.data[5];
               end_rows    <= head.data[14:8];
               end_mark    <= crop_pushed;
-              if (match_q == newest) line_live <= 1'b0;
             end
           end
 
@@ -790,7 +856,6 @@ module record_writer
         default:
           if (!pix_held && !pix_held_q && header_reached) begin
             pack_addr <= line_base;
-            line_live <= 1'b1;
             pix_state <= P_IDLE;
           end
       endcase
@@ -804,6 +869,7 @@ module record_writer
       if (frame_ended) begin
         rec_pix_done[match_q]    <= 1'b1;
         rec_drift_valid[match_q] <= end_drift;
+        rec_incomplete[match_q]  <= end_lost;
         rec_rows[match_q]        <= end_rows;
         rec_crop_mark[match_q]   <= end_mark;
       end
@@ -812,7 +878,10 @@ module record_writer
         rec_pix_done[force_index]    <= 1'b1;
         rec_list_done[force_index]   <= 1'b1;
         rec_list_active[force_index] <= 1'b0;
-        if (!rec_pix_done[force_index]) rec_crop_mark[force_index] <= crop_pushed;
+        if (!rec_pix_done[force_index]) begin
+          rec_crop_mark[force_index]  <= crop_pushed;
+          rec_incomplete[force_index] <= 1'b1;
+        end
       end
 
       if (list_started) begin
@@ -840,11 +909,10 @@ module record_writer
 
       force_close <= force_old;
       force_index <= !newest;
-      if (force_old && list_current == !newest) list_active <= 1'b0;
+      if (force_close && list_current == force_index) list_active <= 1'b0;
 
       // a pix reset ends the pix side of every record in flight
       if (pix_flushing) begin
-        line_live  <= 1'b0;
         pack_fill  <= '0;
         pack_bits  <= '0;
         crop_full  <= 1'b0;
@@ -884,11 +952,12 @@ module record_writer
           L_HEADER:
             case (lhead.kind)
               LR_TARGET: pending_target <= list_word;
-              LR_WORD: begin
-                list_found_q <= list_match_found;
-                list_match_q <= list_match;
-                list_state   <= L_MATCH;
-              end
+              LR_WORD:
+                if (lhead_aged && !frame_written) begin
+                  list_found_q <= list_match_found;
+                  list_match_q <= list_match;
+                  list_state   <= L_MATCH;
+                end
               default: ;
             endcase
 
@@ -905,7 +974,7 @@ module record_writer
               // lists come in frame order, so an older record's list is lost
               drop_older <= rec_valid[!list_match_q] && !rec_list_done[!list_match_q]
                             && list_match_q == newest;
-            end else if (lhead_take) begin
+            end else if (!list_found_q && !pix_pending) begin
               list_state     <= L_DROP;
               pending_target <= '0;
             end else if (!list_found_ok) begin
@@ -918,22 +987,29 @@ module record_writer
               list_active <= 1'b0;
               list_cut    <= 1'b1;
               list_state  <= L_HEADER;
-            end else if (lhead_take) begin
-              if (!move_index[13]) move_index <= move_index + 1'b1;
-              if (lhead.kind == LR_WORD && list_word[31:29] == 3'b110) begin
-                trailer_seen <= 1'b1;
-                trailer_word <= list_word[28:0];
-              end
-              if (lhead.kind == LR_LAST) begin
-                list_active <= 1'b0;
-                list_ended  <= 1'b1;
-                list_state  <= L_HEADER;
-              end
             end
 
           default:
             if (lhead.kind == LR_TARGET || lhead.kind == LR_LAST) list_state <= L_HEADER;
         endcase
+
+      // A list word is counted in the cycle after its take, while lhead still
+      // holds it and before the next entry can be taken, which keeps the take
+      // out of the enables of the count and the trailer.
+      body_step <= lhead_take && list_state == L_BODY;
+
+      if (body_step && !list_flushing) begin
+        if (!move_index[13]) move_index <= move_index + 1'b1;
+        if (lhead_trailer) begin
+          trailer_seen <= 1'b1;
+          trailer_word <= list_word[28:0];
+        end
+        if (lhead.kind == LR_LAST) begin
+          list_active <= 1'b0;
+          list_ended  <= 1'b1;
+          list_state  <= L_HEADER;
+        end
+      end
 
       // a record whose list does not come is closed without it
       // the wait restarts a cycle after each list entry, which is immaterial at 2^24 cycles
@@ -971,6 +1047,6 @@ module record_writer
 
       // staging high-water mark, 9 bytes of crops an entry
       staging_bytes <= {pix_count, 3'd0} + 13'(pix_count);
-      if (staging_bytes > reg_peak[12:0]) reg_peak <= 32'(staging_bytes);
+      if (staging_bytes > staging_peak) staging_peak <= staging_bytes;
     end
 endmodule

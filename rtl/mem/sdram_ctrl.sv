@@ -56,7 +56,8 @@ module sdram_ctrl
   // burst length 1, sequential, CAS latency 3, programmed write burst
   localparam logic [12:0] MODE_WORD = 13'b000_0_00_011_0_000;
 
-  localparam int READ_STAGES = READ_ON_FALL ? 7 : 8;   // decision register to ret_data
+  // decision register to ret_data, with the two pin-side stages of sdram_pads
+  localparam int READ_STAGES = READ_ON_FALL ? 9 : 10;
   localparam int URGENT_DEBT = 4;
 
   // POWER-UP FLAG
@@ -74,7 +75,10 @@ module sdram_ctrl
   logic [15:0] init_count;
   logic [3:0]  gap_count;
 
-  assign ready = init_state == I_RUN;
+  // ready is a register of its own, which keeps the state code out of the decision
+  logic running;
+
+  assign ready = running;
 
   // BANK STATE
   logic [3:0]        bank_open;
@@ -108,34 +112,58 @@ module sdram_ctrl
   assign cur_bank = cur_addr[SDRAM_COL_W +: SDRAM_BANK_W];
   assign cur_row  = cur_addr[SDRAM_COL_W + SDRAM_BANK_W +: SDRAM_ROW_W];
 
+  // INPUT BUFFER
+  // Two entries with a registered room flag, so the arbiter's pop never waits
+  // on the decision below. At one column command a cycle the buffer holds one
+  // entry and the flag stays up.
+  localparam int ENTRY_W = 4 + SDRAM_WORD_ADDR_W + 32;
+
+  logic [ENTRY_W-1:0] pending [2];
+  logic [1:0]  pending_count;
+  logic        pending_wr, pending_rd, room, push, move, head_valid;
+  logic        head_same, head_write;
+  logic [1:0]  head_source;
+  logic [SDRAM_WORD_ADDR_W-1:0] head_addr;
+  logic [31:0] head_data;
+
+  assign req_ready  = room;
+  assign push       = req_valid && room;
+  assign head_valid = pending_count != 0;
+  assign {head_same, head_write, head_source, head_addr, head_data} = pending[pending_rd];
+
+  always_ff @(posedge clk)
+    if (push) pending[pending_wr] <= {req_same_row, req_write, req_source, req_addr, req_data};
+
   // A request in the row of the request before it is a hit at once while that
   // one is still current, because the arbiter compares the two when it fills
   // its buffer. Any other request is looked up in the bank table in the cycle
   // after it is taken, which costs one cycle only at a change of row or bank.
   logic        same_row;
 
-  assign same_row = cur_valid && req_same_row;
+  assign same_row = cur_valid && head_same;
 
   // DECISION
   logic ref_start, do_rw, do_pre, do_act, normal;
 
   assign normal    = ready && !ref_busy && gap_ok;
   assign ref_start = normal && (debt_urgent || (debt_any && (!cur_valid || !cur_hit)));
-  assign do_rw     = normal && !ref_start && cur_valid && cur_hit && rcd_ok[cur_bank]
+  // A hit goes before a refresh unless four are owed, so only the urgent flag
+  // stops a column command.
+  assign do_rw     = normal && !debt_urgent && cur_valid && cur_hit && rcd_ok[cur_bank]
                      && (!cur_write || turn_ok);
   assign do_pre    = normal && !ref_start && cur_valid && cur_known && !cur_hit && bank_open[cur_bank]
                      && pre_ok[cur_bank];
   assign do_act    = normal && !ref_start && cur_valid && cur_known && !cur_hit && !bank_open[cur_bank]
                      && act_ok[cur_bank] && rrd_ok;
 
-  assign req_ready = ready && !ref_busy && !ref_start && (!cur_valid || do_rw);
+  assign move = head_valid && ready && !ref_busy && !ref_start && (!cur_valid || do_rw);
 
-  logic       pre_all, ref_issue, debt_up, gap_load;
+  logic       pre_all, ref_issue, debt_up, gap_load, refresh_tick;
   logic [3:0] debt_next;
 
   assign pre_all   = ref_busy && ref_step == 2'd0 && bank_open != 0 && &pre_ok;
   assign ref_issue = ref_busy && ref_step == 2'd1 && &act_ok;
-  assign debt_up   = ready && refresh_timer == 11'(REFRESH_CYCLES - 1) && debt != 4'hF;
+  assign debt_up   = refresh_tick && debt != 4'hF;
   assign debt_next = debt + 4'(debt_up) - 4'(ref_issue);
   assign gap_load  = init_state == I_PRE || ref_issue
                      || ((init_state == I_REF1 || init_state == I_REF2 || init_state == I_LMR) && gap_count == 0);
@@ -143,6 +171,7 @@ module sdram_ctrl
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       init_state    <= I_WAIT;
+      running       <= 1'b0;
       init_count    <= '0;
       gap_count     <= '0;
       bank_open     <= '0;
@@ -155,11 +184,16 @@ module sdram_ctrl
       turn_ok       <= 1'b1;
       gap_ok        <= 1'b1;
       debt_any      <= 1'b0;
+      refresh_tick  <= 1'b0;
       debt_urgent   <= 1'b0;
       refresh_timer <= '0;
       debt          <= '0;
       ref_busy      <= 1'b0;
       ref_step      <= '0;
+      pending_count <= '0;
+      pending_wr    <= 1'b0;
+      pending_rd    <= 1'b0;
+      room          <= 1'b1;
       cur_valid     <= 1'b0;
       cur_write     <= 1'b0;
       cur_hit       <= 1'b0;
@@ -239,6 +273,7 @@ module sdram_ctrl
             cmd_q      <= CMD_LMR;
             gap_count  <= T_MRD;
             init_state <= I_RUN;
+            running    <= 1'b1;
           end
 
         default: ;
@@ -249,6 +284,9 @@ module sdram_ctrl
         if (refresh_timer == 11'(REFRESH_CYCLES - 1)) refresh_timer <= '0;
         else refresh_timer <= refresh_timer + 1'b1;
       end
+
+      // the debt grows a cycle after the timer wraps, from a register
+      refresh_tick <= ready && refresh_timer == 11'(REFRESH_CYCLES - 1);
 
       // refresh: precharge all, then one auto refresh
       if (ref_start) begin
@@ -274,9 +312,22 @@ module sdram_ctrl
             if (gap_count == 0) ref_busy <= 1'b0;
         endcase
 
-      debt        <= debt_next;
-      debt_any    <= debt_next != 0;
-      debt_urgent <= debt_next >= 4'(URGENT_DEBT);
+      // both flags select among compares of the debt register
+      debt <= debt_next;
+      case ({debt_up, ref_issue})
+        2'b10: begin
+          debt_any    <= 1'b1;
+          debt_urgent <= debt >= 4'(URGENT_DEBT - 1);
+        end
+        2'b01: begin
+          debt_any    <= debt >= 4'd2;
+          debt_urgent <= debt >= 4'(URGENT_DEBT + 1);
+        end
+        default: begin
+          debt_any    <= debt != 0;
+          debt_urgent <= debt >= 4'(URGENT_DEBT);
+        end
+      endcase
 
       if (pre_all) begin
         bank_open <= '0;
@@ -315,16 +366,22 @@ module sdram_ctrl
         end
       end
 
+      // input buffer, where a move always leaves room
+      pending_count <= pending_count + 2'(push) - 2'(move);
+      pending_wr    <= pending_wr ^ push;
+      pending_rd    <= pending_rd ^ move;
+      room          <= move || (pending_count == 2'd0) || (pending_count == 2'd1 && !push);
+
       // next request
       // The request registers load whenever the current one is gone or
       // going, and cur_valid says whether a request was taken, which keeps
-      // the arbiter's valid and the refresh decision out of their enable.
+      // the buffer's count and the refresh decision out of their enable.
       if (!cur_valid || do_rw) begin
-        cur_valid  <= req_valid && req_ready;
-        cur_write  <= req_write;
-        cur_addr   <= req_addr;
-        cur_data   <= req_data;
-        cur_source <= req_source;
+        cur_valid  <= move;
+        cur_write  <= head_write;
+        cur_addr   <= head_addr;
+        cur_data   <= head_data;
+        cur_source <= head_source;
         cur_hit    <= same_row;
         cur_known  <= same_row;
       end else if (!cur_known) begin

@@ -3,6 +3,7 @@ module sdram_pads #(
   parameter bit READ_ON_FALL = 1'b0
 ) (
   input  logic        clk,
+  input  logic        rst,
 
   input  logic [2:0]  cmd_q,
   input  logic [12:0] a_q,
@@ -19,6 +20,35 @@ module sdram_pads #(
   output logic        sdram_we_n,
   inout  wire  [31:0] sdram_dq
 );
+  // PIN-SIDE STAGE
+  // Every signal to and from the parts passes one more fabric register here,
+  // so that the decision logic can stay together while these registers sit
+  // by the pins of banks 0 and 1. Commands, address and data are all delayed
+  // by the same cycle, and the controller counts both stages in its read
+  // latency. Command and release are set to NOP and released in reset,
+  // because the output cells behind them have no reset.
+  logic [2:0]  cmd_s;
+  logic [12:0] a_s;
+  logic [1:0]  ba_s;
+  logic [31:0] dq_s, dq_sample;
+  logic        release_s;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      cmd_s     <= 3'b111;
+      release_s <= 1'b1;
+    end else begin
+      cmd_s     <= cmd_q;
+      release_s <= dq_release_q;
+    end
+
+  always_ff @(posedge clk) begin
+    a_s   <= a_q;
+    ba_s  <= ba_q;
+    dq_s  <= dq_q;
+    dq_in <= dq_sample;
+  end
+
   // CLOCK
   // The forwarded clock is inverted, so the parts sample commands and data in
   // the middle of the cycle in which they are driven.
@@ -29,7 +59,7 @@ module sdram_pads #(
   // reset is left unused, because a cleared cell would drive LOAD MODE.
   logic [17:0] out_d, out_q;
 
-  assign out_d = {cmd_q, ba_q, a_q};
+  assign out_d = {cmd_s, ba_s, a_s};
   assign {sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a} = out_q;
 
   for (genvar i = 0; i < 18; i++) begin : g_out
@@ -46,12 +76,12 @@ module sdram_pads #(
     logic out_bit, in_bit, rise, fall;
 
     // keep on the process stops synthesis from merging the 32 equal flops
-    (* keep *) always_ff @(posedge clk) release_q <= dq_release_q;
+    (* keep *) always_ff @(posedge clk) release_q <= release_s;
 
-    ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_q[i]), .D1(dq_q[i]), .Q(out_bit));
+    ODDRX1F u_out (.SCLK(clk), .RST(1'b0), .D0(dq_s[i]), .D1(dq_s[i]), .Q(out_bit));
     TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(sdram_dq[i]), .I(out_bit), .T(release_q), .O(in_bit));
     IDDRX1F u_in (.SCLK(clk), .RST(1'b0), .D(in_bit), .Q0(rise), .Q1(fall));
 
-    assign dq_in[i] = READ_ON_FALL ? fall : rise;
+    assign dq_sample[i] = READ_ON_FALL ? fall : rise;
   end
 endmodule

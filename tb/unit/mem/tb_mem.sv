@@ -477,8 +477,9 @@ module tb_mem;
     frame_list(5, 0, 0, ST_ABORTED, 0);
     wait_closed(2);
     data = u_sdram.peek(8);
-    if (u_sdram.peek(0) != MARK_CLOSED || u_sdram.peek(1) != {9'd0, 7'd0, 16'd5} || data[3:0] != ST_ABORTED)
-      fail("record cut by a pix reset");
+    if (u_sdram.peek(0) != MARK_CLOSED || u_sdram.peek(1) != {9'd0, 7'd0, 16'd5} || data[3:0] != ST_ABORTED
+        || data[5])
+      fail($sformatf("record cut by a pix reset: summary %h", data));
 
     // a third frame start closes the oldest record, whose list never came
     frame_pix(6, 1, 1, 0, ST_OK, tail0);
@@ -501,6 +502,35 @@ module tb_mem;
     // slot 0 holds the frame cut by the pix reset and slot 1 the forced close
     for (int address = 0; address < 2 * SLOT_WORDS; address++) expected.delete(address);
     check_memory("records after a forced close");
+
+    // incomplete flag from the frame end
+    frame_pix(9, 0, 1, 0, ST_OK, tail0);
+    foreach (tail0[i])
+      if (tail0[i].kind == PR_FRAME_END) tail0[i].data[5] = 1'b1;
+    foreach (tail0[i]) pix_queue.push_back(tail0[i]);
+    frame_list(9, 0, 3, ST_OK, 1);
+    expect_header(9, 0, 52, MARK_CLOSED);
+    expected[8] = expected[8] | 32'h20;
+    wait_closed(6);
+
+    // incomplete flag of a forced close
+    frame_pix(10, 1, 1, 0, ST_OK, tail1);
+    frame_pix(11, 2, 1, 0, ST_OK, tail2);
+    foreach (tail2[i]) pix_queue.push_back(tail2[i]);
+    frame_pix(12, 3, 1, 0, ST_OK, tail3);
+    foreach (tail3[i]) pix_queue.push_back(tail3[i]);
+    wait (pix_queue.size() == 0);
+    repeat (2000) @(posedge clk);
+    frame_list(11, 2, 4, ST_OK, 1);
+    frame_list(12, 3, 2, ST_OK, 1);
+    expect_header(11, 2, 54, MARK_CLOSED);
+    expect_header(12, 3, 55, MARK_CLOSED);
+    wait_closed(9);
+    for (int address = SLOT_WORDS; address < 2 * SLOT_WORDS; address++) expected.delete(address);
+    expect_header(10, 1, 53, MARK_CLOSED);
+    expected[SLOT_WORDS + 8]  = {16'd10, 1'b0, 7'd0, 2'd0, 1'b1, 1'b0, 4'(ST_ABORTED)};
+    expected[SLOT_WORDS + 10] = 0;
+    check_memory("records with the incomplete flag");
 
     repeat (100) @(posedge clk);
     $display("tb: sdram model: %0d writes, %0d reads, %0d activates, %0d refreshes, %0d timing errors",
