@@ -58,7 +58,10 @@ pins: $(TOP_DIR)/ports.json $(LPF)
 
 # PLACE AND ROUTE
 # router2 is used because router1 does not converge on this design.
-PNR_FLAGS := --placer static --router router2
+# FLOORPLAN names a pre-place script that puts each clock domain in its own
+# region (syn/floorplan.py), and is empty for free placement.
+FLOORPLAN  ?=
+PNR_FLAGS  := --placer static --router router2 $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 
 # A seed's summary is written only when its run meets timing, so a failed run
 # is repeated by the next make. Its log, report and summary stay in the seed's
@@ -66,7 +69,7 @@ PNR_FLAGS := --placer static --router router2
 $(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF)
 	@mkdir -p $(@D)
 	rm -f $(@D)/crossings.json
-	CROSSINGS_OUT=$(@D)/crossings.json /usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \
+	CROSSINGS_OUT=$(@D)/crossings.json FLOORPLAN_OUT=$(@D)/floorplan.txt /usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \
 	nextpnr-ecp5 $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) $(PNR_FLAGS) --seed $* \
 	  --post-route syn/crossings_extract.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
@@ -80,7 +83,8 @@ $(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF)
 pnr:
 	-$(MAKE) --no-print-directory $(TOP_DIR)/seed_$(SEED)/summary.txt
 	$(PYTHON) syn/placement_png.py --routed $(TOP_DIR)/seed_$(SEED)/routed.json \
-	  --out $(TOP_DIR)/seed_$(SEED)/placement.png
+	  --out $(TOP_DIR)/seed_$(SEED)/placement.png \
+	  $(if $(FLOORPLAN),--regions $(TOP_DIR)/seed_$(SEED)/floorplan.txt)
 	test -f $(TOP_DIR)/seed_$(SEED)/summary.txt
 
 pnr-seeds:
