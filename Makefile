@@ -10,6 +10,8 @@ include model/model.mk
 include tb/tb.mk
 include syn/flow.mk
 include model_check/check.mk
+include tb/netlist.mk
+include tb/release.mk
 
 clean:
 	rm -rf $(BUILD)/*

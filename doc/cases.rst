@@ -60,6 +60,11 @@ stall               frame, line, us or ``periods`` (frame periods): the
                     or required
 tables              frame, line, action (open, close), with optional new
                     ``target`` and threshold seed
+list_reset          frame, list_words: ``SOFT_RESET`` of plan once that many
+                    words of the frame's list have entered the record, see
+                    Plan reset in a record list
+record_hold         frame, line, us: the pix-to-mem record stream is held
+                    from the start of that line, see Record hold
 ==================  ========================================================
 
 Output
@@ -96,6 +101,10 @@ frame_NNN/mask.hex        the bits of ``summary.hex`` that are compared
 frame_NNN/occupancy.hex   occupancy area, ``4 rows`` words
 frame_NNN/histogram.hex   histogram area, 256 words
 frame_NNN/crops.hex       crop area, ``1,350 rows`` words
+frame_NNN/record_moves    the moves area of a list cut by ``list_reset``, its
+.hex                      first words and then zeros
+frame_NNN/list_cut.txt    list words after which the plan reset fires
+frame_NNN/held.txt        the frame loses record entries to a ``record_hold``
 ========================  ====================================================
 
 Frames are numbered from 0 after reset, in the order sent.
@@ -226,13 +235,31 @@ open is not planned and records the target registers as they were at its
 start, which depends on when the host wrote them, so its summary word 4 is
 masked.
 
+The incomplete bit (summary word 0 bit 5) is never masked. The model expects
+it set only on a frame that a ``record_hold`` makes lose entries. Every other
+frame, ABORTED and POISONED ones included, closes its pix side normally or
+by a pix flush, and both leave the bit clear.
+
+``STAGING_PEAK`` is read after the last frame. It must be above zero whenever
+a frame after the last mem reset recorded crops, because every crop passes
+through the staging, and at most 4,653 bytes. The staging RAM holds 512
+entries (4,608 bytes, ``record.rst``, Crop staging), and the FIFO's read
+register and four-entry output buffer hold five entries more, which the
+register counts. A peak of zero would mean that the register is not
+updated, and one above 4,653 that it counts wrong, since the FIFO cannot hold
+more. Short back-to-back frames do fill the staging. All 25 CI cases that
+finished in our last run read peaks above the 1,943 bytes that ``record.rst``
+derives for full frames (2,241 to 4,644 bytes), and 20 of them 4,410 bytes
+or more, which is the staging full. No crop was lost in any of them.
+
 ==================  =========================================================
 Check               Compares
 ==================  =========================================================
 record_accept       the record of every closed frame is accepted in time
 record_header       the 8 header words with ``header.hex``
 record_summary      the summary with ``summary.hex`` under ``mask.hex``
-record_moves        the moves area with ``moves.hex``
+record_moves        the moves area with ``moves.hex``, or with
+                    ``record_moves.hex`` for a list cut by a plan reset
 record_occupancy    the occupancy rows with ``occupancy.hex``
 record_histogram    the histogram with ``histogram.hex``
 record_crops        the crop area with ``crops.hex``
@@ -240,12 +267,108 @@ record_abandoned    an abandoned record still has its open header after the
                     next frame
 record_registers    ``RECORD_SLOT``, ``RECORD_SEQUENCE`` and
                     ``RECORDS_CLOSED`` after the last frame
+record_staging_     ``STAGING_PEAK`` at most 4,653 bytes, and above zero when
+peak                crops were recorded
+record_hold_drops   ``CROP_DROPS`` above zero and at least the crops read
+                    with zeros in a held frame
+record_losses       ``RECORD_LOSSES`` above zero and at least the occupancy
+                    words read as lost in a held frame
+list_reset          the plan reset of a ``list_reset`` event fired
 records             every closed record accepted
 sdram               every rule of the SDRAM part table, below
 ==================  =========================================================
 
+Plan reset in a record list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench counts the list entries where they enter ``mem_top``. Once the
+frame's header and ``list_words - 1`` words behind it have gone in, it forces
+the list FIFO's full flag inside the image, so the list stands still between
+its header and trailer 1. It waits until the controller has the frame's list,
+because a plan reset empties the move queue, and then writes ``SOFT_RESET`` of
+plan through the host like a ``reset`` event, with the first access after it.
+The force is released after that access. Following ``record.rst`` (Special
+cases, Plan flush), the record closes as ABORTED with what arrived:
+
+* summary word 0 has status 3 and word 2 is zero, the rest is the frame's own,
+* the moves area holds the first ``list_words`` words and zeros after them,
+  because the slot was never written before,
+* occupancy, histogram and crops are compared as usual, because the frame
+  itself was received whole,
+* the list on the link equals the model's, because it was committed before,
+* the next frame is open at the planner when the reset lands, so it is sent
+  and recorded as ABORTED, and later frames equal the model.
+
+No other event may fall on the frame or the next one.
+
+Record hold
+~~~~~~~~~~~
+
+A ``record_hold`` forces the full flag of the pix-to-mem staging FIFO inside
+the image, so ``pix_top`` sees ``rec_ready`` low and ``mem_top`` takes
+nothing. No pin can hold this stream, so the case works inside the image.
+
+The pix record unit queues four occupancy rows (``detector.rst``, Limits).
+The model counts the row ends (line ``y0 + 12 i + 15``) inside the hold and
+refuses a hold with fewer than six, because a shorter one may or may not lose
+a row depending on how long the merger's backlog delays the rows after the
+release. It also refuses a hold that ends less than 100 us before its frame
+does, so that the backlog drains inside the frame, and any other event in
+that frame. The held frame is expected to be incomplete, and every other
+frame complete. Its record is compared with these exceptions:
+
+* an occupancy word may read 0 where the model has bits, which counts as a
+  lost word,
+* a crop pixel may read 0, which counts the crop as zeroed, because a lane
+  whose crop FIFO is full drops the part and the merger sends zeros,
+* any other difference fails, and the histogram is compared in full.
+
+After the last frame ``CROP_DROPS`` must be above zero and at least the
+zeroed crops, and ``RECORD_LOSSES`` above zero and at least the lost words.
+We do not derive the exact loss count, because it depends on how the merger's
+backlog and the row queue share the stream after the release.
+
 The record comparison makes the histogram and the occupancy visible from
 the pins. The occupancy probe on ``u_pix`` stays as well.
+
+Planted row 8
+~~~~~~~~~~~~~
+
+Row 8 of ``tests/planted_bugs.csv`` turns the merger's current-line compare
+in ``pix_record.sv`` into ``difference == 2'd0 || entry_line ==
+merge_line``. The faulty compare also calls a head current when it belongs
+to a later line of the same frame, or to another frame at the same line
+number. Stale heads are discarded either way, because every action that
+uses the compare also requires the head not to be stale. So the fault shows
+only when the merger, standing on line ``L`` at lane ``k``, meets a head of
+lane ``k`` from a later line or frame (``detector.rst``, Merger).
+
+In normal operation that never happens. A lane writes its entries of a crop
+line and then the line's marker, and the merger leaves a lane only on its
+marker, so the next head of that lane is always of line ``L`` until its
+marker is taken. A lane that runs ahead only queues more lines behind the
+marker, a straddling site only moves the merger on with a held part, and an
+aborted frame is given up before the next frame's crop lines arrive. Pair
+skews, per-lane stalls and stripe-boundary sites therefore leave the fault
+unseen, which matches the earlier misses.
+
+The head of a later line appears when a lane FIFO has dropped whole crop
+lines. ``ci_record_hold`` holds the stream for 180 us, the lane FIFOs run
+full after about 110 us, and every entry of the next crop lines is dropped
+until the merger frees places. When the merger reaches the first dropped
+line, each lane's head is from the line being written at that moment. The
+correct merger moves on and sends zeros, counted in ``CROP_DROPS``, while
+the faulty one sends that later line's crops in place of the missing ones.
+The held-frame crop check allows zeros and nothing else, so the wrong pixels
+fail ``record_crops``.
+
+======================================  =====================================
+Run of ``ci_record_hold``               Frame 1 crops
+======================================  =====================================
+unmodified RTL                          9,600 crops, 1,612 zeroed, 0 differ
+row 8 planted                           9,600 crops, 1,608 zeroed, 3,604
+                                        differ
+======================================  =====================================
 
 SDRAM model
 ~~~~~~~~~~~
@@ -309,7 +432,7 @@ Case                            Sequence and checks
                                 back to back, until the frame has ended. Frame
                                 1's crops must be complete, and
                                 ``STAGING_PEAK`` is printed and must lie within
-                                the 4,608-byte staging. The frames are long so
+                                the staging as above. The frames are long so
                                 that the ``FRAME_STATUS`` polls of both frames
                                 still find their frame after a read
 ``ci_record_r5_skew``           R5. Pair skews spread over 0 to 600 ps, a
@@ -336,6 +459,36 @@ Case                            Sequence and checks
                                 4-word SDRAM reads gives the first access after
                                 the reset (``reset_first_access``). Frame 1 is
                                 abandoned and frames 2 and 3 are recorded
+``ci_record_r9_pins``           R9 through the pins. After frame 0 is accepted
+                                the host reads 16,384 words of it and stops
+                                taking words once 1,000 have arrived. It then
+                                writes ``SOFT_RESET`` of usb and takes words
+                                again 20 us later. Only the write's own response
+                                may follow, no word of the read, and the next
+                                ``ID`` read and SDRAM read are answered
+                                correctly
+``ci_record_c4_pins``           C4 through the pins, 400-line frames. At frame 1
+                                line 200 the host reads 16,384 words of slot 0,
+                                stops taking words after 1,000 and writes
+                                ``SOFT_RESET`` of mem. The response has all
+                                16,384 words, zeros from the completed count on,
+                                status bit 4 alone and a count of at least
+                                1,000, and the words before it equal the model.
+                                The ``SOFT_RESET`` response follows with no
+                                flag, and the next SDRAM read returns slot 0's
+                                header. Frame 1's record stays open
+``ci_record_plan_reset_list``   plan reset after 30 words of frame 1's list have
+                                entered the record (Plan reset in a record
+                                list). Frame 1 is recorded as ABORTED with its
+                                first 30 words, frame 2 is ABORTED, frame 3 is
+                                normal
+``ci_record_hold``              record stream held for 180 us from frame 1 line
+                                20, ``x0 = 37``, ``y0 = 5``, 16 rows (Record
+                                hold). Nine row ends fall inside the hold, and
+                                the lane crop FIFOs run full after about 110
+                                us, so whole crop lines are dropped. Frame 1 is
+                                incomplete, frames 0 and 2 are not. The case
+                                also catches planted row 8, see below
 ``full_record_stream``          R3, four full frames back to back, 60x60 target,
                                 fill 0.5. Besides the readback, the host reads
                                 the crops of the newest accepted record without
@@ -344,12 +497,13 @@ Case                            Sequence and checks
                                 or on any crop difference
 ==============================  =================================================
 
-A SOFT_RESET write is decoded only after the response of the command ahead
-of it, so the host cannot reset a domain while an SDRAM read is being
-answered. Only a PLL A lock loss does that on the device, and it resets pix
-as well. ``ci_record_r9_usb_reset`` and ``ci_record_c4_mem_reset`` therefore
-drive the one-cycle pulse on the bridge's ``soft_reset`` output, where the
-write would have put it.
+The bridge carries out a ``SOFT_RESET`` write as soon as its data word is in
+the command buffer (``interface.rst``, Outcomes), so the ``_pins`` cases
+reset usb or mem while the read is owed. The host holds the FT601's receive
+FIFO full (``usb_txe_n`` high) so that the response cannot finish before the
+write arrives. ``ci_record_r9_usb_reset`` and ``ci_record_c4_mem_reset``
+drive a one-cycle pulse on the bridge's ``soft_reset`` output instead, and
+are kept as extra cases.
 
 The two-slot cases need a second Verilator model of the same sources built
 with ``RECORD_SLOTS_2``, which sets the writer's slot count to 2. ``make tb``

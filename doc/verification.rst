@@ -186,11 +186,15 @@ C1     ``ci_starvation``                                     ``full_starvation``
 C2     ``ci_resets``: tx reset at frame 0 line 40.           none
        ``ci_tx_reset_wire``: tx reset while a list is on
        the wires
-R9     ``ci_record_r9_usb_reset``: usb reset in a read, the  none
-       next commands answered correctly
-C4     ``ci_record_c4_mem_reset``: mem reset 1,000 words     none
-       into a 16,384-word read. ``ci_record_mem_reset``:
-       mem reset alone, first access after it
+R9     ``ci_record_r9_pins``: ``SOFT_RESET`` of usb written  none
+       while a read's response is held, the next commands
+       answered correctly. ``ci_record_r9_usb_reset``: the
+       same with a forced reset pulse
+C4     ``ci_record_c4_pins``: ``SOFT_RESET`` of mem written  none
+       while a 16,384-word read's response is held.
+       ``ci_record_c4_mem_reset``: the same with a forced
+       reset pulse. ``ci_record_mem_reset``: mem reset
+       alone, first access after it
 =====  ====================================================  ==========================
 
 The short versions keep the structure of each review case on frames of 6 to
@@ -198,8 +202,10 @@ The short versions keep the structure of each review case on frames of 6 to
 16,384-word queue, so only the full-size ``full_stall_overrun`` requires one.
 For the frames received or planned from a stall's start to 2 ms after its end,
 the testbench accepts the OVERRUN list in place of the model's. The R9 and C4
-cases pulse the mem and usb reset requests inside the image, because a
-``SOFT_RESET`` command waits behind the SDRAM read that it should cut.
+cases named ``_pins`` write ``SOFT_RESET`` through the FT601 while the host
+holds the chip's receive FIFO full, so the read's response waits in the
+bridge. The older R9 and C4 cases pulse the reset requests inside the image
+and are kept as extra cases.
 
 ``make tb-full`` runs every case whose name starts with ``full_``, with
 ``+latency`` set. It prints the time from each frame's last pixel to its
@@ -209,13 +215,22 @@ nonzero and within 1 ms at 90 MHz.
 CI
 --
 
-``.ci/run`` installs ``make``, ``g++``, ``numpy`` and ``pytest``, then runs
-``make ci-checks`` and ``scripts/ci_summary.py``, whose last line is
+``.ci/run`` installs ``make``, ``g++``, ``ccache``, ``numpy`` and ``pytest``,
+then runs ``make ci-checks`` and ``scripts/ci_summary.py``, whose last line is
 ``N passed, N failed``. ``make ci`` does the same in one target. Each check
 runs in its own make with its log and exit code in ``build/tb/ci/``, so one
 failure never stops the others, and a target that does not exist or has no
 recipe fails. Checks that feed each other are ordered and the rest run in
 parallel.
+
+Both testbench models are built once, right after the tools check, and
+``tb``, ``ci-selftest`` and ``planted`` start as soon as that build and the
+cases exist. The self-test waits at its end for the ``ci_basic`` verdict of
+``tb``, and the planted check for the results of ``lint``, ``tb`` and
+``pins``, at most 40 minutes each (``CI_WAIT``). ``ccache`` keeps the objects
+of the first build, so the second model and each planted copy compile only
+what their change touches. Runs of ``tb`` from before are removed first, so
+the self-test never reads an old verdict.
 
 ===============  ==========================================  ====================
 Check            Runs                                        Self-test input
@@ -281,7 +296,7 @@ Operator                 Fault
 
 ``make planted`` copies the tree to ``build/tb/planted/`` once per row,
 applies the fault and runs the checks: ``lint`` and the testbench on
-``ci_basic`` and ``ci_stall`` for RTL, ``pins`` for constraints, and
+``ci_basic``, ``ci_stall`` and ``ci_record_hold`` for RTL, ``pins`` for constraints, and
 ``synth``, ``pack`` and ``pins`` for the flow. A row is caught when one of
 them fails. The fault follows its line by the line's text, and when the text
 has changed, by the most similar line of the file on which the operator still
@@ -289,11 +304,238 @@ applies. A mutant that does not build and a row whose line is gone are
 reported and do not count. A row marked ``equivalent`` in its status column
 is skipped, and another row is drawn instead. A row marked ``missed`` is a
 listed miss: it is run and its miss is reported without failing the check,
-and the check fails if it is ever caught, so the listing stays true. Row 8 is
-listed this way (``known_issues.rst``). The check fails on any missed
+and the check fails if it is ever caught, so the listing stays true.
+``ci_record_hold`` is in the list for row 8, the crop merger's line compare,
+which only a lane FIFO that has dropped whole crop lines can reach
+(``cases.rst``, Planted row 8). The check fails on any missed
 bug, and when fewer than three rows, or none in constraints or flow, are
 left. In CI it also fails when the unmodified tree fails ``lint``, ``tb`` or
 ``pins``, because a catch would then mean nothing.
+
+Release
+-------
+
+``make release`` runs every check that a release claims and writes one line
+per item, with its result and time, to ``build/release/summary.txt``. It is
+meant for a clean checkout. Each item runs in its own make with its log and
+exit code in ``build/release/``, as the CI checks do. An item whose target is
+missing or has no recipe fails, and so does one that cannot find a tool or
+runs past 4 hours (``RELEASE_TIMEOUT``). The release fails when any item
+fails.
+
+================  =======================================================
+Item              Runs
+================  =======================================================
+``checkout``      fails when the working tree differs from its commit
+``build``         ``make cases`` and both testbench models
+``synth``         ``make synth``
+``tb-full-long``  ``make tb-full`` on ``full_record_stream``,
+                  ``full_stall_periods`` and ``full_stall_overrun``
+``tb-full``       ``make tb-full`` on the other full-size cases
+``rates``         ``scripts/release_summary.py rates`` on the logs of both
+``ci``            ``make ci`` in a build folder of its own
+``coverage``      ``make tb-coverage``, at least 90% of the RTL lines
+``netlist-sim``   ``make netlist-sim``
+``four-state``    ``make four-state``
+``pnr-seeds``     ``make pnr-seeds``, four seeds with the crossing check
+``bit``           ``make bit``, once the committed seed has met timing in
+                  ``pnr-seeds``
+================  =======================================================
+
+Items start as soon as what they read exists. The three long full-size cases
+(one core each, up to an hour on a loaded machine), the four-state run and
+place and route (four cores and about 14 GB) start first. CI, coverage and
+the netlist simulation follow the other full-size cases, which keeps the
+machine near its 15 cores.
+``RELEASE_ITEMS`` selects items. ``make release-dry`` asks each item's target
+for its commands only, which shows a missing target without building
+anything.
+
+Rates
+~~~~~
+
+The release runs the full-size cases with ``+trace_tokens`` and
+``+sdram_trace`` and takes each figure from the logs. A figure that no log
+gives fails.
+
+=================  ===================================  ======================
+Figure             Measured as                          Limit
+=================  ===================================  ======================
+readout            time from a frame's start token to   740 Mpix/s, which is
+                   its end token at ``u_pix``, for      2.214 ms for 1,280
+                   frames that end OK                   lines
+pair rate          1,280 lines of 86 symbols of 12      600 Mb/s, within one
+                   bits in that time, on each of 16     line in 1,280
+                   pairs
+crops              words written to the frame's crop    245 MB/s over the
+                   area in the SDRAM trace, from the    readout, all 540,000
+                   write of its opening header          bytes before it ends
+list latency       ``LATENCY`` lines, header on the     1 ms, and the
+                   link after the frame's last pixel    ``latency`` check
+SDRAM efficiency   ``STREAM`` line of                   72%
+                   ``full_record_stream``
+host rate          ``STREAM`` line                      125 MB/s
+=================  ===================================  ======================
+
+The specification's 2.2 ms is 1,280 lines of 1.72 us, 2.2016 ms, so the
+readout is held to the pixel rate. The token times resolve a frame to about
+one line, which sets the tolerance of the pair rate. A list whose frame ended
+within 1 ms of a controller stall is not counted, because it may wait on the
+link behind the stall (``full_stall_periods`` and ``full_stall_overrun``).
+
+Netlist simulation
+------------------
+
+``make netlist-sim`` runs the top-level testbench on the synthesized image.
+The netlist is the result of ``make synth`` (``synth_ecp5 -nowidelut``),
+written as Verilog with its top renamed ``fyne_top_netlist``.
+``tb/netlist/fyne_top_netlist_wrap.sv`` puts a module named ``fyne_top``
+around it, so ``tb_top.sv`` and its checks compile unchanged in Verilator.
+One case runs, ``ci_basic`` by default (``NET_CASE``), with the same
+bit-exact comparison of lists, occupancy, drift and records as ``make tb``.
+The target prints one line, ``netlist-sim: PASS (case, checks, simulated
+time, wall time, memory)`` or ``FAIL`` with the first failed check.
+
+===========================  ==================================================
+Cells                        Model
+===========================  ==================================================
+``TRELLIS_FF``, ``CCU2C``,   the installed yosys library, ``common_sim.vh`` and
+``TRELLIS_DPR16X4``          ``ccu2c_sim.vh`` read in place from
+                             ``$(yosys-config --datdir)/ecp5``
+``LUT4``                     ``netlist_lut4`` (``tb/netlist/yosys_cells.v``),
+                             the same truth table in one expression
+``TRELLIS_IO``               ``netlist_pad`` (same file)
+``$_TBUF_``                  same file, for the bridge pins
+``DP16KD``                   ``sim/ecp5/DP16KD.v``
+``MULT18X18D``               ``sim/ecp5/MULT18X18D.v``
+PLLs, edge clocks, delays,   ``sim/ecp5/``, as in the RTL run
+I/O gearing
+===========================  ==================================================
+
+The installed ``cells_sim.v`` declares ``DP16KD`` as a black box and has no
+``MULT18X18D``, so both models are written here from the ECP5 memory usage
+guide and the ECP5 sysDSP usage guide. The block RAM model covers widths 1
+to 36 (36 as pseudo-dual-port with the write on port A), ``NOREG`` and
+``OUTREG``, the three write modes, chip select decoding, synchronous and
+asynchronous output reset and ``INITVAL`` contents. The multiplier model has
+the input, pipeline and output registers on any of its four clocks, with
+their clock enables and resets. The netlist holds 156 ``DP16KD`` (23 one-bit
+RAMs of the move queue with the port B output register, 36 in 36-bit form,
+10 with initial contents) and 96 ``MULT18X18D`` with input and output
+registers. ``make netlist-primitives`` checks both models alone in these
+modes (174 checks). With the multiplier's registers and the
+read-before-write mode of port A taken out of copies of the models, 39 of
+them fail. ``netlist-sim`` runs it first.
+
+We replaced three library models. The yosys ``LUT4`` keeps three
+intermediate vectors in every cell. With it and with random start values
+for every variable, as in the RTL run, Verilator wrote 219 MB of C++, and
+with ``netlist_lut4`` and zero start values 155 MB. Its ``TRELLIS_IO``
+compares ``T`` with Z, which Verilator refuses on a pin. ``$_TBUF_`` is
+defined only among the generic yosys cells.
+
+The run differs from the RTL run in these points:
+
+* ``tok_valid`` and ``tok_ready`` lose their names in LUT mapping. The
+  occupancy probe takes a push from the occupancy FIFO's write pointer
+  (``u_occ_fifo.wr_bin``, copied to ``probe_token_count`` when the netlist is
+  written), one pix cycle after the push, with the token of that cycle.
+* ``soft_reset``, ``u_mem.u_core.u_pix_fifo.wr_full`` and
+  ``u_mem.u_core.u_list_fifo.wr_full`` are stand-ins that a force does not
+  reach, and ``list_rec_valid`` reads 0. Cases that force them or count
+  list words do not run on the netlist.
+* The ``GSR`` parameter is removed from ``ODDRX1F``, ``ODDRX2F`` and
+  ``IDDRX1F``, whose models do not take it.
+* Every ``TRELLIS_FF`` starts at its set or reset value, as after
+  configuration, and all other variables start at zero
+  (``--x-initial fast``).
+
+Four-state run
+--------------
+
+``make four-state`` runs an RTL-level netlist of the whole image in Icarus
+Verilog. yosys reads the RTL as synthesis does and writes it after
+``proc`` and ``flatten``, with ``$bwmux`` cells mapped to gates, so Icarus
+never parses the SystemVerilog itself. Every register without a reset and
+every RTL memory starts as X. The ``DP16KD`` and ``MULT18X18D`` models and
+the project's other primitive models start as after configuration.
+
+The bench ``tb/netlist/four_state_tb.sv`` drives the 25 MHz oscillator, the
+100 MHz FT601 clock, TRAIN on all 16 sensor pairs at 600 Mb/s, and
+``move_stall`` low. Released SDRAM data and FT601 lines are pulled low, so a
+released pin never reads Z and a pin reads X only when the image drives X.
+The host waits for ``ID``, then for ``DOMAIN_STATUS`` with every domain out
+of reset and the three PLLs locked, writes ``SCRATCH`` and reads 24
+registers of all six domains, the rx domain last. Responses come in command
+order, so the sequence stops at the first command that gets no answer within
+3,000 usb cycles, and that fails the run. ``+snapshot_us=N`` writes every
+netlist value at N us to a VCD file, to trace an X to its source.
+
+From 1 us (100 usb cycles) after the last of the six domain resets is
+released (``rx_rst``, ``pix_rst``, ``plan_rst``, ``tx_rst``,
+``mem_rst_local``, ``usb_rst``), the bench samples every nanosecond:
+
+* every output pin, and the SDRAM data, FT601 data and byte enable pins as
+  seen on the board,
+* the six domain resets and the five valid bits of the domain register
+  ports,
+* the answer of each domain register port while its valid bit is set.
+
+Every word that the image sends to the host is checked as well. Any X or Z,
+a command without an answer, a missing verdict line or a run past
+``FOUR_LIMIT`` (1,800 s) fails. The run ends before the 200 us SDRAM power-up
+wait is over, so the SDRAM commands after power-up are not covered.
+
+``FOUR_INIT=zero`` starts every register and memory without a reset at zero
+instead (``setundef -zero -init -params``), as configuration leaves the
+flip-flops and block RAMs on the device, in ``build/four_state_zero/``.
+``make four-state-selftest`` removes the asynchronous reset and the start
+value of one register (``FOUR_PLANT``, by default
+``u_pix.u_record.crop_drops``, which ``CROP_DROPS`` reads) in a copy of the
+zero-start netlist and passes only when the bench reports an answer word as
+unknown. It uses the zero start because the X start stops the sequence
+before that register is read.
+
+Results of the netlist runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All on the working tree of commit 791efcb with the changes of this round,
+on a machine at a load of up to 70 on 15 cores.
+
+=========================  ====================================================
+Run                        Result
+=========================  ====================================================
+``netlist-primitives``     PASS, 174 checks, in Icarus and in Verilator
+``netlist-sim``            not run. The netlist (38,399 LUT4, 42,433
+                           TRELLIS_FF, 6,949 CCU2C, 1,417 TRELLIS_DPR16X4,
+                           156 DP16KD, 96 MULT18X18D) is written and passes
+                           the Verilator front end in about 9 minutes, but the
+                           155 MB of C++ did not compile in the time left
+                           (4 of 212 objects after 4 minutes, 8 jobs)
+``four-state``             FAIL in 207 s, 0.15 GB. The first pix register
+                           read (``TABLES``) gets no answer in 3,000 usb
+                           cycles. A snapshot at 40 us has 12,504 of 42,295
+                           netlist values unknown, among them the bridge's
+                           access timer, which has no reset, so its 1,024-cycle
+                           time-out never fires, the pix crossing's state and
+                           the next tag of every crossing. ``sdram_ba`` is X
+                           in every sample from 13.0 us, and ``usb_data`` in 12
+                           samples from 13.5 us
+``four-state``, zero       FAIL in 86 s, 0.15 GB. Every command is answered.
+start                      ``sdram_ba`` is X in all 10,201 samples (13.0 to
+                           23.2 us), ``usb_data`` in 62 samples from 13.5 us,
+                           a domain register answer in 11 samples from
+                           17.2 us, and the answer to ``TARGET_ROW0`` reads
+                           X at 17.3 us
+``four-state-selftest``    PASS in 85 s. The planted ``CROP_DROPS`` answer is
+                           X at 16.7 us. With the X start the same plant was
+                           not reached, as the sequence stopped at ``TABLES``
+=========================  ====================================================
+
+Icarus takes 6 to 7 minutes to compile the bench, and 17 minutes at a load
+of 67. The source of the X on ``sdram_ba`` is not traced yet. The parts
+ignore the bank address under NOP, so it has no effect on the device, but
+the check counts it.
 
 Results
 -------
@@ -325,6 +567,35 @@ commit 3e485a1                      one place-and-route seed beside it.
                                     read back and equal to the model
 ``make tb-full``, commit 4c4e321    11 of 11 full-size cases pass, in 57
                                     minutes on a loaded machine
+``full_single_site`` with the       readout 2,201.6 us (744.2 Mpix/s, 600.0
+release traces, commit 791efcb      Mb/s a pair), 540,000 crop bytes written
+                                    within 2,063.8 us of the record opening
+                                    (245.3 MB/s over the readout), list
+                                    header 2.3 us after the last pixel. The
+                                    ``STREAM`` figures need
+                                    ``full_record_stream``, which did not run
+``make tb-coverage``, commit        97.0% of the RTL lines (4,071 of 4,199),
+791efcb                             every unit at 89.5% or more, all 24 cases
+                                    pass (``coverage.rst``). On a machine at a
+                                    load of about 60 three cases ran past the
+                                    2,400 s wall-clock limit, which is now
+                                    7,200 s, and were run again alone
+``.ci/run`` on a clean clone of     not finished, twice. The first run was
+commit 791efcb with the CI order    stopped after 33 minutes at a load of 60
+above                               to 78 on 15 cores, where every step ran
+                                    about nine times slower than in the
+                                    26-minute run (cases 893 s against 95 s).
+                                    The second started at a load of 24 and
+                                    was stopped after 19 minutes at a load of
+                                    57, with the first ``tb`` cases still
+                                    running. In it ``tb``, ``ci-selftest``
+                                    and ``planted`` all started 5.4 minutes
+                                    into the run (11.5 minutes in the
+                                    26-minute run), and the five RTL copies
+                                    of ``planted`` were built by 10.8
+                                    minutes, 241 of 340 compiles coming from
+                                    the compiler cache. No CI time was
+                                    measured
 ==================================  ===========================================
 
 ``full_record_stream`` streams four full-size frames back to back (60x60
@@ -355,10 +626,11 @@ In ``full_stop_clock`` frame 0 is aborted by the stopped clock and its header
 goes out before its last pixel would have arrived, and frame 1 is aborted by
 the plan reset at site row 40. Frame 2 matches the model.
 
-``make tb-coverage`` on commit 49f6265, whose RTL equals that of 9bcf7a7,
-covered 94.9% of the RTL lines (2,367 of 2,494) with the 13 short cases at
-600 Mb/s. It was not run again after the record path was added, and it does
-not pass the two-slot model, so the R2 cases fail there.
+``make tb-coverage`` builds both testbench models again with line coverage
+and the defines of ``make tb``, runs every short case on the model that
+``make tb`` gives it, and fails below 90% of the RTL lines or on a failing
+case. ``make coverage-doc`` writes ``coverage.rst`` from its data, with the
+figure of each unit and every uncovered line with its reason.
 
 Not covered yet: the resumption of words within 8 words after stall is
 released at top level, the bridge's unknown opcode answer at top level (the

@@ -6,6 +6,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -311,11 +312,18 @@ def plant(row, args):
     return row, "missed", f"line {index + 1}, every check passed, see {log}"
 
 
-def baseline_clean(folder):
+# In CI the checks of the unmodified tree run beside the planted copies, so
+# their results may come in after the copies are done.
+def baseline_clean(folder, wait):
+    names = ("lint", "tb", "pins")
+    deadline = time.monotonic() + wait
+    while not all((folder / f"{name}.rc").is_file() for name in names) \
+            and time.monotonic() < deadline:
+        time.sleep(10)
     failed = []
-    for name in ("lint", "tb", "pins"):
+    for name in names:
         rc_file = folder / f"{name}.rc"
-        if not rc_file.is_file() or rc_file.read_text().split()[0] != "0":
+        if not rc_file.is_file() or rc_file.read_text().split()[:1] != ["0"]:
             failed.append(name)
     return failed
 
@@ -326,7 +334,7 @@ def run_all(args):
         print(f"FAIL no planted bugs in {args.table}")
         return 1
     args.work.mkdir(parents=True, exist_ok=True)
-    failed = baseline_clean(args.baseline) if args.baseline else baseline_run(args)
+    failed = [] if args.baseline else baseline_run(args)
     if failed:
         print(f"FAIL the unmodified tree fails {', '.join(failed)}, so no catch would mean"
               " anything")
@@ -335,6 +343,12 @@ def run_all(args):
     active = [row for row in rows if row["status"] != "equivalent"]
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda row: plant(row, args), active))
+
+    failed = baseline_clean(args.baseline, args.wait) if args.baseline else []
+    if failed:
+        print(f"FAIL the unmodified tree fails {', '.join(failed)}, so no catch would mean"
+              " anything")
+        return 1
 
     live = caught = constraint_live = 0
     failed = False
@@ -383,7 +397,9 @@ def main():
     running.add_argument("--cases", type=Path, required=True)
     running.add_argument("--tb-cases", nargs="+", default=["ci_basic"])
     running.add_argument("--baseline", type=Path)
-    running.add_argument("--jobs", type=int, default=4)
+    running.add_argument("--wait", type=int, default=0,
+                         help="seconds to wait for the results in --baseline")
+    running.add_argument("--jobs", type=int, default=8)
     running.add_argument("--timeout", type=int, default=1200)
     running.add_argument("--keep", action="store_true")
     args = parser.parse_args()

@@ -8,6 +8,16 @@ CI_DIR      := $(BUILD)/tb/ci
 VERILATOR   ?= verilator
 TB_JOBS     ?= 8
 
+# A compiler cache, where one is installed, lets the second model and the
+# planted copies reuse every object that their change leaves alone. The
+# copies inherit the cache folder from the make that runs them.
+ifndef OBJCACHE
+OBJCACHE := $(if $(shell command -v ccache),ccache)
+endif
+CCACHE_DIR ?= $(abspath $(BUILD))/ccache
+CCACHE_BASEDIR := $(CURDIR)
+export OBJCACHE CCACHE_DIR CCACHE_BASEDIR
+
 # Every check that CI counts. A check whose target or inputs are missing fails.
 CI_CHECKS := tools lint model-test cases tb synth pack pins ci-selftest planted
 
@@ -34,7 +44,7 @@ TB_SLOTS2_CASES := $(basename $(notdir $(shell grep -l '"record_slots": *2' test
 TB_BINS        = $(TB_BIN) $(if $(filter $(TB_SLOTS2_CASES),$(TB_CASES)),$(TB_BIN_SLOTS2))
 TB_RUN_FLAGS   = --bin-slots2 $(TB_BIN_SLOTS2) $(if $(filter 0,$(TB_RECORD)),--no-record)
 
-.PHONY: tools tb tb-build tb-full tb-coverage ci ci-checks ci-selftest planted planted-draw print-ci-checks
+.PHONY: tools tb tb-build tb-full tb-coverage ci ci-checks ci-tb-build ci-selftest planted planted-draw print-ci-checks
 
 # TOOLS
 tools:
@@ -80,27 +90,40 @@ tb-full: $(TB_BIN)
 	  --timeout 14400 --latency $(TB_RUN_FLAGS) $(TB_PLUSFLAGS) $(TB_FULL_CASES)
 
 # LINE COVERAGE
-TB_COV_OBJ := $(TB_DIR)/coverage_obj
+# Both testbench models are built again with line coverage and the same
+# defines, and every short case runs on the model that tb gives it. A case
+# that fails here fails the target, and so does a total under COVERAGE_MIN.
+TB_COV_BIN        := $(TB_DIR)/coverage_obj/Vtb_top
+TB_COV_BIN_SLOTS2 := $(TB_DIR)/coverage_obj_slots2/Vtb_top
+TB_COV_BINS        = $(TB_COV_BIN) $(if $(filter $(TB_SLOTS2_CASES),$(TB_CASES)),$(TB_COV_BIN_SLOTS2))
+TB_COV_TIMEOUT    ?= 7200
+COVERAGE_MIN      ?= 90
 
-tb-coverage: $(TB_SRC) $(TB_PRIMS)
-	@mkdir -p $(TB_COV_OBJ)
+$(TB_COV_BIN) $(TB_COV_BIN_SLOTS2): $(TB_SRC) $(TB_PRIMS) tb/lint.vlt tb/tb.mk
+	@mkdir -p $(@D)
 	$(VERILATOR) --binary --timing --timescale 1ps/1fs -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --coverage-line --top-module tb_top -Mdir $(TB_COV_OBJ) -O2 -CFLAGS -O1 \
-	  tb/lint.vlt $(TB_SRC) $(TB_PRIMS) > $(TB_DIR)/coverage_build.log 2>&1 \
-	  || { tail -40 $(TB_DIR)/coverage_build.log; exit 1; }
-	rm -f $(TB_DIR)/coverage/*.dat
-	-$(PYTHON) tb/top/run_cases.py --bin $(TB_COV_OBJ)/Vtb_top --cases $(CASE_DIR) \
-	  --out $(TB_DIR)/coverage --timeout $(TB_TIMEOUT) --coverage $(TB_PLUSFLAGS) $(TB_CASES)
-	verilator_coverage --write-info $(TB_DIR)/coverage.info $(TB_DIR)/coverage/*.dat
-	$(PYTHON) tb/top/line_coverage.py $(TB_DIR)/coverage.info rtl/
+	  --coverage-line --top-module tb_top -Mdir $(@D) -O2 --x-assign unique --x-initial unique \
+	  $(if $(findstring slots2,$@),-DRECORD_SLOTS_2) -CFLAGS -O1 tb/lint.vlt $(TB_SRC) $(TB_PRIMS) \
+	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+tb-coverage:
+	@$(MAKE) --no-print-directory -j2 $(TB_COV_BINS)
+	rm -rf $(TB_DIR)/coverage && mkdir -p $(TB_DIR)/coverage
+	$(PYTHON) tb/top/run_cases.py --bin $(TB_COV_BIN) --bin-slots2 $(TB_COV_BIN_SLOTS2) \
+	  --cases $(CASE_DIR) --out $(TB_DIR)/coverage --timeout $(TB_COV_TIMEOUT) --coverage \
+	  $(if $(filter 0,$(TB_RECORD)),--no-record) $(TB_PLUSFLAGS) $(TB_CASES); rc=$$?; \
+	verilator_coverage --write-info $(TB_DIR)/coverage.info $(TB_DIR)/coverage/*.dat \
+	  && $(PYTHON) tb/top/line_coverage.py --info $(TB_DIR)/coverage.info --rtl rtl \
+	     --min $(COVERAGE_MIN) && test $$rc = 0
 
 # CHECK SELF-TESTS
 ci-selftest: $(TB_BIN)
-	$(PYTHON) tb/top/selftest.py --bin $(TB_BIN) --cases $(CASE_DIR) --out $(TB_DIR)/selftest
+	$(PYTHON) tb/top/selftest.py --bin $(TB_BIN) --cases $(CASE_DIR) --out $(TB_DIR)/selftest \
+	  --baseline $(TB_DIR)/runs $(SELFTEST_FLAGS)
 
 # PLANTED BUGS
 # CI passes the results of the unmodified tree; alone, the script checks a copy first.
-PLANTED_CASES ?= ci_basic ci_stall
+PLANTED_CASES ?= ci_basic ci_stall ci_record_hold
 planted:
 	$(PYTHON) scripts/plant_bugs.py run --table tests/planted_bugs.csv --work $(TB_DIR)/planted \
 	  --cases $(CASE_DIR) --tb-cases $(PLANTED_CASES) $(PLANTED_FLAGS)
@@ -116,7 +139,11 @@ planted-draw:
 # ordering lines below serialize only the checks that feed each other.
 CI_TIMEOUT ?= 2700
 
-CI_FLAGS_planted := PLANTED_FLAGS="--baseline $(CI_DIR)"
+# The self-tests and the planted copies start once the testbench is built,
+# beside the tb check, and wait for its ci_basic run and results at the end.
+CI_WAIT ?= 2400
+CI_FLAGS_planted := PLANTED_FLAGS="--baseline $(CI_DIR) --wait $(CI_WAIT)"
+CI_FLAGS_ci-selftest := SELFTEST_FLAGS="--wait $(CI_WAIT)"
 
 ci-run-%:
 	@mkdir -p $(CI_DIR)
@@ -129,14 +156,18 @@ ci-run-%:
 	echo "$$rc $$(( $$(date +%s) - start ))" > $(CI_DIR)/$*.rc; \
 	echo "done  $* (exit $$rc)"
 
-ci-run-lint ci-run-model-test ci-run-cases ci-run-synth ci-run-pins: ci-run-tools
-ci-run-tb ci-run-ci-selftest: ci-run-cases
-ci-run-ci-selftest: ci-run-tb
-ci-run-pack: ci-run-synth
-ci-run-planted: ci-run-tb ci-run-pins ci-run-lint
+# Both testbench models are built once, before the checks that use them. A
+# failed build is left for the tb check to repeat and report.
+ci-tb-build: ci-run-tools
+	-@$(MAKE) --no-print-directory tb-build > $(CI_DIR)/tb-build.log 2>&1
 
+ci-run-lint ci-run-model-test ci-run-cases ci-run-synth ci-run-pins: ci-run-tools
+ci-run-tb ci-run-ci-selftest ci-run-planted: ci-run-cases ci-tb-build
+ci-run-pack: ci-run-synth
+
+# Old testbench runs are removed, so that the self-tests see only this run's.
 ci-checks:
-	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@rm -rf $(CI_DIR) $(TB_DIR)/runs && mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory -k $(addprefix ci-run-,$(CI_CHECKS))
 
 ci: ci-checks

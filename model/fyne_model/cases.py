@@ -85,6 +85,9 @@ def check_event(event, case):
     if kind == "reset" and "list_words" in event:
         check_list_reset(event, case)
         return
+    if kind == "list_reset":
+        check_plan_list_reset(event, case)
+        return
     if kind == "stall":
         check_stall(event, case)
     frame, line = event.get("frame"), event.get("line")
@@ -103,8 +106,12 @@ def check_event(event, case):
         raise CaseError(f"event {event} needs a domain of {DOMAINS}")
     if kind == "tables" and event.get("action") not in ("open", "close"):
         raise CaseError(f"event {event} needs an action open or close")
-    if kind not in ("crc_error", "stop_clock", "reset", "stall", "tables"):
+    if kind == "record_hold" and not event.get("us", 0) > 0:
+        raise CaseError(f"event {event} needs a duration in us")
+    if kind not in ("crc_error", "stop_clock", "reset", "stall", "tables", "record_hold"):
         raise CaseError(f"unknown event type in {event}")
+    if kind == "record_hold":
+        check_record_hold(event, case)
 
     # Lists committed before a tx reset must already be out, because the reset
     # drops them and the drop depends on link timing.
@@ -179,11 +186,13 @@ def frame_outcomes(case):
         outcome = FrameOutcome(number=counter, target=target, thresholds_from=thresholds_from)
         counter = (counter + 1) & 0xFFFF
 
-        aborted = cut_before(case, f)
+        aborted = cut_before(case, f) or list_reset_before(case, f)
         poisoned = False
         for index, event in by_frame[f]:
             kind = event["type"]
             if "list_words" in event:
+                continue
+            if kind == "record_hold":
                 continue
             if kind == "tables":
                 if event["action"] == "open":
@@ -379,6 +388,72 @@ def write_cuts(case, folder, lists):
             handle.write(f"{words}\n")
 
 
+# PLAN RESET IN A RECORD LIST
+# A list_reset holds the list stream once list_words words of the frame's
+# list (its header first) have entered the record, and then resets the plan
+# domain. The record closes as ABORTED with those words, while the list on
+# the link is the model's. The reset lands while the next frame is open at
+# the planner, so that frame is ABORTED. No other event may touch the two
+# frames.
+
+def check_plan_list_reset(event, case):
+    frame, words = event.get("frame"), event.get("list_words")
+    if not (isinstance(frame, int) and 0 <= frame < case["frames"] - 1):
+        raise CaseError(f"event {event} needs a frame with a later frame")
+    if not (isinstance(words, int) and words >= 2):
+        raise CaseError(f"event {event} needs list_words of at least 2")
+    event["line"] = -1
+    for other in case["events"]:
+        if (other is not event and other.get("type") != "tables"
+                and other.get("frame") in (frame, frame + 1)):
+            raise CaseError(f"event {other} falls on the frames of {event}")
+
+
+def list_reset_words(case, f):
+    for event in case["events"]:
+        if event["type"] == "list_reset" and event["frame"] == f:
+            return event["list_words"]
+    return 0
+
+
+def list_reset_before(case, f):
+    return f > 0 and list_reset_words(case, f - 1) > 0
+
+
+# RECORD HOLD
+# A record_hold forces the staging FIFO full for us microseconds from the
+# start of a line. The pix record unit keeps four occupancy rows, so a hold
+# across six or more row ends loses rows and marks the frame incomplete.
+# Shorter holds are refused, because whether they lose a row depends on how
+# long the merger's backlog delays the rows after the release. The hold must
+# end 100 us before the frame does, so that the backlog drains inside it.
+
+ROW_QUEUE = 4
+HOLD_DRAIN_US = 100.0
+
+
+def held_rows(event, case):
+    start = event["line"] * LINE_US
+    end = start + event["us"]
+    ends = [(case["y0"] + 12 * i + 15) * LINE_US for i in range(case["rows"])]
+    return sum(start <= t < end for t in ends)
+
+
+def check_record_hold(event, case):
+    if held_rows(event, case) < ROW_QUEUE + 2:
+        raise CaseError(f"event {event} holds {held_rows(event, case)} row ends,"
+                        f" fewer than {ROW_QUEUE + 2}")
+    if event["line"] * LINE_US + event["us"] + HOLD_DRAIN_US > case["lines"] * LINE_US:
+        raise CaseError(f"event {event} ends less than {HOLD_DRAIN_US:.0f} us before its frame")
+    for other in case["events"]:
+        if other is not event and other.get("frame") == event["frame"]:
+            raise CaseError(f"event {other} falls on the frame of {event}")
+
+
+def held_frames(case):
+    return {event["frame"] for event in case["events"] if event["type"] == "record_hold"}
+
+
 # OUTPUT
 
 def write_lines(path, values, digits):
@@ -425,9 +500,12 @@ def write_record(folder, case, f, outcome, position, frame, words, plan, detecti
         mask = record.SUMMARY_TABLES_OPEN_MASK
     moves = len(words) - 3
     holes = plan.holes if plan is not None else 0
-    summary = record.summary(status, drift_valid, rows, outcome.number, drift_x, drift_y, moves,
-                             holes, case["x0"], case["y0"], case["hist_shift"], outcome.target,
-                             f & 0xFFF, case["lines"])
+    held = f in held_frames(case)
+    cut = list_reset_words(case, f)
+    summary = record.summary(planner.STATUS_ABORTED if cut else status, drift_valid, rows,
+                             outcome.number, drift_x, drift_y, 0 if cut else moves,
+                             0 if cut else holes, case["x0"], case["y0"], case["hist_shift"],
+                             outcome.target, f & 0xFFF, case["lines"], incomplete=held)
 
     with open(os.path.join(folder, "record.txt"), "w") as handle:
         handle.write(f"{'open' if abandoned else 'closed'} {slot} {sequence}\n")
@@ -435,6 +513,18 @@ def write_record(folder, case, f, outcome, position, frame, words, plan, detecti
                 record.header(outcome.number, slot, sequence, mark), 8)
     write_lines(os.path.join(folder, "summary.hex"), summary, 8)
     write_lines(os.path.join(folder, "mask.hex"), mask, 8)
+
+    # a list cut by a plan reset, and a frame that loses entries to a hold
+    if cut:
+        if cut >= len(words) - 1:
+            raise CaseError(f"frame {f} sends {len(words)} words, too few to cut after {cut}")
+        write_lines(os.path.join(folder, "record_moves.hex"),
+                    list(words[:cut]) + [0] * (len(words) - cut), 8)
+        with open(os.path.join(folder, "list_cut.txt"), "w") as handle:
+            handle.write(f"{cut}\n")
+    if held:
+        with open(os.path.join(folder, "held.txt"), "w") as handle:
+            handle.write("1\n")
 
     # areas of a frame that ran to its end
     if status in (planner.STATUS_ABORTED, planner.STATUS_POISONED):

@@ -67,9 +67,10 @@ def target_word(target):
 
 
 def summary(status, drift_valid, rows, frame, drift_x, drift_y, moves, holes, x0, y0,
-            hist_shift, target, head_frame, lines):
+            hist_shift, target, head_frame, lines, incomplete=False):
     return [
-        (status & 0xF) | (int(drift_valid) & 1) << 4 | (rows & 0x7F) << 8 | (frame & 0xFFFF) << 16,
+        (status & 0xF) | (int(drift_valid) & 1) << 4 | (int(incomplete) & 1) << 5
+        | (rows & 0x7F) << 8 | (frame & 0xFFFF) << 16,
         (drift_x & 0xFFFF) | (drift_y & 0xFFFF) << 16,
         (moves & 0x1FFF) | (holes & 0xFFF) << 16,
         (x0 & 0x7F) | (y0 & 0x7F) << 8 | (hist_shift & 0x1F) << 16,
@@ -81,11 +82,12 @@ def summary(status, drift_valid, rows, frame, drift_x, drift_y, moves, holes, x0
 
 
 # Bits of the summary that depend on when a frame was cut short. An aborted
-# frame keeps its status, frame, counts and target. A pix reset closes the pix
-# side with ROWS 0 and may leave words 1, 3, 5 and 6 unwritten.
-SUMMARY_ABORTED_MASK = [0xFFFF000F, 0x00000000, 0xFFFFFFFF, 0x00000000, 0xFFFFFFFF,
+# frame keeps its status, incomplete flag, frame, counts and target. A pix
+# reset closes the pix side with ROWS 0 and may leave words 1, 3, 5 and 6
+# unwritten.
+SUMMARY_ABORTED_MASK = [0xFFFF002F, 0x00000000, 0xFFFFFFFF, 0x00000000, 0xFFFFFFFF,
                         0x00000000, 0x00000000, 0xFFFFFFFF]
-SUMMARY_POISONED_MASK = [0xFFFF7F0F, 0x00000000, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF,
+SUMMARY_POISONED_MASK = [0xFFFF7F2F, 0x00000000, 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF,
                          0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF]
 SUMMARY_FULL_MASK = [0xFFFFFFFF] * WORDS
 
@@ -131,6 +133,8 @@ SCENARIOS = {
     "usb_reset_read": "usb reset during a read of frame 0's record",
     "mem_reset_read": "mem reset 1,000 words into a 16,384-word read, in frame 1",
     "stream": "host reads every record flat out",
+    "usb_reset_pins": "SOFT_RESET of usb written while a read's response is held",
+    "mem_reset_pins": "SOFT_RESET of mem written while a read's response is held, in frame 1",
 }
 
 
@@ -141,6 +145,6 @@ def pix_resets_before(case):
 def abandoned_frames(case):
     frames = {event["frame"] for event in case.get("events", [])
               if event["type"] == "reset" and event.get("domain") == "mem"}
-    if case.get("record_scenario") == "mem_reset_read":
+    if case.get("record_scenario") in ("mem_reset_read", "mem_reset_pins"):
         frames.add(1)
     return frames

@@ -19,6 +19,7 @@ module ft601_host (
 
   // SETTINGS
   int  txe_busy_percent = 10;   // cycles the chip reports its receive FIFO full
+  bit  hold_tx = 1'b0;          // the host stops reading, so the chip stays full
   // A register access that gets no answer ends after 1,024 cycles, so 64
   // cycles a word is far beyond any answered packet.
   int  response_timeout = 4096; // usb cycles, plus 64 a word of the packet
@@ -68,7 +69,7 @@ module ft601_host (
 
     #(CLOCK_TO_OUT);
     usb_rxf_n = (to_device.size() == 0) || usb_reset_n !== 1'b1;
-    usb_txe_n = usb_reset_n !== 1'b1 || ($urandom_range(99) < txe_busy_percent);
+    usb_txe_n = usb_reset_n !== 1'b1 || hold_tx || ($urandom_range(99) < txe_busy_percent);
     bus_word  = to_device.size() != 0 ? to_device[0] : 32'hDEAD_BEEF;
     drive_bus = usb_oe_n === 1'b0;
   end

@@ -13,6 +13,7 @@ module record_check;
   localparam logic [31:0] CROPS_AT     = 32'h1_0000;
   localparam int CROP_LINE_WORDS = 225;          // 900 bytes, one crop line of a site row
   localparam int READ_MAX = 65535;
+  localparam int STAGING_BYTES_MAX = 9 * (512 + 5);
 
   localparam logic [23:0] REG_RECORD_SLOT     = 24'h500000;
   localparam logic [23:0] REG_RECORD_SEQUENCE = 24'h500001;
@@ -62,7 +63,9 @@ module record_check;
   logic [31:0] moves_of [$][$];
   logic [31:0] crops_of [$][$];
   logic [31:0] overrun_of [$][$];               // the OVERRUN list a frame may send instead
+  logic [31:0] record_moves_of [$][$];          // a list cut in the record, else empty
   bit          has_areas [$];
+  bit          held [$];                        // entries may be lost to a record hold
 
   function automatic void words_of(string path, output logic [31:0] words[$]);
     logic [127:0] values[$];
@@ -101,6 +104,10 @@ module record_check;
       words.delete();
       if (file_exists({folder, "/overrun.hex"})) words_of({folder, "/overrun.hex"}, words);
       overrun_of.push_back(words);
+      words.delete();
+      if (file_exists({folder, "/record_moves.hex"})) words_of({folder, "/record_moves.hex"}, words);
+      record_moves_of.push_back(words);
+      held.push_back(file_exists({folder, "/held.txt"}));
 
       has_areas.push_back(file_exists({folder, "/crops.hex"}));
       words.delete();
@@ -162,6 +169,76 @@ module record_check;
     end
     check(differ == 0, name, $sformatf("case frame %0d: %0d words, %0d differ", f,
                                        want.size(), differ));
+    return differ;
+  endfunction
+
+  // HELD FRAMES
+  // A frame that lost entries to a record hold may read 0 where an
+  // occupancy word was lost, and a crop pixel may read 0 where its lane
+  // dropped the part. Anything else must equal the model. The losses seen
+  // are summed and held against the counters at the end.
+  int lost_words = 0;
+  int zero_crops = 0;
+
+  function automatic logic [11:0] pixel_of(logic [31:0] words[$], int q);
+    int bit_index = 12 * q;
+    logic [63:0] pair;
+    pair[31:0]  = words[bit_index / 32];
+    pair[63:32] = bit_index / 32 + 1 < words.size() ? words[bit_index / 32 + 1] : 32'h0;
+    return 12'(pair >> (bit_index % 32));
+  endfunction
+
+  function automatic void compare_held_occupancy(int f, logic [31:0] got[$], logic [31:0] want[$]);
+    int differ = 0;
+    int lost = 0;
+    if (got.size() != want.size()) begin
+      fail("record_occupancy", $sformatf("case frame %0d: %0d words read, %0d expected", f,
+                                         got.size(), want.size()));
+      return;
+    end
+    foreach (want[n])
+      if (got[n] != want[n]) begin
+        if (got[n] == 32'h0) lost++;
+        else differ++;
+      end
+    lost_words += lost;
+    check(differ == 0, "record_occupancy",
+          $sformatf("case frame %0d, held: %0d words, %0d lost, %0d differ", f, want.size(), lost,
+                    differ));
+  endfunction
+
+  function automatic int compare_held_crops(int f, logic [31:0] got[$], logic [31:0] want[$]);
+    int differ = 0;
+    int zeroed = 0;
+    int pixels = 32 * want.size() / 12;
+    if (got.size() != want.size()) begin
+      fail("record_crops", $sformatf("case frame %0d: %0d words read, %0d expected", f,
+                                     got.size(), want.size()));
+      return 1;
+    end
+    for (int crop = 0; crop < pixels / 6; crop++) begin
+      bit zero = 1'b0;
+      bit wrong = 1'b0;
+      for (int u = 0; u < 6; u++) begin
+        logic [11:0] value = pixel_of(got, 6 * crop + u);
+        logic [11:0] model = pixel_of(want, 6 * crop + u);
+        if (value != model) begin
+          if (value == 12'h0) zero = 1'b1;
+          else wrong = 1'b1;
+        end
+      end
+      zeroed += zero && !wrong;
+      if (wrong) begin
+        differ++;
+        if (differ <= 3)
+          $display("tb: record crops case frame %0d crop line %0d site column %0d differs", f,
+                   crop / 100, crop % 100);
+      end
+    end
+    zero_crops += zeroed;
+    check(differ == 0, "record_crops",
+          $sformatf("case frame %0d, held: %0d crops, %0d with zeros, %0d differ", f, pixels / 6,
+                    zeroed, differ));
     return differ;
   endfunction
 
@@ -249,12 +326,21 @@ module record_check;
       $display("tb: case frame %0d recorded as OVERRUN", f);
       void'(compare("record_summary", f, summary, expected, summary_mask_of[f]));
       void'(compare("record_moves", f, moves, overrun_of[f], no_mask));
+    end else if (record_moves_of[f].size() != 0) begin
+      // a list cut by a plan reset, zeros after the words that arrived
+      while (moves.size() > record_moves_of[f].size()) void'(moves.pop_back());
+      void'(compare("record_summary", f, summary, summary_of[f], summary_mask_of[f]));
+      void'(compare("record_moves", f, moves, record_moves_of[f], no_mask));
     end else begin
       while (moves.size() > moves_of[f].size()) void'(moves.pop_back());
       void'(compare("record_summary", f, summary, summary_of[f], summary_mask_of[f]));
       void'(compare("record_moves", f, moves, moves_of[f], no_mask));
     end
-    if (has_areas[f]) begin
+    if (has_areas[f] && held[f]) begin
+      compare_held_occupancy(f, occupancy, occupancy_of[f]);
+      void'(compare("record_histogram", f, histogram, histogram_of[f], no_mask));
+      void'(compare_held_crops(f, crops, crops_of[f]));
+    end else if (has_areas[f]) begin
       void'(compare("record_occupancy", f, occupancy, occupancy_of[f], no_mask));
       void'(compare("record_histogram", f, histogram, histogram_of[f], no_mask));
       if (compare("record_crops", f, crops, crops_of[f], no_mask) == 0)
@@ -323,6 +409,7 @@ module record_check;
     int last = frames - 1;
     int first_counted = scenario == "reset_between" ? 2 : 0;
     int closed = 0;
+    bit crops_due;
     foreach (state_of[f])
       if (state_of[f] != "closed") first_counted = f + 1;
     for (int f = first_counted; f < frames; f++) closed += state_of[f] == "closed";
@@ -336,6 +423,17 @@ module record_check;
     $display("tb: RECORD_SLOT %08x RECORD_SEQUENCE %0d RECORDS_CLOSED %0d STAGING_PEAK %0d",
              data[0], data[1], data[2], data[3]);
     if (staging_peak < 0) staging_peak = data[3];
+
+    // The staging RAM holds 512 entries of 9 crop bytes, and the FIFO's read
+    // register and four-entry output buffer hold five more, which the count
+    // includes. Any frame that records crops after the last mem reset passes
+    // some through it.
+    crops_due = 1'b0;
+    for (int f = first_counted; f < frames; f++) crops_due |= has_areas[f];
+    check(data[3] <= STAGING_BYTES_MAX && (data[3] != 0 || !crops_due), "record_staging_peak",
+          $sformatf("STAGING_PEAK %0d bytes, at most %0d, crops recorded %0d", data[3],
+                    STAGING_BYTES_MAX, crops_due));
+    read_hold_counters();
     check(data[0][6:0] == 7'(slot_of[last]) && data[0][8] == (state_of[last] != "closed")
           && data[0][31:16] == header_of[last][1][15:0] && data[1] == sequence_of[last]
           && data[2] == 32'(closed), "record_registers",
@@ -343,6 +441,25 @@ module record_check;
                     data[0][6:0], data[0][8], data[0][31:16], data[1], data[2], slot_of[last],
                     state_of[last] != "closed", header_of[last][1][15:0], sequence_of[last],
                     closed));
+  endtask
+
+  // A held stream must have dropped crops, so that the merger met lanes
+  // with lines missing, and every loss seen in the record must be counted.
+  task automatic read_hold_counters();
+    logic [31:0] drops, losses;
+    logic [15:0] drop_flags, loss_flags;
+    bit any_held = 1'b0;
+    foreach (held[f]) any_held |= held[f];
+    if (!any_held) return;
+    tb_top.host.read_word(REG_CROP_DROPS, drops, drop_flags);
+    tb_top.host.read_word(REG_RECORD_LOSSES, losses, loss_flags);
+    $display("tb: CROP_DROPS %0d (flags %04x), RECORD_LOSSES %0d (flags %04x)", drops, drop_flags,
+             losses, loss_flags);
+    check(drop_flags == 0 && drops != 0 && drops >= 32'(zero_crops), "record_hold_drops",
+          $sformatf("CROP_DROPS %0d, %0d crops read with zeros", drops, zero_crops));
+    check(loss_flags == 0 && losses != 0 && losses >= 32'(lost_words), "record_losses",
+          $sformatf("RECORD_LOSSES %0d, flags %04x, %0d occupancy words read as lost", losses,
+                    loss_flags, lost_words));
   endtask
 
   // SCENARIOS
@@ -356,6 +473,8 @@ module record_check;
       "usb_reset_read": usb_reset_read();
       "mem_reset_read": mem_reset_read();
       "stream":         stream();
+      "usb_reset_pins": usb_reset_pins();
+      "mem_reset_pins": mem_reset_pins();
       default:          fail("setup", {"unknown record scenario ", scenario});
     endcase
     scenario_done = 1'b1;
@@ -470,8 +589,8 @@ module record_check;
     tb_top.host.read_word(REG_STAGING_PEAK, peak, flags);
     $display("STAGING_PEAK %0d bytes, flags %04x", peak, flags);
     staging_peak = peak;
-    check(flags == 0 && peak != 0 && peak <= 4608, "record_staging_peak",
-          $sformatf("%0d bytes of the 4,608-byte staging", peak));
+    check(flags == 0 && peak != 0 && peak <= STAGING_BYTES_MAX, "record_staging_peak",
+          $sformatf("%0d bytes, at most %0d", peak, STAGING_BYTES_MAX));
   endtask
 
   // Host load. Batches of sixteen 64-word reads are queued at once, so the
@@ -554,7 +673,7 @@ module record_check;
     logic [7:0]  sequence_number;
     logic [31:0] words[$], status, header;
     logic [31:0] known[$];
-    int          completed, nonzero_after;
+    int          completed, nonzero_after, held_at;
     realtime     limit;
 
     wait (next_record >= 1);
@@ -644,6 +763,129 @@ module record_check;
           $sformatf("ID %08x flags %04x", value, flags));
     read_area(0, 8, words, flags);
     check(flags == 0 && same(words, header_of[0]), "record_r9_next_read",
+          $sformatf("header of slot 0 after the reset, flags %04x", flags));
+  endtask
+
+  // RESETS THROUGH THE PINS
+  // The host stops reading once 1,000 words of a long read have arrived, so
+  // the response waits in the bridge, and then writes SOFT_RESET. The bridge
+  // takes the write from its command buffer while the read is still owed.
+  task automatic hold_and_reset(input logic [7:0] sequence_number, input int domain,
+                                output int held_at);
+    tb_top.host.hold_tx = 1'b1;
+    #(2.0e6);
+    held_at = tb_top.host.from_device.size();
+    $display("tb: response held after %0d words, SOFT_RESET of domain %0d at %0.1f us",
+             tb_top.host.from_device.size() - 1, domain, $realtime / 1.0e6);
+    send_command(8'h01, sequence_number, 16'd1, {8'd0, REG_SOFT_RESET});
+    tb_top.host.to_device.push_back(32'(1 << domain));
+    #(20.0e6);
+    tb_top.host.hold_tx = 1'b0;
+  endtask
+
+  // Usb reset with a read's response held. No word of that read may come
+  // after the reset, and the next commands are answered.
+  task automatic usb_reset_pins();
+    localparam int LENGTH = 16384;
+    logic [7:0]  sequence_number;
+    logic [31:0] value, words[$], received[$];
+    logic [15:0] flags;
+    realtime     limit;
+    int          held_at, stale;
+
+    wait (next_record >= 1);
+    tb_top.host.lock.get(1);
+    sequence_number = tb_top.host.sequence_number;
+    tb_top.host.sequence_number += 2;
+    send_command(8'h03, sequence_number, 16'(LENGTH), 32'h0);
+    limit = $realtime + 1.0e9;
+    wait_received(1 + 1000, limit);
+    hold_and_reset(sequence_number + 8'd1, DOM_USB, held_at);
+    #(20.0e6);
+
+    // Only the SOFT_RESET response may follow, and it may be lost.
+    for (int n = held_at; n < tb_top.host.from_device.size(); n++)
+      received.push_back(tb_top.host.from_device[n]);
+    stale = received.size();
+    if (received.size() == 2 && received[0] == {8'h81, sequence_number + 8'd1, 16'd0}) stale = 0;
+    check(stale == 0, "record_r9_stale",
+          $sformatf("%0d words after the reset, first %08x", received.size(),
+                    received.size() != 0 ? received[0] : 32'h0));
+    tb_top.host.from_device.delete();
+    tb_top.host.to_device.delete();
+    tb_top.host.lock.put(1);
+
+    tb_top.host.read_word(REG_ID, value, flags);
+    check(flags == 0 && value == ID_VALUE, "record_r9_next_command",
+          $sformatf("ID %08x flags %04x", value, flags));
+    read_area(0, 8, words, flags);
+    check(flags == 0 && same(words, header_of[0]), "record_r9_next_read",
+          $sformatf("header of slot 0 after the reset, flags %04x", flags));
+  endtask
+
+  // Mem reset with a read's response held. The read ends with exactly its
+  // length, zeros after the completed count and bit 4, then the SOFT_RESET
+  // is answered, and the next SDRAM read is correct.
+  task automatic mem_reset_pins();
+    localparam int LENGTH = 16384;
+    localparam int EXPECTED = 1 + LENGTH + 1 + 2;
+    logic [7:0]  sequence_number;
+    logic [31:0] words[$], known[$], status, header;
+    logic [15:0] flags;
+    int          completed, nonzero_after, held_at;
+    realtime     limit;
+
+    wait (next_record >= 1);
+    wait_line(1, 200);
+    tb_top.host.lock.get(1);
+    sequence_number = tb_top.host.sequence_number;
+    tb_top.host.sequence_number += 2;
+    send_command(8'h03, sequence_number, 16'(LENGTH), 32'h0);
+    limit = $realtime + 1.0e9;
+    wait_received(1 + 1000, limit);
+    hold_and_reset(sequence_number + 8'd1, DOM_MEM, held_at);
+    wait_received(EXPECTED, limit);
+    #(5.0e6);
+
+    check(tb_top.host.from_device.size() == EXPECTED, "record_c4_length",
+          $sformatf("%0d words received, %0d expected", tb_top.host.from_device.size(), EXPECTED));
+    if (tb_top.host.from_device.size() == EXPECTED) begin
+      header = tb_top.host.from_device.pop_front();
+      check(header == {8'h83, sequence_number, 16'(LENGTH)}, "record_c4_length",
+            $sformatf("response header %08x", header));
+      for (int n = 0; n < LENGTH; n++) words.push_back(tb_top.host.from_device.pop_front());
+      status = tb_top.host.from_device.pop_front();
+      completed = int'(status[31:16]);
+      nonzero_after = 0;
+      for (int n = completed; n < LENGTH; n++) nonzero_after += words[n] != 0;
+      check(status[15:0] == 16'h0010 && completed >= 1000 && completed < LENGTH
+            && nonzero_after == 0, "record_c4_status",
+            $sformatf("status %08x: %0d words completed, %0d nonzero after", status, completed,
+                      nonzero_after));
+
+      for (int n = 0; n < 8; n++) known.push_back(n < completed ? words[n] : header_of[0][n]);
+      void'(compare("record_c4_data", 0, known, header_of[0], no_mask));
+      known.delete();
+      for (int n = 0; n < moves_of[0].size(); n++)
+        known.push_back(1024 + n < completed ? words[1024 + n] : moves_of[0][n]);
+      void'(compare("record_c4_data", 0, known, moves_of[0], no_mask));
+
+      header = tb_top.host.from_device.pop_front();
+      status = tb_top.host.from_device.pop_front();
+      check(header == {8'h81, sequence_number + 8'd1, 16'd0} && status == {16'd1, 16'd0},
+            "record_c4_reset_response",
+            $sformatf("SOFT_RESET answered %08x %08x after the read", header, status));
+    end
+    tb_top.host.from_device.delete();
+    tb_top.host.lock.put(1);
+
+    // The read after the reset may find mem still starting, which bit 4 shows.
+    limit = $realtime + 100.0e6;
+    do begin
+      read_area(0, 8, words, flags);
+      if (flags != 0) #(1.0e6);
+    end while (flags == 16'h0010 && $realtime < limit);
+    check(flags == 0 && same(words, header_of[0]), "record_c4_next_read",
           $sformatf("header of slot 0 after the reset, flags %04x", flags));
   endtask
 

@@ -4,6 +4,7 @@ import os
 import shutil
 import subprocess
 import sys
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -59,11 +60,21 @@ def lint_selftest(out):
 
 
 # TESTBENCH
-def tb_selftest(out, binary, cases):
-    baseline = ROOT / "build" / "tb" / "runs" / f"{BASE_CASE}.log"
-    clean = baseline.is_file() and f"CASE {BASE_CASE} PASS" in baseline.read_text()
-    record("tb_baseline", clean, f"{BASE_CASE} passes unmodified ({baseline})")
+# In CI the tb check runs beside this one, so its ci_basic verdict may come
+# only after the bad inputs have run.
+def tb_baseline(runs, wait):
+    log = runs / f"{BASE_CASE}.log"
+    deadline = time.monotonic() + wait
+    while True:
+        text = log.read_text(errors="replace") if log.is_file() else ""
+        if f"CASE {BASE_CASE} " in text or time.monotonic() >= deadline:
+            break
+        time.sleep(10)
+    record("tb_baseline", f"CASE {BASE_CASE} PASS" in text,
+           f"{BASE_CASE} passes unmodified ({log})")
 
+
+def tb_selftest(out, binary, cases, runs, wait):
     source = cases / BASE_CASE
     folder = out / "cases"
     shutil.rmtree(folder, ignore_errors=True)
@@ -90,9 +101,14 @@ def tb_selftest(out, binary, cases):
     drift.write_text(f"{int(x) + 1} {y} {valid}\n")
     bad["bad_drift"] = "FAIL drift"
 
+    # A missing list holds the case to its time limit, so this copy sends one
+    # frame only, which shortens the limit by a third.
     target = folder / "missing_moves"
     shutil.copytree(source, target)
-    (target / "frame_002" / "moves.hex").unlink()
+    definition = json.loads((target / "case.json").read_text())
+    definition["frames"] = 1
+    (target / "case.json").write_text(json.dumps(definition, indent=2) + "\n")
+    (target / "frame_000" / "moves.hex").unlink()
     bad["missing_moves"] = "FAIL file"
 
     # A listed miss on a check that passes must fail its case.
@@ -112,6 +128,7 @@ def tb_selftest(out, binary, cases):
         failed = f"FAIL {name}:" in text
         record(f"tb_{name}", failed and reason in body,
                f"{'fails' if failed else 'passes'}, expected a '{reason}' line")
+    tb_baseline(runs, wait)
 
 
 # RECORD READBACK
@@ -380,8 +397,8 @@ def planted_selftest(out, cases):
     table = folder / "table.csv"
     table.write_text(
         "id,file,line,operator,occurrence,fault,status,note\n"
-        "1,rtl/mem/record_writer.sv,if (staging_bytes > reg_peak[12:0]) reg_peak <= 32'(staging_bytes);,"
-        "flip_relation,0,> -> <=,,\n"
+        "1,rtl/plan/plan_top.sv,20'h00014: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= plan_cycles;,"
+        "negate_if,0,reg_req.write -> !(reg_req.write),,\n"
         "2,rtl/top/fyne_top.sv,no such line,negate_if,0,x,,\n")
     code, text = run([sys.executable, "scripts/plant_bugs.py", "run", "--table", str(table),
                       "--work", str(folder / "work"), "--cases", str(cases),
@@ -400,13 +417,17 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--only", action="append", default=[],
                         help="run only this group of bad inputs, may be repeated")
+    parser.add_argument("--baseline", type=Path, default=ROOT / "build" / "tb" / "runs",
+                        help="folder of the testbench runs whose ci_basic must pass")
+    parser.add_argument("--wait", type=int, default=0,
+                        help="seconds to wait for that ci_basic run")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
 
     steps = {
         "summary": lambda: summary_selftest(args.out),
         "lint": lambda: lint_selftest(args.out),
-        "tb": lambda: tb_selftest(args.out, args.bin, args.cases),
+        "tb": lambda: tb_selftest(args.out, args.bin, args.cases, args.baseline, args.wait),
         "sdram": lambda: sdram_selftest(args.out),
         "record": lambda: record_selftest(args.out, args.bin, args.cases),
         "pins": lambda: pins_selftest(args.out),

@@ -107,6 +107,8 @@ package tb_pkg;
   localparam logic [23:0] REG_TARGET_ROW0   = 24'h300000;
   localparam logic [23:0] REG_LISTS         = 24'h300010;
   localparam logic [23:0] REG_LISTS_SENT    = 24'h400000;
+  localparam logic [23:0] REG_CROP_DROPS    = 24'h200014;
+  localparam logic [23:0] REG_RECORD_LOSSES = 24'h200015;
   localparam logic [23:0] REG_MEM_BASE      = 24'h500000;
 
   localparam logic [31:0] ID_VALUE = 32'h46A2_0001;
@@ -151,7 +153,9 @@ package tb_pkg;
     EV_RESET,
     EV_STALL,
     EV_TABLES_OPEN,
-    EV_TABLES_CLOSE
+    EV_TABLES_CLOSE,
+    EV_LIST_RESET,
+    EV_RECORD_HOLD
   } event_kind_e;
 
   typedef struct {

@@ -6,6 +6,7 @@ module tb_top;
   import fyne_pkg::TK_FRAME_START;
   import fyne_pkg::TK_ROW;
   import fyne_pkg::TK_FRAME_END;
+  import fyne_pkg::LR_WORD;
 
   // PINS
   logic        osc_clk;
@@ -137,6 +138,8 @@ module tb_top;
         "reset":      item.kind = EV_RESET;
         "stall":      item.kind = EV_STALL;
         "tables":     item.kind = action == "open" ? EV_TABLES_OPEN : EV_TABLES_CLOSE;
+        "list_reset": item.kind = EV_LIST_RESET;
+        "record_hold": item.kind = EV_RECORD_HOLD;
         default:      fail("setup", {"unknown event ", kind});
       endcase
       events.push_back(item);
@@ -382,11 +385,97 @@ module tb_top;
             EV_RESET: fork domain_reset(item); join_none
             EV_STALL: fork stall_event(item); join_none
             EV_TABLES_OPEN, EV_TABLES_CLOSE: fork tables_event(item); join_none
+            EV_RECORD_HOLD: fork record_hold(item); join_none
             default: ;
           endcase
         end
     end
   end
+
+  // RECORD HOLD
+  // The staging FIFO is forced full inside the image, so the pix side sees
+  // rec_ready low and the mem side takes nothing. No pin can hold the stream.
+  task automatic record_hold(case_event_t item);
+    $display("tb: record stream held for %0.1f us at frame %0d line %0d", item.us, item.frame,
+             item.line);
+    force dut.u_mem.u_core.u_pix_fifo.wr_full = 1'b1;
+    #(item.us * 1.0e6);
+    release dut.u_mem.u_core.u_pix_fifo.wr_full;
+    $display("tb: record stream released at %0.1f us", $realtime / 1.0e6);
+  endtask
+
+  // PLAN RESET IN A RECORD LIST
+  // The list stream is counted where it enters the mem side. Once the
+  // frame's header and the words after it have gone in, the list FIFO is
+  // forced full, so the list stands still while the host writes SOFT_RESET
+  // of the plan domain. The committed list must be on the wires first,
+  // because a plan reset empties the move queue.
+  bit list_reset_fired [int];
+
+  function automatic int read_list_cut(int f);
+    int fd;
+    int words = 0;
+    string path = {frame_dir(case_dir, f), "/list_cut.txt"};
+    if (!file_exists(path)) return 0;
+    fd = $fopen(path, "r");
+    if ($fscanf(fd, "%d", words) != 1 || words < 2) begin
+      fail("setup", {"no word count in ", path});
+      words = 0;
+    end
+    $fclose(fd);
+    return words;
+  endfunction
+
+  task automatic list_reset(int f, int words);
+    case_event_t item;
+    realtime     limit;
+    int          count = 0;
+    forever begin
+      @(negedge dut.plan_clk);
+      if (count == words) break;
+      if (dut.list_rec_valid === 1'b1 && dut.list_rec_ready === 1'b1
+          && dut.list_rec_entry.kind == LR_WORD) begin
+        if (count > 0) count++;
+        else if (dut.list_rec_entry.word[31:30] == 2'b01
+                 && dut.list_rec_entry.word[15:0] == expected_number[f][15:0]) count = 1;
+      end
+    end
+    force dut.u_mem.u_core.u_list_fifo.wr_full = 1'b1;
+    $display("tb: list of case frame %0d held after %0d words at %0.1f us", f, words,
+             $realtime / 1.0e6);
+    list_reset_fired[f] = 1'b1;
+
+    limit = $realtime + 500.0e6;
+    while (controller.next_expected <= f && $realtime < limit) #(1.0e6);
+    check(controller.next_expected > f, "list_reset_wires",
+          $sformatf("case frame %0d: list on the wires before the plan reset", f));
+    item.kind = EV_RESET;
+    item.frame = f;
+    item.line = -1;
+    item.domain = DOM_PLAN;
+    domain_reset(item);
+    release dut.u_mem.u_core.u_list_fifo.wr_full;
+  endtask
+
+  task automatic start_list_resets();
+    for (int f = 0; f < frames; f++) begin
+      int words = read_list_cut(f);
+      if (words > 0)
+        fork
+          automatic int frame = f;
+          automatic int count = words;
+          list_reset(frame, count);
+        join_none
+    end
+  endtask
+
+  function automatic void check_list_resets();
+    for (int f = 0; f < frames; f++)
+      if (read_list_cut(f) > 0)
+        check(list_reset_fired.exists(f), "list_reset",
+              $sformatf("case frame %0d: plan reset after %0d list words fired %0d", f,
+                        read_list_cut(f), list_reset_fired.exists(f)));
+  endfunction
 
   // OVERRUN AND CUT LISTS
   // overrun.txt holds, per stall that may overrun the queue, the first and
@@ -672,6 +761,7 @@ module tb_top;
     read_events();
     read_expected();
     start_cuts();
+    start_list_resets();
     for (int f = 0; f < frames; f++) rows_seen.push_back(0);
     $display("tb: case %s, %0d frames of %0d site rows", case_name, frames, rows);
 
@@ -733,6 +823,7 @@ module tb_top;
           $sformatf("%0d of %0d lists equal the model, %0d cut", controller.lists_matched,
                     lists_due(), controller.lists_cut));
     check_stalls_and_cuts();
+    check_list_resets();
     check(controller.words_after_stall_max <= STALL_WORDS_MAX, "stall_bound",
           $sformatf("at most %0d words after stall, skid level at most %0d",
                     controller.words_after_stall_max, controller.skid_level_max));

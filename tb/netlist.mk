@@ -1,0 +1,144 @@
+# NETLIST SIMULATION AND FOUR-STATE RUN
+
+NET_DIR       := $(BUILD)/netlist
+NET_CASE      ?= ci_basic
+NET_TIMEOUT   ?= 2400
+NET_CFLAGS    ?= -O0
+YOSYS_SIM     := $(shell yosys-config --datdir 2>/dev/null)/ecp5
+
+.PHONY: netlist-sim netlist-build netlist-primitives four-state four-state-build four-state-selftest
+
+# PRIMITIVE MODELS
+# The block RAM and multiplier models are checked alone in the modes that the
+# netlist uses before the netlist runs on them.
+netlist-primitives:
+	@mkdir -p $(NET_DIR)
+	@iverilog -g2012 -o $(NET_DIR)/primitives.vvp -s primitives_tb tb/netlist/primitives_tb.sv \
+	  sim/ecp5/DP16KD.v sim/ecp5/MULT18X18D.v > $(NET_DIR)/primitives.log 2>&1 \
+	  && vvp -n $(NET_DIR)/primitives.vvp >> $(NET_DIR)/primitives.log 2>&1; \
+	  grep -h "^FAIL" $(NET_DIR)/primitives.log | head -5; \
+	  grep -q "^primitives: PASS" $(NET_DIR)/primitives.log \
+	  || { echo "netlist-primitives: FAIL ($(NET_DIR)/primitives.log)"; exit 1; }
+	@grep "^primitives: PASS" $(NET_DIR)/primitives.log | sed 's/^primitives/netlist-primitives/'
+
+# SYNTHESIZED NETLIST
+# The netlist is written from the synthesis result of the flow. The I/O
+# register models take no GSR parameter, which has no meaning in simulation.
+# The pads become netlist_pad (yosys_cells.v), because Verilator refuses the
+# library's pad model on an inout pin. The occupancy FIFO's write pointer,
+# hold and reset are copied to plain names, because the valid and ready nets
+# that the RTL testbench probes do not keep their names through LUT mapping.
+NET_VERILOG := $(NET_DIR)/fyne_top_netlist.v
+NET_CELLS   := $(NET_DIR)/fyne_top_cells.v
+
+$(NET_CELLS): $(TOP_JSON) tb/netlist.mk
+	@mkdir -p $(NET_DIR)
+	yosys -q -l $(NET_DIR)/netlist.log -p "\
+	  read_json $(TOP_JSON); \
+	  setparam -unset GSR t:ODDRX1F t:ODDRX2F t:IDDRX1F; \
+	  chtype -set netlist_pad t:TRELLIS_IO; \
+	  add -wire probe_token_count 6; connect -set probe_token_count \u_occ_fifo.wr_bin; \
+	  add -wire probe_token_hold 1; connect -set probe_token_hold \u_occ_fifo.wr_hold; \
+	  add -wire probe_token_reset 1; connect -set probe_token_reset \u_occ_fifo.wr_rst; \
+	  rename $(TOP) $(TOP)_netlist; \
+	  write_verilog -noattr $@.tmp" > /dev/null \
+	  || { tail -20 $(NET_DIR)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
+# Flip-flops, lookup tables and distributed RAMs are written out as always
+# blocks and assignments (flatten_cells.py).
+$(NET_VERILOG): $(NET_CELLS) tb/netlist/flatten_cells.py
+	$(PYTHON) tb/netlist/flatten_cells.py $< $@.tmp
+	mv $@.tmp $@
+
+# TESTBENCH ON THE NETLIST
+# The CCU2C carry model is read in place from the installed yosys library
+# through yosys_cells.v. Every flip-flop and distributed RAM of the netlist
+# has its start value, so the other variables start at zero (--x-initial
+# fast), which keeps random start-up code out of the C++. The C++ is
+# compiled without optimization, because the netlist's code runs once per
+# clock edge and compile time outweighs the run.
+NET_OBJ   := $(NET_DIR)/obj
+NET_BIN   := $(NET_OBJ)/Vtb_top
+NET_PRIMS := $(filter-out sim/ecp5/LUT4.v sim/ecp5/TRELLIS_IO.v,$(sort $(wildcard sim/ecp5/*.v)))
+NET_TB    := rtl/common/fyne_pkg.sv $(filter-out $(TB_RTL),$(TB_SRC))
+NET_WRAP  := tb/netlist/fyne_top_netlist_wrap.sv tb/netlist/yosys_cells.v
+
+netlist-build: $(NET_BIN)
+
+$(NET_BIN): $(NET_VERILOG) $(NET_TB) $(NET_PRIMS) $(NET_WRAP) tb/lint.vlt tb/netlist.mk
+	@mkdir -p $(NET_OBJ)
+	@test -f $(YOSYS_SIM)/common_sim.vh || { echo "netlist-sim: FAIL (no yosys cell library at $(YOSYS_SIM))"; exit 1; }
+	/usr/bin/time -f "%e s %M KB" -o $(NET_DIR)/build.time \
+	$(VERILATOR) --binary --timing --timescale 1ps/1fs -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tb_top -Mdir $(NET_OBJ) -O2 --x-assign unique --x-initial fast \
+	  +incdir+$(YOSYS_SIM) -CFLAGS $(NET_CFLAGS) tb/lint.vlt $(NET_TB) $(NET_WRAP) $(NET_VERILOG) $(NET_PRIMS) \
+	  > $(NET_DIR)/build.log 2>&1 || { tail -40 $(NET_DIR)/build.log; exit 1; }
+
+netlist-sim:
+	@$(MAKE) --no-print-directory netlist-primitives || { echo "netlist-sim: FAIL (primitive models)"; exit 1; }
+	@$(MAKE) --no-print-directory $(NET_BIN) || { echo "netlist-sim: FAIL (netlist or testbench did not build)"; exit 1; }
+	@mkdir -p $(NET_DIR)/runs
+	$(PYTHON) -m fyne_model.cases --out $(CASE_DIR) tests/cases/$(NET_CASE).json > $(NET_DIR)/cases.log 2>&1 \
+	  || { echo "netlist-sim: FAIL (case $(NET_CASE) not generated)"; exit 1; }
+	@/usr/bin/time -f "%e %M" -o $(NET_DIR)/run.time \
+	  $(PYTHON) tb/top/run_cases.py --bin $(NET_BIN) --cases $(CASE_DIR) --out $(NET_DIR)/runs \
+	  --timeout $(NET_TIMEOUT) --jobs 1 $(NET_CASE); \
+	  $(PYTHON) tb/netlist/verdict.py netlist-sim --case $(NET_CASE) --rc $$? \
+	  --log $(NET_DIR)/runs/$(NET_CASE).log --time $(NET_DIR)/run.time
+
+# FOUR-STATE RUN
+# Icarus runs an RTL-level netlist of the whole image. A register or memory
+# with a start value in the RTL keeps it, as configuration loads it on the
+# device, and every other one starts as X until its reset or first write.
+# FOUR_PLANT names the register whose reset and start value are removed in a
+# copy, for the check's own test.
+FOUR_DIR     := $(BUILD)/four_state
+FOUR_NETLIST := $(FOUR_DIR)/fyne_top_rtlnet.v
+FOUR_PRIMS   := $(sort $(wildcard sim/ecp5/*.v))
+FOUR_BENCH   := tb/netlist/four_state_tb.sv
+FOUR_LIMIT   ?= 3600
+FOUR_PLANT   ?= u_pix.u_record.crop_drops
+
+$(FOUR_NETLIST): $(SYN_RTL) syn/ecp5_cells.v tb/netlist.mk
+	@mkdir -p $(FOUR_DIR)
+	yosys -q -l $(FOUR_DIR)/netlist.log -p "\
+	  read_slang --top $(TOP) $(SLANG_FLAGS) $(SYN_RTL) -v $(ECP5_CELLS); \
+	  hierarchy -top $(TOP); proc; flatten; simplemap t:\$$bwmux; opt_clean; \
+	  setparam -unset GSR t:ODDRX1F t:ODDRX2F t:IDDRX1F; \
+	  rename $(TOP) $(TOP)_rtlnet; \
+	  write_verilog -noattr $@.tmp" > /dev/null \
+	  || { tail -20 $(FOUR_DIR)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
+$(FOUR_DIR)/bench.vvp: $(FOUR_NETLIST) $(FOUR_BENCH) $(FOUR_PRIMS)
+	iverilog -g2012 -o $@.tmp -s four_state_tb $(FOUR_BENCH) $(FOUR_NETLIST) $(FOUR_PRIMS) \
+	  > $(FOUR_DIR)/build.log 2>&1 || { tail -20 $(FOUR_DIR)/build.log; exit 1; }
+	mv $@.tmp $@
+
+# The planted copy takes the asynchronous reset off one register.
+$(FOUR_DIR)/planted/fyne_top_rtlnet.v: $(FOUR_NETLIST) tb/netlist/plant_unreset.py
+	@mkdir -p $(@D)
+	$(PYTHON) tb/netlist/plant_unreset.py --register '$(FOUR_PLANT)' $< $@
+
+$(FOUR_DIR)/planted/bench.vvp: $(FOUR_DIR)/planted/fyne_top_rtlnet.v $(FOUR_BENCH) $(FOUR_PRIMS)
+	iverilog -g2012 -o $@.tmp -s four_state_tb $(FOUR_BENCH) $< $(FOUR_PRIMS) \
+	  > $(FOUR_DIR)/planted/build.log 2>&1 || { tail -20 $(FOUR_DIR)/planted/build.log; exit 1; }
+	mv $@.tmp $@
+
+four-state-build: $(FOUR_DIR)/bench.vvp
+
+four-state:
+	@command -v iverilog > /dev/null || { echo "four-state: FAIL (iverilog not found)"; exit 1; }
+	@$(MAKE) --no-print-directory $(FOUR_DIR)/bench.vvp || { echo "four-state: FAIL (netlist or bench did not build)"; exit 1; }
+	@/usr/bin/time -f "%e %M" -o $(FOUR_DIR)/run.time timeout $(FOUR_LIMIT) \
+	  vvp -n $(FOUR_DIR)/bench.vvp > $(FOUR_DIR)/run.log 2>&1; \
+	  $(PYTHON) tb/netlist/verdict.py four-state --rc $$? --log $(FOUR_DIR)/run.log --time $(FOUR_DIR)/run.time
+
+four-state-selftest:
+	@command -v iverilog > /dev/null || { echo "four-state-selftest: FAIL (iverilog not found)"; exit 1; }
+	@$(MAKE) --no-print-directory $(FOUR_DIR)/planted/bench.vvp || { echo "four-state-selftest: FAIL (planted copy did not build)"; exit 1; }
+	@/usr/bin/time -f "%e %M" -o $(FOUR_DIR)/planted/run.time timeout $(FOUR_LIMIT) \
+	  vvp -n $(FOUR_DIR)/planted/bench.vvp +stop_after_registers > $(FOUR_DIR)/planted/run.log 2>&1; \
+	  $(PYTHON) tb/netlist/verdict.py four-state-selftest --expect-unknown "answer words" --rc $$? \
+	  --log $(FOUR_DIR)/planted/run.log --time $(FOUR_DIR)/planted/run.time

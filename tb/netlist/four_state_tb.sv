@@ -1,0 +1,352 @@
+// Four-state bench of the RTL-level netlist: idle links, register reads, and a check for X and Z.
+`timescale 1ps / 1ps
+module four_state_tb;
+  // PINS
+  // Released inout lines are pulled low, so a pin reads Z never and X only
+  // when the image drives X.
+  reg         osc_clk = 1'b0;
+  reg         sensor_clk = 1'b0;
+  reg  [15:0] sensor_data = 16'd0;
+  reg         usb_clk = 1'b0;
+  reg         usb_txe_n = 1'b1;
+  reg         usb_rxf_n = 1'b1;
+  reg         move_stall = 1'b0;
+  wire        move_clk;
+  wire [1:0]  move_data;
+  wire        sdram_clk, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire [12:0] sdram_a;
+  wire [1:0]  sdram_ba;
+  tri0 [31:0] sdram_dq;
+  tri0 [31:0] usb_data;
+  tri0 [3:0]  usb_be;
+  wire        usb_wr_n, usb_rd_n, usb_oe_n, usb_reset_n, usb_wakeup_n;
+
+  fyne_top_rtlnet dut (
+    .osc_clk(osc_clk),
+    .sensor_clk(sensor_clk), .sensor_data(sensor_data),
+    .move_clk(move_clk), .move_data(move_data), .move_stall(move_stall),
+    .sdram_clk(sdram_clk), .sdram_a(sdram_a), .sdram_ba(sdram_ba), .sdram_dq(sdram_dq),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n),
+    .usb_clk(usb_clk), .usb_data(usb_data), .usb_be(usb_be), .usb_txe_n(usb_txe_n),
+    .usb_rxf_n(usb_rxf_n), .usb_wr_n(usb_wr_n), .usb_rd_n(usb_rd_n), .usb_oe_n(usb_oe_n),
+    .usb_reset_n(usb_reset_n), .usb_wakeup_n(usb_wakeup_n)
+  );
+
+  // CLOCKS
+  always #20000 osc_clk = ~osc_clk;   // 25 MHz board oscillator
+  always #5000 usb_clk = ~usb_clk;    // FT601 clock
+
+  // SENSOR HEAD
+  // Every pair sends TRAIN, MSB first, one bit per edge of the forwarded
+  // clock, with the clock edge in the middle of the bit.
+  localparam [11:0] TRAIN = 12'hFC0;
+  integer train_bit = 11;
+
+  initial forever begin
+    #833;
+    sensor_data = {16{TRAIN[train_bit]}};
+    train_bit = train_bit == 0 ? 11 : train_bit - 1;
+    #834;
+    sensor_clk = ~sensor_clk;
+  end
+
+  // FT601
+  // A word moves on a rising edge with its strobe and flag low, and the chip
+  // drives the bus while usb_oe_n is low.
+  reg  [31:0] to_device [0:255];
+  reg  [31:0] from_device [0:4095];
+  integer     to_head = 0, to_tail = 0, from_count = 0;
+  reg         drive_bus = 1'b0;
+
+  assign usb_data = drive_bus ? to_device[to_head[7:0]] : 32'bz;
+  assign usb_be   = drive_bus ? 4'hF : 4'bz;
+
+  always @(posedge usb_clk) begin
+    if (usb_reset_n === 1'b1) begin
+      if (usb_wr_n === 1'b0 && usb_txe_n === 1'b0) begin
+        from_device[from_count[11:0]] = usb_data;
+        from_count = from_count + 1;
+      end
+      if (usb_rd_n === 1'b0 && usb_oe_n === 1'b0 && usb_rxf_n === 1'b0) to_head = to_head + 1;
+    end
+    #2000;
+    usb_rxf_n = to_head == to_tail || usb_reset_n !== 1'b1;
+    usb_txe_n = usb_reset_n !== 1'b1;
+    drive_bus = usb_oe_n === 1'b0 && to_head != to_tail;
+  end
+
+  task send(input [31:0] word);
+    begin
+      to_device[to_tail[7:0]] = word;
+      to_tail = to_tail + 1;
+    end
+  endtask
+
+  // HOST
+  // Each command waits for its whole response. Every word that comes back is
+  // a register-bus answer and is checked for X and Z.
+  reg [7:0] sequence_number = 8'd0;
+  integer   answers = 0;
+  integer   unknown_answers = 0;
+  integer   missing_answers = 0;
+  time      first_unknown_answer = 0;
+
+  task transact(input [7:0] opcode, input [31:0] address, input [15:0] length,
+                input [31:0] data, input integer wait_cycles, output [31:0] first_word,
+                output [15:0] flags);
+    integer expected, start, limit, n;
+    begin
+      start = from_count;
+      expected = opcode == 8'h01 ? 2 : 2 + length;
+      send({opcode, sequence_number, length});
+      send(address);
+      if (opcode == 8'h01) send(data);
+      limit = 0;
+      while (from_count - start < expected && limit < wait_cycles) begin
+        @(posedge usb_clk);
+        limit = limit + 1;
+      end
+      first_word = 32'hX;
+      flags = 16'hFFFF;
+      if (from_count - start < expected) begin
+        $display("four-state: no answer to opcode %0h at %06h after %0d cycles", opcode, address, limit);
+        missing_answers = missing_answers + 1;
+      end else begin
+        for (n = start; n < start + expected; n = n + 1) begin
+          answers = answers + 1;
+          if (^from_device[n[11:0]] === 1'bx) begin
+            if (unknown_answers < 5)
+              $display("four-state: answer word %0d to opcode %0h at %06h is %h at %0t ps",
+                       n - start, opcode, address, from_device[n[11:0]], $time);
+            if (unknown_answers == 0) first_unknown_answer = $time;
+            unknown_answers = unknown_answers + 1;
+          end
+        end
+        first_word = from_device[(start + 1) & 12'hFFF];
+        flags = from_device[(start + expected - 1) & 12'hFFF];
+        $display("four-state: opcode %0h at %06h answered %h, flags %h, at %0.3f us", opcode,
+                 address, first_word, flags, $time / 1.0e6);
+      end
+      sequence_number = sequence_number + 1'b1;
+    end
+  endtask
+
+  task read_register(input [23:0] address, output [31:0] value, output [15:0] flags);
+    transact(8'h02, {8'd0, address}, 16'd1, 32'd0, 3000, value, flags);
+  endtask
+
+  // RESET RELEASE
+  // The check starts a fixed time after the last domain reset falls. The
+  // resets are read from the netlist's own nets.
+  localparam integer SETTLE_PS = 1000000;   // 1 us, 100 usb cycles
+  wire [5:0] resets = {dut.usb_rst, dut.mem_rst_local, dut.tx_rst, dut.plan_rst, dut.pix_rst,
+                       dut.rx_rst};
+  time last_release = 0;
+  reg  checking = 1'b0;
+
+  always @(negedge resets[0] or negedge resets[1] or negedge resets[2] or negedge resets[3]
+           or negedge resets[4] or negedge resets[5])
+    last_release = $time;
+
+  always @(resets)
+    if (resets !== 6'd0) checking = 1'b0;
+
+  // OUTPUT CHECK
+  // Every output pin, the inout pins as seen on the board, the domain resets
+  // and the answers of the five domain register ports are sampled every
+  // nanosecond. Each signal keeps its own count of unknown samples.
+  localparam integer SIGNALS = 20;
+  wire [4:0]   rsp_valid = dut.dom_rsp_valid;
+  wire [164:0] rsp = dut.dom_rsp;
+  reg  [SIGNALS-1:0] unknown;
+  reg  [8*16-1:0] names [0:SIGNALS-1];
+  integer unknown_count [0:SIGNALS-1];
+  time    first_unknown [0:SIGNALS-1];
+  integer samples = 0;
+  integer unknown_samples = 0;
+  integer k;
+
+  initial begin
+    names[0] = "move_clk";      names[1] = "move_data";     names[2] = "sdram_clk";
+    names[3] = "sdram_a";       names[4] = "sdram_ba";      names[5] = "sdram_ras_n";
+    names[6] = "sdram_cas_n";   names[7] = "sdram_we_n";    names[8] = "sdram_dq";
+    names[9] = "usb_data";      names[10] = "usb_be";       names[11] = "usb_wr_n";
+    names[12] = "usb_rd_n";     names[13] = "usb_oe_n";     names[14] = "usb_reset_n";
+    names[15] = "usb_wakeup_n"; names[16] = "domain resets"; names[17] = "rsp_valid";
+    names[18] = "rsp data";     names[19] = "answer words";
+    for (k = 0; k < SIGNALS; k = k + 1) unknown_count[k] = 0;
+  end
+
+  function known(input [164:0] value);
+    known = ^value !== 1'bx;
+  endfunction
+
+  always #1000 begin
+    if (!checking && resets === 6'd0 && $time >= last_release + SETTLE_PS) begin
+      checking = 1'b1;
+      $display("four-state: checking from %0.3f us", $time / 1.0e6);
+    end
+    if (checking) begin
+      samples = samples + 1;
+      unknown = 0;
+      unknown[0] = !known(move_clk);
+      unknown[1] = !known(move_data);
+      unknown[2] = !known(sdram_clk);
+      unknown[3] = !known(sdram_a);
+      unknown[4] = !known(sdram_ba);
+      unknown[5] = !known(sdram_ras_n);
+      unknown[6] = !known(sdram_cas_n);
+      unknown[7] = !known(sdram_we_n);
+      unknown[8] = !known(sdram_dq);
+      unknown[9] = !known(usb_data);
+      unknown[10] = !known(usb_be);
+      unknown[11] = !known(usb_wr_n);
+      unknown[12] = !known(usb_rd_n);
+      unknown[13] = !known(usb_oe_n);
+      unknown[14] = !known(usb_reset_n);
+      unknown[15] = !known(usb_wakeup_n);
+      unknown[16] = !known(resets);
+      unknown[17] = !known(rsp_valid);
+      for (k = 0; k < 5; k = k + 1)
+        if (rsp_valid[k] === 1'b1 && !known(rsp[k * 33 +: 33])) unknown[18] = 1'b1;
+      if (unknown != 0) unknown_samples = unknown_samples + 1;
+      for (k = 0; k < SIGNALS; k = k + 1)
+        if (unknown[k]) begin
+          if (unknown_count[k] == 0) first_unknown[k] = $time;
+          unknown_count[k] = unknown_count[k] + 1;
+        end
+    end
+  end
+
+  // SDRAM COMMANDS
+  // Counted on the rising edge of the SDRAM clock while the check runs. The
+  // read at the end of the sequence is carried out only after the power-up
+  // wait, so a load of the mode register and reads must be seen.
+  reg [8*8-1:0] command_names [0:7];
+  integer       command_count [0:7];
+
+  initial begin
+    command_names[0] = "LMR";     command_names[1] = "REFRESH"; command_names[2] = "PRE";
+    command_names[3] = "ACTIVE";  command_names[4] = "WRITE";   command_names[5] = "READ";
+    command_names[6] = "BST";     command_names[7] = "NOP";
+    for (k = 0; k < 8; k = k + 1) command_count[k] = 0;
+  end
+
+  always @(posedge sdram_clk)
+    if (checking && known({sdram_ras_n, sdram_cas_n, sdram_we_n}))
+      command_count[{sdram_ras_n, sdram_cas_n, sdram_we_n}] =
+        command_count[{sdram_ras_n, sdram_cas_n, sdram_we_n}] + 1;
+
+  always #10000000 $display("four-state: %0.0f us simulated", $time / 1.0e6);
+
+  // SEQUENCE
+  // Bring-up as the host does it, then a scratch write and registers of every
+  // domain, rx last. The bridge answers in order, so the sequence stops at
+  // the first command without an answer.
+  reg [31:0] value;
+  reg [15:0] flags;
+  integer    reads = 0, address_index, tries;
+  reg        sdram_read_done = 1'b0;
+  reg [23:0] registers [0:23];
+
+  initial begin
+    registers[0] = 24'h000000; registers[1] = 24'h000001; registers[2] = 24'h000003;
+    registers[3] = 24'h200000; registers[4] = 24'h200001; registers[5] = 24'h200010;
+    registers[6] = 24'h200011; registers[7] = 24'h200012; registers[8] = 24'h200013;
+    registers[9] = 24'h200014; registers[10] = 24'h200015; registers[11] = 24'h300000;
+    registers[12] = 24'h300010; registers[13] = 24'h300011; registers[14] = 24'h300014;
+    registers[15] = 24'h400000; registers[16] = 24'h400002; registers[17] = 24'h500000;
+    registers[18] = 24'h500003; registers[19] = 24'h100000; registers[20] = 24'h10000F;
+    registers[21] = 24'h100010; registers[22] = 24'h100011; registers[23] = 24'h100012;
+  end
+
+  initial begin
+    wait (usb_reset_n === 1'b1);
+    $display("four-state: bridge out of reset at %0.3f us", $time / 1.0e6);
+
+    tries = 0;
+    value = 32'd0;
+    while (value !== 32'h46A2_0001 && tries < 200) begin
+      read_register(24'h000000, value, flags);
+      tries = tries + 1;
+    end
+
+    tries = 0;
+    value = 32'hFFFF_FFFF;
+    while ((value[5:0] !== 6'd0 || value[10:8] !== 3'b111) && tries < 500) begin
+      #2000000;
+      read_register(24'h000001, value, flags);
+      tries = tries + 1;
+    end
+    $display("four-state: DOMAIN_STATUS %h at %0.3f us", value, $time / 1.0e6);
+    wait (checking);
+
+    transact(8'h01, 32'h000003, 16'd1, 32'hA5C3_0F96, 3000, value, flags);
+    for (address_index = 0; address_index < 24 && missing_answers == 0;
+         address_index = address_index + 1) begin
+      read_register(registers[address_index], value, flags);
+      reads = reads + 1;
+    end
+
+    // The released data pins read 0, so the words are known when the image
+    // reads and forwards them correctly. +stop_after_registers leaves the
+    // read out and fails the run, for the check's own test.
+    if (missing_answers == 0 && !$test$plusargs("stop_after_registers")) begin
+      transact(8'h03, 32'h0000_0000, 16'd16, 32'd0, 40000, value, flags);
+      reads = reads + 1;
+      sdram_read_done = missing_answers == 0 && flags === 16'h0000;
+    end
+    #20000000;
+
+    report(1'b1);
+    $finish;
+  end
+
+  // VERDICT
+  task report(input finished);
+    begin
+      unknown_count[19] = unknown_answers;
+      first_unknown[19] = first_unknown_answer;
+      for (k = 0; k < SIGNALS; k = k + 1)
+        if (unknown_count[k] != 0)
+          $display("UNKNOWN %0s: %0d samples, the first at %0.3f us", names[k], unknown_count[k],
+                   first_unknown[k] / 1.0e6);
+      $display("four-state: SDRAM commands LMR %0d, REFRESH %0d, PRE %0d, ACTIVE %0d, WRITE %0d, READ %0d, BST %0d",
+               command_count[0], command_count[1], command_count[2], command_count[3],
+               command_count[4], command_count[5], command_count[6]);
+      if (!sdram_read_done || command_count[0] == 0 || command_count[5] == 0)
+        $display("four-state: SDRAM read after power-up not completed");
+      if (finished && unknown_answers == 0 && unknown_samples == 0 && missing_answers == 0
+          && samples > 0 && sdram_read_done && command_count[0] != 0 && command_count[5] != 0)
+        $display("FOUR_STATE PASS: %0d samples from %0.3f us to %0.3f us, %0d answer words to %0d commands, none unknown",
+                 samples, (last_release + SETTLE_PS) / 1.0e6, $time / 1.0e6, answers, reads + 1);
+      else
+        $display("FOUR_STATE FAIL: %0d of %0d samples and %0d of %0d answer words unknown, %0d commands unanswered%0s%0s",
+                 unknown_samples, samples, unknown_answers, answers, missing_answers,
+                 sdram_read_done ? "" : ", SDRAM read not done",
+                 finished ? "" : ", sequence not finished");
+    end
+  endtask
+
+  // SNAPSHOT
+  // +snapshot_us=N writes every netlist value at N us to +snapshot=FILE, to
+  // find where an X comes from.
+  real    snapshot_us;
+  reg [8*256-1:0] snapshot_file;
+
+  initial
+    if ($value$plusargs("snapshot_us=%f", snapshot_us)) begin
+      if (!$value$plusargs("snapshot=%s", snapshot_file)) snapshot_file = "four_state_snapshot.vcd";
+      #(snapshot_us * 1.0e6);
+      $dumpfile(snapshot_file);
+      $dumpvars(1, dut);
+      #1 $dumpoff;
+    end
+
+  // WATCHDOG
+  initial begin
+    #400000000;
+    report(1'b0);
+    $finish;
+  end
+endmodule
