@@ -252,6 +252,16 @@ def run(command, cwd, log, timeout):
             return 124
 
 
+# A check that ran out of wall-clock time says nothing about the fault, so it
+# counts as a catch only where a case failed on a check of its own.
+def timed_out(log):
+    output = log.read_text(errors="replace").rsplit("\n$ ", 1)[-1]
+    if output.rstrip().endswith("time-out"):
+        return True
+    failing = [line for line in output.splitlines() if line.startswith("FAIL ")]
+    return bool(failing) and all("wall-clock time-out" in line for line in failing)
+
+
 def checks_for(kind, cases, tb_cases):
     make = ["make", "--no-print-directory"]
     if kind == "rtl":
@@ -304,7 +314,12 @@ def plant(row, args):
     for command in builds:
         if run(command, work, log, args.timeout) != 0:
             return row, "does not build", f"line {index + 1}, see {log}"
-    caught = [command[2] for command in checks if run(command, work, log, args.timeout) != 0]
+    caught, undecided = [], []
+    for command in checks:
+        if run(command, work, log, args.timeout) != 0:
+            (undecided if timed_out(log) else caught).append(command[2])
+    if undecided and not caught:
+        return row, "undecided", f"line {index + 1}, {', '.join(undecided)} ran out of time, see {log}"
     if caught:
         if not args.keep:
             shutil.rmtree(work, ignore_errors=True)

@@ -146,7 +146,12 @@ def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed
         return name, True, f"{closing[0].split(': ', 1)[1]}; {notes}"
     if listed and missing:
         return name, False, f"listed miss passed or did not run: {', '.join(missing)} (log {log_path})"
-    reason = failures[0] if failures else (closing[0] if closing else f"exit {code}, no verdict")
+    if failures:
+        reason = failures[0]
+    elif code == -1:
+        reason = f"wall-clock time-out after {timeout} s, no verdict"
+    else:
+        reason = closing[0] if closing else f"exit {code}, no verdict"
     return name, False, f"{reason} ({len(failures)} failed checks, log {log_path})"
 
 
