@@ -29,6 +29,15 @@ are the frame start (below) and a row slot that the site unit has not yet
 collected, which does not happen while the lanes stay within seven lines of
 each other.
 
+Each lane takes its stripe through a two-word buffer with a registered
+``stripe_ready``. The stripe guard sits with the receiver at the left edge, and
+before the buffer the lane's line start checks lay on a path from the guard's
+output register through the lane and back into the guard. The buffer adds one
+cycle to the frame start and holds two of the words that would otherwise wait
+in the receiver. ``back_to_back`` and ``back_to_back_max`` still peak at 30
+words on a stripe, so the cycle numbers under Frame start at full rate move
+by about one cycle and were not measured again.
+
 Each pixel belongs to at most two site columns and two site rows. We call them
 the column roles and row roles of the pixel. Column role 0 is the site whose
 window has ``u < 8`` at this pixel and column role 1 the one with ``u >= 8``.
@@ -378,8 +387,10 @@ Field          Bits   Content
 The FIFO holds 512 entries and never stops the lane. The 23 bits that the
 merger compares (all fields but the pixels) are kept in one block RAM and the
 72 pixel bits in two more, each 512 x 36. The record unit reads the keys
-ahead at ``read_pointer`` and the pixels of its head at ``pixel_pointer``,
-and both RAMs have a registered output one cycle after the address. The
+ahead at ``read_pointer`` and the pixels of its head at ``pixel_pointer``.
+The keys leave their RAM one cycle after the address. The pixels pass one
+more register beside the RAM, because the block RAM output comes 4.3 ns into
+the cycle and the record unit still selects one of eight lanes behind it. The
 head pointer frees places. It comes back to the tap through a register, so
 the free space that the tap sees is never more than the true one. A site
 entry is written only when two places are free and a marker when one is
@@ -437,7 +448,7 @@ Each lane keeps the keys of its next four entries in registers beside the
 merger, which the key RAM output writes directly. A lane reads its key RAM
 only while one of the four is free, counting a read under way, and refills
 as soon as the merger takes an entry. The pixels stay in their RAM, which is
-read at the head pointer. They leave it in the cycle after the merger's
+read at the head pointer. They reach the merger two cycles after its
 decision, when the output stage forms the crop, and a part that is held is
 taken into its register in that cycle too.
 
@@ -468,17 +479,20 @@ registers both results. The compares show the state of the cycle before, so
 the merger waits one cycle after every change of lane, column, held part or
 head. A site taken while another entry of the lane is queued needs no wait,
 because the compare of that entry is the one for the next step. The compare
-inputs are the lane's own head pointer and the registered next column, so no
-adder or lane decode sits in front of them.
+inputs are the lane's own head pointer, a one-hot copy of the lane number
+and the registered next column, so no adder or lane decode sits in front of
+them. ``merge_space`` is a register too, computed a cycle ahead from the
+queue count and the entries on their way.
 
 A lane with a run of sites therefore gives one crop a cycle. Each lane costs
 about three more cycles (the wait on entering it, its marker and the wait
 after a straddling site), and a zero or discard costs a wait as well. We
 estimate a crop line at 101 entries and 27 such cycles, 128 cycles of the
 172 of a line, which leaves the words 44 cycles on each crop line. This
-figure is counted from the design and was not measured in simulation. The merger's entries pass one register and a three-entry
-queue, so its decisions do not wait for ``rec_ready``. A held stream backs up
-into the lane FIFOs, which then drop entries.
+figure is counted from the design and was not measured in simulation.
+The merger's entries pass two registers and a four-entry queue, so its
+decisions do not wait for ``rec_ready``. A held stream backs up into the lane
+FIFOs, which then drop entries.
 
 Words
 ~~~~~
@@ -512,6 +526,47 @@ registered, incremented and written back, and the new counts of the two sites
 ahead are taken instead of the read when the bins match. A frame's counts
 stay there until the next frame closes.
 
+Losses
+~~~~~~
+
+The record unit holds four queued rows, four results and two waiting frame
+starts. A stream held while rows arrive for longer than the row queue lasts,
+or for a whole frame, drops entries. Each dropped entry is counted in
+``RECORD_LOSSES``, and the frame it belongs to ends with the entries lost flag
+(``PR_FRAME_END`` data bit 5) when its end is still sent:
+
+=========================  ======  ===========================================
+Loss                       Count   When
+=========================  ======  ===========================================
+occupancy row              4       the row queue is full when the row comes
+result                     1       the result queue is full, or a frame start
+                                   four frames later takes the frame's table
+                                   entry before the result is loaded
+frame start                1 each  a frame start finds two waiting, which are
+                                   both dropped
+crops of a frame           1       the merger gives up a frame because a
+                                   later frame start waits behind it
+histogram                  1       the next frame closes before the last bin
+                                   is sent, and the remaining bins are skipped
+=========================  ======  ===========================================
+
+A frame whose result is lost sends neither its summary words nor its frame
+end, and the record writer closes that record as incomplete by itself. The
+entries lost flag is kept by frame number mod 4 until the frame's result is
+loaded, and beside the result after that, so a loss that comes while the
+frame's words are being sent still marks its end.
+
+A dropped frame start leaves the frame without a record. Its crop lines are
+never sent, because the merger walks only the frames of its start queue. All
+lane FIFOs are emptied in the cycle the starts are dropped, so no crop of the
+dropped frames can be taken later for a frame whose number is equal mod 4.
+Every lane has written its last entry of the frames before by then, and the
+first entry of the new frame comes lines later. The rows and the result of a
+dropped frame are skipped at the head of their queues and counted there (four
+for each row and one for the result), so no word of it reaches the writer.
+The record then holds the frames before and after the gap, each with its own
+frame number.
+
 Ports and register
 ~~~~~~~~~~~~~~~~~~
 
@@ -523,12 +578,15 @@ Port            Dir    Use
 ``rec_entry``   out    ``pix_record_t``
 ==============  =====  ========================================================
 
-==========  ==========  ====  ==============================================
-Address     Name        Type  Content
-==========  ==========  ====  ==============================================
-0x200014    CROP_DROPS  RO    crops sent with pixels missing, saturating 16
-                              bit, cleared by a pix reset
-==========  ==========  ====  ==============================================
+==========  =============  ====  ===========================================
+Address     Name           Type  Content
+==========  =============  ====  ===========================================
+0x200014    CROP_DROPS     RO    crops sent with pixels missing, saturating
+                                 16 bit, cleared by a pix reset
+0x200015    RECORD_LOSSES  RO    entries dropped while the stream was held
+                                 (see Losses), saturating 16 bit, cleared by
+                                 a pix reset
+==========  =============  ====  ===========================================
 
 A crop counts when one of its parts was dropped in a lane FIFO, so
 ``CROP_DROPS`` stays 0 while the staging keeps up.
@@ -558,7 +616,8 @@ record histogram. That is 1,054 LUT4 more than before, for the key registers
 of the lanes and their selection.
 
 We time ``pix_record`` alone, out of context at 133 MHz with ``--placer
-static``, on three seeds side by side. The first line is the merger with the
+static``, on three seeds side by side (``make -C tb/unit/pix
+timing-record``). The first line is the merger with the
 heads in LUT RAM.
 
 =========================================  ======  ======  ======
@@ -570,30 +629,50 @@ one bit per action                         112.2   115.3   115.0
 record histogram pipelined                 120.1   121.3   116.8
 one-hot lane select                        108.3   114.6   109.8
 histogram shift registered                 118.5   123.4   127.5
+losses counted, two output stages,         114.2   112.0   113.7
+``merge_space`` registered
+result and frame end checks registered     122.1   124.8   120.4
+queue frame numbers kept apart             121.3   120.2   120.7
 =========================================  ======  ======  ======
 
 Each line adds to the one above. The one-hot lane select was kept although
 its own run was slower, because that run was limited by the histogram shift,
-which the next line registers. The target of 133 MHz is not met on any seed.
-Two paths limit the merger now, each about 8.1 to 8.4 ns:
+which the next line registers. The line of the histogram shift was run again
+on the same RTL and gave the same figures. The target of 133 MHz is not met on
+any seed.
 
-* the current lane's head or follower key, selected by the lane's slot
-  pointer and the one-hot lane, into the line and column compares and the
-  flag registers (seeds 1 and 3),
-* the registered flags through the action bits and ``merge_emit`` into the
-  output stage and the arbiter (seed 2).
+With the loss count in place, the first run was limited by the new checks:
+the head result through ``info_frame`` and the frame number compare into
+``finishing`` (seed 1, 8.8 ns), and ``finishing`` through the signed frame
+compare of the frame end into the word counters (seeds 2 and 3, 8.8 and 8.9
+ns). Both
+checks are now registered a cycle ahead. The frame numbers of the row and
+result queues are also kept in registers of their own, because the compares
+that mark the entries of dropped frames had turned both queues from LUT RAM
+into flip-flops.
 
-The whole pix domain was not placed again with these changes.
+Every seed of the last line ends in the merger's compare, 8.0 to 8.3 ns from
+the slot pointers, the one-hot lane and the head or follower key into the
+line and column compares and ``head_flags`` or ``follower_flags``, with 1.8
+to 2.5 ns of logic. We also tried keeping the four keys of each lane in
+shift registers, so that no pointer selects the head. That moved the limit to
+the shift itself, from the flags through the action bits and ``crop_pop`` to
+the enables of 92 key bits a lane (8.5 ns), and gave 117.0 and 115.4 MHz on
+seeds 1 and 2 with 1,100 LUT4 and 736 flip-flops more, so it was not kept.
+Each decision needs the compare of the cycle before, so the remaining step
+is a merger that compares the entries of every lane ahead of time or takes
+two cycles a decision with two decisions under way, which we did not
+attempt.
 
 Limits
 ~~~~~~
 
-* Four queued rows, four results and two waiting frame starts are held. A
-  stream held for more than about 400 cycles while rows arrive, or for a
-  whole frame, loses rows or frame starts. The lane FIFOs hold about 11,000
-  cycles of crop lines, so in a closed frame the rows are lost first.
-* The record histogram of a frame is overwritten when the next frame closes
-  before it has been sent.
+* A row comes every 12 lines (2,064 cycles), so the row queue lasts about
+  four row intervals of a held stream. The lane FIFOs hold about 11,000
+  cycles of crop lines, so in a closed frame rows are lost first. Every loss
+  is counted (see Losses), and nothing is stored in its place.
+* ``RECORD_LOSSES`` counts entries, not frames. A frame whose start is
+  dropped adds 2 plus 4 for each of its rows.
 
 Testbench
 ~~~~~~~~~
@@ -627,12 +706,16 @@ Case                 Content                                    Crops     Differ
                      at line 70, a lost clock at line 45
 ``crop_reset``       pix reset at line 40, ``CROP_DROPS`` read  7,400     0, 0            pass
                      in the first cycle after it
+``crop_losses``      link rate, 2 rows, ``rec_ready`` low for   6,100     0, 0            pass
+                     45,000 cycles across eight frames
+``crop_row_losses``  link rate, 8 rows, ``rec_ready`` low for   14,400    28, 28          pass
+                     12,000 cycles inside a frame
 ===================  =========================================  ========  ==============  ======
 
-The table gives seed 1, and seeds 2 and 3 (``SEED=2``) give the same
-figures. Since the lane FIFOs moved to block RAM, only ``crop_overflow``
-drops crops. Its frame has the tables open, so no occupancy row waits while
-the stream is held. ``tb_pix.cpp`` passes all its cases with the crop
+The table gives seed 1, and seed 2 (``SEED=2``) gives the same figures.
+Since the lane FIFOs moved to block RAM, ``crop_overflow`` and
+``crop_row_losses`` drop crops. The held frame of ``crop_overflow`` has the
+tables open, so no occupancy row waits while the stream is held. ``tb_pix.cpp`` passes all its cases with the crop
 path in place and ``rec_ready`` low throughout, which shows that a blocked
 stream never holds a lane. The check was seen to fail on a crop pixel, a
 missing crop and an occupancy bit altered in a stream file, and on a planted
@@ -641,11 +724,33 @@ fault in the merger that sends a straddling site without its left part
 record histogram that misses the count of the site just before were both
 seen to fail ``crop_link``.
 
+The two loss cases check what arrives against the model, allow only what a
+held stream can drop, and count the losses that the stream shows: each
+missing occupancy word of a frame below ``ROWS``, each frame start missing
+with 2 plus 4 for each of its rows, each frame end missing, each frame with
+fewer crop lines than ``6 ROWS`` and each histogram that stops early. That
+sum must equal ``RECORD_LOSSES``, and each frame end must carry the entries
+lost flag exactly when its frame shows a loss. In ``crop_losses`` six frame
+starts with their rows and results, the rows and results of two recorded
+frames, and the crops and histogram of another are lost (80 in all). In
+``crop_row_losses`` four rows of frame 1 and the last eight histogram bins of
+frame 0 are lost (17), so both frame ends carry the flag, and 28 crops are
+sent with zeros, which ``CROP_DROPS`` counts. The check was seen to
+fail on a stream file with ``RECORD_LOSSES`` one higher and with the entries
+lost flag cleared in a frame end.
+
+The top-level testbench passes ``ci_basic``, ``ci_edges``,
+``ci_record_r5_skew``, ``ci_resets``, ``ci_tables`` and
+``ci_record_r2_reopen`` with these files, bit for bit against the model. That
+run used the lanes before their reset term was taken out of the ready logic
+(see Whole domain with the record stream), and the unit suites were run
+again after that change.
+
 Not covered:
 
 * a tables-open frame whose geometry changes in mid-frame,
-* a stream held for a whole frame, and the row, result and frame start
-  queues running full,
+* a result lost because a later frame took its table entry (``crop_losses``
+  loses its results to a full queue),
 * a full-size frame.
 
 Results
@@ -955,6 +1060,103 @@ cycles, and ``back_to_back`` and ``back_to_back_max`` now peak at 30 words on
 a stripe (29 before) against the 60 that the receiver holds. The top-level
 testbench passes its 13 short cases with these files in the image of commit
 2fddacd, whose top level does not connect the record stream yet.
+
+Whole domain with the record stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the whole image the pix clock was limited by three paths of this domain
+(``runs/pnr_record_path.rst``): the merger's key selection and flags, the
+crop pixels from a tap's block RAM through the lane select into
+``merge_queue`` (13.3 ns), and the stripe guard's output register through
+lane 0's line start checks and back into the guard (12.6 ns). The last two
+are now cut by the tap's pixel register and the lanes' input buffers. The
+guard path crosses into the receiver, so only a run of the whole image shows
+it.
+
+``pix_top`` with the record unit, out of context at 133 MHz. These runs use
+``--router router2``, because router1 had not converged on the last RTL
+after 1,280 s (701 to 774 wires still overused), and those runs were stopped.
+
+============================================  ======  ======  ======
+RTL                                           Seed 1  Seed 2  Seed 3
+============================================  ======  ======  ======
+this round, lane reset in the ready logic     86.1    93.7    79.1
+reset term taken out of the ready logic       92.1    87.6    \-
+============================================  ======  ======  ======
+
+Seed 1 ended in lane 5's reset, which the lane still used as a term of its
+ready logic. The release register of the reset chain was placed 58 columns
+away, and 6.2 ns of the 11.6 ns path were that one route. The input buffer
+is empty in reset, so the term is now gone. Seed 2 ended in the merger, from
+its decision registers through the action bits into ``head_flags``, 10.7 ns
+with 8.8 ns of routing, so inside the domain the merger's routes grow by
+about 2.5 ns against the unit alone. Seed 3 ended in the site unit's
+partial select, ``p2_left`` into ``p3_left``, 12.6 ns of which one route took
+10.0 ns for 22 columns, which points at congestion around the site unit
+rather than at its logic.
+
+On the last line, seed 1 ends in lane 6's accumulator read, from
+``read_select`` through the read address and the LUT RAM into ``read_data``
+(10.9 ns, 9.7 ns of routing), and seed 2 in the record unit, from
+``row_read`` through the row queue's LUT RAM, the frame compare of
+``row_out`` and the arbiter into ``zero_row`` (11.4 ns, 9.1 ns of routing).
+Seed 3 was not run. Every path of these runs spends 80 to 90% in routing, so
+the domain needs placement help (the lanes, the site unit and the record unit
+spread over the middle of the die) as much as fewer logic levels. The full
+image was not placed and routed again with these files, so the guard path is
+not yet confirmed there. The before line of this table (commit
+791efcb) was not measured, because its router1 runs were the ones stopped.
+
+Size by module
+~~~~~~~~~~~~~~
+
+We synthesize ``pix_top`` with ``read_slang --keep-hierarchy`` and
+``synth_ecp5 -nowidelut -noflatten`` and read ``stat`` per module. The
+figures without flattening are close to the flattened totals (20,910 LUT4,
+3,890 CCU2C and 25,225 flip-flops before, 22,226, 3,905 and 26,574 after). A
+lane and a crop tap are given once, and the eight copies differ by a few
+cells.
+
+==================  ================  ============  ================  ========
+Module              LUT4              CCU2C         Flip-flops        LUT RAM
+==================  ================  ============  ================  ========
+lane (each of 8)    1,694 to 1,722    390           2,359 to 2,414    84
+crop tap (each)     167               20            152 to 224        0
+site unit           1,454 to 1,451    177           1,128             0
+drift divider       397               125           425               0
+record unit         3,175 to 4,226    174 to 190    2,330 to 2,651    45 to 53
+record histogram    324               24            196               0
+``pix_top`` own     767 to 775        118 to 143    1,268             0
+total               20,979 to 22,294  3,886 to      25,430 to 26,767  717 to
+                                      3,928                           725
+==================  ================  ============  ================  ========
+
+The eight lanes hold 65% of the LUT4 and 74% of the flip-flops. In a lane,
+the largest groups of flip-flops by source line are the accumulator requests
+of stage 5 (904: entry, value and the stored sum for four banks), the twelve
+products of stage 3 (228, the two stages before them sit in the
+multipliers), the running sums (276) and the pipeline copies of the roles and
+flags. The carry cells are the running sums and the accumulator adders (312
+of 390). The record unit keeps the keys of four entries of every lane in
+flip-flops (736) and its input registers (294). The changes of this round
+cost the record unit 1,051 LUT4 and 321 flip-flops (the loss count, the marks
+of dropped frames, the emptying of the lane FIFOs, the fourth queue entry and
+the second output stage), each crop tap 72 flip-flops for its pixel register
+and each lane 28 LUT4 and 55 flip-flops for its input buffer.
+
+We found nothing that the function does not need and that can go without
+cost elsewhere:
+
+* No ``keep`` attribute is left in the domain, and the copies that exist
+  (per bank operands, kernel write registers, the table and geometry chains)
+  are there for placement and are described above.
+* The counters fit their ranges (line counts 11 bit, column index 8 bit,
+  frame tags 2 bit).
+* The lanes' accumulators (84 LUT RAM cells a lane) would need 96 block RAMs
+  in the 512 x 36 shape, and the image leaves 52 of the 208 free.
+* The ``value`` copy of stage 5 (69 flip-flops a bank, 2,208 in all) could go
+  if the sum were formed in the cycle of the read, which is the split that
+  brought the lane to 133 MHz. It was not changed.
 
 Testbench
 ~~~~~~~~~

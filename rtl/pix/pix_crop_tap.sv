@@ -13,7 +13,7 @@ module pix_crop_tap import pix_crop_defs::*; (
   /* verilator lint_on UNUSEDSIGNAL */
   output crop_key_t             read_key,       // place read_pointer of the cycle before
   input  logic [CROP_PTR_W-1:0] pixel_pointer,  // the merger's head, which frees places
-  output logic [CROP_W-1:0]     read_pixels     // place pixel_pointer of the cycle before
+  output logic [CROP_W-1:0]     read_pixels     // place pixel_pointer of two cycles before
 );
   localparam int PTR_W = CROP_PTR_W;
   localparam int DEPTH = 2 ** (PTR_W - 1);
@@ -125,9 +125,14 @@ module pix_crop_tap import pix_crop_defs::*; (
       pixel_mem[write_pointer[PTR_W-2:0]] <= entry.pixels;
     end
 
+  // The pixels pass one more register, because the block RAM output is
+  // late in the cycle and the record unit selects them from eight lanes.
+  logic [CROP_W-1:0] pixels_read;
+
   always_ff @(posedge clk) begin
     read_key    <= key_mem[read_pointer[PTR_W-2:0]];
-    read_pixels <= pixel_mem[pixel_pointer[PTR_W-2:0]];
+    pixels_read <= pixel_mem[pixel_pointer[PTR_W-2:0]];
+    read_pixels <= pixels_read;
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -153,6 +153,36 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       fault      <= fault_in;
     end
 
+  // INPUT BUFFER
+  // Two words wait here, and the stripe sees a registered ready. The stripe
+  // guard sits with the receiver, so this keeps the lane's word decode and
+  // line start checks off the route to it and back.
+  pix_word_t  buffer [2];
+  logic [1:0] buffered;
+  logic       in_valid, in_ready;
+  pix_word_t  in_word;
+
+  wire       stripe_take = stripe_valid && stripe_ready;
+  wire       in_take     = in_valid && in_ready;
+  wire [1:0] buffered_next = buffered + 2'(stripe_take) - 2'(in_take);
+
+  assign in_valid = buffered != '0;
+  assign in_word  = buffer[0];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      buffered     <= '0;
+      stripe_ready <= 1'b0;
+    end else begin
+      buffered     <= buffered_next;
+      stripe_ready <= buffered_next != 2'd2;
+    end
+
+  always_ff @(posedge clk) begin
+    if (in_take) buffer[0] <= buffer[1];
+    if (stripe_take) buffer[1'(buffered - 2'(in_take))] <= stripe_word;
+  end
+
   // INPUT CONTROL
   typedef enum logic [1:0] {WAIT, LOAD, RUN} state_e;
 
@@ -160,9 +190,9 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic   permit;          // this frame's line 0 may be taken
   logic   load_done;
 
-  wire head_start = stripe_valid && stripe_word.kind == PW_LINE_START;
-  wire head_zero  = head_start && stripe_word.data[22:12] == 11'd0;
-  wire head_last  = stripe_word.data[23];
+  wire head_start = in_valid && in_word.kind == PW_LINE_START;
+  wire head_zero  = head_start && in_word.data[22:12] == 11'd0;
+  wire head_last  = in_word.data[23];
 
   logic signed [7:0] line_site;   // site row with v in 0..11 on the current line
   logic [3:0]        line_v;
@@ -207,17 +237,19 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // a line cut by the fault with zeros, and its line 0 must not start a frame.
   wire take_zero = state == WAIT && head_zero && !fault;
 
+  // The buffer is empty in reset, so rst needs no term here and stays off
+  // the data path.
   always_comb begin
-    stripe_ready = 1'b0;
-    if (!rst && !flush)
+    in_ready = 1'b0;
+    if (!flush)
       case (state)
-        WAIT:    stripe_ready = !head_zero || fault || (permit && !zero_stall);
-        RUN:     stripe_ready = !head_zero && !(head_start && start_stall);
-        default: stripe_ready = 1'b0;
+        WAIT:    in_ready = !head_zero || fault || (permit && !zero_stall);
+        RUN:     in_ready = !head_zero && !(head_start && start_stall);
+        default: in_ready = 1'b0;
       endcase
   end
 
-  wire accept = stripe_valid && stripe_ready;
+  wire accept = in_valid && in_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -278,22 +310,22 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
         LOAD:
           if (load_done) state <= RUN;
         default:
-          if (accept && stripe_word.kind == PW_LINE_START) begin
+          if (accept && in_word.kind == PW_LINE_START) begin
             line_site  <= next_site;
             line_v     <= next_v;
             line_last  <= head_last;
             line_roles <= next_roles;
-          end else if (accept && stripe_word.kind == PW_LINE_END && line_last) begin
+          end else if (accept && in_word.kind == PW_LINE_END && line_last) begin
             state <= WAIT;
           end
       endcase
 
-      if (accept && stripe_word.kind == PW_LINE_START) begin
+      if (accept && in_word.kind == PW_LINE_START) begin
         col_site  <= col_start;
         col_u     <= col_start_u;
         col_local <= col_start_local;
         col_index <= '0;
-      end else if (accept && stripe_word.kind == PW_PIXEL) begin
+      end else if (accept && in_word.kind == PW_PIXEL) begin
         col_index <= col_index + 8'd1;
         if (col_u == 4'd11) begin
           col_u     <= '0;
@@ -308,7 +340,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // Row 0 is loaded before the pixels of line 0 are let through. Every later
   // row, row 1 included, is loaded on the line where the row above has v = 4,
   // eight lines before its first use, so the frame start waits for one row.
-  assign load_request     = state == RUN && accept && stripe_word.kind == PW_LINE_START && next_loads;
+  assign load_request     = state == RUN && accept && in_word.kind == PW_LINE_START && next_loads;
   assign load_request_row = next_load_row;
 
   always_ff @(posedge clk or posedge rst)
@@ -377,7 +409,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   always_ff @(posedge clk)
     offset_q <= offset_mem[col_index];
 
-  wire pipe_accept = accept && state == RUN && stripe_word.kind != PW_LINE_START;
+  wire pipe_accept = accept && state == RUN && in_word.kind != PW_LINE_START;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) s0_valid <= 1'b0;
@@ -394,10 +426,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     if (rst) begin
       crop_tap <= '0;
     end else begin
-      crop_tap.pixel    <= crop_word && stripe_word.kind == PW_PIXEL && col_u >= 4'd5 && col_u <= 4'd10
+      crop_tap.pixel    <= crop_word && in_word.kind == PW_PIXEL && col_u >= 4'd5 && col_u <= 4'd10
                            && site_in_grid;
-      crop_tap.line_end <= crop_word && stripe_word.kind == PW_LINE_END;
-      crop_tap.value    <= stripe_word.data[PIXEL_W-1:0];
+      crop_tap.line_end <= crop_word && in_word.kind == PW_LINE_END;
+      crop_tap.value    <= in_word.data[PIXEL_W-1:0];
       crop_tap.column   <= col_site[6:0];
       crop_tap.slot     <= 3'(col_u - 4'd5);
       crop_tap.row      <= line_site[6:0];
@@ -405,10 +437,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     end
 
   always_ff @(posedge clk) begin
-    s0_end   <= stripe_word.kind == PW_LINE_END;
-    s0_good  <= stripe_word.data[0];
+    s0_end   <= in_word.kind == PW_LINE_END;
+    s0_good  <= in_word.data[0];
     s0_last  <= line_last;
-    s0_pixel <= stripe_word.data[PIXEL_W-1:0];
+    s0_pixel <= in_word.data[PIXEL_W-1:0];
     s0_rows  <= line_roles;
 
     s0_col_valid[0] <= col_u < 4'd8 && site_in_grid;

@@ -6,7 +6,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   input  logic                    rst,
 
   input  crop_key_t [LANES-1:0]                    crop_key,            // lane FIFO at crop_read_pointer
-  input  logic [LANES-1:0][CROP_W-1:0]             crop_pixels,         // lane FIFO at crop_pixel_pointer
+  input  logic [LANES-1:0][CROP_W-1:0]             crop_pixels,         // lane FIFO at crop_pixel_pointer, two cycles late
   input  logic [LANES-1:0][CROP_PTR_W-1:0]         crop_write_pointer,
   output logic [LANES-1:0][CROP_PTR_W-1:0]         crop_read_pointer,
   output logic [LANES-1:0][CROP_PTR_W-1:0]         crop_pixel_pointer,
@@ -46,7 +46,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   output logic                    rec_valid,
   input  logic                    rec_ready,
   output pix_record_t             rec_entry,
-  output logic [15:0]             crop_drops
+  output logic [15:0]             crop_drops,
+  output logic [15:0]             record_losses
 );
   localparam logic [19:0] OCCUPANCY_AT = 20'h00400;
   localparam logic [19:0] HISTOGRAM_AT = 20'h00C00;
@@ -138,17 +139,22 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   } frame_info_t;
 
   frame_info_t info [4];
+  logic [15:0] info_frame [4];
   logic [11:0] head_q;
   logic [10:0] lines;
   logic        receiving;
+  logic        start_overflow;
 
   always_ff @(posedge clk) begin
     if (head_seen_q) head_q <= head_number_q;
-    if (frame_start_q)
-      info[start_frame_q[1:0]] <= '{open: start_open_q, rows: rows_q, x0: x0_q, y0: y0_q, hist_shift: hist_shift_q,
-                                  head: head_q, lines: '0};
+    if (frame_start_q) begin
+      info[start_frame_q[1:0]]       <= '{open: start_open_q, rows: rows_q, x0: x0_q, y0: y0_q,
+                                        hist_shift: hist_shift_q, head: head_q, lines: '0};
+      info_frame[start_frame_q[1:0]] <= start_frame_q;
+    end
     if (receive_end_q) info[receive_frame_q[1:0]].lines <= lines;
   end
+
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -225,6 +231,10 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [LANES-1:0]                 reading, crop_pop, lane_empty, head_change;
   logic [LANES-1:0][CROP_PTR_W-1:0] write_seen;
 
+  // A dropped frame start empties every lane FIFO. The lanes have written
+  // all entries of the frames before by then, and the entries of the new
+  // frame come lines later, so afterwards no entry of a frame without a
+  // record is left to alias with a later frame of the same number mod 4.
   for (genvar k = 0; k < LANES; k++) begin : g_head
     wire fetch = write_seen[k] != crop_read_pointer[k] && slot_count[k] + 3'(reading[k]) < 3'(SLOTS);
 
@@ -236,6 +246,15 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         write_seen[k]         <= '0;
         crop_read_pointer[k]  <= '0;
         crop_pixel_pointer[k] <= '0;
+        reading[k]            <= 1'b0;
+        slot_read[k]          <= '0;
+        slot_follow[k]        <= 2'd1;
+        slot_write[k]         <= '0;
+        slot_count[k]         <= '0;
+      end else if (start_overflow) begin
+        write_seen[k]         <= crop_write_pointer[k];
+        crop_read_pointer[k]  <= write_seen[k];
+        crop_pixel_pointer[k] <= write_seen[k];
         reading[k]            <= 1'b0;
         slot_read[k]          <= '0;
         slot_follow[k]        <= 2'd1;
@@ -480,7 +499,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         crop_drops <= crop_drops + 16'd1;
     end
 
-  // The pixels of a part come from the RAM a cycle after it is held.
+  // The pixels of a part come from the tap two cycles after it is held.
   logic       out_hold;
   logic [2:0] out_lane;
 
@@ -496,12 +515,18 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // Start queue entries are marked when their frame aborts before it reaches the merger.
   assign start_pop = merge_state == M_IDLE && merge_space && start_count != '0;
 
+  // A frame start that finds two waiting drops both of them, because the
+  // lane FIFOs are emptied at the same time and their crops are gone.
+  assign start_overflow = frame_start_q && start_count == 2'd2 && !start_pop;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       start_count <= '0;
+    end else if (start_overflow) begin
+      start_count <= 2'd1;
     end else begin
       case ({frame_start_q, start_pop})
-        2'b10:   start_count <= (start_count == 2'd2) ? 2'd2 : start_count + 2'd1;
+        2'b10:   start_count <= start_count + 2'd1;
         2'b01:   start_count <= start_count - 2'd1;
         default: ;
       endcase
@@ -522,7 +547,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     start_next[1].aborted = start_queue[1].aborted || start_mark[1];
     if (start_pop) start_next[0] = start_next[1];
     if (frame_start_q) begin
-      if (start_count == 2'd0 || (start_count == 2'd1 && start_pop))
+      if (start_count == 2'd0 || (start_count == 2'd1 && start_pop) || start_overflow)
         start_next[0] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
       else
         start_next[1] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
@@ -532,34 +557,70 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   always_ff @(posedge clk)
     start_queue <= start_next;
 
+  // FRAMES WITHOUT A RECORD
+  // Rows and results of a dropped frame start are skipped and counted. The
+  // two frames dropped last can still send rows or a result, and the
+  // entries already queued are marked when the starts are dropped.
+  logic [1:0]  drop_valid;
+  logic [15:0] drop_frame [2];
+
+  function automatic logic no_record(logic [15:0] frame);
+    return (start_overflow && (frame == start_queue[0].frame || frame == start_queue[1].frame))
+           || (drop_valid[0] && frame == drop_frame[0]) || (drop_valid[1] && frame == drop_frame[1]);
+  endfunction
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) drop_valid <= '0;
+    else if (start_overflow) drop_valid <= 2'b11;
+
+  always_ff @(posedge clk)
+    if (start_overflow) begin
+      drop_frame[0] <= start_queue[0].frame;
+      drop_frame[1] <= start_queue[1].frame;
+    end
+
   // MERGER OUTPUT STAGE
-  // The merger only notes what it sends, and the entry is formed in the next
-  // cycle, when the head's pixels leave their RAM. The held part cannot
-  // change in that cycle, because holding a new part never emits. The queue
-  // has room for the entry in this stage.
-  logic              out_head, out_held, out_head_first, out_head_last;
+  // The merger only notes what it sends, and the entry is formed two cycles
+  // later, when the head's pixels leave the register behind the tap's RAM.
+  // A held part is not used or replaced within two cycles of its hold,
+  // because the merger waits a cycle after every change of lane or held
+  // part. The queue has room for both entries on their way.
+  logic              note_valid, note_crop, note_head, note_held, note_hold, note_complete;
+  logic [2:0]        note_lane;
+  pix_record_t       note_mark;
+  logic              out_head, out_held;
   pix_record_t       out_mark;         // frame start or crop line
   pix_record_t       merge_entry;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) out_valid <= 1'b0;
-    else     out_valid <= merge_emit;
+    if (rst) begin
+      note_valid <= 1'b0;
+      out_valid  <= 1'b0;
+    end else begin
+      note_valid <= merge_emit;
+      out_valid  <= note_valid;
+    end
 
   always_ff @(posedge clk) begin
-    out_crop       <= merge_state == M_SITES;
-    out_head       <= act.site || act.merge;
-    out_held       <= act.merge || act.held;
-    out_head_first <= head.first;
-    out_head_last  <= head.last;
-    out_hold       <= act.hold;
-    out_lane       <= lane[2:0];
-    out_mark.kind  <= (merge_state == M_IDLE) ? PR_FRAME_START : PR_CROP_LINE;
-    out_mark.data  <= (merge_state == M_IDLE) ? {55'd0, start_queue[0].open, start_queue[0].frame}
+    note_crop      <= merge_state == M_SITES;
+    note_head      <= act.site || act.merge;
+    note_held      <= act.merge || act.held;
+    note_hold      <= act.hold;
+    note_lane      <= lane[2:0];
+    note_complete  <= ((act.site || act.merge) && head.first || (act.merge || act.held) && held_first)
+                      && ((act.site || act.merge) && head.last || (act.merge || act.held) && held_last);
+    note_mark.kind <= (merge_state == M_IDLE) ? PR_FRAME_START : PR_CROP_LINE;
+    note_mark.data <= (merge_state == M_IDLE) ? {55'd0, start_queue[0].open, start_queue[0].frame}
                                               : {61'd0, merge_crop_line, 1'b0, merge_row};
-  end
 
-  assign out_complete = ((out_head && out_head_first) || (out_held && held_first))
-                        && ((out_head && out_head_last) || (out_held && held_last));
+    out_crop     <= note_crop;
+    out_head     <= note_head;
+    out_held     <= note_held;
+    out_hold     <= note_hold;
+    out_lane     <= note_lane;
+    out_complete <= note_complete;
+    out_mark     <= note_mark;
+  end
 
   always_comb begin
     merge_entry = out_mark;
@@ -570,33 +631,36 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   end
 
   // MERGER QUEUE
-  // Three entries, so the merger decides from its own registers alone and
+  // Four entries, so the merger decides from its own registers alone and
   // still hands over one entry a cycle while the stream takes them.
-  pix_record_t merge_queue [3];
-  logic [1:0]  merge_count;
-  logic        merge_take;
+  pix_record_t merge_queue [4];
+  logic [2:0]  merge_count;
+  logic        merge_take, merge_space_q;
 
-  assign merge_space = 3'(merge_count) + 3'(out_valid) < 3'd3;
+  assign merge_space = merge_space_q;
   assign merge_take  = go && merge_count != '0;
+
+  // The space is registered a cycle ahead. It counts no entry that the
+  // stream may take meanwhile, so it is never more than the true space.
+  wire [2:0] merge_count_next = merge_count + 3'(out_valid) - 3'(merge_take);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      merge_count <= '0;
+      merge_count   <= '0;
+      merge_space_q <= 1'b0;
     end else begin
-      case ({out_valid, merge_take})
-        2'b10:   merge_count <= merge_count + 2'd1;
-        2'b01:   merge_count <= merge_count - 2'd1;
-        default: ;
-      endcase
+      merge_count   <= merge_count_next;
+      merge_space_q <= merge_count_next + 3'(note_valid) + 3'(merge_emit) < 3'd4;
     end
 
   always_ff @(posedge clk) begin
     if (merge_take) begin
       merge_queue[0] <= merge_queue[1];
       merge_queue[1] <= merge_queue[2];
+      merge_queue[2] <= merge_queue[3];
     end
     if (out_valid)
-      merge_queue[2'(merge_count) - 2'(merge_take)] <= merge_entry;
+      merge_queue[2'(merge_count - 3'(merge_take))] <= merge_entry;
   end
 
   // Words of a frame follow its frame start, and the frame end follows
@@ -620,16 +684,33 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [2:0] row_write, row_read;
   logic [1:0] row_word;
   row_entry_t row_head;
-  logic       row_out, row_take;
+  logic       row_out, row_take, row_skip, row_drop;
+  logic [3:0] row_no_record;
 
   wire [2:0] row_count = row_write - row_read;
 
+  // Rows of a frame whose start was dropped have no record and are skipped.
   assign row_head = row_queue[row_read[1:0]];
-  assign row_out  = row_count != '0 && started(row_head.frame);
+  assign row_out  = row_count != '0 && started(row_head.frame) && !row_no_record[row_read[1:0]];
+  assign row_skip = row_count != '0 && started(row_head.frame) && row_no_record[row_read[1:0]];
+  assign row_drop = row_valid_q && row_count == 3'd4;
 
   always_ff @(posedge clk)
     if (row_valid_q && row_count != 3'd4)
       row_queue[row_write[1:0]] <= '{frame: row_frame_q, row: row_index_q, bits: row_bits_q};
+
+  // The frame numbers are kept apart as well, so that the queue itself
+  // stays a LUT RAM with one read port.
+  logic [15:0] row_frames [4];
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < 4; e++)
+      if (row_valid_q && row_count != 3'd4 && row_write[1:0] == 2'(e)) begin
+        row_frames[e]    <= row_frame_q;
+        row_no_record[e] <= no_record(row_frame_q);
+      end else if (start_overflow && no_record(row_frames[e])) begin
+        row_no_record[e] <= 1'b1;
+      end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -638,7 +719,10 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       row_word  <= '0;
     end else begin
       if (row_valid_q && row_count != 3'd4) row_write <= row_write + 3'd1;
-      if (row_take) begin
+      if (row_skip) begin
+        row_word <= '0;
+        row_read <= row_read + 3'd1;
+      end else if (row_take) begin
         row_word <= row_word + 2'd1;
         if (row_word == 2'd3) row_read <= row_read + 3'd1;
       end
@@ -667,6 +751,36 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   assign result_head = result_queue[result_read[1:0]];
 
+  // A frame owes its result until the result is loaded or dropped. A frame
+  // start that takes the table entry of a frame that still owes one loses
+  // that result, because its words would need the entry.
+  logic [3:0] owed, result_no_record;
+  logic       result_pop, result_drop, result_stale, owed_lost;
+
+  assign owed_lost = frame_start_q && owed[start_frame_q[1:0]]
+                     && !(result_pop && result_head.frame[1:0] == start_frame_q[1:0])
+                     && !(result_drop && result_frame_q[1:0] == start_frame_q[1:0]);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      owed <= '0;
+    end else begin
+      if (result_pop && !result_stale) owed[result_head.frame[1:0]] <= 1'b0;
+      if (result_drop && info_frame[result_frame_q[1:0]] == result_frame_q) owed[result_frame_q[1:0]] <= 1'b0;
+      if (frame_start_q) owed[start_frame_q[1:0]] <= 1'b1;
+    end
+
+  logic [15:0] result_frames [4];
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < 4; e++)
+      if (result_valid_q && result_count != 3'd4 && result_write[1:0] == 2'(e)) begin
+        result_frames[e]    <= result_frame_q;
+        result_no_record[e] <= no_record(result_frame_q);
+      end else if (start_overflow && no_record(result_frames[e])) begin
+        result_no_record[e] <= 1'b1;
+      end
+
   always_ff @(posedge clk)
     if (result_valid_q && result_count != 3'd4)
       result_queue[result_write[1:0]] <= '{frame: result_frame_q, status: result_status_q,
@@ -688,8 +802,55 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   pix_record_t   word_entry;
   logic [HIST_COUNT_W-1:0] bin_count, bin_count_q;
 
-  wire result_load = word_state == W_IDLE && result_count != '0 && started(result_head.frame);
+  logic        hist_lost, export_ok;
+  logic [15:0] export_frame;
+
+  // The head result is checked a cycle before it is taken. A frame start
+  // that takes its table entry, or drops starts, in that cycle defers it.
+  // A result whose frame start was dropped is skipped and counted. One whose
+  // table entry a later frame took is skipped without a count, because that
+  // frame start counted it.
+  logic result_ready, result_no_record_q;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) result_ready <= 1'b0;
+    else     result_ready <= word_state == W_IDLE && result_count != '0 && started(result_head.frame)
+                             && !result_pop && !start_overflow
+                             && !(frame_start_q && start_frame_q[1:0] == result_head.frame[1:0]);
+
+  always_ff @(posedge clk) begin
+    result_stale       <= info_frame[result_head.frame[1:0]] != result_head.frame;
+    result_no_record_q <= result_no_record[result_read[1:0]];
+  end
+
+  assign result_pop = result_ready && word_state == W_IDLE;
+  assign result_drop  = result_valid_q && result_count == 3'd4;
+
+  wire result_skip = result_pop && !result_stale && result_no_record_q;
+  wire result_load = result_pop && !result_stale && !result_no_record_q;
   wire row_pending = row_count != '0 && row_head.frame == finishing.frame;
+
+  // The record histogram holds the frame of the last close. Its bank swaps
+  // two cycles after the close, and a count leaves it two cycles after its
+  // read, so a word checked against the registered export frame is exact.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      export_frame <= '0;
+      export_ok    <= 1'b0;
+    end else begin
+      if (close_q) export_frame <= close_frame_q;
+      export_ok <= export_frame == finishing.frame && !close_q;
+    end
+
+  assign hist_lost = word_state == W_HIST && !finishing_info.open && bin_ready && !export_ok;
+
+  // Both conditions of the frame end only turn true while it waits, so they
+  // are registered.
+  logic end_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) end_ready <= 1'b0;
+    else     end_ready <= word_state == W_END && crops_done(finishing.frame) && !row_pending;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -700,7 +861,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       bin_ready    <= 1'b0;
     end else begin
       if (result_valid_q && result_count != 3'd4) result_write <= result_write + 3'd1;
-      if (result_load) result_read <= result_read + 3'd1;
+      if (result_pop) result_read <= result_read + 3'd1;
 
       // The count leaves its block RAM late in the cycle, so it is registered
       // once more and a bin takes three cycles.
@@ -718,7 +879,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         W_ROWS:
           if (word_take && zero_word == 2'd3 && zero_row == 7'(GRID - 1)) word_state <= W_HIST;
         W_HIST:
-          if (word_take && bin == 8'd255) word_state <= W_SUMMARY;
+          if (hist_lost || (word_take && bin == 8'd255)) word_state <= W_SUMMARY;
         W_SUMMARY:
           if (word_take && summary_index == 2'd3) word_state <= W_END;
         default:
@@ -750,6 +911,46 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   always_ff @(posedge clk)
     bin_count_q <= bin_count;
+
+  // LOSSES
+  // Entries dropped because the stream was held. Each occupancy word, result
+  // and frame start counts once, and so do a frame whose crops the merger
+  // gave up for the next frame start and a histogram overwritten before it
+  // was sent. A frame that lost rows, crops or histogram words ends with
+  // the entries lost flag, kept by frame number mod 4 until its result is
+  // loaded and from then on beside the result.
+  logic [3:0] lost;
+  logic       finishing_lost, crops_lost;
+  logic [3:0] loss_count;
+
+  assign crops_lost = merge_state != M_IDLE && frame_start_q && start_count != '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      lost           <= '0;
+      finishing_lost <= 1'b0;
+      loss_count     <= '0;
+      record_losses  <= '0;
+    end else begin
+      for (int f = 0; f < 4; f++)
+        if (frame_start_q && start_frame_q[1:0] == 2'(f))
+          lost[f] <= 1'b0;
+        else if ((row_drop && row_frame_q[1:0] == 2'(f)) || (crops_lost && merge_frame[1:0] == 2'(f)))
+          lost[f] <= 1'b1;
+
+      if (result_load)
+        finishing_lost <= lost[result_head.frame[1:0]]
+                          || (crops_lost && merge_frame[1:0] == result_head.frame[1:0]);
+      else if (hist_lost || (crops_lost && merge_frame[1:0] == finishing.frame[1:0]))
+        finishing_lost <= 1'b1;
+
+      loss_count <= (row_drop ? 4'd4 : 4'd0) + (row_skip ? 4'd4 : 4'd0) + (start_overflow ? 4'd2 : 4'd0)
+                    + 4'(result_skip)
+                    + 4'(result_drop && info_frame[result_frame_q[1:0]] == result_frame_q && owed[result_frame_q[1:0]])
+                    + 4'(owed_lost) + 4'(crops_lost) + 4'(hist_lost);
+      if (record_losses + 16'(loss_count) < record_losses) record_losses <= 16'hFFFF;
+      else                                                  record_losses <= record_losses + 16'(loss_count);
+    end
 
   pix_record_hist u_hist (
     .clk          (clk),
@@ -794,7 +995,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         word_entry = record_word(finishing.frame, OCCUPANCY_AT + {9'd0, zero_row, 4'd0} + {16'd0, zero_word, 2'd0}, '0);
       end
       W_HIST: begin
-        word_out   = finishing_info.open || bin_ready;
+        word_out   = finishing_info.open || (bin_ready && export_ok);
         word_entry = record_word(finishing.frame, HISTOGRAM_AT + {10'd0, bin, 2'd0},
                                  finishing_info.open ? 32'd0 : 32'(bin_count_q));
       end
@@ -803,10 +1004,10 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         word_entry = record_word(finishing.frame, summary_offset, summary);
       end
       W_END: begin
-        word_out   = crops_done(finishing.frame) && !row_pending;
+        word_out   = end_ready;
         word_entry.kind = PR_FRAME_END;
-        word_entry.data = {40'd0, finishing.frame, 1'b0, finishing_info.rows, 3'd0, finishing.drift_valid,
-                           finishing.status};
+        word_entry.data = {40'd0, finishing.frame, 1'b0, finishing_info.rows, 2'd0, finishing_lost,
+                           finishing.drift_valid, finishing.status};
       end
       default: ;
     endcase
@@ -817,7 +1018,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // occupancy rows, whose queue is short, then the frame words. A word waits
   // while the merger holds an entry, so no word overtakes its frame start and
   // no frame end overtakes a crop.
-  wire merge_idle = merge_count == '0 && !out_valid;
+  wire merge_idle = merge_count == '0 && !out_valid && !note_valid;
 
   assign row_take  = go && merge_idle && row_out;
   assign word_take = go && merge_idle && !row_out && word_out;

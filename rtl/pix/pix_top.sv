@@ -97,6 +97,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic         last_drift_valid;
   logic signed [DRIFT_W-1:0] last_drift_x, last_drift_y;
   logic [15:0]  crop_drops;          // crops recorded with pixels missing
+  logic [15:0]  record_losses;       // record entries dropped while the stream was held
 
   // REGISTER PORT
   wire [19:0] address      = reg_req.addr[19:0];
@@ -165,6 +166,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
           20'h00012: rsp.rdata <= {last_frame, 11'd0, last_drift_valid, last_status};
           20'h00013: rsp.rdata <= {31'd0, link_lost};
           20'h00014: rsp.rdata <= {16'd0, crop_drops};
+          20'h00015: rsp.rdata <= {16'd0, record_losses};
           default:   rsp.error <= !is_table;
         endcase
       end
@@ -683,7 +685,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .rec_entry     (rec_entry),
-    .crop_drops    (crop_drops)
+    .crop_drops    (crop_drops),
+    .record_losses (record_losses)
   );
 
   // TABLE GRANT

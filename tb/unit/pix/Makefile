@@ -11,7 +11,7 @@ RTL := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_defs.sv \
 BIN := $(BUILD)/obj/Vpix_top
 DIV := $(BUILD)/divider/Vpix_drift_divider
 
-.PHONY: all test build cases full divider timing timing-top clean
+.PHONY: all test build cases full divider timing timing-top timing-record clean
 
 all: test crop
 
@@ -52,6 +52,9 @@ timing:
 
 timing-top:
 	bash timing.sh $(BUILD)/timing top
+
+timing-record:
+	bash timing.sh $(BUILD)/timing record
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/cases

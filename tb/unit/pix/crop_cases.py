@@ -29,6 +29,7 @@ GRID = 100
 def crop_case(name, seed, x0, y0, rows, gap=200, exact=False):
     case = Case(name, seed, x0, y0, rows)
     case.exact = exact
+    case.lossy = False
     case.op("gap_prob", gap)
     first = random_frame(case.rng, case.lines, False)
     open_and_load(case, thresholds_from=first)
@@ -108,6 +109,35 @@ def make_cases():
     case.frame()
     cases.append(finish(case, 5))
 
+    # the stream held for eight frames, so rows, results, frame starts, the
+    # crops of a frame and a histogram are lost, and every loss is counted
+    case = crop_case("crop_losses", 29, 17, 3, 2, gap=0)
+    case.lossy = True
+    case.op("link", gen_cases.RECEIVER_WORDS, gen_cases.FRAME_GAP)
+    case.frame()
+    case.op("wait_line", 1, 10)
+    case.op("rec_block", 45000)
+    for _ in range(10):
+        case.frame()
+    case.op("wait_feed")
+    case.op("idle", 30000)
+    case.op("losses")
+    cases.append(finish(case, 0))
+
+    # the stream held inside one frame for longer than the row queue lasts,
+    # so that frame ends with the entries lost flag
+    case = crop_case("crop_row_losses", 30, 5, 0, 8, gap=0)
+    case.lossy = True
+    case.op("link", gen_cases.RECEIVER_WORDS, gen_cases.FRAME_GAP)
+    case.frame()
+    case.op("wait_line", 1, 10)
+    case.op("rec_block", 12000)
+    case.frame()
+    case.op("wait_feed")
+    case.op("idle", 30000)
+    case.op("losses")
+    cases.append(finish(case, 0))
+
     # pix reset in mid-frame, then a clean frame numbered 0 again
     case = crop_case("crop_reset", 27, 29, 8, 5, gap=100)
     case.frame(cut=(40, "reset"))
@@ -135,6 +165,7 @@ def generate(out, names):
 # STREAM
 def read_stream(path):
     epochs, entries, drops, finished = [], [], None, False
+    losses = None
     for line in path.read_text().split("\n"):
         words = line.split()
         if not words:
@@ -144,12 +175,14 @@ def read_stream(path):
             entries = []
         elif words[0] == "drops":
             drops = int(words[1])
+        elif words[0] == "losses":
+            losses = int(words[1])
         elif words[0] in ("done", "failed"):
             finished = words[0] == "done"
         else:
             entries.append((int(words[0]), int(words[1], 16)))
     epochs.append(entries)
-    return epochs, drops, finished
+    return epochs, drops, finished, losses
 
 
 def pack_crop_line(pixels):
@@ -171,6 +204,7 @@ class Checker:
         self.errors = []
         self.crops_differing = 0
         self.crops_checked = 0
+        self.losses = 0
 
     def error(self, text):
         if len(self.errors) < 20:
@@ -195,9 +229,12 @@ class Checker:
             where = f"entry {position}"
             if kind == PR_FRAME_START:
                 number = data & 0xFFFF
-                if line_open is not None and line_open["count"] != GRID and not line_open["abort"]:
+                if (line_open is not None and line_open["count"] != GRID and not line_open["abort"]
+                        and not self.case.lossy):
                     self.error(f"{where}: frame start after {line_open['count']} crops")
-                if number != len(seen):
+                if self.case.lossy and number < len(frames) and any(n >= number for n in seen):
+                    self.error(f"{where}: frame start {number} out of order")
+                elif not self.case.lossy and number != len(seen):
                     self.error(f"{where}: frame start {number}, expected {len(seen)}")
                 if number >= len(frames):
                     self.error(f"{where}: frame start {number} beyond the frames sent")
@@ -367,8 +404,79 @@ class Checker:
                 self.error(f"{name}: histogram bin {b} is {histogram[b]}, expected {int(hist[b])}")
                 break
 
+    # LOSSES
+    # A held stream may drop occupancy words, results, frame starts, the
+    # crops of a frame from where the merger stood, and a histogram. What
+    # arrived must match the model, the frame end must carry the entries
+    # lost flag exactly when something of its own was dropped, and the count
+    # must equal the losses seen here. A frame whose start was dropped
+    # counts its start, its four words of every row and its result.
+    def check_lossy(self, number, got):
+        frame, want = got["frame"], got["expect"]
+        t = frame["tables"]
+        name = f"frame {number}"
+        rows = t["rows"]
+        if want["status"] != ST_OK:
+            self.error(f"{name}: the loss case expects OK frames only")
+            return
+        model = detector.crop_pixels(frame["pixels"], t["x0"], t["y0"], rows).reshape(rows * 6, GRID, 6)
+        crops_short = len(got["lines"]) < rows * 6
+        for line in got["lines"]:
+            if line["count"] != GRID:
+                crops_short = True
+                if line is not got["lines"][-1]:
+                    self.error(f"{name}: crop line {line['index']} cut before the last line")
+                continue
+            crops = np.asarray(line["crops"])
+            self.crops_checked += GRID
+            self.crops_differing += int(np.any(crops != model[line["index"]], axis=1).sum())
+            bad = (crops != model[line["index"]]) & (crops != 0)
+            if bad.any():
+                self.error(f"{name}: crop line {line['index']} differs from the model beyond zeros")
+
+        words = dict(got["words"])
+        missing_rows = 0
+        for row in range(GRID):
+            for w in range(4):
+                offset = 0x400 + 16 * row + 4 * w
+                value = words.pop(offset, None)
+                expected = (want["bits"][row] >> (32 * w)) & 0xFFFFFFFF if row < rows else 0
+                if value is None:
+                    if row < rows:
+                        missing_rows += 1
+                    elif got["end"] is not None:
+                        self.error(f"{name}: zero row {row} missing although the result came")
+                elif value != expected:
+                    self.error(f"{name}: occupancy row {row} word {w} differs")
+        histogram = [words.pop(0xC00 + 4 * b, None) for b in range(256)]
+        for b, value in enumerate(histogram):
+            if value is not None and value != int(want["hist"][b]):
+                self.error(f"{name}: histogram bin {b} is {value}, expected {int(want['hist'][b])}")
+        hist_missing = any(value is None for value in histogram)
+        self.losses += missing_rows + int(crops_short)
+
+        if got["end"] is None:
+            self.losses += 1
+            if words:
+                self.error(f"{name}: result words without a frame end")
+            return
+        summary = {0x24: (want["drift"][1] & 0xFFFF) << 16 | (want["drift"][0] & 0xFFFF)
+                   if want["drift"][2] else 0,
+                   0x2C: t["x0"] | t["y0"] << 8 | t["hist_shift"] << 16,
+                   0x34: frame["index"] & 0xFFF, 0x38: frame["lines"]}
+        for offset, value in summary.items():
+            if words.pop(offset, None) != value:
+                self.error(f"{name}: summary word 0x{offset:x} wrong or missing, expected 0x{value:x}")
+        if words:
+            self.error(f"{name}: words at unexpected offsets {sorted(hex(o) for o in words)[:4]}")
+        self.losses += int(hist_missing)
+        lost = missing_rows > 0 or crops_short or hist_missing
+        wanted = ST_OK | (int(want["drift"][2]) << 4) | (int(lost) << 5) | (rows << 8) | (number << 16)
+        if got["end"] != wanted:
+            self.error(f"{name}: frame end 0x{got['end']:08x}, expected 0x{wanted:08x}")
+
     def run(self, stream):
-        epochs, drops, finished = read_stream(stream)
+        epochs, drops, finished, losses = read_stream(stream)
         if not finished:
             self.error("the testbench did not finish")
         sets = self.frame_sets()
@@ -376,6 +484,14 @@ class Checker:
             self.error(f"{len(epochs)} reset epochs in the stream, expected {len(sets)}")
         for entries, frames in zip(epochs, sets):
             seen = self.parse(entries, frames)
+            if self.case.lossy:
+                # a frame without its start loses the start, its rows and its result
+                for frame in frames:
+                    if frame["number"] not in seen:
+                        self.losses += 2 + 4 * frame["tables"]["rows"]
+                for number, got in seen.items():
+                    self.check_lossy(number, got)
+                continue
             if len(seen) != len(frames):
                 self.error(f"{len(seen)} frame starts, expected {len(frames)}")
             for number, got in seen.items():
@@ -386,6 +502,13 @@ class Checker:
             self.error(f"CROP_DROPS is {drops}, expected 0")
         elif drops is not None and self.crops_differing > drops:
             self.error(f"{self.crops_differing} crops differ from the model but CROP_DROPS is {drops}")
+        if self.case.lossy:
+            if losses is None:
+                self.error("RECORD_LOSSES was not read")
+            elif losses != self.losses:
+                self.error(f"RECORD_LOSSES is {losses}, the stream shows {self.losses} losses")
+            elif losses == 0:
+                self.error("the stream was held but nothing was lost")
         return drops
 
 
@@ -398,8 +521,9 @@ def check(out, names):
         drops = checker.run(out / case.name / "stream.txt")
         for text in checker.errors:
             print(f"FAIL {case.name}: {text}")
+        losses = f", RECORD_LOSSES {checker.losses}" if case.lossy else ""
         print(f"{case.name}: {checker.crops_checked} crops compared, {checker.crops_differing} differ, "
-              f"CROP_DROPS {drops}, {'pass' if not checker.errors else 'FAIL'}")
+              f"CROP_DROPS {drops}{losses}, {'pass' if not checker.errors else 'FAIL'}")
         failed += bool(checker.errors)
     return 1 if failed else 0
 

@@ -145,6 +145,9 @@ class Bench {
       } else if (op == "drops") {
         reg_access(false, 0x14, 0, 0, 0, 0);
         stream_ << "drops " << rsp_data_ << "\n";
+      } else if (op == "losses") {
+        reg_access(false, 0x15, 0, 0, 0, 0);
+        stream_ << "losses " << rsp_data_ << "\n";
       } else {
         return fail("unknown script op " + op);
       }

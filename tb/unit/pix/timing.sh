@@ -12,6 +12,7 @@ status=0
 common="$rtl/common/fyne_pkg.sv $rtl/pix/pix_defs.sv $(ls $rtl/pix/*_defs.sv | grep -v /pix_defs.sv | tr '\n' ' ')"
 site_files="$common $rtl/pix/pix_drift_divider.sv $rtl/pix/pix_site.sv"
 top_files="$common $(ls $rtl/pix/*.sv | grep -v _defs.sv | tr '\n' ' ')"
+record_files="$common $rtl/pix/pix_record_hist.sv $rtl/pix/pix_record.sv"
 
 # The primitive library is read for the multiplier's port list only.
 cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
@@ -55,6 +56,8 @@ for unit in $units; do
       done ;;
     site)
       synthesize site pix_site "$site_files" "" && { place site 1 & jobs+=("site 1"); } ;;
+    record)
+      synthesize record pix_record "$record_files" "" && for seed in 1 2 3; do place record $seed & jobs+=("record $seed"); done ;;
     top)
       synthesize top pix_top "$top_files" "" && for seed in 1 2 3; do place top $seed & jobs+=("top $seed"); done ;;
     *)
