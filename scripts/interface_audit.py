@@ -2,7 +2,9 @@
 import argparse
 import itertools
 import re
+import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 # Ranges of the index letters used in address expressions of the register map
@@ -173,11 +175,56 @@ def audit(root):
     return problems, len(rows), len(ports)
 
 
+# SELF-TEST
+# Each bad copy changes one thing that the audit must see.
+BAD_COPIES = [
+    ("register row deleted", "doc/interface.rst", r"^0x200015 .*\n", ""),
+    ("port row deleted", "doc/interface.rst", r"^``usb_wakeup_n``.*\n", ""),
+    ("address decoded but undocumented", "rtl/rx/rx_registers.sv",
+     r"(localparam logic \[19:0\] ADDR_LOCK\s*=\s*20'h00010;)",
+     r"\1\n  localparam logic [19:0] ADDR_SPARE = 20'h00013;"),
+    ("file missing", "doc/record.rst", r"(?s).*", None),
+]
+
+
+def selftest(root):
+    failed = 0
+    for name, file, pattern, replacement in BAD_COPIES:
+        with tempfile.TemporaryDirectory() as folder:
+            copy = Path(folder)
+            shutil.copytree(root / "doc", copy / "doc")
+            shutil.copytree(root / "rtl", copy / "rtl")
+            target = copy / file
+            if replacement is None:
+                target.unlink()
+            else:
+                text, count = re.subn(pattern, replacement, target.read_text(), count=1,
+                                      flags=re.MULTILINE)
+                if count != 1:
+                    print(f"interface audit self-test: FAIL, {name}: pattern not found in {file}")
+                    failed += 1
+                    continue
+                target.write_text(text)
+            try:
+                problems, _, _ = audit(copy)
+            except AuditError:
+                problems = ["error"]
+            caught = bool(problems)
+            print(f"interface audit self-test: {'caught' if caught else 'MISSED'} {name}")
+            failed += not caught
+    print(f"interface audit self-test: {'PASS' if not failed else 'FAIL'}")
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the register map and ports of "
                                      "doc/interface.rst with the RTL")
     parser.add_argument("--root", default=Path(__file__).resolve().parent.parent, type=Path)
+    parser.add_argument("--selftest", action="store_true",
+                        help="run the audit on bad copies, each of which must fail")
     args = parser.parse_args()
+    if args.selftest:
+        return selftest(args.root)
     try:
         problems, registers, ports = audit(args.root)
     except AuditError as error:

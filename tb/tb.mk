@@ -60,6 +60,8 @@ tools:
 # LINT
 lint:
 	bash scripts/lint.sh
+	$(PYTHON) scripts/interface_audit.py
+	$(PYTHON) scripts/interface_audit.py --selftest
 
 # TESTBENCH
 # The second model is built only for a case list that needs it, side by side
