@@ -96,10 +96,15 @@ Function
   entries while it is in reset.
 * The pix record unit holds four rows, four results and two frame starts. A
   record stream held for more than about 400 pix cycles loses occupancy
-  words without a count, and one held for a whole frame loses results or
-  frame starts. A frame's record histogram is overwritten when the next frame
-  closes before it has been sent. Crops are lost only after about 11,000
-  cycles and are counted in ``CROP_DROPS``.
+  words, and one held for a whole frame loses results or frame starts. Every
+  loss is counted in ``RECORD_LOSSES`` and marks the frame's summary
+  incomplete (``detector.rst``, Losses). A frame start that finds two
+  waiting drops both, and their crops with them. The loss flags are kept by
+  frame number modulo 4. ``ci_record_hold`` checks a loss of occupancy words
+  and crops, but no case loses a whole result or a frame start, because the
+  model does not follow a ring that skips a frame. Its ``RECORD_LOSSES``
+  check is a bound (above zero and at least the losses the record shows),
+  not an exact count.
 * The histogram bank swap of the record unit relies on a frame's close coming
   at least two pix cycles after its last site, and the merger skips an empty
   lane of a frame that has ended, which relies on every lane writing its last
@@ -114,17 +119,17 @@ Function
   DDR cells. Their first command is a NOP only because the fabric registers
   that feed them are held at NOP in reset when the mem clock starts. The
   testbench model counts commands from the first NOP and does not show this.
-* A plan reset in the middle of a record list cuts the list without its last
-  word, and the record closes as ABORTED. No test covers it.
-* An SDRAM read waits for the read engine's idle level without a time limit,
-  so a read engine that never shows idle would block every later command.
+* An SDRAM read waits for the read engine's idle level without a time
+  limit. A ``SOFT_RESET`` of mem, which the bridge now takes while the read
+  waits, clears it, so the host has a way out.
 * The next tag of each register-bus crossing has a power-up value and no
   reset.
-* A ``SOFT_RESET`` write is decoded only after the response of the command
-  before it, so the host cannot reset mem or usb while an SDRAM read is under
-  way. The R9 and C4 cases force one-cycle pulses on the reset requests
-  inside the image instead. On the device only a PLL A lock loss resets mem
-  in the middle of a read, and it resets pix too.
+* The plan domain does not check the table grant itself. Only the usb side's
+  synchronized copy guards target writes, so a target write can still land
+  while a plan reset makes the grant drop for a few cycles.
+* A ``SOFT_RESET`` write is taken early only while it is within the 512-word
+  command buffer. One sent more than about 504 words behind an unfinished
+  response takes effect once the buffer drains.
 * A write that timed out on the register bus can still take effect when the
   domain answers late (``interface.rst``, Outcomes). A write within about five
   usb cycles of a domain's reset release can be answered with bit 1.
@@ -143,8 +148,14 @@ Verification
   models of MULT18X18D in its registered mode and of DP16KD with its output
   register, which the pix lanes and the move queue instantiate in synthesis
   while simulation uses plain registers.
-* ``STAGING_PEAK`` is read and printed but its value is checked by no case.
-  The planted-bug self-test uses a fault on it as its example of a miss.
+* ``STAGING_PEAK`` is checked against 4,653 bytes (517 entries: the 512 of
+  the staging RAM, its read register and the four-entry output buffer). In
+  the short CI cases it peaks at 2,241 to 4,644 bytes, well above the 1,943
+  bytes that ``record.rst`` derives for a full-rate frame. No crop was lost,
+  and the cause was not traced.
+* The held-stream cases force the FIFO full flags inside the image
+  (``wr_full`` of the pix and list FIFOs), so renaming them breaks the
+  testbench build.
 * The record comparison masks summary fields that depend on when a frame was
   cut (drift and window settings of ABORTED frames, drift of POISONED frames,
   the target word of a frame that started with the tables open), and does not
@@ -159,14 +170,9 @@ Verification
 * The bridge unit testbench has no check that fails if the FT601 read margin
   is too small.
 * Row 2 of the planted-bug table is listed as equivalent in function.
-* Row 8 of the planted-bug table (the crop merger's current-line compare,
-  ``&&`` turned into ``||``) is caught by no top-level case and no crop unit
-  case, and is listed as a miss. The fault changes the merger only when a
-  lane head of a later line or frame is compared while the merger still
-  stands on an earlier one, and no case produces that. A case that holds the
-  record stream across a frame cut on a crop line was tried and did not reach
-  it. Held for 8,000 cycles, longer than the short frames of that case, the
-  unmodified unit failed its crop check as well, which the hold limit of the
-  record unit above predicts, so no case could be built from it.
+* Row 8 of the planted-bug table (the crop merger's current-line compare)
+  shows only when a lane FIFO has dropped whole crop lines, which only
+  ``ci_record_hold`` produces. Pair skews, lane stalls and sites at stripe
+  edges never reach it.
 * ``full_record_stream`` takes about 30 minutes, and loading the tables for
   100 rows alone takes 4.6 ms of simulated time.
