@@ -32,24 +32,73 @@ buffer has room, and writes while the response buffer holds words and the
 FT601 has space (``usb_txe_n`` low). Reading has priority, because responses
 can only follow commands.
 
+Every pin register sits in its I/O cell, and the sequencer decides only from
+flip-flops:
+
+=================================  ======================================================
+Pins                               Cell
+=================================  ======================================================
+``usb_wr_n``, ``usb_rd_n``,        output register (OREG), set by the usb reset
+``usb_oe_n``
+``usb_data`` out                   output register with a clock enable, one per pin
+``usb_data``, ``usb_be`` enable    tristate register (TSREG) on ``T`` of an instantiated
+                                   ``TRELLIS_IO``, one per pin, set by the usb reset
+``usb_data`` in                    input register (IREG)
+``usb_txe_n``, ``usb_rxf_n``       input register, set by the usb reset
+``usb_be`` out                     constant 1, so no register
+=================================  ======================================================
+
+The byte enables that the FT601 drives on a read are not used, because the
+packets are made of whole words. The rules of the SDRAM pins hold here as
+well (see the record note, Pins and I/O cells). The 36 tristate registers
+are kept apart with ``(* keep *)``, and every register of a data cell has the
+usb reset as its only reset, so all three pack into one IOLOGIC. An I/O
+register drives nothing but its pad, so ``usb_rd_n`` has a fabric copy for
+the word count, and the sequencer keeps its own copy of the release. Both
+copies carry ``(* keep *)`` as well. Without it synthesis merges a copy into
+the pin register of the same input and reset, which then also feeds the
+fabric and is refused by the packer. The clock enable of the output data
+register packs into the cell, while its input and tristate registers have
+none.
+
 * Read. ``usb_oe_n`` goes low, then ``usb_rd_n`` one cycle later. A word is
-  taken at every edge with ``usb_rd_n`` and ``usb_rxf_n`` low. Reading stops
-  when ``usb_rxf_n`` goes high or when fewer than 8 words of room are left.
-  The room flag is a register one cycle behind the buffer count, so the pin
-  sequencer decides from flip-flops only. After the count first reaches 504,
-  at most three more words are pushed, one of them because the flag lags,
+  taken at every edge with ``usb_rd_n`` and ``usb_rxf_n`` low. The input
+  registers hold the word and the flag of that edge, and the fabric copy of
+  ``usb_rd_n`` is delayed by one register to match, so the word is pushed one
+  cycle after the edge. Reading stops when the registered ``usb_rxf_n`` is
+  high or when fewer than 8 words of room are left. The room flag is a
+  register one cycle behind the buffer count. After the count first reaches
+  504, at most three more words are pushed (the edge that sees the flag
+  drop, the edge at which ``usb_rd_n`` rises, and one for the flag lag),
   which leaves 5 of the 512 entries unused. ``usb_oe_n`` returns high one
   cycle after ``usb_rd_n``, and one more idle cycle passes before the port
   drives the bus.
-* Write. The port drives the bus and ``usb_wr_n`` low with the first word.
-  The FT601 takes the word at an edge where it holds ``usb_txe_n`` low. The
-  port uses that pin without a register, so the next word follows at once.
-  When a word is not taken the port releases the bus and keeps the word for
-  the next write burst.
+* Write. The port releases the tristate registers and pulls ``usb_wr_n``
+  low with the first word. The FT601 takes the word at an edge where it
+  holds ``usb_txe_n`` low, and the port sees that flag one edge later
+  through the input register. So a word is strobed on every other edge:
+  ``usb_wr_n`` is low at the strobe edge and high at the next, when the
+  registered flag of the strobe edge decides. A taken word is followed by
+  the next at once. A refused word stays in the output registers, the port
+  releases the bus and returns to idle (so a waiting command can be read),
+  and it strobes the same word again when the registered ``usb_txe_n`` is
+  low.
 
-Every pin except ``usb_txe_n`` on the write path goes through a register at
-the pin. The bus is never driven from both sides, which the testbench checks
-on every clock edge.
+We chose the strobe on every other edge over a full-rate strobe with a
+replay of the words not yet known to be taken. At full rate the port has
+already presented the next word when it learns that a word was refused. When
+the FT601 raises ``usb_txe_n`` for a single edge, the refused word is followed
+by a taken one, and the host receives them out of order. No rewind of the
+buffer pointer can undo a word that the FT601 already holds. The half rate
+gives 50 M words/s, 200 MB/s, against the 125 MB/s that the host needs while
+frames stream. Each refusal costs about two more cycles. With the top-level
+FT601 model refusing 10% of the edges at random, a read of 65,535 words
+streams at 169.8 MB/s (case ``ci_record_r4_longest_read``), where the
+full-rate port reached 288 MB/s.
+
+The bus is never driven from both sides. The unit testbench checks this on
+every clock edge from the 36 tristate registers, and the top-level model
+reports a write strobe while ``usb_oe_n`` is low.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -58,7 +107,8 @@ The FT601 figures come from the FT600Q-FT601Q IC Datasheet (USB 3.0 to FIFO
 Bridge), in its section on the 245 synchronous FIFO interface timing. We could
 not read that table when this note was written, so every FT601 figure below is
 assumed and marked, and must be checked against the datasheet before the board
-is released. The ECP5 figures are to be taken from the routed design.
+is released. The ECP5 figures come from the timing database of the speed 8
+part (DB).
 
 ==========================================  ========  ======================
 Item                                        Value     Source
@@ -69,21 +119,34 @@ FT601 output hold after ``CLK``, min        1.0 ns    assumed
 FT601 input setup before ``CLK``            3.0 ns    assumed
 FT601 input hold after ``CLK``              0.5 ns    assumed
 board delay, each way                       0.5 ns    assumed
+LVCMOS33 input buffer, max                  0.97 ns   DB
+IREG setup                                  0.32 ns   DB
+OREG and TSREG clock to output              1.02 ns   DB
+LVCMOS33 output or tristate buffer, max     2.54 ns   DB
 ==========================================  ========  ======================
 
-The budgets follow from those figures:
+With every register in its I/O cell there is no fabric route on a pin path.
+The FT601 drives ``CLK``, so our clock pin sees its edge one board delay
+late. We count that delay on the outputs and, to stay on the safe side, the
+data trace alone on the inputs:
 
-* Inputs into pin registers have 10.0 - 7.0 - 0.5 = 2.5 ns for the input
-  buffer and the register setup, less any lag of the internal clock behind
-  the ``usb_clk`` pin.
-* ``usb_txe_n`` on the write path also crosses two LUT levels (the taken
-  test and the buffer pop) before the output word and the buffer pointer.
-  This is the tightest path of the interface. If the routed design does not
-  meet it, the pin must be registered and the port must present a word only
-  after the previous one is known to be taken, at half the write rate.
-* Outputs leave pin registers. They must arrive within 10.0 - 3.0 - 0.5 =
-  6.5 ns of the clock edge at the pin, including the internal clock lag, and
-  not before 0.5 + 0.5 = 1.0 ns.
+* Inputs. 10.0 - 7.0 - 0.5 - 0.97 - 0.32 = 1.21 ns of setup margin. The lag
+  of the internal clock behind the ``usb_clk`` pin adds to this margin but
+  eats into hold. Hold needs 1.0 + 0.5 + 0.92 (buffer, min) = 2.42 ns to
+  exceed the clock lag plus 0.26 ns, so the lag must stay below 2.16 ns.
+* Outputs. 0.5 + 1.02 + 2.54 + 0.5 = 4.56 ns after the FT601 edge against
+  10.0 - 3.0 = 7.0 ns, a margin of 2.44 ns less the clock lag. Hold at the
+  FT601 is met by the minimum clock to output alone (1.02 + 2.11 ns).
+
+The clock lag (pin buffer and global tree to the I/O cells) is not in the
+nextpnr reports that we read, so both the input hold and the output setup
+depend on it and must be checked on the routed design. If the lag exceeds
+about 2.2 ns, ``usb_clk`` needs a PLL that compensates it.
+
+Before this change ``usb_txe_n`` passed three LUTs into the clock enables of
+the output word (5.40 ns routed in run E seed 2, -3.87 ns of input margin),
+and one fabric flop drove the enable of all 36 data and byte-enable pads
+through an inverter (7.19 ns routed, -3.63 ns of output margin).
 
 Commands
 --------
@@ -297,6 +360,12 @@ Case                                                 Result
 ===================================================  ======================
 read ``ID``, write and read ``SCRATCH``              data as written
 burst write of 4,096 kernel words, read back         4,096 completed, equal
+``usb_txe_n`` high for 1 to 4 edges from edge 1 to   64 completed, equal
+8 after the first strobe, SDRAM read of 64 words,
+every pair
+``usb_rxf_n`` high for 1 to 4 edges from edge 1 to   64 completed, equal
+8 after the first ``usb_rd_n`` edge, table write of
+64 words and read back, every pair
 table write and target write before the grant        flag 0, no effect
 ``TABLES`` write before the grant                    accepted
 unknown opcode, then a read in the same burst        flag 3, read answered
@@ -353,7 +422,8 @@ word of a write to ``0x000002``.
 
 The testbench fails when the FT601 never takes words (a copy of
 ``ft601_port`` that ignores ``usb_txe_n``): it reports short responses and
-wrong data. A copy of ``regbus_cdc`` without the tag compare fails the case
+wrong data. A copy that counts every strobe as taken fails the ``usb_txe_n``
+sweep from its first refusal, with short responses and shifted data. A copy of ``regbus_cdc`` without the tag compare fails the case
 of the timed-out mem read followed by a usb reset, with the old answer
 (0xBAD0_0030) taken for the new read. A copy that drops the mismatched
 answer without sending the request again fails it with flag 2. A command
@@ -370,9 +440,10 @@ Timing
 ------
 
 ``make -f tb/unit/bridge/bridge.mk ooc-bridge`` places the bridge alone out of
-context at 133 MHz (``SEED`` selects the placer seed). Without pads the
-tristate buffers are mapped to AND gates. Before and after the master stage
-and the SDRAM read path:
+context at 133 MHz (``SEED`` selects the placer seed). Without pads the pad
+instances are mapped to gates, and ``syn_useioff`` is removed, so the pin
+registers are placed in the fabric. Before and after the master stage, the
+SDRAM read path and the pin registers:
 
 ======  =====  =====  ==========  =========================  ===
 Design  LUT4   FF     Seed        usb_clk (MHz)              EBR
@@ -381,6 +452,7 @@ before  645    1,459  1, 2, 3     159.8, 147.2, 159.1        2
 after   703    1,746  1, 2, 3     142.5, 154.3, 154.4        2
 room    701    1,747  1, 2        151.6, 155.7               2
 engine  841    1,853  1, 2, 3     183.0, 179.3, 175.4        2
+pins    839    1,891  1, 2, 3     173.4, 173.5, 165.9        2
 ======  =====  =====  ==========  =========================  ===
 
 The domain clocks reach 320 MHz or more on every run. Most flip-flops are
@@ -415,3 +487,8 @@ read data, nine LUTs in all. The engine row fixes the cause:
 
 The worst usb path out of context is now 5.5 to 5.7 ns. The whole image has
 not been placed again with these changes.
+
+The pins row adds the per-pin registers (36 tristate, 32 output, 32 input
+and the strobe and flag registers). Its worst usb paths are still in the
+register master (engine address register to the master's read data
+enables, 5.8 to 6.0 ns).

@@ -1,4 +1,4 @@
-// FT601 245 synchronous FIFO master with command and response buffers.
+// FT601 245 synchronous FIFO master with every pin register in its I/O cell.
 module ft601_port #(
   parameter int DEPTH_LOG2 = 9
 ) (
@@ -34,36 +34,24 @@ module ft601_port #(
     P_READ,
     P_READ_END,
     P_TURN,
-    P_WRITE
+    P_STROBE,
+    P_CHECK
   } port_state_e;
 
-  port_state_e state;
+  port_state_e state, state_next;
 
-  // PIN REGISTERS
-  logic [31:0] data_out;
-  logic        drive;
-  logic        wr_n, rd_n, oe_n;
+  // PIN DECISIONS
+  logic        wr_n_next, rd_n_next, oe_n_next, release_next;
+  logic        load;            // next response word into the output registers
+  logic        held, held_next; // the output registers hold a word not yet taken
+
+  // FABRIC COPIES
+  logic        rd_n, release_bus;
+  logic        read_in;
+
+  // INPUT REGISTERS
   logic [31:0] data_in;
-  logic        rxf_in, txe_in, read_in;
-
-  assign usb_data = drive ? data_out : 'z;
-  assign usb_be   = drive ? 4'hF : 'z;
-  assign usb_wr_n = wr_n;
-  assign usb_rd_n = rd_n;
-  assign usb_oe_n = oe_n;
-
-  always_ff @(posedge usb_clk) data_in <= usb_data;
-
-  always_ff @(posedge usb_clk or posedge usb_rst)
-    if (usb_rst) begin
-      rxf_in  <= 1'b1;
-      txe_in  <= 1'b1;
-      read_in <= 1'b0;
-    end else begin
-      rxf_in  <= usb_rxf_n;
-      txe_in  <= usb_txe_n;
-      read_in <= !rd_n;
-    end
+  logic        txe_in, rxf_in;
 
   // COMMAND BUFFER
   logic                command_push;
@@ -106,88 +94,193 @@ module ft601_port #(
   );
 
   // RESPONSE BUFFER
-  logic        next_valid, next_pop;
+  logic        next_valid;
   logic [31:0] next_word;
 
   bridge_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) u_response (
     .clk(usb_clk), .rst(usb_rst),
     .in_valid(response_valid), .in_ready(response_ready), .in_data(response_word),
-    .out_valid(next_valid), .out_ready(next_pop), .out_data(next_word),
+    .out_valid(next_valid), .out_ready(load), .out_data(next_word),
     .used()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // WRITE HANDSHAKE
-  // The FT601 takes the presented word at an edge where it drives TXE_N low.
-  // The pin is used without a register so that the next word can follow at
-  // once; a word that was not taken is held and presented again later.
-  logic taken, held;
-
-  assign taken = !wr_n && !usb_txe_n;
-
+  // PORT SEQUENCE
+  // TXE_N reaches the sequencer through its input register, so the port
+  // learns whether a word was taken one cycle after the strobe edge. A word
+  // is therefore strobed on every other edge and presented again until the
+  // edge that takes it, because a refused word followed at once by a taken
+  // one would reach the host out of order.
   always_comb begin
-    next_pop = 1'b0;
-    if (state == P_IDLE && !(!rxf_in && command_room) && !held && !txe_in)
-      next_pop = next_valid;
-    else if (state == P_WRITE && taken)
-      next_pop = next_valid;
+    state_next   = state;
+    wr_n_next    = 1'b1;
+    rd_n_next    = rd_n;
+    oe_n_next    = 1'b1;
+    release_next = release_bus;
+    load         = 1'b0;
+    held_next    = held;
+
+    case (state)
+      P_IDLE:
+        if (!rxf_in && command_room) begin
+          oe_n_next  = 1'b0;
+          state_next = P_READ_ENABLE;
+        end else if ((held || next_valid) && !txe_in) begin
+          release_next = 1'b0;
+          wr_n_next    = 1'b0;
+          load         = !held;
+          held_next    = 1'b1;
+          state_next   = P_STROBE;
+        end
+
+      P_READ_ENABLE: begin
+        oe_n_next  = 1'b0;
+        rd_n_next  = 1'b0;
+        state_next = P_READ;
+      end
+
+      P_READ: begin
+        oe_n_next = 1'b0;
+        if (rxf_in || !command_room) begin
+          rd_n_next  = 1'b1;
+          state_next = P_READ_END;
+        end
+      end
+
+      P_READ_END:
+        state_next = P_TURN;
+
+      P_TURN:
+        state_next = P_IDLE;
+
+      P_STROBE:
+        state_next = P_CHECK;
+
+      // txe_in is the flag of the strobe edge
+      P_CHECK:
+        if (!txe_in && next_valid) begin
+          wr_n_next  = 1'b0;
+          load       = 1'b1;
+          state_next = P_STROBE;
+        end else begin
+          release_next = 1'b1;
+          held_next    = txe_in;
+          state_next   = P_IDLE;
+        end
+
+      default:
+        state_next = P_IDLE;
+    endcase
   end
 
-  // PORT SEQUENCE
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
-      state    <= P_IDLE;
-      drive    <= 1'b0;
-      wr_n     <= 1'b1;
-      rd_n     <= 1'b1;
-      oe_n     <= 1'b1;
-      held     <= 1'b0;
-      data_out <= '0;
+      state   <= P_IDLE;
+      held    <= 1'b0;
+      read_in <= 1'b0;
     end else begin
-      case (state)
-        P_IDLE:
-          if (!rxf_in && command_room) begin
-            oe_n  <= 1'b0;
-            state <= P_READ_ENABLE;
-          end else if ((held || next_valid) && !txe_in) begin
-            drive <= 1'b1;
-            wr_n  <= 1'b0;
-            held  <= 1'b0;
-            if (!held) data_out <= next_word;
-            state <= P_WRITE;
-          end
-
-        P_READ_ENABLE: begin
-          rd_n  <= 1'b0;
-          state <= P_READ;
-        end
-
-        P_READ:
-          if (rxf_in || !command_room) begin
-            rd_n  <= 1'b1;
-            state <= P_READ_END;
-          end
-
-        P_READ_END: begin
-          oe_n  <= 1'b1;
-          state <= P_TURN;
-        end
-
-        P_TURN:
-          state <= P_IDLE;
-
-        P_WRITE:
-          if (taken && next_valid) begin
-            data_out <= next_word;
-          end else begin
-            held  <= !taken;
-            wr_n  <= 1'b1;
-            drive <= 1'b0;
-            state <= P_IDLE;
-          end
-
-        default:
-          state <= P_IDLE;
-      endcase
+      state   <= state_next;
+      held    <= held_next;
+      read_in <= !rd_n;
     end
+
+  // keep stops synthesis from merging these copies into the pin registers
+  (* keep *)
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      rd_n        <= 1'b1;
+      release_bus <= 1'b1;
+    end else begin
+      rd_n        <= rd_n_next;
+      release_bus <= release_next;
+    end
+
+  // STROBE PINS
+  // Each strobe is its own output register. rd_n above is a fabric copy for
+  // the word count, because an I/O register drives nothing but its pad.
+  (* syn_useioff *) logic wr_n_q, rd_n_q, oe_n_q;
+
+  (* keep *)
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      wr_n_q <= 1'b1;
+      rd_n_q <= 1'b1;
+      oe_n_q <= 1'b1;
+    end else begin
+      wr_n_q <= wr_n_next;
+      rd_n_q <= rd_n_next;
+      oe_n_q <= oe_n_next;
+    end
+
+  assign usb_wr_n = wr_n_q;
+  assign usb_rd_n = rd_n_q;
+  assign usb_oe_n = oe_n_q;
+
+  // FLAG PINS
+  (* syn_useioff *) logic txe_q, rxf_q;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      txe_q <= 1'b1;
+      rxf_q <= 1'b1;
+    end else begin
+      txe_q <= usb_txe_n;
+      rxf_q <= usb_rxf_n;
+    end
+
+  assign txe_in = txe_q;
+  assign rxf_in = rxf_q;
+
+  // DATA AND BYTE-ENABLE PINS
+  // Every pin has its own tristate register on T of an instantiated pad, so
+  // no inverter sits between register and pad. All registers of one cell
+  // share the usb reset, which the I/O cell requires for packing.
+  logic [35:0] pin_out, release_q;
+  logic [31:0] pin_in;
+
+  for (genvar i = 0; i < 36; i++) begin : g_pin
+    (* syn_useioff *) logic out_q, release_pin;
+
+    // keep on the process stops synthesis from merging the 36 equal flops
+    (* keep *)
+    always_ff @(posedge usb_clk or posedge usb_rst)
+      if (usb_rst)
+        release_pin <= 1'b1;
+      else
+        release_pin <= release_next;
+
+    if (i < 32) begin : g_data
+      (* syn_useioff *) logic in_q;
+
+      always_ff @(posedge usb_clk or posedge usb_rst)
+        if (usb_rst)
+          out_q <= 1'b0;
+        else if (load)
+          out_q <= next_word[i];
+
+      always_ff @(posedge usb_clk or posedge usb_rst)
+        if (usb_rst)
+          in_q <= 1'b0;
+        else
+          in_q <= pin_in[i];
+
+      assign data_in[i] = in_q;
+    end else begin : g_enable
+      assign out_q = 1'b1;
+    end
+
+    assign pin_out[i]   = out_q;
+    assign release_q[i] = release_pin;
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_data_pad
+    TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(usb_data[i]), .I(pin_out[i]), .T(release_q[i]), .O(pin_in[i]));
+  end
+
+  // The port sends whole words, so the byte enables that the FT601 drives are not read.
+  /* verilator lint_off PINCONNECTEMPTY */
+  for (genvar i = 0; i < 4; i++) begin : g_enable_pad
+    TRELLIS_IO #(.DIR("BIDIR")) u_pad (.B(usb_be[i]), .I(pin_out[32 + i]), .T(release_q[32 + i]), .O());
+  end
+  /* verilator lint_on PINCONNECTEMPTY */
 endmodule

@@ -6,7 +6,7 @@ BRIDGE_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv \
               rtl/bridge/regbus_master.sv rtl/bridge/command_engine.sv rtl/bridge/bridge_top.sv
 
 # The read engine of the mem domain is simulated with the bridge.
-BRIDGE_TB_RTL := rtl/mem/mem_fifo.sv rtl/mem/host_read.sv
+BRIDGE_TB_RTL := rtl/mem/mem_fifo.sv rtl/mem/host_read.sv sim/ecp5/TRELLIS_IO.v
 
 .PHONY: tb-bridge ooc-bridge
 
@@ -23,16 +23,18 @@ tb-bridge: $(BRIDGE_BUILD)/tb/tb_bridge
 	grep -q "^bridge: PASS" $(BRIDGE_BUILD)/tb/run.log
 
 # OUT OF CONTEXT TIMING
-# Out of context the data and byte-enable tristates have no pad, so they are
-# mapped to plain gates that keep the enable in the timing paths.
+# Out of context there are no pads. The pad instances become plain gates
+# that keep the enable in the timing paths, and the pin registers stay in
+# the fabric, because nextpnr refuses an I/O register without its pad.
 SEED ?= 1
 
 ooc-bridge:
 	@mkdir -p $(BRIDGE_BUILD)/ooc
 	yosys -q -l $(BRIDGE_BUILD)/ooc/synth.log -p "\
-	  read_slang --top bridge_top $(BRIDGE_RTL); \
+	  read_slang --top bridge_top $(BRIDGE_RTL) -v syn/ecp5_cells.v; \
+	  setattr -unset syn_useioff; \
 	  synth_ecp5 -nowidelut -top bridge_top; \
-	  techmap -map tb/unit/bridge/ooc_tbuf.v t:\$$_TBUF_; opt_clean; \
+	  techmap -map tb/unit/bridge/ooc_tbuf.v t:\$$_TBUF_ t:TRELLIS_IO; opt_clean; \
 	  tee -q -o $(BRIDGE_BUILD)/ooc/utilization.txt stat; \
 	  write_json $(BRIDGE_BUILD)/ooc/bridge_top.json" > /dev/null
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) --freq 133 \

@@ -77,6 +77,14 @@ module tb_bridge;
   int          rxf_gap_percent = 0;
   int          txe_hold = 0;
 
+  // A flag can also be raised for a set number of edges, starting a set
+  // number of edges after the first strobe of a burst (edge 1 is the one
+  // after the first strobe).
+  int          txe_start = 0, txe_edges = 0, txe_edge = 0;
+  int          rxf_start = 0, rxf_edges = 0, rxf_edge = 0;
+  bit          txe_armed = 1'b0, rxf_armed = 1'b0;
+  logic        txe_forced, rxf_forced;
+
   assign usb_data = host_drive ? host_word : 'z;
   assign usb_be   = host_drive ? 4'hF : 'z;
 
@@ -87,14 +95,21 @@ module tb_bridge;
     if (txe_hold > 0) txe_hold--;
     else if ($urandom_range(0, 99) < txe_busy_percent) txe_hold = $urandom_range(1, 20);
 
+    if (txe_edge > 0) txe_edge++;
+    else if (txe_armed && !usb_wr_n) txe_edge = 1;
+    if (rxf_edge > 0) rxf_edge++;
+    else if (rxf_armed && !usb_rd_n) rxf_edge = 1;
+    txe_forced = txe_edge > 0 && txe_edge >= txe_start && txe_edge < txe_start + txe_edges;
+    rxf_forced = rxf_edge > 0 && rxf_edge >= rxf_start && rxf_edge < rxf_start + rxf_edges;
+
     host_drive <= #(TCO_PS) !usb_oe_n;
     host_word  <= #(TCO_PS) to_device.size() != 0 ? to_device[0] : 32'hDEAD_BEEF;
-    usb_rxf_n  <= #(TCO_PS) to_device.size() == 0 || $urandom_range(0, 99) < rxf_gap_percent;
-    usb_txe_n  <= #(TCO_PS) txe_hold != 0;
+    usb_rxf_n  <= #(TCO_PS) to_device.size() == 0 || rxf_forced || $urandom_range(0, 99) < rxf_gap_percent;
+    usb_txe_n  <= #(TCO_PS) txe_hold != 0 || txe_forced;
   end
 
   always @(usb_clk)
-    if (host_drive && dut.u_port.drive) fail("bus driven from both sides");
+    if (host_drive && dut.u_port.release_q != 36'hF_FFFF_FFFF) fail("bus driven from both sides");
 
   // REGISTER DOMAINS
   logic [31:0] store [int];
@@ -460,6 +475,43 @@ module tb_bridge;
       fail($sformatf("word %0d read %h, written %h", i, back[i], data[i]));
       break;
     end
+
+    // TXE_N high for 1 to 4 edges at every phase of a write burst, and
+    // RXF_N likewise in a read burst, each burst 64 words
+    txe_busy_percent = 0;
+    rxf_gap_percent  = 0;
+    repeat (50) @(posedge usb_clk);
+    for (int start = 0; start < 8; start++)
+      for (int edges = 1; edges <= 4; edges++) begin
+        txe_start = start + 1;
+        txe_edges = edges;
+        txe_edge  = 0;
+        txe_armed = 1'b1;
+        sdram_read(32'h0100_0000 + 32'(start * 1024 + edges * 256), 64, -1, -1,
+                   $sformatf("TXE_N high on %0d edges from edge %0d of a write burst", edges, start + 1));
+        txe_armed = 1'b0;
+
+        data.delete();
+        for (int i = 0; i < 64; i++) data.push_back($urandom);
+        rxf_start = start + 1;
+        rxf_edges = edges;
+        rxf_edge  = 0;
+        rxf_armed = 1'b1;
+        write_words(24'h240000, data, completed, flags);
+        rxf_armed = 1'b0;
+        if (completed != 64 || flags != 0) fail($sformatf("write with RXF_N high on %0d edges from edge %0d",
+                                                         edges, start + 1));
+        read_words(24'h240000, 64, back, completed, flags);
+        foreach (data[i]) if (back[i] != data[i]) begin
+          fail($sformatf("RXF_N high on %0d edges from edge %0d: word %0d read %h, written %h",
+                         edges, start + 1, i, back[i], data[i]));
+          break;
+        end
+        expect_status($sformatf("RXF_N high on %0d edges from edge %0d of a read burst", edges, start + 1),
+                      completed, flags, 64, 16'h0);
+      end
+    txe_busy_percent = 5;
+    rxf_gap_percent  = 10;
 
     // table write before the grant
     tables_granted = 1'b0;
