@@ -427,14 +427,15 @@ Case                            Sequence and checks
                                 numbered 0 and must reopen slot 0 with sequence
                                 3, so the next header read rejects. Frame 2 is
                                 then accepted and compared
-``ci_record_r4_longest_read``   R4, two 800-line frames. From frame 1's first
+``ci_record_r4_longest_read``   R4, two 1,100-line frames. From frame 1's first
                                 crop line the host reads 65,535 words at a time,
                                 back to back, until the frame has ended. Frame
                                 1's crops must be complete, and
                                 ``STAGING_PEAK`` is printed and must lie within
                                 the staging as above. The frames are long so
                                 that the ``FRAME_STATUS`` polls of both frames
-                                still find their frame after a read
+                                still find their frame after a read, which
+                                takes about 1.5 ms at the FT601 port's rate
 ``ci_record_r5_skew``           R5. Pair skews spread over 0 to 600 ps, a
                                 30 us stall, and host reads queued sixteen at a
                                 time, 64 words each, through every frame. Crops
