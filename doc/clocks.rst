@@ -100,9 +100,12 @@ the rx request from a LUT that it shared with pixel lane logic, and a request
 that depends on unrelated switching inputs can glitch the reset.
 
 The mem reset then passes two more registers in ``fyne_top``, set at once by
-the reset and released one after the other, and that copy is what the mem
-domain and its register crossing see. Run D had ended the mem clock on the
-single register that drove the whole mem domain across the die.
+the reset and released one after the other. That copy feeds the register
+port, the register crossing, the FIFO peer-reset synchronizers and the reset
+tree inside ``mem_core``, whose chain of eight registers releases one group
+of the mem logic per cycle (``record.rst``, Reset tree). Run D had ended the
+mem clock on the single register that drove the whole mem domain across the
+die.
 
 ======  ============================================  ===========  =======
 Domain  Sources                                       Hold cycles  Hold

@@ -293,6 +293,52 @@ usb     The read engine drops the command and the data still in flight and
         side has seen that, so no command meets words owed to an older one.
 ======  ==================================================================
 
+Reset tree
+~~~~~~~~~~
+
+The mem reset comes from two registers in ``fyne_top`` and is fanned out in
+``mem_core`` by a chain of eight registers. The incoming reset sets all of
+them at once, and the release travels down the chain one register a cycle.
+Each register drives one group and can be placed beside it, so no single net
+spans the whole domain.
+
+=====  ======================================================  =============
+Stage  Group                                                   Release after
+=====  ======================================================  =============
+0      scheduler (``sdram_ctrl``)                              1 cycle
+1      pin-side stage (``sdram_pads``)                         2 cycles
+2      arbiter                                                 3 cycles
+3      record queue and crop queue                             4 cycles
+4      read side of the staging FIFO                           5 cycles
+5      read side of the list FIFO                              6 cycles
+6      host read engine and the write side of its return FIFO  7 cycles
+7      record writer                                           8 cycles
+=====  ======================================================  =============
+
+Assertion is not delayed, and the release of each group is delayed by the
+mem cycles in the table.
+
+* Requests go from the writer and the host engine through the queues and
+  the arbiter to the scheduler, and each of these leaves reset no later than
+  the groups that send it requests. Read returns and the scheduler's ready
+  flag go only to the writer and the host engine, which leave reset last and
+  ask for nothing before. The pin-side stage follows the scheduler by a
+  cycle, and the scheduler sends only NOP for at least 8 cycles after its
+  release.
+* The register port takes the incoming reset itself and answers in the first
+  cycle after it. A read in the eight cycles before the writer is released
+  returns the values of the registers after a mem reset.
+* The pix, plan and usb sides also sample the incoming reset, through the
+  peer reset synchronizers of the three FIFOs. They can see the release up to
+  seven cycles before the FIFO side behind it. A FIFO side still in reset
+  keeps its pointers at zero and takes up the other side's pointer through
+  its own synchronizer once released, so entries written meanwhile are kept
+  in order. The writer takes no entry and the host engine no command before
+  its own release. The copy in ``fyne_top`` therefore stays the only mem
+  reset that crosses to another domain.
+* Each register of the chain has a different input, because synthesis merges
+  equal registers whatever their attributes.
+
 Controller
 ----------
 
@@ -375,10 +421,13 @@ are fed by one stage of fabric registers in ``sdram_pads``, which carry the
 command, address, write data and release on the way out and the read sample
 on the way back. The stage leaves the scheduler and the writer free to stay
 together while its registers sit by the pins, the data bits 8 to 31 in bank 1
-and the rest in bank 0. Command and release are held at NOP and released in
-reset. A pack of ``mem_top`` with the pins of ``pins.rst`` placed 51 SIOLOGIC
-and left no I/O register in the fabric before the stage was added, and it was
-not packed again since.
+and the rest in bank 0. In reset the stage holds the command at NOP, the
+address and bank at 0 and the data bus released. The scheduler also drives
+address and bank 0 while it has no request, because its request registers
+then hold whatever the empty input buffer gives, so no SDRAM output is
+unknown after the first mem clock of a reset. A pack of ``mem_top`` with the
+pins of ``pins.rst`` placed 51 SIOLOGIC and left no I/O register in the fabric
+before the stage was added, and it was not packed again since.
 
 =======================  ====================================================
 Pins                     Cell
@@ -496,19 +545,18 @@ is ``mem_top`` without the pads, out of context with the static placer.
 ``MEM_SEED`` picks the seed (1 by default). Each clock is timed a third above
 its own frequency, so the mem clock is timed at 177 MHz.
 
-=====  =====  =====================  =====================  =====================
-Clock  Aim    Before, seeds 1, 2, 3  First round            Second round
-=====  =====  =====================  =====================  =====================
-mem    177    125.4, 129.1, 124.9    159.4, 162.9, 162.1    170.1, 175.6, 172.6
-pix    133    185.2, 199.8, 197.0    330.4, 312.3, 281.4    309.9, 282.3, 310.1
-plan   120    209.2, 223.1, 201.6    316.1, 320.4, 293.9    312.2, 307.0, 300.8
-usb    133    177.1, 164.6, 187.8    189.6, 182.3, 187.8    186.9, 189.6, 187.7
-=====  =====  =====================  =====================  =====================
+============  ===================  ===================  ===================  ===================
+Netlist       mem, aim 177         pix, aim 133         plan, aim 120        usb, aim 133
+============  ===================  ===================  ===================  ===================
+Before        125.4, 129.1, 124.9  185.2, 199.8, 197.0  209.2, 223.1, 201.6  177.1, 164.6, 187.8
+First round   159.4, 162.9, 162.1  330.4, 312.3, 281.4  316.1, 320.4, 293.9  189.6, 182.3, 187.8
+Second round  170.1, 175.6, 172.6  309.9, 282.3, 310.1  312.2, 307.0, 300.8  186.9, 189.6, 187.7
+Third round   184.4, 186.5, 174.0  311.0, 297.1, 293.3  314.7, 302.3, 302.2  191.9, 194.2, 192.9
+============  ===================  ===================  ===================  ===================
 
-Figures are Fmax in MHz before and after each of two rounds of changes. The
-mem clock still misses its aim on every seed of the last netlist, by 1 to 4%,
-and one intermediate netlist met it on one seed (178.9 MHz). The other clocks
-pass.
+Figures are Fmax in MHz on seeds 1, 2 and 3 after each round of changes. The
+mem clock meets its aim on seeds 1 and 2 of the last netlist and misses it on
+seed 3 by 1.7%. The other clocks pass.
 
 The first round cut these causes:
 
@@ -592,35 +640,74 @@ Refresh tick, debt flags, list flag                  159.0, 170.1, 175.0
 Pix frames compared at their take                    170.1, 175.6, 172.6
 ===================================================  =====================
 
-The worst paths of the last run (5.70 to 5.88 ns against 5.65 ns):
+The worst paths of the second round's last run (5.70 to 5.88 ns against
+5.65 ns) were the staging FIFO's read side through the pix head's take into
+the writer's pix state (seed 1), the record queue's ready into the choice of
+the record to close (seed 2), and the list FIFO's read pointer compare into
+its own fetch (seed 3).
 
-* seed 1, the staging FIFO's read side through the pix head's take and the
-  crop register's full flag into the writer's pix state, seven LUT levels
-* seed 2, the record queue's fetch flag into the writer's choice of the
-  record to close, four LUT levels with routes of up to 1.1 ns
-* seed 3, the list FIFO's read pointer compare into its own fetch, seven
-  LUT levels
+The third round added the reset tree (see Resets) and cut these causes:
+
+* The list FIFO compared its read pointers with the write pointer in the
+  cycle of its gray decode. The compares now use the decoded pointer of the
+  cycle before, so the read side sees a new entry a cycle later.
+* Each mem FIFO wrote the block RAM output straight into its output ring,
+  and the 4.3 ns clock-to-output left 1.4 ns for the route. A fabric
+  register now sits between them, as in the queues.
+* A summary word went into its holding register in the cycle in which the
+  register emptied into the queue, which brought the queue's ready into the
+  closing step. A closing word now waits for an empty holding register, so a
+  close takes 10 cycles instead of 5.
+* Every decision on a held pix or list entry also tested the registered
+  flush level. The held entries are now dropped by the unregistered level,
+  so a held entry never meets a registered flush and the tests are gone. The
+  row and line range of a crop line is checked when the entry is taken.
+* The staging high-water mark compared 13-bit byte counts against itself.
+  It now keeps the largest entry count and scales it to bytes a cycle later.
+* The scheduler's take from its input buffer and the writer's take of a list
+  entry are written without the terms that the refresh decision and the
+  grants already exclude.
+
+=====================================================  =====================
+Change                                                 mem, seeds 1, 2, 3
+=====================================================  =====================
+Reset tree, list FIFO compare, address and bank 0      160.7, 169.2, 169.0
+without a request
+Flush tests, crop line check, closing word             175.2, 166.8, 162.1
+Fabric register behind the FIFOs' block RAM            166.5, 165.1, 163.9
+Staging mark in entries                                179.9, 173.3, 169.6
+Pix state kept in binary (dropped)                     143.6, 149.7, 156.4
+Scheduler take, list take                              184.4, 186.5, 174.0
+=====================================================  =====================
+
+The synthesis recodes the writer's pix state one-hot. Keeping it binary was
+tried and lost 13 to 36 MHz. The worst path of the last run on seed 3 (5.75
+ns against 5.65 ns) runs from a held list entry's kind and the holding flags
+through the list take into the record queue's holding registers, six LUT
+levels of which 4.3 ns are routes.
 
 None of these changes alters a record's contents, the ordering rules above
-or a register. List words take a cycle longer each, and the rates are those
-of the unit testbench below.
+or a register. List words take a cycle longer each since the second round,
+and the rates are those of the unit testbench below.
 
 Resources of ``mem_core`` synthesized flat for the timing runs:
 
-=============  =======  =======  ==========================================
-Resource       Before   After    Use
-=============  =======  =======  ==========================================
-LUT4           3,029    2,902
-CCU2C          417      418
-TRELLIS_FF     2,738    2,792
-DP16KD         5        9        staging FIFO 3, list FIFO 1, host FIFO 1,
-                                 record and crop queues 2 each
-DPR16X4        135      94       output rings, arbiter ring, scheduler
-                                 buffer
-=============  =======  =======  ==========================================
+=============  =======  =======  =======  ==================================
+Resource       Before   Second   Third    Use
+=============  =======  =======  =======  ==================================
+LUT4           3,029    2,902    2,842
+CCU2C          417      418      417
+TRELLIS_FF     2,738    2,792    2,960
+DP16KD         5        9        9        staging FIFO 3, list FIFO 1, host
+                                          FIFO 1, record and crop queues 2
+                                          each
+DPR16X4        135      94       94       output rings, arbiter ring,
+                                          scheduler buffer
+=============  =======  =======  =======  ==================================
 
-The pin-side stage adds 83 flip-flops in ``sdram_pads``, which is not in
-``mem_core``.
+Most of the third round's flip-flops are the 141 fabric registers behind the
+FIFOs' block RAM and the 8 of the reset chain. The pin-side stage adds 83
+flip-flops in ``sdram_pads``, which is not in ``mem_core``.
 
 Sizes and rates
 ---------------
@@ -849,6 +936,10 @@ frame 3 streams
 Mem reset at word 500 of a 3,000-word read  3,000 words, the rest lost and
                                             zero
 Read started during a mem reset             all words lost at once
+Register read in the first cycle after the  answered at once, and the 16
+reset, and a read started as soon as the    words read correctly
+usb side sees the release, while the reset
+tree still holds the host engine
 Frame after the mem reset                   slot 3, sequence 47, closed
 Usb reset at word 700 of a read, then a     the new read is correct
 read at once
@@ -874,9 +965,9 @@ Item                                           Result
 Record words compared (three, four records,    7,804, 10,631, 10,631,
 after the mem reset, after the forced close,   5,854, 7,240, 0 wrong
 with the incomplete flag), wrong
-Host words delivered (lost), bad               9,042 (2,509), 0
+Host words delivered (lost), bad               9,058 (2,509), 0
 SDRAM timing errors                            0
-``tb-mem-selftest`` (model ``tRCD`` of 4)      149 ``tRCD`` errors, run fails
+``tb-mem-selftest`` (model ``tRCD`` of 4)      150 ``tRCD`` errors, run fails
 =============================================  ==============================
 
 ``tb-mem-rate`` runs one frame of 100 site rows at the sensor's line time,
@@ -887,12 +978,29 @@ words, which are about 5% of the record.
 =========================  ==============
 Quantity                   Result
 =========================  ==============
-Window                     284,414 cycles
+Window                     284,481 cycles
 Data cycles                249,696
 Efficiency                 87.8%
-Host                       215.1 MB/s
+Host                       215.0 MB/s
 ``STAGING_PEAK``           918 bytes
 =========================  ==============
+
+``tb-mem-four-state`` runs Icarus on a netlist of ``mem_top`` (yosys
+``proc`` and ``flatten``), in which every register without a reset or start
+value begins unknown, with a power-up wait of 100 cycles and two slots. All
+inputs stay idle while the controller powers up, scans the ring and waits.
+From the third mem clock of the reset on, an unknown bit on any SDRAM output
+fails the run.
+
+=============================================  ==============================
+Netlist                                        Result
+=============================================  ==============================
+This RTL                                       3,020 cycles, 14 commands, no
+                                               unknown sample, pass
+The RTL before address and bank were set       118 unknown samples (``ba``
+without a request                              from the first idle cycle),
+                                               fail
+=============================================  ==============================
 
 Not covered by the unit testbench: the 126 ms list time-out, a plan reset in
 the middle of a list, a ring of 96 slots, and the efficiency with lists and a

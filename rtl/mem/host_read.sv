@@ -17,6 +17,7 @@ module host_read
   // MEM SIDE
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_early,           // rst as the usb side sees it, released first
   output logic        req_valid,
   input  logic        req_ready,
   output logic [SDRAM_WORD_ADDR_W-1:0] req_addr,
@@ -35,9 +36,9 @@ module host_read
   logic                 mem_in_reset, unused_wr_peer_reset;
 
   mem_fifo #(.WIDTH(32), .DEPTH_LOG2(FIFO_LOG2)) u_fifo (
-    .wr_clk(clk), .wr_rst(rst),
+    .wr_clk(clk), .wr_rst(rst), .wr_rst_early(rst_early),
     .wr_valid(fifo_wr_valid), .wr_ready(fifo_wr_ready), .wr_data(ret_data), .wr_count(fifo_wr_count),
-    .rd_clk(usb_clk), .rd_rst(usb_rst),
+    .rd_clk(usb_clk), .rd_rst(usb_rst), .rd_rst_early(usb_rst),
     .rd_valid(fifo_rd_valid), .rd_ready(fifo_rd_ready), .rd_data(fifo_rd_data), .rd_count(unused_rd_count),
     .wr_peer_reset(unused_wr_peer_reset), .rd_peer_reset(mem_in_reset)
   );

@@ -37,6 +37,8 @@ module mem_core
   output logic [31:0]  host_word,
   output logic         host_word_lost,
 
+  output logic         pads_rst,
+
   output logic [2:0]   cmd_q,
   output logic [12:0]  a_q,
   output logic [1:0]   ba_q,
@@ -49,6 +51,32 @@ module mem_core
   localparam logic [1:0] SRC_SCAN   = 2'd2;
   localparam logic [1:0] SRC_HOST   = 2'd3;
 
+  // RESET TREE
+  // rst sets every register of the chain at once, and the release travels
+  // down it one group a cycle, so each group has a copy of its own that the
+  // placer can put beside it. The copies differ in their inputs, because
+  // synthesis merges equal registers whatever their attributes. A group
+  // leaves reset no later than the groups that send it requests. The pads
+  // follow the scheduler by a cycle, while it still sends NOP. The register
+  // port and the reset levels seen by the other domains take rst itself.
+  localparam int RESET_GROUPS = 8;
+
+  logic [RESET_GROUPS-1:0] reset_chain;    // scheduler, pads, arbiter, queues, FIFOs, host, writer
+  logic ctrl_rst, arbiter_rst, queue_rst, pix_fifo_rst, list_fifo_rst, host_rst, writer_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_chain <= '1;
+    else     reset_chain <= {reset_chain[RESET_GROUPS-2:0], 1'b0};
+
+  assign ctrl_rst      = reset_chain[0];
+  assign pads_rst      = reset_chain[1];
+  assign arbiter_rst   = reset_chain[2];
+  assign queue_rst     = reset_chain[3];
+  assign pix_fifo_rst  = reset_chain[4];
+  assign list_fifo_rst = reset_chain[5];
+  assign host_rst      = reset_chain[6];
+  assign writer_rst    = reset_chain[7];
+
   // PIX CROSSING
   // The staging FIFO is the crossing. While the mem domain is in reset the
   // pix side sees the FIFO held and its entries are taken and dropped, so a
@@ -58,9 +86,9 @@ module mem_core
   logic [STAGING_LOG2:0] pix_count, unused_pix_wr_count;
 
   mem_fifo #(.WIDTH($bits(pix_record_t)), .DEPTH_LOG2(STAGING_LOG2)) u_pix_fifo (
-    .wr_clk(pix_clk), .wr_rst(pix_rst),
+    .wr_clk(pix_clk), .wr_rst(pix_rst), .wr_rst_early(pix_rst),
     .wr_valid(pix_valid), .wr_ready(pix_fifo_ready), .wr_data(pix_entry), .wr_count(unused_pix_wr_count),
-    .rd_clk(clk), .rd_rst(rst),
+    .rd_clk(clk), .rd_rst(pix_fifo_rst), .rd_rst_early(rst),
     .rd_valid(pix_out_valid), .rd_ready(pix_out_take), .rd_data(pix_out), .rd_count(pix_count),
     .wr_peer_reset(mem_in_reset_pix), .rd_peer_reset(pix_flush)
   );
@@ -73,9 +101,9 @@ module mem_core
   logic [STAGING_LOG2:0] unused_list_wr_count, unused_list_rd_count;
 
   mem_fifo #(.WIDTH($bits(list_record_t)), .DEPTH_LOG2(STAGING_LOG2)) u_list_fifo (
-    .wr_clk(plan_clk), .wr_rst(plan_rst),
+    .wr_clk(plan_clk), .wr_rst(plan_rst), .wr_rst_early(plan_rst),
     .wr_valid(list_valid), .wr_ready(list_fifo_ready), .wr_data(list_entry), .wr_count(unused_list_wr_count),
-    .rd_clk(clk), .rd_rst(rst),
+    .rd_clk(clk), .rd_rst(list_fifo_rst), .rd_rst_early(rst),
     .rd_valid(list_out_valid), .rd_ready(list_out_take), .rd_data(list_out), .rd_count(unused_list_rd_count),
     .wr_peer_reset(mem_in_reset_plan), .rd_peer_reset(list_flush)
   );
@@ -93,7 +121,7 @@ module mem_core
   logic [31:0] ret_data;
 
   sdram_ctrl #(.INIT_CYCLES(INIT_CYCLES), .READ_ON_FALL(READ_ON_FALL)) u_ctrl (
-    .clk, .rst, .ready(ctrl_ready),
+    .clk, .rst(ctrl_rst), .ready(ctrl_ready),
     .req_valid, .req_ready, .req_write, .req_addr, .req_data, .req_source, .req_same_row,
     .issued, .issued_source, .ret_valid, .ret_source, .ret_data,
     .cmd_q, .a_q, .ba_q, .dq_q, .dq_release_q, .dq_in
@@ -106,7 +134,7 @@ module mem_core
   logic        host_last, scan_last;
 
   mem_arbiter u_arbiter (
-    .clk, .rst,
+    .clk, .rst(arbiter_rst),
     .src_valid, .src_take, .src_last,
     .crop_addr, .crop_data, .record_addr, .record_data, .scan_addr, .host_addr,
     .out_valid(req_valid), .out_ready(req_ready), .out_write(req_write),
@@ -122,7 +150,7 @@ module mem_core
   logic [31:0] reg_slot, reg_sequence, reg_closed, reg_peak;
 
   record_writer #(.SLOT_COUNT(SLOT_COUNT)) u_writer (
-    .clk, .rst, .ctrl_ready,
+    .clk, .rst(writer_rst), .queue_rst, .ctrl_ready,
     .pix_valid(pix_out_valid), .pix_take(pix_out_take), .pix_entry(pix_out),
     .pix_flush, .pix_count,
     .list_valid(list_out_valid), .list_take(list_out_take), .list_entry(list_out), .list_flush,
@@ -139,7 +167,7 @@ module mem_core
   host_read u_host (
     .usb_clk, .usb_rst, .host_start, .host_address, .host_length, .host_idle,
     .host_word_valid, .host_word_ready, .host_word, .host_word_lost,
-    .clk, .rst,
+    .clk, .rst(host_rst), .rst_early(rst),
     .req_valid(src_valid[SRC_HOST]), .req_ready(src_take[SRC_HOST]), .req_addr(host_addr),
     .req_last(host_last),
     .ret_valid(ret_valid && ret_source == SRC_HOST), .ret_data

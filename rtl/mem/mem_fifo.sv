@@ -5,6 +5,7 @@ module mem_fifo #(
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
+  input  logic                wr_rst_early,   // wr_rst as the read side sees it, released first
   input  logic                wr_valid,
   output logic                wr_ready,
   input  logic [WIDTH-1:0]    wr_data,
@@ -12,6 +13,7 @@ module mem_fifo #(
 
   input  logic                rd_clk,
   input  logic                rd_rst,
+  input  logic                rd_rst_early,   // rd_rst as the write side sees it, released first
   output logic                rd_valid,
   input  logic                rd_ready,
   output logic [WIDTH-1:0]    rd_data,
@@ -36,8 +38,11 @@ module mem_fifo #(
   endfunction
 
   // RESET HANDSHAKE
-  sync_bit #(.RESET_VALUE(1'b1)) u_rd_rst_to_wr (.clk(wr_clk), .rst(wr_rst), .d(rd_rst), .q(wr_peer_reset));
-  sync_bit #(.RESET_VALUE(1'b1)) u_wr_rst_to_rd (.clk(rd_clk), .rst(rd_rst), .d(wr_rst), .q(rd_peer_reset));
+  // A side may leave reset a few cycles after the other side has seen it
+  // leave. Its pointers are still zero then and it takes up the peer's
+  // pointer from its own synchronizer, so entries written meanwhile are kept.
+  sync_bit #(.RESET_VALUE(1'b1)) u_rd_rst_to_wr (.clk(wr_clk), .rst(wr_rst), .d(rd_rst_early), .q(wr_peer_reset));
+  sync_bit #(.RESET_VALUE(1'b1)) u_wr_rst_to_rd (.clk(rd_clk), .rst(rd_rst), .d(wr_rst_early), .q(rd_peer_reset));
 
   // WRITE SIDE
   // Pointer, count and full flag are computed for both outcomes from
@@ -87,13 +92,14 @@ module mem_fifo #(
     if (push) ram[wr_bin[DEPTH_LOG2-1:0]] <= wr_data;
 
   // READ SIDE
-  // The RAM read register feeds a four-entry output buffer. A read is started
-  // from registered counts only, so the consumer's ready never reaches the
-  // block RAM, and the buffer still takes a word every cycle.
+  // The RAM read register and a fabric register feed a four-entry output
+  // buffer. A read is started from registered counts only, so the consumer's
+  // ready never reaches the block RAM, and the buffer still takes a word
+  // every cycle.
   logic [PW-1:0]    rd_bin, rd_bin_step, wr_gray_r, wr_bin_r, wr_bin_next;
   logic             ahead, ahead_step;   // rd_bin and rd_bin + 1 short of the write pointer
-  logic             fetch, ram_valid, pop;
-  logic [WIDTH-1:0] ram_q;
+  logic             fetch, ram_valid, data_valid, pop;
+  logic [WIDTH-1:0] ram_q, ram_data;
   logic [WIDTH-1:0] buffer [4];
   logic [1:0]       buffer_wr, buffer_rd;
   logic [2:0]       buffered;
@@ -105,7 +111,8 @@ module mem_fifo #(
   assign rd_data     = buffer[buffer_rd];
   assign pop         = rd_valid && rd_ready;
   assign wr_bin_next = to_binary(wr_gray_r);
-  assign fetch       = !rd_peer_reset && (ram_valid ? ahead_step : ahead) && 3'(buffered) + 3'(ram_valid) <= 3'd3;
+  assign fetch       = !rd_peer_reset && (ram_valid ? ahead_step : ahead)
+                       && 3'(buffered) + 3'(ram_valid) + 3'(data_valid) <= 3'd3;
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -116,6 +123,7 @@ module mem_fifo #(
       rd_gray_q   <= '0;
       wr_bin_r    <= '0;
       ram_valid   <= 1'b0;
+      data_valid  <= 1'b0;
       buffered    <= '0;
       buffer_wr   <= '0;
       buffer_rd   <= '0;
@@ -130,6 +138,7 @@ module mem_fifo #(
       rd_gray_q   <= '0;
       wr_bin_r    <= '0;
       ram_valid   <= 1'b0;
+      data_valid  <= 1'b0;
       buffered    <= '0;
       buffer_wr   <= '0;
       buffer_rd   <= '0;
@@ -137,27 +146,36 @@ module mem_fifo #(
       rd_stored   <= '0;
       rd_held     <= '0;
     end else begin
+      // The pointer compares use the converted write pointer of the cycle
+      // before, which keeps the gray decode out of the fetch. The count they
+      // see is a cycle old and can only be low.
       wr_bin_r   <= wr_bin_next;
-      ahead      <= rd_bin != wr_bin_next;
-      ahead_step <= rd_bin_step != wr_bin_next;
+      ahead      <= rd_bin != wr_bin_r;
+      ahead_step <= rd_bin_step != wr_bin_r;
       if (fetch) begin
         rd_bin      <= rd_bin_step;
         rd_bin_step <= rd_bin_step + 1'b1;
         rd_gray_q   <= to_gray(rd_bin_step);
       end
       rd_stored  <= wr_bin_r - rd_bin;
-      rd_held    <= (PW)'(buffered) + (PW)'(ram_valid);
+      rd_held    <= (PW)'(buffered) + (PW)'(ram_valid) + (PW)'(data_valid);
       rd_count   <= rd_stored + rd_held;
       ram_valid  <= fetch;
-      buffered   <= buffered + 3'(ram_valid) - 3'(pop);
-      buffer_wr  <= buffer_wr + 2'(ram_valid);
+      data_valid <= ram_valid;
+      buffered   <= buffered + 3'(data_valid) - 3'(pop);
+      buffer_wr  <= buffer_wr + 2'(data_valid);
       buffer_rd  <= buffer_rd + 2'(pop);
     end
 
   always_ff @(posedge rd_clk)
     if (fetch) ram_q <= ram[rd_bin[DEPTH_LOG2-1:0]];
 
+  // The block RAM output is registered once more in the fabric, because its
+  // clock-to-output delay leaves no room for the route into the ring.
+  always_ff @(posedge rd_clk)
+    ram_data <= ram_q;
+
   // output buffer, a ring of four so that a pop only moves a pointer
   always_ff @(posedge rd_clk)
-    if (ram_valid) buffer[buffer_wr] <= ram_q;
+    if (data_valid) buffer[buffer_wr] <= ram_data;
 endmodule

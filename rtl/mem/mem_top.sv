@@ -57,7 +57,7 @@ module mem_top
   logic [12:0] a_q;
   logic [1:0]  ba_q;
   logic [31:0] dq_q, dq_in;
-  logic        dq_release_q;
+  logic        dq_release_q, pads_rst;
 
   mem_core #(.SLOT_COUNT(SLOT_COUNT), .INIT_CYCLES(INIT_CYCLES), .READ_ON_FALL(READ_ON_FALL)) u_core (
     .clk, .rst,
@@ -66,11 +66,11 @@ module mem_top
     .plan_clk, .plan_rst, .list_valid, .list_ready, .list_entry,
     .usb_clk, .usb_rst, .host_start, .host_address, .host_length, .host_idle,
     .host_word_valid, .host_word_ready, .host_word, .host_word_lost,
-    .cmd_q, .a_q, .ba_q, .dq_q, .dq_release_q, .dq_in
+    .pads_rst, .cmd_q, .a_q, .ba_q, .dq_q, .dq_release_q, .dq_in
   );
 
   sdram_pads #(.READ_ON_FALL(READ_ON_FALL)) u_pads (
-    .clk, .rst,
+    .clk, .rst(pads_rst),
     .cmd_q, .a_q, .ba_q, .dq_q, .dq_release_q, .dq_in,
     .sdram_clk, .sdram_a, .sdram_ba, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_dq
   );

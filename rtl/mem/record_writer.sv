@@ -7,6 +7,7 @@ module record_writer
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        queue_rst,        // both queues, released before rst
   input  logic        ctrl_ready,
 
   // PIX STREAM
@@ -57,7 +58,9 @@ module record_writer
   // The flush levels of both crossings are registered here, because they
   // reach most decisions of the writer. A flush therefore acts a cycle late,
   // and the entry that the writer holds may still be used in that cycle. The
-  // FIFO hides its own entries at once.
+  // FIFO hides its own entries at once. The held entries are dropped by the
+  // unregistered levels, so a held entry never meets a registered flush and
+  // the decisions on an entry need not test it.
   logic pix_flushing, list_flushing;
 
   always_ff @(posedge clk or posedge rst)
@@ -87,23 +90,24 @@ module record_writer
       head_valid  <= 1'b0;
       lhead_valid <= 1'b0;
     end else begin
-      if (pix_flushing) head_valid <= 1'b0;
+      if (pix_flush) head_valid <= 1'b0;
       else if (pix_take) head_valid <= 1'b1;
       else if (head_take) head_valid <= 1'b0;
 
-      if (list_flushing) lhead_valid <= 1'b0;
+      if (list_flush) lhead_valid <= 1'b0;
       else if (list_take) lhead_valid <= 1'b1;
       else if (lhead_take) lhead_valid <= 1'b0;
     end
 
-  // The offset check and the kind of a pix entry are taken with it.
-  logic        head_offset_ok;
+  // The offset and line checks and the kind of a pix entry are taken with it.
+  logic        head_offset_ok, head_line_ok;
   logic [4:0]  head_is;                     // kind of the entry, one-hot
 
   always_ff @(posedge clk) begin
     if (pix_take) begin
       head           <= pix_entry;
       head_offset_ok <= pix_entry.data[51:32] < 20'(SLOT_BYTES);
+      head_line_ok   <= pix_entry.data[6:0] < 7'd100 && pix_entry.data[10:8] < 3'd6;
       head_is        <= 5'(8'd1 << pix_entry.kind);
     end
     if (list_take) begin
@@ -151,7 +155,9 @@ module record_writer
   // RECORD QUEUE PUSH
   // Each source fills its own holding register, and one holding register a
   // cycle enters the queue. Closing wins over the pix stream, which wins over
-  // lists. A grant below means taken into the holding register.
+  // lists. A grant below means taken into the holding register. A closing
+  // word is taken only into an empty register, which keeps the queue's ready
+  // out of the closing step at two cycles a word.
   logic        rq_ready, rq_push;
   logic        close_want, pix_fill, pix_word, list_want;
   logic [23:0] close_addr, pix_addr, list_addr;
@@ -166,7 +172,7 @@ module record_writer
   assign list_issue  = list_held && rq_ready && !close_held && !pix_held;
   assign rq_push     = close_issue || pix_issue || list_issue;
 
-  assign close_grant = close_want && (!close_held || close_issue);
+  assign close_grant = close_want && !close_held;
   assign pix_grant   = pix_fill && (!pix_held || pix_issue) || pix_word && !pix_held;
   assign list_grant  = list_want && !list_held;
 
@@ -182,7 +188,7 @@ module record_writer
     end
 
   mem_queue #(.WIDTH(56), .DEPTH_LOG2(5)) u_record_queue (
-    .clk, .rst,
+    .clk, .rst(queue_rst),
     .wr_valid(close_held || pix_held || list_held), .wr_ready(rq_ready),
     .wr_data(close_held ? close_hold : pix_held ? pix_hold : list_hold),
     .rd_valid(record_valid), .rd_ready(record_take), .rd_data({record_addr, record_data})
@@ -221,7 +227,7 @@ module record_writer
   assign cq_push     = pack_emit;
 
   mem_queue #(.WIDTH(56), .DEPTH_LOG2(5)) u_crop_queue (
-    .clk, .rst,
+    .clk, .rst(queue_rst),
     .wr_valid(cq_push), .wr_ready(cq_ready), .wr_data({pack_addr, pack_bits[31:0]}),
     .rd_valid(crop_valid), .rd_ready(crop_take), .rd_data({crop_addr, crop_data})
   );
@@ -282,7 +288,7 @@ module record_writer
       end
   end
 
-  assign crop_offer = pix_state == P_IDLE && head_valid && head_is[PR_CROP] && line_live && !pix_flushing;
+  assign crop_offer = pix_state == P_IDLE && head_valid && head_is[PR_CROP] && line_live;
 
   // Header and zero words go one a cycle. A pix word waits for an empty
   // holding register, which keeps the grant off the queue's ready flag.
@@ -318,7 +324,7 @@ module record_writer
 
   always_comb begin
     head_take = 1'b0;
-    if (head_valid && !pix_flushing)
+    if (head_valid)
       case (pix_state)
         P_SCAN: head_take = 1'b1;
         P_IDLE:
@@ -344,14 +350,14 @@ module record_writer
   logic free_entry;
   assign free_entry = rec_valid[0];
 
-  assign line_take  = pix_state == P_IDLE && head_valid && !pix_flushing && head_is[PR_CROP_LINE]
+  assign line_take  = pix_state == P_IDLE && head_valid && head_is[PR_CROP_LINE]
                       && packer_idle;
-  assign match_take = pix_state == P_MATCH && head_valid && !pix_flushing
+  assign match_take = pix_state == P_MATCH && head_valid
                       && (head_is[PR_WORD] ? !word_want_q || !pix_held : packer_idle);
 
-  assign opening  = pix_state == P_IDLE && head_valid && !pix_flushing && head_is[PR_FRAME_START]
+  assign opening  = pix_state == P_IDLE && head_valid && head_is[PR_FRAME_START]
                     && packer_idle && !(&rec_valid);
-  assign open_now = pix_state == P_OPEN && head_valid && !pix_flushing;
+  assign open_now = pix_state == P_OPEN && head_valid;
 
   // The line flag has one set and one clear term. Crop loads come at least
   // two cycles apart, so the column compare can be a register.
@@ -363,14 +369,14 @@ module record_writer
   // a word or frame end is matched to its record in one cycle and used in the next
 
   // a frame start with two records in flight closes the older one first
-  assign force_old = pix_state == P_IDLE && head_valid && !pix_flushing && head_is[PR_FRAME_START]
+  assign force_old = pix_state == P_IDLE && head_valid && head_is[PR_FRAME_START]
                      && packer_idle && &rec_valid;
 
   // holding registers of the record queue
   // Each one loads whenever it is free or being emptied, and its held flag
   // alone says whether it holds a word, so no grant drives the wide enables.
   always_ff @(posedge clk) begin
-    if (!close_held || close_issue) close_hold <= {close_addr, close_data};
+    if (!close_held) close_hold <= {close_addr, close_data};
     if (!pix_held || pix_issue) begin
       pix_hold      <= {pix_addr, pix_data};
       pix_hold_mark <= pix_state == P_HEADER && header_word == 4'd7;
@@ -425,7 +431,7 @@ module record_writer
     list_want = 1'b0;
     list_addr = '0;
     list_data = list_word;
-    if (lhead_valid && !list_flushing)
+    if (lhead_valid)
       case (list_state)
         L_MATCH:
           if (list_start_ok) begin
@@ -441,15 +447,16 @@ module record_writer
       endcase
   end
 
+  // the grants are written out here, because a take reaches the FIFO
   always_comb begin
     lhead_take = 1'b0;
-    if (lhead_valid && !list_flushing)
+    if (lhead_valid)
       case (list_state)
         L_HEADER: lhead_take = lhead.kind != LR_WORD;
-        L_MATCH:  lhead_take = list_start_ok ? list_grant : !list_found_q && !pix_pending;
+        L_MATCH:  lhead_take = list_start_ok ? !list_held : !list_found_q && !pix_pending;
         L_BODY:
           if (!list_active || lhead.kind == LR_TARGET) lhead_take = 1'b0;
-          else lhead_take = list_want ? list_grant : lhead_aged;
+          else lhead_take = body_write ? !list_held : lhead_aged;
         default:
           lhead_take = lhead.kind != LR_TARGET;
       endcase
@@ -522,7 +529,8 @@ module record_writer
 
   // STATE
   logic        list_wait_over;
-  logic [12:0] staging_bytes, staging_peak;   // at most 512 entries of 9 bytes
+  logic [STAGING_LOG2:0] staging_most;       // entries
+  logic [12:0] staging_peak;                  // at most 512 entries of 9 bytes
 
   assign reg_peak = 32'(staging_peak);
   assign list_wait_over = list_wait[LIST_WAIT_LOG2];
@@ -642,7 +650,7 @@ module record_writer
       reg_sequence     <= '0;
       reg_closed       <= '0;
       staging_peak     <= '0;
-      staging_bytes    <= '0;
+      staging_most     <= '0;
     end else begin
       // the step of the ring is ready a cycle after each move, well before the next frame start
       next_page_step <= next_page + SLOT_PAGES;
@@ -751,12 +759,11 @@ module record_writer
             pack_bits   <= '0;
             line_row    <= head.data[6:0];
             line_sub    <= head.data[10:8];
-            if (rec_valid[newest] && !rec_pix_done[newest] && head.data[6:0] < 7'd100
-                && head.data[10:8] < 3'd6)
+            if (rec_valid[newest] && !rec_pix_done[newest] && head_line_ok)
               pix_state <= P_INDEX;
           end else if (opening)
             pix_state <= P_OPEN;
-          else if (head_valid && !pix_flushing && (head_is[PR_WORD] || head_is[PR_FRAME_END])) begin
+          else if (head_valid && (head_is[PR_WORD] || head_is[PR_FRAME_END])) begin
             match_found_q <= pix_match_found;
             match_q       <= pix_match;
             word_want_q   <= head_is[PR_WORD] && pix_match_found && head_offset_ok;
@@ -1046,7 +1053,7 @@ module record_writer
       end
 
       // staging high-water mark, 9 bytes of crops an entry
-      staging_bytes <= {pix_count, 3'd0} + 13'(pix_count);
-      if (staging_bytes > staging_peak) staging_peak <= staging_bytes;
+      if (pix_count > staging_most) staging_most <= pix_count;
+      staging_peak <= {staging_most, 3'd0} + 13'(staging_most);
     end
 endmodule

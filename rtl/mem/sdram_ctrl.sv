@@ -156,7 +156,10 @@ module sdram_ctrl
   assign do_act    = normal && !ref_start && cur_valid && cur_known && !cur_hit && !bank_open[cur_bank]
                      && act_ok[cur_bank] && rrd_ok;
 
-  assign move = head_valid && ready && !ref_busy && !ref_start && (!cur_valid || do_rw);
+  // A refresh starts without a request only when one is owed, and with a
+  // request only when the column command cannot go, so the move is written
+  // without the refresh decision.
+  assign move = head_valid && (cur_valid ? do_rw : ready && !ref_busy && !(gap_ok && debt_any));
 
   logic       pre_all, ref_issue, debt_up, gap_load, refresh_tick;
   logic [3:0] debt_next;
@@ -221,10 +224,13 @@ module sdram_ctrl
 
       // Address, bank and data are loaded every cycle from registers alone,
       // because the parts ignore them under NOP. The command decides.
+      // Without a request they are 0, because the request registers then
+      // hold whatever the empty input buffer gives.
       dq_q <= cur_data;
-      ba_q <= init_state == I_LMR ? 2'd0 : cur_bank;
+      ba_q <= init_state == I_LMR || !cur_valid ? 2'd0 : cur_bank;
       if (!ready) a_q <= init_state == I_LMR ? MODE_WORD : 13'h0400;
       else if (ref_busy) a_q <= 13'h0400;
+      else if (!cur_valid) a_q <= '0;
       else if (cur_hit) a_q <= {4'd0, cur_addr[SDRAM_COL_W-1:0]};
       else a_q <= {cur_row[12:11], cur_row[10] && !bank_open[cur_bank], cur_row[9:0]};
 

@@ -25,8 +25,9 @@ module sdram_pads #(
   // so that the decision logic can stay together while these registers sit
   // by the pins of banks 0 and 1. Commands, address and data are all delayed
   // by the same cycle, and the controller counts both stages in its read
-  // latency. Command and release are set to NOP and released in reset,
-  // because the output cells behind them have no reset.
+  // latency. In reset the command is NOP, address and bank are 0 and the
+  // data bus is released, because the output cells behind them have no
+  // reset.
   logic [2:0]  cmd_s;
   logic [12:0] a_s;
   logic [1:0]  ba_s;
@@ -36,15 +37,17 @@ module sdram_pads #(
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cmd_s     <= 3'b111;
+      a_s       <= '0;
+      ba_s      <= '0;
       release_s <= 1'b1;
     end else begin
       cmd_s     <= cmd_q;
+      a_s       <= a_q;
+      ba_s      <= ba_q;
       release_s <= dq_release_q;
     end
 
   always_ff @(posedge clk) begin
-    a_s   <= a_q;
-    ba_s  <= ba_q;
     dq_s  <= dq_q;
     dq_in <= dq_sample;
   end

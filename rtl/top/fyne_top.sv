@@ -56,7 +56,7 @@ module fyne_top
 
   // MEM RESET COPY
   // The mem reset arrives from the clock unit across the die. Two registers
-  // on its way let the placer put the one that drives the whole mem domain
+  // on its way let the placer put the copy that feeds the mem reset tree
   // beside it. The assert stays asynchronous, and the register bus sees the
   // same copy, so it never reaches a mem port that is still in reset.
   logic [1:0] mem_rst_stage;

@@ -5,7 +5,7 @@ MEM_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv $(sort $(wildcard rtl/m
 MEM_SIM := sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/TRELLIS_IO.v
 MEM_TB  := tb/unit/mem/sdram_check.sv tb/unit/mem/tb_mem.sv
 
-.PHONY: tb-mem tb-mem-selftest tb-mem-rate ooc-mem
+.PHONY: tb-mem tb-mem-selftest tb-mem-rate tb-mem-four-state ooc-mem
 
 # UNIT TEST
 $(MEM_BUILD)/tb/tb_mem: $(MEM_RTL) $(MEM_SIM) $(MEM_TB)
@@ -51,3 +51,28 @@ ooc-mem:
 	  || { grep -E "ERROR" $(MEM_OOC)/pnr$(MEM_SEED).log; exit 1; }
 	grep -E "LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|MULT18X18D" $(MEM_OOC)/utilization.txt
 	grep "Max frequency" $(MEM_OOC)/pnr$(MEM_SEED).log | tail -4
+
+# FOUR-STATE START
+# Icarus runs a netlist of mem_top in which every register without a reset
+# or start value begins unknown, with a power-up wait of 100 cycles and a
+# ring of two slots, so that the controller reaches its idle state.
+# MEM_FOUR_RTL can name other sources, such as an older controller that the
+# check must reject.
+MEM_FOUR  := $(MEM_BUILD)/four_state
+MEM_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v
+MEM_FOUR_RTL ?= $(MEM_RTL)
+
+tb-mem-four-state:
+	@mkdir -p $(MEM_FOUR)
+	yosys -q -l $(MEM_FOUR)/netlist.log -p "\
+	  read_slang --top mem_top -G INIT_CYCLES=100 -G SLOT_COUNT=2 $(MEM_FOUR_RTL) -v $(MEM_CELLS); \
+	  hierarchy -top mem_top; proc; flatten; simplemap t:\$$bwmux; opt_clean; \
+	  setparam -unset GSR t:ODDRX1F t:IDDRX1F; \
+	  rename mem_top mem_top_rtlnet; \
+	  write_verilog -noattr $(MEM_FOUR)/mem_top_rtlnet.v" > /dev/null \
+	  || { tail -20 $(MEM_FOUR)/netlist.log; exit 1; }
+	iverilog -g2012 -o $(MEM_FOUR)/bench.vvp -s four_state_mem tb/unit/mem/four_state_mem.sv \
+	  $(MEM_FOUR)/mem_top_rtlnet.v $(MEM_SIM) > $(MEM_FOUR)/build.log 2>&1 \
+	  || { tail -20 $(MEM_FOUR)/build.log; exit 1; }
+	vvp -n $(MEM_FOUR)/bench.vvp > $(MEM_FOUR)/run.log 2>&1; grep "^four-state:" $(MEM_FOUR)/run.log
+	grep -q "^four-state: PASS" $(MEM_FOUR)/run.log

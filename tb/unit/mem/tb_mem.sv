@@ -441,7 +441,21 @@ module tb_mem;
     rst = 1;
     host_read(0, 10);
     check_host("read during a mem reset", 0, 10, 1);
-    rst = 0;
+
+    // a register read in the first mem cycle after the reset, and a host read
+    // as soon as the usb side sees the release, while the reset tree still
+    // holds the host engine
+    @(negedge clk);
+    rst       = 0;
+    reg_valid = 1;
+    reg_req   = '{write: 1'b0, addr: 24'h500000, wdata: 32'd0};
+    @(negedge clk);
+    reg_valid = 0;
+    if (!rsp_valid || rsp.error || rsp.rdata != 0) fail("no answer in the first cycle after a mem reset");
+    while (dut.u_core.u_host.mem_in_reset) @(negedge usb_clk);
+    if (!dut.u_core.host_rst) fail("the host engine left reset before the usb side saw it");
+    host_read(2 * SLOT_WORDS * 4, 16);
+    check_host("read at the end of a mem reset", 2 * SLOT_WORDS * 4, 16, 0);
 
     // after the reset the writer resumes after slot 2, sequence 46
     wait (dut.u_core.u_writer.scan_done);
