@@ -224,13 +224,15 @@ recipe fails. Checks that feed each other are ordered and the rest run in
 parallel.
 
 Both testbench models are built once, right after the tools check, and
-``tb``, ``ci-selftest`` and ``planted`` start as soon as that build and the
-cases exist. The self-test waits at its end for the ``ci_basic`` verdict of
-``tb``, and the planted check for the results of ``lint``, ``tb`` and
-``pins``, at most 40 minutes each (``CI_WAIT``). ``ccache`` keeps the objects
-of the first build, so the second model and each planted copy compile only
-what their change touches. Runs of ``tb`` from before are removed first, so
-the self-test never reads an old verdict.
+``tb`` starts as soon as that build and the cases exist. ``ci-selftest`` and
+``planted`` start after ``tb``. Started beside it, they loaded the machine so
+much that 13 of 28 cases ran past their wall-clock limit in a clean-clone run
+of commit ebcfd46. The self-test reads the ``ci_basic`` verdict of ``tb``,
+and the planted check the results of ``lint``, ``tb`` and ``pins``.
+``ccache`` keeps the objects of the first build, so the second model and
+each planted copy compile only what their change touches. Runs of ``tb``
+from before are removed first, so the self-test never reads an old
+verdict. Each case has 1,800 s of wall-clock time in CI.
 
 ===============  ==========================================  ====================
 Check            Runs                                        Self-test input

@@ -24,7 +24,7 @@ CI_CHECKS := tools lint model-test cases tb synth pack pins ci-selftest planted
 # Short cases run in CI, full-size cases by tb-full
 TB_CASES      ?= $(filter-out full_%,$(basename $(notdir $(wildcard tests/cases/*.json))))
 TB_FULL_CASES ?= $(filter full_%,$(basename $(notdir $(wildcard tests/cases/*.json))))
-TB_TIMEOUT    ?= 900
+TB_TIMEOUT    ?= 1800
 TB_PLUSARGS   ?=
 TB_PLUSFLAGS   = $(foreach arg,$(TB_PLUSARGS),--plusarg $(arg))
 
@@ -141,8 +141,8 @@ planted-draw:
 # ordering lines below serialize only the checks that feed each other.
 CI_TIMEOUT ?= 2700
 
-# The self-tests and the planted copies start once the testbench is built,
-# beside the tb check, and wait for its ci_basic run and results at the end.
+# The self-tests and the planted copies start after the tb check, because
+# beside it they load the machine so much that its cases run out of time.
 CI_WAIT ?= 2400
 CI_FLAGS_planted := PLANTED_FLAGS="--baseline $(CI_DIR) --wait $(CI_WAIT)"
 CI_FLAGS_ci-selftest := SELFTEST_FLAGS="--wait $(CI_WAIT)"
@@ -165,6 +165,7 @@ ci-tb-build: ci-run-tools
 
 ci-run-lint ci-run-model-test ci-run-cases ci-run-synth ci-run-pins: ci-run-tools
 ci-run-tb ci-run-ci-selftest ci-run-planted: ci-run-cases ci-tb-build
+ci-run-ci-selftest ci-run-planted: ci-run-tb
 ci-run-pack: ci-run-synth
 
 # Old testbench runs are removed, so that the self-tests see only this run's.
