@@ -247,10 +247,12 @@ entries (4,608 bytes, ``record.rst``, Crop staging), and the FIFO's read
 register and four-entry output buffer hold five entries more, which the
 register counts. A peak of zero would mean that the register is not
 updated, and one above 4,653 that it counts wrong, since the FIFO cannot hold
-more. Short back-to-back frames do fill the staging. All 25 CI cases that
-finished in our last run read peaks above the 1,943 bytes that ``record.rst``
-derives for full frames (2,241 to 4,644 bytes), and 20 of them 4,410 bytes
-or more, which is the staging full. No crop was lost in any of them.
+more. Frames of few site rows read peaks above the 1,943 bytes derived for
+full frames, because the zero rows and the histogram of the frame before
+reach the writer just as the next frame's crops start (``record.rst``, Crop
+staging). On commit 60bdf8a the cases with ``y0`` 0 read 2,115 to 2,952 bytes,
+and only ``ci_tables``, whose second frame starts with the tables open after
+a frame of 6 rows, fills the staging. No crop was lost in any of them.
 
 ==================  =========================================================
 Check               Compares

@@ -149,10 +149,17 @@ Verification
   register, which the pix lanes and the move queue instantiate in synthesis
   while simulation uses plain registers.
 * ``STAGING_PEAK`` is checked against 4,653 bytes (517 entries: the 512 of
-  the staging RAM, its read register and the four-entry output buffer). In
-  the short CI cases it peaks at 2,241 to 4,644 bytes, well above the 1,943
-  bytes that ``record.rst`` derives for a full-rate frame. No crop was lost,
-  and the cause was not traced.
+  the staging RAM, its read register and the four-entry output buffer), not
+  against the need that ``record.rst`` derives for the case.
+* The record writer takes a pix word only every 3 mem cycles, so the zero
+  occupancy rows and the histogram that the pix side sends after a frame
+  of few site rows delay the next frame's crops (``record.rst``, Crop
+  staging). A frame that starts with the tables open after one of 41 rows or
+  fewer, or two such frames in a row, fill the staging. The pix stream is
+  then throttled, not held, and no loss was seen, but no testbench check
+  bounds how long the pix port waits. Sending tables-open frames straight to
+  their summary in ``pix_record``, or letting the writer fill the zero rows
+  itself, would remove the fill.
 * The held-stream cases force the FIFO full flags inside the image
   (``wr_full`` of the pix and list FIFOs), so renaming them breaks the
   testbench build.

@@ -814,13 +814,118 @@ Page change for the crop stream                   6
 Total                                             101
 ================================================  ========
 
-101 cycles are 0.76 us, in which another 396 bytes of crops arrive. The peak is
-therefore 1,547 + 396 = 1,943 bytes. The staging FIFO holds 512 entries of 9
-bytes of crops (4,608 bytes, three EBR as 512 x 36 for the 75-bit entry), so
-the margin is 2,665 bytes. The backlog drains in about 4.1 us of the 10.32 us
-without crop pixels. A host burst of 512 words would take 531 cycles, in which
-2,084 bytes of crops arrive, and a 2 KB buffer would overflow. Host bursts are
-capped at 64 words for this reason.
+101 cycles are 0.76 us, in which another 396 bytes of crops arrive. The crop
+lines alone therefore need 1,547 + 396 = 1,943 bytes. The staging FIFO holds
+512 entries of 9 bytes of crops (4,608 bytes, three EBR as 512 x 36 for the
+75-bit entry). The backlog drains in about 4.1 us of the 10.32 us without crop
+pixels. A host burst of 512 words would take 531 cycles, in which 2,084 bytes
+of crops arrive, and a 2 KB buffer would overflow. Host bursts are capped at
+64 words for this reason.
+
+The pix words share the staging with the crops, and the writer is slower on
+them. It takes a word every three mem cycles (44.4 a microsecond), against
+2.25 cycles for a crop, and the crops behind a word wait for it. Most words of
+a frame come in one group after its result, which is ready at about the time
+the next frame starts. The arrival rates below were measured on commit
+60bdf8a:
+
+==============================  ============  =============================
+Words after the result          Entries       Arrival
+==============================  ============  =============================
+Zero occupancy rows ``ROWS``    4 (100 - R)   one a pix cycle, 100 per us
+to 99, or all rows of a frame
+that started with the tables
+open
+Histogram                       256           about 33 per us
+Summary words and frame end     5
+==============================  ============  =============================
+
+The next frame's first crops arrive about 9.0 + 1.72 ``y0`` us after its
+start. Counting the words from that start, they are through after
+``(4 (100 - R) + 261) / 44.4`` us at the writer's rate, and not before the
+histogram has arrived, ``4 (100 - R) / 100 + 7.8`` us. The first crop lines
+wait behind them for
+
+``T = max((4 (100 - R) + 261) / 44.4, 4 (100 - R) / 100 + 7.8) - 9.0 - 1.72 y0`` us
+
+when this is positive. Crops that arrive during ``T`` all stay, and the rest
+of the six crop lines leaves 150 bytes a microsecond as above. Behind a
+backlog the crop path keeps its grant, because a run lasts while its source
+has words, so only the access under way when the words end adds its 396
+bytes. The staging must therefore hold
+
+``523 T + 150 (10.32 - T) + 396 = 1,943 + 373 T`` bytes.
+
+* With ``R`` = 100 the words are through after 7.8 us, paced by the
+  histogram, and ``T`` is zero. Full-size frames need the 1,943 bytes of the
+  crop lines alone.
+* ``T`` is zero for ``R`` of 69 or more at any ``y0``, and for ``y0`` of 4 or
+  more at any ``R``.
+* The worst case is ``R`` = 1 and ``y0`` = 0, with ``T`` = 14.8 - 9.0 = 5.8
+  us and a need of 4,106 bytes, which leaves 502 bytes of margin.
+
+The writer's rate is the one figure here that the host could lower, because
+the record queue alternates with host bursts. In a run at ``R`` = 1 with the
+host reading flat out the writer still took 46 words a microsecond. At 40 a
+microsecond the need at ``R`` = 1 would be 4,713 bytes, and the staging would
+run full for ``R`` of 3 or less.
+
+A frame that starts with the tables open adds 5 us to ``T``, because the
+writer first zeroes its areas (665 entries at one a mem cycle) and takes no
+entry meanwhile, while the words of the frame before are already arriving.
+After a full-size frame that gives ``T`` = 5.0 + 5.9 - 9.0 = 1.9 us and
+2,652 bytes. A frame that started with the tables open also sends zero rows
+for all 100 rows and its histogram, the case ``R`` = 0. Two frames in a row
+that start with the tables open, which is normal while tables are loaded over
+more than one frame, therefore give ``T`` = 5.0 + 14.9 - 9.0 = 10.9 us, longer
+than the six crop lines of site row 0, and the staging runs full. So does a
+frame with ``R`` of 41 or less before a frame that starts open.
+
+When the staging is full, the pix stream moves at the writer's word rate, one
+entry every three mem cycles, until the words are through, and the lanes
+keep the crops. Frames that start with the tables open have no occupancy
+rows, and the rows of the frame before were all sent ahead of its result, so
+nothing is lost.
+
+The short CI frames have ``R`` of 6 to 8 and mostly ``y0`` = 0, so every frame
+after the first waits as above. The frame length ``F`` does not change ``T``. Peaks of
+the top-level cases on commit 60bdf8a:
+
+=====================================================  ================
+Case                                                   ``STAGING_PEAK``
+=====================================================  ================
+``ci_thirty_per_row``, ``y0`` = 76 (zero rows only)    1,854
+``ci_origin_max``, ``y0`` = 76 (zero rows only)        1,971
+``ci_low_light``                                       2,115
+``ci_record_r4_longest_read``                          2,358
+``ci_starvation``                                      2,493
+``ci_basic``                                           2,628
+``ci_bad_target``                                      2,664
+``ci_stall``                                           2,673
+``ci_thirty_origin_zero``                              2,700
+``ci_edges``                                           2,754
+``ci_record_r5_skew``                                  2,952
+``ci_basic`` read with the ``stream`` scenario         2,736
+The same with ``R`` = 1 and 100 lines                  2,799
+``ci_tables`` (frames 1 and 2 start open)              4,644
+``full_record_stream`` (``R`` = 100, commit 4c4e321)   594
+=====================================================  ================
+
+The two rows with the ``stream`` scenario were run from copies of the case
+definitions with ``record_scenario`` set, and are not part of CI. A copy of
+``ci_tables`` read that way gave 4,644 bytes as well, but its host was not
+reading while the staging filled.
+
+In ``ci_basic`` the first crops of frame 1 came 9.0 us after its start, while
+the writer was still taking the 368 zero rows and the histogram of frame 0.
+The SDRAM carried only those record words then, with no host read, header
+scan or power-up wait, so the writer and not the memory set the pace. With
+``y0`` = 76 the words end long before the first crop line, and the peak is
+the zero rows alone, which arrive at 100 a microsecond and leave at 44. That
+predicts 205 and 209 entries for the 368 and 376 zero words of the two cases,
+against 206 and 219 measured. The pix stream never stopped for 100 pix cycles
+or more in these runs, also in ``ci_tables``.
+
 ``STAGING_PEAK`` reports the high-water mark for the full-length run.
 
 Protocol model
