@@ -79,7 +79,9 @@ module rx_registers import fyne_pkg::*; (
   // takes most of a cycle. The second register decodes a DELAY access into one
   // strobe per pair. The request is gated with rx_rst itself rather than the
   // group reset, so a request in the first cycle after rx_rst falls is still
-  // taken.
+  // taken. Only the first register looks at rx_rst, because rx_rst comes from
+  // the clock unit across the die. A request taken just before a reset may
+  // then still reach its pair, which the register bus answers with bit 1.
   //
   // The valid flags and strobes start clear at configuration, because rx_clk
   // may run before rx_rst is first asserted and a stray write would change a
@@ -105,16 +107,16 @@ module rx_registers import fyne_pkg::*; (
     incoming_index  <= reg_req.addr[3:0];
     incoming_data   <= {reg_req.wdata[8], reg_req.wdata[6:0]};
 
-    request_valid  <= incoming_valid && !domain_reset;
+    request_valid  <= incoming_valid;
     request_write  <= incoming_write;
     request_delay  <= incoming_delay;
     request_status <= incoming_status;
     request_index  <= incoming_index[1:0];
     request_data   <= incoming_data;
     for (int p = 0; p < PAIRS; p++) begin
-      request_write_pair[p] <= incoming_valid && !domain_reset && incoming_delay && incoming_write
+      request_write_pair[p] <= incoming_valid && incoming_delay && incoming_write
                                && incoming_index == 4'(p);
-      request_read_pair[p]  <= incoming_valid && !domain_reset && incoming_delay && !incoming_write
+      request_read_pair[p]  <= incoming_valid && incoming_delay && !incoming_write
                                && incoming_index == 4'(p);
     end
   end
