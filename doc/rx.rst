@@ -307,12 +307,17 @@ merges sixteen copies that share an enable into one. The sixteen returned
 words are combined by an OR into one register, and the answer is registered
 once more. Every request is therefore answered exactly six cycles after
 ``reg_valid``, and every net between the register file and a trainer belongs
-to one pair. A write reaches its trainer two cycles after the decode, and a
-read samples its trainer one cycle after the decode, so a read that follows a
-write sees the written value. A request is taken only while ``rx_rst`` itself
-is low, not the delayed group reset, so a request in the first cycle after
-the reset is answered, and its DELAY write takes effect. A request taken
-before ``rx_rst`` rises is still answered.
+to one pair. Write data passes one more register per group of four pairs,
+because run G ended rx on the route from the single data register to pairs
+spread over 60 rows of the left edge. A write reaches its trainer three cycles
+after the decode, and a read samples its trainer one cycle after the decode.
+The bridge issues the next access only after the answer, so a read that
+follows a write sees the written value. A request is taken only while
+``rx_rst`` itself is low in the cycle it arrives, not the delayed group
+reset, so a request in the first cycle after the reset is answered, and its
+DELAY write takes effect. Only the first request register looks at
+``rx_rst``, so a request taken just before ``rx_rst`` rises still reaches its
+pair and is answered.
 
 DELAY has these fields:
 

@@ -123,13 +123,27 @@ module rx_registers import fyne_pkg::*; (
 
   // PAIR STAGES
   // One register stage per pair each way, so no net of the register file
-  // reaches all sixteen trainers in one cycle. A write reaches its trainer two
+  // reaches all sixteen trainers in one cycle. Write data passes one more
+  // register per group of four pairs on its way to the left edge, where the
+  // pairs are spread over about 60 rows. A write reaches its trainer three
   // cycles after the request register and a read samples the trainer one
-  // cycle after it, so a read that follows a write sees the written value.
+  // cycle after it. The bridge issues the next access only after the answer,
+  // so a read that follows a write sees the written value.
+  localparam int GROUPS = PAIRS / 4;
+
   /* verilator lint_off PROCASSINIT */
   logic [PAIRS-1:0]      pair_read = '0;
+  logic [PAIRS-1:0]      transit_write = '0;
   /* verilator lint_on PROCASSINIT */
+  logic [GROUPS-1:0][7:0] transit_data;
   logic [PAIRS-1:0][9:0] pair_answer;   // {found, hold, 0, tap}, zero unless read
+
+  // Each group's copy loads only for its own pairs, so synthesis keeps four.
+  always_ff @(posedge clk) begin
+    transit_write <= request_write_pair;
+    for (int g = 0; g < GROUPS; g++)
+      if (|request_write_pair[4 * g +: 4]) transit_data[g] <= request_data;
+  end
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
     /* verilator lint_off PROCASSINIT */
@@ -140,8 +154,8 @@ module rx_registers import fyne_pkg::*; (
     // The data register loads only for its own pair. With a common enable
     // synthesis would merge the sixteen copies into one.
     always_ff @(posedge clk) begin
-      if (request_write_pair[p]) write_data <= request_data;
-      write_strobe   <= request_write_pair[p];
+      if (transit_write[p]) write_data <= transit_data[p / 4];
+      write_strobe   <= transit_write[p];
       pair_read[p]   <= request_read_pair[p];
       pair_answer[p] <= pair_read[p] ? {eye_found[p], delay_hold[p], 1'b0, delay_taps[p]} : 10'd0;
     end

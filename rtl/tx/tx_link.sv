@@ -209,22 +209,30 @@ module tx_link import fyne_pkg::*; (
   end
 
   // REGISTERS
+  // The address is decoded a cycle ahead of the answer, because the decode
+  // and the read multiplexer together did not fit one tx cycle.
+  logic       request_valid;
+  logic [2:0] request_select;   // TX_STATUS, STALL_CYCLES, LISTS_SENT
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rsp_valid <= 1'b0;
-      rsp       <= '0;
+      request_valid  <= 1'b0;
+      request_select <= '0;
+      rsp_valid      <= 1'b0;
+      rsp            <= '0;
     end else begin
-      rsp_valid <= reg_valid;
-      if (reg_valid) begin
-        rsp.error <= 1'b0;
-        case (reg_req.addr[19:0])
-          20'h00000: rsp.rdata <= lists_sent;
-          20'h00001: rsp.rdata <= stall_cycles;
-          20'h00002: rsp.rdata <= {31'd0, stall};
-          default: begin
-            rsp.rdata <= '0;
-            rsp.error <= 1'b1;
-          end
+      request_valid  <= reg_valid;
+      request_select <= {reg_req.addr[19:0] == 20'h00002, reg_req.addr[19:0] == 20'h00001,
+                         reg_req.addr[19:0] == 20'h00000};
+
+      rsp_valid <= request_valid;
+      if (request_valid) begin
+        rsp.error <= request_select == '0;
+        unique case (1'b1)
+          request_select[0]: rsp.rdata <= lists_sent;
+          request_select[1]: rsp.rdata <= stall_cycles;
+          request_select[2]: rsp.rdata <= {31'd0, stall};
+          default:           rsp.rdata <= '0;
         endcase
       end
     end
