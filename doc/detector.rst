@@ -95,6 +95,16 @@ have different slots, so each bank takes at most one hand-over per cycle.
 Hand-overs of one site are a full line apart, so the read in S5 and the write
 in S6 cannot meet a pending write to the same entry.
 
+The site unit reads a bank through the same LUT RAM read port, and the read
+goes straight into the bank's ``stored`` register, which the next hand-over
+would use. A bank being read belongs to a full slot and takes no hand-over,
+so its ``request_first`` is low and ``stored`` then holds the partial. Each
+bank registers its own read select and entry, loaded only for a read of that
+bank, so yosys keeps the four copies in every lane apart. The partial of the
+chosen bank is then registered in ``read_data``, selected by the banks' own
+select copies. A select taken from ``read_slot`` had been merged into one
+register that drove the multiplexers of all eight lanes.
+
 We derive the widths from the largest magnitudes:
 
 =====================  ==========================================  =======
@@ -142,8 +152,9 @@ every lane depends on ``x0`` alone and is looked up in the site unit's own
 table. It reads the owner's partial and, for a straddling site, the next
 lane's partial, adds them and reads the threshold (10,000 x 27 bit in block RAM, address ``100 i + j``,
 five banks of 2,048).
-The lanes register the read index and then the partial, so the partials
-arrive two cycles after the index. A row takes 107 cycles.
+The lanes register the read index, the accumulator output and the chosen
+partial, so the partials arrive three cycles after the index. A row takes 108
+cycles.
 
 The occupied sites add into the drift sums. At the end of a frame that
 started closed and ended with all its rows, one sequential divider forms
@@ -472,24 +483,32 @@ start that finds another one waiting also gives up the frame in progress,
 which only a stream held for a whole frame can cause.
 
 The merger decides its step from registers alone, with one signal per action
-so that each consumer takes a single bit. Each cycle it compares
-the current lane's head with the merger's frame, line, next column and held
-column, and the entry behind the head with the column after that, and
-registers both results. The compares show the state of the cycle before, so
-the merger waits one cycle after every change of lane, column, held part or
-head. A site taken while another entry of the lane is queued needs no wait,
-because the compare of that entry is the one for the next step. The compare
-inputs are the lane's own head pointer, a one-hot copy of the lane number
-and the registered next column, so no adder or lane decode sits in front of
-them. ``merge_space`` is a register too, computed a cycle ahead from the
-queue count and the entries on their way.
+so that each consumer takes a single bit. Each cycle it selects the current
+lane's first three entries into registers (one-hot lane, each lane's own
+pointers), and in the next cycle it compares the head with the merger's
+frame, line, next column and held column, and the second or third entry
+with the column after that, into flag registers. The flags show the state of
+two cycles before, so the merger waits two cycles after every change of
+lane, column, held part or head. A site taken while another entry of the
+lane is queued needs no wait. After a wait that entry is the second one, and
+in a run of sites it is the third one of the selection, because the head has
+moved once more since. A step is taken only while ``merge_space`` is set.
+That register is computed a cycle ahead from the queue count and the entries
+on their way, and counts an entry for the step of its own cycle whether or
+not the step sends one, so the decision never waits for it and never feeds
+it.
 
 A lane with a run of sites therefore gives one crop a cycle. Each lane costs
-about three more cycles (the wait on entering it, its marker and the wait
-after a straddling site), and a zero or discard costs a wait as well. We
-estimate a crop line at 101 entries and 27 such cycles, 128 cycles of the
-172 of a line, which leaves the words 44 cycles on each crop line. This
-figure is counted from the design and was not measured in simulation.
+about three more steps (entering it, its marker and the step after a
+straddling site), each with a wait of two cycles, and a zero or discard
+costs a wait as well. We estimate a crop line at 101 entries and 27 such
+steps, 155 cycles of the 172 of a line at 100 MHz. In ``crop_overflow``,
+where the merger drains complete lines from the lane FIFOs after the stream
+is released, a crop line takes 125 cycles (117 with the one-cycle wait of
+the earlier merger). At the link rate every crop line of ``crop_link`` ends
+within its line period. The staging FIFO takes a crop in 2.25 mem cycles
+(72 bits in 32-bit words), 1.7 pix cycles, so the merger still runs ahead of
+the SDRAM side.
 The merger's entries pass two registers and a four-entry queue, so its
 decisions do not wait for ``rec_ready``. A held stream backs up into the lane
 FIFOs, which then drop entries.
@@ -514,14 +533,19 @@ ends that lane 0 took for the frame, so a frame cut inside a line may count
 that line. ``PR_FRAME_END`` then goes out once the merger is past the frame
 and no row of it is queued. The values of ``x0``, ``y0``, ``HIST_SHIFT``,
 ``ROWS``, the tables state and the head frame number are kept from the frame
-start in a table of four frames. A word waits while the merger has an entry
-in flight, so no word overtakes its frame start and no frame end overtakes a
-crop.
+start in a table of four frames. A row or frame word is chosen into a
+register of its own, from flags registered a cycle before and only while the
+merger then had no entry in flight. Its frame start has therefore left, and
+a frame end has all its crops behind it. Merger entries that come meanwhile
+belong to later frames and go first. A word is chosen at most every second
+cycle, so each flag is current when it is used, and a histogram count takes
+four cycles. No word is chosen in the cycle after a close, because the
+export check of the histogram turns false one cycle after the close.
 
 The site unit's histogram is read through ``hist_addr``, which is a port of
 ``pix_top``. We keep a second histogram beside it (``pix_record_hist.sv``, two
 block RAMs), counted from ``site_valid`` and ``site_sum`` in the same way, and
-read it at the stream's pace, one count every three cycles. A count is read,
+read it at the stream's pace, one count every four cycles. A count is read,
 registered, incremented and written back, and the new counts of the two sites
 ahead are taken instead of the read when the bins match. A frame's counts
 stay there until the next frame closes.
@@ -633,6 +657,8 @@ losses counted, two output stages,         114.2   112.0   113.7
 ``merge_space`` registered
 result and frame end checks registered     122.1   124.8   120.4
 queue frame numbers kept apart             121.3   120.2   120.7
+merger in two stages, word arbiter and     119.6   119.8   \-
+queue heads registered
 =========================================  ======  ======  ======
 
 Each line adds to the one above. The one-hot lane select was kept although
@@ -659,10 +685,16 @@ shift registers, so that no pointer selects the head. That moved the limit to
 the shift itself, from the flags through the action bits and ``crop_pop`` to
 the enables of 92 key bits a lane (8.5 ns), and gave 117.0 and 115.4 MHz on
 seeds 1 and 2 with 1,100 LUT4 and 736 flip-flops more, so it was not kept.
-Each decision needs the compare of the cycle before, so the remaining step
-is a merger that compares the entries of every lane ahead of time or takes
-two cycles a decision with two decisions under way, which we did not
-attempt.
+Each decision needs the compare of the cycle before, so the merger now
+selects and compares in two stages (see Merger), and the word arbiter and the
+heads of the row and result queues work from registers (see Words). That
+removed the merger's compare and the queue reads from the limiting paths of
+``pix_top``, but not from the record unit alone, which stays at 120 MHz. Its
+last runs end in the decision loop itself: an abort from ``receive_abort_q``
+through ``merge_abandon`` into the wait flags (seed 1, 8.4 ns, since taken
+out of the wait flags), and the row queue count through ``row_push`` into the
+reset input of ``row_no_record`` (seed 2, 8.4 ns). About 80% of both is
+routing inside the unit.
 
 Limits
 ~~~~~~
@@ -708,7 +740,7 @@ Case                 Content                                    Crops     Differ
                      in the first cycle after it
 ``crop_losses``      link rate, 2 rows, ``rec_ready`` low for   6,100     0, 0            pass
                      45,000 cycles across eight frames
-``crop_row_losses``  link rate, 8 rows, ``rec_ready`` low for   14,400    28, 28          pass
+``crop_row_losses``  link rate, 8 rows, ``rec_ready`` low for   14,400    36, 36          pass
                      12,000 cycles inside a frame
 ===================  =========================================  ========  ==============  ======
 
@@ -730,21 +762,24 @@ missing occupancy word of a frame below ``ROWS``, each frame start missing
 with 2 plus 4 for each of its rows, each frame end missing, each frame with
 fewer crop lines than ``6 ROWS`` and each histogram that stops early. That
 sum must equal ``RECORD_LOSSES``, and each frame end must carry the entries
-lost flag exactly when its frame shows a loss. In ``crop_losses`` six frame
-starts with their rows and results, the rows and results of two recorded
-frames, and the crops and histogram of another are lost (80 in all). In
-``crop_row_losses`` four rows of frame 1 and the last eight histogram bins of
-frame 0 are lost (17), so both frame ends carry the flag, and 28 crops are
-sent with zeros, which ``CROP_DROPS`` counts. The check was seen to
+lost flag exactly when its frame shows a loss. In ``crop_losses`` frame
+starts with their rows and results, and rows, results, crops and histograms
+of recorded frames are lost, 72 in all. In ``crop_row_losses`` two rows of
+frame 1 and the last 42 histogram bins of frame 0 are lost (9), so both frame
+ends carry the flag, and 36 crops are sent with zeros, which ``CROP_DROPS``
+counts. Both figures depend on when the held stream is released against the
+word order, and were 80 and 17 (28 crops) with the arbiter that decided in
+the cycle of the output. The check was seen to
 fail on a stream file with ``RECORD_LOSSES`` one higher and with the entries
 lost flag cleared in a frame end.
 
 The top-level testbench passes ``ci_basic``, ``ci_edges``,
-``ci_record_r5_skew``, ``ci_resets``, ``ci_tables`` and
-``ci_record_r2_reopen`` with these files, bit for bit against the model. That
-run used the lanes before their reset term was taken out of the ready logic
-(see Whole domain with the record stream), and the unit suites were run
-again after that change.
+``ci_record_r5_skew``, ``ci_resets``, ``ci_tables``, ``ci_record_hold`` and
+``ci_record_r2_reopen`` with these files in the image of commit c059056, bit
+for bit against the model. With planted row 8 (the merger's current-line
+compare) ``ci_record_hold`` fails its crop check (3,604 crops differ). A
+merger that compares the second entry where a run of sites needs the third
+was seen to fail ``crop_link`` (4,224 crops).
 
 Not covered:
 
@@ -1081,7 +1116,15 @@ after 1,280 s (701 to 774 wires still overused), and those runs were stopped.
 RTL                                           Seed 1  Seed 2  Seed 3
 ============================================  ======  ======  ======
 this round, lane reset in the ready logic     86.1    93.7    79.1
-reset term taken out of the ready logic       92.1    87.6    \-
+reset term taken out of the ready logic       92.1    87.6    99.2
+(commit c059056)
+partial registered at the LUT RAM, word       82.5    69.3    \-
+arbiter and queue heads registered
+merger in two stages, own read select per     107.8   108.7   85.9 
+bank, ``merge_space`` and FIFO emptying off
+the decision, OR trees
+line 0 flag in the lane buffer, abort out     92.6    100.0   \-
+of the merger's wait flags
 ============================================  ======  ======  ======
 
 Seed 1 ended in lane 5's reset, which the lane still used as a term of its
@@ -1107,6 +1150,50 @@ image was not placed and routed again with these files, so the guard path is
 not yet confirmed there. The before line of this table (commit
 791efcb) was not measured, because its router1 runs were the ones stopped.
 
+The lines after commit c059056 answer the paths of that commit one by one:
+
+* Accumulator read. The site unit's read now ends in the bank's ``stored``
+  register (see Sums), so the LUT RAM read feeds a flip-flop directly, and
+  the partial leaves the lane a cycle later. The site unit has a stage more
+  (P0 to P6). In the first of these runs yosys had merged the bank select of
+  all eight lanes into one register, which took a 12.9 ns route on seed 2.
+  Each bank's own select copy now chooses the partial.
+* Row and word arbiter (seed 2 of c059056). The frame numbers of the queued
+  rows and results are compared per entry into registers, the queue heads
+  are registered at their LUT RAMs, and the arbiter chooses from registered
+  flags into a register of its own (see Words).
+* Merger. The key selection and the compares take two register stages, and
+  a step is taken only while ``merge_space`` is set, so the decision neither
+  waits for nor feeds that register. The emptying of the lane FIFOs and the
+  marking of queued rows and results after dropped frame starts come a cycle
+  later from a register. The OR of the eight lanes' keys is written as a
+  tree, because the loop had been kept as a chain of six levels.
+* Lane input. The line 0 check of a word is made as it enters the lane's
+  buffer, which takes an 11-bit compare off the ready logic (seed 2 of the
+  third line, 9.2 ns from the buffer to the line role enables). The same
+  path limited the pix clock of the whole image at commit c059056 on the two
+  seeds that had finished routing when this was written (85.5 and 86.2 MHz
+  against 100, 11.7 and 11.6 ns from lane 0's buffer count through the line
+  0 check and the ready logic into the column and buffer enables, 9.7 ns of
+  routing).
+
+Seeds 1 and 3 of the third line ended in the record unit, from
+``close_status_q`` through ``merge_abandon`` into the merger's wait flags
+(9.3 ns with 7.6 ns of routing, and 11.6 ns). A frame that is given up leaves ``M_SITES`` in the next cycle, so
+the wait flags no longer take ``merge_abandon``. Every routed path of these
+runs spends 75 to 85% in routing.
+
+The last line is the current RTL. Both of its seeds end in a lane, and both
+paths start at the crop tap's ``flush`` register, which yosys merged with the
+lane's own copy because both register ``flush_in``. The tap sits with the
+record unit, so the lane's flush took a 5.2 to 5.8 ns route into the running
+sum hand-over (seed 1, 10.8 ns) and the line start logic (seed 2, 10.0 ns).
+A flush copy that the lane keeps apart is the next change. Seed 3 of the last
+line and seed 3 of the record unit alone were not run, and ``pix_top`` does
+not reach 133 MHz on any seed. The spread between the third line and the
+last one, which differ only in two small changes, is placement as much as
+logic.
+
 Size by module
 ~~~~~~~~~~~~~~
 
@@ -1115,7 +1202,12 @@ We synthesize ``pix_top`` with ``read_slang --keep-hierarchy`` and
 figures without flattening are close to the flattened totals (20,910 LUT4,
 3,890 CCU2C and 25,225 flip-flops before, 22,226, 3,905 and 26,574 after). A
 lane and a crop tap are given once, and the eight copies differ by a few
-cells.
+cells. The table was not made again for the second timing pass, which
+brought the flattened totals from 22,158 LUT4, 3,922 CCU2C and 26,574
+flip-flops (commit c059056) to 22,777, 3,962 and 26,902. Synthesized
+alone, the record unit went from 4,504 LUT4 and 2,847 flip-flops to 5,083
+and 3,210, most of it the selection of the third key, the head registers and
+the per-entry frame flags.
 
 ==================  ================  ============  ================  ========
 Module              LUT4              CCU2C         Flip-flops        LUT RAM

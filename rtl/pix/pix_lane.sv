@@ -158,6 +158,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // guard sits with the receiver, so this keeps the lane's word decode and
   // line start checks off the route to it and back.
   pix_word_t  buffer [2];
+  logic [1:0] buffer_zero;    // the word is the line start of line 0
   logic [1:0] buffered;
   logic       in_valid, in_ready;
   pix_word_t  in_word;
@@ -178,9 +179,17 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       stripe_ready <= buffered_next != 2'd2;
     end
 
+  // The line 0 check is made on the way in, so the head's line number
+  // compare stays off the ready logic.
   always_ff @(posedge clk) begin
-    if (in_take) buffer[0] <= buffer[1];
-    if (stripe_take) buffer[1'(buffered - 2'(in_take))] <= stripe_word;
+    if (in_take) begin
+      buffer[0]      <= buffer[1];
+      buffer_zero[0] <= buffer_zero[1];
+    end
+    if (stripe_take) begin
+      buffer[1'(buffered - 2'(in_take))]      <= stripe_word;
+      buffer_zero[1'(buffered - 2'(in_take))] <= stripe_word.kind == PW_LINE_START && stripe_word.data[22:12] == 11'd0;
+    end
   end
 
   // INPUT CONTROL
@@ -191,7 +200,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic   load_done;
 
   wire head_start = in_valid && in_word.kind == PW_LINE_START;
-  wire head_zero  = head_start && in_word.data[22:12] == 11'd0;
+  wire head_zero  = in_valid && buffer_zero[0];
   wire head_last  = in_word.data[23];
 
   logic signed [7:0] line_site;   // site row with v in 0..11 on the current line
@@ -725,14 +734,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // Four banks by row slot and column parity, eight entries each. The two row
   // roles of a line always use different slots, so no bank takes two sums in
   // one cycle. The site unit reads only full slots, which take no sums.
-  logic [1:0]           read_select;    // slot being read
-  logic [3:0]           read_index_q;
-  logic [PARTIAL_W-1:0] bank_read [2][2];
-
-  always_ff @(posedge clk) begin
-    read_select   <= read_enable ? 2'(1 << read_slot) : 2'd0;
-    read_index_q  <= read_index;
-  end
+  logic [PARTIAL_W-1:0] bank_read [2][2];   // stored partial, zero unless chosen
 
   // Each entry is read in one cycle and written back in the next. Hand-overs
   // of one site are a full line apart, so no write is pending on the entry
@@ -744,7 +746,19 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       logic [2:0]               request_entry, entry, raddr;
       logic signed [LINE_W-1:0] request_value [3];
       logic signed [LINE_W-1:0] value [3];
-      logic [PARTIAL_W-1:0]     current, stored, sum;
+      logic [PARTIAL_W-1:0]     stored, sum;
+      logic                     read_select, read_chosen;
+      logic [2:0]               read_entry;
+
+      // Every bank registers its own read select and entry, loaded only for
+      // a read of this bank, so the copies differ and each stays at its
+      // LUT RAM instead of one register driving all four banks.
+      always_ff @(posedge clk) begin
+        read_select <= read_enable && read_slot == s[0] && read_index[0] == p[0];
+        read_chosen <= read_select;
+        if (read_enable && read_slot == s[0] && read_index[0] == p[0])
+          read_entry <= read_index[3:1];
+      end
 
       always_ff @(posedge clk or posedge rst)
         if (rst) begin
@@ -756,18 +770,19 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
         end
 
       // The first line of a row starts from zero instead of the stored sum.
+      // stored also registers the site unit's read, because a bank being
+      // read takes no hand-over and request_first is then low.
       always_ff @(posedge clk) begin
         request_entry <= hand_to[1][p][s] ? run_tag[1][p][3:1] : run_tag[0][p][3:1];
-        request_first <= hand_to[1][p][s] ? s3_rows[1].first : s3_rows[0].first;
+        request_first <= hand_to[1][p][s] ? s3_rows[1].first : hand_to[0][p][s] && s3_rows[0].first;
         request_value <= hand_to[1][p][s] ? run_sum[1][p] : run_sum[0][p];
         entry  <= request_entry;
         value  <= request_value;
-        stored <= request_first ? '0 : current;
+        stored <= request_first ? '0 : accumulator[raddr];
       end
 
-      assign raddr   = read_select[s] ? read_index_q[3:1] : request_entry;
-      assign current = accumulator[raddr];
-      assign bank_read[s][p] = current;
+      assign raddr = read_select ? read_entry : request_entry;
+      assign bank_read[s][p] = read_chosen ? stored : '0;
 
       always_comb
         for (int k = 0; k < 3; k++)
@@ -778,8 +793,11 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     end
   end
 
+  // The partial leaves the lane three cycles after its index. The bank is
+  // chosen by the banks' own select copies, because a select taken from
+  // read_slot was merged by yosys into one register for all eight lanes.
   always_ff @(posedge clk)
-    read_data <= bank_read[read_select[1]][read_index_q[0]];
+    read_data <= bank_read[0][0] | bank_read[0][1] | bank_read[1][0] | bank_read[1][1];
 
   // ROW AND FRAME EVENTS
   // They are taken one stage after the last hand-over of the line, when its

@@ -143,7 +143,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [11:0] head_q;
   logic [10:0] lines;
   logic        receiving;
-  logic        start_overflow;
+  logic        start_overflow, overflow_q;
 
   always_ff @(posedge clk) begin
     if (head_seen_q) head_q <= head_number_q;
@@ -231,10 +231,13 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [LANES-1:0]                 reading, crop_pop, lane_empty, head_change;
   logic [LANES-1:0][CROP_PTR_W-1:0] write_seen;
 
-  // A dropped frame start empties every lane FIFO. The lanes have written
-  // all entries of the frames before by then, and the entries of the new
-  // frame come lines later, so afterwards no entry of a frame without a
-  // record is left to alias with a later frame of the same number mod 4.
+  // A dropped frame start empties every lane FIFO, a cycle later from a
+  // register, because the drop decision had to reach all eight lanes in one
+  // cycle. The lanes have written all entries of the frames before by then,
+  // and the entries of the new frame come lines later, so afterwards no
+  // entry of a frame without a record is left to alias with a later frame of
+  // the same number mod 4. The merger has left the frame and needs four
+  // cycles before it takes a step in the next.
   for (genvar k = 0; k < LANES; k++) begin : g_head
     wire fetch = write_seen[k] != crop_read_pointer[k] && slot_count[k] + 3'(reading[k]) < 3'(SLOTS);
 
@@ -251,7 +254,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         slot_follow[k]        <= 2'd1;
         slot_write[k]         <= '0;
         slot_count[k]         <= '0;
-      end else if (start_overflow) begin
+      end else if (overflow_q) begin
         write_seen[k]         <= crop_write_pointer[k];
         crop_read_pointer[k]  <= write_seen[k];
         crop_pixel_pointer[k] <= write_seen[k];
@@ -278,11 +281,13 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   end
 
   // HEAD FLAGS
-  // The current lane's head and the entry behind it are compared into
-  // registers, and the step is decided from those alone. The compares show
-  // the state of the cycle before, so the merger waits a cycle after every
-  // change. A site taken with another entry behind it needs no wait, because
-  // that entry was compared with the next column for this case.
+  // The current lane's first three entries are selected into registers, then
+  // compared into registers, and the step is decided from those alone. The
+  // flags therefore show the state of two cycles before, so the merger waits
+  // two cycles after every change. A site taken with another entry behind it
+  // needs no wait, because that entry was compared with the next column for
+  // this case. It is the second entry after a wait and the third in a run
+  // of sites, where the head has moved once more since the selection.
   typedef struct packed {
     logic stale;       // an earlier line or frame than the merger's
     logic beyond;      // a later line or frame
@@ -323,32 +328,53 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     return result;
   endfunction
 
-  crop_key_t   head, follower;
+  crop_key_t   head, follower, third, head_key, follower_key, third_key;
+  logic        head_valid_q, head_empty_q, follower_valid_q, third_valid_q;
+  logic [6:0]  key_column;      // entry that a step takes
+  logic        key_first, key_last;
   flags_t      head_flags, follower_flags, flags;
-  logic        settled, advanced, ended;
+  logic        settling, settled, advanced, ended;
 
-  // Each lane picks its own head first, and the lane is then selected by a
-  // one-hot copy of its number, so the compares start two levels deep.
-  crop_key_t   [LANES-1:0] lane_head, lane_follower;
+  // Each lane picks its own entries first, and the lane is then selected by
+  // a one-hot copy of its number. The OR over the lanes is written as a tree,
+  // because yosys kept the chain of a loop as eight levels.
+  crop_key_t   [LANES-1:0] lane_head, lane_follower, lane_third;
   logic        [LANES-1:0] lane_onehot;      // lane as one hot, none after lane 7
   logic        [6:0]       column_next;      // column + 1
 
-  always_comb begin
-    head     = '0;
-    follower = '0;
+  function automatic crop_key_t pick(crop_key_t [LANES-1:0] keys);
+    crop_key_t pairs [LANES/2];
+    for (int k = 0; k < LANES / 2; k++)
+      pairs[k] = (lane_onehot[2*k] ? keys[2*k] : '0) | (lane_onehot[2*k+1] ? keys[2*k+1] : '0);
+    return (pairs[0] | pairs[1]) | (pairs[2] | pairs[3]);
+  endfunction
+
+  always_comb
     for (int k = 0; k < LANES; k++) begin
       lane_head[k]     = slot[k][slot_read[k]];
       lane_follower[k] = slot[k][slot_follow[k]];
-      head             = head | (lane_onehot[k] ? lane_head[k] : '0);
-      follower         = follower | (lane_onehot[k] ? lane_follower[k] : '0);
+      lane_third[k]    = slot[k][2'(slot_follow[k] + 2'd1)];
     end
-  end
+
+  assign head     = pick(lane_head);
+  assign follower = pick(lane_follower);
+  assign third    = pick(lane_third);
 
   assign flags = advanced ? follower_flags : head_flags;
+  assign {key_column, key_first, key_last} = advanced ? {follower_key.column, follower_key.first, follower_key.last}
+                                                     : {head_key.column, head_key.first, head_key.last};
 
   always_ff @(posedge clk) begin
-    head_flags     <= flags_of(slot_count[lane[2:0]] != '0, lane_empty[lane[2:0]], head, column);
-    follower_flags <= flags_of(slot_count[lane[2:0]] >= 3'd2, 1'b0, follower, column_next);
+    head_key         <= head;
+    follower_key     <= follower;
+    third_key        <= third;
+    head_valid_q     <= slot_count[lane[2:0]] != '0;
+    head_empty_q     <= lane_empty[lane[2:0]];
+    follower_valid_q <= slot_count[lane[2:0]] >= 3'd2;
+    third_valid_q    <= slot_count[lane[2:0]] >= 3'd3;
+    head_flags       <= flags_of(head_valid_q, head_empty_q, head_key, column);
+    follower_flags   <= advanced ? flags_of(third_valid_q, 1'b0, third_key, column_next)
+                                 : flags_of(follower_valid_q, 1'b0, follower_key, column_next);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -368,11 +394,11 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     same_site  = flags.current && !flags.marker && flags.same_held;
     place_next = !held_valid && !flags.stale && flags.current && flags.has_site && !flags.low;
     act = '0;
-    if (merge_state == M_SITES && lane[3]) begin
+    if (merge_state == M_SITES && lane[3] && merge_space) begin
       act.held      = held_valid;
       act.zero      = !held_valid && !column_done;
       act.line_done = !held_valid && column_done;
-    end else if (merge_state == M_SITES && (settled || advanced)) begin
+    end else if (merge_state == M_SITES && (settled || advanced) && merge_space) begin
       act.discard   = flags.stale || (!held_valid && flags.current && (flags.has_site ? flags.low : !flags.marker));
       act.merge     = held_valid && !flags.stale && same_site;
       act.held      = held_valid && !flags.stale && !same_site && (flags.valid || (flags.empty && ended));
@@ -386,28 +412,32 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   wire action_emits = act.zero || act.site || act.merge || act.held;
   wire action_pops  = act.discard || act.site || act.hold || act.merge || (act.next_lane && flags.current);
-  wire step         = !action_emits || merge_space;
 
   always_comb
     case (merge_state)
       M_IDLE:  merge_emit = merge_space && start_count != '0;
       M_LINE:  merge_emit = merge_space;
-      default: merge_emit = merge_space && action_emits;
+      default: merge_emit = action_emits;
     endcase
 
   always_comb begin
     crop_pop = '0;
-    if (step && action_pops) crop_pop[lane[2:0]] = 1'b1;
+    if (action_pops) crop_pop[lane[2:0]] = 1'b1;
   end
+
+  // A frame given up leaves M_SITES in the next cycle, so neither flag needs
+  // merge_abandon.
+  wire steady = merge_state == M_SITES && act == '0 && !head_change[lane[2:0]];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      settling <= 1'b0;
       settled  <= 1'b0;
       advanced <= 1'b0;
     end else begin
-      settled  <= merge_state == M_SITES && !merge_abandon && !(step && act != '0)
-                  && !head_change[lane[2:0]];
-      advanced <= merge_state == M_SITES && !merge_abandon && step && act.site
+      settling <= steady;
+      settled  <= steady && settling;
+      advanced <= merge_state == M_SITES && act.site
                   && slot_count[lane[2:0]] >= 3'd2;
     end
 
@@ -457,40 +487,39 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
             held_valid  <= 1'b0;
           end
         default:
-          if (step)
-            unique case (1'b1)
-              act.next_lane: begin
-                lane        <= lane + 4'd1;
-                lane_onehot <= lane_onehot << 1;
+          unique case (1'b1)
+            act.next_lane: begin
+              lane        <= lane + 4'd1;
+              lane_onehot <= lane_onehot << 1;
+            end
+            act.zero, act.site: begin
+              column      <= column_next;
+              column_next <= column_next + 7'd1;
+              column_done <= column == 7'd99;
+            end
+            act.hold: begin
+              held_valid  <= 1'b1;
+              lane        <= lane + 4'd1;
+              lane_onehot <= lane_onehot << 1;
+            end
+            act.merge, act.held: begin
+              held_valid  <= 1'b0;
+              column      <= held_column + 7'd1;
+              column_next <= held_column + 7'd2;
+              column_done <= held_column == 7'd99;
+            end
+            act.line_done: begin
+              merge_state <= last_line ? M_IDLE : M_LINE;
+              merge_line  <= merge_line + 10'd1;
+              if (merge_crop_line == 3'd5) begin
+                merge_crop_line <= '0;
+                merge_row       <= merge_row + 7'd1;
+              end else begin
+                merge_crop_line <= merge_crop_line + 3'd1;
               end
-              act.zero, act.site: begin
-                column      <= column_next;
-                column_next <= column_next + 7'd1;
-                column_done <= column == 7'd99;
-              end
-              act.hold: begin
-                held_valid  <= 1'b1;
-                lane        <= lane + 4'd1;
-                lane_onehot <= lane_onehot << 1;
-              end
-              act.merge, act.held: begin
-                held_valid  <= 1'b0;
-                column      <= held_column + 7'd1;
-                column_next <= held_column + 7'd2;
-                column_done <= held_column == 7'd99;
-              end
-              act.line_done: begin
-                merge_state <= last_line ? M_IDLE : M_LINE;
-                merge_line  <= merge_line + 10'd1;
-                if (merge_crop_line == 3'd5) begin
-                  merge_crop_line <= '0;
-                  merge_row       <= merge_row + 7'd1;
-                end else begin
-                  merge_crop_line <= merge_crop_line + 3'd1;
-                end
-              end
-              default: ;
-            endcase
+            end
+            default: ;
+          endcase
       endcase
 
       if (merge_abandon) merge_state <= M_IDLE;
@@ -505,9 +534,9 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   always_ff @(posedge clk) begin
     if (act.hold) begin
-      held_column <= head.column;
-      held_first  <= head.first;
-      held_last   <= head.last;
+      held_column <= key_column;
+      held_first  <= key_first;
+      held_last   <= key_last;
     end
     if (out_hold) held_pixels <= crop_pixels[out_lane];
   end
@@ -560,18 +589,23 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // FRAMES WITHOUT A RECORD
   // Rows and results of a dropped frame start are skipped and counted. The
   // two frames dropped last can still send rows or a result, and the
-  // entries already queued are marked when the starts are dropped.
+  // entries already queued are marked a cycle after the starts are dropped.
+  // Neither queue takes a decision in that cycle or the one before.
   logic [1:0]  drop_valid;
   logic [15:0] drop_frame [2];
 
   function automatic logic no_record(logic [15:0] frame);
-    return (start_overflow && (frame == start_queue[0].frame || frame == start_queue[1].frame))
-           || (drop_valid[0] && frame == drop_frame[0]) || (drop_valid[1] && frame == drop_frame[1]);
+    return (drop_valid[0] && frame == drop_frame[0]) || (drop_valid[1] && frame == drop_frame[1]);
   endfunction
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) drop_valid <= '0;
-    else if (start_overflow) drop_valid <= 2'b11;
+    if (rst) begin
+      drop_valid <= '0;
+      overflow_q <= 1'b0;
+    end else begin
+      if (start_overflow) drop_valid <= 2'b11;
+      overflow_q <= start_overflow;
+    end
 
   always_ff @(posedge clk)
     if (start_overflow) begin
@@ -583,7 +617,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // The merger only notes what it sends, and the entry is formed two cycles
   // later, when the head's pixels leave the register behind the tap's RAM.
   // A held part is not used or replaced within two cycles of its hold,
-  // because the merger waits a cycle after every change of lane or held
+  // because the merger waits two cycles after every change of lane or held
   // part. The queue has room for both entries on their way.
   logic              note_valid, note_crop, note_head, note_held, note_hold, note_complete;
   logic [2:0]        note_lane;
@@ -607,8 +641,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     note_held      <= act.merge || act.held;
     note_hold      <= act.hold;
     note_lane      <= lane[2:0];
-    note_complete  <= ((act.site || act.merge) && head.first || (act.merge || act.held) && held_first)
-                      && ((act.site || act.merge) && head.last || (act.merge || act.held) && held_last);
+    note_complete  <= ((act.site || act.merge) && key_first || (act.merge || act.held) && held_first)
+                      && ((act.site || act.merge) && key_last || (act.merge || act.held) && held_last);
     note_mark.kind <= (merge_state == M_IDLE) ? PR_FRAME_START : PR_CROP_LINE;
     note_mark.data <= (merge_state == M_IDLE) ? {55'd0, start_queue[0].open, start_queue[0].frame}
                                               : {61'd0, merge_crop_line, 1'b0, merge_row};
@@ -641,7 +675,10 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   assign merge_take  = go && merge_count != '0;
 
   // The space is registered a cycle ahead. It counts no entry that the
-  // stream may take meanwhile, so it is never more than the true space.
+  // stream may take meanwhile, and it counts an entry of this cycle's step
+  // whether or not the step sends one, so the merger's decision stays off
+  // this register. It is never more than the true space, and a step is
+  // taken only with space, so no step ever waits for it halfway.
   wire [2:0] merge_count_next = merge_count + 3'(out_valid) - 3'(merge_take);
 
   always_ff @(posedge clk or posedge rst)
@@ -650,7 +687,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       merge_space_q <= 1'b0;
     end else begin
       merge_count   <= merge_count_next;
-      merge_space_q <= merge_count_next + 3'(note_valid) + 3'(merge_emit) < 3'd4;
+      merge_space_q <= merge_count_next + 3'(note_valid) < 3'd3;
     end
 
   always_ff @(posedge clk) begin
@@ -675,7 +712,6 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   // ROW QUEUE
   typedef struct packed {
-    logic [15:0]     frame;
     logic [6:0]      row;
     logic [GRID-1:0] bits;
   } row_entry_t;
@@ -684,31 +720,42 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [2:0] row_write, row_read;
   logic [1:0] row_word;
   row_entry_t row_head;
-  logic       row_out, row_take, row_skip, row_drop;
-  logic [3:0] row_no_record;
+  logic       row_out, row_take, row_skip, row_drop, row_push;
+  logic [3:0] row_no_record, row_started, row_finishing;
 
   wire [2:0] row_count = row_write - row_read;
 
   // Rows of a frame whose start was dropped have no record and are skipped.
-  assign row_head = row_queue[row_read[1:0]];
-  assign row_out  = row_count != '0 && started(row_head.frame) && !row_no_record[row_read[1:0]];
-  assign row_skip = row_count != '0 && started(row_head.frame) && row_no_record[row_read[1:0]];
+  // The head is registered at the LUT RAM, and each entry's frame compares
+  // are registered beside it. The arbiter decides at most every second
+  // cycle, so both are current whenever it decides.
+  assign row_out  = row_count != '0 && row_started[row_read[1:0]] && !row_no_record[row_read[1:0]];
   assign row_drop = row_valid_q && row_count == 3'd4;
+  assign row_push = row_valid_q && row_count != 3'd4;
 
   always_ff @(posedge clk)
-    if (row_valid_q && row_count != 3'd4)
-      row_queue[row_write[1:0]] <= '{frame: row_frame_q, row: row_index_q, bits: row_bits_q};
+    if (row_push)
+      row_queue[row_write[1:0]] <= '{row: row_index_q, bits: row_bits_q};
 
-  // The frame numbers are kept apart as well, so that the queue itself
+  always_ff @(posedge clk)
+    row_head <= row_queue[row_read[1:0]];
+
+  // The frame numbers are kept in registers, so that the queue itself
   // stays a LUT RAM with one read port.
   logic [15:0] row_frames [4];
+
+  // An entry written in this cycle is not started yet, so a stale compare
+  // of the entry before it is never used.
+  always_ff @(posedge clk)
+    for (int e = 0; e < 4; e++)
+      row_started[e] <= !(row_push && row_write[1:0] == 2'(e)) && started(row_frames[e]);
 
   always_ff @(posedge clk)
     for (int e = 0; e < 4; e++)
       if (row_valid_q && row_count != 3'd4 && row_write[1:0] == 2'(e)) begin
         row_frames[e]    <= row_frame_q;
         row_no_record[e] <= no_record(row_frame_q);
-      end else if (start_overflow && no_record(row_frames[e])) begin
+      end else if (overflow_q && no_record(row_frames[e])) begin
         row_no_record[e] <= 1'b1;
       end
 
@@ -745,11 +792,26 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   result_entry_t result_queue [4];
   logic [2:0]    result_write, result_read;
+  logic          result_push;
 
   wire [2:0]     result_count = result_write - result_read;
   result_entry_t result_head;
+  frame_info_t   result_info;
+  logic [15:0]   result_frames [4];
+  logic [3:0]    result_started;
 
-  assign result_head = result_queue[result_read[1:0]];
+  // The head and its frame table entry are registered, and the head is
+  // taken at most every second cycle, so both are current when it is.
+  wire [15:0] head_frame = result_frames[result_read[1:0]];
+
+  assign result_push = result_valid_q && result_count != 3'd4;
+
+  always_ff @(posedge clk) begin
+    result_head <= result_queue[result_read[1:0]];
+    result_info <= info[head_frame[1:0]];
+    for (int e = 0; e < 4; e++)
+      result_started[e] <= !(result_push && result_write[1:0] == 2'(e)) && started(result_frames[e]);
+  end
 
   // A frame owes its result until the result is loaded or dropped. A frame
   // start that takes the table entry of a frame that still owes one loses
@@ -758,31 +820,29 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic       result_pop, result_drop, result_stale, owed_lost;
 
   assign owed_lost = frame_start_q && owed[start_frame_q[1:0]]
-                     && !(result_pop && result_head.frame[1:0] == start_frame_q[1:0])
+                     && !(result_pop && head_frame[1:0] == start_frame_q[1:0])
                      && !(result_drop && result_frame_q[1:0] == start_frame_q[1:0]);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       owed <= '0;
     end else begin
-      if (result_pop && !result_stale) owed[result_head.frame[1:0]] <= 1'b0;
+      if (result_pop && !result_stale) owed[head_frame[1:0]] <= 1'b0;
       if (result_drop && info_frame[result_frame_q[1:0]] == result_frame_q) owed[result_frame_q[1:0]] <= 1'b0;
       if (frame_start_q) owed[start_frame_q[1:0]] <= 1'b1;
     end
 
-  logic [15:0] result_frames [4];
-
   always_ff @(posedge clk)
     for (int e = 0; e < 4; e++)
-      if (result_valid_q && result_count != 3'd4 && result_write[1:0] == 2'(e)) begin
+      if (result_push && result_write[1:0] == 2'(e)) begin
         result_frames[e]    <= result_frame_q;
         result_no_record[e] <= no_record(result_frame_q);
-      end else if (start_overflow && no_record(result_frames[e])) begin
+      end else if (overflow_q && no_record(result_frames[e])) begin
         result_no_record[e] <= 1'b1;
       end
 
   always_ff @(posedge clk)
-    if (result_valid_q && result_count != 3'd4)
+    if (result_push)
       result_queue[result_write[1:0]] <= '{frame: result_frame_q, status: result_status_q,
                                            drift_valid: drift_valid_q, drift_x: drift_x_q, drift_y: drift_y_q};
 
@@ -814,12 +874,12 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) result_ready <= 1'b0;
-    else     result_ready <= word_state == W_IDLE && result_count != '0 && started(result_head.frame)
-                             && !result_pop && !start_overflow
-                             && !(frame_start_q && start_frame_q[1:0] == result_head.frame[1:0]);
+    else     result_ready <= word_state == W_IDLE && result_count != '0 && result_started[result_read[1:0]]
+                             && !result_pop && !start_overflow && !overflow_q
+                             && !(frame_start_q && start_frame_q[1:0] == head_frame[1:0]);
 
   always_ff @(posedge clk) begin
-    result_stale       <= info_frame[result_head.frame[1:0]] != result_head.frame;
+    result_stale       <= info_frame[head_frame[1:0]] != head_frame;
     result_no_record_q <= result_no_record[result_read[1:0]];
   end
 
@@ -828,7 +888,11 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   wire result_skip = result_pop && !result_stale && result_no_record_q;
   wire result_load = result_pop && !result_stale && !result_no_record_q;
-  wire row_pending = row_count != '0 && row_head.frame == finishing.frame;
+  always_ff @(posedge clk)
+    for (int e = 0; e < 4; e++)
+      row_finishing[e] <= row_frames[e] == finishing.frame;
+
+  wire row_pending = row_count != '0 && row_finishing[row_read[1:0]];
 
   // The record histogram holds the frame of the last close. Its bank swaps
   // two cycles after the close, and a count leaves it two cycles after its
@@ -860,7 +924,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       bin_read     <= 1'b0;
       bin_ready    <= 1'b0;
     end else begin
-      if (result_valid_q && result_count != 3'd4) result_write <= result_write + 3'd1;
+      if (result_push) result_write <= result_write + 3'd1;
       if (result_pop) result_read <= result_read + 3'd1;
 
       // The count leaves its block RAM late in the cycle, so it is registered
@@ -871,9 +935,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       case (word_state)
         W_IDLE:
           if (result_load) begin
-            if (result_head.status == ST_ABORTED)                         word_state <= W_SUMMARY;
-            else if (!info[result_head.frame[1:0]].open
-                     && info[result_head.frame[1:0]].rows == 7'(GRID))    word_state <= W_HIST;
+            if (result_head.status == ST_ABORTED)                       word_state <= W_SUMMARY;
+            else if (!result_info.open && result_info.rows == 7'(GRID)) word_state <= W_HIST;
             else                                                          word_state <= W_ROWS;
           end
         W_ROWS:
@@ -890,8 +953,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   always_ff @(posedge clk) begin
     if (result_load) begin
       finishing      <= result_head;
-      finishing_info <= info[result_head.frame[1:0]];
-      zero_row       <= info[result_head.frame[1:0]].open ? 7'd0 : info[result_head.frame[1:0]].rows;
+      finishing_info <= result_info;
+      zero_row       <= result_info.open ? 7'd0 : result_info.rows;
       zero_word      <= '0;
       summary_index  <= '0;
       bin            <= '0;
@@ -939,8 +1002,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
           lost[f] <= 1'b1;
 
       if (result_load)
-        finishing_lost <= lost[result_head.frame[1:0]]
-                          || (crops_lost && merge_frame[1:0] == result_head.frame[1:0]);
+        finishing_lost <= lost[head_frame[1:0]]
+                          || (crops_lost && merge_frame[1:0] == head_frame[1:0]);
       else if (hist_lost || (crops_lost && merge_frame[1:0] == finishing.frame[1:0]))
         finishing_lost <= 1'b1;
 
@@ -1015,26 +1078,62 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   // ARBITER
   // Crops first, because a lane FIFO that overflows loses crops, then the
-  // occupancy rows, whose queue is short, then the frame words. A word waits
-  // while the merger holds an entry, so no word overtakes its frame start and
-  // no frame end overtakes a crop.
+  // occupancy rows, whose queue is short, then the frame words. A row word or
+  // frame word is chosen into its own register from flags registered a cycle
+  // earlier, and only while the merger had no entry in flight then. Its frame
+  // start has therefore left, and a frame end has all its crops behind it.
+  // Entries that the merger adds meanwhile belong to later frames and may go
+  // first. A choice is made at most every second cycle, which keeps each
+  // flag current when it is used. No word is chosen in the cycle after a
+  // close, because export_ok of a histogram count turns false one cycle
+  // after close_q.
   wire merge_idle = merge_count == '0 && !out_valid && !note_valid;
 
-  assign row_take  = go && merge_idle && row_out;
-  assign word_take = go && merge_idle && !row_out && word_out;
+  logic        row_ready, skip_ready, word_ready, skip_wait;
+  logic        side_valid;
+  pix_record_t side_entry;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      row_ready  <= 1'b0;
+      skip_ready <= 1'b0;
+      word_ready <= 1'b0;
+      skip_wait  <= 1'b0;
+    end else begin
+      row_ready  <= merge_idle && row_out && !start_overflow && !overflow_q;
+      skip_ready <= row_count != '0 && row_started[row_read[1:0]] && row_no_record[row_read[1:0]];
+      word_ready <= merge_idle && word_out && !close_q;
+      skip_wait  <= row_skip;
+    end
+
+  wire decide = !side_valid && !skip_wait;
+
+  assign row_take  = decide && row_ready;
+  assign row_skip  = decide && !row_ready && skip_ready;
+  assign word_take = decide && !row_ready && !skip_ready && word_ready;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      side_valid <= 1'b0;
+    end else if (row_take || word_take) begin
+      side_valid <= 1'b1;
+    end else if (go && merge_count == '0) begin
+      side_valid <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (row_take)
+      side_entry <= record_word(row_frames[row_read[1:0]],
+                                OCCUPANCY_AT + {9'd0, row_head.row, 4'd0} + {16'd0, row_word, 2'd0}, row_data);
+    else if (word_take)
+      side_entry <= word_entry;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rec_valid <= 1'b0;
       rec_entry <= '0;
     end else if (go) begin
-      rec_valid <= merge_count != '0 || (merge_idle && (row_out || word_out));
-      if (merge_count != '0)
-        rec_entry <= merge_queue[0];
-      else if (row_out)
-        rec_entry <= record_word(row_head.frame,
-                                 OCCUPANCY_AT + {9'd0, row_head.row, 4'd0} + {16'd0, row_word, 2'd0}, row_data);
-      else
-        rec_entry <= word_entry;
+      rec_valid <= merge_count != '0 || side_valid;
+      rec_entry <= (merge_count != '0) ? merge_queue[0] : side_entry;
     end
 endmodule

@@ -96,8 +96,8 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   wire       straddle    = owner_offset >= 8'(STRIPE_COLS - WINDOW + 1) && owner != 3'd7;
 
   // SITE PIPELINE
-  // The lanes register the read index and then the data, so partials arrive
-  // in P2, two stages after the index leaves P0.
+  // The lanes register the read index, the accumulator output and the
+  // chosen partial, so partials arrive in P3, three stages after P0.
   logic                       p0_valid, p0_straddle, p0_last;
   logic [6:0]                 p0_col;
   logic [2:0]                 p0_owner;
@@ -105,21 +105,24 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   logic                       p1_valid, p1_straddle, p1_last;
   logic [6:0]                 p1_col;
   logic [2:0]                 p1_owner;
-  logic                       p2_valid, p2_last;
+  logic                       p2_valid, p2_straddle, p2_last;
   logic [6:0]                 p2_col;
-  logic [LANES-1:0]           p2_left, p2_right;   // lanes that hold the two parts
-  logic [PARTIAL_W-1:0]       left_part, right_part;
-  logic signed [THRESH_W-1:0] p3_threshold, p4_threshold;
+  logic [2:0]                 p2_owner;
   logic                       p3_valid, p3_last;
   logic [6:0]                 p3_col;
-  logic [PARTIAL_W-1:0]       p3_left, p3_right;
+  logic [LANES-1:0]           p3_left, p3_right;   // lanes that hold the two parts
+  logic [PARTIAL_W-1:0]       left_part, right_part;
+  logic signed [THRESH_W-1:0] p4_threshold, p5_threshold;
   logic                       p4_valid, p4_last;
   logic [6:0]                 p4_col;
-  logic signed [SUM_W-1:0]    p4_occ, p4_x, p4_y;
-  logic                       p5_valid, p5_last, p5_occupied;
+  logic [PARTIAL_W-1:0]       p4_left, p4_right;
+  logic                       p5_valid, p5_last;
   logic [6:0]                 p5_col;
   logic signed [SUM_W-1:0]    p5_occ, p5_x, p5_y;
-  logic signed [SUM_W-1:0]    p5_shifted;
+  logic                       p6_valid, p6_last, p6_occupied;
+  logic [6:0]                 p6_col;
+  logic signed [SUM_W-1:0]    p6_occ, p6_x, p6_y;
+  logic signed [SUM_W-1:0]    p6_shifted;
   logic                       h1_valid;
   logic [7:0]                 h1_bin;
 
@@ -139,6 +142,7 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       p3_valid     <= 1'b0;
       p4_valid     <= 1'b0;
       p5_valid     <= 1'b0;
+      p6_valid     <= 1'b0;
       h1_valid     <= 1'b0;
       slot_collect <= '0;
       row_valid    <= 1'b0;
@@ -153,7 +157,8 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       p3_valid     <= p2_valid;
       p4_valid     <= p3_valid;
       p5_valid     <= p4_valid;
-      h1_valid     <= p5_valid && detect;
+      p6_valid     <= p5_valid;
+      h1_valid     <= p6_valid && detect;
 
       // The column walk returns to its start whenever it is not issuing, so
       // the row start only sets two flags.
@@ -179,7 +184,7 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
 
       if (hold != '0) hold <= hold - 4'd1;
 
-      if (p5_valid && p5_last) begin
+      if (p6_valid && p6_last) begin
         hold      <= (hold > 4'd1) ? hold - 4'd1 : 4'd1;
         busy      <= 1'b0;
         row_valid <= 1'b1;
@@ -203,6 +208,7 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
         p3_valid  <= 1'b0;
         p4_valid  <= 1'b0;
         p5_valid  <= 1'b0;
+        p6_valid  <= 1'b0;
         h1_valid  <= 1'b0;
         row_valid <= 1'b0;
       end
@@ -222,15 +228,17 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
     end
 
   // The partials are chosen by one flag per lane instead of a lane number,
-  // because three select bits had fanned out to all 648 bits of the eight lanes.
-  always_comb begin
-    left_part  = '0;
-    right_part = '0;
-    for (int k = 0; k < LANES; k++) begin
-      if (p2_left[k])  left_part  |= read_data[k];
-      if (p2_right[k]) right_part |= read_data[k];
-    end
-  end
+  // because three select bits had fanned out to all 648 bits of the eight
+  // lanes. The OR over the lanes is written as a tree, not as a loop chain.
+  function automatic logic [PARTIAL_W-1:0] pick(logic [LANES-1:0] chosen);
+    logic [PARTIAL_W-1:0] pairs [LANES/2];
+    for (int k = 0; k < LANES / 2; k++)
+      pairs[k] = (chosen[2*k] ? read_data[2*k] : '0) | (chosen[2*k+1] ? read_data[2*k+1] : '0);
+    return (pairs[0] | pairs[1]) | (pairs[2] | pairs[3]);
+  endfunction
+
+  assign left_part  = pick(p3_left);
+  assign right_part = pick(p3_right);
 
   // THRESHOLDS
   // Five banks of 2,048 entries, each registered on its own before the bank
@@ -239,9 +247,9 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   // grant, so the banks are marked no_rw_check like the lanes' tables.
   localparam int THRESHOLD_BANKS = 5;
 
-  wire [13:0] threshold_raddr = row_base + 14'(p0_col);
-  logic [2:0] p1_bank, p2_bank;
-  logic [THRESHOLD_BANKS-1:0][THRESH_W-1:0] threshold_q, p2_thresholds;
+  wire [13:0] threshold_raddr = row_base + 14'(p1_col);
+  logic [2:0] p2_bank, p3_bank;
+  logic [THRESHOLD_BANKS-1:0][THRESH_W-1:0] threshold_q, p3_thresholds;
 
   for (genvar b = 0; b < THRESHOLD_BANKS; b++) begin : g_threshold
     (* no_rw_check *) logic [THRESH_W-1:0] threshold_mem [2048];
@@ -269,53 +277,59 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
 
     // P1
     p1_col      <= p0_col;
-    p1_bank     <= threshold_raddr[13:11];
     p1_owner    <= p0_owner;
     p1_straddle <= p0_straddle;
     p1_last     <= p0_last;
 
     // P2
-    p2_col       <= p1_col;
-    for (int k = 0; k < LANES; k++) begin
-      p2_left[k]  <= p1_owner == 3'(k);
-      p2_right[k] <= p1_straddle && 3'(p1_owner + 3'd1) == 3'(k);
-    end
-    p2_last      <= p1_last;
-    p2_bank       <= p1_bank;
-    p2_thresholds <= threshold_q;
+    p2_col      <= p1_col;
+    p2_bank     <= threshold_raddr[13:11];
+    p2_owner    <= p1_owner;
+    p2_straddle <= p1_straddle;
+    p2_last     <= p1_last;
 
     // P3
     p3_col       <= p2_col;
+    for (int k = 0; k < LANES; k++) begin
+      p3_left[k]  <= p2_owner == 3'(k);
+      p3_right[k] <= p2_straddle && 3'(p2_owner + 3'd1) == 3'(k);
+    end
     p3_last      <= p2_last;
-    p3_left      <= left_part;
-    p3_right     <= right_part;
-    p3_threshold <= p2_thresholds[p2_bank];
+    p3_bank       <= p2_bank;
+    p3_thresholds <= threshold_q;
 
     // P4
     p4_col       <= p3_col;
     p4_last      <= p3_last;
-    p4_occ       <= p3_left[3*SUM_W-1:2*SUM_W] + p3_right[3*SUM_W-1:2*SUM_W];
-    p4_x         <= p3_left[2*SUM_W-1:SUM_W] + p3_right[2*SUM_W-1:SUM_W];
-    p4_y         <= p3_left[SUM_W-1:0] + p3_right[SUM_W-1:0];
-    p4_threshold <= p3_threshold;
+    p4_left      <= left_part;
+    p4_right     <= right_part;
+    p4_threshold <= p3_thresholds[p3_bank];
 
     // P5
-    p5_col      <= p4_col;
-    p5_last     <= p4_last;
-    p5_occ      <= p4_occ;
-    p5_x        <= p4_x;
-    p5_y        <= p4_y;
-    p5_occupied <= p4_occ >= p4_threshold;
-    p5_shifted  <= p4_occ >>> hist_shift;
-    if (p4_valid) row_bits <= {p4_occ >= p4_threshold, row_bits[GRID-1:1]};
+    p5_col       <= p4_col;
+    p5_last      <= p4_last;
+    p5_occ       <= p4_left[3*SUM_W-1:2*SUM_W] + p4_right[3*SUM_W-1:2*SUM_W];
+    p5_x         <= p4_left[2*SUM_W-1:SUM_W] + p4_right[2*SUM_W-1:SUM_W];
+    p5_y         <= p4_left[SUM_W-1:0] + p4_right[SUM_W-1:0];
+    p5_threshold <= p4_threshold;
+
+    // P6
+    p6_col      <= p5_col;
+    p6_last     <= p5_last;
+    p6_occ      <= p5_occ;
+    p6_x        <= p5_x;
+    p6_y        <= p5_y;
+    p6_occupied <= p5_occ >= p5_threshold;
+    p6_shifted  <= p5_occ >>> hist_shift;
+    if (p5_valid) row_bits <= {p5_occ >= p5_threshold, row_bits[GRID-1:1]};
   end
 
-  assign site_valid   = p5_valid && detect;
+  assign site_valid   = p6_valid && detect;
   assign site_sum.row = row_index + 7'd1;
-  assign site_sum.col = p5_col;
-  assign site_sum.occ = p5_occ;
-  assign site_sum.x   = p5_x;
-  assign site_sum.y   = p5_y;
+  assign site_sum.col = p6_col;
+  assign site_sum.occ = p6_occ;
+  assign site_sum.x   = p6_x;
+  assign site_sum.y   = p6_y;
 
   // DRIFT SUMS
   // The sums are cleared at every frame start, which comes before any division.
@@ -327,10 +341,10 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       total_o <= '0;
       total_x <= '0;
       total_y <= '0;
-    end else if (p5_valid && p5_occupied && detect) begin
-      total_o <= total_o + 40'(p5_occ);
-      total_x <= total_x + 41'(p5_x);
-      total_y <= total_y + 41'(p5_y);
+    end else if (p6_valid && p6_occupied && detect) begin
+      total_o <= total_o + 40'(p6_occ);
+      total_x <= total_x + 41'(p6_x);
+      total_y <= total_y + 41'(p6_y);
     end
 
   // The divider has a reset register of its own, released a cycle after the
@@ -365,7 +379,7 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   logic       active_bank;
   logic       clearing;
   logic [7:0] clear_addr;
-  wire  [7:0] bin = (p5_shifted < 0) ? 8'd0 : (p5_shifted > 255) ? 8'd255 : p5_shifted[7:0];
+  wire  [7:0] bin = (p6_shifted < 0) ? 8'd0 : (p6_shifted > 255) ? 8'd255 : p6_shifted[7:0];
   logic [HIST_COUNT_W-1:0] bank_q [2];
 
   always_ff @(posedge clk or posedge rst)
