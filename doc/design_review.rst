@@ -38,9 +38,10 @@ R7      A lost clock or a domain reset mid-frame       high      Rows carry fram
 R8      Opening the tables mid-frame changes a frame   high      Open is granted only when every frame that      ``ci_tables`` (mid-frame) and
         that is still planned.                                   started closed is done, and the open state      ``ci_tables_late`` (last line).
                                                                  travels with the frame.
-R9      A usb reset during an SDRAM read leaves stale  medium    The read engine drops its count and             ``ci_record_r9_usb_reset`` and the bridge
-        words owed to the next command.                          acknowledges, and responses carry sequence      unit testbench.
-                                                                 number and length.
+R9      A usb reset during an SDRAM read leaves stale  medium    The read engine drops its count and             ``ci_record_r9_pins`` (the host's
+        words owed to the next command.                          acknowledges, and responses carry sequence      ``SOFT_RESET`` during the read),
+                                                                 number and length. A ``SOFT_RESET`` is taken    ``ci_record_r9_usb_reset`` (forced pulse)
+                                                                 as it enters the command buffer.                and the bridge unit testbench.
 R10     Frame N's column phase overlaps frame N+1's    medium    The pix-to-plan crossing holds 32 tagged        ``ci_thirty_per_row`` (y0 = 76),
         rows, and a shallow crossing drops rows.                 tokens, and the overlap is derived in           ``ci_thirty_origin_zero`` (y0 = 0) and
                                                                  ``planner.rst``.                                ``full_thirty_per_row``.
@@ -59,7 +60,8 @@ C2      A reset of the tx domain alone flushes the     high      A tx reset abor
 C3      A register access to the rx domain while the   medium    The usb side of each crossing answers with an   Bridge unit testbench.
         sensor clock is missing never completes, and             error when the target is in reset or enters
         ordered responses block the host port.                   reset, and after 1,024 cycles without answer.
-C4      A mem reset during a host read leaves the      medium    The bridge pads the response to its stated      ``ci_record_c4_mem_reset`` and
-        bridge waiting for words that no unit will               length, flags error bit 4 and takes the next    ``ci_record_mem_reset``.
-        supply, blocking every later command.                    command.
+C4      A mem reset during a host read leaves the      medium    The bridge pads the response to its stated      ``ci_record_c4_pins`` (the host's
+        bridge waiting for words that no unit will               length, flags error bit 4 and takes the next    ``SOFT_RESET`` during the read),
+        supply, blocking every later command.                    command.                                        ``ci_record_c4_mem_reset`` (forced pulse)
+                                                                                                                 and ``ci_record_mem_reset``.
 ======  =============================================  ========  ==============================================  =========================================
