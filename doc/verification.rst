@@ -401,18 +401,32 @@ time, wall time, memory)`` or ``FAIL`` with the first failed check.
 ===========================  ==================================================
 Cells                        Model
 ===========================  ==================================================
-``TRELLIS_FF``, ``CCU2C``,   the installed yosys library, ``common_sim.vh`` and
-``TRELLIS_DPR16X4``          ``ccu2c_sim.vh`` read in place from
-                             ``$(yosys-config --datdir)/ecp5``
-``LUT4``                     ``netlist_lut4`` (``tb/netlist/yosys_cells.v``),
-                             the same truth table in one expression
-``TRELLIS_IO``               ``netlist_pad`` (same file)
+``TRELLIS_FF``, ``LUT4``,    written out by ``tb/netlist/flatten_cells.py`` as
+``TRELLIS_DPR16X4``          always blocks and assignments, statement for
+                             statement as in the installed yosys library
+``CCU2C``                    the installed yosys library, ``ccu2c_sim.vh``
+                             read in place from ``$(yosys-config
+                             --datdir)/ecp5``
+``TRELLIS_IO``               ``netlist_pad`` (``tb/netlist/yosys_cells.v``)
 ``$_TBUF_``                  same file, for the bridge pins
 ``DP16KD``                   ``sim/ecp5/DP16KD.v``
 ``MULT18X18D``               ``sim/ecp5/MULT18X18D.v``
 PLLs, edge clocks, delays,   ``sim/ecp5/``, as in the RTL run
 I/O gearing
 ===========================  ==================================================
+
+The library models of the flip-flop and the distributed RAM derive their
+clock, enable and reset through parameter multiplexers inside every
+instance, so the simulator sees one derived clock per cell. With them the
+C++ of the netlist (155 MB) did not compile in hours. ``flatten_cells.py``
+writes each flip-flop as an always block on the netlist's own clock
+and reset nets, with the library's start value, clock and reset inversion,
+clock enable selection and asynchronous or synchronous reset. A lookup table
+becomes one shift of its ``INIT`` constant, and a distributed RAM a 16-word
+array with its write clock and enable selection. A parameter setting that the
+library would treat differently (``LSRMODE`` ``PRLD``, a clock multiplexer
+other than the clock or its inversion) stops the script with an error, and so
+does any cell line that it cannot parse. The C++ is compiled with ``-O0``.
 
 The installed ``cells_sim.v`` declares ``DP16KD`` as a black box and has no
 ``MULT18X18D``, so both models are written here from the ECP5 memory usage
@@ -421,20 +435,10 @@ to 36 (36 as pseudo-dual-port with the write on port A), ``NOREG`` and
 ``OUTREG``, the three write modes, chip select decoding, synchronous and
 asynchronous output reset and ``INITVAL`` contents. The multiplier model has
 the input, pipeline and output registers on any of its four clocks, with
-their clock enables and resets. The netlist holds 156 ``DP16KD`` (23 one-bit
-RAMs of the move queue with the port B output register, 36 in 36-bit form,
-10 with initial contents) and 96 ``MULT18X18D`` with input and output
-registers. ``make netlist-primitives`` checks both models alone in these
-modes (174 checks). With the multiplier's registers and the
-read-before-write mode of port A taken out of copies of the models, 39 of
-them fail. ``netlist-sim`` runs it first.
-
-We replaced three library models. The yosys ``LUT4`` keeps three
-intermediate vectors in every cell. With it and with random start values
-for every variable, as in the RTL run, Verilator wrote 219 MB of C++, and
-with ``netlist_lut4`` and zero start values 155 MB. Its ``TRELLIS_IO``
-compares ``T`` with Z, which Verilator refuses on a pin. ``$_TBUF_`` is
-defined only among the generic yosys cells.
+their clock enables and resets. ``make netlist-primitives`` checks both
+models alone in the modes that the netlist uses (174 checks). With the
+multiplier's registers and the read-before-write mode of port A taken out of
+copies of the models, 39 of them fail. ``netlist-sim`` runs it first.
 
 The run differs from the RTL run in these points:
 
@@ -442,102 +446,141 @@ The run differs from the RTL run in these points:
   occupancy probe takes a push from the occupancy FIFO's write pointer
   (``u_occ_fifo.wr_bin``, copied to ``probe_token_count`` when the netlist is
   written), one pix cycle after the push, with the token of that cycle.
+  Bits 5:4 of that pointer lose their names in synthesis and are not driven
+  in the netlist, so the probe compares bits 3:0 only.
 * ``soft_reset``, ``u_mem.u_core.u_pix_fifo.wr_full`` and
   ``u_mem.u_core.u_list_fifo.wr_full`` are stand-ins that a force does not
   reach, and ``list_rec_valid`` reads 0. Cases that force them or count
   list words do not run on the netlist.
 * The ``GSR`` parameter is removed from ``ODDRX1F``, ``ODDRX2F`` and
   ``IDDRX1F``, whose models do not take it.
-* Every ``TRELLIS_FF`` starts at its set or reset value, as after
-  configuration, and all other variables start at zero
-  (``--x-initial fast``).
+* Every flip-flop starts at its set or reset value, as after configuration,
+  and a distributed RAM at its ``INITVAL`` or zero. All other variables start
+  at zero (``--x-initial 0``), so the run is two-state and cannot show an
+  unknown value. The four-state run covers that.
 
 Four-state run
 --------------
 
 ``make four-state`` runs an RTL-level netlist of the whole image in Icarus
-Verilog. yosys reads the RTL as synthesis does and writes it after
+Verilog and checks that no unknown value reaches a pin or a register answer
+after reset. yosys reads the RTL as synthesis does and writes it after
 ``proc`` and ``flatten``, with ``$bwmux`` cells mapped to gates, so Icarus
-never parses the SystemVerilog itself. Every register without a reset and
-every RTL memory starts as X. The ``DP16KD`` and ``MULT18X18D`` models and
-the project's other primitive models start as after configuration.
+never parses the SystemVerilog itself.
+
+Start values follow the device. Configuration leaves every flip-flop and
+block RAM at a known value, so the run starts a register at its start value
+in the RTL (``logic x = '0;``), or else at its asynchronous reset value
+(``tb/netlist/reset_start.py``). A register with neither, and every RTL
+memory without contents, starts as X. This is stricter than the device,
+where such a register starts at zero, and it is what the check is for: a
+register whose value is never set by a reset or a write must not reach an
+output. The ``DP16KD``, ``MULT18X18D`` and other primitive models start as
+after configuration. A register with a synchronous reset counts as one
+without a reset, and it is set by its first clock edge in reset.
 
 The bench ``tb/netlist/four_state_tb.sv`` drives the 25 MHz oscillator, the
 100 MHz FT601 clock, TRAIN on all 16 sensor pairs at 600 Mb/s, and
-``move_stall`` low. Released SDRAM data and FT601 lines are pulled low, so a
-released pin never reads Z and a pin reads X only when the image drives X.
-The host waits for ``ID``, then for ``DOMAIN_STATUS`` with every domain out
-of reset and the three PLLs locked, writes ``SCRATCH`` and reads 24
-registers of all six domains, the rx domain last. Responses come in command
-order, so the sequence stops at the first command that gets no answer within
-3,000 usb cycles, and that fails the run. ``+snapshot_us=N`` writes every
-netlist value at N us to a VCD file, to trace an X to its source.
+``move_stall`` low. The host waits for ``ID``, then for ``DOMAIN_STATUS``
+with every domain out of reset and the three PLLs locked, writes ``SCRATCH``
+and reads 24 registers of all six domains, the rx domain last. It then reads
+16 SDRAM words, which the read engine can carry out only after the SDRAM
+power-up (200 us of NOP, precharge, two refreshes, mode register), and runs
+20 us more. Responses come in command order, so the sequence stops at the
+first command that gets no answer in time (3,000 usb cycles for a register
+access, 40,000 for the SDRAM read), and that fails the run.
 
 From 1 us (100 usb cycles) after the last of the six domain resets is
 released (``rx_rst``, ``pix_rst``, ``plan_rst``, ``tx_rst``,
 ``mem_rst_local``, ``usb_rst``), the bench samples every nanosecond:
 
-* every output pin, and the SDRAM data, FT601 data and byte enable pins as
-  seen on the board,
+* every output pin,
+* the SDRAM data, FT601 data and byte enable pins while the image drives
+  them,
 * the six domain resets and the five valid bits of the domain register
   ports,
 * the answer of each domain register port while its valid bit is set.
 
-Every word that the image sends to the host is checked as well. Any X or Z,
-a command without an answer, a missing verdict line or a run past
-``FOUR_LIMIT`` (1,800 s) fails. The run ends before the 200 us SDRAM power-up
-wait is over, so the SDRAM commands after power-up are not covered.
+The inout pins are pulled low on the bench. A released pin therefore reads 0
+and only driven values are checked, while an unknown output enable still
+shows as X. Every word that the image sends to the host is checked as well.
+The bench counts the SDRAM commands on the rising edge of ``sdram_clk``. The
+run passes only with no X or Z in any sample or answer, every command
+answered, the SDRAM read completed without error flags, and at least one
+load of the mode register and one read command seen. A missing verdict line
+or a run past ``FOUR_LIMIT`` (3,600 s) fails. ``+snapshot_us=N`` with
+``+snapshot_span_ns=M`` writes every netlist value from N us for M ns to a
+VCD file, to trace an X to its source.
 
-``FOUR_INIT=zero`` starts every register and memory without a reset at zero
-instead (``setundef -zero -init -params``), as configuration leaves the
-flip-flops and block RAMs on the device, in ``build/four_state_zero/``.
 ``make four-state-selftest`` removes the asynchronous reset and the start
 value of one register (``FOUR_PLANT``, by default
 ``u_pix.u_record.crop_drops``, which ``CROP_DROPS`` reads) in a copy of the
-zero-start netlist and passes only when the bench reports an answer word as
-unknown. It uses the zero start because the X start stops the sequence
-before that register is read.
+netlist. The planted copy runs to the end of the register reads only
+(``+stop_after_registers``) and passes when the bench reports an answer word
+as unknown.
 
 Results of the netlist runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-All on the working tree of commit 791efcb with the changes of this round,
-on a machine at a load of up to 70 on 15 cores.
+All on the working tree of commit 60bdf8a with the changes of this round,
+on a machine at a load of 10 to 70 on 15 cores.
 
 =========================  ====================================================
 Run                        Result
 =========================  ====================================================
-``netlist-primitives``     PASS, 174 checks, in Icarus and in Verilator
-``netlist-sim``            not run. The netlist (38,399 LUT4, 42,433
-                           TRELLIS_FF, 6,949 CCU2C, 1,417 TRELLIS_DPR16X4,
-                           156 DP16KD, 96 MULT18X18D) is written and passes
-                           the Verilator front end in about 9 minutes, but the
-                           155 MB of C++ did not compile in the time left
-                           (4 of 212 objects after 4 minutes, 8 jobs)
-``four-state``             FAIL in 207 s, 0.15 GB. The first pix register
-                           read (``TABLES``) gets no answer in 3,000 usb
-                           cycles. A snapshot at 40 us has 12,504 of 42,295
-                           netlist values unknown, among them the bridge's
-                           access timer, which has no reset, so its 1,024-cycle
-                           time-out never fires, the pix crossing's state and
-                           the next tag of every crossing. ``sdram_ba`` is X
-                           in every sample from 13.0 us, and ``usb_data`` in 12
-                           samples from 13.5 us
-``four-state``, zero       FAIL in 86 s, 0.15 GB. Every command is answered.
-start                      ``sdram_ba`` is X in all 10,201 samples (13.0 to
-                           23.2 us), ``usb_data`` in 62 samples from 13.5 us,
-                           a domain register answer in 11 samples from
-                           17.2 us, and the answer to ``TARGET_ROW0`` reads
-                           X at 17.3 us
-``four-state-selftest``    PASS in 85 s. The planted ``CROP_DROPS`` answer is
-                           X at 16.7 us. With the X start the same plant was
-                           not reached, as the sequence stopped at ``TABLES``
+``netlist-primitives``     PASS, 174 checks
+``netlist-cells``          PASS, 20 ``TRELLIS_FF`` (every clock, enable and
+                           reset form), 12 ``LUT4`` and one
+                           ``TRELLIS_DPR16X4``, 4,000 compares. A copy of the
+                           flattened netlist with the falling-edge flip-flops
+                           made rising-edge fails 2,470 of them
+``netlist-build``          netlist of 40,707 ``LUT4``, 45,080 ``TRELLIS_FF``,
+                           7,026 ``CCU2C``, 1,380 ``TRELLIS_DPR16X4``, 160
+                           ``DP16KD`` and 96 ``MULT18X18D``. Synthesis 545 s
+                           and 1.7 GB, Verilator 419 s and 2.0 GB for 126 MB
+                           of C++ in 199 files with 12 jobs (ccache may have
+                           served part of it)
+``netlist-sim``            PASS, 49 checks, 2 ms simulated in 462 s
+                           (5.4 us/s) and 0.02 GB. All three lists equal the
+                           model word for word, all three records are
+                           accepted with header, summary, moves, occupancy,
+                           histogram and crops equal. ``make netlist-sim``
+                           took 24 minutes in all, synthesis included
+``four-state``             PASS in 799 s, 0.16 GB. 219,281 samples from 13.0 to
+                           232.3 us and 98 answer words to 26 commands, none
+                           unknown. The SDRAM read is answered at 212.3 us,
+                           and the bench counts 1 mode register load, 4
+                           refreshes, 96 activates, 97 precharges and 208
+                           reads
+``four-state-selftest``    PASS in 129 s. The planted ``CROP_DROPS`` answer
+                           reads ``0000xxxx`` at 16.8 us
 =========================  ====================================================
 
-Icarus takes 6 to 7 minutes to compile the bench, and 17 minutes at a load
-of 67. The source of the X on ``sdram_ba`` is not traced yet. The parts
-ignore the bank address under NOP, so it has no effect on the device, but
-the check counts it.
+Icarus takes 6 to 7 minutes to compile the bench. An earlier netlist run
+on the tree of commit 29ddc32 failed one check of 49: the token probe
+missed row 4 of frame 1, the 16th push, because bits 5:4 of the FIFO
+pointer that it read are not driven in the netlist. The lists and the
+record of that frame were equal. The probe now compares bits 3:0. In the
+same tree the C++ at ``-O0`` throughout compiled in less than half the time
+but simulated less than a fifth as fast, and did not reach 530 us in 600 s.
+Two earlier four-state runs failed and led to the present rule and bench:
+
+* With every register without a start value starting as X, reset or not, the
+  first pix register read got no answer. The tag counter of each register
+  crossing (``next_tag`` in ``regbus_cdc``) has a start value and no reset,
+  and its enable reads the crossing's state, which has a reset only. On the
+  usb clock edges before that reset, the enable was X, so bit 0 of the tag
+  became X for good. The crossing to pix then compared its answer with an
+  unknown tag, and its valid bit went X. On the
+  device the state starts at its reset value, which is why reset values now
+  serve as start values.
+* On the tree before commit 60bdf8a, ``sdram_ba`` was X in 8,628 samples
+  from the release of the mem reset on, because the idle scheduler passed
+  the bank of its empty request register to the pins. That commit drives
+  bank 0 while idle. ``usb_data`` was X for 2 ns after the FT601 model
+  had given its last word, in 54 samples, because the model drove the next,
+  unwritten slot of its own buffer until it released the bus. The image was
+  not the cause, and the model's buffer now starts at 0.
 
 Results
 -------

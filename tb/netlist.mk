@@ -3,10 +3,10 @@
 NET_DIR       := $(BUILD)/netlist
 NET_CASE      ?= ci_basic
 NET_TIMEOUT   ?= 2400
-NET_CFLAGS    ?= -O0
+NET_OPT       ?= OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
 YOSYS_SIM     := $(shell yosys-config --datdir 2>/dev/null)/ecp5
 
-.PHONY: netlist-sim netlist-build netlist-primitives four-state four-state-build four-state-selftest
+.PHONY: netlist-sim netlist-build netlist-primitives netlist-cells four-state four-state-build four-state-selftest
 
 # PRIMITIVE MODELS
 # The block RAM and multiplier models are checked alone in the modes that the
@@ -20,6 +20,28 @@ netlist-primitives:
 	  grep -q "^primitives: PASS" $(NET_DIR)/primitives.log \
 	  || { echo "netlist-primitives: FAIL ($(NET_DIR)/primitives.log)"; exit 1; }
 	@grep "^primitives: PASS" $(NET_DIR)/primitives.log | sed 's/^primitives/netlist-primitives/'
+
+# FLATTENED CELLS
+# A small design is synthesized, and its netlist runs once on the library
+# models and once as flatten_cells.py writes it, on the same random inputs.
+CELLS_DIR := $(NET_DIR)/cells
+
+netlist-cells:
+	@mkdir -p $(CELLS_DIR)
+	@yosys -q -l $(CELLS_DIR)/yosys.log -p "\
+	  read_slang tb/netlist/cells_design.sv; synth_ecp5 -nowidelut -top cells_design; \
+	  rename cells_design cells_design_library; write_verilog -noattr $(CELLS_DIR)/library.v" > /dev/null \
+	  || { echo "netlist-cells: FAIL (synthesis)"; exit 1; }
+	@sed 's/^module cells_design_library/module cells_design_flat/' $(CELLS_DIR)/library.v > $(CELLS_DIR)/cells.v
+	@$(PYTHON) tb/netlist/flatten_cells.py $(CELLS_DIR)/cells.v $(CELLS_DIR)/flat.v > $(CELLS_DIR)/flatten.log \
+	  || { cat $(CELLS_DIR)/flatten.log; echo "netlist-cells: FAIL (flatten_cells.py)"; exit 1; }
+	@iverilog -g2012 -I$(YOSYS_SIM) -o $(CELLS_DIR)/cells.vvp -s cells_tb tb/netlist/cells_tb.sv \
+	  $(CELLS_DIR)/library.v $(CELLS_DIR)/flat.v tb/netlist/yosys_cells.v > $(CELLS_DIR)/cells.log 2>&1 \
+	  && vvp -n $(CELLS_DIR)/cells.vvp >> $(CELLS_DIR)/cells.log 2>&1; \
+	  grep -h "^FAIL" $(CELLS_DIR)/cells.log | head -5; \
+	  grep -q "^cells: PASS" $(CELLS_DIR)/cells.log \
+	  || { echo "netlist-cells: FAIL ($(CELLS_DIR)/cells.log)"; exit 1; }
+	@echo "netlist-cells: PASS ($$(cat $(CELLS_DIR)/flatten.log | sed 's/^flattened: //'), $$(grep -o '[0-9]* compares' $(CELLS_DIR)/cells.log))"
 
 # SYNTHESIZED NETLIST
 # The netlist is written from the synthesis result of the flow. The I/O
@@ -54,10 +76,10 @@ $(NET_VERILOG): $(NET_CELLS) tb/netlist/flatten_cells.py
 # TESTBENCH ON THE NETLIST
 # The CCU2C carry model is read in place from the installed yosys library
 # through yosys_cells.v. Every flip-flop and distributed RAM of the netlist
-# has its start value, so the other variables start at zero (--x-initial
-# fast), which keeps random start-up code out of the C++. The C++ is
-# compiled without optimization, because the netlist's code runs once per
-# clock edge and compile time outweighs the run.
+# has its start value, so the other variables start at zero (--x-initial 0),
+# which keeps random start-up code out of the C++. The evaluation code is
+# compiled with -O1 and the start-up code with -O0. At -O0 throughout the
+# compile takes half the time and the run more than five times as long.
 NET_OBJ   := $(NET_DIR)/obj
 NET_BIN   := $(NET_OBJ)/Vtb_top
 NET_PRIMS := $(filter-out sim/ecp5/LUT4.v sim/ecp5/TRELLIS_IO.v,$(sort $(wildcard sim/ecp5/*.v)))
@@ -71,12 +93,13 @@ $(NET_BIN): $(NET_VERILOG) $(NET_TB) $(NET_PRIMS) $(NET_WRAP) tb/lint.vlt tb/net
 	@test -f $(YOSYS_SIM)/common_sim.vh || { echo "netlist-sim: FAIL (no yosys cell library at $(YOSYS_SIM))"; exit 1; }
 	/usr/bin/time -f "%e s %M KB" -o $(NET_DIR)/build.time \
 	$(VERILATOR) --binary --timing --timescale 1ps/1fs -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-	  --top-module tb_top -Mdir $(NET_OBJ) -O2 --x-assign unique --x-initial fast \
-	  +incdir+$(YOSYS_SIM) -CFLAGS $(NET_CFLAGS) tb/lint.vlt $(NET_TB) $(NET_WRAP) $(NET_VERILOG) $(NET_PRIMS) \
+	  --top-module tb_top -Mdir $(NET_OBJ) -O2 --x-assign 0 --x-initial 0 \
+	  +incdir+$(YOSYS_SIM) $(addprefix -MAKEFLAGS ,$(NET_OPT)) tb/lint.vlt $(NET_TB) $(NET_WRAP) $(NET_VERILOG) $(NET_PRIMS) \
 	  > $(NET_DIR)/build.log 2>&1 || { tail -40 $(NET_DIR)/build.log; exit 1; }
 
 netlist-sim:
 	@$(MAKE) --no-print-directory netlist-primitives || { echo "netlist-sim: FAIL (primitive models)"; exit 1; }
+	@$(MAKE) --no-print-directory netlist-cells || { echo "netlist-sim: FAIL (flattened cells)"; exit 1; }
 	@$(MAKE) --no-print-directory $(NET_BIN) || { echo "netlist-sim: FAIL (netlist or testbench did not build)"; exit 1; }
 	@mkdir -p $(NET_DIR)/runs
 	$(PYTHON) -m fyne_model.cases --out $(CASE_DIR) tests/cases/$(NET_CASE).json > $(NET_DIR)/cases.log 2>&1 \
@@ -89,8 +112,9 @@ netlist-sim:
 
 # FOUR-STATE RUN
 # Icarus runs an RTL-level netlist of the whole image. A register or memory
-# with a start value in the RTL keeps it, as configuration loads it on the
-# device, and every other one starts as X until its reset or first write.
+# starts at its start value in the RTL or else at its asynchronous reset
+# value, as configuration leaves it on the device. Every other one starts as
+# X until it is first written.
 # FOUR_PLANT names the register whose reset and start value are removed in a
 # copy, for the check's own test.
 FOUR_DIR     := $(BUILD)/four_state
@@ -100,7 +124,7 @@ FOUR_BENCH   := tb/netlist/four_state_tb.sv
 FOUR_LIMIT   ?= 3600
 FOUR_PLANT   ?= u_pix.u_record.crop_drops
 
-$(FOUR_NETLIST): $(SYN_RTL) syn/ecp5_cells.v tb/netlist.mk
+$(FOUR_DIR)/fyne_top_rtl.v: $(SYN_RTL) syn/ecp5_cells.v tb/netlist.mk
 	@mkdir -p $(FOUR_DIR)
 	yosys -q -l $(FOUR_DIR)/netlist.log -p "\
 	  read_slang --top $(TOP) $(SLANG_FLAGS) $(SYN_RTL) -v $(ECP5_CELLS); \
@@ -111,15 +135,24 @@ $(FOUR_NETLIST): $(SYN_RTL) syn/ecp5_cells.v tb/netlist.mk
 	  || { tail -20 $(FOUR_DIR)/netlist.log; exit 1; }
 	mv $@.tmp $@
 
+# Reset values as start values.
+$(FOUR_NETLIST): $(FOUR_DIR)/fyne_top_rtl.v tb/netlist/reset_start.py
+	$(PYTHON) tb/netlist/reset_start.py $< $@.tmp
+	mv $@.tmp $@
+
 $(FOUR_DIR)/bench.vvp: $(FOUR_NETLIST) $(FOUR_BENCH) $(FOUR_PRIMS)
 	iverilog -g2012 -o $@.tmp -s four_state_tb $(FOUR_BENCH) $(FOUR_NETLIST) $(FOUR_PRIMS) \
 	  > $(FOUR_DIR)/build.log 2>&1 || { tail -20 $(FOUR_DIR)/build.log; exit 1; }
 	mv $@.tmp $@
 
-# The planted copy takes the asynchronous reset off one register.
-$(FOUR_DIR)/planted/fyne_top_rtlnet.v: $(FOUR_NETLIST) tb/netlist/plant_unreset.py
+# The planted copy takes the asynchronous reset off one register before the
+# start values are given.
+$(FOUR_DIR)/planted/fyne_top_rtl.v: $(FOUR_DIR)/fyne_top_rtl.v tb/netlist/plant_unreset.py
 	@mkdir -p $(@D)
 	$(PYTHON) tb/netlist/plant_unreset.py --register '$(FOUR_PLANT)' $< $@
+
+$(FOUR_DIR)/planted/fyne_top_rtlnet.v: $(FOUR_DIR)/planted/fyne_top_rtl.v tb/netlist/reset_start.py
+	$(PYTHON) tb/netlist/reset_start.py $< $@
 
 $(FOUR_DIR)/planted/bench.vvp: $(FOUR_DIR)/planted/fyne_top_rtlnet.v $(FOUR_BENCH) $(FOUR_PRIMS)
 	iverilog -g2012 -o $@.tmp -s four_state_tb $(FOUR_BENCH) $< $(FOUR_PRIMS) \

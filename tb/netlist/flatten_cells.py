@@ -3,13 +3,6 @@ import re
 import sys
 from pathlib import Path
 
-# Verilator gives every instance of the yosys TRELLIS_FF and TRELLIS_DPR16X4
-# models its own muxed clock net and so its own trigger, which made the C++
-# too large to compile. The flip-flops, lookup tables and distributed RAMs of
-# the netlist are written here as plain always blocks and assignments that
-# follow those models line by line, sensitive to the netlist's own clock and
-# reset nets. Every other cell is left as it is.
-
 CELLS = ("TRELLIS_FF", "LUT4", "TRELLIS_DPR16X4")
 CELL_START = re.compile(r"^  (TRELLIS_FF|LUT4|TRELLIS_DPR16X4) #\($")
 CELL_NAME = re.compile(r"^  \) (.+) \($")
@@ -113,6 +106,10 @@ def distributed_ram(index, params, ports):
     return lines
 
 
+# The library models derive clock, enable and reset through parameter
+# multiplexers in every instance, and their netlist did not compile in hours.
+# Each cell becomes the always block or assignment that its model amounts to,
+# on the netlist's own nets. Every other cell is left as it is.
 def flatten(lines):
     output = []
     counts = dict.fromkeys(CELLS, 0)

@@ -58,6 +58,15 @@ module four_state_tb;
   integer     to_head = 0, to_tail = 0, from_count = 0;
   reg         drive_bus = 1'b0;
 
+  // The model releases the bus 2 ns after the edge that takes its last word,
+  // and drives the next slot until then. Every slot starts at 0, so the bench
+  // itself never drives X.
+  integer word_index;
+
+  initial
+    for (word_index = 0; word_index < 256; word_index = word_index + 1)
+      to_device[word_index] = 32'd0;
+
   assign usb_data = drive_bus ? to_device[to_head[7:0]] : 32'bz;
   assign usb_be   = drive_bus ? 4'hF : 4'bz;
 
@@ -329,18 +338,19 @@ module four_state_tb;
   endtask
 
   // SNAPSHOT
-  // +snapshot_us=N writes every netlist value at N us to +snapshot=FILE, to
-  // find where an X comes from.
-  real    snapshot_us;
+  // +snapshot_us=N writes every netlist value from N us on to +snapshot=FILE,
+  // for +snapshot_span_ns=M (1 ps by default), to find where an X comes from.
+  real    snapshot_us, snapshot_span_ns;
   reg [8*256-1:0] snapshot_file;
 
   initial
     if ($value$plusargs("snapshot_us=%f", snapshot_us)) begin
       if (!$value$plusargs("snapshot=%s", snapshot_file)) snapshot_file = "four_state_snapshot.vcd";
+      if (!$value$plusargs("snapshot_span_ns=%f", snapshot_span_ns)) snapshot_span_ns = 0.001;
       #(snapshot_us * 1.0e6);
       $dumpfile(snapshot_file);
       $dumpvars(1, dut);
-      #1 $dumpoff;
+      #(snapshot_span_ns * 1.0e3) $dumpoff;
     end
 
   // WATCHDOG

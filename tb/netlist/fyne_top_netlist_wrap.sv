@@ -90,7 +90,9 @@ module netlist_token_probe
     idle_last  <= hold | reset;
   end
 
-  assign tok_valid = !idle_last && !reset && count == count_last + 6'd1;
+  // Bits 5:4 of the pointer lose their names in synthesis and are not driven
+  // here, so only bits 3:0 are compared. A push moves them by one.
+  assign tok_valid = !idle_last && !reset && count[3:0] == count_last[3:0] + 4'd1;
   assign tok_ready = 1'b1;
 endmodule
 

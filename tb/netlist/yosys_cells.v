@@ -1,20 +1,6 @@
-// Cell models of the installed yosys ECP5 library, read in place from its data folder.
+// Carry cells from the installed yosys ECP5 library, and the pad and tristate models of the netlist.
 `include "common_sim.vh"
 `include "ccu2c_sim.vh"
-
-// LOOKUP TABLE
-// The library's LUT4 keeps three intermediate vectors per cell, which become
-// more than 100,000 variables and a C++ build of hours in the simulator. The
-// netlist's LUT4 cells are renamed to this single-expression model of the
-// same truth table.
-module netlist_lut4 #(
-  parameter [15:0] INIT = 16'h0000
-) (
-  input  A, B, C, D,
-  output Z
-);
-  assign Z = INIT[{D, C, B, A}];
-endmodule
 
 // SDRAM DATA PAD
 // The library's TRELLIS_IO compares its T input with Z, which the simulator
