@@ -79,8 +79,7 @@ def rtl_addresses(root):
                                "plan_top")
 
     tx = read(root / "rtl/tx/tx_link.sv")
-    decoded["tx"] = literals(region(tx, "case (reg_req.addr[19:0])", "endcase", "tx_link"),
-                             "tx_link")
+    decoded["tx"] = literals(region(tx, "request_select <= {", ";", "tx_link"), "tx_link")
 
     mem = read(root / "rtl/mem/mem_core.sv")
     if "reg_req.addr[19:2] == '0" not in mem:

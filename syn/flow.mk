@@ -22,7 +22,7 @@ SEEDS      := $(SEED) 2 3 4
 SYN_RTL := rtl/common/fyne_pkg.sv \
            $(filter-out rtl/common/fyne_pkg.sv,$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 
-.PHONY: synth pack pins pnr pnr-seeds crossings bit ooc
+.PHONY: synth pack pins pnr pnr-seeds crossings io-timing bit ooc
 
 # SYNTHESIS
 synth: $(TOP_JSON)
@@ -99,6 +99,14 @@ crossings:
 	  --json $(TOP_DIR)/seed_$(SEED)/routed.json --lpf $(LPF) --run syn/crossings_extract.py \
 	  --log $(TOP_DIR)/seed_$(SEED)/crossings.log > /dev/null 2>&1
 	$(PYTHON) syn/crossing_check.py $(TOP_DIR)/seed_$(SEED)/crossings.json
+
+# I/O TIMING
+# Writes the budget tables of doc/io_timing.rst from a routed seed and fails
+# when an interface misses its budget. RUN names the run in the tables.
+io-timing:
+	$(PYTHON) syn/io_timing.py --log $(TOP_DIR)/seed_$(SEED)/pnr.log \
+	  --run "$(or $(RUN),seed $(SEED) of commit $$(git rev-parse --short HEAD))" \
+	  --database $(TRELLIS_DB) --out doc/io_timing_tables.rst
 
 # BITSTREAM
 bit: $(TOP_DIR)/seed_$(SEED)/summary.txt
