@@ -230,7 +230,7 @@ module tb_bridge;
     .host_start(sdram_start && use_host_read), .host_address(sdram_address), .host_length(sdram_length),
     .host_idle(host_idle), .host_word_valid(host_valid), .host_word_ready(sdram_word_ready && use_host_read),
     .host_word(host_read_word), .host_word_lost(host_lost),
-    .clk(dom_clk[4]), .rst(dom_reset[4]),
+    .clk(dom_clk[4]), .rst(dom_reset[4]), .rst_early(dom_reset[4]),
     .req_valid(request_valid), .req_ready(request_ready), .req_addr(request_address),
     .req_last(request_last), .ret_valid(return_valid), .ret_data(return_data)
   );
