@@ -19,9 +19,12 @@ take no credit for it. Where a budget is positive without that credit, the
 insertion delay only moves the sampling point within the margin shown,
 because both ends of those paths are clocked from the same pin.
 
-The tables are written by ``syn/io_timing.py`` from the routed log of a seed,
-and the run is named in their first line. The script also says for each
-interface whether its budget is met.
+The tables are written by ``syn/io_timing.py`` (``make io-timing SEED=n``)
+from the routed log of a seed, and the run is named in their first line. The
+script also says for each interface whether its budget is met, and exits 1
+when one is missed or the log has no routed figures. On run E, whose FT601
+paths still ran through the fabric, it reported the FT601 budget missed by
+about 4 ns each way.
 
 .. include:: io_timing_tables.rst
 
