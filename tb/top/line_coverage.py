@@ -50,6 +50,8 @@ def percent(hit, total):
 # row share the reason of the first one that has one.
 DEFAULT = "default arm, for state values that the machine never takes"
 ELABORATION = "constant function, run only while the design elaborates"
+START_DROP = ("frame starts dropped because two wait, which no top-level case makes "
+              "(the crop unit case crop_losses does)")
 
 REASONS = {
     # bridge
@@ -57,6 +59,7 @@ REASONS = {
         "unknown opcode, which no top-level case sends (the bridge unit testbench does)",
     ("rtl/bridge/command_engine.sv", "default:"): DEFAULT,
     ("rtl/bridge/ft601_port.sv", "default:"): DEFAULT,
+    ("rtl/bridge/command_parser.sv", "default:"): DEFAULT,
     ("rtl/bridge/regbus_cdc.sv", "if (reset_now) begin"):
         "domain reset while a request waits for its answer",
     ("rtl/bridge/regbus_cdc.sv", "retry <= !abandoned && !abandon_q;"):
@@ -65,7 +68,7 @@ REASONS = {
     ("rtl/bridge/regbus_master.sv", "cdc_abandon[target] = 1'b1;"):
         "access abandoned by a domain reset or the time limit while it waits",
     ("rtl/bridge/regbus_master.sv",
-     "20'h00003: if (write_latched) scratch <= data_latched; else read_data <= scratch;"):
+     "20'h00003: if (write) scratch <= write_data; else read_data <= scratch;"):
         "SCRATCH and unknown bridge addresses, which no case uses",
     ("rtl/bridge/regbus_master.sv",
      "end else if (domain_code < DOM_RX || domain_code > DOM_MEM) begin"):
@@ -87,8 +90,9 @@ REASONS = {
         "list of the newer record while the older one still waits for its own",
     ("rtl/mem/record_writer.sv", "pix_state <= P_IDLE;"):
         "pix reset while a crop line is placed",
-    ("rtl/mem/record_writer.sv", "rec_list_done[list_current]   <= 1'b1;"):
-        "plan reset in the middle of a record list, which no case makes",
+    ("rtl/mem/record_writer.sv", "list_active <= 1'b0;"):
+        "target word inside a list, which comes only when a plan reset has cut the list "
+        "and the flush has not yet reached the writer",
     ("rtl/mem/record_writer.sv", "default: ;"):
         "trailer 1 outside a list, which the planner never sends",
     ("rtl/mem/record_writer.sv", "if (!list_active) list_state <= L_DROP;"):
@@ -96,18 +100,23 @@ REASONS = {
     ("rtl/mem/record_writer.sv", "for (int k = 0; k < 2; k++)"):
         "list wait limit, reached only when the planner never sends a record's list",
     # pix
-    ("rtl/pix/pix_record.sv", "crop_drops <= crop_drops + 16'd1;"):
-        "crop dropped after the record stream is held for about 11,000 cycles",
     ("rtl/pix/pix_record.sv",
      "start_next[1] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};"):
         "second frame start queued while the first is still held",
-    ("rtl/pix/pix_record.sv", "&& info[result_head.frame[1:0]].rows == 7'(GRID))    word_state <= W_HIST;"):
-        "histogram of a frame of all 100 site rows, while short cases have 4 to 16",
+    ("rtl/pix/pix_record.sv", "write_seen[k]         <= crop_write_pointer[k];"): START_DROP,
+    ("rtl/pix/pix_record.sv", "start_count <= 2'd1;"): START_DROP,
+    ("rtl/pix/pix_record.sv", "drop_frame[0] <= start_queue[0].frame;"): START_DROP,
+    ("rtl/pix/pix_record.sv", "row_no_record[e] <= 1'b1;"): START_DROP,
+    ("rtl/pix/pix_record.sv", "if (row_skip) begin"): START_DROP,
+    ("rtl/pix/pix_record.sv", "result_no_record[e] <= 1'b1;"): START_DROP,
+    ("rtl/pix/pix_record.sv", "finishing_lost <= 1'b1;"):
+        "histogram overwritten or crops given up after the frame's result was loaded, "
+        "which needs a stream held for most of a frame",
     ("rtl/pix/pix_top.sv", "end else if (!is_table) begin"):
         "write to a read-only pix address, which no case makes, and a table write before "
         "the grant, which the bridge refuses first",
-    ("rtl/pix/pix_top.sv", "20'h00014: rsp.rdata <= {16'd0, crop_drops};"):
-        "reads of CROP_DROPS, of a table and of an unknown address, which no case makes",
+    ("rtl/pix/pix_top.sv", "default:   rsp.error <= !is_table;"):
+        "reads of a table and of an unknown pix address, which no case makes",
     ("rtl/pix/pix_top.sv", "if (result_request && divider_busy) begin"):
         "drift division still busy at the next frame's result, which needs frames of a few lines",
     ("rtl/pix/pix_top.sv", "else if (queue_count == 2'd1) queue[1] <= queue_entry;"):
@@ -139,8 +148,6 @@ REASONS = {
     ("rtl/rx/rx_packet.sv", "default:"): DEFAULT,
     ("rtl/rx/rx_pix_guard.sv", "default: ;"): DEFAULT,
     ("rtl/rx/rx_pix_guard.sv", "default:"): DEFAULT,
-    ("rtl/rx/rx_registers.sv", "setting[request_index] <= request_data;"):
-        "DELAY register writes, which no case makes because training sets the taps",
     ("rtl/rx/rx_registers.sv", "default:                  status_word <= '0;"):
         "status address that does not exist",
     ("rtl/rx/rx_stripe_writer.sv", "default:"): DEFAULT,
@@ -151,7 +158,7 @@ REASONS = {
     ("rtl/top/domain_reset.sv", "function automatic logic [15:0] any_source(logic [3:0] active_low);"):
         ELABORATION,
     # tx
-    ("rtl/tx/tx_link.sv", "20'h00001: rsp.rdata <= stall_cycles;"):
+    ("rtl/tx/tx_link.sv", "request_select[1]: rsp.rdata <= stall_cycles;"):
         "reads of STALL_CYCLES, STALL and unknown tx addresses, which no case makes",
 }
 
