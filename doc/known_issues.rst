@@ -7,33 +7,37 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The whole image does not meet timing (``runs/pnr_record_path.rst``). Run E
-  (commit e1bb02a, the newest RTL) reaches rx 102.0 to 128.3 MHz against 150,
-  pix 68.0 to 87.1 against 100, mem 92.8 to 110.9 against 133.3, tx 139.5 to
-  164.3 against 150 (met on seeds 1 and 2) and usb 97.6 to 124.0 against 100
-  (met on seeds 2 to 4), and meets plan (91.3 to 106.3 against 90) on all four
-  seeds. Run D (commit 4c4e321, three seeds, the fourth stopped in routing)
-  reached rx 116.6 to 128.4 MHz against 150, pix 75.3 to 81.9 against 100, mem
-  85.2 to 95.1 against 133.3 and tx 148.3 to 162.3 against 150, and met plan
-  and usb on every seed. No hold violation was reported on any seed. No
-  bitstream is written while a clock fails.
-* The causes the runs name: in mem, the handshake between the SDRAM scheduler
-  and the arbiter and the record writer's decisions, behind the mem reset
-  that run E registered. In pix, the crop merger's key selection and step
-  flags and a stripe guard. In rx, the DELAY register request that now also
-  reaches every pair's trainer across the left edge. A device at 78% of its
-  logic cells adds routing to every long path, and routing took up to 196
-  router2 iterations.
-* Out of context, the mem clock of ``mem_top`` reaches 159.4 to 162.9 MHz
-  against its 177 MHz aim (``record.rst``), the pix record unit alone 118.5 to
-  127.5 MHz and ``pix_top`` without it 121.9 MHz against 133
-  (``detector.rst``). The receiver (216.9 to 224.3 against 200), the queue's
-  tx port (226.6 to 245.3 against 200), the planner's plan clock (138.5 to
-  142.1 against 120), the transmitter (229.9 to 249.9 against 200) and the
-  bridge (151.6 to 155.7 against 133) meet their aims.
-* The tx crossing from the transmitter's registered ready still fans out
-  through two LUT levels to the queue's output enables. With the 1.9 ns route
-  across the die of run C this adds up to about 6.3 ns against 6.67 ns.
+* The whole image does not meet timing. The release run of commit 2b6c937
+  (``runs/release_1_0.rst``) reaches rx 142.6 and 112.9 MHz against 150,
+  pix 81.3 and 85.3 against 100, mem 129.7 and 131.0 against 133.3 and usb
+  97.4 and 96.0 against 100 on seeds 3 and 4, and meets plan (96.1, 90.9
+  against 90) and tx (153.8, 153.5 against 150) on both. Seeds 1 and 2 were
+  still far from routing after 4,465 s and were stopped, so they have no
+  figures. No hold violation was reported. No bitstream is written while a
+  clock fails, so ``make bit`` fails.
+* pix (100 MHz) has missed on every run: 68.0 to 87.1 MHz in run E, 85.5 to
+  93.0 in run G after the first pix round, and the release figures above
+  after the second, each a different fix of a named cause
+  (``runs/pnr_closure_2.rst``). ``pix_top`` alone reaches only 92.6 and 100.0
+  MHz against its 133 MHz aim, and 75 to 90% of every pix path is routing.
+  The limiting paths run from a lane's input buffer through its load and
+  fault logic and the record unit's flags back into the lane, and through
+  the record unit's frame drop and result push. A lane spans up to 60 rows
+  of the die.
+* usb (100 MHz) misses since the FT601 pins moved into I/O registers: the
+  port decides the bus release from the registered TXE_N in one cycle, and
+  that decision must reach the tristate registers of 36 pins on the top
+  and right edges (9.2 to 10.2 ns of routing). A port that decides the
+  release a cycle ahead, with a turn-around state, passes its unit tests and
+  ``ci_basic`` but has not been placed and routed, and is not in the release.
+* rx (150 MHz) misses on some seeds on the paired stripe FIFO reset
+  synchronizers into the line control, and on a pair's aligner into its
+  CRC terms (7.7 ns of routing on seed 4).
+* mem (133.3 MHz) misses by 2 to 4 MHz on the record writer's close page
+  choice and the staging FIFO's fetch. Out of context ``mem_core`` reaches
+  184.4, 186.5 and 174.0 MHz against its 177 MHz aim.
+* A device at 80% of its LUTs (66,400 TRELLIS_COMB) adds routing to every
+  long path, and router2 needs up to about 150 iterations.
 * The crossing check uses fixed speed-8 cell delays from the Trellis
   database, not nextpnr's timing model, and its storage rows bound the delay
   only, not an unqualified use of FIFO data further on. Its rows match yosys
@@ -49,13 +53,16 @@ Size
 ----
 
 The LUT figures are the customer's estimates, and we neither pad nor cut to
-meet them. Commit 4c4e321 packs into 65,441 TRELLIS_COMB of 83,640 (78%),
-42,397 flip-flops, 156 EBR, 96 MULT18X18D, 117 I/O and three PLLs
-(``runs/pnr_record_path.rst``). Synthesis counts 38,383 LUT4, 6,956 CCU2C and
-1,417 LUT RAM cells. By unit: the receiver about 7,400 LUT4 against 2,500
-(``rx.rst``), the pix domain about 21,000 LUT4, 3,900 carry cells and 101 EBR
-against 19,500 LUTs and 92 RAMs, and the mem domain 3,029 LUT4, 417 carry
-cells and 5 EBR against 3,000 LUTs and 18 RAMs (``record.rst``).
+meet them. The release commit 2b6c937 synthesizes to 40,162 LUT4, 6,972
+CCU2C, 1,380 LUT RAM cells, 44,987 flip-flops, 160 EBR and 96 MULT18X18D,
+which is 62,386 LUT positions against the estimate of 48,400
+(``size.rst``). The receiver takes 9,089 against 2,500, because its
+trainer, packet decoder and aligner are built sixteen times and its stripe
+FIFOs sit in LUT RAM. The pixel lanes take 26,246 against 16,000 and the
+site and record unit 8,916 against 3,500. The planner's engines take 6,741
+against 17,600. The timing work of this round added 1,587 positions. We
+found nothing that the function does not need, so the size stays above the
+estimate.
 
 Function
 --------
@@ -142,12 +149,17 @@ Function
 Verification
 ------------
 
-* No simulation of the synthesized netlist and no four-state run of the whole
-  image. The planner alone passed its four-state run. Icarus does not parse
-  the pix, rx and bridge RTL as written. A netlist simulation would also need
-  models of MULT18X18D in its registered mode and of DP16KD with its output
-  register, which the pix lanes and the move queue instantiate in synthesis
-  while simulation uses plain registers.
+* The netlist simulation runs one case (``ci_basic``), two-state, on a
+  netlist whose flip-flops, LUTs and LUT RAMs are rewritten as plain
+  processes (checked against the library models on a small design). Cases
+  that force nets inside the image or count list words cannot run on the
+  netlist.
+* The four-state run uses an RTL-level netlist (after ``proc`` and
+  ``flatten``), not the synthesized one, and its sensor sends TRAIN only, so
+  frames, record writes, move lists and SDRAM writes are not covered. A
+  register starts at its start value or asynchronous reset value, as
+  configuration leaves the device. ``next_tag`` of every register-bus
+  crossing relies on its start value, because it has no reset.
 * ``STAGING_PEAK`` is checked against 4,653 bytes (517 entries: the 512 of
   the staging RAM, its read register and the four-entry output buffer), not
   against the need that ``record.rst`` derives for the case.
@@ -168,18 +180,30 @@ Verification
   the target word of a frame that started with the tables open), and does not
   compare the crops of POISONED frames. The ring model assumes that the
   record before a mem reset had already closed.
-* ``make tb-coverage`` does not pass the two-slot model, so the R2 cases fail
-  there. Coverage was not measured again after the record path was added.
+* Line coverage is measured over the short cases only (``coverage.rst``);
+  the full-size cases run without it.
 * The sensor head's jitter is uniform and on the data only. The R6 cases
   accept an OVERRUN list for every frame received or planned up to 2 ms after
   a stall ends, which is generous on short frames. Cut lists are matched by
   their 16-bit frame number.
 * The bridge unit testbench has no check that fails if the FT601 read margin
   is too small.
+* The release figures of readout, pair and crop rates are taken from the
+  token and SDRAM traces of the full-size cases at ``u_pix`` and at the SDRAM
+  pins, not at the sensor pins, and the pair rate and the count of 16 pairs
+  are derived from the same readout time.
+* The insertion delay of ``usb_clk`` from its pin to the I/O registers is not
+  in the nextpnr report. The FT601 input hold holds only while it stays
+  below 2.16 ns (``io_timing.rst``).
 * Row 2 of the planted-bug table is listed as equivalent in function.
 * Row 8 of the planted-bug table (the crop merger's current-line compare)
   shows only when a lane FIFO has dropped whole crop lines, which only
   ``ci_record_hold`` produces. Pair skews, lane stalls and sites at stripe
   edges never reach it.
+* CI does not meet its 20-minute aim. ``bash .ci/run`` took 39 minutes on
+  a clean clone of commit bd1097f with the release run beside it, and 26
+  minutes on an idle machine at commit 3e485a1. The 28 short cases take
+  about 15 minutes of the run on 15 cores, and starting the self-tests and
+  planted copies beside them made 13 cases run past their time limit.
 * ``full_record_stream`` takes about 30 minutes, and loading the tables for
   100 rows alone takes 4.6 ms of simulated time.

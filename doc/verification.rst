@@ -590,6 +590,20 @@ All runs below are at the specified 600 Mb/s.
 ==================================  ===========================================
 Run                                 Result
 ==================================  ===========================================
+``make release`` on a clean clone   checkout, build, synth, the 11 full-size
+of commit 2b6c937                   cases, every rate, four-state, coverage
+                                    and the netlist simulation as listed in
+                                    ``runs/release_1_0.rst``. ci fails on
+                                    lint (the interface audit could not parse
+                                    the new tx decode, fixed in commit
+                                    960e9e6), pnr-seeds and bit fail on
+                                    timing
+``.ci/run`` on a clean clone of     13 of 28 cases ran past their 900 s limit
+commit ebcfd46                      with the self-tests and planted copies
+                                    started beside ``tb`` and four
+                                    place-and-route seeds on the machine. The
+                                    self-tests and planted copies start after
+                                    ``tb`` again, and a case has 1,800 s
 ``.ci/run`` on a clean clone of     8 passed, 2 failed in 40 minutes on a
 commit 4c4e321                      machine running four place-and-route
                                     seeds beside it: ``ci-selftest`` and
