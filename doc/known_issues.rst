@@ -200,6 +200,11 @@ Verification
   shows only when a lane FIFO has dropped whole crop lines, which only
   ``ci_record_hold`` produces. Pair skews, lane stalls and sites at stripe
   edges never reach it.
+* The ci item of the release run failed lint, because the interface audit
+  could not find the tx register decode that the release rewrote, and the
+  planted check and one self-test failed through it. Commit 960e9e6 fixes
+  the script and CI then passes, but the release was not run again, so its
+  summary keeps the failure (``runs/release_1_0.rst``).
 * CI does not meet its 20-minute aim. ``bash .ci/run`` took 39 minutes on
   a clean clone of commit bd1097f with the release run beside it, and 26
   minutes on an idle machine at commit 3e485a1. The 28 short cases take
