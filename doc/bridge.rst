@@ -48,18 +48,36 @@ Pins                               Cell
 ``usb_be`` out                     constant 1, so no register
 =================================  ======================================================
 
-The byte enables that the FT601 drives on a read are not used, because the
-packets are made of whole words. The rules of the SDRAM pins hold here as
-well (see the record note, Pins and I/O cells). The 36 tristate registers
-are kept apart with ``(* keep *)``, and every register of a data cell has the
-usb reset as its only reset, so all three pack into one IOLOGIC. An I/O
-register drives nothing but its pad, so ``usb_rd_n`` has a fabric copy for
-the word count, and the sequencer keeps its own copy of the release. Both
-copies carry ``(* keep *)`` as well. Without it synthesis merges a copy into
-the pin register of the same input and reset, which then also feeds the
-fabric and is refused by the packer. The clock enable of the output data
-register packs into the cell, while its input and tristate registers have
-none.
+The data and byte-enable pins are split into five groups: ``usb_data`` bits
+0-7, 8-15, 16-23 and 24-31, and ``usb_be``. Each group has its own fabric
+registers, which the placer can put next to its pins:
+
+=================  ======  ==================================================
+Register           Groups  Drives
+=================  ======  ==================================================
+``group_release``  5       D of the group's tristate registers
+``group_load``     4       clock enable of the group's output data registers
+``group_retry``    4       select between ``retry_word`` and the response
+                           buffer output at the output data registers
+=================  ======  ==================================================
+
+So no decision of the sequencer reaches a data or byte-enable cell in the
+cycle in which it is made. Only the three strobes are loaded from the
+sequencer's logic directly, and they sit on the top edge next to the flag
+inputs. The byte enables that the FT601 drives on a read are not used,
+because the packets are made of whole words. The rules of the SDRAM pins hold
+here as well (see the record note, Pins and I/O cells).
+
+Synthesis merges registers with equal inputs, so the group registers, the 36
+tristate registers and the sequencer's own copies (``rd_n`` for the word
+count, ``word_loaded`` for the response buffer) carry ``(* keep *)``.
+Without it the eight tristate registers of a group would become one, as
+would the group registers of one kind, and ``rd_n`` and ``word_loaded`` would
+merge into ``usb_rd_n`` and ``group_load``. An I/O register that also feeds
+the fabric is refused by the packer. Every register of a data cell has the
+usb reset as its only reset, so all three pack into one IOLOGIC. The clock
+enable of the output data register packs into the cell, while its input and
+tristate registers have none.
 
 * Read. ``usb_oe_n`` goes low, then ``usb_rd_n`` one cycle later. A word is
   taken at every edge with ``usb_rd_n`` and ``usb_rxf_n`` low. The input
@@ -73,32 +91,61 @@ none.
   which leaves 5 of the 512 entries unused. ``usb_oe_n`` returns high one
   cycle after ``usb_rd_n``, and one more idle cycle passes before the port
   drives the bus.
-* Write. The port releases the tristate registers and pulls ``usb_wr_n``
-  low with the first word. The FT601 takes the word at an edge where it
-  holds ``usb_txe_n`` low, and the port sees that flag one edge later
-  through the input register. So a word is strobed on every other edge:
-  ``usb_wr_n`` is low at the strobe edge and high at the next, when the
-  registered flag of the strobe edge decides. A taken word is followed by
-  the next at once. A refused word stays in the output registers, the port
-  releases the bus and returns to idle (so a waiting command can be read),
-  and it strobes the same word again when the registered ``usb_txe_n`` is
-  low.
+* Write. From idle the port sets the group registers to drive and load, and
+  at the next edge the tristate registers drive, the output registers take
+  the first word and ``usb_wr_n`` goes low. The FT601 takes the word at an
+  edge where it holds ``usb_txe_n`` low, and the port sees that flag one
+  edge later through the input register. So a word is strobed on every
+  other edge: ``usb_wr_n`` is low at the strobe edge and high at the next,
+  when the registered flag of the strobe edge decides. A taken word is
+  followed by the next at once.
+* Load ahead. The load for the next word must be in ``group_load`` before
+  the flag of the strobe is known. The next word is therefore loaded
+  whenever the response buffer holds one, and the strobed word is kept in
+  ``retry_word``. The response buffer lets the next word go only when the
+  strobed word was taken.
+* Refusal and end of burst. After a refused word, or when no next word was
+  loaded, ``usb_wr_n`` stays high and the port releases the bus. The
+  tristate registers let go one edge after that decision, and ``usb_oe_n``
+  can fall one edge later still. A refused word stays in ``retry_word`` and
+  is strobed first in the next burst, which waits in idle until the
+  registered ``usb_txe_n`` is low. A waiting command is read in between.
 
-We chose the strobe on every other edge over a full-rate strobe with a
-replay of the words not yet known to be taken. At full rate the port has
-already presented the next word when it learns that a word was refused. When
-the FT601 raises ``usb_txe_n`` for a single edge, the refused word is followed
-by a taken one, and the host receives them out of order. No rewind of the
-buffer pointer can undo a word that the FT601 already holds. The half rate
-gives 50 M words/s, 200 MB/s, against the 125 MB/s that the host needs while
-frames stream. Each refusal costs about two more cycles. With the top-level
-FT601 model refusing 10% of the edges at random, a read of 65,535 words
-streams at 169.8 MB/s (case ``ci_record_r4_longest_read``), where the
-full-rate port reached 288 MB/s.
+A write burst therefore costs two cycles more than its strobes, one for the
+drive decision and one for the release. We chose the strobe on every other
+edge over a full-rate strobe with a replay of the words not yet known to be
+taken. At full rate the port has already presented the next word when it
+learns that a word was refused. When the FT601 raises ``usb_txe_n`` for a
+single edge, the refused word is followed by a taken one, and the host
+receives them out of order. No rewind of the buffer pointer can undo a word
+that the FT601 already holds. The half rate gives 50 M words/s, 200 MB/s,
+against the 125 MB/s that the host needs while frames stream. The unit
+testbench measures 200.0 MB/s for an SDRAM read of 4,096 words with the
+FT601 always ready, because the burst is not broken, and fails below
+125 MB/s (a copy of the port that ends every burst after one word gives
+80.0 MB/s). Each refusal costs
+about four more cycles. With the top-level FT601 model refusing 10% of the
+edges at random, a read of 65,535 words streams at 155.4 MB/s (case
+``ci_record_r4_longest_read``). With the release decided in the cycle of the
+strobe flag, the port reached 169.8 MB/s there.
 
-The bus is never driven from both sides. The unit testbench checks this on
-every clock edge from the 36 tristate registers, and the top-level model
-reports a write strobe while ``usb_oe_n`` is low.
+The bus is never driven from both sides. The unit testbench checks on every
+clock edge that the FT601 model does not drive while a tristate register
+drives. It also checks that ``usb_oe_n`` is never low in the cycle in which
+a tristate register drives or in the cycle after, and that no tristate
+register drives in the cycle after ``usb_oe_n`` was low. A copy of the port
+that returns to idle without the release cycle fails this check. The
+top-level model reports a write strobe while ``usb_oe_n`` is low.
+
+``make -f tb/unit/bridge/bridge.mk pins-bridge`` synthesizes ``bridge_top``
+with its pads and checks the pin cells in the netlist. Every data and
+byte-enable pad must take ``T`` from a register with ``syn_useioff``, no
+clock enable and a group register at its D, and every data pad must take
+its output from a register with ``syn_useioff`` whose clock enable is a
+group register. A group register may serve at most eight pins and nothing
+else. The strobes and flags must each have one register with
+``syn_useioff``. The port that decided the release in the cycle of the
+strobe flag fails with 69 errors.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -147,6 +194,19 @@ Before this change ``usb_txe_n`` passed three LUTs into the clock enables of
 the output word (5.40 ns routed in run E seed 2, -3.87 ns of input margin),
 and one fabric flop drove the enable of all 36 data and byte-enable pads
 through an inverter (7.19 ns routed, -3.63 ns of output margin).
+
+In run H of the whole image (commit 60bdf8a) usb reached 88.9 MHz. Its worst
+path ran from a register of the ``usb_txe_n`` path to the sequencer on the
+top edge (3.76 ns of routing) and from the release decision to the tristate
+register of ``usb_data[30]`` on the right edge (4.90 ns), 11.25 ns in all.
+The held flag had been placed by the data pins, because it also enabled
+their output registers. The group registers above take both routes out of
+the decision cycle. Out of context at 133 MHz the bridge now reaches 180.6
+and 174.1 MHz on ``usb_clk`` (seeds 1 and 2, 885 LUT4, 1,937 FF, 2 EBR), and
+its worst usb path on seed 1 (5.54 ns) lies in the command engine. Out of context the pin
+registers are placed in the fabric, so the route from a group register to
+its pins shows only in the whole image, which has not been placed with this
+change.
 
 Commands
 --------

@@ -33,21 +33,26 @@ module ft601_port #(
     P_READ_ENABLE,
     P_READ,
     P_READ_END,
-    P_TURN,
+    P_DRIVE,
     P_STROBE,
-    P_CHECK
+    P_CHECK,
+    P_RELEASE
   } port_state_e;
 
   port_state_e state, state_next;
 
   // PIN DECISIONS
-  logic        wr_n_next, rd_n_next, oe_n_next, release_next;
-  logic        load;            // next response word into the output registers
-  logic        held, held_next; // the output registers hold a word not yet taken
+  logic        wr_n_next, rd_n_next, oe_n_next;
+  logic        release_next;    // tristate value for the cycle after next
+  logic        load_next;       // output word load in the cycle after next
+  logic        retry_next;      // that load takes the retry word
+  logic        take;            // strobed word taken, loaded word becomes pending
+  logic        held, held_next; // the retry word is still to be taken
 
   // FABRIC COPIES
-  logic        rd_n, release_bus;
+  logic        rd_n, word_loaded;
   logic        read_in;
+  logic [31:0] retry_word;
 
   // INPUT REGISTERS
   logic [31:0] data_in;
@@ -100,7 +105,7 @@ module ft601_port #(
   bridge_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) u_response (
     .clk(usb_clk), .rst(usb_rst),
     .in_valid(response_valid), .in_ready(response_ready), .in_data(response_word),
-    .out_valid(next_valid), .out_ready(load), .out_data(next_word),
+    .out_valid(next_valid), .out_ready(take), .out_data(next_word),
     .used()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -111,13 +116,22 @@ module ft601_port #(
   // is therefore strobed on every other edge and presented again until the
   // edge that takes it, because a refused word followed at once by a taken
   // one would reach the host out of order.
+  //
+  // The tristate and output-load values pass a fabric register per pin group
+  // on their way to the I/O cells, so they are decided a cycle ahead. The
+  // next word is therefore loaded into the output registers before the flag
+  // of the strobe is known. A refused word stays in retry_word and goes out
+  // first in the next burst, and the word loaded behind it stays at the head
+  // of the response buffer.
   always_comb begin
     state_next   = state;
     wr_n_next    = 1'b1;
     rd_n_next    = rd_n;
     oe_n_next    = 1'b1;
-    release_next = release_bus;
-    load         = 1'b0;
+    release_next = 1'b1;
+    load_next    = 1'b0;
+    retry_next   = 1'b0;
+    take         = 1'b0;
     held_next    = held;
 
     case (state)
@@ -127,10 +141,9 @@ module ft601_port #(
           state_next = P_READ_ENABLE;
         end else if ((held || next_valid) && !txe_in) begin
           release_next = 1'b0;
-          wr_n_next    = 1'b0;
-          load         = !held;
-          held_next    = 1'b1;
-          state_next   = P_STROBE;
+          load_next    = 1'b1;
+          retry_next   = held;
+          state_next   = P_DRIVE;
         end
 
       P_READ_ENABLE: begin
@@ -147,26 +160,42 @@ module ft601_port #(
         end
       end
 
+      // OE_N rises here, and the drive decided in P_IDLE reaches the pins
+      // two edges later, which leaves one cycle with the bus free.
       P_READ_END:
-        state_next = P_TURN;
-
-      P_TURN:
         state_next = P_IDLE;
 
-      P_STROBE:
-        state_next = P_CHECK;
+      // the output registers take the first word at this edge
+      P_DRIVE: begin
+        release_next = 1'b0;
+        wr_n_next    = 1'b0;
+        take         = !held;
+        held_next    = 1'b1;
+        state_next   = P_STROBE;
+      end
+
+      P_STROBE: begin
+        release_next = 1'b0;
+        load_next    = next_valid;
+        state_next   = P_CHECK;
+      end
 
       // txe_in is the flag of the strobe edge
       P_CHECK:
-        if (!txe_in && next_valid) begin
-          wr_n_next  = 1'b0;
-          load       = 1'b1;
-          state_next = P_STROBE;
+        if (!txe_in && word_loaded) begin
+          release_next = 1'b0;
+          wr_n_next    = 1'b0;
+          take         = 1'b1;
+          state_next   = P_STROBE;
         end else begin
-          release_next = 1'b1;
-          held_next    = txe_in;
-          state_next   = P_IDLE;
+          held_next  = txe_in;
+          state_next = P_RELEASE;
         end
+
+      // The tristate registers let go at this edge. OE_N can fall one edge
+      // later at the earliest, to avoid both sides driving during the skew.
+      P_RELEASE:
+        state_next = P_IDLE;
 
       default:
         state_next = P_IDLE;
@@ -184,15 +213,19 @@ module ft601_port #(
       read_in <= !rd_n;
     end
 
+  // RETRY WORD
+  always_ff @(posedge usb_clk)
+    if (take) retry_word <= next_word;
+
   // keep stops synthesis from merging these copies into the pin registers
   (* keep *)
   always_ff @(posedge usb_clk or posedge usb_rst)
     if (usb_rst) begin
       rd_n        <= 1'b1;
-      release_bus <= 1'b1;
+      word_loaded <= 1'b0;
     end else begin
       rd_n        <= rd_n_next;
-      release_bus <= release_next;
+      word_loaded <= load_next;
     end
 
   // STROBE PINS
@@ -231,6 +264,37 @@ module ft601_port #(
   assign txe_in = txe_q;
   assign rxf_in = rxf_q;
 
+  // PIN GROUP REGISTERS
+  // One copy of the release, the load and the retry choice per group of
+  // eight data pins and one release for the byte enables, so that each copy
+  // can be placed by its pins. keep stops synthesis from merging the equal
+  // copies back into one register.
+  localparam int GROUPS = 5;
+
+  logic [GROUPS-1:0] group_release;
+  logic [GROUPS-2:0] group_load, group_retry;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
+    always_ff @(posedge usb_clk or posedge usb_rst)
+      if (usb_rst)
+        group_release[g] <= 1'b1;
+      else
+        group_release[g] <= release_next;
+
+    if (g < GROUPS - 1) begin : g_data
+      (* keep *)
+      always_ff @(posedge usb_clk or posedge usb_rst)
+        if (usb_rst) begin
+          group_load[g]  <= 1'b0;
+          group_retry[g] <= 1'b0;
+        end else begin
+          group_load[g]  <= load_next;
+          group_retry[g] <= retry_next;
+        end
+    end
+  end
+
   // DATA AND BYTE-ENABLE PINS
   // Every pin has its own tristate register on T of an instantiated pad, so
   // no inverter sits between register and pad. All registers of one cell
@@ -241,13 +305,13 @@ module ft601_port #(
   for (genvar i = 0; i < 36; i++) begin : g_pin
     (* syn_useioff *) logic out_q, release_pin;
 
-    // keep on the process stops synthesis from merging the 36 equal flops
+    // keep on the process stops synthesis from merging the equal flops of a group
     (* keep *)
     always_ff @(posedge usb_clk or posedge usb_rst)
       if (usb_rst)
         release_pin <= 1'b1;
       else
-        release_pin <= release_next;
+        release_pin <= group_release[i / 8];
 
     if (i < 32) begin : g_data
       (* syn_useioff *) logic in_q;
@@ -255,8 +319,8 @@ module ft601_port #(
       always_ff @(posedge usb_clk or posedge usb_rst)
         if (usb_rst)
           out_q <= 1'b0;
-        else if (load)
-          out_q <= next_word[i];
+        else if (group_load[i / 8])
+          out_q <= group_retry[i / 8] ? retry_word[i] : next_word[i];
 
       always_ff @(posedge usb_clk or posedge usb_rst)
         if (usb_rst)

@@ -8,7 +8,7 @@ BRIDGE_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv \
 # The read engine of the mem domain is simulated with the bridge.
 BRIDGE_TB_RTL := rtl/mem/mem_fifo.sv rtl/mem/host_read.sv sim/ecp5/TRELLIS_IO.v
 
-.PHONY: tb-bridge ooc-bridge
+.PHONY: tb-bridge ooc-bridge pins-bridge
 
 # UNIT TEST
 $(BRIDGE_BUILD)/tb/tb_bridge: $(BRIDGE_RTL) $(BRIDGE_TB_RTL) tb/unit/bridge/tb_bridge.sv
@@ -42,3 +42,14 @@ ooc-bridge:
 	  || { grep -E "ERROR" $(BRIDGE_BUILD)/ooc/pnr.log; exit 1; }
 	grep -E "LUT4|TRELLIS_FF|DP16KD" $(BRIDGE_BUILD)/ooc/utilization.txt
 	grep "Max frequency" $(BRIDGE_BUILD)/ooc/pnr.log | tail -6
+
+# PIN REGISTERS
+# Synthesized with its pads, every data and byte-enable pad must take T and
+# the output word from an I/O register whose input or clock enable is a
+# fabric register of its pin group.
+pins-bridge:
+	@mkdir -p $(BRIDGE_BUILD)/pins
+	yosys -q -l $(BRIDGE_BUILD)/pins/synth.log -p "\
+	  read_slang --top bridge_top $(BRIDGE_RTL) -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v; \
+	  synth_ecp5 -nowidelut -top bridge_top -json $(BRIDGE_BUILD)/pins/bridge_top.json" > /dev/null
+	python3 tb/unit/bridge/pin_registers.py $(BRIDGE_BUILD)/pins/bridge_top.json

@@ -83,6 +83,8 @@ module tb_bridge;
   int          txe_start = 0, txe_edges = 0, txe_edge = 0;
   int          rxf_start = 0, rxf_edges = 0, rxf_edge = 0;
   bit          txe_armed = 1'b0, rxf_armed = 1'b0;
+  int          taken_words = 0;
+  time         taken_time = 0;
   logic        txe_forced, rxf_forced;
 
   assign usb_data = host_drive ? host_word : 'z;
@@ -90,7 +92,11 @@ module tb_bridge;
 
   always @(posedge usb_clk) begin
     if (!usb_rd_n && !usb_rxf_n && to_device.size() != 0) void'(to_device.pop_front());
-    if (!usb_wr_n && !usb_txe_n) from_device.push_back(usb_data);
+    if (!usb_wr_n && !usb_txe_n) begin
+      from_device.push_back(usb_data);
+      taken_words++;
+      taken_time = $time;
+    end
 
     if (txe_hold > 0) txe_hold--;
     else if ($urandom_range(0, 99) < txe_busy_percent) txe_hold = $urandom_range(1, 20);
@@ -110,6 +116,21 @@ module tb_bridge;
 
   always @(usb_clk)
     if (host_drive && dut.u_port.release_q != 36'hF_FFFF_FFFF) fail("bus driven from both sides");
+
+  // TURN-AROUND
+  // OE_N low and a driving tristate register must lie at least one edge
+  // apart in either order, so that neither side drives during the skew of
+  // the other's turn-off.
+  logic image_drove = 1'b0, oe_was_low = 1'b0;
+
+  always @(negedge usb_clk) begin
+    if (!usb_rst && !usb_oe_n && (dut.u_port.release_q != 36'hF_FFFF_FFFF || image_drove))
+      fail("OE_N low while the image drives or has just driven");
+    if (!usb_rst && dut.u_port.release_q != 36'hF_FFFF_FFFF && oe_was_low)
+      fail("image drives right after OE_N was low");
+    image_drove = dut.u_port.release_q != 36'hF_FFFF_FFFF;
+    oe_was_low  = !usb_oe_n;
+  end
 
   // REGISTER DOMAINS
   logic [31:0] store [int];
@@ -510,6 +531,24 @@ module tb_bridge;
         expect_status($sformatf("RXF_N high on %0d edges from edge %0d of a read burst", edges, start + 1),
                       completed, flags, 64, 16'h0);
       end
+
+    // host rate of a long SDRAM read with the FT601 taking every word
+    begin
+      int  words_before;
+      time first_taken;
+      real rate;
+      words_before = taken_words;
+      fork
+        sdram_read(32'h0200_0000, 4096, -1, -1, "SDRAM read of 4096 words at full host rate");
+        begin
+          wait (taken_words > words_before);
+          first_taken = taken_time;
+        end
+      join
+      rate = real'(taken_words - words_before - 1) * 4.0e6 / real'(taken_time - first_taken);
+      $display("bridge: host rate %0.1f MB/s over %0d words", rate, taken_words - words_before);
+      if (rate < 125.0) fail($sformatf("host rate %0.1f MB/s below 125", rate));
+    end
     txe_busy_percent = 5;
     rxf_gap_percent  = 10;
 
