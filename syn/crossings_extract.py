@@ -7,8 +7,10 @@ import traceback
 # CELL DELAYS
 # Worst of the three corners of the speed grade 8 database, in ns. The Python
 # API gives routed net delays but no cell delays, so the few cell figures that
-# crossing paths use are kept here.
-CLOCK_TO_Q = {"TRELLIS_FF": 0.395, "DPRAM": 0.717, "DP16KD": 4.263}
+# crossing paths use are kept here. The output registers of the block RAM and
+# the multiplier are given an estimate of 1 ns, which no crossing path uses.
+CLOCK_TO_Q = {"TRELLIS_FF": 0.395, "DPRAM": 0.717, "DP16KD": 4.263,
+              "DP16KD_OUTREG": 1.0, "MULT_OUTPUT": 1.0}
 LUT_DELAY = 0.180
 CARRY_DELAY = {("input", "F"): 0.500, ("FCI", "F"): 0.349,
                ("input", "FCO"): 0.355, ("FCI", "FCO"): 0.056}
@@ -75,15 +77,18 @@ def classify(cell, port, is_output):
             return ("clock", None, 0.0)
         clock = ram_clock(cell, port)
         if is_output:
-            return ("start", clock, CLOCK_TO_Q["DP16KD"])
+            registered = parameter(cell, f"REGMODE_{clock[-1]}", "NOREG") == "OUTREG"
+            return ("start", clock, CLOCK_TO_Q["DP16KD_OUTREG" if registered else "DP16KD"])
         return ("end", clock, SETUP["DP16KD"])
     if kind == "MULT18X18D":
         if port.startswith("CLK"):
             return ("clock", None, 0.0)
         if port[0] in "AB" and port[1:].isdigit():
-            return ("comb_in", None, 0.0)
+            clock = parameter(cell, f"REG_INPUT{port[0]}_CLK", "NONE")
+            return ("end", clock, 0.0) if clock != "NONE" else ("comb_in", None, 0.0)
         if port[0] == "P" and port[1:].isdigit():
-            return ("comb_out", None, 0.0)
+            clock = parameter(cell, "REG_OUTPUT_CLK", "NONE")
+            return ("start", clock, CLOCK_TO_Q["MULT_OUTPUT"]) if clock != "NONE" else ("comb_out", None, 0.0)
         return ("ignore", None, 0.0)
     if kind in ("IOLOGIC", "SIOLOGIC"):
         if port in ("CLK", "ECLK"):
@@ -139,8 +144,10 @@ def source_file(cell):
     return ""
 
 
-def extract():
-    started = time.time()
+def port_roles(ctx):
+    """Cells by name, the timing role of every connected port, and the ports
+    that classify() does not know."""
+    cells = {}
     roles = {}          # (cell, port) -> (role, clock label, cell delay)
     unknown = set()
 
@@ -148,8 +155,6 @@ def extract():
         net = cell.ports[clock_port].net if clock_port in cell.ports else None
         return clock_root(net) if net is not None else "unclocked"
 
-    # PORT ROLES
-    cells = {}
     for item in ctx.cells:
         cell = item.second
         cells[cell.name] = cell
@@ -170,6 +175,20 @@ def extract():
             else:
                 label = None
             roles[(cell.name, port)] = (role, label, delay)
+    return cells, roles, unknown
+
+
+def comb_delay(cell, in_port, out_port):
+    if cell.type == "TRELLIS_RAMW":
+        return 0.0
+    if cell.type == "TRELLIS_COMB" and parameter(cell, "MODE", "LOGIC") == "CCU2":
+        return CARRY_DELAY[("FCI" if in_port == "FCI" else "input", "FCO" if out_port == "FCO" else "F")]
+    return LUT_DELAY
+
+
+def extract():
+    started = time.time()
+    cells, roles, unknown = port_roles(ctx)
 
     # FORWARD: CLOCKS REACHING EACH NET
     # Every net gets the set of clocks whose start points reach it through
@@ -218,13 +237,6 @@ def extract():
 
     arrival_memo = {}
     loops = [0]
-
-    def comb_delay(cell, in_port, out_port):
-        if cell.type == "TRELLIS_RAMW":
-            return 0.0
-        if cell.type == "TRELLIS_COMB" and parameter(cell, "MODE", "LOGIC") == "CCU2":
-            return CARRY_DELAY[("FCI" if in_port == "FCI" else "input", "FCO" if out_port == "FCO" else "F")]
-        return LUT_DELAY
 
     def arrival(net):
         # start point -> (latest, earliest, routing on the latest, cells on it)
@@ -327,10 +339,12 @@ def write(result):
 # (--post-route) or on a reloaded routed JSON (--run). An exception would stop
 # nextpnr before it writes its results, so a failure goes into the output file
 # instead, where the check fails on it.
-try:
-    found = extract()
-    write(found)
-    print(f"crossings: {len(found['paths'])} paths in {found['seconds']} s")
-except Exception:
-    write({"format": "crossing paths 1", "error": traceback.format_exc()})
-    print("crossings: extraction failed, see the output file")
+# The guard lets syn/endpoints.py import the port roles.
+if __name__ == "__main__":
+    try:
+        found = extract()
+        write(found)
+        print(f"crossings: {len(found['paths'])} paths in {found['seconds']} s")
+    except Exception:
+        write({"format": "crossing paths 1", "error": traceback.format_exc()})
+        print("crossings: extraction failed, see the output file")

@@ -22,7 +22,7 @@ SEEDS      := $(SEED) 2 3 4
 SYN_RTL := rtl/common/fyne_pkg.sv \
            $(filter-out rtl/common/fyne_pkg.sv,$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 
-.PHONY: synth pack pins pnr pnr-seeds crossings io-timing bit ooc
+.PHONY: synth pack pins pnr pnr-seeds crossings endpoints io-timing bit ooc
 
 # SYNTHESIS
 synth: $(TOP_JSON)
@@ -87,8 +87,9 @@ pnr:
 	  $(if $(FLOORPLAN),--regions $(TOP_DIR)/seed_$(SEED)/floorplan.txt)
 	test -f $(TOP_DIR)/seed_$(SEED)/summary.txt
 
+# The seeds run side by side, because nextpnr uses one core.
 pnr-seeds:
-	-$(MAKE) --no-print-directory -k $(foreach s,$(SEEDS),$(TOP_DIR)/seed_$(s)/summary.txt)
+	-$(MAKE) --no-print-directory -k -j4 $(foreach s,$(SEEDS),$(TOP_DIR)/seed_$(s)/summary.txt)
 	$(PYTHON) syn/pnr_summary.py --compare $(foreach s,$(SEEDS),$(TOP_DIR)/seed_$(s)/summary.txt)
 
 # CROSSINGS
@@ -99,6 +100,15 @@ crossings:
 	  --json $(TOP_DIR)/seed_$(SEED)/routed.json --lpf $(LPF) --run syn/crossings_extract.py \
 	  --log $(TOP_DIR)/seed_$(SEED)/crossings.log > /dev/null 2>&1
 	$(PYTHON) syn/crossing_check.py $(TOP_DIR)/seed_$(SEED)/crossings.json
+
+# END POINTS
+# The worst arrival at every register input of every clock of a routed seed,
+# with the nets of the path, for finding every failing path of a run at once.
+endpoints:
+	ENDPOINTS_OUT=$(TOP_DIR)/seed_$(SEED)/endpoints.json nextpnr-ecp5 $(DEVICE) \
+	  --json $(TOP_DIR)/seed_$(SEED)/routed.json --lpf $(LPF) --run syn/endpoints.py \
+	  --log $(TOP_DIR)/seed_$(SEED)/endpoints.log > /dev/null 2>&1
+	$(PYTHON) syn/endpoints_summary.py $(TOP_DIR)/seed_$(SEED)/endpoints.json
 
 # I/O TIMING
 # Writes the budget tables of doc/io_timing.rst from a routed seed and fails
