@@ -29,14 +29,21 @@ are the frame start (below) and a row slot that the site unit has not yet
 collected, which does not happen while the lanes stay within seven lines of
 each other.
 
-Each lane takes its stripe through a two-word buffer with a registered
-``stripe_ready``. The stripe guard sits with the receiver at the left edge, and
-before the buffer the lane's line start checks lay on a path from the guard's
-output register through the lane and back into the guard. The buffer adds one
-cycle to the frame start and holds two of the words that would otherwise wait
-in the receiver. ``back_to_back`` and ``back_to_back_max`` still peak at 30
-words on a stripe, so the cycle numbers under Frame start at full rate move
-by about one cycle and were not measured again.
+Each lane takes its stripe through an input register and a ring of four
+words with a registered ``stripe_ready``. The stripe guard sits with the
+receiver at the left edge, so the route from the guard ends at flip-flops
+and the lane's line start checks stay off it. A taken word lands a cycle
+after the take, which is why ready counts it already and why the ring has
+four places rather than two.
+
+The input control decides each accept from the head's flags, which are
+decoded as a word enters the ring, and changes only its state, its last-line
+flag and the ring pointers. Line and column tracking, class loads, the crop
+tap and stage S0 follow the taken word a cycle later (stage T below), so the
+accept no longer drives their wide enables. The line values then change a
+cycle late, which no stall check can see, because line starts are at least
+162 cycles apart. The lane adds two cycles to the frame start this way and
+holds more of the words that would otherwise wait in the receiver.
 
 Each pixel belongs to at most two site columns and two site rows. We call them
 the column roles and row roles of the pixel. Column role 0 is the site whose
@@ -52,7 +59,8 @@ the products across the die, because the multipliers sit in fixed columns:
 =====  ==================================================================
 Stage  Work
 =====  ==================================================================
-S0     accepted word with its roles, offset read
+T      accepted word registered, line and column tracking
+S0     word with its roles, offset read
 S1     class lookup and kernel address, kernel read, offset subtracted
 S2     weights registered, one copy of the corrected pixel per bank
 (P)    twelve products (13 x 7 bit signed, one MULT18X18D each), registered
@@ -70,8 +78,9 @@ therefore differ, synthesis keeps them apart, and each can be placed near the
 three multipliers of its bank.
 
 Classes come from a cache of two rows of 15 sites (one row per slot). Row 0
-is loaded when the lane takes line 0, which holds the line's pixels for 17
-cycles. Every later row ``i + 1``, row 1 included, is loaded on the first line
+is loaded when the lane takes line 0, which holds the line's pixels until
+the row is in the cache. The class memory's output passes a register before
+it fans out to the cache. Every later row ``i + 1``, row 1 included, is loaded on the first line
 of row ``i`` that no longer overlaps row ``i - 1`` (``v = 4``), eight lines
 before it is used. The lane's class memory holds the 21 or fewer
 site columns that its stripe can touch for any ``x0``, 32 to a row, in one
@@ -498,6 +507,13 @@ on their way, and counts an entry for the step of its own cycle whether or
 not the step sends one, so the decision never waits for it and never feeds
 it.
 
+The flag registers are step registers. For the head, second and third
+entries the next step is worked out a cycle ahead, and the decision only
+picks one of them, so the pop of a lane FIFO is two LUT levels deep. The
+merger queue is a ring in LUT RAM with its own pointers, so nothing shifts on
+a step, and each lane's write pointer compare is registered, which shows a
+new entry a cycle later.
+
 A lane with a run of sites therefore gives one crop a cycle. Each lane costs
 about three more steps (entering it, its marker and the step after a
 straddling site), each with a wait of two cycles, and a zero or discard
@@ -510,7 +526,10 @@ within its line period. The staging FIFO takes a crop in 2.25 mem cycles
 (72 bits in 32-bit words), 1.7 pix cycles, so the merger still runs ahead of
 the SDRAM side.
 The merger's entries pass two registers and a four-entry queue, so its
-decisions do not wait for ``rec_ready``. A held stream backs up into the lane
+decisions do not wait for ``rec_ready``. Every entry of the stream then
+passes a four-entry output buffer, whose read side alone follows
+``rec_ready``. The record logic writes into it on a register taken from the
+buffer count, which keeps two places spare. A held stream backs up into the lane
 FIFOs, which then drop entries.
 
 Words
@@ -538,7 +557,7 @@ register of its own, from flags registered a cycle before and only while the
 merger then had no entry in flight. Its frame start has therefore left, and
 a frame end has all its crops behind it. Merger entries that come meanwhile
 belong to later frames and go first. A word is chosen at most every second
-cycle, so each flag is current when it is used, and a histogram count takes
+cycle and a result at most every third, so each flag is current when it is used, and a histogram count takes
 four cycles. No word is chosen in the cycle after a close, because the
 export check of the histogram turns false one cycle after the close.
 
@@ -975,8 +994,11 @@ through 10.8 to 11.6 ns of routing. ``pix_top`` now has a reset tree. Every
 register of the tree is set by ``rst`` directly, so the whole domain still
 enters reset at once, and the release passes down a chain with one register
 per group. We use a chain because yosys merges parallel copies of a register
-whatever their attributes. The register port keeps ``rst`` itself and answers
-a request in the first cycle after the reset, as before.
+whatever their attributes. The register port keeps ``rst`` itself and takes
+a request in the first cycle after the reset. It registers the request,
+decodes it into registers and answers in the third cycle, so table writes
+and the settings ``X0`` to ``HIST_SHIFT`` take effect two cycles later than
+the request, in order.
 
 ===========================================  ==============  ===========
 Group                                        Leaves reset    Reset loads

@@ -283,7 +283,8 @@ Where an access meets the logic of its domain:
   run in progress and lets the pair train again from the next gap. A read
   during a walk shows the tap reached so far.
 * A pix reset clears ``RECORD_LOSSES`` and ``CROP_DROPS``. Entries that wait
-  in the staging FIFO at the reset are dropped by its flush and not counted,
+  in the staging FIFO or in the pix side's four-entry output buffer at the
+  reset are dropped and not counted,
   and the records concerned close their pix side (``record.rst``, Special
   cases).
 

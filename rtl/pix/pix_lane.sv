@@ -71,6 +71,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic signed [7:0] col_start;
   logic [3:0]        col_start_u;
   logic signed [5:0] col_start_local;
+  logic [3:0]        col_start_left;  // col_start_local - 1, low bits
 
   logic [COL_ENTRY_W-1:0] col_entry, col_entry_q;
 
@@ -82,6 +83,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     col_entry_q <= col_entry;
     {col_low, col_start, col_start_u} <= col_entry_q;
     col_start_local <= 6'(col_entry_q[11:4] - {1'b0, col_entry_q[18:12]});
+    col_start_left  <= 4'(col_entry_q[7:4] - col_entry_q[15:12] - 4'd1);
   end
 
   // TABLE WRITES
@@ -153,44 +155,59 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       fault      <= fault_in;
     end
 
+  // INPUT REGISTER
+  // The stripe word is registered before anything decodes it, so the route
+  // from the stripe FIFO ends at flip-flops.
+  pix_word_t arrive_word;
+  logic      arrive_valid;
+
+  wire stripe_take = stripe_valid && stripe_ready;
+
+  always_ff @(posedge clk)
+    arrive_word <= stripe_word;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) arrive_valid <= 1'b0;
+    else     arrive_valid <= stripe_take;
+
   // INPUT BUFFER
-  // Two words wait here, and the stripe sees a registered ready. The stripe
-  // guard sits with the receiver, so this keeps the lane's word decode and
-  // line start checks off the route to it and back.
-  pix_word_t  buffer [2];
-  logic [1:0] buffer_zero;    // the word is the line start of line 0
-  logic [1:0] buffered;
+  // A ring of four places with a registered ready. A taken word lands one
+  // cycle after the take, so ready counts it as stored already. The line
+  // start flags are decoded on the way in, which keeps the head's compares
+  // off the ready logic.
+  pix_word_t  buffer [4];
+  logic [3:0] buffer_zero;    // the word is the line start of line 0
+  logic [3:0] buffer_start;
+  logic [1:0] write_place, read_place;
+  logic [2:0] buffer_used;
   logic       in_valid, in_ready;
   pix_word_t  in_word;
 
-  wire       stripe_take = stripe_valid && stripe_ready;
   wire       in_take     = in_valid && in_ready;
-  wire [1:0] buffered_next = buffered + 2'(stripe_take) - 2'(in_take);
+  wire [2:0] used_next   = buffer_used + 3'(arrive_valid) - 3'(in_take);
 
-  assign in_valid = buffered != '0;
-  assign in_word  = buffer[0];
+  assign in_valid = buffer_used != '0;
+  assign in_word  = buffer[read_place];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      buffered     <= '0;
+      buffer_used  <= '0;
+      write_place  <= '0;
+      read_place   <= '0;
       stripe_ready <= 1'b0;
     end else begin
-      buffered     <= buffered_next;
-      stripe_ready <= buffered_next != 2'd2;
+      buffer_used  <= used_next;
+      stripe_ready <= used_next + 3'(stripe_take) <= 3'd3;
+      if (arrive_valid) write_place <= write_place + 2'd1;
+      if (in_take)      read_place  <= read_place + 2'd1;
     end
 
-  // The line 0 check is made on the way in, so the head's line number
-  // compare stays off the ready logic.
-  always_ff @(posedge clk) begin
-    if (in_take) begin
-      buffer[0]      <= buffer[1];
-      buffer_zero[0] <= buffer_zero[1];
+  always_ff @(posedge clk)
+    if (arrive_valid) begin
+      buffer[write_place]       <= arrive_word;
+      buffer_zero[write_place]  <= arrive_word.kind == PW_LINE_START && arrive_word.data[22:12] == 11'd0;
+      buffer_start[write_place] <= arrive_word.kind == PW_LINE_START;
     end
-    if (stripe_take) begin
-      buffer[1'(buffered - 2'(in_take))]      <= stripe_word;
-      buffer_zero[1'(buffered - 2'(in_take))] <= stripe_word.kind == PW_LINE_START && stripe_word.data[22:12] == 11'd0;
-    end
-  end
 
   // INPUT CONTROL
   typedef enum logic [1:0] {WAIT, LOAD, RUN} state_e;
@@ -199,8 +216,8 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic   permit;          // this frame's line 0 may be taken
   logic   load_done;
 
-  wire head_start = in_valid && in_word.kind == PW_LINE_START;
-  wire head_zero  = in_valid && buffer_zero[0];
+  wire head_start = in_valid && buffer_start[read_place];
+  wire head_zero  = in_valid && buffer_zero[read_place];
   wire head_last  = in_word.data[23];
 
   logic signed [7:0] line_site;   // site row with v in 0..11 on the current line
@@ -283,24 +300,46 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic       load_busy, load_slot;
   logic [6:0] load_row;
   logic [3:0] load_count;
+  logic       load_read, load_read_slot;
+  logic [3:0] load_read_index;
   logic       load_write, load_write_slot;
   logic [3:0] load_write_index;
-  logic [3:0] class_q;
+  logic [3:0] class_read, class_q;
   logic       load_request;
   logic [6:0] load_request_row;
 
+  // TAKEN WORD
+  // Line and column tracking, class loads and stage 0 follow the accepted
+  // word one cycle later, which keeps the accept decision off their wide
+  // enables. Line starts are far apart, so the late line values are never
+  // seen by the stall checks.
+  pix_word_t taken_word;
+  logic      taken_valid, taken_zero, taken_run;
+
+  wire taken_start = taken_valid && taken_word.kind == PW_LINE_START;
+  wire taken_pixel = taken_valid && taken_word.kind == PW_PIXEL;
+
+  always_ff @(posedge clk)
+    taken_word <= in_word;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state       <= WAIT;
-      permit      <= 1'b0;
-      line_site   <= '0;
-      line_v      <= '0;
-      line_last   <= 1'b0;
-      line_roles  <= '0;
-      col_site    <= '0;
-      col_u       <= '0;
-      col_local   <= '0;
-      col_index   <= '0;
+      taken_valid <= 1'b0;
+      taken_zero  <= 1'b0;
+      taken_run   <= 1'b0;
+    end else begin
+      taken_valid <= accept;
+      taken_zero  <= accept && take_zero;
+      taken_run   <= accept && state == RUN;
+    end
+
+  // The state and the last-line flag follow the accept at once, because the
+  // next word's ready depends on them.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      state     <= WAIT;
+      permit    <= 1'b0;
+      line_last <= 1'b0;
     end else begin
       if (flush)                    permit <= 1'b0;
       else if (start_seen)          permit <= 1'b1;
@@ -310,36 +349,57 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       else case (state)
         WAIT:
           if (accept && take_zero) begin
-            state      <= LOAD;
-            line_site  <= row_start;
-            line_v     <= row_start_v;
-            line_last  <= head_last;
-            line_roles <= start_roles;
+            state     <= LOAD;
+            line_last <= head_last;
           end
         LOAD:
-          if (load_done) state <= RUN;
+          if (load_done && !taken_valid) state <= RUN;
         default:
-          if (accept && in_word.kind == PW_LINE_START) begin
-            line_site  <= next_site;
-            line_v     <= next_v;
-            line_last  <= head_last;
-            line_roles <= next_roles;
+          if (accept && head_start) begin
+            line_last <= head_last;
           end else if (accept && in_word.kind == PW_LINE_END && line_last) begin
             state <= WAIT;
           end
       endcase
+    end
 
-      if (accept && in_word.kind == PW_LINE_START) begin
+  // LINE AND COLUMN TRACKING
+  logic [3:0] col_left;     // col_local - 1, low bits
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      line_site   <= '0;
+      line_v      <= '0;
+      line_roles  <= '0;
+      col_site    <= '0;
+      col_u       <= '0;
+      col_local   <= '0;
+      col_left    <= '0;
+      col_index   <= '0;
+    end else begin
+      if (taken_zero) begin
+        line_site  <= row_start;
+        line_v     <= row_start_v;
+        line_roles <= start_roles;
+      end else if (taken_run && taken_start) begin
+        line_site  <= next_site;
+        line_v     <= next_v;
+        line_roles <= next_roles;
+      end
+
+      if (taken_start) begin
         col_site  <= col_start;
         col_u     <= col_start_u;
         col_local <= col_start_local;
+        col_left  <= col_start_left;
         col_index <= '0;
-      end else if (accept && in_word.kind == PW_PIXEL) begin
+      end else if (taken_pixel) begin
         col_index <= col_index + 8'd1;
         if (col_u == 4'd11) begin
           col_u     <= '0;
           col_site  <= col_site + 8'sd1;
           col_local <= col_local + 6'sd1;
+          col_left  <= col_left + 4'd1;
         end else begin
           col_u <= col_u + 4'd1;
         end
@@ -349,26 +409,32 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // Row 0 is loaded before the pixels of line 0 are let through. Every later
   // row, row 1 included, is loaded on the line where the row above has v = 4,
   // eight lines before its first use, so the frame start waits for one row.
-  assign load_request     = state == RUN && accept && in_word.kind == PW_LINE_START && next_loads;
+  assign load_request     = taken_run && taken_start && next_loads;
   assign load_request_row = next_load_row;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       load_busy   <= 1'b0;
+      load_read   <= 1'b0;
       load_write  <= 1'b0;
       load_slot   <= 1'b0;
       load_row    <= '0;
       load_count  <= '0;
+      load_read_slot   <= 1'b0;
+      load_read_index  <= '0;
       load_write_slot  <= 1'b0;
       load_write_index <= '0;
     end else begin
-      load_write       <= load_busy;
-      load_write_slot  <= load_slot;
-      load_write_index <= load_count;
+      load_read        <= load_busy;
+      load_read_slot   <= load_slot;
+      load_read_index  <= load_count;
+      load_write       <= load_read;
+      load_write_slot  <= load_read_slot;
+      load_write_index <= load_read_index;
 
       if (flush) begin
         load_busy   <= 1'b0;
-      end else if (accept && take_zero) begin
+      end else if (taken_zero) begin
         load_busy   <= 1'b1;
         load_row    <= 7'd0;
         load_slot   <= 1'b0;
@@ -387,7 +453,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       end
     end
 
-  assign load_done = !load_busy && !load_write;
+  assign load_done = !load_busy && !load_read && !load_write;
 
   (* no_rw_check *) logic [3:0] class_mem [4096];
   wire [11:0] class_raddr = {load_row, 5'(col_low - 7'(CLASS_FIRST)) + {1'b0, load_count}};
@@ -395,8 +461,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   always_ff @(posedge clk)
     if (class_we) class_mem[class_waddr] <= class_wdata;
 
+  // The block RAM output passes a register before it fans out to the cache.
   always_ff @(posedge clk) begin
-    class_q <= class_mem[class_raddr];
+    class_read <= class_mem[class_raddr];
+    class_q    <= class_read;
     if (load_write) class_cache[load_write_slot][load_write_index] <= class_q;
   end
 
@@ -418,27 +486,27 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   always_ff @(posedge clk)
     offset_q <= offset_mem[col_index];
 
-  wire pipe_accept = accept && state == RUN && in_word.kind != PW_LINE_START;
+  wire taken_pipe = taken_run && taken_word.kind != PW_LINE_START;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) s0_valid <= 1'b0;
-    else     s0_valid <= pipe_accept && !flush;
+    else     s0_valid <= taken_pipe && !flush;
 
   // CROP TAP
   // Pixels with u and v in 5..10 of a site in the grid, raw, with the line
   // ends of crop lines. The crop path never holds the lane.
   wire crop_line = line_v >= 4'd5 && line_v <= 4'd10 && line_site >= 0
                    && line_site < $signed({1'b0, rows});
-  wire crop_word = pipe_accept && !flush && crop_line;
+  wire crop_word = taken_pipe && !flush && crop_line;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       crop_tap <= '0;
     end else begin
-      crop_tap.pixel    <= crop_word && in_word.kind == PW_PIXEL && col_u >= 4'd5 && col_u <= 4'd10
+      crop_tap.pixel    <= crop_word && taken_word.kind == PW_PIXEL && col_u >= 4'd5 && col_u <= 4'd10
                            && site_in_grid;
-      crop_tap.line_end <= crop_word && in_word.kind == PW_LINE_END;
-      crop_tap.value    <= in_word.data[PIXEL_W-1:0];
+      crop_tap.line_end <= crop_word && taken_word.kind == PW_LINE_END;
+      crop_tap.value    <= taken_word.data[PIXEL_W-1:0];
       crop_tap.column   <= col_site[6:0];
       crop_tap.slot     <= 3'(col_u - 4'd5);
       crop_tap.row      <= line_site[6:0];
@@ -446,10 +514,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     end
 
   always_ff @(posedge clk) begin
-    s0_end   <= in_word.kind == PW_LINE_END;
-    s0_good  <= in_word.data[0];
+    s0_end   <= taken_word.kind == PW_LINE_END;
+    s0_good  <= taken_word.data[0];
     s0_last  <= line_last;
-    s0_pixel <= in_word.data[PIXEL_W-1:0];
+    s0_pixel <= taken_word.data[PIXEL_W-1:0];
     s0_rows  <= line_roles;
 
     s0_col_valid[0] <= col_u < 4'd8 && site_in_grid;
@@ -462,13 +530,12 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       s0_u_low[1]     <= col_u[2:0];
     end else begin
       s0_col_valid[1] <= col_u < 4'd4 && left_in_grid;
-      s0_col_local[1] <= col_local[3:0] - 4'd1;
+      s0_col_local[1] <= col_left;
       s0_u_low[1]     <= col_u[2:0] + 3'd4;
     end
 
     for (int b = 0; b < 4; b++)
-      s0_class[b] <= class_cache[line_roles[b/2].row[0]][(b % 2 == 0 || col_u >= 4'd8) ? col_local[3:0]
-                                                                                        : col_local[3:0] - 4'd1];
+      s0_class[b] <= class_cache[line_roles[b/2].row[0]][(b % 2 == 0 || col_u >= 4'd8) ? col_local[3:0] : col_left];
   end
 
   // STAGE 1: KERNEL READ AND OFFSET REGISTER
@@ -661,6 +728,8 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic                     take [2][2];
   logic                     from_left [2][2];
   logic [3:0]               take_tag [2][2];
+  logic [3:0]               take_tag_next [2][2];
+  logic                     same_tag [2][2];      // take_tag equals the run's tag
   logic                     hand [2][2];
   logic                     hand_to [2][2][2];    // [role][parity][slot]
 
@@ -679,17 +748,25 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
                             || (mid_col_valid[1] && mid_col_local[1][0] == p[0]));
     end
 
+  always_comb
+    for (int r = 0; r < 2; r++)
+      for (int p = 0; p < 2; p++)
+        take_tag_next[r][p] = (mid_col_valid[0] && mid_col_local[0][0] == p[0]) ? mid_col_local[0] : mid_col_local[1];
+
+  // The tag compare is made a cycle early against the tag that the run will
+  // hold then, because it selects every adder of the run.
   always_ff @(posedge clk)
     for (int r = 0; r < 2; r++)
       for (int p = 0; p < 2; p++) begin
         from_left[r][p] <= mid_col_valid[0] && mid_col_local[0][0] == p[0];
-        take_tag[r][p]  <= (mid_col_valid[0] && mid_col_local[0][0] == p[0]) ? mid_col_local[0] : mid_col_local[1];
+        take_tag[r][p]  <= take_tag_next[r][p];
+        same_tag[r][p]  <= (take[r][p] ? take_tag[r][p] : run_tag[r][p]) == take_tag_next[r][p];
       end
 
   always_comb
     for (int r = 0; r < 2; r++)
       for (int p = 0; p < 2; p++) begin
-        if (take[r][p]) hand[r][p] = run_hold[r][p] && run_tag[r][p] != take_tag[r][p];
+        if (take[r][p]) hand[r][p] = run_hold[r][p] && !same_tag[r][p];
         else            hand[r][p] = s3_valid && s3_end && run_hold[r][p];
         for (int s = 0; s < 2; s++)
           hand_to[r][p][s] = hand[r][p] && !flush && s3_rows[r].row[0] == s[0];
@@ -717,7 +794,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
           for (int k = 0; k < 3; k++) begin
             logic signed [PRODUCT_W-1:0] product;
             product = from_left[r][p] ? s3_product[2*r][k] : s3_product[2*r+1][k];
-            if (run_hold[r][p] && run_tag[r][p] == take_tag[r][p])
+            if (run_hold[r][p] && same_tag[r][p])
               run_sum[r][p][k] <= run_sum[r][p][k] + LINE_W'(product);
             else
               run_sum[r][p][k] <= LINE_W'(product);

@@ -64,13 +64,13 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // Every input enters one cycle late, all together, so the events keep
   // their order and the frame control's decisions stay off the paths here.
   logic                    frame_start_q, start_open_q, head_seen_q, line_end_q;
-  logic                    receive_end_q, receive_abort_q, close_q, site_abort_q;
+  logic                    receive_end_q, close_q, site_abort_q;
   logic                    row_valid_q, site_valid_q, result_valid_q, drift_valid_q;
   logic [15:0]             start_frame_q, receive_frame_q, close_frame_q, row_frame_q, result_frame_q;
   logic [6:0]              x0_q, y0_q, rows_q, row_index_q;
   logic [4:0]              hist_shift_q;
   logic [11:0]             head_number_q;
-  logic [3:0]              close_status_q, result_status_q;
+  logic [3:0]              result_status_q;
   logic [GRID-1:0]         row_bits_q;
   logic signed [SUM_W-1:0] site_occ_q;
   logic [DRIFT_W-1:0]      drift_x_q, drift_y_q;
@@ -106,10 +106,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     rows_q          <= rows;
     hist_shift_q    <= hist_shift;
     head_number_q   <= head_number;
-    receive_abort_q <= receive_abort;
     receive_frame_q <= receive_frame;
     close_frame_q   <= close_frame;
-    close_status_q  <= close_status;
     row_frame_q     <= row_frame;
     row_index_q     <= row_index;
     row_bits_q      <= row_bits;
@@ -121,10 +119,17 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     drift_y_q       <= drift_y;
   end
 
-  // OUTPUT REGISTER
-  logic go;
+  // OUTPUT BUFFER
+  // rec_ready moves only the read side of a four-entry buffer in front of the
+  // port. The record logic hands on an entry while go is set, and go is
+  // registered from the count alone, so two places stay spare for the
+  // entries of that cycle and the one before.
+  localparam int STREAM_DEPTH = 4;
 
-  assign go = !rec_valid || rec_ready;
+  pix_record_t stream_buffer [STREAM_DEPTH];
+  logic [1:0]  stream_write, stream_read;
+  logic [2:0]  stream_count;
+  logic        stream_push, stream_pop, go;
 
   // FRAME TABLE
   // What the words of a frame need from its start, by frame number mod 4.
@@ -198,8 +203,22 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [1:0]   start_count;
   logic         start_pop;
 
-  wire abandon_receive = receive_end_q && receive_abort_q;
-  wire abandon_close   = close_q && close_status_q == ST_ABORTED;
+  // ABORT MATCHES
+  // An abort is registered on entry, and its frame is compared on the way in
+  // with the merger's frame and the start queue entries as they will stand
+  // in the next cycle, so the abort acts on registered matches alone.
+  logic       abandon_receive, abandon_close;
+  logic       receive_merge_match, close_merge_match;
+  logic [1:0] receive_start_match, close_start_match;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      abandon_receive <= 1'b0;
+      abandon_close   <= 1'b0;
+    end else begin
+      abandon_receive <= receive_end && receive_abort;
+      abandon_close   <= close && close_status == ST_ABORTED;
+    end
 
   // MERGER
   typedef enum logic [1:0] {M_IDLE, M_LINE, M_SITES} merge_state_e;
@@ -228,8 +247,9 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   crop_key_t [LANES-1:0][SLOTS-1:0] slot;
   logic [LANES-1:0][1:0]            slot_read, slot_follow, slot_write;
   logic [LANES-1:0][2:0]            slot_count;
-  logic [LANES-1:0]                 reading, crop_pop, lane_empty, head_change;
-  logic [LANES-1:0][CROP_PTR_W-1:0] write_seen;
+  logic [LANES-1:0]                 reading, crop_pop, lane_empty;
+  logic [LANES-1:0][CROP_PTR_W-1:0] write_seen, read_ahead;   // read_ahead is crop_read_pointer + 1
+  logic [LANES-1:0]                 read_same, ahead_same, flushed;
 
   // A dropped frame start empties every lane FIFO, a cycle later from a
   // register, because the drop decision had to reach all eight lanes in one
@@ -238,16 +258,33 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // entry of a frame without a record is left to alias with a later frame of
   // the same number mod 4. The merger has left the frame and needs four
   // cycles before it takes a step in the next.
+  //
+  // The write pointer is compared into registers with the read pointer and
+  // with the one after it, and the read under way picks the compare that
+  // applies. An entry is therefore seen a cycle later than write_seen shows
+  // it, which only delays it.
   for (genvar k = 0; k < LANES; k++) begin : g_head
-    wire fetch = write_seen[k] != crop_read_pointer[k] && slot_count[k] + 3'(reading[k]) < 3'(SLOTS);
+    wire unread = !flushed[k] && !(reading[k] ? ahead_same[k] : read_same[k]);
+    wire fetch  = unread && slot_count[k] + 3'(reading[k]) < 3'(SLOTS);
 
-    assign lane_empty[k]  = slot_count[k] == '0 && !reading[k] && write_seen[k] == crop_read_pointer[k];
-    assign head_change[k] = crop_pop[k] || (slot_count[k] == '0 && reading[k]);
+    assign lane_empty[k] = slot_count[k] == '0 && !reading[k] && !unread;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        read_same[k]  <= 1'b1;
+        ahead_same[k] <= 1'b0;
+        flushed[k]    <= 1'b0;
+      end else begin
+        read_same[k]  <= write_seen[k] == crop_read_pointer[k];
+        ahead_same[k] <= write_seen[k] == read_ahead[k];
+        flushed[k]    <= overflow_q;
+      end
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         write_seen[k]         <= '0;
         crop_read_pointer[k]  <= '0;
+        read_ahead[k]         <= CROP_PTR_W'(1);
         crop_pixel_pointer[k] <= '0;
         reading[k]            <= 1'b0;
         slot_read[k]          <= '0;
@@ -257,6 +294,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       end else if (overflow_q) begin
         write_seen[k]         <= crop_write_pointer[k];
         crop_read_pointer[k]  <= write_seen[k];
+        read_ahead[k]         <= write_seen[k] + 1'b1;
         crop_pixel_pointer[k] <= write_seen[k];
         reading[k]            <= 1'b0;
         slot_read[k]          <= '0;
@@ -266,7 +304,10 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       end else begin
         write_seen[k] <= crop_write_pointer[k];
         reading[k]    <= fetch;
-        if (fetch)       crop_read_pointer[k] <= crop_read_pointer[k] + 1'b1;
+        if (fetch) begin
+          crop_read_pointer[k] <= read_ahead[k];
+          read_ahead[k]        <= read_ahead[k] + 1'b1;
+        end
         if (reading[k])  slot_write[k] <= slot_write[k] + 2'd1;
         if (crop_pop[k]) begin
           slot_read[k]          <= slot_follow[k];
@@ -282,12 +323,13 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   // HEAD FLAGS
   // The current lane's first three entries are selected into registers, then
-  // compared into registers, and the step is decided from those alone. The
-  // flags therefore show the state of two cycles before, so the merger waits
-  // two cycles after every change. A site taken with another entry behind it
-  // needs no wait, because that entry was compared with the next column for
-  // this case. It is the second entry after a wait and the third in a run
-  // of sites, where the head has moved once more since the selection.
+  // compared and turned into one step each, into registers, and the decision
+  // only selects one of them. The steps therefore show the state of two
+  // cycles before, so the merger waits two cycles after every change. A site
+  // taken with another entry behind it needs no wait, because that entry was
+  // compared with the next column for this case. It is the second entry
+  // after a wait and the third in a run of sites, where the head has moved
+  // once more since the selection.
   typedef struct packed {
     logic stale;       // an earlier line or frame than the merger's
     logic beyond;      // a later line or frame
@@ -328,12 +370,47 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     return result;
   endfunction
 
+  // STEP CANDIDATES
+  // The step is worked out in the flag stage for each of three entries, the
+  // head, the second and the third, and the decision cycle only selects one
+  // and applies merge_space. held_valid and ended are taken a cycle early.
+  // held_valid never changes in the cycle before a step, and ended only
+  // rises while the merger stays in a frame, so a late ended delays a step
+  // by one cycle at most.
+  typedef struct packed {
+    logic site, hold, pops, emits, any, takes_key, takes_held, lane_step, column_step;
+  } step_t;
+
+  function automatic step_t step_of(flags_t flags, logic held, logic end_seen);
+    step_t result;
+    logic  same_site, place_next, discard, next_lane, zero, merge, held_part;
+    same_site          = flags.current && !flags.marker && flags.same_held;
+    place_next         = !held && !flags.stale && flags.current && flags.has_site && !flags.low;
+    discard            = flags.stale || (!held && flags.current && (flags.has_site ? flags.low : !flags.marker));
+    merge              = held && !flags.stale && same_site;
+    held_part          = held && !flags.stale && !same_site && (flags.valid || (flags.empty && end_seen));
+    next_lane          = !held && !flags.stale
+                         && (flags.current ? !flags.has_site && flags.marker : flags.beyond || (flags.empty && end_seen));
+    zero               = place_next && flags.high;
+    result.hold        = place_next && !flags.high && flags.marker;
+    result.site        = place_next && !flags.high && !flags.marker;
+    result.pops        = discard || result.site || result.hold || merge || (next_lane && flags.current);
+    result.emits       = zero || result.site || merge || held_part;
+    result.any         = result.emits || discard || next_lane || result.hold;
+    result.takes_key   = result.site || merge;
+    result.takes_held  = merge || held_part;
+    result.lane_step   = next_lane || result.hold;
+    result.column_step = zero || result.site;
+    return result;
+  endfunction
+
   crop_key_t   head, follower, third, head_key, follower_key, third_key;
   logic        head_valid_q, head_empty_q, follower_valid_q, third_valid_q;
   logic [6:0]  key_column;      // entry that a step takes
   logic        key_first, key_last;
-  flags_t      head_flags, follower_flags, flags;
-  logic        settling, settled, advanced, ended;
+  step_t       head_step, follower_step, third_step;
+  logic        settling, advanced, ended;
+  logic        use_head, use_follower, use_third;
 
   // Each lane picks its own entries first, and the lane is then selected by
   // a one-hot copy of its number. The OR over the lanes is written as a tree,
@@ -360,7 +437,6 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   assign follower = pick(lane_follower);
   assign third    = pick(lane_third);
 
-  assign flags = advanced ? follower_flags : head_flags;
   assign {key_column, key_first, key_last} = advanced ? {follower_key.column, follower_key.first, follower_key.last}
                                                      : {head_key.column, head_key.first, head_key.last};
 
@@ -372,9 +448,9 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     head_empty_q     <= lane_empty[lane[2:0]];
     follower_valid_q <= slot_count[lane[2:0]] >= 3'd2;
     third_valid_q    <= slot_count[lane[2:0]] >= 3'd3;
-    head_flags       <= flags_of(head_valid_q, head_empty_q, head_key, column);
-    follower_flags   <= advanced ? flags_of(third_valid_q, 1'b0, third_key, column_next)
-                                 : flags_of(follower_valid_q, 1'b0, follower_key, column_next);
+    head_step        <= step_of(flags_of(head_valid_q, head_empty_q, head_key, column), held_valid, ended);
+    follower_step    <= step_of(flags_of(follower_valid_q, 1'b0, follower_key, column_next), held_valid, ended);
+    third_step       <= step_of(flags_of(third_valid_q, 1'b0, third_key, column_next), held_valid, ended);
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -382,36 +458,28 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     else     ended <= ended_any && $signed(ended_frame - merge_frame) >= 0;
 
   // STEP DECISION
-  // One bit per action, so every consumer of the decision takes a single bit.
-  typedef struct packed {
-    logic discard, next_lane, zero, site, hold, merge, held, line_done;
-  } actions_t;
+  // One bit per action or group of actions, so every consumer of the
+  // decision takes a single bit. After lane 7 the missing columns are sent
+  // as zeros, or the held part, without waiting. M_SITES is the only state
+  // with bit 1 set.
+  step_t chosen;
+  logic  in_sites, end_branch;
 
-  actions_t act;
+  assign in_sites   = merge_state[1];
+  assign end_branch = in_sites && lane[3] && merge_space;
 
   always_comb begin
-    logic same_site, place_next;
-    same_site  = flags.current && !flags.marker && flags.same_held;
-    place_next = !held_valid && !flags.stale && flags.current && flags.has_site && !flags.low;
-    act = '0;
-    if (merge_state == M_SITES && lane[3] && merge_space) begin
-      act.held      = held_valid;
-      act.zero      = !held_valid && !column_done;
-      act.line_done = !held_valid && column_done;
-    end else if (merge_state == M_SITES && (settled || advanced) && merge_space) begin
-      act.discard   = flags.stale || (!held_valid && flags.current && (flags.has_site ? flags.low : !flags.marker));
-      act.merge     = held_valid && !flags.stale && same_site;
-      act.held      = held_valid && !flags.stale && !same_site && (flags.valid || (flags.empty && ended));
-      act.next_lane = !held_valid && !flags.stale
-                      && (flags.current ? !flags.has_site && flags.marker : flags.beyond || (flags.empty && ended));
-      act.zero      = place_next && flags.high;
-      act.hold      = place_next && !flags.high && flags.marker;
-      act.site      = place_next && !flags.high && !flags.marker;
-    end
+    chosen = '0;
+    if (in_sites && merge_space)
+      chosen = (use_head ? head_step : '0) | (use_follower ? follower_step : '0) | (use_third ? third_step : '0);
   end
 
-  wire action_emits = act.zero || act.site || act.merge || act.held;
-  wire action_pops  = act.discard || act.site || act.hold || act.merge || (act.next_lane && flags.current);
+  wire action_emits = chosen.emits || (end_branch && (held_valid || !column_done));
+  wire takes_key    = chosen.takes_key;
+  wire takes_held   = chosen.takes_held || (end_branch && held_valid);
+  wire column_step  = chosen.column_step || (end_branch && !held_valid && !column_done);
+  wire line_done    = end_branch && !held_valid && column_done;
+  wire line_start   = merge_state == M_LINE && merge_space;
 
   always_comb
     case (merge_state)
@@ -420,32 +488,46 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       default: merge_emit = action_emits;
     endcase
 
-  always_comb begin
-    crop_pop = '0;
-    if (action_pops) crop_pop[lane[2:0]] = 1'b1;
-  end
+  always_comb
+    for (int k = 0; k < LANES; k++)
+      crop_pop[k] = lane_onehot[k] && chosen.pops;
 
-  // A frame given up leaves M_SITES in the next cycle, so neither flag needs
-  // merge_abandon.
-  wire steady = merge_state == M_SITES && act == '0 && !head_change[lane[2:0]];
+  // A site, a step of any other kind and a new head each restart the count
+  // of quiet cycles. A frame given up leaves M_SITES in the next cycle, and
+  // in_sites blocks the decision then, so none of these needs merge_abandon.
+  // The head is not used after lane 7, where end_branch decides. The other
+  // two entries are only used after a site, which is never taken there.
+  logic [LANES-1:0] head_arrives, two_queued;
+
+  always_comb
+    for (int k = 0; k < LANES; k++) begin
+      head_arrives[k] = lane_onehot[k] && slot_count[k] == '0 && reading[k];
+      two_queued[k]   = lane_onehot[k] && slot_count[k] >= 3'd2;
+    end
+
+  wire steady  = in_sites && !chosen.any && !end_branch && head_arrives == '0;
+  wire advance = chosen.site && two_queued != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      settling <= 1'b0;
-      settled  <= 1'b0;
-      advanced <= 1'b0;
+      settling     <= 1'b0;
+      advanced     <= 1'b0;
+      use_head     <= 1'b0;
+      use_follower <= 1'b0;
+      use_third    <= 1'b0;
     end else begin
-      settling <= steady;
-      settled  <= steady && settling;
-      advanced <= merge_state == M_SITES && act.site
-                  && slot_count[lane[2:0]] >= 3'd2;
+      settling     <= steady;
+      advanced     <= advance;
+      use_head     <= steady && settling && !lane[3];
+      use_follower <= advance && !advanced;
+      use_third    <= advance && advanced;
     end
 
   // A frame is given up when it aborts, and also when a second frame start
   // waits behind it, which only a stream held for a whole frame causes.
   assign merge_abandon = merge_state != M_IDLE
-                         && ((abandon_receive && receive_frame_q == merge_frame)
-                             || (abandon_close && close_frame_q == merge_frame)
+                         && ((abandon_receive && receive_merge_match)
+                             || (abandon_close && close_merge_match)
                              || (frame_start_q && start_count != '0));
 
   wire last_line = merge_crop_line == 3'd5 && merge_row == merge_rows - 7'd1;
@@ -468,7 +550,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     end else begin
       case (merge_state)
         M_IDLE:
-          if (merge_emit) begin
+          if (start_pop) begin
             merge_frame     <= start_queue[0].frame;
             merge_rows      <= start_queue[0].rows;
             merge_row       <= '0;
@@ -477,52 +559,47 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
             if (!start_queue[0].aborted) merge_state <= M_LINE;
           end
         M_LINE:
-          if (merge_emit) begin
-            merge_state <= M_SITES;
-            lane        <= '0;
-            lane_onehot <= LANES'(1);
-            column      <= '0;
-            column_next <= 7'd1;
-            column_done <= 1'b0;
-            held_valid  <= 1'b0;
-          end
+          if (merge_space) merge_state <= M_SITES;
         default:
-          unique case (1'b1)
-            act.next_lane: begin
-              lane        <= lane + 4'd1;
-              lane_onehot <= lane_onehot << 1;
+          if (line_done) begin
+            merge_state <= last_line ? M_IDLE : M_LINE;
+            merge_line  <= merge_line + 10'd1;
+            if (merge_crop_line == 3'd5) begin
+              merge_crop_line <= '0;
+              merge_row       <= merge_row + 7'd1;
+            end else begin
+              merge_crop_line <= merge_crop_line + 3'd1;
             end
-            act.zero, act.site: begin
-              column      <= column_next;
-              column_next <= column_next + 7'd1;
-              column_done <= column == 7'd99;
-            end
-            act.hold: begin
-              held_valid  <= 1'b1;
-              lane        <= lane + 4'd1;
-              lane_onehot <= lane_onehot << 1;
-            end
-            act.merge, act.held: begin
-              held_valid  <= 1'b0;
-              column      <= held_column + 7'd1;
-              column_next <= held_column + 7'd2;
-              column_done <= held_column == 7'd99;
-            end
-            act.line_done: begin
-              merge_state <= last_line ? M_IDLE : M_LINE;
-              merge_line  <= merge_line + 10'd1;
-              if (merge_crop_line == 3'd5) begin
-                merge_crop_line <= '0;
-                merge_row       <= merge_row + 7'd1;
-              end else begin
-                merge_crop_line <= merge_crop_line + 3'd1;
-              end
-            end
-            default: ;
-          endcase
+          end
       endcase
 
       if (merge_abandon) merge_state <= M_IDLE;
+
+      // The steps below are exclusive, and each needs M_LINE or M_SITES.
+      if (line_start) begin
+        lane        <= '0;
+        lane_onehot <= LANES'(1);
+      end else if (chosen.lane_step) begin
+        lane        <= lane + 4'd1;
+        lane_onehot <= lane_onehot << 1;
+      end
+
+      if (line_start) begin
+        column      <= '0;
+        column_next <= 7'd1;
+        column_done <= 1'b0;
+      end else if (column_step) begin
+        column      <= column_next;
+        column_next <= column_next + 7'd1;
+        column_done <= column == 7'd99;
+      end else if (takes_held) begin
+        column      <= held_column + 7'd1;
+        column_next <= held_column + 7'd2;
+        column_done <= held_column == 7'd99;
+      end
+
+      if (line_start || takes_held) held_valid <= 1'b0;
+      else if (chosen.hold)         held_valid <= 1'b1;
 
       if (out_valid && out_crop && !out_complete && crop_drops != 16'hFFFF)
         crop_drops <= crop_drops + 16'd1;
@@ -533,7 +610,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [2:0] out_lane;
 
   always_ff @(posedge clk) begin
-    if (act.hold) begin
+    if (chosen.hold) begin
       held_column <= key_column;
       held_first  <= key_first;
       held_last   <= key_last;
@@ -564,33 +641,55 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // Abort marks are decided on the entries as they stand and follow them
   // when the queue moves.
   start_entry_t start_next [2];
-  logic [1:0]   start_mark;
+  logic [1:0]   start_mark, receive_next, close_next;
 
   always_comb begin
     for (int e = 0; e < 2; e++)
-      start_mark[e] = (abandon_receive && start_queue[e].frame == receive_frame_q)
-                      || (abandon_close && start_queue[e].frame == close_frame_q);
+      start_mark[e] = (abandon_receive && receive_start_match[e]) || (abandon_close && close_start_match[e]);
 
     start_next = start_queue;
     start_next[0].aborted = start_queue[0].aborted || start_mark[0];
     start_next[1].aborted = start_queue[1].aborted || start_mark[1];
-    if (start_pop) start_next[0] = start_next[1];
+    for (int e = 0; e < 2; e++) begin
+      receive_next[e] = receive_frame == start_queue[e].frame;
+      close_next[e]   = close_frame == start_queue[e].frame;
+    end
+
+    if (start_pop) begin
+      start_next[0]   = start_next[1];
+      receive_next[0] = receive_next[1];
+      close_next[0]   = close_next[1];
+    end
     if (frame_start_q) begin
-      if (start_count == 2'd0 || (start_count == 2'd1 && start_pop) || start_overflow)
-        start_next[0] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
-      else
-        start_next[1] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
+      if (start_count == 2'd0 || (start_count == 2'd1 && start_pop) || start_overflow) begin
+        start_next[0]   = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
+        receive_next[0] = receive_frame == start_frame_q;
+        close_next[0]   = close_frame == start_frame_q;
+      end else begin
+        start_next[1]   = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};
+        receive_next[1] = receive_frame == start_frame_q;
+        close_next[1]   = close_frame == start_frame_q;
+      end
     end
   end
 
-  always_ff @(posedge clk)
-    start_queue <= start_next;
+  always_ff @(posedge clk) begin
+    start_queue         <= start_next;
+    receive_start_match <= receive_next;
+    close_start_match   <= close_next;
+    receive_merge_match <= start_pop ? receive_frame == start_queue[0].frame : receive_frame == merge_frame;
+    close_merge_match   <= start_pop ? close_frame == start_queue[0].frame : close_frame == merge_frame;
+  end
 
   // FRAMES WITHOUT A RECORD
   // Rows and results of a dropped frame start are skipped and counted. The
-  // two frames dropped last can still send rows or a result, and the
-  // entries already queued are marked a cycle after the starts are dropped.
-  // Neither queue takes a decision in that cycle or the one before.
+  // two frames dropped last can still send rows or a result. Every queue
+  // entry is compared with them into a register each cycle, and a match is
+  // kept until the entry is replaced, so a later drop cannot clear it. The
+  // compare of a new entry is ready two cycles after its push, when the
+  // entry is first started, and that of a queued entry two cycles after the
+  // starts are dropped. Neither queue takes a decision in the two cycles
+  // before.
   logic [1:0]  drop_valid;
   logic [15:0] drop_frame [2];
 
@@ -637,12 +736,12 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   always_ff @(posedge clk) begin
     note_crop      <= merge_state == M_SITES;
-    note_head      <= act.site || act.merge;
-    note_held      <= act.merge || act.held;
-    note_hold      <= act.hold;
+    note_head      <= takes_key;
+    note_held      <= takes_held;
+    note_hold      <= chosen.hold;
     note_lane      <= lane[2:0];
-    note_complete  <= ((act.site || act.merge) && key_first || (act.merge || act.held) && held_first)
-                      && ((act.site || act.merge) && key_last || (act.merge || act.held) && held_last);
+    note_complete  <= (takes_key && key_first || takes_held && held_first)
+                      && (takes_key && key_last || takes_held && held_last);
     note_mark.kind <= (merge_state == M_IDLE) ? PR_FRAME_START : PR_CROP_LINE;
     note_mark.data <= (merge_state == M_IDLE) ? {55'd0, start_queue[0].open, start_queue[0].frame}
                                               : {61'd0, merge_crop_line, 1'b0, merge_row};
@@ -666,8 +765,10 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   // MERGER QUEUE
   // Four entries, so the merger decides from its own registers alone and
-  // still hands over one entry a cycle while the stream takes them.
+  // still hands over one entry a cycle while the stream takes them. A ring
+  // with its own pointers, so an entry is written once and never shifted.
   pix_record_t merge_queue [4];
+  logic [1:0]  merge_write, merge_read;
   logic [2:0]  merge_count;
   logic        merge_take, merge_space_q;
 
@@ -683,22 +784,19 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      merge_write   <= '0;
+      merge_read    <= '0;
       merge_count   <= '0;
       merge_space_q <= 1'b0;
     end else begin
+      if (out_valid)  merge_write <= merge_write + 2'd1;
+      if (merge_take) merge_read  <= merge_read + 2'd1;
       merge_count   <= merge_count_next;
       merge_space_q <= merge_count_next + 3'(note_valid) < 3'd3;
     end
 
-  always_ff @(posedge clk) begin
-    if (merge_take) begin
-      merge_queue[0] <= merge_queue[1];
-      merge_queue[1] <= merge_queue[2];
-      merge_queue[2] <= merge_queue[3];
-    end
-    if (out_valid)
-      merge_queue[2'(merge_count - 3'(merge_take))] <= merge_entry;
-  end
+  always_ff @(posedge clk)
+    if (out_valid) merge_queue[merge_write] <= merge_entry;
 
   // Words of a frame follow its frame start, and the frame end follows
   // everything of its frame.
@@ -750,14 +848,20 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     for (int e = 0; e < 4; e++)
       row_started[e] <= !(row_push && row_write[1:0] == 2'(e)) && started(row_frames[e]);
 
-  always_ff @(posedge clk)
-    for (int e = 0; e < 4; e++)
-      if (row_valid_q && row_count != 3'd4 && row_write[1:0] == 2'(e)) begin
-        row_frames[e]    <= row_frame_q;
-        row_no_record[e] <= no_record(row_frame_q);
-      end else if (overflow_q && no_record(row_frames[e])) begin
-        row_no_record[e] <= 1'b1;
-      end
+  logic [3:0] row_fresh, row_match, row_dropped;
+  logic       row_push_match;
+
+  always_ff @(posedge clk) begin
+    row_push_match <= no_record(row_frame_q);
+    for (int e = 0; e < 4; e++) begin
+      if (row_push && row_write[1:0] == 2'(e)) row_frames[e] <= row_frame_q;
+      row_fresh[e]   <= row_push && row_write[1:0] == 2'(e);
+      row_match[e]   <= no_record(row_frames[e]);
+      row_dropped[e] <= row_fresh[e] ? row_push_match : row_dropped[e] || row_match[e];
+    end
+  end
+
+  assign row_no_record = row_dropped | row_match;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -800,18 +904,33 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [15:0]   result_frames [4];
   logic [3:0]    result_started;
 
-  // The head and its frame table entry are registered, and the head is
-  // taken at most every second cycle, so both are current when it is.
-  wire [15:0] head_frame = result_frames[result_read[1:0]];
+  // The head's frame is registered, then its table entry and compares, and
+  // the head is taken at most every third cycle, so all of them are current
+  // when it is. A result comes once a frame.
+  logic [15:0] head_frame;
 
   assign result_push = result_valid_q && result_count != 3'd4;
 
   always_ff @(posedge clk) begin
+    head_frame  <= result_frames[result_read[1:0]];
     result_head <= result_queue[result_read[1:0]];
     result_info <= info[head_frame[1:0]];
     for (int e = 0; e < 4; e++)
       result_started[e] <= !(result_push && result_write[1:0] == 2'(e)) && started(result_frames[e]);
   end
+
+  // Whether the frame table still holds a result's frame is compared on the
+  // way in, with the entry as it stands and with a frame start that takes it
+  // in the same cycle.
+  logic result_known, known_old, known_new, known_taken;
+
+  always_ff @(posedge clk) begin
+    known_old   <= info_frame[result_frame[1:0]] == result_frame;
+    known_new   <= start_frame_q == result_frame;
+    known_taken <= frame_start_q && start_frame_q[1:0] == result_frame[1:0];
+  end
+
+  assign result_known = known_taken ? known_new : known_old;
 
   // A frame owes its result until the result is loaded or dropped. A frame
   // start that takes the table entry of a frame that still owes one loses
@@ -828,18 +947,24 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       owed <= '0;
     end else begin
       if (result_pop && !result_stale) owed[head_frame[1:0]] <= 1'b0;
-      if (result_drop && info_frame[result_frame_q[1:0]] == result_frame_q) owed[result_frame_q[1:0]] <= 1'b0;
+      if (result_drop && result_known) owed[result_frame_q[1:0]] <= 1'b0;
       if (frame_start_q) owed[start_frame_q[1:0]] <= 1'b1;
     end
 
-  always_ff @(posedge clk)
-    for (int e = 0; e < 4; e++)
-      if (result_push && result_write[1:0] == 2'(e)) begin
-        result_frames[e]    <= result_frame_q;
-        result_no_record[e] <= no_record(result_frame_q);
-      end else if (overflow_q && no_record(result_frames[e])) begin
-        result_no_record[e] <= 1'b1;
-      end
+  logic [3:0] result_fresh, result_match, result_dropped;
+  logic       result_push_match;
+
+  always_ff @(posedge clk) begin
+    result_push_match <= no_record(result_frame_q);
+    for (int e = 0; e < 4; e++) begin
+      if (result_push && result_write[1:0] == 2'(e)) result_frames[e] <= result_frame_q;
+      result_fresh[e]   <= result_push && result_write[1:0] == 2'(e);
+      result_match[e]   <= no_record(result_frames[e]);
+      result_dropped[e] <= result_fresh[e] ? result_push_match : result_dropped[e] || result_match[e];
+    end
+  end
+
+  assign result_no_record = result_dropped | result_match;
 
   always_ff @(posedge clk)
     if (result_push)
@@ -870,13 +995,18 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // A result whose frame start was dropped is skipped and counted. One whose
   // table entry a later frame took is skipped without a count, because that
   // frame start counted it.
-  logic result_ready, result_no_record_q;
+  logic result_ready, result_popped, result_no_record_q;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) result_ready <= 1'b0;
-    else     result_ready <= word_state == W_IDLE && result_count != '0 && result_started[result_read[1:0]]
-                             && !result_pop && !start_overflow && !overflow_q
-                             && !(frame_start_q && start_frame_q[1:0] == head_frame[1:0]);
+    if (rst) begin
+      result_ready  <= 1'b0;
+      result_popped <= 1'b0;
+    end else begin
+      result_ready  <= word_state == W_IDLE && result_count != '0 && result_started[result_read[1:0]]
+                       && !result_pop && !result_popped && !start_overflow && !overflow_q
+                       && !(frame_start_q && start_frame_q[1:0] == head_frame[1:0]);
+      result_popped <= result_pop;
+    end
 
   always_ff @(posedge clk) begin
     result_stale       <= info_frame[head_frame[1:0]] != head_frame;
@@ -985,6 +1115,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [3:0] lost;
   logic       finishing_lost, crops_lost;
   logic [3:0] loss_count;
+  logic [7:0] loss_events;      // one register per kind, summed a cycle later
 
   assign crops_lost = merge_state != M_IDLE && frame_start_q && start_count != '0;
 
@@ -992,6 +1123,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     if (rst) begin
       lost           <= '0;
       finishing_lost <= 1'b0;
+      loss_events    <= '0;
       loss_count     <= '0;
       record_losses  <= '0;
     end else begin
@@ -1007,10 +1139,11 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       else if (hist_lost || (crops_lost && merge_frame[1:0] == finishing.frame[1:0]))
         finishing_lost <= 1'b1;
 
-      loss_count <= (row_drop ? 4'd4 : 4'd0) + (row_skip ? 4'd4 : 4'd0) + (start_overflow ? 4'd2 : 4'd0)
-                    + 4'(result_skip)
-                    + 4'(result_drop && info_frame[result_frame_q[1:0]] == result_frame_q && owed[result_frame_q[1:0]])
-                    + 4'(owed_lost) + 4'(crops_lost) + 4'(hist_lost);
+      loss_events <= {row_drop, row_skip, start_overflow, result_skip,
+                      result_drop && result_known && owed[result_frame_q[1:0]], owed_lost, crops_lost, hist_lost};
+      loss_count  <= (loss_events[7] ? 4'd4 : 4'd0) + (loss_events[6] ? 4'd4 : 4'd0) + (loss_events[5] ? 4'd2 : 4'd0)
+                     + 4'(loss_events[4]) + 4'(loss_events[3]) + 4'(loss_events[2]) + 4'(loss_events[1])
+                     + 4'(loss_events[0]);
       if (record_losses + 16'(loss_count) < record_losses) record_losses <= 16'hFFFF;
       else                                                  record_losses <= record_losses + 16'(loss_count);
     end
@@ -1128,12 +1261,29 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     else if (word_take)
       side_entry <= word_entry;
 
+  assign stream_push = go && (merge_count != '0 || side_valid);
+  assign stream_pop  = rec_valid && rec_ready;
+
+  wire [2:0] stream_count_next = stream_count + 3'(stream_push) - 3'(stream_pop);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      rec_valid <= 1'b0;
-      rec_entry <= '0;
-    end else if (go) begin
-      rec_valid <= merge_count != '0 || side_valid;
-      rec_entry <= (merge_count != '0) ? merge_queue[0] : side_entry;
+      stream_write <= '0;
+      stream_read  <= '0;
+      stream_count <= '0;
+      rec_valid    <= 1'b0;
+      go           <= 1'b0;
+    end else begin
+      if (stream_push) stream_write <= stream_write + 2'd1;
+      if (stream_pop)  stream_read  <= stream_read + 2'd1;
+      stream_count <= stream_count_next;
+      rec_valid    <= stream_count_next != '0;
+      go           <= stream_count <= 3'(STREAM_DEPTH - 2);
     end
+
+  always_ff @(posedge clk)
+    if (stream_push)
+      stream_buffer[stream_write] <= (merge_count != '0) ? merge_queue[merge_read] : side_entry;
+
+  assign rec_entry = stream_buffer[stream_read];
 endmodule

@@ -49,7 +49,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // after rst, the record writer and site unit follow, and lane k leaves it
   // k + 4 cycles after rst, so every lane is running before a frame start can
   // reach it through the control chain. The register port takes rst itself
-  // and answers in the first cycle after it.
+  // and takes a request in the first cycle after it.
   localparam int RESET_GROUPS = LANES + 3;
 
   logic [RESET_GROUPS-1:0] reset_chain;    // control, record, site, lanes 0 to 7
@@ -100,7 +100,20 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic [15:0]  record_losses;       // record entries dropped while the stream was held
 
   // REGISTER PORT
-  wire [19:0] address      = reg_req.addr[19:0];
+  // A request is registered as it comes, decoded into registers and acted
+  // on in the third cycle, so neither the route from the bus nor the decode
+  // reaches the answer, the table writes or the grant.
+  logic     port_valid;
+  reg_req_t port_request;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) port_valid <= 1'b0;
+    else     port_valid <= reg_valid;
+
+  always_ff @(posedge clk)
+    port_request <= reg_req;
+
+  wire [19:0] address      = port_request.addr[19:0];
   wire [6:0]  table_row    = address[13:7];
   wire [6:0]  table_col    = address[6:0];
   wire        site_ok      = address[15:14] == 2'b00 && table_row < 7'(GRID) && table_col < 7'(GRID);
@@ -110,7 +123,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   wire        is_offset    = address[19:16] == 4'h4 && address[15:0] < 16'(FRAME_COLS);
   wire        is_table     = is_kernel || is_class || is_threshold || is_offset
                              || (address >= 20'h00001 && address <= 20'h00004);
-  wire [31:0] wdata        = reg_req.wdata;
+  wire [31:0] wdata        = port_request.wdata;
 
   // kernel index {bank, class, v mod 8, u mod 8}
   wire [13:0] table_index  = is_kernel ? 14'({address[7], address[3], address[11:8], address[6:4], address[2:0]})
@@ -121,6 +134,57 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic [13:0]             threshold_waddr;
   logic [THRESH_W-1:0]     threshold_wdata;
 
+  logic                request_valid, request_write;
+  logic                request_control, request_table, request_kernel, request_class, request_offset;
+  logic                request_threshold;
+  logic                request_in_range;     // write value inside the range of X0 to HIST_SHIFT
+  logic [2:0]          request_setting;      // 1 to 4 for X0 to HIST_SHIFT, else 0
+  logic [2:0]          request_read;         // register read, 7 for none
+  logic [13:0]         request_index;
+  logic [6:0]          request_row, request_col;
+  logic [THRESH_W-1:0] request_data;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) request_valid <= 1'b0;
+    else     request_valid <= port_valid;
+
+  always_ff @(posedge clk) begin
+    request_write     <= port_request.write;
+    request_control   <= address == 20'h00000;
+    request_table     <= is_table;
+    request_kernel    <= is_kernel;
+    request_class     <= is_class;
+    request_offset    <= is_offset;
+    request_threshold <= is_threshold;
+    request_index     <= table_index;
+    request_row       <= table_row;
+    request_col       <= table_col;
+    request_data      <= wdata[THRESH_W-1:0];
+
+    case (address[2:0])
+      3'd1, 3'd2: request_in_range <= wdata <= 32'(ORIGIN_MAX);
+      3'd3:       request_in_range <= wdata >= 32'd1 && wdata <= 32'(GRID);
+      default:    request_in_range <= wdata <= 32'(SUM_W - 1);
+    endcase
+
+    request_read    <= 3'd7;
+    request_setting <= 3'd0;
+    case (address)
+      20'h00000: request_read    <= 3'd0;
+      20'h00001: request_setting <= 3'd1;
+      20'h00002: request_setting <= 3'd2;
+      20'h00003: request_setting <= 3'd3;
+      20'h00004: request_setting <= 3'd4;
+      20'h00010: request_read    <= 3'd1;
+      20'h00011: request_read    <= 3'd2;
+      20'h00012: request_read    <= 3'd3;
+      20'h00013: request_read    <= 3'd4;
+      20'h00014: request_read    <= 3'd5;
+      20'h00015: request_read    <= 3'd6;
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rsp_valid      <= 1'b0;
@@ -129,57 +193,54 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
       table_a        <= '0;
       threshold_we   <= 1'b0;
     end else begin
-      rsp_valid    <= reg_valid;
+      rsp_valid    <= request_valid;
       rsp          <= '0;
       table_a.kind  <= TW_NONE;
-      table_a.index <= table_index;
-      table_a.data  <= wdata[17:0];
+      table_a.index <= request_index;
+      table_a.data  <= request_data[17:0];
       threshold_we <= 1'b0;
 
-      if (reg_valid && reg_req.write) begin
-        if (address == 20'h00000) begin
-          tables_request <= wdata[0];
-        end else if (!is_table) begin
+      if (request_valid && request_write) begin
+        if (request_control) begin
+          tables_request <= request_data[0];
+        end else if (!request_table) begin
           rsp.error <= 1'b1;
         end else if (!tables_granted) begin
           rsp.error <= 1'b1;
-        end else if (is_kernel) begin
+        end else if (request_kernel) begin
           table_a.kind <= TW_KERNEL;
-        end else if (is_class) begin
+        end else if (request_class) begin
           table_a.kind <= TW_CLASS;
-        end else if (is_offset) begin
+        end else if (request_offset) begin
           table_a.kind <= TW_OFFSET;
-        end else if (is_threshold) begin
+        end else if (request_threshold) begin
           threshold_we <= 1'b1;
         end else begin
-          case (address[2:0])
-            3'd1, 3'd2: rsp.error <= wdata > 32'(ORIGIN_MAX);
-            3'd3:       rsp.error <= wdata < 32'd1 || wdata > 32'(GRID);
-            default:    rsp.error <= wdata > 32'(SUM_W - 1);
-          endcase
+          rsp.error <= !request_in_range;
         end
-      end else if (reg_valid) begin
-        case (address)
-          20'h00000: rsp.rdata <= {30'd0, tables_granted, tables_request};
-          20'h00010: rsp.rdata <= {16'd0, frame_count};
-          20'h00011: rsp.rdata <= {last_drift_y, last_drift_x};
-          20'h00012: rsp.rdata <= {last_frame, 11'd0, last_drift_valid, last_status};
-          20'h00013: rsp.rdata <= {31'd0, link_lost};
-          20'h00014: rsp.rdata <= {16'd0, crop_drops};
-          20'h00015: rsp.rdata <= {16'd0, record_losses};
-          default:   rsp.error <= !is_table;
+      end else if (request_valid) begin
+        case (request_read)
+          3'd0:    rsp.rdata <= {30'd0, tables_granted, tables_request};
+          3'd1:    rsp.rdata <= {16'd0, frame_count};
+          3'd2:    rsp.rdata <= {last_drift_y, last_drift_x};
+          3'd3:    rsp.rdata <= {last_frame, 11'd0, last_drift_valid, last_status};
+          3'd4:    rsp.rdata <= {31'd0, link_lost};
+          3'd5:    rsp.rdata <= {16'd0, crop_drops};
+          3'd6:    rsp.rdata <= {16'd0, record_losses};
+          default: rsp.error <= !request_table;
         endcase
       end
     end
 
-  always_ff @(posedge clk) begin
-    if (reg_valid && reg_req.write && tables_granted) begin
-      if (address == 20'h00001 && wdata <= 32'(ORIGIN_MAX)) x0 <= wdata[6:0];
-      if (address == 20'h00002 && wdata <= 32'(ORIGIN_MAX)) y0 <= wdata[6:0];
-      if (address == 20'h00003 && wdata >= 32'd1 && wdata <= 32'(GRID)) rows <= wdata[6:0];
-      if (address == 20'h00004 && wdata <= 32'(SUM_W - 1)) hist_shift <= wdata[4:0];
-    end
-  end
+  always_ff @(posedge clk)
+    if (request_valid && request_write && tables_granted && request_in_range)
+      case (request_setting)
+        3'd1:    x0         <= request_data[6:0];
+        3'd2:    y0         <= request_data[6:0];
+        3'd3:    rows       <= request_data[6:0];
+        3'd4:    hist_shift <= request_data[4:0];
+        default: ;
+      endcase
 
   // TABLE BROADCAST
   // Writes pass the lanes in a chain of registers, one stage per lane, so no
@@ -188,11 +249,11 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // sees them in order with the writes, and a write accepted before a start
   // lands two cycles before the lane can read its tables for that frame.
   always_ff @(posedge clk)
-    threshold_waddr <= ({7'd0, table_row} << 6) + ({7'd0, table_row} << 5) + ({7'd0, table_row} << 2)
-                       + {7'd0, table_col};
+    threshold_waddr <= ({7'd0, request_row} << 6) + ({7'd0, request_row} << 5) + ({7'd0, request_row} << 2)
+                       + {7'd0, request_col};
 
   always_ff @(posedge clk)
-    threshold_wdata <= wdata[THRESH_W-1:0];
+    threshold_wdata <= request_data[THRESH_W-1:0];
 
   table_write_t table_chain [LANES];
   logic [2:0]   control_chain [LANES];   // {frame_start, flush, link fault}
@@ -723,7 +784,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
         if (!tables_request) closed_mark <= lists_expected + 16'd1;
       end
 
-      if (reg_valid && reg_req.write && address == 20'h00000 && !wdata[0])
+      if (request_valid && request_write && request_control && !request_data[0])
         tables_granted <= 1'b0;
     end
 endmodule
