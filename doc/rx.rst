@@ -137,6 +137,14 @@ step is computed and registered a cycle ahead, and the loop holds only the
 expected. A packet is handed to the stripe buffers only when the line
 controller accepts packets at its SOL0.
 
+The parser registers the aligner's symbol, code, valid flag and lock once on
+arrival, and the trainer registers the lock and the parser's gap flags, so no
+route between the aligner, the parser and the trainer of a pair ends in logic.
+The aligner registers the trainer's hold in the same way. The parser's framing
+error still reaches the aligner directly, because a further cycle would let
+one more symbol through after the error. The whole pair path is one cycle
+longer than before, and its gap start two cycles later.
+
 Line admission
 ~~~~~~~~~~~~~~
 
@@ -157,6 +165,15 @@ complete but differ count as one framing error. While disarmed, packets are
 handed off only if every pair is locked and every writer is idle, so the next
 admission is a frame start after a gap. Every stripe therefore sees the same
 sequence of lines.
+
+Each stripe writer combines the lock, framing error, overflow and gap flags
+of its two pairs, its own idle state and its FIFO's peer reset into four
+registers, and the controller reduces the eight copies of each. A framing
+error therefore reaches the decision two cycles after the parser reports it.
+The arrivals are reduced in registers too (one flag for any arrival and one
+per group of four pairs), so the decision comes a cycle after the last header
+is counted. The window starts at the first registered arrival and keeps its
+length of 12 cycles.
 
 Stripe writers
 ~~~~~~~~~~~~~~
@@ -191,7 +208,9 @@ When the rx domain enters reset (the FIFO's ``rd_peer_reset``) or
 ``link_lost`` is asserted while a line is open, the guard finishes it with
 zero pixels and a bad LINE_END. The guard registers this fault first, so it
 acts one cycle later, and a word passed in that cycle is a real word of the
-line. It then discards FIFO words until the fault has
+line. ``link_lost`` comes from one register for all eight guards, so each
+guard registers it once more before it joins the fault, and a lost clock acts
+two cycles later. It then discards FIFO words until the fault has
 been gone for 16 pix cycles, because the rx reset that flushes the FIFO
 follows a lost clock by a few cycles. Between lines it passes only LINE_START
 words. The stream on every stripe is therefore always whole lines of 162
@@ -267,7 +286,7 @@ stripe_word     out    ``pix_word_t`` per stripe
 link_lost       out    pix domain level
 reg_valid       in     rx domain request strobe
 reg_req         in     ``reg_req_t``, offset in ``addr[19:0]``
-rsp_valid       out    six cycles after ``reg_valid``
+rsp_valid       out    seven cycles after ``reg_valid``
 rsp             out    ``reg_rsp_t``
 ==============  =====  ======================================================
 
@@ -294,8 +313,9 @@ has no effect.
 
 The register bus enters next to the bridge, and the pairs sit at the pins on
 the other side of the device. The request is therefore registered where it
-enters and once more on the way across, where a DELAY access is decoded into
-a write or read strobe per pair. Each pair then has one register stage of its
+enters, copied once more on the way across without any logic, and registered
+a third time where a DELAY access is decoded into a write or read strobe per
+pair. Each pair then has one register stage of its
 own in each direction:
 
 - towards the trainer, the write strobe with the tap and hold to be written
@@ -305,7 +325,7 @@ own in each direction:
 The data register of a pair loads only on its own strobe, because synthesis
 merges sixteen copies that share an enable into one. The sixteen returned
 words are combined by an OR into one register, and the answer is registered
-once more. Every request is therefore answered exactly six cycles after
+once more. Every request is therefore answered exactly seven cycles after
 ``reg_valid``, and every net between the register file and a trainer belongs
 to one pair. Write data passes one more register per group of four pairs,
 because run G ended rx on the route from the single data register to pairs
@@ -465,24 +485,28 @@ set and a sampling point within 200 ps of an eye centre, where the centre is
 a total delay of a whole number of bits. It also checks that ``link_lost``
 rises 0.8 to 1.5 us after the clock stops and falls within 0.5 us of its
 return, that an unknown offset is answered with an error, and that every
-register answer is a single pulse exactly six cycles after its request.
+register answer is a single pulse exactly seven cycles after its request.
 
 ==========================================  ===============================================
 Run                                         Result
 ==========================================  ===============================================
 training on                                 PASS, 48 lines on each stripe, 132 us simulated
-trained sampling points                     -51 to +61 ps from the eye centre (64 reads)
-gap start to every pair locked again        63 to 73 of 86 symbols
-every pair held at tap 0 (``+hold_all``)    FAIL as required: 88 line records wrong, 56 of
-                                            64 sampling points outside 200 ps
+trained sampling points                     -47 to +69 ps from the eye centre (64 reads)
+gap start to every pair locked again        64 to 73 of 86 symbols
+every pair held at tap 0 (``+hold_all``)    FAIL as required: 92 line errors, 56 of 64
+                                            sampling points outside 200 ps
+seeds 1 to 5 instead of 7                   PASS, -62 to +87 ps, relock by 73 symbols
 no gap start from TRAIN (copy of the RTL)   FAIL as required: 2 sampling points wrong after
                                             the cut frame
-seeds 1 to 5 instead of 7                   PASS, -64 to +87 ps, relock by 72 symbols
 jitter of 150 ps (copy of the testbench)    PASS, -62 to +75 ps, relock by 74 symbols
 76-symbol gaps (copy of the testbench)      PASS, relock after 63 to 71 symbols
 66-symbol gaps (copy of the testbench)      frames 5 to 7 lost after the lost clock and the
                                             rx reset, every other frame good
 ==========================================  ===============================================
+
+The first four rows and the seeds are from the RTL with the register stages
+of the section Release 1.0 paths below. The copies of the RTL and the
+testbench were run on the RTL before them.
 
 Timing
 ------
@@ -737,6 +761,99 @@ Before the last row the worst paths sat inside one pair or one stripe:
   ``async_fifo`` that does not wait for the adder, for example both outcomes
   compared with registered pointers and chosen by the push.
 
+Release 1.0 paths
+~~~~~~~~~~~~~~~~~
+
+The release run of the whole image reached 142.6 and 112.9 MHz on ``rx_clk``
+(seeds 3 and 4). Nearly every ``rx_clk`` end point above 6.1 ns falls in
+one of these groups, and 75 to 90% of each path is routing:
+
+- A pair's aligner into its parser. The worst is the symbol register into
+  ``crc_error`` on seed 4, 8.86 ns with 7.74 ns of routing. The parser's state
+  into itself follows at 6.75 ns.
+- The line controller's decision into its own arrival flags and header
+  registers (6.97 ns, five LUT levels), and a stripe FIFO's peer reset
+  through the controller's status reductions (7.01 ns).
+- The incoming register request through its decode into the per-pair strobes
+  (6.81 ns, 6.06 ns of routing).
+- The trainer's search enables and block check (6.3 to 6.8 ns), and a
+  writer's column into its pair buffers (6.4 ns).
+
+On ``pix_clk`` the single net from ``link_lost`` to the guards' fault
+registers took 9.6 ns (10.2 ns against 10).
+
+We made these changes:
+
+- Every route between the aligner, the parser and the trainer of a pair
+  starts and ends at a register (Packets).
+- Each writer registers the flags of its stripe, and the line controller
+  reads the arrivals through registered reductions (Line admission).
+- The register request is copied once more without logic before the
+  decode, so it is answered a cycle later (Registers).
+- Each guard registers ``link_lost`` before its fault register (Pix side).
+- The parser ends the pixels on a flag set one pixel ahead, the trainer
+  counts the differences of a cycle as it registers them, and its stepper
+  compares the tap both ways.
+
+The flat ``rx_core`` grows from 7,419 to 7,445 LUT4 and from 6,604 to 6,857
+flip-flops. ``rx_depth.py`` counts the LUT levels in front of every register
+input of a synthesized netlist (a CCU2C counts as one, its carry as none),
+and ``make -C tb/unit/rx depth`` fails above four.
+
+=================  ======================  ======================  ==================
+``rx_core``        ``timing-floor`` rx     ``timing-floor`` pix    LUT levels, most
+=================  ======================  ======================  ==================
+release RTL        211.7 / 207.6 / 211.6   233.3 / 224.5 / 235.7   5 (2 inputs)
+register stages    200.9 / 207.3 / 216.8   234.3 / 229.8 / 231.1   4
+target             200.0                   133.3                   4
+=================  ======================  ======================  ==================
+
+Both netlists meet their targets on every seed, and the difference lies
+within the spread between seeds. The floorplan only brings back the route
+from the register bus, not the long routes between the units of one pair,
+which the whole image shows and this run does not. The worst paths after the
+change stay inside one stripe or one pair: a writer's column into its pair
+buffer's read index on seed 1 (four levels, 3.86 ns of routing) and the
+trainer's search state into the enables of its edge registers on seed 3
+(four levels, 3.50 ns of routing).
+
+Logic depth in the whole image
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Out of context ``rx_core`` has at most four LUT levels, but the same RTL in
+the whole image does not. In the release synthesis 456 receiver register
+inputs sit behind five to eight levels, and the parser's data term behind
+seven. abc9 maps the whole image in one run. It takes the delay of the
+image's deepest path as the required time of every path (``Del = 3900`` in
+the release synthesis log, against 2166 for ``rx_core`` alone) and then
+recovers area on every other path up to that time. Synthesizing ``rx_core``
+alone with that target (``scratchpad -set abc9.D 3900``) reproduces it:
+
+========================================  ============================  =========
+``rx_core`` synthesis                     register inputs above 4       deepest
+========================================  ============================  =========
+release RTL                               2                             5
+release RTL, ``abc9.D`` 3900              818                           8
+register stages                           0                             4
+register stages, ``abc9.D`` 3900          855                           8
+========================================  ============================  =========
+
+The relaxed mapping saves only 36 LUT4 of 7,419, so the depth buys almost
+nothing. Register stages cannot prevent it, because abc9 relaxes every cone
+between registers on its own. A delay target below the image's deepest
+path does not help either, because abc9 then keeps the best achievable delay
+as the target. With ``abc9.D`` 2200 the image maps exactly as without it.
+
+Mapping ``rx_core`` as a module of its own avoids the relaxation. We read the
+RTL with ``read_slang --keep-hierarchy``, set ``keep_hierarchy`` on
+``rx_core`` alone (``setattr -mod -set keep_hierarchy 1 rx_core$*``) and ran
+``synth_ecp5`` on ``rx_core`` beside a registered 16-bit divider. abc9 then
+maps ``rx_core`` in a run of its own (``Del = 2166``, one register input at
+five levels), and the divider in another (``Del = 20117``). The same two
+modules synthesized flat map in one run at ``Del = 20117``, with about 820
+receiver register inputs above four levels. The whole image has not been
+synthesized or placed this way.
+
 Size
 ----
 
@@ -890,7 +1007,12 @@ Known limits
   context only, with and without the floorplan. Their effect on the whole
   image is not yet measured.
 - A group leaves reset up to 11 cycles after the reset port, and the register
-  port answers six cycles after a request.
+  port answers seven cycles after a request.
+- In the whole image abc9 relaxes the receiver's paths to the depth of the
+  image's deepest path, up to eight LUT levels, whatever the receiver's own
+  depth (Logic depth in the whole image).
+- The line controller still compares each pair's header with pair 0's
+  through two LUT levels at the end of the route from the pair.
 - The core is about three times the LUT estimate of the unit, and no EBR is
   used. Moving the pair buffers and the stripe FIFOs into block RAM needs a
   read pipeline in each, which is not written.

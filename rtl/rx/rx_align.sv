@@ -90,6 +90,14 @@ module rx_align import fyne_pkg::*; (
   logic [2:0] run;
   logic [1:0] settle;
 
+  // The trainer's hold is registered on arrival, because the trainer is a
+  // unit of its own and may be placed apart.
+  logic held;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) held <= 1'b0;
+    else     held <= hold;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       locked       <= 1'b0;
@@ -97,7 +105,7 @@ module rx_align import fyne_pkg::*; (
       settle       <= '0;
       phase_slot   <= '0;
       phase_offset <= '0;
-    end else if (hold) begin
+    end else if (held) begin
       locked <= 1'b0;
       run    <= '0;
       settle <= 2'd2;

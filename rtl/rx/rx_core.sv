@@ -94,10 +94,10 @@ module rx_core import fyne_pkg::*; #(
     rx_packet u_packet (
       .clk           (rx_clk),
       .rst           (rx_reset[p/2 + 1]),
-      .locked        (locked[p]),
-      .symbol_valid  (symbol_valid[p]),
-      .symbol        (symbol[p]),
-      .symbol_code   (symbol_code[p]),
+      .aligner_locked(locked[p]),
+      .aligner_valid (symbol_valid[p]),
+      .aligner_symbol(symbol[p]),
+      .aligner_code  (symbol_code[p]),
       .accepting     (accepting),
       .drop          (drop[p]),
       .framing_error (framing_error[p]),
@@ -118,25 +118,24 @@ module rx_core import fyne_pkg::*; #(
   end
 
   // LINE ADMISSION
-  logic [STRIPES-1:0] writer_idle, fifo_valid, fifo_ready, fifo_peer_reset;
+  logic [STRIPES-1:0] fifo_valid, fifo_ready, fifo_peer_reset;
+  logic [STRIPES-1:0] stripe_locked, stripe_free, stripe_fault, stripe_after_gap;
   pix_word_t [STRIPES-1:0] fifo_word;
 
   rx_line_control u_control (
-    .clk             (rx_clk),
-    .rst             (rx_reset[0]),
-    .locked          (locked),
-    .framing_error   (framing_error),
-    .overflow        (overflow),
-    .after_gap       (after_gap),
-    .header_valid    (header_valid),
-    .header          (header),
-    .writer_idle     (writer_idle),
-    .fifo_peer_reset (fifo_peer_reset),
-    .accepting       (accepting),
-    .flush           (flush),
-    .start           (start),
-    .line_header     (line_header),
-    .header_mismatch (header_mismatch)
+    .clk              (rx_clk),
+    .rst              (rx_reset[0]),
+    .stripe_locked    (stripe_locked),
+    .stripe_free      (stripe_free),
+    .stripe_fault     (stripe_fault),
+    .stripe_after_gap (stripe_after_gap),
+    .header_valid     (header_valid),
+    .header           (header),
+    .accepting        (accepting),
+    .flush            (flush),
+    .start            (start),
+    .line_header      (line_header),
+    .header_mismatch  (header_mismatch)
   );
 
   // STRIPES
@@ -145,22 +144,28 @@ module rx_core import fyne_pkg::*; #(
 
   for (genvar k = 0; k < STRIPES; k++) begin : g_stripe
     rx_stripe_writer u_writer (
-      .clk         (rx_clk),
-      .rst         (rx_reset[k + 1]),
-      .flush       (flush),
-      .reader_reset(fifo_peer_reset[k]),
-      .start       (start),
-      .header      (line_header),
-      .idle        (writer_idle[k]),
-      .pixel_valid (pixel_valid[2*k +: 2]),
-      .pixel       (pixel[2*k +: 2]),
-      .line_done   (line_done[2*k +: 2]),
-      .line_good   (line_good[2*k +: 2]),
-      .line_failed (line_failed[2*k +: 2]),
-      .overflow    (overflow[2*k +: 2]),
-      .fifo_valid  (fifo_valid[k]),
-      .fifo_ready  (fifo_ready[k]),
-      .fifo_word   (fifo_word[k])
+      .clk              (rx_clk),
+      .rst              (rx_reset[k + 1]),
+      .flush            (flush),
+      .reader_reset     (fifo_peer_reset[k]),
+      .start            (start),
+      .header           (line_header),
+      .pair_locked      (locked[2*k +: 2]),
+      .framing_error    (framing_error[2*k +: 2]),
+      .after_gap        (after_gap[2*k +: 2]),
+      .stripe_locked    (stripe_locked[k]),
+      .stripe_free      (stripe_free[k]),
+      .stripe_fault     (stripe_fault[k]),
+      .stripe_after_gap (stripe_after_gap[k]),
+      .pixel_valid      (pixel_valid[2*k +: 2]),
+      .pixel            (pixel[2*k +: 2]),
+      .line_done        (line_done[2*k +: 2]),
+      .line_good        (line_good[2*k +: 2]),
+      .line_failed      (line_failed[2*k +: 2]),
+      .overflow         (overflow[2*k +: 2]),
+      .fifo_valid       (fifo_valid[k]),
+      .fifo_ready       (fifo_ready[k]),
+      .fifo_word        (fifo_word[k])
     );
 
     async_fifo #(
@@ -184,7 +189,8 @@ module rx_core import fyne_pkg::*; #(
     rx_pix_guard u_guard (
       .clk          (pix_clk),
       .rst          (pix_reset[k]),
-      .fault        (pix_peer_reset[k] || link_lost),
+      .peer_reset   (pix_peer_reset[k]),
+      .link_lost    (link_lost),
       .fifo_valid   (pix_valid[k]),
       .fifo_ready   (pix_ready[k]),
       .fifo_word    (pix_word[k]),

@@ -2,14 +2,12 @@
 module rx_line_control import fyne_pkg::*; (
   input  logic                   clk,
   input  logic                   rst,
-  input  logic [PAIRS-1:0]       locked,
-  input  logic [PAIRS-1:0]       framing_error,
-  input  logic [PAIRS-1:0]       overflow,
-  input  logic [PAIRS-1:0]       after_gap,
+  input  logic [STRIPES-1:0]     stripe_locked,    // both pairs word-locked
+  input  logic [STRIPES-1:0]     stripe_free,      // writer idle, FIFO reader out of reset
+  input  logic [STRIPES-1:0]     stripe_fault,     // framing error, overflow or FIFO flush
+  input  logic [STRIPES-1:0]     stripe_after_gap, // both packets followed TRAIN
   input  logic [PAIRS-1:0]       header_valid,
   input  logic [PAIRS-1:0][23:0] header,
-  input  logic [STRIPES-1:0]     writer_idle,
-  input  logic [STRIPES-1:0]     fifo_peer_reset,
 
   output logic                   accepting,
   output logic                   flush,
@@ -22,8 +20,8 @@ module rx_line_control import fyne_pkg::*; (
   localparam int WINDOW_CYCLES = 12;
 
   // STATUS REGISTERS
-  // Every wide reduction is registered once, because its inputs come from
-  // all sixteen pairs and all eight stripes across the device.
+  // The stripes combine their own flags into registers, and the reductions
+  // over all eight are registered once more here.
   logic armed;
   logic all_locked, writers_ready, fault;
 
@@ -34,9 +32,9 @@ module rx_line_control import fyne_pkg::*; (
       fault         <= 1'b0;
       accepting     <= 1'b0;
     end else begin
-      all_locked    <= &locked;
-      writers_ready <= &writer_idle && !(|fifo_peer_reset);
-      fault         <= |framing_error || |overflow || |fifo_peer_reset;
+      all_locked    <= &stripe_locked;
+      writers_ready <= &stripe_free;
+      fault         <= |stripe_fault;
       // Without a line in flight the receiver only takes a packet that may
       // start a frame, which needs every pair locked and every writer free.
       accepting     <= armed || (all_locked && writers_ready);
@@ -44,32 +42,41 @@ module rx_line_control import fyne_pkg::*; (
 
   // HEADER COLLECTION
   // Arrivals are counted a cycle late, to match the two-stage header check.
-  logic [PAIRS-1:0] arrived, header_seen;
-  logic [3:0]       wait_count;
-  logic             decide;
+  // The decision reads them through registered reductions, so it comes a
+  // cycle after the last arrival. The window starts at the first registered
+  // arrival, which keeps its length.
+  localparam int GROUPS = PAIRS / 4;
 
-  assign decide = |arrived && (&arrived || wait_count == 4'(WINDOW_CYCLES - 1));
+  logic [PAIRS-1:0]  arrived, header_seen;
+  logic [GROUPS-1:0] group_arrived;
+  logic              any_arrived, checking;
+  logic [3:0]        wait_count;
+  logic              decide;
+
+  assign decide = any_arrived && !checking
+                  && (&group_arrived || wait_count == 4'(WINDOW_CYCLES - 1));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      header_seen <= '0;
-      arrived     <= '0;
-      wait_count  <= '0;
-    end else if (decide) begin
-      header_seen <= header_valid;
-      arrived     <= '0;
-      wait_count  <= '0;
+      header_seen   <= '0;
+      arrived       <= '0;
+      group_arrived <= '0;
+      any_arrived   <= 1'b0;
+      wait_count    <= '0;
     end else begin
       header_seen <= header_valid;
-      arrived <= arrived | header_seen;
-      if (|arrived) wait_count <= wait_count + 4'd1;
+      arrived     <= decide ? '0 : arrived | header_seen;
+      for (int g = 0; g < GROUPS; g++) group_arrived[g] <= &arrived[4*g +: 4];
+      any_arrived <= |arrived;
+
+      if (decide || checking) wait_count <= '0;
+      else if (any_arrived)   wait_count <= wait_count + 4'd1;
     end
 
   // HEADER CHECK
   // Each header is compared with pair 0 in six 4-bit pieces a cycle after it
   // changes, and the pieces are combined in the next cycle. The result is
   // ready when its arrival bit is, because arrival is delayed as much.
-  logic                  checking;
   logic [23:0]           start_header;
   logic                  all_arrived, agree, frame_start;
   logic [PAIRS-1:0][5:0] piece_same;
@@ -83,9 +90,9 @@ module rx_line_control import fyne_pkg::*; (
 
   always_ff @(posedge clk)
     if (decide) begin
-      all_arrived  <= &arrived;
+      all_arrived  <= &group_arrived;
       agree        <= &same;
-      frame_start  <= header[0][22:12] == 11'd0 && &after_gap;
+      frame_start  <= header[0][22:12] == 11'd0 && &stripe_after_gap;
       start_header <= header[0];
     end
 

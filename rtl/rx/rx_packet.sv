@@ -2,10 +2,10 @@
 module rx_packet import fyne_pkg::*; (
   input  logic        clk,
   input  logic        rst,
-  input  logic        locked,
-  input  logic        symbol_valid,
-  input  logic [11:0] symbol,
-  input  logic [3:0]  symbol_code,     // {TRAIN, EOL, SOL1, SOL0}
+  input  logic        aligner_locked,
+  input  logic        aligner_valid,
+  input  logic [11:0] aligner_symbol,
+  input  logic [3:0]  aligner_code,    // {TRAIN, EOL, SOL1, SOL0}
   input  logic        accepting,       // take the next packet into the stripe buffers
   input  logic        drop,            // stop handing off the current packet
 
@@ -51,8 +51,30 @@ module rx_packet import fyne_pkg::*; (
     return mask;
   endfunction
 
+  // ALIGNER STAGE
+  // The aligner's outputs are registered once more on arrival, so the route
+  // between the two units carries no logic when the placer pulls them apart.
+  logic        locked, symbol_valid;
+  logic [11:0] symbol;
+  logic [3:0]  symbol_code;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      locked       <= 1'b0;
+      symbol_valid <= 1'b0;
+    end else begin
+      locked       <= aligner_locked;
+      symbol_valid <= aligner_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    symbol      <= aligner_symbol;
+    symbol_code <= aligner_code;
+  end
+
   state_e      state;
   logic [6:0]  pixel_count;
+  logic        last_pixel;     // the next pixel ends the packet
   logic [11:0] crc;
   logic        crc_match;
   logic        gap_seen;
@@ -151,10 +173,12 @@ module rx_packet import fyne_pkg::*; (
         EXPECT_HDR1: begin
           header[23:12] <= symbol;
           pixel_count   <= '0;
+          last_pixel    <= 1'b0;
         end
         TAKE_PIXELS: begin
           pixel       <= symbol;
           pixel_count <= pixel_count + 7'd1;
+          last_pixel  <= pixel_count == 7'(PAIR_PIXELS - 2);
         end
         EXPECT_CRC:  crc_match <= symbol == crc;
         EXPECT_EOL:  line_good <= crc_match;
@@ -226,7 +250,7 @@ module rx_packet import fyne_pkg::*; (
 
           TAKE_PIXELS: begin
             pixel_valid <= active && !drop;
-            if (pixel_count == 7'(PAIR_PIXELS - 1)) state <= EXPECT_CRC;
+            if (last_pixel) state <= EXPECT_CRC;
           end
 
           EXPECT_CRC: begin

@@ -2,7 +2,8 @@
 module rx_pix_guard import fyne_pkg::*; (
   input  logic      clk,
   input  logic      rst,
-  input  logic      fault,           // write side in reset or sensor clock lost
+  input  logic      peer_reset,      // write side in reset
+  input  logic      link_lost,       // sensor clock lost
 
   input  logic      fifo_valid,
   output logic      fifo_ready,
@@ -62,14 +63,20 @@ module rx_pix_guard import fyne_pkg::*; (
     end
 
   // FAULT REGISTER
-  // The fault is taken a cycle late, because link_lost comes from one
-  // register for all eight stripes. The FIFO already stops on its own peer
-  // reset, and a word passed in that cycle is a real word of the line.
-  logic fault_seen;
+  // link_lost comes from one register for all eight stripes, far from most
+  // of them, so it passes a register of its own first. The fault is then
+  // taken a cycle late. The FIFO already stops on its own peer reset, and a
+  // word passed in that cycle is a real word of the line.
+  logic link_lost_seen, fault_seen;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) fault_seen <= 1'b1;
-    else     fault_seen <= fault;
+    if (rst) begin
+      link_lost_seen <= 1'b1;
+      fault_seen     <= 1'b1;
+    end else begin
+      link_lost_seen <= link_lost;
+      fault_seen     <= peer_reset || link_lost_seen;
+    end
 
   // OUTPUT
   always_comb begin

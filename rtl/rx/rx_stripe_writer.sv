@@ -6,7 +6,13 @@ module rx_stripe_writer import fyne_pkg::*; (
   input  logic              reader_reset,           // reader in reset, the FIFO is flushed
   input  logic              start,
   input  logic [23:0]       header,          // of the line being written, held until the next start
-  output logic              idle,            // no line open and the FIFO took every word
+  input  logic [1:0]        pair_locked,
+  input  logic [1:0]        framing_error,
+  input  logic [1:0]        after_gap,
+  output logic              stripe_locked,    // both pairs word-locked
+  output logic              stripe_free,      // idle, the FIFO took every word and its reader is out of reset
+  output logic              stripe_fault,     // framing error, overflow or FIFO flush
+  output logic              stripe_after_gap, // both packets followed TRAIN
 
   input  logic [1:0]        pixel_valid,     // index 0 even pair, 1 odd pair
   input  logic [1:0][11:0]  pixel,
@@ -29,6 +35,7 @@ module rx_stripe_writer import fyne_pkg::*; (
   state_e      state;
   logic [7:0]  column;
   logic        last_column;      // column is the last pixel of the line
+  logic        idle;
 
   // PAIR BUFFERS
   logic [1:0]       empty, pop;
@@ -143,6 +150,22 @@ module rx_stripe_writer import fyne_pkg::*; (
     fifo_word.data = {12'd0, held.blank ? 12'd0 : held.value};
     if (held.kind == PW_LINE_START) fifo_word.data = header;
   end
+
+  // STRIPE STATUS
+  // The flags of the stripe and its two pairs are combined here and
+  // registered, so every route to the line controller starts at a register.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stripe_locked    <= 1'b0;
+      stripe_free      <= 1'b0;
+      stripe_fault     <= 1'b0;
+      stripe_after_gap <= 1'b0;
+    end else begin
+      stripe_locked    <= &pair_locked;
+      stripe_free      <= idle && !reader_reset;
+      stripe_fault     <= |framing_error || |overflow || reader_reset;
+      stripe_after_gap <= &after_gap;
+    end
 
   // LINE POSITION
   always_ff @(posedge clk) begin

@@ -41,30 +41,37 @@ module rx_train #(
   // three cycles before. A sampling point inside an eye never sees a
   // difference, and one at an edge sees the jitter or the one-bit shift.
   logic [3:0] bits, bits_1, bits_2, bits_3;
-  logic [3:0] difference;
+  logic [1:0] differences;      // bits that differ, at most 3
   logic       edge_seen;
 
+  function automatic logic [1:0] count_saturating(logic [3:0] bits_in);
+    logic [2:0] sum = 3'(bits_in[0]) + 3'(bits_in[1]) + 3'(bits_in[2]) + 3'(bits_in[3]);
+    return (sum > 3'd3) ? 2'd3 : sum[1:0];
+  endfunction
+
   always_ff @(posedge clk) begin
-    bits       <= nibble;
-    bits_1     <= bits;
-    bits_2     <= bits_1;
-    bits_3     <= bits_2;
-    difference <= bits ^ bits_3;
-    edge_seen  <= bits != bits_3;
+    bits        <= nibble;
+    bits_1      <= bits;
+    bits_2      <= bits_1;
+    bits_3      <= bits_2;
+    differences <= count_saturating(bits ^ bits_3);
+    edge_seen   <= bits != bits_3;
   end
 
   // BLOCK CHECK
   // At an edge only the two transitions of a TRAIN symbol can differ, so a
-  // block of three cycles with three or more differences is data.
-  function automatic logic [1:0] add_saturating(logic [1:0] count, logic [3:0] bits_in);
-    logic [2:0] sum = 3'(count) + 3'(bits_in[0]) + 3'(bits_in[1]) + 3'(bits_in[2]) + 3'(bits_in[3]);
+  // block of three cycles with three or more differences is data. The
+  // differences of a cycle are counted as they are registered, which keeps
+  // the block sum at two LUT levels.
+  function automatic logic [1:0] add_saturating(logic [1:0] count, logic [1:0] added);
+    logic [2:0] sum = 3'(count) + 3'(added);
     return (sum > 3'd3) ? 2'd3 : sum[1:0];
   endfunction
 
   logic [1:0] block_slot, block_count, block_total;
   logic       block_done, block_train;
 
-  assign block_total = add_saturating((block_slot == 2'd0) ? 2'd0 : block_count, difference);
+  assign block_total = add_saturating((block_slot == 2'd0) ? 2'd0 : block_count, differences);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -79,6 +86,22 @@ module rx_train #(
       block_train <= block_total != 2'd3;
     end
 
+  // PAIR STAGE
+  // The aligner's lock and the parser's gap flags are registered on arrival,
+  // because those units may be placed apart from the trainer.
+  logic locked_seen, frame_end_seen, train_start_seen;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      locked_seen      <= 1'b0;
+      frame_end_seen   <= 1'b0;
+      train_start_seen <= 1'b0;
+    end else begin
+      locked_seen      <= locked;
+      frame_end_seen   <= frame_end;
+      train_start_seen <= train_start;
+    end
+
   // GAP START
   // A locked pair starts its gap at the end of a frame's last line, or at
   // TRAIN where a packet may start if the frame was cut short. An unlocked
@@ -89,7 +112,7 @@ module rx_train #(
   logic       armed, gap_seen, gap_start;
   logic [7:0] window;
 
-  assign gap_seen = armed && (frame_end || train_start || (!locked && run == 3'(TRAIN_BLOCKS)));
+  assign gap_seen = armed && (frame_end_seen || train_start_seen || (!locked_seen && run == 3'(TRAIN_BLOCKS)));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -140,7 +163,7 @@ module rx_train #(
     endcase
   end
 
-  assign may_move = window != '0 || (state == IDLE && !locked);
+  assign may_move = window != '0 || (state == IDLE && !locked_seen);
 
   // The stepper decides every second cycle, so it takes the target and the
   // move permission from registers. The window has margin for the extra cycle.
@@ -179,11 +202,14 @@ module rx_train #(
 
       // STEPPER
       // DIRECTION is set a cycle before MOVE rises and held while it is high.
-      // One tap every two cycles is the assumed limit of the part.
+      // One tap every two cycles is the assumed limit of the part. The
+      // inequality is written as two compares, because synthesis otherwise
+      // takes it from the subtraction of the direction compare and puts four
+      // LUT levels behind the carry chain.
       if (!step_phase) begin
         move      <= 1'b0;
         direction <= step_target < taps;
-        pending   <= step_target != taps && step_allowed;
+        pending   <= (step_target < taps || taps < step_target) && step_allowed;
       end else begin
         move <= pending;
         if (pending) taps <= direction ? taps - 7'd1 : taps + 7'd1;

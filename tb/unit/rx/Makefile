@@ -42,6 +42,13 @@ CORE := $(filter-out %/rx_top.sv %/reset_sync.sv,$(RTL))
 
 SEEDS := 1 2 3
 
+# Every register input of the synthesized core must sit behind four LUT
+# levels or fewer.
+.PHONY: depth
+
+depth: $(BUILD)/rx_core.json rx_depth.py
+	python3 rx_depth.py $< --limit 4
+
 # Every seed is placed and routed again on each call, and the reports are
 # kept when a clock fails, so the failing paths can be read.
 .PHONY: timing always
