@@ -119,14 +119,15 @@ module host_read
   logic [23:0] next_addr;
   logic [15:0] to_request;
   logic [6:0]  burst_left;
-  logic [7:0]  in_flight;
+  logic        last_word;                    // burst_left is 1
+  logic [7:0]  in_flight, in_flight_up, in_flight_down;   // count, count + 1, count - 1
   logic [FIFO_LOG2+1:0] used;
   logic                 room_ok;
 
   sync_bit u_command (.clk(clk), .rst(rst), .d(command_level), .q(command_seen));
 
   assign req_addr      = next_addr;
-  assign req_last      = burst_left == 7'd1;
+  assign req_last      = last_word;
   assign fifo_wr_valid = ret_valid && mem_state == M_RUN;
 
   logic take;
@@ -147,9 +148,25 @@ module host_read
       next_addr  <= '0;
       to_request <= '0;
       burst_left <= '0;
-      in_flight  <= '0;
+      last_word  <= 1'b0;
+      in_flight      <= '0;
+      in_flight_up   <= 8'd1;
+      in_flight_down <= 8'hFF;
     end else begin
-      in_flight <= in_flight + 8'(take) - 8'(ret_valid);
+      // the take only selects among counts kept ready in registers
+      case ({take, ret_valid})
+        2'b10: begin
+          in_flight      <= in_flight_up;
+          in_flight_up   <= in_flight_up + 1'b1;
+          in_flight_down <= in_flight;
+        end
+        2'b01: begin
+          in_flight      <= in_flight_down;
+          in_flight_up   <= in_flight;
+          in_flight_down <= in_flight_down - 1'b1;
+        end
+        default: ;
+      endcase
 
       // Room is judged from the counts of two cycles before. The takes of
       // those two cycles are not yet counted, so two more words than a burst
@@ -170,15 +187,18 @@ module host_read
           if (!command_seen) begin
             req_valid  <= 1'b0;
             burst_left <= '0;
+            last_word  <= 1'b0;
             to_request <= '0;
             mem_state  <= M_DRAIN;
           end else begin
             if (take) begin
               next_addr  <= next_addr + 1'b1;
               burst_left <= burst_left - 1'b1;
-              req_valid  <= burst_left != 7'd1;
+              last_word  <= burst_left == 7'd2;
+              req_valid  <= !last_word;
             end else if (!req_valid && to_request != 0 && room_ok) begin
               burst_left <= to_request > 16'(HOST_BURST_MAX) ? 7'(HOST_BURST_MAX) : 7'(to_request);
+              last_word  <= to_request == 16'd1;
               to_request <= to_request > 16'(HOST_BURST_MAX) ? to_request - 16'(HOST_BURST_MAX) : 16'd0;
               req_valid  <= 1'b1;
             end

@@ -93,16 +93,18 @@ module mem_fifo #(
 
   // READ SIDE
   // The RAM read register and a fabric register feed a four-entry output
-  // buffer. A read is started from registered counts only, so the consumer's
-  // ready never reaches the block RAM, and the buffer still takes a word
-  // every cycle.
+  // buffer. The RAM is read at rd_bin in every cycle and its word is used
+  // only in the cycle after a fetch, so the fetch never reaches the block
+  // RAM. A fetch is decided from registered flags alone, so the consumer's
+  // ready stays out of it, and the buffer still takes a word every cycle.
   logic [PW-1:0]    rd_bin, rd_bin_step, wr_gray_r, wr_bin_r, wr_bin_next;
   logic             ahead, ahead_step;   // rd_bin and rd_bin + 1 short of the write pointer
-  logic             fetch, ram_valid, data_valid, pop;
+  logic             fetch, ram_valid, data_valid, pop, room;
   logic [WIDTH-1:0] ram_q, ram_data;
   logic [WIDTH-1:0] buffer [4];
   logic [1:0]       buffer_wr, buffer_rd;
   logic [2:0]       buffered;
+  logic [2:0]       held;                // buffered + ram_valid + data_valid
   logic [PW-1:0]    rd_stored, rd_held;  // the two terms of rd_count, a cycle earlier
 
   sync_bit #(.WIDTH(PW)) u_wr_ptr (.clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_r));
@@ -111,8 +113,10 @@ module mem_fifo #(
   assign rd_data     = buffer[buffer_rd];
   assign pop         = rd_valid && rd_ready;
   assign wr_bin_next = to_binary(wr_gray_r);
-  assign fetch       = !rd_peer_reset && (ram_valid ? ahead_step : ahead)
-                       && 3'(buffered) + 3'(ram_valid) + 3'(data_valid) <= 3'd3;
+
+  // A fetch during a peer reset is harmless, because that branch below
+  // clears every register it would move.
+  assign fetch = (ram_valid ? ahead_step : ahead) && room;
 
   always_ff @(posedge rd_clk or posedge rd_rst)
     if (rd_rst) begin
@@ -125,6 +129,8 @@ module mem_fifo #(
       ram_valid   <= 1'b0;
       data_valid  <= 1'b0;
       buffered    <= '0;
+      held        <= '0;
+      room        <= 1'b1;
       buffer_wr   <= '0;
       buffer_rd   <= '0;
       rd_count    <= '0;
@@ -140,6 +146,8 @@ module mem_fifo #(
       ram_valid   <= 1'b0;
       data_valid  <= 1'b0;
       buffered    <= '0;
+      held        <= '0;
+      room        <= 1'b1;
       buffer_wr   <= '0;
       buffer_rd   <= '0;
       rd_count    <= '0;
@@ -158,17 +166,25 @@ module mem_fifo #(
         rd_gray_q   <= to_gray(rd_bin_step);
       end
       rd_stored  <= wr_bin_r - rd_bin;
-      rd_held    <= (PW)'(buffered) + (PW)'(ram_valid) + (PW)'(data_valid);
+      rd_held    <= PW'(held);
       rd_count   <= rd_stored + rd_held;
       ram_valid  <= fetch;
       data_valid <= ram_valid;
       buffered   <= buffered + 3'(data_valid) - 3'(pop);
       buffer_wr  <= buffer_wr + 2'(data_valid);
       buffer_rd  <= buffer_rd + 2'(pop);
+
+      // fetch and pop only select among compares of the count
+      held <= held + 3'(fetch) - 3'(pop);
+      case ({fetch, pop})
+        2'b10:   room <= held <= 3'd2;
+        2'b01:   room <= 1'b1;
+        default: room <= held <= 3'd3;
+      endcase
     end
 
   always_ff @(posedge rd_clk)
-    if (fetch) ram_q <= ram[rd_bin[DEPTH_LOG2-1:0]];
+    ram_q <= ram[rd_bin[DEPTH_LOG2-1:0]];
 
   // The block RAM output is registered once more in the fabric, because its
   // clock-to-output delay leaves no room for the route into the ring.

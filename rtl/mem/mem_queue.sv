@@ -26,13 +26,16 @@ module mem_queue #(
   logic [1:0]       buffer_wr, buffer_rd;
   logic [2:0]       buffered;
   logic [PW-1:0]    stored;             // entries in the RAM
+  logic             ready_out;          // buffered is not zero
+  logic             any_stored, room;   // stored is not zero, a fetch fits in the buffer
+  logic [2:0]       held;               // buffered + ram_valid + data_valid
 
   // Both flags come from registers, so neither side's decision reaches the other.
   assign push     = wr_valid && wr_ready;
-  assign rd_valid = buffered != 0;
+  assign rd_valid = ready_out;
   assign rd_data  = buffer[buffer_rd];
   assign pop      = rd_valid && rd_ready;
-  assign fetch    = stored != 0 && 3'(buffered) + 3'(ram_valid) + 3'(data_valid) <= 3'd3;
+  assign fetch    = any_stored && room;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -43,6 +46,10 @@ module mem_queue #(
       ram_valid  <= 1'b0;
       data_valid <= 1'b0;
       buffered   <= '0;
+      ready_out  <= 1'b0;
+      any_stored <= 1'b0;
+      room       <= 1'b1;
+      held       <= '0;
       buffer_wr  <= '0;
       buffer_rd  <= '0;
     end else begin
@@ -50,17 +57,26 @@ module mem_queue #(
       rd_ptr     <= rd_ptr + PW'(fetch);
       // push and fetch only select among results computed from registers
       if (push && !fetch) begin
-        stored   <= stored + 1'b1;
-        wr_ready <= stored < PW'((1 << DEPTH_LOG2) - 1);
+        stored     <= stored + 1'b1;
+        wr_ready   <= stored < PW'((1 << DEPTH_LOG2) - 1);
+        any_stored <= 1'b1;
       end else if (fetch && !push) begin
-        stored   <= stored - 1'b1;
-        wr_ready <= 1'b1;
+        stored     <= stored - 1'b1;
+        wr_ready   <= 1'b1;
+        any_stored <= stored > PW'(1);
       end else begin
-        wr_ready <= stored < PW'(1 << DEPTH_LOG2);
+        wr_ready   <= stored < PW'(1 << DEPTH_LOG2);
       end
+      held <= held + 3'(fetch) - 3'(pop);
+      case ({fetch, pop})
+        2'b10:   room <= held <= 3'd2;
+        2'b01:   room <= 1'b1;
+        default: room <= held <= 3'd3;
+      endcase
       ram_valid  <= fetch;
       data_valid <= ram_valid;
       buffered   <= buffered + 3'(data_valid) - 3'(pop);
+      ready_out  <= data_valid || (pop ? buffered > 3'd1 : ready_out);
       buffer_wr  <= buffer_wr + 2'(data_valid);
       buffer_rd  <= buffer_rd + 2'(pop);
     end

@@ -220,7 +220,14 @@ module record_writer
   assign pack_accept = crop_full && (pack_idle || (pack_emit && !pack_fill[6]));
   assign crop_free   = !crop_full;
   assign crop_load   = crop_offer && crop_free;
-  assign packer_idle = pack_idle && !crop_full;
+
+  // packer_idle lags the packer by a cycle, so that the crop path stays out
+  // of every step that waits for it. The packer turns busy only by a crop
+  // load, which empties the head register, so no entry can see the stale
+  // value in the cycle after.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) packer_idle <= 1'b1;
+    else     packer_idle <= pack_idle && !crop_full;
 
   always_ff @(posedge clk)
     if (crop_free) crop_bits <= 96'(head.data) << {line_column[1:0], 3'd0};
@@ -250,7 +257,10 @@ module record_writer
   logic [17:0]      line_offset;
   logic [23:0]      line_base;
   logic [3:0]       header_word;
+  logic             header_last;       // header_word is 7
+  logic             line_ok;           // the line taken last has an open record
   logic [9:0]       zero_count;
+  logic [2:0]       zero_step;         // zero_count is 399, 655 or the last, one-hot
   logic             opening, open_tables;
   logic             force_old, force_close, force_index;
   logic             frame_ended, end_drift, end_lost;
@@ -269,12 +279,23 @@ module record_writer
   logic [1:0] word_frame_eq, end_frame_eq, head_frame_eq, list_frame_eq;
   logic       lhead_aged, frame_written;
 
+  // Each compare is registered in two halves of 8 bits, because the entry
+  // arrives from the FIFO's LUT RAM late in the cycle.
+  logic [1:0][1:0] word_frame_half, end_frame_half;
+
   always_ff @(posedge clk)
     if (pix_take)
-      for (int k = 0; k < 2; k++) begin
-        word_frame_eq[k] <= rec_frame[k] == pix_entry.data[67:52];
-        end_frame_eq[k]  <= rec_frame[k] == pix_entry.data[31:16];
-      end
+      for (int k = 0; k < 2; k++)
+        for (int h = 0; h < 2; h++) begin
+          word_frame_half[k][h] <= rec_frame[k][8*h +: 8] == pix_entry.data[52 + 8*h +: 8];
+          end_frame_half[k][h]  <= rec_frame[k][8*h +: 8] == pix_entry.data[16 + 8*h +: 8];
+        end
+
+  always_comb
+    for (int k = 0; k < 2; k++) begin
+      word_frame_eq[k] = &word_frame_half[k];
+      end_frame_eq[k]  = &end_frame_half[k];
+    end
 
   assign head_frame_eq = head_is[PR_WORD] ? word_frame_eq : end_frame_eq;
 
@@ -295,32 +316,16 @@ module record_writer
   assign pix_fill = pix_state == P_HEADER || pix_state == P_ZERO;
   assign pix_word = pix_state == P_MATCH && word_want_q && !pix_flushing;
 
-  // the header is pushed mark first, so a reader never sees the old closed mark over new data
-  always_comb begin
-    pix_addr = '0;
-    pix_data = '0;
-    case (pix_state)
-      P_HEADER: begin
-        pix_addr = {rec_page[newest], 11'd0, header_word};
-        case (header_word)
-          4'd0:    pix_data = MARK_OPEN;
-          4'd1:    pix_data = {9'd0, rec_slot[newest], rec_frame[newest]};
-          4'd2:    pix_data = rec_seq[newest];
-          default: pix_data = '0;
-        endcase
-      end
+  // Header and zero words take their offset from zero_offset and their data
+  // from fill_data, both set a cycle ahead. The holding register then loads
+  // no constant, because a constant became a synchronous reset with a long
+  // net to every address bit. The header is pushed mark first, so a reader
+  // never sees the old closed mark over new data.
+  logic [8:0]  newest_page;                 // rec_page[newest]
+  logic [31:0] fill_data;
 
-      P_ZERO:
-        pix_addr = {rec_page[newest], zero_offset};
-
-      P_MATCH: begin
-        pix_addr = word_addr[match_q];
-        pix_data = head.data[31:0];
-      end
-
-      default: ;
-    endcase
-  end
+  assign pix_addr = pix_state == P_MATCH ? word_addr[match_q] : {newest_page, zero_offset};
+  assign pix_data = pix_state == P_MATCH ? head.data[31:0] : fill_data;
 
   always_comb begin
     head_take = 1'b0;
@@ -348,7 +353,10 @@ module record_writer
   // take out of the record table's enables.
   logic line_take, open_now, match_take;
   logic free_entry;
-  assign free_entry = rec_valid[0];
+  logic [1:0] open_entry;                  // one-hot, the entry that opens in P_OPEN
+
+  assign open_now   = |open_entry;
+  assign free_entry = open_entry[1];
 
   assign line_take  = pix_state == P_IDLE && head_valid && head_is[PR_CROP_LINE]
                       && packer_idle;
@@ -357,14 +365,14 @@ module record_writer
 
   assign opening  = pix_state == P_IDLE && head_valid && head_is[PR_FRAME_START]
                     && packer_idle && !(&rec_valid);
-  assign open_now = pix_state == P_OPEN && head_valid;
 
-  // The line flag has one set and one clear term. Crop loads come at least
-  // two cycles apart, so the column compare can be a register.
+  // The line flag has one set and a few clear terms. Crop loads come at
+  // least two cycles apart, so the column compare can be a register. A frame
+  // end clears the line a cycle after its take, from the registered step,
+  // while the head register is still empty.
   assign line_open  = pix_state == P_GATE && !pix_held && !pix_held_q && header_reached;
   assign line_clear = line_take || open_now || (crop_load && column_last)
-                      || (pix_state == P_MATCH && match_take && head_is[PR_FRAME_END] && match_found_q
-                          && match_q == newest);
+                      || (frame_ended && match_q == newest);
 
   // a word or frame end is matched to its record in one cycle and used in the next
 
@@ -379,7 +387,7 @@ module record_writer
     if (!close_held) close_hold <= {close_addr, close_data};
     if (!pix_held || pix_issue) begin
       pix_hold      <= {pix_addr, pix_data};
-      pix_hold_mark <= pix_state == P_HEADER && header_word == 4'd7;
+      pix_hold_mark <= pix_state == P_HEADER && header_last;
     end
     if (!list_held) list_hold <= {list_addr, list_data};
   end
@@ -399,6 +407,10 @@ module record_writer
   logic [31:0]  list_word;
   logic [LIST_WAIT_LOG2:0] list_wait;
   logic         pix_pending, list_wait_clear;
+  logic         target_load, target_drop;
+
+  assign target_load = lhead_valid && list_state == L_HEADER && lhead.kind == LR_TARGET;
+  assign target_drop = list_state == L_MATCH && !list_found_q && !pix_pending;
 
   // A list word is written from flags decoded in the cycle before, so each
   // entry is held a cycle before it is used, and a list goes at one word
@@ -427,22 +439,18 @@ module record_writer
       end
   end
 
+  // The address has no zero default, which would become a synchronous reset
+  // of the holding register.
+  assign list_addr = list_state == L_MATCH ? {rec_page[list_match_q], MOVES_WORD}
+                                           : {list_page, MOVES_WORD + 15'(move_index)};
+  assign list_data = list_word;
+
   always_comb begin
     list_want = 1'b0;
-    list_addr = '0;
-    list_data = list_word;
     if (lhead_valid)
       case (list_state)
-        L_MATCH:
-          if (list_start_ok) begin
-            list_want = 1'b1;
-            list_addr = {rec_page[list_match_q], MOVES_WORD};
-          end
-        L_BODY:
-          if (list_active && body_write) begin
-            list_want = 1'b1;
-            list_addr = {list_page, MOVES_WORD + 15'(move_index)};
-          end
+        L_MATCH: list_want = list_start_ok;
+        L_BODY:  list_want = list_active && body_write;
         default: ;
       endcase
   end
@@ -523,7 +531,6 @@ module record_writer
   logic [6:0]  scan_seq_slot;
   logic [8:0]  scan_seq_page;
 
-  assign scan_valid = ctrl_ready && !scan_done && scan_more;
   assign scan_addr  = {scan_issue_page, 13'd0, scan_issue_count[0], 1'b0};
   assign scan_last  = scan_issue_count[0];
 
@@ -583,9 +590,12 @@ module record_writer
       body_write       <= 1'b0;
       body_step        <= 1'b0;
       frame_written    <= 1'b0;
+      open_entry       <= '0;
       match_q          <= 1'b0;
       word_want_q      <= 1'b0;
       zero_offset      <= '0;
+      newest_page      <= '0;
+      fill_data        <= '0;
       word_addr[0]     <= '0;
       word_addr[1]     <= '0;
       list_page        <= '0;
@@ -598,7 +608,10 @@ module record_writer
       line_offset      <= '0;
       line_base        <= '0;
       header_word      <= '0;
+      header_last      <= 1'b0;
+      line_ok          <= 1'b0;
       zero_count       <= '0;
+      zero_step        <= '0;
       open_tables      <= 1'b0;
       frame_ended      <= 1'b0;
       force_close      <= 1'b0;
@@ -631,6 +644,7 @@ module record_writer
       scan_issue_count <= '0;
       scan_ret_count   <= '0;
       scan_more        <= 1'b1;
+      scan_valid       <= 1'b0;
       scan_all_back    <= 1'b0;
       scan_best_last   <= 1'b0;
       scan_issue_page  <= '0;
@@ -673,11 +687,16 @@ module record_writer
       record_done   <= record_done + 16'(record_issued);
 
       // header scan
+      // The scan request is a register that follows scan_more. It rises a
+      // cycle after the controller's ready, which only ever rises after a
+      // reset, and scan_done comes long after the last request.
       if (scan_valid && scan_take) begin
         scan_issue_count <= scan_issue_count + 1'b1;
         scan_more        <= scan_issue_count < 8'(2 * SLOT_COUNT - 1);
         if (scan_issue_count[0]) scan_issue_page <= scan_issue_page + SLOT_PAGES;
       end
+      scan_valid <= ctrl_ready && !scan_done
+                    && (scan_valid && scan_take ? scan_issue_count < 8'(2 * SLOT_COUNT - 1) : scan_more);
 
       if (scan_ret_valid && !scan_done) begin
         scan_ret_count <= scan_ret_count + 1'b1;
@@ -745,6 +764,13 @@ module record_writer
       body_write    <= list_state == L_BODY && lhead_valid && lhead.kind != LR_TARGET && !move_index[13];
       frame_written <= open_now;
 
+      // P_OPEN always follows an opening step by one cycle, and the frame
+      // start is still held then unless a flush came, so the open and its
+      // entry are decided here. The free entry stays free, because only an
+      // open sets rec_valid.
+      open_entry[0] <= opening && !pix_flush && !rec_valid[0];
+      open_entry[1] <= opening && !pix_flush && rec_valid[0];
+
       // pix stream
       frame_ended <= 1'b0;
 
@@ -759,8 +785,8 @@ module record_writer
             pack_bits   <= '0;
             line_row    <= head.data[6:0];
             line_sub    <= head.data[10:8];
-            if (rec_valid[newest] && !rec_pix_done[newest] && head_line_ok)
-              pix_state <= P_INDEX;
+            line_ok     <= rec_valid[newest] && !rec_pix_done[newest] && head_line_ok;
+            pix_state   <= P_INDEX;
           end else if (opening)
             pix_state <= P_OPEN;
           else if (head_valid && (head_is[PR_WORD] || head_is[PR_FRAME_END])) begin
@@ -776,26 +802,33 @@ module record_writer
         P_OPEN:
           if (pix_flushing) pix_state <= P_IDLE;
           else if (open_now) begin
+            for (int k = 0; k < 2; k++)
+              if (open_entry[k]) begin
+                rec_valid[k]       <= 1'b1;
+                rec_pix_done[k]    <= 1'b0;
+                rec_list_done[k]   <= 1'b0;
+                rec_list_active[k] <= 1'b0;
+                rec_list_ok[k]     <= 1'b0;
+                rec_drift_valid[k] <= 1'b0;
+                rec_incomplete[k]  <= 1'b0;
+                rec_frame[k]       <= head.data[15:0];
+                rec_slot[k]        <= next_slot;
+                rec_page[k]        <= next_page;
+                rec_seq[k]         <= next_seq;
+                rec_status[k]      <= ST_ABORTED;
+                rec_rows[k]        <= '0;
+                rec_count[k]       <= '0;
+                rec_holes[k]       <= '0;
+                rec_target[k]      <= '0;
+              end
             newest                      <= free_entry;
-            rec_valid[free_entry]       <= 1'b1;
-            rec_pix_done[free_entry]    <= 1'b0;
-            rec_list_done[free_entry]   <= 1'b0;
-            rec_list_active[free_entry] <= 1'b0;
             if (free_entry == list_current) list_active <= 1'b0;
-            rec_list_ok[free_entry]     <= 1'b0;
-            rec_drift_valid[free_entry] <= 1'b0;
-            rec_incomplete[free_entry]  <= 1'b0;
-            rec_frame[free_entry]       <= head.data[15:0];
-            rec_slot[free_entry]        <= next_slot;
-            rec_page[free_entry]        <= next_page;
-            rec_seq[free_entry]         <= next_seq;
-            rec_status[free_entry]      <= ST_ABORTED;
-            rec_rows[free_entry]        <= '0;
-            rec_count[free_entry]       <= '0;
-            rec_holes[free_entry]       <= '0;
-            rec_target[free_entry]      <= '0;
             open_tables                 <= head.data[16];
             header_word                 <= '0;
+            header_last                 <= 1'b0;
+            newest_page                 <= next_page;
+            fill_data                   <= MARK_OPEN;
+            zero_offset                 <= '0;
             pix_state                   <= P_HEADER;
 
             reg_slot     <= {head.data[15:0], 7'd0, 1'b1, 1'b0, next_slot};
@@ -826,8 +859,16 @@ module record_writer
         P_HEADER:
           if (pix_grant) begin
             header_word <= header_word + 1'b1;
-            if (header_word == 4'd7) begin
+            header_last <= header_word == 4'd6;
+            zero_offset <= zero_offset + 1'b1;
+            case (header_word)
+              4'd0:    fill_data <= {9'd0, rec_slot[newest], rec_frame[newest]};
+              4'd1:    fill_data <= rec_seq[newest];
+              default: fill_data <= '0;
+            endcase
+            if (header_last) begin
               zero_count              <= '0;
+              zero_step               <= '0;
               zero_offset             <= 15'h0100;
               pix_state               <= open_tables ? P_ZERO : P_IDLE;
             end
@@ -836,17 +877,20 @@ module record_writer
         // occupancy from word 0x100, histogram from 0x300, then summary word 1
         P_ZERO:
           if (pix_grant) begin
-            zero_count <= zero_count + 1'b1;
+            zero_count  <= zero_count + 1'b1;
+            zero_step   <= {zero_count == 10'(ZERO_WORDS - 2), zero_count == 10'd654, zero_count == 10'd398};
             zero_offset <= zero_offset + 1'b1;
-            if (zero_count == 10'd399) zero_offset <= 15'h0300;
-            if (zero_count == 10'd655) zero_offset <= 15'd9;
-            if (zero_count == 10'(ZERO_WORDS - 1)) pix_state <= P_IDLE;
+            if (zero_step[0]) zero_offset <= 15'h0300;
+            if (zero_step[1]) zero_offset <= 15'd9;
+            if (zero_step[2]) pix_state <= P_IDLE;
           end
 
         // crop line address in three steps: line index, offset, base
+        // A line without an open record, or outside the crop area, is dropped
+        // here, from the check registered with its take.
         P_INDEX: begin
           line_index <= {1'b0, line_row, 2'd0} + {2'd0, line_row, 1'b0} + 10'(line_sub);
-          pix_state  <= P_LINE;
+          pix_state  <= line_ok ? P_LINE : P_IDLE;
         end
 
         P_LINE: begin
@@ -855,7 +899,7 @@ module record_writer
         end
 
         P_BASE: begin
-          line_base <= {rec_page[newest] + 9'(line_offset[17:15]), line_offset[14:0]};
+          line_base <= {newest_page + 9'(line_offset[17:15]), line_offset[14:0]};
           pix_state <= P_GATE;
         end
 
@@ -894,7 +938,6 @@ module record_writer
       if (list_started) begin
         rec_list_active[list_current] <= 1'b1;
         rec_target[list_current]      <= pending_target;
-        pending_target                <= '0;
       end
 
       if (list_ended || list_cut) begin
@@ -953,12 +996,10 @@ module record_writer
           list_active                   <= 1'b0;
         end
         list_state     <= L_HEADER;
-        pending_target <= '0;
       end else if (lhead_valid)
         case (list_state)
           L_HEADER:
             case (lhead.kind)
-              LR_TARGET: pending_target <= list_word;
               LR_WORD:
                 if (lhead_aged && !frame_written) begin
                   list_found_q <= list_match_found;
@@ -982,8 +1023,7 @@ module record_writer
               drop_older <= rec_valid[!list_match_q] && !rec_list_done[!list_match_q]
                             && list_match_q == newest;
             end else if (!list_found_q && !pix_pending) begin
-              list_state     <= L_DROP;
-              pending_target <= '0;
+              list_state <= L_DROP;
             end else if (!list_found_ok) begin
               list_state <= L_HEADER;
             end
@@ -999,6 +1039,12 @@ module record_writer
           default:
             if (lhead.kind == LR_TARGET || lhead.kind == LR_LAST) list_state <= L_HEADER;
         endcase
+
+      // A target waits for the next header. Its clear and load come straight
+      // from registers, because an unmatched header never has list_ok_q set
+      // and so never meets a grant.
+      if (list_flushing || list_started || target_drop) pending_target <= '0;
+      else if (target_load) pending_target <= list_word;
 
       // A list word is counted in the cycle after its take, while lhead still
       // holds it and before the next entry can be taken, which keeps the take

@@ -305,6 +305,22 @@ module tb_mem;
            !== dut.u_core.u_writer.rec_list_active[dut.u_core.u_writer.list_current])
       fail("list_active differs from the record table");
 
+  // The packer's idle flag is a cycle late. It may claim idle only when the
+  // packer is idle, whenever an entry waits on it.
+  always @(posedge clk)
+    if (!rst && dut.u_core.u_writer.head_valid && dut.u_core.u_writer.packer_idle
+        && !(dut.u_core.u_writer.pack_idle && !dut.u_core.u_writer.crop_full))
+      fail("the late packer idle flag hid a busy packer");
+
+  // An open is decided a cycle ahead and must meet its frame start in P_OPEN.
+  localparam int WRITER_OPEN = 2;          // P_OPEN in the writer's pix states
+
+  always @(posedge clk)
+    if (!rst && dut.u_core.u_writer.open_now
+        && !(dut.u_core.u_writer.pix_state == WRITER_OPEN && dut.u_core.u_writer.head_valid
+             && dut.u_core.u_writer.pix_kind == PR_FRAME_START && !dut.u_core.u_writer.rec_valid[dut.u_core.u_writer.free_entry]))
+      fail("an open met no frame start or a used entry");
+
   // RATE RUN
   // One frame of 100 site rows at the sensor's line time, crops pushed at the
   // pix clock at the start of each crop line, while the host reads 16,384-word
