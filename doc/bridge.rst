@@ -430,6 +430,18 @@ table write and target write before the grant        flag 0, no effect
 ``TABLES`` write before the grant                    accepted
 unknown opcode, then a read in the same burst        flag 3, read answered
 domain 7                                             flag 3, zero data
+read of usb addresses 0 to 4                         4 completed, flag 3,
+                                                     ``ID``, 0 for
+                                                     ``SOFT_RESET``,
+                                                     ``SCRATCH``, 0
+write of 2 words from ``ID``                         2 completed, no flag
+read at usb offset ``0x80003``, write at             flag 3, zero data,
+``0x40003``                                          ``SCRATCH`` unchanged
+read of 2 words from ``0x0FFFFF``                    1 completed, flag 3,
+                                                     0 then the rx word
+read of 2 words from ``0x5FFFFF``                    flag 3, zero data
+write of 2 words from ``TABLES`` before the grant    1 completed, flag 0,
+                                                     no table write
 SDRAM read of 300 words                              300 completed, equal
 SDRAM read across the 64 MiB wrap                    64 completed, equal
 SDRAM read of 256 words, words 100 to 179 lost       176 completed, flag 4,
@@ -490,6 +502,17 @@ answer without sending the request again fails it with flag 2. A command
 engine that sends lost words as read, or that starts an SDRAM read without
 waiting for ``sdram_idle``, fails the SDRAM cases.
 
+Monitors check on every cycle that the engine holds an access still from
+``access_start`` until ``access_done``, that the master's decode registers
+agree with the access address, that ``timer_last`` is set exactly when the
+timer stands at 1,023 in ``M_ISSUE`` and ``M_WAIT``, and that
+``sdram_length`` equals the command's length at ``sdram_start``. Four copies
+fail the testbench: a master whose ``usb_word`` ignores address bits 19:2
+(the run over the usb registers and offset ``0x80003`` answer as
+registers), a master whose ``timer_last`` lags the timer by one cycle, an
+engine that lets ``access_data`` follow the buffer while it waits, and an
+engine that loads ``sdram_length`` from every word.
+
 Five copies with a fault in the early ``SOFT_RESET`` each fail the
 testbench: a parser that never marks a word (the stalled reads never end),
 one that gives a write of length 0 a data word, one that marks every data
@@ -513,6 +536,8 @@ after   703    1,746  1, 2, 3     142.5, 154.3, 154.4        2
 room    701    1,747  1, 2        151.6, 155.7               2
 engine  841    1,853  1, 2, 3     183.0, 179.3, 175.4        2
 pins    839    1,891  1, 2, 3     173.4, 173.5, 165.9        2
+groups  885    1,937  1, 2, 3     180.6, 174.1, 174.9        2
+decode  902    1,980  1, 2, 3     182.6, 180.0, 178.7        2
 ======  =====  =====  ==========  =========================  ===
 
 The domain clocks reach 320 MHz or more on every run. Most flip-flops are
@@ -552,3 +577,57 @@ The pins row adds the per-pin registers (36 tristate, 32 output, 32 input
 and the strobe and flag registers). Its worst usb paths are still in the
 register master (engine address register to the master's read data
 enables, 5.8 to 6.0 ns).
+
+The groups row is the port with the release decided a cycle ahead through
+the pin group registers (see FT601 port).
+
+Register decode
+~~~~~~~~~~~~~~~
+
+In the release run (commit 2b6c937) usb reached 97.4 and 96.0 MHz on seeds
+3 and 4. Seed 3 failed in the port, on the path that the group registers
+now cut. Seed 4 failed in the register master. Its seven worst end points
+(10.1 to 10.4 ns, 8.8 to 9.1 ns of it routing) ran from the engine's
+``access_address`` through the master's decode of the usb registers into
+the enables of ``read_data``. That decode compared address bits 19:2 with
+zero and drove a net of 31 loads, five LUTs in all, and the ``SOFT_RESET``
+pulse shared it. On seed 3 the same decode reached ``error`` through eight
+cells (8.47 ns).
+
+The engine holds the access from ``start`` until ``done``, and the master
+spends the cycle of ``start`` in ``M_IDLE``. The master now decodes the
+address into registers in that cycle, so ``M_DECODE`` works from flip-flops
+of its own and no access takes longer:
+
+* ``domain_code``, ``target`` and ``select`` (the target one-hot),
+* ``table_write``,
+* ``usb_word``, the offset among the usb registers with one bit for any
+  offset above 3.
+
+The answer, ``free`` and reset of the target crossing are picked with
+``select``, an AND-OR two LUTs deep, and the timeout compare is a register
+(``timer_last``) set a cycle ahead. Every end point of the master now has
+four LUT levels or fewer in the synthesized netlist, counted from
+flip-flops (the table range compare adds a short carry chain), where the old
+decode had six. The outcomes of the register bus table are unchanged, and the
+testbench checks the decode registers on every cycle (see Unit testbench).
+
+Three paths of the next tier were cut as well:
+
+* The parser loaded its packet fields only for a known opcode, so the
+  opcode compare on the input register reached the enables of 18 flops
+  (8.56 ns on seed 3). The fields now load on every header, and only the
+  state waits for a known opcode. After an unknown opcode the parser stays
+  in ``S_HEADER``, where the next header loads them again.
+* The engine's ``length`` register fed the response header, its own
+  compares and the read engine's length compare in front of the enables of
+  its command registers (9.03 ns on seed 4, 7.55 ns of routing).
+  ``sdram_length`` is now a register of its own, loaded from ``length`` in
+  ``C_ADDRESS``, which the placer can put beside the read engine.
+* ``last`` was set from ``index + 2 == length``, an adder and a 16-bit
+  compare, which was the worst usb path out of context (5.54 ns on seed 1).
+  A down-counter ``remaining`` (``length - 1 - index``) replaces the adder.
+
+Out of context the worst usb paths now start at the block RAM outputs of
+the two buffers (4.26 ns clock to output in the estimate), and the decode
+row above shows 178.7 to 182.6 MHz.

@@ -52,6 +52,7 @@ module command_engine (
   logic [7:0]     sequence_number;
   logic [15:0]    length;
   logic [15:0]    index;
+  logic [15:0]    remaining;       // words after this one, length - 1 - index
   logic           last;            // index is length - 1
   logic [15:0]    completed;
   logic [15:0]    flags;
@@ -130,8 +131,19 @@ module command_engine (
     endcase
   end
 
+  // SDRAM READ LENGTH
+  // The read engine decodes the length into the enables of its own command
+  // registers, so the length leaves through a copy that the placer can put
+  // beside them. The copy is loaded from length in C_ADDRESS, a cycle or
+  // more before sdram_start, because a copy loaded like length would be
+  // merged into it by synthesis.
   assign sdram_address = address;
-  assign sdram_length  = length;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst)
+      sdram_length <= '0;
+    else if (state == C_ADDRESS)
+      sdram_length <= length;
 
   // PACKET SEQUENCE
   // Every output to the register master is a flip-flop, because the master
@@ -148,6 +160,7 @@ module command_engine (
       sequence_number    <= '0;
       length             <= '0;
       index              <= '0;
+      remaining          <= '0;
       last               <= 1'b0;
       completed          <= '0;
       flags              <= '0;
@@ -182,8 +195,9 @@ module command_engine (
 
         // an unknown opcode keeps the next word as the following header
         C_ADDRESS: begin
-          empty <= length == 16'd0;
-          last  <= length == 16'd1;
+          empty     <= length == 16'd0;
+          last      <= length == 16'd1;
+          remaining <= length - 16'd1;
           if (!known) begin
             flags[ERR_ADDRESS] <= 1'b1;
             state <= C_RESPONSE_HEADER;
@@ -226,8 +240,9 @@ module command_engine (
           if (op_write || response_ready) begin
             flags[4:0] <= flags[4:0] | result_error;
             if (result_error == '0) completed <= completed + 1'b1;
-            index <= index + 1'b1;
-            last  <= index + 16'd2 == length;
+            index     <= index + 1'b1;
+            remaining <= remaining - 1'b1;
+            last      <= remaining == 16'd1;
             state <= last ? C_STATUS : C_WORD;
           end
 
@@ -236,8 +251,9 @@ module command_engine (
           if (pop_word) begin
             if (head_lost) flags[ERR_SDRAM] <= 1'b1;
             else completed <= completed + 1'b1;
-            index <= index + 1'b1;
-            last  <= index + 16'd2 == length;
+            index     <= index + 1'b1;
+            remaining <= remaining - 1'b1;
+            last      <= remaining == 16'd1;
             if (last) state <= C_STATUS;
           end
 

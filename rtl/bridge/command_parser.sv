@@ -47,13 +47,14 @@ module command_parser (
 
       if (push)
         case (state)
-          S_HEADER:
-            if (known) begin
-              write_data <= opcode == OP_WRITE && word[15:0] != 16'd0;
-              data_left  <= word[15:0];
-              data_last  <= word[15:0] == 16'd1;
-              state      <= S_ADDRESS;
-            end
+          // The packet fields load on every header, known or not, so that
+          // the opcode compare on the input register reaches only the state.
+          S_HEADER: begin
+            write_data <= opcode == OP_WRITE && word[15:0] != 16'd0;
+            data_left  <= word[15:0];
+            data_last  <= word[15:0] == 16'd1;
+            if (known) state <= S_ADDRESS;
+          end
 
           S_ADDRESS: begin
             reset_target <= word[23:0] == SOFT_RESET_ADDRESS;

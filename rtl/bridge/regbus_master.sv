@@ -42,11 +42,16 @@ module regbus_master import fyne_pkg::*; (
   sync_bit #(.WIDTH(3)) u_locked (.clk(usb_clk), .rst(usb_rst), .d(pll_locked), .q(locked));
 
   // ADDRESS FIELDS
-  // The command engine holds the access in its own registers until done,
-  // so the inputs are decoded directly.
+  // The command engine holds the access from start until done, and the
+  // master spends the start cycle in M_IDLE. The address is therefore decoded
+  // into registers in that cycle, and M_DECODE reads flip-flops placed by
+  // the master instead of a wide compare on the engine's address.
   logic [3:0]  domain_code;
   logic [2:0]  target;
+  logic [4:0]  select;        // target, one-hot
   logic        table_write;
+  logic [2:0]  usb_word;      // offset 0 to 3, bit 2 set beyond SCRATCH
+  logic [19:0] usb_offset;    // address[19:0] as far as the usb registers tell it apart
 
   // CROSSINGS
   logic [4:0] cdc_start, cdc_abandon, cdc_free, cdc_reset, cdc_valid;
@@ -68,17 +73,48 @@ module regbus_master import fyne_pkg::*; (
   end
 
   // ADDRESS DECODE
-
-  assign domain_code = address[23:20];
-  assign target      = 3'(domain_code - 4'd1);
+  logic table_next;
 
   always_comb begin
-    table_write = 1'b0;
-    if (write && domain_code == DOM_PIX)
-      table_write = (address[19:0] >= 20'h00001 && address[19:0] <= 20'h00004) ||
-                    (address[19:16] >= 4'h1 && address[19:16] <= 4'h4);
-    else if (write && domain_code == DOM_PLAN)
-      table_write = address[19:0] <= 20'h00003;
+    table_next = 1'b0;
+    if (write && address[23:20] == DOM_PIX)
+      table_next = (address[19:0] >= 20'h00001 && address[19:0] <= 20'h00004) ||
+                   (address[19:16] >= 4'h1 && address[19:16] <= 4'h4);
+    else if (write && address[23:20] == DOM_PLAN)
+      table_next = address[19:0] <= 20'h00003;
+  end
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      domain_code <= '0;
+      target      <= '0;
+      select      <= '0;
+      table_write <= 1'b0;
+      usb_word    <= '0;
+    end else begin
+      domain_code <= address[23:20];
+      target      <= 3'(address[23:20] - 4'd1);
+      for (int d = 0; d < 5; d++)
+        select[d] <= address[23:20] == 4'(d + 1);
+      table_write <= table_next;
+      usb_word    <= {address[19:2] != '0, address[1:0]};
+    end
+
+  assign usb_offset = {{18{usb_word[2]}}, usb_word[1:0]};
+
+  // TARGET CROSSING
+  // The crossing's outputs are picked with the one-hot select, an AND-OR
+  // two LUTs deep, where a multiplexer on target would take three.
+  logic     target_free, target_reset, target_valid;
+  reg_rsp_t target_response;
+
+  always_comb begin
+    target_free     = |(cdc_free & select);
+    target_reset    = |(cdc_reset & select);
+    target_valid    = |(cdc_valid & select);
+    target_response = '0;
+    for (int d = 0; d < 5; d++)
+      if (select[d]) target_response = target_response | cdc_response[d];
   end
 
   // ACCESS SEQUENCE
@@ -86,14 +122,15 @@ module regbus_master import fyne_pkg::*; (
 
   master_state_e        state;
   logic [9:0]           timer;
+  logic                 timer_last;   // timer is TIMER_LAST
   logic [31:0]          scratch;
 
   always_comb begin
     cdc_start   = '0;
     cdc_abandon = '0;
-    if (state == M_ISSUE && !cdc_reset[target] && cdc_free[target])
+    if (state == M_ISSUE && !target_reset && target_free)
       cdc_start[target] = 1'b1;
-    if (state == M_WAIT && (cdc_reset[target] || timer == TIMER_LAST) && !cdc_valid[target])
+    if (state == M_WAIT && (target_reset || timer_last) && !target_valid)
       cdc_abandon[target] = 1'b1;
   end
 
@@ -101,6 +138,7 @@ module regbus_master import fyne_pkg::*; (
     if (usb_rst) begin
       state           <= M_IDLE;
       timer           <= '0;
+      timer_last      <= 1'b0;
       done            <= 1'b0;
       read_data       <= '0;
       error           <= '0;
@@ -116,12 +154,13 @@ module regbus_master import fyne_pkg::*; (
             read_data       <= '0;
             error           <= '0;
             timer           <= '0;
+            timer_last      <= 1'b0;
             state           <= M_DECODE;
           end
 
         M_DECODE:
           if (domain_code == DOM_USB) begin
-            case (address[19:0])
+            case (usb_offset)
               20'h00000: if (!write) read_data <= DEVICE_ID;
               20'h00001: if (!write) read_data <= {15'd0, granted, 5'd0, locked, 2'd0, in_reset};
               20'h00002: if (write && !reset_taken) soft_reset <= write_data[5:0];
@@ -135,7 +174,7 @@ module regbus_master import fyne_pkg::*; (
           end else if (table_write && !granted) begin
             error[ERR_REFUSED] <= 1'b1;
             state <= M_DONE;
-          end else if (cdc_reset[target]) begin
+          end else if (target_reset) begin
             error[ERR_RESET] <= 1'b1;
             state <= M_DONE;
           end else begin
@@ -144,28 +183,30 @@ module regbus_master import fyne_pkg::*; (
 
         // wait for the crossing, busy while an abandoned access is still out
         M_ISSUE: begin
-          timer <= timer + 1'b1;
-          if (cdc_reset[target]) begin
+          timer      <= timer + 1'b1;
+          timer_last <= timer == TIMER_LAST - 10'd1;
+          if (target_reset) begin
             error[ERR_RESET] <= 1'b1;
             state <= M_DONE;
-          end else if (cdc_free[target]) begin
+          end else if (target_free) begin
             state <= M_WAIT;
-          end else if (timer == TIMER_LAST) begin
+          end else if (timer_last) begin
             error[ERR_TIMEOUT] <= 1'b1;
             state <= M_DONE;
           end
         end
 
         M_WAIT: begin
-          timer <= timer + 1'b1;
-          if (cdc_valid[target]) begin
-            read_data          <= write || cdc_response[target].error ? 32'd0 : cdc_response[target].rdata;
-            error[ERR_ADDRESS] <= cdc_response[target].error;
+          timer      <= timer + 1'b1;
+          timer_last <= timer == TIMER_LAST - 10'd1;
+          if (target_valid) begin
+            read_data          <= write || target_response.error ? 32'd0 : target_response.rdata;
+            error[ERR_ADDRESS] <= target_response.error;
             state              <= M_DONE;
-          end else if (cdc_reset[target]) begin
+          end else if (target_reset) begin
             error[ERR_RESET] <= 1'b1;
             state <= M_DONE;
-          end else if (timer == TIMER_LAST) begin
+          end else if (timer_last) begin
             error[ERR_TIMEOUT] <= 1'b1;
             state <= M_DONE;
           end

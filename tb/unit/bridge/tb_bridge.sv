@@ -323,6 +323,46 @@ module tb_bridge;
       fail("marked word taken outside write data");
     end
 
+  // ACCESS HOLD AND MASTER DECODE
+  // The master decodes an access into registers in the cycle of start, so
+  // the engine must hold the access still until done. The master's decode
+  // registers, its timeout flag and the SDRAM length copy must agree with
+  // what they stand for.
+  logic        access_open = 1'b0;
+  logic [57:0] access_now, access_held;
+
+  assign access_now = {dut.access_write, dut.access_address, dut.access_data, dut.access_reset_taken};
+
+  always @(posedge usb_clk)
+    if (usb_rst) begin
+      access_open <= 1'b0;
+    end else begin
+      if (access_open && access_now != access_held)
+        fail($sformatf("access to %h changed before done", access_held[56:33]));
+      if (dut.access_start) begin
+        access_open <= 1'b1;
+        access_held <= access_now;
+      end else if (dut.access_done) begin
+        access_open <= 1'b0;
+      end
+    end
+
+  always @(posedge usb_clk)
+    if (!usb_rst && dut.u_master.state != dut.u_master.M_IDLE) begin
+      if (dut.u_master.domain_code != dut.access_address[23:20])
+        fail("master decode out of step with the access");
+      if (dut.access_address[23:20] inside {[4'd1:4'd5]}
+          && dut.u_master.select != 5'(1 << dut.u_master.target))
+        fail($sformatf("select %b for target %0d", dut.u_master.select, dut.u_master.target));
+      if ((dut.u_master.state == dut.u_master.M_ISSUE || dut.u_master.state == dut.u_master.M_WAIT)
+          && dut.u_master.timer_last != (dut.u_master.timer == 10'(TIMEOUT - 1)))
+        fail($sformatf("timer_last %b at timer %0d", dut.u_master.timer_last, dut.u_master.timer));
+    end
+
+  always @(posedge usb_clk)
+    if (!usb_rst && sdram_start && sdram_length != dut.u_engine.length)
+      fail($sformatf("SDRAM read started with length %0d for %0d", sdram_length, dut.u_engine.length));
+
   // PACKETS
   int sequence_number = 0;
 
@@ -575,6 +615,37 @@ module tb_bridge;
     // unknown address
     read_words(24'h700000, 2, back, completed, flags);
     expect_status("unknown domain", completed, flags, 0, 16'h0008);
+
+    // usb decode: a run over the usb registers, ignored writes, offsets
+    // whose low bits name a register, and runs across a domain boundary
+    read_words(24'h000000, 5, back, completed, flags);
+    expect_status("read of usb addresses 0 to 4", completed, flags, 4, 16'h0008);
+    if (back[0] != 32'h46A2_0001 || back[2] != 0 || back[3] != 32'h1234_5678 || back[4] != 0)
+      fail($sformatf("usb run read %h %h %h %h", back[0], back[2], back[3], back[4]));
+    data.delete();
+    data.push_back(32'h1111_1111);
+    data.push_back(32'h2222_2222);
+    write_words(24'h000000, data, completed, flags);
+    expect_status("write to ID and DOMAIN_STATUS", completed, flags, 2, 16'h0);
+    read_words(24'h080003, 1, back, completed, flags);
+    expect_status("read of usb offset 0x80003", completed, flags, 0, 16'h0008);
+    if (back[0] != 0) fail("usb offset 0x80003 read as SCRATCH");
+    write_words(24'h040003, one(32'h0BAD_0BAD), completed, flags);
+    expect_status("write to usb offset 0x40003", completed, flags, 0, 16'h0008);
+    read_words(24'h000003, 1, back, completed, flags);
+    if (back[0] != 32'h1234_5678) fail("SCRATCH changed by a write to offset 0x40003");
+    store[int'(24'h100000)] = 32'hD00D_0001;
+    read_words(24'h0FFFFF, 2, back, completed, flags);
+    expect_status("read from the usb into the rx domain", completed, flags, 1, 16'h0008);
+    if (back[0] != 0 || back[1] != 32'hD00D_0001) fail($sformatf("usb to rx run read %h %h", back[0], back[1]));
+    read_words(24'h5FFFFF, 2, back, completed, flags);
+    expect_status("read from the mem domain into domain 6", completed, flags, 0, 16'h0008);
+    data.delete();
+    data.push_back(32'h1);
+    data.push_back(32'd40);
+    write_words(24'h200000, data, completed, flags);
+    expect_status("TABLES and a table write in one run before grant", completed, flags, 1, 16'h0001);
+    if (store.exists(int'(24'h200001))) fail("refused table write in a run took effect");
 
     // SDRAM reads, one with words lost to a mem reset in its middle
     sdram_read(32'h0123_4567, 300, -1, -1, "SDRAM read of 300 words");
