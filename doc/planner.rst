@@ -232,10 +232,12 @@ port B, because Yosys maps no ECP5 block RAM with its output register and
 the array alone has a clock-to-output time of 4.26 ns. Each group of six
 RAMs has its own copy of the read address. A copy follows the read pointer
 one cycle behind, counting from its own value with a registered enable, so
-the copies can sit by their RAMs and synthesis keeps them apart. A word
-therefore reaches the skid three cycles after its read is started, one more
-than before. The RTL model of the RAMs, used in every simulation, has the
-same two cycles from address to data. A simulation of the synthesized
+the copies can sit by their RAMs and synthesis keeps them apart. Each RAM
+then takes the address through two registers of its own, because the RAMs
+can be placed across the die from the transmitter (a 6.7 ns route from the
+copy to one RAM on seed 1 of run I). A word therefore reaches the skid five
+cycles after its read is started. The RTL model of the RAMs, used in every
+simulation, has the same cycles from address to data. A simulation of the synthesized
 netlist needs a ``DP16KD`` model that honours ``REGMODE_B``.
 
 Descriptors cross in a 32-entry ``async_fifo`` and leave it through two

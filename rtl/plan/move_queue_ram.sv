@@ -11,17 +11,21 @@ module move_queue_ram #(
 
   input  logic                   tx_clk,
   input  logic [COPIES-1:0][13:0] b_addr,
-  output logic [WIDTH-1:0]       b_data        // three cycles after the address
+  output logic [WIDTH-1:0]       b_data        // four cycles after the address
 );
   localparam int GROUP = (WIDTH + COPIES - 1) / COPIES;
 
-  // Each RAM registers its own copy of the read address next to it. The
+  // Each RAM registers its own copy of the read address twice on the way to
+  // it, because a RAM can be placed across the die from the transmitter. The
   // copies are kept, or synthesis would merge those of one group again.
-  logic [WIDTH-1:0][13:0] b_near;
+  logic [WIDTH-1:0][13:0] b_far, b_near;
 
   (* keep *)
   always_ff @(posedge tx_clk)
-    for (int k = 0; k < WIDTH; k++) b_near[k] <= b_addr[k / GROUP];
+    for (int k = 0; k < WIDTH; k++) begin
+      b_far[k]  <= b_addr[k / GROUP];
+      b_near[k] <= b_far[k];
+    end
 
 `ifdef SYNTHESIS
   // Yosys maps no block RAM with its output register, so the RAMs are
