@@ -223,16 +223,36 @@ failure never stops the others, and a target that does not exist or has no
 recipe fails. Checks that feed each other are ordered and the rest run in
 parallel.
 
-Both testbench models are built once, right after the tools check, and
-``tb`` starts as soon as that build and the cases exist. ``ci-selftest`` and
-``planted`` start after ``tb``. Started beside it, they loaded the machine so
-much that 13 of 28 cases ran past their wall-clock limit in a clean-clone run
-of commit ebcfd46. The self-test reads the ``ci_basic`` verdict of ``tb``,
-and the planted check the results of ``lint``, ``tb`` and ``pins``.
-``ccache`` keeps the objects of the first build, so the second model and
-each planted copy compile only what their change touches. Runs of ``tb``
-from before are removed first, so the self-test never reads an old
-verdict. Each case has 1,800 s of wall-clock time in CI.
+Both testbench models and the CI cases are made once, right after the tools
+check, and ``tb``, ``ci-selftest`` and ``planted`` start together as soon as
+they exist. The ``cases`` check makes every case again, in a folder of its
+own. The self-test waits for the ``ci_basic`` verdict of ``tb``, and the
+planted check for the results of ``lint``, ``tb`` and ``pins``. Runs of
+``tb`` from before are removed first, so the self-test never reads an old
+verdict.
+
+The three simulating checks share the machine through ``CI_JOB_SLOTS`` lock
+files in ``build/tb/ci/job_slots`` (two fewer than the cores). Every testbench
+run takes one before it starts, so they never run more simulations at once
+than there are slots. Each case has 1,800 s of wall-clock time in CI, counted
+from the moment it has its job slot. Without job slots, 13 of 28 cases ran past
+that limit in a clean-clone run of commit ebcfd46. The slots do not count
+other work on the machine, and beside about 50 simulations of other runs
+(load 65 to 95 on 15 cores) 7 of the 13 longest cases still ran past it.
+``run_cases.py`` starts
+the longest cases of its list first, judged by the simulated time of their
+frames, stalls and record readback, because the longest case
+(``ci_record_r4_longest_read``, about 630 s) sets the length of ``tb``.
+The bad cases of the self-test end at their first failing check
+(``--stop case``), which must be the one that each was made to fail, so the
+case with a missing ``moves.hex`` no longer runs to its time limit.
+
+Verilator hands the compiles of a model to the job server of the make that
+calls it, so ``tb-build`` runs with ``TB_JOBS`` jobs (the core count), shared
+by both models. With ``-j2`` there, each model compiled one file at a time.
+``ccache`` keeps the objects of the first build, so each planted copy
+compiles only what its change touches (47 of 48 objects were found in the
+cache for planted row 1).
 
 ===============  ==========================================  ====================
 Check            Runs                                        Self-test input
@@ -303,7 +323,11 @@ applies the fault and runs the checks: ``lint`` and the testbench on
 them fails. The fault follows its line by the line's text, and when the text
 has changed, by the most similar line of the file on which the operator still
 applies. A mutant that does not build and a row whose line is gone are
-reported and do not count. A row marked ``equivalent`` in its status column
+reported and do not count. The first check that catches the fault decides
+the row, so the checks after it do not run, and the testbench cases of a
+copy end at the first FAIL line of any of them (``--stop run``). A
+copy has 2,400 s for each build and check, including its waits for a
+job slot. A row marked ``equivalent`` in its status column
 is skipped, and another row is drawn instead. A row marked ``missed`` is a
 listed miss: it is run and its miss is reported without failing the check,
 and the check fails if it is ever caught, so the listing stays true.

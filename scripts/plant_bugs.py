@@ -1,6 +1,7 @@
 import argparse
 import csv
 import difflib
+import os
 import random
 import re
 import shutil
@@ -240,13 +241,13 @@ def copy_tree(source, target):
                     ignore=shutil.ignore_patterns(".git", "build", "__pycache__", ".pytest_cache"))
 
 
-def run(command, cwd, log, timeout):
+def run(command, cwd, log, timeout, env=None):
     with open(log, "a") as handle:
         handle.write(f"$ {' '.join(command)}\n")
         handle.flush()
         try:
             return subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
-                                  timeout=timeout).returncode
+                                  timeout=timeout, env=env).returncode
         except subprocess.TimeoutExpired:
             handle.write("time-out\n")
             return 124
@@ -314,10 +315,15 @@ def plant(row, args):
     for command in builds:
         if run(command, work, log, args.timeout) != 0:
             return row, "does not build", f"line {index + 1}, see {log}"
+    # The first check that catches the fault decides the row, so the others
+    # do not run, and the testbench cases of a copy end at its first failure.
     caught, undecided = [], []
+    environment = {**os.environ, "TB_STOP": "run"}
     for command in checks:
-        if run(command, work, log, args.timeout) != 0:
+        if run(command, work, log, args.timeout, environment) != 0:
             (undecided if timed_out(log) else caught).append(command[2])
+        if caught:
+            break
     if undecided and not caught:
         return row, "undecided", f"line {index + 1}, {', '.join(undecided)} ran out of time, see {log}"
     if caught:
@@ -415,7 +421,8 @@ def main():
     running.add_argument("--wait", type=int, default=0,
                          help="seconds to wait for the results in --baseline")
     running.add_argument("--jobs", type=int, default=8)
-    running.add_argument("--timeout", type=int, default=1200)
+    running.add_argument("--timeout", type=int, default=2400,
+                         help="seconds for each build or check of a copy, waits for a job slot included")
     running.add_argument("--keep", action="store_true")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run_all(args)

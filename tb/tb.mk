@@ -6,7 +6,7 @@ TB_BIN      := $(TB_OBJ)/Vtb_top
 CASE_DIR    := $(BUILD)/cases
 CI_DIR      := $(BUILD)/tb/ci
 VERILATOR   ?= verilator
-TB_JOBS     ?= 8
+TB_JOBS     ?= $(shell nproc)
 
 # A compiler cache, where one is installed, lets the second model and the
 # planted copies reuse every object that their change leaves alone. The
@@ -44,7 +44,7 @@ TB_SLOTS2_CASES := $(basename $(notdir $(shell grep -l '"record_slots": *2' test
 TB_BINS        = $(TB_BIN) $(if $(filter $(TB_SLOTS2_CASES),$(TB_CASES)),$(TB_BIN_SLOTS2))
 TB_RUN_FLAGS   = --bin-slots2 $(TB_BIN_SLOTS2) $(if $(filter 0,$(TB_RECORD)),--no-record)
 
-.PHONY: tools tb tb-build tb-full tb-coverage ci ci-checks ci-tb-build ci-selftest planted planted-draw print-ci-checks
+.PHONY: tools tb tb-build tb-full tb-coverage ci ci-checks ci-tb-build ci-cases ci-selftest planted planted-draw print-ci-checks
 
 # TOOLS
 tools:
@@ -65,9 +65,11 @@ lint:
 
 # TESTBENCH
 # The second model is built only for a case list that needs it, side by side
-# with the first, so it costs little time.
+# with the first, so it costs little time. Verilator hands its compiles to the
+# job server of the make that calls it, so the -j here is what the compiles of
+# both models share.
 tb-build:
-	@$(MAKE) --no-print-directory -j2 $(TB_BINS)
+	@$(MAKE) --no-print-directory -j$(TB_JOBS) $(TB_BINS)
 
 $(TB_BIN): $(TB_SRC) $(TB_PRIMS) tb/lint.vlt tb/tb.mk
 	@mkdir -p $(TB_OBJ)
@@ -141,36 +143,51 @@ planted-draw:
 # ordering lines below serialize only the checks that feed each other.
 CI_TIMEOUT ?= 2700
 
-# The self-tests and the planted copies start after the tb check, because
-# beside it they load the machine so much that its cases run out of time.
-CI_WAIT ?= 2400
+# The tb, ci-selftest and planted checks run side by side. Each of their
+# simulations first takes one of CI_JOB_SLOTS lock files (tb/top/run_cases.py),
+# so together they never run more simulations than the machine has cores for,
+# and the wall-clock limit of a case counts only its own run. The self-tests
+# and the planted check wait up to CI_WAIT seconds for the verdicts of the
+# unmodified tree.
+CI_JOB_SLOTS ?= $(shell cores=$$(nproc); echo $$(( cores > 3 ? cores - 2 : 1 )))
+CI_WAIT      ?= 2400
 CI_FLAGS_planted := PLANTED_FLAGS="--baseline $(CI_DIR) --wait $(CI_WAIT)"
 CI_FLAGS_ci-selftest := SELFTEST_FLAGS="--wait $(CI_WAIT)"
+
+# The cases check makes every case in a folder of its own. The checks that
+# simulate read the CI cases, which are made first by themselves in a fifth
+# of the time.
+CI_FLAGS_cases := BUILD=$(CI_DIR)/all
 
 ci-run-%:
 	@mkdir -p $(CI_DIR)
 	@echo "start $*"
 	@start=$$(date +%s); \
-	timeout $(CI_TIMEOUT) $(MAKE) --no-print-directory $* $(CI_FLAGS_$*) > $(CI_DIR)/$*.log 2>&1; rc=$$?; \
+	TB_JOB_SLOTS=$(abspath $(CI_DIR))/job_slots timeout $(CI_TIMEOUT) \
+	  $(MAKE) --no-print-directory $* $(CI_FLAGS_$*) > $(CI_DIR)/$*.log 2>&1; rc=$$?; \
 	if [ $$rc = 0 ] && grep -q "Nothing to be done for '$*'" $(CI_DIR)/$*.log; then \
 	  echo "ci: target $* has no recipe yet" >> $(CI_DIR)/$*.log; rc=3; \
 	fi; \
 	echo "$$rc $$(( $$(date +%s) - start ))" > $(CI_DIR)/$*.rc; \
 	echo "done  $* (exit $$rc)"
 
-# Both testbench models are built once, before the checks that use them. A
-# failed build is left for the tb check to repeat and report.
+# Both testbench models and the CI cases are made once, before the checks
+# that use them. A failed build is left for the tb check to repeat and
+# report, and a failed case for the cases check.
 ci-tb-build: ci-run-tools
 	-@$(MAKE) --no-print-directory tb-build > $(CI_DIR)/tb-build.log 2>&1
 
+ci-cases: ci-run-tools
+	-@$(MAKE) --no-print-directory cases-ci > $(CI_DIR)/cases-ci.log 2>&1
+
 ci-run-lint ci-run-model-test ci-run-cases ci-run-synth ci-run-pins: ci-run-tools
-ci-run-tb ci-run-ci-selftest ci-run-planted: ci-run-cases ci-tb-build
-ci-run-ci-selftest ci-run-planted: ci-run-tb
+ci-run-tb ci-run-ci-selftest ci-run-planted: ci-cases ci-tb-build
 ci-run-pack: ci-run-synth
 
 # Old testbench runs are removed, so that the self-tests see only this run's.
 ci-checks:
-	@rm -rf $(CI_DIR) $(TB_DIR)/runs && mkdir -p $(CI_DIR)
+	@rm -rf $(CI_DIR) $(TB_DIR)/runs && mkdir -p $(CI_DIR)/job_slots
+	@cd $(CI_DIR)/job_slots && touch $$(seq $(CI_JOB_SLOTS))
 	@$(MAKE) --no-print-directory -k $(addprefix ci-run-,$(CI_CHECKS))
 
 ci: ci-checks

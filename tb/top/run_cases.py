@@ -1,8 +1,12 @@
 import argparse
+import fcntl
 import json
 import os
+import shutil
 import subprocess
 import sys
+import threading
+import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -39,6 +43,13 @@ def rate_scale(extra):
 
 def frame_time(case, scale):
     return (case["lines"] * LINE_US + case["gap"] * SYMBOL_US) * scale
+
+
+# Simulated time without the margins, used only to start the longest cases
+# first.
+def expected_time(case, scale):
+    held_us = sum(event.get("us", 0.0) for event in case["events"])
+    return case["frames"] * frame_time(case, scale) + held_us + record_time(case)
 
 
 def time_limit(case, scale):
@@ -83,8 +94,103 @@ def known_misses(path):
     return misses
 
 
+# JOB SLOTS AND STOPS
+# In CI every simulation of the tb, ci-selftest and planted checks takes one
+# of the lock files in the TB_JOB_SLOTS folder before it starts, so the checks
+# that run side by side never load the machine past its cores. The wall-clock
+# limit of a case starts only once it has its slot.
+class JobSlots:
+    def __init__(self, folder):
+        self.files = sorted(path for path in folder.iterdir() if path.is_file()) if folder else []
+        self.folder = folder
+
+    def take(self):
+        if not self.folder:
+            return None
+        while True:
+            for path in self.files:
+                handle = open(path, "a")
+                try:
+                    fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+                    return handle
+                except BlockingIOError:
+                    handle.close()
+            time.sleep(2)
+
+
+# With --stop case the first FAIL line of a case ends that case, and with
+# --stop run it ends every case of the run, because one failing check already
+# decides it. A FAIL line of a listed miss does not count.
+class Batch:
+    def __init__(self, job_slots, stop):
+        self.job_slots = job_slots
+        self.stop = stop
+        self.failed = None
+        self.running = set()
+        self.lock = threading.Lock()
+
+    def enter(self, process):
+        with self.lock:
+            self.running.add(process)
+            if self.failed:
+                process.kill()
+
+    def leave(self, process):
+        with self.lock:
+            self.running.discard(process)
+
+    def fail(self, name, process):
+        with self.lock:
+            if self.stop == "case":
+                process.kill()
+            if self.stop != "run" or self.failed:
+                return
+            self.failed = name
+            for other in self.running:
+                other.kill()
+
+
+# Output is read line by line, and the model's stdout is made line buffered
+# where a stop needs the FAIL line as soon as it is printed.
+def simulate(command, name, timeout, listed, batch):
+    slot = batch.job_slots.take()
+    try:
+        if batch.failed:
+            return "", -1, "not run"
+        prefix = ["stdbuf", "-oL"] if batch.stop and shutil.which("stdbuf") else []
+        process = subprocess.Popen(prefix + command, stdout=subprocess.PIPE,
+                                   stderr=subprocess.STDOUT, text=True, errors="replace")
+        expired = threading.Event()
+        timer = threading.Timer(timeout, lambda: (expired.set(), process.kill()))
+        timer.start()
+        batch.enter(process)
+        lines, first_failure = [], False
+        try:
+            for line in process.stdout:
+                lines.append(line)
+                if line.startswith("FAIL") and not first_failure \
+                        and not any(line.startswith("FAIL " + check) for check, _ in listed):
+                    first_failure = True
+                    batch.fail(name, process)
+            code = process.wait()
+        finally:
+            timer.cancel()
+            batch.leave(process)
+    finally:
+        if slot:
+            slot.close()
+
+    output = "".join(lines)
+    if expired.is_set():
+        return output + f"\nwall-clock time-out after {timeout} s\n", -1, "time-out"
+    if batch.failed and not first_failure and code < 0:
+        return output, code, "stopped"
+    return output, code, ""
+
+
 def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed=(),
-             binary_slots2=None, record=True):
+             binary_slots2=None, record=True, batch=None):
+    batch = batch or Batch(JobSlots(None), "")
     case_dir = (cases / name).resolve()
     log_path = out / f"{name}.log"
     definition = case_dir / "case.json"
@@ -119,16 +225,12 @@ def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed
         command.append(f"+verilator+coverage+file+{(out / (name + '.dat')).resolve()}")
     command += extra
 
-    try:
-        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                text=True, timeout=timeout)
-        output, code = result.stdout, result.returncode
-    except subprocess.TimeoutExpired as error:
-        output = (error.stdout or b"").decode(errors="replace") if isinstance(error.stdout, bytes) \
-            else (error.stdout or "")
-        output += f"\nwall-clock time-out after {timeout} s\n"
-        code = -1
+    output, code, ending = simulate(command, name, timeout, listed, batch)
     log_path.write_text(" ".join(command) + "\n" + output)
+    if ending == "not run":
+        return name, False, f"not run, {batch.failed} failed first"
+    if ending == "stopped":
+        return name, False, f"stopped when {batch.failed} failed (log {log_path})"
 
     lines = output.splitlines()
     failures = [line for line in lines if line.startswith("FAIL")]
@@ -169,6 +271,10 @@ def main():
                         help="model built with RECORD_SLOTS_2, for record_slots 2")
     parser.add_argument("--no-record", action="store_true",
                         help="skip the record readback, for work on other units")
+    parser.add_argument("--job-slots", type=Path, default=os.environ.get("TB_JOB_SLOTS") or None,
+                        help="folder of lock files, one per simulation that may run")
+    parser.add_argument("--stop", choices=["", "case", "run"], default=os.environ.get("TB_STOP", ""),
+                        help="end a case, or every case, at the first failing check")
     parser.add_argument("--misses", type=Path,
                         default=Path(__file__).resolve().parent / "known_misses.txt")
     parser.add_argument("names", nargs="*")
@@ -181,14 +287,26 @@ def main():
     if not args.bin.is_file():
         print(f"FAIL testbench binary {args.bin} not built")
         return 1
+    if args.job_slots and not (args.job_slots.is_dir() and any(args.job_slots.iterdir())):
+        print(f"FAIL no job slot files in {args.job_slots}")
+        return 1
     args.out.mkdir(parents=True, exist_ok=True)
+    batch = Batch(JobSlots(args.job_slots), args.stop)
 
+    def expected(name):
+        definition = args.cases / name / "case.json"
+        if not definition.is_file():
+            return 0.0
+        return expected_time(json.loads(definition.read_text()), rate_scale(args.plusarg))
+
+    # longest first, reported in the given order
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(
-            lambda name: run_case(args.bin, args.cases, args.out, name, args.timeout,
-                                  args.latency, args.coverage, args.plusarg,
-                                  misses.get(name, ()), args.bin_slots2,
-                                  not args.no_record), args.names))
+        futures = {name: pool.submit(run_case, args.bin, args.cases, args.out, name,
+                                     args.timeout, args.latency, args.coverage, args.plusarg,
+                                     misses.get(name, ()), args.bin_slots2, not args.no_record,
+                                     batch)
+                   for name in sorted(args.names, key=expected, reverse=True)}
+        results = [futures[name].result() for name in args.names]
 
     failed = 0
     for name, passed, detail in results:

@@ -19,9 +19,11 @@ def record(name, ok, detail):
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
 
 
+# In CI a case may wait long for its job slot, which this limit
+# includes.
 def run(command, env=None, cwd=ROOT):
     result = subprocess.run(command, cwd=cwd, env=env, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True, timeout=1800)
+                            stderr=subprocess.STDOUT, text=True, timeout=2400)
     return result.returncode, result.stdout
 
 
@@ -101,8 +103,8 @@ def tb_selftest(out, binary, cases, runs, wait):
     drift.write_text(f"{int(x) + 1} {y} {valid}\n")
     bad["bad_drift"] = "FAIL drift"
 
-    # A missing list holds the case to its time limit, so this copy sends one
-    # frame only, which shortens the limit by a third.
+    # A missing list would hold the case to its time limit, so this copy sends
+    # one frame only, which shortens the limit by a third.
     target = folder / "missing_moves"
     shutil.copytree(source, target)
     definition = json.loads((target / "case.json").read_text())
@@ -115,11 +117,12 @@ def tb_selftest(out, binary, cases, runs, wait):
     misses = out / "misses.txt"
     misses.write_text("bad_drift | list case frame 0 | self-test of the listed-miss rule\n")
 
-    # The missing file is found at once, but the case then runs to its time
-    # limit, which takes long on a loaded machine.
+    # Each bad case ends at its first failing check, which must be the one it
+    # was made for. The missing file is found at once, and without the stop
+    # that case would run to its time limit.
     code, text = run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
                       str(folder), "--out", str(out / "runs"), "--misses", str(misses),
-                      "--timeout", "2400", *bad])
+                      "--timeout", "2400", "--stop", "case", *bad])
     record("tb_listed_miss", "FAIL bad_drift: listed miss passed" in text,
            "a listed miss that passes fails its case")
     for name, reason in bad.items():
@@ -155,7 +158,8 @@ def record_selftest(out, binary, cases):
         flip_hex_line(folder / name / path, line, bit)
 
     code, text = run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
-                      str(folder), "--out", str(out / "record_runs"), "--timeout", "2400", *changes])
+                      str(folder), "--out", str(out / "record_runs"), "--timeout", "2400",
+                      "--stop", "case", *changes])
     for name, (path, line, bit, reason) in changes.items():
         log = out / "record_runs" / f"{name}.log"
         body = log.read_text() if log.is_file() else ""
