@@ -41,6 +41,7 @@ Outside CI:
 | `make four-state` | a four-state Icarus run of the image after reset, failing on any X or Z at an output or in a register answer |
 | `make pnr` / `make pnr-seeds` | place and route of the whole image, one seed or four, each with the routed crossing check |
 | `make crossings SEED=n` | the crossing check again on a routed seed |
+| `make endpoints SEED=n` | every failing register input of a routed seed, per clock, with the nets of its path |
 | `make bit` | bitstream, once a seed meets timing |
 | `make io-timing SEED=n` | the I/O budget tables of `doc/io_timing.rst` from a routed seed |
 | `make pnr FLOORPLAN=syn/floorplan.py` | place and route with each domain in its own region |
