@@ -172,9 +172,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
 
   // INPUT BUFFER
   // A ring of four places with a registered ready. A taken word lands one
-  // cycle after the take, so ready counts it as stored already. The line
-  // start flags are decoded on the way in, which keeps the head's compares
-  // off the ready logic.
+  // cycle after the take, so ready counts it as stored already, and counts a
+  // take whenever ready was set, because stripe_valid arrives from the
+  // receiver's side of the die. The line start flags are decoded on the way
+  // in, which keeps the head's compares off the ready logic.
   pix_word_t  buffer [4];
   logic [3:0] buffer_zero;    // the word is the line start of line 0
   logic [3:0] buffer_start;
@@ -197,7 +198,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       stripe_ready <= 1'b0;
     end else begin
       buffer_used  <= used_next;
-      stripe_ready <= used_next + 3'(stripe_take) <= 3'd3;
+      stripe_ready <= used_next + 3'(stripe_ready) <= 3'd3;
       if (arrive_valid) write_place <= write_place + 2'd1;
       if (in_take)      read_place  <= read_place + 2'd1;
     end
