@@ -233,10 +233,13 @@ the array alone has a clock-to-output time of 4.26 ns. Each group of six
 RAMs has its own copy of the read address. A copy follows the read pointer
 one cycle behind, counting from its own value with a registered enable, so
 the copies can sit by their RAMs and synthesis keeps them apart. Each RAM
-then takes the address through two registers of its own, because the RAMs
-can be placed across the die from the transmitter (a 6.7 ns route from the
-copy to one RAM on seed 1 of run I). A word therefore reaches the skid five
-cycles after its read is started. The RTL model of the RAMs, used in every
+then takes the address through two registers of its own and returns its bit
+through one more, because the RAMs can be placed across the die from the
+transmitter (a 6.7 ns route from the copy to one RAM on seed 1 of run I, and
+5.4 ns from a RAM to the skid on seed 2 of the release run). A word
+therefore reaches the skid six cycles after its read is started, and the
+three words that the skid and the reads in flight may hold still give half
+a word a cycle, twice what the link takes. The RTL model of the RAMs, used in every
 simulation, has the same cycles from address to data. A simulation of the synthesized
 netlist needs a ``DP16KD`` model that honours ``REGMODE_B``.
 

@@ -139,14 +139,15 @@ module move_queue import fyne_pkg::*; (
   // TX SIDE
   // Words pass through a three-entry skid buffer, so word_ready never reaches
   // the block RAM clock enables, and the RAM output is registered before the
-  // skid mux. A read reaches the skid five cycles after b_read, through
-  // read_pending, address_pending, route_pending, word_pending and
-  // data_pending.
+  // skid mux. A read reaches the skid six cycles after b_read, through
+  // read_pending, address_pending, route_pending, word_pending,
+  // return_pending and data_pending.
   localparam int SKID = 3;
 
   logic [31:0] skid [SKID];
   logic [1:0]  skid_count;
-  logic        read_pending, address_pending, route_pending, word_pending, data_pending, pop, skid_valid;
+  logic        read_pending, address_pending, route_pending, word_pending, return_pending, data_pending;
+  logic        pop, skid_valid;
   logic        spare_valid;
   logic [31:0] spare_word;
   logic [AW:0] unread;                 // committed words not yet read, a cycle ago
@@ -172,7 +173,8 @@ module move_queue import fyne_pkg::*; (
   assign unread_two   = unread[AW:1] != '0;
   assign unread_three = unread[AW:2] != '0 || unread[1:0] == 2'd3;
   assign settled      = 3'(skid_count) + 3'(data_pending) - 3'(pop)
-                      + 3'(read_pending) + 3'(address_pending) + 3'(route_pending) + 3'(word_pending);
+                      + 3'(read_pending) + 3'(address_pending) + 3'(route_pending) + 3'(word_pending)
+                      + 3'(return_pending);
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
@@ -186,6 +188,7 @@ module move_queue import fyne_pkg::*; (
       address_pending      <= 1'b0;
       route_pending        <= 1'b0;
       word_pending         <= 1'b0;
+      return_pending       <= 1'b0;
       data_pending         <= 1'b0;
       unread               <= '0;
       read_next_after_read <= 1'b0;
@@ -201,6 +204,7 @@ module move_queue import fyne_pkg::*; (
       address_pending      <= 1'b0;
       route_pending        <= 1'b0;
       word_pending         <= 1'b0;
+      return_pending       <= 1'b0;
       data_pending         <= 1'b0;
       unread               <= '0;
       read_next_after_read <= 1'b0;
@@ -213,7 +217,8 @@ module move_queue import fyne_pkg::*; (
       address_pending <= read_pending;
       route_pending   <= address_pending;
       word_pending    <= route_pending;
-      data_pending    <= word_pending;
+      return_pending  <= word_pending;
+      data_pending    <= return_pending;
 
       // next cycle's read if this cycle reads, and if it does not
       read_next_after_read <= (read_pending ? unread_three : unread_two) && settled < 3'd2;

@@ -11,7 +11,7 @@ module move_queue_ram #(
 
   input  logic                   tx_clk,
   input  logic [COPIES-1:0][13:0] b_addr,
-  output logic [WIDTH-1:0]       b_data        // four cycles after the address
+  output logic [WIDTH-1:0]       b_data        // five cycles after the address
 );
   localparam int GROUP = (WIDTH + COPIES - 1) / COPIES;
 
@@ -19,6 +19,7 @@ module move_queue_ram #(
   // it, because a RAM can be placed across the die from the transmitter. The
   // copies are kept, or synthesis would merge those of one group again.
   logic [WIDTH-1:0][13:0] b_far, b_near;
+  logic [WIDTH-1:0]       b_ram;
 
   (* keep *)
   always_ff @(posedge tx_clk)
@@ -37,7 +38,7 @@ module move_queue_ram #(
 
     assign b = b_near[k];
     assign a_data[k] = a_out[0];
-    assign b_data[k] = b_out[0];
+    assign b_ram[k]  = b_out[0];
 
     DP16KD #(
       .DATA_WIDTH_A(1), .DATA_WIDTH_B(1),
@@ -87,9 +88,15 @@ module move_queue_ram #(
 
   always_ff @(posedge tx_clk) begin
     for (int k = 0; k < WIDTH; k++) b_raw[k] <= queue[b_near[k]][k];
-    b_data <= b_raw;
+    b_ram <= b_raw;
   end
 `endif
+
+  // The data passes one more register on its way back, because a RAM can be
+  // placed across the die from the skid.
+  (* keep *)
+  always_ff @(posedge tx_clk)
+    b_data <= b_ram;
 endmodule
 
 `ifdef SYNTHESIS
