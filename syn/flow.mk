@@ -25,13 +25,26 @@ SYN_RTL := rtl/common/fyne_pkg.sv \
 .PHONY: synth pack pins pnr pnr-seeds crossings endpoints io-timing bit ooc
 
 # SYNTHESIS
+# abc9 takes the deepest path of what it maps as the required time of every
+# path, and saves area by letting the others grow to that depth. The unit
+# modules are therefore mapped one abc9 run each, and the netlist is
+# flattened after mapping, so cell names stay those of a flat synthesis.
+SYN_UNITS := rx_core* pix_lane* pix_record\$$* pix_site* pix_crop_tap* assign_engine* plan_merge* \
+             plan_sched* move_queue\$$* record_writer* host_read* mem_arbiter* sdram_ctrl* \
+             command_engine* regbus_master* ft601_port* tx_link*
+
 synth: $(TOP_JSON)
 
 $(TOP_JSON): $(SYN_RTL) syn/ecp5_cells.v syn/flow.mk
 	@mkdir -p $(TOP_DIR)
 	yosys -l $(TOP_DIR)/synth.log -p "\
-	  read_slang --top $(TOP) $(SLANG_FLAGS) $(SYN_RTL) -v $(ECP5_CELLS); \
-	  synth_ecp5 -nowidelut -top $(TOP) -json $@.tmp; \
+	  read_slang --keep-hierarchy --top $(TOP) $(SLANG_FLAGS) $(SYN_RTL) -v $(ECP5_CELLS); \
+	  hierarchy -top $(TOP); \
+	  setattr -mod -set keep_hierarchy 1 $(SYN_UNITS); \
+	  synth_ecp5 -nowidelut -top $(TOP); \
+	  setattr -mod -unset keep_hierarchy; \
+	  flatten; opt_clean; \
+	  write_json $@.tmp; \
 	  tee -q -o $(TOP_DIR)/utilization.txt stat" > /dev/null \
 	  || { tail -30 $(TOP_DIR)/synth.log; exit 1; }
 	mv $@.tmp $@
