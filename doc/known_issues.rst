@@ -7,37 +7,32 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The whole image does not meet timing. The release run of commit 2b6c937
-  (``runs/release_1_0.rst``) reaches rx 142.6 and 112.9 MHz against 150,
-  pix 81.3 and 85.3 against 100, mem 129.7 and 131.0 against 133.3 and usb
-  97.4 and 96.0 against 100 on seeds 3 and 4, and meets plan (96.1, 90.9
-  against 90) and tx (153.8, 153.5 against 150) on both. Seeds 1 and 2 were
-  still far from routing after 4,465 s and were stopped, so they have no
-  figures. No hold violation was reported. No bitstream is written while a
-  clock fails, so ``make bit`` fails.
-* pix (100 MHz) has missed on every run: 68.0 to 87.1 MHz in run E, 85.5 to
-  93.0 in run G after the first pix round, and the release figures above
-  after the second, each a different fix of a named cause
-  (``runs/pnr_closure_2.rst``). ``pix_top`` alone reaches only 92.6 and 100.0
-  MHz against its 133 MHz aim, and 75 to 90% of every pix path is routing.
-  The limiting paths run from a lane's input buffer through its load and
-  fault logic and the record unit's flags back into the lane, and through
-  the record unit's frame drop and result push. A lane spans up to 60 rows
-  of the die.
-* usb (100 MHz) misses since the FT601 pins moved into I/O registers: the
-  port decides the bus release from the registered TXE_N in one cycle, and
-  that decision must reach the tristate registers of 36 pins on the top
-  and right edges (9.2 to 10.2 ns of routing). A port that decides the
-  release a cycle ahead, with a turn-around state, passes its unit tests and
-  ``ci_basic`` but has not been placed and routed, and is not in the release.
-* rx (150 MHz) misses on some seeds on the paired stripe FIFO reset
-  synchronizers into the line control, and on a pair's aligner into its
-  CRC terms (7.7 ns of routing on seed 4).
-* mem (133.3 MHz) misses by 2 to 4 MHz on the record writer's close page
-  choice and the staging FIFO's fetch. Out of context ``mem_core`` reaches
-  184.4, 186.5 and 174.0 MHz against its 177 MHz aim.
-* A device at 80% of its LUTs (66,400 TRELLIS_COMB) adds routing to every
-  long path, and router2 needs up to about 150 iterations.
+* Closure is one seed short. Seed 1 of run J (commit a8c9f94,
+  ``runs/pnr_closure_3.rst``) meets every clock with no hold violation and
+  every crossing within its bound: rx 155.0, pix 103.6, plan 91.8, tx 158.4,
+  mem 134.6 and usb 110.6 MHz, and ``make bit`` packs it. Of the other three
+  seeds, seed 3 misses tx by 0.7 MHz (149.0) and mem by 10.3 MHz (123.0), and
+  seeds 2 and 4 did not converge in router2 and were stopped.
+* mem: ``sdram_ctrl``'s command decision still reaches 5 to 8 LUT levels
+  (``cmd_q`` into ``do_rw``, 8.13 ns on seed 3 of run J), the arbiter's grant
+  passes the host engine's take and comes back (7.97 ns on seed 4 of the
+  release run), and the register request from the crossing by the bridge
+  reaches the mem answer through the address decode (7.75 ns). A registered
+  request was written (commit 1cb5af8) and reverted, because the closing
+  seed was routed without it. ``mem_core`` alone reaches 182.1, 179.8 and
+  174.3 MHz against its 177 MHz aim, limited by ``sdram_ctrl``.
+* tx: the descriptor FIFO's read pointer into its LUT RAM and on into
+  ``spare_desc`` (6.71 and 7.29 ns on seed 3 of run J and seed 1 of the
+  release run) is not changed.
+* pix has about 20 end points within 10% of the period on its best seeds,
+  and the record merger's step stage is still 6 to 8 LUT levels inside the
+  image.
+* abc9 maps each unit module in its own run now, but inside a unit it still
+  relaxes every path to that unit's deepest one (3,459 ps for a lane and
+  4,004 ps for the site unit in abc9's model).
+* A device at 81% of its LUTs (about 68,700 TRELLIS_COMB in run J) adds
+  routing to every long path. router2 needs up to 188 iterations, and about
+  half of the seeds of every run since run G do not converge at all.
 * The crossing check uses fixed speed-8 cell delays from the Trellis
   database, not nextpnr's timing model, and its storage rows bound the delay
   only, not an unqualified use of FIFO data further on. Its rows match yosys
@@ -53,10 +48,10 @@ Size
 ----
 
 The LUT figures are the customer's estimates, and we neither pad nor cut to
-meet them. The release commit 2b6c937 synthesizes to 40,162 LUT4, 6,972
-CCU2C, 1,380 LUT RAM cells, 44,987 flip-flops, 160 EBR and 96 MULT18X18D,
-which is 62,386 LUT positions against the estimate of 48,400
-(``size.rst``). The receiver takes 9,089 against 2,500, because its
+meet them. The release commit 05340e3 synthesizes to 40,367 LUT4, 7,067
+CCU2C, 1,458 LUT RAM cells, 46,032 flip-flops, 160 EBR and 96 MULT18X18D,
+which is 63,249 LUT positions against the estimate of 48,400
+(``size.rst``). The unit mapping of commit a8c9f94 adds about 760 LUT4. The receiver takes 9,089 against 2,500, because its
 trainer, packet decoder and aligner are built sixteen times and its stripe
 FIFOs sit in LUT RAM. The pixel lanes take 26,246 against 16,000 and the
 site and record unit 8,916 against 3,500. The planner's engines take 6,741
@@ -85,6 +80,11 @@ Function
   regained in the next frame gap.
 * A lane that stalls more than about 10 cycles a line for several lines
   overflows a pair buffer. The line ends bad and the frame is lost.
+* A lost sensor clock reaches the stripe guards two pix cycles later, and a
+  framing error reaches the line decision two rx cycles later, because both
+  pass registers on their way across the die. A locked pair's gap start is
+  seen two cycles later, which takes two cycles off the margin of the
+  240-cycle window in which a tap may move (``rx.rst``).
 * The drift reads 64 counts per pixel with the model's kernels, not 256,
   because 6-bit centroid weights cannot carry the full gain (``spec.rst``).
 * The planner is not proved to reach the bound that the atom count sets,
@@ -200,15 +200,20 @@ Verification
   shows only when a lane FIFO has dropped whole crop lines, which only
   ``ci_record_hold`` produces. Pair skews, lane stalls and sites at stripe
   edges never reach it.
-* The ci item of the release run failed lint, because the interface audit
-  could not find the tx register decode that the release rewrote, and the
-  planted check and one self-test failed through it. Commit 960e9e6 fixes
-  the script and CI then passes, but the release was not run again, so its
-  summary keeps the failure (``runs/release_1_0.rst``).
-* CI does not meet its 20-minute aim. ``bash .ci/run`` took 39 minutes on
-  a clean clone of commit bd1097f with the release run beside it, and 26
-  minutes on an idle machine at commit 3e485a1. The 28 short cases take
-  about 15 minutes of the run on 15 cores, and starting the self-tests and
-  planted copies beside them made 13 cases run past their time limit.
+* The last release run is of commit 05340e3 (``runs/release_1_0.rst``).
+  Every item passed but ``pnr-seeds`` and ``bit``, on timing. The closing
+  RTL of commit a8c9f94 has not had a release run, so its coverage,
+  netlist, four-state and full-size figures are those of 05340e3.
+* A CI case has 1,800 s of wall-clock time from the moment it takes its job
+  slot. The slots count only CI's own simulations, so other work on the
+  machine can still make a case run out of time (7 of 13 did beside about
+  50 other simulations at a load of 65 to 95). ``bash .ci/run`` took 1,059 s
+  on an idle machine at commit 62c1b80.
+* The longest-first order of the cases is estimated from their simulated
+  time, not measured. The ``cases`` check makes the CI cases a second time,
+  in a folder of its own (about 350 MB with the full-size cases).
+* A planted copy counts any failing check as a catch, a crash included. The
+  run of the unmodified tree is the only guard against a check that fails
+  for another reason.
 * ``full_record_stream`` takes about 30 minutes, and loading the tables for
   100 rows alone takes 4.6 ms of simulated time.

@@ -1,5 +1,5 @@
-Closure run I and the end point lists
-=====================================
+Closure runs I and J, and the end point lists
+=============================================
 
 nextpnr reports one critical path per clock, so each run so far showed one
 cause per clock. We added ``syn/endpoints.py`` (``make endpoints SEED=n``),
@@ -84,5 +84,97 @@ ps for ``rx_core``, 2,002 to 2,404 ps for the bridge, 2,711 ps for the record
 writer and the assignment engines, 3,122 ps for the record unit, but 3,459
 ps for the pixel lanes and 4,004 ps for the site unit, whose own carry paths
 set them. The image grew from 63,380 to 64,382 LUT4 (68,080 to 69,074
-TRELLIS_COMB). pix would gain little, and three of four seeds of run I
-already failed to route at 81% of the LUTs, so we kept the flat synthesis.
+TRELLIS_COMB). Since pix would gain little and three of four seeds of run I
+had failed to route at 81% of the LUTs, the release run below kept the flat
+synthesis. Its seeds then showed the rx parser at 7 and 8 LUT levels on
+every failing rx path, so run J maps each unit in its own abc9 run (commit
+a8c9f94). The netlist is flattened after mapping, so the cell names, and
+with them the crossing list, stay as before.
+
+Release run, commit 05340e3
+---------------------------
+
+The second release run placed and routed the RTL of commits 6854c33 to
+c55d6ca (the unit fixes named by the end point lists). Seeds 1, 2 and 4
+routed in 54 to 74 router2 iterations and 1,615 to 1,746 s, at a load of
+about 20. Seed 3 was still at 2,210 overused wires and rising after 28
+iterations and was stopped. pix met for the first time on seed 4, and mem
+on seed 1.
+
+======  ======  ======  ======  ======
+Clock   Target  R 1     R 2     R 4
+======  ======  ======  ======  ======
+rx      150.0   149.1   141.1   129.0
+pix     100.0   99.9    98.4    102.4
+plan    90.0    100.8   105.5   101.5
+tx      150.0   137.2   155.4   153.7
+mem     133.3   135.0   130.2   125.5
+usb     100.0   105.1   119.4   112.6
+======  ======  ======  ======  ======
+
+The worst paths and their fixes:
+
+* rx, all three seeds: the aligner into the parser's data terms through 7
+  and 8 LUT levels (``rx_core`` alone maps them to 4), fixed by the unit
+  mapping above::
+
+    Source u_rx.u_core.g_pair[9].u_align.symbol_valid_TRELLIS_FF_DI.Q
+    ... 8 LUT4 ...
+    Sink u_rx.u_core.g_pair[9].u_packet.data_term_TRELLIS_FF_Q_3.DI  7.75 ns
+
+* pix, seed 1: lane 0's ready through ``stripe_valid``, which comes from the
+  receiver's side, 10.01 ns with 8.71 ns of routing. Ready now counts a take
+  whenever it was set (commit b57a638).
+* tx, seed 2: a queue RAM at (28,22) into the skid at (98,18), a 5.42 ns
+  route. Each RAM returns its bit through one more register (commit
+  b811d16). Seed 1 ended in the descriptor FIFO's LUT RAM read (7.29 ns),
+  which was not changed.
+* mem: ``sdram_ctrl``'s command decision through 8 LUT levels (seeds 1 and
+  2), the arbiter's grant through the host engine's take and back (seed 4,
+  7.97 ns), and the register request from the crossing by the bridge into
+  the mem answer (seed 4, 7.75 ns).
+
+Run J, commit a8c9f94
+---------------------
+
+Run J adds the unit mapping, the lane ready and the queue's return register
+to the release RTL. It ran beside the release run's coverage and netlist
+simulation and a CI run, at a load of 20 to 35.
+
+======  ======  ======  ======  ======  ======
+Clock   Target  J 1     J 2     J 3     J 4
+======  ======  ======  ======  ======  ======
+rx      150.0   155.0   \-      161.0   \-
+pix     100.0   103.6   \-      102.6   \-
+plan    90.0    91.8    \-      101.5   \-
+tx      150.0   158.4   \-      149.0   \-
+mem     133.3   134.6   \-      123.0   \-
+usb     100.0   110.6   \-      108.0   \-
+osc     25.0    326.3   \-      330.0   \-
+======  ======  ======  ======  ======  ======
+
+Seed 1 meets every clock, with no hold violation and all 38 crossings within
+their bounds (``make pnr-seeds`` wrote its summary, 188 router2 iterations,
+3,288 s, 3.36 GB). ``make bit`` packs it::
+
+    ecppack --compress build/top/seed_1/fyne_top.config build/top/fyne_top.bit
+    1,743,717 bytes, 5.9 s
+
+Seed 3 routed in 41 iterations (2,710 s) and misses tx by 0.7 MHz and mem
+by 10.3 MHz, without hold violations and with every crossing within its
+bound. Its tx path is the descriptor FIFO's read again, its rd_bin register
+at (116,23) reaching the LUT RAM at (115,28) through a 3.07 ns route, and its
+mem path is ``sdram_ctrl``'s command decision, ``cmd_q`` through 5 LUT
+levels into ``do_rw`` with a 3.25 ns route, 8.13 ns in all.
+
+Seeds 2 and 4 did not converge. After 22 and 27 router2 iterations they had
+2,605 and 5,181 overused wires and rising, and were stopped after about
+3,700 s. So one seed of run J meets every clock and none of the other three
+does, which leaves the closure one seed short. Routing fails to converge on
+about half of the seeds of every run since the device passed 79% of its
+LUTs (runs G, H, I and J, and seed 3 of the release run).
+
+``runs/placement.png`` is seed 1 of run J. The receiver holds the left
+edge, pix fills the middle of the die, plan takes the right side and the
+bottom, the bridge and tx sit by their banks on the right, and mem takes the
+top right corner.
