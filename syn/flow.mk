@@ -78,15 +78,19 @@ PNR_FLAGS  := --placer static --router router2 $(if $(FLOORPLAN),--pre-place $(F
 
 # A seed's summary is written only when its run meets timing, so a failed run
 # is repeated by the next make. Its log, report and summary stay in the seed's
-# folder for the run record.
+# folder for the run record. A seed whose router2 does not converge is stopped
+# after PNR_TIMEOUT seconds, because router2 has no iteration limit of its own.
+PNR_TIMEOUT ?= 6000
+
 $(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF)
 	@mkdir -p $(@D)
 	rm -f $(@D)/crossings.json
 	CROSSINGS_OUT=$(@D)/crossings.json FLOORPLAN_OUT=$(@D)/floorplan.txt /usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \
-	nextpnr-ecp5 $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) $(PNR_FLAGS) --seed $* \
+	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) $(PNR_FLAGS) --seed $* \
 	  --post-route syn/crossings_extract.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
 	  --log $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/nextpnr.rc
+	@if [ "$$(cat $(@D)/nextpnr.rc)" = 124 ]; then echo "FAIL seed $*: stopped after $(PNR_TIMEOUT) s"; fi
 	$(PYTHON) syn/pnr_summary.py --report $(@D)/report.json --log $(@D)/pnr.log \
 	  --crossings $(@D)/crossings.json > $(@D)/summary.partial; rc=$$?; cat $(@D)/summary.partial; \
 	  test $$rc = 0 -a "$$(cat $(@D)/nextpnr.rc)" = 0
