@@ -1,5 +1,107 @@
-Release run of commit 2b6c937
-=============================
+Release runs
+============
+
+Three runs of ``make release`` so far, each from a fresh clone on the
+15-core build machine. The last one, on commit d231f1c, is the release 1.0
+run. Its RTL is that of commit a8c9f94, whose seed 1 closes timing.
+
+Commit d231f1c
+--------------
+
+``build/release/summary.txt``, 6,169 s in all, on an otherwise idle
+machine::
+
+    release of commit d231f1c85c8077f94d3df384084e3d4116c04f83
+    PASS  checkout            0 s
+    PASS  build              46 s
+    PASS  synth             165 s
+    PASS  tb-full-long     1886 s
+    PASS  tb-full           933 s
+    PASS  rates              14 s
+    FAIL  ci                710 s  exit 2
+    PASS  coverage          531 s
+    PASS  netlist-sim       557 s
+    PASS  four-state        473 s
+    FAIL  pnr-seeds        6001 s  exit 2
+    PASS  bit                 3 s
+    10 passed, 2 failed
+
+* ``tb-full-long`` and ``tb-full``: all 11 full-size cases pass bit-exact.
+* ``rates``::
+
+    PASS readout: full frames 30, slowest 2.2027 ms (743.8 Mpix/s) against 2.2141 ms (740 Mpix/s)
+    PASS pairs: 16 pairs at 599.7 to 600.0 Mb/s against 600 Mb/s
+    PASS crops: full frames 30, lowest 245.2 MB/s over the readout against 245
+    PASS latency: lists 24, longest header 205.1 us after the last pixel against 1000 us
+    PASS efficiency: SDRAM data in 73.0% of cycles against 72%
+    PASS host: 133.6 MB/s while frames stream against 125
+
+* ``ci`` failed before any check ran, because the machine was new and pytest
+  was not installed (``tools`` and ``model-test`` failed, the other 8 checks
+  passed). ``make release`` installs nothing, unlike ``.ci/run``. We then ran
+  ``bash .ci/run`` on a fresh clone of the same commit with an empty HOME:
+  10 passed, 0 failed, in 600 s.
+* ``coverage``: 97.1% of the RTL lines (4,725 of 4,865) over the 28 short
+  cases, all passing (``doc/coverage.rst``). Three uncovered blocks had lost
+  their reasons to a renamed register decode and a respaced line, so the
+  reason keys of ``tb/top/line_coverage.py`` were brought up to date and the
+  document was written again from the same data.
+* ``netlist-sim``: ``ci_basic`` passes its 49 checks on the synthesized
+  netlist, 3 ms simulated in 256 s.
+* ``four-state``: 219,291 samples from 13.0 to 232.3 us, 98 answer words to
+  26 commands, none unknown.
+* ``pnr-seeds`` fails because only seed 1 meets every clock. The seeds
+  reproduce run J of ``runs/pnr_closure_3.rst`` to the last digit:
+
+  =======  ======  ======  ======  ======  ======
+  Clock    Target  Seed 1  Seed 2  Seed 3  Seed 4
+  =======  ======  ======  ======  ======  ======
+  rx       150.0   155.0   \-      161.0   \-
+  pix      100.0   103.6   \-      102.6   \-
+  plan     90.0    91.8    \-      101.5   \-
+  tx       150.0   158.4   \-      149.0   \-
+  mem      133.3   134.6   \-      123.0   \-
+  usb      100.0   110.6   \-      108.0   \-
+  osc      25.0    326.3   \-      330.0   \-
+  =======  ======  ======  ======  ======  ======
+
+  Seed 1 routed in 188 router2 iterations and 1,168 s, seed 3 in 41
+  iterations and 795 s, both without hold violations and with every
+  crossing within its bound. Seeds 2 and 4 were stopped by the new
+  ``PNR_TIMEOUT`` at 6,000 s, after 43 iterations with 22,234 and 32,840
+  overused wires and rising.
+* ``bit``: ``ecppack --compress`` of seed 1, 1,743,717 bytes, the same size
+  as in run J.
+
+Commit 05340e3
+--------------
+
+The second run placed and routed the RTL of the unit fixes of commits
+6854c33 to c55d6ca. It took 6,850 s at a load of about 20, with 10 items
+passed and 2 failed::
+
+    PASS  checkout            0 s
+    PASS  build             142 s
+    PASS  synth             516 s
+    PASS  tb-full-long     4749 s
+    PASS  tb-full          1840 s
+    PASS  rates              89 s
+    PASS  ci               1324 s
+    PASS  coverage         2249 s
+    PASS  netlist-sim      1295 s
+    PASS  four-state       1138 s
+    FAIL  pnr-seeds        3592 s  exit 2
+    FAIL  bit                 0 s  exit 2
+
+The rates were those of commit d231f1c above, coverage 97.1% (4,720 of
+4,860 lines) and the four-state run had 219,291 samples with none unknown.
+No seed met every clock (``runs/pnr_closure_3.rst``, Release run), so no
+bitstream was packed. Seed 3 was still at 2,210 overused wires after 28
+iterations and was stopped by hand, since the flow had no time limit on a
+seed then.
+
+Commit 2b6c937
+--------------
 
 ``make release`` ran on a fresh clone of commit 2b6c937 on the 15-core build
 machine, with one other clean-clone CI run beside it for part of the time.
@@ -10,7 +112,7 @@ the ones that could not finish, and the run was started again once they
 were committed.
 
 Summary
--------
+~~~~~~~
 
 ``build/release/summary.txt``, 6,985 s in all::
 
@@ -30,7 +132,7 @@ Summary
     9 passed, 3 failed
 
 Items
------
+~~~~~
 
 * ``tb-full-long`` and ``tb-full``: all 11 full-size cases pass bit-exact,
   the three long ones in 3,667 s.
@@ -62,7 +164,7 @@ Items
 * ``bit``: fails, because no seed meets timing, so no bitstream is packed.
 
 Place and route
----------------
+~~~~~~~~~~~~~~~
 
 Fmax in MHz from the routed timing, against run G (commit c059056) and
 seed 1 of run H (commit 60bdf8a).

@@ -101,7 +101,7 @@ REASONS = {
         "list wait limit, reached only when the planner never sends a record's list",
     # pix
     ("rtl/pix/pix_record.sv",
-     "start_next[1] = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};"):
+     "start_next[1]   = '{frame: start_frame_q, open: start_open_q, rows: rows_q, aborted: 1'b0};"):
         "second frame start queued while the first is still held",
     ("rtl/pix/pix_record.sv", "write_seen[k]         <= crop_write_pointer[k];"): START_DROP,
     ("rtl/pix/pix_record.sv", "start_count <= 2'd1;"): START_DROP,
@@ -112,10 +112,10 @@ REASONS = {
     ("rtl/pix/pix_record.sv", "finishing_lost <= 1'b1;"):
         "histogram overwritten or crops given up after the frame's result was loaded, "
         "which needs a stream held for most of a frame",
-    ("rtl/pix/pix_top.sv", "end else if (!is_table) begin"):
+    ("rtl/pix/pix_top.sv", "end else if (!request_table) begin"):
         "write to a read-only pix address, which no case makes, and a table write before "
         "the grant, which the bridge refuses first",
-    ("rtl/pix/pix_top.sv", "default:   rsp.error <= !is_table;"):
+    ("rtl/pix/pix_top.sv", "default: rsp.error <= !request_table;"):
         "reads of a table and of an unknown pix address, which no case makes",
     ("rtl/pix/pix_top.sv", "if (result_request && divider_busy) begin"):
         "drift division still busy at the next frame's result, which needs frames of a few lines",
