@@ -7,12 +7,14 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* Closure is one seed short. Seed 1 of run J (commit a8c9f94,
-  ``runs/pnr_closure_3.rst``) meets every clock with no hold violation and
-  every crossing within its bound: rx 155.0, pix 103.6, plan 91.8, tx 158.4,
-  mem 134.6 and usb 110.6 MHz, and ``make bit`` packs it. Of the other three
-  seeds, seed 3 misses tx by 0.7 MHz (149.0) and mem by 10.3 MHz (123.0), and
-  seeds 2 and 4 did not converge in router2 and were stopped.
+* Closure is one seed short. Seed 1 of the release run of commit d231f1c
+  (RTL of commit a8c9f94, ``runs/release_1_0.rst``) meets every clock with
+  no hold violation and every crossing within its bound: rx 155.0, pix
+  103.6, plan 91.8, tx 158.4, mem 134.6 and usb 110.6 MHz, and ``make bit``
+  packs it. Of the other three seeds, seed 3 misses tx by 0.7 MHz (149.0)
+  and mem by 10.3 MHz (123.0), and seeds 2 and 4 do not converge in router2
+  and stop at the 6,000 s ``PNR_TIMEOUT``. Run J gave the same figures on
+  the previous build machine, so the seeds are repeatable.
 * mem: ``sdram_ctrl``'s command decision still reaches 5 to 8 LUT levels
   (``cmd_q`` into ``do_rw``, 8.13 ns on seed 3 of run J), the arbiter's grant
   passes the host engine's take and comes back (7.97 ns on seed 4 of the
@@ -48,7 +50,7 @@ Size
 ----
 
 The LUT figures are the customer's estimates, and we neither pad nor cut to
-meet them. The release commit 05340e3 synthesizes to 40,367 LUT4, 7,067
+meet them. Commit 05340e3 synthesizes to 40,367 LUT4, 7,067
 CCU2C, 1,458 LUT RAM cells, 46,032 flip-flops, 160 EBR and 96 MULT18X18D,
 which is 63,249 LUT positions against the estimate of 48,400
 (``size.rst``). The unit mapping of commit a8c9f94 adds about 760 LUT4. The receiver takes 9,089 against 2,500, because its
@@ -200,15 +202,18 @@ Verification
   shows only when a lane FIFO has dropped whole crop lines, which only
   ``ci_record_hold`` produces. Pair skews, lane stalls and sites at stripe
   edges never reach it.
-* The last release run is of commit 05340e3 (``runs/release_1_0.rst``).
-  Every item passed but ``pnr-seeds`` and ``bit``, on timing. The closing
-  RTL of commit a8c9f94 has not had a release run, so its coverage,
-  netlist, four-state and full-size figures are those of 05340e3.
+* The release run of commit d231f1c passed every item but ``pnr-seeds``
+  (one seed short, above) and ``ci``. The ci item failed in its tools and
+  model-test checks because pytest was not installed on the new build
+  machine, and ``make release`` installs nothing. ``bash .ci/run`` on a
+  fresh clone of the same commit passed, 10 of 10, in 600 s, but the
+  release summary itself still shows the failure.
 * A CI case has 1,800 s of wall-clock time from the moment it takes its job
   slot. The slots count only CI's own simulations, so other work on the
   machine can still make a case run out of time (7 of 13 did beside about
   50 other simulations at a load of 65 to 95). ``bash .ci/run`` took 1,059 s
-  on an idle machine at commit 62c1b80.
+  on an idle machine at commit 62c1b80, and 600 s at commit d231f1c on
+  the current build machine.
 * The longest-first order of the cases is estimated from their simulated
   time, not measured. The ``cases`` check makes the CI cases a second time,
   in a folder of its own (about 350 MB with the full-size cases).

@@ -614,6 +614,13 @@ All runs below are at the specified 600 Mb/s.
 ==================================  ===========================================
 Run                                 Result
 ==================================  ===========================================
+``make release`` on a clean clone   10 of 12 items pass, seed 1 meets every
+of commit d231f1c                   clock and packs (``runs/release_1_0.rst``).
+                                    pnr-seeds fails with one seed of four
+                                    meeting, and ci because pytest was
+                                    missing on the new machine
+``.ci/run`` on a clean clone of     10 passed, 0 failed, 600 s
+commit d231f1c
 ``make release`` on a clean clone   checkout, build, synth, the 11 full-size
 of commit 2b6c937                   cases, every rate, four-state, coverage
                                     and the netlist simulation as listed in

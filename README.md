@@ -54,15 +54,16 @@ build/ holds every output and may be a link to a cache folder.
 
 ### Release 1.0
 
-Release 1.0 is commit 2b6c937. `make release` ran on a clean clone of it
-in 6,985 s. Nine items passed and three failed: ci on a lint script that
-has been fixed since, and pnr-seeds and bit on timing
-(`runs/release_1_0.rst` has the summary). Later commits change documents,
-the interface audit script, the coverage reasons, the bridge unit testbench
-and the flow's `io-timing` target, not the RTL. Every open item is in
-`doc/known_issues.rst` with its reason.
+Release 1.0 is commit d231f1c, whose RTL is that of commit a8c9f94.
+`make release` ran on a fresh clone of it in 6,169 s. Ten items passed and
+two failed: pnr-seeds, because one seed of four meets every clock where two
+are needed, and ci, because pytest was not installed on the new build
+machine (`runs/release_1_0.rst` has the summary). `bash .ci/run` on a fresh
+clone of the same commit then passed, 10 passed and 0 failed, in 600 s.
+Later commits change documents and the coverage reasons only. Every open
+item is in `doc/known_issues.rst` with its reason.
 
-Met on the release RTL:
+Met on the release RTL (release run of d231f1c unless named otherwise):
 
 - The whole image runs end to end against the bit-exact model: the receiver
   with per-pair DELAYF training, eight pixel lanes with 96 multipliers and
@@ -70,66 +71,55 @@ Met on the release RTL:
   60x60 target, the move link, and the record path through the SDRAM
   controller to the host. The top-level testbench drives every pin at 600
   Mb/s and compares occupancy, drift, every move list and every record read
-  back through the host port, bit for bit. All 28 short CI cases
-  (`make tb` in the release run) and all 11 full-size cases
-  (`make tb-full`) pass. Of 24 lists not held by a controller stall, the
-  last is queued 206.0 us after its frame's last pixel, against 1 ms.
+  back through the host port, bit for bit. All 28 short CI cases and all 11
+  full-size cases pass. Of 24 lists not held by a controller stall, the
+  last is queued 205.1 us after its frame's last pixel, against 1 ms.
+- Seed 1 meets every clock with no hold violation: rx 155.0 MHz (target
+  150), pix 103.6 (100), plan 91.8 (90), tx 158.4 (150), mem 134.6 (133.3),
+  usb 110.6 (100) and osc 326.3 (25). Every routed clock crossing matches one
+  of the 38 listed crossings within its bound. The same figures came from
+  run J on commit a8c9f94 (`runs/pnr_closure_3.rst`).
+- `make bit` packs seed 1 with `ecppack --compress`, 1,743,717 bytes.
 - Design review findings R2 to R6 and R9 and cases C2 and C4 each have a
   passing top-level case (`doc/design_review.rst`).
 - The record path handles a held record stream (every loss counted in
   `RECORD_LOSSES`, the summary marked incomplete), a plan reset inside a
   list (ABORTED record), and a `SOFT_RESET` sent by the host while an SDRAM
   read waits or streams (R9 and C4 driven through the pins).
-- Full-length rates from the full-size cases: frames read out in 2.2016 to
-  2.2027 ms (743.8 Mpix/s or more), 16 pairs at 599.7 to 600.0 Mb/s, crops
-  written at 245.2 MB/s or more during readout, SDRAM data in 75.4% of its
-  cycles (target 72%) and the host at 146.6 MB/s (target 125) while four
-  frames stream (`make release`, item rates).
-- Line coverage of the RTL over the 28 short cases is 97.0% (4,429 of 4,568
-  lines, every unit at 91.1% or more), with a reason for every uncovered
-  block (`doc/coverage.rst`).
-- The synthesized netlist runs `ci_basic` to PASS, 49 checks
-  (`make netlist-sim`).
+- Full-length rates from the full-size cases: frames read out in 2.2027 ms
+  or less (743.8 Mpix/s), 16 pairs at 599.7 to 600.0 Mb/s, crops written at
+  245.2 MB/s or more during readout, SDRAM data in 73.0% of its cycles
+  (target 72%) and the host at 133.6 MB/s (target 125) while frames stream.
+- Line coverage of the RTL over the 28 short cases is 97.1% (4,725 of 4,865
+  lines), with a reason for every uncovered block (`doc/coverage.rst`).
+- The synthesized netlist runs `ci_basic` to PASS, 49 checks.
 - A four-state Icarus run shows no X or Z on any output or register answer
-  after reset, through the SDRAM power-up and a host read, and fails on a
-  register left without a start or reset value (`make four-state`, PASS in
-  the release run).
+  after reset, through the SDRAM power-up and a host read (219,291 samples),
+  and fails on a register left without a start or reset value.
 - Every port has its pin and I/O standard, every SDRAM and FT601 pin
   register sits in an I/O cell, packing runs with every port constrained,
-  and every external interface has a timing budget with its assumed figures
-  marked (`doc/io_timing.rst`, from seed 3 of the release run).
-- Every routed clock crossing matches one of the 38 listed crossings and
-  stays within its own bound, with no hold violation, on every finished seed
-  of the release run.
-- plan and tx meet their clocks on both routed seeds of the release run,
-  and mem rises from 78.5-112.0 MHz (run G) to 129.7 and 131.0 MHz.
-- Planted faults: rows 1 and 3 to 9 are caught, row 8 now by
-  `ci_record_hold`; row 2 is listed as equivalent (CI on commit bd1097f).
+  and every external interface meets its timing budget, with its assumed
+  figures marked (`doc/io_timing.rst`, tables from seed 1).
+- Planted faults: rows 1 and 3 to 9 are caught; row 2 is listed as
+  equivalent.
 - The Murphi models of the move-link stall protocol and of the record commit
   pass within five minutes each (`make model`).
 
 Not met:
 
-- Timing is not closed on the whole image. The release run reaches rx
-  142.6 and 112.9 MHz against 150, pix 81.3 and 85.3 against 100, mem 129.7
-  and 131.0 against 133.3 and usb 97.4 and 96.0 against 100 on seeds 3 and
-  4, and meets plan and tx on both. Seeds 1 and 2 did not route within
-  4,465 s and were stopped (`runs/release_1_0.rst`). pix has missed on
-  three runs with a different fix each, and usb misses since the FT601 pins
-  moved into I/O registers. No bitstream is written while a clock fails, so
-  `make bit` fails.
-- The image takes 62,386 LUT positions against the estimate of 48,400
+- Closure is one seed short. Seed 3 misses tx by 0.7 MHz (149.0) and mem by
+  10.3 MHz (123.0), and seeds 2 and 4 do not converge in router2 and stop at
+  the 6,000 s limit. The sign-off needs a second seed of the four. The
+  causes, the mem command decision, the tx descriptor FIFO read and a device
+  at 81% of its LUTs, are in `doc/known_issues.rst`.
+- The image takes 63,249 LUT positions at commit 05340e3, about 760 more
+  with the unit mapping of a8c9f94, against the estimate of 48,400
   (`doc/size.rst`).
 - The FT601 and SDRAM budgets rest on assumed part and board figures, the
   receiver's training on an assumed DELAYF tap, and the FT601 input hold on
   a `usb_clk` insertion delay that nextpnr does not report.
-- In the release run the CI item failed lint and, through it, the planted
-  check and one self-test, because the interface audit could not parse the
-  tx register decode. Commit 960e9e6 fixes the script, and `bash .ci/run`
-  on a clean clone of commit bd1097f passes, 10 passed and 0 failed, every
-  planted row caught but row 2 (listed as equivalent). It took 39 minutes
-  beside the release run, against the 20 that CI aims at. The last clean
-  run on an idle machine took 26.
+- `make release` installs no packages, so its ci item fails on a machine
+  without pytest, as in the release run.
 
 All tools are the ones installed on the build machine (yosys with its slang
 front end, nextpnr-ecp5, ecppack, Verilator, Icarus Verilog), and Python uses
