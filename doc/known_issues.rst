@@ -35,6 +35,10 @@ Timing
 * A device at 81% of its LUTs (about 68,700 TRELLIS_COMB in run J) adds
   routing to every long path. router2 needs up to 188 iterations, and about
   half of the seeds of every run since run G do not converge at all.
+  On seed 2 of commit d231f1c the overuse lies in the centre of the die, two
+  thirds of it on the pixel lanes' nets, with the accumulator banks and the
+  multiplier operands first (``runs/pnr_closure_3.rst``, Congestion). No
+  change has been tried against it yet.
 * The crossing check uses fixed speed-8 cell delays from the Trellis
   database, not nextpnr's timing model, and its storage rows bound the delay
   only, not an unqualified use of FIFO data further on. Its rows match yosys

@@ -178,3 +178,31 @@ LUTs (runs G, H, I and J, and seed 3 of the release run).
 edge, pix fills the middle of the die, plan takes the right side and the
 bottom, the bridge and tx sit by their banks on the right, and mem takes the
 top right corner.
+
+Congestion of a seed that does not converge
+-------------------------------------------
+
+To find where router2 fails, seed 2 of commit d231f1c was routed again with
+``--router2-heatmap`` for 1,500 s (25 iterations, 3,170 overused wires and
+rising). Four fifths of the overuse lie in the middle of the die, at x 50
+to 96 and y 39 to 67 of the 126 by 95 grid, and most of it belongs to the
+pixel lanes. Of the 6,404
+overused wire uses at iteration 25, by net:
+
+=====================================================  =======
+Nets                                                   Overuse
+=====================================================  =======
+``u_pix.g_lane[k].u_lane`` in all                      4,310
+of it the accumulator banks (``g_slot``)               1,832
+of it the multiplier products and operands             1,184
+``u_pix.read_data`` (lanes to site unit)               375
+site unit, crop taps, table chain, record unit         about 500
+everything outside pix                                 about 250
+=====================================================  =======
+
+Each lane keeps four accumulator banks of eight entries in LUT RAM, whose
+read, add and write-back loop is placed in the crowded centre among the
+multipliers. Lane 7 alone holds 1,455 of the lane overuse. We have not yet
+acted on this. Moving the banks into block RAM (48 DP16KD are free) or
+spreading the lanes with a region per lane are the candidates for the next
+run.
