@@ -245,7 +245,12 @@ netlist needs a ``DP16KD`` model that honours ``REGMODE_B``.
 
 Descriptors cross in a 32-entry ``async_fifo`` and leave it through two
 registers, so the FIFO's read pointer sees a ready that is a flip-flop and the
-transmitter's ``desc_ready`` reaches only those registers. Both registers are
+transmitter's ``desc_ready`` reaches only those registers. The first of them
+loads the FIFO's read data whenever it is empty, with no selection in front
+of it, because the FIFO's LUT RAM sits with its write side in the plan
+domain and its read is a long route from the tx side. A descriptor then
+takes two tx cycles to ``desc``, and one leaves at most every second cycle,
+far more than one list a frame. Both registers are
 emptied while either side is in reset, as the FIFO is. The tx side reads a
 descriptor and then exactly ``count`` words.
 

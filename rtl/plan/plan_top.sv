@@ -165,32 +165,37 @@ module plan_top import fyne_pkg::*; (
   );
 
   // DESCRIPTOR OUTPUT
-  // The transmitter's desc_ready comes from its reset and load logic, so it
-  // is kept away from the FIFO pointers. Descriptors leave through two
-  // registers, and the FIFO sees a ready that is a flip-flop. Both entries
-  // are dropped while plan is in reset, as the FIFO drops its own.
-  logic       spare_valid;
-  list_desc_t spare_desc;
+  // The FIFO's LUT RAM sits with its write side in the plan region, so its
+  // read is a round trip from the tx side. The read data therefore goes into
+  // a register of its own with no logic in front of it, loaded while that
+  // register is empty, and the descriptor register is loaded from it. The
+  // FIFO and the transmitter both see a ready that is a flip-flop or a
+  // single gate of flip-flops. A descriptor takes two cycles from the FIFO
+  // to desc, and at most one is taken every second cycle, which is far above
+  // one list a frame. Both registers are dropped while plan is in reset, as
+  // the FIFO drops its own.
+  logic       stage_valid, stage_take;
+  list_desc_t stage_desc;
 
-  assign fifo_ready = !spare_valid;
+  assign fifo_ready = !stage_valid;
+  assign stage_take = stage_valid && (!desc_valid || desc_ready);
 
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       desc_valid  <= 1'b0;
-      spare_valid <= 1'b0;
+      stage_valid <= 1'b0;
     end else if (plan_reset_tx) begin
       desc_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (!desc_valid || desc_ready) begin
-      desc_valid  <= spare_valid || fifo_valid;
-      spare_valid <= 1'b0;
-    end else if (fifo_valid && fifo_ready) begin
-      spare_valid <= 1'b1;
+      stage_valid <= 1'b0;
+    end else begin
+      if (!desc_valid || desc_ready) desc_valid <= stage_valid;
+      if (stage_take)      stage_valid <= 1'b0;
+      else if (fifo_valid) stage_valid <= 1'b1;
     end
 
   always_ff @(posedge tx_clk) begin
-    if (!desc_valid || desc_ready) desc <= spare_valid ? spare_desc : fifo_desc;
-    if (fifo_ready) spare_desc <= fifo_desc;
+    if (!stage_valid) stage_desc <= fifo_desc;
+    if (!desc_valid || desc_ready) desc <= stage_desc;
   end
 
   // verilator lint_on SYNCASYNCNET
