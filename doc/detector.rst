@@ -53,6 +53,18 @@ Kernel bank ``b = 2 * (v >= 8) + (u >= 8)`` is therefore always read for row
 role ``b[1]`` and column role ``b[0]``, so the four banks never collide and
 the class of each site is found without a crossbar.
 
+The multipliers, the running sums and the accumulator banks are grouped by
+site row slot (site row parity) and site column parity instead, group
+``m = 2 * slot + parity``. The two row roles of a line are in different
+slots and the two column roles of a pixel have different parities, so each
+group takes the weights of exactly one kernel bank, chosen in S2 by a 4-to-1
+selection of the registered kernel outputs. From the multipliers on, each
+product then feeds one running sum and each running sum one accumulator
+bank, with no selection between them. Before, the multipliers followed the
+kernel banks, and each product was selected into one of two running sums and
+each running sum into one of two accumulator banks, 2 x 57 and 2 x 69 wires
+a group that crossed the crowded middle of the die.
+
 The pipeline has one word per stage and no stall. The two P stages only carry
 the products across the die, because the multipliers sit in fixed columns:
 
@@ -62,20 +74,21 @@ Stage  Work
 T      accepted word registered, line and column tracking
 S0     word with its roles, offset read
 S1     class lookup and kernel address, kernel read, offset subtracted
-S2     weights registered, one copy of the corrected pixel per bank
+S2     weights selected and registered, one copy of the corrected pixel per
+       multiplier group
 (P)    twelve products (13 x 7 bit signed, one MULT18X18D each), registered
        next to the multipliers
 (P)    products registered on the way back
-S3     products registered again, running sum chosen for each
+S3     products registered again
 S4     window line sums
 S5     accumulator read
 S6     accumulator write
 =====  ==================================================================
 
-A bank's copy of the corrected pixel is zero when the bank's row or column
-role is unused, because its products are then ignored. The four copies
-therefore differ, synthesis keeps them apart, and each can be placed near the
-three multipliers of its bank.
+A group's copy of the corrected pixel is zero when its slot or parity is
+unused, because its products are then ignored. The four copies therefore
+differ, synthesis keeps them apart, and each can be placed near the three
+multipliers of its group.
 
 Classes come from a cache of two rows of 15 sites (one row per slot). Row 0
 is loaded when the lane takes line 0, which holds the line's pixels until
@@ -89,18 +102,20 @@ block RAM.
 Sums
 ~~~~
 
-A lane keeps one running sum of a window line for each row role and each
-site column parity. A site's window line covers 16 consecutive pixels, and the
+A lane keeps one running sum of a window line for each site row slot and
+each site column parity. The row role in a slot is fixed for a line, and
+every running sum is handed on at the line's end. A site's window line covers 16 consecutive pixels, and the
 next site of the same parity starts 24 pixels later, so a running sum holds
 one site at a time. It is handed to the accumulators when the next site of
 its parity starts or when the line ends. Every site therefore gets exactly one
 hand-over per line in every lane that it touches, and the first line of a row
 (``v = 0``) writes the accumulator instead of adding to it, so the
-accumulators are never cleared.
+accumulators are never cleared. Each running sum notes whether its line is
+the first of its site row when it takes a pixel.
 
 The accumulators are four LUT RAM banks of eight entries, one bank per row
-slot (site row parity) and column parity. The two row roles of a line always
-have different slots, so each bank takes at most one hand-over per cycle.
+slot (site row parity) and column parity, each fed by the running sum of its
+slot and parity, so each bank takes at most one hand-over per cycle.
 Hand-overs of one site are a full line apart, so the read in S5 and the write
 in S6 cannot meet a pending write to the same entry.
 

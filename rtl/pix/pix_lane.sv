@@ -542,12 +542,20 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // STAGE 1: KERNEL READ AND OFFSET REGISTER
   // Bank b = 2 * (v >= 8) + (u >= 8) serves the row role b[1] and the column
   // role b[0] of the pixel.
-  logic [KENTRY_W-1:0] kernel_q [4];
+  // Packed, so that no synthesis reads the four outputs as a memory: the
+  // selection in S2 reads them with a variable index, and an unpacked array
+  // read that way became a LUT RAM of its own, which kept the kernel read
+  // register out of the block RAM and moved the kernel banks into LUT RAM.
+  logic [3:0][KENTRY_W-1:0] kernel_q;
   logic                s1_valid, s1_end, s1_good, s1_last;
   logic [PIXEL_W-1:0]  s1_pixel;
   row_roles_t          s1_rows;
   logic [1:0]          s1_col_valid;
   logic [3:0]          s1_col_local [2];
+  logic [1:0]          s1_slot_use;     // a row role of the pixel is in this slot
+  logic [1:0]          s1_slot_role;    // the row role in this slot
+  logic [1:0]          s1_par_use;      // a column role of the pixel has this parity
+  logic [1:0]          s1_par_col;      // the column role with this parity
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     (* no_rw_check *) logic [KENTRY_W-1:0] kernel_mem [1024];
@@ -574,6 +582,14 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     s1_rows      <= s0_rows;
     s1_col_valid <= s0_col_valid;
     s1_col_local <= s0_col_local;
+    for (int i = 0; i < 2; i++) begin
+      s1_slot_use[i]  <= (s0_rows[0].valid && s0_rows[0].row[0] == i[0])
+                         || (s0_rows[1].valid && s0_rows[1].row[0] == i[0]);
+      s1_slot_role[i] <= !(s0_rows[0].valid && s0_rows[0].row[0] == i[0]);
+      s1_par_use[i]   <= (s0_col_valid[0] && s0_col_local[0][0] == i[0])
+                         || (s0_col_valid[1] && s0_col_local[1][0] == i[0]);
+      s1_par_col[i]   <= !(s0_col_valid[0] && s0_col_local[0][0] == i[0]);
+    end
   end
 
   // The offset memory may land in block RAM, whose output is slow, so it gets
@@ -583,10 +599,18 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     offset_out <= offset_q;
 
   // STAGE 2: OFFSET CORRECTION AND WEIGHTS
-  // Each bank gets its own copy of the corrected pixel, zero when the bank's
-  // row and column roles are unused. The product is then not used either, so
-  // the sums do not change. The copies differ, so synthesis keeps all four and
-  // each can be placed next to its bank's three multipliers.
+  // The multipliers are grouped by site row slot and site column parity,
+  // m = 2 * slot + parity, the same way as the running sums and the
+  // accumulator banks after them, so each product feeds one running sum and
+  // each running sum one bank. The kernel banks hold the window quadrants,
+  // so each multiplier group takes the weights of the quadrant whose row role
+  // is in its slot and whose column role has its parity. The two row roles
+  // of a line are in different slots and the two column roles of a pixel
+  // have different parities, so no quadrant serves two groups.
+  // Each group gets its own copy of the corrected pixel, zero when its slot
+  // or parity is unused. The product is then not used either, so the sums do
+  // not change. The copies differ, so synthesis keeps all four and each can
+  // be placed next to its group's three multipliers.
   logic                s2_valid, s2_end, s2_good, s2_last;
   logic signed [CORR_W-1:0] s1_corrected;
   logic signed [CORR_W-1:0] s2_operand [4];
@@ -597,6 +621,12 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
 
   assign s1_corrected = $signed({1'b0, s1_pixel}) - $signed({1'b0, offset_out});
 
+  logic [KENTRY_W-1:0] s1_weights [4];
+
+  always_comb
+    for (int m = 0; m < 4; m++)
+      s1_weights[m] = kernel_q[{s1_slot_role[m/2], s1_par_col[m%2]}];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) s2_valid <= 1'b0;
     else     s2_valid <= s1_valid && !flush;
@@ -605,9 +635,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     s2_end       <= s1_end;
     s2_good      <= s1_good;
     s2_last      <= s1_last;
-    for (int b = 0; b < 4; b++)
-      s2_operand[b] <= (s1_rows[b/2].valid && s1_col_valid[b%2]) ? s1_corrected : '0;
-    s2_weights   <= kernel_q;
+    for (int m = 0; m < 4; m++) begin
+      s2_operand[m] <= (s1_slot_use[m/2] && s1_par_use[m%2]) ? s1_corrected : '0;
+      s2_weights[m] <= s1_weights[m];
+    end
     s2_rows      <= s1_rows;
     s2_col_valid <= s1_col_valid;
     s2_col_local <= s1_col_local;
@@ -616,7 +647,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // STAGE 3: PRODUCTS
   // The multipliers sit in fixed columns, often far from the rest of the lane,
   // so the products take two cycles and pass a third register on the way here.
-  logic signed [WEIGHT_W:0]    s2_weight [4][3];    // [bank][occ, x, y]
+  logic signed [WEIGHT_W:0]    s2_weight [4][3];    // [group][occ, x, y]
   logic                raw_valid, raw_end, raw_good, raw_last;
   row_roles_t          raw_rows;
   logic [1:0]          raw_col_valid;
@@ -717,22 +748,35 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   end
 
   // STAGE 4: WINDOW LINE SUMS
-  // One running sum per row role and site column parity. A sum is handed on
-  // when the next site of its parity begins or the line ends, so each site
-  // gets exactly one hand-over per line.
+  // One running sum per site row slot and site column parity. A sum is handed
+  // on when the next site of its parity begins or the line ends, so each site
+  // gets exactly one hand-over per line. The row role in a slot does not
+  // change within a line, and every sum is handed on at the line's end.
   logic signed [LINE_W-1:0] run_sum [2][2][3];
   logic                     run_hold [2][2];
   logic [3:0]               run_tag [2][2];
+  logic                     run_first [2][2];     // the sum's line is the first of its site row
   logic                     s4_valid, s4_end, s4_good, s4_last;
   logic                     s4_row_end, s4_row_slot;
 
-  logic                     take [2][2];
-  logic                     from_left [2][2];
+  logic                     take [2][2];          // [slot][parity]
   logic [3:0]               take_tag [2][2];
-  logic [3:0]               take_tag_next [2][2];
+  logic [3:0]               take_tag_next [2];    // by parity
   logic                     same_tag [2][2];      // take_tag equals the run's tag
   logic                     hand [2][2];
-  logic                     hand_to [2][2][2];    // [role][parity][slot]
+  logic                     hand_to [2][2];
+  logic [1:0]               mid_slot_use, mid_par_use, s3_slot_first;
+
+  always_comb
+    for (int i = 0; i < 2; i++) begin
+      mid_slot_use[i] = (mid_rows[0].valid && mid_rows[0].row[0] == i[0])
+                        || (mid_rows[1].valid && mid_rows[1].row[0] == i[0]);
+      mid_par_use[i]  = (mid_col_valid[0] && mid_col_local[0][0] == i[0])
+                        || (mid_col_valid[1] && mid_col_local[1][0] == i[0]);
+      take_tag_next[i] = (mid_col_valid[0] && mid_col_local[0][0] == i[0]) ? mid_col_local[0] : mid_col_local[1];
+      // Only row role 0 starts a site row.
+      s3_slot_first[i] = s3_rows[0].valid && s3_rows[0].row[0] == i[0] && s3_rows[0].first;
+    end
 
   // Which sum takes the pixel is decided a stage early, from the values
   // that enter S3, because the decision and the adders did not fit in one cycle.
@@ -744,24 +788,16 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     end else begin
       for (int r = 0; r < 2; r++)
         for (int p = 0; p < 2; p++)
-          take[r][p] <= mid_valid && !flush && !mid_end && mid_rows[r].valid
-                        && ((mid_col_valid[0] && mid_col_local[0][0] == p[0])
-                            || (mid_col_valid[1] && mid_col_local[1][0] == p[0]));
+          take[r][p] <= mid_valid && !flush && !mid_end && mid_slot_use[r] && mid_par_use[p];
     end
-
-  always_comb
-    for (int r = 0; r < 2; r++)
-      for (int p = 0; p < 2; p++)
-        take_tag_next[r][p] = (mid_col_valid[0] && mid_col_local[0][0] == p[0]) ? mid_col_local[0] : mid_col_local[1];
 
   // The tag compare is made a cycle early against the tag that the run will
   // hold then, because it selects every adder of the run.
   always_ff @(posedge clk)
     for (int r = 0; r < 2; r++)
       for (int p = 0; p < 2; p++) begin
-        from_left[r][p] <= mid_col_valid[0] && mid_col_local[0][0] == p[0];
-        take_tag[r][p]  <= take_tag_next[r][p];
-        same_tag[r][p]  <= (take[r][p] ? take_tag[r][p] : run_tag[r][p]) == take_tag_next[r][p];
+        take_tag[r][p]  <= take_tag_next[p];
+        same_tag[r][p]  <= (take[r][p] ? take_tag[r][p] : run_tag[r][p]) == take_tag_next[p];
       end
 
   always_comb
@@ -769,8 +805,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       for (int p = 0; p < 2; p++) begin
         if (take[r][p]) hand[r][p] = run_hold[r][p] && !same_tag[r][p];
         else            hand[r][p] = s3_valid && s3_end && run_hold[r][p];
-        for (int s = 0; s < 2; s++)
-          hand_to[r][p][s] = hand[r][p] && !flush && s3_rows[r].row[0] == s[0];
+        hand_to[r][p] = hand[r][p] && !flush;
       end
 
   always_ff @(posedge clk or posedge rst)
@@ -791,15 +826,13 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     for (int r = 0; r < 2; r++)
       for (int p = 0; p < 2; p++)
         if (take[r][p]) begin
-          run_tag[r][p] <= take_tag[r][p];
-          for (int k = 0; k < 3; k++) begin
-            logic signed [PRODUCT_W-1:0] product;
-            product = from_left[r][p] ? s3_product[2*r][k] : s3_product[2*r+1][k];
+          run_tag[r][p]   <= take_tag[r][p];
+          run_first[r][p] <= s3_slot_first[r];
+          for (int k = 0; k < 3; k++)
             if (run_hold[r][p] && same_tag[r][p])
-              run_sum[r][p][k] <= run_sum[r][p][k] + LINE_W'(product);
+              run_sum[r][p][k] <= run_sum[r][p][k] + LINE_W'(s3_product[2*r+p][k]);
             else
-              run_sum[r][p][k] <= LINE_W'(product);
-          end
+              run_sum[r][p][k] <= LINE_W'(s3_product[2*r+p][k]);
         end
     s4_end      <= s3_end;
     s4_good     <= s3_good;
@@ -809,9 +842,9 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   end
 
   // STAGE 5: SITE ACCUMULATORS
-  // Four banks by row slot and column parity, eight entries each. The two row
-  // roles of a line always use different slots, so no bank takes two sums in
-  // one cycle. The site unit reads only full slots, which take no sums.
+  // Four banks by row slot and column parity, eight entries each, each fed by
+  // the running sum of its slot and parity. The site unit reads only full
+  // slots, which take no sums.
   logic [PARTIAL_W-1:0] bank_read [2][2];   // stored partial, zero unless chosen
 
   // Each entry is read in one cycle and written back in the next. Hand-overs
@@ -843,7 +876,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
           request <= 1'b0;
           write   <= 1'b0;
         end else begin
-          request <= hand_to[0][p][s] || hand_to[1][p][s];
+          request <= hand_to[s][p];
           write   <= request;
         end
 
@@ -851,9 +884,9 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       // stored also registers the site unit's read, because a bank being
       // read takes no hand-over and request_first is then low.
       always_ff @(posedge clk) begin
-        request_entry <= hand_to[1][p][s] ? run_tag[1][p][3:1] : run_tag[0][p][3:1];
-        request_first <= hand_to[1][p][s] ? s3_rows[1].first : hand_to[0][p][s] && s3_rows[0].first;
-        request_value <= hand_to[1][p][s] ? run_sum[1][p] : run_sum[0][p];
+        request_entry <= run_tag[s][p][3:1];
+        request_first <= hand_to[s][p] && run_first[s][p];
+        request_value <= run_sum[s][p];
         entry  <= request_entry;
         value  <= request_value;
         stored <= request_first ? '0 : accumulator[raddr];
