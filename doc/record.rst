@@ -686,6 +686,44 @@ ns against 5.65 ns) runs from a held list entry's kind and the holding flags
 through the list take into the record queue's holding registers, six LUT
 levels of which 4.3 ns are routes.
 
+A fourth round took the scheduler's paths from the whole image, where the
+mem domain spreads along the top edge and the command decision (8.13 ns on
+seed 3 of run J, 3.25 ns of it one route) misses the 133.3 MHz clock:
+
+* ``do_rw`` selected its bank's ``rcd_ok`` with the request's two bank bits.
+  ``cur_rcd_ok`` is now a register of its own, loaded with each request from
+  the bank timer of the buffer's head and kept up to date while the request
+  waits, so the decision is two LUT levels of flip-flops. The unit testbench
+  compares it with the bank's flag in every cycle that holds a request, and
+  fails when its update leaves out a row activation.
+* The refresh debt added both events after the refresh decision. Its
+  neighbours now come from the register alone, and ``ref_issue`` selects last.
+* The host engine sits by the bridge, across the top edge from the arbiter,
+  and its take came back from the arbiter's grant into its address and burst
+  counters in the same cycle (8.59 ns, 7.30 ns of it routes, 29 failing end
+  points on seed 1 of run L). A two-entry slice in ``mem_core`` now stands
+  between them, so the engine sees a ready and the arbiter a valid that are
+  flip-flops. A burst still passes one word a cycle, and the unit rate run
+  gives 215.0 MB/s to the host against 215.1 before.
+* The closing word was chosen from the record table by ``close_word`` and
+  ``close_index`` in the cycle of its grant, four LUT levels into the
+  holding register (7.65 ns on seed 1 of run L). ``close_pre`` registers it
+  every cycle, and a word is granted only when both selects have held for a
+  cycle, which delays the first word of a close by one cycle. The unit
+  testbench compares ``close_pre`` with the word in every granting cycle and
+  fails, as do the record compares, when the hold condition is left out.
+
+======================================  =====================
+Netlist                                 mem, seeds 1, 2, 3
+======================================  =====================
+Third round (this machine)              182.1, 179.8, 174.3
+Bank timer register, debt neighbours    168.1, 181.1, 177.7
+======================================  =====================
+
+Seed 1 of the new netlist ends in the writer's frame start decision
+(``force_old`` through ``head_line_ok``, six LUT levels, 4.29 ns of routes),
+which this round did not change.
+
 None of these changes alters a record's contents, the ordering rules above
 or a register. List words take a cycle longer each since the second round,
 and the rates are those of the unit testbench below.

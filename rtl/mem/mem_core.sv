@@ -164,14 +164,49 @@ module mem_core
   );
 
   // HOST READS
+  logic        hreq_valid, hreq_ready, hreq_last;
+  logic [SDRAM_WORD_ADDR_W-1:0] hreq_addr;
+
   host_read u_host (
     .usb_clk, .usb_rst, .host_start, .host_address, .host_length, .host_idle,
     .host_word_valid, .host_word_ready, .host_word, .host_word_lost,
     .clk, .rst(host_rst), .rst_early(rst),
-    .req_valid(src_valid[SRC_HOST]), .req_ready(src_take[SRC_HOST]), .req_addr(host_addr),
-    .req_last(host_last),
+    .req_valid(hreq_valid), .req_ready(hreq_ready), .req_addr(hreq_addr),
+    .req_last(hreq_last),
     .ret_valid(ret_valid && ret_source == SRC_HOST), .ret_data
   );
+
+  // HOST REQUEST SLICE
+  // The host engine sits by the bridge, often across the top edge from the
+  // arbiter, and its take came back from the arbiter's grant into its
+  // address and burst counters in the same cycle (8.6 ns on a routed seed).
+  // A two-entry slice now stands between them: the engine sees a ready that
+  // is a flip-flop and the arbiter a valid that is one, and a burst still
+  // passes one word a cycle. A word in the slice counts as in flight for the
+  // engine, and the slice is emptied by the engine's own reset.
+  logic                         hs_main_valid, hs_skid_valid, hs_move;
+  logic [SDRAM_WORD_ADDR_W:0]   hs_main, hs_skid;     // {last, address}
+
+  assign hreq_ready          = !hs_skid_valid;
+  assign hs_move             = !hs_main_valid || src_take[SRC_HOST];
+  assign src_valid[SRC_HOST] = hs_main_valid;
+  assign {host_last, host_addr} = hs_main;
+
+  always_ff @(posedge clk or posedge host_rst)
+    if (host_rst) begin
+      hs_main_valid <= 1'b0;
+      hs_skid_valid <= 1'b0;
+    end else if (hs_move) begin
+      hs_main_valid <= hs_skid_valid || hreq_valid;
+      hs_skid_valid <= 1'b0;
+    end else if (hreq_valid && hreq_ready) begin
+      hs_skid_valid <= 1'b1;
+    end
+
+  always_ff @(posedge clk) begin
+    if (hs_move)    hs_main <= hs_skid_valid ? hs_skid : {hreq_last, hreq_addr};
+    if (hreq_ready) hs_skid <= {hreq_last, hreq_addr};
+  end
 
   // REGISTERS
   // Reads of 0x500000 to 0x500003 answer, every other access is an error.

@@ -165,6 +165,8 @@ module record_writer
   logic        close_grant, pix_grant, list_grant;
   logic        close_held, pix_held, list_held, pix_hold_mark;
   logic [55:0] close_hold, pix_hold, list_hold;
+  logic [55:0] close_pre;             // the closing word, a cycle before its grant
+  logic        close_fresh;           // close_word and close_index held for a cycle
   logic        close_issue, pix_issue, list_issue;
 
   assign close_issue = close_held && rq_ready;
@@ -384,7 +386,7 @@ module record_writer
   // Each one loads whenever it is free or being emptied, and its held flag
   // alone says whether it holds a word, so no grant drives the wide enables.
   always_ff @(posedge clk) begin
-    if (!close_held) close_hold <= {close_addr, close_data};
+    if (!close_held) close_hold <= close_pre;
     if (!pix_held || pix_issue) begin
       pix_hold      <= {pix_addr, pix_data};
       pix_hold_mark <= pix_state == P_HEADER && header_last;
@@ -486,7 +488,22 @@ module record_writer
       closable[k] = rec_valid[k] && rec_pix_done[k] && pix_settled[k] && rec_list_done[k]
                     && crop_reached[k];
 
-  assign close_want = close_busy;
+  // The closing word is chosen from the record table a cycle before it is
+  // taken: close_pre registers it every cycle, and a word is granted only
+  // when close_word and close_index have not changed in the cycle before
+  // (close_fresh), so close_pre then holds the word being granted. The grant
+  // already waits a cycle after each word for the holding register, so only
+  // the first word of a close waits a cycle more. The record table entry
+  // being closed takes no writes once it is closable; the unit testbench
+  // compares close_pre with the word in every granting cycle.
+  always_ff @(posedge clk)
+    close_pre <= {close_addr, close_data};
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) close_fresh <= 1'b0;
+    else     close_fresh <= close_busy && !close_grant;
+
+  assign close_want = close_busy && close_fresh;
 
   // slot bases are multiples of 0x28000, so header and summary words need no adder
   logic [8:0] close_page;

@@ -90,8 +90,20 @@ module sdram_ctrl
 
   // Zero flags are registers. A timer is zero when it was at most 1 in the
   // cycle before and was not loaded then, because every load sets 1 or more.
-  logic [3:0]        rcd_ok, pre_ok, act_ok;
+  logic [3:0]        pre_ok, act_ok;
   logic              rrd_ok, turn_ok, gap_ok;
+
+  // The tRCD flag of the current request's bank is a register of its own, so
+  // that the column decision takes no bank select. It is loaded with the
+  // request from the bank timer of the buffer's head, and do_act cannot be
+  // high in a cycle that loads one. Otherwise it follows the bank's timer and
+  // clears with an activate of the bank.
+  logic              cur_rcd_ok;
+  logic [3:0]        rcd_low;
+
+  for (genvar b = 0; b < 4; b++) begin : g_rcd_low
+    assign rcd_low[b] = rcd_count[b] <= 4'd1;
+  end
 
   // REFRESH DEBT
   logic [10:0] refresh_timer;
@@ -149,7 +161,7 @@ module sdram_ctrl
   assign ref_start = normal && (debt_urgent || (debt_any && (!cur_valid || !cur_hit)));
   // A hit goes before a refresh unless four are owed, so only the urgent flag
   // stops a column command.
-  assign do_rw     = normal && !debt_urgent && cur_valid && cur_hit && rcd_ok[cur_bank]
+  assign do_rw     = normal && !debt_urgent && cur_valid && cur_hit && cur_rcd_ok
                      && (!cur_write || turn_ok);
   assign do_pre    = normal && !ref_start && cur_valid && cur_known && !cur_hit && bank_open[cur_bank]
                      && pre_ok[cur_bank];
@@ -162,12 +174,17 @@ module sdram_ctrl
   assign move = head_valid && (cur_valid ? do_rw : ready && !ref_busy && !(gap_ok && debt_any));
 
   logic       pre_all, ref_issue, debt_up, gap_load, refresh_tick;
-  logic [3:0] debt_next;
+  logic [3:0] debt_next, debt_inc, debt_dec;
 
   assign pre_all   = ref_busy && ref_step == 2'd0 && bank_open != 0 && &pre_ok;
   assign ref_issue = ref_busy && ref_step == 2'd1 && &act_ok;
   assign debt_up   = refresh_tick && debt != 4'hF;
-  assign debt_next = debt + 4'(debt_up) - 4'(ref_issue);
+  // The debt's neighbours come from the register alone, and ref_issue, the
+  // later of the two events, selects last, so no adder follows the refresh
+  // decision. The result is debt + debt_up - ref_issue, as four bits.
+  assign debt_inc  = debt + 4'd1;
+  assign debt_dec  = debt - 4'd1;
+  assign debt_next = ref_issue ? (debt_up ? debt : debt_dec) : (debt_up ? debt_inc : debt);
   assign gap_load  = init_state == I_PRE || ref_issue
                      || ((init_state == I_REF1 || init_state == I_REF2 || init_state == I_LMR) && gap_count == 0);
 
@@ -180,7 +197,7 @@ module sdram_ctrl
       bank_open     <= '0;
       rrd_count     <= '0;
       turn_count    <= '0;
-      rcd_ok        <= '1;
+      cur_rcd_ok    <= 1'b1;
       pre_ok        <= '1;
       act_ok        <= '1;
       rrd_ok        <= 1'b1;
@@ -243,7 +260,6 @@ module sdram_ctrl
       turn_ok <= turn_count <= 4'd1 && !(do_rw && !cur_write);
       gap_ok  <= gap_count <= 4'd1 && !gap_load;
       for (int b = 0; b < 4; b++) begin
-        rcd_ok[b] <= rcd_count[b] <= 4'd1 && !(do_act && cur_bank == 2'(b));
         pre_ok[b] <= pre_count[b] <= 4'd1 && !((do_act || (do_rw && cur_write)) && cur_bank == 2'(b));
         act_ok[b] <= act_count[b] <= 4'd1 && !(pre_all || ((do_act || do_pre) && cur_bank == 2'(b)));
       end
@@ -390,10 +406,13 @@ module sdram_ctrl
         cur_source <= head_source;
         cur_hit    <= same_row;
         cur_known  <= same_row;
+        cur_rcd_ok <= rcd_low[head_addr[SDRAM_COL_W +: SDRAM_BANK_W]];
       end else if (!cur_known) begin
         cur_hit   <= bank_open[cur_bank] && bank_row[cur_bank] == cur_row;
         cur_known <= 1'b1;
       end
+
+      if (cur_valid && !do_rw) cur_rcd_ok <= rcd_low[cur_bank] && !do_act;
 
       if (pre_all) begin
         cur_hit   <= 1'b0;

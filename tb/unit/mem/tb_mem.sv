@@ -321,6 +321,30 @@ module tb_mem;
              && dut.u_core.u_writer.pix_kind == PR_FRAME_START && !dut.u_core.u_writer.rec_valid[dut.u_core.u_writer.free_entry]))
       fail("an open met no frame start or a used entry");
 
+  // SCHEDULER COPIES
+  // The scheduler keeps the tRCD flag of the current request's bank in a
+  // register of its own. The reference keeps the flag of every bank: a bank's
+  // timer at most 1 and no activate of the bank in the cycle before. The two
+  // must agree whenever a request is held.
+  logic [3:0] rcd_ref;
+
+  always @(posedge clk)
+    for (int b = 0; b < 4; b++)
+      rcd_ref[b] <= rst || (dut.u_core.u_ctrl.rcd_count[b] <= 4'd1
+                    && !(dut.u_core.u_ctrl.do_act && dut.u_core.u_ctrl.cur_bank == 2'(b)));
+
+  always @(posedge clk)
+    if (!rst && dut.u_core.u_ctrl.cur_valid
+        && dut.u_core.u_ctrl.cur_rcd_ok !== rcd_ref[dut.u_core.u_ctrl.cur_bank])
+      fail("cur_rcd_ok differs from the bank's tRCD flag");
+
+  // The writer registers the closing word a cycle before its grant, which
+  // must then equal the word chosen in the granting cycle.
+  always @(posedge clk)
+    if (!rst && dut.u_core.u_writer.close_grant
+        && dut.u_core.u_writer.close_pre !== {dut.u_core.u_writer.close_addr, dut.u_core.u_writer.close_data})
+      fail("close_pre differs from the closing word at its grant");
+
   // RATE RUN
   // One frame of 100 site rows at the sensor's line time, crops pushed at the
   // pix clock at the start of each crop line, while the host reads 16,384-word
