@@ -231,8 +231,11 @@ Resets
 ~~~~~~
 
 ``rx_rst`` and ``pix_rst`` come from the clock and reset unit on the far side
-of the device, so neither drives the receiver's flip-flops directly. Each
-passes two registers and then a chain with one register per group:
+of the device, so neither drives the receiver's flip-flops directly.
+``rx_rst`` passes two registers and ``pix_rst`` four, and each then a chain
+with one register per group. The pix root got its two more registers after
+the single hop from the clock unit took 9.7 ns of route on seed 1 of run L,
+the only failing pix end point of that seed:
 
 =======  ===================================================================
 Tree     Groups, in chain order
@@ -242,8 +245,8 @@ rx       line controller and counters, then stripes 0 to 7 (trainers,
 pix      stripes 0 to 7 (FIFO read side and guard)
 =======  ===================================================================
 
-A group therefore enters and leaves reset between 3 and 11 cycles after the
-port. The registers form a chain rather than a fan of copies, because yosys
+A group therefore enters and leaves reset between 3 and 11 cycles (rx) or
+5 and 12 cycles (pix) after the port. The registers form a chain rather than a fan of copies, because yosys
 merges registers with equal inputs even when they carry ``keep``. The same
 merge had joined the eight FIFOs' peer-reset synchronizers into one register
 before, since they all sampled the same reset. Now that each FIFO side has its

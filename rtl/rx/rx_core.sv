@@ -27,12 +27,16 @@ module rx_core import fyne_pkg::*; #(
   // synthesis merges parallel copies of a register whatever their attributes.
   // Group 0 of the rx tree holds the line controller and the counters, group
   // k + 1 stripe k. A group leaves reset one cycle after the one before it.
+  // The pix root has four stages, because the pix domain reset is made in
+  // the clock unit, which can be placed across the die from the receiver
+  // (9.7 ns of route in one hop on a routed seed), and a chain of single
+  // loads lets the placer spread the distance over the stages.
   localparam int RX_GROUPS = STRIPES + 1;
 
   /* verilator lint_off PROCASSINIT */
   logic [1:0]           rx_reset_root = '1;
   logic [RX_GROUPS-1:0] rx_reset = '1;
-  logic [1:0]           pix_reset_root = '1;
+  logic [3:0]           pix_reset_root = '1;
   logic [STRIPES-1:0]   pix_reset = '1;
   /* verilator lint_on PROCASSINIT */
 
@@ -42,8 +46,8 @@ module rx_core import fyne_pkg::*; #(
   end
 
   always_ff @(posedge pix_clk) begin
-    pix_reset_root <= {pix_reset_root[0], pix_rst};
-    pix_reset      <= {pix_reset[STRIPES-2:0], pix_reset_root[1]};
+    pix_reset_root <= {pix_reset_root[2:0], pix_rst};
+    pix_reset      <= {pix_reset[STRIPES-2:0], pix_reset_root[3]};
   end
 
   // PAIRS
