@@ -129,6 +129,14 @@ chosen bank is then registered in ``read_data``, selected by the banks' own
 select copies. A select taken from ``read_slot`` had been merged into one
 register that drove the multiplexers of all eight lanes.
 
+A lane's ``read_data`` is therefore zero unless the lane was read three
+cycles before. The two lanes read for a site are neighbours, one even and
+one odd, and the site unit only adds the two parts, so it takes the OR of
+the even lanes and the OR of the odd lanes, with no lane flag. Each of the
+648 partial wires goes to one OR tree. Before, each went to two selects, one
+for each part, and these wires led the overuse of the middle of the die on
+seed 4 of run M (``runs/pnr_closure_4.rst``).
+
 We derive the widths from the largest magnitudes:
 
 =====================  ==========================================  =======

@@ -102,15 +102,12 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   logic [6:0]                 p0_col;
   logic [2:0]                 p0_owner;
   logic [3:0]                 p0_local, p0_next_local;
-  logic                       p1_valid, p1_straddle, p1_last;
+  logic                       p1_valid, p1_last;
   logic [6:0]                 p1_col;
-  logic [2:0]                 p1_owner;
-  logic                       p2_valid, p2_straddle, p2_last;
+  logic                       p2_valid, p2_last;
   logic [6:0]                 p2_col;
-  logic [2:0]                 p2_owner;
   logic                       p3_valid, p3_last;
   logic [6:0]                 p3_col;
-  logic [LANES-1:0]           p3_left, p3_right;   // lanes that hold the two parts
   logic [PARTIAL_W-1:0]       left_part, right_part;
   logic signed [THRESH_W-1:0] p4_threshold, p5_threshold;
   logic                       p4_valid, p4_last;
@@ -227,18 +224,19 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
       read_enable[k] = p0_valid && (3'(k) == p0_owner || (p0_straddle && 3'(k) == 3'(p0_owner + 3'd1)));
     end
 
-  // The partials are chosen by one flag per lane instead of a lane number,
-  // because three select bits had fanned out to all 648 bits of the eight
-  // lanes. The OR over the lanes is written as a tree, not as a loop chain.
-  function automatic logic [PARTIAL_W-1:0] pick(logic [LANES-1:0] chosen);
-    logic [PARTIAL_W-1:0] pairs [LANES/2];
-    for (int k = 0; k < LANES / 2; k++)
-      pairs[k] = (chosen[2*k] ? read_data[2*k] : '0) | (chosen[2*k+1] ? read_data[2*k+1] : '0);
-    return (pairs[0] | pairs[1]) | (pairs[2] | pairs[3]);
+  // A lane's read_data is zero unless the lane was read three cycles
+  // before, and the two lanes read for a site are neighbours, one even and
+  // one odd. The two parts are therefore the OR of the even lanes and the OR
+  // of the odd lanes, which are only added, so each lane's partial goes to one
+  // OR tree and no lane flag follows it. These 648 wires from the lanes
+  // across the middle of the die to the site unit, each of which had gone to
+  // two selects, led the overuse of a seed that did not route.
+  function automatic logic [PARTIAL_W-1:0] any_of(int first);
+    return (read_data[first] | read_data[first + 2]) | (read_data[first + 4] | read_data[first + 6]);
   endfunction
 
-  assign left_part  = pick(p3_left);
-  assign right_part = pick(p3_right);
+  assign left_part  = any_of(0);
+  assign right_part = any_of(1);
 
   // THRESHOLDS
   // Five banks of 2,048 entries, each registered on its own before the bank
@@ -277,23 +275,15 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
 
     // P1
     p1_col      <= p0_col;
-    p1_owner    <= p0_owner;
-    p1_straddle <= p0_straddle;
     p1_last     <= p0_last;
 
     // P2
     p2_col      <= p1_col;
     p2_bank     <= threshold_raddr[13:11];
-    p2_owner    <= p1_owner;
-    p2_straddle <= p1_straddle;
     p2_last     <= p1_last;
 
     // P3
     p3_col       <= p2_col;
-    for (int k = 0; k < LANES; k++) begin
-      p3_left[k]  <= p2_owner == 3'(k);
-      p3_right[k] <= p2_straddle && 3'(p2_owner + 3'd1) == 3'(k);
-    end
     p3_last      <= p2_last;
     p3_bank       <= p2_bank;
     p3_thresholds <= threshold_q;
