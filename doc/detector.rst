@@ -135,7 +135,15 @@ one odd, and the site unit only adds the two parts, so it takes the OR of
 the even lanes and the OR of the odd lanes, with no lane flag. Each of the
 648 partial wires goes to one OR tree. Before, each went to two selects, one
 for each part, and these wires led the overuse of the middle of the die on
-seed 4 of run M (``runs/pnr_closure_4.rst``).
+seed 4 of run M (``runs/pnr_closure_4.rst``). The site unit alone now
+takes 1,175 LUT4 against 1,845 and reaches 135.8, 141.1 and 156.3 MHz out of
+context on seeds 1 to 3 against 148.6, 146.2 and 151.8 before (aim 133),
+its worst paths in the drift divider, which did not change.
+
+The slot and parity grouping takes a lane alone from 1,736 to 1,370 LUT4,
+and from 172.7, 176.2 and 176.7 MHz to 152.8, 154.2 and 152.9 out of context
+on seeds 1 to 3 (aim 133). Its worst path is now the kernel block RAM's
+4.26 ns clock to output into the weight select.
 
 We derive the widths from the largest magnitudes:
 

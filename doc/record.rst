@@ -718,11 +718,14 @@ Netlist                                 mem, seeds 1, 2, 3
 ======================================  =====================
 Third round (this machine)              182.1, 179.8, 174.3
 Bank timer register, debt neighbours    168.1, 181.1, 177.7
+Host slice, closing word register       180.3, 177.8, 176.6
 ======================================  =====================
 
-Seed 1 of the new netlist ends in the writer's frame start decision
-(``force_old`` through ``head_line_ok``, six LUT levels, 4.29 ns of routes),
-which this round did not change.
+Seed 1 of the second netlist and seed 3 of the third end in the writer's
+frame start decision (``force_old`` into ``head_line_ok`` and
+``head_offset_ok``, five to six LUT levels, 4.3 to 4.4 ns of routes), which
+this round did not change. Seed 1 of the third ends in the staging FIFO's
+block RAM output (4.26 ns clock to output and 1.28 ns of route).
 
 None of these changes alters a record's contents, the ordering rules above
 or a register. List words take a cycle longer each since the second round,
