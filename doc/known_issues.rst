@@ -7,38 +7,49 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* Closure is one seed short. Seed 1 of the release run of commit d231f1c
-  (RTL of commit a8c9f94, ``runs/release_1_0.rst``) meets every clock with
-  no hold violation and every crossing within its bound: rx 155.0, pix
-  103.6, plan 91.8, tx 158.4, mem 134.6 and usb 110.6 MHz, and ``make bit``
-  packs it. Of the other three seeds, seed 3 misses tx by 0.7 MHz (149.0)
-  and mem by 10.3 MHz (123.0), and seeds 2 and 4 do not converge in router2
-  and stop at the 6,000 s ``PNR_TIMEOUT``. Run J gave the same figures on
-  the previous build machine, so the seeds are repeatable.
-* mem: ``sdram_ctrl``'s command decision still reaches 5 to 8 LUT levels
-  (``cmd_q`` into ``do_rw``, 8.13 ns on seed 3 of run J), the arbiter's grant
-  passes the host engine's take and comes back (7.97 ns on seed 4 of the
-  release run), and the register request from the crossing by the bridge
-  reaches the mem answer through the address decode (7.75 ns). A registered
-  request was written (commit 1cb5af8) and reverted, because the closing
-  seed was routed without it. ``mem_core`` alone reaches 182.1, 179.8 and
-  174.3 MHz against its 177 MHz aim, limited by ``sdram_ctrl``.
-* tx: the descriptor FIFO's read pointer into its LUT RAM and on into
-  ``spare_desc`` (6.71 and 7.29 ns on seed 3 of run J and seed 1 of the
-  release run) is not changed.
-* pix has about 20 end points within 10% of the period on its best seeds,
-  and the record merger's step stage is still 6 to 8 LUT levels inside the
-  image.
+* Closure is not met at the head. Release 1.0 (commit d231f1c, RTL of
+  commit a8c9f94, ``runs/release_1_0.rst``) has one seed of four that meets
+  every clock with no hold violation and every crossing within its bound
+  (seed 1: rx 155.0, pix 103.6, plan 91.8, tx 158.4, mem 134.6, usb 110.6
+  MHz), and ``make bit`` packs it. Seed 3 misses tx (149.0) and mem (123.0),
+  and seeds 2 and 4 do not route. The sign-off needs a second seed.
+* The release run of commit 0f36462 (run N, ``runs/pnr_closure_4.rst``)
+  routes seeds 2 and 3 and meets no seed: mem 100.2 and 122.5 MHz, plan
+  89.65 on seed 2, rx 140.9 on seed 3, while pix meets on both (109.4 and
+  107.9). Seeds 1 and 4 do not route and were stopped after about 2,900 s.
+  The head therefore has no seed to pack, and the bitstream of release 1.0
+  comes from older RTL.
+* mem has missed on every run since run E, with a different cause on each
+  seed, because the domain spreads along the whole top edge. Open causes:
+  the record writer's reset register drives its record table's clears in
+  one net (9.98 ns on seed 2 of run N, 512 end points); a host read return
+  goes straight into the host FIFO's block RAM address by the bridge (8.16
+  ns, seed 3 of run N); the register request from the bridge reaches the
+  mem answer through the address decode (7.51 ns); the writer's frame start
+  decision (five to six LUT levels, the limit of ``mem_core`` alone); the
+  staging FIFO's block RAM output into its register (7.60 ns on seed 1 of
+  run L). ``mem_core`` alone reaches 180.3, 177.8 and 176.6 MHz against its
+  177 MHz aim. The fixes tried so far, each a run with its own cause
+  (runs F to J, K, M and the fourth round of ``record.rst``), removed their
+  paths, and the next ones took their place.
+* rx: the register relay's write flag into the read pair register (7.09 ns
+  on seed 3 of run N). plan: the target row count into the scheduler's
+  target check through an 11-cell carry chain (11.32 ns on seed 2 of run N).
+* A device at 78% of its LUTs (65,024 TRELLIS_COMB in run N) still routes on
+  about half of the seeds. router2 brings the overuse down for 13 to 43
+  iterations and then lets it rise without bound (runs K, L, M and N). The
+  heap placer with a density limit of 0.8 diverged on every seed. The lane
+  grouping by slot and parity and the site unit's OR gather, which removed
+  the selects that led the overuse, made the routed seeds of runs L and N
+  route in 670 to 877 s, but did not raise the share of seeds that route.
+* pix has 2 to 52 end points within 10% of the period on the routed seeds of
+  runs L and N, and the record merger's step stage is still 6 to 8 LUT levels
+  inside the image. A lane alone is now limited by the kernel block RAM's
+  4.26 ns clock to output into the weight select (152.8 to 154.2 MHz against
+  its 133 MHz aim).
 * abc9 maps each unit module in its own run now, but inside a unit it still
   relaxes every path to that unit's deepest one (3,459 ps for a lane and
   4,004 ps for the site unit in abc9's model).
-* A device at 81% of its LUTs (about 68,700 TRELLIS_COMB in run J) adds
-  routing to every long path. router2 needs up to 188 iterations, and about
-  half of the seeds of every run since run G do not converge at all.
-  On seed 2 of commit d231f1c the overuse lies in the centre of the die, two
-  thirds of it on the pixel lanes' nets, with the accumulator banks and the
-  multiplier operands first (``runs/pnr_closure_3.rst``, Congestion). No
-  change has been tried against it yet.
 * The crossing check uses fixed speed-8 cell delays from the Trellis
   database, not nextpnr's timing model, and its storage rows bound the delay
   only, not an unqualified use of FIFO data further on. Its rows match yosys
@@ -57,7 +68,10 @@ The LUT figures are the customer's estimates, and we neither pad nor cut to
 meet them. Commit 05340e3 synthesizes to 40,367 LUT4, 7,067
 CCU2C, 1,458 LUT RAM cells, 46,032 flip-flops, 160 EBR and 96 MULT18X18D,
 which is 63,249 LUT positions against the estimate of 48,400
-(``size.rst``). The unit mapping of commit a8c9f94 adds about 760 LUT4. The receiver takes 9,089 against 2,500, because its
+(``size.rst``). The unit mapping of commit a8c9f94 adds about 760 LUT4.
+Commit 0f36462 synthesizes to 37,502 LUT4, 7,050 CCU2C, 1,458 LUT RAM cells
+and 46,496 flip-flops, 60,350 LUT positions, after the lane grouping took
+about 366 LUT4 out of each lane and the site unit's gather 670. The receiver takes 9,089 against 2,500, because its
 trainer, packet decoder and aligner are built sixteen times and its stripe
 FIFOs sit in LUT RAM. The pixel lanes take 26,246 against 16,000 and the
 site and record unit 8,916 against 3,500. The planner's engines take 6,741

@@ -614,6 +614,12 @@ All runs below are at the specified 600 Mb/s.
 ==================================  ===========================================
 Run                                 Result
 ==================================  ===========================================
+``make release`` on a clean clone   10 of 12 items pass: the 11 full-size
+of commit 0f36462                   cases, every rate, ci (10 of 10),
+                                    coverage, four-state and the netlist
+                                    simulation. pnr-seeds and bit fail: two
+                                    seeds route and none meets every clock
+                                    (run N, ``runs/pnr_closure_4.rst``)
 ``make release`` on a clean clone   10 of 12 items pass, seed 1 meets every
 of commit d231f1c                   clock and packs (``runs/release_1_0.rst``).
                                     pnr-seeds fails with one seed of four

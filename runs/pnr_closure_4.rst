@@ -1,5 +1,5 @@
-Closure runs K, L and M, and a placer trial
-===========================================
+Closure runs K, L, M and N, and a placer trial
+==============================================
 
 Each run placed and routed four seeds side by side with the committed flow
 (``--placer static --router router2``, ``PNR_TIMEOUT`` 6,000 s) on an idle
@@ -142,3 +142,91 @@ seed 2, and the largest single group left was the gather of the eight lanes'
 Commit 0f36462 replaces the two selects by one OR tree over the even lanes
 and one over the odd lanes, since a lane's partial is zero unless it was
 read and the two lanes of a site are neighbours.
+
+Run N, the release run of commit 0f36462
+----------------------------------------
+
+``make release`` ran on a fresh clone of commit 0f36462, so run N is the
+pnr-seeds item of that release run. The image synthesizes to 37,502 LUT4,
+7,050 CCU2C, 1,458 LUT RAM cells and 46,496 flip-flops, and packs to 65,024
+TRELLIS_COMB (77.7%).
+
+::
+
+  release of commit 0f36462495f7c5f12ab5e9eabdb8288290db4d86
+  PASS  checkout            0 s
+  PASS  build              59 s
+  PASS  synth             198 s
+  PASS  tb-full-long     2149 s
+  PASS  tb-full          1064 s
+  PASS  rates              15 s
+  PASS  ci                767 s
+  PASS  coverage          594 s
+  PASS  netlist-sim       561 s
+  PASS  four-state        545 s
+  FAIL  pnr-seeds        2958 s  exit 2
+  FAIL  bit                 0 s  exit 2
+  10 passed, 2 failed
+
+======  ======  ======  ======  ======  ======
+Clock   Target  N 1     N 2     N 3     N 4
+======  ======  ======  ======  ======  ======
+rx      150.0   \-      152.7   140.9   \-
+pix     100.0   \-      109.4   107.9   \-
+plan    90.0    \-      89.65   102.9   \-
+tx      150.0   \-      160.9   173.7   \-
+mem     133.3   \-      100.2   122.5   \-
+usb     100.0   \-      106.7   110.0   \-
+osc     25.0    \-      253.0   371.6   \-
+======  ======  ======  ======  ======  ======
+
+Seeds 2 and 3 placed with 464,511 and 472,449 of wire and routed in 40 and
+46 iterations (788 and 877 s), with no hold violation and all 38 crossings
+within their bounds. pix meets its clock on both with 7.9 and 9.4% to spare,
+where every earlier run missed or barely met it. Seeds 1 and 4 came down to
+886 (iteration 24) and 2,234 (iteration 22) overused wires, rose to 4,896
+(iteration 47) and 2,876 (iteration 27), and were stopped by hand after
+about 2,900 s, which ended the release run early. The rest of the release
+run passed; its figures are in the README.
+
+Failing end points (``make endpoints``):
+
+::
+
+  seed 2
+  plan  11.111 ns  worst  11.32 ns  1 of 7275 end points failing, 1 above 90%
+         1   11.32 ns  u_plan.target_rows  ->  u_plan.u_sched.target_legal
+  mem    7.500 ns  worst   9.98 ns  512 of 3450 end points failing, 673 above 90%
+        26    9.98 ns  u_mem.u_core.writer_rst  ->  u_mem.u_core.u_writer.close_pre
+         1    9.79 ns  u_mem.u_core.writer_rst  ->  u_mem.u_core.u_writer.reg_sequence
+        12    9.58 ns  u_mem.u_core.writer_rst  ->  u_mem.u_core.u_writer.ctrl_ready
+  seed 3
+  rx     6.667 ns  worst   7.09 ns  12 of 6723 end points failing, 47 above 90%
+        12    7.09 ns  u_rx.u_core.u_registers.relay_write  ->  u_rx.u_core.u_registers.request_read_pair
+  mem    7.500 ns  worst   8.16 ns  2 of 3450 end points failing, 63 above 90%
+         1    8.16 ns  u_mem.u_core.u_ctrl.ret_source  ->  u_mem.u_core.u_host.u_fifo.ram.0.0
+         1    7.51 ns  u_bridge.u_master.dom_reg_req  ->  u_mem.u_core.rsp
+
+The causes, none of them changed yet:
+
+* mem, seed 2: the record writer's reset register drives the asynchronous
+  clears (LSR) of its record table and state in one net, 9.30 ns of route
+  across a writer spread over the top of the die. The end point names are
+  those of the packed slices, so ``close_pre`` there is a record table
+  register sharing a slice with it.
+* mem, seed 3: a read return for the host engine (``ret_source`` decoded)
+  goes straight into the write address of the host FIFO's block RAM by the
+  bridge, 7.21 ns of route over two LUTs.
+* mem, seed 3: the register request from the bridge reaches the mem answer
+  through the address decode (7.51 ns), as on earlier runs.
+* rx, seed 3: the register relay's write flag into the read pair register of
+  the receiver's register unit, 6.34 ns of route over two LUTs.
+* plan, seed 2: the target row count into the scheduler's target check
+  through an 11-cell carry chain (9.10 ns of route).
+
+Runs L and N are the first in which routing converged on seeds without the
+heavy tail of earlier runs: 670, 788 and 877 s against 1,168 to 3,899 s.
+Over commits b369cba to 0f36462 the image fell from 41,127 to 37,502 LUT4,
+most of it in the lanes (about 2,900, 366 a lane out of context) and the
+site unit (670), both in the middle of the die where router2 had failed.
+Half of the seeds still do not route.

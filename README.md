@@ -52,6 +52,36 @@ build/ holds every output and may be a link to a cache folder.
 
 ## Status
 
+### Head, commit 0f36462
+
+The RTL at the head is that of commit 0f36462. Since release 1.0 it groups
+each lane's multipliers, running sums and accumulator banks by site row
+slot and column parity, gathers the lanes' partials into the site unit as
+two OR trees, puts the tx descriptor FIFO's read into a register of its own,
+and changes four mem paths and the pix reset root of the receiver
+(`runs/pnr_closure_4.rst`). `make release` ran on a fresh clone of commit
+0f36462: ten items passed and two failed, pnr-seeds and bit, because no seed
+meets every clock.
+
+- All 28 short CI cases and all 11 full-size cases pass. Rates: frames read
+  out in 2.2027 ms or less (743.8 Mpix/s), 16 pairs at 599.7 to 600.0 Mb/s,
+  crops at 245.2 MB/s or more, SDRAM data in 72.9% of its cycles (target
+  72%), the host at 133.1 MB/s (target 125), and the longest list header
+  205.1 us after its frame's last pixel (target 1 ms).
+- Line coverage 97.1% (4,743 of 4,883 lines, `doc/coverage.rst`), the
+  netlist simulation of `ci_basic` passes with 49 checks, and the four-state
+  run shows no unknown in 219,291 samples.
+- The image synthesizes to 37,502 LUT4 (41,127 at release 1.0) and packs
+  to 65,024 TRELLIS_COMB (77.7%).
+- Place and route (run N): seeds 2 and 3 route in 788 and 877 s, with no
+  hold violation and every crossing within its bound. pix meets on both
+  (109.4 and 107.9 MHz against 100), tx (160.9, 173.7 against 150) and usb
+  (106.7, 110.0 against 100) too. mem misses on both (100.2 and 122.5
+  against 133.3), plan on seed 2 (89.65 against 90) and rx on seed 3 (140.9
+  against 150). Seeds 1 and 4 do not route and were stopped after about
+  2,900 s. So the head has no seed to pack; the bitstream of release 1.0
+  comes from its older RTL.
+
 ### Release 1.0
 
 Release 1.0 is commit d231f1c, whose RTL is that of commit a8c9f94.
@@ -60,8 +90,7 @@ two failed: pnr-seeds, because one seed of four meets every clock where two
 are needed, and ci, because pytest was not installed on the new build
 machine (`runs/release_1_0.rst` has the summary). `bash .ci/run` on a fresh
 clone of the same commit then passed, 10 passed and 0 failed, in 600 s.
-Later commits change documents and the coverage reasons only. Every open
-item is in `doc/known_issues.rst` with its reason.
+Every open item is in `doc/known_issues.rst` with its reason.
 
 Met on the release RTL (release run of d231f1c unless named otherwise):
 
@@ -107,14 +136,15 @@ Met on the release RTL (release run of d231f1c unless named otherwise):
 
 Not met:
 
-- Closure is one seed short. Seed 3 misses tx by 0.7 MHz (149.0) and mem by
-  10.3 MHz (123.0), and seeds 2 and 4 do not converge in router2 and stop at
-  the 6,000 s limit. The sign-off needs a second seed of the four. The
-  causes, the mem command decision, the tx descriptor FIFO read and a device
-  at 81% of its LUTs, are in `doc/known_issues.rst`.
+- Closure. Release 1.0 has one seed of four that meets every clock, where
+  the sign-off needs two: seed 3 misses tx by 0.7 MHz (149.0) and mem by
+  10.3 MHz (123.0), and seeds 2 and 4 do not route. The head has none (see
+  above). mem has missed on some seed of every run, each time on another
+  path, because the domain spreads along the top edge; the open causes and
+  the share of seeds that route are in `doc/known_issues.rst`.
 - The image takes 63,249 LUT positions at commit 05340e3, about 760 more
-  with the unit mapping of a8c9f94, against the estimate of 48,400
-  (`doc/size.rst`).
+  with the unit mapping of a8c9f94, and 60,350 at commit 0f36462, against
+  the estimate of 48,400 (`doc/size.rst`).
 - The FT601 and SDRAM budgets rest on assumed part and board figures, the
   receiver's training on an assumed DELAYF tap, and the FT601 input hold on
   a `usb_clk` insertion delay that nextpnr does not report.
