@@ -207,6 +207,11 @@ Failing end points (``make endpoints``):
          1    8.16 ns  u_mem.u_core.u_ctrl.ret_source  ->  u_mem.u_core.u_host.u_fifo.ram.0.0
          1    7.51 ns  u_bridge.u_master.dom_reg_req  ->  u_mem.u_core.rsp
 
+``syn/io_timing.py`` on the logs of seeds 2 and 3 (run by hand with its
+output outside the repository, so ``doc/io_timing_tables.rst`` still shows
+seed 1 of release 1.0) finds that the sensor, move link, SDRAM and FT601
+interfaces each meet their budget on both seeds.
+
 The causes, none of them changed yet:
 
 * mem, seed 2: the record writer's reset register drives the asynchronous
