@@ -325,8 +325,9 @@ mem cycles in the table.
   ask for nothing before. The pin-side stage follows the scheduler by a
   cycle, and the scheduler sends only NOP for at least 8 cycles after its
   release.
-* The register port takes the incoming reset itself and answers in the first
-  cycle after it. A read in the eight cycles before the writer is released
+* The register port takes the incoming reset itself and takes a request in
+  the first cycle after it. It registers the request on arrival, because the
+  register bus crossing sits by the bridge, and answers a cycle later. A read in the eight cycles before the writer is released
   returns the values of the registers after a mem reset.
 * The pix, plan and usb sides also sample the incoming reset, through the
   peer reset synchronizers of the three FIFOs. They can see the release up to
