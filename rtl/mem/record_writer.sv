@@ -578,27 +578,13 @@ module record_writer
       rec_drift_valid  <= '0;
       rec_incomplete   <= '0;
       newest           <= 1'b0;
-      for (int k = 0; k < 2; k++) begin
-        rec_frame[k]       <= '0;
-        rec_slot[k]        <= '0;
-        rec_page[k]        <= '0;
-        rec_seq[k]         <= '0;
-        rec_status[k]      <= '0;
-        rec_rows[k]        <= '0;
-        rec_count[k]       <= '0;
-        rec_holes[k]       <= '0;
-        rec_target[k]      <= '0;
-        rec_crop_mark[k]   <= '0;
-      end
       next_slot        <= '0;
       next_page        <= '0;
       next_page_step   <= SLOT_PAGES;
       next_wraps       <= 1'b0;
       next_seq         <= 32'd1;
       scan_done        <= 1'b0;
-      pack_bits        <= '0;
       pack_fill        <= '0;
-      pack_addr        <= '0;
       crop_full        <= 1'b0;
       pix_state        <= P_SCAN;
       match_found_q    <= 1'b0;
@@ -610,20 +596,9 @@ module record_writer
       open_entry       <= '0;
       match_q          <= 1'b0;
       word_want_q      <= 1'b0;
-      zero_offset      <= '0;
-      newest_page      <= '0;
-      fill_data        <= '0;
-      word_addr[0]     <= '0;
-      word_addr[1]     <= '0;
-      list_page        <= '0;
       line_live        <= 1'b0;
       column_last      <= 1'b0;
       line_column      <= '0;
-      line_row         <= '0;
-      line_sub         <= '0;
-      line_index       <= '0;
-      line_offset      <= '0;
-      line_base        <= '0;
       header_word      <= '0;
       header_last      <= 1'b0;
       line_ok          <= 1'b0;
@@ -635,8 +610,6 @@ module record_writer
       force_index      <= 1'b0;
       end_drift        <= 1'b0;
       end_lost         <= 1'b0;
-      end_rows         <= '0;
-      end_mark         <= '0;
       list_state       <= L_HEADER;
       list_found_q     <= 1'b0;
       list_ok_q        <= 1'b0;
@@ -647,7 +620,6 @@ module record_writer
       pending_target   <= '0;
       move_index        <= '0;
       trailer_seen     <= 1'b0;
-      trailer_word     <= '0;
       list_started     <= 1'b0;
       list_ended       <= 1'b0;
       list_cut         <= 1'b0;
@@ -668,15 +640,8 @@ module record_writer
       scan_ret_slot    <= '0;
       scan_mark_ok     <= 1'b0;
       scan_found       <= 1'b0;
-      scan_best_slot   <= '0;
       scan_ret_page    <= '0;
-      scan_best_page   <= '0;
-      scan_best_seq    <= '0;
       scan_seq_back    <= 1'b0;
-      scan_seq_newer   <= 1'b0;
-      scan_seq         <= '0;
-      scan_seq_slot    <= '0;
-      scan_seq_page    <= '0;
       reg_slot         <= '0;
       reg_sequence     <= '0;
       reg_closed       <= '0;
@@ -729,16 +694,9 @@ module record_writer
       // later. The next slot's sequence returns two cycles after it at the
       // earliest, and the ring position is set a cycle after that.
       scan_seq_back  <= scan_ret_valid && !scan_done && scan_ret_count[0] && scan_mark_ok;
-      scan_seq_newer <= !scan_found || scan_ret_data > scan_best_seq;
-      scan_seq       <= scan_ret_data;
-      scan_seq_slot  <= scan_ret_slot;
-      scan_seq_page  <= scan_ret_page;
       if (scan_seq_back && scan_seq_newer) begin
         scan_found     <= 1'b1;
-        scan_best_slot <= scan_seq_slot;
         scan_best_last <= scan_seq_slot == 7'(SLOT_COUNT - 1);
-        scan_best_page <= scan_seq_page;
-        scan_best_seq  <= scan_seq;
       end
 
       // the ring position is set a cycle after the last scan word returned
@@ -759,15 +717,12 @@ module record_writer
 
       // crop packer
       if (pack_emit || pack_accept) begin
-        pack_bits <= (pack_emit ? pack_bits >> 32 : pack_bits)
-                     | (pack_accept ? 104'(crop_bits) : 104'd0);
         case ({pack_emit, pack_accept})
           2'b10:   pack_fill <= pack_fill - 7'd32;
           2'b01:   pack_fill <= pack_fill + 7'd72;
           default: pack_fill <= pack_fill + 7'd40;
         endcase
       end
-      if (pack_emit) pack_addr <= pack_addr + 1'b1;
       if (crop_load) line_column <= line_column + 1'b1;
       column_last <= line_column == 7'd99;
       line_live   <= !pix_flushing && (line_open || (line_live && !line_clear));
@@ -799,9 +754,6 @@ module record_writer
           if (line_take) begin
             line_column <= '0;
             pack_fill   <= '0;
-            pack_bits   <= '0;
-            line_row    <= head.data[6:0];
-            line_sub    <= head.data[10:8];
             line_ok     <= rec_valid[newest] && !rec_pix_done[newest] && head_line_ok;
             pix_state   <= P_INDEX;
           end else if (opening)
@@ -810,8 +762,6 @@ module record_writer
             match_found_q <= pix_match_found;
             match_q       <= pix_match;
             word_want_q   <= head_is[PR_WORD] && pix_match_found && head_offset_ok;
-            word_addr[0]  <= {rec_page[0] + 9'(head.data[51:49]), head.data[48:34]};
-            word_addr[1]  <= {rec_page[1] + 9'(head.data[51:49]), head.data[48:34]};
             pix_state     <= P_MATCH;
           end
 
@@ -828,24 +778,12 @@ module record_writer
                 rec_list_ok[k]     <= 1'b0;
                 rec_drift_valid[k] <= 1'b0;
                 rec_incomplete[k]  <= 1'b0;
-                rec_frame[k]       <= head.data[15:0];
-                rec_slot[k]        <= next_slot;
-                rec_page[k]        <= next_page;
-                rec_seq[k]         <= next_seq;
-                rec_status[k]      <= ST_ABORTED;
-                rec_rows[k]        <= '0;
-                rec_count[k]       <= '0;
-                rec_holes[k]       <= '0;
-                rec_target[k]      <= '0;
               end
             newest                      <= free_entry;
             if (free_entry == list_current) list_active <= 1'b0;
             open_tables                 <= head.data[16];
             header_word                 <= '0;
             header_last                 <= 1'b0;
-            newest_page                 <= next_page;
-            fill_data                   <= MARK_OPEN;
-            zero_offset                 <= '0;
             pix_state                   <= P_HEADER;
 
             reg_slot     <= {head.data[15:0], 7'd0, 1'b1, 1'b0, next_slot};
@@ -868,8 +806,6 @@ module record_writer
               frame_ended <= 1'b1;
               end_drift   <= head.data[4];
               end_lost    <= head.data[5];
-              end_rows    <= head.data[14:8];
-              end_mark    <= crop_pushed;
             end
           end
 
@@ -877,16 +813,9 @@ module record_writer
           if (pix_grant) begin
             header_word <= header_word + 1'b1;
             header_last <= header_word == 4'd6;
-            zero_offset <= zero_offset + 1'b1;
-            case (header_word)
-              4'd0:    fill_data <= {9'd0, rec_slot[newest], rec_frame[newest]};
-              4'd1:    fill_data <= rec_seq[newest];
-              default: fill_data <= '0;
-            endcase
             if (header_last) begin
               zero_count              <= '0;
               zero_step               <= '0;
-              zero_offset             <= 15'h0100;
               pix_state               <= open_tables ? P_ZERO : P_IDLE;
             end
           end
@@ -896,9 +825,6 @@ module record_writer
           if (pix_grant) begin
             zero_count  <= zero_count + 1'b1;
             zero_step   <= {zero_count == 10'(ZERO_WORDS - 2), zero_count == 10'd654, zero_count == 10'd398};
-            zero_offset <= zero_offset + 1'b1;
-            if (zero_step[0]) zero_offset <= 15'h0300;
-            if (zero_step[1]) zero_offset <= 15'd9;
             if (zero_step[2]) pix_state <= P_IDLE;
           end
 
@@ -906,24 +832,20 @@ module record_writer
         // A line without an open record, or outside the crop area, is dropped
         // here, from the check registered with its take.
         P_INDEX: begin
-          line_index <= {1'b0, line_row, 2'd0} + {2'd0, line_row, 1'b0} + 10'(line_sub);
           pix_state  <= line_ok ? P_LINE : P_IDLE;
         end
 
         P_LINE: begin
-          line_offset <= {line_index, 8'd0} - {3'd0, line_index, 5'd0} + 18'(line_index) + CROPS_WORD;
           pix_state   <= P_BASE;
         end
 
         P_BASE: begin
-          line_base <= {newest_page + 9'(line_offset[17:15]), line_offset[14:0]};
           pix_state <= P_GATE;
         end
 
         // crops wait until the open header has been issued
         default:
           if (!pix_held && !pix_held_q && header_reached) begin
-            pack_addr <= line_base;
             pix_state <= P_IDLE;
           end
       endcase
@@ -938,8 +860,6 @@ module record_writer
         rec_pix_done[match_q]    <= 1'b1;
         rec_drift_valid[match_q] <= end_drift;
         rec_incomplete[match_q]  <= end_lost;
-        rec_rows[match_q]        <= end_rows;
-        rec_crop_mark[match_q]   <= end_mark;
       end
 
       if (force_close) begin
@@ -947,14 +867,12 @@ module record_writer
         rec_list_done[force_index]   <= 1'b1;
         rec_list_active[force_index] <= 1'b0;
         if (!rec_pix_done[force_index]) begin
-          rec_crop_mark[force_index]  <= crop_pushed;
           rec_incomplete[force_index] <= 1'b1;
         end
       end
 
       if (list_started) begin
         rec_list_active[list_current] <= 1'b1;
-        rec_target[list_current]      <= pending_target;
       end
 
       if (list_ended || list_cut) begin
@@ -964,9 +882,6 @@ module record_writer
 
       if (list_ended) begin
         rec_list_ok[list_current] <= trailer_seen;
-        rec_count[list_current]   <= trailer_word[28:16];
-        rec_status[list_current]  <= trailer_word[15:12];
-        rec_holes[list_current]   <= trailer_word[11:0];
       end
 
       if (drop_older) begin
@@ -981,14 +896,12 @@ module record_writer
       // a pix reset ends the pix side of every record in flight
       if (pix_flushing) begin
         pack_fill  <= '0;
-        pack_bits  <= '0;
         crop_full  <= 1'b0;
         if (pix_state == P_INDEX || pix_state == P_LINE || pix_state == P_BASE || pix_state == P_GATE)
           pix_state <= P_IDLE;
         for (int k = 0; k < 2; k++)
           if (rec_valid[k] && !rec_pix_done[k]) begin
             rec_pix_done[k]  <= 1'b1;
-            rec_crop_mark[k] <= crop_pushed;
           end
       end
 
@@ -1031,7 +944,6 @@ module record_writer
             if (list_grant) begin
               list_active                   <= 1'b1;
               list_current                  <= list_match_q;
-              list_page                     <= rec_page[list_match_q];
               move_index                    <= 14'd1;
               trailer_seen                  <= 1'b0;
               list_state                    <= L_BODY;
@@ -1072,7 +984,6 @@ module record_writer
         if (!move_index[13]) move_index <= move_index + 1'b1;
         if (lhead_trailer) begin
           trailer_seen <= 1'b1;
-          trailer_word <= list_word[28:0];
         end
         if (lhead.kind == LR_LAST) begin
           list_active <= 1'b0;
@@ -1119,4 +1030,125 @@ module record_writer
       if (pix_count > staging_most) staging_most <= pix_count;
       staging_peak <= {staging_most, 3'd0} + 13'(staging_most);
     end
+
+  // DATA REGISTERS
+  // The record table, the addresses and the crop bits take no reset, which
+  // keeps the writer's reset net to its control state. Each is loaded before
+  // the flag that guards it is set, and the loads follow the control block's
+  // conditions in the same order.
+  always_ff @(posedge clk) begin
+    // header scan
+    scan_seq_newer <= !scan_found || scan_ret_data > scan_best_seq;
+    scan_seq       <= scan_ret_data;
+    scan_seq_slot  <= scan_ret_slot;
+    scan_seq_page  <= scan_ret_page;
+    if (scan_seq_back && scan_seq_newer) begin
+      scan_best_slot <= scan_seq_slot;
+      scan_best_page <= scan_seq_page;
+      scan_best_seq  <= scan_seq;
+    end
+
+    // crop packer
+    if (pack_emit || pack_accept)
+      pack_bits <= (pack_emit ? pack_bits >> 32 : pack_bits)
+                   | (pack_accept ? 104'(crop_bits) : 104'd0);
+    if (pack_emit) pack_addr <= pack_addr + 1'b1;
+
+    // pix stream
+    case (pix_state)
+      P_SCAN: ;
+
+      P_IDLE:
+        if (line_take) begin
+          pack_bits <= '0;
+          line_row  <= head.data[6:0];
+          line_sub  <= head.data[10:8];
+        end else if (!opening && head_valid && (head_is[PR_WORD] || head_is[PR_FRAME_END])) begin
+          word_addr[0] <= {rec_page[0] + 9'(head.data[51:49]), head.data[48:34]};
+          word_addr[1] <= {rec_page[1] + 9'(head.data[51:49]), head.data[48:34]};
+        end
+
+      // The header words are only pushed after an open, so their offset and
+      // first word are set in every cycle of P_OPEN, which keeps the decision
+      // to open out of their synchronous reset.
+      P_OPEN: begin
+        fill_data   <= MARK_OPEN;
+        zero_offset <= '0;
+        if (!pix_flushing && open_now) begin
+          for (int k = 0; k < 2; k++)
+            if (open_entry[k]) begin
+              rec_frame[k]  <= head.data[15:0];
+              rec_slot[k]   <= next_slot;
+              rec_page[k]   <= next_page;
+              rec_seq[k]    <= next_seq;
+              rec_status[k] <= ST_ABORTED;
+              rec_rows[k]   <= '0;
+              rec_count[k]  <= '0;
+              rec_holes[k]  <= '0;
+              rec_target[k] <= '0;
+            end
+          newest_page <= next_page;
+        end
+      end
+
+      P_MATCH:
+        if (!pix_flushing && match_take && head_is[PR_FRAME_END] && match_found_q) begin
+          end_rows <= head.data[14:8];
+          end_mark <= crop_pushed;
+        end
+
+      P_HEADER:
+        if (pix_grant) begin
+          zero_offset <= zero_offset + 1'b1;
+          case (header_word)
+            4'd0:    fill_data <= {9'd0, rec_slot[newest], rec_frame[newest]};
+            4'd1:    fill_data <= rec_seq[newest];
+            default: fill_data <= '0;
+          endcase
+          if (header_last) zero_offset <= 15'h0100;
+        end
+
+      P_ZERO:
+        if (pix_grant) begin
+          zero_offset <= zero_offset + 1'b1;
+          if (zero_step[0]) zero_offset <= 15'h0300;
+          if (zero_step[1]) zero_offset <= 15'd9;
+        end
+
+      P_INDEX: line_index  <= {1'b0, line_row, 2'd0} + {2'd0, line_row, 1'b0} + 10'(line_sub);
+      P_LINE:  line_offset <= {line_index, 8'd0} - {3'd0, line_index, 5'd0} + 18'(line_index) + CROPS_WORD;
+      P_BASE:  line_base   <= {newest_page + 9'(line_offset[17:15]), line_offset[14:0]};
+
+      default:
+        if (!pix_held && !pix_held_q && header_reached) pack_addr <= line_base;
+    endcase
+
+    // deferred table writes
+    if (frame_ended) begin
+      rec_rows[match_q]      <= end_rows;
+      rec_crop_mark[match_q] <= end_mark;
+    end
+
+    if (force_close && !rec_pix_done[force_index]) rec_crop_mark[force_index] <= crop_pushed;
+
+    if (list_started) rec_target[list_current] <= pending_target;
+
+    if (list_ended) begin
+      rec_count[list_current]  <= trailer_word[28:16];
+      rec_status[list_current] <= trailer_word[15:12];
+      rec_holes[list_current]  <= trailer_word[11:0];
+    end
+
+    if (pix_flushing) begin
+      pack_bits <= '0;
+      for (int k = 0; k < 2; k++)
+        if (rec_valid[k] && !rec_pix_done[k]) rec_crop_mark[k] <= crop_pushed;
+    end
+
+    // list stream
+    if (!list_flushing && lhead_valid && list_state == L_MATCH && list_grant)
+      list_page <= rec_page[list_match_q];
+
+    if (body_step && !list_flushing && lhead_trailer) trailer_word <= list_word[28:0];
+  end
 endmodule
