@@ -164,8 +164,21 @@ module mem_core
   );
 
   // HOST READS
+  // Returns for the host engine pass a register, because the engine and its
+  // FIFO sit by the bridge, often across the top edge from the scheduler.
+  // The engine counts a word as in flight until it sees the return, so the
+  // extra cycle only holds its room a cycle longer.
   logic        hreq_valid, hreq_ready, hreq_last;
   logic [SDRAM_WORD_ADDR_W-1:0] hreq_addr;
+  logic        host_ret_valid;
+  logic [31:0] host_ret_data;
+
+  always_ff @(posedge clk or posedge host_rst)
+    if (host_rst) host_ret_valid <= 1'b0;
+    else          host_ret_valid <= ret_valid && ret_source == SRC_HOST;
+
+  always_ff @(posedge clk)
+    host_ret_data <= ret_data;
 
   host_read u_host (
     .usb_clk, .usb_rst, .host_start, .host_address, .host_length, .host_idle,
@@ -173,7 +186,7 @@ module mem_core
     .clk, .rst(host_rst), .rst_early(rst),
     .req_valid(hreq_valid), .req_ready(hreq_ready), .req_addr(hreq_addr),
     .req_last(hreq_last),
-    .ret_valid(ret_valid && ret_source == SRC_HOST), .ret_data
+    .ret_valid(host_ret_valid), .ret_data(host_ret_data)
   );
 
   // HOST REQUEST SLICE
