@@ -684,10 +684,17 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // and mid_product, so neither route to the fixed multiplier column carries
   // its 3 ns of logic. yosys does not infer these registers, so the primitive
   // is instantiated here, and simulation takes the two registers below.
+  // The operands sit at the top of their ports with zeros below, which the
+  // multiplier takes from its own tie-offs. Sign extension would route each
+  // sign bit to up to twelve more pins of the crowded multiplier rows. The
+  // product then stands 17 bits up, or 16 for the occupancy weight, whose
+  // sign bit is a zero.
   for (genvar b = 0; b < 4; b++) begin : g_product_bank
     for (genvar k = 0; k < 3; k++) begin : g_product
-      wire [17:0] a = 18'(s2_operand[b]);
-      wire [17:0] m = 18'(s2_weight[b][k]);
+      localparam int SHIFT = (k == 0) ? 16 : 17;
+
+      wire [17:0] a = {s2_operand[b], 5'd0};
+      wire [17:0] m = 18'({s2_weight[b][k], {(SHIFT - 5){1'b0}}});   // drops the copied sign bit of x and y
       wire [35:0] p;
 
       MULT18X18D #(
@@ -702,8 +709,8 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
           .C0(1'b0), .C1(1'b0), .C2(1'b0), .C3(1'b0), .C4(1'b0), .C5(1'b0), .C6(1'b0), .C7(1'b0), .C8(1'b0),
           .C9(1'b0), .C10(1'b0), .C11(1'b0), .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0), .C17(1'b0),
           .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
-          .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
-          .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+          .CLK0(clk), .CLK1(), .CLK2(), .CLK3(),
+          .CE0(1'b1), .CE1(), .CE2(), .CE3(),
           .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
           .P0(p[0]), .P1(p[1]), .P2(p[2]), .P3(p[3]), .P4(p[4]), .P5(p[5]), .P6(p[6]), .P7(p[7]), .P8(p[8]),
           .P9(p[9]), .P10(p[10]), .P11(p[11]), .P12(p[12]), .P13(p[13]), .P14(p[14]), .P15(p[15]), .P16(p[16]), .P17(p[17]),
@@ -711,7 +718,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
           .P27(p[27]), .P28(p[28]), .P29(p[29]), .P30(p[30]), .P31(p[31]), .P32(p[32]), .P33(p[33]), .P34(p[34]), .P35(p[35])
       );
 
-      assign mid_product[b][k] = $signed(p[PRODUCT_W-1:0]);
+      assign mid_product[b][k] = $signed(p[SHIFT +: PRODUCT_W]);
     end
   end
 `else
