@@ -11,10 +11,14 @@ module plan_sched import fyne_pkg::*; #(
   input  logic                up_reset,
   input  logic                tx_reset,       // tx side of the move queue in reset
 
-  input  logic [31:0]         target_row0,
-  input  logic [31:0]         target_col0,
-  input  logic [31:0]         target_rows,
-  input  logic [31:0]         target_cols,
+  input  logic [6:0]          target_row0,
+  input  logic [6:0]          target_col0,
+  input  logic [6:0]          target_rows,
+  input  logic [6:0]          target_cols,
+  input  logic                row0_in_range,  // range flag of the 32-bit register
+  input  logic                col0_in_range,
+  input  logic                rows_in_range,
+  input  logic                cols_in_range,
   input  logic [31:0]         now,
 
   // engine load bus
@@ -123,13 +127,12 @@ module plan_sched import fyne_pkg::*; #(
 
   // TARGET CHECK
   // A frame start latches the target and uses this check one cycle later, so
-  // both see the same register values.
+  // both see the same register values. Only the low seven bits are added,
+  // because with every range flag set no 32-bit sum can exceed 8 bits.
   always_ff @(posedge clk) begin
-    target_legal <= target_rows >= 32'd1 && target_rows <= 32'(TARGET_MAX)
-                && target_cols >= 32'd1 && target_cols <= 32'(TARGET_MAX)
-                && target_row0 <= 32'(GRID) && target_col0 <= 32'(GRID)
-                && target_row0 + target_rows <= 32'(GRID)
-                && target_col0 + target_cols <= 32'(GRID);
+    target_legal <= row0_in_range && col0_in_range && rows_in_range && cols_in_range
+                && 8'(target_row0) + 8'(target_rows) <= 8'(GRID)
+                && 8'(target_col0) + 8'(target_cols) <= 8'(GRID);
   end
 
   // FREE ENGINE
@@ -277,10 +280,10 @@ module plan_sched import fyne_pkg::*; #(
             frame       <= token_frame;
             next_row    <= 7'd0;
             aborted     <= tx_reset;
-            row0        <= 7'(target_row0);
-            col0        <= 7'(target_col0);
-            height      <= 7'(target_rows);
-            width       <= 7'(target_cols);
+            row0        <= target_row0;
+            col0        <= target_col0;
+            height      <= target_rows;
+            width       <= target_cols;
             tables_open <= token_status[0];
             state       <= S_START;
 
@@ -475,10 +478,10 @@ module plan_sched import fyne_pkg::*; #(
       open     <= 1'b0;
       aborted  <= 1'b0;
       seq_push <= 1'b0;
-      row0     <= 7'(target_row0);
-      col0     <= 7'(target_col0);
-      height   <= 7'(target_rows);
-      width    <= 7'(target_cols);
+      row0     <= target_row0;
+      col0     <= target_col0;
+      height   <= target_rows;
+      width    <= target_cols;
     end
   end
 endmodule

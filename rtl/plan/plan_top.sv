@@ -42,6 +42,10 @@ module plan_top import fyne_pkg::*; (
   logic [31:0] target_col0 = 32'd20;
   logic [31:0] target_rows = 32'd60;
   logic [31:0] target_cols = 32'd60;
+  logic        row0_in_range = 1'b1;    // target_row0 <= GRID
+  logic        col0_in_range = 1'b1;
+  logic        rows_in_range = 1'b1;    // 1 <= target_rows <= TARGET_MAX
+  logic        cols_in_range = 1'b1;
   // verilator lint_on PROCASSINIT
   logic [31:0] lists, last_list, last_counts, overruns, plan_cycles;
   logic [31:0] now;
@@ -50,16 +54,33 @@ module plan_top import fyne_pkg::*; (
     if (rst) now <= 32'd0;
     else     now <= now + 32'd1;
 
+  // The range of each target value is flagged as it is written, so the
+  // scheduler's target check adds only the low seven bits. A flag must change
+  // at the same edge as its register, because the check and the frame start
+  // must see one register state.
+  logic origin_in_range, size_in_range;
+
+  assign origin_in_range = reg_req.wdata <= 32'(GRID);
+  assign size_in_range   = reg_req.wdata >= 32'd1 && reg_req.wdata <= 32'(TARGET_MAX);
+
   always_ff @(posedge clk) begin
     rsp_valid <= reg_valid;
     if (reg_valid) begin
       rsp.rdata <= 32'd0;
       rsp.error <= 1'b0;
       case (reg_req.addr[19:0])
-        20'h00000: if (reg_req.write) target_row0 <= reg_req.wdata; else rsp.rdata <= target_row0;
-        20'h00001: if (reg_req.write) target_col0 <= reg_req.wdata; else rsp.rdata <= target_col0;
-        20'h00002: if (reg_req.write) target_rows <= reg_req.wdata; else rsp.rdata <= target_rows;
-        20'h00003: if (reg_req.write) target_cols <= reg_req.wdata; else rsp.rdata <= target_cols;
+        20'h00000:
+          if (reg_req.write) {target_row0, row0_in_range} <= {reg_req.wdata, origin_in_range};
+          else rsp.rdata <= target_row0;
+        20'h00001:
+          if (reg_req.write) {target_col0, col0_in_range} <= {reg_req.wdata, origin_in_range};
+          else rsp.rdata <= target_col0;
+        20'h00002:
+          if (reg_req.write) {target_rows, rows_in_range} <= {reg_req.wdata, size_in_range};
+          else rsp.rdata <= target_rows;
+        20'h00003:
+          if (reg_req.write) {target_cols, cols_in_range} <= {reg_req.wdata, size_in_range};
+          else rsp.rdata <= target_cols;
         20'h00010: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= lists;
         20'h00011: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= last_list;
         20'h00012: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= last_counts;
@@ -111,7 +132,11 @@ module plan_top import fyne_pkg::*; (
   plan_sched #(.ENGINES(ENGINES)) u_sched (
     .clk, .rst,
     .tok_valid, .tok_ready, .tok, .up_reset, .tx_reset,
-    .target_row0, .target_col0, .target_rows, .target_cols, .now,
+    .target_row0 (target_row0[6:0]),
+    .target_col0 (target_col0[6:0]),
+    .target_rows (target_rows[6:0]),
+    .target_cols (target_cols[6:0]),
+    .row0_in_range, .col0_in_range, .rows_in_range, .cols_in_range, .now,
     .engine_idle, .load_valid, .load_source, .load_target, .load_last,
     .seq_valid, .seq_ready, .seq_end, .seq_engine, .seq_axis, .seq_line,
     .seq_frame, .seq_status, .seq_holes, .seq_time, .seq_target, .merge_idle,

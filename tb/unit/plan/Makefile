@@ -19,11 +19,12 @@ SCENARIOS := targets frames overrun resets anomalies records
 export PYTHONPATH := $(ROOT)/model
 export PYTHONDONTWRITEBYTECODE := 1
 
-.PHONY: all test test-full engine top lint four-state timing timing-engine timing-top clean
+.PHONY: all test test-full engine top lint four-state target-proof target-proof-fails timing timing-engine \
+        timing-top clean
 
 all: test
 
-test: lint engine top four-state
+test: lint engine top four-state target-proof target-proof-fails
 
 lint:
 	$(VERILATOR) --lint-only -Wall --timing --timescale 1ps/1ps --top-module plan_top \
@@ -47,6 +48,35 @@ four-state:
 	  > $(OUT)/four_state_build.log 2>&1 || { cat $(OUT)/four_state_build.log; exit 1; }
 	vvp -n $(OUT)/tb_plan_reset.vvp > $(OUT)/four_state.log 2>&1; tail -2 $(OUT)/four_state.log
 	grep -q "four-state check PASSED" $(OUT)/four_state.log
+
+# TARGET CHECK PROOF
+# Temporal induction over plan_top, cut down to the cone of the two compares:
+# every range flag matches its register, and the scheduler's target check
+# equals the full-width check of the same registers.
+PROOF := proc; flatten; select -set cone w:flags_match w:check_match %u %ci*; delete t:* @cone %d; \
+         opt_clean; sat -tempinduct -prove flags_match 1 -prove check_match 1 -verify
+
+target-proof:
+	@mkdir -p $(OUT)/proof
+	yosys -q -l $(OUT)/proof/target.log \
+	  -p "read_slang --allow-use-before-declare $(COMMON) $(PLAN) target_proof.sv --top target_proof" \
+	  -p "$(PROOF)" > /dev/null 2>&1 || { grep -E "ERROR|FAIL" $(OUT)/proof/target.log; exit 1; }
+	grep "Induction step proven: SUCCESS" $(OUT)/proof/target.log
+
+# The same proof must fail on a scheduler whose row sum is allowed one too far.
+target-proof-fails:
+	@mkdir -p $(OUT)/proof
+	sed "s/(target_rows) <= 8'(GRID)/(target_rows) <= 8'(GRID + 1)/" $(ROOT)/rtl/plan/plan_sched.sv \
+	  > $(OUT)/proof/plan_sched_planted.sv
+	! cmp -s $(ROOT)/rtl/plan/plan_sched.sv $(OUT)/proof/plan_sched_planted.sv \
+	  || { echo "FAIL target-proof-fails: the planted line was not found"; exit 1; }
+	if yosys -q -l $(OUT)/proof/target_planted.log \
+	  -p "read_slang --allow-use-before-declare $(COMMON) $(filter-out %/plan_sched.sv,$(PLAN)) \
+	      $(OUT)/proof/plan_sched_planted.sv target_proof.sv --top target_proof" \
+	  -p "$(PROOF)" > /dev/null 2>&1; then \
+	  echo "FAIL target-proof-fails: the planted row sum was not caught"; exit 1; \
+	fi
+	grep "model found" $(OUT)/proof/target_planted.log
 
 # PLANNER
 $(OUT)/obj_top/Vtb_plan_top: $(COMMON) $(PLAN) tb_plan_top.sv
@@ -98,4 +128,4 @@ timing-top:
 	grep "Max frequency" $(OUT)/timing/top_pnr.log | tail -2
 
 clean:
-	rm -rf $(OUT)/obj_engine $(OUT)/obj_top $(OUT)/scenarios $(OUT)/scenarios_full $(OUT)/timing
+	rm -rf $(OUT)/obj_engine $(OUT)/obj_top $(OUT)/scenarios $(OUT)/scenarios_full $(OUT)/timing $(OUT)/proof
