@@ -316,10 +316,10 @@ has no effect.
 
 The register bus enters next to the bridge, and the pairs sit at the pins on
 the other side of the device. The request is therefore registered where it
-enters, copied once more on the way across without any logic, and registered
-a third time where a DELAY access is decoded into a write or read strobe per
-pair. Each pair then has one register stage of its
-own in each direction:
+enters, registered again where a DELAY access is decoded into a write or read
+strobe per pair, and copied a third time without any logic, so the routes to
+the pairs spread along the left edge start at flip-flops with no LUT in
+between. Each pair then has one register stage of its own in each direction:
 
 - towards the trainer, the write strobe with the tap and hold to be written
 - back from the trainer, its tap, hold and edge flag, held at zero unless the
@@ -333,7 +333,8 @@ once more. Every request is therefore answered exactly seven cycles after
 to one pair. Write data passes one more register per group of four pairs,
 because run G ended rx on the route from the single data register to pairs
 spread over 60 rows of the left edge. A write reaches its trainer three cycles
-after the decode, and a read samples its trainer one cycle after the decode.
+after the third request register, and a read samples its trainer one cycle
+after it.
 The bridge issues the next access only after the answer, so a read that
 follows a write sees the written value. A request is taken only while
 ``rx_rst`` itself is low in the cycle it arrives, not the delayed group

@@ -75,14 +75,14 @@ module rx_registers import fyne_pkg::*; (
 
   // REQUEST
   // The request passes three registers on its way in, because the register
-  // bus and the pairs sit on opposite sides of the device. The second is a
-  // plain copy, so the route across the device carries no logic, and the
-  // third decodes a DELAY access into one strobe per pair. The request is
-  // gated with rx_rst itself rather than the group reset, so a request in
-  // the first cycle after rx_rst falls is still taken. Only the first
-  // register looks at rx_rst, because rx_rst comes from the clock unit
-  // across the die. A request taken just before a reset may then still
-  // reach its pair, which the register bus answers with bit 1.
+  // bus and the pairs sit on opposite sides of the device. The second
+  // decodes a DELAY access into one strobe per pair, and the third is a
+  // plain copy, so the long route to the pairs along the left edge carries
+  // no logic. The request is gated with rx_rst itself rather than the group
+  // reset, so a request in the first cycle after rx_rst falls is still
+  // taken. Only the first register looks at rx_rst, because rx_rst comes
+  // from the clock unit across the die. A request taken just before a reset
+  // may then still reach its pair, which the register bus answers with bit 1.
   //
   // The valid flags and strobes start clear at configuration, because rx_clk
   // may run before rx_rst is first asserted and a stray write would change a
@@ -91,6 +91,8 @@ module rx_registers import fyne_pkg::*; (
   logic             incoming_valid = 1'b0;
   logic             relay_valid = 1'b0;
   logic             request_valid = 1'b0;
+  logic [PAIRS-1:0] relay_write_pair = '0;
+  logic [PAIRS-1:0] relay_read_pair = '0;
   logic [PAIRS-1:0] request_write_pair = '0;
   logic [PAIRS-1:0] request_read_pair = '0;
   /* verilator lint_on PROCASSINIT */
@@ -98,7 +100,7 @@ module rx_registers import fyne_pkg::*; (
   logic [3:0]       incoming_index;
   logic [7:0]       incoming_data;
   logic             relay_write, relay_delay, relay_status;
-  logic [3:0]       relay_index;
+  logic [1:0]       relay_index;
   logic [7:0]       relay_data;
   logic             request_write, request_delay, request_status;
   logic [1:0]       request_index;
@@ -116,19 +118,21 @@ module rx_registers import fyne_pkg::*; (
     relay_write  <= incoming_write;
     relay_delay  <= incoming_delay;
     relay_status <= incoming_status;
-    relay_index  <= incoming_index;
+    relay_index  <= incoming_index[1:0];
     relay_data   <= incoming_data;
-
-    request_valid  <= relay_valid;
-    request_write  <= relay_write;
-    request_delay  <= relay_delay;
-    request_status <= relay_status;
-    request_index  <= relay_index[1:0];
-    request_data   <= relay_data;
     for (int p = 0; p < PAIRS; p++) begin
-      request_write_pair[p] <= relay_valid && relay_delay && relay_write && relay_index == 4'(p);
-      request_read_pair[p]  <= relay_valid && relay_delay && !relay_write && relay_index == 4'(p);
+      relay_write_pair[p] <= incoming_valid && incoming_delay && incoming_write && incoming_index == 4'(p);
+      relay_read_pair[p]  <= incoming_valid && incoming_delay && !incoming_write && incoming_index == 4'(p);
     end
+
+    request_valid      <= relay_valid;
+    request_write      <= relay_write;
+    request_delay      <= relay_delay;
+    request_status     <= relay_status;
+    request_index      <= relay_index;
+    request_data       <= relay_data;
+    request_write_pair <= relay_write_pair;
+    request_read_pair  <= relay_read_pair;
   end
 
   // PAIR STAGES
