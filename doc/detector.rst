@@ -90,6 +90,13 @@ unused, because its products are then ignored. The four copies therefore
 differ, synthesis keeps them apart, and each can be placed near the three
 multipliers of its group.
 
+Each multiplier takes its pixel in the top 13 bits of port A and its weight
+in the top bits of port B, with zeros below that the multiplier ties off
+itself. The product is read 17 bits up (16 for the unsigned occupancy
+weight, which has a zero sign bit). Sign extension instead routed each sign
+bit to up to 12 more pins, 1,632 connections in all, into the multiplier
+rows where the router's overuse gathers.
+
 Classes come from a cache of two rows of 15 sites (one row per slot). Row 0
 is loaded when the lane takes line 0, which holds the line's pixels until
 the row is in the cache. The class memory's output passes a register before

@@ -327,8 +327,12 @@ mem cycles in the table.
   release.
 * The register port takes the incoming reset itself and takes a request in
   the first cycle after it. It registers the request on arrival, because the
-  register bus crossing sits by the bridge, and answers a cycle later. A read in the eight cycles before the writer is released
-  returns the values of the registers after a mem reset.
+  register bus crossing sits by the bridge, and answers a cycle later. A read
+  in the eight cycles before the writer is released returns the values of
+  the registers after a mem reset.
+* In the writer only the control state takes the reset (481 flip-flops). The
+  record table, the addresses and the crop bits are loaded before the flags
+  that guard them are set, so they have no reset.
 * The pix, plan and usb sides also sample the incoming reset, through the
   peer reset synchronizers of the three FIFOs. They can see the release up to
   seven cycles before the FIFO side behind it. A FIFO side still in reset
@@ -412,7 +416,8 @@ Host reads    3         one burst of at most 64 words
 
 A read returns 10 cycles after the scheduler's decision register (9 when the
 falling-edge capture below is chosen). Two of them are the pin-side stage
-below.
+below. A return for the host engine passes one more register, next to the
+engine by the bridge.
 
 Pins and I/O cells
 ------------------

@@ -1068,12 +1068,7 @@ module record_writer
           word_addr[1] <= {rec_page[1] + 9'(head.data[51:49]), head.data[48:34]};
         end
 
-      // The header words are only pushed after an open, so their offset and
-      // first word are set in every cycle of P_OPEN, which keeps the decision
-      // to open out of their synchronous reset.
-      P_OPEN: begin
-        fill_data   <= MARK_OPEN;
-        zero_offset <= '0;
+      P_OPEN:
         if (!pix_flushing && open_now) begin
           for (int k = 0; k < 2; k++)
             if (open_entry[k]) begin
@@ -1089,30 +1084,11 @@ module record_writer
             end
           newest_page <= next_page;
         end
-      end
 
       P_MATCH:
         if (!pix_flushing && match_take && head_is[PR_FRAME_END] && match_found_q) begin
           end_rows <= head.data[14:8];
           end_mark <= crop_pushed;
-        end
-
-      P_HEADER:
-        if (pix_grant) begin
-          zero_offset <= zero_offset + 1'b1;
-          case (header_word)
-            4'd0:    fill_data <= {9'd0, rec_slot[newest], rec_frame[newest]};
-            4'd1:    fill_data <= rec_seq[newest];
-            default: fill_data <= '0;
-          endcase
-          if (header_last) zero_offset <= 15'h0100;
-        end
-
-      P_ZERO:
-        if (pix_grant) begin
-          zero_offset <= zero_offset + 1'b1;
-          if (zero_step[0]) zero_offset <= 15'h0300;
-          if (zero_step[1]) zero_offset <= 15'd9;
         end
 
       P_INDEX: line_index  <= {1'b0, line_row, 2'd0} + {2'd0, line_row, 1'b0} + 10'(line_sub);
@@ -1151,4 +1127,40 @@ module record_writer
 
     if (body_step && !list_flushing && lhead_trailer) trailer_word <= list_word[28:0];
   end
+
+  // HEADER WORDS
+  // The offset and data of header and zero words keep the reset. Without it
+  // synthesis turned their zero loads into a synchronous reset driven by the
+  // grant, which runs through the queue's ready flag.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      fill_data   <= '0;
+      zero_offset <= '0;
+    end else
+      case (pix_state)
+        P_OPEN: begin
+          fill_data   <= MARK_OPEN;
+          zero_offset <= '0;
+        end
+
+        P_HEADER:
+          if (pix_grant) begin
+            zero_offset <= zero_offset + 1'b1;
+            case (header_word)
+              4'd0:    fill_data <= {9'd0, rec_slot[newest], rec_frame[newest]};
+              4'd1:    fill_data <= rec_seq[newest];
+              default: fill_data <= '0;
+            endcase
+            if (header_last) zero_offset <= 15'h0100;
+          end
+
+        P_ZERO:
+          if (pix_grant) begin
+            zero_offset <= zero_offset + 1'b1;
+            if (zero_step[0]) zero_offset <= 15'h0300;
+            if (zero_step[1]) zero_offset <= 15'd9;
+          end
+
+        default: ;
+      endcase
 endmodule
