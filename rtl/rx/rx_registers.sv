@@ -75,14 +75,15 @@ module rx_registers import fyne_pkg::*; (
 
   // REQUEST
   // The request passes three registers on its way in, because the register
-  // bus and the pairs sit on opposite sides of the device. The second
-  // decodes a DELAY access into one strobe per pair, and the third is a
-  // plain copy, so the long route to the pairs along the left edge carries
-  // no logic. The request is gated with rx_rst itself rather than the group
-  // reset, so a request in the first cycle after rx_rst falls is still
-  // taken. Only the first register looks at rx_rst, because rx_rst comes
-  // from the clock unit across the die. A request taken just before a reset
-  // may then still reach its pair, which the register bus answers with bit 1.
+  // bus and the pairs sit on opposite sides of the device. The first decodes
+  // the pair index one-hot, the second forms the strobe of each pair in one
+  // LUT, and the third is a plain copy, so the long route to the pairs along
+  // the left edge carries no logic. The request is gated with rx_rst itself
+  // rather than the group reset, so a request in the first cycle after
+  // rx_rst falls is still taken. Only the first register looks at rx_rst,
+  // because rx_rst comes from the clock unit across the die. A request taken
+  // just before a reset may then still reach its pair, which the register
+  // bus answers with bit 1.
   //
   // The valid flags and strobes start clear at configuration, because rx_clk
   // may run before rx_rst is first asserted and a stray write would change a
@@ -97,7 +98,8 @@ module rx_registers import fyne_pkg::*; (
   logic [PAIRS-1:0] request_read_pair = '0;
   /* verilator lint_on PROCASSINIT */
   logic             incoming_write, incoming_delay, incoming_status;
-  logic [3:0]       incoming_index;
+  logic [1:0]       incoming_index;
+  logic [PAIRS-1:0] incoming_pair;          // pair index, one-hot
   logic [7:0]       incoming_data;
   logic             relay_write, relay_delay, relay_status;
   logic [1:0]       relay_index;
@@ -111,18 +113,19 @@ module rx_registers import fyne_pkg::*; (
     incoming_write  <= reg_req.write;
     incoming_delay  <= reg_req.addr[19:4] == '0;
     incoming_status <= reg_req.addr[19:2] == ADDR_LOCK[19:2] && reg_req.addr[1:0] != 2'd3;
-    incoming_index  <= reg_req.addr[3:0];
+    incoming_index  <= reg_req.addr[1:0];
+    incoming_pair   <= PAIRS'(1) << reg_req.addr[3:0];
     incoming_data   <= {reg_req.wdata[8], reg_req.wdata[6:0]};
 
     relay_valid  <= incoming_valid;
     relay_write  <= incoming_write;
     relay_delay  <= incoming_delay;
     relay_status <= incoming_status;
-    relay_index  <= incoming_index[1:0];
+    relay_index  <= incoming_index;
     relay_data   <= incoming_data;
     for (int p = 0; p < PAIRS; p++) begin
-      relay_write_pair[p] <= incoming_valid && incoming_delay && incoming_write && incoming_index == 4'(p);
-      relay_read_pair[p]  <= incoming_valid && incoming_delay && !incoming_write && incoming_index == 4'(p);
+      relay_write_pair[p] <= incoming_valid && incoming_delay && incoming_write && incoming_pair[p];
+      relay_read_pair[p]  <= incoming_valid && incoming_delay && !incoming_write && incoming_pair[p];
     end
 
     request_valid      <= relay_valid;
