@@ -180,7 +180,6 @@ module move_queue import fyne_pkg::*; (
     if (tx_rst) begin
       commit_tx            <= '0;
       tx_read              <= '0;
-      read_copy            <= '0;
       tx_read_gray         <= '0;
       tx_held              <= 1'b1;
       skid_count           <= 2'd0;
@@ -196,7 +195,6 @@ module move_queue import fyne_pkg::*; (
     end else if (tx_hold) begin
       commit_tx            <= '0;
       tx_read              <= '0;
-      read_copy            <= '0;
       tx_read_gray         <= '0;
       tx_held              <= 1'b1;
       skid_count           <= 2'd0;
@@ -228,10 +226,28 @@ module move_queue import fyne_pkg::*; (
         tx_read      <= tx_read + 1'b1;
         tx_read_gray <= to_gray(tx_read + 1'b1);
       end
-      if (read_pending)
-        for (int c = 0; c < COPIES; c++) read_copy[c] <= read_copy[c] + 1'b1;
       skid_count <= skid_count + 2'(data_pending) - 2'(pop);
     end
+
+  // READ ADDRESS COPIES
+  // Each copy is cleared by a hold flag of its own, a cycle behind tx_hold,
+  // so the hold reaches the four groups through a register beside each. A
+  // flag is set only while its copy or a read in flight is non-zero, which
+  // keeps the flags apart in synthesis. After the hold falls the first read
+  // comes three cycles later at the earliest, so the late clear never meets
+  // one.
+  logic [COPIES-1:0] copy_hold;
+
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) begin
+      copy_hold <= '0;
+      read_copy <= '0;
+    end else
+      for (int c = 0; c < COPIES; c++) begin
+        copy_hold[c] <= tx_hold && (read_copy[c] != '0 || read_pending);
+        if (copy_hold[c]) read_copy[c] <= '0;
+        else if (read_pending) read_copy[c] <= read_copy[c] + 1'b1;
+      end
 
   always_ff @(posedge tx_clk) begin
     for (int k = 0; k < SKID; k++) begin

@@ -232,6 +232,25 @@ module tb_plan_top;
     link_index++;
   endtask
 
+  // READ ADDRESS COPIES
+  // Every copy of the tx read address must equal the read pointer of the
+  // cycle before whenever a read is in flight, because its clear lags the
+  // hold by a cycle.
+  logic [13:0] read_before;
+  int          copy_reads;
+
+  always @(posedge tx_clk) begin
+    if (!tx_rst && dut.u_queue.read_pending)
+      for (int c = 0; c < 4; c++)
+        if (dut.u_queue.read_copy[c] != read_before[$bits(dut.u_queue.read_copy[c])-1:0]) begin
+          $display("queue: read copy %0d is %0d, read pointer a cycle before %0d", c,
+                   dut.u_queue.read_copy[c], read_before);
+          errors++;
+        end
+    if (!tx_rst && dut.u_queue.read_pending) copy_reads++;
+    read_before <= 14'(dut.u_queue.tx_read);
+  end
+
   always @(negedge tx_clk) begin
     if (tx_rst) begin
       words_left = 0;
@@ -398,7 +417,13 @@ module tb_plan_top;
       errors++;
     end
 
+    if (copy_reads == 0) begin
+      $display("queue: no read was in flight, so the read copies were never checked");
+      errors++;
+    end
+
     reg_access(1'b0, 20'h00014, 32'd0, read_value, read_error);
+    $display("queue: read copies checked on %0d reads", copy_reads);
     $display("%s: %0d lists on the record stream, %0d on the link, worst %0d cycles from frame end token to the end of its record list (PLAN_CYCLES %0d), crossing high %0d, longest stall %0d, lists_done %0d, rec_ready low %0d cycles, %0d errors",
              path, rec_index, link_index, latency_worst, read_value, crossing_high,
              stalled_longest, lists_done, rec_held_cycles, errors);
