@@ -82,7 +82,7 @@ def rtl_addresses(root):
     decoded["tx"] = literals(region(tx, "request_select <= {", ";", "tx_link"), "tx_link")
 
     mem = read(root / "rtl/mem/mem_core.sv")
-    if "reg_req_q.addr[19:2] == '0" not in mem:
+    if "reg_req.addr[19:2] == '0" not in mem:
         raise AuditError("mem_core: register decode addr[19:2] == 0 not found")
     decoded["mem"] = set(range(4))
 

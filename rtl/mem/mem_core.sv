@@ -223,21 +223,21 @@ module mem_core
 
   // REGISTERS
   // Reads of 0x500000 to 0x500003 answer, every other access is an error.
-  // The request is registered as it comes, because the register bus
-  // crossing sits by the bridge, across the die, so the answer follows a
-  // cycle later.
-  logic     reg_hit;
-  logic     port_valid;
-  reg_req_t reg_req_q;
+  // The request is decoded into registers as it comes, because the register
+  // bus crossing sits by the bridge, across the die, so the answer follows a
+  // cycle later and its selection starts from flip-flops.
+  logic       reg_hit;
+  logic       port_valid;
+  logic [1:0] reg_word;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) port_valid <= 1'b0;
     else     port_valid <= reg_valid;
 
-  always_ff @(posedge clk)
-    reg_req_q <= reg_req;
-
-  assign reg_hit = !reg_req_q.write && reg_req_q.addr[23:20] == DOM_MEM && reg_req_q.addr[19:2] == '0;
+  always_ff @(posedge clk) begin
+    reg_hit  <= !reg_req.write && reg_req.addr[23:20] == DOM_MEM && reg_req.addr[19:2] == '0;
+    reg_word <= reg_req.addr[1:0];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -247,7 +247,7 @@ module mem_core
       rsp_valid <= port_valid;
       if (port_valid) begin
         rsp.error <= !reg_hit;
-        case (reg_req_q.addr[1:0])
+        case (reg_word)
           2'd0:    rsp.rdata <= reg_hit ? reg_slot : 32'd0;
           2'd1:    rsp.rdata <= reg_hit ? reg_sequence : 32'd0;
           2'd2:    rsp.rdata <= reg_hit ? reg_closed : 32'd0;
@@ -257,5 +257,5 @@ module mem_core
     end
 
   logic unused;
-  assign unused = ^{unused_pix_wr_count, unused_list_wr_count, unused_list_rd_count, reg_req_q.wdata};
+  assign unused = ^{unused_pix_wr_count, unused_list_wr_count, unused_list_rd_count, reg_req.wdata};
 endmodule
