@@ -326,10 +326,11 @@ mem cycles in the table.
   cycle, and the scheduler sends only NOP for at least 8 cycles after its
   release.
 * The register port takes the incoming reset itself and takes a request in
-  the first cycle after it. It registers the request on arrival, because the
-  register bus crossing sits by the bridge, and answers a cycle later. A read
-  in the eight cycles before the writer is released returns the values of
-  the registers after a mem reset.
+  the first cycle after it. It decodes the request into registers on
+  arrival, because the register bus crossing sits by the bridge, and answers
+  a cycle later. It reads the writer's four registers through copies a
+  cycle behind them. A read in the eight cycles before the writer is
+  released returns the values of the registers after a mem reset.
 * In the writer only the control state takes the reset (481 flip-flops). The
   record table, the addresses and the crop bits are loaded before the flags
   that guard them are set, so they have no reset.

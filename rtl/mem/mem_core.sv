@@ -229,6 +229,12 @@ module mem_core
   logic       reg_hit;
   logic       port_valid;
   logic [1:0] reg_word;
+  logic [3:0][31:0] reg_copy;        // slot, sequence, closed, peak
+
+  // The writer's registers are read through copies by the port, so that
+  // neither the port nor the writer's own decisions pull them across the die.
+  always_ff @(posedge clk)
+    reg_copy <= {reg_peak, reg_closed, reg_sequence, reg_slot};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) port_valid <= 1'b0;
@@ -247,12 +253,7 @@ module mem_core
       rsp_valid <= port_valid;
       if (port_valid) begin
         rsp.error <= !reg_hit;
-        case (reg_word)
-          2'd0:    rsp.rdata <= reg_hit ? reg_slot : 32'd0;
-          2'd1:    rsp.rdata <= reg_hit ? reg_sequence : 32'd0;
-          2'd2:    rsp.rdata <= reg_hit ? reg_closed : 32'd0;
-          default: rsp.rdata <= reg_hit ? reg_peak : 32'd0;
-        endcase
+        rsp.rdata <= reg_hit ? reg_copy[reg_word] : 32'd0;
       end
     end
 
