@@ -117,6 +117,22 @@ module regbus_master import fyne_pkg::*; (
       if (select[d]) target_response = target_response | cdc_response[d];
   end
 
+  // The picked answer passes a register before the access sequence takes it,
+  // because the master stages of the five crossings lie around the master.
+  // An answer is a level that stays until the next request, so it is only
+  // seen a cycle later.
+  logic     answer_valid;
+  reg_rsp_t answer;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst) begin
+      answer_valid <= 1'b0;
+      answer       <= '0;
+    end else begin
+      answer_valid <= target_valid;
+      answer       <= target_response;
+    end
+
   // ACCESS SEQUENCE
   typedef enum logic [2:0] { M_IDLE, M_DECODE, M_ISSUE, M_WAIT, M_DONE } master_state_e;
 
@@ -130,7 +146,7 @@ module regbus_master import fyne_pkg::*; (
     cdc_abandon = '0;
     if (state == M_ISSUE && !target_reset && target_free)
       cdc_start[target] = 1'b1;
-    if (state == M_WAIT && (target_reset || timer_last) && !target_valid)
+    if (state == M_WAIT && (target_reset || timer_last) && !answer_valid)
       cdc_abandon[target] = 1'b1;
   end
 
@@ -199,9 +215,9 @@ module regbus_master import fyne_pkg::*; (
         M_WAIT: begin
           timer      <= timer + 1'b1;
           timer_last <= timer == TIMER_LAST - 10'd1;
-          if (target_valid) begin
-            read_data          <= write || target_response.error ? 32'd0 : target_response.rdata;
-            error[ERR_ADDRESS] <= target_response.error;
+          if (answer_valid) begin
+            read_data          <= write || answer.error ? 32'd0 : answer.rdata;
+            error[ERR_ADDRESS] <= answer.error;
             state              <= M_DONE;
           end else if (target_reset) begin
             error[ERR_RESET] <= 1'b1;
