@@ -107,6 +107,10 @@ of the mem logic per cycle (``record.rst``, Reset tree). Run D had ended the
 mem clock on the single register that drove the whole mem domain across the
 die.
 
+The plan reset feeds a chain of ten such registers in ``plan_top``, which
+releases the eight engines, then the merge and then the scheduler
+(``planner.rst``, Resets).
+
 ======  ============================================  ===========  =======
 Domain  Sources                                       Hold cycles  Hold
 ======  ============================================  ===========  =======

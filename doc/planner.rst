@@ -39,7 +39,7 @@ Port                                   Clock  Use
 ``rec_valid``, ``rec_ready``,          plan   every list for the record, as
 ``rec_entry``                                 ``list_record_t`` entries
 ``reg_valid``, ``reg_req``,            plan   register port, one answer per
-``rsp_valid``, ``rsp``                        request in the next cycle
+``rsp_valid``, ``rsp``                        request in the second cycle
 =====================================  =====  =================================
 
 Frames
@@ -296,8 +296,10 @@ Offset    Name            Type   Content
                                  OK list
 ========  ==============  =====  ===============================================
 
-Every request is answered in the next cycle. A write to a read-only register
-or to an unknown offset is answered with an error. The target registers are
+The request is registered on arrival, because the register bus crossing sits
+by the bridge, across the die, and is answered in the second cycle. A write
+takes effect with the answer. A write to a read-only register or to an
+unknown offset is answered with an error. The target registers are
 tables and keep their values over a plan reset. Legality is checked on the
 full 32-bit values when a frame starts.
 
@@ -358,6 +360,18 @@ ABORTED as well.
 
 ``up_reset`` ends the open frame at once with an ABORTED list, because its
 end token will never come.
+
+The plan reset passes a chain of ten registers in ``plan_top``, all set at
+once by the reset and released one a cycle. The eight engines leave reset in
+the first eight cycles after the release, the merge in the ninth and the
+scheduler in the tenth. Each gets a register of its own that can be placed
+beside it, and no unit leaves reset after a unit that sends it requests.
+
+* The register port, the time counter, the move queue and the descriptor FIFO
+  take the incoming reset itself. A request in the first cycle after the reset
+  is answered, and LISTS reads 0 until the merge is released.
+* ``tok_ready`` stays low until the scheduler is released, and rises at the
+  eleventh clock edge after the reset ends.
 
 Resources and timing
 --------------------

@@ -75,7 +75,7 @@ def rtl_addresses(root):
     decoded["pix"] = pix_found
 
     plan = read(root / "rtl/plan/plan_top.sv")
-    decoded["plan"] = literals(region(plan, "case (reg_req.addr[19:0])", "endcase", "plan_top"),
+    decoded["plan"] = literals(region(plan, "case (reg_req_q.addr[19:0])", "endcase", "plan_top"),
                                "plan_top")
 
     tx = read(root / "rtl/tx/tx_link.sv")

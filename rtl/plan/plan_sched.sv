@@ -81,6 +81,7 @@ module plan_sched import fyne_pkg::*; #(
   logic [3:0]            group_count [10];
   logic                  max_only;
   logic [5:0]            need [TARGET_MAX];
+  logic [TARGET_MAX-1:0] column_mask;        // columns below target_cols
   logic [5:0]            need_max;
   logic                  max_kept;           // a column at need_max was not chosen
   logic [6:0]            needy_count, max_count;
@@ -135,6 +136,11 @@ module plan_sched import fyne_pkg::*; #(
                 && 8'(target_col0) + 8'(target_cols) <= 8'(GRID);
   end
 
+  // The column mask is kept the same way, so S_START sees width without a
+  // compare in its path.
+  always_ff @(posedge clk)
+    for (int c = 0; c < TARGET_MAX; c++) column_mask[c] <= 7'(c) < target_cols;
+
   // FREE ENGINE
   always_comb begin
     engine_found = 1'b0;
@@ -155,6 +161,11 @@ module plan_sched import fyne_pkg::*; #(
   logic [4:0]       seq_wr, seq_rd;
   logic             seq_push, seq_full;
   logic [SEQ_W-1:0] seq_in;
+  logic             entry_end;             // the pushed entry ends a list
+  logic [2:0]       job_engine;
+  logic             job_axis;
+  logic [6:0]       job_line;
+  logic [31:0]      entry_target;
 
   assign seq_valid = seq_wr != seq_rd;
   assign {seq_end, seq_engine, seq_axis, seq_line, seq_frame, seq_status, seq_holes, seq_time,
@@ -163,6 +174,17 @@ module plan_sched import fyne_pkg::*; #(
   // The latched target goes with every end entry, since the next frame can
   // start before the merge reaches the end of this one.
   assign target_word = {2'd0, width[5:0], 2'd0, height[5:0], 1'b0, col0, 1'b0, row0};
+
+  // SEQUENCE ENTRY
+  // An entry is built in the cycle of its write from registers that hold
+  // through that cycle, and the zero fields are masked by entry_end. A
+  // registered entry with zero fields was reset through its LSR by the whole
+  // push condition, which took over 11 ns across the die.
+  always_ff @(posedge clk) entry_target <= target_word;
+
+  assign seq_in = entry_end
+    ? {1'b1, 3'd0, 1'b0, 7'd0, end_frame, end_status, holes, end_time, entry_target}
+    : {1'b0, job_engine, job_axis, job_line, 16'd0, 4'd0, 12'd0, 32'd0, 32'd0};
 
   always_ff @(posedge clk) begin
     if (seq_push) seq_mem[seq_wr[3:0]] <= seq_in;
@@ -289,8 +311,10 @@ module plan_sched import fyne_pkg::*; #(
 
             // a start inside an open frame ends that frame as aborted
             if (open) begin
-              seq_push <= 1'b1;
-              seq_in   <= {1'b1, 3'd0, 1'b0, 7'd0, frame, ST_ABORTED, 12'd0, now, target_word};
+              seq_push   <= 1'b1;
+              entry_end  <= 1'b1;
+              end_frame  <= frame;
+              end_status <= ST_ABORTED;
             end
           end else if (token_row) begin
             if (open && token_same_frame) begin
@@ -333,7 +357,7 @@ module plan_sched import fyne_pkg::*; #(
         plan_status <= tables_open ? ST_TABLES_OPEN : !target_legal ? ST_BAD_TARGET : ST_OK;
         need_max    <= 6'(height);
         for (int c = 0; c < TARGET_MAX; c++)
-          need[c] <= 7'(c) < width && target_legal ? 6'(height) : 6'd0;
+          need[c] <= column_mask[c] && target_legal ? 6'(height) : 6'd0;
         state <= S_TOKEN;
       end
 
@@ -413,9 +437,12 @@ module plan_sched import fyne_pkg::*; #(
         load_last   <= position == 7'(GRID - 1);
         position    <= position + 7'd1;
         if (position == 7'(GRID - 1)) begin
-          seq_push <= 1'b1;
-          seq_in   <= {1'b0, load_engine, 1'b0, row, 16'd0, 4'd0, 12'd0, 32'd0, 32'd0};
-          state    <= S_TOKEN;
+          seq_push   <= 1'b1;
+          entry_end  <= 1'b0;
+          job_engine <= load_engine;
+          job_axis   <= 1'b0;
+          job_line   <= row;
+          state      <= S_TOKEN;
         end
       end
 
@@ -453,8 +480,11 @@ module plan_sched import fyne_pkg::*; #(
       end
 
       S_COLUMN_PUSH: begin
-        seq_push <= 1'b1;
-        seq_in   <= {1'b0, load_engine, 1'b1, column, 16'd0, 4'd0, 12'd0, 32'd0, 32'd0};
+        seq_push   <= 1'b1;
+        entry_end  <= 1'b0;
+        job_engine <= load_engine;
+        job_axis   <= 1'b1;
+        job_line   <= column;
         if (column_count < height) holes <= holes + 12'(height - column_count);
         column <= column + 7'd1;
         if (column == col0 + width - 7'd1) state <= S_END;
@@ -463,9 +493,9 @@ module plan_sched import fyne_pkg::*; #(
 
       S_END: begin
         if (!seq_full) begin
-          seq_push <= 1'b1;
-          seq_in   <= {1'b1, 3'd0, 1'b0, 7'd0, end_frame, end_status, holes, end_time, target_word};
-          state    <= S_TOKEN;
+          seq_push  <= 1'b1;
+          entry_end <= 1'b1;
+          state     <= S_TOKEN;
         end
       end
 

@@ -34,6 +34,29 @@ module plan_top import fyne_pkg::*; (
   // as in async_fifo.
   // verilator lint_off SYNCASYNCNET
 
+  // RESET TREE
+  // rst sets every register of the chain at once, and the release travels
+  // down it one group a cycle, so each engine, the merge and the scheduler
+  // have a copy of their own beside them. The copies differ in their inputs,
+  // because synthesis merges equal registers whatever their attributes. A
+  // group leaves reset no later than the groups that send it requests, so
+  // the engines go first and the scheduler last. The register port, the
+  // time counter, the move queue and the descriptor FIFO take rst itself,
+  // because the other domains see the plan reset through them.
+  localparam int RESET_GROUPS = ENGINES + 2;
+
+  logic [RESET_GROUPS-1:0] reset_chain;    // engines, merge, scheduler
+  logic [ENGINES-1:0]      engine_rst;
+  logic                    merge_rst, sched_rst;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) reset_chain <= '1;
+    else     reset_chain <= {reset_chain[RESET_GROUPS-2:0], 1'b0};
+
+  assign engine_rst = reset_chain[ENGINES-1:0];
+  assign merge_rst  = reset_chain[ENGINES];
+  assign sched_rst  = reset_chain[ENGINES+1];
+
   // REGISTERS
   // The target is a table, so it takes its default at configuration and a
   // plan reset leaves it as it was.
@@ -54,38 +77,49 @@ module plan_top import fyne_pkg::*; (
     if (rst) now <= 32'd0;
     else     now <= now + 32'd1;
 
+  // The request is registered as it comes, because the register bus
+  // crossing sits by the bridge, across the die, so the answer follows a
+  // cycle later.
+  logic     port_valid;
+  reg_req_t reg_req_q;
+
+  always_ff @(posedge clk) begin
+    port_valid <= reg_valid && !rst;
+    reg_req_q  <= reg_req;
+  end
+
   // The range of each target value is flagged as it is written, so the
   // scheduler's target check adds only the low seven bits. A flag must change
   // at the same edge as its register, because the check and the frame start
   // must see one register state.
   logic origin_in_range, size_in_range;
 
-  assign origin_in_range = reg_req.wdata <= 32'(GRID);
-  assign size_in_range   = reg_req.wdata >= 32'd1 && reg_req.wdata <= 32'(TARGET_MAX);
+  assign origin_in_range = reg_req_q.wdata <= 32'(GRID);
+  assign size_in_range   = reg_req_q.wdata >= 32'd1 && reg_req_q.wdata <= 32'(TARGET_MAX);
 
   always_ff @(posedge clk) begin
-    rsp_valid <= reg_valid;
-    if (reg_valid) begin
+    rsp_valid <= port_valid;
+    if (port_valid) begin
       rsp.rdata <= 32'd0;
       rsp.error <= 1'b0;
-      case (reg_req.addr[19:0])
+      case (reg_req_q.addr[19:0])
         20'h00000:
-          if (reg_req.write) {target_row0, row0_in_range} <= {reg_req.wdata, origin_in_range};
+          if (reg_req_q.write) {target_row0, row0_in_range} <= {reg_req_q.wdata, origin_in_range};
           else rsp.rdata <= target_row0;
         20'h00001:
-          if (reg_req.write) {target_col0, col0_in_range} <= {reg_req.wdata, origin_in_range};
+          if (reg_req_q.write) {target_col0, col0_in_range} <= {reg_req_q.wdata, origin_in_range};
           else rsp.rdata <= target_col0;
         20'h00002:
-          if (reg_req.write) {target_rows, rows_in_range} <= {reg_req.wdata, size_in_range};
+          if (reg_req_q.write) {target_rows, rows_in_range} <= {reg_req_q.wdata, size_in_range};
           else rsp.rdata <= target_rows;
         20'h00003:
-          if (reg_req.write) {target_cols, cols_in_range} <= {reg_req.wdata, size_in_range};
+          if (reg_req_q.write) {target_cols, cols_in_range} <= {reg_req_q.wdata, size_in_range};
           else rsp.rdata <= target_cols;
-        20'h00010: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= lists;
-        20'h00011: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= last_list;
-        20'h00012: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= last_counts;
-        20'h00013: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= overruns;
-        20'h00014: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= plan_cycles;
+        20'h00010: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= lists;
+        20'h00011: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= last_list;
+        20'h00012: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= last_counts;
+        20'h00013: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= overruns;
+        20'h00014: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= plan_cycles;
         default:   rsp.error <= 1'b1;
       endcase
     end
@@ -102,7 +136,8 @@ module plan_top import fyne_pkg::*; (
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     assign_engine u_engine (
-      .clk, .rst,
+      .clk,
+      .rst         (engine_rst[e]),
       .load_valid  (load_valid[e]),
       .load_source, .load_target, .load_last,
       .idle        (engine_idle[e]),
@@ -130,7 +165,8 @@ module plan_top import fyne_pkg::*; (
   logic            tx_reset;
 
   plan_sched #(.ENGINES(ENGINES)) u_sched (
-    .clk, .rst,
+    .clk,
+    .rst         (sched_rst),
     .tok_valid, .tok_ready, .tok, .up_reset, .tx_reset,
     .target_row0 (target_row0[6:0]),
     .target_col0 (target_col0[6:0]),
@@ -153,7 +189,9 @@ module plan_top import fyne_pkg::*; (
   list_desc_t  desc_in;
 
   plan_merge #(.ENGINES(ENGINES)) u_merge (
-    .clk, .rst, .now,
+    .clk,
+    .rst         (merge_rst),
+    .now,
     .seq_valid, .seq_ready, .seq_end, .seq_engine, .seq_axis, .seq_line,
     .seq_frame, .seq_status, .seq_holes, .seq_time, .seq_target, .merge_idle,
     .engine_done, .emit_start, .move_valid, .move_last, .move_from, .move_to, .emit_done,
