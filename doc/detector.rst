@@ -205,9 +205,10 @@ cycles.
 
 The occupied sites add into the drift sums. At the end of a frame that
 started closed and ended with all its rows, one sequential divider forms
-``drift_x`` and then ``drift_y`` by restoring division of the 50-bit magnitude,
-with the floor of a negative ratio taken by rounding the magnitude up. It
-takes 106 cycles.
+``drift_x`` and ``drift_y`` side by side by restoring division of the 50-bit
+magnitude, with the floor of a negative ratio taken by rounding the magnitude
+up. Each quotient bit takes two cycles, one for the subtraction and one for
+the choice of remainder, and the whole division takes 106 cycles.
 
 The histogram has two banks of 256 counts. One counts the frame in progress
 and the other holds the last closed frame for export. They swap when a frame

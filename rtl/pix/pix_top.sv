@@ -590,6 +590,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // front of it are empty, otherwise the row is lost and the frame ends ABORTED.
   occ_token_t queue [2];
   logic [1:0] queue_count;
+  logic       queue_head;     // entry that tok shows
   logic       push, pop, push_q;
   logic       frame_push, frame_push_q;
   occ_token_t frame_token, frame_token_q;
@@ -644,12 +645,20 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
 
   assign pop       = tok_valid && tok_ready;
   assign tok_valid = queue_count != '0;
-  assign tok       = queue[0];
+  assign tok       = queue[queue_head];
+
+  // The queue is a ring of two entries, so a pop only moves queue_head and
+  // the wide entries load on push_q alone, not on tok_ready from the
+  // crossing. A push into a full queue overwrites the head and moves it on,
+  // which drops the oldest entry.
+  wire queue_slot = queue_head ^ queue_count[0];
+  wire queue_drop = push_q && !pop && queue_count == 2'd2;
 
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin
       push_q      <= 1'b0;
       queue_count <= '0;
+      queue_head  <= 1'b0;
       frame_lost  <= 1'b0;
     end else begin
       push_q <= push;
@@ -662,26 +671,12 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
         2'b01: queue_count <= queue_count - 2'd1;
         default: ;
       endcase
+
+      if (pop || queue_drop) queue_head <= !queue_head;
     end
 
   always_ff @(posedge clk)
-    case ({push_q, pop})
-      2'b10:
-        if (queue_count == 2'd0) queue[0] <= queue_entry;
-        else if (queue_count == 2'd1) queue[1] <= queue_entry;
-        else begin
-          queue[0] <= queue[1];
-          queue[1] <= queue_entry;
-        end
-      2'b01: queue[0] <= queue[1];
-      2'b11:
-        if (queue_count == 2'd1) queue[0] <= queue_entry;
-        else begin
-          queue[0] <= queue[1];
-          queue[1] <= queue_entry;
-        end
-      default: ;
-    endcase
+    if (push_q) queue[queue_slot] <= queue_entry;
 
   // RECORD STREAM
   // Each lane's crop tap fills its FIFO, whose read side is in the record
