@@ -155,8 +155,17 @@ module move_queue import fyne_pkg::*; (
   logic        unread_one, unread_two, unread_three;
   logic        read_next_after_read, read_next_after_idle;
 
-  sync_bit #(.RESET_VALUE(1'b1)) u_flushing (.clk(tx_clk), .rst(tx_rst), .d(flushing), .q(plan_flushing_tx));
-  sync_bit #(.WIDTH(AW + 1)) u_commit (.clk(tx_clk), .rst(tx_rst), .d(commit_gray), .q(commit_gray_tx));
+  // The tx side takes the tx reset through two registers of its own, so the
+  // reset from the clock unit ends at one register and the tx side's many
+  // clears are a local net. The tx side leaves reset two cycles after the
+  // transmitter, which only waits longer for words, and tx_held stays set
+  // until then, so the plan side keeps waiting.
+  logic side_rst;
+
+  reset_sync #(.STAGES(2)) u_side_reset (.clk(tx_clk), .rst_in(tx_rst), .rst_out(side_rst));
+
+  sync_bit #(.RESET_VALUE(1'b1)) u_flushing (.clk(tx_clk), .rst(side_rst), .d(flushing), .q(plan_flushing_tx));
+  sync_bit #(.WIDTH(AW + 1)) u_commit (.clk(tx_clk), .rst(side_rst), .d(commit_gray), .q(commit_gray_tx));
 
   // READ DECISION
   // b_read is chosen by read_pending between two flip-flops that were
@@ -176,8 +185,8 @@ module move_queue import fyne_pkg::*; (
                       + 3'(read_pending) + 3'(address_pending) + 3'(route_pending) + 3'(word_pending)
                       + 3'(return_pending);
 
-  always_ff @(posedge tx_clk or posedge tx_rst)
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge side_rst)
+    if (side_rst) begin
       commit_tx            <= '0;
       tx_read              <= '0;
       tx_read_gray         <= '0;
@@ -238,8 +247,8 @@ module move_queue import fyne_pkg::*; (
   // one.
   logic [COPIES-1:0] copy_hold;
 
-  always_ff @(posedge tx_clk or posedge tx_rst)
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge side_rst)
+    if (side_rst) begin
       copy_hold <= '0;
       read_copy <= '0;
     end else
@@ -270,8 +279,8 @@ module move_queue import fyne_pkg::*; (
   assign word_kept  = !tx_hold && word_valid;
   assign spare_next = !tx_hold && word_valid && (spare_valid || skid_valid);
 
-  always_ff @(posedge tx_clk or posedge tx_rst)
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge side_rst)
+    if (side_rst) begin
       word_valid  <= 1'b0;
       spare_valid <= 1'b0;
     end else begin

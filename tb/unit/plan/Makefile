@@ -8,7 +8,8 @@ SEED      ?= 7
 FREQ      ?= 120
 PNR_SEED  ?= 1
 
-COMMON := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/async_fifo.sv
+COMMON := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/rtl/common/reset_sync.sv \
+          $(ROOT)/rtl/common/async_fifo.sv
 PLAN   := $(ROOT)/rtl/plan/assign_engine.sv $(ROOT)/rtl/plan/plan_sched.sv \
           $(ROOT)/rtl/plan/plan_merge.sv $(ROOT)/rtl/plan/move_queue_ram.sv $(ROOT)/rtl/plan/move_queue.sv $(ROOT)/rtl/plan/plan_top.sv
 VFLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -O2 \

@@ -35,7 +35,8 @@ ooc-tx:
 	grep "Max frequency" $(TX_BUILD)/ooc/pnr.log | tail -1
 
 # The move queue alone, its tx port at 200 MHz and its plan side at 120 MHz.
-QUEUE_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv rtl/plan/move_queue_ram.sv rtl/plan/move_queue.sv
+QUEUE_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/plan/move_queue_ram.sv \
+             rtl/plan/move_queue.sv
 
 .PHONY: ooc-queue
 
