@@ -297,7 +297,7 @@ Reset tree
 ~~~~~~~~~~
 
 The mem reset comes from two registers in ``fyne_top`` and is fanned out in
-``mem_core`` by a chain of eight registers. The incoming reset sets all of
+``mem_core`` by a chain of nine registers. The incoming reset sets all of
 them at once, and the release travels down the chain one register a cycle.
 Each register drives one group and can be placed beside it, so no single net
 spans the whole domain.
@@ -313,6 +313,7 @@ Stage  Group                                                   Release after
 5      read side of the list FIFO                              6 cycles
 6      host read engine and the write side of its return FIFO  7 cycles
 7      record writer                                           8 cycles
+8      the writer's issue counts                               9 cycles
 =====  ======================================================  =============
 
 Assertion is not delayed, and the release of each group is delayed by the
@@ -324,7 +325,8 @@ mem cycles in the table.
   flag go only to the writer and the host engine, which leave reset last and
   ask for nothing before. The pin-side stage follows the scheduler by a
   cycle, and the scheduler sends only NOP for at least 8 cycles after its
-  release.
+  release. The issue counts leave reset a cycle after the writer, when it has
+  pushed nothing and so nothing can have been issued.
 * The register port takes the incoming reset itself and takes a request in
   the first cycle after it. It decodes the request into registers on
   arrival, because the register bus crossing sits by the bridge, and answers

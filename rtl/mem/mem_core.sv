@@ -59,10 +59,10 @@ module mem_core
   // leaves reset no later than the groups that send it requests. The pads
   // follow the scheduler by a cycle, while it still sends NOP. The register
   // port and the reset levels seen by the other domains take rst itself.
-  localparam int RESET_GROUPS = 8;
+  localparam int RESET_GROUPS = 9;
 
-  logic [RESET_GROUPS-1:0] reset_chain;    // scheduler, pads, arbiter, queues, FIFOs, host, writer
-  logic ctrl_rst, arbiter_rst, queue_rst, pix_fifo_rst, list_fifo_rst, host_rst, writer_rst;
+  logic [RESET_GROUPS-1:0] reset_chain;    // scheduler, pads, arbiter, queues, FIFOs, host, writer, counts
+  logic ctrl_rst, arbiter_rst, queue_rst, pix_fifo_rst, list_fifo_rst, host_rst, writer_rst, count_rst;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) reset_chain <= '1;
@@ -76,6 +76,7 @@ module mem_core
   assign list_fifo_rst = reset_chain[5];
   assign host_rst      = reset_chain[6];
   assign writer_rst    = reset_chain[7];
+  assign count_rst     = reset_chain[8];
 
   // PIX CROSSING
   // The staging FIFO is the crossing. While the mem domain is in reset the
@@ -150,7 +151,7 @@ module mem_core
   logic [31:0] reg_slot, reg_sequence, reg_closed, reg_peak;
 
   record_writer #(.SLOT_COUNT(SLOT_COUNT)) u_writer (
-    .clk, .rst(writer_rst), .queue_rst, .ctrl_ready,
+    .clk, .rst(writer_rst), .queue_rst, .count_rst, .ctrl_ready,
     .pix_valid(pix_out_valid), .pix_take(pix_out_take), .pix_entry(pix_out),
     .pix_flush, .pix_count,
     .list_valid(list_out_valid), .list_take(list_out_take), .list_entry(list_out), .list_flush,

@@ -8,6 +8,7 @@ module record_writer
   input  logic        clk,
   input  logic        rst,
   input  logic        queue_rst,        // both queues, released before rst
+  input  logic        count_rst,        // issue counts, released a cycle after rst
   input  logic        ctrl_ready,
 
   // PIX STREAM
@@ -61,15 +62,21 @@ module record_writer
   // FIFO hides its own entries at once. The held entries are dropped by the
   // unregistered levels, so a held entry never meets a registered flush and
   // the decisions on an entry need not test it.
-  logic pix_flushing, list_flushing;
+  // The FIFO takes use inverted copies, which synthesis keeps apart from the
+  // flush registers, so the takes have drivers of their own by the FIFOs.
+  logic pix_flushing, list_flushing, pix_open, list_open;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       pix_flushing  <= 1'b1;
       list_flushing <= 1'b1;
+      pix_open      <= 1'b0;
+      list_open     <= 1'b0;
     end else begin
       pix_flushing  <= pix_flush;
       list_flushing <= list_flush;
+      pix_open      <= !pix_flush;
+      list_open     <= !list_flush;
     end
 
   // INPUT REGISTERS
@@ -82,8 +89,8 @@ module record_writer
   logic         head_valid, head_take, lhead_valid, lhead_take;
   logic         lhead_trailer;          // the entry is trailer 0 of a list
 
-  assign pix_take  = pix_valid && !head_valid && !pix_flushing;
-  assign list_take = list_valid && !lhead_valid && !list_flushing;
+  assign pix_take  = pix_valid && !head_valid && pix_open;
+  assign list_take = list_valid && !lhead_valid && list_open;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -118,8 +125,24 @@ module record_writer
 
   // ISSUE COUNTS
   // A mark is the push count of a path after the last write it must cover.
-  // The write is done once the issue count has reached the mark.
+  // The write is done once the issue count has reached the mark. The counts
+  // have a reset of their own, released a cycle after the writer's, when
+  // nothing has been pushed or issued yet.
   logic [15:0] crop_pushed, crop_done, record_pushed, record_done;
+  logic        cq_push, rq_push;
+
+  always_ff @(posedge clk or posedge count_rst)
+    if (count_rst) begin
+      crop_pushed   <= '0;
+      crop_done     <= '0;
+      record_pushed <= '0;
+      record_done   <= '0;
+    end else begin
+      crop_pushed   <= crop_pushed + 16'(cq_push);
+      crop_done     <= crop_done + 16'(crop_issued);
+      record_pushed <= record_pushed + 16'(rq_push);
+      record_done   <= record_done + 16'(record_issued);
+    end
 
   function automatic logic reached(logic [15:0] done, logic [15:0] mark);
     return !(done - mark >= 16'h8000);
@@ -158,7 +181,7 @@ module record_writer
   // lists. A grant below means taken into the holding register. A closing
   // word is taken only into an empty register, which keeps the queue's ready
   // out of the closing step at two cycles a word.
-  logic        rq_ready, rq_push;
+  logic        rq_ready;
   logic        close_want, pix_fill, pix_word, list_want;
   logic [23:0] close_addr, pix_addr, list_addr;
   logic [31:0] close_data, pix_data, list_data;
@@ -201,7 +224,7 @@ module record_writer
   // and a full 32-bit word leaves each cycle. Because 72 = 2 x 32 + 8, the
   // fill before crop k of a line is 8 (k mod 4), so a crop is shifted into
   // place when it is loaded rather than when it is packed.
-  logic         cq_ready, cq_push;
+  logic         cq_ready;
   logic [103:0] pack_bits;
   logic [6:0]   pack_fill;
   logic [23:0]  pack_addr;
@@ -561,10 +584,6 @@ module record_writer
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      crop_pushed      <= '0;
-      crop_done        <= '0;
-      record_pushed    <= '0;
-      record_done      <= '0;
       header_mark      <= '0;
       header_reached   <= 1'b0;
       pix_held_q       <= 1'b0;
@@ -662,11 +681,6 @@ module record_writer
       for (int k = 0; k < 2; k++)
         crop_reached[k] <= rec_pix_done[k] && (crop_reached[k] || reached(crop_done, rec_crop_mark[k]));
 
-      // issue counts
-      crop_pushed   <= crop_pushed + 16'(cq_push);
-      crop_done     <= crop_done + 16'(crop_issued);
-      record_pushed <= record_pushed + 16'(rq_push);
-      record_done   <= record_done + 16'(record_issued);
 
       // header scan
       // The scan request is a register that follows scan_more. It rises a
