@@ -18,8 +18,8 @@ module host_read
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_early,           // rst as the usb side sees it, released first
-  output logic        req_valid,
-  input  logic        req_ready,
+  output logic        req_valid,           // a word sent to the request slice
+  input  logic        req_freed,           // a word left the request slice
   output logic [SDRAM_WORD_ADDR_W-1:0] req_addr,
   output logic        req_last,            // last word of a burst
   input  logic        ret_valid,
@@ -116,6 +116,7 @@ module host_read
 
   mem_state_e  mem_state;
   logic        command_seen;
+  logic        want;                         // a burst has a word at next_addr
   logic [23:0] next_addr;
   logic [15:0] to_request;
   logic [6:0]  burst_left;
@@ -126,12 +127,48 @@ module host_read
 
   sync_bit u_command (.clk(clk), .rst(rst), .d(command_level), .q(command_seen));
 
-  assign req_addr      = next_addr;
-  assign req_last      = last_word;
   assign fifo_wr_valid = ret_valid && mem_state == M_RUN;
 
-  logic take;
-  assign take = req_valid && req_ready;
+  // REQUEST CREDITS
+  // Words go to the request slice by the arbiter against credits, one for
+  // each place the slice keeps for this engine, and a credit comes back a
+  // registered cycle after its word leaves the slice. The take is therefore
+  // decided from this engine's own registers. A word returns its credit four
+  // cycles after its take at the earliest, so four credits keep a burst at a
+  // word a cycle.
+  localparam logic [2:0] CREDITS = 3'd4;
+
+  logic [2:0] credits;
+  logic       credit_ok;                     // credits is not zero
+  logic       take;
+
+  assign take = want && credit_ok;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      credits   <= CREDITS;
+      credit_ok <= 1'b1;
+      req_valid <= 1'b0;
+    end else begin
+      case ({take, req_freed})
+        2'b10: begin
+          credits   <= credits - 1'b1;
+          credit_ok <= credits > 3'd1;
+        end
+        2'b01: begin
+          credits   <= credits + 1'b1;
+          credit_ok <= 1'b1;
+        end
+        default: ;
+      endcase
+      req_valid <= take;
+    end
+
+  always_ff @(posedge clk)
+    if (take) begin
+      req_addr <= next_addr;
+      req_last <= last_word;
+    end
 
   // room was reserved before each burst, so the FIFO never refuses a word
   logic unused;
@@ -141,7 +178,7 @@ module host_read
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       mem_state  <= M_IDLE;
-      req_valid  <= 1'b0;
+      want       <= 1'b0;
       used       <= '0;
       room_ok    <= 1'b0;
       ack_level  <= 1'b0;
@@ -185,7 +222,7 @@ module host_read
 
         M_RUN:
           if (!command_seen) begin
-            req_valid  <= 1'b0;
+            want       <= 1'b0;
             burst_left <= '0;
             last_word  <= 1'b0;
             to_request <= '0;
@@ -195,12 +232,12 @@ module host_read
               next_addr  <= next_addr + 1'b1;
               burst_left <= burst_left - 1'b1;
               last_word  <= burst_left == 7'd2;
-              req_valid  <= !last_word;
-            end else if (!req_valid && to_request != 0 && room_ok) begin
+              want       <= !last_word;
+            end else if (!want && to_request != 0 && room_ok) begin
               burst_left <= to_request > 16'(HOST_BURST_MAX) ? 7'(HOST_BURST_MAX) : 7'(to_request);
               last_word  <= to_request == 16'd1;
               to_request <= to_request > 16'(HOST_BURST_MAX) ? to_request - 16'(HOST_BURST_MAX) : 16'd0;
-              req_valid  <= 1'b1;
+              want       <= 1'b1;
             end
           end
 

@@ -169,7 +169,7 @@ module mem_core
   // FIFO sit by the bridge, often across the top edge from the scheduler.
   // The engine counts a word as in flight until it sees the return, so the
   // extra cycle only holds its room a cycle longer.
-  logic        hreq_valid, hreq_ready, hreq_last;
+  logic        hreq_valid, hreq_freed, hreq_last;
   logic [SDRAM_WORD_ADDR_W-1:0] hreq_addr;
   logic        host_ret_valid;
   logic [31:0] host_ret_data;
@@ -185,41 +185,53 @@ module mem_core
     .usb_clk, .usb_rst, .host_start, .host_address, .host_length, .host_idle,
     .host_word_valid, .host_word_ready, .host_word, .host_word_lost,
     .clk, .rst(host_rst), .rst_early(rst),
-    .req_valid(hreq_valid), .req_ready(hreq_ready), .req_addr(hreq_addr),
+    .req_valid(hreq_valid), .req_freed(hreq_freed), .req_addr(hreq_addr),
     .req_last(hreq_last),
     .ret_valid(host_ret_valid), .ret_data(host_ret_data)
   );
 
   // HOST REQUEST SLICE
   // The host engine sits by the bridge, often across the top edge from the
-  // arbiter, and its take came back from the arbiter's grant into its
-  // address and burst counters in the same cycle (8.6 ns on a routed seed).
-  // A two-entry slice now stands between them: the engine sees a ready that
-  // is a flip-flop and the arbiter a valid that is one, and a burst still
-  // passes one word a cycle. A word in the slice counts as in flight for the
-  // engine, and the slice is emptied by the engine's own reset.
-  logic                         hs_main_valid, hs_skid_valid, hs_move;
-  logic [SDRAM_WORD_ADDR_W:0]   hs_main, hs_skid;     // {last, address}
+  // arbiter, so the two meet only through registers. The engine sends a word
+  // against a credit, and the slice hands each credit back as a registered
+  // pulse when its word leaves. The slice keeps an output register for the
+  // arbiter and a ring of four behind it, more than the engine's four
+  // credits can fill, and is emptied by the engine's own reset.
+  logic                           hs_main_valid, hs_pop, hs_main_free;
+  logic                           hs_load_ring, hs_load_push, hs_ring_push;
+  logic [SDRAM_WORD_ADDR_W:0]     hs_main;                // {last, address}
+  logic [3:0][SDRAM_WORD_ADDR_W:0] hs_ring;
+  logic [1:0]                     hs_ring_wr, hs_ring_rd;
+  logic [2:0]                     hs_ring_count;
 
-  assign hreq_ready          = !hs_skid_valid;
-  assign hs_move             = !hs_main_valid || src_take[SRC_HOST];
-  assign src_valid[SRC_HOST] = hs_main_valid;
+  assign hs_pop       = src_take[SRC_HOST];
+  assign hs_main_free = !hs_main_valid || hs_pop;
+  assign hs_load_ring = hs_main_free && hs_ring_count != '0;
+  assign hs_load_push = hs_main_free && hs_ring_count == '0 && hreq_valid;
+  assign hs_ring_push = hreq_valid && !hs_load_push;
+
+  assign src_valid[SRC_HOST]    = hs_main_valid;
   assign {host_last, host_addr} = hs_main;
 
   always_ff @(posedge clk or posedge host_rst)
     if (host_rst) begin
       hs_main_valid <= 1'b0;
-      hs_skid_valid <= 1'b0;
-    end else if (hs_move) begin
-      hs_main_valid <= hs_skid_valid || hreq_valid;
-      hs_skid_valid <= 1'b0;
-    end else if (hreq_valid && hreq_ready) begin
-      hs_skid_valid <= 1'b1;
+      hs_ring_wr    <= '0;
+      hs_ring_rd    <= '0;
+      hs_ring_count <= '0;
+      hreq_freed    <= 1'b0;
+    end else begin
+      if (hs_main_free) hs_main_valid <= hs_ring_count != '0 || hreq_valid;
+      hs_ring_wr    <= hs_ring_wr + 2'(hs_ring_push);
+      hs_ring_rd    <= hs_ring_rd + 2'(hs_load_ring);
+      hs_ring_count <= hs_ring_count + 3'(hs_ring_push) - 3'(hs_load_ring);
+      hreq_freed    <= hs_pop;
     end
 
   always_ff @(posedge clk) begin
-    if (hs_move)    hs_main <= hs_skid_valid ? hs_skid : {hreq_last, hreq_addr};
-    if (hreq_ready) hs_skid <= {hreq_last, hreq_addr};
+    if (hs_load_ring)      hs_main <= hs_ring[hs_ring_rd];
+    else if (hs_load_push) hs_main <= {hreq_last, hreq_addr};
+    if (hs_ring_push)      hs_ring[hs_ring_wr] <= {hreq_last, hreq_addr};
   end
 
   // REGISTERS

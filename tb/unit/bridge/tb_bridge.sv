@@ -240,7 +240,7 @@ module tb_bridge;
   bit          mem_request_stall = 1'b0, mem_return_stall = 1'b0;
   logic        host_idle, host_valid, host_lost;
   logic [31:0] host_read_word;
-  logic        request_valid, request_ready, request_last, return_valid;
+  logic        request_valid, request_freed, request_last, return_valid;
   logic [SDRAM_WORD_ADDR_W-1:0] request_address;
   logic [31:0] return_data;
   int          mem_soft_count = 0;
@@ -252,7 +252,7 @@ module tb_bridge;
     .host_idle(host_idle), .host_word_valid(host_valid), .host_word_ready(sdram_word_ready && use_host_read),
     .host_word(host_read_word), .host_word_lost(host_lost),
     .clk(dom_clk[4]), .rst(dom_reset[4]), .rst_early(dom_reset[4]),
-    .req_valid(request_valid), .req_ready(request_ready), .req_addr(request_address),
+    .req_valid(request_valid), .req_freed(request_freed), .req_addr(request_address),
     .req_last(request_last), .ret_valid(return_valid), .ret_data(return_data)
   );
 
@@ -260,28 +260,36 @@ module tb_bridge;
   assign sdram_word_valid = use_host_read ? host_valid : model_valid;
   assign sdram_word       = use_host_read ? host_read_word : model_word;
   assign sdram_word_lost  = use_host_read ? host_lost : model_lost;
-  assign request_ready    = !mem_request_stall;
-
+  // The engine sends words against credits into a slice, which the model
+  // empties while it does not stall, and each word taken frees its credit
+  // in the next cycle, as in mem_core.
+  logic [SDRAM_WORD_ADDR_W-1:0] mem_slice[$];
   logic [SDRAM_WORD_ADDR_W-1:0] mem_pipe[$];
   int                           mem_age[$];
 
   always @(posedge dom_clk[4] or posedge dom_reset[4])
     if (dom_reset[4]) begin
+      mem_slice.delete();
       mem_pipe.delete();
       mem_age.delete();
-      return_valid <= 1'b0;
+      return_valid  <= 1'b0;
+      request_freed <= 1'b0;
     end else begin
-      return_valid <= 1'b0;
+      return_valid  <= 1'b0;
+      request_freed <= 1'b0;
       foreach (mem_age[i]) mem_age[i]++;
       if (mem_age.size() != 0 && mem_age[0] >= MEM_LATENCY && !mem_return_stall) begin
         return_valid <= 1'b1;
         return_data  <= sdram_value(mem_pipe.pop_front());
         void'(mem_age.pop_front());
       end
-      if (request_valid && request_ready) begin
-        mem_pipe.push_back(request_address);
+      if (mem_slice.size() != 0 && !mem_request_stall) begin
+        mem_pipe.push_back(mem_slice.pop_front());
         mem_age.push_back(0);
+        request_freed <= 1'b1;
       end
+      if (request_valid) mem_slice.push_back(request_address);
+      if (mem_slice.size() > 4) fail("host engine sent a word without a credit");
     end
 
   always @(posedge usb_clk) if (soft_reset[4]) mem_soft_request = 1'b1;

@@ -345,6 +345,18 @@ module tb_mem;
         && dut.u_core.u_writer.close_pre !== {dut.u_core.u_writer.close_addr, dut.u_core.u_writer.close_data})
       fail("close_pre differs from the closing word at its grant");
 
+  // Every word that holds an engine credit is on its way to the host request
+  // slice, in it, or being freed, and no word enters a full ring.
+  always @(posedge clk)
+    if (!dut.u_core.host_rst) begin
+      automatic int held = dut.u_core.hs_ring_count + dut.u_core.hs_main_valid;
+      if (held + dut.u_core.hreq_freed + dut.u_core.hreq_valid != 4 - dut.u_core.u_host.credits)
+        fail($sformatf("host slice holds %0d words, freed %0d, sent %0d, with %0d credits left", held,
+                       dut.u_core.hreq_freed, dut.u_core.hreq_valid, dut.u_core.u_host.credits));
+      if (dut.u_core.hs_ring_count == 3'd4 && dut.u_core.hs_ring_push)
+        fail("host slice ring written while full");
+    end
+
   // RATE RUN
   // One frame of 100 site rows at the sensor's line time, crops pushed at the
   // pix clock at the start of each crop line, while the host reads 16,384-word
