@@ -16,9 +16,10 @@ module mem_queue #(
 );
   localparam int PW = DEPTH_LOG2 + 1;
 
-  // The entries go in block RAM, which is free in this domain, rather than
-  // in LUT RAM.
-  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] ram [1 << DEPTH_LOG2];
+  // The entries go in LUT RAM. A block RAM's 4.3 ns clock to output left too
+  // little of the cycle for the route to the register after it on the placed
+  // image.
+  (* ram_style = "distributed", no_rw_check *) logic [WIDTH-1:0] ram [1 << DEPTH_LOG2];
   logic [PW-1:0]    wr_ptr, rd_ptr;
   logic             push, fetch, pop, ram_valid, data_valid;
   logic [WIDTH-1:0] ram_q, ram_data;
@@ -90,8 +91,8 @@ module mem_queue #(
   always_ff @(posedge clk)
     ram_q <= ram[rd_ptr[DEPTH_LOG2-1:0]];
 
-  // The block RAM output is registered once more in the fabric, because its
-  // clock-to-output delay leaves no room for the route into the ring.
+  // The read passes a second register, so the route into the ring starts
+  // from a flip-flop.
   always_ff @(posedge clk)
     ram_data <= ram_q;
 
