@@ -79,8 +79,11 @@ module plan_top import fyne_pkg::*; (
 
   // The request is registered as it comes, because the register bus
   // crossing sits by the bridge, across the die, so the answer follows a
-  // cycle later.
-  logic     port_valid;
+  // cycle later. The valid flag starts clear at configuration, because the
+  // target tables it writes take no reset.
+  // verilator lint_off PROCASSINIT
+  logic     port_valid = 1'b0;
+  // verilator lint_on PROCASSINIT
   reg_req_t reg_req_q;
 
   always_ff @(posedge clk) begin
