@@ -13,35 +13,35 @@ Timing
   (seed 1: rx 155.0, pix 103.6, plan 91.8, tx 158.4, mem 134.6, usb 110.6
   MHz), and ``make bit`` packs it. Seed 3 misses tx (149.0) and mem (123.0),
   and seeds 2 and 4 do not route. The sign-off needs a second seed.
-* The release run of commit 0f36462 (run N, ``runs/pnr_closure_4.rst``)
-  routes seeds 2 and 3 and meets no seed: mem 100.2 and 122.5 MHz, plan
-  89.65 on seed 2, rx 140.9 on seed 3, while pix meets on both (109.4 and
-  107.9). Seeds 1 and 4 do not route and were stopped after about 2,900 s.
-  The head therefore has no seed to pack, and the bitstream of release 1.0
-  comes from older RTL.
-* mem has missed on every run since run E, with a different cause on each
-  seed, because the domain spreads along the whole top edge. Open causes:
-  the record writer's reset register drives its record table's clears in
-  one net (9.98 ns on seed 2 of run N, 512 end points); a host read return
-  goes straight into the host FIFO's block RAM address by the bridge (8.16
-  ns, seed 3 of run N); the register request from the bridge reaches the
-  mem answer through the address decode (7.51 ns); the writer's frame start
-  decision (five to six LUT levels, the limit of ``mem_core`` alone); the
-  staging FIFO's block RAM output into its register (7.60 ns on seed 1 of
-  run L). ``mem_core`` alone reaches 180.3, 177.8 and 176.6 MHz against its
-  177 MHz aim. The fixes tried so far, each a run with its own cause
-  (runs F to J, K, M and the fourth round of ``record.rst``), removed their
-  paths, and the next ones took their place.
-* rx: the register relay's write flag into the read pair register (7.09 ns
-  on seed 3 of run N). plan: the target row count into the scheduler's
-  target check through an 11-cell carry chain (11.32 ns on seed 2 of run N).
-* A device at 78% of its LUTs (65,024 TRELLIS_COMB in run N) still routes on
-  about half of the seeds. router2 brings the overuse down for 13 to 43
-  iterations and then lets it rise without bound (runs K, L, M and N). The
-  heap placer with a density limit of 0.8 diverged on every seed. The lane
-  grouping by slot and parity and the site unit's OR gather, which removed
-  the selects that led the overuse, made the routed seeds of runs L and N
-  route in 670 to 877 s, but did not raise the share of seeds that route.
+* The release run of commit 2857fa4 (run T, ``runs/pnr_closure_5.rst``)
+  routes all four seeds and meets no seed: mem meets on every seed (141.8
+  to 150.1 MHz) and pix misses on every seed (73.26 to 95.82 MHz), plan on
+  seed 4 (89.16). The pix misses are routes of 9 to 12 ns that detour round
+  the spread lanes: lane 6's class lookup (line_roles into s0_class, 13.65
+  ns on seed 1), lane 7's accumulator read (10.77 ns on seed 3), the record
+  unit's crop read pointer into its key registers (11.27 ns on seed 4), and
+  the pix reset from the clock unit into the receiver's clock watch, which
+  does not pass the receiver's pix reset root (10.44 ns on seed 2). plan:
+  the occupancy FIFO's peer reset into the scheduler's atom register (11.22
+  ns on seed 4).
+* Seed 4 of run R (commit 57532c7) meets every clock, and seeds 1 and 2 of
+  that run miss mem by 1.0 and 0.2 MHz (seed 2 also tx by 1.8). No RTL of
+  the head's line has had two closing seeds, so the bitstream of release
+  1.0 stays the committed one.
+* The mem causes of runs O to S are fixed at the head (``record.rst``):
+  the writer's data registers without reset, host returns and the register
+  request registered, the register port reading copies, the host engine's
+  request credits, the writer's queues in LUT RAM, FIFO takes from inverted
+  flush copies and the issue counts on a reset of their own. Two causes
+  seen on runs Q and S stay open: the staging FIFO's synchronized peer
+  reset clears its whole read side in one cycle (8.31 and 8.82 ns into the
+  read pointer), and the writer's record queue push from its holding flags
+  (7.53 ns on seed 1 of run R).
+* router2 still fails to route some seeds: two of four in runs O, Q and S,
+  none in runs P, R and T. Since the multiplier ports were tied off (commit
+  f7bb0ff) the heat map shows the last overused wires in the upper right
+  corner, where the planner's scheduler, merge and queue, the move link,
+  the host engine and the bridge's crossings meet, no longer on the lanes.
 * pix has 2 to 52 end points within 10% of the period on the routed seeds of
   runs L and N, and the record merger's step stage is still 6 to 8 LUT levels
   inside the image. A lane alone is now limited by the kernel block RAM's
@@ -71,7 +71,11 @@ which is 63,249 LUT positions against the estimate of 48,400
 (``size.rst``). The unit mapping of commit a8c9f94 adds about 760 LUT4.
 Commit 0f36462 synthesizes to 37,502 LUT4, 7,050 CCU2C, 1,458 LUT RAM cells
 and 46,496 flip-flops, 60,350 LUT positions, after the lane grouping took
-about 366 LUT4 out of each lane and the site unit's gather 670. The receiver takes 9,089 against 2,500, because its
+about 366 LUT4 out of each lane and the site unit's gather 670. Commit
+2857fa4 synthesizes to 37,436 LUT4, 7,016 CCU2C, 1,547 LUT RAM cells and
+46,875 flip-flops, 60,750 LUT positions, after the timing work of runs O to
+T (the writer's queues in LUT RAM, the divider's second subtractor, copies
+and pipeline registers). The receiver takes 9,089 against 2,500, because its
 trainer, packet decoder and aligner are built sixteen times and its stripe
 FIFOs sit in LUT RAM. The pixel lanes take 26,246 against 16,000 and the
 site and record unit 8,916 against 3,500. The planner's engines take 6,741

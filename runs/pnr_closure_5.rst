@@ -1,4 +1,4 @@
-Closure runs O to Q
+Closure runs O to T
 ===================
 
 Each run placed and routed four seeds side by side with the committed flow
@@ -205,7 +205,12 @@ usb     100.0   113.8   109.7   113.2   110.8
 osc     25.0    308.0   286.9   341.5   296.3
 ======  ======  ======  ======  ======  ======
 
-Seed 4 meets every clock, the first seed of the head to do so. Seeds 1 and
+Seed 4 meets every clock, the first seed of the head's line to do so.
+``syn/io_timing.py`` on its log (output outside the repository, so
+``doc/io_timing_tables.rst`` still shows seed 1 of release 1.0) finds that
+the sensor, move link, SDRAM and FT601 interfaces each meet their budget,
+and ``ecppack --compress`` on its configuration, as ``make bit`` runs it,
+gives 1,696,434 bytes. ``runs/placement.png`` now shows this seed. Seeds 1 and
 2 miss mem by 1.0 and 0.2 MHz, seed 2 also tx by 1.8 MHz:
 
 ::
@@ -275,3 +280,66 @@ of it the block RAM's clock to output), and on pix one lane's accumulator
 read select. The host engine's take, the recurring cause of runs Q and R,
 did not appear on these two seeds, but its fix (commit 329ae5d) and the
 writer queues in LUT RAM (2857fa4) went into the next run anyway.
+
+Run T, commit 2857fa4 (the release run's place and route)
+---------------------------------------------------------
+
+Run T is the pnr-seeds item of ``make release`` on a fresh clone of commit
+2857fa4, with the flow's own ``PNR_TIMEOUT`` of 6,000 s. It adds the host
+engine's request credits (commit 329ae5d) and the writer's record and crop
+queues in LUT RAM (2857fa4). The image synthesizes to 37,436 LUT4, 7,016
+CCU2C, 1,547 LUT RAM cells and 46,875 flip-flops, and packs to 65,424
+TRELLIS_COMB (78%). All four seeds routed, in 48 to 97 iterations and 801
+to 1,010 s, with no hold violation and the crossing check passing on each.
+
+======  ======  ======  ======  ======  ======
+Clock   Target  T 1     T 2     T 3     T 4
+======  ======  ======  ======  ======  ======
+rx      150.0   170.4   152.7   172.1   167.6
+pix     100.0   73.26   95.82   92.87   88.70
+plan    90.0    114.5   96.77   92.00   89.16
+tx      150.0   196.7   152.9   175.3   178.4
+mem     133.3   146.9   147.5   150.1   141.8
+usb     100.0   120.4   108.8   116.2   117.5
+osc     25.0    257.2   339.0   313.5   287.2
+======  ======  ======  ======  ======  ======
+
+mem meets on every seed with 6 to 13% to spare, and at most 6 of its 4,035
+end points lie within 10% of the period, against 36 to 92 on runs R and S.
+pix misses on every seed:
+
+::
+
+  seed 1
+  pix   10.000 ns  worst  13.65 ns  26 of 32023 end points failing, 130 above 90%
+        11   13.65 ns  u_pix.g_lane[].u_lane.line_roles  ->  u_pix.g_lane[].u_lane.s0_class[]
+        14   11.44 ns  u_pix.g_lane[].u_lane.load_read  ->  u_pix.g_lane[].u_lane.class_cache[]
+  seed 2
+  pix   10.000 ns  worst  10.44 ns  11 of 32023 end points failing, 15 above 90%
+         9   10.44 ns  u_clk.u_pix_reset.rst_q  ->  u_rx.u_core.u_watch.u_activity.q
+  seed 3
+  pix   10.000 ns  worst  10.77 ns  28 of 32023 end points failing, 77 above 90%
+        20   10.77 ns  u_pix.g_lane[].u_lane.g_slot[].g_parity[].read_entry  ->  u_pix.g_lane[].u_lane.g_slot[].g_parity[].stored
+         5   10.13 ns  u_pix.g_crop[].u_tap.write_pointer  ->  u_pix.g_crop[].u_tap.write_pointer
+  seed 4
+  pix   10.000 ns  worst  11.27 ns  17 of 32023 end points failing, 94 above 90%
+         3   11.27 ns  u_pix.u_record.crop_read_pointer  ->  u_pix.u_record.third_key
+         4   10.94 ns  u_pix.g_lane[].u_lane.line_roles  ->  u_pix.g_lane[].u_lane.s0_class[]
+  plan  11.111 ns  worst  11.22 ns  3 of 7339 end points failing, 59 above 90%
+         3   11.22 ns  u_occ_fifo.u_wr_rst_to_rd.q  ->  u_plan.u_sched.atoms
+
+The pix misses are routing: 12.36 of the 13.65 ns on seed 1 and 10.01 of
+10.77 on seed 3, where lane 6's class lookup and lane 7's accumulator read
+take long detours. Lane 0 spreads over 53 by 33 tiles on seed 1 against 19
+by 31 on seed 4 of run R, and seed 1 needed 97 router iterations. The pix
+reset on seed 2 reaches the receiver's clock watch directly from the clock
+unit, not through the receiver's pix reset root. None of these paths
+changed from run R to run T, so the spread of the lanes, not a new cause,
+decides pix on these seeds.
+
+The release's four-state item failed on this commit: the planner's answer
+to a read of TARGET_ROW0 at 18.0 us was unknown. The registered port valid
+flag of commit 4c89556 had no start value, and its unknown first value
+reached the target registers, which take no reset. It now starts clear
+(the commit after 2857fa4), and ``make four-state`` on that commit is
+recorded with the release run in ``runs/release_1_0.rst``.

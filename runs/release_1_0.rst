@@ -1,9 +1,61 @@
 Release runs
 ============
 
-Three runs of ``make release`` so far, each from a fresh clone on the
-15-core build machine. The last one, on commit d231f1c, is the release 1.0
-run. Its RTL is that of commit a8c9f94, whose seed 1 closes timing.
+Four runs of ``make release`` so far, each from a fresh clone on the
+15-core build machine. The one on commit d231f1c is the release 1.0 run.
+Its RTL is that of commit a8c9f94, whose seed 1 closes timing. The newest,
+on commit 2857fa4, comes first.
+
+Commit 2857fa4
+--------------
+
+A run of ``make release`` on a fresh clone of commit 2857fa4, the head RTL
+after closure runs O to S, in about 51 minutes. A four-state run and the
+planner's unit tests ran beside it for part of that time::
+
+    release of commit 2857fa48a058f74a9f786a3eda33888d9a599764
+    PASS  checkout            0 s
+    PASS  build              49 s
+    PASS  synth             193 s
+    PASS  tb-full-long     2026 s
+    PASS  tb-full          1056 s
+    PASS  rates              14 s
+    PASS  ci                687 s
+    PASS  coverage          604 s
+    PASS  netlist-sim       577 s
+    FAIL  four-state        530 s  exit 2
+    FAIL  pnr-seeds        1011 s  exit 2
+    FAIL  bit                 0 s  exit 2
+    9 passed, 3 failed
+
+* ``tb-full-long`` and ``tb-full``: all 11 full-size cases pass bit-exact.
+* ``rates``::
+
+    PASS readout: full frames 30, slowest 2.2027 ms (743.8 Mpix/s) against 2.2141 ms (740 Mpix/s)
+    PASS pairs: 16 pairs at 599.7 to 600.0 Mb/s against 600 Mb/s
+    PASS crops: full frames 30, lowest 245.2 MB/s over the readout against 245
+    PASS latency: lists 24, longest header 205.1 us after the last pixel against 1000 us
+    PASS efficiency: SDRAM data in 72.9% of cycles against 72%
+    PASS host: 132.7 MB/s while frames stream against 125
+
+* ``ci``: 10 checks passed. ``coverage``: 97.3% of the RTL lines (4,844 of
+  4,980). Six uncovered blocks had no reason, because the planner's port
+  now registers its request and reads its target registers on lines of
+  their own. The reason keys of ``tb/top/line_coverage.py`` were brought up
+  to date and ``doc/coverage.rst`` was written again from the same data.
+* ``netlist-sim``: ``ci_basic`` passes its 49 checks on the synthesized
+  netlist.
+* ``four-state`` failed: the planner answered a read of TARGET_ROW0 at 18.0
+  us with an unknown word (20 unknown samples on ``usb_data``). Its
+  registered port valid flag had no start value, and the unknown first
+  value reached the target registers, which take no reset. With the flag
+  starting clear, ``make four-state`` on the next commit passes: 219,301
+  samples from 13.0 to 232.3 us, 98 answer words to 26 commands, none
+  unknown. The other items were not run again on that commit, whose only
+  RTL change is the start value.
+* ``pnr-seeds`` is run T of ``runs/pnr_closure_5.rst``: all four seeds route
+  and meet mem, and each misses pix. ``bit`` fails because seed 1 does not
+  meet timing.
 
 Commit d231f1c
 --------------

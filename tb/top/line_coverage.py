@@ -49,6 +49,7 @@ def percent(hit, total):
 # that a reason follows its line when the file changes around it. Lines in a
 # row share the reason of the first one that has one.
 DEFAULT = "default arm, for state values that the machine never takes"
+TARGET_READ = "read of a target register, which the short cases never make"
 ELABORATION = "constant function, run only while the design elaborates"
 START_DROP = ("frame starts dropped because two wait, which no top-level case makes "
               "(the crop unit case crop_losses does)")
@@ -119,17 +120,13 @@ REASONS = {
         "reads of a table and of an unknown pix address, which no case makes",
     ("rtl/pix/pix_top.sv", "if (result_request && divider_busy) begin"):
         "drift division still busy at the next frame's result, which needs frames of a few lines",
-    ("rtl/pix/pix_top.sv", "else if (queue_count == 2'd1) queue[1] <= queue_entry;"):
-        "frame token queue holding two entries, which needs the planner to hold it a frame",
-    ("rtl/pix/pix_top.sv", "2'b11:"):
-        "frame token queue holding two entries, which needs the planner to hold it a frame",
     # plan
     ("rtl/plan/assign_engine.sv", "default: state <= S_IDLE;"): DEFAULT,
     ("rtl/plan/plan_merge.sv", "else if (flushing) lost <= 1'b1;"):
         "move queue full, which needs about 3 ms of dense frames (full_stall_overrun only)",
     ("rtl/plan/plan_merge.sv", "default: state <= M_IDLE;"): DEFAULT,
     ("rtl/plan/plan_merge.sv", "default: read_state <= R_IDLE;"): DEFAULT,
-    ("rtl/plan/plan_sched.sv", "seq_push <= 1'b1;"):
+    ("rtl/plan/plan_sched.sv", "seq_push   <= 1'b1;"):
         "frame start while a frame is open, which needs its end token to be lost",
     ("rtl/plan/plan_sched.sv", "aborted <= 1'b1;"):
         "row token out of order, which the pix side never sends",
@@ -137,9 +134,13 @@ REASONS = {
         "OK end token of a frame that started with the tables open, which pix ends as "
         "TABLES_OPEN",
     ("rtl/plan/plan_sched.sv", "default: state <= S_TOKEN;"): DEFAULT,
-    ("rtl/plan/plan_top.sv", "20'h00011: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= last_list;"):
+    ("rtl/plan/plan_top.sv", "20'h00011: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= last_list;"):
         "reads of LAST_LIST, LAST_COUNTS, OVERRUNS and PLAN_CYCLES, made by the full-size "
         "runs only, and unknown addresses",
+    ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_row0;"): TARGET_READ,
+    ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_col0;"): TARGET_READ,
+    ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_rows;"): TARGET_READ,
+    ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_cols;"): TARGET_READ,
     # rx
     ("rtl/rx/rx_line_control.sv", "waiting <= 1'b1;"):
         "line start that must wait for busy stripe writers",

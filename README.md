@@ -52,35 +52,42 @@ build/ holds every output and may be a link to a cache folder.
 
 ## Status
 
-### Head, commit 0f36462
+### Head
 
-The RTL at the head is that of commit 0f36462. Since release 1.0 it groups
-each lane's multipliers, running sums and accumulator banks by site row
-slot and column parity, gathers the lanes' partials into the site unit as
-two OR trees, puts the tx descriptor FIFO's read into a register of its own,
-and changes four mem paths and the pix reset root of the receiver
-(`runs/pnr_closure_4.rst`). `make release` ran on a fresh clone of commit
-0f36462: ten items passed and two failed, pnr-seeds and bit, because no seed
-meets every clock.
+The RTL at the head is that of commit 2857fa4 with one start value added
+(the planner's registered port valid flag, found by the release run's
+four-state item). Since commit 0f36462 it removes the reset from the record
+writer's data registers, ties off the low bits of the lanes' multiplier
+ports, gives the planner a reset tree and registered register port, moves
+the host engine to request credits and the writer's queues to LUT RAM, and
+fixes the other paths that runs O to S named (`runs/pnr_closure_5.rst`).
+`make release` ran on a fresh clone of commit 2857fa4 (`runs/release_1_0.rst`).
 
 - All 28 short CI cases and all 11 full-size cases pass. Rates: frames read
   out in 2.2027 ms or less (743.8 Mpix/s), 16 pairs at 599.7 to 600.0 Mb/s,
   crops at 245.2 MB/s or more, SDRAM data in 72.9% of its cycles (target
-  72%), the host at 133.1 MB/s (target 125), and the longest list header
+  72%), the host at 132.7 MB/s (target 125), and the longest list header
   205.1 us after its frame's last pixel (target 1 ms).
-- Line coverage 97.1% (4,743 of 4,883 lines, `doc/coverage.rst`), the
-  netlist simulation of `ci_basic` passes with 49 checks, and the four-state
-  run shows no unknown in 219,291 samples.
-- The image synthesizes to 37,502 LUT4 (41,127 at release 1.0) and packs
-  to 65,024 TRELLIS_COMB (77.7%).
-- Place and route (run N): seeds 2 and 3 route in 788 and 877 s, with no
-  hold violation and every crossing within its bound. pix meets on both
-  (109.4 and 107.9 MHz against 100), tx (160.9, 173.7 against 150) and usb
-  (106.7, 110.0 against 100) too. mem misses on both (100.2 and 122.5
-  against 133.3), plan on seed 2 (89.65 against 90) and rx on seed 3 (140.9
-  against 150). Seeds 1 and 4 do not route and were stopped after about
-  2,900 s. So the head has no seed to pack; the bitstream of release 1.0
-  comes from its older RTL.
+- Line coverage 97.3% (4,844 of 4,980 lines, `doc/coverage.rst`), and the
+  netlist simulation of `ci_basic` passes with 49 checks. The four-state
+  run failed on 2857fa4 (an unknown planner answer); with the fix at the
+  head it shows no unknown in 219,301 samples.
+- The image synthesizes to 37,436 LUT4 and packs to 65,424 TRELLIS_COMB
+  (78%).
+- Place and route (run T, the release run of 2857fa4): all four seeds route
+  in 801 to 1,010 s with no hold violation and every crossing within its
+  bound. mem meets on every seed (141.8 to 150.1 MHz against 133.3), and so
+  do rx, tx and usb. pix misses on every seed (73.3 to 95.8 against 100) and
+  plan on seed 4 (89.16 against 90), on routes that detour round the
+  spread lanes.
+- Seed 4 of run R (commit 57532c7) is the first seed of the head's line to
+  meet every clock: rx 161.7, pix 110.3, plan 119.6, tx 187.8, mem 143.0,
+  usb 110.8 and osc 296.3 MHz, no hold violation, every crossing within its
+  bound, and every I/O budget met. `ecppack --compress` packs it to
+  1,696,434 bytes. Its other seeds miss mem by 1.0 and 0.2 MHz (seed 2 also
+  tx by 1.8) and by 15.7 MHz, so the sign-off's second seed is still
+  missing, and the bitstream of release 1.0 remains the committed one.
+  `runs/placement.png` shows that seed.
 
 ### Release 1.0
 
@@ -138,13 +145,12 @@ Not met:
 
 - Closure. Release 1.0 has one seed of four that meets every clock, where
   the sign-off needs two: seed 3 misses tx by 0.7 MHz (149.0) and mem by
-  10.3 MHz (123.0), and seeds 2 and 4 do not route. The head has none (see
-  above). mem has missed on some seed of every run, each time on another
-  path, because the domain spreads along the top edge; the open causes and
-  the share of seeds that route are in `doc/known_issues.rst`.
+  10.3 MHz (123.0), and seeds 2 and 4 do not route. The head's line has one
+  too, seed 4 of run R (see above). At the head mem meets on every seed and
+  pix misses on every seed; the open causes are in `doc/known_issues.rst`.
 - The image takes 63,249 LUT positions at commit 05340e3, about 760 more
-  with the unit mapping of a8c9f94, and 60,350 at commit 0f36462, against
-  the estimate of 48,400 (`doc/size.rst`).
+  with the unit mapping of a8c9f94, 60,350 at commit 0f36462 and 60,750 at
+  commit 2857fa4, against the estimate of 48,400 (`doc/size.rst`).
 - The FT601 and SDRAM budgets rest on assumed part and board figures, the
   receiver's training on an assumed DELAYF tap, and the FT601 input hold on
   a `usb_clk` insertion delay that nextpnr does not report.
