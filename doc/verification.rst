@@ -614,6 +614,16 @@ All runs below are at the specified 600 Mb/s.
 ==================================  ===========================================
 Run                                 Result
 ==================================  ===========================================
+``make release`` on a clean clone   9 of 12 items pass: the 11 full-size
+of commit 2857fa4                   cases, every rate, ci (10 of 10),
+                                    coverage (97.3%) and the netlist
+                                    simulation. four-state fails on an
+                                    unknown planner answer (start value added
+                                    in commit 61ac62b, after which
+                                    ``make four-state`` passes). pnr-seeds and
+                                    bit fail: four seeds route, mem meets on
+                                    each, pix on none (run T,
+                                    ``runs/pnr_closure_5.rst``)
 ``make release`` on a clean clone   10 of 12 items pass: the 11 full-size
 of commit 0f36462                   cases, every rate, ci (10 of 10),
                                     coverage, four-state and the netlist
