@@ -83,6 +83,10 @@ against 17,600. The timing work of this round added 1,587 positions. We
 found nothing that the function does not need, so the size stays above the
 estimate.
 
+The resource table of ``detector.rst`` still gives the drift divider of
+commit 0f36462 (397 LUT4, 125 CCU2C, 425 flip-flops). The divider now has
+two subtractors and was not measured alone again.
+
 Function
 --------
 
