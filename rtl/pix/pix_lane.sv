@@ -72,6 +72,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic [3:0]        col_start_u;
   logic signed [5:0] col_start_local;
   logic [3:0]        col_start_left;  // col_start_local - 1, low bits
+  logic [3:0]        col_start_odd;   // column index of the odd kernel banks
 
   logic [COL_ENTRY_W-1:0] col_entry, col_entry_q;
 
@@ -84,6 +85,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     {col_low, col_start, col_start_u} <= col_entry_q;
     col_start_local <= 6'(col_entry_q[11:4] - {1'b0, col_entry_q[18:12]});
     col_start_left  <= 4'(col_entry_q[7:4] - col_entry_q[15:12] - 4'd1);
+    col_start_odd   <= 4'(col_entry_q[7:4] - col_entry_q[15:12] - {3'd0, col_entry_q[3:0] < 4'd8});
   end
 
   // TABLE WRITES
@@ -297,7 +299,6 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   wire left_in_grid  = col_site >= 8'sd1 && col_site <= 8'sd100;
 
   // CLASS CACHE LOAD
-  logic [3:0] class_cache [2][16];
   logic       load_busy, load_slot;
   logic [6:0] load_row;
   logic [3:0] load_count;
@@ -366,6 +367,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
 
   // LINE AND COLUMN TRACKING
   logic [3:0] col_left;     // col_local - 1, low bits
+  logic [3:0] col_odd;      // col_u >= 8 ? col_local : col_left, low bits
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -376,6 +378,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       col_u       <= '0;
       col_local   <= '0;
       col_left    <= '0;
+      col_odd     <= '0;
       col_index   <= '0;
     end else begin
       if (taken_zero) begin
@@ -393,6 +396,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
         col_u     <= col_start_u;
         col_local <= col_start_local;
         col_left  <= col_start_left;
+        col_odd   <= col_start_odd;
         col_index <= '0;
       end else if (taken_pixel) begin
         col_index <= col_index + 8'd1;
@@ -401,8 +405,10 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
           col_site  <= col_site + 8'sd1;
           col_local <= col_local + 6'sd1;
           col_left  <= col_left + 4'd1;
+          col_odd   <= col_left + 4'd1;
         end else begin
-          col_u <= col_u + 4'd1;
+          col_u   <= col_u + 4'd1;
+          col_odd <= col_u >= 4'd7 ? col_local[3:0] : col_left;
         end
       end
     end
@@ -466,7 +472,29 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   always_ff @(posedge clk) begin
     class_read <= class_mem[class_raddr];
     class_q    <= class_read;
-    if (load_write) class_cache[load_write_slot][load_write_index] <= class_q;
+  end
+
+  // The cache holds the classes of two site rows, one per row slot, in LUT
+  // RAM of 16 entries by 4 bits. Each slot has two copies, one read at the
+  // even banks' column and one at the odd banks', so every read is one LUT
+  // RAM read and the row role only selects between the two slots. A load
+  // writes a slot that no role of the current line uses (the row two above
+  // the loaded one has ended at v = 4), as the register array before it did.
+  logic [3:0] class_even [2];   // by slot, at col_local
+  logic [3:0] class_odd  [2];   // by slot, at col_odd
+
+  for (genvar c = 0; c < 2; c++) begin : g_class_slot
+    (* ram_style = "distributed", no_rw_check *) logic [3:0] cache_even [16];
+    (* ram_style = "distributed", no_rw_check *) logic [3:0] cache_odd  [16];
+
+    always_ff @(posedge clk)
+      if (load_write && load_write_slot == c[0]) begin
+        cache_even[load_write_index] <= class_q;
+        cache_odd[load_write_index]  <= class_q;
+      end
+
+    assign class_even[c] = cache_even[col_local[3:0]];
+    assign class_odd[c]  = cache_odd[col_odd];
   end
 
   // STAGE 0: ACCEPTED WORD
@@ -536,7 +564,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     end
 
     for (int b = 0; b < 4; b++)
-      s0_class[b] <= class_cache[line_roles[b/2].row[0]][(b % 2 == 0 || col_u >= 4'd8) ? col_local[3:0] : col_left];
+      s0_class[b] <= b % 2 == 0 ? class_even[line_roles[b/2].row[0]] : class_odd[line_roles[b/2].row[0]];
   end
 
   // STAGE 1: KERNEL READ AND OFFSET REGISTER
