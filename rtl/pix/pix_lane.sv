@@ -894,16 +894,17 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
       logic signed [LINE_W-1:0] value [3];
       logic [PARTIAL_W-1:0]     stored, sum;
       logic                     read_select, read_chosen;
-      logic [2:0]               read_entry;
 
-      // Every bank registers its own read select and entry, loaded only for
-      // a read of this bank, so the copies differ and each stays at its
-      // LUT RAM instead of one register driving all four banks.
+      // Every bank registers its own read select and read address, so the
+      // copies differ and each stays at its LUT RAM instead of one register
+      // driving all four banks. The address is the site unit's entry in the
+      // cycle after a read of this bank and the hand-over's entry otherwise,
+      // chosen before the register, so it drives the LUT RAM directly.
       always_ff @(posedge clk) begin
         read_select <= read_enable && read_slot == s[0] && read_index[0] == p[0];
         read_chosen <= read_select;
-        if (read_enable && read_slot == s[0] && read_index[0] == p[0])
-          read_entry <= read_index[3:1];
+        raddr       <= read_enable && read_slot == s[0] && read_index[0] == p[0]
+                       ? read_index[3:1] : run_tag[s][p][3:1];
       end
 
       always_ff @(posedge clk or posedge rst)
@@ -927,7 +928,6 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
         stored <= request_first ? '0 : accumulator[raddr];
       end
 
-      assign raddr = read_select ? read_entry : request_entry;
       assign bank_read[s][p] = read_chosen ? stored : '0;
 
       always_comb
