@@ -205,10 +205,12 @@ module rx_core import fyne_pkg::*; #(
   end
 
   // CLOCK WATCH
+  // Its reset comes from the pix reset tree like every other pix register of
+  // the receiver, not from the clock unit's register across the die.
   rx_clock_watch u_watch (
     .rx_clk    (rx_clk),
     .pix_clk   (pix_clk),
-    .pix_rst   (pix_rst),
+    .pix_rst   (pix_reset[0]),
     .link_lost (link_lost)
   );
 
