@@ -246,7 +246,18 @@ module plan_sched import fyne_pkg::*; #(
   // token is taken in that cycle, and frame and next_row hold until the
   // token is taken. The comparisons made at the load therefore stay valid.
   // The register counts as part of the crossing, so up_reset drops its token
-  // as the crossing drops its own.
+  // as the crossing drops its own. up_reset is registered here first, so the
+  // synchronizer in the crossing drives one register and not the token and
+  // control enables: the scheduler sees the peer reset a cycle after the
+  // crossing, as if its synchronizer had one stage more. The crossing pops
+  // nothing while it holds, so no token is taken that the crossing dropped.
+  /* verilator lint_off PROCASSINIT */
+  logic            up_reset_q = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    up_reset_q <= up_reset;
+
   logic [15:0]     token_frame;
   logic [6:0]      token_line;
   logic [3:0]      token_status;
@@ -255,8 +266,8 @@ module plan_sched import fyne_pkg::*; #(
   logic            token_frame_start, token_row, token_frame_end;
   logic            token_same_frame, token_in_order, token_aborted, token_ok;
 
-  assign take_ready  = state == S_TOKEN && !(open && up_reset) && !seq_full && !rst;
-  assign token_valid = token_held && !up_reset;
+  assign take_ready  = state == S_TOKEN && !(open && up_reset_q) && !seq_full && !rst;
+  assign token_valid = token_held && !up_reset_q;
   assign token_take  = token_valid && take_ready;
   assign token_next  = (token_held && !token_take) || (tok_valid && tok_ready);
 
@@ -274,8 +285,8 @@ module plan_sched import fyne_pkg::*; #(
       token_aborted     <= tok.status == ST_ABORTED;
       token_ok          <= tok.status == ST_OK;
     end
-    token_held <= token_next && !rst && !up_reset;
-    tok_ready  <= !token_next && !rst && !up_reset;
+    token_held <= token_next && !rst && !up_reset_q;
+    tok_ready  <= !token_next && !rst && !up_reset_q;
   end
 
   // CONTROL
@@ -291,7 +302,7 @@ module plan_sched import fyne_pkg::*; #(
       S_TOKEN: begin
         end_time <= now;
         holes    <= 12'd0;
-        if (open && up_reset) begin
+        if (open && up_reset_q) begin
           end_frame  <= frame;
           end_status <= ST_ABORTED;
           open       <= 1'b0;
