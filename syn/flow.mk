@@ -16,8 +16,9 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v
 # async_fifo names a pointer before its declaration, which slang refuses by default.
 SLANG_FLAGS := --allow-use-before-declare
 
-SEED       ?= 1
-SEEDS      := $(SEED) 2 3 4
+# The committed seed comes first, then the three others of 1 to 4.
+SEED       ?= 3
+SEEDS      := $(SEED) $(filter-out $(SEED),1 2 3 4)
 
 SYN_RTL := rtl/common/fyne_pkg.sv \
            $(filter-out rtl/common/fyne_pkg.sv,$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
