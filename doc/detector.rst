@@ -100,7 +100,11 @@ rows where the router's overuse gathers.
 Classes come from a cache of two rows of 15 sites (one row per slot). Row 0
 is loaded when the lane takes line 0, which holds the line's pixels until
 the row is in the cache. The class memory's output passes a register before
-it fans out to the cache. Every later row ``i + 1``, row 1 included, is loaded on the first line
+it fans out to the cache. The cache is four LUT RAMs of 16 by 4, one per
+slot for the even kernel banks' column and one for the odd banks', whose
+column (``col_odd``) the lane keeps in a register of its own, so each bank's
+class is one LUT RAM read and its row role only picks one of two slots. A
+load writes a slot that no row role of the current line uses. Every later row ``i + 1``, row 1 included, is loaded on the first line
 of row ``i`` that no longer overlaps row ``i - 1`` (``v = 4``), eight lines
 before it is used. The lane's class memory holds the 21 or fewer
 site columns that its stripe can touch for any ``x0``, 32 to a row, in one
@@ -1283,6 +1287,16 @@ record histogram    324               24            196               0
 total               20,979 to 22,294  3,886 to      25,430 to 26,767  717 to
                                       3,928                           725
 ==================  ================  ============  ================  ========
+
+The table is from the earlier rounds. At commit a604bff, in the whole image
+synthesized without flattening (``size.rst``, Class cache in LUT RAM), the
+eight lanes take 8,329 LUT4, 3,109 CCU2C, 18,763 flip-flops and 744 LUT RAM
+cells together, after the class cache moved into LUT RAM. The eight crop
+taps take 1,336 LUT4, 160 CCU2C and 1,792 flip-flops, the site unit 1,317
+LUT4, 348 CCU2C and 1,634 flip-flops with the drift divider inside it, the
+divider alone 538 LUT4, 171 CCU2C and 517 flip-flops (two subtractors since
+commit 57532c7), and the record unit 5,129 LUT4, 311 CCU2C, 3,005 flip-flops
+and 87 LUT RAM cells. The paragraph below describes the table's round.
 
 The eight lanes hold 65% of the LUT4 and 74% of the flip-flops. In a lane,
 the largest groups of flip-flops by source line are the accumulator requests

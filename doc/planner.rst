@@ -58,7 +58,9 @@ first loads every token into a register, with its kind decoded and its frame
 and row already compared with the open frame. ``tok_ready`` is a flip-flop,
 and the register is loaded only while it is empty, so it takes at most one
 token every second cycle. The register counts as part of the crossing, and
-``up_reset`` empties it as it empties the crossing.
+``up_reset`` empties it as it empties the crossing. The scheduler registers
+``up_reset`` once before its token and control logic use it, so it acts a
+cycle after the crossing holds; the crossing pops nothing while it holds.
 
 A frame is planned when it started with the tables closed and its target is
 legal. Otherwise its rows are counted and dropped, and it ends with a header

@@ -264,7 +264,9 @@ Lost clock
 A 3-bit counter on ``rx_clk`` has no reset, so it keeps running while the rx
 domain is held in reset. Its top bit changes every 4 rx cycles (26.7 ns) and
 is synchronized into pix. ``link_lost`` is asserted after 100 pix cycles (1 us)
-without a change and cleared at the next change. It is 0 after a pix reset.
+without a change and cleared at the next change. It is 0 after a pix reset,
+which reaches the watch through the receiver's own pix reset tree
+(``pix_reset[0]``), a few pix cycles after the clock unit's reset.
 
 After a lost clock the clock and reset unit holds rx in reset. The reset
 clears the trainers, aligners, parsers, writers and counters, returns every
