@@ -7,27 +7,38 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* Closure is not met at the head. Release 1.0 (commit d231f1c, RTL of
-  commit a8c9f94, ``runs/release_1_0.rst``) has one seed of four that meets
-  every clock with no hold violation and every crossing within its bound
-  (seed 1: rx 155.0, pix 103.6, plan 91.8, tx 158.4, mem 134.6, usb 110.6
-  MHz), and ``make bit`` packs it. Seed 3 misses tx (149.0) and mem (123.0),
-  and seeds 2 and 4 do not route. The sign-off needs a second seed.
-* The release run of commit 2857fa4 (run T, ``runs/pnr_closure_5.rst``)
-  routes all four seeds and meets no seed: mem meets on every seed (141.8
-  to 150.1 MHz) and pix misses on every seed (73.26 to 95.82 MHz), plan on
-  seed 4 (89.16). The pix misses are routes of 9 to 12 ns that detour round
-  the spread lanes: lane 6's class lookup (line_roles into s0_class, 13.65
-  ns on seed 1), lane 7's accumulator read (10.77 ns on seed 3), the record
-  unit's crop read pointer into its key registers (11.27 ns on seed 4), and
-  the pix reset from the clock unit into the receiver's clock watch, which
-  does not pass the receiver's pix reset root (10.44 ns on seed 2). plan:
-  the occupancy FIFO's peer reset into the scheduler's atom register (11.22
-  ns on seed 4).
-* Seed 4 of run R (commit 57532c7) meets every clock, and seeds 1 and 2 of
-  that run miss mem by 1.0 and 0.2 MHz (seed 2 also tx by 1.8). No RTL of
-  the head's line has had two closing seeds, so the bitstream of release
-  1.0 stays the committed one.
+* Closure is met at the head on two seeds of four, and only just on mem.
+  Run V (RTL of commit a604bff, ``runs/pnr_closure_6.rst``) meets every
+  clock with no hold violation and every crossing within its bound on seeds
+  2 and 3. Seed 3 is the committed seed (mem 138.5 MHz against 133.3, 3.9%
+  to spare) and seed 2 has 3.2% on mem and 5.1% on plan. Seeds 1 and 4 miss
+  mem (132.7 and 121.6 MHz), seed 1 also rx (145.3). Any change of the RTL
+  places the image anew, and the spread between seeds of one netlist is
+  wide (mem 121.6 to 138.5 MHz in run V), so a change may need new seeds.
+  ``make release`` on a fresh clone of commit 48e388d gave the same netlist
+  and the same figures, and passed all 12 items.
+* The misses of run V's seeds 1 and 4 are routing: the memory controller's
+  refresh debt into its head write (7.54 ns, 6.24 routing, seed 1), the
+  host read engine's ``last_word`` loop, whose burst control sits at the
+  right edge by the bridge and whose take logic 50 columns inward (8.22 ns,
+  7.11 routing, seed 4), and on seed 1 the rx path from pair 12's input DDR
+  cell into its aligner (6.88 ns, 5.84 routing).
+* Paths of run T that did not fail on run V and were not changed: the
+  record unit's selection of its third key (11.27 ns on seed 4 of run T, five
+  LUT levels from the crop read pointer and slot registers) and the crop
+  tap's write pointer, whose fill level subtraction sits inside its own loop
+  (10.13 ns on seed 3 of run T).
+* ``make endpoints`` and the crossing extraction count no clock-to-output
+  delay for an I/O logic cell (``classify`` in
+  ``syn/crossings_extract.py`` gives 0, nextpnr 0.50 ns for an input DDR
+  output). ``make endpoints`` therefore lists the rx miss of seed 1 of run V
+  at 6.38 ns, under the period, where nextpnr gives 6.88 ns. The pass or
+  fail of a clock comes from nextpnr's report, which is not affected, and
+  no crossing path of seed 3 of run V starts at an I/O logic cell. A
+  crossing from one would be bounded 0.50 ns short.
+* ``--tmg-ripup`` (run W) gave the same two closing seeds as run V and kept
+  router2 from ending on seed 4, which had no overused wire after 34
+  iterations but never met timing; the flow does not use it.
 * The mem causes of runs O to S are fixed at the head (``record.rst``):
   the writer's data registers without reset, host returns and the register
   request registered, the register port reading copies, the host engine's
@@ -38,12 +49,12 @@ Timing
   read pointer), and the writer's record queue push from its holding flags
   (7.53 ns on seed 1 of run R).
 * router2 still fails to route some seeds: two of four in runs O, Q and S,
-  none in runs P, R and T. Since the multiplier ports were tied off (commit
+  none in runs P, R, T and V. Since the multiplier ports were tied off (commit
   f7bb0ff) the heat map shows the last overused wires in the upper right
   corner, where the planner's scheduler, merge and queue, the move link,
   the host engine and the bridge's crossings meet, no longer on the lanes.
 * pix has 2 to 52 end points within 10% of the period on the routed seeds of
-  runs L and N, and the record merger's step stage is still 6 to 8 LUT levels
+  runs L and N (16 and 7 on seeds 1 and 4 of run V), and the record merger's step stage is still 6 to 8 LUT levels
   inside the image. A lane alone is now limited by the kernel block RAM's
   4.26 ns clock to output into the weight select (152.8 to 154.2 MHz against
   its 133 MHz aim).
@@ -75,17 +86,16 @@ about 366 LUT4 out of each lane and the site unit's gather 670. Commit
 2857fa4 synthesizes to 37,436 LUT4, 7,016 CCU2C, 1,547 LUT RAM cells and
 46,875 flip-flops, 60,750 LUT positions, after the timing work of runs O to
 T (the writer's queues in LUT RAM, the divider's second subtractor, copies
-and pipeline registers). The receiver takes 9,089 against 2,500, because its
-trainer, packet decoder and aligner are built sixteen times and its stripe
-FIFOs sit in LUT RAM. The pixel lanes take 26,246 against 16,000 and the
-site and record unit 8,916 against 3,500. The planner's engines take 6,741
-against 17,600. The timing work of this round added 1,587 positions. We
-found nothing that the function does not need, so the size stays above the
-estimate.
-
-The resource table of ``detector.rst`` still gives the drift divider of
-commit 0f36462 (397 LUT4, 125 CCU2C, 425 flip-flops). The divider now has
-two subtractors and was not measured alone again.
+and pipeline registers). Commit a604bff synthesizes to 34,750 LUT4, 7,016
+CCU2C, 1,579 LUT RAM cells and 45,916 flip-flops, 58,256 LUT positions,
+after the lanes' class cache moved into LUT RAM (2,511 positions less).
+Per unit (``size.rst``, Class cache in LUT RAM) the receiver takes 9,924
+against 2,500, because its trainer, packet decoder and aligner are built
+sixteen times and its stripe FIFOs sit in LUT RAM, the pixel lanes 20,661
+against 16,000, the site and record unit 8,921 against 3,500, the merge
+4,905 against 2,500 and the mem domain 4,739 against 3,000, while the
+planner's engines take 6,920 against 17,600. We found nothing else that
+the function does not need, so the size stays above the estimate.
 
 Function
 --------

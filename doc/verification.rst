@@ -614,6 +614,14 @@ All runs below are at the specified 600 Mb/s.
 ==================================  ===========================================
 Run                                 Result
 ==================================  ===========================================
+``make release`` on a clean clone   12 of 12 items pass: the 11 full-size
+of commit 48e388d                   cases, every rate, ci (10 of 10),
+                                    coverage (97.3%), the netlist
+                                    simulation, four-state (none unknown),
+                                    pnr-seeds (seeds 3 and 2 meet every
+                                    clock, run V of
+                                    ``runs/pnr_closure_6.rst``) and bit
+                                    (1,655,180 bytes)
 ``make release`` on a clean clone   9 of 12 items pass: the 11 full-size
 of commit 2857fa4                   cases, every rate, ci (10 of 10),
                                     coverage (97.3%) and the netlist

@@ -1,10 +1,58 @@
 Release runs
 ============
 
-Four runs of ``make release`` so far, each from a fresh clone on the
+Five runs of ``make release`` so far, each from a fresh clone on the
 15-core build machine. The one on commit d231f1c is the release 1.0 run.
 Its RTL is that of commit a8c9f94, whose seed 1 closes timing. The newest,
-on commit 2857fa4, comes first.
+on commit 48e388d, comes first, and is the first in which every item
+passes.
+
+Commit 48e388d
+--------------
+
+A run of ``make release`` on a fresh clone of commit 48e388d (RTL of commit
+a604bff, committed seed 3), in 55 minutes. Its synthesis wrote the
+netlist of run V byte for byte (same MD5), so its place and route is run V
+of ``runs/pnr_closure_6.rst`` again, with the same figures on every seed::
+
+    release of commit 48e388d16441f1ebfa071a6e1ba711e03cc76b7b
+    PASS  checkout            0 s
+    PASS  build              65 s
+    PASS  synth             254 s
+    PASS  tb-full-long     2300 s
+    PASS  tb-full          1272 s
+    PASS  rates              20 s
+    PASS  ci                728 s
+    PASS  coverage          656 s
+    PASS  netlist-sim       553 s
+    PASS  four-state        685 s
+    PASS  pnr-seeds        1255 s
+    PASS  bit                 3 s
+    12 passed, 0 failed
+
+* ``tb-full-long`` and ``tb-full``: all 11 full-size cases pass bit-exact.
+* ``rates``::
+
+    PASS readout: full frames 30, slowest 2.2027 ms (743.8 Mpix/s) against 2.2141 ms (740 Mpix/s)
+    PASS pairs: 16 pairs at 599.7 to 600.0 Mb/s against 600 Mb/s
+    PASS crops: full frames 30, lowest 245.2 MB/s over the readout against 245
+    PASS latency: lists 24, longest header 205.1 us after the last pixel against 1000 us
+    PASS efficiency: SDRAM data in 72.9% of cycles against 72%
+    PASS host: 132.7 MB/s while frames stream against 125
+
+* ``ci``: 10 checks passed. ``coverage``: 97.3% of the RTL lines (4,855 of
+  4,991), and ``make coverage-doc`` in the same clone wrote
+  ``doc/coverage.rst`` again from its data.
+* ``netlist-sim``: ``ci_basic`` passes its 49 checks on the synthesized
+  netlist.
+* ``four-state``: 219,301 samples from 13.0 to 232.3 us, 98 answer words to
+  26 commands, none unknown.
+* ``pnr-seeds``: seeds 3 (committed) and 2 meet every clock with no hold
+  violation and the crossing check passing; seeds 1 and 4 miss mem (132.70
+  and 121.58 MHz), seed 1 also rx (145.31). The comparison passes, because
+  the committed seed and one other meet.
+* ``bit``: ``ecppack --compress build/top/seed_3/fyne_top.config
+  build/top/fyne_top.bit`` writes 1,655,180 bytes.
 
 Commit 2857fa4
 --------------

@@ -54,40 +54,43 @@ build/ holds every output and may be a link to a cache folder.
 
 ### Head
 
-The RTL at the head is that of commit 2857fa4 with one start value added
-(the planner's registered port valid flag, found by the release run's
-four-state item). Since commit 0f36462 it removes the reset from the record
-writer's data registers, ties off the low bits of the lanes' multiplier
-ports, gives the planner a reset tree and registered register port, moves
-the host engine to request credits and the writer's queues to LUT RAM, and
-fixes the other paths that runs O to S named (`runs/pnr_closure_5.rst`).
-`make release` ran on a fresh clone of commit 2857fa4 (`runs/release_1_0.rst`).
+The RTL at the head is that of commit a604bff, and seed 3 is the committed
+seed (commit 48e388d). Since run T (commit 2857fa4) the pixel lanes' class
+cache sits in LUT RAM, each accumulator bank's read address is registered,
+the receiver's clock watch takes the receiver's own pix reset, and the
+planner registers the occupancy crossing's peer reset
+(`runs/pnr_closure_6.rst`).
 
-- All 28 short CI cases and all 11 full-size cases pass. Rates: frames read
-  out in 2.2027 ms or less (743.8 Mpix/s), 16 pairs at 599.7 to 600.0 Mb/s,
-  crops at 245.2 MB/s or more, SDRAM data in 72.9% of its cycles (target
-  72%), the host at 132.7 MB/s (target 125), and the longest list header
-  205.1 us after its frame's last pixel (target 1 ms).
-- Line coverage 97.3% (4,844 of 4,980 lines, `doc/coverage.rst`), and the
-  netlist simulation of `ci_basic` passes with 49 checks. The four-state
-  run failed on 2857fa4 (an unknown planner answer); with the fix at the
-  head it shows no unknown in 219,301 samples.
-- The image synthesizes to 37,436 LUT4 and packs to 65,424 TRELLIS_COMB
-  (78%).
-- Place and route (run T, the release run of 2857fa4): all four seeds route
-  in 801 to 1,010 s with no hold violation and every crossing within its
-  bound. mem meets on every seed (141.8 to 150.1 MHz against 133.3), and so
-  do rx, tx and usb. pix misses on every seed (73.3 to 95.8 against 100) and
-  plan on seed 4 (89.16 against 90), on routes that detour round the
-  spread lanes.
-- Seed 4 of run R (commit 57532c7) is the first seed of the head's line to
-  meet every clock: rx 161.7, pix 110.3, plan 119.6, tx 187.8, mem 143.0,
-  usb 110.8 and osc 296.3 MHz, no hold violation, every crossing within its
-  bound, and every I/O budget met. `ecppack --compress` packs it to
-  1,696,434 bytes. Its other seeds miss mem by 1.0 and 0.2 MHz (seed 2 also
-  tx by 1.8) and by 15.7 MHz, so the sign-off's second seed is still
-  missing, and the bitstream of release 1.0 remains the committed one.
-  `runs/placement.png` shows that seed.
+- Place and route, run V on the RTL of a604bff: seeds 2 and 3 meet every
+  clock with no hold violation and every routed crossing within its bound.
+
+  | Clock | Target MHz | Seed 3 (committed) | Seed 2 | Seed 1 | Seed 4 |
+  |---|---|---|---|---|---|
+  | rx | 150.0 | 163.8 | 170.6 | 145.3 | 168.6 |
+  | pix | 100.0 | 106.7 | 110.8 | 109.6 | 105.7 |
+  | plan | 90.0 | 108.5 | 94.57 | 107.9 | 105.8 |
+  | tx | 150.0 | 192.1 | 182.5 | 191.7 | 180.7 |
+  | mem | 133.3 | 138.5 | 137.6 | 132.7 | 121.6 |
+  | usb | 100.0 | 107.6 | 109.6 | 113.0 | 109.1 |
+  | osc | 25.0 | 296.6 | 335.0 | 297.0 | 307.1 |
+
+  Seeds 2 and 3 meet every I/O budget (`doc/io_timing.rst`, tables from
+  seed 3). `ecppack --compress` packs seed 3 to 1,655,180 bytes, and
+  `runs/placement.png` shows it. Seeds 1 and 4 miss mem, seed 1 also rx, on
+  routes named in `doc/known_issues.rst`.
+- The image synthesizes to 34,750 LUT4, 7,016 CCU2C, 1,579 LUT RAM cells and
+  45,916 flip-flops (58,256 LUT positions against 60,750 at 2857fa4) and
+  packs to 62,930 TRELLIS_COMB (75%).
+- `make release` on a fresh clone of commit 48e388d passes all 12 items in
+  55 minutes (`runs/release_1_0.rst`): its synthesis gives run V's
+  netlist byte for byte and its place and route run V's figures, all 28
+  short CI cases and all 11 full-size cases pass, frames read out in 2.2027
+  ms or less (743.8 Mpix/s), 16 pairs at 599.7 to 600.0 Mb/s, crops at
+  245.2 MB/s or more, SDRAM data in 72.9% of its cycles (target 72%), the
+  host at 132.7 MB/s (target 125), the longest list header 205.1 us after
+  its frame's last pixel (target 1 ms), line coverage 97.3% (4,855 of 4,991
+  lines, `doc/coverage.rst`), the netlist simulation of `ci_basic` with 49
+  checks, and the four-state run with no unknown in 219,301 samples.
 
 ### Release 1.0
 
@@ -135,7 +138,8 @@ Met on the release RTL (release run of d231f1c unless named otherwise):
 - Every port has its pin and I/O standard, every SDRAM and FT601 pin
   register sits in an I/O cell, packing runs with every port constrained,
   and every external interface meets its timing budget, with its assumed
-  figures marked (`doc/io_timing.rst`, tables from seed 1).
+  figures marked (on seed 1; the tables in `doc/io_timing.rst` now come
+  from seed 3 of run V, which meets every budget too).
 - Planted faults: rows 1 and 3 to 9 are caught; row 2 is listed as
   equivalent.
 - The Murphi models of the move-link stall protocol and of the record commit
@@ -143,14 +147,14 @@ Met on the release RTL (release run of d231f1c unless named otherwise):
 
 Not met:
 
-- Closure. Release 1.0 has one seed of four that meets every clock, where
-  the sign-off needs two: seed 3 misses tx by 0.7 MHz (149.0) and mem by
-  10.3 MHz (123.0), and seeds 2 and 4 do not route. The head's line has one
-  too, seed 4 of run R (see above). At the head mem meets on every seed and
-  pix misses on every seed; the open causes are in `doc/known_issues.rst`.
+- Closure on release 1.0 itself. Release 1.0 has one seed of four that
+  meets every clock, where the sign-off needs two: seed 3 misses tx by 0.7
+  MHz (149.0) and mem by 10.3 MHz (123.0), and seeds 2 and 4 do not route.
+  The head meets it on two seeds (run V, see Head above); its seeds 1 and 4
+  miss mem, on causes listed in `doc/known_issues.rst`.
 - The image takes 63,249 LUT positions at commit 05340e3, about 760 more
-  with the unit mapping of a8c9f94, 60,350 at commit 0f36462 and 60,750 at
-  commit 2857fa4, against the estimate of 48,400 (`doc/size.rst`).
+  with the unit mapping of a8c9f94, 60,750 at commit 2857fa4 and 58,256 at
+  commit a604bff, against the estimate of 48,400 (`doc/size.rst`).
 - The FT601 and SDRAM budgets rest on assumed part and board figures, the
   receiver's training on an assumed DELAYF tap, and the FT601 input hold on
   a `usb_clk` insertion delay that nextpnr does not report.
