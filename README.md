@@ -91,6 +91,8 @@ planner registers the occupancy crossing's peer reset
   its frame's last pixel (target 1 ms), line coverage 97.3% (4,855 of 4,991
   lines, `doc/coverage.rst`), the netlist simulation of `ci_basic` with 49
   checks, and the four-state run with no unknown in 219,301 samples.
+- `bash .ci/run` on a fresh clone of commit c90bfb0 with an empty HOME: 10
+  passed, 0 failed, in 11 minutes.
 
 ### Release 1.0
 
