@@ -103,7 +103,11 @@ tristate registers have none.
   the flag of the strobe is known. The next word is therefore loaded
   whenever the response buffer holds one, and the strobed word is kept in
   ``retry_word``. The response buffer lets the next word go only when the
-  strobed word was taken.
+  strobed word was taken. Its block RAM read register feeds a fabric
+  register (``next_word``), which refills at the edge that takes its word,
+  so the pin selects start at a flip-flop and still see one word a cycle.
+  With the block RAM output at the selects, run Y seed 1 missed usb at
+  99.13 MHz (4.26 ns of clock to output and 39 rows to data pin 23).
 * Refusal and end of burst. After a refused word, or when no next word was
   loaded, ``usb_wr_n`` stays high and the port releases the bus. The
   tristate registers let go one edge after that decision, and ``usb_oe_n``

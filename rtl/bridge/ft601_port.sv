@@ -99,16 +99,35 @@ module ft601_port #(
   );
 
   // RESPONSE BUFFER
-  logic        next_valid;
-  logic [31:0] next_word;
+  logic        buffer_valid, buffer_ready;
+  logic [31:0] buffer_word;
 
   bridge_fifo #(.WIDTH(32), .DEPTH_LOG2(DEPTH_LOG2)) u_response (
     .clk(usb_clk), .rst(usb_rst),
     .in_valid(response_valid), .in_ready(response_ready), .in_data(response_word),
-    .out_valid(next_valid), .out_ready(take), .out_data(next_word),
+    .out_valid(buffer_valid), .out_ready(buffer_ready), .out_data(buffer_word),
     .used()
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // RESPONSE SLICE
+  // The buffer's output is the block RAM read register, whose clock to
+  // output leaves too little of the cycle for the route to the pin selects.
+  // A fabric register in between refills at the edge that takes its word,
+  // so the port still sees one word a cycle.
+  logic        next_valid;
+  logic [31:0] next_word;
+
+  assign buffer_ready = !next_valid || take;
+
+  always_ff @(posedge usb_clk or posedge usb_rst)
+    if (usb_rst)
+      next_valid <= 1'b0;
+    else if (buffer_ready)
+      next_valid <= buffer_valid;
+
+  always_ff @(posedge usb_clk)
+    if (buffer_ready && buffer_valid) next_word <= buffer_word;
 
   // PORT SEQUENCE
   // TXE_N reaches the sequencer through its input register, so the port

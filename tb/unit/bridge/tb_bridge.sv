@@ -262,7 +262,10 @@ module tb_bridge;
   assign sdram_word_lost  = use_host_read ? host_lost : model_lost;
   // The engine sends words against credits into a slice, which the model
   // empties while it does not stall, and each word taken frees its credit
-  // in the next cycle, as in mem_core.
+  // in the next cycle, as in mem_core. The slice has a place for each of the
+  // engine's five credits.
+  localparam int HOST_CREDITS = 5;
+
   logic [SDRAM_WORD_ADDR_W-1:0] mem_slice[$];
   logic [SDRAM_WORD_ADDR_W-1:0] mem_pipe[$];
   int                           mem_age[$];
@@ -289,7 +292,7 @@ module tb_bridge;
         request_freed <= 1'b1;
       end
       if (request_valid) mem_slice.push_back(request_address);
-      if (mem_slice.size() > 4) fail("host engine sent a word without a credit");
+      if (mem_slice.size() > HOST_CREDITS) fail("host engine sent a word without a credit");
     end
 
   always @(posedge usb_clk) if (soft_reset[4]) mem_soft_request = 1'b1;
