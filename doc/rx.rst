@@ -310,7 +310,7 @@ stripe_word     out    ``pix_word_t`` per stripe
 link_lost       out    pix domain level
 reg_valid       in     rx domain request strobe
 reg_req         in     ``reg_req_t``, offset in ``addr[19:0]``
-rsp_valid       out    seven cycles after ``reg_valid``
+rsp_valid       out    eight cycles after ``reg_valid``
 rsp             out    ``reg_rsp_t``
 ==============  =====  ======================================================
 
@@ -336,10 +336,12 @@ register or an access to any other offset is answered with ``error`` set and
 has no effect.
 
 The register bus enters next to the bridge, and the pairs sit at the pins on
-the other side of the device. The request is therefore registered where it
-enters, registered again where a DELAY access is decoded into a write or read
-strobe per pair, and copied a third time without any logic, so the routes to
-the pairs spread along the left edge start at flip-flops with no LUT in
+the other side of the device. The request is therefore landed in a register
+as it comes, with no decoding in front, because the route from the bridge's
+register bus crosses the device. It is registered again where its offset is
+decoded, a third time where a DELAY access becomes a write or read strobe
+per pair, and copied a fourth time without any logic, so the routes to the
+pairs spread along the left edge start at flip-flops with no LUT in
 between. Each pair then has one register stage of its own in each direction:
 
 - towards the trainer, the write strobe with the tap and hold to be written
@@ -349,12 +351,12 @@ between. Each pair then has one register stage of its own in each direction:
 The data register of a pair loads only on its own strobe, because synthesis
 merges sixteen copies that share an enable into one. The sixteen returned
 words are combined by an OR into one register, and the answer is registered
-once more. Every request is therefore answered exactly seven cycles after
+once more. Every request is therefore answered exactly eight cycles after
 ``reg_valid``, and every net between the register file and a trainer belongs
 to one pair. Write data passes one more register per group of four pairs,
 because run G ended rx on the route from the single data register to pairs
 spread over 60 rows of the left edge. A write reaches its trainer three cycles
-after the third request register, and a read samples its trainer one cycle
+after the fourth request register, and a read samples its trainer one cycle
 after it.
 The bridge issues the next access only after the answer, so a read that
 follows a write sees the written value. A request is taken only while
@@ -514,7 +516,7 @@ set and a sampling point within 200 ps of an eye centre, where the centre is
 a total delay of a whole number of bits. It also checks that ``link_lost``
 rises 0.8 to 1.5 us after the clock stops and falls within 0.5 us of its
 return, that an unknown offset is answered with an error, and that every
-register answer is a single pulse exactly seven cycles after its request.
+register answer is a single pulse exactly eight cycles after its request.
 
 ==========================================  ===============================================
 Run                                         Result
@@ -1056,7 +1058,7 @@ Known limits
   context only, with and without the floorplan. Their effect on the whole
   image is not yet measured.
 - A group leaves reset up to 11 cycles after the reset port, and the register
-  port answers seven cycles after a request.
+  port answers eight cycles after a request.
 - In the whole image abc9 relaxes the receiver's paths to the depth of the
   image's deepest path, up to eight LUT levels, whatever the receiver's own
   depth (Logic depth in the whole image).

@@ -74,21 +74,24 @@ module rx_registers import fyne_pkg::*; (
     end
 
   // REQUEST
-  // The request passes three registers on its way in, because the register
-  // bus and the pairs sit on opposite sides of the device. The first decodes
-  // the pair index one-hot, the second forms the strobe of each pair in one
-  // LUT, and the third is a plain copy, so the long route to the pairs along
-  // the left edge carries no logic. The request is gated with rx_rst itself
-  // rather than the group reset, so a request in the first cycle after
-  // rx_rst falls is still taken. Only the first register looks at rx_rst,
-  // because rx_rst comes from the clock unit across the die. A request taken
-  // just before a reset may then still reach its pair, which the register
-  // bus answers with bit 1.
+  // The request passes four registers on its way in, because the register
+  // bus and the pairs sit on opposite sides of the device. The first lands
+  // the request as it comes, so the route from the bridge ends at a
+  // flip-flop with no decoding in front of it. The second decodes the pair
+  // index one-hot, the third forms the strobe of each pair in one LUT, and
+  // the fourth is a plain copy, so the long route to the pairs along the left
+  // edge carries no logic. The request is gated with rx_rst itself rather
+  // than the group reset, so a request in the first cycle after rx_rst falls
+  // is still taken. Only the landing register looks at rx_rst, because
+  // rx_rst comes from the clock unit across the die. A request taken just
+  // before a reset may then still reach its pair, which the register bus
+  // answers with bit 1.
   //
   // The valid flags and strobes start clear at configuration, because rx_clk
   // may run before rx_rst is first asserted and a stray write would change a
   // setting that no reset restores.
   /* verilator lint_off PROCASSINIT */
+  logic             landed_valid = 1'b0;
   logic             incoming_valid = 1'b0;
   logic             relay_valid = 1'b0;
   logic             request_valid = 1'b0;
@@ -97,6 +100,9 @@ module rx_registers import fyne_pkg::*; (
   logic [PAIRS-1:0] request_write_pair = '0;
   logic [PAIRS-1:0] request_read_pair = '0;
   /* verilator lint_on PROCASSINIT */
+  logic             landed_write;
+  logic [19:0]      landed_offset;
+  logic [7:0]       landed_data;
   logic             incoming_write, incoming_delay, incoming_status;
   logic [1:0]       incoming_index;
   logic [PAIRS-1:0] incoming_pair;          // pair index, one-hot
@@ -109,13 +115,18 @@ module rx_registers import fyne_pkg::*; (
   logic [7:0]       request_data;
 
   always_ff @(posedge clk) begin
-    incoming_valid  <= reg_valid && !domain_reset;
-    incoming_write  <= reg_req.write;
-    incoming_delay  <= reg_req.addr[19:4] == '0;
-    incoming_status <= reg_req.addr[19:2] == ADDR_LOCK[19:2] && reg_req.addr[1:0] != 2'd3;
-    incoming_index  <= reg_req.addr[1:0];
-    incoming_pair   <= PAIRS'(1) << reg_req.addr[3:0];
-    incoming_data   <= {reg_req.wdata[8], reg_req.wdata[6:0]};
+    landed_valid  <= reg_valid && !domain_reset;
+    landed_write  <= reg_req.write;
+    landed_offset <= reg_req.addr[19:0];
+    landed_data   <= {reg_req.wdata[8], reg_req.wdata[6:0]};
+
+    incoming_valid  <= landed_valid;
+    incoming_write  <= landed_write;
+    incoming_delay  <= landed_offset[19:4] == '0;
+    incoming_status <= landed_offset[19:2] == ADDR_LOCK[19:2] && landed_offset[1:0] != 2'd3;
+    incoming_index  <= landed_offset[1:0];
+    incoming_pair   <= PAIRS'(1) << landed_offset[3:0];
+    incoming_data   <= landed_data;
 
     relay_valid  <= incoming_valid;
     relay_write  <= incoming_write;
@@ -182,7 +193,7 @@ module rx_registers import fyne_pkg::*; (
   end
 
   // ACCESS
-  // The control bits wait for the pair stages, and the answer comes seven
+  // The control bits wait for the pair stages, and the answer comes eight
   // cycles after reg_valid.
   typedef struct packed {
     logic       valid;

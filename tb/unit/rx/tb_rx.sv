@@ -339,13 +339,13 @@ module tb_rx;
   // Requests change on the falling edge, away from the edge that samples them.
   // Every answer must come exactly ANSWER_CYCLES rising edges after the
   // request.
-  localparam int ANSWER_CYCLES = 7;
+  localparam int ANSWER_CYCLES = 8;
 
   task automatic await_answer(output logic [31:0] rdata, output logic error);
     int cycles = 1;
     @(negedge rx_clk);
     reg_valid <= 1'b0;
-    while (!rsp_valid && cycles < 8) begin
+    while (!rsp_valid && cycles <= ANSWER_CYCLES) begin
       @(negedge rx_clk);
       cycles++;
     end
