@@ -14,8 +14,9 @@ site_files="$common $rtl/pix/pix_drift_divider.sv $rtl/pix/pix_site.sv"
 top_files="$common $(ls $rtl/pix/*.sv | grep -v _defs.sv | tr '\n' ' ')"
 record_files="$common $rtl/pix/pix_record_hist.sv $rtl/pix/pix_record.sv"
 
-# The primitive library is read for the multiplier's port list only.
-cells="$(yosys-config --datdir)/ecp5/cells_bb.v"
+# The primitive library is read for the multiplier's port list, and the
+# project's own declarations for the instantiated LUT4 copies.
+cells="$(yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v"
 
 synthesize() {
   local name=$1 top=$2 files=$3 options=$4
