@@ -73,10 +73,9 @@ Stage  Work
 =====  ==================================================================
 T      accepted word registered, line and column tracking
 S0     word with its roles, offset read
-S1     class lookup and kernel address, kernel read, pixel and offset
-       copied per multiplier group
-S2     weights selected and registered, offset subtracted per multiplier
-       group
+S1     class lookup and kernel address, kernel read, offset subtracted
+S2     weights selected and registered, one copy of the corrected pixel per
+       multiplier group
 (P)    twelve products (13 x 7 bit signed, one MULT18X18D each), registered
        next to the multipliers
 (P)    products registered on the way back
@@ -86,15 +85,10 @@ S5     accumulator read
 S6     accumulator write
 =====  ==================================================================
 
-Each multiplier group takes its own copy of the pixel and of the offset in
-S1, both cleared when the group's slot or parity is unused, and subtracts
-them in S2. An unused group's corrected pixel is therefore zero, and its
-products are ignored anyway. The copies differ by their clear, so synthesis
-keeps all four, and each group's subtraction can sit beside its operand
-register near its three multipliers. With one shared subtraction, run Y
-seed 2 missed pix at 99.19 MHz on the route from the subtraction into the
-operand registers of lane 4 (6.35 ns for five columns in the crowded
-multiplier rows).
+A group's copy of the corrected pixel is zero when its slot or parity is
+unused, because its products are then ignored. The four copies therefore
+differ, synthesis keeps them apart, and each can be placed near the three
+multipliers of its group.
 
 A flush clears the valid flags of every stage, and the lane's loads of it
 reach from the input control past all twelve multipliers. The lane therefore

@@ -587,6 +587,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   logic [3:0]         s0_class [4];      // by kernel bank
   (* no_rw_check *) logic [PIXEL_W-1:0] offset_mem [256];
   logic [PIXEL_W-1:0] offset_q;
+  logic [PIXEL_W-1:0] offset_out;
 
   always_ff @(posedge clk)
     if (offset_we) offset_mem[offset_waddr] <= offset_wdata;
@@ -655,16 +656,14 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // register out of the block RAM and moved the kernel banks into LUT RAM.
   logic [3:0][KENTRY_W-1:0] kernel_q;
   logic                s1_valid, s1_end, s1_good, s1_last;
+  logic [PIXEL_W-1:0]  s1_pixel;
   row_roles_t          s1_rows;
   logic [1:0]          s1_col_valid;
   logic [3:0]          s1_col_local [2];
+  logic [1:0]          s1_slot_use;     // a row role of the pixel is in this slot
   logic [1:0]          s1_slot_role;    // the row role in this slot
+  logic [1:0]          s1_par_use;      // a column role of the pixel has this parity
   logic [1:0]          s1_par_col;      // the column role with this parity
-  logic [1:0]          s0_slot_use;     // a row role of the pixel is in this slot
-  logic [1:0]          s0_par_use;      // a column role of the pixel has this parity
-  logic [3:0]          s0_group_use;
-  logic [PIXEL_W-1:0]  s1_pixel [4];    // by multiplier group, zero if unused
-  logic [PIXEL_W-1:0]  s1_offset [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     (* no_rw_check *) logic [KENTRY_W-1:0] kernel_mem [1024];
@@ -687,43 +686,25 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     s1_end       <= s0_end;
     s1_good      <= s0_good;
     s1_last      <= s0_last;
+    s1_pixel     <= s0_pixel;
     s1_rows      <= s0_rows;
     s1_col_valid <= s0_col_valid;
     s1_col_local <= s0_col_local;
     for (int i = 0; i < 2; i++) begin
+      s1_slot_use[i]  <= (s0_rows[0].valid && s0_rows[0].row[0] == i[0])
+                         || (s0_rows[1].valid && s0_rows[1].row[0] == i[0]);
       s1_slot_role[i] <= !(s0_rows[0].valid && s0_rows[0].row[0] == i[0]);
+      s1_par_use[i]   <= (s0_col_valid[0] && s0_col_local[0][0] == i[0])
+                         || (s0_col_valid[1] && s0_col_local[1][0] == i[0]);
       s1_par_col[i]   <= !(s0_col_valid[0] && s0_col_local[0][0] == i[0]);
     end
   end
 
-  // PIXEL AND OFFSET PER GROUP
-  // Each multiplier group takes its own copy of the pixel and of the offset,
-  // both cleared when the group is unused, so its subtraction sits beside
-  // its operand register and gives zero for an unused group. One shared
-  // subtraction fed four operand registers by the multipliers over a long,
-  // crowded route. The copies differ by their clear, so synthesis keeps all
-  // four. The offset memory may land in block RAM, whose output is slow, so
-  // its copies take it with no logic in front.
-  always_comb
-    for (int i = 0; i < 2; i++) begin
-      s0_slot_use[i] = (s0_rows[0].valid && s0_rows[0].row[0] == i[0])
-                       || (s0_rows[1].valid && s0_rows[1].row[0] == i[0]);
-      s0_par_use[i]  = (s0_col_valid[0] && s0_col_local[0][0] == i[0])
-                       || (s0_col_valid[1] && s0_col_local[1][0] == i[0]);
-    end
-
-  for (genvar m = 0; m < 4; m++) begin : g_group_copy
-    assign s0_group_use[m] = s0_slot_use[m/2] && s0_par_use[m%2];
-
-    always_ff @(posedge clk)
-      if (!s0_group_use[m]) begin
-        s1_pixel[m]  <= '0;
-        s1_offset[m] <= '0;
-      end else begin
-        s1_pixel[m]  <= s0_pixel;
-        s1_offset[m] <= offset_q;
-      end
-  end
+  // The offset memory may land in block RAM, whose output is slow, so it gets
+  // its own output register. The subtraction moves into stage 2 with the
+  // pixel, which keeps the depth of the lane unchanged.
+  always_ff @(posedge clk)
+    offset_out <= offset_q;
 
   // STAGE 2: OFFSET CORRECTION AND WEIGHTS
   // The multipliers are grouped by site row slot and site column parity,
@@ -734,14 +715,19 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
   // is in its slot and whose column role has its parity. The two row roles
   // of a line are in different slots and the two column roles of a pixel
   // have different parities, so no quadrant serves two groups.
-  // Each group's corrected pixel is zero when its slot or parity is unused.
-  // The product is then not used either, so the sums do not change.
+  // Each group gets its own copy of the corrected pixel, zero when its slot
+  // or parity is unused. The product is then not used either, so the sums do
+  // not change. The copies differ, so synthesis keeps all four and each can
+  // be placed next to its group's three multipliers.
   logic                s2_valid, s2_end, s2_good, s2_last;
+  logic signed [CORR_W-1:0] s1_corrected;
   logic signed [CORR_W-1:0] s2_operand [4];
   logic [KENTRY_W-1:0] s2_weights [4];
   row_roles_t          s2_rows;
   logic [1:0]          s2_col_valid;
   logic [3:0]          s2_col_local [2];
+
+  assign s1_corrected = $signed({1'b0, s1_pixel}) - $signed({1'b0, offset_out});
 
   logic [KENTRY_W-1:0] s1_weights [4];
 
@@ -758,7 +744,7 @@ module pix_lane import fyne_pkg::*, pix_defs::*; #(
     s2_good      <= s1_good;
     s2_last      <= s1_last;
     for (int m = 0; m < 4; m++) begin
-      s2_operand[m] <= $signed({1'b0, s1_pixel[m]}) - $signed({1'b0, s1_offset[m]});
+      s2_operand[m] <= (s1_slot_use[m/2] && s1_par_use[m%2]) ? s1_corrected : '0;
       s2_weights[m] <= s1_weights[m];
     end
     s2_rows      <= s1_rows;
