@@ -20,6 +20,37 @@ about 12 columns (``movelink.rst``, Timing). ``make -f tb/unit/tx/tx.mk
 ooc-queue-floor`` times the queue out of context with its output stage held
 in the transmitter's corner.
 
+The committed flow also runs ``syn/place_rules.py`` with ``--pre-place``. It
+keeps the 31 landing registers of the rx register request in columns 56 to
+68, rows 28 to 52, half way between the bridge at the right edge and the
+rx register unit at the left edge, so that each half of that crossing ends
+at a flip-flop within an rx cycle. Runs Y and Z had missed rx on the single
+hop across the device (``runs/pnr_repair_3.rst``). The script fails the run
+if it finds none of a group of those registers. A ``FLOORPLAN`` script runs
+after it and constrains the same registers again. That combination has not
+been run since the script was added.
+
+Committed seed
+--------------
+
+``runs/placement.png`` shows seed 2 of run Z3, the committed seed. It places
+freely apart from the sites above. Between the 5th and 95th percentiles of
+their cells the units lie as follows (x from the left, y from the top):
+
+======  =====  ===========  ========
+Unit    Cells  Columns      Rows
+======  =====  ===========  ========
+rx      17029  3 to 31      28 to 91
+pix     58450  32 to 119    35 to 90
+plan    19126  9 to 114     4 to 32
+tx      707    104 to 122   4 to 23
+mem     8535   8 to 121     2 to 24
+bridge  2894   88 to 124    17 to 47
+======  =====  ===========  ========
+
+The rx request's landing registers sit at columns 61 to 68, rows 28 to 31.
+The cell counts include the packed LUT, carry, register and RAM cells.
+
 Regions
 -------
 

@@ -322,7 +322,8 @@ cycle in which that flush falls.
 Reset tree
 ~~~~~~~~~~
 
-The mem reset comes from two registers in ``fyne_top`` and is fanned out in
+The mem reset comes from two registers in ``fyne_top`` (the bridge takes a
+third, a cycle later) and is fanned out in
 ``mem_core`` by a chain of nine registers. The incoming reset sets all of
 them at once, and the release travels down the chain one register a cycle.
 Each register drives one group and can be placed beside it, so no single net

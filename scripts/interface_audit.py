@@ -59,8 +59,8 @@ def rtl_addresses(root):
     rx = read(root / "rtl/rx/rx_registers.sv")
     rx_names = literals(region(rx, "localparam logic [19:0] ADDR_LOCK", "// ERROR COUNTERS",
                                "rx_registers"), "rx_registers")
-    if "reg_req.addr[19:4] == '0" not in rx:
-        raise AuditError("rx_registers: DELAY decode addr[19:4] == 0 not found")
+    if "landed_offset[19:4] == '0" not in rx:
+        raise AuditError("rx_registers: DELAY decode landed_offset[19:4] == 0 not found")
     decoded["rx"] = rx_names | set(range(16))
 
     pix = read(root / "rtl/pix/pix_top.sv")

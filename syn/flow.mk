@@ -17,7 +17,7 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v
 SLANG_FLAGS := --allow-use-before-declare
 
 # The committed seed comes first, then the three others of 1 to 4.
-SEED       ?= 3
+SEED       ?= 2
 SEEDS      := $(SEED) $(filter-out $(SEED),1 2 3 4)
 
 SYN_RTL := rtl/common/fyne_pkg.sv \
@@ -85,18 +85,20 @@ pins: $(TOP_DIR)/ports.json $(LPF)
 
 # PLACE AND ROUTE
 # router2 is used because router1 does not converge on this design.
+# syn/place_rules.py keeps a few registers in a region of their own.
 # FLOORPLAN names a pre-place script that puts each clock domain in its own
 # region (syn/floorplan.py), and is empty for free placement.
 FLOORPLAN  ?=
-PNR_FLAGS  := --placer static --router router2 $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
+PNR_FLAGS  := --placer static --router router2 --pre-place syn/place_rules.py \
+              $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 
 # A seed's summary is written only when its run meets timing, so a failed run
 # is repeated by the next make. Its log, report and summary stay in the seed's
 # folder for the run record. A seed whose router2 does not converge is stopped
 # after PNR_TIMEOUT seconds, because router2 has no iteration limit of its own.
-PNR_TIMEOUT ?= 6000
+PNR_TIMEOUT ?= 3000
 
-$(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF)
+$(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF) syn/place_rules.py
 	@mkdir -p $(@D)
 	rm -f $(@D)/crossings.json
 	CROSSINGS_OUT=$(@D)/crossings.json FLOORPLAN_OUT=$(@D)/floorplan.txt /usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \

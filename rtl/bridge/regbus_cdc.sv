@@ -163,10 +163,7 @@ module regbus_cdc import fyne_pkg::*; #(
     if (dom_rst) begin
       dom_state     <= D_WAIT_LOW;
       dom_reg_valid <= 1'b0;
-      dom_reg_req   <= '0;
       answer_level  <= 1'b0;
-      answer_hold   <= '0;
-      answer_tag    <= '0;
     end else begin
       dom_reg_valid <= 1'b0;
 
@@ -177,16 +174,11 @@ module regbus_cdc import fyne_pkg::*; #(
         D_IDLE:
           if (request_seen && !usb_in_reset) begin
             dom_reg_valid <= 1'b1;
-            dom_reg_req   <= request_hold;
-            answer_tag    <= request_tag;
             dom_state     <= D_BUSY;
           end
 
         D_BUSY:
-          if (dom_rsp_valid) begin
-            answer_hold <= dom_rsp;
-            dom_state   <= D_ANSWER;
-          end
+          if (dom_rsp_valid) dom_state <= D_ANSWER;
 
         D_ANSWER: begin
           answer_level <= request_seen;
@@ -197,4 +189,16 @@ module regbus_cdc import fyne_pkg::*; #(
           dom_state <= D_WAIT_LOW;
       endcase
     end
+
+  // The payload registers take no reset, because each is read only behind
+  // its valid flag or answer level. On the reset net they were loads at the
+  // bridge end of a domain reset that crosses the device, and the reset's
+  // recovery path to them missed the rx clock.
+  always_ff @(posedge dom_clk) begin
+    if (dom_state == D_IDLE && request_seen && !usb_in_reset) begin
+      dom_reg_req <= request_hold;
+      answer_tag  <= request_tag;
+    end
+    if (dom_state == D_BUSY && dom_rsp_valid) answer_hold <= dom_rsp;
+  end
 endmodule

@@ -76,16 +76,17 @@ module rx_registers import fyne_pkg::*; (
   // REQUEST
   // The request passes four registers on its way in, because the register
   // bus and the pairs sit on opposite sides of the device. The first lands
-  // the request as it comes, so the route from the bridge ends at a
-  // flip-flop with no decoding in front of it. The second decodes the pair
-  // index one-hot, the third forms the strobe of each pair in one LUT, and
-  // the fourth is a plain copy, so the long route to the pairs along the left
-  // edge carries no logic. The request is gated with rx_rst itself rather
-  // than the group reset, so a request in the first cycle after rx_rst falls
-  // is still taken. Only the landing register looks at rx_rst, because
-  // rx_rst comes from the clock unit across the die. A request taken just
-  // before a reset may then still reach its pair, which the register bus
-  // answers with bit 1.
+  // the request as it comes, with rx_rst beside it, and the flow places it
+  // in the middle columns (syn/place_rules.py), so the route across the
+  // device is cut in two and neither half carries logic. The second decodes
+  // the pair index one-hot, the third forms the strobe of each pair in one
+  // LUT, and the fourth is a plain copy, so the long route to the pairs
+  // along the left edge carries no logic. The request is gated with rx_rst
+  // itself rather than the group reset, so a request in the first cycle
+  // after rx_rst falls is still taken. Only the landed copy of rx_rst gates
+  // it, because rx_rst comes from the clock unit across the die. A request
+  // taken just before a reset may then still reach its pair, which the
+  // register bus answers with bit 1.
   //
   // The valid flags and strobes start clear at configuration, because rx_clk
   // may run before rx_rst is first asserted and a stray write would change a
@@ -100,7 +101,7 @@ module rx_registers import fyne_pkg::*; (
   logic [PAIRS-1:0] request_write_pair = '0;
   logic [PAIRS-1:0] request_read_pair = '0;
   /* verilator lint_on PROCASSINIT */
-  logic             landed_write;
+  logic             landed_write, landed_reset;
   logic [19:0]      landed_offset;
   logic [7:0]       landed_data;
   logic             incoming_write, incoming_delay, incoming_status;
@@ -115,12 +116,13 @@ module rx_registers import fyne_pkg::*; (
   logic [7:0]       request_data;
 
   always_ff @(posedge clk) begin
-    landed_valid  <= reg_valid && !domain_reset;
+    landed_valid  <= reg_valid;
+    landed_reset  <= domain_reset;
     landed_write  <= reg_req.write;
     landed_offset <= reg_req.addr[19:0];
     landed_data   <= {reg_req.wdata[8], reg_req.wdata[6:0]};
 
-    incoming_valid  <= landed_valid;
+    incoming_valid  <= landed_valid && !landed_reset;
     incoming_write  <= landed_write;
     incoming_delay  <= landed_offset[19:4] == '0;
     incoming_status <= landed_offset[19:2] == ADDR_LOCK[19:2] && landed_offset[1:0] != 2'd3;

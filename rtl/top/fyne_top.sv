@@ -54,22 +54,26 @@ module fyne_top
   reg_req_t [4:0] dom_reg_req;
   reg_rsp_t [4:0] dom_rsp;
 
-  // MEM RESET COPY
+  // MEM RESET COPIES
   // The mem reset arrives from the clock unit across the die. Two registers
   // on its way let the placer put the copy that feeds the mem reset tree
-  // beside it. The assert stays asynchronous, and the register bus sees the
-  // same copy, so it never reaches a mem port that is still in reset.
-  logic [1:0] mem_rst_stage;
-  logic       mem_rst_local;
+  // beside it. The register bus at the other edge takes a third register of
+  // its own, because one copy for both was pulled to the bridge and missed
+  // recovery at the mem core. The assert stays asynchronous, and the bus
+  // copy is released a cycle after the core's, so the bus never reaches a
+  // mem port that is still in reset.
+  logic [2:0] mem_rst_stage;
+  logic       mem_rst_local, mem_rst_bus;
 
   always_ff @(posedge mem_clk or posedge mem_rst)
-    if (mem_rst) mem_rst_stage <= 2'b11;
-    else mem_rst_stage <= {mem_rst_stage[0], 1'b0};
+    if (mem_rst) mem_rst_stage <= 3'b111;
+    else mem_rst_stage <= {mem_rst_stage[1:0], 1'b0};
 
   assign mem_rst_local = mem_rst_stage[1];
+  assign mem_rst_bus   = mem_rst_stage[2];
 
   assign dom_clk = {mem_clk, tx_clk, plan_clk, pix_clk, rx_clk};
-  assign dom_rst = {mem_rst_local, tx_rst, plan_rst, pix_rst, rx_rst};
+  assign dom_rst = {mem_rst_bus, tx_rst, plan_rst, pix_rst, rx_rst};
 
   // SENSOR LINK
   logic [7:0] stripe_valid, stripe_ready;
