@@ -467,10 +467,13 @@ The netlist is the result of ``make synth`` (``synth_ecp5 -nowidelut``),
 written as Verilog with its top renamed ``fyne_top_netlist``.
 ``tb/netlist/fyne_top_netlist_wrap.sv`` puts a module named ``fyne_top``
 around it, so ``tb_top.sv`` and its checks compile unchanged in Verilator.
-One case runs, ``ci_basic`` by default (``NET_CASE``), with the same
-bit-exact comparison of lists, occupancy, drift and records as ``make tb``.
-The target prints one line, ``netlist-sim: PASS (case, checks, simulated
-time, wall time, memory)`` or ``FAIL`` with the first failed check.
+Two cases run side by side by default (``NET_CASES``): ``ci_basic``, short
+frames with their lists, and ``ci_band_basic``, short frames each followed by
+its band and repair list. Both have the same bit-exact comparison of lists,
+occupancy, drift and records as ``make tb``. The target prints one line per
+case, ``netlist-sim: PASS (case, checks, simulated time, wall time,
+memory)`` or ``FAIL`` with the first failed check, and fails if any case
+fails.
 
 ===========================  ==================================================
 Cells                        Model
@@ -554,15 +557,55 @@ after configuration. A register with a synchronous reset counts as one
 without a reset, and it is set by its first clock edge in reset.
 
 The bench ``tb/netlist/four_state_tb.sv`` drives the 25 MHz oscillator, the
-100 MHz FT601 clock, TRAIN on all 16 sensor pairs at 600 Mb/s, and
-``move_stall`` low. The host waits for ``ID``, then for ``DOMAIN_STATUS``
-with every domain out of reset and the three PLLs locked, writes ``SCRATCH``
-and reads 24 registers of all six domains, the rx domain last. It then reads
-16 SDRAM words, which the read engine can carry out only after the SDRAM
-power-up (200 us of NOP, precharge, two refreshes, mode register), and runs
-20 us more. Responses come in command order, so the sequence stops at the
-first command that gets no answer in time (3,000 usb cycles for a register
-access, 40,000 for the SDRAM read), and that fails the run.
+100 MHz FT601 clock and the 16 sensor pairs at 600 Mb/s, and acts as the
+host and as the tweezer controller. It runs the image through one short
+frame and its band, so the receiver, the pixel lanes, the planner, the move
+link, the record writer and the SDRAM writes all run in four states:
+
+#. The pairs send TRAIN. The host waits for ``ID``, then for
+   ``DOMAIN_STATUS`` with every domain out of reset and the three PLLs
+   locked, writes ``SCRATCH`` and reads 24 registers of all six domains, the
+   rx domain last.
+#. The host opens the tables, waits for the grant, writes ``X0``, ``Y0``,
+   ``ROWS``, ``HIST_SHIFT``, the four target registers and the classes of
+   site row 0 (100 words), and closes the tables.
+#. The host reads 16 SDRAM words, which the read engine carries out only
+   after the SDRAM power-up (200 us of NOP, precharge, two refreshes, mode
+   register). The bench then waits until the pins have carried the header
+   scan's 192 reads besides the host's 16, because entries that reach the
+   record writer during the scan are dropped (``record.rst``, Pix stream).
+#. The head sends the frame and then its band, as the case generator wrote
+   them for the 16 pairs (TRAIN gap, line packets with CRC), one bit per
+   edge of the forwarded clock, and then TRAIN again.
+#. ``move_stall`` stays low. The bench deserializes the move link, finds
+   the word boundary from two idle words and compares each list, header to
+   trailer 1, with the model's list of its item.
+#. Once both lists are in, the host polls ``RECORDS_CLOSED`` until both
+   records are closed, reads the 24 registers again and reads 16 SDRAM words
+   at the frame's record header. The run ends 20 us later.
+
+Responses come in command order, so the sequence stops at the first command
+that gets no answer in time (3,000 usb cycles for a register access, 40,000
+for an SDRAM read), and that fails the run.
+
+The case is ``tests/cases/four_state_band.json``: two site rows (28 lines),
+a target of one row by 40 columns at row 1 and column 30, and a band of one
+spare row on each side (rows 0 to 2, 40 lines) with a loss of 0.1. The model
+plans 56 moves for the frame and 14 for the band. ``make four-state``
+generates the case into the build folder, and
+``tb/netlist/four_state_inputs.py`` turns it into the bench's inputs: the
+symbol stream (one 192-bit word per symbol time), the settings, the two
+lists and the table images.
+
+The kernel entries, classes, thresholds and offsets have no reset and no
+default, so the host must load them before the first frame. Through the
+bridge that would be about 7,000 single-word writes through the register
+crossing, 1.5 ms of simulated time. The bench therefore reads the images
+into the lanes' and the site unit's memories at time 0, in the layout of
+their write decode. Entries that no host write can reach (classes of
+columns past 99 in lane 7, for example) stay X. Only the class row written
+in step 2 goes through the bridge. Every list equal to the model shows that
+the images sit where the host's writes would put them.
 
 From 1 us (100 usb cycles) after the last of the six domain resets is
 released (``rx_rst``, ``pix_rst``, ``plan_rst``, ``tx_rst``,
@@ -575,69 +618,38 @@ released (``rx_rst``, ``pix_rst``, ``plan_rst``, ``tx_rst``,
   ports,
 * the answer of each domain register port while its valid bit is set.
 
-The inout pins are pulled low on the bench. A released pin therefore reads 0
-and only driven values are checked, while an unknown output enable still
-shows as X. Every word that the image sends to the host is checked as well.
-The bench counts the SDRAM commands on the rising edge of ``sdram_clk``. The
-run passes only with no X or Z in any sample or answer, every command
-answered, the SDRAM read completed without error flags, and at least one
-load of the mode register and one read command seen. A missing verdict line
-or a run past ``FOUR_LIMIT`` (3,600 s) fails. ``+snapshot_us=N`` with
-``+snapshot_span_ns=M`` writes every netlist value from N us for M ns to a
-VCD file, to trace an X to its source.
+The inout pins are pulled low on the bench, and no SDRAM model is attached.
+A released pin therefore reads 0 and only driven values are checked, while
+an unknown output enable still shows as X. Every word that the image sends
+to the host is checked as well. The bench counts the SDRAM commands on the
+rising edge of ``sdram_clk``. The run passes only when all of these hold:
+
+* no X or Z in any sample or answer word, and every command answered,
+* the settings written without a flag,
+* both SDRAM reads completed without error flags, after a mode register
+  load and the header scan,
+* the frame and its band sent,
+* one list of the frame and one of the band (repair bit set) on the move
+  link, both equal to the model, and no link word outside a list,
+* at least one SDRAM WRITE command, and ``RECORDS_CLOSED`` at 2.
+
+Each condition that fails prints its own reason line before the verdict. A
+missing verdict line or a run past ``FOUR_LIMIT`` (3,600 s) fails.
+``+snapshot_us=N`` with ``+snapshot_span_ns=M`` writes every netlist value
+from N us for M ns to a VCD file, to trace an X to its source.
 
 ``make four-state-selftest`` removes the asynchronous reset and the start
 value of one register (``FOUR_PLANT``, by default
-``u_pix.u_record.crop_drops``, which ``CROP_DROPS`` reads) in a copy of the
-netlist. The planted copy runs to the end of the register reads only
-(``+stop_after_registers``) and passes when the bench reports an answer word
-as unknown.
+``u_mem.u_core.u_writer.record_pushed``, the record writer's count of
+record queue pushes) in a copy of the netlist. The count is read only while
+a record is written, so the idle image never shows it. The planted copy
+runs the same sequence with ``+stop_at_unknown``, which ends the run at the
+first unknown sample. The self-test passes only when the run fails on an
+unknown sample or answer and every first unknown lies after the frame's
+first symbol, so the frame and band traffic, not the idle image, catches
+the plant.
 
-Results of the netlist runs
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-All on the working tree of commit 60bdf8a with the changes of this round,
-on a machine at a load of 10 to 70 on 15 cores.
-
-=========================  ====================================================
-Run                        Result
-=========================  ====================================================
-``netlist-primitives``     PASS, 174 checks
-``netlist-cells``          PASS, 20 ``TRELLIS_FF`` (every clock, enable and
-                           reset form), 12 ``LUT4`` and one
-                           ``TRELLIS_DPR16X4``, 4,000 compares. A copy of the
-                           flattened netlist with the falling-edge flip-flops
-                           made rising-edge fails 2,470 of them
-``netlist-build``          netlist of 40,707 ``LUT4``, 45,080 ``TRELLIS_FF``,
-                           7,026 ``CCU2C``, 1,380 ``TRELLIS_DPR16X4``, 160
-                           ``DP16KD`` and 96 ``MULT18X18D``. Synthesis 545 s
-                           and 1.7 GB, Verilator 419 s and 2.0 GB for 126 MB
-                           of C++ in 199 files with 12 jobs (ccache may have
-                           served part of it)
-``netlist-sim``            PASS, 49 checks, 2 ms simulated in 462 s
-                           (5.4 us/s) and 0.02 GB. All three lists equal the
-                           model word for word, all three records are
-                           accepted with header, summary, moves, occupancy,
-                           histogram and crops equal. ``make netlist-sim``
-                           took 24 minutes in all, synthesis included
-``four-state``             PASS in 799 s, 0.16 GB. 219,281 samples from 13.0 to
-                           232.3 us and 98 answer words to 26 commands, none
-                           unknown. The SDRAM read is answered at 212.3 us,
-                           and the bench counts 1 mode register load, 4
-                           refreshes, 96 activates, 97 precharges and 208
-                           reads
-``four-state-selftest``    PASS in 129 s. The planted ``CROP_DROPS`` answer
-                           reads ``0000xxxx`` at 16.8 us
-=========================  ====================================================
-
-Icarus takes 6 to 7 minutes to compile the bench. An earlier netlist run
-on the tree of commit 29ddc32 failed one check of 49: the token probe
-missed row 4 of frame 1, the 16th push, because bits 5:4 of the FIFO
-pointer that it read are not driven in the netlist. The lists and the
-record of that frame were equal. The probe now compares bits 3:0. In the
-same tree the C++ at ``-O0`` throughout compiled in less than half the time
-but simulated less than a fifth as fast, and did not reach 530 us in 600 s.
-Two earlier four-state runs failed and led to the present rule and bench:
+Three earlier four-state runs failed and led to the present rule and bench:
 
 * With every register without a start value starting as X, reset or not, the
   first pix register read got no answer. The tag counter of each register
@@ -655,6 +667,43 @@ Two earlier four-state runs failed and led to the present rule and bench:
   had given its last word, in 54 samples, because the model drove the next,
   unwritten slot of its own buffer until it released the bus. The image was
   not the cause, and the model's buffer now starts at 0.
+* The first run with the frame and band sent the frame at 212.3 us, as soon
+  as the first SDRAM read was answered. The header scan after the power-up
+  was still running (it ended at 218.4 us), so the writer dropped the
+  frame's entries as specified, and only the band got a record
+  (``RECORDS_CLOSED`` 1, 4,352 WRITE commands). No sample was unknown. The
+  bench now waits for the scan's reads on the pins before the frame.
+
+Results of the four-state run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both runs are on the working tree of commit 336af16 with the changes of
+this round, on a machine at a load of 2 to 13 on 15 cores. Icarus compiles
+the bench in about 100 s.
+
+=============================  ================================================
+Run                            Result
+=============================  ================================================
+``make four-state``            PASS in 744 s of simulation (14 minutes with
+                               the netlist and the compile), 0.16 GB. 426,801
+                               samples from 13.0 to 439.8 us and 210 answer
+                               words to 63 commands, none unknown. The frame
+                               went out from 219.4 us and the band ended at
+                               339.8 us. The frame's list (59 words, 56
+                               moves) came at
+                               320.0 us and the band's (17 words, 14 moves,
+                               repair bit set) at 409.8 us, both equal to the
+                               model. Both records were closed at 410.2 us
+                               and the closing SDRAM read was answered at
+                               419.8 us. The bench counted 1 mode register
+                               load, 32 refreshes, 126 precharges, 144
+                               activates, 7,784 writes and 224 reads
+``make four-state-selftest``   PASS in 368 s of simulation (7 minutes with
+                               the planted netlist and its compile). With
+                               ``record_pushed`` planted, ``sdram_a`` was X
+                               at 221.7 us, 2.3 us after the frame's first
+                               symbol
+=============================  ================================================
 
 Results
 -------

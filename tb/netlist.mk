@@ -1,7 +1,7 @@
 # NETLIST SIMULATION AND FOUR-STATE RUN
 
 NET_DIR       := $(BUILD)/netlist
-NET_CASE      ?= ci_basic
+NET_CASES     ?= ci_basic ci_band_basic
 NET_TIMEOUT   ?= 2400
 NET_OPT       ?= OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1
 YOSYS_SIM     := $(shell yosys-config --datdir 2>/dev/null)/ecp5
@@ -97,18 +97,24 @@ $(NET_BIN): $(NET_VERILOG) $(NET_TB) $(NET_PRIMS) $(NET_WRAP) tb/lint.vlt tb/net
 	  +incdir+$(YOSYS_SIM) $(addprefix -MAKEFLAGS ,$(NET_OPT)) tb/lint.vlt $(NET_TB) $(NET_WRAP) $(NET_VERILOG) $(NET_PRIMS) \
 	  > $(NET_DIR)/build.log 2>&1 || { tail -40 $(NET_DIR)/build.log; exit 1; }
 
+# A short frame, and frames with their bands, run side by side, one core each.
 netlist-sim:
 	@$(MAKE) --no-print-directory netlist-primitives || { echo "netlist-sim: FAIL (primitive models)"; exit 1; }
 	@$(MAKE) --no-print-directory netlist-cells || { echo "netlist-sim: FAIL (flattened cells)"; exit 1; }
 	@$(MAKE) --no-print-directory $(NET_BIN) || { echo "netlist-sim: FAIL (netlist or testbench did not build)"; exit 1; }
 	@mkdir -p $(NET_DIR)/runs
-	$(PYTHON) -m fyne_model.cases --out $(CASE_DIR) tests/cases/$(NET_CASE).json > $(NET_DIR)/cases.log 2>&1 \
-	  || { echo "netlist-sim: FAIL (case $(NET_CASE) not generated)"; exit 1; }
-	@/usr/bin/time -f "%e %M" -o $(NET_DIR)/run.time \
-	  $(PYTHON) tb/top/run_cases.py --bin $(NET_BIN) --cases $(CASE_DIR) --out $(NET_DIR)/runs \
-	  --timeout $(NET_TIMEOUT) --jobs 1 $(NET_CASE); \
-	  $(PYTHON) tb/netlist/verdict.py netlist-sim --case $(NET_CASE) --rc $$? \
-	  --log $(NET_DIR)/runs/$(NET_CASE).log --time $(NET_DIR)/run.time
+	$(PYTHON) -m fyne_model.cases --out $(CASE_DIR) $(patsubst %,tests/cases/%.json,$(NET_CASES)) \
+	  > $(NET_DIR)/cases.log 2>&1 || { echo "netlist-sim: FAIL (cases $(NET_CASES) not generated)"; exit 1; }
+	@for name in $(NET_CASES); do \
+	  ( /usr/bin/time -f "%e %M" -o $(NET_DIR)/$$name.time \
+	    $(PYTHON) tb/top/run_cases.py --bin $(NET_BIN) --cases $(CASE_DIR) --out $(NET_DIR)/runs \
+	    --timeout $(NET_TIMEOUT) --jobs 1 $$name > $(NET_DIR)/$$name.out 2>&1; echo $$? > $(NET_DIR)/$$name.rc ) & \
+	done; wait; \
+	failed=0; \
+	for name in $(NET_CASES); do \
+	  $(PYTHON) tb/netlist/verdict.py netlist-sim --case $$name --rc "$$(cat $(NET_DIR)/$$name.rc 2>/dev/null || echo 99)" \
+	    --log $(NET_DIR)/runs/$$name.log --time $(NET_DIR)/$$name.time || failed=1; \
+	done; exit $$failed
 
 # FOUR-STATE RUN
 # Icarus runs an RTL-level netlist of the whole image. A register or memory
@@ -122,7 +128,9 @@ FOUR_NETLIST := $(FOUR_DIR)/fyne_top_rtlnet.v
 FOUR_PRIMS   := $(sort $(wildcard sim/ecp5/*.v))
 FOUR_BENCH   := tb/netlist/four_state_tb.sv
 FOUR_LIMIT   ?= 3600
-FOUR_PLANT   ?= u_pix.u_record.crop_drops
+FOUR_PLANT   ?= u_mem.u_core.u_writer.record_pushed
+FOUR_CASE    ?= four_state_band
+FOUR_INPUTS  := $(FOUR_DIR)/inputs
 
 $(FOUR_DIR)/fyne_top_rtl.v: $(SYN_RTL) syn/ecp5_cells.v tb/netlist.mk
 	@mkdir -p $(FOUR_DIR)
@@ -140,13 +148,25 @@ $(FOUR_NETLIST): $(FOUR_DIR)/fyne_top_rtl.v tb/netlist/reset_start.py
 	$(PYTHON) tb/netlist/reset_start.py $< $@.tmp
 	mv $@.tmp $@
 
-$(FOUR_DIR)/bench.vvp: $(FOUR_NETLIST) $(FOUR_BENCH) $(FOUR_PRIMS)
-	iverilog -g2012 -o $@.tmp -s four_state_tb $(FOUR_BENCH) $(FOUR_NETLIST) $(FOUR_PRIMS) \
+# The case's symbol stream, table images and lists, and the table loads
+# that the bench includes.
+$(FOUR_INPUTS)/settings.txt: tests/cases/$(FOUR_CASE).json tb/netlist/four_state_inputs.py \
+  $(wildcard model/fyne_model/*.py)
+	@mkdir -p $(FOUR_DIR)/cases
+	$(PYTHON) -m fyne_model.cases --out $(FOUR_DIR)/cases $< > $(FOUR_DIR)/cases.log 2>&1 \
+	  || { cat $(FOUR_DIR)/cases.log; exit 1; }
+	rm -rf $(FOUR_INPUTS)
+	$(PYTHON) tb/netlist/four_state_inputs.py $(FOUR_DIR)/cases/$(FOUR_CASE) $(FOUR_INPUTS)
+
+$(FOUR_DIR)/bench.vvp: $(FOUR_NETLIST) $(FOUR_BENCH) $(FOUR_PRIMS) $(FOUR_INPUTS)/settings.txt
+	iverilog -g2012 -I$(FOUR_INPUTS) -o $@.tmp -s four_state_tb $(FOUR_BENCH) $(FOUR_NETLIST) $(FOUR_PRIMS) \
 	  > $(FOUR_DIR)/build.log 2>&1 || { tail -20 $(FOUR_DIR)/build.log; exit 1; }
 	mv $@.tmp $@
 
 # The planted copy takes the asynchronous reset off one register before the
-# start values are given.
+# start values are given. Its run stops at the first unknown sample, which
+# must come after the frame's first symbol, so the plant is caught through
+# the frame and band traffic.
 $(FOUR_DIR)/planted/fyne_top_rtl.v: $(FOUR_DIR)/fyne_top_rtl.v tb/netlist/plant_unreset.py
 	@mkdir -p $(@D)
 	$(PYTHON) tb/netlist/plant_unreset.py --register '$(FOUR_PLANT)' $< $@
@@ -154,8 +174,9 @@ $(FOUR_DIR)/planted/fyne_top_rtl.v: $(FOUR_DIR)/fyne_top_rtl.v tb/netlist/plant_
 $(FOUR_DIR)/planted/fyne_top_rtlnet.v: $(FOUR_DIR)/planted/fyne_top_rtl.v tb/netlist/reset_start.py
 	$(PYTHON) tb/netlist/reset_start.py $< $@
 
-$(FOUR_DIR)/planted/bench.vvp: $(FOUR_DIR)/planted/fyne_top_rtlnet.v $(FOUR_BENCH) $(FOUR_PRIMS)
-	iverilog -g2012 -o $@.tmp -s four_state_tb $(FOUR_BENCH) $< $(FOUR_PRIMS) \
+$(FOUR_DIR)/planted/bench.vvp: $(FOUR_DIR)/planted/fyne_top_rtlnet.v $(FOUR_BENCH) $(FOUR_PRIMS) \
+  $(FOUR_INPUTS)/settings.txt
+	iverilog -g2012 -I$(FOUR_INPUTS) -o $@.tmp -s four_state_tb $(FOUR_BENCH) $< $(FOUR_PRIMS) \
 	  > $(FOUR_DIR)/planted/build.log 2>&1 || { tail -20 $(FOUR_DIR)/planted/build.log; exit 1; }
 	mv $@.tmp $@
 
@@ -165,13 +186,14 @@ four-state:
 	@command -v iverilog > /dev/null || { echo "four-state: FAIL (iverilog not found)"; exit 1; }
 	@$(MAKE) --no-print-directory $(FOUR_DIR)/bench.vvp || { echo "four-state: FAIL (netlist or bench did not build)"; exit 1; }
 	@/usr/bin/time -f "%e %M" -o $(FOUR_DIR)/run.time timeout $(FOUR_LIMIT) \
-	  vvp -n $(FOUR_DIR)/bench.vvp > $(FOUR_DIR)/run.log 2>&1; \
+	  vvp -n $(FOUR_DIR)/bench.vvp +inputs=$(FOUR_INPUTS) > $(FOUR_DIR)/run.log 2>&1; \
 	  $(PYTHON) tb/netlist/verdict.py four-state --rc $$? --log $(FOUR_DIR)/run.log --time $(FOUR_DIR)/run.time
 
 four-state-selftest:
 	@command -v iverilog > /dev/null || { echo "four-state-selftest: FAIL (iverilog not found)"; exit 1; }
 	@$(MAKE) --no-print-directory $(FOUR_DIR)/planted/bench.vvp || { echo "four-state-selftest: FAIL (planted copy did not build)"; exit 1; }
 	@/usr/bin/time -f "%e %M" -o $(FOUR_DIR)/planted/run.time timeout $(FOUR_LIMIT) \
-	  vvp -n $(FOUR_DIR)/planted/bench.vvp +stop_after_registers > $(FOUR_DIR)/planted/run.log 2>&1; \
-	  $(PYTHON) tb/netlist/verdict.py four-state-selftest --expect-unknown "answer words" --rc $$? \
+	  vvp -n $(FOUR_DIR)/planted/bench.vvp +inputs=$(FOUR_INPUTS) +stop_at_unknown \
+	  > $(FOUR_DIR)/planted/run.log 2>&1; \
+	  $(PYTHON) tb/netlist/verdict.py four-state-selftest --planted --rc $$? \
 	  --log $(FOUR_DIR)/planted/run.log --time $(FOUR_DIR)/planted/run.time

@@ -1,4 +1,4 @@
-// Four-state bench of the RTL-level netlist: idle links, register reads, and a check for X and Z.
+// Four-state bench of the RTL-level netlist: a frame and its band, register reads, and a check for X and Z.
 `timescale 1ps / 1ps
 module four_state_tb;
   // PINS
@@ -36,18 +36,74 @@ module four_state_tb;
   always #20000 osc_clk = ~osc_clk;   // 25 MHz board oscillator
   always #5000 usb_clk = ~usb_clk;    // FT601 clock
 
+  // CASE INPUTS
+  // four_state_inputs.py writes the symbol stream, the table images, the
+  // settings and the model's lists into the folder given by +inputs.
+  reg [8*256-1:0] input_dir;
+  integer settings_file, symbols = 0;
+  integer x0, y0, rows, hist_shift, target_row, target_col, target_rows, target_cols;
+  integer list_length [0:1];
+  reg [191:0] stream [0:16383];
+  reg [31:0]  model_frame [0:8191];
+  reg [31:0]  model_band [0:8191];
+  reg [3:0]   class_row [0:99];
+  reg         inputs_read = 1'b0;
+
+  // The table memories have no reset and no default, so the host must load
+  // them before the first frame. Their images are read into the netlist at
+  // time 0 instead, because 7,000 single-word writes through the register
+  // crossing would take about 1.5 ms. The settings, the target and one row
+  // of classes still go through the bridge.
+  initial begin
+    if (!$value$plusargs("inputs=%s", input_dir)) begin
+      $display("four-state: no +inputs=<folder>");
+    end else begin
+      settings_file = $fopen({input_dir, "/settings.txt"}, "r");
+      if (settings_file != 0
+          && $fscanf(settings_file, "%d %d %d %d %d %d %d %d %d %d %d", symbols, x0, y0, rows,
+                     hist_shift, target_row, target_col, target_rows, target_cols,
+                     list_length[0], list_length[1]) == 11) begin
+        $readmemh({input_dir, "/stream.hex"}, stream, 0, symbols - 1);
+        $readmemh({input_dir, "/list0.hex"}, model_frame, 0, list_length[0] - 1);
+        $readmemh({input_dir, "/list1.hex"}, model_band, 0, list_length[1] - 1);
+        $readmemh({input_dir, "/class_row.hex"}, class_row);
+`include "tables.vh"
+        inputs_read = 1'b1;
+      end else begin
+        $display("four-state: no settings in %0s/settings.txt", input_dir);
+      end
+      if (settings_file != 0) $fclose(settings_file);
+    end
+  end
+
   // SENSOR HEAD
   // Every pair sends TRAIN, MSB first, one bit per edge of the forwarded
-  // clock, with the clock edge in the middle of the bit.
+  // clock, with the clock edge in the middle of the bit. Once head_go is set
+  // the stream of the frame and its band follows, then TRAIN again.
   localparam [11:0] TRAIN = 12'hFC0;
-  integer train_bit = 11;
+  reg         head_go = 1'b0;
+  reg         head_done = 1'b0;
+  integer     symbol_index = 0, bit_index, pair;
+  reg [191:0] symbol;
 
   initial forever begin
-    #833;
-    sensor_data = {16{TRAIN[train_bit]}};
-    train_bit = train_bit == 0 ? 11 : train_bit - 1;
-    #834;
-    sensor_clk = ~sensor_clk;
+    if (head_go && symbol_index < symbols) begin
+      symbol = stream[symbol_index];
+      if (symbol_index == 0) $display("four-state: frame sent from %0.3f us", $time / 1.0e6);
+      symbol_index = symbol_index + 1;
+    end else begin
+      symbol = {16{TRAIN}};
+      if (head_go && !head_done) begin
+        head_done = 1'b1;
+        $display("four-state: band ended at %0.3f us", $time / 1.0e6);
+      end
+    end
+    for (bit_index = 11; bit_index >= 0; bit_index = bit_index - 1) begin
+      #833;
+      for (pair = 0; pair < 16; pair = pair + 1) sensor_data[pair] = symbol[12 * pair + bit_index];
+      #834;
+      sensor_clk = ~sensor_clk;
+    end
   end
 
   // FT601
@@ -95,7 +151,9 @@ module four_state_tb;
   // Each command waits for its whole response. Every word that comes back is
   // a register-bus answer and is checked for X and Z.
   reg [7:0] sequence_number = 8'd0;
+  reg [31:0] write_data [0:127];      // data of a write of more than one word
   integer   answers = 0;
+  integer   commands = 0;
   integer   unknown_answers = 0;
   integer   missing_answers = 0;
   time      first_unknown_answer = 0;
@@ -107,9 +165,12 @@ module four_state_tb;
     begin
       start = from_count;
       expected = opcode == 8'h01 ? 2 : 2 + length;
+      commands = commands + 1;
       send({opcode, sequence_number, length});
       send(address);
-      if (opcode == 8'h01) send(data);
+      if (opcode == 8'h01 && length == 16'd1) send(data);
+      else if (opcode == 8'h01)
+        for (n = 0; n < length; n = n + 1) send(write_data[n]);
       limit = 0;
       while (from_count - start < expected && limit < wait_cycles) begin
         @(posedge usb_clk);
@@ -142,6 +203,21 @@ module four_state_tb;
 
   task read_register(input [23:0] address, output [31:0] value, output [15:0] flags);
     transact(8'h02, {8'd0, address}, 16'd1, 32'd0, 3000, value, flags);
+  endtask
+
+  // A write of length words takes its data from write_data unless length is 1.
+  integer write_errors = 0;
+
+  task write_words(input [23:0] address, input [15:0] length, input [31:0] data);
+    reg [31:0] first;
+    reg [15:0] result;
+    begin
+      transact(8'h01, {8'd0, address}, length, data, 3000 + 40 * length, first, result);
+      if (result !== 16'h0000) begin
+        $display("four-state: write at %06h flagged %h", address, result);
+        write_errors = write_errors + 1;
+      end
+    end
   endtask
 
   // RESET RELEASE
@@ -221,16 +297,26 @@ module four_state_tb;
       if (unknown != 0) unknown_samples = unknown_samples + 1;
       for (k = 0; k < SIGNALS; k = k + 1)
         if (unknown[k]) begin
-          if (unknown_count[k] == 0) first_unknown[k] = $time;
+          if (unknown_count[k] == 0) begin
+            first_unknown[k] = $time;
+            $display("four-state: %0s unknown at %0.3f us", names[k], $time / 1.0e6);
+          end
           unknown_count[k] = unknown_count[k] + 1;
         end
+
+      // +stop_at_unknown ends the run at the first unknown sample, for the
+      // planted copy.
+      if (unknown != 0 && $test$plusargs("stop_at_unknown")) begin
+        report(1'b0);
+        $finish;
+      end
     end
   end
 
   // SDRAM COMMANDS
   // Counted on the rising edge of the SDRAM clock while the check runs. The
-  // read at the end of the sequence is carried out only after the power-up
-  // wait, so a load of the mode register and reads must be seen.
+  // host reads are carried out only after the power-up, so a load of the
+  // mode register and reads must be seen, and the records add writes.
   reg [8*8-1:0] command_names [0:7];
   integer       command_count [0:7];
 
@@ -246,16 +332,124 @@ module four_state_tb;
       command_count[{sdram_ras_n, sdram_cas_n, sdram_we_n}] =
         command_count[{sdram_ras_n, sdram_cas_n, sdram_we_n}] + 1;
 
-  always #10000000 $display("four-state: %0.0f us simulated", $time / 1.0e6);
+  always #10000000 begin
+    $display("four-state: %0.0f us simulated", $time / 1.0e6);
+    $fflush;
+  end
+
+  // MOVE LINK
+  // The bench is the tweezer controller and never stalls. Bits are taken on
+  // both edges of move_clk, and the word boundary is found from two idle
+  // words 16 bit times apart. Each list is compared with the model's list of
+  // its item, and a word that is neither idle nor a list word restarts the
+  // alignment.
+  localparam [31:0] LINK_IDLE = 32'h3F00_3F00;
+  reg [15:0] link_high = 16'd0, link_low = 16'd0;
+  integer    link_bits = 0, link_phase = -1, idle_seen = 0, idle_candidate = -1;
+  integer    list_words = 0, lists_received = 0, frame_lists = 0, band_lists = 0;
+  integer    lists_equal = 0, lists_cut = 0, bad_words = 0, move_words = 0;
+  reg        list_open = 1'b0;
+  reg [31:0] list_buffer [0:8191];
+  time       last_list = 0;
+
+  function [31:0] model_word(input integer item, input integer n);
+    model_word = item == 1 ? model_band[n] : model_frame[n];
+  endfunction
+
+  task close_list;
+    integer item, n, differ;
+    begin
+      item = list_buffer[0][25] === 1'b1;
+      differ = -1;
+      if (list_words != list_length[item]) differ = list_words;
+      for (n = 0; n < list_words && n < list_length[item]; n = n + 1)
+        if (differ < 0 && list_buffer[n] !== model_word(item, n)) differ = n;
+      lists_received = lists_received + 1;
+      if (item == 1) band_lists = band_lists + 1;
+      else frame_lists = frame_lists + 1;
+      if (differ < 0) lists_equal = lists_equal + 1;
+      last_list = $time;
+      $display("four-state: %0s list of frame %0d, %0d words, %0s, at %0.3f us",
+               item == 1 ? "band" : "frame", list_buffer[0][15:0], list_words,
+               differ < 0 ? "equal to the model" : "differs from the model", $time / 1.0e6);
+      if (differ >= 0)
+        $display("four-state: list word %0d is %h, the model has %h (%0d words)", differ,
+                 list_buffer[differ], model_word(item, differ), list_length[item]);
+    end
+  endtask
+
+  task take_link_word(input [31:0] word);
+    begin
+      if (word !== LINK_IDLE)
+        case (word[31:30])
+          2'b01: begin
+            if (list_open) lists_cut = lists_cut + 1;
+            list_open = 1'b1;
+            list_buffer[0] = word;
+            list_words = 1;
+          end
+          2'b10, 2'b11: begin
+            if (!list_open) begin
+              bad_words = bad_words + 1;
+            end else begin
+              list_buffer[list_words] = word;
+              list_words = list_words + 1;
+              if (word[31:30] == 2'b10) move_words = move_words + 1;
+              if (word[31:29] == 3'b111 || list_words == 8192) begin
+                list_open = 1'b0;
+                close_list;
+              end
+            end
+          end
+          default: begin
+            if (bad_words < 5)
+              $display("four-state: move link word %h at %0.3f us", word, $time / 1.0e6);
+            bad_words = bad_words + 1;
+            list_open = 1'b0;
+            link_phase = -1;
+            idle_seen = 0;
+          end
+        endcase
+    end
+  endtask
+
+  always @(move_clk)
+    if (checking) begin
+      link_high = {link_high[14:0], move_data[0]};
+      link_low = {link_low[14:0], move_data[1]};
+      link_bits = link_bits + 1;
+      if (link_phase < 0) begin
+        if (link_high === LINK_IDLE[31:16] && link_low === LINK_IDLE[15:0]) begin
+          if (idle_candidate >= 0 && link_bits % 16 == idle_candidate) idle_seen = idle_seen + 1;
+          else idle_seen = 1;
+          idle_candidate = link_bits % 16;
+          if (idle_seen >= 2) link_phase = idle_candidate;
+        end
+      end else if (link_bits % 16 == link_phase) begin
+        take_link_word({link_high, link_low});
+      end
+    end
 
   // SEQUENCE
-  // Bring-up as the host does it, then a scratch write and registers of every
-  // domain, rx last. The bridge answers in order, so the sequence stops at
-  // the first command without an answer.
+  // Bring-up as the host does it, a scratch write and registers of every
+  // domain, rx last. The host then sets the frame geometry and the target,
+  // writes one row of classes, and reads the SDRAM, which the read engine
+  // carries out only after the power-up wait (200 us of NOP, precharge, two
+  // refreshes, mode register). The head sends the frame and its band once
+  // that read is answered and the header scan is over. After both
+  // lists and both records the registers are read again, and the sequence
+  // ends with a read of the frame's record header. The bridge answers in
+  // order, so the sequence stops at the first command without an answer.
   reg [31:0] value;
   reg [15:0] flags;
-  integer    reads = 0, address_index, tries;
+  integer    address_index, tries, column;
+  integer    records_closed = 0;
+  reg        first_read_done = 1'b0;
   reg        sdram_read_done = 1'b0;
+  reg        tables_granted = 1'b0;
+  localparam integer SCAN_READS = 2 * 96;
+  reg        scan_seen = 1'b0;
+  time       lists_limit, scan_limit;
   reg [23:0] registers [0:23];
 
   initial begin
@@ -268,6 +462,13 @@ module four_state_tb;
     registers[18] = 24'h500003; registers[19] = 24'h100000; registers[20] = 24'h10000F;
     registers[21] = 24'h100010; registers[22] = 24'h100011; registers[23] = 24'h100012;
   end
+
+  task read_registers;
+    for (address_index = 0; address_index < 24 && missing_answers == 0;
+         address_index = address_index + 1) begin
+      read_register(registers[address_index], value, flags);
+    end
+  endtask
 
   initial begin
     wait (usb_reset_n === 1'b1);
@@ -290,19 +491,71 @@ module four_state_tb;
     $display("four-state: DOMAIN_STATUS %h at %0.3f us", value, $time / 1.0e6);
     wait (checking);
 
-    transact(8'h01, 32'h000003, 16'd1, 32'hA5C3_0F96, 3000, value, flags);
-    for (address_index = 0; address_index < 24 && missing_answers == 0;
-         address_index = address_index + 1) begin
-      read_register(registers[address_index], value, flags);
-      reads = reads + 1;
+    write_words(24'h000003, 16'd1, 32'hA5C3_0F96);
+    read_registers;
+
+    // TABLES
+    if (missing_answers == 0 && inputs_read) begin
+      write_words(24'h200000, 16'd1, 32'd1);
+      tries = 0;
+      while (!tables_granted && tries < 100 && missing_answers == 0) begin
+        read_register(24'h200000, value, flags);
+        tables_granted = flags === 16'h0000 && value[1] === 1'b1;
+        tries = tries + 1;
+      end
+      if (!tables_granted) $display("four-state: tables not granted");
+      write_words(24'h200001, 16'd1, x0);
+      write_words(24'h200002, 16'd1, y0);
+      write_words(24'h200003, 16'd1, rows);
+      write_words(24'h200004, 16'd1, hist_shift);
+      write_data[0] = target_row;
+      write_data[1] = target_col;
+      write_data[2] = target_rows;
+      write_data[3] = target_cols;
+      write_words(24'h300000, 16'd4, 32'd0);
+      for (column = 0; column < 100; column = column + 1) write_data[column] = class_row[column];
+      write_words(24'h220000, 16'd100, 32'd0);
+      write_words(24'h200000, 16'd1, 32'd0);
+    end
+
+    // MEMORY READY
+    if (missing_answers == 0) begin
+      transact(8'h03, 32'h0000_0000, 16'd16, 32'd0, 40000, value, flags);
+      first_read_done = missing_answers == 0 && flags === 16'h0000;
+    end
+
+    // HEADER SCAN
+    // After the power-up the record writer reads two words of every slot and
+    // drops the record entries that arrive meanwhile, so a frame sent before
+    // the scan ends would have no record. The frame therefore waits for the
+    // scan's reads and those of the host on the pins.
+    scan_limit = $time + 100000000;
+    while (command_count[5] < SCAN_READS + 16 && $time < scan_limit) #100000;
+    scan_seen = command_count[5] >= SCAN_READS + 16;
+    #1000000;
+
+    // FRAME AND BAND
+    if (first_read_done && scan_seen && tables_granted && write_errors == 0) begin
+      head_go = 1'b1;
+      wait (head_done);
+      lists_limit = $time + 300000000;
+      while (lists_received < 2 && $time < lists_limit) #1000000;
+
+      tries = 0;
+      while (records_closed < 2 && tries < 100 && missing_answers == 0) begin
+        read_register(24'h500002, value, flags);
+          records_closed = flags === 16'h0000 ? value : 0;
+        if (records_closed < 2) #1000000;
+        tries = tries + 1;
+      end
+      $display("four-state: RECORDS_CLOSED %0d at %0.3f us", records_closed, $time / 1.0e6);
+      read_registers;
     end
 
     // The released data pins read 0, so the words are known when the image
-    // reads and forwards them correctly. +stop_after_registers leaves the
-    // read out and fails the run, for the check's own test.
-    if (missing_answers == 0 && !$test$plusargs("stop_after_registers")) begin
+    // reads and forwards them correctly.
+    if (missing_answers == 0) begin
       transact(8'h03, 32'h0000_0000, 16'd16, 32'd0, 40000, value, flags);
-      reads = reads + 1;
       sdram_read_done = missing_answers == 0 && flags === 16'h0000;
     end
     #20000000;
@@ -312,8 +565,19 @@ module four_state_tb;
   end
 
   // VERDICT
+  // Every reason of a failure is printed on its own line before the verdict.
+  integer reasons;
+
+  task reason(input [8*64-1:0] text);
+    begin
+      $display("four-state: FAIL reason: %0s", text);
+      reasons = reasons + 1;
+    end
+  endtask
+
   task report(input finished);
     begin
+      reasons = 0;
       unknown_count[19] = unknown_answers;
       first_unknown[19] = first_unknown_answer;
       for (k = 0; k < SIGNALS; k = k + 1)
@@ -323,17 +587,36 @@ module four_state_tb;
       $display("four-state: SDRAM commands LMR %0d, REFRESH %0d, PRE %0d, ACTIVE %0d, WRITE %0d, READ %0d, BST %0d",
                command_count[0], command_count[1], command_count[2], command_count[3],
                command_count[4], command_count[5], command_count[6]);
-      if (!sdram_read_done || command_count[0] == 0 || command_count[5] == 0)
-        $display("four-state: SDRAM read after power-up not completed");
-      if (finished && unknown_answers == 0 && unknown_samples == 0 && missing_answers == 0
-          && samples > 0 && sdram_read_done && command_count[0] != 0 && command_count[5] != 0)
-        $display("FOUR_STATE PASS: %0d samples from %0.3f us to %0.3f us, %0d answer words to %0d commands, none unknown",
-                 samples, (last_release + SETTLE_PS) / 1.0e6, $time / 1.0e6, answers, reads + 1);
+      $display("four-state: move link %0d lists (%0d frame, %0d band), %0d equal to the model, %0d moves, %0d cut, %0d bad words",
+               lists_received, frame_lists, band_lists, lists_equal, move_words, lists_cut,
+               bad_words);
+
+      if (!finished) reason("sequence not finished");
+      if (!inputs_read) reason("case inputs not read");
+      if (samples == 0) reason("no sample taken");
+      if (unknown_samples != 0) reason("unknown samples");
+      if (unknown_answers != 0) reason("unknown answer words");
+      if (missing_answers != 0) reason("commands unanswered");
+      if (write_errors != 0 || !tables_granted) reason("settings not written");
+      if (!first_read_done) reason("SDRAM read after power-up not completed");
+      if (!scan_seen) reason("header scan after power-up not seen");
+      if (!head_done) reason("frame and band not sent");
+      if (frame_lists == 0) reason("no list of the frame on the move link");
+      if (band_lists == 0) reason("no list of the band on the move link");
+      if (bad_words != 0 || lists_cut != 0) reason("move link words outside a list");
+      if (lists_equal != lists_received) reason("a list differs from the model");
+      if (command_count[4] == 0) reason("no SDRAM write");
+      if (records_closed < 2) reason("records of the frame and band not closed");
+      if (command_count[0] == 0 || command_count[5] == 0) reason("no mode register load or read");
+      if (!sdram_read_done) reason("closing SDRAM read not completed");
+
+      if (reasons == 0)
+        $display("FOUR_STATE PASS: %0d samples from %0.3f us to %0.3f us, %0d answer words to %0d commands, %0d lists (%0d equal to the model) with %0d moves, %0d SDRAM writes, none unknown",
+                 samples, (last_release + SETTLE_PS) / 1.0e6, $time / 1.0e6, answers,
+                 commands, lists_received, lists_equal, move_words, command_count[4]);
       else
-        $display("FOUR_STATE FAIL: %0d of %0d samples and %0d of %0d answer words unknown, %0d commands unanswered%0s%0s",
-                 unknown_samples, samples, unknown_answers, answers, missing_answers,
-                 sdram_read_done ? "" : ", SDRAM read not done",
-                 finished ? "" : ", sequence not finished");
+        $display("FOUR_STATE FAIL: %0d of %0d samples and %0d of %0d answer words unknown, %0d commands unanswered, %0d reasons",
+                 unknown_samples, samples, unknown_answers, answers, missing_answers, reasons);
     end
   endtask
 
@@ -355,7 +638,7 @@ module four_state_tb;
 
   // WATCHDOG
   initial begin
-    #400000000;
+    #900000000;
     report(1'b0);
     $finish;
   end

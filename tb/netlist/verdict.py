@@ -28,17 +28,30 @@ def netlist_sim(args, text):
 def four_state(args, text):
     closing = re.findall(r"^FOUR_STATE (PASS|FAIL): (.*)$", text, re.M)
     unknown = [line for line in text.splitlines() if line.startswith("UNKNOWN ")]
+    reasons = re.findall(r"^four-state: FAIL reason: (.*)$", text, re.M)
     if len(closing) != 1:
         return False, f"exit {args.rc}, no verdict line (crash, tool error or time-out)"
     verdict, detail = closing[0]
-    if args.expect_unknown:
-        caught = [line for line in unknown if line.startswith(f"UNKNOWN {args.expect_unknown}:")]
-        if verdict == "FAIL" and caught:
-            return True, f"planted register caught, {caught[0]}"
-        return False, f"planted register not caught as {args.expect_unknown}: {detail}"
-    if verdict == "PASS" and args.rc == 0 and not unknown:
+    if args.planted:
+        return planted(text, verdict, detail, unknown)
+    if verdict == "PASS" and args.rc == 0 and not unknown and not reasons:
         return True, detail
-    return False, unknown[0] if unknown else detail
+    return False, "; ".join(unknown[:1] + reasons) or detail
+
+
+# The planted register must show as unknown only once the frame is on the
+# link, so that the frame and band traffic, not the idle image, catches it.
+def planted(text, verdict, detail, unknown):
+    start = re.search(r"^four-state: frame sent from ([0-9.]+) us$", text, re.M)
+    firsts = [float(match) for line in unknown
+              for match in re.findall(r"the first at ([0-9.]+) us$", line)]
+    if verdict != "FAIL" or not unknown or len(firsts) != len(unknown):
+        return False, f"planted register not caught: {detail}"
+    if start is None:
+        return False, f"planted register caught before the frame was sent: {unknown[0]}"
+    if min(firsts) < float(start.group(1)):
+        return False, f"planted register caught before the frame at {start.group(1)} us: {unknown[0]}"
+    return True, f"planted register caught after the frame at {start.group(1)} us, {unknown[0]}"
 
 
 def main():
@@ -48,8 +61,8 @@ def main():
     parser.add_argument("--rc", type=int, required=True)
     parser.add_argument("--log", type=Path, required=True)
     parser.add_argument("--time", type=Path, required=True)
-    parser.add_argument("--expect-unknown", default="",
-                        help="the signal group that must show X, for a planted fault")
+    parser.add_argument("--planted", action="store_true",
+                        help="the run of a planted copy, which must show X after the frame starts")
     args = parser.parse_args()
 
     try:
