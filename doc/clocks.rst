@@ -64,8 +64,8 @@ sequencer in the oscillator domain runs the usual gearbox start:
 
 The tx reset is requested until the sequence has finished, so the move link
 logic only ever runs on divider phases that match the gearboxes. The sequence
-ends 17 oscillator cycles (0.68 us) after lock, counting the lock
-synchronizer.
+ends 18 oscillator cycles (0.72 us) after lock, counting the lock
+synchronizer and the register of its ready flag.
 
 SDRAM clock
 ~~~~~~~~~~~
@@ -100,12 +100,15 @@ the rx request from a LUT that it shared with pixel lane logic, and a request
 that depends on unrelated switching inputs can glitch the reset.
 
 The mem reset then passes two more registers in ``fyne_top``, set at once by
-the reset and released one after the other. That copy feeds the register
-port, the register crossing, the FIFO peer-reset synchronizers and the reset
-tree inside ``mem_core``, whose chain of eight registers releases one group
-of the mem logic per cycle (``record.rst``, Reset tree). Run D had ended the
-mem clock on the single register that drove the whole mem domain across the
-die.
+the reset and released one after the other. That copy feeds the mem
+register port, the FIFO peer-reset synchronizers and the reset tree inside
+``mem_core``, whose chain of nine registers releases one group of the mem
+logic per cycle (``record.rst``, Reset tree). A third register, released a
+cycle after the second, feeds the bridge's register crossing for the mem
+domain, so the bus never reaches a mem port still in reset and the copy for
+the mem core is not pulled to the bridge at the other edge. Run D had ended
+the mem clock on the single register that drove the whole mem domain across
+the die, and run Z on a copy shared by the bridge and the mem core.
 
 The plan reset feeds a chain of ten such registers in ``plan_top``, which
 releases the eight engines, then the merge and then the scheduler
@@ -124,15 +127,16 @@ usb     power-on, SOFT_RESET bit 5                    100          1.00 us
 ======  ============================================  ===========  =======
 
 The hold starts when the synchronized request is released, so a domain stays
-in reset for its hold time plus three clock cycles after its last source goes
-away. Every crossing samples the peer reset with a two-stage synchronizer on a
-clock of at least 90 MHz, so every crossing sees every reset.
+in reset for its hold count plus four clock cycles after its last source goes
+away (three in the synchronizer and one to clear the reset register). Every
+crossing samples the peer reset with a two-stage synchronizer on a clock of at
+least 90 MHz, so every crossing sees every reset.
 
 Power-on
 ~~~~~~~~
 
 A counter in the oscillator domain starts from its configuration value and
-holds the power-on request for 256 oscillator cycles (10.24 us). It needs no
+holds the power-on request for 257 oscillator cycles (10.28 us). It needs no
 reset of its own. Power-on also clears the soft reset stretchers and the tx
 clock sequencer.
 
@@ -141,7 +145,7 @@ Soft reset
 
 The bridge gives ``soft_reset`` as one-cycle usb pulses, one bit per domain in
 the order rx, pix, plan, tx, mem, usb. Each bit is stretched in the usb domain
-to a level of 128 usb cycles (1.28 us) before it joins the request of its
+to a level of 129 usb cycles (1.29 us) before it joins the request of its
 domain. Only power-on clears a stretcher, so a soft reset of the usb domain
 runs to its end although it resets the bridge that asked for it. A soft reset
 therefore keeps its domain in reset for about 2.3 us.
@@ -217,9 +221,9 @@ Minimum hold times of the levels:
 ==================  =================================  ========
 Level               Held for at least                  Hold
 ==================  =================================  ========
-power-on request    256 oscillator cycles              10.24 us
-soft reset request  128 usb cycles                     1.28 us
-domain resets       hold count plus three cycles       1.00 us
+power-on request    257 oscillator cycles              10.28 us
+soft reset request  129 usb cycles                     1.29 us
+domain resets       hold count plus four cycles        1.00 us
 tx start request    15 oscillator cycles after a lock  600 ns
 ``link_lost``       one pix cycle                      10 ns
 tx clock start      four oscillator cycles (``STOP``,  160 ns

@@ -19,7 +19,8 @@ Port                   Dir  Standard  Bank  Clock       Content
 ``sensor_clk``         in   LVDS      7     itself      forwarded sensor clock,
                                                         300 MHz
 ``sensor_data[15:0]``  in   LVDS      6, 7  sensor_clk  line packets and TRAIN
-``move_clk``           out  LVDS      2     tx          300 MHz, a quarter bit
+``move_clk``           out  LVDS      2     tx          300 MHz, a quarter
+                                                        period (half a bit)
                                                         after the data
 ``move_data[1:0]``     out  LVDS      2     move_clk    move link words
 ``move_stall``         in   LVDS      2     none        stall level
@@ -52,10 +53,12 @@ The ports behave as follows outside normal traffic:
 * ``sdram_clk`` runs while PLL A is locked. While the mem domain is in reset
   the command is NOP and ``sdram_dq`` is released. The command sequence,
   power-up included, is given in ``record.rst`` (section Controller).
-* The image drives ``usb_data`` and ``usb_be`` only while ``usb_wr_n`` is low.
-  While the usb domain is in reset the three strobes are high and the bus is
-  released. Every word from the host is taken whole, whatever its byte
-  enables.
+* The image drives ``usb_data`` and ``usb_be`` only during a write burst,
+  from its first ``usb_wr_n`` strobe to two cycles after its last, and never
+  while ``usb_oe_n`` is low. Within a burst ``usb_wr_n`` is low on every other
+  cycle, and each word stays on the bus until a strobe takes it. While the
+  usb domain is in reset the three strobes are high and the bus is released.
+  Every word from the host is taken whole, whatever its byte enables.
 * The sensor pairs and ``move_stall`` are inputs only. Frames that arrive
   while the rx domain is in reset are lost (see Sensor link).
 
@@ -150,7 +153,8 @@ Trail 1  [31:30] 11, [29] 1, [28:16] 0, [15:0] CRC-16
 
 The header of a band's list has the repair bit set and the band's first
 site row ``b`` (HDR0 bits 10:4) as band row, whatever its status. A frame's
-header has bits 25:16 clear.
+header has bits 25:16 clear, and so has an ABORTED list whose start the
+planner did not see after a plan reset, also when it belongs to a band.
 
 Axis 0 is a row sweep (``line`` is the site row, ``from`` and ``to`` are
 columns). Axis 1 is a column sweep (``line`` is the site column, ``from`` and

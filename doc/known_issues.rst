@@ -7,18 +7,31 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The head, with the repair pass, closes on one seed of four, where a
-  release needs two. Run Y (commit c021a92, ``runs/pnr_repair_2.rst``)
-  meets every clock with no hold violation and every crossing within its
-  bound on seed 3, the committed seed (mem 135.48 MHz, 1.6% to spare, rx
-  151.79, pix 104.06). Seed 1 misses usb at 99.13 MHz (the bridge's
-  response FIFO block RAM straight into a data pin's I/O register), seed 2
-  misses rx at 146.61 (the bridge master's rx register request routed 85
-  columns into the rx register unit) and pix at 99.19 (a lane's stage-one
-  flag into every operand register), and seed 4 did not route in 3,000 s.
-  Run X (commit 422dfbd) closed no seed; its causes are fixed in commits
-  31b79d7, 7b987b9, c73c32b and c021a92. Release 1.1 is not made, and
-  ``make release`` was not run on the head.
+* The image with the repair pass closes on one seed of four, where a release
+  needs two. Runs Y, Z, Z2 and Z3 cut every miss of the run before at its
+  cause (``runs/pnr_repair_2.rst``, ``runs/pnr_repair_3.rst``), and each
+  closes one seed. The head is run Z3's netlist without the pixel copies
+  (Z3b): seed 2, the committed seed, meets every clock with no hold
+  violation and every crossing within its bound (rx 172.03, pix 109.69,
+  plan 117.43, tx 199.40, mem 137.85, usb 124.80 MHz). Seed 1 misses rx
+  (141.14) and pix (93.60), seed 3 pix (85.80), and seed 4 did not route in
+  3,000 s. The misses are routing across a device whose LUTs are 77% used,
+  and each run and seed shows other paths. The pix misses of run Z3 come
+  from two paths, the site unit's ``result_busy`` through the record
+  unit's ``close_now`` into the frame token (seven LUT levels, 10.0 ns of
+  routing) and ``record_rst`` across the device into the record unit's crop
+  pointer resets (10.48 ns). Seed 1's rx miss is the rx register answer on
+  its way back across the device (the access pipeline by the bridge into
+  the answer register's clear, 6.22 ns of routing), which has no middle
+  register like the request. None of these is fixed yet.
+* A copy of pixel, offset and subtraction per multiplier group (run Z)
+  removed run Y's seed-2 pix miss, but four of the eight runs with it did
+  not route, against none of the four without it (run Z2), so the lane keeps
+  the shared subtraction. Run Y's path from it into the operand registers
+  (lane 4, 99.19 MHz on seed 2) can come back on other placements.
+* ``syn/place_rules.py`` keeps the rx register request's landing registers
+  in a region of the middle columns, so the flow holds placement there, and a
+  change of device or of the unit's position needs a new box.
 * The move queue's 23 RAMs are placed by ``BEL`` on the top-row sites X71 to
   X120, so the RTL holds placement, and other units' RAMs move off that
   half row. A change of device or package needs new sites.
@@ -238,22 +251,25 @@ Function
 Verification
 ------------
 
-* The host slice check of ``tb/unit/mem/tb_mem.sv``, changed for the five
-  host credits of commit c73c32b, has not been seen to fail on a wrong
-  credit count.
+* ``tb/unit/bridge`` modelled four host credits until the host read engine
+  had five (commit c73c32b), so ``make -f tb/unit/bridge/bridge.mk
+  tb-bridge`` failed on the unchanged engine from then until the model was
+  corrected. That testbench is not part of CI.
 * ``make -C tb/unit/rx depth`` fails on the head and did so before commit
   c021a92: two inputs of the trainer's tap stepper are five LUT levels deep
   against its limit of four. A fix changes the tap rate and was not made.
 
-* The netlist simulation runs one case (``ci_basic``), two-state, on a
+* The netlist simulation runs two cases (``ci_basic`` and ``ci_band_basic``), two-state, on a
   netlist whose flip-flops, LUTs and LUT RAMs are rewritten as plain
   processes (checked against the library models on a small design). Cases
   that force nets inside the image or count list words cannot run on the
   netlist.
 * The four-state run uses an RTL-level netlist (after ``proc`` and
-  ``flatten``), not the synthesized one, and its sensor sends TRAIN only, so
-  frames, record writes, move lists and SDRAM writes are not covered. A
-  register starts at its start value or asynchronous reset value, as
+  ``flatten``), not the synthesized one. It sends one short frame and its
+  band, but loads the kernel, class, threshold and offset tables straight
+  into the netlist's memories at time 0, because some 7,000 host writes
+  would take 1.5 ms of simulated time, and no SDRAM model answers its reads,
+  so the record data written is not read back. A register starts at its start value or asynchronous reset value, as
   configuration leaves the device. ``next_tag`` of every register-bus
   crossing relies on its start value, because it has no reset.
 * ``STAGING_PEAK`` is checked against 4,653 bytes (517 entries: the 512 of

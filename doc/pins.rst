@@ -33,10 +33,13 @@ Sensor link
 
 The forwarded clock enters bank 7 on the PCLKT7_0 pair (F2, E2), which reaches
 the bank's edge clock directly. Pairs 0 to 7 (stripes 0 to 3) stay in bank 7
-next to the clock, and pairs 8 to 15 (stripes 4 to 7) take the top of bank 6,
-which is fed through the edge clock bridge. The two VREF pins of these banks
-(B2, K5) are left free. Every input pair is terminated on chip with 100 ohm
-(``DIFFRESISTOR=100``), so the board needs no termination resistor.
+next to the clock, and pairs 8 to 15 (stripes 4 to 7) go to bank 6, which is
+fed through the edge clock bridge. Pairs 8 to 14 take the top of bank 6 (rows
+47 to 56), and pair 15 takes M4 on row 83, because the K4 pair of row 56
+holds the bank's VREF pin and row 77 bonds out no full pair. The two VREF
+pins of these banks (B2, K5) are left free. Every input pair is terminated on
+chip with 100 ohm (``DIFFRESISTOR=100``), so the board needs no termination
+resistor.
 
 The 25 MHz oscillator drives P3, the LLC_GPLL0T_IN pin, so that PLL A, placed
 in the lower left corner, takes it on its dedicated input. P4, the other half

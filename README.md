@@ -38,8 +38,8 @@ Outside CI:
 | `make release` | installs the packages as CI does, then every release check from a clean checkout into one summary, `build/release/summary.txt` |
 | `make tb-full` | full-size frames through the top-level testbench, with latency, R6 stalls and the record stream with the host reading flat out |
 | `make tb-coverage` | line coverage of the RTL over every short case, failing below 90% |
-| `make netlist-sim` | `ci_basic` on the synthesized netlist of the whole image |
-| `make four-state` | a four-state Icarus run of the image after reset, failing on any X or Z at an output or in a register answer |
+| `make netlist-sim` | `ci_basic` and `ci_band_basic` (short frames and their bands) on the synthesized netlist of the whole image |
+| `make four-state` | a four-state Icarus run of the image through one short frame and its band after reset, failing on any X or Z at an output or in a register answer |
 | `make pnr` / `make pnr-seeds` | place and route of the whole image, one seed or four, each with the routed crossing check |
 | `make crossings SEED=n` | the crossing check again on a routed seed |
 | `make endpoints SEED=n` | every failing register input of a routed seed, per clock, with the nets of its path |
@@ -93,16 +93,16 @@ Met:
 Not met (`doc/known_issues.rst`):
 
 - The image with the repair pass closes on one seed, where a release needs
-  two. Run Y on commit c021a92 (`runs/pnr_repair_2.rst`), with run X's
-  failing paths cut at their causes, meets every clock with no hold
-  violation and every routed crossing within its bound on seed 3, the
-  committed seed: rx 151.79, pix 104.06, plan 104.96, tx 170.04, mem 135.48
-  and usb 110.44 MHz. `make bit` packs it and `runs/placement.png` shows
-  it. Seed 1 misses usb (99.13 MHz), seed 2 rx and pix (146.61, 99.19), and
-  seed 4 did not route in 3,000 s. CI on a clean clone of c021a92 passed 11
-  of 11 in 20 minutes, with the 42 short cases. The full-size testbench,
-  coverage, netlist and four-state runs and `make release` were not run on
-  c021a92, so release 1.1 is not made.
+  two. Runs Y, Z, Z2 and Z3 (`runs/pnr_repair_2.rst`,
+  `runs/pnr_repair_3.rst`) each cut the misses of the run before at their
+  causes and each closed one seed. The head's netlist is that of run Z3b:
+  seed 2, now the committed seed, meets every clock with no hold violation
+  and every routed crossing within its bound (rx 172.03, pix 109.69, plan
+  117.43, tx 199.40, mem 137.85, usb 124.80 MHz), `make bit` packs it and
+  `runs/placement.png` shows it. Seed 1 misses rx and pix (141.14, 93.60),
+  seed 3 pix (85.80), and seed 4 did not route in 3,000 s. The misses are
+  routing on a device with 77% of its LUTs used (`doc/known_issues.rst`
+  names the paths). Release 1.1 therefore misses its two-seed closure.
 - A repair costs about a hundred moves or more, not the tens the plan aims
   at, because the frame's plan drains one side's spare rows first.
 
