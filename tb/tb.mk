@@ -21,8 +21,9 @@ export OBJCACHE CCACHE_DIR CCACHE_BASEDIR
 # Every check that CI counts. A check whose target or inputs are missing fails.
 CI_CHECKS := tools lint model-test cases tb synth size-check pack pins ci-selftest planted
 
-# Short cases run in CI, full-size cases by tb-full
-TB_CASES      ?= $(filter-out full_%,$(basename $(notdir $(wildcard tests/cases/*.json))))
+# Short cases run in CI, full-size cases by tb-full. The four-state run has
+# its own case.
+TB_CASES      ?= $(basename $(notdir $(wildcard tests/cases/ci_*.json)))
 TB_FULL_CASES ?= $(filter full_%,$(basename $(notdir $(wildcard tests/cases/*.json))))
 TB_TIMEOUT    ?= 1800
 TB_PLUSARGS   ?=
