@@ -23,7 +23,11 @@ Timing
   pointer resets (10.48 ns). Seed 1's rx miss is the rx register answer on
   its way back across the device (the access pipeline by the bridge into
   the answer register's clear, 6.22 ns of routing), which has no middle
-  register like the request. None of these is fixed yet.
+  register like the request. None of these is fixed yet. ``make release``
+  on release 1.1 (commit ac12c11, ``runs/release_1_1.rst``) therefore fails
+  its ``pnr-seeds`` item, where seeds 1 and 4 were stopped at 3,000 s on the
+  loaded machine. Seed 1 routed in run Z3b with less load, so whether a
+  seed finishes within the limit depends on the load.
 * A copy of pixel, offset and subtraction per multiplier group (run Z)
   removed run Y's seed-2 pix miss, but four of the eight runs with it did
   not route, against none of the four without it (run Z2), so the lane keeps

@@ -53,58 +53,80 @@ build/ holds every output and may be a link to a cache folder.
 
 ## Status
 
-### Head: the repair pass
+### Release 1.1
 
-The head adds the repair pass of `doc/spec.rst` (Bands and the repair plan):
-the head of the camera sends a band of the target rows and up to eight spare
-rows a side after a frame's list has been carried out, and the planner fills
-the remaining holes from the spare rows. Its RTL is that of commit 422dfbd;
-the figures below were measured on commit 68a5894, which has the same RTL,
-except where a later commit is named.
+Release 1.1 is commit ac12c11, the repair pass of `doc/spec.rst` (Bands and
+the repair plan): after a frame's list has been carried out, the head of the
+camera sends a band of the target rows and up to eight spare rows a side,
+and the planner fills the remaining holes from the spare rows. Its
+committed seed is 2. `make release` on a fresh clone of it ran for
+4,513 s on the 15-core build machine and passed 13 of its 14 items, all
+but `pnr-seeds`, which needs a second closing seed (`runs/release_1_1.rst`, section Commit ac12c11). Every figure below comes
+from that run unless another run is named.
 
 Met:
 
 - Function: the receiver, lanes, site and record unit, record writer,
   scheduler, merge and transmitter take bands, bit-exact against the model.
-  The 14 `ci_band_*` cases pass with the 28 cases of release 1.0, and so do
-  the four full-size band cases (`full_band_pairs`, `full_band_r14`,
-  `full_band_stream`, `full_band_stream_tight`).
-- Full-size band rates (`make tb-full` with the release traces, read by
-  `scripts/release_summary.py rates`): bands read out at 743.6 Mpix/s or
-  more with 16 pairs at 599.5 Mb/s or more over their own lines, band crops
-  written at 260.1 MB/s or more and in the SDRAM at most 10.8 us after the
-  readout, and every repair list queued 239.9 to 285.4 us after its band's
-  last pixel, against 1 ms. With bands at the 52-line spacing the host reads
-  133.6 MB/s (target 125) at 72.2% SDRAM efficiency; with bands one line
-  time apart it reads 132.8 MB/s at 73.7%, listed and not held.
-- CI on a clean clone of 68a5894: 11 passed, 0 failed in 16 minutes, with a
-  place and route of four seeds running beside it. The growth check passes:
-  the largest growth against commit a604bff is the site and record unit's,
-  +4.9% (`doc/size.rst`), 59,028 LUT positions in all against 58,256. The
-  planted-bug table has three rows from the repair logic (10 to 12), and CI
-  catches all of them.
-- Line coverage over the 42 short cases is 97.4% (5,232 of 5,369 lines),
-  with a reason for every uncovered block (`doc/coverage.rst`).
+  All 15 full-size cases pass, the four band cases among them, and CI's
+  checks pass with all 42 short cases (14 of them `ci_band_*`) and the
+  planted bugs (rows 10 to 12 from the repair logic, all caught).
+- Rates (`scripts/release_summary.py rates`): frames read out in 2.2027 ms
+  or less (743.8 Mpix/s) and bands at 743.6 Mpix/s or more, 16 pairs at
+  599.5 Mb/s or more, frame crops at 245.2 MB/s or more and band crops at
+  260.1 MB/s or more, SDRAM data in 72.2% of its cycles (target 72%), and
+  the host at 133.1 MB/s (target 125) while frames and bands stream at the
+  specification's spacing. The last header of each of 30 frame lists leaves
+  205.2 us or less after its frame's last pixel, and of each of 7 repair
+  lists 285.5 us or less after its band's, against 1 ms. With bands one
+  line time apart the host reads 132.3 MB/s, listed and not held.
+- Place and route: seed 2 meets every clock with no hold violation and every
+  routed crossing within its bound, and `make bit` packs it to 1,682,767
+  bytes; `runs/placement.png` shows it. It meets every I/O budget with the
+  assumed part and board figures marked (`doc/io_timing.rst`), except the
+  FT601 input hold, which needs the `usb_clk` insertion below 1.66 ns and
+  has no figure for it, so the board must measure it.
+
+  | Clock | Target MHz | Seed 2 (committed) | Seed 3 | Seed 1 | Seed 4 |
+  |---|---|---|---|---|---|
+  | rx | 150.0 | 172.03 | 178.57 | stopped | stopped |
+  | pix | 100.0 | 109.69 | 85.80 | stopped | stopped |
+  | plan | 90.0 | 117.43 | 109.04 | stopped | stopped |
+  | tx | 150.0 | 199.40 | 173.04 | stopped | stopped |
+  | mem | 133.3 | 137.85 | 139.16 | stopped | stopped |
+  | usb | 100.0 | 124.80 | 132.75 | stopped | stopped |
+
+- The size check against release 1.0 passes (largest growth the merge's
+  flip-flops, +7.1%). The netlist is 35,508 LUT4, 7,053 CCU2C, 1,597 LUT
+  RAM cells and 46,771 flip-flops.
+- Line coverage of the RTL over the 42 short cases is 97.5% (5,266 of 5,403
+  lines); `doc/coverage.rst` lists the uncovered blocks with a reason each,
+  from commit 68a5894 (97.4%).
+- The synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic`
+  (60 checks, frames with their bands) to PASS in the top-level testbench.
+- A four-state Icarus run sends one short frame and its band after the
+  training and shows no X or Z on any output or register answer (426,801
+  samples); both lists equal the model, with 7,784 SDRAM writes. Its
+  self-test catches a planted register without reset after the frame.
 - In the model's closed loop (`doc/repair.rst`) a 60x60 target with 0.1%
   loss a move keeps 6.5 holes after its frame's list, and the repair leaves
   0.15 to 0.2, with 113 moves (eight spare rows) or 206 (four) against 338
   to 380 for the same band planned by the release 1.0 rule.
 
-Not met (`doc/known_issues.rst`):
+Not met (`doc/known_issues.rst` has each with its cause):
 
-- The image with the repair pass closes on one seed, where a release needs
-  two. Runs Y, Z, Z2 and Z3 (`runs/pnr_repair_2.rst`,
-  `runs/pnr_repair_3.rst`) each cut the misses of the run before at their
-  causes and each closed one seed. The head's netlist is that of run Z3b:
-  seed 2, now the committed seed, meets every clock with no hold violation
-  and every routed crossing within its bound (rx 172.03, pix 109.69, plan
-  117.43, tx 199.40, mem 137.85, usb 124.80 MHz), `make bit` packs it and
-  `runs/placement.png` shows it. Seed 1 misses rx and pix (141.14, 93.60),
-  seed 3 pix (85.80), and seed 4 did not route in 3,000 s. The misses are
-  routing on a device with 77% of its LUTs used (`doc/known_issues.rst`
-  names the paths). Release 1.1 therefore misses its two-seed closure.
+- The image closes on one seed of four, where a release needs two. Seed 3
+  misses pix, and seeds 1 and 4 did not finish routing in 3,000 s. Runs Y,
+  Z, Z2 and Z3 (`runs/pnr_repair_2.rst`, `runs/pnr_repair_3.rst`) each cut
+  the misses of the run before at their causes and each closed one seed.
+  In run Z3b, on the same netlist with less load, seed 1 routed and missed
+  rx and pix (141.14, 93.60 MHz). The misses are routing on a device with
+  77% of its LUTs used; the known issues name the paths.
 - A repair costs about a hundred moves or more, not the tens the plan aims
   at, because the frame's plan drains one side's spare rows first.
+- The image takes more LUT positions than the estimate, as release 1.0 did.
+- The FT601 and SDRAM budgets rest on assumed part and board figures, and
+  the FT601 input hold on a board measurement of the `usb_clk` insertion.
 
 ### Release 1.0
 
