@@ -21,11 +21,12 @@ ooc-queue-floor`` times the queue out of context with its output stage held
 in the transmitter's corner.
 
 The committed flow also runs ``syn/place_rules.py`` with ``--pre-place``. It
-keeps the 31 landing registers of the rx register request in columns 56 to
-68, rows 28 to 52, half way between the bridge at the right edge and the
-rx register unit at the left edge, so that each half of that crossing ends
-at a flip-flop within an rx cycle. Runs Y and Z had missed rx on the single
-hop across the device (``runs/pnr_repair_3.rst``). The script fails the run
+keeps the 31 landing registers of the rx register request and the 18 of its
+answer in columns 56 to 68, rows 28 to 52, half way between the bridge at
+the right edge and the rx register unit at the left edge, so that each half
+of either route ends at a flip-flop within an rx cycle. Runs Y and Z had
+missed rx on the request's single hop across the device and seed 1 of run
+Z3 on the answer's (``runs/pnr_repair_3.rst``). The script fails the run
 if it finds none of a group of those registers. A ``FLOORPLAN`` script runs
 after it and constrains the same registers again. That combination has not
 been run since the script was added.

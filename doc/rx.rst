@@ -310,7 +310,7 @@ stripe_word     out    ``pix_word_t`` per stripe
 link_lost       out    pix domain level
 reg_valid       in     rx domain request strobe
 reg_req         in     ``reg_req_t``, offset in ``addr[19:0]``
-rsp_valid       out    eight cycles after ``reg_valid``
+rsp_valid       out    nine cycles after ``reg_valid``
 rsp             out    ``reg_rsp_t``
 ==============  =====  ======================================================
 
@@ -351,8 +351,10 @@ between. Each pair then has one register stage of its own in each direction:
 The data register of a pair loads only on its own strobe, because synthesis
 merges sixteen copies that share an enable into one. The sixteen returned
 words are combined by an OR into one register, and the answer is registered
-once more. Every request is therefore answered exactly eight cycles after
-``reg_valid``, and every net between the register file and a trainer belongs
+once more beside the pair stages. The answer then lands a second time in the
+middle columns, kept there by the same pre-place rule as the request, so its
+way back to the bridge is cut in two as well. Every request is therefore
+answered exactly nine cycles after ``reg_valid``, and every net between the register file and a trainer belongs
 to one pair. Write data passes one more register per group of four pairs,
 because run G ended rx on the route from the single data register to pairs
 spread over 60 rows of the left edge. A write reaches its trainer three cycles
@@ -516,7 +518,7 @@ set and a sampling point within 200 ps of an eye centre, where the centre is
 a total delay of a whole number of bits. It also checks that ``link_lost``
 rises 0.8 to 1.5 us after the clock stops and falls within 0.5 us of its
 return, that an unknown offset is answered with an error, and that every
-register answer is a single pulse exactly eight cycles after its request.
+register answer is a single pulse exactly nine cycles after its request.
 
 ==========================================  ===============================================
 Run                                         Result
@@ -1058,7 +1060,7 @@ Known limits
   context only, with and without the floorplan. Their effect on the whole
   image is not yet measured.
 - A group leaves reset up to 11 cycles after the reset port, and the register
-  port answers eight cycles after a request.
+  port answers nine cycles after a request.
 - In the whole image abc9 relaxes the receiver's paths to the depth of the
   image's deepest path, up to eight LUT levels, whatever the receiver's own
   depth (Logic depth in the whole image).

@@ -195,8 +195,7 @@ module rx_registers import fyne_pkg::*; (
   end
 
   // ACCESS
-  // The control bits wait for the pair stages, and the answer comes eight
-  // cycles after reg_valid.
+  // The control bits wait for the pair stages.
   typedef struct packed {
     logic       valid;
     logic       delay;
@@ -235,11 +234,30 @@ module rx_registers import fyne_pkg::*; (
   end
 
   // ANSWER
+  // The answer is formed beside the pair stages and then lands once more in
+  // the middle columns (syn/place_rules.py) on its way back to the bridge,
+  // so neither half of the route across the device carries logic. It comes
+  // nine cycles after reg_valid.
+  /* verilator lint_off PROCASSINIT */
+  logic        answer_valid = 1'b0;
+  logic        returned_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic        answer_error, returned_error;
+  logic [15:0] answer_data, returned_data;
+
   always_ff @(posedge clk) begin
-    rsp_valid <= access[2].valid;
-    rsp.error <= access[2].valid && access[2].error;
-    if (!access[2].valid || access[2].error) rsp.rdata <= '0;
-    else if (access[2].delay) rsp.rdata <= 32'(delay_word);
-    else rsp.rdata <= 32'(status_word);
+    answer_valid <= access[2].valid;
+    answer_error <= access[2].valid && access[2].error;
+    if (!access[2].valid || access[2].error) answer_data <= '0;
+    else if (access[2].delay) answer_data <= 16'(delay_word);
+    else answer_data <= status_word;
+
+    returned_valid <= answer_valid;
+    returned_error <= answer_error;
+    returned_data  <= answer_data;
   end
+
+  assign rsp_valid = returned_valid;
+  assign rsp.error = returned_error;
+  assign rsp.rdata = 32'(returned_data);
 endmodule

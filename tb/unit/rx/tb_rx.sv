@@ -339,7 +339,7 @@ module tb_rx;
   // Requests change on the falling edge, away from the edge that samples them.
   // Every answer must come exactly ANSWER_CYCLES rising edges after the
   // request.
-  localparam int ANSWER_CYCLES = 8;
+  localparam int ANSWER_CYCLES = 9;
 
   task automatic await_answer(output logic [31:0] rdata, output logic error);
     int cycles = 1;
