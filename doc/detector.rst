@@ -859,6 +859,9 @@ Case                 Content                                    Crops     Differ
 ``crop_cut_lag``     link rate, ``x0 = y0 = 0``, bands and      23,400    0, 0            pass
                      frames cut by an rx reset at 12 pixels of
                      line 6 while the lanes lag the link
+``crop_reset_busy``  pix reset 60 words into line 45 with       7,800     0, 0            pass
+                     every stripe busy, the next frame's line
+                     0 in the first cycle after it
 ===================  =========================================  ========  ==============  ======
 
 The table gives seed 1, and seed 2 (``SEED=2``) gives the same figures.
@@ -1276,21 +1279,25 @@ the request, in order.
 ===========================================  ==============  ===========
 Group                                        Leaves reset    Reset loads
 ===========================================  ==============  ===========
-register port                                with ``rst``    70
-frame controller, token queue, grant         1 cycle later   243
-record writer                                2 cycles later  stubbed
-site unit                                    3 cycles later  67
-drift divider (own register in the site      4 cycles later  425
+register port and the tree itself            with ``rst``    97
+frame controller, token queue, grant         1 cycle later   280
+record unit                                  2 cycles later  280
+site unit                                    3 cycles later  80
+drift divider (own register in the site      4 cycles later  521
 unit)
-lane ``k`` with its crop tap and its stage   ``k + 4``       183 to 184
-of the table and control chains              cycles later
+lane ``k`` with its crop tap, the read side  ``k + 4``       471 to 472
+of its crop FIFO in the record unit and its  cycles later
+stage of the table and control chains
 ===========================================  ==============  ===========
 
 The loads are the flip-flops whose reset input each copy drives in the
-synthesized netlist of the last runs below, where all eleven chain registers,
-the divider's register and the copies described next are present. A frame
-start needs lane 0's registered ``waiting`` and comes 6 cycles after ``rst``
-at the earliest, and it reaches lane ``k`` ``k + 2`` cycles later. The first
+synthesized netlist of run AA (``runs/pnr_repair_4.rst``), counting
+synchronous and asynchronous resets alike. A frame
+start needs lane 0's registered ``waiting``. In the unit case
+``pix_reset_busy``, where line 0 is offered in the first cycle after
+``rst``, ``start_now`` is high in the cycle before the 10th clock edge after
+``rst`` falls, and the start reaches lane ``k``'s stage of the control chain
+at edge ``10 + k``, six edges after the lane's release. The first
 table write can reach lane ``k`` ``k + 6`` cycles after ``rst``. Every lane and
 every stage of the table chain therefore runs before the first start or table
 write arrives. ``stripe_ready`` of a lane is low from the assertion of
@@ -1520,6 +1527,36 @@ group, and the record unit's key selection across the eight lanes still
 takes one cycle. The whole image has not been placed and routed with these
 changes.
 
+Paths of run Z3
+~~~~~~~~~~~~~~~
+
+Run Z3 (``runs/pnr_repair_3.rst``) missed pix on two paths of this domain,
+one each on seeds 3 and 4:
+
+======  ========  ===========================================================
+Seed    Worst ns  Path and change
+======  ========  ===========================================================
+3       11.65     the divider's ``busy`` through ``close_now`` into the
+                  register in front of the token queue, seven LUT levels
+                  and 10.00 ns of routing, ``close_now`` alone 3.98 ns to
+                  its loads. ``busy`` is now a register of the divider, and
+                  every field of each frame token kind is registered
+                  without a choice, so ``close_now`` reaches two select
+                  flip-flops (``close_chosen``, ``start_chosen``) and the
+                  kind is chosen after them.
+4       11.17     ``record_rst`` into the reset of the record unit's read
+                  pointer of a far lane, 10.48 ns of routing. The read side
+                  of each lane's crop FIFO now takes that lane's reset,
+                  like its write side in the crop tap.
+======  ========  ===========================================================
+
+A token still enters the queue in the cycle after its push and with the same
+fields. The read side of lane ``k`` leaves reset ``k + 2`` cycles after the
+rest of the record unit, long before the first frame start can reach the
+lane, and the record unit sees it empty until then. The unit suite passes on
+every case with these changes. Run AA places and routes them with the whole
+image (``runs/pnr_repair_4.rst``).
+
 Size by module
 ~~~~~~~~~~~~~~
 
@@ -1660,6 +1697,9 @@ Case                  Content                                                Res
 ``band_aborts``       bands cut by a restart (the next band's line 0), a     pass
                       lost clock and an rx reset after a bad line
 ``band_pix_reset``    pix reset at line 40 of a band, a band after it        pass
+``pix_reset_busy``    pix reset 60 words into line 45 with every stripe      pass
+                      busy, the next frame's line 0 offered in the first
+                      cycle after it, no stripe taking a word in reset
 ``band_link``         frames and bands at link rate, one cut in its line 0,  pass
                       ``b`` = 95 with 5 rows
 ``band_overlap``      no frame gap, so a band's line 0 waits for slot 0      pass

@@ -7,7 +7,7 @@ module pix_drift_divider import fyne_pkg::*; (
   input  logic signed [39:0]        total_o,
   input  logic signed [40:0]        total_x,
   input  logic signed [40:0]        total_y,
-  output logic                      busy,
+  output logic                      busy,         // state is not IDLE, as a register of its own
   output logic                      done,
   output logic signed [DRIFT_W-1:0] drift_x,
   output logic signed [DRIFT_W-1:0] drift_y,
@@ -30,8 +30,6 @@ module pix_drift_divider import fyne_pkg::*; (
   logic                      exact_x, exact_y;
   logic [NUM_W:0]            magnitude;
   logic signed [DRIFT_W-1:0] result_x, saturated;
-
-  assign busy = state != IDLE;
 
   // NUMERATORS
   // 256 * S + floor(So / 2), So > 0
@@ -82,6 +80,7 @@ module pix_drift_divider import fyne_pkg::*; (
       magnitude    <= '0;
       result_x     <= '0;
       done         <= 1'b0;
+      busy         <= 1'b0;
       drift_x      <= '0;
       drift_y      <= '0;
       drift_valid  <= 1'b0;
@@ -96,6 +95,7 @@ module pix_drift_divider import fyne_pkg::*; (
 
           if (start && enable && total_o > 0) begin
             state  <= LOAD;
+            busy   <= 1'b1;
             second <= 1'b0;
           end else if (start) begin
             done        <= 1'b1;
@@ -156,6 +156,7 @@ module pix_drift_divider import fyne_pkg::*; (
             drift_y     <= saturated;
             drift_valid <= 1'b1;
             done        <= 1'b1;
+            busy        <= 1'b0;
             state       <= IDLE;
           end
       endcase

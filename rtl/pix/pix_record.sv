@@ -4,6 +4,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic [LANES-1:0]        lane_rst,        // each lane's own reset, for its FIFO's read side
 
   input  crop_key_t [LANES-1:0]                    crop_key,            // lane FIFO at crop_read_pointer
   input  logic [LANES-1:0][CROP_W-1:0]             crop_pixels,         // lane FIFO at crop_pixel_pointer, two cycles late
@@ -291,12 +292,9 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   localparam int SLOTS = 4;
 
   crop_key_t [LANES-1:0][SLOTS-1:0] slot;
-  logic [LANES-1:0][1:0]            slot_write;
   logic [LANES-1:0][SLOTS-1:0]      read_hot, follow_hot;   // head and second entry, one hot
   logic [LANES-1:0][2:0]            slot_count;
   logic [LANES-1:0]                 reading, crop_pop, lane_empty;
-  logic [LANES-1:0][CROP_PTR_W-1:0] write_seen, read_ahead;   // read_ahead is crop_read_pointer + 1
-  logic [LANES-1:0]                 read_same, ahead_same, flushed;
 
   // A dropped frame start empties every lane FIFO, a cycle later from a
   // register, because the drop decision had to reach all eight lanes in one
@@ -306,66 +304,84 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // the same number mod 4. The merger has left the frame and needs four
   // cycles before it takes a step in the next.
   //
+  // The read side of lane k's FIFO is reset with the lane, like its write
+  // side, because the record unit's own reset reached the read pointers at
+  // the far lanes too late for a pix cycle. A lane's reset is released
+  // after the record unit's and before a frame start can reach the lane.
+  //
   // The write pointer is compared into registers with the read pointer and
   // with the one after it, and the read under way picks the compare that
-  // applies. An entry is therefore seen a cycle later than write_seen shows
-  // it, which only delays it.
+  // applies. An entry is therefore fetched a cycle after the copy of the
+  // write pointer shows it, which only delays it.
   for (genvar k = 0; k < LANES; k++) begin : g_head
-    wire unread = !flushed[k] && !(reading[k] ? ahead_same[k] : read_same[k]);
-    wire fetch  = unread && slot_count[k] + 3'(reading[k]) < 3'(SLOTS);
+    logic [CROP_PTR_W-1:0] seen, pointer, ahead, pixel;
+    logic                  same, same_ahead, flush_seen, fetched;
+    logic [SLOTS-1:0]      head_hot, next_hot;
+    logic [1:0]            write_slot;
+    logic [2:0]            count;
 
-    assign lane_empty[k] = slot_count[k] == '0 && !reading[k] && !unread;
+    wire unread = !flush_seen && !(fetched ? same_ahead : same);
+    wire fetch  = unread && count + 3'(fetched) < 3'(SLOTS);
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        read_same[k]  <= 1'b1;
-        ahead_same[k] <= 1'b0;
-        flushed[k]    <= 1'b0;
+    assign lane_empty[k] = count == '0 && !fetched && !unread;
+
+    always_ff @(posedge clk or posedge lane_rst[k])
+      if (lane_rst[k]) begin
+        same       <= 1'b1;
+        same_ahead <= 1'b0;
+        flush_seen <= 1'b0;
       end else begin
-        read_same[k]  <= write_seen[k] == crop_read_pointer[k];
-        ahead_same[k] <= write_seen[k] == read_ahead[k];
-        flushed[k]    <= overflow_q;
+        same       <= seen == pointer;
+        same_ahead <= seen == ahead;
+        flush_seen <= overflow_q;
       end
 
-    always_ff @(posedge clk or posedge rst)
-      if (rst) begin
-        write_seen[k]         <= '0;
-        crop_read_pointer[k]  <= '0;
-        read_ahead[k]         <= CROP_PTR_W'(1);
-        crop_pixel_pointer[k] <= '0;
-        reading[k]            <= 1'b0;
-        read_hot[k]           <= SLOTS'(1);
-        follow_hot[k]         <= SLOTS'(2);
-        slot_write[k]         <= '0;
-        slot_count[k]         <= '0;
+    always_ff @(posedge clk or posedge lane_rst[k])
+      if (lane_rst[k]) begin
+        seen       <= '0;
+        pointer    <= '0;
+        ahead      <= CROP_PTR_W'(1);
+        pixel      <= '0;
+        fetched    <= 1'b0;
+        head_hot   <= SLOTS'(1);
+        next_hot   <= SLOTS'(2);
+        write_slot <= '0;
+        count      <= '0;
       end else if (overflow_q) begin
-        write_seen[k]         <= crop_write_pointer[k];
-        crop_read_pointer[k]  <= write_seen[k];
-        read_ahead[k]         <= write_seen[k] + 1'b1;
-        crop_pixel_pointer[k] <= write_seen[k];
-        reading[k]            <= 1'b0;
-        read_hot[k]           <= SLOTS'(1);
-        follow_hot[k]         <= SLOTS'(2);
-        slot_write[k]         <= '0;
-        slot_count[k]         <= '0;
+        seen       <= crop_write_pointer[k];
+        pointer    <= seen;
+        ahead      <= seen + 1'b1;
+        pixel      <= seen;
+        fetched    <= 1'b0;
+        head_hot   <= SLOTS'(1);
+        next_hot   <= SLOTS'(2);
+        write_slot <= '0;
+        count      <= '0;
       end else begin
-        write_seen[k] <= crop_write_pointer[k];
-        reading[k]    <= fetch;
+        seen    <= crop_write_pointer[k];
+        fetched <= fetch;
         if (fetch) begin
-          crop_read_pointer[k] <= read_ahead[k];
-          read_ahead[k]        <= read_ahead[k] + 1'b1;
+          pointer <= ahead;
+          ahead   <= ahead + 1'b1;
         end
-        if (reading[k])  slot_write[k] <= slot_write[k] + 2'd1;
+        if (fetched) write_slot <= write_slot + 2'd1;
         if (crop_pop[k]) begin
-          read_hot[k]           <= follow_hot[k];
-          follow_hot[k]         <= {follow_hot[k][SLOTS-2:0], follow_hot[k][SLOTS-1]};
-          crop_pixel_pointer[k] <= crop_pixel_pointer[k] + 1'b1;
+          head_hot <= next_hot;
+          next_hot <= {next_hot[SLOTS-2:0], next_hot[SLOTS-1]};
+          pixel    <= pixel + 1'b1;
         end
-        slot_count[k] <= slot_count[k] - 3'(crop_pop[k]) + 3'(reading[k]);
+        count <= count - 3'(crop_pop[k]) + 3'(fetched);
       end
 
     always_ff @(posedge clk)
-      if (reading[k]) slot[k][slot_write[k]] <= crop_key[k];
+      if (fetched) slot[k][write_slot] <= crop_key[k];
+
+    assign crop_read_pointer[k]  = pointer;
+    assign crop_pixel_pointer[k] = pixel;
+    assign reading[k]            = fetched;
+    assign read_hot[k]           = head_hot;
+    assign follow_hot[k]         = next_hot;
+    assign slot_count[k]         = count;
   end
 
   // HEAD FLAGS

@@ -653,7 +653,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic       queue_head;     // entry that tok shows
   logic       push, pop, push_q;
   logic       frame_push, frame_push_q;
-  occ_token_t frame_token, frame_token_q;
+  occ_token_t frame_token;
   logic [15:0]     row_frame_q;
   logic [6:0]      row_index_q;
   logic [GRID-1:0] row_bits_q;
@@ -668,34 +668,50 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   assign frame_push = close_now || start_push || end_push;
   assign push       = frame_push || row_ready;
 
+  // Every field of each frame token kind is registered unconditionally and
+  // the kind is chosen after the registers, so close_now, which depends on
+  // the site unit and the divider, reaches two select flip-flops instead of
+  // every field of the token. An end token takes open_frame_q, which holds
+  // frame_number whenever an end is pushed.
+  logic        close_chosen, start_chosen;
+  logic [15:0] close_frame_q, open_frame_q;
+  logic [3:0]  close_status_q;
+  logic [6:0]  close_rows_q, start_row_q;
+  logic [1:0]  start_flags_q;         // {band, tables open}
+
+  always_ff @(posedge clk) begin
+    frame_push_q   <= frame_push;
+    close_chosen   <= close_now;
+    start_chosen   <= start_push;
+    close_frame_q  <= close_number;
+    close_status_q <= close_status;
+    close_rows_q   <= close_rows;
+    open_frame_q   <= start_now ? frame_count : frame_number;
+    start_flags_q  <= start_now ? {zero_band[7], tables_request} : {frame_band, frame_open};
+    start_row_q    <= start_now ? (zero_band[7] ? zero_band[6:0] : 7'd0) : frame_first;
+    row_frame_q    <= site_number;
+    row_index_q    <= row_index;
+    row_bits_q     <= row_bits;
+  end
+
   always_comb begin
-    frame_token       = '0;
-    frame_token.kind  = TK_FRAME_END;
-    frame_token.frame = frame_number;
-    if (close_now) begin
-      frame_token.frame  = close_number;
-      frame_token.status = close_status;
-      frame_token.row    = close_rows;
-    end else if (start_push) begin
+    frame_token        = '0;
+    frame_token.kind   = TK_FRAME_END;
+    frame_token.frame  = open_frame_q;
+    frame_token.status = ST_ABORTED;
+    if (close_chosen) begin
+      frame_token.frame  = close_frame_q;
+      frame_token.status = close_status_q;
+      frame_token.row    = close_rows_q;
+    end else if (start_chosen) begin
       frame_token.kind   = TK_FRAME_START;
-      frame_token.frame  = start_now ? frame_count : frame_number;
-      frame_token.status = start_now ? {2'd0, zero_band[7], tables_request} : {2'd0, frame_band, frame_open};
-      frame_token.row    = start_now ? (zero_band[7] ? zero_band[6:0] : 7'd0) : frame_first;
-    end else begin
-      frame_token.status = ST_ABORTED;
+      frame_token.status = {2'd0, start_flags_q};
+      frame_token.row    = start_row_q;
     end
   end
 
-  always_ff @(posedge clk) begin
-    frame_push_q  <= frame_push;
-    frame_token_q <= frame_token;
-    row_frame_q   <= site_number;
-    row_index_q   <= row_index;
-    row_bits_q    <= row_bits;
-  end
-
   always_comb begin
-    queue_entry = frame_token_q;
+    queue_entry = frame_token;
     if (!frame_push_q) begin
       queue_entry.kind   = TK_ROW;
       queue_entry.frame  = row_frame_q;
@@ -766,6 +782,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   pix_record #(.LANES(LANES)) u_record (
     .clk           (clk),
     .rst           (record_rst),
+    .lane_rst      (lane_rst),
     .crop_key      (crop_key),
     .crop_pixels   (crop_pixels),
     .crop_write_pointer(crop_write_pointer),

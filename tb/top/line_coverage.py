@@ -101,7 +101,7 @@ REASONS = {
     # pix
     ("rtl/pix/pix_record.sv", "start_next[1]   = start_of(start_frame_q);"):
         "second frame start queued while the first is still held",
-    ("rtl/pix/pix_record.sv", "write_seen[k]         <= crop_write_pointer[k];"): START_DROP,
+    ("rtl/pix/pix_record.sv", "seen       <= crop_write_pointer[k];"): START_DROP,
     ("rtl/pix/pix_record.sv", "start_count <= 2'd1;"): START_DROP,
     ("rtl/pix/pix_record.sv", "drop_frame[0] <= start_queue[0].frame;"): START_DROP,
     ("rtl/pix/pix_record.sv", "if (row_skip) begin"): START_DROP,

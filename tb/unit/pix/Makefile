@@ -4,7 +4,7 @@ PYTHON    ?= python3
 VERILATOR ?= verilator
 CASES     ?= origin_zero origin_max origin_mixed extremes stalls skew aborts tables token_full pix_reset \
              back_to_back back_to_back_max close_overlap band_origin_zero band_origin_max band_edges \
-             band_tables band_aborts band_pix_reset band_link band_overlap
+             band_tables band_aborts band_pix_reset band_link band_overlap pix_reset_busy
 SEED      ?= 1
 
 RTL := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_defs.sv \
@@ -14,7 +14,7 @@ DIV := $(BUILD)/divider/Vpix_drift_divider
 
 .PHONY: all test build cases full divider timing timing-top timing-record clean
 
-all: test crop
+all: test crop busy-proof busy-proof-fails
 
 build: $(BIN)
 
@@ -47,6 +47,40 @@ test: $(BIN) $(DIV) cases
 
 full: $(BIN) cases
 	$(BIN) $(BUILD)/cases/full_size $(SEED)
+
+# BUSY PROOF
+# Temporal induction over the divider from reset: busy, a register of its
+# own, equals state != IDLE in every reachable state. A proof that is not
+# decided within 20 steps fails.
+BUSY_PROOF := proc; flatten; async2sync; select -set cone w:busy_match %ci*; delete t:* @cone %d; \
+              opt_clean; sat -tempinduct -maxsteps 20 -set-at 1 rst 1 -prove busy_match 1 -verify
+
+.PHONY: busy-proof busy-proof-fails
+
+busy-proof:
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/busy.log
+	yosys -q -l $(BUILD)/proof/busy.log \
+	  -p "read_slang $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_drift_divider.sv busy_proof.sv --top busy_proof" \
+	  -p "$(BUSY_PROOF)" > /dev/null 2>&1 \
+	  || { echo "FAIL busy-proof"; grep -E "ERROR|FAIL" $(BUILD)/proof/busy.log; exit 1; }
+	grep "Induction step proven: SUCCESS" $(BUILD)/proof/busy.log
+
+# The same proof must find a counterexample when the start leaves busy low.
+busy-proof-fails:
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/busy_planted.log
+	sed "s/busy\( *\)<= 1'b1;/busy\1<= 1'b0;/" $(ROOT)/rtl/pix/pix_drift_divider.sv \
+	  > $(BUILD)/proof/divider_planted.sv
+	test "$$(diff $(ROOT)/rtl/pix/pix_drift_divider.sv $(BUILD)/proof/divider_planted.sv | grep -c '^>')" = 1 \
+	  || { echo "FAIL busy-proof-fails: the planted line was not found exactly once"; exit 1; }
+	if yosys -q -l $(BUILD)/proof/busy_planted.log \
+	  -p "read_slang $(ROOT)/rtl/common/fyne_pkg.sv $(BUILD)/proof/divider_planted.sv busy_proof.sv --top busy_proof" \
+	  -p "$(BUSY_PROOF)" > /dev/null 2>&1; then \
+	  echo "FAIL busy-proof-fails: the planted busy was not caught"; exit 1; \
+	fi
+	grep "model found for base case: FAIL" $(BUILD)/proof/busy_planted.log \
+	  || { echo "FAIL busy-proof-fails: no counterexample"; exit 1; }
 
 timing:
 	bash timing.sh $(BUILD)/timing lanes site

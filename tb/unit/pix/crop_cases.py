@@ -189,6 +189,15 @@ def make_cases():
     case.op("idle", 20)
     case.frame()
     cases.append(finish(case, 2))
+
+    # pix reset with every stripe busy in line 45, after the crop lines of
+    # row 2, and the next frame's line 0 offered in the first cycle after it
+    case = crop_case("crop_reset_busy", 34, 29, 8, 5, gap=0, exact=True)
+    case.op("wait_ends", 1)
+    case.frame(cut=(46, "reset"))
+    case.reset_busy(45)
+    case.frame()
+    cases.append(finish(case, 2))
     return cases
 
 

@@ -118,6 +118,15 @@ class Case:
         self.op("reset", 10)
         self.number = 0
 
+    def reset_busy(self, line):
+        """Reset the pix domain inside the given line of the last frame, whose
+        cut must be the next line, while every stripe offers words. The next
+        frame queued is offered from the first cycle after the reset."""
+        self.op("wait_line", len(self.frames) - 1, line)
+        self.op("idle", 60)
+        self.op("reset_busy", 10)
+        self.number = 0
+
     def snapshot(self):
         return dict(kernels=self.kernels.copy(), classes=self.classes.copy(),
                     offsets=self.offsets.copy(),
@@ -576,6 +585,22 @@ def make_cases():
     case.frame()
     case.op("wait_results", 4)
     case.read(0x12, (3 << 16) | ST_OK, 0xFFFF000F)
+    cases.append(case)
+
+    # pix reset with every stripe busy in line 45, while row 2 is summed, and
+    # the next frame's line 0 offered in the first cycle after the reset
+    case = Case("pix_reset_busy", 23, 29, 8, 5)
+    case.op("gap_prob", 0)
+    first = random_frame(case.rng, case.lines, False)
+    open_and_load(case, thresholds_from=first)
+    case.frame(pixels=first)
+    case.op("wait_results", 1)
+    case.frame(cut=(46, "reset"))
+    case.reset_busy(45)
+    case.frame()
+    case.op("wait_results", 2)
+    case.read(0x12, ST_OK, 0xFFFF000F)
+    case.read(0x10, 1)
     cases.append(case)
 
     # one full-size frame

@@ -129,6 +129,20 @@ class Bench {
         stream_ << "reset\n";
         reset(cycles);
         ends_seen_++;
+      } else if (op == "reset_busy") {
+        // The stripes go on offering their words through the reset. The rest
+        // of the frame is then dropped, so the next frame's line 0 is offered
+        // in the first cycle after the reset.
+        int cycles;
+        words >> cycles;
+        if (link_mode_) return fail("reset_busy needs the stripes off the link rate");
+        stream_ << "reset\n";
+        reset(cycles);
+        ends_seen_++;
+        for (Feed& feed : feeds_) feed = Feed{};
+        if (job_frame_ >= 0) jobs_.pop_front();
+        job_frame_ = -1;
+        gap_left_ = 0;
       } else if (op == "idle") {
         int cycles;
         words >> cycles;
@@ -174,6 +188,7 @@ class Bench {
       bool valid = (top_->stripe_valid >> k) & 1U;
       accepted[k] = valid && ((top_->stripe_ready >> k) & 1U);
       stalls_ += valid && !accepted[k];
+      if (accepted[k] && top_->rst) fail("stripe " + std::to_string(k) + " took a word in reset");
     }
     bool token_taken = top_->tok_valid && top_->tok_ready;
     int token_kind = token_taken ? int(get_bits(top_->tok, 127, 2)) : -1;

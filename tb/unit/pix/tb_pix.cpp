@@ -93,6 +93,7 @@ struct Site {
 class Bench {
  public:
   Bench(const std::string& folder, uint32_t seed) : folder_(folder), rng_(seed) {
+    trace_ = *Verilated::commandArgsPlusMatch("trace") != '\0';
     top_ = std::make_unique<Vpix_top>();
     top_->clk = 0;
     top_->rst = 1;
@@ -153,6 +154,19 @@ class Bench {
         words >> cycles;
         reset(cycles);
         ends_seen_++;
+      } else if (op == "reset_busy") {
+        // The stripes go on offering their words through the reset. The rest
+        // of the frame is then dropped, so the next frame's line 0 is offered
+        // in the first cycle after the reset.
+        int cycles;
+        words >> cycles;
+        if (link_mode_) return fail("reset_busy needs the stripes off the link rate");
+        reset(cycles);
+        ends_seen_++;
+        for (Feed& feed : feeds_) feed = Feed{};
+        if (job_frame_ >= 0) jobs_.pop_front();
+        job_frame_ = -1;
+        gap_left_ = 0;
       } else if (op == "wait_feed") {
         if (!wait_for([&] { return jobs_.empty() && feeds_empty() && job_frame_ < 0; }, 4000000))
           return fail("timeout waiting for the frames to be sent");
@@ -201,6 +215,7 @@ class Bench {
       bool valid = (top_->stripe_valid >> k) & 1U;
       accepted[k] = valid && ((top_->stripe_ready >> k) & 1U);
       stalls_ += valid && !accepted[k];
+      if (accepted[k] && top_->rst) fail("stripe " + std::to_string(k) + " took a word in reset");
     }
     bool token_taken = top_->tok_valid && top_->tok_ready;
     Token token{};
@@ -222,6 +237,7 @@ class Bench {
     top_->rst = 1;
     for (int i = 0; i < cycles; i++) tick();
     top_->rst = 0;
+    if (trace_) std::printf("reset %d: released\n", cycles_);
   }
 
   template <typename Done>
@@ -481,6 +497,9 @@ class Bench {
   }
 
   void take_token(const Token& token) {
+    if (trace_)
+      std::printf("token %d: kind %d frame %d row %d status %d bits %s\n", cycles_, token.kind, token.frame,
+                  token.row, token.status, token.bits.c_str());
     tokens_.push_back(token);
     if (token.kind == 0) {
       token_frame_ = token.frame;
@@ -686,6 +705,7 @@ class Bench {
   std::string folder_;
   std::mt19937 rng_;
   std::unique_ptr<Vpix_top> top_;
+  bool trace_ = false;  // +trace prints every token taken and reset release, with its cycle
   int cycles_ = 0;
   int stalls_ = 0;
   int failures_ = 0;
