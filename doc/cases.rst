@@ -246,47 +246,50 @@ by a pix flush, and both leave the bit clear.
 
 ``STAGING_PEAK`` is read after the last frame. It must be above zero whenever
 a frame after the last mem reset recorded crops, because every crop passes
-through the staging, and at most 4,653 bytes. The staging RAM holds 512
-entries (4,608 bytes, ``record.rst``, Crop staging), and the FIFO's read
-register and four-entry output buffer hold five entries more, which the
-register counts. A peak of zero would mean that the register is not
-updated, and one above 4,653 that it counts wrong, since the FIFO cannot hold
-more. Frames of few site rows read peaks above the 1,943 bytes derived for
+through the staging, and at most 4,653 bytes (517 entries). The staging RAM
+holds 512 entries (4,608 bytes, ``record.rst``, Crop staging). The RAM's read
+register, the fabric register behind it and the four-entry output buffer
+hold at most four entries more between them, because the read side fetches
+only while fewer than four are held, and the register counts them too. The
+FIFO therefore holds at most 516 entries (4,644 bytes, which ``tb-mem``
+reads on commit ac12c11), and the check allows one entry more. A peak of
+zero would mean that the register is not updated, and one above 4,653 that
+it counts wrong. Frames of few site rows read peaks above the 1,943 bytes derived for
 full frames, because the zero rows and the histogram of the frame before
 reach the writer just as the next frame's crops start (``record.rst``, Crop
 staging). On commit 60bdf8a the cases with ``y0`` 0 read 2,115 to 2,952 bytes,
 and only ``ci_tables``, whose second frame starts with the tables open after
 a frame of 6 rows, fills the staging. No crop was lost in any of them.
 
-==================  =========================================================
-Check               Compares
-==================  =========================================================
-record_accept       the record of every closed frame is accepted in time
-record_header       the 8 header words with ``header.hex``
-record_summary      the summary with ``summary.hex`` under ``mask.hex``
-record_moves        the moves area with ``moves.hex``, or with
-                    ``record_moves.hex`` for a list cut by a plan reset
-record_occupancy    the occupancy rows with ``occupancy.hex``
-record_histogram    the histogram with ``histogram.hex``
-record_crops        the crop area with ``crops.hex``
-record_abandoned    an abandoned record still has its open header after the
-                    next frame
-record_registers    ``RECORD_SLOT``, ``RECORD_SEQUENCE`` and
-                    ``RECORDS_CLOSED`` after the last frame
-record_staging_     ``STAGING_PEAK`` at most 4,653 bytes, and above zero when
-peak                crops were recorded
-record_hold_drops   ``CROP_DROPS`` above zero and at least the crops read
-                    with zeros in a held frame
-record_losses       ``RECORD_LOSSES`` above zero and at least the occupancy
-                    words read as lost in a held frame
-list_reset          the plan reset of a ``list_reset`` event fired
-record_past_grid    zeros in the slot's unused space after the occupancy and
-                    crop areas, for a band whose rows pass row 99
-record_next_slot    the next slot as the records before left it, for such a
-                    band that reaches it
-records             every closed record accepted
-sdram               every rule of the SDRAM part table, below
-==================  =========================================================
+===================  =========================================================
+Check                Compares
+===================  =========================================================
+record_accept        the record of every closed frame is accepted in time
+record_header        the 8 header words with ``header.hex``
+record_summary       the summary with ``summary.hex`` under ``mask.hex``
+record_moves         the moves area with ``moves.hex``, or with
+                     ``record_moves.hex`` for a list cut by a plan reset
+record_occupancy     the occupancy rows with ``occupancy.hex``
+record_histogram     the histogram with ``histogram.hex``
+record_crops         the crop area with ``crops.hex``
+record_abandoned     an abandoned record still has its open header after the
+                     next frame
+record_registers     ``RECORD_SLOT``, ``RECORD_SEQUENCE`` and
+                     ``RECORDS_CLOSED`` after the last frame
+record_staging_peak  ``STAGING_PEAK`` at most 4,653 bytes, and above zero when
+                     crops were recorded
+record_hold_drops    ``CROP_DROPS`` above zero and at least the crops read
+                     with zeros in a held frame
+record_losses        ``RECORD_LOSSES`` above zero and at least the occupancy
+                     words read as lost in a held frame
+list_reset           the plan reset of a ``list_reset`` event fired
+record_past_grid     zeros in the slot's unused space after the occupancy and
+                     crop areas, for a band whose rows pass row 99
+record_next_slot     the next slot as the records before left it, for such a
+                     band that reaches it
+records              every closed record accepted
+sdram                every rule of the SDRAM part table, below
+===================  =========================================================
 
 Plan reset in a record list
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

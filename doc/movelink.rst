@@ -278,9 +278,9 @@ We fixed each at its cause:
   enable is then one LUT after flip-flops, and the flush flag only clears
   registers.
 * Each RAM registers its own copy of the read address next to it (322
-  flip-flops, marked ``keep`` so that synthesis does not merge them). A word
-  now reaches the skid four cycles after its read starts, and the skid's
-  room check counts the extra stage.
+  flip-flops, marked ``keep`` so that synthesis does not merge them). With
+  this fix a word reached the skid four cycles after its read started, and
+  the skid's room check counted the extra stage.
 * The framer takes its load and CRC steps from a one-hot ring of its own.
   The two-bit counter stays with the output slices. Both start from
   configuration at phase 0 and never reset, so they stay in step.
@@ -301,7 +301,14 @@ queue tx port     240.3, 239.6, 221.2    265.3, 225.2, 249.5
 queue plan side   208.9, 206.4, 206.2    198.1, 202.4, 187.8
 ================  =====================  =====================
 
-The whole image has not been placed again with these changes.
+These figures are of the four-cycle read. Two more stages were added after
+later runs of the whole image (``planner.rst``, Move queue). Each RAM takes
+its address through two registers of its own (``b_far`` and ``b_near``,
+commit c55d6ca, after seed 1 of run I) and returns its bit through one more
+(commit b811d16). A word now reaches the skid six cycles after its read
+starts, through ``read_pending``, ``address_pending``, ``route_pending``,
+``word_pending``, ``return_pending`` and ``data_pending``, and the room
+check counts every read in flight.
 
 The band mark and ``b`` in the header added eight bits to the descriptor
 register. Out of context at 200 MHz, three seeds run side by side:
@@ -345,9 +352,8 @@ the return path to the skid buffer shrinks the same way. Synthesis stops
 with an error if the queue is given more bits than sites. Latency, the skid
 count and the per-RAM address registers, which synthesis keeps apart, are
 unchanged. The sites take the right half of row Y22, which on seed 1 of run X
-also held eight planner engine RAMs, a lane kernel RAM and two mem FIFOs.
-Those must now find other sites, and how that affects their paths is known
-only from the next run of the whole image.
+also held eight planner engine RAMs, a lane kernel RAM and two mem FIFOs,
+which must now find other sites.
 
 ``make -f tb/unit/tx/tx.mk ooc-queue-floor`` runs ``ooc-queue`` and then
 places the same netlist again with ``tb/unit/tx/queue_floor.py``, which
@@ -365,4 +371,11 @@ Run                      Fmax (MHz), seeds 1-3
 ``ooc-queue-floor``      241.0, 243.4, 249.7
 =======================  ======================
 
-The whole image has not been placed and routed with the pinned RAMs.
+Run Y (``runs/pnr_repair_2.rst``) was the first run of the whole image with
+the pinned RAMs. It met the tx clock on its three routed seeds (155.09 to
+178.73 MHz against 150), and its seed 1 missed usb on the bridge's response
+FIFO RAM, which had moved away from its pins, most likely because the queue
+now holds that row. Commit f07791e put a fabric register between that RAM
+and the pin selects. In the release 1.1 run (``make release`` on commit
+ac12c11, ``runs/release_1_1.rst``) tx reaches 199.40 MHz on seed 2 and
+173.04 MHz on seed 3.

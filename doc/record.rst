@@ -241,8 +241,8 @@ Registers
 
 The mem domain answers reads of these registers at bits 23:20 = 5. Every
 other mem address, and every write, is answered with the error flag, which the
-bridge reports as bit 3. Each request gets exactly one answer, one mem cycle
-later.
+bridge reports as bit 3. Each request gets exactly one answer, two mem cycles
+after the request (see Reset tree).
 
 ==========  ================  ====  =====================================
 Address     Name              Type  Content
@@ -357,9 +357,10 @@ mem cycles in the table.
 * The register port takes the incoming reset itself and takes a request in
   the first cycle after it. It decodes the request into registers on
   arrival, because the register bus crossing sits by the bridge, and answers
-  a cycle later. It reads the writer's four registers through copies a
-  cycle behind them. A read in the eight cycles before the writer is
-  released returns the values of the registers after a mem reset.
+  from those registers in the next cycle, two cycles after the request. It
+  reads the writer's four registers through copies a cycle behind them. A
+  read in the eight cycles before the writer is released returns the values
+  of the registers after a mem reset.
 * In the writer only the control state takes the reset (481 flip-flops). The
   record table, the addresses and the crop bits are loaded before the flags
   that guard them are set, so they have no reset.
@@ -793,7 +794,8 @@ seed 3 of run J, 3.25 ns of it one route) misses the 133.3 MHz clock:
   between them, so the engine sees a ready and the arbiter a valid that are
   flip-flops. The slice was rebuilt after run X (see Host slice and scan
   return). A burst still passes one word a cycle, and the unit rate run
-  gives 215.0 MB/s to the host against 215.1 before.
+  gave 215.0 MB/s to the host against 215.1 before (214.7 MB/s with the
+  rebuilt slice).
 * The closing word was chosen from the record table by ``close_word`` and
   ``close_index`` in the cycle of its grant, four LUT levels into the
   holding register (7.65 ns on seed 1 of run L). ``close_pre`` registers it
@@ -836,10 +838,11 @@ DPR16X4        135      94       94       output rings, arbiter ring,
 =============  =======  =======  =======  ==================================
 
 Most of the third round's flip-flops are the 141 fabric registers behind the
-FIFOs' block RAM and the 8 of the reset chain. The pin-side stage adds 83
-flip-flops in ``sdram_pads``, which is not in ``mem_core``. The record and
-crop queues have since moved to LUT RAM, so the four block RAMs that the
-table gives them are no longer used.
+FIFOs' block RAM and the 8 that the reset chain had then. The chain has had
+nine registers since the issue counts got a reset of their own (commit
+8dbe058). The pin-side stage adds 83 flip-flops in ``sdram_pads``, which is
+not in ``mem_core``. The record and crop queues have since moved to LUT RAM,
+so the four block RAMs that the table gives them are no longer used.
 
 Host slice and scan return
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -922,9 +925,29 @@ Efficiency needed, 384.6 / 533.3           72.1%
 The customer's figures contradict each other. At 70% efficiency the memory
 gives 373 MB/s, and with the record's 259.6 MB/s that leaves the host 114
 MB/s, not 125. We keep the host's 125 MB/s, which is the figure seen from
-outside, and make 72% a target of the controller. The full-length run
-measures it. Missing it goes on the list of known problems and is never a
-reason to lower the host figure.
+outside, and make 72% a target of the controller. Missing it goes on the
+list of known problems and is never a reason to lower the host figure.
+
+The full-length cases of the release 1.1 run (``make release`` on commit
+ac12c11, ``runs/release_1_1.rst``) measured these rates. Each figure is the
+lowest over the frames, bands or stream cases of the run.
+
+==============================================  ========  ==========
+Quantity                                        Target    Measured
+==============================================  ========  ==========
+Frame crops over the readout                    245 MB/s  245.2 MB/s
+Band crops over the readout                               260.1 MB/s
+SDRAM data cycles while records and host        72%       72.2%
+reads stream
+Host, frames and bands at the specification's   125 MB/s  133.1 MB/s
+spacing
+Host, bands one line time apart                           132.3 MB/s
+==============================================  ========  ==========
+
+The host reads flat out in the stream cases. Band crops are judged by their
+last write, which came at most 10.9 us after the band's readout against
+20.6 us (section Bands). No host rate is set for bands closer than the
+specification's spacing, so that figure is only reported.
 
 Efficiency budget
 ~~~~~~~~~~~~~~~~~
@@ -965,6 +988,13 @@ The memory is busy 82% of the time and the data cycles are 87% of the busy
 cycles. With the host reading flat out, the spare 51,000 cycles carry about
 600 more host bursts, which puts the sustained efficiency near 85% and the host
 near 196 MB/s. The 72% target therefore has a margin of about 13 points.
+The unit rate run (section Unit testbench) shows it with the host reading
+flat out, 87.7% and 214.7 MB/s. The top-level stream cases cannot, because
+their host reads through the bridge, whose port gives at most 200 MB/s and
+about 155 MB/s with the FT601 model's refusals (``bridge.rst``). The 72.2%
+of the release 1.1 run (section Bandwidth) is therefore most likely set by
+what the record and that port ask for rather than by the controller. No run
+has separated the two.
 
 Crop staging
 ~~~~~~~~~~~~
@@ -1128,10 +1158,13 @@ at the 72.1% efficiency that a frame stream needs the host is left 111 MB/s.
 The head therefore leaves at least 52 line times after a band's last line
 before the next line 0. Over the band and that gap the 76-row band needs
 258.8 MB/s, under the frame's 259.6. The 100-row band needs 259.7 MB/s, 0.1
-MB/s above a frame, which the controller's measured 72.9% covers (section
-Efficiency budget). Bands closer together are received, planned and recorded
-as usual, and the host's share falls by the difference, to about 111 MB/s
-back to back. The full-length run measures the host rate both ways.
+MB/s above a frame, which the 72.2% measured in the release 1.1 run covers
+(section Bandwidth). Bands closer together are received, planned and
+recorded as usual, and at 72.1% the host's share would fall by the
+difference, to about 111 MB/s back to back. In the release 1.1 run the host
+still read 132.3 MB/s with bands one line time apart
+(``full_band_stream_tight``), against 133.1 MB/s at the specification's
+spacing.
 
 A band's crops do not come at the line rate. The record unit holds the six
 crop lines of row ``b + i`` until the band has received its line ``12 i +
@@ -1290,7 +1323,7 @@ Read of 192 words, whose bursts leave 128   every word against the memory
 and 64 words to request
 ==========================================  ================================
 
-Results of the last run:
+Results of a run on commit ac12c11, whose mem RTL is that of commit c73c32b:
 
 =============================================  ==============================
 Item                                           Result
@@ -1300,22 +1333,22 @@ after the mem reset, after the forced close,   5,854, 7,240, 0 wrong
 with the incomplete flag), wrong
 Host words delivered (lost), bad               9,250 (2,509), 0
 SDRAM timing errors                            0
-``tb-mem-selftest`` (model ``tRCD`` of 4)      150 ``tRCD`` errors, run fails
+``tb-mem-selftest`` (model ``tRCD`` of 4)      151 ``tRCD`` errors, run fails
 =============================================  ==============================
 
 ``tb-mem-rate`` runs one frame of 100 site rows at the sensor's line time,
 with each crop line pushed at the pix clock at the start of its line, while
 the host reads 16,384-word commands back to back. It has no lists or pix
-words, which are about 5% of the record.
+words, which are about 5% of the record. A run on the same commit gave:
 
 =========================  ==============
 Quantity                   Result
 =========================  ==============
-Window                     284,481 cycles
+Window                     284,864 cycles
 Data cycles                249,696
-Efficiency                 87.8%
-Host                       215.0 MB/s
-``STAGING_PEAK``           918 bytes
+Efficiency                 87.7%
+Host                       214.7 MB/s
+``STAGING_PEAK``           936 bytes
 =========================  ==============
 
 ``tb-mem-refresh`` runs the scheduler alone (``tb/unit/mem/tb_sdram_ctrl.sv``)

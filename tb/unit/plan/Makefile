@@ -1,7 +1,5 @@
-# Planner unit tests and out-of-context timing. Outputs go to build/plan.
-
 ROOT      := $(abspath ../../..)
-OUT       := $(ROOT)/build/plan
+BUILD     ?= $(ROOT)/build/plan
 PYTHON    ?= python3
 VERILATOR ?= verilator
 SEED      ?= 7
@@ -32,23 +30,23 @@ lint:
 	  $(ROOT)/tb/lint.vlt $(COMMON) $(PLAN)
 
 # ENGINE
-$(OUT)/obj_engine/Vtb_assign_engine: $(ROOT)/rtl/plan/assign_engine.sv tb_assign_engine.sv
-	@mkdir -p $(OUT)
-	$(VERILATOR) $(VFLAGS) --top-module tb_assign_engine -Mdir $(OUT)/obj_engine $^ \
-	  > $(OUT)/engine_build.log 2>&1 || { tail -20 $(OUT)/engine_build.log; exit 1; }
+$(BUILD)/obj_engine/Vtb_assign_engine: $(ROOT)/rtl/plan/assign_engine.sv tb_assign_engine.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_assign_engine -Mdir $(BUILD)/obj_engine $^ \
+	  > $(BUILD)/engine_build.log 2>&1 || { tail -20 $(BUILD)/engine_build.log; exit 1; }
 
-engine: $(OUT)/obj_engine/Vtb_assign_engine
-	$(PYTHON) gen_engine.py --seed $(SEED) --count 2000 --out $(OUT)/engine_jobs.txt
-	$(OUT)/obj_engine/Vtb_assign_engine +jobs=$(OUT)/engine_jobs.txt | tee $(OUT)/engine.log
-	grep -q "engine test PASSED" $(OUT)/engine.log
+engine: $(BUILD)/obj_engine/Vtb_assign_engine
+	$(PYTHON) gen_engine.py --seed $(SEED) --count 2000 --out $(BUILD)/engine_jobs.txt
+	$(BUILD)/obj_engine/Vtb_assign_engine +jobs=$(BUILD)/engine_jobs.txt | tee $(BUILD)/engine.log
+	grep -q "engine test PASSED" $(BUILD)/engine.log
 
 # FOUR-STATE RESET CHECK
 four-state:
-	@mkdir -p $(OUT)
-	iverilog -g2012 -o $(OUT)/tb_plan_reset.vvp -s tb_plan_reset $(COMMON) $(PLAN) tb_plan_reset.sv \
-	  > $(OUT)/four_state_build.log 2>&1 || { cat $(OUT)/four_state_build.log; exit 1; }
-	vvp -n $(OUT)/tb_plan_reset.vvp > $(OUT)/four_state.log 2>&1; tail -2 $(OUT)/four_state.log
-	grep -q "four-state check PASSED" $(OUT)/four_state.log
+	@mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/tb_plan_reset.vvp -s tb_plan_reset $(COMMON) $(PLAN) tb_plan_reset.sv \
+	  > $(BUILD)/four_state_build.log 2>&1 || { cat $(BUILD)/four_state_build.log; exit 1; }
+	vvp -n $(BUILD)/tb_plan_reset.vvp > $(BUILD)/four_state.log 2>&1; tail -2 $(BUILD)/four_state.log
+	grep -q "four-state check PASSED" $(BUILD)/four_state.log
 
 # TARGET CHECK PROOF
 # Temporal induction over plan_top, cut down to the cone of the two compares:
@@ -58,50 +56,50 @@ PROOF := proc; flatten; select -set cone w:flags_match w:check_match %u %ci*; de
          opt_clean; sat -tempinduct -prove flags_match 1 -prove check_match 1 -verify
 
 target-proof:
-	@mkdir -p $(OUT)/proof
-	yosys -q -l $(OUT)/proof/target.log \
+	@mkdir -p $(BUILD)/proof
+	yosys -q -l $(BUILD)/proof/target.log \
 	  -p "read_slang --allow-use-before-declare $(COMMON) $(PLAN) target_proof.sv --top target_proof" \
-	  -p "$(PROOF)" > /dev/null 2>&1 || { grep -E "ERROR|FAIL" $(OUT)/proof/target.log; exit 1; }
-	grep "Induction step proven: SUCCESS" $(OUT)/proof/target.log
+	  -p "$(PROOF)" > /dev/null 2>&1 || { grep -E "ERROR|FAIL" $(BUILD)/proof/target.log; exit 1; }
+	grep "Induction step proven: SUCCESS" $(BUILD)/proof/target.log
 
 # The same proof must fail on a scheduler whose row sum is allowed one too far.
 target-proof-fails:
-	@mkdir -p $(OUT)/proof
+	@mkdir -p $(BUILD)/proof
 	sed "s/(target_rows) <= 8'(GRID)/(target_rows) <= 8'(GRID + 1)/" $(ROOT)/rtl/plan/plan_sched.sv \
-	  > $(OUT)/proof/plan_sched_planted.sv
-	! cmp -s $(ROOT)/rtl/plan/plan_sched.sv $(OUT)/proof/plan_sched_planted.sv \
+	  > $(BUILD)/proof/plan_sched_planted.sv
+	! cmp -s $(ROOT)/rtl/plan/plan_sched.sv $(BUILD)/proof/plan_sched_planted.sv \
 	  || { echo "FAIL target-proof-fails: the planted line was not found"; exit 1; }
-	if yosys -q -l $(OUT)/proof/target_planted.log \
+	if yosys -q -l $(BUILD)/proof/target_planted.log \
 	  -p "read_slang --allow-use-before-declare $(COMMON) $(filter-out %/plan_sched.sv,$(PLAN)) \
-	      $(OUT)/proof/plan_sched_planted.sv target_proof.sv --top target_proof" \
+	      $(BUILD)/proof/plan_sched_planted.sv target_proof.sv --top target_proof" \
 	  -p "$(PROOF)" > /dev/null 2>&1; then \
 	  echo "FAIL target-proof-fails: the planted row sum was not caught"; exit 1; \
 	fi
-	grep "model found" $(OUT)/proof/target_planted.log
+	grep "model found" $(BUILD)/proof/target_planted.log
 
 # PLANNER
-$(OUT)/obj_top/Vtb_plan_top: $(COMMON) $(PLAN) tb_plan_top.sv
-	@mkdir -p $(OUT)
-	$(VERILATOR) $(VFLAGS) --top-module tb_plan_top -Mdir $(OUT)/obj_top $^ \
-	  > $(OUT)/top_build.log 2>&1 || { tail -20 $(OUT)/top_build.log; exit 1; }
+$(BUILD)/obj_top/Vtb_plan_top: $(COMMON) $(PLAN) tb_plan_top.sv
+	@mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_plan_top -Mdir $(BUILD)/obj_top $^ \
+	  > $(BUILD)/top_build.log 2>&1 || { tail -20 $(BUILD)/top_build.log; exit 1; }
 
-top: $(OUT)/obj_top/Vtb_plan_top
-	$(PYTHON) gen_plan.py --seed $(SEED) --out $(OUT)/scenarios $(SCENARIOS)
-	rm -f $(OUT)/top.log
+top: $(BUILD)/obj_top/Vtb_plan_top
+	$(PYTHON) gen_plan.py --seed $(SEED) --out $(BUILD)/scenarios $(SCENARIOS)
+	rm -f $(BUILD)/top.log
 	for name in $(SCENARIOS); do \
-	  $(OUT)/obj_top/Vtb_plan_top +case=$(OUT)/scenarios/$$name >> $(OUT)/top.log 2>&1; \
+	  $(BUILD)/obj_top/Vtb_plan_top +case=$(BUILD)/scenarios/$$name >> $(BUILD)/top.log 2>&1; \
 	done
-	grep "lists on the record stream\|FAILED\|Fatal" $(OUT)/top.log
-	test $$(grep -c "plan_top test PASSED" $(OUT)/top.log) = $(words $(SCENARIOS))
+	grep "lists on the record stream\|FAILED\|Fatal" $(BUILD)/top.log
+	test $$(grep -c "plan_top test PASSED" $(BUILD)/top.log) = $(words $(SCENARIOS))
 
-test-full: $(OUT)/obj_top/Vtb_plan_top
-	$(PYTHON) gen_plan.py --seed $(SEED) --full --out $(OUT)/scenarios_full $(SCENARIOS)
-	rm -f $(OUT)/top_full.log
+test-full: $(BUILD)/obj_top/Vtb_plan_top
+	$(PYTHON) gen_plan.py --seed $(SEED) --full --out $(BUILD)/scenarios_full $(SCENARIOS)
+	rm -f $(BUILD)/top_full.log
 	for name in $(SCENARIOS); do \
-	  $(OUT)/obj_top/Vtb_plan_top +case=$(OUT)/scenarios_full/$$name >> $(OUT)/top_full.log 2>&1; \
+	  $(BUILD)/obj_top/Vtb_plan_top +case=$(BUILD)/scenarios_full/$$name >> $(BUILD)/top_full.log 2>&1; \
 	done
-	grep "lists on the record stream\|FAILED\|Fatal" $(OUT)/top_full.log
-	test $$(grep -c "plan_top test PASSED" $(OUT)/top_full.log) = $(words $(SCENARIOS))
+	grep "lists on the record stream\|FAILED\|Fatal" $(BUILD)/top_full.log
+	test $$(grep -c "plan_top test PASSED" $(BUILD)/top_full.log) = $(words $(SCENARIOS))
 
 # TIMING
 # Each unit is placed and routed alone, out of context, a third above its
@@ -109,24 +107,24 @@ test-full: $(OUT)/obj_top/Vtb_plan_top
 timing: timing-engine timing-top
 
 timing-engine:
-	@mkdir -p $(OUT)/timing
-	yosys -q -l $(OUT)/timing/engine_yosys.log \
+	@mkdir -p $(BUILD)/timing
+	yosys -q -l $(BUILD)/timing/engine_yosys.log \
 	  -p "read_slang $(ROOT)/rtl/plan/assign_engine.sv --top assign_engine" \
-	  -p "synth_ecp5 -nowidelut -top assign_engine -json $(OUT)/timing/assign_engine.json" -p stat
+	  -p "synth_ecp5 -nowidelut -top assign_engine -json $(BUILD)/timing/assign_engine.json" -p stat
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(PNR_SEED) \
-	  --freq $(FREQ) --json $(OUT)/timing/assign_engine.json \
-	  --report $(OUT)/timing/assign_engine_report.json > $(OUT)/timing/engine_pnr.log 2>&1
-	grep "Max frequency" $(OUT)/timing/engine_pnr.log | tail -1
+	  --freq $(FREQ) --json $(BUILD)/timing/assign_engine.json \
+	  --report $(BUILD)/timing/assign_engine_report.json > $(BUILD)/timing/engine_pnr.log 2>&1
+	grep "Max frequency" $(BUILD)/timing/engine_pnr.log | tail -1
 
 timing-top:
-	@mkdir -p $(OUT)/timing
-	yosys -q -l $(OUT)/timing/top_yosys.log \
+	@mkdir -p $(BUILD)/timing
+	yosys -q -l $(BUILD)/timing/top_yosys.log \
 	  -p "read_slang $(COMMON) $(PLAN) --top plan_top" \
-	  -p "synth_ecp5 -nowidelut -top plan_top -json $(OUT)/timing/plan_top.json" -p stat
+	  -p "synth_ecp5 -nowidelut -top plan_top -json $(BUILD)/timing/plan_top.json" -p stat
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(PNR_SEED) \
-	  --pre-pack clocks.py --json $(OUT)/timing/plan_top.json \
-	  --report $(OUT)/timing/plan_top_report.json > $(OUT)/timing/top_pnr.log 2>&1
-	grep "Max frequency" $(OUT)/timing/top_pnr.log | tail -2
+	  --pre-pack clocks.py --json $(BUILD)/timing/plan_top.json \
+	  --report $(BUILD)/timing/plan_top_report.json > $(BUILD)/timing/top_pnr.log 2>&1
+	grep "Max frequency" $(BUILD)/timing/top_pnr.log | tail -2
 
 clean:
-	rm -rf $(OUT)/obj_engine $(OUT)/obj_top $(OUT)/scenarios $(OUT)/scenarios_full $(OUT)/timing $(OUT)/proof
+	rm -rf $(BUILD)/obj_engine $(BUILD)/obj_top $(BUILD)/scenarios $(BUILD)/scenarios_full $(BUILD)/timing $(BUILD)/proof
