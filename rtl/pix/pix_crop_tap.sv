@@ -13,7 +13,8 @@ module pix_crop_tap import pix_crop_defs::*; (
   /* verilator lint_on UNUSEDSIGNAL */
   output crop_key_t             read_key,       // place read_pointer of the cycle before
   input  logic [CROP_PTR_W-1:0] pixel_pointer,  // the merger's head, which frees places
-  output logic [CROP_W-1:0]     read_pixels     // place pixel_pointer of two cycles before
+  input  logic                  pixel_select,   // the record unit takes this lane's pixels next
+  output logic [CROP_W-1:0]     read_pixels     // place pixel_pointer of two cycles before, zero unless selected
 );
   localparam int PTR_W = CROP_PTR_W;
   localparam int DEPTH = 2 ** (PTR_W - 1);
@@ -96,21 +97,45 @@ module pix_crop_tap import pix_crop_defs::*; (
   // LANE FIFO
   // Keys and pixels are kept in separate block RAMs, so the record side can
   // read the keys ahead and the pixels of its head only. Places are freed by
-  // the head pointer, which comes back through a register, so the free space
-  // seen here is never more than the true one. A site entry needs two free
+  // the head pointer, which is seen here a cycle late, so the free space seen
+  // here is never more than the true one. A site entry needs two free
   // places, which keeps one for the marker of its line. Entries that find no
   // place are dropped, and the record side fills their crops with zeros.
   (* ram_style = "block", no_rw_check *)
   crop_key_t         key_mem [DEPTH];
   (* ram_style = "block", no_rw_check *)
   logic [CROP_W-1:0] pixel_mem [DEPTH];
-  logic [PTR_W-1:0]  pixel_pointer_q;
   crop_entry_t       entry;
 
-  wire [PTR_W-1:0] used = write_pointer - pixel_pointer_q;
+  // ROOM
+  // The room checks are made a cycle ahead, once for a cycle without a write
+  // and once for a cycle with one, and the write of that cycle picks the
+  // result. The block RAM enables are then a LUT level after registers
+  // instead of behind the pointer subtraction.
+  wire [PTR_W-1:0] used_kept  = write_pointer - pixel_pointer;
+  wire [PTR_W-1:0] used_moved = write_pointer + 1'b1 - pixel_pointer;
 
-  wire write = (emit_site && used <= PTR_W'(DEPTH - 2))
-               || (emit_marker && used <= PTR_W'(DEPTH - 1));
+  logic site_room_kept, site_room_moved, marker_room_kept, marker_room_moved, wrote;
+  logic write;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      site_room_kept    <= 1'b1;
+      site_room_moved   <= 1'b1;
+      marker_room_kept  <= 1'b1;
+      marker_room_moved <= 1'b1;
+      wrote             <= 1'b0;
+    end else begin
+      site_room_kept    <= used_kept <= PTR_W'(DEPTH - 2);
+      site_room_moved   <= used_moved <= PTR_W'(DEPTH - 2);
+      marker_room_kept  <= used_kept <= PTR_W'(DEPTH - 1);
+      marker_room_moved <= used_moved <= PTR_W'(DEPTH - 1);
+      wrote             <= write;
+    end
+
+  wire site_room   = wrote ? site_room_moved : site_room_kept;
+  wire marker_room = wrote ? marker_room_moved : marker_room_kept;
+  assign write     = (emit_site && site_room) || (emit_marker && marker_room);
 
   always_comb begin
     entry.marker   = emit_marker;
@@ -132,21 +157,18 @@ module pix_crop_tap import pix_crop_defs::*; (
     end
 
   // The pixels pass one more register, because the block RAM output is
-  // late in the cycle and the record unit selects them from eight lanes.
+  // late in the cycle. That register is held at zero unless the record unit
+  // selects this lane, so the record unit combines the eight lanes with an
+  // OR and no lane select reaches the 72 bits of every lane.
   logic [CROP_W-1:0] pixels_read;
 
   always_ff @(posedge clk) begin
     read_key    <= key_mem[read_pointer[PTR_W-2:0]];
     pixels_read <= pixel_mem[pixel_pointer[PTR_W-2:0]];
-    read_pixels <= pixels_read;
+    read_pixels <= pixel_select ? pixels_read : '0;
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      write_pointer   <= '0;
-      pixel_pointer_q <= '0;
-    end else begin
-      pixel_pointer_q <= pixel_pointer;
-      if (write) write_pointer <= write_pointer + 1'b1;
-    end
+    if (rst) write_pointer <= '0;
+    else if (write) write_pointer <= write_pointer + 1'b1;
 endmodule

@@ -7,10 +7,11 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   input  logic [LANES-1:0]        lane_rst,        // each lane's own reset, for its FIFO's read side
 
   input  crop_key_t [LANES-1:0]                    crop_key,            // lane FIFO at crop_read_pointer
-  input  logic [LANES-1:0][CROP_W-1:0]             crop_pixels,         // lane FIFO at crop_pixel_pointer, two cycles late
+  input  logic [LANES-1:0][CROP_W-1:0]             crop_pixels,         // lane FIFO at crop_pixel_pointer, two cycles late, zero unless selected
   input  logic [LANES-1:0][CROP_PTR_W-1:0]         crop_write_pointer,
   output logic [LANES-1:0][CROP_PTR_W-1:0]         crop_read_pointer,
   output logic [LANES-1:0][CROP_PTR_W-1:0]         crop_pixel_pointer,
+  output logic [LANES-1:0]                         crop_pixel_select,   // the lane whose pixels come next
 
   input  logic                    frame_start,
   input  logic [15:0]             start_frame,
@@ -393,6 +394,14 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // compared with the next column for this case. It is the second entry
   // after a wait and the third in a run of sites, where the head has moved
   // once more since the selection.
+  // The step stage takes the merger's frame and ended from copies of its
+  // own, because merge_frame and ended also feed the frame compares of the
+  // record side, which sit with the frame controller. A shared register was
+  // placed there, across the device from the step registers. In synthesis
+  // each copy takes its input through a LUT, so yosys keeps it apart.
+  logic [1:0] step_frame;
+  logic       step_ended;
+
   typedef struct packed {
     logic stale;       // an earlier line or frame than the merger's
     logic beyond;      // a later line or frame
@@ -402,7 +411,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   function automatic place_t place_of(logic [1:0] entry_frame, logic [9:0] entry_line);
     place_t     result;
     logic [1:0] difference;
-    difference     = entry_frame - merge_frame[1:0];
+    difference     = entry_frame - step_frame;
     result.stale   = difference == 2'd3 || (difference == 2'd0 && entry_line < merge_line);
     result.beyond  = difference == 2'd1 || difference == 2'd2
                      || (difference == 2'd0 && entry_line > merge_line);
@@ -522,14 +531,33 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     head_empty_q     <= lane_empty[lane[2:0]];
     follower_valid_q <= slot_count[lane[2:0]] >= 3'd2;
     third_valid_q    <= slot_count[lane[2:0]] >= 3'd3;
-    head_step        <= step_of(flags_of(head_valid_q, head_empty_q, head_key, column), held_valid, ended);
-    follower_step    <= step_of(flags_of(follower_valid_q, 1'b0, follower_key, column_next), held_valid, ended);
-    third_step       <= step_of(flags_of(third_valid_q, 1'b0, third_key, column_next), held_valid, ended);
+    head_step        <= step_of(flags_of(head_valid_q, head_empty_q, head_key, column), held_valid, step_ended);
+    follower_step    <= step_of(flags_of(follower_valid_q, 1'b0, follower_key, column_next), held_valid, step_ended);
+    third_step       <= step_of(flags_of(third_valid_q, 1'b0, third_key, column_next), held_valid, step_ended);
+  end
+
+  wire       ended_next = ended_any && $signed(ended_frame - merge_frame) >= 0;
+  logic [2:0] step_feed;      // {ended, frame}
+
+  for (genvar b = 0; b < 3; b++) begin : g_step_copy
+    wire source = b == 2 ? ended_next : start_queue[0].frame[b];
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'hAAAA)) u_feed (.A(source), .B(1'b0), .C(1'b0), .D(1'b0), .Z(step_feed[b]));
+`else
+    assign step_feed[b] = source;
+`endif
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) ended <= 1'b0;
-    else     ended <= ended_any && $signed(ended_frame - merge_frame) >= 0;
+    if (rst) begin
+      ended      <= 1'b0;
+      step_ended <= 1'b0;
+      step_frame <= 2'b11;
+    end else begin
+      ended      <= ended_next;
+      step_ended <= step_feed[2];
+      if (start_pop) step_frame <= step_feed[1:0];
+    end
 
   // STEP DECISION
   // One bit per action or group of actions, so every consumer of the
@@ -713,9 +741,16 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         crop_drops <= crop_drops + 16'd1;
     end
 
-  // The pixels of a part come from the tap two cycles after it is held.
-  logic       out_hold;
-  logic [2:0] out_lane;
+  // The pixels of a part come from the tap two cycles after it is held. Each
+  // tap holds its pixels at zero unless crop_pixel_select picks it, and the
+  // select is registered beside the note stage from the merger's lane, so
+  // only the lane of the part in the out stage shows pixels. The OR is
+  // written as a tree for the reason given at pick.
+  logic              out_hold;
+  logic [CROP_W-1:0] lane_pixels;
+
+  assign lane_pixels = ((crop_pixels[0] | crop_pixels[1]) | (crop_pixels[2] | crop_pixels[3]))
+                     | ((crop_pixels[4] | crop_pixels[5]) | (crop_pixels[6] | crop_pixels[7]));
 
   always_ff @(posedge clk) begin
     if (chosen.hold) begin
@@ -723,7 +758,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       held_first  <= key_first;
       held_last   <= key_last;
     end
-    if (out_hold) held_pixels <= crop_pixels[out_lane];
+    if (out_hold) held_pixels <= lane_pixels;
   end
 
   // Start queue entries are marked when their frame aborts before it reaches the merger.
@@ -839,7 +874,6 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // because the merger waits two cycles after every change of lane or held
   // part. The queue has room for both entries on their way.
   logic              note_valid, note_crop, note_head, note_held, note_hold, note_complete;
-  logic [2:0]        note_lane;
   pix_record_t       note_mark;
   logic              out_head, out_held;
   pix_record_t       out_mark;         // frame start or crop line
@@ -859,7 +893,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     note_head      <= takes_key;
     note_held      <= takes_held;
     note_hold      <= chosen.hold;
-    note_lane      <= lane[2:0];
+    for (int k = 0; k < LANES; k++) crop_pixel_select[k] <= lane[2:0] == 3'(k);
     note_complete  <= (takes_key && key_first || takes_held && held_first)
                       && (takes_key && key_last || takes_held && held_last);
     note_mark.kind <= (merge_state == M_IDLE) ? PR_FRAME_START : PR_CROP_LINE;
@@ -870,7 +904,6 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     out_head     <= note_head;
     out_held     <= note_held;
     out_hold     <= note_hold;
-    out_lane     <= note_lane;
     out_complete <= note_complete;
     out_mark     <= note_mark;
   end
@@ -879,7 +912,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     merge_entry = out_mark;
     if (out_crop) begin
       merge_entry.kind = PR_CROP;
-      merge_entry.data = (out_head ? crop_pixels[out_lane] : '0) | (out_held ? held_pixels : '0);
+      merge_entry.data = (out_head ? lane_pixels : '0) | (out_held ? held_pixels : '0);
     end
   end
 

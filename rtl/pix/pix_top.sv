@@ -265,9 +265,24 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   table_write_t table_feed [LANES];
   logic [2:0]   control_feed [LANES];
 
+  // The frame start and the flush enter stage 0 through LUTs of their own
+  // in synthesis. The packer puts a LUT that feeds only a register with that
+  // register, so without them the decisions themselves were placed with
+  // stage 0 at lane 0, away from the frame controller that also uses them.
+  logic [1:0] control_entry;    // {start, flush}
+
+  for (genvar b = 0; b < 2; b++) begin : g_control_entry
+    wire decision = b == 1 ? frame_start : lane_flush;
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'hAAAA)) u_entry (.A(decision), .B(1'b0), .C(1'b0), .D(1'b0), .Z(control_entry[b]));
+`else
+    assign control_entry[b] = decision;
+`endif
+  end
+
   always_comb begin
     table_feed[0]   = table_a;
-    control_feed[0] = {frame_start, lane_flush, fault};
+    control_feed[0] = {control_entry, fault};
     for (int k = 1; k < LANES; k++) begin
       table_feed[k]   = table_chain[k-1];
       control_feed[k] = control_chain[k-1];
@@ -763,6 +778,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   pix_crop_defs::crop_key_t [LANES-1:0]            crop_key;
   logic [LANES-1:0][pix_crop_defs::CROP_W-1:0]     crop_pixels;
   logic [LANES-1:0][pix_crop_defs::CROP_PTR_W-1:0] crop_write_pointer, crop_read_pointer, crop_pixel_pointer;
+  logic [LANES-1:0]                                crop_pixel_select;
 
   for (genvar k = 0; k < LANES; k++) begin : g_crop
     pix_crop_tap u_tap (
@@ -775,6 +791,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
       .read_pointer  (crop_read_pointer[k]),
       .read_key      (crop_key[k]),
       .pixel_pointer (crop_pixel_pointer[k]),
+      .pixel_select  (crop_pixel_select[k]),
       .read_pixels   (crop_pixels[k])
     );
   end
@@ -788,6 +805,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
     .crop_write_pointer(crop_write_pointer),
     .crop_read_pointer (crop_read_pointer),
     .crop_pixel_pointer(crop_pixel_pointer),
+    .crop_pixel_select (crop_pixel_select),
     .frame_start   (start_now),
     .start_frame   (frame_count),
     .start_open    (tables_request),

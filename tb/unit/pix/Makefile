@@ -14,7 +14,7 @@ DIV := $(BUILD)/divider/Vpix_drift_divider
 
 .PHONY: all test build cases full divider timing timing-top timing-record clean
 
-all: test crop busy-proof busy-proof-fails
+all: test crop busy-proof busy-proof-fails room-proof room-proof-fails step-proof step-proof-fails
 
 build: $(BIN)
 
@@ -81,6 +81,85 @@ busy-proof-fails:
 	fi
 	grep "model found for base case: FAIL" $(BUILD)/proof/busy_planted.log \
 	  || { echo "FAIL busy-proof-fails: no counterexample"; exit 1; }
+
+# ROOM PROOF
+# Temporal induction over one crop tap from reset: the FIFO write, whose room
+# checks are registered a cycle ahead, equals the direct compare of the write
+# pointer with the head pointer of the cycle before. The head pointer is left
+# free, so any merger behaviour is covered.
+CROP_DEFS  := $(ROOT)/rtl/pix/pix_crop_defs.sv
+ROOM_PROOF := proc; flatten; async2sync; select -set cone w:room_match %ci*; delete t:* @cone %d; \
+              opt_clean; sat -tempinduct -maxsteps 20 -set-at 1 rst 1 -prove room_match 1 -verify
+
+.PHONY: room-proof room-proof-fails
+
+room-proof:
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/room.log
+	yosys -q -l $(BUILD)/proof/room.log \
+	  -p "read_slang $(CROP_DEFS) $(ROOT)/rtl/pix/pix_crop_tap.sv room_proof.sv --top room_proof" \
+	  -p "$(ROOM_PROOF)" > /dev/null 2>&1 \
+	  || { echo "FAIL room-proof"; grep -E "ERROR|FAIL" $(BUILD)/proof/room.log; exit 1; }
+	grep "Induction step proven: SUCCESS" $(BUILD)/proof/room.log
+
+# The same proof must find a counterexample when the write picks the wrong
+# site room check.
+room-proof-fails:
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/room_planted.log
+	sed "s/wrote ? site_room_moved : site_room_kept/wrote ? site_room_kept : site_room_moved/" \
+	  $(ROOT)/rtl/pix/pix_crop_tap.sv > $(BUILD)/proof/crop_tap_planted.sv
+	test "$$(diff $(ROOT)/rtl/pix/pix_crop_tap.sv $(BUILD)/proof/crop_tap_planted.sv | grep -c '^>')" = 1 \
+	  || { echo "FAIL room-proof-fails: the planted line was not found exactly once"; exit 1; }
+	if yosys -q -l $(BUILD)/proof/room_planted.log \
+	  -p "read_slang $(CROP_DEFS) $(BUILD)/proof/crop_tap_planted.sv room_proof.sv --top room_proof" \
+	  -p "$(ROOM_PROOF)" > /dev/null 2>&1; then \
+	  echo "FAIL room-proof-fails: the planted room check was not caught"; exit 1; \
+	fi
+	grep "model found for base case: FAIL" $(BUILD)/proof/room_planted.log \
+	  || { echo "FAIL room-proof-fails: no counterexample"; exit 1; }
+
+# STEP COPY PROOF
+# Temporal induction over the record unit from reset: the step stage's copies
+# equal merge_frame[1:0] and ended in every cycle. yosys-slang defines
+# SYNTHESIS, so the copies are proved through their LUT4 instances, which the
+# project's LUT4 model describes. Memory reads are cut and left free, which
+# only widens the proof.
+STEP_RTL   := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_defs.sv $(ROOT)/rtl/pix/pix_crop_defs.sv \
+              $(ROOT)/rtl/pix/pix_record_hist.sv
+STEP_PROOF := proc; flatten; async2sync; \
+              select -set cone w:step_frame w:merge_frame w:step_ended w:ended %u %u %u %ci*; \
+              delete t:* @cone %d; delete t:*memrd*; opt_clean; \
+              sat -tempinduct -maxsteps 20 -set-at 1 rst 1 -prove step_frame merge_frame[1:0] \
+              -prove step_ended ended -verify
+
+.PHONY: step-proof step-proof-fails
+
+step-proof:
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/step.log
+	yosys -q -l $(BUILD)/proof/step.log \
+	  -p "read_slang $(STEP_RTL) $(ROOT)/rtl/pix/pix_record.sv -v $(ROOT)/sim/ecp5/LUT4.v --top pix_record" \
+	  -p "$(STEP_PROOF)" > /dev/null 2>&1 \
+	  || { echo "FAIL step-proof"; grep -E "ERROR|FAIL" $(BUILD)/proof/step.log; exit 1; }
+	grep "Induction step proven: SUCCESS" $(BUILD)/proof/step.log
+
+# The same proof must find a counterexample when the ended copy is taken a
+# cycle late.
+step-proof-fails:
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/step_planted.log
+	sed "s/step_ended <= step_feed\[2\];/step_ended <= ended;/" $(ROOT)/rtl/pix/pix_record.sv \
+	  > $(BUILD)/proof/record_planted.sv
+	test "$$(diff $(ROOT)/rtl/pix/pix_record.sv $(BUILD)/proof/record_planted.sv | grep -c '^>')" = 1 \
+	  || { echo "FAIL step-proof-fails: the planted line was not found exactly once"; exit 1; }
+	if yosys -q -l $(BUILD)/proof/step_planted.log \
+	  -p "read_slang $(STEP_RTL) $(BUILD)/proof/record_planted.sv -v $(ROOT)/sim/ecp5/LUT4.v --top pix_record" \
+	  -p "$(STEP_PROOF)" > /dev/null 2>&1; then \
+	  echo "FAIL step-proof-fails: the late ended copy was not caught"; exit 1; \
+	fi
+	grep "model found for base case: FAIL" $(BUILD)/proof/step_planted.log \
+	  || { echo "FAIL step-proof-fails: no counterexample"; exit 1; }
 
 timing:
 	bash timing.sh $(BUILD)/timing lanes site
