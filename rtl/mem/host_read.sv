@@ -132,7 +132,17 @@ module host_read
   logic [FIFO_LOG2+1:0] used;
   logic                 room_ok;
 
-  sync_bit u_command (.clk(clk), .rst(rst), .d(command_level), .q(command_seen));
+  // The synchronizer is placed by the bridge, where its level comes from,
+  // so its output is registered once more by the engine before any logic
+  // uses it. The payload is held for the whole command, so the extra cycle
+  // only adds to its margin.
+  logic command_synced;
+
+  sync_bit u_command (.clk(clk), .rst(rst), .d(command_level), .q(command_synced));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) command_seen <= 1'b0;
+    else     command_seen <= command_synced;
 
   assign fifo_wr_valid = ret_valid && mem_state == M_RUN;
 

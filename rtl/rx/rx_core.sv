@@ -50,6 +50,28 @@ module rx_core import fyne_pkg::*; #(
     pix_reset      <= {pix_reset[STRIPES-2:0], pix_reset_root[3]};
   end
 
+  // The stripe writer and the write side of its FIFO take a register of
+  // their own behind their group's, because the group's register sits with
+  // the pair logic at the pins and the FIFO can be placed far from it. They
+  // enter and leave reset a cycle after the pairs, which send no word in
+  // their first cycles out of reset. In synthesis each copy takes its input
+  // through a LUT, so yosys does not merge it with the next group's register.
+  /* verilator lint_off PROCASSINIT */
+  logic [STRIPES-1:0] stripe_reset = '1;
+  /* verilator lint_on PROCASSINIT */
+  logic [STRIPES-1:0] stripe_reset_feed;
+
+  for (genvar k = 0; k < STRIPES; k++) begin : g_stripe_reset
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'hAAAA)) u_feed (.A(rx_reset[k + 1]), .B(1'b0), .C(1'b0), .D(1'b0), .Z(stripe_reset_feed[k]));
+`else
+    assign stripe_reset_feed[k] = rx_reset[k + 1];
+`endif
+  end
+
+  always_ff @(posedge rx_clk)
+    stripe_reset <= stripe_reset_feed;
+
   // LANDING
   // Every gearbox output passes one flip-flop before any logic, so the route
   // from the input cell ends in a register. The stripe writer that joins the
@@ -161,7 +183,7 @@ module rx_core import fyne_pkg::*; #(
   for (genvar k = 0; k < STRIPES; k++) begin : g_stripe
     rx_stripe_writer u_writer (
       .clk              (rx_clk),
-      .rst              (rx_reset[k + 1]),
+      .rst              (stripe_reset[k]),
       .flush            (flush),
       .reader_reset     (fifo_peer_reset[k]),
       .start            (start),
@@ -189,7 +211,7 @@ module rx_core import fyne_pkg::*; #(
       .DEPTH_LOG2 (FIFO_DEPTH_LOG2)
     ) u_fifo (
       .wr_clk        (rx_clk),
-      .wr_rst        (rx_reset[k + 1]),
+      .wr_rst        (stripe_reset[k]),
       .wr_valid      (fifo_valid[k]),
       .wr_ready      (fifo_ready[k]),
       .wr_data       (fifo_word[k]),
