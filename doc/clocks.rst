@@ -367,54 +367,52 @@ fail.
 Results
 ~~~~~~~
 
-Run E of the whole image (``runs/pnr_record_path.rst``, commit e1bb02a with
-the crossing list of commit 3f2a36b) gives these routed figures on seeds 2
-and 3, in ns. Every one of the 2,699 crossing paths of each seed matched a
-row, and none broke its bound.
+The committed seed of the release run of commit 68d0821 (seed 3, run AC,
+``runs/pnr_repair_4.rst``) gives these routed figures, in ns. Every one of its
+crossing paths matched one of the 38 rows, and none broke its bound.
 
-==============================  ======  ======  ======  ======  ======
-Crossing                        Paths   Seed 2  Seed 3  Skew 2  Skew 3
-                                        worst   worst
-==============================  ======  ======  ======  ======  ======
-``power_on_request``            21      3.48    2.80    -       -
-``soft_reset_request``          15      2.27    2.67    -       -
-``pll_unlock_request``          12      8.93    9.53    -       -
-``tx_start_request``            3       2.33    2.14    -       -
-``link_lost_request``           3       3.50    3.19    -       -
-``tx_clock_start``              2       1.90    1.73    -       -
-``pll_c_lock_osc``              1       1.77    1.93    -       -
-``pll_lock_status``             3       7.41    7.15    -       -
-``reset_levels``                36      3.23    3.85    -       -
-``stripe_write_pointer``        48      1.60    1.77    0.54    0.87
-``stripe_read_pointer``         48      1.42    1.35    0.61    0.57
-``stripe_storage``              832     4.04    3.87    -       -
-``occupancy_write_pointer``     6       1.34    1.18    0.35    0.26
-``occupancy_read_pointer``      6       1.13    1.32    0.20    0.54
-``occupancy_storage``           328     5.20    6.06    -       -
-``lists_done``                  16      1.63    1.31    0.72    0.40
-``descriptor_write_pointer``    6       1.41    1.46    0.47    0.44
-``descriptor_read_pointer``     6       1.25    1.36    0.34    0.58
-``descriptor_storage``          180     3.82    3.75    -       -
-``queue_commit``                15      1.17    1.19    0.25    0.41
-``queue_read``                  15      1.29    1.13    0.38    0.21
-``queue_flushing``              1       1.19    0.96    -       -
-``queue_tx_held``               1       0.92    0.97    -       -
-``rx_activity``                 1       1.80    1.13    -       -
-``tables_granted``              1       1.46    1.58    -       -
-``register_request_level``      5       1.80    1.43    -       -
-``register_request``            200     1.84    1.87    -       -
-``register_answer_level``       5       1.32    1.32    -       -
-``register_answer``             785     6.00    4.40    -       -
-``staging_write_pointer``       10      1.13    1.32    0.35    0.54
-``staging_read_pointer``        10      1.16    1.02    0.25    0.25
-``list_write_pointer``          10      1.13    1.17    0.20    0.39
-``list_read_pointer``           10      1.23    1.37    0.45    0.45
-``host_write_pointer``          8       1.40    1.20    0.49    0.43
-``host_read_pointer``           8       1.15    1.21    0.37    0.35
-``host_command_level``          1       0.92    1.10    -       -
-``host_command``                40      1.89    1.90    -       -
-``host_answer_level``           1       1.13    0.91    -       -
-==============================  ======  ======  ======  ======  ======
+================================  ======  ======  ======  ======
+Crossing                          Paths   Worst   Bound   Skew
+================================  ======  ======  ======  ======
+``power_on_request``              21      4.94    -       -
+``soft_reset_request``            15      2.52    -       -
+``pll_unlock_request``            12      9.45    -       -
+``tx_start_request``              3       2.20    -       -
+``link_lost_request``             3       3.66    -       -
+``tx_clock_start``                2       2.40    -       -
+``pll_c_lock_osc``                1       1.48    -       -
+``pll_lock_status``               3       6.92    -       -
+``reset_levels``                  43      5.37    -       -
+``stripe_write_pointer``          48      1.32    10.00   0.41
+``stripe_read_pointer``           48      1.47    6.67    0.56
+``stripe_storage``                832     4.47    20.00   -
+``occupancy_write_pointer``       6       1.14    11.11   0.21
+``occupancy_read_pointer``        6       1.33    10.00   0.42
+``occupancy_storage``             258     2.52    22.22   -
+``lists_done``                    16      1.46    10.00   0.69
+``descriptor_write_pointer``      6       1.13    6.67    0.21
+``descriptor_read_pointer``       6       1.18    11.11   0.26
+``descriptor_storage``            106     2.52    13.33   -
+``queue_commit``                  15      1.21    6.67    0.30
+``queue_read``                    15      1.32    11.11   0.54
+``queue_flushing``                1       0.92    6.67    -
+``queue_tx_held``                 1       1.01    11.11   -
+``rx_activity``                   1       0.92    10.00   -
+``tables_granted``                1       1.70    10.00   -
+``register_request_level``        5       1.84    6.67    -
+``register_request``              200     2.52    13.33   -
+``register_answer_level``         5       1.38    10.00   -
+``register_answer``               865     5.66    20.00   -
+``staging_write_pointer``         10      1.17    7.50    0.25
+``staging_read_pointer``          10      1.15    10.00   0.24
+``list_write_pointer``            10      1.42    7.50    0.50
+``list_read_pointer``             10      1.54    11.11   0.53
+``host_write_pointer``            8       1.41    10.00   0.31
+``host_read_pointer``             8       1.39    7.50    0.47
+``host_command_level``            1       1.19    7.50    -
+``host_command``                  72      3.82    15.00   -
+``host_answer_level``             1       1.37    10.00   -
+================================  ======  ======  ======  ======
 
 The check was first used on two images that predate the mem domain, seed 1
 of the receiver-in-the-tree run and seed 3 of the four-seed run

@@ -1557,6 +1557,39 @@ lane, and the record unit sees it empty until then. The unit suite passes on
 every case with these changes. Run AA places and routes them with the whole
 image (``runs/pnr_repair_4.rst``).
 
+Paths of runs AA and AB
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Runs AA and AB (``runs/pnr_repair_4.rst``) missed pix on paths that no run
+before had shown. Each is cut at its cause, and the unit suite gives the
+same token traces and crop streams on every case with seeds 1 to 4:
+
+======  ========  ===========================================================
+Run     Worst ns  Path and change
+======  ========  ===========================================================
+AA s1   10.56     a crop tap's write pointer through its free-space
+                  subtraction into the write enable of the pixel block RAM
+                  19 columns away. The room checks are now registered a
+                  cycle ahead, for a cycle with and one without a write, and
+                  the write of that cycle picks one (``room-proof``).
+AA s2   11.26     ``frame_state`` through ``abort_now``, which the packer had
+                  put with the control chain's stage 0 at lane 0, back into
+                  the frame controller. Stage 0 now takes the start and the
+                  flush through LUTs of its own.
+AA s3   11.79     ``merge_frame`` and ``ended``, placed with the record
+                  side's frame compares, into the merger's step registers at
+                  the other edge of the device. The step stage has copies of
+                  its own (``step-proof``).
+AB s4   10.25     ``out_lane`` selecting the 72 pixel bits of one of eight
+                  crop taps into the merger queue. Each tap now holds its
+                  output register at zero unless the record unit selects its
+                  lane a cycle ahead, and the record unit ORs the eight
+                  lanes.
+======  ========  ===========================================================
+
+The copies and the chain entry take their inputs through instantiated LUT4s
+in synthesis only, because yosys merges registers with equal inputs.
+
 Size by module
 ~~~~~~~~~~~~~~
 

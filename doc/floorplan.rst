@@ -34,22 +34,25 @@ been run since the script was added.
 Committed seed
 --------------
 
-``runs/placement.png`` shows seed 2 of run Z3, the committed seed. It places
-freely apart from the sites above. Between the 5th and 95th percentiles of
-their cells the units lie as follows (x from the left, y from the top):
+``runs/placement.png`` shows seed 3 of run AC, the committed seed, as the
+release run of commit 68d0821 placed it again (``runs/pnr_repair_4.rst``).
+It places freely apart from the sites above. Between the 5th and 95th
+percentiles of their cells the units lie as follows (x from the left, y from
+the top):
 
 ======  =====  ===========  ========
 Unit    Cells  Columns      Rows
 ======  =====  ===========  ========
-rx      17029  3 to 31      28 to 91
-pix     58450  32 to 119    35 to 90
-plan    19126  9 to 114     4 to 32
-tx      707    104 to 122   4 to 23
-mem     8535   8 to 121     2 to 24
-bridge  2894   88 to 124    17 to 47
+rx      17044  3 to 37      37 to 91
+pix     58513  33 to 120    28 to 90
+plan    19092  7 to 118     3 to 44
+tx      707    83 to 115    5 to 30
+mem     8536   6 to 118     2 to 28
+bridge  2895   71 to 121    12 to 48
 ======  =====  ===========  ========
 
-The rx request's landing registers sit at columns 61 to 68, rows 28 to 31.
+The landing registers of the rx register request and of its answer sit at
+columns 56 to 68, rows 28 to 36.
 The cell counts include the packed LUT, carry, register and RAM cells.
 
 Regions

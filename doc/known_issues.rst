@@ -8,33 +8,31 @@ Timing
 ------
 
 * The image with the repair pass closes on one seed of four, where a release
-  needs two. Runs Y, Z, Z2 and Z3 cut every miss of the run before at its
-  cause (``runs/pnr_repair_2.rst``, ``runs/pnr_repair_3.rst``), and each
-  closes one seed. The head is run Z3's netlist without the pixel copies
-  (Z3b): seed 2, the committed seed, meets every clock with no hold
-  violation and every crossing within its bound (rx 172.03, pix 109.69,
-  plan 117.43, tx 199.40, mem 137.85, usb 124.80 MHz). Seed 1 misses rx
-  (141.14) and pix (93.60), seed 3 pix (85.80), and seed 4 did not route in
-  3,000 s. The misses are routing across a device whose LUTs are 77% used,
-  and each run and seed shows other paths. The pix misses of run Z3 come
-  from two paths, the site unit's ``result_busy`` through the record
-  unit's ``close_now`` into the frame token (seven LUT levels, 10.0 ns of
-  routing) and ``record_rst`` across the device into the record unit's crop
-  pointer resets (10.48 ns). Seed 1's rx miss is the rx register answer on
-  its way back across the device (the access pipeline by the bridge into
-  the answer register's clear, 6.22 ns of routing), which has no middle
-  register like the request. None of these is fixed yet. ``make release``
-  on release 1.1 (commit ac12c11, ``runs/release_1_1.rst``) therefore fails
-  its ``pnr-seeds`` item, where seeds 1 and 4 were stopped at 3,000 s on the
-  loaded machine. Seed 1 routed in run Z3b with less load, so whether a
-  seed finishes within the limit depends on the load.
+  needs two. Runs Y, Z, Z2, Z3, AA, AB and AC each cut every miss of the run
+  before at its cause (``runs/pnr_repair_2.rst`` to
+  ``runs/pnr_repair_4.rst``), and no path that was cut failed again, but
+  every run places the image anew and each seed then misses on other paths
+  of the same kind, single routes of 5 to 12 ns across a device whose LUTs
+  are 77% used. Release 1.1 is run AC's RTL (commit 68d0821): seed 3, the
+  committed seed, meets every clock with no hold violation and every
+  crossing within its bound (rx 172.95, pix 101.12, plan 119.45, tx 176.96,
+  mem 135.89, usb 120.76 MHz). Seed 1 misses mem (128.14 MHz) on the record
+  writer's registered ``pix_flush`` into ``newest_page``, ``next_seq`` and
+  ``next_slot`` (7.80 ns, 7.05 ns of routing across 33 columns), and seeds
+  2 and 4 do not route within 3,000 s. The ``pnr-seeds`` item of ``make
+  release`` therefore fails. Paths seen on earlier runs and not yet cut:
+  the same ``pix_flush`` fan-out (seed 3 of run AB), the lane input ring's
+  head flags into the lane's input control (10.94 ns, seed 3 of run AB) and
+  a lane accumulator's ``read_chosen`` fan-out, which congestion detours
+  (11.67 ns of routing on seed 2 of run AB, 9.01 ns on seed 1 of run Z3b).
+  pix on the committed seed has 1.1% to spare.
 * A copy of pixel, offset and subtraction per multiplier group (run Z)
   removed run Y's seed-2 pix miss, but four of the eight runs with it did
   not route, against none of the four without it (run Z2), so the lane keeps
   the shared subtraction. Run Y's path from it into the operand registers
   (lane 4, 99.19 MHz on seed 2) can come back on other placements.
-* ``syn/place_rules.py`` keeps the rx register request's landing registers
-  in a region of the middle columns, so the flow holds placement there, and a
+* ``syn/place_rules.py`` keeps the landing registers of the rx register
+  request and of its answer in a region of the middle columns, so the flow holds placement there, and a
   change of device or of the unit's position needs a new box.
 * The move queue's 23 RAMs are placed by ``BEL`` on the top-row sites X71 to
   X120, so the RTL holds placement, and other units' RAMs move off that

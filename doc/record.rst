@@ -882,6 +882,13 @@ within 10% of the period on run X and were not changed:
 * ``pix_held`` into the record queue's write enable, 6.79 ns (seed 3),
 * the host engine's ``command_seen`` into ``next_addr``, 6.79 ns (seed 1).
 
+The last of these failed seed 1 of run AB by 0.01 ns (7.51 ns, the
+synchronizer of the command level placed by the bridge at (124,6) and
+``next_addr`` at (50,8), ``runs/pnr_repair_4.rst``). The engine now
+registers the synchronized level once more beside itself, so a command
+starts a mem cycle later, while its payload is held for the whole command.
+``tb-mem``, its self-test and ``tb-mem-rate`` pass with it.
+
 Sizes and rates
 ---------------
 
@@ -1323,7 +1330,8 @@ Read of 192 words, whose bursts leave 128   every word against the memory
 and 64 words to request
 ==========================================  ================================
 
-Results of a run on commit ac12c11, whose mem RTL is that of commit c73c32b:
+Results of a run on commit 324141b, whose host engine registers the command
+level once more:
 
 =============================================  ==============================
 Item                                           Result
@@ -1333,13 +1341,15 @@ after the mem reset, after the forced close,   5,854, 7,240, 0 wrong
 with the incomplete flag), wrong
 Host words delivered (lost), bad               9,250 (2,509), 0
 SDRAM timing errors                            0
-``tb-mem-selftest`` (model ``tRCD`` of 4)      151 ``tRCD`` errors, run fails
+``tb-mem-selftest`` (model ``tRCD`` of 4)      150 ``tRCD`` errors, run fails
 =============================================  ==============================
 
 ``tb-mem-rate`` runs one frame of 100 site rows at the sensor's line time,
 with each crop line pushed at the pix clock at the start of its line, while
 the host reads 16,384-word commands back to back. It has no lists or pix
-words, which are about 5% of the record. A run on the same commit gave:
+words, which are about 5% of the record. A run on the same commit gave the
+figures below. On commit ac12c11 the staging peak was 936 bytes and the rest
+the same.
 
 =========================  ==============
 Quantity                   Result
@@ -1348,7 +1358,7 @@ Window                     284,864 cycles
 Data cycles                249,696
 Efficiency                 87.7%
 Host                       214.7 MB/s
-``STAGING_PEAK``           936 bytes
+``STAGING_PEAK``           945 bytes
 =========================  ==============
 
 ``tb-mem-refresh`` runs the scheduler alone (``tb/unit/mem/tb_sdram_ctrl.sv``)

@@ -260,12 +260,19 @@ the only failing pix end point of that seed:
 Tree     Groups, in chain order
 =======  ===================================================================
 rx       line controller and counters, then stripes 0 to 7 (trainers,
-         aligners and parsers of both pairs, writer, FIFO write side)
+         aligners and parsers of both pairs, then a register of its own for
+         the writer and the FIFO write side)
 pix      stripes 0 to 7 (FIFO read side and guard)
 =======  ===================================================================
 
 A group therefore enters and leaves reset between 3 and 11 cycles (rx) or
-5 and 12 cycles (pix) after the port. The registers form a chain rather than a fan of copies, because yosys
+5 and 12 cycles (pix) after the port, and a stripe's writer and FIFO write
+side a cycle after the pairs of its group. That last register was added
+after seed 3 of run AB (``runs/pnr_repair_4.rst``) missed rx on the group
+register, placed with the pair logic at the pins, into the write side of the
+stripe FIFO (7.23 ns on 22 end points). It takes the group register through
+a LUT, so yosys does not merge it with the next group's register, and the
+pairs send no word in their first cycles out of reset. The registers form a chain rather than a fan of copies, because yosys
 merges registers with equal inputs even when they carry ``keep``. The same
 merge had joined the eight FIFOs' peer-reset synchronizers into one register
 before, since they all sampled the same reset. Now that each FIFO side has its

@@ -55,14 +55,16 @@ build/ holds every output and may be a link to a cache folder.
 
 ### Release 1.1
 
-Release 1.1 is commit ac12c11, the repair pass of `doc/spec.rst` (Bands and
+Release 1.1 is commit 68d0821, the repair pass of `doc/spec.rst` (Bands and
 the repair plan): after a frame's list has been carried out, the head of the
 camera sends a band of the target rows and up to eight spare rows a side,
 and the planner fills the remaining holes from the spare rows. Its
-committed seed is 2. `make release` on a fresh clone of it ran for
-4,513 s on the 15-core build machine and passed 13 of its 14 items, all
-but `pnr-seeds`, which needs a second closing seed (`runs/release_1_1.rst`, section Commit ac12c11). Every figure below comes
-from that run unless another run is named.
+committed seed is 3. `make release` on a fresh clone of it ran for 4,306 s
+on the 15-core build machine and passed 13 of its 14 items, all but
+`pnr-seeds`, which needs a second closing seed (`runs/release_1_1.rst`,
+section Commit 68d0821). Every figure below comes from that run unless
+another run is named. An earlier release 1.1 run on commit ac12c11 (seed 2)
+is recorded in the same file.
 
 Met:
 
@@ -80,32 +82,31 @@ Met:
   205.2 us or less after its frame's last pixel, and of each of 7 repair
   lists 285.5 us or less after its band's, against 1 ms. With bands one
   line time apart the host reads 132.3 MB/s, listed and not held.
-- Place and route: seed 2 meets every clock with no hold violation and every
-  routed crossing within its bound, and `make bit` packs it to 1,682,767
+- Place and route: seed 3 meets every clock with no hold violation and every
+  routed crossing within its bound, and `make bit` packs it to 1,694,559
   bytes; `runs/placement.png` shows it. It meets every I/O budget with the
   assumed part and board figures marked (`doc/io_timing.rst`), except the
   FT601 input hold, which needs the `usb_clk` insertion below 1.66 ns and
   has no figure for it, so the board must measure it.
 
-  | Clock | Target MHz | Seed 2 (committed) | Seed 3 | Seed 1 | Seed 4 |
+  | Clock | Target MHz | Seed 3 (committed) | Seed 1 | Seed 2 | Seed 4 |
   |---|---|---|---|---|---|
-  | rx | 150.0 | 172.03 | 178.57 | stopped | stopped |
-  | pix | 100.0 | 109.69 | 85.80 | stopped | stopped |
-  | plan | 90.0 | 117.43 | 109.04 | stopped | stopped |
-  | tx | 150.0 | 199.40 | 173.04 | stopped | stopped |
-  | mem | 133.3 | 137.85 | 139.16 | stopped | stopped |
-  | usb | 100.0 | 124.80 | 132.75 | stopped | stopped |
+  | rx | 150.0 | 172.95 | 154.85 | stopped | stopped |
+  | pix | 100.0 | 101.12 | 110.91 | stopped | stopped |
+  | plan | 90.0 | 119.45 | 105.23 | stopped | stopped |
+  | tx | 150.0 | 176.96 | 185.63 | stopped | stopped |
+  | mem | 133.3 | 135.89 | 128.14 | stopped | stopped |
+  | usb | 100.0 | 120.76 | 108.20 | stopped | stopped |
 
 - The size check against release 1.0 passes (largest growth the merge's
-  flip-flops, +7.1%). The netlist is 35,508 LUT4, 7,053 CCU2C, 1,597 LUT
-  RAM cells and 46,771 flip-flops.
-- Line coverage of the RTL over the 42 short cases is 97.5% (5,266 of 5,403
-  lines); `doc/coverage.rst` lists the uncovered blocks with a reason each,
-  from commit 68a5894 (97.4%).
+  flip-flops, +7.1%). The netlist is 35,350 LUT4, 7,142 CCU2C, 1,597 LUT
+  RAM cells and 46,800 flip-flops.
+- Line coverage of the RTL over the 42 short cases is 97.5% (5,304 of 5,441
+  lines); `doc/coverage.rst` lists the uncovered blocks with a reason each.
 - The synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic`
   (60 checks, frames with their bands) to PASS in the top-level testbench.
 - A four-state Icarus run sends one short frame and its band after the
-  training and shows no X or Z on any output or register answer (426,801
+  training and shows no X or Z on any output or register answer (426,811
   samples); both lists equal the model, with 7,784 SDRAM writes. Its
   self-test catches a planted register without reset after the frame.
 - In the model's closed loop (`doc/repair.rst`) a 60x60 target with 0.1%
@@ -115,13 +116,13 @@ Met:
 
 Not met (`doc/known_issues.rst` has each with its cause):
 
-- The image closes on one seed of four, where a release needs two. Seed 3
-  misses pix, and seeds 1 and 4 did not finish routing in 3,000 s. Runs Y,
-  Z, Z2 and Z3 (`runs/pnr_repair_2.rst`, `runs/pnr_repair_3.rst`) each cut
-  the misses of the run before at their causes and each closed one seed.
-  In run Z3b, on the same netlist with less load, seed 1 routed and missed
-  rx and pix (141.14, 93.60 MHz). The misses are routing on a device with
-  77% of its LUTs used; the known issues name the paths.
+- The image closes on one seed of four, where a release needs two. Seed 1
+  misses mem (128.14 MHz) on the record writer's flush fan-out, and seeds 2
+  and 4 did not finish routing in 3,000 s. Runs Y to AC
+  (`runs/pnr_repair_2.rst` to `runs/pnr_repair_4.rst`) each cut the misses
+  of the run before at their causes, and no cut path failed again, but each
+  new placement brought other long routes on a device with 77% of its LUTs
+  used. pix on the committed seed has 1.1% to spare.
 - A repair costs about a hundred moves or more, not the tens the plan aims
   at, because the frame's plan drains one side's spare rows first.
 - The image takes more LUT positions than the estimate, as release 1.0 did.
