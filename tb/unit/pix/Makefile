@@ -48,118 +48,83 @@ test: $(BIN) $(DIV) cases
 full: $(BIN) cases
 	$(BIN) $(BUILD)/cases/full_size $(SEED)
 
-# BUSY PROOF
-# Temporal induction over the divider from reset: busy, a register of its
-# own, equals state != IDLE in every reachable state. A proof that is not
-# decided within 20 steps fails.
-BUSY_PROOF := proc; flatten; async2sync; select -set cone w:busy_match %ci*; delete t:* @cone %d; \
-              opt_clean; sat -tempinduct -maxsteps 20 -set-at 1 rst 1 -prove busy_match 1 -verify
+# PROOFS
+# Each proof is a temporal induction from reset with yosys, and fails unless
+# it is decided within 20 steps. Its twin plants one fault in a copy of the
+# RTL file and passes only if the same proof then finds a counterexample.
+# $(call proof,NAME,FILES,TOP,SCRIPT)
+define proof
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/$(1).log
+	yosys -q -l $(BUILD)/proof/$(1).log -p "read_slang $(2) --top $(3)" -p "$(4)" > /dev/null 2>&1 \
+	  || { echo "FAIL $(1)-proof"; grep -E "ERROR|FAIL" $(BUILD)/proof/$(1).log; exit 1; }
+	grep "Induction step proven: SUCCESS" $(BUILD)/proof/$(1).log
+endef
 
-.PHONY: busy-proof busy-proof-fails
+# $(call proof_fails,NAME,RTL FILE,SED EXPRESSION,OTHER FILES,TOP,SCRIPT)
+define proof_fails
+	@mkdir -p $(BUILD)/proof
+	rm -f $(BUILD)/proof/$(1)_planted.log
+	sed "$(3)" $(2) > $(BUILD)/proof/$(1)_planted.sv
+	test "$$(diff $(2) $(BUILD)/proof/$(1)_planted.sv | grep -c '^>')" = 1 \
+	  || { echo "FAIL $(1)-proof-fails: the planted line was not found exactly once"; exit 1; }
+	if yosys -q -l $(BUILD)/proof/$(1)_planted.log \
+	  -p "read_slang $(4) $(BUILD)/proof/$(1)_planted.sv --top $(5)" -p "$(6)" > /dev/null 2>&1; then \
+	  echo "FAIL $(1)-proof-fails: the planted fault was not caught"; exit 1; \
+	fi
+	grep "model found for base case: FAIL" $(BUILD)/proof/$(1)_planted.log \
+	  || { echo "FAIL $(1)-proof-fails: no counterexample"; exit 1; }
+endef
+
+INDUCTION = sat -tempinduct -maxsteps 20 -set-at 1 rst 1
+
+.PHONY: busy-proof busy-proof-fails room-proof room-proof-fails step-proof step-proof-fails
+
+# The divider's busy, a register of its own, equals state != IDLE. The twin
+# leaves busy low at the start.
+DIVIDER    := $(ROOT)/rtl/pix/pix_drift_divider.sv
+BUSY_PROOF := proc; flatten; async2sync; select -set cone w:busy_match %ci*; delete t:* @cone %d; \
+              opt_clean; $(INDUCTION) -prove busy_match 1 -verify
 
 busy-proof:
-	@mkdir -p $(BUILD)/proof
-	rm -f $(BUILD)/proof/busy.log
-	yosys -q -l $(BUILD)/proof/busy.log \
-	  -p "read_slang $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_drift_divider.sv busy_proof.sv --top busy_proof" \
-	  -p "$(BUSY_PROOF)" > /dev/null 2>&1 \
-	  || { echo "FAIL busy-proof"; grep -E "ERROR|FAIL" $(BUILD)/proof/busy.log; exit 1; }
-	grep "Induction step proven: SUCCESS" $(BUILD)/proof/busy.log
+	$(call proof,busy,$(ROOT)/rtl/common/fyne_pkg.sv $(DIVIDER) busy_proof.sv,busy_proof,$(BUSY_PROOF))
 
-# The same proof must find a counterexample when the start leaves busy low.
 busy-proof-fails:
-	@mkdir -p $(BUILD)/proof
-	rm -f $(BUILD)/proof/busy_planted.log
-	sed "s/busy\( *\)<= 1'b1;/busy\1<= 1'b0;/" $(ROOT)/rtl/pix/pix_drift_divider.sv \
-	  > $(BUILD)/proof/divider_planted.sv
-	test "$$(diff $(ROOT)/rtl/pix/pix_drift_divider.sv $(BUILD)/proof/divider_planted.sv | grep -c '^>')" = 1 \
-	  || { echo "FAIL busy-proof-fails: the planted line was not found exactly once"; exit 1; }
-	if yosys -q -l $(BUILD)/proof/busy_planted.log \
-	  -p "read_slang $(ROOT)/rtl/common/fyne_pkg.sv $(BUILD)/proof/divider_planted.sv busy_proof.sv --top busy_proof" \
-	  -p "$(BUSY_PROOF)" > /dev/null 2>&1; then \
-	  echo "FAIL busy-proof-fails: the planted busy was not caught"; exit 1; \
-	fi
-	grep "model found for base case: FAIL" $(BUILD)/proof/busy_planted.log \
-	  || { echo "FAIL busy-proof-fails: no counterexample"; exit 1; }
+	$(call proof_fails,busy,$(DIVIDER),s/busy\( *\)<= 1'b1;/busy\1<= 1'b0;/,$(ROOT)/rtl/common/fyne_pkg.sv busy_proof.sv,busy_proof,$(BUSY_PROOF))
 
-# ROOM PROOF
-# Temporal induction over one crop tap from reset: the FIFO write, whose room
-# checks are registered a cycle ahead, equals the direct compare of the write
-# pointer with the head pointer of the cycle before. The head pointer is left
-# free, so any merger behaviour is covered.
+# One crop tap's FIFO write, whose room checks are registered a cycle ahead,
+# equals the direct compare of the write pointer with the head pointer of the
+# cycle before. The head pointer is left free, so any merger behaviour is
+# covered. The twin swaps the site room checks.
 CROP_DEFS  := $(ROOT)/rtl/pix/pix_crop_defs.sv
+CROP_TAP   := $(ROOT)/rtl/pix/pix_crop_tap.sv
 ROOM_PROOF := proc; flatten; async2sync; select -set cone w:room_match %ci*; delete t:* @cone %d; \
-              opt_clean; sat -tempinduct -maxsteps 20 -set-at 1 rst 1 -prove room_match 1 -verify
-
-.PHONY: room-proof room-proof-fails
+              opt_clean; $(INDUCTION) -prove room_match 1 -verify
 
 room-proof:
-	@mkdir -p $(BUILD)/proof
-	rm -f $(BUILD)/proof/room.log
-	yosys -q -l $(BUILD)/proof/room.log \
-	  -p "read_slang $(CROP_DEFS) $(ROOT)/rtl/pix/pix_crop_tap.sv room_proof.sv --top room_proof" \
-	  -p "$(ROOM_PROOF)" > /dev/null 2>&1 \
-	  || { echo "FAIL room-proof"; grep -E "ERROR|FAIL" $(BUILD)/proof/room.log; exit 1; }
-	grep "Induction step proven: SUCCESS" $(BUILD)/proof/room.log
+	$(call proof,room,$(CROP_DEFS) $(CROP_TAP) room_proof.sv,room_proof,$(ROOM_PROOF))
 
-# The same proof must find a counterexample when the write picks the wrong
-# site room check.
 room-proof-fails:
-	@mkdir -p $(BUILD)/proof
-	rm -f $(BUILD)/proof/room_planted.log
-	sed "s/wrote ? site_room_moved : site_room_kept/wrote ? site_room_kept : site_room_moved/" \
-	  $(ROOT)/rtl/pix/pix_crop_tap.sv > $(BUILD)/proof/crop_tap_planted.sv
-	test "$$(diff $(ROOT)/rtl/pix/pix_crop_tap.sv $(BUILD)/proof/crop_tap_planted.sv | grep -c '^>')" = 1 \
-	  || { echo "FAIL room-proof-fails: the planted line was not found exactly once"; exit 1; }
-	if yosys -q -l $(BUILD)/proof/room_planted.log \
-	  -p "read_slang $(CROP_DEFS) $(BUILD)/proof/crop_tap_planted.sv room_proof.sv --top room_proof" \
-	  -p "$(ROOM_PROOF)" > /dev/null 2>&1; then \
-	  echo "FAIL room-proof-fails: the planted room check was not caught"; exit 1; \
-	fi
-	grep "model found for base case: FAIL" $(BUILD)/proof/room_planted.log \
-	  || { echo "FAIL room-proof-fails: no counterexample"; exit 1; }
+	$(call proof_fails,room,$(CROP_TAP),s/wrote ? site_room_moved : site_room_kept/wrote ? site_room_kept : site_room_moved/,$(CROP_DEFS) room_proof.sv,room_proof,$(ROOM_PROOF))
 
-# STEP COPY PROOF
-# Temporal induction over the record unit from reset: the step stage's copies
-# equal merge_frame[1:0] and ended in every cycle. yosys-slang defines
-# SYNTHESIS, so the copies are proved through their LUT4 instances, which the
-# project's LUT4 model describes. Memory reads are cut and left free, which
-# only widens the proof.
-STEP_RTL   := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_defs.sv $(ROOT)/rtl/pix/pix_crop_defs.sv \
-              $(ROOT)/rtl/pix/pix_record_hist.sv
+# The record unit's step copies equal merge_frame[1:0] and ended. yosys-slang
+# defines SYNTHESIS, so the copies are proved through their LUT4 instances,
+# which the project's LUT4 model describes. Memory reads are cut and left
+# free, which only widens the proof. The twin takes the ended copy a cycle
+# late.
+RECORD     := $(ROOT)/rtl/pix/pix_record.sv
+STEP_RTL   := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_defs.sv $(CROP_DEFS) \
+              $(ROOT)/rtl/pix/pix_record_hist.sv -v $(ROOT)/sim/ecp5/LUT4.v
 STEP_PROOF := proc; flatten; async2sync; \
               select -set cone w:step_frame w:merge_frame w:step_ended w:ended %u %u %u %ci*; \
               delete t:* @cone %d; delete t:*memrd*; opt_clean; \
-              sat -tempinduct -maxsteps 20 -set-at 1 rst 1 -prove step_frame merge_frame[1:0] \
-              -prove step_ended ended -verify
-
-.PHONY: step-proof step-proof-fails
+              $(INDUCTION) -prove step_frame merge_frame[1:0] -prove step_ended ended -verify
 
 step-proof:
-	@mkdir -p $(BUILD)/proof
-	rm -f $(BUILD)/proof/step.log
-	yosys -q -l $(BUILD)/proof/step.log \
-	  -p "read_slang $(STEP_RTL) $(ROOT)/rtl/pix/pix_record.sv -v $(ROOT)/sim/ecp5/LUT4.v --top pix_record" \
-	  -p "$(STEP_PROOF)" > /dev/null 2>&1 \
-	  || { echo "FAIL step-proof"; grep -E "ERROR|FAIL" $(BUILD)/proof/step.log; exit 1; }
-	grep "Induction step proven: SUCCESS" $(BUILD)/proof/step.log
+	$(call proof,step,$(STEP_RTL) $(RECORD),pix_record,$(STEP_PROOF))
 
-# The same proof must find a counterexample when the ended copy is taken a
-# cycle late.
 step-proof-fails:
-	@mkdir -p $(BUILD)/proof
-	rm -f $(BUILD)/proof/step_planted.log
-	sed "s/step_ended <= step_feed\[2\];/step_ended <= ended;/" $(ROOT)/rtl/pix/pix_record.sv \
-	  > $(BUILD)/proof/record_planted.sv
-	test "$$(diff $(ROOT)/rtl/pix/pix_record.sv $(BUILD)/proof/record_planted.sv | grep -c '^>')" = 1 \
-	  || { echo "FAIL step-proof-fails: the planted line was not found exactly once"; exit 1; }
-	if yosys -q -l $(BUILD)/proof/step_planted.log \
-	  -p "read_slang $(STEP_RTL) $(BUILD)/proof/record_planted.sv -v $(ROOT)/sim/ecp5/LUT4.v --top pix_record" \
-	  -p "$(STEP_PROOF)" > /dev/null 2>&1; then \
-	  echo "FAIL step-proof-fails: the late ended copy was not caught"; exit 1; \
-	fi
-	grep "model found for base case: FAIL" $(BUILD)/proof/step_planted.log \
-	  || { echo "FAIL step-proof-fails: no counterexample"; exit 1; }
+	$(call proof_fails,step,$(RECORD),s/step_ended <= step_feed\[2\];/step_ended <= ended;/,$(STEP_RTL),pix_record,$(STEP_PROOF))
 
 timing:
 	bash timing.sh $(BUILD)/timing lanes site
