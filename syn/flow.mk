@@ -23,7 +23,7 @@ SEEDS      := $(SEED) $(filter-out $(SEED),1 2 3 4)
 SYN_RTL := rtl/common/fyne_pkg.sv \
            $(filter-out rtl/common/fyne_pkg.sv,$(sort $(shell find rtl -name '*.sv' 2>/dev/null)))
 
-.PHONY: synth size-check pack pins pnr pnr-seeds crossings endpoints io-timing bit ooc
+.PHONY: synth size-check copy-check pack pins pnr pnr-seeds crossings endpoints io-timing bit ooc
 
 # SYNTHESIS
 # abc9 takes the deepest path of what it maps as the required time of every
@@ -63,6 +63,22 @@ size-check: $(TOP_JSON)
 	  test $$rc = 1 && grep -q "^size-check: FAIL, over the limit" $(TOP_DIR)/size_cut.log \
 	  || { echo "size-check: the cut reference did not fail the check (exit $$rc)"; exit 1; }
 	$(PYTHON) syn/size_check.py --netlist $(TOP_JSON) --reference $(SIZE_REFERENCE)
+
+# COPY CHECK
+# Counts the register copies that the RTL relies on, which yosys merges when
+# their inputs are equal. The check first runs on a copy of the netlist with
+# one copy of every row merged away, where every row must come out short.
+COPY_TABLE := syn/copies.csv
+
+copy-check: $(TOP_JSON) $(COPY_TABLE)
+	$(PYTHON) syn/copy_check.py --netlist $(TOP_JSON) --table $(COPY_TABLE) \
+	  --write-merged $(TOP_DIR)/copy_merged.json > $(TOP_DIR)/copy_merged_write.log
+	$(PYTHON) syn/copy_check.py --netlist $(TOP_DIR)/copy_merged.json --table $(COPY_TABLE) \
+	  > $(TOP_DIR)/copy_merged.log 2>&1; rc=$$?; cat $(TOP_DIR)/copy_merged.log; \
+	  test $$rc = 1 && grep -q "^copy-check: FAIL, \([0-9]*\) of \1 rows short" $(TOP_DIR)/copy_merged.log \
+	  || { echo "copy-check: the merged netlist did not fail every row (exit $$rc)"; exit 1; }
+	rm -f $(TOP_DIR)/copy_merged.json
+	$(PYTHON) syn/copy_check.py --netlist $(TOP_JSON) --table $(COPY_TABLE)
 
 # PACKING
 pack: $(TOP_JSON) $(LPF)

@@ -6,7 +6,7 @@
 REL_DIR         := $(BUILD)/release
 RELEASE_JOBS    ?= 8
 RELEASE_TIMEOUT ?= 14400
-RELEASE_ITEMS   ?= tools checkout build synth size-check tb-full-long tb-full rates ci coverage \
+RELEASE_ITEMS   ?= tools checkout build synth size-check copy-check tb-full-long tb-full rates ci coverage \
                    netlist-sim four-state pnr-seeds bit
 
 # Full-size cases that run for most of an hour start first, one core each,
@@ -94,6 +94,7 @@ release-run-ci: $(call release_after,tb-full)
 release-run-coverage: $(call release_after,build ci)
 release-run-netlist-sim: $(call release_after,synth coverage)
 release-run-size-check: $(call release_after,synth)
+release-run-copy-check: $(call release_after,synth)
 release-run-pnr-seeds: $(call release_after,synth)
 release-run-bit: $(call release_after,pnr-seeds)
 

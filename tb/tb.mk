@@ -19,7 +19,7 @@ CCACHE_BASEDIR := $(CURDIR)
 export OBJCACHE CCACHE_DIR CCACHE_BASEDIR
 
 # Every check that CI counts. A check whose target or inputs are missing fails.
-CI_CHECKS := tools lint model-test cases tb synth size-check pack pins ci-selftest planted
+CI_CHECKS := tools lint model-test cases tb synth size-check copy-check pack pins ci-selftest planted
 
 # Short cases run in CI, full-size cases by tb-full. The four-state run has
 # its own case.
@@ -185,6 +185,7 @@ ci-run-lint ci-run-model-test ci-run-cases ci-run-synth ci-run-pins: ci-run-tool
 ci-run-tb ci-run-ci-selftest ci-run-planted: ci-cases ci-tb-build
 ci-run-pack: ci-run-synth
 ci-run-size-check: ci-run-synth
+ci-run-copy-check: ci-run-synth
 
 # Old testbench runs are removed, so that the self-tests see only this run's.
 ci-checks:
