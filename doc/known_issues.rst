@@ -61,14 +61,6 @@ Timing
   LUT levels from the crop read pointer and slot registers) and the crop
   tap's write pointer, whose fill level subtraction sits inside its own loop
   (10.13 ns on seed 3 of run T).
-* ``make endpoints`` and the crossing extraction count no clock-to-output
-  delay for an I/O logic cell (``classify`` in
-  ``syn/crossings_extract.py`` gives 0, nextpnr 0.50 ns for an input DDR
-  output). ``make endpoints`` therefore lists the rx miss of seed 1 of run V
-  at 6.38 ns, under the period, where nextpnr gives 6.88 ns. The pass or
-  fail of a clock comes from nextpnr's report, which is not affected, and
-  no crossing path of seed 3 of run V starts at an I/O logic cell. A
-  crossing from one would be bounded 0.50 ns short.
 * ``--tmg-ripup`` (run W) gave the same two closing seeds as run V and kept
   router2 from ending on seed 4, which had no overused wire after 34
   iterations but never met timing; the flow does not use it.
@@ -257,10 +249,6 @@ Verification
   had five (commit c73c32b), so ``make -f tb/unit/bridge/bridge.mk
   tb-bridge`` failed on the unchanged engine from then until the model was
   corrected. That testbench is not part of CI.
-* ``make -C tb/unit/rx depth`` fails on the head and did so before commit
-  c021a92: two inputs of the trainer's tap stepper are five LUT levels deep
-  against its limit of four. A fix changes the tap rate and was not made.
-
 * The netlist simulation runs two cases (``ci_basic`` and ``ci_band_basic``), two-state, on a
   netlist whose flip-flops, LUTs and LUT RAMs are rewritten as plain
   processes (checked against the library models on a small design). Cases

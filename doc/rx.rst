@@ -914,6 +914,45 @@ Out of context the long route is not there, so these figures show only that
 the unit still meets its aim. The whole image has not been placed and routed
 with this change.
 
+Stepper depth
+~~~~~~~~~~~~~
+
+``make -C tb/unit/rx depth`` failed on the release 1.1 RTL (commit 68d0821).
+Its synthesis read no primitive library and stopped at the LUT4 instances of
+the stripe resets. With the library it found two trainer inputs at five LUT
+levels, ``direction`` and ``pending`` of pair 15. abc9 knows the function of
+the carry cells, and it built both comparisons of the stepper from the
+outputs of one carry chain with three LUTs behind it.
+
+The stepper now keeps its two comparisons as nets of their own (``keep``),
+and the inequality is a reduction of the bit differences. The reduction
+alone only moved the deep inputs to pairs 1, 4 and 8. The trainer is
+unchanged register for register (``equiv_induct`` in yosys against the
+release trainer), and the unit testbench prints the same taps and relock
+times as before.
+
+We first tried to register the comparisons a cycle before the decision,
+against the tap of that cycle, with the decision correcting for a tap that
+moved or was loaded in between. That keeps the tap rate, but it puts the
+target selection in front of the carry chains. abc9's delay target for
+``rx_core`` rose from 2166 to 2815, and 709 register inputs, most of them in
+the parsers, went to five or six levels.
+
+==========================  ================  =========  =======================  =======================
+``rx_core``                 Inputs above 4    LUT4       ``timing`` rx (MHz)      ``timing`` pix (MHz)
+==========================  ================  =========  =======================  =======================
+release 1.1 RTL             2 (5 levels)      7,470      225.1 / 220.2 / 226.0    233.6 / 236.9 / 245.5
+kept comparisons            0 (4 levels)      7,448      215.6 / 216.5 / 222.6    220.4 / 238.7 / 226.3
+registered comparisons      709 (6 levels)    not kept   not run                  not run
+target                      0                            200.0                    133.3
+==========================  ================  =========  =======================  =======================
+
+The timing columns are seeds 1 to 3 out of context. The worst ``rx_clk``
+paths of the kept comparisons lie in the line controller, between an aligner
+and its parser and in a pair buffer, not in the trainer, so the lower figures
+are most likely the spread between placements. The whole image has not been
+placed and routed with this change.
+
 Size
 ----
 

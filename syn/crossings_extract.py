@@ -9,8 +9,11 @@ import traceback
 # API gives routed net delays but no cell delays, so the few cell figures that
 # crossing paths use are kept here. The output registers of the block RAM and
 # the multiplier are given an estimate of 1 ns, which no crossing path uses.
+# The timing database has no I/O logic cell. nextpnr-ecp5 gives every
+# IOLOGIC and SIOLOGIC output a fixed 0.5 ns clock-to-output delay
+# (Arch::getPortClockingInfo in ecp5/arch.cc), which is taken here.
 CLOCK_TO_Q = {"TRELLIS_FF": 0.395, "DPRAM": 0.717, "DP16KD": 4.263,
-              "DP16KD_OUTREG": 1.0, "MULT_OUTPUT": 1.0}
+              "DP16KD_OUTREG": 1.0, "MULT_OUTPUT": 1.0, "IOLOGIC": 0.5}
 LUT_DELAY = 0.180
 CARRY_DELAY = {("input", "F"): 0.500, ("FCI", "F"): 0.349,
                ("input", "FCO"): 0.355, ("FCI", "FCO"): 0.056}
@@ -95,7 +98,9 @@ def classify(cell, port, is_output):
             return ("clock", None, 0.0)
         if port in ("IOLDO", "IOLDOI", "IOLDOD", "IOLTO", "PADDI", "DI", "DQSR90", "DQSW", "DQSW270"):
             return ("ignore", None, 0.0)
-        return ("start" if is_output else "end", "CLK", 0.0)
+        if is_output:
+            return ("start", "CLK", CLOCK_TO_Q["IOLOGIC"])
+        return ("end", "CLK", 0.0)
     if kind == "TRELLIS_IO":
         if port == "O":
             return ("pin_start", None, 0.0)

@@ -168,8 +168,16 @@ module rx_train #(
 
   // The stepper decides every second cycle, so it takes the target and the
   // move permission from registers. The window has margin for the extra cycle.
+  // Both comparisons are kept as nets of their own, and the inequality is a
+  // reduction of the bit differences. abc9 otherwise rebuilds the inequality
+  // from the carry chain of the direction compare and puts up to five LUT
+  // levels in front of DIRECTION and PENDING.
   logic [6:0] step_target;
   logic       step_allowed;
+  (* keep *) logic step_below, step_differs;
+
+  assign step_below   = step_target < taps;
+  assign step_differs = |(step_target ^ taps);
 
   always_ff @(posedge clk) begin
     step_target  <= target;
@@ -203,14 +211,11 @@ module rx_train #(
 
       // STEPPER
       // DIRECTION is set a cycle before MOVE rises and held while it is high.
-      // One tap every two cycles is the assumed limit of the part. The
-      // inequality is written as two compares, because synthesis otherwise
-      // takes it from the subtraction of the direction compare and puts four
-      // LUT levels behind the carry chain.
+      // One tap every two cycles is the assumed limit of the part.
       if (!step_phase) begin
         move      <= 1'b0;
-        direction <= step_target < taps;
-        pending   <= (step_target < taps || taps < step_target) && step_allowed;
+        direction <= step_below;
+        pending   <= step_differs && step_allowed;
       end else begin
         move <= pending;
         if (pending) taps <= direction ? taps - 7'd1 : taps + 7'd1;

@@ -40,6 +40,9 @@ clean:
 # pins. rx_clk is asked for 200 MHz and pix_clk for 133 MHz, a third above use.
 CORE := $(filter-out %/rx_top.sv %/reset_sync.sv,$(RTL))
 
+# The primitive libraries give slang the LUT4 instance of the core.
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v -v $(ROOT)/syn/ecp5_cells.v
+
 SEEDS := 1 2 3
 
 # Every register input of the synthesized core must sit behind four LUT
@@ -53,9 +56,9 @@ depth: $(BUILD)/rx_core.json rx_depth.py
 # kept when a clock fails, so the failing paths can be read.
 .PHONY: timing always
 
-$(BUILD)/rx_core.json: $(CORE)
+$(BUILD)/rx_core.json: $(CORE) $(ROOT)/syn/ecp5_cells.v
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/rx_core_synth.log -p "read_slang --allow-use-before-declare $(CORE) --top rx_core; synth_ecp5 -nowidelut -top rx_core -json $@; stat"
+	yosys -q -l $(BUILD)/rx_core_synth.log -p "read_slang --allow-use-before-declare $(CORE) --top rx_core -v $(ECP5_CELLS); synth_ecp5 -nowidelut -top rx_core -json $@; stat"
 
 $(BUILD)/rx_core_timing_%.json: $(BUILD)/rx_core.json rx_clocks.py always
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static \
