@@ -79,6 +79,21 @@ module record_writer
       list_open     <= !list_flush;
     end
 
+  // The frame open takes a flush register of its own, which sits by the
+  // record table and the slot counters that it gates. It takes its input
+  // through a LUT in synthesis, so yosys keeps it apart from pix_flushing.
+  logic open_flushing, open_flush_feed;
+
+`ifdef SYNTHESIS
+  LUT4 #(.INIT(16'hAAAA)) u_open_flush_feed (.A(pix_flush), .B(1'b0), .C(1'b0), .D(1'b0), .Z(open_flush_feed));
+`else
+  assign open_flush_feed = pix_flush;
+`endif
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) open_flushing <= 1'b1;
+    else     open_flushing <= open_flush_feed;
+
   // INPUT REGISTERS
   // Each stream is taken into a register only while that register is empty,
   // so the FIFO pops from a flop and every decision below starts from flops.
@@ -793,7 +808,7 @@ module record_writer
 
         // a frame start is decided in P_IDLE and applied here from a flop
         P_OPEN:
-          if (pix_flushing) pix_state <= P_IDLE;
+          if (open_flushing) pix_state <= P_IDLE;
           else if (open_now) begin
             for (int k = 0; k < 2; k++)
               if (open_entry[k]) begin
@@ -1095,7 +1110,7 @@ module record_writer
         end
 
       P_OPEN:
-        if (!pix_flushing && open_now) begin
+        if (!open_flushing && open_now) begin
           for (int k = 0; k < 2; k++)
             if (open_entry[k]) begin
               rec_frame[k]  <= head.data[15:0];
