@@ -1024,7 +1024,11 @@ Total                                             101
 101 cycles are 0.76 us, in which another 396 bytes of crops arrive. The crop
 lines alone therefore need 1,547 + 396 = 1,943 bytes. The staging FIFO holds
 512 entries of 9 bytes of crops (4,608 bytes, three EBR as 512 x 36 for the
-75-bit entry). The backlog drains in about 4.1 us of the 10.32 us without crop
+75-bit entry) in its block RAM. Its read side holds at most four more between
+the RAM read register, the fabric register and the output buffer, and the
+count behind ``STAGING_PEAK`` includes them, so a full FIFO reads 516 entries
+(4,644 bytes). The top-level testbench fails a run whose ``STAGING_PEAK`` is
+higher. The backlog drains in about 4.1 us of the 10.32 us without crop
 pixels. A host burst of 512 words would take 531 cycles, in which 2,084 bytes
 of crops arrive, and a 2 KB buffer would overflow. Host bursts are capped at
 64 words for this reason.
@@ -1184,6 +1188,13 @@ burst of 5,400 bytes can come in 7.5 us, 720 MB/s. With the memory taking
 the staging has long drained. The first crops of a band come after its line
 15, so the words of the record before it never hold them back.
 
+The top-level testbench fails a run with bands whose ``STAGING_PEAK`` is above
+2,998 bytes, as long as no frame of the run needs more. This holds when every
+frame has 69 rows or more and none started with the tables open, because
+``T`` is then zero after a frame and after a band, which sends no zero rows.
+Runs with shorter frames print the peak and leave it unchecked against this
+figure.
+
 Protocol model
 --------------
 
@@ -1291,6 +1302,8 @@ holds one and no flush is up. It also checks that each of the five host
 credits that the engine lacks stands for a word on its way to the slice, in
 its stage or ring, or being freed, that the slice's valid flag is set exactly
 when the ring holds a word, and that no word enters a full ring.
+``tb-mem-credits-fails`` runs the bench on a copy of the engine with four
+credits, and passes only if this check fails the run.
 
 ==========================================  ================================
 Step                                        Check

@@ -18,7 +18,10 @@ module record_check;
   localparam logic [31:0] OCCUPANCY_END = OCCUPANCY_AT + 100 * OCCUPANCY_ROW_BYTES;
   localparam int BAND_SPACING_LINES = 52;
   localparam int READ_MAX = 65535;
-  localparam int STAGING_BYTES_MAX = 9 * (512 + 5);
+  localparam int STAGING_ENTRIES = 512 + 4;      // block RAM, then the read side's four
+  localparam int STAGING_BYTES_MAX = 9 * STAGING_ENTRIES;
+  localparam int BAND_STAGING_BYTES = 2998;      // crop burst of a band row (record.rst, Bands)
+  localparam int BAND_FRAME_ROWS_MIN = 69;       // frames from here on leave T at zero
 
   localparam logic [23:0] REG_RECORD_SLOT     = 24'h500000;
   localparam logic [23:0] REG_RECORD_SEQUENCE = 24'h500001;
@@ -554,15 +557,16 @@ module record_check;
              data[0], data[1], data[2], data[3]);
     if (staging_peak < 0) staging_peak = data[3];
 
-    // The staging RAM holds 512 entries of 9 crop bytes, and the FIFO's read
-    // register and four-entry output buffer hold five more, which the count
-    // includes. Any frame that records crops after the last mem reset passes
-    // some through it.
+    // The staging RAM holds 512 entries of 9 crop bytes. The RAM read
+    // register, the fabric register and the output buffer of the read side
+    // hold at most four more between them, and the count includes them. Any
+    // frame that records crops after the last mem reset passes some through.
     crops_due = 1'b0;
     for (int f = first_counted; f < frames; f++) crops_due |= has_areas[f];
     check(data[3] <= STAGING_BYTES_MAX && (data[3] != 0 || !crops_due), "record_staging_peak",
           $sformatf("STAGING_PEAK %0d bytes, at most %0d, crops recorded %0d", data[3],
                     STAGING_BYTES_MAX, crops_due));
+    check_band_staging(first_counted, data[3]);
     read_hold_counters();
     check(data[0][6:0] == 7'(slot_of[last]) && data[0][8] == (state_of[last] != "closed")
           && data[0][31:16] == header_of[last][1][15:0] && data[1] == sequence_of[last]
@@ -572,6 +576,30 @@ module record_check;
                     state_of[last] != "closed", header_of[last][1][15:0], sequence_of[last],
                     closed));
   endtask
+
+  // BAND STAGING
+  // A band's crop bursts need at most the derived figure. It bounds the
+  // run's peak only when no frame of the run needs more, that is when every
+  // frame has enough rows to leave its crops no wait behind the record words
+  // of the item before, and none started with the tables open.
+  function automatic void check_band_staging(int first_counted, logic [31:0] peak);
+    bit bands = 1'b0;
+    bit frames_short = 1'b0;
+    for (int f = first_counted; f < frames; f++) begin
+      bands |= band_of[f].band;
+      if (!band_of[f].band && (rows < BAND_FRAME_ROWS_MIN || !has_histogram[f]))
+        frames_short = 1'b1;
+    end
+    if (!bands) return;
+    if (frames_short) begin
+      $display("tb: STAGING_PEAK %0d bytes, band figure %0d not applied, %s", peak,
+               BAND_STAGING_BYTES, "a frame has too few rows or started with the tables open");
+      return;
+    end
+    check(peak <= BAND_STAGING_BYTES, "record_staging_band",
+          $sformatf("STAGING_PEAK %0d bytes, band figure %0d of %0d", peak, BAND_STAGING_BYTES,
+                    STAGING_BYTES_MAX));
+  endfunction
 
   // A held stream must have dropped crops, so that the merger met lanes
   // with lines missing, and every loss seen in the record must be counted.

@@ -5,7 +5,7 @@ MEM_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv $(sort $(wildcard rtl/m
 MEM_SIM := sim/ecp5/ODDRX1F.v sim/ecp5/IDDRX1F.v sim/ecp5/TRELLIS_IO.v
 MEM_TB  := tb/unit/mem/sdram_check.sv tb/unit/mem/sdram_ctrl_check.sv tb/unit/mem/tb_mem.sv
 
-.PHONY: tb-mem tb-mem-selftest tb-mem-rate tb-mem-refresh tb-mem-four-state ooc-mem
+.PHONY: tb-mem tb-mem-selftest tb-mem-credits-fails tb-mem-rate tb-mem-refresh tb-mem-four-state ooc-mem
 
 # UNIT TEST
 $(MEM_BUILD)/tb/tb_mem: $(MEM_RTL) $(MEM_SIM) $(MEM_TB)
@@ -26,6 +26,30 @@ tb-mem-selftest: $(MEM_BUILD)/tb/tb_mem
 	grep -q "^sdram: ERROR.*tRCD" $(MEM_BUILD)/tb/selftest.log
 	! grep -q "^mem: PASS" $(MEM_BUILD)/tb/selftest.log
 	@echo "mem: checker self-test rejected the short tRCD"
+
+# The host slice check counts the engine's five credits, so a copy of the
+# engine with four must fail it.
+MEM_PLANT := $(MEM_BUILD)/planted_credits
+
+$(MEM_PLANT)/host_read.sv: rtl/mem/host_read.sv
+	@mkdir -p $(MEM_PLANT)
+	sed "s/CREDITS = 3'd5;/CREDITS = 3'd4;/" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" = 1 \
+	  || { echo "FAIL tb-mem-credits-fails: the credit count was not found exactly once"; exit 1; }
+	mv $@.new $@
+
+$(MEM_PLANT)/tb_mem: $(MEM_PLANT)/host_read.sv $(MEM_RTL) $(MEM_SIM) $(MEM_TB)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module tb_mem -Mdir $(MEM_PLANT)/obj -o ../tb_mem \
+	  $(filter-out rtl/mem/host_read.sv,$(MEM_RTL)) $< $(MEM_SIM) $(MEM_TB) > $(MEM_PLANT)/build.log 2>&1 \
+	  || { tail -20 $(MEM_PLANT)/build.log; exit 1; }
+
+tb-mem-credits-fails: $(MEM_PLANT)/tb_mem
+	$(MEM_PLANT)/tb_mem > $(MEM_PLANT)/run.log 2>&1 || true
+	grep -m 3 "^tb: ERROR.*host slice holds" $(MEM_PLANT)/run.log \
+	  || { echo "FAIL tb-mem-credits-fails: four credits were not caught"; exit 1; }
+	! grep -q "^mem: PASS" $(MEM_PLANT)/run.log
+	@echo "mem: host slice check rejected four credits"
 
 # One full-size frame of crops with the host reading flat out
 tb-mem-rate: $(MEM_BUILD)/tb/tb_mem
