@@ -1,5 +1,9 @@
 import os
 import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from place_common import CLUSTER_SUFFIX, placement_groups, users_of, walk  # noqa: E402
 
 UTILIZATION = 0.85
 
@@ -22,26 +26,11 @@ PINS = {
 
 SEQUENTIAL = ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC")
 BLOCK_RAM_SIDES = {"A": "CLKA", "B": "CLKB"}
-CLUSTER_SUFFIX = re.compile(r"\$(CCU2_COMB\d|DPRAM_COMB\d|RAMW_BLOCK\d|RAMW_SLICE)$")
 PASS_THROUGH = ("TRELLIS_COMB", "MULT18X18D")
 
 
 def fail(message):
     raise RuntimeError("floorplan: " + message)
-
-
-# The binding's iterators lack __iter__, so they are walked by next().
-def walk(container):
-    iterator = iter(container)
-    while True:
-        try:
-            yield next(iterator)
-        except StopIteration:
-            return
-
-
-def users_of(net):
-    return list(walk(net.users))
 
 
 def net_of(cell, port):
@@ -145,47 +134,12 @@ for net in nets:
 
 
 # CELLS PLACED TOGETHER
-# The packer ties carry pairs, LUT RAM slices and a LUT with the register on
-# its DI input into one cluster, and every cell of a cluster must share one
-# region, so these groups are joined and a group with two domains stays free.
-parent = {}
-
-
-def find(name):
-    while parent.get(name, name) != name:
-        parent[name] = parent.get(parent[name], parent[name])
-        name = parent[name]
-    return name
-
-
-def join(first, second):
-    a, b = find(first), find(second)
-    if a != b:
-        parent[a] = b
-
-
-for name in cells:
-    stem = CLUSTER_SUFFIX.sub("", name)
-    if stem != name:
-        join(name, "stem:" + stem)
-
-for net in nets:
-    driver = net.driver.cell
-    if driver is None or driver.type != "TRELLIS_COMB":
-        continue
-    for user in users_of(net):
-        if user.cell.type == "TRELLIS_FF" and user.port == "DI":
-            join(driver.name, user.cell.name)
-        elif user.cell.type == "TRELLIS_COMB" and user.port in ("FCI", "FXA", "FXB"):
-            join(driver.name, user.cell.name)
-
-groups = {}
-for name, cell in cells.items():
-    if cell.type in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-        groups.setdefault(find(name), []).append(name)
+# Every cell of a packer cluster must share one region, so a group with two
+# domains stays free.
+groups = placement_groups(cells, nets)
 
 assigned = {}
-for members in groups.values():
+for members in groups:
     found = {domain_of[name] for name in members if name in domain_of}
     if len(found) == 1 and None not in found:
         for name in members:

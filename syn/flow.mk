@@ -114,7 +114,7 @@ PNR_FLAGS  := --placer static --router router2 --pre-place syn/place_rules.py \
 # after PNR_TIMEOUT seconds, because router2 has no iteration limit of its own.
 PNR_TIMEOUT ?= 3000
 
-$(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF) syn/place_rules.py
+$(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF) syn/place_rules.py syn/place_common.py
 	@mkdir -p $(@D)
 	rm -f $(@D)/crossings.json
 	CROSSINGS_OUT=$(@D)/crossings.json FLOORPLAN_OUT=$(@D)/floorplan.txt /usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \
