@@ -81,6 +81,13 @@ def flip_flops(cells, nets):
         for index, bit in enumerate(bits):
             names[bit].append(name if len(bits) == 1 else f"{name}[{index}]")
 
+    # A copy made by a LUT of its own is also known by that LUT's instance
+    # name, which yosys keeps where it renames the flip-flop.
+    feeds = {}
+    for name, cell in cells.items():
+        if cell.get("type") == "LUT4" and len(cell.get("connections", {}).get("Z", [])) == 1:
+            feeds[cell["connections"]["Z"][0]] = name
+
     found = {}
     for name, cell in cells.items():
         if cell.get("type") != "TRELLIS_FF":
@@ -92,7 +99,8 @@ def flip_flops(cells, nets):
         inputs = tuple(tuple(ports.get(port, [])) for port in ("DI", "CLK", "CE", "LSR"))
         found[name] = {
             "q": ports["Q"][0],
-            "names": [name] + names[ports["Q"][0]],
+            "names": [name] + names[ports["Q"][0]]
+                     + [feeds[bit] for bit in ports.get("DI", []) if bit in feeds],
             "sources": source.split("|") if isinstance(source, str) else [],
             "inputs": inputs + (tuple(sorted(cell.get("parameters", {}).items())),),
         }
