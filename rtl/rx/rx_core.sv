@@ -95,7 +95,8 @@ module rx_core import fyne_pkg::*; #(
   logic [PAIRS-1:0][23:0] header;
   logic [PAIRS-1:0]       pixel_valid, line_done, line_good, line_failed;
   logic [PAIRS-1:0][11:0] pixel;
-  logic                   accepting, flush, start, header_mismatch;
+  logic [STRIPES-1:0]     accepting, flush;
+  logic                   start, header_mismatch;
   logic [23:0]            line_header;
 
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
@@ -136,7 +137,7 @@ module rx_core import fyne_pkg::*; #(
       .aligner_valid (symbol_valid[p]),
       .aligner_symbol(symbol[p]),
       .aligner_code  (symbol_code[p]),
-      .accepting     (accepting),
+      .accepting     (accepting[p/2]),
       .drop          (drop[p]),
       .framing_error (framing_error[p]),
       .crc_error     (crc_error[p]),
@@ -152,7 +153,7 @@ module rx_core import fyne_pkg::*; #(
       .train_start   (train_start[p])
     );
 
-    assign drop[p] = flush || overflow[p];
+    assign drop[p] = flush[p/2] || overflow[p];
   end
 
   // LINE ADMISSION
@@ -184,7 +185,7 @@ module rx_core import fyne_pkg::*; #(
     rx_stripe_writer u_writer (
       .clk              (rx_clk),
       .rst              (stripe_reset[k]),
-      .flush            (flush),
+      .flush            (flush[k]),
       .reader_reset     (fifo_peer_reset[k]),
       .start            (start),
       .header           (line_header),

@@ -9,8 +9,8 @@ module rx_line_control import fyne_pkg::*; (
   input  logic [PAIRS-1:0]       header_valid,
   input  logic [PAIRS-1:0][23:0] header,
 
-  output logic                   accepting,
-  output logic                   flush,
+  output logic [STRIPES-1:0]     accepting,        // one copy a stripe
+  output logic [STRIPES-1:0]     flush,            // one copy a stripe
   output logic                   start,
   output logic [23:0]            line_header,     // header of the last admitted line
   output logic                   header_mismatch
@@ -30,14 +30,10 @@ module rx_line_control import fyne_pkg::*; (
       all_locked    <= 1'b0;
       writers_ready <= 1'b0;
       fault         <= 1'b0;
-      accepting     <= 1'b0;
     end else begin
       all_locked    <= &stripe_locked;
       writers_ready <= &stripe_free;
       fault         <= |stripe_fault;
-      // Without a line in flight the receiver only takes a packet that may
-      // start a frame, which needs every pair locked and every writer free.
-      accepting     <= armed || (all_locked && writers_ready);
     end
 
   // HEADER COLLECTION
@@ -115,40 +111,79 @@ module rx_line_control import fyne_pkg::*; (
 
   logic                           admit, waiting;
   logic [$clog2(WAIT_CYCLES)-1:0] wait_cycles;
+  logic                           wait_last;     // wait_cycles is at WAIT_CYCLES - 1
 
   assign admit = all_arrived && agree && !fault && (armed || frame_start);
+
+  // A check or a wait that neither admits the line nor waits on flushes it.
+  assign line_kept = admit && (writers_ready || checking || !wait_last);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       armed           <= 1'b0;
-      flush           <= 1'b0;
       start           <= 1'b0;
       header_mismatch <= 1'b0;
       waiting         <= 1'b0;
       wait_cycles     <= '0;
+      wait_last       <= 1'b0;
     end else begin
-      flush           <= 1'b0;
       start           <= 1'b0;
       header_mismatch <= 1'b0;
 
       if (fault) armed <= 1'b0;
 
-      if (checking) wait_cycles <= '0;
-      else if (waiting) wait_cycles <= wait_cycles + 1'b1;
+      // The last wait cycle is registered, so the flush copies decide from
+      // flip-flops through two LUT levels.
+      if (checking) begin
+        wait_cycles <= '0;
+        wait_last   <= 1'b0;
+      end else if (waiting) begin
+        wait_cycles <= wait_cycles + 1'b1;
+        wait_last   <= wait_cycles == $bits(wait_cycles)'(WAIT_CYCLES - 2);
+      end
 
       if (checking || waiting) begin
         if (admit && writers_ready) begin
           armed   <= 1'b1;
           start   <= 1'b1;
           waiting <= 1'b0;
-        end else if (admit && (checking || wait_cycles != $bits(wait_cycles)'(WAIT_CYCLES - 1))) begin
+        end else if (admit && (checking || !wait_last)) begin
           waiting <= 1'b1;
         end else begin
           armed           <= 1'b0;
-          flush           <= 1'b1;
           waiting         <= 1'b0;
           header_mismatch <= checking && all_arrived && !agree;
         end
       end
+    end
+
+  // STRIPE COPIES
+  // accepting and flush reach both parsers and the writer of every stripe,
+  // which lie along the whole left edge, so each stripe takes copies of its
+  // own. Each copy is made by a LUT of its own in synthesis, so yosys keeps
+  // the copies apart and the placer puts each by its stripe. Without a line
+  // in flight the receiver only takes a packet that may start a frame,
+  // which needs every pair locked and every writer free.
+  (* keep *) logic    line_kept;         // the line is admitted or still waits
+  logic [STRIPES-1:0] accepting_feed, flush_feed;
+
+  for (genvar k = 0; k < STRIPES; k++) begin : g_copy
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'hEAEA)) u_accepting (.A(armed), .B(all_locked), .C(writers_ready), .D(1'b0),
+                                        .Z(accepting_feed[k]));
+    LUT4 #(.INIT(16'h0E0E)) u_flush (.A(checking), .B(waiting), .C(line_kept), .D(1'b0), .Z(flush_feed[k]));
+`else
+    assign accepting_feed[k] = armed || (all_locked && writers_ready);
+    assign flush_feed[k]     = (checking || waiting) && !line_kept;
+`endif
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      accepting <= '0;
+      flush     <= '0;
+    end else begin
+      accepting <= accepting_feed;
+      flush     <= flush_feed;
     end
 endmodule
