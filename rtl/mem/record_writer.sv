@@ -189,6 +189,7 @@ module record_writer
   logic [6:0]  next_slot;
   logic [8:0]  next_page, next_page_step;
   logic        next_wraps;
+  logic        slot_taken;          // the open of the last cycle took next_slot
   logic [31:0] next_seq;
   logic        scan_done;
 
@@ -627,6 +628,7 @@ module record_writer
       next_page_step   <= SLOT_PAGES;
       next_wraps       <= 1'b0;
       next_seq         <= 32'd1;
+      slot_taken       <= 1'b0;
       scan_done        <= 1'b0;
       pack_fill        <= '0;
       crop_full        <= 1'b0;
@@ -696,6 +698,21 @@ module record_writer
       // the step of the ring is ready a cycle after each move, well before the next frame start
       next_page_step <= next_page + SLOT_PAGES;
       next_wraps     <= next_slot == 7'(SLOT_COUNT - 1);
+
+      // The ring moves on a cycle after the open took its slot, so the open
+      // decision reaches one register here instead of the 48 of the ring.
+      // The next open is many cycles away, behind the header words.
+      slot_taken <= 1'b0;
+      if (slot_taken) begin
+        next_seq <= next_seq + 1'b1;
+        if (next_wraps) begin
+          next_slot <= '0;
+          next_page <= '0;
+        end else begin
+          next_slot <= next_slot + 1'b1;
+          next_page <= next_page_step;
+        end
+      end
 
       // the open header is done once its last word has been issued
       if (pix_issue && pix_hold_mark) header_mark <= record_pushed + 1'b1;
@@ -829,14 +846,7 @@ module record_writer
 
             reg_slot     <= {head.data[15:0], 7'd0, 1'b1, 1'b0, next_slot};
             reg_sequence <= next_seq;
-            next_seq     <= next_seq + 1'b1;
-            if (next_wraps) begin
-              next_slot <= '0;
-              next_page <= '0;
-            end else begin
-              next_slot <= next_slot + 1'b1;
-              next_page <= next_page_step;
-            end
+            slot_taken   <= 1'b1;
           end
 
         P_MATCH:
