@@ -244,19 +244,35 @@ module move_queue import fyne_pkg::*; (
   // flag is set only while its copy or a read in flight is non-zero, which
   // keeps the flags apart in synthesis. After the hold falls the first read
   // comes three cycles later at the earliest, so the late clear never meets
-  // one.
-  logic [COPIES-1:0] copy_hold;
+  // one. Each group also takes the side reset through a register of its
+  // own, made by a LUT of its own in synthesis, because one reset net to
+  // every copy spanned the 50 columns of the queue RAMs. A group enters and
+  // leaves reset a cycle after the side, when no read is in flight.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic          reset_feed, reset_copy, hold;
+    logic [AW-1:0] address;
 
-  always_ff @(posedge tx_clk or posedge side_rst)
-    if (side_rst) begin
-      copy_hold <= '0;
-      read_copy <= '0;
-    end else
-      for (int c = 0; c < COPIES; c++) begin
-        copy_hold[c] <= tx_hold && (read_copy[c] != '0 || read_pending);
-        if (copy_hold[c]) read_copy[c] <= '0;
-        else if (read_pending) read_copy[c] <= read_copy[c] + 1'b1;
+`ifdef SYNTHESIS
+    LUT4 #(.INIT(16'hAAAA)) u_reset_feed (.A(side_rst), .B(1'b0), .C(1'b0), .D(1'b0), .Z(reset_feed));
+`else
+    assign reset_feed = side_rst;
+`endif
+
+    always_ff @(posedge tx_clk)
+      reset_copy <= reset_feed;
+
+    always_ff @(posedge tx_clk or posedge reset_copy)
+      if (reset_copy) begin
+        hold    <= 1'b0;
+        address <= '0;
+      end else begin
+        hold <= tx_hold && (address != '0 || read_pending);
+        if (hold) address <= '0;
+        else if (read_pending) address <= address + 1'b1;
       end
+
+    assign read_copy[c] = address;
+  end
 
   always_ff @(posedge tx_clk) begin
     for (int k = 0; k < SKID; k++) begin

@@ -10,6 +10,8 @@ COMMON := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/common/sync_bit.sv $(ROOT)/
           $(ROOT)/rtl/common/async_fifo.sv
 PLAN   := $(ROOT)/rtl/plan/assign_engine.sv $(ROOT)/rtl/plan/plan_sched.sv \
           $(ROOT)/rtl/plan/plan_merge.sv $(ROOT)/rtl/plan/move_queue_ram.sv $(ROOT)/rtl/plan/move_queue.sv $(ROOT)/rtl/plan/plan_top.sv
+# The primitive libraries give slang the LUT4 instances of the queue.
+ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v -v $(ROOT)/syn/ecp5_cells.v
 VFLAGS := --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -O2 \
           --x-assign unique --x-initial unique
 
@@ -58,7 +60,7 @@ PROOF := proc; flatten; select -set cone w:flags_match w:check_match %u %ci*; de
 target-proof:
 	@mkdir -p $(BUILD)/proof
 	yosys -q -l $(BUILD)/proof/target.log \
-	  -p "read_slang --allow-use-before-declare $(COMMON) $(PLAN) target_proof.sv --top target_proof" \
+	  -p "read_slang --allow-use-before-declare $(COMMON) $(PLAN) target_proof.sv --top target_proof -v $(ECP5_CELLS)" \
 	  -p "$(PROOF)" > /dev/null 2>&1 || { grep -E "ERROR|FAIL" $(BUILD)/proof/target.log; exit 1; }
 	grep "Induction step proven: SUCCESS" $(BUILD)/proof/target.log
 
@@ -71,7 +73,7 @@ target-proof-fails:
 	  || { echo "FAIL target-proof-fails: the planted line was not found"; exit 1; }
 	if yosys -q -l $(BUILD)/proof/target_planted.log \
 	  -p "read_slang --allow-use-before-declare $(COMMON) $(filter-out %/plan_sched.sv,$(PLAN)) \
-	      $(BUILD)/proof/plan_sched_planted.sv target_proof.sv --top target_proof" \
+	      $(BUILD)/proof/plan_sched_planted.sv target_proof.sv --top target_proof -v $(ECP5_CELLS)" \
 	  -p "$(PROOF)" > /dev/null 2>&1; then \
 	  echo "FAIL target-proof-fails: the planted row sum was not caught"; exit 1; \
 	fi
