@@ -546,13 +546,14 @@ decisions stay off the paths of the record logic.
 Merger
 ~~~~~~
 
-Each lane keeps the keys of its next four entries in registers beside the
-merger, which the key RAM output writes directly. A lane reads its key RAM
-only while one of the four is free, counting a read under way, and refills
-as soon as the merger takes an entry. The pixels stay in their RAM, which is
-read at the head pointer. They reach the merger two cycles after its
-decision, when the output stage forms the crop, and a part that is held is
-taken into its register in that cycle too.
+Each lane keeps its FIFO pointers and a count of its next entries, up to
+four, beside the merger. A lane fetches only while the count has room,
+counting a fetch under way, and fetches again as soon as the merger takes an
+entry. The keys of those entries are held only for the lane that the merger
+stands on and the lane after it, in two key stages (below). The pixels stay
+in their RAM, which is read at the head pointer. They reach the merger two
+cycles after its decision, when the output stage forms the crop, and a part
+that is held is taken into its register in that cycle too.
 
 For each crop line the merger sends ``PR_CROP_LINE`` and then walks the lane
 FIFOs from lane 0 to lane 7, at most one entry a cycle. It keeps the next
@@ -575,8 +576,8 @@ which only a stream held for a whole frame can cause.
 
 The merger decides its step from registers alone, with one signal per action
 so that each consumer takes a single bit. Each cycle it selects the current
-lane's first three entries into registers (one-hot lane, each lane's own
-pointers), and in the next cycle it compares the head with the merger's
+lane's first three entries into registers (from its key stage, at its head
+place), and in the next cycle it compares the head with the merger's
 frame, line, next column and held column, and the second or third entry
 with the column after that, into flag registers. The flags show the state of
 two cycles before, so the merger waits two cycles after every change of
@@ -588,12 +589,6 @@ That register is computed a cycle ahead from the queue count and the entries
 on their way, and counts an entry for the step of its own cycle whether or
 not the step sends one, so the decision never waits for it and never feeds
 it.
-
-A lane's read and follower pointers into its four key registers are one hot
-(``read_hot`` and ``follow_hot``), and the third entry is the follower
-pointer rotated by one place. The selection of a lane's head, second and
-third entry is then an AND-OR of the four keys with no pointer decode in
-front of it. The selection across the eight lanes still takes one cycle.
 
 The flag registers are step registers. For the head, second and third
 entries the next step is worked out a cycle ahead, and the decision only
@@ -619,6 +614,64 @@ passes a four-entry output buffer, whose read side alone follows
 ``rec_ready``. The record logic writes into it on a register taken from the
 buffer count, which keeps two places spare. A held stream backs up into the lane
 FIFOs, which then drop entries.
+
+Key stages
+^^^^^^^^^^
+
+The merger walks one lane at a time, so only two lanes need their keys at
+hand. There are two key stages of four registers, one for the even and one
+for the odd lanes, and ``staged`` marks the merger's lane and the one after
+it, which are always of different parity. A key's place in its stage is the
+low two bits of its FIFO address, so a key stays where it was written until
+the merger takes it. Each lane keeps its head place one hot (``head_hot``),
+and the head, second and third entry are an AND-OR of the four keys of the
+merger's stage at that place and the two after it.
+
+* Each lane reads its key RAM at its own load pointer (``read_pointer`` of
+  the tap). A staged lane moves it from its head to its fetch pointer, one
+  key a cycle, and once it has caught up it reads together with each fetch.
+  A key then reaches its stage in the cycle in which the count shows it, as
+  it did when every lane had key registers. A lane that is not staged holds
+  its load pointer at its head.
+* A lane step hands the stage of the lane left behind to the lane after
+  next. That lane has at least three cycles before the merger stands on it,
+  and its first key needs two. The merger takes later keys no faster than
+  one a cycle, which is the rate at which they arrive.
+* A frame that is given up may leave the merger on any lane, and its next
+  line starts at lane 0, so lanes 0 and 1 are staged again in the same
+  cycle. The next line can start on lane 0 two cycles later, which is still
+  enough for its first key.
+
+The key RAM output of a lane now passes a four-to-one select (two LUT levels)
+in front of the stage register, where it used to write its lane's key
+register directly. A lane step costs no extra cycle. We ran both versions
+side by side on every unit case of ``tb/unit/pix`` on seeds 1 to 4, and the
+record stream, the crop drops and losses and every step decision were the
+same in every cycle.
+
+We measured the change on the working tree over commit 894bdb6, with
+``pix_record`` synthesized alone (``synth_ecp5 -nowidelut``) and timed out
+of context by ``make -C tb/unit/pix timing-record`` at 133 MHz:
+
+=================  ===========  ==========
+``pix_record``     Lane gather  Key stages
+=================  ===========  ==========
+LUT4               5,076        4,015
+CCU2C              329          369
+TRELLIS_DPR16X4    87           87
+Flip-flops         3,153        2,713
+Positions          6,256        5,275
+Fmax seed 1 (MHz)  162.95       165.92
+Fmax seed 2 (MHz)  156.99       157.78
+Fmax seed 3 (MHz)  160.33       164.66
+=================  ===========  ==========
+
+Positions are LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4. The worst path starts
+at a count RAM of the record histogram in four of the six runs. The other
+two are merger paths outside the gather, from a step stage copy into the
+output stage (lane gather, seed 3) and through the line compare of the head
+into its step register (key stages, seed 2). The key RAM outputs are ports
+of the unit here, so the select behind them is timed only in the full image.
 
 Words
 ~~~~~

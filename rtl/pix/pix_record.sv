@@ -286,16 +286,16 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic              out_valid, out_crop, out_complete;
 
   // LANE FIFO HEADS
-  // Each lane keeps the keys of its next entries in four registers that the
-  // block RAM output writes directly. A read is issued only while a register
-  // is free for it, counting the read already under way. The pixels stay in
-  // their RAM, which is read at the head pointer.
+  // Each lane keeps its pointers and the count of its next entries, up to
+  // four, as fetched from its FIFO. Only the merger's lane and the one after
+  // it hold keys, in the two key stages below, so a fetch elsewhere only
+  // counts. The pixels stay in their RAM, which is read at the head pointer.
   localparam int SLOTS = 4;
 
-  crop_key_t [LANES-1:0][SLOTS-1:0] slot;
-  logic [LANES-1:0][SLOTS-1:0]      read_hot, follow_hot;   // head and second entry, one hot
-  logic [LANES-1:0][2:0]            slot_count;
-  logic [LANES-1:0]                 reading, crop_pop, lane_empty;
+  logic [LANES-1:0][SLOTS-1:0] head_hot, load_hot;   // head place and place of the key now loaded, one hot
+  logic [LANES-1:0][2:0]       slot_count;
+  logic [LANES-1:0]            reading, crop_pop, lane_empty, loaded;
+  logic [LANES-1:0]            staged;                 // the merger's lane and the one after it
 
   // A dropped frame start empties every lane FIFO, a cycle later from a
   // register, because the drop decision had to reach all eight lanes in one
@@ -314,15 +314,21 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // with the one after it, and the read under way picks the compare that
   // applies. An entry is therefore fetched a cycle after the copy of the
   // write pointer shows it, which only delays it.
+  //
+  // A lane's key RAM is read at its load pointer. While the lane is staged
+  // the load pointer walks from the head to the fetch pointer, one key a
+  // cycle, and keeps pace with the fetches once it has caught up. Otherwise
+  // it waits at the head. The places of a key stage are the low two bits of
+  // the FIFO address.
   for (genvar k = 0; k < LANES; k++) begin : g_head
-    logic [CROP_PTR_W-1:0] seen, pointer, ahead, pixel;
-    logic                  same, same_ahead, flush_seen, fetched;
-    logic [SLOTS-1:0]      head_hot, next_hot;
-    logic [1:0]            write_slot;
+    logic [CROP_PTR_W-1:0] seen, pointer, ahead, pixel, load;
+    logic                  same, same_ahead, flush_seen, fetched, issued;
+    logic [SLOTS-1:0]      head_place, load_place;
     logic [2:0]            count;
 
     wire unread = !flush_seen && !(fetched ? same_ahead : same);
     wire fetch  = unread && count + 3'(fetched) < 3'(SLOTS);
+    wire issue  = staged[k] && (pointer[2:0] != load[2:0] || fetch);
 
     assign lane_empty[k] = count == '0 && !fetched && !unread;
 
@@ -343,20 +349,22 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         pointer    <= '0;
         ahead      <= CROP_PTR_W'(1);
         pixel      <= '0;
+        load       <= '0;
         fetched    <= 1'b0;
-        head_hot   <= SLOTS'(1);
-        next_hot   <= SLOTS'(2);
-        write_slot <= '0;
+        issued     <= 1'b0;
+        head_place <= SLOTS'(1);
+        load_place <= SLOTS'(1);
         count      <= '0;
       end else if (overflow_q) begin
         seen       <= crop_write_pointer[k];
         pointer    <= seen;
         ahead      <= seen + 1'b1;
         pixel      <= seen;
+        load       <= seen;
         fetched    <= 1'b0;
-        head_hot   <= SLOTS'(1);
-        next_hot   <= SLOTS'(2);
-        write_slot <= '0;
+        issued     <= 1'b0;
+        head_place <= SLOTS'(1) << seen[1:0];
+        load_place <= SLOTS'(1) << seen[1:0];
         count      <= '0;
       end else begin
         seen    <= crop_write_pointer[k];
@@ -365,25 +373,55 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
           pointer <= ahead;
           ahead   <= ahead + 1'b1;
         end
-        if (fetched) write_slot <= write_slot + 2'd1;
         if (crop_pop[k]) begin
-          head_hot <= next_hot;
-          next_hot <= {next_hot[SLOTS-2:0], next_hot[SLOTS-1]};
-          pixel    <= pixel + 1'b1;
+          head_place <= {head_place[SLOTS-2:0], head_place[SLOTS-1]};
+          pixel      <= pixel + 1'b1;
         end
         count <= count - 3'(crop_pop[k]) + 3'(fetched);
+
+        issued     <= issue;
+        load_place <= SLOTS'(1) << load[1:0];
+        if (!staged[k]) load <= pixel;
+        else if (issue) load <= load + 1'b1;
       end
 
-    always_ff @(posedge clk)
-      if (fetched) slot[k][write_slot] <= crop_key[k];
-
-    assign crop_read_pointer[k]  = pointer;
+    assign crop_read_pointer[k]  = load;
     assign crop_pixel_pointer[k] = pixel;
     assign reading[k]            = fetched;
-    assign read_hot[k]           = head_hot;
-    assign follow_hot[k]         = next_hot;
     assign slot_count[k]         = count;
+    assign loaded[k]             = issued;
+    assign head_hot[k]           = head_place;
+    assign load_hot[k]           = load_place;
   end
+
+  // KEY STAGES
+  // A lane takes the stage of its number's parity, so the merger's lane and
+  // the one after it never share one, and a stage selects among four lanes.
+  // A lane that hands over its stage may still have one key on its way,
+  // which lands a cycle before the first key of the lane that takes over.
+  //
+  // A lane staged at a lane step has at least three cycles before the merger
+  // stands on it, and lane 0 has two after a frame is given up. Its first key
+  // needs two, and the merger takes the keys after it no faster than one a
+  // cycle, so every key that a count shows is in its place when it is read.
+  crop_key_t [1:0][SLOTS-1:0] stage;
+  crop_key_t [1:0]            stage_key;
+  logic      [1:0][SLOTS-1:0] stage_write;
+
+  always_comb
+    for (int s = 0; s < 2; s++) begin
+      stage_key[s]   = '0;
+      stage_write[s] = '0;
+      for (int k = s; k < LANES; k += 2) begin
+        stage_key[s]   = stage_key[s] | (loaded[k] ? crop_key[k] : '0);
+        stage_write[s] = stage_write[s] | (loaded[k] ? load_hot[k] : '0);
+      end
+    end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < SLOTS; i++)
+        if (stage_write[s][i]) stage[s][i] <= stage_key[s];
 
   // HEAD FLAGS
   // The current lane's first three entries are selected into registers, then
@@ -484,23 +522,14 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic        settling, advanced, ended;
   logic        use_head, use_follower, use_third;
 
-  // Each lane picks its own entries first, and the lane is then selected by
-  // a one-hot copy of its number. The OR over the lanes is written as a tree,
-  // because yosys kept the chain of a loop as eight levels.
-  crop_key_t   [LANES-1:0] lane_head, lane_follower, lane_third;
+  // The merger's lane reads its keys from the stage of its parity, at the
+  // places that follow the lane's head place. After lane 7 no lane is
+  // selected and all three keys are zero.
   logic        [LANES-1:0] lane_onehot;      // lane as one hot, none after lane 7
   logic        [6:0]       column_next;      // column + 1
+  logic        [SLOTS-1:0] walk_hot;         // head place of the merger's lane
+  crop_key_t   [SLOTS-1:0] walk;
 
-  function automatic crop_key_t pick(crop_key_t [LANES-1:0] keys);
-    crop_key_t pairs [LANES/2];
-    for (int k = 0; k < LANES / 2; k++)
-      pairs[k] = (lane_onehot[2*k] ? keys[2*k] : '0) | (lane_onehot[2*k+1] ? keys[2*k+1] : '0);
-    return (pairs[0] | pairs[1]) | (pairs[2] | pairs[3]);
-  endfunction
-
-  // The slot pointers are one hot, so the selection of a lane's entries
-  // takes no pointer decode. A decode of the binary pointers had been placed
-  // away from the keys, in front of the lane select.
   function automatic crop_key_t slot_pick(crop_key_t [SLOTS-1:0] keys, logic [SLOTS-1:0] hot);
     crop_key_t result;
     result = '0;
@@ -509,16 +538,16 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     return result;
   endfunction
 
-  always_comb
-    for (int k = 0; k < LANES; k++) begin
-      lane_head[k]     = slot_pick(slot[k], read_hot[k]);
-      lane_follower[k] = slot_pick(slot[k], follow_hot[k]);
-      lane_third[k]    = slot_pick(slot[k], {follow_hot[k][SLOTS-2:0], follow_hot[k][SLOTS-1]});
-    end
+  always_comb begin
+    walk_hot = '0;
+    for (int k = 0; k < LANES; k++)
+      walk_hot = walk_hot | (lane_onehot[k] ? head_hot[k] : '0);
+  end
 
-  assign head     = pick(lane_head);
-  assign follower = pick(lane_follower);
-  assign third    = pick(lane_third);
+  assign walk     = stage[lane[0]];
+  assign head     = slot_pick(walk, walk_hot);
+  assign follower = slot_pick(walk, {walk_hot[SLOTS-2:0], walk_hot[SLOTS-1]});
+  assign third    = slot_pick(walk, {walk_hot[SLOTS-3:0], walk_hot[SLOTS-1:SLOTS-2]});
 
   assign {key_column, key_first, key_last} = advanced ? {follower_key.column, follower_key.first, follower_key.last}
                                                      : {head_key.column, head_key.first, head_key.last};
@@ -593,6 +622,14 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   always_comb
     for (int k = 0; k < LANES; k++)
       crop_pop[k] = lane_onehot[k] && chosen.pops;
+
+  // A lane step hands the stage of the lane left to the lane after next. A
+  // frame given up may leave the merger on any lane, and its next line starts
+  // at lane 0, so lanes 0 and 1 are staged again at once.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                    staged <= LANES'(3);
+    else if (merge_abandon)     staged <= LANES'(3);
+    else if (chosen.lane_step)  staged <= {staged[LANES-2:0], staged[LANES-1]};
 
   // A site, a step of any other kind and a new head each restart the count
   // of quiet cycles. A frame given up leaves M_SITES in the next cycle, and
