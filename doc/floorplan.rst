@@ -1,59 +1,97 @@
 Floorplan
 =========
 
-The floorplan gives each clock domain one rectangle of the LFE5U-85F, laid
-out along the data flow from the pins: the receiver at the left edge by the
-sensor banks, the pixel lanes and site unit next to it, the planner towards
-the right, the transmitter and the bridge at the right edge by their banks,
-and the mem domain along the top edge under the SDRAM pins.
-``syn/floorplan.py`` derives the rectangles from the placed pins and the
-cell counts of the packed netlist, and is given to nextpnr-ecp5 with
-``--pre-place`` (``make pnr FLOORPLAN=syn/floorplan.py``). With ``FLOORPLAN``
-empty, which is the default, the flow places freely.
+The committed flow places the image freely around a small set of fixed
+sites. Each pixel lane's twelve multipliers sit on a run of twelve
+multiplier sites, four lanes on row 34 and four on row 58, and the rest of
+each lane is drawn to them by its nets. The PLLs and the move queue's block
+RAMs are fixed in the RTL, and the landing registers of the rx register
+crossing are kept in the middle columns. Everything else, including every
+LUT and register of the lanes, is placed by nextpnr-ecp5's static placer.
 
-The committed flow does fix a few sites in the RTL itself, with ``BEL``
-attributes: the three PLLs, and the move queue's 23 block RAMs on the top
-block RAM row (Y22) at X71 to X120, nearest the move link pins. Bit 0 of the
-queue sits at the right edge (``X120/Y22/EBR3``) and bit 22 at
-``X71/Y22/EBR1``, so each of the four read address copies drives RAMs within
-about 12 columns (``movelink.rst``, Timing). ``make -f tb/unit/tx/tx.mk
-ooc-queue-floor`` times the queue out of context with its output stage held
-in the transmitter's corner.
+Lane multipliers
+----------------
 
-The committed flow also runs ``syn/place_rules.py`` with ``--pre-place``. It
-keeps the 31 landing registers of the rx register request and the 18 of its
-answer in columns 56 to 68, rows 28 to 52, half way between the bridge at
-the right edge and the rx register unit at the left edge, so that each half
-of either route ends at a flip-flop within an rx cycle. Runs Y and Z had
-missed rx on the request's single hop across the device and seed 1 of run
-Z3 on the answer's (``runs/pnr_repair_3.rst``). The script fails the run
-if it finds none of a group of those registers. A ``FLOORPLAN`` script runs
-after it and constrains the same registers again. That combination has not
-been run since the script was added.
+``syn/place_rules.py`` runs with ``--pre-place`` and gives each lane's
+multipliers a ``BEL`` attribute before placement, bank by bank along the run.
+The runs of a row are spread with equal gaps between them (4 sites of 52),
+and the lanes follow the table and control chains, left to right along row
+34 and back along row 58.
+
+=====  ==========  ========  ==========
+Lane   Columns     Row       Sites used
+=====  ==========  ========  ==========
+0      4 to 27     34        12 of 12
+1      31 to 54    34        12 of 12
+2      58 to 83    34        12 of 12
+3      87 to 110   34        12 of 12
+4      87 to 110   58        12 of 12
+5      58 to 83    58        12 of 12
+6      31 to 54    58        12 of 12
+7      4 to 27     58        12 of 12
+=====  ==========  ========  ==========
+
+Rows 34 and 58 each use 48 of their 52 sites, and row 10 none. The reason is
+the routing demand record of release 1.1 (``runs/census_release_1_1.rst``).
+Placed freely, the lanes filled all 52 sites of row 58 and most of row 34,
+six of the eight lanes had their multipliers strung over 60 to 110 columns,
+and their operand and product buses took 17 to 19% of the wire length. The
+router's overuse on the two seeds that never routed sat around row 58 and
+came 90% from the lanes. With the runs fixed, the wire length after
+placement fell by about a tenth and all four seeds route
+(``runs/pnr_release_1_2.rst``). We also tried boxes around whole lanes,
+regions one row high for the multipliers, and two lanes on row 10; the first
+two did not legalize with the static placer, and the third gave more wire
+and more overuse than two rows.
+
+Other fixed sites
+-----------------
+
+The three PLLs and the move queue's 23 block RAMs are fixed in the RTL with
+``BEL`` attributes. The RAMs sit on the top block RAM row (Y22) at X71 to
+X120, nearest the move link pins. Bit 0 of the queue sits at the right edge
+(``X120/Y22/EBR3``) and bit 22 at ``X71/Y22/EBR1``, so each of the four read
+address copies drives RAMs within about 12 columns (``movelink.rst``,
+Timing). ``make -f tb/unit/tx/tx.mk ooc-queue-floor`` times the queue out of
+context with its output stage held in the transmitter's corner.
+
+``syn/place_rules.py`` also keeps the 31 landing registers of the rx
+register request and the 18 of its answer in columns 56 to 68, rows 28 to
+52, half way between the bridge at the right edge and the rx register unit
+at the left edge, so that each half of either route ends at a flip-flop
+within an rx cycle. The script fails the run if it finds none of a group of
+those registers, or if a lane has other than twelve multipliers.
 
 Committed seed
 --------------
 
-``runs/placement.png`` shows seed 3 of run AC, the committed seed, as the
-release run of commit 68d0821 placed it again (``runs/pnr_repair_4.rst``).
-It places freely apart from the sites above. Between the 5th and 95th
-percentiles of their cells the units lie as follows (x from the left, y from
-the top):
+``runs/placement.png`` shows seed 1 of run R4, the committed seed. Between
+the 5th and 95th percentiles of their cells the units lie as follows (x from
+the left, y from the top):
 
 ======  =====  ===========  ========
 Unit    Cells  Columns      Rows
 ======  =====  ===========  ========
-rx      17044  3 to 37      37 to 91
-pix     58513  33 to 120    28 to 90
-plan    19092  7 to 118     3 to 44
-tx      707    83 to 115    5 to 30
-mem     8536   6 to 118     2 to 28
-bridge  2895   71 to 121    12 to 48
+rx      17055  2 to 36      11 to 92
+pix     57090  19 to 102    20 to 81
+plan    19103  74 to 123    6 to 92
+tx      707    106 to 115   2 to 31
+mem     8577   12 to 116    2 to 15
+bridge  2895   87 to 123    18 to 51
 ======  =====  ===========  ========
 
-The landing registers of the rx register request and of its answer sit at
-columns 56 to 68, rows 28 to 36.
 The cell counts include the packed LUT, carry, register and RAM cells.
+
+Domain floorplan
+----------------
+
+``syn/floorplan.py`` gives each clock domain one rectangle, laid out along
+the data flow from the pins, and runs after ``syn/place_rules.py`` when it is
+named (``make pnr FLOORPLAN=syn/floorplan.py``). It was last run on the run E
+netlist, and the sections below describe that run. On the netlist of run
+R1 and later it stops before placement, because the usb region does not fit
+in the right half of the die at 85% (tried with the current and the earlier
+version of the script). The committed flow does not use it.
 
 Regions
 -------

@@ -7,25 +7,36 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The image with the repair pass closes on one seed of four, where a release
-  needs two. Runs Y, Z, Z2, Z3, AA, AB and AC each cut every miss of the run
-  before at its cause (``runs/pnr_repair_2.rst`` to
-  ``runs/pnr_repair_4.rst``), and no path that was cut failed again, but
-  every run places the image anew and each seed then misses on other paths
-  of the same kind, single routes of 5 to 12 ns across a device whose LUTs
-  are 77% used. Release 1.1 is run AC's RTL (commit 68d0821): seed 3, the
-  committed seed, meets every clock with no hold violation and every
-  crossing within its bound (rx 172.95, pix 101.12, plan 119.45, tx 176.96,
-  mem 135.89, usb 120.76 MHz). Seed 1 misses mem (128.14 MHz) on the record
-  writer's registered ``pix_flush`` into ``newest_page``, ``next_seq`` and
-  ``next_slot`` (7.80 ns, 7.05 ns of routing across 33 columns), and seeds
-  2 and 4 do not route within 3,000 s. The ``pnr-seeds`` item of ``make
-  release`` therefore fails. Paths seen on earlier runs and not yet cut:
-  the same ``pix_flush`` fan-out (seed 3 of run AB), the lane input ring's
-  head flags into the lane's input control (10.94 ns, seed 3 of run AB) and
-  a lane accumulator's ``read_chosen`` fan-out, which congestion detours
-  (11.67 ns of routing on seed 2 of run AB, 9.01 ns on seed 1 of run Z3b).
-  pix on the committed seed has 1.1% to spare.
+* Release 1.2 (run R4, RTL of commit 753ba5d, committed seed 1) routes all
+  four seeds and meets every clock on seeds 1, 2 and 4. Seed 3 misses rx at
+  149.14 MHz on a broadcast of the line controller that was not cut: its
+  ``decide`` logic into the header register of pair 5's parser, 5.59 ns of
+  routing of 6.70 ns (``runs/pnr_release_1_2.rst``). The smallest margin on
+  the committed seed is rx at 156.99 MHz (4.7%). Seed 2 has pix at 100.19
+  MHz (0.2%) and seed 4 mem at 136.82 MHz (2.6%), so a change of the RTL can
+  still cost a seed. The paths near the period on seeds 1, 2 and 4 were not
+  listed with ``make endpoints``.
+* ``syn/place_rules.py`` fixes the 96 lane multipliers to runs of sites on
+  rows 34 and 58 (``doc/floorplan.rst``), so the flow holds their placement,
+  and a change of device or of the lane count needs new runs.
+* Release 1.1 closed on one seed of four. Runs Y to AC each cut every miss
+  of the run before at its cause (``runs/pnr_repair_2.rst`` to
+  ``runs/pnr_repair_4.rst``), but each new placement brought other single
+  routes of 5 to 12 ns, and seeds 2 and 4 never routed. The routing demand
+  record (``runs/census_release_1_1.rst``) traced that to the lanes'
+  multipliers strung along a full multiplier row. Paths seen on release 1.1
+  and earlier and not cut since, which did not fail on run R4: the lane
+  input ring's head flags into the lane's input control (10.94 ns, seed 3
+  of run AB) and a lane accumulator's ``read_chosen`` fan-out under
+  congestion (11.67 ns of routing on seed 2 of run AB).
+* Each lane's crop key RAM output now passes a 4-to-1 select of two LUT
+  levels before the record unit's key stage register (commit 753ba5d),
+  behind the RAM's 4.26 ns clock-to-output. Out of context the path is not
+  timed, because the keys are a port there. It did not fail on run R4.
+* ``syn/floorplan.py`` (``make pnr FLOORPLAN=syn/floorplan.py``) stops
+  before placement on the netlists of run R1 and later, because the usb
+  region does not fit in the right half of the die at 85%. It was last run
+  on run E's netlist and the committed flow does not use it.
 * A copy of pixel, offset and subtraction per multiplier group (run Z)
   removed run Y's seed-2 pix miss, but four of the eight runs with it did
   not route, against none of the four without it (run Z2), so the lane keeps
@@ -56,11 +67,10 @@ Timing
   right edge by the bridge and whose take logic 50 columns inward (8.22 ns,
   7.11 routing, seed 4), and on seed 1 the rx path from pair 12's input DDR
   cell into its aligner (6.88 ns, 5.84 routing).
-* Paths of run T that did not fail on run V and were not changed: the
-  record unit's selection of its third key (11.27 ns on seed 4 of run T, five
-  LUT levels from the crop read pointer and slot registers) and the crop
-  tap's write pointer, whose fill level subtraction sits inside its own loop
-  (10.13 ns on seed 3 of run T).
+* The crop tap's write pointer, whose fill level subtraction sits inside
+  its own loop (10.13 ns on seed 3 of run T), was not changed. The record
+  unit's third-key selection of run T is gone with the key stages of commit
+  753ba5d.
 * ``--tmg-ripup`` (run W) gave the same two closing seeds as run V and kept
   router2 from ending on seed 4, which had no overused wire after 34
   iterations but never met timing; the flow does not use it.
@@ -96,6 +106,17 @@ Timing
   without the gearbox start sequence running again.
 * The CRC-12 update of the parser reaches two LUT levels only because yosys
   keeps its ``keep`` nets. No committed check watches the depth.
+* Seven groups of register copies in ``syn/copies.csv`` stay apart only by
+  a ``keep`` attribute or a different power-up value: the move queue RAMs'
+  read address stages, the SDRAM pads' release register, the FT601 port's
+  group release, load and retry registers and its per-pin release, the
+  ``rd_n``/``rd_n_q`` pair, and ``rx_reset_root[0]`` beside
+  ``landed_reset``. A three-copy test module with ``keep`` came out as one
+  flip-flop, so why they survive the full flow is not known. ``make
+  copy-check`` (in CI) fails when any of them is merged.
+* Three groups of equal registers that the RTL does not rely on are merged
+  by yosys: ``take_tag`` of the lanes, bits 1:0 of ``s0_u_low`` and the 15
+  low bits of the record writer's ``word_addr`` copies.
 
 Size
 ----
@@ -121,6 +142,14 @@ against 16,000, the site and record unit 8,921 against 3,500, the merge
 4,905 against 2,500 and the mem domain 4,739 against 3,000, while the
 planner's engines take 6,920 against 17,600. We found nothing else that
 the function does not need, so the size stays above the estimate.
+
+At commit 753ba5d the image takes 58,275 positions (``size.rst``,
+Release 1.2). The record unit's key stages saved 981 positions and the
+lanes grew by 989 against a604bff with the repair pass. One trainer per
+pair is needed, because sixteen searches of 214 cycles in turn cannot fit
+a 258-cycle gap (``size.rst``, Units over twice the estimate). The record
+histogram (377 positions) and the second subtractor of the drift divider
+(about 300) could be shared and were not, being under 500 positions each.
 
 Function
 --------

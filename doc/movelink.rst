@@ -379,3 +379,35 @@ now holds that row. Commit f07791e put a fabric register between that RAM
 and the pin selects. In the release 1.1 run (``make release`` on commit
 ac12c11, ``runs/release_1_1.rst``) tx reaches 199.40 MHz on seed 2 and
 173.04 MHz on seed 3.
+
+Seed 2 of run R3b missed the tx clock at 149.79 MHz on the queue's side
+reset. ``side_rst`` cleared all four read address copies directly, and its
+one net spanned the 50 columns of the queue RAMs:
+
+.. code-block:: text
+
+   Source u_plan.u_queue.side_rst_TRELLIS_FF_Q.Q
+   Net u_plan.u_queue.side_rst (113,14) -> (92,21)  5.99 ns
+   Sink   u_plan.u_queue.read_copy_TRELLIS_FF_Q_33.LSR
+   0.68 ns logic, 5.99 ns routing
+
+Each of the four address groups now takes the side reset through a register
+of its own (commit 3608f88). The register is fed by an instantiated LUT4, so
+yosys keeps the four apart and each can be placed by its RAMs. A group
+enters and leaves reset a cycle after the side, when no read is in flight.
+The side reset clears ``read_pending`` at once, and the queue's hold
+(``tx_hold``), which leaves reset set, stops every read in the cycles after
+it. The plan unit
+testbench, the four-state run and the target proof passed on that commit.
+
+==========================  ======================================
+Run                         tx (MHz), seeds 1/2/3/4
+==========================  ======================================
+R3b                         not routed / 149.79 / 161.66 / 209.38
+R4 (commit 753ba5d)         191.94 / 171.06 / 196.54 / 155.91
+target                      150.0
+==========================  ======================================
+
+Run R4 also carries the receiver's line controller copies, the record
+writer's slot ring and the record unit's crop keys, and every seed is
+placed anew, so the rows compare placements as much as netlists.

@@ -889,6 +889,49 @@ registers the synchronized level once more beside itself, so a command
 starts a mem cycle later, while its payload is held for the whole command.
 ``tb-mem``, its self-test and ``tb-mem-rate`` pass with it.
 
+Frame open and slot ring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frame open in ``P_OPEN`` used to step the slot ring (``next_seq``,
+``next_slot`` and ``next_page``, 48 flip-flops) and write the record table in
+the cycle of its decision. Two runs of the whole image missed the mem clock
+on that decision:
+
+- Seed 1 of run AC (128.14 MHz), from the registered pix flush into
+  ``newest_page``, ``next_seq`` and ``next_slot`` (7.80 ns, 7.05 ns of
+  routing across 33 columns).
+- Seed 4 of run R3b (132.15 MHz), after the first change below, from
+  ``open_flushing`` through the open decision into ``next_seq`` (7.57 ns,
+  6.63 ns of routing).
+
+We made two changes:
+
+- The open gates on ``open_flushing``, a flush register of its own (commit
+  894bdb6). It is fed by an instantiated LUT4, so yosys keeps it apart from
+  ``pix_flushing`` and the placer can put it by the record table. Both
+  registers follow ``pix_flush`` in the same cycle, so a flush stops an open
+  exactly as before.
+- The open sets ``slot_taken``, and the ring steps a cycle later (commit
+  6541d6e). The open still takes the slot, page and sequence before the
+  step, and the next open comes only after the header words of this one, so
+  it always sees the stepped ring. Record contents, ``RECORD_SLOT`` and
+  ``RECORD_SEQUENCE`` are unchanged. ``tb-mem`` and ``tb-mem-rate`` passed
+  on that commit.
+
+============================  ==========================================
+Run                           mem (MHz), seeds 1/2/3/4
+============================  ==========================================
+AC (commit 68d0821)           128.14 / not routed / 135.89 / not routed
+R3b, ``open_flushing``        not routed / 137.25 / 141.70 / 132.15
+R4 (commit 753ba5d), both     144.78 / 138.06 / 141.52 / 136.82
+target                        133.3
+============================  ==========================================
+
+Every seed of run R4 meets the mem clock. Run R4 also carries the line
+controller copies of the receiver, the move queue's group resets and the
+record unit's crop keys, and every run places the image anew, so the rows
+compare placements as much as netlists.
+
 Sizes and rates
 ---------------
 

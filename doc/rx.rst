@@ -193,6 +193,17 @@ per group of four pairs), so the decision comes a cycle after the last header
 is counted. The window starts at the first registered arrival and keeps its
 length of 12 cycles.
 
+The controller drives ``accepting`` and ``flush`` as one register per
+stripe, because a single register had to reach both parsers and the writer
+of every stripe along the whole left edge (Run R3b). Each copy is fed by an
+instantiated LUT4 of its own, so yosys keeps the eight copies apart and the
+placer can put each beside its stripe. A flush copy computes
+``(checking || waiting) && !line_kept`` itself, where ``line_kept`` is a kept
+net that is set while the line is admitted or may still wait. The last cycle
+of the window is a register (``wait_last``), so every copy is two LUT levels
+from flip-flops. The copies assert in the same cycles as the single
+registers did.
+
 Stripe writers
 ~~~~~~~~~~~~~~
 
@@ -953,6 +964,37 @@ and its parser and in a pair buffer, not in the trainer, so the lower figures
 are most likely the spread between placements. The whole image has not been
 placed and routed with this change.
 
+Run R3b
+~~~~~~~
+
+Seed 4 of run R3b missed ``rx_clk`` at 139.72 MHz. The path started at the
+line controller's single register and ran 51 rows down the edge into the
+parser of pair 15, where four LUT levels followed:
+
+.. code-block:: text
+
+   Source u_rx.u_core.u_control.start_TRELLIS_FF_Q_DI_LUT4_D_Z_TRELLIS_FF_DI.Q
+   Net ... (11,35) -> (7,86)  4.35 ns
+   Sink   g_pair[15].u_packet ... TRELLIS_FF_Q.DI
+   1.12 ns logic, 6.04 ns routing
+
+Commit 6b34b0a gives every stripe its own copies of ``accepting`` and
+``flush`` (Line admission). ``make -C tb/unit/rx depth`` passed on that
+commit, with four LUT levels at most.
+
+==========================  ======================================
+Run                         ``rx_clk`` (MHz), seeds 1/2/3/4
+==========================  ======================================
+R3b                         not routed / 158.03 / 164.83 / 139.72
+R4 (commit 753ba5d)         156.99 / 162.52 / 149.14 / 166.22
+target                      150.0
+==========================  ======================================
+
+Run R4 also carries the record writer's slot ring, the move queue's group
+resets and the record unit's crop keys, and every seed is placed anew, so
+the two rows compare placements as much as netlists. Seed 3 of run R4
+misses at 149.14 MHz, and we have not yet read its path.
+
 Size
 ----
 
@@ -1004,8 +1046,10 @@ We looked for logic that the function does not need:
   168 flip-flops.
 - Every counter is as wide as its range. The line controller's wait counter
   had one bit too many.
-- The only ``keep`` attributes are the parser's CRC terms, which cost 9 LUT4
-  a pair and hold the CRC loop to two LUT levels.
+- The parser's CRC terms, which cost 9 LUT4 a pair and hold the CRC loop to
+  two LUT levels, were the only ``keep`` attributes when these figures were
+  taken. The trainer's two comparisons (Stepper depth) and the line
+  controller's ``line_kept`` (Line admission) have been kept since.
 - The trainer's centre offset is now one adder, which saves 7 LUT4 a trainer
   synthesized alone and is lost in the noise of the whole core.
 
