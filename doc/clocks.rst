@@ -367,51 +367,52 @@ fail.
 Results
 ~~~~~~~
 
-The committed seed of the release run of commit 68d0821 (seed 3, run AC,
-``runs/pnr_repair_4.rst``) gives these routed figures, in ns. Every one of its
-crossing paths matched one of the 38 rows, and none broke its bound.
+The committed seed of release 1.2 (seed 1 of run R4, commit 753ba5d,
+``runs/pnr_release_1_2.rst``) gives these routed figures, in ns. Every one of
+its 2,674 crossing paths matched one of the 38 rows, and none broke its
+bound.
 
 ================================  ======  ======  ======  ======
 Crossing                          Paths   Worst   Bound   Skew
 ================================  ======  ======  ======  ======
-``power_on_request``              21      4.94    -       -
-``soft_reset_request``            15      2.52    -       -
-``pll_unlock_request``            12      9.45    -       -
-``tx_start_request``              3       2.20    -       -
-``link_lost_request``             3       3.66    -       -
-``tx_clock_start``                2       2.40    -       -
-``pll_c_lock_osc``                1       1.48    -       -
-``pll_lock_status``               3       6.92    -       -
-``reset_levels``                  43      5.37    -       -
-``stripe_write_pointer``          48      1.32    10.00   0.41
-``stripe_read_pointer``           48      1.47    6.67    0.56
-``stripe_storage``                832     4.47    20.00   -
-``occupancy_write_pointer``       6       1.14    11.11   0.21
-``occupancy_read_pointer``        6       1.33    10.00   0.42
-``occupancy_storage``             258     2.52    22.22   -
-``lists_done``                    16      1.46    10.00   0.69
-``descriptor_write_pointer``      6       1.13    6.67    0.21
-``descriptor_read_pointer``       6       1.18    11.11   0.26
-``descriptor_storage``            106     2.52    13.33   -
-``queue_commit``                  15      1.21    6.67    0.30
-``queue_read``                    15      1.32    11.11   0.54
-``queue_flushing``                1       0.92    6.67    -
-``queue_tx_held``                 1       1.01    11.11   -
-``rx_activity``                   1       0.92    10.00   -
-``tables_granted``                1       1.70    10.00   -
-``register_request_level``        5       1.84    6.67    -
-``register_request``              200     2.52    13.33   -
-``register_answer_level``         5       1.38    10.00   -
-``register_answer``               865     5.66    20.00   -
-``staging_write_pointer``         10      1.17    7.50    0.25
-``staging_read_pointer``          10      1.15    10.00   0.24
-``list_write_pointer``            10      1.42    7.50    0.50
-``list_read_pointer``             10      1.54    11.11   0.53
-``host_write_pointer``            8       1.41    10.00   0.31
-``host_read_pointer``             8       1.39    7.50    0.47
-``host_command_level``            1       1.19    7.50    -
-``host_command``                  72      3.82    15.00   -
-``host_answer_level``             1       1.37    10.00   -
+``power_on_request``              21      5.66    -       -
+``soft_reset_request``            15      4.36    -       -
+``pll_unlock_request``            12      9.40    -       -
+``tx_start_request``              3       2.39    -       -
+``link_lost_request``             3       7.78    -       -
+``tx_clock_start``                2       1.52    -       -
+``pll_c_lock_osc``                1       2.41    -       -
+``pll_lock_status``               3       7.25    -       -
+``reset_levels``                  43      6.67    -       -
+``stripe_write_pointer``          48      1.36    10.00   0.58
+``stripe_read_pointer``           48      1.60    6.67    0.61
+``stripe_storage``                832     3.74    20.00   -
+``occupancy_write_pointer``       6       1.17    11.11   0.20
+``occupancy_read_pointer``        6       1.58    10.00   0.67
+``occupancy_storage``             258     3.21    22.22   -
+``lists_done``                    16      1.62    10.00   0.71
+``descriptor_write_pointer``      6       1.32    6.67    0.40
+``descriptor_read_pointer``       6       1.64    11.11   0.71
+``descriptor_storage``            106     2.37    13.33   -
+``queue_commit``                  15      1.32    6.67    0.56
+``queue_read``                    15      1.37    11.11   0.46
+``queue_flushing``                1       1.34    6.67    -
+``queue_tx_held``                 1       0.91    11.11   -
+``rx_activity``                   1       1.19    10.00   -
+``tables_granted``                1       1.43    10.00   -
+``register_request_level``        5       1.54    6.67    -
+``register_request``              200     2.21    13.33   -
+``register_answer_level``         5       1.53    10.00   -
+``register_answer``               865     6.51    20.00   -
+``staging_write_pointer``         10      1.71    7.50    0.75
+``staging_read_pointer``          10      1.57    10.00   0.61
+``list_write_pointer``            10      1.36    7.50    0.36
+``list_read_pointer``             10      1.52    11.11   0.61
+``host_write_pointer``            8       1.18    10.00   0.26
+``host_read_pointer``             8       1.38    7.50    0.40
+``host_command_level``            1       1.32    7.50    -
+``host_command``                  72      4.26    15.00   -
+``host_answer_level``             1       1.17    10.00   -
 ================================  ======  ======  ======  ======
 
 The check was first used on two images that predate the mem domain, seed 1

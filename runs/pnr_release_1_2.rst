@@ -133,6 +133,21 @@ Seed 1 becomes the committed seed (commit f03521b), because its smallest
 margin is the largest of the three: rx at 156.99 MHz, 4.7% over its target.
 Seed 2's is pix at 0.2% and seed 4's mem at 2.6%.
 
-Not checked on R4: the paths near the period on seeds 1, 2 and 4 were not
-listed with ``make endpoints``, and the census of release 1.1 was not run
-again on these seeds.
+``make endpoints`` on seed 1 lists no failing end point and 18 above 90% of
+their period:
+
+=====  ======  =====  ======================================================
+Clock  Period  Worst  End points above 90%
+=====  ======  =====  ======================================================
+pix    10.00   9.36   9, the drift divider's ``total_o`` into
+                      ``result_busy``, ``result_valid`` and the drift
+                      registers of the site unit (7.71 ns of routing)
+mem    7.50    6.91   6, the record writer's open flush copy into
+                      ``pix_addr``, its record queue read pointer into the
+                      queue output, the host engine's ``last_word`` loop
+rx     6.67    6.37   3, stripe 7's pair buffer read index
+=====  ======  =====  ======================================================
+
+tx, plan and usb have none. Not checked on R4: the end points of seeds 2 and
+4 were not listed, and the census of release 1.1 was not run again on these
+seeds.
