@@ -7,23 +7,27 @@ module LUT4 #(
   input  wire B,
   input  wire C,
   input  wire D,
-  output reg  Z
+  output wire Z
 );
   // UNKNOWN INPUTS
   // An unknown select gives a known output when every entry it could pick
-  // holds the same bit, as the hardware would.
-  integer k;
-  reg     seen;
+  // holds the same bit, as the hardware would. An input is tested with
+  // $isunknown, because x !== x is false.
+  function automatic lookup(input a, input b, input c, input d);
+    integer k;
+    reg     seen;
+    begin
+      lookup = 1'bx;
+      seen = 1'b0;
+      for (k = 0; k < 16; k = k + 1)
+        if ((k[0] === a || $isunknown(a)) && (k[1] === b || $isunknown(b)) &&
+            (k[2] === c || $isunknown(c)) && (k[3] === d || $isunknown(d))) begin
+          if (!seen) lookup = INIT[k];
+          else if (lookup !== INIT[k]) lookup = 1'bx;
+          seen = 1'b1;
+        end
+    end
+  endfunction
 
-  always @* begin
-    Z = 1'bx;
-    seen = 1'b0;
-    for (k = 0; k < 16; k = k + 1)
-      if ((k[0] === A || A !== A) && (k[1] === B || B !== B) &&
-          (k[2] === C || C !== C) && (k[3] === D || D !== D)) begin
-        if (!seen) Z = INIT[k];
-        else if (Z !== INIT[k]) Z = 1'bx;
-        seen = 1'b1;
-      end
-  end
+  assign Z = lookup(A, B, C, D);
 endmodule
