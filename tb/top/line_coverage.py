@@ -85,6 +85,8 @@ REASONS = {
         "entry kind that the pix side never sends",
     ("rtl/mem/record_writer.sv", "if (pix_flushing) pix_state <= P_IDLE;"):
         "pix reset in the one cycle that applies a frame start or an end match",
+    ("rtl/mem/record_writer.sv", "if (open_flushing) pix_state <= P_IDLE;"):
+        "pix reset in the one cycle that applies a frame start",
     ("rtl/mem/record_writer.sv", "rec_pix_done[force_index]    <= 1'b1;"):
         "frame start with two records in flight, which needs a list held back a frame",
     ("rtl/mem/record_writer.sv", "rec_list_done[!list_current]   <= 1'b1;"):
@@ -141,6 +143,8 @@ REASONS = {
     ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_cols;"): TARGET_READ,
     # rx
     ("rtl/rx/rx_line_control.sv", "waiting <= 1'b1;"):
+        "line start that must wait for busy stripe writers",
+    ("rtl/rx/rx_line_control.sv", "wait_cycles <= wait_cycles + 1'b1;"):
         "line start that must wait for busy stripe writers",
     ("rtl/rx/rx_packet.sv", "function automatic logic [11:0] step_mask(logic [3:0] b);"):
         ELABORATION,
