@@ -114,6 +114,11 @@ Timing
   ``landed_reset``. A three-copy test module with ``keep`` came out as one
   flip-flop, so why they survive the full flow is not known. ``make
   copy-check`` (in CI) fails when any of them is merged.
+* ``rx_line_control.sv`` assigns ``line_kept`` above its declaration, which
+  slang accepts with ``--allow-use-before-declare`` (as the flow already
+  needs for ``async_fifo``) and Verilator and Icarus accept; a stricter
+  reader may not. Moving the declaration changes no logic but renames
+  cells, so it was left until the next RTL change.
 * Three groups of equal registers that the RTL does not rely on are merged
   by yosys: ``take_tag`` of the lanes, bits 1:0 of ``s0_u_low`` and the 15
   low bits of the record writer's ``word_addr`` copies.

@@ -713,6 +713,20 @@ All runs below are at the specified 600 Mb/s.
 ==================================  ===========================================
 Run                                 Result
 ==================================  ===========================================
+``make release`` on a clean clone   Release 1.2. 15 of 15 items pass in
+of commit 511e601                   4,827 s: the 15 full-size cases, every
+                                    rate, ci (12 of 12), coverage (97.4%),
+                                    netlist-sim, four-state (none unknown),
+                                    size-check, copy-check, pnr-seeds (seeds
+                                    1, 2 and 4 meet every clock, run R4 of
+                                    ``runs/pnr_release_1_2.rst``) and bit
+                                    (1,664,373 bytes)
+``make release`` on a clean clone   14 of 15 items pass. four-state fails on
+of commit f03521b                   the LUT4 model, which made any unknown
+                                    input an unknown output (fixed in commit
+                                    511e601, ``runs/release_1_2.rst``)
+``.ci/run`` on a clean clone of     12 passed, 0 failed, about 30 minutes
+commit 771a1b9                      beside the release run of 511e601
 ``make release`` on a clean clone   Release 1.0. 12 of 12 items pass in
 of commit 45cbefb                   3,907 s, with the figures of the
                                     48e388d run below (same netlist)

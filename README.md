@@ -55,6 +55,65 @@ build/ holds every output and may be a link to a cache folder.
 
 ## Status
 
+### Release 1.2
+
+Release 1.2 is commit 511e601: the RTL of release 1.1 with its routing
+demand cut at the cause that the record of release 1.1 names
+(`runs/census_release_1_1.rst`). The lanes' multipliers, which free
+placement strung along a full multiplier row, are fixed to one run of
+twelve sites per lane on rows 34 and 58 (`doc/floorplan.rst`), and the
+paths that the new placements showed were cut (the record unit's key
+gather, replaced by key stages, 981 LUT positions less; the rx line
+controller's broadcast; the move queue's reset; the record writer's slot
+ring). Its committed seed is 1. `make release` on a fresh clone of it ran
+for 4,827 s on the 15-core build machine and passed all 15 of its items
+(`runs/release_1_2.rst`, section Commit 511e601). Every figure below comes
+from that run unless another run is named. A `.ci/run` on a clean clone of
+commit 771a1b9 (documents only on top of 511e601) passed 12 of 12 checks.
+
+Met:
+
+- Place and route: all four seeds route within the flow's 3,000 s limit
+  (914 to 1,070 s in run R4), and seeds 1,
+  2 and 4 meet every clock with no hold violation and every routed
+  crossing within its bound. The smallest margin on the committed seed is
+  rx at 156.99 MHz, 4.7% over its target. `make bit` packs seed 1 to
+  1,664,373 bytes; `runs/placement.png` shows it. The I/O budgets are as in
+  release 1.1 (`doc/io_timing.rst`, tables from seed 1).
+
+  | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
+  |---|---|---|---|---|---|
+  | rx | 150.0 | 156.99 | 162.52 | 149.14 | 166.22 |
+  | pix | 100.0 | 106.83 | 100.19 | 108.47 | 104.20 |
+  | plan | 90.0 | 106.30 | 106.17 | 101.95 | 101.92 |
+  | tx | 150.0 | 191.94 | 171.06 | 196.54 | 155.91 |
+  | mem | 133.3 | 144.78 | 138.06 | 141.52 | 136.82 |
+  | usb | 100.0 | 112.82 | 121.08 | 133.51 | 116.51 |
+
+- Function and rates: all 15 full-size cases pass bit-exact, and the ten
+  rate verdicts pass with the figures of release 1.1, line for line. CI's
+  checks pass with all 42 short cases and the planted bugs.
+- The size check against release 1.0 passes (largest growth the merge's
+  flip-flops, +7.2%). The netlist is 34,329 LUT4, 7,182 CCU2C, 1,597 LUT
+  RAM cells and 46,381 flip-flops, 58,275 LUT positions (`doc/size.rst`).
+  Every register copy that the RTL relies on is in it (`make copy-check`).
+- Line coverage over the 42 short cases is 97.4% (5,328 of 5,468 lines).
+  The synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic`
+  (60 checks) to PASS, and the four-state run shows no unknown output after
+  reset with both lists equal to the model.
+
+Not met (`doc/known_issues.rst` has each with its cause):
+
+- Seed 3 misses rx at 149.14 MHz on a broadcast of the line controller
+  that was not cut. Seed 2 has pix at 0.2% and seed 4 mem at 2.6% to
+  spare, so a change of the RTL can still cost a seed.
+- The image takes 58,275 LUT positions against the estimate of 48,400; the
+  receiver needs one trainer per pair (`doc/size.rst`).
+- A repair costs about a hundred moves or more, not the tens the plan aims
+  at. The FT601 and SDRAM budgets rest on assumed part and board figures,
+  and the FT601 input hold on a board measurement of the `usb_clk`
+  insertion.
+
 ### Release 1.1
 
 Release 1.1 is commit 68d0821, the repair pass of `doc/spec.rst` (Bands and
