@@ -30,8 +30,9 @@ FT601 port
 
 The port reads while the FT601 has data (``usb_rxf_n`` low) and the command
 buffer has room, and writes while the response buffer holds words and the
-FT601 has space (``usb_txe_n`` low). Reading has priority, because responses
-can only follow commands.
+FT601 has space (``usb_txe_n`` low). Between bursts reading has priority,
+because responses can only follow commands. A write burst is not broken for a
+waiting command, which is read when the burst ends.
 
 Every pin register sits in its I/O cell, and the sequencer decides only from
 flip-flops:

@@ -364,8 +364,9 @@ Where the host meets the record writer:
   packets after it.
 * A ``SOFT_RESET`` write is carried out as soon as its data word enters the
   bridge's 512-word command buffer, also while an earlier command waits for
-  the read engine or streams an SDRAM read. Its response still comes in
-  command order, and the write is not carried out a second time. The host
+  the read engine or streams an SDRAM read. A command sent while a response
+  streams to an FT601 that never refuses is read when that burst ends. Its
+  response still comes in command order, and the write is not carried out a second time. The host
   can therefore end a read that does not progress by resetting mem, and the
   read then ends with bit 4. Only the first data word of a write packet that
   starts at ``SOFT_RESET`` is taken this way. Its later words, and a write
@@ -405,7 +406,9 @@ the target registers of the plan domain read back what was written.
 
 The Reset column gives the value after a reset of the register's own domain.
 "Kept" means that the register keeps its value through that reset and holds
-the default given under Content after configuration. Bits not listed read as
+the default given under Content after configuration. Configuration leaves
+every flip-flop at its reset value, or its start value where it has no reset,
+with every domain in reset, and the values after configuration rely on it. Bits not listed read as
 0 and are ignored on a write. A counter wraps unless it is said to saturate.
 
 usb domain
@@ -584,8 +587,9 @@ Address     Name            Type  Reset  Content
 ==========  ==============  ====  =====  ==================================
 0x400000    LISTS_SENT      RO    0      lists whose trailer 1 has gone
                                          out, 32 bit
-0x400001    STALL_CYCLES    RO    0      tx cycles with stall asserted,
-                                         32 bit
+0x400001    STALL_CYCLES    RO    0      tx cycles with the synchronized
+                                         stall asserted, the first cycles
+                                         after a tx reset included, 32 bit
 0x400002    TX_STATUS       RO    live   [0] stall, synchronized
 0x400003    CLOCK_DELAY     RW    kept   write [6:0] tap of the forwarded
                                          clock. Read [6:0] tap now, [8] a

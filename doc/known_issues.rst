@@ -387,16 +387,6 @@ Verification
   token and SDRAM traces of the full-size cases at ``u_pix`` and at the SDRAM
   pins, not at the sensor pins, and the pair rate and the count of 16 pairs
   are derived from the same readout time.
-* The insertion delay of ``usb_clk`` from its pin to the FT601 I/O registers
-  has no figure. The Trellis database and nextpnr give the clock network no
-  delay and we have no data sheet figure for it, so ``make io-timing``
-  reports the FT601 budget open and fails. What is bounded is the limit.
-  Input hold allows 1.66 ns, of which the clock pin's own input buffer takes
-  0.92-0.97 ns, and at that insertion the outputs keep 1.03 ns of setup
-  margin. The limit rests on two assumed figures, the FT601's 1.0 ns minimum
-  output delay and equal clock and data traces. The board measures the
-  insertion at bring-up, and a longer one needs an input delay or a PLL on
-  ``usb_clk`` (``io_timing.rst``, FT601).
 * Row 2 of the planted-bug table is listed as equivalent in function.
 * Row 8 of the planted-bug table (the crop merger's current-line compare)
   shows only when a lane FIFO has dropped whole crop lines, which only

@@ -345,8 +345,9 @@ share of the SDRAM falls.
 Commit, discard and status
 --------------------------
 
-Every frame that starts produces exactly one list on the move link: a header,
-its moves and a trailer (``interface.rst``). The status is one of:
+Every frame that starts produces exactly one list on the move link, except
+where a plan or tx reset loses it (Resets). A list is a header, its moves and
+a trailer (``interface.rst``). The status is one of:
 
 =====  ============  ==============================================
 Code   Name          Meaning
@@ -442,6 +443,10 @@ mem     Record writing restarts at the next frame start. A host read
 usb     Bridge idle, a read in progress is abandoned by the mem read
         engine, and no command is taken until it acknowledges.
 ======  ==========================================================
+
+Resets of several domains at once act as each alone. A frame cut by a pix
+reset together with a plan or tx reset, as when PLLs A to C lose lock, gets
+no list.
 
 The controller must discard a list that is not closed by a valid trailer.
 
