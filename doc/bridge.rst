@@ -447,6 +447,9 @@ The domain's register port must answer every ``dom_reg_valid`` pulse with one
 The payload and answer buses cross without synchronizers. They are held still
 from one cycle before the level that qualifies them until the level returns,
 so they need a maximum delay of one destination period in the constraints.
+The request payload and its tag take no reset. A usb reset drops the request
+level at once, while the domain can still take the request for the cycles its
+synchronizer needs, and it then takes the request as sent.
 
 An access that starts within about four usb cycles after a domain's reset
 ends can still see the domain in reset and end with flag 1. The host should
@@ -654,6 +657,49 @@ testbench: a parser that never marks a word (the stalled reads never end),
 one that gives a write of length 0 a data word, one that marks every data
 word of a packet, one that takes an unknown opcode for a known one, and a
 master that pulses a marked word again.
+
+Crossings under a usb reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/bridge/tb_crossing_reset.sv`` drives one ``regbus_cdc`` and the
+command crossing of ``host_read`` alone, with usb at 100 MHz, the plan
+domain at 90 MHz behind the register crossing and mem at 133 MHz behind the
+read engine. ``tb-bridge`` runs it after ``tb_bridge.sv``, in about 4 s.
+
+Each trial starts one access and asserts the usb reset for 230 usb cycles,
+as long as a soft reset. The reset comes at one of 81 times, from 7.9 ns
+before the request level rises to 48.1 ns after it in steps of 0.7 ns. The
+domain clock is restarted before each trial at one of eight phases to the
+usb clock, so each crossing sees 648 trials. After the reset the next
+access is started as soon as the crossing is free.
+
+======================================  ====================================
+Crossing                                Accesses
+======================================  ====================================
+``regbus_cdc``                          write of 33 to ``TARGET_COLS``, then
+                                        write of 40 to ``0x300002``
+``host_read``                           SDRAM read of 20 words from
+                                        ``0x0012_3400``, then 9 words from
+                                        ``0x0045_6780``
+======================================  ====================================
+
+The testbench checks that:
+
+* every ``dom_reg_valid`` pulse carries the write flag, address and data of
+  a request started in that trial, and that no request is taken twice,
+* the address and length that the mem side loads as it raises its
+  acknowledge level are those of a command sent in that trial, and every
+  word that it requests lies in one,
+* the access after the reset is taken once and answered with its own data,
+  or returns its own 9 words.
+
+The plan port answers after 2 of its cycles, and at every other reset time
+after 300. An access cut by the reset then answers while the next request
+is up, and only its tag keeps that answer from being taken for the next
+one. Each line of the report gives the faulty reset times of one phase. A
+crossing whose usb reset clears only the address, only the data or only
+the tag of a held request fails, as does a read engine whose reset clears
+only the address or only the length of its command.
 
 Timing
 ------

@@ -228,6 +228,8 @@ The handshake bounds are two destination periods throughout:
   it changed. The answer travels back the same way through ``u_answer``.
 * Host read: the address and length are loaded one usb cycle before
   ``command_level`` rises, and the mem side takes them after ``u_command``.
+  Neither these nor the register payload take a reset, so a usb reset that
+  drops a level leaves the payload still.
 * FIFO storage: an ``async_fifo`` entry is written at the source edge that
   also advances the gray write pointer. The read side uses it at the earliest
   three destination edges later (two synchronizer stages and the registered

@@ -91,8 +91,6 @@ module regbus_cdc import fyne_pkg::*; #(
       usb_state     <= U_IDLE;
       pending       <= 1'b0;
       request_level <= 1'b0;
-      request_hold  <= '0;
-      request_tag   <= '0;
       abandoned     <= 1'b0;
       retry         <= 1'b0;
       valid_now     <= 1'b0;
@@ -107,8 +105,6 @@ module regbus_cdc import fyne_pkg::*; #(
             pending <= 1'b0;
           end else if ((start_q || pending) && !answer_seen) begin
             pending      <= 1'b0;
-            request_hold <= request_q;
-            request_tag  <= next_tag;
             abandoned    <= 1'b0;
             retry        <= 1'b0;
             usb_state    <= U_SETUP;
@@ -147,6 +143,16 @@ module regbus_cdc import fyne_pkg::*; #(
       endcase
 
       if (abandon_q && usb_state != U_IDLE) abandoned <= 1'b1;
+    end
+
+  // The payload and its tag take no reset. A usb reset drops the level at
+  // once, but the domain can still take the request until its synchronizer
+  // shows the level low, so the payload must stay as sent. It then stays
+  // until the next start, which the reset's hold puts far beyond that.
+  always_ff @(posedge usb_clk)
+    if (usb_state == U_IDLE && !reset_now && !abandon_q && (start_q || pending) && !answer_seen) begin
+      request_hold <= request_q;
+      request_tag  <= next_tag;
     end
 
   // DOMAIN SIDE

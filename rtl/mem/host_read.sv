@@ -73,15 +73,11 @@ module host_read
     if (usb_rst) begin
       usb_state      <= U_IDLE;
       command_level  <= 1'b0;
-      command_addr   <= '0;
-      command_length <= '0;
       words_left     <= '0;
     end else
       case (usb_state)
         U_IDLE:
           if (host_start && host_idle && host_length != 0) begin
-            command_addr   <= host_address[25:2];
-            command_length <= host_length;
             words_left     <= host_length;
             usb_state      <= mem_in_reset ? U_PAD : U_SETUP;
           end
@@ -116,6 +112,15 @@ module host_read
         default:
           usb_state <= U_IDLE;
       endcase
+
+  // Address and length take no reset, like the payload of a register
+  // crossing, so a usb reset that meets the mem side's take leaves them as
+  // sent.
+  always_ff @(posedge usb_clk)
+    if (usb_state == U_IDLE && host_start && host_idle && host_length != 0) begin
+      command_addr   <= host_address[25:2];
+      command_length <= host_length;
+    end
 
   // MEM SIDE
   typedef enum logic [1:0] { M_IDLE, M_RUN, M_DRAIN } mem_state_e;

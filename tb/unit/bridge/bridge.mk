@@ -20,9 +20,23 @@ $(BRIDGE_BUILD)/tb/tb_bridge: $(BRIDGE_RTL) $(BRIDGE_TB_RTL) tb/unit/bridge/tb_b
 	  $(BRIDGE_RTL) $(BRIDGE_TB_RTL) tb/unit/bridge/tb_bridge.sv > $(BRIDGE_BUILD)/tb/build.log 2>&1 \
 	  || { tail -20 $(BRIDGE_BUILD)/tb/build.log; exit 1; }
 
-tb-bridge: $(BRIDGE_BUILD)/tb/tb_bridge
+# The register and read command crossings alone, under a usb reset swept
+# around their request level.
+CROSSING_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv rtl/bridge/regbus_cdc.sv \
+                rtl/mem/mem_fifo.sv rtl/mem/host_read.sv
+
+$(BRIDGE_BUILD)/tb/tb_crossing_reset: $(CROSSING_RTL) tb/unit/bridge/tb_crossing_reset.sv
+	@mkdir -p $(BRIDGE_BUILD)/tb
+	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+	  --top-module tb_crossing_reset -Mdir $(BRIDGE_BUILD)/tb/obj_crossing -o ../tb_crossing_reset \
+	  $(CROSSING_RTL) tb/unit/bridge/tb_crossing_reset.sv > $(BRIDGE_BUILD)/tb/build_crossing.log 2>&1 \
+	  || { tail -20 $(BRIDGE_BUILD)/tb/build_crossing.log; exit 1; }
+
+tb-bridge: $(BRIDGE_BUILD)/tb/tb_bridge $(BRIDGE_BUILD)/tb/tb_crossing_reset
 	$(BRIDGE_BUILD)/tb/tb_bridge | tee $(BRIDGE_BUILD)/tb/run.log | grep -E "^bridge:|ERROR"
 	grep -q "^bridge: PASS" $(BRIDGE_BUILD)/tb/run.log
+	$(BRIDGE_BUILD)/tb/tb_crossing_reset | tee $(BRIDGE_BUILD)/tb/crossing.log | grep -E "crossing:|ERROR"
+	grep -q "^crossing: PASS" $(BRIDGE_BUILD)/tb/crossing.log
 
 # OUT OF CONTEXT TIMING
 # Out of context there are no pads. The pad instances become plain gates
