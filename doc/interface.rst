@@ -185,7 +185,8 @@ A tx reset lets the word on the wires finish and then sends idle until the
 next list. A reset that meets a word boundary can leave one mixed word, which
 the controller rejects as malformed or by the CRC. The list in progress when
 the reset came has no trailer 1, and the controller must drop it. Committed
-lists not yet sent are lost (``spec.rst``, Resets).
+lists not yet sent are lost (``spec.rst``, Resets). A plan reset ends the
+list in progress in the same way, but never leaves a mixed word.
 
 Test sequence
 ~~~~~~~~~~~~~

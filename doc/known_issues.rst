@@ -22,6 +22,13 @@ Timing
   lane's ``read_chosen``, the record writer's open flush). Release 1.2's
   seed 3 miss on the line controller's ``decide`` broadcast was cut (the
   decision copies per group of four pairs) and did not come back.
+* ``plan_top`` out of context (``make -C tb/unit/plan timing-top``) misses
+  its 200 MHz tx target on seed 2 (182.5 MHz) and reaches 210.1 MHz on seed
+  1, and the RTL before the plan flush into the transmitter missed it on
+  both (184.0 and 197.4 MHz). The worst path runs from the queue's read
+  start through ``fill_next`` into the skid's enables. The queue alone
+  reaches 241.7 MHz and more, so the miss comes from where the whole unit
+  places the queue's tx side.
 * ``syn/place_rules.py`` fixes the 96 lane multipliers to runs of sites on
   rows 34 and 58 (``doc/floorplan.rst``), so the flow holds their placement,
   and a change of device or of the lane count needs new runs.

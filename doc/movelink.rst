@@ -102,6 +102,15 @@ take no reset, so the word on the wires finishes, the word boundary stays
 where it was, and the link sends idle until the next descriptor. The list in
 progress has no trailer and the controller drops it.
 
+A plan reset empties the queue and the descriptor FIFO, so the framer must
+not keep a list whose words are gone. The plan reset as the descriptor FIFO
+sees it (``plan_reset``) passes one register and then holds the framer
+between lists, with the descriptor and word registers empty and both ready
+outputs low. The list in progress, or the one held under stall, is lost
+without its trailer 1 as after a tx reset, and the link sends idle until the
+next descriptor. The counters, the stall synchronizer and test mode are left
+as they are.
+
 A reset that asserts in the setup window of a load edge can leave a mixed
 word in the output register. Its first bits match neither word, so the
 controller sees a malformed word or a list that fails its CRC.
@@ -243,6 +252,14 @@ reset in mid list              a 30-move list cut after 10 words, then two
                                (``keep_open_on_header``)
 stall held through reset       no word may start while stall is held
                                across a tx reset
+plan reset under a held list   stall held, a 78-move list taken by the
+                               framer, a plan reset, then lists of 200, 0
+                               and 50 moves that must all be accepted
+plan reset in mid list         a 400-move list cut by a plan reset after
+                               100 moves is discarded, and the three
+                               200-move lists after it are accepted
+plan resets at random points   40 plan resets of 2 to 300 cycles among
+                               lists of 0 to 40 moves under random stalls
 first access after reset       ``LISTS_SENT`` read in the first cycle after
                                a reset ends
 registers                      ``LISTS_SENT``, ``STALL_CYCLES``,
@@ -289,7 +306,7 @@ test word in place of any idle word        test word 0 inside a list
 =========================================  =================================
 
 Every cycle of the run also checks that neither ready output is asserted in
-reset.
+reset, nor from the third cycle of a plan reset on.
 
 The peak number of words after stall is printed at the end, which is the
 ``short_skid`` case. ``make -f tb/unit/tx/tx.mk tb-tx`` runs it.
@@ -300,18 +317,22 @@ Results
 ====================================  =========
 Figure                                Value
 ====================================  =========
-lists accepted                        72
-lists cut by resets                   3
+lists accepted                        172
+lists lost to tx and plan resets      71
+lists cut on the wires by resets      28
 peak words after stall                2
 peak idle words after release         3
 skid buffer peak                      6 of 9
-test words, 56 of them under stalls   117
+test words, 69 of them under stalls   129
 ``DELAYF`` steps                      392
 framing errors (walks to 0 and 127)   4
 ====================================  =========
 
 A copy of ``tx_link`` in which the framer finishes a list regardless of stall
 fails the testbench with 5 to 8 words after stall and a skid overflow. A copy
+that ignores ``plan_reset`` fails the held list case, where a list is
+accepted with the moves of the next one. A copy that drops only the held
+descriptor fails the ready check and then the mid-list case. A copy
 that opens the word fetch one load late fails the full rate case with 3 idle
 words inside lists, and a copy whose ``word_ready`` leaves reset high fails
 the reset check.
@@ -515,3 +536,8 @@ clock driving ``tx_top`` at 150 MHz, reached 249.4 MHz on tx after routing.
 Seed 1 of a place and route of the whole image with this change, and with
 the calibration work of other units still in progress, reached 191.31 MHz on
 tx and packed the ``DELAYF`` at ``X126/Y17``.
+
+The plan flush adds one register and a clear of six framer and fetch
+registers. With it ``tx_link`` takes 389 LUTs and 370 flip-flops and reaches
+257.6 MHz on seed 1 and 242.1 MHz on seed 2 (236.4 and 250.4 MHz without
+it), against 200 MHz.

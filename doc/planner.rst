@@ -36,6 +36,8 @@ Port                                   Clock  Use
 ``desc``                                      frame order
 ``word_valid``, ``word_ready``,        tx     exactly ``desc.count`` move words
 ``word``                                      after each descriptor
+``plan_reset_tx``                      tx     plan reset, for the transmitter
+                                              to drop its list
 ``lists_done``                         plan   lists committed or discarded,
                                               wraps
 ``rec_valid``, ``rec_ready``,          plan   every list for the record, as
@@ -363,7 +365,9 @@ domain and its read is a long route from the tx side. A descriptor then
 takes two tx cycles to ``desc``, and one leaves at most every second cycle,
 far more than one list a frame. Both registers are
 emptied while either side is in reset, as the FIFO is. The tx side reads a
-descriptor and then exactly ``count`` words.
+descriptor and then exactly ``count`` words. The plan reset as the FIFO's
+read side sees it (``plan_reset_tx``) also goes to the transmitter, which
+drops its descriptor and word with it.
 
 Status
 ------
@@ -517,7 +521,9 @@ Resets
 ------
 
 A plan reset empties the engines, the sweep sequence, the queue on both sides
-and the descriptor FIFO. Rows of the frame in progress are dropped until the
+and the descriptor FIFO, and the transmitter drops the list it holds. Committed
+lists not yet sent are therefore lost, and a list on the link ends without its
+trailer 1. Rows of the frame in progress are dropped until the
 next frame start, and its end token gives an ABORTED list. A record list being
 read back is cut without its trailer, and the entries waiting in the record
 FIFO are dropped.
@@ -557,8 +563,17 @@ placer seed, 1 by default). The plan clock is timed at 120 MHz, a third above
 Unit            LUT4   CCU2C  LUT RAM   FF     EBR  clk (MHz)    tx_clk (MHz)
 ==============  =====  =====  ========  =====  ===  ===========  ===========
 assign_engine   398    136    32        398    3    175.8
-plan_top        6,273  1,711  339       6,061  50   138.5        227.7
+plan_top        6,297  1,491  350       7,064  50   133.1        210.1
 ==============  =====  =====  ========  =====  ===  ===========  ===========
+
+The ``plan_top`` row is seed 1 of the RTL with the plan flush into the
+transmitter. Seed 2 gives 131.1 MHz on clk and 182.5 MHz on tx_clk, which
+misses 200 MHz, as the RTL before the flush did on seeds 1 and 2 (184.0 and
+197.4 MHz). The worst tx paths run from the queue's read start through
+``fill_next`` into the skid's enables. ``make -f tb/unit/tx/tx.mk ooc-queue``
+times the queue alone at 245.5 and 241.7 MHz on seeds 1 and 2, so the miss
+comes from the placement of the whole unit. The figures below are of an
+earlier version of the unit.
 
 ``plan_top`` takes 13,235 LUT sites after packing (16% of the device), well
 inside the 20,100 LUTs budgeted for the engines and the merge. Its 50 block
@@ -754,9 +769,11 @@ against ``model/fyne_model`` as well (``planner.plan`` for a frame,
 * The planner testbench feeds whole frames as tokens through a 32-token model
   of the crossing, frames every list from the descriptors and words on the tx
   side with ``word_ready`` low a quarter of the time, and compares it with
-  the expected list. It takes the record stream with ``rec_ready`` driven by
-  the scenario and checks it the same way, together with the kind of every
-  entry and the target entry ahead of each header. It fails if the crossing
+  the expected list. Like the transmitter, it drops the list in progress
+  while ``plan_reset_tx`` is set. It takes the record stream with
+  ``rec_ready`` driven by the scenario and checks it the same way, together
+  with the kind of every entry and the target entry ahead of each header. It
+  fails if the crossing
   overflows or, where the scenario does not hold ``rec_ready`` low, a list
   takes more than 90,000 cycles from its end token to the end of its record
   list. It prints how long each band's list took from its end token to its
@@ -773,9 +790,9 @@ targets    twelve targets with fills from 0 to 1, TABLES_OPEN, POISONED,
 frames     frames at the line timing, back to back, y0 from 0 to 76
 overrun    dense frames with the controller stalled, then released, and at
            full size three frame periods of stall at the line timing
-resets     ``up_reset``, plan reset and tx reset at row 20, a tx reset with
-           a committed list held by a stalled controller, a register access
-           right after the plan reset
+resets     ``up_reset``, plan reset and tx reset at row 20, a tx reset and
+           a plan reset each with a committed list held by a stalled
+           controller, a register access right after each plan reset
 anomalies  a start inside an open frame, a missing row, a row of another
            frame and an end without a start
 records    ``rec_ready`` low on a third of the cycles over three targets,

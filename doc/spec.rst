@@ -433,7 +433,11 @@ pix     Frame in progress aborted (the planner sees the crossing
         keep their contents but return to closed.
 plan    Rows of the frame in progress are ignored until the next
         frame start. When that frame's end token arrives, it is sent
-        as ABORTED. Uncommitted moves are dropped.
+        as ABORTED. Uncommitted moves are dropped. The queue, the
+        descriptor FIFO and the list held by the transmitter are
+        flushed, so committed lists not yet sent are lost and a
+        list cut in mid-transmission has no trailer 1. Lists
+        committed after the reset go out whole.
 tx      Queue and descriptors flushed, so committed lists not yet
         sent are lost and a list cut in mid-transmission has no
         trailer. The frame being planned is ABORTED. After the reset

@@ -16,6 +16,7 @@ module plan_top import fyne_pkg::*; (
   output logic        word_valid,
   input  logic        word_ready,
   output logic [31:0] word,
+  output logic        plan_reset_tx,    // plan reset seen in tx_clk
 
   output logic [15:0] lists_done,
 
@@ -217,7 +218,7 @@ module plan_top import fyne_pkg::*; (
   // DESCRIPTORS
   // 32 entries cover a controller stalled for several frame periods. When
   // they are all taken the merge waits, and the rows wait in the crossing.
-  logic       fifo_valid, fifo_ready, plan_reset_tx;
+  logic       fifo_valid, fifo_ready;
   list_desc_t fifo_desc;
 
   async_fifo #(.WIDTH($bits(list_desc_t)), .DEPTH_LOG2(5)) u_desc (
@@ -239,7 +240,8 @@ module plan_top import fyne_pkg::*; (
   // single gate of flip-flops. A descriptor takes two cycles from the FIFO
   // to desc, and at most one is taken every second cycle, which is far above
   // one list a frame. Both registers are dropped while plan is in reset, as
-  // the FIFO drops its own.
+  // the FIFO drops its own, and plan_reset_tx takes the reset on to the
+  // transmitter's registers.
   logic       stage_valid, stage_take;
   list_desc_t stage_desc;
 

@@ -135,7 +135,7 @@ module fyne_top
   );
 
   // PLANNER
-  logic        desc_valid, desc_ready, word_valid, word_ready;
+  logic        desc_valid, desc_ready, word_valid, word_ready, plan_reset_tx;
   list_desc_t  desc;
   logic [31:0] word;
   logic [15:0] lists_done_plan;
@@ -149,6 +149,7 @@ module fyne_top
     .tx_clk(tx_clk), .tx_rst(tx_rst),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .word_valid(word_valid), .word_ready(word_ready), .word(word),
+    .plan_reset_tx(plan_reset_tx),
     .lists_done(lists_done_plan),
     .rec_valid(list_rec_valid), .rec_ready(list_rec_ready), .rec_entry(list_rec_entry),
     .reg_valid(dom_reg_valid[2]), .reg_req(dom_reg_req[2]),
@@ -194,6 +195,7 @@ module fyne_top
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .word_valid(word_valid), .word_ready(word_ready), .word(word),
     .move_clk(move_clk), .move_data(move_data), .move_stall(move_stall),
+    .plan_reset(plan_reset_tx),
     .reg_valid(dom_reg_valid[3]), .reg_req(dom_reg_req[3]),
     .rsp_valid(dom_rsp_valid[3]), .rsp(dom_rsp[3])
   );

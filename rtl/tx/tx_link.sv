@@ -9,6 +9,7 @@ module tx_link import fyne_pkg::*; (
   output logic        word_ready,
   input  logic [31:0] word,
   input  logic        move_stall,
+  input  logic        plan_reset,    // plan domain in reset, tx level
   output logic [3:0]  slice_high,    // word bits 31:16, first bit in [3]
   output logic [3:0]  slice_low,     // word bits 15:0
   input  logic        capture_sense_reversed,   // mem domain levels
@@ -125,6 +126,7 @@ module tx_link import fyne_pkg::*; (
   // FRAMER
   logic [31:0] out_word;
   logic [31:0] lists_sent, stall_cycles;
+  logic        plan_flush;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -149,7 +151,10 @@ module tx_link import fyne_pkg::*; (
       stall_cycles <= '0;
       test_active  <= 1'b0;
       test_count   <= '0;
+      plan_flush   <= 1'b1;
     end else begin
+      plan_flush <= plan_reset;
+
       if (stall) stall_cycles <= stall_cycles + 1'b1;
 
       if (load && framer == F_READY) begin
@@ -218,6 +223,20 @@ module tx_link import fyne_pkg::*; (
       end
 
       if (consume_desc) fetch_one <= desc_held.count == 13'd1;
+
+      // PLAN FLUSH
+      // A plan reset empties the queue and the descriptor FIFO, so the held
+      // descriptor and word are dropped and the list in progress ends
+      // without its trailer 1. Otherwise the next list's words would go out
+      // under this list's header.
+      if (plan_flush) begin
+        framer     <= F_READY;
+        desc_full  <= 1'b0;
+        word_full  <= 1'b0;
+        fetch_open <= 1'b0;
+        desc_ready <= 1'b0;
+        word_ready <= 1'b0;
+      end
     end
 
   // OUTPUT WORD AND SLICES

@@ -12,6 +12,7 @@ module tx_top import fyne_pkg::*; (
   output logic        move_clk,
   output logic [1:0]  move_data,
   input  logic        move_stall,
+  input  logic        plan_reset,               // plan domain in reset, tx level
   input  logic        capture_sense_reversed,   // mem domain levels, DELAYF sense
   input  logic        capture_sense_known,
   input  logic        reg_valid,
@@ -26,7 +27,7 @@ module tx_top import fyne_pkg::*; (
     .clk(clk), .rst(rst),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .word_valid(word_valid), .word_ready(word_ready), .word(word),
-    .move_stall(move_stall),
+    .move_stall(move_stall), .plan_reset(plan_reset),
     .slice_high(slice_high), .slice_low(slice_low),
     .capture_sense_reversed(capture_sense_reversed), .capture_sense_known(capture_sense_known),
     .clock_move(clock_move), .clock_direction(clock_direction),

@@ -121,7 +121,7 @@ timing-engine:
 timing-top:
 	@mkdir -p $(BUILD)/timing
 	yosys -q -l $(BUILD)/timing/top_yosys.log \
-	  -p "read_slang $(COMMON) $(PLAN) --top plan_top" \
+	  -p "read_slang $(COMMON) $(PLAN) --top plan_top -v $(ECP5_CELLS)" \
 	  -p "synth_ecp5 -nowidelut -top plan_top -json $(BUILD)/timing/plan_top.json" -p stat
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(PNR_SEED) \
 	  --pre-pack clocks.py --json $(BUILD)/timing/plan_top.json \

@@ -306,6 +306,19 @@ def resets(rng, full):
     s.wait(200)
     s.frame_tokens(s.rows(30, 0.5))
     s.next_frame()
+
+    # the same with a plan reset: the held list is lost with the descriptor
+    # FIFO, and the next list goes out with its own moves
+    s.wait(20000)
+    s.commands.append("stall 1")
+    s.frame_tokens(s.rows(30, 0.5))
+    s.next_frame()
+    s.wait(40000)
+    s.commands.append("plan_reset 10")
+    s.commands.append("stall 0")
+    s.wait(200)
+    s.frame_tokens(s.rows(30, 0.5))
+    s.next_frame()
     return s
 
 

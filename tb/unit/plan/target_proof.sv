@@ -19,7 +19,7 @@ module target_proof import fyne_pkg::*; (
   plan_top u_plan (
     .clk, .rst, .tok_valid, .tok_ready(), .tok, .up_reset,
     .tx_clk, .tx_rst, .desc_valid(), .desc_ready, .desc(), .word_valid(), .word_ready, .word(),
-    .lists_done(), .rec_valid(), .rec_ready, .rec_entry(), .reg_valid, .reg_req, .rsp_valid(), .rsp()
+    .plan_reset_tx(), .lists_done(), .rec_valid(), .rec_ready, .rec_entry(), .reg_valid, .reg_req, .rsp_valid(), .rsp()
   );
   // verilator lint_on PINCONNECTEMPTY
 

@@ -12,7 +12,7 @@ module tb_plan_reset;
   always #5.555 clk = !clk;
   always #3.333 tx_clk = !tx_clk;
 
-  logic        tok_ready, desc_valid, word_valid, rec_valid, rsp_valid;
+  logic        tok_ready, desc_valid, word_valid, plan_reset_tx, rec_valid, rsp_valid;
   list_desc_t  desc;
   logic [31:0] word;
   list_record_t rec_entry;
@@ -23,13 +23,13 @@ module tb_plan_reset;
   plan_top dut (
     .clk, .rst, .tok_valid(1'b0), .tok_ready, .tok('0), .up_reset(1'b0),
     .tx_clk, .tx_rst, .desc_valid, .desc_ready(1'b1), .desc, .word_valid, .word_ready(1'b1), .word,
-    .lists_done, .rec_valid, .rec_ready(1'b1), .rec_entry, .reg_valid(1'b0), .reg_req('0), .rsp_valid, .rsp
+    .plan_reset_tx, .lists_done, .rec_valid, .rec_ready(1'b1), .rec_entry, .reg_valid(1'b0), .reg_req('0), .rsp_valid, .rsp
   );
 
   task automatic check(string when);
-    if ($isunknown({tok_ready, desc_valid, word_valid, rec_valid, rsp_valid, lists_done})) begin
-      $display("%s: unknown control output tok_ready %b desc_valid %b word_valid %b rec_valid %b rsp_valid %b lists_done %h",
-               when, tok_ready, desc_valid, word_valid, rec_valid, rsp_valid, lists_done);
+    if ($isunknown({tok_ready, desc_valid, word_valid, plan_reset_tx, rec_valid, rsp_valid, lists_done})) begin
+      $display("%s: unknown control output tok_ready %b desc_valid %b word_valid %b plan_reset_tx %b rec_valid %b rsp_valid %b lists_done %h",
+               when, tok_ready, desc_valid, word_valid, plan_reset_tx, rec_valid, rsp_valid, lists_done);
       errors++;
     end
   endtask

@@ -17,7 +17,7 @@ module tb_plan_top;
 
   logic        tok_valid, tok_ready, up_reset;
   occ_token_t  tok;
-  logic        desc_valid, desc_ready, word_valid, word_ready;
+  logic        desc_valid, desc_ready, word_valid, word_ready, plan_reset_tx;
   list_desc_t  desc;
   logic [31:0] word;
   logic [15:0] lists_done;
@@ -222,9 +222,10 @@ module tb_plan_top;
   end
 
   // MOVE LINK
-  // The words of a descriptor are framed here as the transmitter frames them.
+  // The words of a descriptor are framed here as the transmitter frames them,
+  // and a plan reset drops the list in progress as the transmitter does.
   bit     stall;
-  bit     tx_reset_seen;
+  bit     link_reset_seen;
   int     link_index, link_match;
   int     words_left;
   words_t link_list;
@@ -242,10 +243,10 @@ module tb_plan_top;
     foreach (link_list[k]) crc = crc16_word(crc, link_list[k]);
     link_list.push_back({WT_TRAILER, 1'b1, 13'd0, crc});
 
-    // lists lost to a tx reset may be skipped
+    // lists lost to a tx or plan reset may be skipped
     j = link_match;
     while (j < expected.size() && !same(link_list, expected[j]) && !same(link_list, alternate[j])
-           && tx_reset_seen)
+           && link_reset_seen)
       j++;
     if (j >= expected.size() || !(same(link_list, expected[j]) || same(link_list, alternate[j]))) begin
       $display("link: list %0d (%s) matches no expected list", link_index, describe(link_list));
@@ -276,7 +277,7 @@ module tb_plan_top;
   end
 
   always @(negedge tx_clk) begin
-    if (tx_rst) begin
+    if (tx_rst || plan_reset_tx) begin
       words_left = 0;
     end else begin
       if (desc_take) begin
@@ -397,6 +398,7 @@ module tb_plan_top;
         "plan_reset": begin
           void'($fscanf(fd, "%d", count));
           rst = 1'b1;
+          link_reset_seen = 1'b1;
           crossing = {};
           end_times = {};
           rec_target_seen = 1'b0;
@@ -412,7 +414,7 @@ module tb_plan_top;
         end
         "tx_reset": begin
           void'($fscanf(fd, "%d", count));
-          tx_reset_seen = 1'b1;
+          link_reset_seen = 1'b1;
           @(negedge tx_clk);
           tx_rst = 1'b1;
           repeat (count) @(negedge tx_clk);

@@ -21,6 +21,7 @@ module tb_tx;
   logic        move_clk;
   logic [1:0]  move_data;
   logic        move_stall = 1'b0;
+  logic        plan_reset = 1'b0;
   logic        sense_reversed = 1'b0, sense_known = 1'b1;
   logic        reg_valid = 1'b0;
   reg_req_t    reg_req = '0;
@@ -34,7 +35,7 @@ module tb_tx;
     .eclk(eclk), .clk(clk), .rst(rst),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .word_valid(word_valid), .word_ready(word_ready), .word(word),
-    .move_clk(move_clk), .move_data(move_data), .move_stall(move_stall),
+    .move_clk(move_clk), .move_data(move_data), .move_stall(move_stall), .plan_reset(plan_reset),
     .capture_sense_reversed(sense_reversed), .capture_sense_known(sense_known),
     .reg_valid(reg_valid), .reg_req(reg_req), .rsp_valid(rsp_valid), .rsp(rsp)
   );
@@ -108,18 +109,26 @@ module tb_tx;
   endfunction
 
   // The queue hands out words with random gaps, like the dual-clock FIFO.
+  // A transfer in the cycle that a reset empties the queue takes a word that
+  // is no longer listed.
   always @(posedge clk) begin
-    if (desc_valid && desc_ready) void'(desc_queue.pop_front());
-    if (word_valid && word_ready) void'(word_queue.pop_front());
-    desc_valid <= !rst && desc_queue.size() != 0;
+    if (desc_valid && desc_ready && desc_queue.size() != 0) void'(desc_queue.pop_front());
+    if (word_valid && word_ready && word_queue.size() != 0) void'(word_queue.pop_front());
+    desc_valid <= !rst && !plan_reset && desc_queue.size() != 0;
     if (desc_queue.size() != 0) desc <= desc_queue[0];
-    word_valid <= !rst && word_queue.size() != 0 && $urandom_range(0, 99) >= word_gap;
+    word_valid <= !rst && !plan_reset && word_queue.size() != 0 && $urandom_range(0, 99) >= word_gap;
     if (word_queue.size() != 0) word <= word_queue[0];
   end
 
-  // No transfer is accepted while the transmitter is in reset.
-  always @(posedge clk)
+  // No transfer is accepted while the transmitter is in reset, nor from the
+  // third cycle of a plan reset, which reaches the framer through a register.
+  int plan_reset_cycles = 0;
+
+  always @(posedge clk) begin
     if (rst && (desc_ready || word_ready)) fail("ready asserted in reset");
+    plan_reset_cycles = plan_reset ? plan_reset_cycles + 1 : 0;
+    if (plan_reset_cycles > 2 && (desc_ready || word_ready)) fail("ready asserted in a plan reset");
+  end
 
   // CONTROLLER DESERIALIZER
   logic [15:0] shift_high = '0, shift_low = '0;
@@ -408,8 +417,22 @@ module tb_tx;
     rst = 1'b0;
   endtask
 
+  // A plan reset empties the queue and the descriptor FIFO. Lists not yet
+  // sent whole are lost, and so is the list that the framer holds.
+  task automatic pulse_plan_reset(int cycles);
+    @(posedge clk);
+    #1;
+    plan_reset = 1'b1;
+    for (int i = next_list; i < expected.size(); i++) lost[i] = 1'b1;
+    desc_queue.delete();
+    word_queue.delete();
+    repeat (cycles) @(posedge clk);
+    #1;
+    plan_reset = 1'b0;
+  endtask
+
   logic [31:0] value;
-  int          sent_before;
+  int          sent_before, discarded_before, cut_lists;
 
   initial begin
     if ($test$plusargs("sense_reversed")) sense_reversed = 1'b1;
@@ -492,6 +515,64 @@ module tb_tx;
     update_stall();
     wait_sent();
 
+    // PLAN RESET
+    // A list held by the framer under stall is dropped, and the lists
+    // planned after the reset go out with their own words.
+    drain_percent = 100;
+    hold = 1'b1;
+    update_stall();
+    run_for(4);
+    make_list(78, ST_OK);
+    run_for(20);
+    if (!dut.u_link.desc_full) fail("no list held under stall");
+    sent_before = accepted;
+    pulse_plan_reset(150);
+    make_list(200, ST_OK);
+    make_list(0, ST_ABORTED);
+    make_list(50, ST_OK);
+    run_for(10);
+    hold = 1'b0;
+    update_stall();
+    wait_sent();
+    if (accepted != sent_before + 3)
+      fail($sformatf("after a plan reset under a held list %0d lists accepted, expected 3", accepted - sent_before));
+    $display("tx: plan reset under a held list, %0d lists after it", accepted - sent_before);
+
+    // A list cut after 100 of its 400 moves has no trailer 1.
+    make_list(400, ST_OK);
+    while (decoder != D_BODY || received.size() < 101) run_for(1);
+    sent_before = accepted;
+    discarded_before = discarded;
+    pulse_plan_reset(225);
+    for (int i = 0; i < 3; i++) make_list(200, ST_OK);
+    wait_sent();
+    if (accepted != sent_before + 3)
+      fail($sformatf("after a plan reset in mid list %0d lists accepted, expected 3", accepted - sent_before));
+    if (discarded != discarded_before + 1) fail("the list cut by a plan reset was not discarded");
+    $display("tx: plan reset in mid list, %0d lists after it", accepted - sent_before);
+
+    // plan resets at random points of short lists under random stalls
+    drain_percent = 50;
+    random_holds = 1'b1;
+    cut_lists = discarded;
+    for (int i = 0; i < 40; i++) begin
+      make_random_list();
+      make_random_list();
+      run_for($urandom_range(0, 40));
+      sent_before = accepted;
+      pulse_plan_reset($urandom_range(2, 300));
+      make_random_list();
+      make_random_list();
+      wait_sent();
+      if (accepted < sent_before + 2)
+        fail($sformatf("plan reset %0d: %0d lists accepted after it, expected 2", i, accepted - sent_before));
+    end
+    random_holds = 1'b0;
+    hold = 1'b0;
+    update_stall();
+    drain_percent = 50;
+    $display("tx: 40 plan resets at random points, %0d lists cut", discarded - cut_lists);
+
     // access in the first cycle after a reset ends
     @(posedge clk);
     #1;
@@ -536,6 +617,9 @@ module tb_tx;
     do read_register(20'h00004, value); while (!value[1]);
     if (value[0] != 1'b1) fail($sformatf("TEST_MODE reads %h while active", value));
     test_active_seen = 1'b1;
+
+    // The register can read active while trailer 1 is still on the wires.
+    run_for(2);
     if (accepted != sent_before + 1) fail("the list on the wires was not finished before test mode");
     run_for(400);
     if (accepted != sent_before + 1) fail($sformatf("%0d lists sent in test mode", accepted - sent_before - 1));

@@ -48,7 +48,7 @@ QUEUE_RTL := rtl/common/fyne_pkg.sv rtl/common/sync_bit.sv rtl/common/reset_sync
 ooc-queue:
 	@mkdir -p $(TX_BUILD)/ooc_queue
 	yosys -q -l $(TX_BUILD)/ooc_queue/synth.log -p "\
-	  read_slang --top move_queue $(QUEUE_RTL) -v $$(yosys-config --datdir)/ecp5/cells_bb.v; \
+	  read_slang --top move_queue $(QUEUE_RTL) -v $$(yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v; \
 	  synth_ecp5 -nowidelut -top move_queue -json $(TX_BUILD)/ooc_queue/move_queue.json; \
 	  tee -q -o $(TX_BUILD)/ooc_queue/utilization.txt stat" > /dev/null
 	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --placer static --seed $(SEED) \
