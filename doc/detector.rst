@@ -944,6 +944,10 @@ Case                 Content                                    Crops     Differ
                      12,000 cycles inside a frame
 ``crop_band``        bands with ``b`` = 20, 96 (8 rows), 110,   12,000    0, 0            pass
                      and 30 with 59 lines among frames
+``crop_band_stale``  link rate, 52 line times apart, a band of  22,800    0, 0            pass
+                     43 lines at ``b`` = 94 before bands at
+                     ``b`` = 109 and 120, a band of 10 lines
+                     and a frame cut in its line 0
 ``crop_band_link``   link rate, ``y0 = 76``, bands at ``b`` =   13,800    0, 0            pass
                      0, 50 and 75, one cut in its line 0, one
                      with a bad line, one with the tables open
@@ -1082,9 +1086,9 @@ until the band has received its line ``12 i + 15``. The record unit counts
 ``Rb`` beside the lines received for that purpose. When the band has ended
 without the row, the merger leaves the band. The crop lines of an incomplete
 last row, which a band of the wrong length leaves in the lane FIFOs, are
-never sent, and the next frame discards them as stale. The wait holds about
-six crop lines of every lane (about 90 of the 512 places), and the last row's
-six crop lines leave after the band's last line, within about 900 cycles.
+never sent. The wait holds about six crop lines of every lane (about 90 of
+the 512 places), and the last row's six crop lines leave after the band's
+last line, within about 900 cycles.
 
 A band's crops therefore leave in bursts of six crop lines at the merger's
 rate of 125 to 155 cycles a line, not at the line rate as a frame's do. The
@@ -1094,6 +1098,20 @@ MB/s. With the memory taking 373 MB/s of it (``record.rst``, Crop staging),
 longest access that cannot be pre-empted the staging needs 2,998 bytes of its
 4,608. The first crops of a band come at its line 16, so the words of the
 record before never delay them.
+
+Lane entries carry the frame number mod 4, so an entry left two or three
+frames back would read as a later frame, and the merger would step past its
+lane for good while the FIFO fills. The merger therefore walks lanes 0 to 7
+once more, sending nothing, whenever it leaves a frame other than after its
+last crop line. That is a band with ``b`` above 99, a band that ends before
+one of its rows, and a frame that aborts or is given up. The walk discards
+every entry of that frame and of earlier frames and stops at a later frame.
+Like a crop line, it waits at an empty lane until the frame has all its lines,
+so for a band with ``b`` above 99 it ends 26 cycles after the record unit sees
+the band's last line end. Otherwise it takes 27 cycles and about three more
+for each entry it discards, 675 cycles for the two crop lines of row 97 that a
+band with ``b`` = 94 and 43 lines leaves. The next frame start waits for it.
+Dropped frame starts cancel it, because all lane FIFOs are emptied then.
 
 The words of a band differ from a frame's:
 

@@ -283,6 +283,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [6:0]        held_column;
   logic [CROP_W-1:0] held_pixels;
   logic              merge_emit, merge_space, merge_abandon;
+  logic              clearing;        // clearing walk due or under way
   logic              out_valid, out_crop, out_complete;
 
   // LANE FIFO HEADS
@@ -614,8 +615,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   always_comb
     case (merge_state)
-      M_IDLE:  merge_emit = merge_space && start_count != '0;
-      M_LINE:  merge_emit = line_go;
+      M_IDLE:  merge_emit = merge_space && start_count != '0 && !clearing;
+      M_LINE:  merge_emit = line_go && !clearing;
       default: merge_emit = action_emits;
     endcase
 
@@ -671,6 +672,16 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
   wire last_line = merge_crop_line == 3'd5 && merge_row == merge_rows - 7'd1;
 
+  // CLEARING WALK
+  // A frame that the merger leaves other than after its last crop line (no
+  // rows, given up, or a band that ends early) gets one more crop line that
+  // sends nothing, from lane 0 to lane 7. Entries compare by frame number
+  // mod 4, so without it an entry left two or three frames back reads as a
+  // later frame, and its lane is never taken from again. A merge_line of all
+  // ones makes every entry of the frame an earlier line, so the walk
+  // discards those and older ones and stops at later frames. Dropped starts
+  // empty every lane FIFO, so they cancel the walk.
+
   // BAND ROWS
   // A band's length is known only at its end, so the crop lines of each of
   // its rows wait until the band has received the row's last window line,
@@ -711,6 +722,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       column_next     <= 7'd1;
       column_done     <= 1'b0;
       held_valid      <= 1'b0;
+      clearing        <= 1'b0;
       crop_drops      <= '0;
     end else begin
       if (band_settle != '0) band_settle <= band_settle - 3'd1;
@@ -727,13 +739,17 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
             merge_line      <= start_queue[0].line;
             band_settle     <= 3'd4;
             if (!start_queue[0].aborted && start_queue[0].rows != '0) merge_state <= M_LINE;
+          end else if (clearing && !start_overflow) begin
+            merge_state <= M_LINE;
+            merge_band  <= 1'b0;
+            merge_line  <= '1;
           end
         M_LINE:
           if (line_go)        merge_state <= M_SITES;
           else if (band_gone) merge_state <= M_IDLE;
         default:
           if (line_done) begin
-            merge_state <= last_line ? M_IDLE : M_LINE;
+            merge_state <= last_line || clearing ? M_IDLE : M_LINE;
             merge_line  <= merge_line + 10'd1;
             if (merge_crop_line == 3'd5) begin
               merge_crop_line <= '0;
@@ -748,6 +764,14 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
       if (merge_abandon) merge_state <= M_IDLE;
 
+      if (start_overflow)
+        clearing <= 1'b0;
+      else if (merge_abandon || (start_pop && (start_queue[0].aborted || start_queue[0].rows == '0))
+               || (merge_state == M_LINE && band_gone))
+        clearing <= 1'b1;
+      else if (line_done)
+        clearing <= 1'b0;
+
       // The steps below are exclusive, and each needs M_LINE or M_SITES.
       if (line_start) begin
         lane        <= '0;
@@ -760,7 +784,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       if (line_start) begin
         column      <= '0;
         column_next <= 7'd1;
-        column_done <= 1'b0;
+        column_done <= clearing;
       end else if (column_step) begin
         column      <= column_next;
         column_next <= column_next + 7'd1;
@@ -799,7 +823,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   end
 
   // Start queue entries are marked when their frame aborts before it reaches the merger.
-  assign start_pop = merge_state == M_IDLE && merge_space && start_count != '0;
+  assign start_pop = merge_state == M_IDLE && merge_space && start_count != '0 && !clearing;
 
   // A frame start that finds two waiting drops both of them, because the
   // lane FIFOs are emptied at the same time and their crops are gone.
@@ -1309,7 +1333,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   logic [3:0] loss_count;
   logic [7:0] loss_events;      // one register per kind, summed a cycle later
 
-  assign crops_lost = merge_state != M_IDLE && frame_start_q && start_count != '0;
+  assign crops_lost = merge_state != M_IDLE && !clearing && frame_start_q && start_count != '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

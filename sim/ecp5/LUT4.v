@@ -9,6 +9,10 @@ module LUT4 #(
   input  wire D,
   output wire Z
 );
+`ifdef SYNTHESIS
+  // Formal proofs read the model through yosys, which has no $isunknown.
+  assign Z = INIT[{D, C, B, A}];
+`else
   // UNKNOWN INPUTS
   // An unknown select gives a known output when every entry it could pick
   // holds the same bit, as the hardware would. An input is tested with
@@ -30,4 +34,5 @@ module LUT4 #(
   endfunction
 
   assign Z = lookup(A, B, C, D);
+`endif
 endmodule

@@ -1,6 +1,6 @@
 CROP_BUILD ?= $(ROOT)/build/pixcrop
 CROP_CASES ?= crop_basic crop_origin_max crop_link crop_pressure crop_skew crop_overflow crop_open crop_reset \
-              crop_losses crop_row_losses crop_band crop_band_link crop_cut_lag crop_reset_busy
+              crop_losses crop_row_losses crop_band crop_band_stale crop_band_link crop_cut_lag crop_reset_busy
 CROP_BIN   := $(CROP_BUILD)/obj/Vpix_top
 
 .PHONY: crop crop-build crop-cases

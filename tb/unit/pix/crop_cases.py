@@ -150,6 +150,29 @@ def make_cases():
     case.frame()
     cases.append(finish(case, 6))
 
+    # a band of the wrong length leaves crop lines of its incomplete last row
+    # in the lanes, and the next item is one that the merger leaves without
+    # a crop line: a first row above 99 (once and twice), a band too short
+    # for a row, and a frame cut at its line 0. 52 line times between items.
+    case = crop_case("crop_band_stale", 35, 37, 5, 4, gap=0, exact=True)
+    case.op("link", gen_cases.RECEIVER_WORDS, 52 * gen_cases.FRAME_GAP)
+    case.frame(band=94, lines=43)
+    case.frame(band=109, lines=16)
+    case.frame(band=97, lines=40)
+    case.frame()
+    case.frame(band=94, lines=43)
+    case.frame(band=109, lines=16)
+    case.frame(band=120, lines=16)
+    case.frame()
+    case.frame(band=94, lines=43)
+    case.frame(band=60, lines=10)
+    case.frame()
+    case.frame(band=94, lines=43)
+    case.frame(cut=(0, "rxreset"), cut_word=20)
+    case.frame(band=97, lines=40)
+    case.frame()
+    cases.append(finish(case, 16))
+
     # bands at the link rate, one cut inside its line 0, and a band that
     # starts with the tables open, which records its crops but no rows
     case = crop_case("crop_band_link", 32, 0, 76, 3, gap=0, exact=True)
