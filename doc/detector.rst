@@ -304,8 +304,9 @@ Status           Condition
                  in a lane that has not seen its last line. The end token is
                  sent at once, the lanes drop the frame and discard words until
                  the next line 0, and rows not yet sent are never sent.
-``ABORTED``      ended normally but a row token was lost (below), or the last
-                 line came before the last window row was complete
+``ABORTED``      ended normally but its start or a row token was lost (see
+                 Tokens), or the last line came before the last window row
+                 was complete
 ``TABLES_OPEN``  started with the tables open and ended normally. It sends no
                  rows and leaves no drift.
 ``POISONED``     ended normally after any line end with ``data[0] = 0`` on any
@@ -349,19 +350,44 @@ receiver lost the line.
 Tokens
 ~~~~~~
 
-Start and end tokens wait in a two-entry queue in front of ``tok_valid``. A
-token of the receiving frame never overtakes the closing frame. While a frame
-is closing, the next frame's start token waits, and so does its end token if
-that frame is aborted meanwhile. Both follow the closing frame's end token one
-cycle apart. A token is chosen in one cycle and enters the queue in the next,
-through a register. A row token is only entered when the queue and that
-register are both empty. If the previous token has not yet been taken by the
-pix-to-plan crossing, the row is dropped,
-the frame's later rows are suppressed, and its end token carries ``ABORTED``.
-When start and end tokens find the queue full, the oldest is dropped. That
-only happens after the crossing has refused tokens for a whole frame, for
-example during a plan reset, and the queue then still holds a matching end
-and start.
+Tokens wait in a two-entry queue in front of ``tok_valid``. A token of the
+receiving frame never overtakes the closing frame. While a frame is closing,
+the next frame's start token waits, and so does its end token if that frame is
+aborted meanwhile. Both follow the closing frame's end token one cycle apart.
+A token is chosen in one cycle and enters the queue in the next, through a
+register.
+
+Nothing enters a full queue, and the detector never waits for the pix-to-plan
+crossing. A start or end token that finds the queue full, or owed tokens
+ahead of it, is owed instead, and the owed tokens enter the queue in order
+when the crossing takes tokens again:
+
+* A start token is owed only when no other token is owed. A start that finds
+  owed tokens is dropped, and its frame ends ``ABORTED``.
+* The first owed end keeps its status and row. Every later one belongs to a
+  frame whose start was dropped, so it is ``ABORTED`` with row 0 and carries
+  the next frame number, and a count of them is all that is kept.
+* A row token is only entered when the queue, the register in front of it and
+  the owed tokens are all empty. Otherwise the row is dropped, the frame's
+  later rows are suppressed, and its end token carries ``ABORTED``. A frame
+  whose start is owed keeps its rows only if the start enters the queue before
+  the first row comes.
+
+Every frame that starts therefore sends one end token, in frame order, either
+after its own start or alone, unless a pix or plan reset takes it first. The
+planner sends one list for each, and an end alone gives an ``ABORTED`` list
+without the band mark. The queue makes a frame ``ABORTED`` in
+``FRAME_STATUS`` and the record only when it loses the frame's start or a row,
+and the list is then ``ABORTED`` as well. A frame without rows (an open frame,
+or a band with no row below 100) keeps its own status with an owed start. The
+count of owed ends covers the 65,536 frame numbers, and a crossing that takes
+nothing for longer than that loses lists.
+
+A fall of ``lists_done``, which only a plan reset causes, clears the owed
+tokens just as the reset flushes the crossing. The grant then restarts its
+counts from the frames still in progress (see Tables), and a list for a frame
+that had already ended would give the grant early. A frame in progress whose
+owed start is cleared gets an ``ABORTED`` list from its end token alone.
 
 Every end token also asks for the frame's result. A closed frame that started
 closed and has all its rows divides its drift, and any other frame reports no
@@ -1789,6 +1815,11 @@ wrong results, as they must.
 
 A row of an aborted frame may or may not have been sent, so only the rows
 that the model completes before the cut are allowed, and they must match.
+Where the crossing is held across frames, a frame may lose its start token,
+and then its rows, or its later rows. Its end token must then carry
+``ABORTED``, and every frame must still send its end token in order. The
+start tokens then lag behind the site unit, so these cases take a frame's
+sites to be those between the result of the frame before and its own.
 
 The link-rate cases deliver the words as the sensor link does, a line of 162
 words every 172 cycles and 172 cycles between frames, whether or not the lane
@@ -1845,6 +1876,11 @@ Case                  Content                                                Res
 ``band_link``         frames and bands at link rate, one cut in its line 0,  pass
                       ``b`` = 95 with 5 rows
 ``band_overlap``      no frame gap, so a band's line 0 waits for slot 0      pass
+``token_backlog``     frames of one row, the crossing held for 9,000 cycles  pass
+                      after every OK end token, as by the column phase,
+                      with a band of no row and a band of one row
+``token_plan_reset``  crossing held over three frames, then ``lists_done``   pass
+                      falls to 0, so the owed start and ends are cleared
 ====================  =====================================================  ======
 
 ``full_size`` runs with ``make -C tb/unit/pix full`` and is not part of the
@@ -1889,6 +1925,6 @@ Not covered
 * A close write directly after an ``X0`` or ``Y0`` write, where the lane's
   copies arrive in the very cycle of their first use. The timing of that case
   is derived under Tables, not simulated.
-* A band whose row token is lost to a full crossing, and a second frame start
-  while a band's last crop lines wait (see Bands, Limits).
+* A second frame start while a band's last crop lines wait (see Bands,
+  Limits).
 * A band of more than 100 rows, which would take more than 1,204 lines.

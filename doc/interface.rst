@@ -154,7 +154,8 @@ Trail 1  [31:30] 11, [29] 1, [28:16] 0, [15:0] CRC-16
 The header of a band's list has the repair bit set and the band's first
 site row ``b`` (HDR0 bits 10:4) as band row, whatever its status. A frame's
 header has bits 25:16 clear, and so has an ABORTED list whose start the
-planner did not see after a plan reset, also when it belongs to a band.
+planner did not see, after a plan reset or a start dropped at a full
+pix-to-plan crossing, also when it belongs to a band.
 
 Axis 0 is a row sweep (``line`` is the site row, ``from`` and ``to`` are
 columns). Axis 1 is a column sweep (``line`` is the site column, ``from`` and

@@ -324,8 +324,9 @@ of whatever follows a band wait in the pix-to-plan crossing while its repair
 plan runs, as rows of frame ``N + 1`` wait for the column phase of frame
 ``N`` (``planner.rst`` derives the depth). A band and a frame, or two bands,
 never share the need vectors or the grid. A list whose start the planner did
-not see, after a plan reset, is sent as ABORTED with the repair bit and band
-row clear, also when it belongs to a band. A band that starts while the
+not see, after a plan reset or because the pix side dropped the start at a
+full pix-to-plan crossing, is sent as ABORTED with the repair bit and band row
+clear, also when it belongs to a band. A band that starts while the
 previous frame or band has not seen its last line aborts it, as a frame
 does.
 
@@ -355,7 +356,9 @@ Code   Name          Meaning
 0      OK            planned and sent whole, holes may be nonzero
 1      TABLES_OPEN   the frame started with the tables open
 2      POISONED      a line failed its CRC, symbol or header check
-3      ABORTED       lost clock, restart, reset or PLL lock loss
+3      ABORTED       lost clock, restart, reset or PLL lock loss, or
+                     its start or a row lost at a full pix-to-plan
+                     crossing
 4      OVERRUN       the list did not fit in the queue
 5      BAD_TARGET    the latched target is not a legal rectangle
 6      BAD_BAND      a band of the wrong length, reaching row 100, or

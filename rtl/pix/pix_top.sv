@@ -102,6 +102,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic signed [DRIFT_W-1:0] last_drift_x, last_drift_y;
   logic [15:0]  crop_drops;          // crops recorded with pixels missing
   logic [15:0]  record_losses;       // record entries dropped while the stream was held
+  logic         lists_fell;          // the planner's list count fell, a plan reset
 
   // REGISTER PORT
   // A request is registered as it comes, decoded into registers and acted
@@ -657,12 +658,11 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
     end
 
   // TOKEN OUTPUT
-  // Frame start and end tokens wait in a two-entry queue. When it is full the
-  // oldest entry is dropped, which only happens while the planner side has
-  // held the crossing for a whole frame, and the queue then still holds a
-  // start and end pair. A token enters the queue one cycle after it is
-  // chosen. A row token is only entered when the queue and the register in
-  // front of it are empty, otherwise the row is lost and the frame ends ABORTED.
+  // Tokens wait in a two-entry queue, which a token enters one cycle after it
+  // is chosen. Start and end tokens that find the queue full wait as owed
+  // tokens behind it, and enter it in order as it frees. A row token is only
+  // chosen when the queue, the register in front of it and the owed tokens
+  // are all empty, otherwise the row is lost and the frame ends ABORTED.
   occ_token_t queue [2];
   logic [1:0] queue_count;
   logic       queue_head;     // entry that tok shows
@@ -673,12 +673,19 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic [6:0]      row_index_q;
   logic [GRID-1:0] row_bits_q;
   occ_token_t queue_entry;
+  logic        queue_write, queue_full;
+  logic        owed_any, owed_start, owed_ends, lists_fell_q;
+  logic [16:0] owed_more;         // ends owed less two, negative for the last
+  logic [15:0] owed_frame;        // frame of the next owed token
+  logic [1:0]  owed_start_flags;
+  logic [6:0]  owed_start_row, owed_end_row;
+  logic [3:0]  owed_end_status;
 
   // The row token is decided apart from the frame tokens, which win when both
   // come in one cycle. Its row and bits fields are registered unconditionally,
   // so they stay off the frame token choice.
   wire row_wanted = row_valid && site_active && !site_open && !site_abort;
-  wire row_ready  = row_wanted && !frame_lost && queue_count == '0 && !push_q;
+  wire row_ready  = row_wanted && !frame_lost && queue_count == '0 && !push_q && !owed_any;
 
   assign frame_push = close_now || start_push || end_push;
   assign push       = frame_push || row_ready;
@@ -727,7 +734,13 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
 
   always_comb begin
     queue_entry = frame_token;
-    if (!frame_push_q) begin
+    if (!push_q) begin
+      queue_entry        = '0;
+      queue_entry.kind   = owed_start ? TK_FRAME_START : TK_FRAME_END;
+      queue_entry.frame  = owed_frame;
+      queue_entry.status = owed_start ? {2'd0, owed_start_flags} : owed_end_status;
+      queue_entry.row    = owed_start ? owed_start_row : owed_end_row;
+    end else if (!frame_push_q) begin
       queue_entry.kind   = TK_ROW;
       queue_entry.frame  = row_frame_q;
       queue_entry.status = '0;
@@ -741,35 +754,100 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   assign tok       = queue[queue_head];
 
   // The queue is a ring of two entries, so a pop only moves queue_head and
-  // the wide entries load on push_q alone, not on tok_ready from the
-  // crossing. A push into a full queue overwrites the head and moves it on,
-  // which drops the oldest entry.
-  wire queue_slot = queue_head ^ queue_count[0];
-  wire queue_drop = push_q && !pop && queue_count == 2'd2;
+  // the wide entries load on registers alone, not on tok_ready from the
+  // crossing. A row always finds room, because it was chosen only with the
+  // queue empty. Nothing enters a full queue.
+  wire queue_slot  = queue_head ^ queue_count[0];
+  wire frame_enter = !owed_any && !queue_full;
+  wire start_hold  = push_q && frame_push_q && start_chosen && !owed_any && queue_full;
+  wire end_owe     = push_q && frame_push_q && !start_chosen && !frame_enter;
+  wire owed_send   = !push_q && owed_any && !queue_full;
+
+  // A start meets the queue a cycle after site_begin, when owed_any has
+  // taken owed_any_next, and is dropped if any token is owed then.
+  wire owed_last       = owed_more[16];
+  wire owed_final      = owed_start ? !owed_ends : owed_last;     // the token sent is the last owed
+  wire owed_start_next = start_hold || (owed_start && !owed_send && !lists_fell_q);
+  wire owed_ends_next  = end_owe || (owed_ends && !lists_fell_q && !(owed_send && !owed_start && owed_last));
+  wire owed_any_next   = start_hold || end_owe || (owed_any && !lists_fell_q && !(owed_send && owed_final));
+
+  // queue_write is the write of the queue entry in this cycle, registered
+  // from the next values of push_q, frame_push_q, owed_any and the count, so
+  // the write enable of the wide entries comes straight from a flip-flop.
+  wire [1:0] count_next = queue_count + 2'(queue_write) - 2'(pop);
+  wire       full_next  = count_next == 2'd2;
+  wire       write_next = frame_push ? !owed_any_next && !full_next
+                                     : row_ready || (owed_any_next && !full_next);
 
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin
       push_q      <= 1'b0;
+      queue_write <= 1'b0;
+      queue_full  <= 1'b0;
       queue_count <= '0;
       queue_head  <= 1'b0;
       frame_lost  <= 1'b0;
     end else begin
-      push_q <= push;
+      push_q      <= push;
+      queue_write <= write_next;
 
-      if (site_begin) frame_lost <= 1'b0;
+      if (site_begin) frame_lost <= owed_any_next;
       else if (row_wanted && (!row_ready || frame_push)) frame_lost <= 1'b1;
 
-      case ({push_q, pop})
-        2'b10: queue_count <= (queue_count == 2'd2) ? 2'd2 : queue_count + 2'd1;
-        2'b01: queue_count <= queue_count - 2'd1;
-        default: ;
-      endcase
+      queue_count <= count_next;
+      queue_full  <= full_next;
 
-      if (pop || queue_drop) queue_head <= !queue_head;
+      if (pop) queue_head <= !queue_head;
     end
 
   always_ff @(posedge clk)
-    if (push_q) queue[queue_slot] <= queue_entry;
+    if (queue_write) queue[queue_slot] <= queue_entry;
+
+  // OWED TOKENS
+  // At most one start is owed, that of the frame of the first owed end. A
+  // start that comes while any token is owed is dropped, and its frame ends
+  // ABORTED, so every owed end after the first is ABORTED and belongs to the
+  // next frame. A fall of the planner's list count is a plan reset, which
+  // flushes the crossing. The tokens owed then go with it, because the grant
+  // counts only the frames still in progress.
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
+      owed_any     <= 1'b0;
+      owed_start   <= 1'b0;
+      owed_ends    <= 1'b0;
+      lists_fell_q <= 1'b0;
+    end else begin
+      owed_any     <= owed_any_next;
+      owed_start   <= owed_start_next;
+      owed_ends    <= owed_ends_next;
+      lists_fell_q <= lists_fell;
+    end
+
+  always_ff @(posedge clk or posedge control_rst)
+    if (control_rst) begin
+      owed_more        <= '1;
+      owed_frame       <= '0;
+      owed_start_flags <= '0;
+      owed_start_row   <= '0;
+      owed_end_row     <= '0;
+      owed_end_status  <= ST_ABORTED;
+    end else if (start_hold) begin
+      owed_frame       <= frame_token.frame;
+      owed_start_flags <= frame_token.status[1:0];
+      owed_start_row   <= frame_token.row;
+    end else if (end_owe && (!owed_ends || lists_fell_q)) begin
+      owed_more       <= '1;
+      owed_frame      <= frame_token.frame;
+      owed_end_row    <= frame_token.row;
+      owed_end_status <= frame_token.status;
+    end else if (end_owe) begin
+      owed_more <= owed_more + 17'd1;
+    end else if (owed_send && !owed_start) begin
+      owed_more       <= owed_more - 17'd1;
+      owed_frame      <= owed_frame + 16'd1;
+      owed_end_row    <= '0;
+      owed_end_status <= ST_ABORTED;
+    end
 
   // RECORD STREAM
   // Each lane's crop tap fills its FIFO, whose read side is in the record
@@ -856,7 +934,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   wire       receive_open = frame_state == F_RECEIVE || end_due;
   wire [1:0] in_progress  = 2'(closing) + 2'(receive_open);
   wire [1:0] closed_held  = (receive_open && !frame_open) ? in_progress : 2'(closing && !close_open);
-  wire       lists_fell   = $signed(lists_done - lists_last) < 0;
+
+  assign lists_fell = $signed(lists_done - lists_last) < 0;
 
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin

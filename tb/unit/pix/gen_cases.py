@@ -91,12 +91,14 @@ class Case:
         self.write(0x4, self.hist_shift)
 
     def frame(self, open_=False, bad=None, cut=None, lines=None, pixels=None, lost=False, cut_word=0,
-              band=None, head=None):
+              band=None, head=None, tokens=None):
         """Queue one frame. cut is (line, kind) with kind restart, link or rxreset.
 
         At link rate, cut_word places an rxreset cut inside its line. band is
         the first site row b of a band, whose lines default to 12 (ROWS) + 4.
-        head is the head frame number, the frame's index by default."""
+        head is the head frame number, the frame's index by default. tokens
+        is "lossy" for a frame that may lose its start token or rows and then
+        ends ABORTED, or "none" for a frame that sends no token at all."""
         index = len(self.frames)
         head = index if head is None else head
         lines = lines or (self.lines if band is None else PITCH * self.rows + 4)
@@ -108,7 +110,7 @@ class Case:
             hdr0 = 1 << 11 | (band & 0x7F) << 4 | head & 0xF
         self.frames.append(dict(index=index, number=self.number, pixels=pixels, lines=lines,
                                 open=open_, bad=bad, cut=cut, cut_word=cut_word, lost=lost,
-                                band=band, hdr0=hdr0, tables=self.snapshot()))
+                                band=band, hdr0=hdr0, tokens=tokens, tables=self.snapshot()))
         self.number += 1
         self.op("frame", index)
 
@@ -140,7 +142,7 @@ class Case:
         t = frame["tables"]
         result = dict(frame=frame["number"], rows_min=0, rows_max=0, bits=[], sites=None,
                       drift=(0, 0, 0), hist=None, index=frame["index"], first_row=0,
-                      start_status=int(frame["open"]), start_row=0, end_row=0)
+                      start_status=int(frame["open"]), start_row=0, end_row=0, tokens=frame["tokens"])
         result["status"] = self.status_of(frame)
 
         if frame["open"]:
@@ -197,7 +199,7 @@ class Case:
         result = dict(frame=frame["number"], rows_min=0, rows_max=0, bits=[], sites=None,
                       drift=(0, 0, 0), hist=None, index=frame["index"], first_row=b,
                       start_status=int(frame["open"]) | 2, start_row=b, end_row=recorded,
-                      recorded=recorded, band_rows=band_rows)
+                      recorded=recorded, band_rows=band_rows, tokens=frame["tokens"])
         result["status"] = self.status_of(frame, fits)
         if result["status"] in (ST_ABORTED, ST_NO_END):
             result["end_row"] = -1
@@ -242,9 +244,12 @@ class Case:
 
         with open(folder / "tokens.txt", "w") as out:
             for result in expected:
-                out.write(f"F {result['frame']} {result['start_status']} {result['start_row']} "
-                          f"{result['status']} {result['rows_min']} {result['rows_max']} "
-                          f"{result['first_row']} {result['end_row']}\n")
+                none = result["tokens"] == "none"
+                start_status = -1 if none else result["start_status"]
+                status = ST_NO_END if none else result["status"]
+                out.write(f"F {result['frame']} {start_status} {result['start_row']} "
+                          f"{status} {result['rows_min']} {result['rows_max']} "
+                          f"{result['first_row']} {result['end_row']} {int(result['tokens'] == 'lossy')}\n")
                 for bits in result["bits"][:result["rows_max"]]:
                     out.write(f"R {bits:025x}\n")
 
@@ -253,9 +258,10 @@ class Case:
                 if result["status"] == ST_NO_END:
                     continue
                 dx, dy, valid = result["drift"]
-                hist = result["hist"]
+                lossy = result["tokens"] == "lossy"
+                hist = None if lossy else result["hist"]
                 out.write(f"{result['frame']} {result['status']} {dx} {dy} {int(valid)} "
-                          f"{int(hist is not None)}\n")
+                          f"{int(hist is not None)} {int(lossy)}\n")
                 out.write(" ".join(str(int(v)) for v in (hist if hist is not None else [])) + "\n")
 
         for result in expected:
@@ -391,6 +397,55 @@ def make_cases():
     case.op("wait_results", 2)
     case.frame()
     case.op("wait_results", 3)
+    cases.append(case)
+
+    # A planner that takes no token for 9,000 cycles after every OK end, as
+    # its column phase does, against frames of one row that arrive every
+    # 2,800 cycles. Start tokens that find the queue full are dropped, ends
+    # wait until it frees, and every frame still ends once and in order.
+    case = Case("token_backlog", 24, 40, 0, 1)
+    case.op("gap_prob", 30)
+    first = random_frame(case.rng, case.lines, False)
+    open_and_load(case, thresholds_from=first)
+    case.op("sites_by_results")
+    case.op("plan_time", 9000)
+    case.frame(pixels=first)
+    for index in range(1, 16):
+        if index == 7:
+            case.frame(band=110, lines=16, tokens="lossy")
+        elif index == 11:
+            case.frame(band=20, lines=PITCH + 4, tokens="lossy")
+        else:
+            case.frame(tokens="lossy")
+    case.op("wait_results", 16)
+    case.op("idle", 20000)
+    case.read(0x10, 16)
+    cases.append(case)
+
+    # The crossing held over three frames, then a fall of the planner's count,
+    # as a plan reset makes, before it takes tokens again. The first of them
+    # keeps its start and end, and the ends of the other two, which wait in
+    # front of the crossing, go with the reset.
+    case = Case("token_plan_reset", 25, 12, 0, 2)
+    case.op("gap_prob", 30)
+    first = random_frame(case.rng, case.lines, False)
+    open_and_load(case, thresholds_from=first)
+    case.op("sites_by_results")
+    case.frame(pixels=first)
+    case.op("wait_results", 1)
+    case.op("tok_block", 1000000)
+    case.frame(lost=True)
+    case.frame(lost=True, tokens="none")
+    case.frame(lost=True, tokens="none")
+    case.op("wait_results", 4)
+    case.op("lists_freeze", 1)
+    case.op("lists_force", 0)
+    case.op("idle", 20)
+    case.op("tok_block", 0)
+    case.op("lists_freeze", 0)
+    case.frame()
+    case.op("wait_results", 5)
+    case.read(0x12, (4 << 16) | ST_OK, 0xFFFF000F)
     cases.append(case)
 
     # pix reset in mid-frame, an access in the first cycle after it, and a

@@ -56,6 +56,7 @@ std::vector<uint64_t> read_hex(const std::string& path) {
 constexpr int kCols = 1280;
 constexpr int kStripes = 8;
 constexpr int kPixel = 0, kLineStart = 1, kLineEnd = 2;
+constexpr int kAborted = 3;
 constexpr int kNoEnd = 15;
 
 struct Word {
@@ -73,15 +74,18 @@ struct Token {
 };
 
 // start_status is the start token's flags (bit 0 tables open, bit 1 band),
-// start_row its row (b of a band), first_row the row of the first row token
-// and end_row the end token's row (n of a band), -1 when it is not checked.
+// or -1 for no start token, start_row its row (b of a band), first_row the
+// row of the first row token and end_row the end token's row (n of a band),
+// -1 when it is not checked. A lossy frame may lose its start token, which
+// takes its rows with it, or rows at the end, and it then ends ABORTED.
 struct ExpectedFrame {
-  int frame, start_status, start_row, status, rows_min, rows_max, first_row, end_row;
+  int frame, start_status, start_row, status, rows_min, rows_max, first_row, end_row, lossy;
   std::vector<std::string> bits;
 };
 
+// A lossy result may also be an ABORTED frame's, without drift.
 struct ExpectedResult {
-  int frame, status, drift_x, drift_y, valid, check_hist;
+  int frame, status, drift_x, drift_y, valid, check_hist, lossy;
   std::vector<int64_t> hist;
 };
 
@@ -149,6 +153,10 @@ class Bench {
         int cycles;
         words >> cycles;
         tok_block_ = cycles;
+      } else if (op == "plan_time") {
+        words >> plan_time_;
+      } else if (op == "sites_by_results") {
+        sites_by_results_ = true;
       } else if (op == "reset") {
         int cycles;
         words >> cycles;
@@ -507,7 +515,9 @@ class Bench {
     }
     if (token.kind == 2) {
       ends_seen_++;
-      check_site_count(starts_seen_ - 1, token.status);
+      if (!sites_by_results_) check_site_count(starts_seen_ - 1, token.status);
+      // the planner plans an OK list and takes no token meanwhile
+      if (token.status == 0 && plan_time_ > 0) tok_block_ = plan_time_ + 1;
     }
   }
 
@@ -545,6 +555,7 @@ class Bench {
       result.drift_x = int16_t(top_->drift_x);
       result.drift_y = int16_t(top_->drift_y);
       result.valid = top_->drift_valid;
+      if (sites_by_results_ && result.valid) check_site_count(int(index), 0);
       if (index < expected_results_.size() && !expected_results_[index].check_hist) {
         check_result(index, result);
       } else if (hist_reading_ >= 0) {
@@ -569,8 +580,11 @@ class Bench {
     while (in >> site.row >> site.col >> site.occ >> site.x >> site.y) sites_.push_back(site);
   }
 
+  // Sites belong to the frame of the next result when the start tokens are
+  // held back, which holds while a frame's first row comes after the result
+  // of the frame before.
   void check_site(const Site& site) {
-    load_sites(starts_seen_ - 1);
+    load_sites(sites_by_results_ ? int(results_seen_) : starts_seen_ - 1);
     if (sites_next_ >= sites_.size()) {
       fail("frame " + std::to_string(token_frame_) + ": unexpected site output at row " +
            std::to_string(site.row) + " column " + std::to_string(site.col));
@@ -609,7 +623,8 @@ class Bench {
     while (std::getline(in, head) && std::getline(in, hist_line)) {
       ExpectedResult want{};
       std::istringstream words(head);
-      words >> want.frame >> want.status >> want.drift_x >> want.drift_y >> want.valid >> want.check_hist;
+      words >> want.frame >> want.status >> want.drift_x >> want.drift_y >> want.valid >> want.check_hist
+          >> want.lossy;
       std::istringstream counts(hist_line);
       int64_t count;
       while (counts >> count) want.hist.push_back(count);
@@ -625,6 +640,8 @@ class Bench {
     }
     const ExpectedResult& want = expected_results_[index];
     std::string name = "frame " + std::to_string(want.frame);
+    bool aborted = got.drift_x == 0 && got.drift_y == 0 && got.valid == 0;
+    if (want.lossy && aborted) return;
     if (got.drift_x != want.drift_x || got.drift_y != want.drift_y || got.valid != want.valid)
       fail(name + ": drift " + std::to_string(got.drift_x) + " " + std::to_string(got.drift_y) + " valid " +
            std::to_string(got.valid) + ", expected " + std::to_string(want.drift_x) + " " +
@@ -649,7 +666,7 @@ class Bench {
       if (tag == "F") {
         ExpectedFrame frame{};
         in >> frame.frame >> frame.start_status >> frame.start_row >> frame.status >> frame.rows_min >>
-            frame.rows_max >> frame.first_row >> frame.end_row;
+            frame.rows_max >> frame.first_row >> frame.end_row >> frame.lossy;
         frames.push_back(frame);
       } else {
         std::string bits;
@@ -661,14 +678,20 @@ class Bench {
     size_t next = 0;
     for (const ExpectedFrame& frame : frames) {
       std::string name = "frame " + std::to_string(frame.frame);
-      if (next >= tokens_.size() || tokens_[next].kind != 0 || tokens_[next].frame != frame.frame ||
-          tokens_[next].status != frame.start_status || tokens_[next].row != frame.start_row) {
+      bool started = next < tokens_.size() && tokens_[next].kind == 0 && tokens_[next].frame == frame.frame;
+      if (frame.start_status < 0 || (frame.lossy && !started)) {
+        if (started) {
+          fail(name + ": unexpected frame start token");
+          return;
+        }
+      } else if (!started || tokens_[next].status != frame.start_status || tokens_[next].row != frame.start_row) {
         fail(name + ": missing or wrong frame start token");
         return;
+      } else {
+        next++;
       }
-      next++;
       int rows = 0;
-      while (next < tokens_.size() && tokens_[next].kind == 1) {
+      while (started && next < tokens_.size() && tokens_[next].kind == 1) {
         const Token& row = tokens_[next++];
         if (row.frame != frame.frame || row.row != frame.first_row + rows || rows >= frame.rows_max ||
             row.bits != frame.bits[size_t(rows)]) {
@@ -677,13 +700,18 @@ class Bench {
         }
         rows++;
       }
-      if (rows < frame.rows_min) fail(name + ": only " + std::to_string(rows) + " rows");
+      if (!frame.lossy && rows < frame.rows_min) fail(name + ": only " + std::to_string(rows) + " rows");
       if (frame.status == kNoEnd) continue;
+      bool lost = frame.lossy && (!started || rows < frame.rows_max);
+      int status = lost ? kAborted : frame.status;
+      int end_row = lost ? -1 : frame.end_row;
       if (next >= tokens_.size() || tokens_[next].kind != 2 || tokens_[next].frame != frame.frame ||
-          tokens_[next].status != frame.status || (frame.end_row >= 0 && tokens_[next].row != frame.end_row)) {
-        fail(name + ": missing or wrong frame end token, expected status " + std::to_string(frame.status) +
-             " row " + std::to_string(frame.end_row) +
-             (next < tokens_.size() ? ", got " + std::to_string(tokens_[next].status) + " row " +
+          tokens_[next].status != status || (end_row >= 0 && tokens_[next].row != end_row)) {
+        fail(name + ": missing or wrong frame end token, expected status " + std::to_string(status) +
+             " row " + std::to_string(end_row) +
+             (next < tokens_.size() ? ", got kind " + std::to_string(tokens_[next].kind) + " frame " +
+                                          std::to_string(tokens_[next].frame) + " status " +
+                                          std::to_string(tokens_[next].status) + " row " +
                                           std::to_string(tokens_[next].row)
                                     : ""));
         return;
@@ -691,9 +719,8 @@ class Bench {
       next++;
     }
     if (next != tokens_.size()) fail("tokens after the last expected frame");
-    size_t ended = 0;
-    for (const ExpectedFrame& frame : frames) ended += frame.status != kNoEnd;
-    if (results_done_ != ended || hist_reading_ >= 0) fail("frame results do not match the frames sent");
+    if (results_done_ != expected_results_.size() || hist_reading_ >= 0)
+      fail("frame results do not match the frames sent");
   }
 
   int fail(const std::string& text) {
@@ -721,6 +748,8 @@ class Bench {
   int link_lost_left_ = 0, rx_reset_left_ = 0;
 
   int tok_block_ = 0;
+  int plan_time_ = 0;           // cycles the crossing is held after an OK end token
+  bool sites_by_results_ = false;
   int lists_frozen_ = 0;
   int ends_seen_ = 0;
   uint16_t lists_done_ = 0;
