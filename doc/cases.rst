@@ -37,6 +37,12 @@ record_scenario    directed host sequence on the record, below, default none
 calibration        bring-up figures the image must find and the model
                    plusargs that set up the pads and the SDRAM, see
                    Bring-up calibration, default none
+crop_drops         ``CROP_DROPS`` expected after the last item, default none
+                   (not read)
+may_abort          ``[first, last]`` items that may come ABORTED, see Items
+                   faster than the plan, default none
+frame_results      false leaves out the ``FRAME_STATUS`` and ``DRIFT`` reads
+                   after each item, default true
 events             list of injected events, below
 =================  ==========================================================
 
@@ -57,8 +63,11 @@ stop_clock          frame, line, us: the forwarded clock stops at the start
                     of that line for that many microseconds, with the data
                     held, and the head then carries on with the same line
 reset               frame, line, domain: ``SOFT_RESET`` of one domain at the
-                    start of that line. A tx reset may give ``list_words``
-                    instead of a line, see below
+                    start of that line. A tx or plan reset may give
+                    ``list_words`` instead of a line, see Reset on the
+                    wires. A plan reset may name in ``may_drop`` the earlier
+                    frames whose lists it may drop, see Plan reset under
+                    queued lists
 stall               frame, line, us or ``periods`` (frame periods): the
                     controller holds stall. Optional ``overrun``, allowed
                     or required
@@ -107,6 +116,14 @@ frame_NNN/overrun.hex     the OVERRUN list the frame may send instead
 overrun.txt               per stall with an overrun key: first and last case
                           frame that may overrun, 1 when one is required
 frame_NNN/cut.txt         list words after which a tx reset fires
+frame_NNN/plan_cut.txt    list words after which a plan reset fires
+frame_NNN/may_drop.txt    the frame's list may be lost to a plan reset
+frame_NNN/aborted.hex     the ABORTED list that an item of ``may_abort`` may
+                          send instead
+frame_NNN/aborted_        the summary of such an item recorded as ABORTED
+summary.hex
+frame_NNN/aborted_mask    the bits of that summary that are compared
+.hex
 frame_NNN/record.txt      ``closed``, ``open`` or ``none`` (not recorded), then
                           slot and sequence
 frame_NNN/header.hex      the 8 header words the host must read
@@ -225,6 +242,76 @@ The list must have at least 100 words after the cut, and the case must have
 a later frame. ``ci_tx_reset_wire`` cuts frame 1 after 40 words, in its row
 sweeps, and frame 3 after 300 words, in its column sweeps.
 
+A plan reset with ``list_words`` waits until the controller has taken that
+many words of the frame's list and the record writer has taken the list up to
+its trailer 1 from the list FIFO, which the reset flushes, so that the record
+keeps the whole list. It is then pulsed on the bridge's ``soft_reset`` output
+for one ``usb_clk`` cycle without holding stall, and the host reads ``LISTS``
+back to back for the first access after it. ``plan_cut`` fails when the list
+has ended on the link before that. A plan reset empties the move queue on both
+sides and the descriptor FIFO (``planner.rst``, Resets), so:
+
+* the cut list is either dropped without a valid trailer 1 or sent whole,
+  equal to the model's. A list that closes with a valid trailer and CRC but
+  other words fails ``list``,
+* the next frame is sent as ABORTED, as after a tx reset,
+* every later list equals the model's.
+
+``ci_plan_reset_wire`` resets plan in frame 1's list of 400 words, after at
+least 100 of them. The record writer takes a list word every three mem
+cycles, so the reset lands after about 300. Frame 2 is ABORTED and frames 3
+and 4 send lists of about 400 moves, so a transmitter that kept its count of
+frame 1 would send their moves under frame 1's header.
+
+Plan reset under queued lists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A plan reset given by line may name in ``may_drop`` the frames before it
+whose committed lists can still be queued when it lands. Each such list is
+expected as for a plan reset on the wires: dropped without a valid trailer 1,
+or sent whole and equal to the model's. Its record was closed with the whole
+list before the reset, so the readback is unchanged.
+
+``ci_plan_reset_held_list`` holds stall from frame 1 line 90 for 210 us.
+Frame 1's list (250 words) is committed about 50 us after the frame and held
+behind the stall, plan is reset at frame 2 line 60, so frame 2 is ABORTED,
+and stall is released at frame 3 line 10. Frames 3 and 4 must send their own
+lists.
+
+Items faster than the plan
+--------------------------
+
+Items that come faster than the planner takes them wait as tokens in the
+pix-to-plan crossing. Once it is full, a row that finds the token queue of
+``u_pix`` busy is dropped and its frame ends ABORTED (``detector.rst``,
+Tokens). Which frames lose rows depends on the planner's timing, which the
+specification does not fix, so ``may_abort`` names the items that may do so.
+For each of them the model also writes its ABORTED list and summary, and:
+
+* ``list`` accepts the ABORTED list in the item's place, still in case
+  order, while an OK list must equal the model's word for word. A missing,
+  extra or reordered list fails,
+* ``occupancy_rows`` accepts fewer rows than ``occ.hex`` only from an item
+  whose list came as ABORTED, so a frame that lost a row and still sent an
+  OK list fails,
+* the readback accepts a record closed as ABORTED, which is also how a
+  record closes when its list comes after the second item start behind it
+  (``record.rst``, Special cases). Its summary is compared under the ABORTED
+  mask without the target word, which such a record never gets. Its moves
+  area must hold the first words of the model's list or of the ABORTED list
+  and zeros after them, and its other areas are not compared.
+
+With items closer than the host's register polls, ``frame_results`` false
+leaves out the ``drift`` check, because ``FRAME_STATUS`` and ``DRIFT`` move
+on before the host can read them as a pair.
+
+``ci_token_overload`` sends 24 frames of one site row (16 lines, ``y0`` 0) at
+the least gap of 86 symbols, 29 us apart, with a target of 1 by 60 sites. The
+column phase of each frame takes longer than a frame, so the crossing fills,
+and from about frame 18 on the token queue of ``u_pix`` meets it full. Every
+item may come ABORTED, and every record closes as ABORTED because each list
+comes more than two frames late.
+
 Record readback
 ---------------
 
@@ -296,6 +383,8 @@ record_hold_drops    ``CROP_DROPS`` above zero and at least the crops read
 record_losses        ``RECORD_LOSSES`` above zero and at least the occupancy
                      words read as lost in a held frame
 list_reset           the plan reset of a ``list_reset`` event fired
+record_crop_drops    ``CROP_DROPS`` after the last item equals ``crop_drops``
+                     of the case, where it gives one
 record_past_grid     zeros in the slot's unused space after the occupancy and
                      crop areas, for a band whose rows pass row 99
 record_next_slot     the next slot as the records before left it, for such a
@@ -923,6 +1012,14 @@ Case                        Items and checks
 ``ci_band_bad``             bands of 106 and 97 lines (BAD_BAND, 8 and 7 rows
                             recorded) and a band of rows 3 to 6 that misses target row
                             1 (BAD_BAND from the planner with pix status OK)
+``ci_band_stale_crops``     two-slot ring, 200 us gaps, so that the host has read the
+                            ``b`` = 109 band's unused slot space before the next item
+                            but one takes the slot. A band with ``b`` = 94 and 43
+                            lines (rows 94 to 96 recorded, BAD_BAND), whose crop
+                            lines 0 and 1 of row 97 stay in the lane FIFOs, a band
+                            with ``b`` = 109 and 16 lines (no row, BAD_BAND), a band of
+                            rows 97 to 99 and two frames. The crops of the last three
+                            items must equal the model, and ``CROP_DROPS`` must be 0
 ``ci_band_errors``          a CRC error in a band (POISONED), and the clock stopped for
                             20 us in a band (ABORTED) with the next frame planned as
                             the model's

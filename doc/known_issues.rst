@@ -335,6 +335,21 @@ Bring-up calibration
 Verification
 ------------
 
+* ``ci_token_overload`` accepts an ABORTED list for every item, because the
+  specification does not fix which frames lose rows under a held crossing,
+  so a design that aborted every frame would pass its list checks. Its lists
+  come more than two frame starts late, so every record of the case closes
+  ABORTED (``record.rst``, Special cases) and no record area is compared,
+  and its per-frame ``FRAME_STATUS`` and ``DRIFT`` reads are off. The
+  testbench reads ``DRIFT`` and then ``FRAME_STATUS`` in one command, which
+  can pair two frames when they are 29 us apart.
+* ``ci_band_stale_crops`` spaces its items 200 us apart, not 52 line times,
+  because the host must read a band's unused slot space before the slot is
+  used again. ``ci_plan_reset_wire`` resets the plan domain at word 292 of
+  the 400-word list, not at word 100, because a plan reset also flushes the
+  list's record, which the model cannot predict at an earlier word. Which
+  lists a plan reset may lose (``may_drop``) is given by the case, not
+  derived by the model.
 * Release 1.3's release run (commit 76e720d) had not ended its
   ``tb-full-long``, ``rates``, ``coverage`` and ``netlist-sim`` items when
   it was recorded, and its ``ci`` item failed on the interface audit (since

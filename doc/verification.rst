@@ -107,7 +107,11 @@ Check                   Compares
 ======================  =========================================================
 ``list``                every list, word for word, with ``frame_NNN/moves.hex``.
                         Lists are matched in case order by their header word, so
-                        a missing list and an extra list both fail.
+                        a missing list and an extra list both fail. A list that
+                        differs fails also when its trailer and CRC-16 are
+                        valid. The alternatives that a case allows are in
+                        ``cases.rst`` (OVERRUN, ABORTED, a list that a plan
+                        reset may drop)
 ``list_framing``        each received list on its own: header, move words with
                         bits 6:0 clear, trailer 0 count and status, CRC-16
 ``lists``               all expected lists arrived and matched
@@ -116,9 +120,11 @@ Check                   Compares
 ``occupancy``           each row token leaving ``u_pix`` with ``occ.hex`` of its
                         frame, for every frame that has ``occ.hex``. A band's
                         tokens must carry rows ``b`` to ``b + n - 1``
-``occupancy_rows``      every row of such a frame was seen exactly once
+``occupancy_rows``      every row of such a frame was seen exactly once, or
+                        fewer when its list came as ABORTED
 ``drift``               ``DRIFT`` and the valid bit of ``FRAME_STATUS`` with
-                        ``drift.txt``, read once ``FRAME_STATUS`` shows the frame
+                        ``drift.txt``, read once ``FRAME_STATUS`` shows the
+                        frame, unless the case sets ``frame_results`` false
 ``tables_load``         no table write refused, grant given within 3 ms
 ``reset_first_access``  the first access after each domain reset is answered
                         without error
@@ -139,6 +145,12 @@ Frames are matched to case frames by the 16-bit frame number of their expected
 header, which restarts after a pix reset. ``FRAME_STATUS`` and ``DRIFT`` hold
 the last frame, so the host polls them from 20 us after the frame's last pixel
 until the frame's number shows, for at most one frame time.
+
+A case ends when every list has arrived. Every list is queued within 1 ms of
+its frame, so the case also ends once no list word has come for 2 ms after
+the last item's last pixel and the end of the last stall event, and the lists
+still due then fail. Only a case that has lost lists ends this way, long
+before its time limit.
 
 Resets
 ~~~~~~

@@ -44,6 +44,9 @@ DEFAULTS = {
     "record_slots": 96,
     "record_scenario": "",
     "calibration": None,
+    "crop_drops": None,
+    "may_abort": None,
+    "frame_results": True,
     "events": [],
 }
 
@@ -77,6 +80,7 @@ def complete(definition):
         raise CaseError("hist_shift must lie in 0..26")
     head_skews(case)
     check_calibration(case)
+    check_fast_frames(case)
     items = case_items(case)
     for event in case["events"]:
         check_event(event, case, items)
@@ -85,6 +89,8 @@ def complete(definition):
 
 def check_event(event, case, items):
     kind = event.get("type")
+    if "may_drop" in event:
+        check_may_drop(event, case)
     if kind == "reset" and "list_words" in event:
         check_list_reset(event, case)
         return
@@ -298,6 +304,7 @@ def frame_outcomes(case, items=None):
         counter = (counter + 1) & 0xFFFF
 
         aborted = cut_before(case, f) or list_reset_before(case, f)
+        outcome.start_lost = cut_before(case, f, "plan")
         poisoned = False
         for index, event in by_frame[f]:
             kind = event["type"]
@@ -471,18 +478,20 @@ def write_overrun(case, folder, outcomes, lists):
 
 
 # RESET ON THE WIRES
-# A tx reset given by list_words fires once the controller has taken that
-# many words of the frame's list. The cut list is lost, and the next frame,
-# which the planner has open by then, is ABORTED. No stall or other event may
-# touch the two frames, so no committed list waits behind the cut one.
+# A tx or plan reset given by list_words fires once the controller has taken
+# that many words of the frame's list. A tx reset loses the cut list. After a
+# plan reset the cut list may be lost or sent whole, but never with other
+# moves. The next frame, which the planner has open by then, is ABORTED. No
+# stall or other event may touch the two frames, so no committed list waits
+# behind the cut one.
 
 CUT_MARGIN = 100
 
 
 def check_list_reset(event, case):
     frame, words = event.get("frame"), event.get("list_words")
-    if event.get("domain") != "tx":
-        raise CaseError(f"event {event}: only a tx reset can fire on list words")
+    if event.get("domain") not in ("tx", "plan"):
+        raise CaseError(f"event {event}: only a tx or plan reset can fire on list words")
     if not (isinstance(frame, int) and 0 <= frame < case["frames"] - 1):
         raise CaseError(f"event {event} needs a frame with a later frame")
     if not (isinstance(words, int) and words >= 1):
@@ -494,9 +503,9 @@ def check_list_reset(event, case):
             raise CaseError(f"event {other} falls on the frames of {event}")
 
 
-def cut_before(case, f):
+def cut_before(case, f, domain=None):
     return any(event["type"] == "reset" and "list_words" in event and event["frame"] == f - 1
-               for event in case["events"])
+               and domain in (None, event["domain"]) for event in case["events"])
 
 
 def write_cuts(case, folder, lists):
@@ -506,8 +515,84 @@ def write_cuts(case, folder, lists):
         f, words = event["frame"], event["list_words"]
         if words + CUT_MARGIN > len(lists[f]):
             raise CaseError(f"frame {f} sends {len(lists[f])} words, too few to cut after {words}")
-        with open(os.path.join(folder, f"frame_{f:03d}", "cut.txt"), "w") as handle:
+        name = "cut.txt" if event["domain"] == "tx" else "plan_cut.txt"
+        with open(os.path.join(folder, f"frame_{f:03d}", name), "w") as handle:
             handle.write(f"{words}\n")
+
+
+# LISTS A PLAN RESET MAY DROP
+# A plan reset empties the move queue and the descriptor FIFO, so a list
+# committed before it and not yet sent whole may be lost. Which lists are
+# still queued depends on the link, so a plan reset given by line names them
+# in may_drop. Such a list is either lost, with no valid trailer 1, or sent
+# whole as the model has it.
+
+def check_may_drop(event, case):
+    frames = event["may_drop"]
+    if event.get("type") != "reset" or event.get("domain") != "plan" or "list_words" in event:
+        raise CaseError(f"event {event}: may_drop belongs to a plan reset given by line")
+    if not (isinstance(frames, list) and frames
+            and all(isinstance(f, int) and 0 <= f < event.get("frame", 0) for f in frames)):
+        raise CaseError(f"event {event}: may_drop lists frames before the reset's own")
+
+
+def droppable_frames(case):
+    frames = set()
+    for event in case["events"]:
+        frames.update(event.get("may_drop", []))
+        if event["type"] == "reset" and "list_words" in event and event["domain"] == "plan":
+            frames.add(event["frame"])
+    return frames
+
+
+def write_droppable(case, folder):
+    for f in sorted(droppable_frames(case)):
+        with open(os.path.join(folder, f"frame_{f:03d}", "may_drop.txt"), "w") as handle:
+            handle.write("1\n")
+
+
+# FRAMES FASTER THAN THE PLAN
+# Items that come faster than the planner takes them wait as tokens, and a
+# row that finds the token queue busy is dropped, which ends its frame
+# ABORTED. Which frames lose rows depends on the planner's timing, so
+# may_abort [first, last] lets each of those items send its ABORTED list
+# instead of the model's. A record of such an item may also close ABORTED,
+# when its list comes after the second item start behind it. frame_results
+# false leaves out the FRAME_STATUS and DRIFT reads after each item, which
+# cannot pair the two registers of items that come faster than the host
+# polls. crop_drops gives the CROP_DROPS expected after the last item.
+
+def check_fast_frames(case):
+    window = case["may_abort"]
+    if window is not None and not (
+            isinstance(window, list) and len(window) == 2
+            and all(isinstance(f, int) for f in window)
+            and 0 <= window[0] <= window[1] < case["frames"]):
+        raise CaseError("may_abort must be [first, last] of the case's items")
+    if not isinstance(case["frame_results"], bool):
+        raise CaseError("frame_results must be true or false")
+    drops = case["crop_drops"]
+    if drops is not None and not (isinstance(drops, int) and 0 <= drops <= 0xFFFF):
+        raise CaseError("crop_drops must be a count of 0 to 65535")
+
+
+def may_abort(case, f):
+    window = case["may_abort"]
+    return window is not None and window[0] <= f <= window[1]
+
+
+# A record that closes before its list came has no target word (word 4).
+def write_aborted(case, folder, outcome, hdr0, lines):
+    words = outcome.list_words(planner.STATUS_ABORTED)
+    mask = list(record.SUMMARY_ABORTED_MASK)
+    mask[4] = 0
+    summary = record.summary(planner.STATUS_ABORTED, 0, outcome.rows_recorded, outcome.number,
+                             0, 0, 0, 0, case["x0"], case["y0"], case["hist_shift"],
+                             outcome.target, hdr0, lines, band=outcome.band,
+                             band_row=outcome.band_row)
+    write_lines(os.path.join(folder, "aborted.hex"), words, 8)
+    write_lines(os.path.join(folder, "aborted_summary.hex"), summary, 8)
+    write_lines(os.path.join(folder, "aborted_mask.hex"), mask, 8)
 
 
 # PLAN RESET IN A RECORD LIST
@@ -873,6 +958,8 @@ def generate(definition, out_root, verbose=True):
         write_lines(os.path.join(frame_folder, "moves.hex"), words, 8)
         write_record(frame_folder, case, f, outcome, positions[f], image, words, plan,
                      detection, hdr0, item.lines)
+        if may_abort(case, f) and status != planner.STATUS_ABORTED:
+            write_aborted(case, frame_folder, outcome, hdr0, item.lines)
         lists.append(words)
         previous = (truth, words)
         summary.append((f, outcome, len(words) - 3, plan, errors, carried))
@@ -881,6 +968,7 @@ def generate(definition, out_root, verbose=True):
     write_head(case, folder)
     write_overrun(case, folder, outcomes, lists)
     write_cuts(case, folder, lists)
+    write_droppable(case, folder)
     if verbose:
         for f, outcome, moves, plan, errors, carried in summary:
             line = (f"{case['name']} frame {f}: number {outcome.number} status {outcome.status}"

@@ -100,7 +100,20 @@ module netlist_force_target;
   netlist_core_target u_core ();
 endmodule
 
+// The list FIFO's read side stays idle, so a plan reset on the wires never
+// fires on the netlist.
 module netlist_core_target;
+  import fyne_pkg::list_record_t;
+
+  logic         clk;
+  logic         list_out_valid, list_out_take;
+  list_record_t list_out;
+
+  assign clk            = 1'b0;
+  assign list_out_valid = 1'b0;
+  assign list_out_take  = 1'b0;
+  assign list_out       = '0;
+
   netlist_fifo_target u_pix_fifo ();
   netlist_fifo_target u_list_fifo ();
 endmodule

@@ -16,15 +16,21 @@ module move_controller (
 
   // EXPECTED LISTS
   // A stalled frame may send its OVERRUN list instead of the model's list,
-  // and a list cut by a reset on the wires is expected as an empty entry.
+  // and a fast frame its ABORTED list. A list cut by a tx reset on the wires
+  // is expected as an empty entry. A list that a plan reset may drop is
+  // optional: it may be lost, but when it closes with a valid trailer it must
+  // be the model's, word for word.
   logic [31:0] expected [$][$];
   logic [31:0] overrun_list [$][$];  // per case frame, empty when not allowed
+  logic [31:0] aborted_list [$][$];  // per case frame, empty when not allowed
+  bit          optional [$];
   int          expected_frame [$];
   int          next_expected = 0;
 
   // RESULTS
   int lists_received = 0;
   int lists_matched = 0;
+  int optional_matched = 0;
   int lists_cut = 0;
   int realignments = 0;
   int words_after_stall_max = 0;
@@ -32,8 +38,10 @@ module move_controller (
   realtime list_time [$];         // header arrival, per received list
   int      list_frame [$];
   int      overrun_frames [$];    // case frames that came as OVERRUN
+  bit      aborted_frames [int];  // case frames that came as their ABORTED list
   int      cut_frames [$];        // header frames of lists dropped without a trailer
   event    word_taken;            // after every list word
+  realtime last_word_time = 0;
 
   // DESERIALIZER
   logic [15:0] shift0 = '0;
@@ -52,6 +60,9 @@ module move_controller (
   int   words_after_stall = 0;
 
   always_comb move_stall = event_stall | random_stall | skid_stall;
+
+  realtime event_stall_end = 0;
+  always @(negedge event_stall) event_stall_end = $realtime;
 
   always @(posedge move_stall) begin
     stall_rise = $realtime;
@@ -101,16 +112,20 @@ module move_controller (
   logic [31:0] current [$];
   bit          list_open = 1'b0;
 
-  function automatic void compare_list(logic [31:0] words [$]);
+  function automatic bit header_of(logic [31:0] list [$], logic [31:0] header);
+    return list.size() != 0 && list[0] == header;
+  endfunction
+
+  function automatic void compare_list(logic [31:0] words [$], bit framing_ok);
     int    frame = words[0][15:0];
     int    found = -1;
     string where;
     logic [31:0] reference [$];
 
     for (int n = next_expected; n < expected.size(); n++)
-      if (expected[n].size() != 0 && expected[n][0] == words[0]
-          || n < overrun_list.size() && overrun_list[n].size() != 0
-             && overrun_list[n][0] == words[0]) begin
+      if (header_of(expected[n], words[0])
+          || n < overrun_list.size() && header_of(overrun_list[n], words[0])
+          || n < aborted_list.size() && header_of(aborted_list[n], words[0])) begin
         found = n;
         break;
       end
@@ -120,16 +135,19 @@ module move_controller (
       return;
     end
     for (int n = next_expected; n < found; n++)
-      if (expected[n].size() != 0)
+      if (expected[n].size() != 0 && !(n < optional.size() && optional[n]))
         fail("list", $sformatf("case frame %0d: expected list never arrived",
                                expected_frame[n]));
     next_expected = found + 1;
 
-    if (expected[found].size() == 0 || expected[found][0] != words[0]) begin
+    if (header_of(expected[found], words[0])) begin
+      reference = expected[found];
+    end else if (found < overrun_list.size() && header_of(overrun_list[found], words[0])) begin
       reference = overrun_list[found];
       overrun_frames.push_back(expected_frame[found]);
     end else begin
-      reference = expected[found];
+      reference = aborted_list[found];
+      aborted_frames[expected_frame[found]] = 1'b1;
     end
 
     where = "";
@@ -142,10 +160,14 @@ module move_controller (
         break;
       end
     end
+    // A list that differs is rejected even when its trailer and CRC-16 are
+    // valid, as the controller would carry out moves of another frame.
+    if (where != "" && framing_ok) where = {where, ", rejected with a valid trailer and CRC"};
     check(where == "", "list", $sformatf("case frame %0d frame %0d status %0d, %0d words %s",
                                          expected_frame[found], frame, words[0][29:26],
                                          words.size(), where));
-    if (where == "") lists_matched++;
+    if (where == "" && found < optional.size() && optional[found]) optional_matched++;
+    else if (where == "") lists_matched++;
   endfunction
 
   function automatic void close_list();
@@ -168,7 +190,7 @@ module move_controller (
           $sformatf("frame %0d: %0d moves, CRC %04x, trailer CRC %04x", current[0][15:0], moves,
                     crc, trailer1[15:0]));
     lists_received++;
-    compare_list(current);
+    compare_list(current, framing_ok && crc == trailer1[15:0]);
   endfunction
 
   // TEST WORDS
@@ -218,6 +240,7 @@ module move_controller (
       fail("skid_overflow", $sformatf("%0d words in a buffer of %0d", skid.size(),
                                       skid_mark + STALL_WORDS_MAX + pipeline_words));
 
+    if (word[31:30] != 2'b00) last_word_time = $realtime;
     case (word[31:30])
       2'b01: begin
         if (list_open) begin

@@ -43,6 +43,8 @@ module record_check;
   real     close_us;
   logic [31:0] plant_offset;    // self-test: a word written past a band's slot, or none
   bit      plant = 1'b0;
+  int      crop_drops_due;      // CROP_DROPS after the last item, when the case gives it
+  bit      crop_drops_given;
 
   initial begin
     enabled = !$test$plusargs("no_record");
@@ -57,6 +59,7 @@ module record_check;
     if (!$value$plusargs("record_chunk=%d", chunk_words)) chunk_words = 1024;
     if (!$value$plusargs("frame_us=%f", frame_us)) frame_us = 200.0;
     plant = $value$plusargs("plant_record_word=%h", plant_offset);
+    crop_drops_given = $value$plusargs("crop_drops=%d", crop_drops_due);
     // A record closes once its list is committed, which the planner may take
     // up to 1 ms after the frame, and host reads may hold the bridge before.
     close_us = frame_us + 3000.0;
@@ -75,6 +78,9 @@ module record_check;
   logic [31:0] crops_of [$][$];
   logic [31:0] overrun_of [$][$];               // the OVERRUN list a frame may send instead
   logic [31:0] record_moves_of [$][$];          // a list cut in the record, else empty
+  logic [31:0] aborted_of [$][$];               // the ABORTED list a fast item may send instead
+  logic [31:0] aborted_summary_of [$][$];
+  logic [31:0] aborted_mask_of [$][$];
   bit          has_areas [$];                   // occupancy and crops
   bit          has_histogram [$];
   bit          held [$];                        // entries may be lost to a record hold
@@ -121,6 +127,15 @@ module record_check;
       if (file_exists({folder, "/record_moves.hex"})) words_of({folder, "/record_moves.hex"}, words);
       record_moves_of.push_back(words);
       held.push_back(file_exists({folder, "/held.txt"}));
+      words.delete();
+      if (file_exists({folder, "/aborted.hex"})) words_of({folder, "/aborted.hex"}, words);
+      aborted_of.push_back(words);
+      words.delete();
+      if (aborted_of[f].size() != 0) words_of({folder, "/aborted_summary.hex"}, words);
+      aborted_summary_of.push_back(words);
+      words.delete();
+      if (aborted_of[f].size() != 0) words_of({folder, "/aborted_mask.hex"}, words);
+      aborted_mask_of.push_back(words);
 
       // A band records rows b to b + n - 1 only, and one without rows has a
       // histogram alone.
@@ -260,6 +275,15 @@ module record_check;
     return differ;
   endfunction
 
+  // The first words of a list, then zeros
+  function automatic bit list_prefix(logic [31:0] got[$], logic [31:0] list[$]);
+    int n = 0;
+    while (n < got.size() && n < list.size() && got[n] == list[n]) n++;
+    for (int k = n; k < got.size(); k++)
+      if (got[k] != 32'h0) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic bit same(logic [31:0] a[$], logic [31:0] b[$]);
     if (a.size() != b.size()) return 1'b0;
     foreach (a[n])
@@ -285,6 +309,7 @@ module record_check;
     logic [15:0] flags, all_flags;
     realtime limit = $realtime + close_us * 1.0e6;
     bit done = 1'b0;
+    bit areas_valid = 1'b1;
     int polls = 0;
 
     while (!done && $realtime < limit) begin
@@ -348,6 +373,15 @@ module record_check;
       $display("tb: case frame %0d recorded as OVERRUN", f);
       void'(compare("record_summary", f, summary, expected, summary_mask_of[f]));
       void'(compare("record_moves", f, moves, overrun_of[f], no_mask));
+    end else if (aborted_of[f].size() != 0 && summary.size() != 0 && summary[0][3:0] == 4'd3) begin
+      // An item that may come ABORTED keeps only header, summary and moves
+      // valid, and its moves area holds the part of a list that arrived.
+      $display("tb: case frame %0d recorded as ABORTED", f);
+      void'(compare("record_summary", f, summary, aborted_summary_of[f], aborted_mask_of[f]));
+      check(list_prefix(moves, moves_of[f]) || list_prefix(moves, aborted_of[f]), "record_moves",
+            $sformatf("case frame %0d, ABORTED: moves area %08x %08x, a part of a list and zeros",
+                      f, moves.size() > 0 ? moves[0] : 32'h0, moves.size() > 1 ? moves[1] : 32'h0));
+      areas_valid = 1'b0;
     end else if (record_moves_of[f].size() != 0) begin
       // a list cut by a plan reset, zeros after the words that arrived
       while (moves.size() > record_moves_of[f].size()) void'(moves.pop_back());
@@ -358,7 +392,9 @@ module record_check;
       void'(compare("record_summary", f, summary, summary_of[f], summary_mask_of[f]));
       void'(compare("record_moves", f, moves, moves_of[f], no_mask));
     end
-    if (has_areas[f] && held[f]) begin
+    if (!areas_valid) begin
+      $display("tb: areas of case frame %0d not compared", f);
+    end else if (has_areas[f] && held[f]) begin
       compare_held_occupancy(f, occupancy, occupancy_of[f]);
       void'(compare("record_histogram", f, histogram, histogram_of[f], no_mask));
       void'(compare_held_crops(f, crops, crops_of[f]));
@@ -572,6 +608,7 @@ module record_check;
                     STAGING_BYTES_MAX, crops_due));
     check_band_staging(first_counted, data[3]);
     read_hold_counters();
+    read_crop_drops();
     if (last < 0) begin
       check(data[0] == 32'h0 && data[1] == 32'h0 && data[2] == 32'h0, "record_registers",
             $sformatf("slot register %08x sequence %0d closed %0d, nothing recorded", data[0],
@@ -628,6 +665,15 @@ module record_check;
     check(loss_flags == 0 && losses != 0 && losses >= 32'(lost_words), "record_losses",
           $sformatf("RECORD_LOSSES %0d, flags %04x, %0d occupancy words read as lost", losses,
                     loss_flags, lost_words));
+  endtask
+
+  task automatic read_crop_drops();
+    logic [31:0] drops;
+    logic [15:0] flags;
+    if (!crop_drops_given) return;
+    tb_top.host.read_word(REG_CROP_DROPS, drops, flags);
+    check(flags == 0 && drops == 32'(crop_drops_due), "record_crop_drops",
+          $sformatf("CROP_DROPS %0d, expected %0d, flags %04x", drops, crop_drops_due, flags));
   endtask
 
   // SCENARIOS

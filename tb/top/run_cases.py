@@ -131,10 +131,15 @@ def record_time(case, case_dir):
 
 
 def record_plusargs(case, out, name):
-    return [f"+record_slots={case.get('record_slots', 96)}",
+    args = [f"+record_slots={case.get('record_slots', 96)}",
             f"+record_scenario={case.get('record_scenario', '')}",
             f"+gap={case['gap']}",
             f"+record_report={(out / (name + '.record.txt')).resolve()}"]
+    if case.get("crop_drops") is not None:
+        args.append(f"+crop_drops={case['crop_drops']}")
+    if not case.get("frame_results", True):
+        args.append("+no_frame_results")
+    return args
 
 
 # A listed miss is a check that is known to fail, with its reason in the

@@ -7,6 +7,8 @@ module tb_top;
   import fyne_pkg::TK_ROW;
   import fyne_pkg::TK_FRAME_END;
   import fyne_pkg::LR_WORD;
+  import fyne_pkg::LR_LAST;
+  import fyne_pkg::list_record_t;
 
   // PINS
   logic        osc_clk;
@@ -181,9 +183,12 @@ module tb_top;
       foreach (values[n]) words.push_back(values[n][31:0]);
       if (words.size() < 3) fail("setup", $sformatf("frame %0d has no expected list", f));
       cut_words.push_back(read_cut(f));
+      plan_cut_words.push_back(read_word_count(f, "plan_cut.txt"));
       if (cut_words[f] > 0) controller.expected.push_back(no_list);
       else controller.expected.push_back(words);
       controller.overrun_list.push_back(read_overrun_list(f));
+      controller.aborted_list.push_back(read_list(f, "aborted.hex"));
+      controller.optional.push_back(file_exists({folder, "/may_drop.txt"}));
       controller.expected_frame.push_back(f);
       expected_number.push_back(words.size() != 0 ? words[0][15:0] : 32'hFFFF_FFFF);
       expected_status.push_back(words.size() != 0 ? words[0][29:26] : 32'hF);
@@ -345,12 +350,7 @@ module tb_top;
   // so that one access lands in the first cycles after the reset ends. A read
   // refused with the in-reset flag is expected until then.
   task automatic domain_reset(case_event_t item);
-    logic [31:0] value;
-    logic [31:0] data[$];
     logic [15:0] flags;
-    int tries = 0;
-    int refused = 0;
-    realtime limit;
 
     $display("tb: reset of domain %0d at frame %0d line %0d, %0.1f us", item.domain,
              item.frame, item.line, $realtime / 1.0e6);
@@ -362,16 +362,26 @@ module tb_top;
     host.write_word(REG_SOFT_RESET, 32'(1 << item.domain), flags);
     if (item.domain == DOM_MEM) calibration.mem_reset_seen();
     check(flags == 0, "reset_write", $sformatf("domain %0d flags %04x", item.domain, flags));
+    first_access(item.domain);
+  endtask
+
+  task automatic first_access(int domain);
+    logic [31:0] value;
+    logic [31:0] data[$];
+    logic [15:0] flags;
+    int tries = 0;
+    int refused = 0;
+    realtime limit;
     limit = $realtime + 50.0e6;
     do begin
       tries++;
-      if (item.domain == DOM_MEM) host.read_memory(32'h0, 4, data, flags);
-      else host.read_word(domain_probe_register(item.domain), value, flags);
+      if (domain == DOM_MEM) host.read_memory(32'h0, 4, data, flags);
+      else host.read_word(domain_probe_register(domain), value, flags);
       if (flags[1] || flags[4]) refused++;
     end while (flags != 0 && (flags & ~16'h0012) == 0 && $realtime < limit);
     check(flags == 0, "reset_first_access",
           $sformatf("domain %0d: %0d accesses, %0d refused in reset, last flags %04x",
-                    item.domain, tries, refused, flags));
+                    domain, tries, refused, flags));
   endtask
 
   // The usb reset also clears the bridge, so the write may be answered in
@@ -545,9 +555,13 @@ module tb_top;
   word_queue_t no_list;
 
   function automatic int read_cut(int f);
+    return read_word_count(f, "cut.txt");
+  endfunction
+
+  function automatic int read_word_count(int f, string name);
     int fd;
     int words = 0;
-    string path = {frame_dir(case_dir, f), "/cut.txt"};
+    string path = {frame_dir(case_dir, f), "/", name};
     if (!file_exists(path)) return 0;
     fd = $fopen(path, "r");
     if ($fscanf(fd, "%d", words) != 1 || words < 1) begin
@@ -558,14 +572,18 @@ module tb_top;
     return words;
   endfunction
 
-  function automatic word_queue_t read_overrun_list(int f);
+  function automatic word_queue_t read_list(int f, string name);
     logic [127:0] values[$];
     word_queue_t words;
-    string path = {frame_dir(case_dir, f), "/overrun.hex"};
+    string path = {frame_dir(case_dir, f), "/", name};
     if (!file_exists(path)) return words;
     void'(read_hex(path, values));
     foreach (values[n]) words.push_back(values[n][31:0]);
     return words;
+  endfunction
+
+  function automatic word_queue_t read_overrun_list(int f);
+    return read_list(f, "overrun.hex");
   endfunction
 
   function automatic void read_overrun_windows();
@@ -588,7 +606,8 @@ module tb_top;
 
   function automatic int lists_due();
     int count = 0;
-    foreach (controller.expected[n]) count += controller.expected[n].size() != 0;
+    foreach (controller.expected[n])
+      count += controller.expected[n].size() != 0 && !controller.optional[n];
     return count;
   endfunction
 
@@ -621,7 +640,65 @@ module tb_top;
           automatic int frame = f;
           cut_on_wires(frame, cut_words[frame]);
         join_none
+    foreach (plan_cut_words[f])
+      if (plan_cut_words[f] > 0)
+        fork
+          automatic int frame = f;
+          plan_cut_on_wires(frame, plan_cut_words[frame]);
+        join_none
   endtask
+
+  // PLAN RESET ON THE WIRES
+  // The plan reset fires once the record writer has taken the frame's list
+  // up to its trailer 1 from the list FIFO, which the reset flushes, so that
+  // the record keeps the whole list, and the controller has taken the given
+  // number of its words. It is pulsed on the bridge's soft reset output,
+  // where a SOFT_RESET write would put it, so that it lands without a stall
+  // and without waiting for the host's bridge.
+  int plan_cut_words [$];              // per case frame, 0 for none
+  bit plan_cut_fired [int];
+
+  task automatic plan_cut_on_wires(int f, int words);
+    logic [15:0]  number = expected_number[f][15:0];
+    bit           header_seen = 1'b0;
+    list_record_t entry;
+
+    forever begin
+      @(negedge dut.u_mem.u_core.clk);
+      if (dut.u_mem.u_core.list_out_valid === 1'b1 && dut.u_mem.u_core.list_out_take === 1'b1) begin
+        entry = dut.u_mem.u_core.list_out;
+        if (entry.kind == LR_WORD && entry.word[31:30] == 2'b01)
+          header_seen = entry.word[15:0] == number;
+        else if (entry.kind == LR_LAST && header_seen)
+          break;
+      end
+    end
+
+    while (!(controller.list_open && controller.current.size() >= words
+             && controller.current[0][15:0] == number) && controller.next_expected <= f)
+      @(controller.word_taken);
+    if (!(controller.list_open && controller.current[0][15:0] == number)) begin
+      $display("tb: list of case frame %0d ended before the plan reset", f);
+      return;
+    end
+
+    $display("tb: plan reset after %0d words of the list of case frame %0d at %0.1f us",
+             controller.current.size(), f, $realtime / 1.0e6);
+    plan_cut_fired[f] = 1'b1;
+    @(posedge usb_clk);
+    force dut.soft_reset = 6'(1 << DOM_PLAN);
+    @(posedge usb_clk);
+    release dut.soft_reset;
+    first_access(DOM_PLAN);
+  endtask
+
+  function automatic void check_plan_cuts();
+    foreach (plan_cut_words[f])
+      if (plan_cut_words[f] > 0)
+        check(plan_cut_fired.exists(f), "plan_cut",
+              $sformatf("case frame %0d: plan reset after at least %0d words of its list fired %0d",
+                        f, plan_cut_words[f], plan_cut_fired.exists(f)));
+  endfunction
 
   function automatic void check_stalls_and_cuts();
     foreach (overrun_first[w]) begin
@@ -715,6 +792,12 @@ module tb_top;
       return;
     end
 
+    // a frame that may lose rows reports no drift when it did
+    if (controller.aborted_list[f].size() != 0 && data[1][3:0] == 4'd3 && !data[1][4]) begin
+      check(1'b1, "drift", $sformatf("case frame %0d: FRAME_STATUS %08x, ABORTED", f, data[1]));
+      drift_checked++;
+      return;
+    end
     fd = $fopen(path, "r");
     void'($fscanf(fd, "%d %d %d", drift_x, drift_y, valid));
     $fclose(fd);
@@ -726,13 +809,17 @@ module tb_top;
 
   initial begin
     int f = 0;
-    forever begin
-      @(head.frame_end);
-      fork
-        automatic int frame = f;
-        read_frame_results(frame);
-      join_none
-      f++;
+    if ($test$plusargs("no_frame_results")) begin
+      $display("tb: FRAME_STATUS and DRIFT not read after each frame");
+    end else begin
+      forever begin
+        @(head.frame_end);
+        fork
+          automatic int frame = f;
+          read_frame_results(frame);
+        join_none
+        f++;
+      end
     end
   end
 
@@ -867,12 +954,16 @@ module tb_top;
     calibration.before_frames();
     head.go = 1'b1;
 
+    // Every list is queued within 1 ms of its frame, so a link that sends no
+    // list word for QUIET_US after the last item and the last stall event
+    // will send no more, and the lists still due are reported as missing.
     limit = timeout_us * 1.0e6;
     while (!(head.done && controller.next_expected >= controller.expected.size()
-             && !controller.list_open) && $realtime <= limit)
+             && !controller.list_open) && $realtime <= limit && !link_quiet())
       #(1.0e6);
     check($realtime <= limit, "timeout", $sformatf("%0.1f us simulated, limit %0.1f us",
                                                    $realtime / 1.0e6, timeout_us));
+    if (link_quiet()) $display("tb: no list word for %0.0f us after the last item", QUIET_US);
     while (!records.done && $realtime <= limit) #(1.0e6);
     check(records.done, "record_timeout", "every record read back within the time limit");
     #(20.0e6);
@@ -882,6 +973,17 @@ module tb_top;
     calibration.after_frames();
     finish_case();
   end
+
+  localparam real QUIET_US = 2000.0;
+
+  function automatic bit link_quiet();
+    realtime last;
+    if (!head.done || controller.event_stall || head.frame_end_time.size() == 0) return 1'b0;
+    last = head.frame_end_time[head.frame_end_time.size() - 1];
+    if (controller.last_word_time > last) last = controller.last_word_time;
+    if (controller.event_stall_end > last) last = controller.event_stall_end;
+    return $realtime - last > QUIET_US * 1.0e6;
+  endfunction
 
   // STATUS REGISTERS
   // Printed for the log only; the checks above decide the verdict.
@@ -910,20 +1012,27 @@ module tb_top;
   function automatic void finish_case();
     if (finished) return;
     finished = 1'b1;
+    // A frame that lost rows must have come as ABORTED.
     for (int f = 0; f < frames; f++)
-      if (has_occupancy[f])
+      if (has_occupancy[f] && controller.aborted_frames.exists(f))
+        check(rows_seen[f] <= rows_due[f], "occupancy_rows",
+              $sformatf("case frame %0d, ABORTED: %0d of %0d rows compared", f, rows_seen[f],
+                        rows_due[f]));
+      else if (has_occupancy[f])
         check(rows_seen[f] == rows_due[f], "occupancy_rows",
               $sformatf("case frame %0d: %0d of %0d rows compared", f, rows_seen[f],
                         rows_due[f]));
     check(row_errors == 0, "occupancy", $sformatf("%0d rows compared, %0d differ",
                                                   rows_checked, row_errors));
     for (int n = controller.next_expected; n < controller.expected.size(); n++)
-      if (controller.expected[n].size() != 0)
+      if (controller.expected[n].size() != 0 && !controller.optional[n])
         fail("list", $sformatf("case frame %0d: list never arrived", controller.expected_frame[n]));
     check(controller.lists_matched == lists_due(), "lists",
-          $sformatf("%0d of %0d lists equal the model, %0d cut", controller.lists_matched,
-                    lists_due(), controller.lists_cut));
+          $sformatf("%0d of %0d lists equal the model, %0d cut, %0d ABORTED, %0d optional sent whole",
+                    controller.lists_matched, lists_due(), controller.lists_cut,
+                    controller.aborted_frames.num(), controller.optional_matched));
     check_stalls_and_cuts();
+    check_plan_cuts();
     check_list_resets();
     check(controller.words_after_stall_max <= STALL_WORDS_MAX, "stall_bound",
           $sformatf("at most %0d words after stall, skid level at most %0d",
