@@ -20,7 +20,7 @@ cells="$(yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v"
 
 synthesize() {
   local name=$1 top=$2 files=$3 options=$4
-  yosys -q -l "$out/$name.synth.log" -p "read_slang $files --top $top $options -v $cells; synth_ecp5 -nowidelut -top $top -json $out/$name.json" \
+  yosys -q -l "$out/$name.synth.log" -p "read_slang --allow-use-before-declare $files --top $top $options -v $cells; synth_ecp5 -nowidelut -top $top -json $out/$name.json" \
     > /dev/null 2>&1 || { echo "FAIL $name: synthesis"; status=1; return 1; }
 }
 
