@@ -7,6 +7,19 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
+* The RTL with the four fault fixes (commit 2054996, run D2,
+  ``runs/pnr_fault_fixes.rst``) closes on no seed. Seed 3 misses only rx
+  (147.65 MHz) on the register file's ``sense_found``, whose enable logic
+  was placed by the pairs 2.93 ns of routing away. Seed 4 misses rx (143.55)
+  on stripe 2's FIFO write data, pix (98.65) on the pix domain reset, 9.45 ns
+  from the clock unit to ``reset_chain``, and mem (122.17) on the host read
+  engine's ``mem_state`` into ``next_addr`` 54 columns away. Run D1, of the
+  first version of the fixes, missed pix on seed 4 on the record unit's
+  ``start_pop`` and ``start_overflow`` into its third step stage (8.63 ns of
+  routing). The fixes add 76 LUT4, and of these paths only ``start_pop``
+  takes an input from them (the clearing walk's flag, a register), but every
+  change of the netlist places the image anew. The next fixes are in the
+  run record.
 * Release 1.3 (run C2, RTL of commit 503aa22, committed seed 4) closes on
   one seed of four, not two. Seed 4 meets every clock with rx at 150.92 MHz
   (0.6% margin). Seed 1 misses rx (146.93), pix (89.08) and mem (127.44),
@@ -22,6 +35,11 @@ Timing
   lane's ``read_chosen``, the record writer's open flush). Release 1.2's
   seed 3 miss on the line controller's ``decide`` broadcast was cut (the
   decision copies per group of four pairs) and did not come back.
+* ``pix_top`` out of context (``make -C tb/unit/pix timing-top``) misses
+  133 MHz with the token fix (132.6, 127.3 and 132.4 MHz on seeds 1 to 3)
+  as it did before (129.3, 125.1 and 133.1). The worst path of every seed
+  is a block RAM output (a crop key RAM into the record unit, or a lane's
+  kernel RAM), not the token logic.
 * ``plan_top`` out of context (``make -C tb/unit/plan timing-top``) misses
   its 200 MHz tx target on seed 2 (182.5 MHz) and reaches 210.1 MHz on seed
   1, and the RTL before the plan flush into the transmitter missed it on
@@ -196,6 +214,18 @@ Function
   the atom count).
 * In a ``K < M`` row the greatest-need choice can move atoms further than a
   least-travel choice would.
+* The specification (Spacing) says that bands closer together than 52 line
+  times are received, planned and recorded as well. Once the pix-to-plan
+  crossing is full, because the planner's column phase outlasts a frame or
+  band, such an item loses its start or rows and is ABORTED, and its list
+  and record say so (``detector.rst``, Tokens). A crossing that takes no
+  token for more than 65,536 frames, about 1.9 s of the shortest frames,
+  wraps the count of owed end tokens and loses lists.
+* The table grant's rebase after a plan reset does not count a frame that
+  starts in the cycle of the ``lists_done`` fall, and up to two end tokens
+  of frames that had already ended can still sit in the token queue and add
+  lists that the rebase did not count. Either can grant the tables early.
+  Found by reading the RTL, not seen in a case.
 * ``tok_ready`` of the planner stays low for the whole column phase, up to
   about 20,000 plan cycles, while rows of the next frame wait in the 32-token
   crossing (17 rows and a start token derived, 11 measured).
@@ -358,8 +388,16 @@ Verification
   rates, the line coverage and CI with all 61 short cases on the final RTL
   are therefore not measured for release 1.3. The 19 calibration cases add
   about 200 s each at 13 cases at a time, about 5 minutes to CI.
+* The release run of commit bcb6d17 (the fault fixes) had not ended its
+  ``tb-full-long``, ``rates``, ``ci``, ``coverage`` and ``netlist-sim``
+  items when it was recorded (``runs/release_1_3.rst``). The rates, the
+  line coverage, the netlist simulation and CI with all 65 short cases are
+  therefore not measured on the fixed RTL. CI took 2,105 s with 61 short
+  cases on the build machine alone, against the aim of 20 minutes. Every
+  case loads the tables over the bridge, 1.25 to 1.6 ms of simulated time
+  and about 150 s of wall time before its first frame.
 * ``doc/coverage.rst`` is still the coverage of release 1.2 (commit
-  f03521b).
+  f03521b), and its line numbers of the changed files are stale.
 * ``tb/unit/bridge`` modelled four host credits until the host read engine
   had five (commit c73c32b), so ``make -f tb/unit/bridge/bridge.mk
   tb-bridge`` failed on the unchanged engine from then until the model was

@@ -1,9 +1,51 @@
 Release 1.3 runs
 ================
 
-Runs of ``make release`` on the RTL of run C2 (``runs/pnr_release_1_3.rst``),
-each from a fresh clone on the 15-core build machine. Release 1.2 and its
+Runs of ``make release`` on the RTL of run C2 (``runs/pnr_release_1_3.rst``)
+and of run D2 (``runs/pnr_fault_fixes.rst``), each from a fresh clone on the
+15-core build machine. Release 1.2 and its
 runs are in ``runs/release_1_2.rst``.
+
+Commit bcb6d17
+--------------
+
+Release 1.3 with the four fault fixes and their cases. A run of ``make
+release`` on a fresh clone of commit bcb6d17 (the RTL of commit 2054996)
+was still running when this record was written. Its synthesis wrote the
+netlist of run D2 byte for byte (MD5 f559f44f), and seeds 3 and 4 gave
+run D2's configurations byte for byte (``runs/pnr_fault_fixes.rst``). Items
+ended at that time (status, seconds)::
+
+    PASS  tools               8 s
+    PASS  checkout            0 s
+    PASS  build             150 s
+    PASS  synth             414 s
+    PASS  size-check         10 s
+    FAIL  copy-check          0 s  exit 2
+    PASS  four-state       2667 s
+    PASS  tb-full          3770 s
+    FAIL  pnr-seeds        3000 s  exit 2
+    FAIL  bit                 0 s  exit 2
+
+* ``copy-check`` failed because three rows of ``syn/copies.csv`` still
+  gave the line numbers of the RTL before the fixes (the first, plan_top.sv
+  line 52, stopped the check). Commit 8446210 moves them, and
+  ``syn/copy_check.py`` on this run's netlist then passes with all 31 rows.
+* ``pnr-seeds`` and ``bit``: no seed meets every clock. Seeds 3 and 4 route
+  with no hold violation and all 39 crossings within their bounds, seeds 1
+  and 2 were stopped at 3,000 s, and the committed seed 4 has no summary,
+  so ``bit`` fails.
+* ``four-state``: 524,642 samples, none unknown, both lists equal to the
+  model, 7,792 SDRAM writes, as on commit 76e720d.
+* ``tb-full``: all 15 full-size cases pass bit-exact.
+* Not ended: ``tb-full-long`` (its three cases had run 105 minutes),
+  ``rates`` behind it, ``ci``, ``coverage`` and ``netlist-sim``. Of ``ci``'s
+  ``tb`` check, 34 of the 65 short cases had ended, all passing, the four
+  new cases among them, with 13 cases at a time taking 12 to 22 minutes each
+  while the full-size cases and a separate netlist simulation shared the
+  machine. CI's 2,700 s limit per check would have stopped the ``tb``
+  check under that load, so commit 27f6115 gives a check 4,500 s. A
+  separate ``make netlist-sim`` on this commit had not ended either.
 
 Commit 76e720d
 --------------

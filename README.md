@@ -54,6 +54,79 @@ build/ holds every output and may be a link to a cache folder.
 
 ## Status
 
+### Main after release 1.3
+
+Commit bcb6d17 is release 1.3 with four faults fixed, each with a case that
+failed before the fix and passes now:
+
+- a band with no rows after a band of the wrong length left stale crop lines
+  that blocked the crops of every later frame (`ci_band_stale_crops`, and
+  `crop_band_stale` in the crop unit testbench),
+- frames or bands that came faster than the planner lost their lists, got
+  them out of order or got OK lists without moves, because the token queue
+  in front of the pix-to-plan crossing dropped tokens (`ci_token_overload`,
+  and `token_backlog` and `token_plan_reset` in the pix unit testbench),
+- a plan reset under a committed list sent other frames' moves under that
+  list's header with a valid CRC, or left it open
+  (`ci_plan_reset_held_list`, `ci_plan_reset_wire`, and three plan reset
+  cases in the move link unit testbench),
+- a usb reset just before a register crossing took its request gave the
+  domain a request nobody sent, and the read command crossing had the same
+  shape (`tb/unit/bridge/tb_crossing_reset.sv`).
+
+The commits after it change only the copy table's line numbers (commit
+8446210), CI's time limit per check (commit 27f6115), the pix timing
+script and documents. A `make release` on a fresh
+clone of bcb6d17 was still running when this README was written
+(`runs/release_1_3.rst`, section Commit bcb6d17), and every figure here
+comes from it or from run D2 (`runs/pnr_fault_fixes.rst`), whose netlist it
+rebuilt byte for byte.
+
+Met:
+
+- Function: the 15 full-size cases of `tb-full` pass bit-exact (3,770 s),
+  and the four-state run passes (524,642 samples, none unknown, both lists
+  equal to the model). The four new short cases pass, and 34 of the 65
+  short cases had passed in the release run's CI item when it was written,
+  none failing.
+- The unit testbenches of the changed units pass (pix with its crop cases
+  and proofs, the move link, the planner and the bridge with its crossing
+  case), and each unit was placed and routed alone: bridge usb 182.9 and
+  180.2 MHz, ooc-mem 181.2 and 180.4 MHz, `tx_link` 257.6 and 242.1 MHz,
+  the record unit 158.6 to 164.0 MHz, all above their targets.
+- Place and route: seeds 3 and 4 route with no hold violation and all 39
+  crossings within their bounds, the register handshakes among them.
+- The size check passes (the fixes add 76 LUT4, 36,758 in all).
+
+Not met or not run (`doc/known_issues.rst` has each with its cause):
+
+- The release run had not ended `tb-full-long`, `rates`, `ci`, `coverage`
+  and `netlist-sim`, so the rates, CI with all 65 short cases, the line
+  coverage and the netlist simulation of the fixed RTL are not stated.
+  Its `copy-check` failed on three stale line numbers of the copy table,
+  fixed in commit 8446210, after which the check passes on the same
+  netlist.
+- No seed meets every clock on the fixed RTL (run D2,
+  `runs/pnr_fault_fixes.rst`), so this commit has no bitstream. Seed 3
+  misses only rx (147.65 MHz), on a route of the register file's sense
+  report; seed 4, release 1.3's committed seed, misses rx, pix and mem.
+  The record names the paths and the next fix of each. Release 1.3's
+  bitstream (commit 76e720d, seed 4 of run C2) stands for the RTL before
+  the fixes. Seeds 1 and 2 did not route in 3,000 s.
+
+  | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+  |---|---|---|---|---|---|
+  | rx | 150.0 | not routed | not routed | 147.65 | 143.55 |
+  | pix | 100.0 | not routed | not routed | 100.17 | 98.65 |
+  | plan | 90.0 | not routed | not routed | 103.84 | 103.48 |
+  | tx | 150.0 | not routed | not routed | 165.13 | 173.01 |
+  | mem | 133.3 | not routed | not routed | 152.42 | 122.17 |
+  | usb | 100.0 | not routed | not routed | 125.11 | 122.12 |
+
+- Out of context, `pix_top` misses 133 MHz as it did before the fixes
+  (132.6, 127.3 and 132.4 MHz), and so does `plan_top`'s tx side on seed 2
+  (182.5 MHz against 200).
+
 ### Release 1.3
 
 Release 1.3 is commit 76e720d: release 1.2 with the bring-up calibration, so
