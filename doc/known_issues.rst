@@ -458,6 +458,11 @@ Verification
   ``tools``, installs the packages as ``.ci/run`` does and then fails by
   name on a tool or Python package that is still missing. The install
   itself is not yet tried on a machine without them.
+* CI at commit 7d9830f failed after 2,872 s: the ``ci-selftest`` check and
+  two planted bugs ran out of their 2,400 s limits, which include the wait
+  for a job slot, while the ``tb`` check's 65 cases held the slots (``tb``
+  itself passed in 2,780 s). The self-tests and the planted check now take
+  free slots before the ``tb`` cases, and their limits are 3,600 s.
 * A CI case has 1,800 s of wall-clock time from the moment it takes its job
   slot. The slots count only CI's own simulations, so other work on the
   machine can still make a case run out of time (7 of 13 did beside about

@@ -439,8 +439,9 @@ def main():
     running.add_argument("--wait", type=int, default=0,
                          help="seconds to wait for the results in --baseline")
     running.add_argument("--jobs", type=int, default=8)
-    running.add_argument("--timeout", type=int, default=2400,
-                         help="seconds for each build or check of a copy, waits for a job slot included")
+    running.add_argument("--timeout", type=int, default=3600,
+                         help="seconds for each build or check of a copy, waits for a job slot "
+                              "included (in CI its simulations take slots first)")
     running.add_argument("--keep", action="store_true")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run_all(args)

@@ -159,6 +159,10 @@ CI_JOB_SLOTS ?= $(shell cores=$$(nproc); echo $$(( cores > 3 ? cores - 2 : 1 )))
 CI_WAIT      ?= 4200
 CI_FLAGS_planted := PLANTED_FLAGS="--baseline $(CI_DIR) --wait $(CI_WAIT)"
 CI_FLAGS_ci-selftest := SELFTEST_FLAGS="--wait $(CI_WAIT)"
+# Their few simulations have limits that include the wait for a slot, so they
+# take free slots before the cases of the tb check (run_cases.py, JobSlots).
+CI_PRIORITY_ci-selftest := first
+CI_PRIORITY_planted     := first
 
 # The cases check makes every case in a folder of its own. The checks that
 # simulate read the CI cases, which are made first by themselves in a fifth
@@ -169,7 +173,7 @@ ci-run-%:
 	@mkdir -p $(CI_DIR)
 	@echo "start $*"
 	@start=$$(date +%s); \
-	TB_JOB_SLOTS=$(abspath $(CI_DIR))/job_slots timeout $(CI_TIMEOUT) \
+	TB_JOB_SLOTS=$(abspath $(CI_DIR))/job_slots TB_JOB_PRIORITY=$(CI_PRIORITY_$*) timeout $(CI_TIMEOUT) \
 	  $(MAKE) --no-print-directory $* $(CI_FLAGS_$*) > $(CI_DIR)/$*.log 2>&1; rc=$$?; \
 	if [ $$rc = 0 ] && grep -q "Nothing to be done for '$*'" $(CI_DIR)/$*.log; then \
 	  echo "ci: target $* has no recipe yet" >> $(CI_DIR)/$*.log; rc=3; \

@@ -161,24 +161,60 @@ def known_misses(path):
 # In CI every simulation of the tb, ci-selftest and planted checks takes one
 # of the lock files in the TB_JOB_SLOTS folder before it starts, so the checks
 # that run side by side never load the machine past its cores. The wall-clock
-# limit of a case starts only once it has its slot.
+# limit of a case starts only once it has its slot. A run with job priority
+# "first" (the self-tests and the planted check, whose few simulations have
+# limits that include the wait) leaves a marker in the waiting folder while it
+# waits, and the other runs take a slot only while no live marker is there,
+# so the many cases of the tb check never keep those few waiting.
 class JobSlots:
-    def __init__(self, folder):
+    def __init__(self, folder, first=False):
         self.files = sorted(path for path in folder.iterdir() if path.is_file()) if folder else []
         self.folder = folder
+        self.first = first
+        self.waiting = folder / "waiting" if folder else None
+
+    def others_first(self):
+        if not self.waiting.is_dir():
+            return False
+        for marker in self.waiting.iterdir():
+            try:
+                os.kill(int(marker.name.split("_")[0]), 0)
+            except ProcessLookupError:
+                marker.unlink(missing_ok=True)
+                continue
+            except ValueError:
+                raise SystemExit(f"FAIL unparsed job slot marker {marker}")
+            return True
+        return False
+
+    def try_take(self):
+        for path in self.files:
+            handle = open(path, "a")
+            try:
+                fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
+                return handle
+            except BlockingIOError:
+                handle.close()
+        return None
 
     def take(self):
         if not self.folder:
             return None
-        while True:
-            for path in self.files:
-                handle = open(path, "a")
-                try:
-                    fcntl.flock(handle, fcntl.LOCK_EX | fcntl.LOCK_NB)
-                    return handle
-                except BlockingIOError:
-                    handle.close()
-            time.sleep(2)
+        marker = None
+        if self.first:
+            self.waiting.mkdir(exist_ok=True)
+            marker = self.waiting / f"{os.getpid()}_{threading.get_ident()}"
+            marker.touch()
+        try:
+            while True:
+                if self.first or not self.others_first():
+                    handle = self.try_take()
+                    if handle:
+                        return handle
+                time.sleep(1 if self.first else 2)
+        finally:
+            if marker:
+                marker.unlink(missing_ok=True)
 
 
 # With --stop case the first FAIL line of a case ends that case, and with
@@ -339,6 +375,9 @@ def main():
                         help="skip the record readback, for work on other units")
     parser.add_argument("--job-slots", type=Path, default=os.environ.get("TB_JOB_SLOTS") or None,
                         help="folder of lock files, one per simulation that may run")
+    parser.add_argument("--job-priority", choices=["", "first"],
+                        default=os.environ.get("TB_JOB_PRIORITY", ""),
+                        help="first: take a job slot before runs without priority")
     parser.add_argument("--stop", choices=["", "case", "run"], default=os.environ.get("TB_STOP", ""),
                         help="end a case, or every case, at the first failing check")
     parser.add_argument("--misses", type=Path,
@@ -357,7 +396,7 @@ def main():
         print(f"FAIL no job slot files in {args.job_slots}")
         return 1
     args.out.mkdir(parents=True, exist_ok=True)
-    batch = Batch(JobSlots(args.job_slots), args.stop)
+    batch = Batch(JobSlots(args.job_slots, args.job_priority == "first"), args.stop)
 
     def expected(name):
         definition = args.cases / name / "case.json"

@@ -19,11 +19,12 @@ def record(name, ok, detail):
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
 
 
-# In CI a case may wait long for its job slot, which this limit
-# includes.
+# In CI this limit includes the wait for a job slot, which this check takes
+# before the tb check's cases (run_cases.py, JobSlots); the CI check limit
+# (CI_TIMEOUT) stays above it.
 def run(command, env=None, cwd=ROOT):
     result = subprocess.run(command, cwd=cwd, env=env, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True, timeout=2400)
+                            stderr=subprocess.STDOUT, text=True, timeout=3600)
     return result.returncode, result.stdout
 
 
