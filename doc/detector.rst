@@ -1405,7 +1405,12 @@ through 10.8 to 11.6 ns of routing. ``pix_top`` now has a reset tree. Every
 register of the tree is set by ``rst`` directly, so the whole domain still
 enters reset at once, and the release passes down a chain with one register
 per group. We use a chain because yosys merges parallel copies of a register
-whatever their attributes. The register port keeps ``rst`` itself and takes
+whatever their attributes. The lanes' registers of the chain are set by a
+local copy of ``rst``, two registers that the placer can put between the
+clock unit and the lanes (run D2 missed pix on 9.45 ns of routing from the
+clock unit into lane 3's register). The copy releases two cycles after
+``rst``, before the chain's release reaches lane 0, so no group leaves
+reset later than the table gives. The register port keeps ``rst`` itself and takes
 a request in the first cycle after the reset. It registers the request,
 decodes it into registers and answers in the third cycle, so table writes
 and the settings ``X0`` to ``HIST_SHIFT`` take effect two cycles later than

@@ -1091,6 +1091,15 @@ registers the synchronized level once more beside itself, so a command
 starts a mem cycle later, while its payload is held for the whole command.
 ``tb-mem``, its self-test and ``tb-mem-rate`` pass with it.
 
+Run D2 then missed mem on seed 4 from the engine's ``mem_state`` into the
+enables of ``next_addr``, which the placer had put by the slice, 54 columns
+from the engine (7.43 ns of routing). The engine now has no ``next_addr``:
+its request address is a counter that loads the command's address a cycle
+after the engine takes the command, when no word can be taken, and steps a
+cycle after each take, with ``req_valid``. A word sent therefore carries
+the address of its take as before, and the counter's enables are two
+registers of one load each.
+
 Frame open and slot ring
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

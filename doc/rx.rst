@@ -376,9 +376,11 @@ Two registers sit between the writer and its FIFO, a held word that the FIFO
 sees and a spare that catches the word taken while the FIFO is full. The writer
 advances whenever the spare is free, so the FIFO's ready signal never reaches
 the pair buffers. Each pair buffer keeps its oldest pixel in a register, which
-gives the writer a registered empty flag. A queue entry keeps the word kind and
-twelve data bits, and LINE_START takes its data from the line header on the way
-out.
+gives the writer a registered empty flag. The spare keeps the word kind and
+twelve data bits, and the held word is formed as it loads, LINE_START with its
+data from the line header, so the held word feeds the FIFO's write data with
+no logic between. The header is still that of the word's line then, because
+the next start waits for an empty spare.
 
 A pair that fails during a line is dead for the rest of that line. Its
 buffered pixels still go out, then zeros take their place, and LINE_END is
@@ -609,8 +611,11 @@ registers without reset that start clear at configuration. DIRECTION low adds
 a tap in the sense in use (``DELAY_SENSE``).
 
 The calibration registers sit beside the request registers. The pairs'
-reports reach them through one register each, and the figures leave through
-one register into the chain of trainers. EYE reads use a second OR of
+reports reach them through one register each and their reductions through
+two more, and the order and sense writes are decoded into registers a cycle
+after the request is taken, so each figure's loop has only registers of one
+load at its inputs. The figures leave through one register into the chain
+of trainers. EYE reads use a second OR of
 sixteen words, zero unless read, beside the DELAY answer.
 
 Budgets

@@ -127,8 +127,8 @@ module host_read
 
   mem_state_e  mem_state;
   logic        command_seen;
-  logic        want;                         // a burst has a word at next_addr
-  logic [23:0] next_addr;
+  logic        want;                         // a burst has a word to send
+  logic        addr_load;                    // the command was taken a cycle ago
   logic [15:0] to_request;
   logic        requests_left;                // to_request is not zero
   logic        beyond_burst;                 // to_request is above HOST_BURST_MAX
@@ -203,13 +203,31 @@ module host_read
       req_valid <= take;
     end
 
-  // The request registers load in every cycle, because the slice reads them
-  // only with req_valid. The take then stays off their enables, which are
-  // placed by the slice, and its loop closes in the engine.
+  // REQUEST ADDRESS
+  // req_addr counts the words sent. It loads the command's address a cycle
+  // after the engine takes the command, a cycle in which no word can be
+  // taken, and steps a cycle after each take, with req_valid, so a word sent
+  // carries the address of its take. The counter's enables are thus two
+  // registers of one load each, which sit beside it wherever the placer
+  // puts it, by the slice or by the engine (run D2: 7.43 ns of routing from
+  // the engine's state into the enables of an address register by the
+  // slice). The slice reads the address only with req_valid, so it has no
+  // reset, and req_last loads in every cycle.
+  /* verilator lint_off PROCASSINIT */
+  logic [SDRAM_WORD_ADDR_W-1:0] address_count = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) addr_load <= 1'b0;
+    else     addr_load <= mem_state == M_IDLE && command_seen;
+
   always_ff @(posedge clk) begin
-    req_addr <= next_addr;
+    if (addr_load)      address_count <= command_addr;
+    else if (req_valid) address_count <= address_count + 1'b1;
     req_last <= last_word;
   end
+
+  assign req_addr = address_count;
 
   // room was reserved before each burst, so the FIFO never refuses a word
   logic unused;
@@ -223,7 +241,6 @@ module host_read
       used           <= '0;
       room_ok        <= 1'b0;
       ack_level      <= 1'b0;
-      next_addr      <= '0;
       to_request     <= '0;
       requests_left  <= 1'b0;
       beyond_burst   <= 1'b0;
@@ -258,7 +275,6 @@ module host_read
       case (mem_state)
         M_IDLE:
           if (command_seen) begin
-            next_addr     <= command_addr;
             to_request    <= command_length;
             requests_left <= command_length != 0;
             beyond_burst  <= command_length > 16'(HOST_BURST_MAX);
@@ -279,7 +295,6 @@ module host_read
           end else begin
             // the take only selects, the count compares are a word ahead
             if (take) begin
-              next_addr  <= next_addr + 1'b1;
               burst_left <= burst_left - 1'b1;
               last_word  <= next_last;
               next_last  <= burst_left == 7'd3;

@@ -50,20 +50,36 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // k + 4 cycles after rst, so every lane is running before a frame start can
   // reach it through the control chain. The register port takes rst itself
   // and takes a request in the first cycle after it.
-  localparam int RESET_GROUPS = LANES + 3;
+  //
+  // The lanes' registers of the chain are set by a local copy of rst, two
+  // registers that the placer can put between the clock unit and the lanes,
+  // because rst reaches the lanes from the clock unit at the far edge (run
+  // D2: 9.45 ns on one net into lane 3). The copy asserts with rst and
+  // releases two cycles after it, before the chain's release reaches the
+  // first lane register, so every group leaves reset in the same cycle as
+  // before.
+  logic [2:0]       reset_chain;    // control, record, site
+  // Each register of the chain sets its lane and feeds the next one.
+  /* verilator lint_off SYNCASYNCNET */
+  logic [LANES-1:0] lane_chain;     // lanes 0 to 7
+  /* verilator lint_on SYNCASYNCNET */
+  logic             control_rst, record_rst, site_rst, lanes_rst;
+  logic [LANES-1:0] lane_rst;
 
-  logic [RESET_GROUPS-1:0] reset_chain;    // control, record, site, lanes 0 to 7
-  logic                    control_rst, record_rst, site_rst;
-  logic [LANES-1:0]        lane_rst;
+  reset_sync #(.STAGES(2)) u_lanes_reset (.clk(clk), .rst_in(rst), .rst_out(lanes_rst));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) reset_chain <= '1;
-    else     reset_chain <= {reset_chain[RESET_GROUPS-2:0], 1'b0};
+    else     reset_chain <= {reset_chain[1:0], 1'b0};
+
+  always_ff @(posedge clk or posedge lanes_rst)
+    if (lanes_rst) lane_chain <= '1;
+    else           lane_chain <= {lane_chain[LANES-2:0], reset_chain[2]};
 
   assign control_rst = reset_chain[0];
   assign record_rst  = reset_chain[1];
   assign site_rst    = reset_chain[2];
-  assign lane_rst    = reset_chain[RESET_GROUPS-1:3];
+  assign lane_rst    = lane_chain;
 
   // FRAME STATE
   // The receiving frame owns the lanes. The closing frame has all its lines

@@ -95,7 +95,7 @@ module rx_stripe_writer import fyne_pkg::*; (
 
   logic   source;
   logic   word_valid, take, spare_valid;
-  entry_t word, held, spare;
+  entry_t word, spare;
 
   assign source = column[0];
   assign idle   = state == IDLE && !spare_valid;
@@ -140,16 +140,25 @@ module rx_stripe_writer import fyne_pkg::*; (
       spare_valid <= !reader_reset && !unload && (spare_valid || take);
     end
 
+  // The word is formed as it enters the register in front of the FIFO, so
+  // that register feeds the FIFO's write data without logic between (run D2
+  // missed rx on two LUTs after it). The header is that of the word's line
+  // here too: the next start waits for an empty spare register, and the
+  // start word has then left both.
+  function automatic pix_word_t fifo_form(entry_t entry, logic [23:0] line_header);
+    fifo_form.kind = entry.kind;
+    fifo_form.data = {12'd0, entry.blank ? 12'd0 : entry.value};
+    if (entry.kind == PW_LINE_START) fifo_form.data = line_header;
+  endfunction
+
+  pix_word_t held_word;
+
   always_ff @(posedge clk) begin
-    if (unload) held <= spare_valid ? spare : word;
+    if (unload) held_word <= fifo_form(spare_valid ? spare : word, header);
     if (!spare_valid) spare <= word;
   end
 
-  always_comb begin
-    fifo_word.kind = held.kind;
-    fifo_word.data = {12'd0, held.blank ? 12'd0 : held.value};
-    if (held.kind == PW_LINE_START) fifo_word.data = header;
-  end
+  assign fifo_word = held_word;
 
   // STRIPE STATUS
   // The flags of the stripe and its two pairs are combined here and

@@ -307,11 +307,14 @@ module tb_crossing_reset;
   endfunction
 
   // MEM SIDE TAKE
-  // The mem side loads the address and count of a command in the edge that
-  // raises its acknowledge level, so they are checked just after it.
-  command_t read_sent[$];
-  int       read_takes[$];
-  logic     ack_before = 1'b0;
+  // The mem side loads the count of a command in the edge that raises its
+  // acknowledge level and the address in the next edge, so each is checked
+  // just after its edge.
+  command_t    read_sent[$];
+  int          read_takes[$];
+  logic        ack_before = 1'b0;
+  logic        address_due = 1'b0;
+  logic [15:0] taken_length;
 
   function automatic void take_command(command_t command);
     int found[$];
@@ -327,7 +330,9 @@ module tb_crossing_reset;
   endfunction
 
   always @(negedge mem_clk) begin
-    if (u_read.ack_level && !ack_before) take_command('{word: u_read.next_addr, length: u_read.to_request});
+    if (address_due) take_command('{word: u_read.req_addr, length: taken_length});
+    address_due = u_read.ack_level && !ack_before;
+    if (address_due) taken_length = u_read.to_request;
     ack_before = u_read.ack_level;
   end
 

@@ -8,7 +8,7 @@ CASES     ?= origin_zero origin_max origin_mixed extremes stalls skew aborts tab
              token_plan_reset
 SEED      ?= 1
 
-RTL := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/pix/pix_defs.sv \
+RTL := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/pix/pix_defs.sv \
        $(filter-out %/pix_defs.sv,$(sort $(wildcard $(ROOT)/rtl/pix/*.sv)))
 BIN := $(BUILD)/obj/Vpix_top
 DIV := $(BUILD)/divider/Vpix_drift_divider

@@ -11,7 +11,7 @@ status=0
 
 common="$rtl/common/fyne_pkg.sv $rtl/pix/pix_defs.sv $(ls $rtl/pix/*_defs.sv | grep -v /pix_defs.sv | tr '\n' ' ')"
 site_files="$common $rtl/pix/pix_drift_divider.sv $rtl/pix/pix_site.sv"
-top_files="$common $(ls $rtl/pix/*.sv | grep -v _defs.sv | tr '\n' ' ')"
+top_files="$common $rtl/common/reset_sync.sv $(ls $rtl/pix/*.sv | grep -v _defs.sv | tr '\n' ' ')"
 record_files="$common $rtl/pix/pix_record_hist.sv $rtl/pix/pix_record.sv"
 
 # The primitive library is read for the multiplier's port list, and the
