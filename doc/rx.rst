@@ -611,11 +611,11 @@ registers without reset that start clear at configuration. DIRECTION low adds
 a tap in the sense in use (``DELAY_SENSE``).
 
 The calibration registers sit beside the request registers. The pairs'
-reports reach them through one register each and their reductions through
-two more, and the order and sense writes are decoded into registers a cycle
-after the request is taken, so each figure's loop has only registers of one
-load at its inputs. The figures leave through one register into the chain
-of trainers. EYE reads use a second OR of
+reports reach them through one register each, and the figures leave through
+one register into the chain of trainers. Whether the order or the sense is
+still open (neither found nor forced) is kept in a register of its own,
+so a figure's decision does not pass through the OR that feeds the
+calibration word by the first pair of the chain. EYE reads use a second OR of
 sixteen words, zero unless read, beside the DELAY answer.
 
 Budgets

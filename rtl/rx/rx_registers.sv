@@ -261,81 +261,69 @@ module rx_registers import fyne_pkg::*; (
   logic       measure_again = 1'b0;
   /* verilator lint_on PROCASSINIT */
   logic [PAIRS-1:0] flip_seen, keep_seen, probe_seen, flag_seen, width_seen;
-  logic             order_reduced, order_flip_reduced, sense_reduced, sense_flag_reduced;
   logic             order_event, order_flip_any, sense_event, sense_flag_any;
 
   // The landing registers sit by their pairs, so the reductions over all
-  // sixteen are registered once more, and then a third time beside the
-  // figures. The order and sense figures each decide from their own state,
-  // and with every other input of that loop a register of one load, the
-  // loop is placed together, not pulled between the pairs and the status
-  // logic (run D2: 2.93 ns of routing each way).
+  // sixteen are registered once more before they reach the figures.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      flip_seen          <= '0;
-      keep_seen          <= '0;
-      probe_seen         <= '0;
-      flag_seen          <= '0;
-      width_seen         <= '0;
-      order_reduced      <= 1'b0;
-      order_flip_reduced <= 1'b0;
-      sense_reduced      <= 1'b0;
-      sense_flag_reduced <= 1'b0;
-      order_event        <= 1'b0;
-      order_flip_any     <= 1'b0;
-      sense_event        <= 1'b0;
-      sense_flag_any     <= 1'b0;
+      flip_seen      <= '0;
+      keep_seen      <= '0;
+      probe_seen     <= '0;
+      flag_seen      <= '0;
+      width_seen     <= '0;
+      order_event    <= 1'b0;
+      order_flip_any <= 1'b0;
+      sense_event    <= 1'b0;
+      sense_flag_any <= 1'b0;
     end else begin
-      flip_seen          <= order_flip;
-      keep_seen          <= order_keep;
-      probe_seen         <= probe_done;
-      flag_seen          <= probe_done & probe_flag;
-      width_seen         <= width_done;
-      order_reduced      <= |(flip_seen | keep_seen);
-      order_flip_reduced <= |flip_seen;
-      sense_reduced      <= |probe_seen;
-      sense_flag_reduced <= |flag_seen;
-      order_event        <= order_reduced;
-      order_flip_any     <= order_flip_reduced;
-      sense_event        <= sense_reduced;
-      sense_flag_any     <= sense_flag_reduced;
+      flip_seen      <= order_flip;
+      keep_seen      <= order_keep;
+      probe_seen     <= probe_done;
+      flag_seen      <= probe_done & probe_flag;
+      width_seen     <= width_done;
+      order_event    <= |(flip_seen | keep_seen);
+      order_flip_any <= |flip_seen;
+      sense_event    <= |probe_seen;
+      sense_flag_any <= |flag_seen;
     end
 
-  // The order and sense writes are decoded into registers of their own, a
-  // cycle after the request is taken. The next request of the host comes
-  // many cycles later, after the answer has crossed to the bridge.
-  logic       order_write, sense_write, width_write;
-  logic [1:0] figure_data;    // {forced, reversed} of an order or sense write
+  logic order_write, sense_write, width_write;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      order_write <= 1'b0;
-      sense_write <= 1'b0;
-    end else begin
-      order_write <= request_taken && request_index == ADDR_BIT_ORDER[2:0];
-      sense_write <= request_taken && request_index == ADDR_DELAY_SENSE[2:0];
-    end
-
-  always_ff @(posedge clk)
-    figure_data <= {request_data[2], request_data[0]};
-
+  assign order_write = request_taken && request_index == ADDR_BIT_ORDER[2:0];
+  assign sense_write = request_taken && request_index == ADDR_DELAY_SENSE[2:0];
   assign width_write = request_taken && request_index == ADDR_BIT_WIDTH[2:0];
+
+  // order_open and sense_open are kept equal to !(found || forced) by
+  // registers of their own, so the decision of each figure does not go
+  // through the OR that also feeds the calibration word. That OR is placed
+  // by the first pair of the chain, and with the figure's register by the
+  // status logic the loop crossed the device twice (run D2: 2.93 ns of
+  // routing each way).
+  /* verilator lint_off PROCASSINIT */
+  logic order_open = 1'b1;
+  logic sense_open = 1'b1;
+  /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     if (order_write) begin
-      {order_forced, order_reversed} <= figure_data;
+      {order_forced, order_reversed} <= {request_data[2], request_data[0]};
       order_found <= 1'b0;
-    end else if (!order_found && !order_forced && order_event) begin
+      order_open  <= !request_data[2];
+    end else if (order_open && order_event) begin
       order_reversed <= order_reversed ^ order_flip_any;
       order_found    <= 1'b1;
+      order_open     <= 1'b0;
     end
 
     if (sense_write) begin
-      {sense_forced, sense_reversed} <= figure_data;
+      {sense_forced, sense_reversed} <= {request_data[2], request_data[0]};
       sense_found <= 1'b0;
-    end else if (!sense_found && !sense_forced && sense_event) begin
+      sense_open  <= !request_data[2];
+    end else if (sense_open && sense_event) begin
       sense_reversed <= sense_reversed ^ sense_flag_any;
       sense_found    <= 1'b1;
+      sense_open     <= 1'b0;
     end
   end
 
