@@ -680,7 +680,11 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // later frame, and its lane is never taken from again. A merge_line of all
   // ones makes every entry of the frame an earlier line, so the walk
   // discards those and older ones and stops at later frames. Dropped starts
-  // empty every lane FIFO, so they cancel the walk.
+  // empty every lane FIFO, so they cancel the walk. No start is popped while
+  // clearing is set, so a start that finds two waiting then drops them, and
+  // the walk's condition names that case without start_pop, whose compares
+  // would otherwise lie in front of the merger's enables (run D2: six LUT
+  // levels into them, 0.02 ns to spare).
 
   // BAND ROWS
   // A band's length is known only at its end, so the crop lines of each of
@@ -739,7 +743,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
             merge_line      <= start_queue[0].line;
             band_settle     <= 3'd4;
             if (!start_queue[0].aborted && start_queue[0].rows != '0) merge_state <= M_LINE;
-          end else if (clearing && !start_overflow) begin
+          end else if (clearing && !(frame_start_q && start_count == 2'd2)) begin
             merge_state <= M_LINE;
             merge_band  <= 1'b0;
             merge_line  <= '1;
