@@ -462,7 +462,13 @@ Verification
   two planted bugs ran out of their 2,400 s limits, which include the wait
   for a job slot, while the ``tb`` check's 65 cases held the slots (``tb``
   itself passed in 2,780 s). The self-tests and the planted check now take
-  free slots before the ``tb`` cases, and their limits are 3,600 s.
+  free slots before the ``tb`` cases, and their limits are 3,600 s. With
+  that, ``bash .ci/run`` on a clean clone of commit 1c64608 passed 12 of 12
+  checks while four place-and-route seeds shared the machine, with ``tb`` at
+  3,946 s, ``ci-selftest`` at 3,454 s and ``planted`` at 3,954 s, so the
+  limit of a check (``CI_TIMEOUT``) is now 7,200 s and the wait for the
+  unmodified tree's verdicts 6,600 s. CI takes about an hour against the
+  aim of 20 minutes.
 * A CI case has 1,800 s of wall-clock time from the moment it takes its job
   slot. The slots count only CI's own simulations, so other work on the
   machine can still make a case run out of time (7 of 13 did beside about

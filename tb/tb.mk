@@ -145,9 +145,10 @@ planted-draw:
 # its exit code in NAME.rc, so one failure never stops the others. A phony
 # target without a recipe exits 0, so it is turned into a failure here. The
 # ordering lines below serialize only the checks that feed each other.
-# The tb check runs every short case, about half an hour on the 15-core
-# build machine, so a check has 75 minutes before it is stopped.
-CI_TIMEOUT ?= 4500
+# The tb check runs every short case, 35 to 66 minutes on the 15-core build
+# machine beside the self-tests and the planted bugs, whose simulations take
+# job slots first, so a check has two hours before it is stopped.
+CI_TIMEOUT ?= 7200
 
 # The tb, ci-selftest and planted checks run side by side. Each of their
 # simulations first takes one of CI_JOB_SLOTS lock files (tb/top/run_cases.py),
@@ -156,7 +157,7 @@ CI_TIMEOUT ?= 4500
 # and the planted check wait up to CI_WAIT seconds for the verdicts of the
 # unmodified tree.
 CI_JOB_SLOTS ?= $(shell cores=$$(nproc); echo $$(( cores > 3 ? cores - 2 : 1 )))
-CI_WAIT      ?= 4200
+CI_WAIT      ?= 6600
 CI_FLAGS_planted := PLANTED_FLAGS="--baseline $(CI_DIR) --wait $(CI_WAIT)"
 CI_FLAGS_ci-selftest := SELFTEST_FLAGS="--wait $(CI_WAIT)"
 # Their few simulations have limits that include the wait for a slot, so they
