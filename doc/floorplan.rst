@@ -65,19 +65,19 @@ those registers, or if a lane has other than twelve multipliers.
 Committed seed
 --------------
 
-``runs/placement.png`` shows seed 1 of run R4, the committed seed. Between
-the 5th and 95th percentiles of their cells the units lie as follows (x from
-the left, y from the top):
+``runs/placement.png`` shows seed 10 of run D3, the committed seed. Between
+the 5th and 95th percentiles of their cells' sites in its routed netlist the
+units lie as follows (x from the left, y from the top):
 
 ======  =====  ===========  ========
 Unit    Cells  Columns      Rows
 ======  =====  ===========  ========
-rx      17055  2 to 36      11 to 92
-pix     57090  19 to 102    20 to 81
-plan    19103  74 to 123    6 to 92
-tx      707    106 to 115   2 to 31
-mem     8577   12 to 116    2 to 15
-bridge  2895   87 to 123    18 to 51
+rx      21373  3 to 36      9 to 90
+pix     57205  25 to 103    23 to 85
+plan    19152  78 to 123    5 to 91
+tx      877    98 to 123    7 to 18
+mem     9383   18 to 119    2 to 17
+bridge  2923   78 to 122    8 to 53
 ======  =====  ===========  ========
 
 The cell counts include the packed LUT, carry, register and RAM cells.

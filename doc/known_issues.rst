@@ -7,19 +7,18 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The RTL with the four fault fixes (commit 2054996, run D2,
-  ``runs/pnr_fault_fixes.rst``) closes on no seed. Seed 3 misses only rx
-  (147.65 MHz) on the register file's ``sense_found``, whose enable logic
-  was placed by the pairs 2.93 ns of routing away. Seed 4 misses rx (143.55)
-  on stripe 2's FIFO write data, pix (98.65) on the pix domain reset, 9.45 ns
-  from the clock unit to ``reset_chain``, and mem (122.17) on the host read
-  engine's ``mem_state`` into ``next_addr`` 54 columns away. Run D1, of the
-  first version of the fixes, missed pix on seed 4 on the record unit's
-  ``start_pop`` and ``start_overflow`` into its third step stage (8.63 ns of
-  routing). The fixes add 76 LUT4, and of these paths only ``start_pop``
-  takes an input from them (the clearing walk's flag, a register), but every
-  change of the netlist places the image anew. The next fixes are in the
-  run record.
+* The RTL with the four fault fixes and the cuts of run D2's paths (commit
+  e4cc138, run D3, ``runs/pnr_fault_fixes.rst``) meets every clock on one
+  of the eight seeds that routed, seed 10, which is the committed seed (rx
+  by 4.7%, mem by 3.3%). Seeds 3 and 4 did not converge in router2 within
+  the flow's 3,000 s, as on run D2, and seeds 11 and 12 were stopped
+  unfinished. The other seeds miss on single long routes in logic that the
+  fixes did not touch: a pair trainer's state into its ``first_sum``
+  enable (seeds 2 and 5), a register write's decode into ``sense_found``'s
+  synchronous clear (seed 6), the record unit's histogram loss count and
+  the site unit's divider start (seeds 5 and 6), the record writer's close
+  logic (seeds 1, 8 and 9). None was cut. Runs D1 and D2 of earlier
+  versions of the fixes closed on no seed.
 * Release 1.3 (run C2, RTL of commit 503aa22, committed seed 4) closes on
   one seed of four, not two. Seed 4 meets every clock with rx at 150.92 MHz
   (0.6% margin). Seed 1 misses rx (146.93), pix (89.08) and mem (127.44),
@@ -36,10 +35,15 @@ Timing
   seed 3 miss on the line controller's ``decide`` broadcast was cut (the
   decision copies per group of four pairs) and did not come back.
 * ``pix_top`` out of context (``make -C tb/unit/pix timing-top``) misses
-  133 MHz with the token fix (132.6, 127.3 and 132.4 MHz on seeds 1 to 3)
-  as it did before (129.3, 125.1 and 133.1). The worst path of every seed
-  is a block RAM output (a crop key RAM into the record unit, or a lane's
-  kernel RAM), not the token logic.
+  133 MHz at commit e4cc138 (121.61, 130.09 and 126.36 MHz on seeds 1 to
+  3), with the token fix (132.6, 127.3 and 132.4) and before it (129.3,
+  125.1 and 133.1). The worst path of every seed is a block RAM output (a
+  crop key RAM into the record unit, or a lane's kernel RAM), not the token
+  logic or the reset chain.
+* The mem core out of context (``make -f tb/unit/mem/mem.mk ooc-mem``)
+  reaches 175.01 MHz on seed 2 at commit e4cc138, 1.1% under its 177.0 MHz
+  target, on the record writer's free entry into ``pix_match_found``'s
+  enable; seed 1 reaches 183.35 MHz.
 * ``plan_top`` out of context (``make -C tb/unit/plan timing-top``) misses
   its 200 MHz tx target on seed 2 (182.5 MHz) and reaches 210.1 MHz on seed
   1, and the RTL before the plan flush into the transmitter missed it on

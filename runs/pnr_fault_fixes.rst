@@ -90,3 +90,101 @@ because the fixes had to be verified and released first:
 * give the host read engine's take of ``command_seen`` a copy by
   ``next_addr``.
 
+
+Run D3
+------
+
+Run D3 placed the RTL of commit e4cc138, which cuts every path that run D2
+missed at its cause, with no change of any cycle of the image:
+
+* ``rx_registers``: whether the bit order or the DELAYF sense is still open
+  is kept in a register of its own (``order_open``, ``sense_open``), so a
+  figure's decision no longer runs through the OR ``found || forced`` that
+  feeds the calibration word by the first pair of the chain (seed 3 of D2),
+* ``rx_stripe_writer``: the held word is formed as it loads, so it feeds
+  the stripe FIFO's write data with no logic between (seed 4 of D2),
+* ``pix_top``: the lanes' reset chain registers are set by a local copy of
+  the pix reset, two registers that release before the chain reaches lane 0
+  (seed 4 of D2, 9.45 ns on one net),
+* ``host_read``: ``next_addr`` is gone, and the request address is a
+  counter that loads a cycle after the command is taken and steps with
+  ``req_valid`` (seed 4 of D2),
+* ``pix_record``: the clearing walk's start names a frame start finding two
+  waiting directly, not through ``start_pop`` (seed 3 of D2, six LUT levels
+  with 0.02 ns to spare).
+
+A first version of the ``rx_registers`` change added a stage to the
+reductions and registered the order and sense writes; it moved the figures'
+decisions by a cycle, and ``tb/unit/rx``'s order variant then measured pair
+9's eye at 71 taps, outside its bound of 63 to 70 (the old RTL gives 64 to
+70 on seeds 1 to 7 of the same stimulus). The version placed here changes
+no cycle, and the order variant's output equals the old RTL's. Two earlier
+starts of this run, on the first version and before the ``pix_record``
+change, were stopped in placement.
+
+The netlist (MD5 6924ecb7) has 36,603 LUT4, 7,513 CCU2C, 1,597 LUT RAM
+cells and 48,962 flip-flops (66,333 LUT positions with the LUT RAM, 79.3%),
+155 LUT4 fewer and 67 flip-flops more than run D2's. Seeds 1 to 10 were
+placed with the committed flow (``syn/flow.mk``, static placer, router2,
+``syn/place_rules.py``), up to eight at a time beside other runs, and
+seeds 11 and 12 were stopped in router2 when seed 10 had met every clock.
+Seeds 3 and 4 did not converge in router2 (overuse growing from about
+2,600 to 10,300 wires by iteration 69) and were stopped at the flow's
+3,000 s. All eight routed seeds have no hold violation and all 39 crossings
+within their bounds.
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Clock  Target  Seed 1  Seed 2  Seed 5  Seed 6  Seed 7  Seed 8  Seed 9  Seed 10
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+rx     150.0   126.58  147.36  140.31  145.05  149.05  145.65  152.72  156.99
+pix    100.0   78.14   103.42  98.99   77.78   95.04   104.00  99.14   112.01
+plan   90.0    110.25  101.71  117.21  108.46  103.82  98.43   104.93  109.75
+tx     150.0   170.71  166.42  160.62  185.43  194.02  185.39  196.31  179.18
+mem    133.3   125.75  145.22  139.65  138.93  134.50  133.00  109.51  137.67
+usb    100.0   117.99  123.47  105.51  133.01  115.26  121.01  110.35  117.07
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Seed 10 meets every clock and is the committed seed (``SEED ?= 10``): rx
+by 4.7%, pix 12.0%, plan 21.9%, tx 19.4%, mem 3.3% and usb 17.1%. It
+routed in 2,305 s. Its worst rx path is pair 0's packet header into the
+line controller's piece compare (5.04 ns on one net), its worst mem path
+the record writer's close logic into a hole count's enable. Its worst
+crossing paths are the register answer at 5.82 of 20.00 ns and the host
+command at 5.03 of 15.00 ns.
+
+None of the paths of run D2 is the worst of any seed. The misses of the
+other seeds are single long routes in logic that this change did not
+touch, spread over rx, pix and mem:
+
+* rx: a pair trainer's state into the enable of its ``first_sum`` (pairs
+  15 and 1, seeds 2 and 5), a register write's decode into ``sense_found``'s
+  synchronous clear, which synthesis made of the write (seed 6), stripe 2's
+  FIFO write enable (seed 1),
+* pix: the record unit's histogram loss count behind a 6.98 ns route
+  (seed 6), the site unit's divider start into ``drift_y`` (seed 5), a key
+  select behind a 10.31 ns route (seed 1),
+* mem: the record writer's close logic (seeds 1, 8 and 9).
+
+``runs/placement.png`` shows seed 10.
+
+Units alone
+~~~~~~~~~~~
+
+Each changed unit was placed and routed alone, as the flow asks:
+
+* rx core (``make -C tb/unit/rx timing``, rx_clk at 200 MHz): 210.84,
+  210.97 and 204.58 MHz on seeds 1 to 3.
+* mem core (``make -f tb/unit/mem/mem.mk ooc-mem``, 177.0 MHz): 183.35 MHz
+  on seed 1 and 175.01 MHz on seed 2, which misses by 1.1% on the record
+  writer's free entry into ``pix_match_found``'s enable, not on the host
+  engine.
+* ``pix_top`` (``make -C tb/unit/pix timing-top``, 133 MHz): 121.61, 130.09
+  and 126.36 MHz on seeds 1 to 3, missing as before the fixes (129.3,
+  125.1 and 133.1 MHz). Each worst path starts at a block RAM output (lane
+  6's kernel RAM on seed 1, a crop tap's key RAM into the record unit's key
+  stage on seeds 2 and 3), not in the changed reset chain.
+* The unit testbenches pass on the RTL placed here: ``make -C tb/unit/rx
+  all`` (the scenario, seven variants and three self-checks), ``make -C
+  tb/unit/pix test step-proof crop``, ``tb-mem`` and ``tb-bridge``, whose
+  read command crossing case samples the address a cycle after the
+  acknowledge (0 of 648 reset times faulty for each crossing).
