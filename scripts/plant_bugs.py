@@ -257,7 +257,22 @@ def copy_tree(source, target):
                     ignore=shutil.ignore_patterns(".git", "build", "__pycache__", ".pytest_cache"))
 
 
+# A copy's make must not take the command-line variables of the make that
+# called this script, which make hands down in MAKEFLAGS: a BUILD given to
+# the caller (the release's ci item gives one) would send every copy's build
+# into the tree's own build folder and overwrite its testbench model while
+# the tb check runs it.
+MAKE_VARIABLES = ("MAKEFLAGS", "MFLAGS", "GNUMAKEFLAGS", "MAKEOVERRIDES", "MAKELEVEL")
+
+
+def copy_environment(extra=None):
+    environment = {key: value for key, value in os.environ.items() if key not in MAKE_VARIABLES}
+    environment.update(extra or {})
+    return environment
+
+
 def run(command, cwd, log, timeout, env=None):
+    env = copy_environment() if env is None else env
     with open(log, "a") as handle:
         handle.write(f"$ {' '.join(command)}\n")
         handle.flush()
@@ -334,7 +349,7 @@ def plant(row, args):
     # The first check that catches the fault decides the row, so the others
     # do not run, and the testbench cases of a copy end at its first failure.
     caught, undecided = [], []
-    environment = {**os.environ, "TB_STOP": "run"}
+    environment = copy_environment({"TB_STOP": "run"})
     for command in checks:
         if run(command, work, log, args.timeout, environment) != 0:
             (undecided if timed_out(log) else caught).append(command[2])
