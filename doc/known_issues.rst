@@ -392,14 +392,21 @@ Verification
   rates, the line coverage and CI with all 61 short cases on the final RTL
   are therefore not measured for release 1.3. The 19 calibration cases add
   about 200 s each at 13 cases at a time, about 5 minutes to CI.
-* The release run of commit bcb6d17 (the fault fixes) had not ended its
-  ``tb-full-long``, ``rates``, ``ci``, ``coverage`` and ``netlist-sim``
-  items when it was recorded (``runs/release_1_3.rst``). The rates, the
-  line coverage, the netlist simulation and CI with all 65 short cases are
-  therefore not measured on the fixed RTL. CI took 2,105 s with 61 short
-  cases on the build machine alone, against the aim of 20 minutes. Every
-  case loads the tables over the bridge, 1.25 to 1.6 ms of simulated time
-  and about 150 s of wall time before its first frame.
+* On the RTL of commit e4cc138 (the fault fixes with run D2's paths cut)
+  the rates, the line coverage and the netlist simulation are not
+  measured: the release run of commit e4d76a9 was stopped before them, and
+  the run of commit d202779 took only the layout items and CI
+  (``runs/release_1_3.rst``). Its ``tb-full`` and ``four-state`` pass.
+  Every case loads the tables over the bridge, 1.25 to 1.6 ms of simulated
+  time and about 150 s of wall time before its first frame.
+* Until commit d202779 the planted copies of the release's ``ci`` item
+  built into that item's own build folder, because ``make ci BUILD=...``
+  hands ``BUILD`` to every copy's make in ``MAKEFLAGS``. The ``ci`` items
+  of the release runs of commits 76e720d, bcb6d17 and e4d76a9 could
+  therefore run ``tb`` cases on a copy's model, and their results are not
+  taken as those of the trees. ``.ci/run`` gives no ``BUILD`` and was not
+  affected. The compiles of the copies in one folder also ran the machine
+  out of memory once (one compile at 41 GB).
 * ``doc/coverage.rst`` is still the coverage of release 1.2 (commit
   f03521b), and its line numbers of the changed files are stale.
 * ``tb/unit/bridge`` modelled four host credits until the host read engine

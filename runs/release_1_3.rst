@@ -2,9 +2,49 @@ Release 1.3 runs
 ================
 
 Runs of ``make release`` on the RTL of run C2 (``runs/pnr_release_1_3.rst``)
-and of run D2 (``runs/pnr_fault_fixes.rst``), each from a fresh clone on the
-15-core build machine. Release 1.2 and its
+and of runs D2 and D3 (``runs/pnr_fault_fixes.rst``), each from a fresh
+clone on the 15-core build machine. Release 1.2 and its
 runs are in ``runs/release_1_2.rst``.
+
+Commit d202779
+--------------
+
+RELEASE_D202779
+
+Commit e4d76a9
+--------------
+
+The RTL of commit e4cc138 (run D3), before its committed seed was chosen.
+A run of ``make release`` on a fresh clone of commit e4d76a9 was started
+without the layout items (``RELEASE_ITEMS`` without ``pnr-seeds`` and
+``bit``), which run D3 was placing beside it. Its synthesis wrote run D3's
+netlist byte for byte (MD5 6924ecb7). Items ended (status, seconds)::
+
+    PASS  tools               5 s
+    PASS  checkout            0 s
+    PASS  build             204 s
+    PASS  synth             525 s
+    PASS  size-check         11 s
+    PASS  copy-check         62 s
+    PASS  four-state       3180 s
+    PASS  tb-full          4179 s
+
+* ``tb-full``: all 15 full-size cases pass bit-exact, the three
+  calibration cases among them.
+* ``four-state``: 524,642 samples, none unknown, both lists equal to the
+  model, 7,792 SDRAM writes.
+* ``tb-full-long``: TB_FULL_LONG
+* ``ci`` was stopped after 55 minutes, with the run, when the planted
+  copies were found rebuilding the testbench model in the item's own build
+  folder: ``make ci BUILD=...`` handed ``BUILD`` to every copy's make in
+  ``MAKEFLAGS``, so the ``tb`` check's later cases could run a copy's
+  model. Commit d202779 gives the copies an environment without the make
+  variables, and its own run repeats the item. ``rates``, ``coverage`` and
+  ``netlist-sim`` therefore did not run. The copies' compiles in one
+  folder (one reached 41 GB) ran the 48 GB machine out of memory: the
+  kernel ended several compiles and the five nextpnr runs of a first layout
+  run of commit 2bf7d8c, and a separate ``netlist-sim`` of this commit was
+  stopped in its model build to free memory.
 
 Commit bcb6d17
 --------------
