@@ -393,10 +393,19 @@ Verification
   are therefore not measured for release 1.3. The 19 calibration cases add
   about 200 s each at 13 cases at a time, about 5 minutes to CI.
 * On the RTL of commit e4cc138 (the fault fixes with run D2's paths cut)
-  the rates, the line coverage and the netlist simulation are not
-  measured: the release run of commit e4d76a9 was stopped before them, and
-  the run of commit d202779 took only the layout items and CI
-  (``runs/release_1_3.rst``). Its ``tb-full`` and ``four-state`` pass.
+  the line coverage and the netlist simulation are not measured: the
+  release run of commit e4d76a9 was stopped before them, and the run of
+  commit d202779 took only the layout items and CI
+  (``runs/release_1_3.rst``). Its ``tb-full``, ``tb-full-long``,
+  ``four-state`` and ``rates`` pass, the last run by hand on that run's
+  logs. The crop rate has the least margin: 245.2 MB/s at the slowest
+  frame against 245.
+* The ``ci`` item of the release run of commit d202779 failed: its
+  testbench model did not build (the link found no objects, then
+  precompiled headers were invalid), which fits two Verilator runs in one
+  folder, and every check that simulates failed behind it. The cause was
+  not found. ``bash .ci/run`` on a clean clone of the same tree is the CI
+  figure of record (README).
   Every case loads the tables over the bridge, 1.25 to 1.6 ms of simulated
   time and about 150 s of wall time before its first frame.
 * Until commit d202779 the planted copies of the release's ``ci`` item

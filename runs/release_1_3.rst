@@ -33,13 +33,24 @@ netlist byte for byte (MD5 6924ecb7). Items ended (status, seconds)::
   calibration cases among them.
 * ``four-state``: 524,642 samples, none unknown, both lists equal to the
   model, 7,792 SDRAM writes.
-* ``tb-full-long``: TB_FULL_LONG
+* ``tb-full-long``: its three cases (``full_record_stream``,
+  ``full_stall_periods``, ``full_stall_overrun``) pass, 62, 96 and 84
+  checks; they had run about 2.5 hours, beside the other items, when the
+  run was stopped, and ended on their own.
+* ``rates``, run by hand afterwards with the item's own command
+  (``scripts/release_summary.py rates``) on this run's logs: 10 passed, 0
+  failed. Readout of 42 full frames at 743.8 Mpix/s at the slowest against
+  740, 16 pairs at 599.7 to 600.0 Mb/s, crops at 245.2 MB/s at the lowest
+  against 245 with none incomplete, the longest list header 205.2 us after
+  the last pixel against 1,000 us, bands at 743.6 Mpix/s, the longest
+  repair list 285.5 us after the band, SDRAM data in 72.2% of cycles
+  against 72%, the host at 133.0 MB/s while frames stream against 125.
 * ``ci`` was stopped after 55 minutes, with the run, when the planted
   copies were found rebuilding the testbench model in the item's own build
   folder: ``make ci BUILD=...`` handed ``BUILD`` to every copy's make in
   ``MAKEFLAGS``, so the ``tb`` check's later cases could run a copy's
   model. Commit d202779 gives the copies an environment without the make
-  variables, and its own run repeats the item. ``rates``, ``coverage`` and
+  variables, and its own run repeats the item. ``coverage`` and
   ``netlist-sim`` therefore did not run. The copies' compiles in one
   folder (one reached 41 GB) ran the 48 GB machine out of memory: the
   kernel ended several compiles and the five nextpnr runs of a first layout

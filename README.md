@@ -41,7 +41,7 @@ Outside CI:
 | `make tb-coverage` | line coverage of the RTL over every short case, failing below 90% |
 | `make netlist-sim` | `ci_basic` and `ci_band_basic` (short frames and their bands) on the synthesized netlist of the whole image |
 | `make four-state` | a four-state Icarus run of the image through one short frame and its band after reset, failing on any X or Z at an output or in a register answer |
-| `make pnr` / `make pnr-seeds` | place and route of the whole image, one seed or four, each with the routed crossing check; `pnr-seeds` also lists the end points above 90% of the period of every seed that meets timing |
+| `make pnr` / `make pnr-seeds` | place and route of the whole image, the committed seed (`SEED` in `syn/flow.mk`) or it and seeds 1 to 4, each with the routed crossing check; `pnr-seeds` also lists the end points above 90% of the period of every seed that meets timing |
 | `make crossings SEED=n` | the crossing check again on a routed seed |
 | `make endpoints SEED=n` | every failing register input of a routed seed, per clock, with the nets of its path |
 | `make bit` | bitstream, once a seed meets timing |
@@ -56,8 +56,9 @@ build/ holds every output and may be a link to a cache folder.
 
 ### Main after release 1.3
 
-Commit bcb6d17 is release 1.3 with four faults fixed, each with a case that
-failed before the fix and passes now:
+The head of main is release 1.3 with four faults fixed, each with a case
+that failed before the fix and passes now, and with the paths of the first
+layout of the fixes cut, so that it closes again:
 
 - a band with no rows after a band of the wrong length left stale crop lines
   that blocked the crops of every later frame (`ci_band_stale_crops`, and
@@ -74,58 +75,66 @@ failed before the fix and passes now:
   domain a request nobody sent, and the read command crossing had the same
   shape (`tb/unit/bridge/tb_crossing_reset.sv`).
 
-The commits after it change only the copy table's line numbers (commit
-8446210), CI's time limit per check (commit 27f6115), the pix timing
-script and documents. A `make release` on a fresh
-clone of bcb6d17 was still running when this README was written
-(`runs/release_1_3.rst`, section Commit bcb6d17), and every figure here
-comes from it or from run D2 (`runs/pnr_fault_fixes.rst`), whose netlist it
-rebuilt byte for byte.
+Its RTL is that of commit e4cc138, and its committed seed is 10. Its
+figures come from run D3 (`runs/pnr_fault_fixes.rst`), from a `make release`
+of commit e4d76a9 (the same RTL, before the seed was chosen) and from the
+layout items of a `make release` of commit d202779 (`runs/release_1_3.rst`).
+Each synthesized run D3's netlist byte for byte (MD5 6924ecb7). The commits
+after d202779 change documents only.
 
 Met:
 
-- Function: the 15 full-size cases of `tb-full` pass bit-exact (3,770 s),
-  and the four-state run passes (524,642 samples, none unknown, both lists
-  equal to the model). The four new short cases pass, and 34 of the 65
-  short cases had passed in the release run's CI item when it was written,
-  none failing.
-- The unit testbenches of the changed units pass (pix with its crop cases
-  and proofs, the move link, the planner and the bridge with its crossing
-  case), and each unit was placed and routed alone: bridge usb 182.9 and
-  180.2 MHz, ooc-mem 181.2 and 180.4 MHz, `tx_link` 257.6 and 242.1 MHz,
-  the record unit 158.6 to 164.0 MHz, all above their targets.
-- Place and route: seeds 3 and 4 route with no hold violation and all 39
-  crossings within their bounds, the register handshakes among them.
-- The size check passes (the fixes add 76 LUT4, 36,758 in all).
+- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,179 s),
+  the three calibration cases among them, and so do the three long ones
+  of `tb-full-long`. The four-state run passes (524,642 samples, none
+  unknown, both lists equal to the model). CI_MET
+- Rates (the release's `rates` command on the logs of that run): readout
+  743.8 Mpix/s at the slowest of 42 full frames against 740, crops 245.2
+  MB/s against 245, the longest list header 205.2 us after the last pixel
+  against 1,000 us, the longest repair list 285.5 us after its band, SDRAM
+  data in 72.2% of cycles against 72%, the host at 133.0 MB/s while frames
+  stream against 125.
+
+- Place and route, committed seed: seed 10 of run D3
+  (`runs/pnr_fault_fixes.rst`) meets every clock with no hold violation and
+  all 39 crossings within their bounds, LAYOUT_BIT;
+  `runs/placement.png` shows it. The smallest margins are mem (3.3%) and rx
+  (4.7%). All four I/O budgets close with the assumed part figures marked,
+  the FT601's without a board measurement (`doc/io_timing.rst`, tables from
+  seed 10).
+
+  | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 10 (committed) |
+  |---|---|---|---|---|---|---|
+  | rx | 150.0 | 126.58 | 147.36 | not routed | not routed | 156.99 |
+  | pix | 100.0 | 78.14 | 103.42 | not routed | not routed | 112.01 |
+  | plan | 90.0 | 110.25 | 101.71 | not routed | not routed | 109.75 |
+  | tx | 150.0 | 170.71 | 166.42 | not routed | not routed | 179.18 |
+  | mem | 133.3 | 125.75 | 145.22 | not routed | not routed | 137.67 |
+  | usb | 100.0 | 117.99 | 123.47 | not routed | not routed | 117.07 |
+
+- The unit testbenches of the changed units pass, and each unit was placed
+  and routed alone (`runs/pnr_fault_fixes.rst`, Units alone): the rx core
+  204.6 to 211.0 MHz against 200, the bridge's usb side 182.9 and 180.2
+  MHz, `tx_link` 257.6 and 242.1 MHz, the record unit 158.6 to 164.0 MHz.
+- The size check passes (36,603 LUT4, 7,513 CCU2C, 1,597 LUT RAM cells,
+  48,962 flip-flops, 66,333 LUT positions), and every register copy that
+  the RTL relies on is in the netlist (`make copy-check`, 32 rows).
 
 Not met or not run (`doc/known_issues.rst` has each with its cause):
 
-- The release run had not ended `tb-full-long`, `rates`, `ci`, `coverage`
-  and `netlist-sim`, so the rates, CI with all 65 short cases, the line
-  coverage and the netlist simulation of the fixed RTL are not stated.
-  Its `copy-check` failed on three stale line numbers of the copy table,
-  fixed in commit 8446210, after which the check passes on the same
-  netlist.
-- No seed meets every clock on the fixed RTL (run D2,
-  `runs/pnr_fault_fixes.rst`), so this commit has no bitstream. Seed 3
-  misses only rx (147.65 MHz), on a route of the register file's sense
-  report; seed 4, release 1.3's committed seed, misses rx, pix and mem.
-  The record names the paths and the next fix of each. Release 1.3's
-  bitstream (commit 76e720d, seed 4 of run C2) stands for the RTL before
-  the fixes. Seeds 1 and 2 did not route in 3,000 s.
-
-  | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
-  |---|---|---|---|---|---|
-  | rx | 150.0 | not routed | not routed | 147.65 | 143.55 |
-  | pix | 100.0 | not routed | not routed | 100.17 | 98.65 |
-  | plan | 90.0 | not routed | not routed | 103.84 | 103.48 |
-  | tx | 150.0 | not routed | not routed | 165.13 | 173.01 |
-  | mem | 133.3 | not routed | not routed | 152.42 | 122.17 |
-  | usb | 100.0 | not routed | not routed | 125.11 | 122.12 |
-
-- Out of context, `pix_top` misses 133 MHz as it did before the fixes
-  (132.6, 127.3 and 132.4 MHz), and so does `plan_top`'s tx side on seed 2
-  (182.5 MHz against 200).
+- The line coverage and the netlist simulation of this RTL are not
+  measured (the release run of e4d76a9 was stopped before them), and
+  `doc/coverage.rst` is still release 1.2's. The release run's `ci` item of
+  d202779 failed in its testbench build, cause not found; the CI figure
+  above is from `bash .ci/run`.
+- One seed of the eight that routed meets every clock (seeds 5 to 9 in the
+  run record miss too); seeds 3 and 4 do not route in the flow's 3,000 s.
+  The misses are single long routes in logic the fixes did not touch.
+- Out of context, `pix_top` misses 133 MHz (121.6 to 130.1 MHz, as before
+  the fixes, on block RAM outputs), the mem core misses 177 MHz on seed 2
+  (175.0 MHz, on the record writer), and `plan_top`'s tx side misses 200
+  MHz on seed 2 (182.5 MHz).
+- CI takes about an hour against the aim of 20 minutes.
 
 ### Release 1.3
 
