@@ -9,7 +9,44 @@ runs are in ``runs/release_1_2.rst``.
 Commit d202779
 --------------
 
-RELEASE_D202779
+The committed seed 10 and the planted copies' own build folders, on the
+RTL of commit e4cc138. A run of ``make release`` on a fresh clone of commit
+d202779 took the layout items and CI (``RELEASE_ITEMS="tools checkout
+synth size-check copy-check pnr-seeds bit ci"``). Its synthesis wrote run
+D3's netlist byte for byte (MD5 6924ecb7), and seed 10 gave run D3's
+configuration byte for byte. Items ended (status, seconds)::
+
+    PASS  tools               6 s
+    PASS  checkout            0 s
+    PASS  synth             441 s
+    PASS  size-check          8 s
+    PASS  copy-check         69 s
+    FAIL  pnr-seeds        5513 s  exit 2
+    PASS  bit                 6 s
+    FAIL  ci                     (stopped, see below)
+
+* ``pnr-seeds``: seed 10 meets every clock (rx 156.99, pix 112.01, plan
+  109.75, tx 179.18, mem 137.67, usb 117.07 MHz), no hold violation, 39 of
+  39 crossings within their bounds, routed in 1,906 s. Seeds 1 and 2 route
+  and miss as in run D3; seeds 3 and 4 were stopped at 3,000 s in router2
+  (overuse of about 6,400 and 9,000 wires), so the item fails, as the
+  flow's item does whenever a seed of 1 to 4 misses. Seed 10's end points
+  above 90% of the period are all rx (8 of 9,024): pair headers into the
+  line controller's piece compare (6.37 ns) and three trainer paths (6.06
+  to 6.11 ns).
+* ``bit`` packs seed 10 to 1,716,831 bytes.
+* ``ci`` failed: its testbench model did not build (the link found no
+  objects, and a repeat found invalid precompiled headers), which fits two
+  Verilator runs in one folder; every check that simulates failed behind
+  it, and ``ci-selftest`` was still waiting for the tree's verdicts when
+  the run was stopped. The cause was not found. ``bash .ci/run`` on a
+  clean clone of commit d5245a9 (this tree with records added) passed 12
+  of 12 checks: ``tb`` 3,423 s with all 65 short cases, ``ci-selftest``
+  2,872 s, ``planted`` 3,431 s (11 of 11 bugs caught), about 61 minutes in
+  all.
+* A first run of the layout items on commit 2bf7d8c (the seed alone) lost
+  its five nextpnr runs to the kernel's out-of-memory killer after 1,215 s
+  (see Commit e4d76a9).
 
 Commit e4d76a9
 --------------

@@ -87,7 +87,10 @@ Met:
 - Function: the 15 full-size cases of `tb-full` pass bit-exact (4,179 s),
   the three calibration cases among them, and so do the three long ones
   of `tb-full-long`. The four-state run passes (524,642 samples, none
-  unknown, both lists equal to the model). CI_MET
+  unknown, both lists equal to the model). `bash .ci/run` on a clean clone of commit d5245a9 (empty HOME, bare
+  PATH) passed 12 of 12 checks in about 61 minutes, `tb` with all 65 short
+  cases in 3,423 s, the four cases of the fixes among them, and the
+  planted bugs 11 of 11.
 - Rates (the release's `rates` command on the logs of that run): readout
   743.8 Mpix/s at the slowest of 42 full frames against 740, crops 245.2
   MB/s against 245, the longest list header 205.2 us after the last pixel
@@ -97,7 +100,8 @@ Met:
 
 - Place and route, committed seed: seed 10 of run D3
   (`runs/pnr_fault_fixes.rst`) meets every clock with no hold violation and
-  all 39 crossings within their bounds, LAYOUT_BIT;
+  all 39 crossings within their bounds, and `make bit` packs it to
+  1,716,831 bytes (release run of d202779);
   `runs/placement.png` shows it. The smallest margins are mem (3.3%) and rx
   (4.7%). All four I/O budgets close with the assumed part figures marked,
   the FT601's without a board measurement (`doc/io_timing.rst`, tables from
@@ -115,7 +119,9 @@ Met:
 - The unit testbenches of the changed units pass, and each unit was placed
   and routed alone (`runs/pnr_fault_fixes.rst`, Units alone): the rx core
   204.6 to 211.0 MHz against 200, the bridge's usb side 182.9 and 180.2
-  MHz, `tx_link` 257.6 and 242.1 MHz, the record unit 158.6 to 164.0 MHz.
+  MHz, `tx_link` 257.6 and 242.1 MHz, the record unit 158.6 to 164.0 MHz
+  before its last change (commit e4cc138, an equivalent enable; the unit
+  was not timed alone again, `pix_top` with it was).
 - The size check passes (36,603 LUT4, 7,513 CCU2C, 1,597 LUT RAM cells,
   48,962 flip-flops, 66,333 LUT positions), and every register copy that
   the RTL relies on is in the netlist (`make copy-check`, 32 rows).
