@@ -487,8 +487,10 @@ Verification
   checks while four place-and-route seeds shared the machine, with ``tb`` at
   3,946 s, ``ci-selftest`` at 3,454 s and ``planted`` at 3,954 s, so the
   limit of a check (``CI_TIMEOUT``) is now 7,200 s and the wait for the
-  unmodified tree's verdicts 6,600 s. CI takes about an hour against the
-  aim of 20 minutes.
+  unmodified tree's verdicts 6,600 s. On a clean clone of commit d5245a9
+  (the RTL of commit e4cc138) it passed 12 of 12 with ``tb`` at 3,423 s,
+  ``ci-selftest`` at 2,872 s and ``planted`` at 3,431 s. CI takes about an
+  hour against the aim of 20 minutes.
 * A CI case has 1,800 s of wall-clock time from the moment it takes its job
   slot. The slots count only CI's own simulations, so other work on the
   machine can still make a case run out of time (7 of 13 did beside about
