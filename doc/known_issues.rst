@@ -392,6 +392,8 @@ Verification
   rates, the line coverage and CI with all 61 short cases on the final RTL
   are therefore not measured for release 1.3. The 19 calibration cases add
   about 200 s each at 13 cases at a time, about 5 minutes to CI.
+  Every case loads the tables over the bridge, 1.25 to 1.6 ms of simulated
+  time and about 150 s of wall time before its first frame.
 * On the RTL of commit e4cc138 (the fault fixes with run D2's paths cut)
   the line coverage and the netlist simulation are not measured: the
   release run of commit e4d76a9 was stopped before them, and the run of
@@ -400,22 +402,22 @@ Verification
   ``four-state`` and ``rates`` pass, the last run by hand on that run's
   logs. The crop rate has the least margin: 245.2 MB/s at the slowest
   frame against 245.
-* The ``ci`` item of the release run of commit d202779 failed: its
-  testbench model did not build (the link found no objects, then
-  precompiled headers were invalid), which fits two Verilator runs in one
-  folder, and every check that simulates failed behind it. The cause was
-  not found. ``bash .ci/run`` on a clean clone of the same tree is the CI
-  figure of record (README).
-  Every case loads the tables over the bridge, 1.25 to 1.6 ms of simulated
-  time and about 150 s of wall time before its first frame.
 * Until commit d202779 the planted copies of the release's ``ci`` item
-  built into that item's own build folder, because ``make ci BUILD=...``
-  hands ``BUILD`` to every copy's make in ``MAKEFLAGS``. The ``ci`` items
-  of the release runs of commits 76e720d, bcb6d17 and e4d76a9 could
-  therefore run ``tb`` cases on a copy's model, and their results are not
-  taken as those of the trees. ``.ci/run`` gives no ``BUILD`` and was not
-  affected. The compiles of the copies in one folder also ran the machine
-  out of memory once (one compile at 41 GB).
+  built into that item's own build folder, and through commit eeb56c8
+  they still did: ``make ci BUILD=...`` hands ``BUILD`` to every
+  recipe both in ``MAKEFLAGS`` and as a variable of the environment, and
+  d202779 removed only the first, so a copy's ``BUILD ?= build`` still took
+  the caller's folder. The ``ci`` items of the release runs of commits
+  76e720d, bcb6d17, e4d76a9 and d202779 could therefore run ``tb`` cases on
+  a copy's model or on none (in the run of d202779 the copies' compiles
+  left no model, and every check that simulates failed behind it), and
+  their results are not taken as those of the trees. ``.ci/run`` gives no
+  ``BUILD`` and was not affected. The compiles of the copies in one folder
+  also ran the machine out of memory once (one compile at 41 GB). The
+  copies now get an environment without the caller's command-line
+  variables and name their own build folder, and ``ci-selftest`` runs the
+  planted check under a caller's ``BUILD`` and fails if the copy writes
+  there (``planted_own_build``).
 * ``doc/coverage.rst`` is still the coverage of release 1.2 (commit
   f03521b), and its line numbers of the changed files are stale.
 * ``tb/unit/bridge`` modelled four host credits until the host read engine

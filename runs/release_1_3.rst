@@ -39,7 +39,15 @@ configuration byte for byte. Items ended (status, seconds)::
   objects, and a repeat found invalid precompiled headers), which fits two
   Verilator runs in one folder; every check that simulates failed behind
   it, and ``ci-selftest`` was still waiting for the tree's verdicts when
-  the run was stopped. The cause was not found. ``bash .ci/run`` on a
+  the run was stopped. Cause, found afterwards in this run's logs: the
+  planted copies still built into the item's folder (each copy's log
+  shows ``-Mdir .../release/ci/tb/obj``), because make exports a
+  command-line ``BUILD`` to the environment of its recipes as well as in
+  ``MAKEFLAGS``, and commit d202779 removed only ``MAKEFLAGS``. The ``tb``
+  check had started on an up-to-date model, and its cases then found the
+  model gone. The commit after eeb56c8 removes the caller's command-line
+  variables from the copies' environment and gives each copy's make
+  ``BUILD=build``. ``bash .ci/run`` on a
   clean clone of commit d5245a9 (this tree with records added) passed 12
   of 12 checks: ``tb`` 3,423 s with all 65 short cases, ``ci-selftest``
   2,872 s, ``planted`` 3,431 s (11 of 11 bugs caught), about 61 minutes in

@@ -257,16 +257,32 @@ def copy_tree(source, target):
                     ignore=shutil.ignore_patterns(".git", "build", "__pycache__", ".pytest_cache"))
 
 
-# A copy's make must not take the command-line variables of the make that
-# called this script, which make hands down in MAKEFLAGS: a BUILD given to
-# the caller (the release's ci item gives one) would send every copy's build
-# into the tree's own build folder and overwrite its testbench model while
-# the tb check runs it.
+# A copy's make must not take the variables of the make that called this
+# script. Make hands its command-line variables down twice: in MAKEFLAGS
+# (after " -- ") and as variables of the environment. A BUILD given to the
+# caller (the release's ci item gives one) would then be the copy's BUILD,
+# so every copy would build into the caller's own build folder and overwrite
+# its testbench model while the tb check runs it. The copies' make commands
+# therefore also name their own build folder (checks_for).
 MAKE_VARIABLES = ("MAKEFLAGS", "MFLAGS", "GNUMAKEFLAGS", "MAKEOVERRIDES", "MAKELEVEL")
+COPY_BUILD = "BUILD=build"
+
+
+def command_line_variables(makeflags):
+    if " -- " not in f" {makeflags} ":
+        return set()
+    definitions = f" {makeflags} ".split(" -- ", 1)[1]
+    names = set()
+    for word in re.split(r"(?<!\\) ", definitions.strip()):
+        match = re.match(r"([A-Za-z_][A-Za-z0-9_.-]*)\s*[:+?!]*=", word)
+        if match:
+            names.add(match.group(1))
+    return names
 
 
 def copy_environment(extra=None):
-    environment = {key: value for key, value in os.environ.items() if key not in MAKE_VARIABLES}
+    dropped = set(MAKE_VARIABLES) | command_line_variables(os.environ.get("MAKEFLAGS", "")) | {"BUILD"}
+    environment = {key: value for key, value in os.environ.items() if key not in dropped}
     environment.update(extra or {})
     return environment
 
@@ -295,14 +311,15 @@ def timed_out(log):
 
 
 def checks_for(kind, cases, tb_cases):
-    make = ["make", "--no-print-directory"]
+    def make(target, *variables):
+        return ["make", "--no-print-directory", target, COPY_BUILD, *variables]
     if kind == "rtl":
-        return ([make + ["tb-build", f"TB_CASES={' '.join(tb_cases)}"]],
-                [make + ["lint"],
-                 make + ["tb", f"CASE_DIR={cases}", f"TB_CASES={' '.join(tb_cases)}"]])
+        return ([make("tb-build", f"TB_CASES={' '.join(tb_cases)}")],
+                [make("lint"),
+                 make("tb", f"CASE_DIR={cases}", f"TB_CASES={' '.join(tb_cases)}")])
     if kind == "constraints":
-        return [], [make + ["pins"]]
-    return [], [make + ["pins"], make + ["synth"], make + ["pack"]]
+        return [], [make("pins")]
+    return [], [make("pins"), make("synth"), make("pack")]
 
 
 # Without results of the unmodified tree from CI, its copy runs every check

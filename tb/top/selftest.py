@@ -506,14 +506,24 @@ def planted_selftest(out, cases):
         "1,rtl/plan/plan_top.sv,20'h00014: if (reg_req.write) rsp.error <= 1'b1; else rsp.rdata <= plan_cycles;,"
         "negate_if,0,reg_req.write -> !(reg_req.write),,\n"
         "2,rtl/top/fyne_top.sv,no such line,negate_if,0,x,,\n")
+    # The script runs as under a make that was given a BUILD on its command
+    # line, as the release's ci item is; the copy must still build in its own
+    # folder and leave the caller's alone.
+    caller_build = folder / "caller_build"
+    makeflags = os.environ.get("MAKEFLAGS", "")
+    makeflags += f" BUILD={caller_build}" if " -- " in f" {makeflags} " else f" -- BUILD={caller_build}"
     code, text = run([sys.executable, "scripts/plant_bugs.py", "run", "--table", str(table),
                       "--work", str(folder / "work"), "--cases", str(cases),
-                      "--baseline", str(folder / "baseline")])
+                      "--baseline", str(folder / "baseline")],
+                     env={**os.environ, "BUILD": str(caller_build), "MAKEFLAGS": makeflags.strip()})
     lines = text.splitlines()
     missed = any(line.startswith("FAIL bug 1") and "missed" in line for line in lines)
     gone = any(line.startswith("FAIL bug 2") and "line gone" in line for line in lines)
     record("planted", code != 0 and missed and gone,
            f"exit {code}, uncaught fault reported {missed}, lost line reported {gone}")
+    leaked = sorted(str(path.relative_to(folder)) for path in caller_build.rglob("*"))[:3]
+    record("planted_own_build", not caller_build.exists(),
+           f"files of the copy in the caller's build folder: {', '.join(leaked) or 'none'}")
 
 
 def main():
