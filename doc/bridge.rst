@@ -722,7 +722,11 @@ groups  885    1,937  1, 2, 3     180.6, 174.1, 174.9        2
 decode  902    1,980  1, 2, 3     182.6, 180.0, 178.7        2
 base    899    2,047  1, 2        179.4, 180.2               2
 PLL D   900    2,049  1, 2        180.7, 179.3               2
+reset   894    2,049  1, 2        182.9, 180.2               2
 ======  =====  =====  ==========  =========================  ===
+
+The reset row is the RTL of commit 8ec80e3, whose register crossings keep
+their payload and tag through a usb reset.
 
 The domain clocks reach 320 MHz or more on every run. Most flip-flops are
 the payload and answer registers of the five crossings, and the master

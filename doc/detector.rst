@@ -698,6 +698,10 @@ two are merger paths outside the gather, from a step stage copy into the
 output stage (lane gather, seed 3) and through the line compare of the head
 into its step register (key stages, seed 2). The key RAM outputs are ports
 of the unit here, so the select behind them is timed only in the full image.
+On the RTL of commit 8ec80e3 (the fault fixes of release 1.3, with the
+clearing walk for frames that the merger leaves early) the same target gives
+157.46, 159.01 and 160.21 MHz on seeds 1 to 3 (4,026 LUT4, 2,714
+flip-flops).
 
 ``make -C tb/unit/pix timing-keys`` times the key read with its RAM inside.
 Its harness (``tb/unit/pix/record_taps.sv``) holds ``pix_record`` and the

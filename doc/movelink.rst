@@ -539,5 +539,5 @@ tx and packed the ``DELAYF`` at ``X126/Y17``.
 
 The plan flush adds one register and a clear of six framer and fetch
 registers. With it ``tx_link`` takes 389 LUTs and 370 flip-flops and reaches
-257.6 MHz on seed 1 and 242.1 MHz on seed 2 (236.4 and 250.4 MHz without
-it), against 200 MHz.
+250.8 MHz on seed 1 and 242.1 MHz on seed 2 (236.4 and 250.4 MHz without
+it), against 200 MHz, on the RTL of commit 8ec80e3.

@@ -346,10 +346,12 @@ Check            Runs                                        Self-test input
                                                              pointer bit, a stale
                                                              row and unreadable
                                                              input
-``planted``      ``scripts/plant_bugs.py run``               an uncaught
-                                                             ``STAGING_PEAK``
-                                                             fault and a lost
-                                                             line
+``planted``      ``scripts/plant_bugs.py run``               an uncaught fault
+                                                             in a register
+                                                             answer, a lost line
+                                                             and a caller's
+                                                             ``BUILD``, which the
+                                                             copy must not use
 ===============  ==========================================  ====================
 
 The waivers in ``tb/lint.vlt`` cover the package's unused constants and the

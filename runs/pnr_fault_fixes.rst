@@ -183,6 +183,20 @@ Each changed unit was placed and routed alone, as the flow asks:
   125.1 and 133.1 MHz). Each worst path starts at a block RAM output (lane
   6's kernel RAM on seed 1, a crop tap's key RAM into the record unit's key
   stage on seeds 2 and 3), not in the changed reset chain.
+* ``pix_record`` (``make -C tb/unit/pix timing-record``, 133 MHz), on the
+  RTL of commit 8ec80e3 (the RTL of e4cc138): 157.46, 159.01 and 160.21 MHz
+  on seeds 1 to 3 (4,026 LUT4, 2,714 flip-flops, 87 LUT RAM cells, 2
+  block RAMs).
+* ``tx_link`` (``make -f tb/unit/tx/tx.mk ooc-tx``, 200 MHz), same RTL:
+  250.82 and 242.13 MHz on seeds 1 and 2 (389 LUT4, 370 flip-flops).
+* ``bridge_top`` with its register crossings (``make -f
+  tb/unit/bridge/bridge.mk ooc-bridge``, 133 MHz), same RTL: usb_clk 182.88
+  and 180.21 MHz on seeds 1 and 2, every domain clock of the crossings
+  above 330 MHz (894 LUT4, 2,049 flip-flops, 2 block RAMs).
+* ``plan_top`` with the plan flush into the transmitter was timed alone
+  before run D1 (``doc/planner.rst``): clk 133.1 and 131.1 MHz against 120,
+  tx_clk 210.1 and 182.5 MHz against 200 on seeds 1 and 2; seed 2's miss is
+  the queue's read start into the skid's enables, as before the flush.
 * The unit testbenches pass on the RTL placed here: ``make -C tb/unit/rx
   all`` (the scenario, seven variants and three self-checks), ``make -C
   tb/unit/pix test step-proof crop``, ``tb-mem`` and ``tb-bridge``, whose

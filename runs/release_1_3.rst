@@ -45,7 +45,7 @@ configuration byte for byte. Items ended (status, seconds)::
   command-line ``BUILD`` to the environment of its recipes as well as in
   ``MAKEFLAGS``, and commit d202779 removed only ``MAKEFLAGS``. The ``tb``
   check had started on an up-to-date model, and its cases then found the
-  model gone. The commit after eeb56c8 removes the caller's command-line
+  model gone. Commit 8ec80e3 removes the caller's command-line
   variables from the copies' environment and gives each copy's make
   ``BUILD=build``. ``bash .ci/run`` on a
   clean clone of commit d5245a9 (this tree with records added) passed 12

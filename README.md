@@ -119,9 +119,9 @@ Met:
 - The unit testbenches of the changed units pass, and each unit was placed
   and routed alone (`runs/pnr_fault_fixes.rst`, Units alone): the rx core
   204.6 to 211.0 MHz against 200, the bridge's usb side 182.9 and 180.2
-  MHz, `tx_link` 257.6 and 242.1 MHz, the record unit 158.6 to 164.0 MHz
-  before its last change (commit e4cc138, an equivalent enable; the unit
-  was not timed alone again, `pix_top` with it was).
+  MHz against 133, `tx_link` 250.8 and 242.1 MHz against 200, the record
+  unit 157.5 to 160.2 MHz against 133 (these three on the RTL of commit
+  8ec80e3).
 - The size check passes (36,603 LUT4, 7,513 CCU2C, 1,597 LUT RAM cells,
   48,962 flip-flops, 66,333 LUT positions), and every register copy that
   the RTL relies on is in the netlist (`make copy-check`, 32 rows).
