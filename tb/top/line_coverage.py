@@ -53,6 +53,10 @@ TARGET_READ = "read of a target register, which the short cases never make"
 ELABORATION = "constant function, run only while the design elaborates"
 START_DROP = ("frame starts dropped because two wait, which no top-level case makes "
               "(the crop unit case crop_losses does)")
+RX_HOST_WRITE = ("host write of BIT_ORDER, DELAY_SENSE or BIT_WIDTH, which no short top-level "
+                 "case makes (the rx unit testbench writes all three)")
+RX_PAUSE = ("measuring search still open when a data block begins, which no short case "
+            "produces")
 
 REASONS = {
     # bridge
@@ -68,9 +72,8 @@ REASONS = {
     ("rtl/bridge/regbus_cdc.sv", "default:"): DEFAULT,
     ("rtl/bridge/regbus_master.sv", "cdc_abandon[target] = 1'b1;"):
         "access abandoned by a domain reset or the time limit while it waits",
-    ("rtl/bridge/regbus_master.sv",
-     "20'h00003: if (write) scratch <= write_data; else read_data <= scratch;"):
-        "SCRATCH and unknown bridge addresses, which no case uses",
+    ("rtl/bridge/regbus_master.sv", "default:   error[ERR_ADDRESS] <= 1'b1;"):
+        "unknown bridge address, which no case uses",
     ("rtl/bridge/regbus_master.sv",
      "end else if (domain_code < DOM_RX || domain_code > DOM_MEM) begin"):
         "address outside every domain, and a table write before the grant, which no case sends",
@@ -87,8 +90,11 @@ REASONS = {
         "pix reset in the one cycle that applies a frame start or an end match",
     ("rtl/mem/record_writer.sv", "if (open_flushing) pix_state <= P_IDLE;"):
         "pix reset in the one cycle that applies a frame start",
-    ("rtl/mem/record_writer.sv", "rec_pix_done[force_index]    <= 1'b1;"):
-        "frame start with two records in flight, which needs a list held back a frame",
+    ("rtl/mem/record_writer.sv", "rec_incomplete[force_index] <= 1'b1;"):
+        "forced close of a record whose pix side has not ended, which no case produces",
+    ("rtl/mem/record_writer.sv", "skipping <= 1'b1;"):
+        "frame start that finds the writer idle while the SDRAM capture calibration holds "
+        "frames, which no short case produces",
     ("rtl/mem/record_writer.sv", "rec_list_done[!list_current]   <= 1'b1;"):
         "list of the newer record while the older one still waits for its own",
     ("rtl/mem/record_writer.sv", "pix_state <= P_IDLE;"):
@@ -107,6 +113,7 @@ REASONS = {
     ("rtl/pix/pix_record.sv", "start_count <= 2'd1;"): START_DROP,
     ("rtl/pix/pix_record.sv", "drop_frame[0] <= start_queue[0].frame;"): START_DROP,
     ("rtl/pix/pix_record.sv", "if (row_skip) begin"): START_DROP,
+    ("rtl/pix/pix_record.sv", "if (start_overflow)"): START_DROP,
     ("rtl/pix/pix_record.sv", "finishing_lost <= 1'b1;"):
         "histogram overwritten or crops given up after the frame's result was loaded, "
         "which needs a stream held for most of a frame",
@@ -146,23 +153,38 @@ REASONS = {
         "line start that must wait for busy stripe writers",
     ("rtl/rx/rx_line_control.sv", "wait_cycles <= wait_cycles + 1'b1;"):
         "line start that must wait for busy stripe writers",
+    ("rtl/rx/rx_line_control.sv", "wait_count <= wait_count + 4'd1;"):
+        "line whose pair headers do not all arrive in the same cycle, which no short case "
+        "produces",
     ("rtl/rx/rx_packet.sv", "function automatic logic [11:0] step_mask(logic [3:0] b);"):
         ELABORATION,
     ("rtl/rx/rx_packet.sv", "default:"): DEFAULT,
     ("rtl/rx/rx_pix_guard.sv", "default: ;"): DEFAULT,
     ("rtl/rx/rx_pix_guard.sv", "default:"): DEFAULT,
-    ("rtl/rx/rx_registers.sv", "default:                  status_word <= '0;"):
-        "status address that does not exist",
+    ("rtl/rx/rx_registers.sv", "if (order_write) begin"): RX_HOST_WRITE,
+    ("rtl/rx/rx_registers.sv", "if (sense_write) begin"): RX_HOST_WRITE,
+    ("rtl/rx/rx_registers.sv", "if (width_write && request_data[8]) begin"): RX_HOST_WRITE,
+    ("rtl/rx/rx_registers.sv", "if (width_write) begin"): RX_HOST_WRITE,
+    ("rtl/rx/rx_registers.sv", "else if (access[2].delay) answer_data <= 24'(delay_word);"):
+        "read of a pair's DELAY register, which no short top-level case makes (the rx unit "
+        "testbench reads them)",
     ("rtl/rx/rx_stripe_writer.sv", "default:"): DEFAULT,
     ("rtl/rx/rx_train.sv", "default:"): DEFAULT,
-    ("rtl/rx/rx_train.sv", "state    <= IDLE;"):
-        "search ended by a hold or a closed window",
+    ("rtl/rx/rx_train.sv", "state     <= IDLE;"):
+        "search ended by a held pair or a closed window, which no short case produces (the rx "
+        "unit testbench holds every pair by a DELAY write)",
+    ("rtl/rx/rx_train.sv", "if (again_q)                                           tried_mark <= 1'b0;"):
+        RX_HOST_WRITE,
+    ("rtl/rx/rx_train.sv", "end else if (pause) begin"): RX_PAUSE,
+    ("rtl/rx/rx_train.sv", "pause <= 1'b1;"): RX_PAUSE,
     # top
     ("rtl/top/domain_reset.sv", "function automatic logic [15:0] any_source(logic [3:0] active_low);"):
         ELABORATION,
     # tx
     ("rtl/tx/tx_link.sv", "request_select[1]: rsp.rdata <= stall_cycles;"):
         "reads of STALL_CYCLES, STALL and unknown tx addresses, which no case makes",
+    ("rtl/tx/tx_link.sv", "default:           rsp.rdata <= '0;"):
+        "read of an unknown tx address, which no case makes",
 }
 
 USED = set()
