@@ -107,18 +107,30 @@ PNR_FLAGS  := --placer static --router router2 --pre-place syn/place_rules.py
 # A seed's summary is written only when its run meets timing, so a failed run
 # is repeated by the next make. Its log, report and summary stay in the seed's
 # folder for the run record. A seed whose router2 does not converge is stopped
-# after PNR_TIMEOUT seconds, because router2 has no iteration limit of its own.
-PNR_TIMEOUT ?= 3000
+# after PNR_CPU_LIMIT seconds of processor time, because router2 has no
+# iteration limit of its own. The limit counts processor time, not wall-clock
+# time, so that a seed ends the same way on a loaded machine: in the release
+# run of commit 8ec80e3, beside the full-size cases, seeds 1 and 2 ran out of
+# a 3,000 s wall-clock limit that they meet alone, and seed 10 took 2,784 s
+# against 1,906 s. The kernel ends nextpnr at the limit (exit 137 or 152);
+# PNR_WALL_LIMIT only keeps a stalled run from holding the flow.
+PNR_CPU_LIMIT  ?= 3000
+PNR_WALL_LIMIT ?= 9000
 
 $(TOP_DIR)/seed_%/summary.txt: $(TOP_JSON) $(LPF) syn/place_rules.py syn/place_common.py
 	@mkdir -p $(@D)
 	rm -f $(@D)/crossings.json
-	CROSSINGS_OUT=$(@D)/crossings.json FLOORPLAN_OUT=$(@D)/floorplan.txt /usr/bin/time -f "%e s %M KB" -o $(@D)/time.txt \
-	timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) $(PNR_FLAGS) --seed $* \
+	CROSSINGS_OUT=$(@D)/crossings.json FLOORPLAN_OUT=$(@D)/floorplan.txt \
+	/usr/bin/time -f "%e s wall %U s user %S s system %M KB" -o $(@D)/time.txt \
+	timeout $(PNR_WALL_LIMIT) bash -c 'ulimit -t $(PNR_CPU_LIMIT) && exec "$$@"' nextpnr \
+	  nextpnr-ecp5 $(DEVICE) --json $(TOP_JSON) --lpf $(LPF) $(PNR_FLAGS) --seed $* \
 	  --post-route syn/crossings_extract.py \
 	  --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/$(TOP).config \
 	  --log $(@D)/pnr.log > /dev/null 2>&1; echo $$? > $(@D)/nextpnr.rc
-	@if [ "$$(cat $(@D)/nextpnr.rc)" = 124 ]; then echo "FAIL seed $*: stopped after $(PNR_TIMEOUT) s"; fi
+	@case "$$(cat $(@D)/nextpnr.rc)" in \
+	  137|152) echo "FAIL seed $*: stopped after $(PNR_CPU_LIMIT) s of processor time" ;; \
+	  124) echo "FAIL seed $*: stopped after $(PNR_WALL_LIMIT) s of wall-clock time" ;; \
+	esac
 	$(PYTHON) syn/pnr_summary.py --report $(@D)/report.json --log $(@D)/pnr.log \
 	  --crossings $(@D)/crossings.json > $(@D)/summary.partial; rc=$$?; cat $(@D)/summary.partial; \
 	  test $$rc = 0 -a "$$(cat $(@D)/nextpnr.rc)" = 0
