@@ -18,7 +18,15 @@ Timing
   synchronous clear (seed 6), the record unit's histogram loss count and
   the site unit's divider start (seeds 5 and 6), the record writer's close
   logic (seeds 1, 8 and 9). None was cut. Runs D1 and D2 of earlier
-  versions of the fixes closed on no seed.
+  versions of the fixes closed on no seed. So the release's ``pnr-seeds``
+  item fails (release run of commit 8ec80e3, ``runs/release_1_3.rst``).
+* Until commit a3800f7 the flow stopped a seed after 3,000 s of wall-clock
+  time, so a seed's result depended on the machine's load: in the release
+  run of commit 8ec80e3, beside the full-size cases, seeds 1 and 2 were
+  stopped although they route in about 2,100 to 2,300 s alone, and the
+  committed seed 10 took 2,784 s. The limit is now 3,000 s of processor
+  time; seeds 3 and 4 reach it on any load, because router2 does not
+  converge on them.
 * Release 1.3 (run C2, RTL of commit 503aa22, committed seed 4) closes on
   one seed of four, not two. Seed 4 meets every clock with rx at 150.92 MHz
   (0.6% margin). Seed 1 misses rx (146.93), pix (89.08) and mem (127.44),
@@ -394,14 +402,9 @@ Verification
   about 200 s each at 13 cases at a time, about 5 minutes to CI.
   Every case loads the tables over the bridge, 1.25 to 1.6 ms of simulated
   time and about 150 s of wall time before its first frame.
-* On the RTL of commit e4cc138 (the fault fixes with run D2's paths cut)
-  the line coverage and the netlist simulation are not measured: the
-  release run of commit e4d76a9 was stopped before them, and the run of
-  commit d202779 took only the layout items and CI
-  (``runs/release_1_3.rst``). Its ``tb-full``, ``tb-full-long``,
-  ``four-state`` and ``rates`` pass, the last run by hand on that run's
-  logs. The crop rate has the least margin: 245.2 MB/s at the slowest
-  frame against 245.
+* The crop rate has the least margin of the release rates: 245.2 MB/s at
+  the slowest full frame against 245 (release runs of commits e4d76a9 and
+  8ec80e3).
 * Until commit d202779 the planted copies of the release's ``ci`` item
   built into that item's own build folder, and through commit eeb56c8
   they still did: ``make ci BUILD=...`` hands ``BUILD`` to every
@@ -418,8 +421,6 @@ Verification
   variables and name their own build folder, and ``ci-selftest`` runs the
   planted check under a caller's ``BUILD`` and fails if the copy writes
   there (``planted_own_build``).
-* ``doc/coverage.rst`` is still the coverage of release 1.2 (commit
-  f03521b), and its line numbers of the changed files are stale.
 * ``tb/unit/bridge`` modelled four host credits until the host read engine
   had five (commit c73c32b), so ``make -f tb/unit/bridge/bridge.mk
   tb-bridge`` failed on the unchanged engine from then until the model was

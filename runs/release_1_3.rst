@@ -6,6 +6,73 @@ and of runs D2 and D3 (``runs/pnr_fault_fixes.rst``), each from a fresh
 clone on the 15-core build machine. Release 1.2 and its
 runs are in ``runs/release_1_2.rst``.
 
+Commit 8ec80e3
+--------------
+
+The RTL of commit e4cc138 (run D3) with committed seed 10, and the planted
+copies kept out of the caller's build folder. A run of ``make release`` on a
+fresh clone of commit 8ec80e3 (``env -i``, empty HOME, bare PATH) took every
+item, and its summary reads 14 passed, 1 failed. Its synthesis wrote run
+D3's netlist byte for byte (MD5 6924ecb7), and seed 10 gave run D3's
+configuration byte for byte. Items ended (status, seconds)::
+
+    PASS  tools               5 s
+    PASS  checkout            0 s
+    PASS  build             174 s
+    PASS  synth             462 s
+    PASS  size-check         13 s
+    PASS  copy-check         78 s
+    PASS  four-state       3890 s
+    PASS  tb-full          4968 s
+    PASS  tb-full-long     7547 s
+    PASS  rates              52 s
+    PASS  ci               3772 s
+    PASS  coverage         2303 s
+    PASS  netlist-sim      1288 s
+    FAIL  pnr-seeds        6380 s  exit 2
+    PASS  bit                 7 s
+
+* ``tb-full``: all 15 full-size cases pass bit-exact (28 to 65 checks
+  each), the three calibration cases among them; ``tb-full-long``: its
+  three cases pass (62, 84 and 96 checks).
+* ``four-state``: 524,642 samples, none unknown, both lists equal to the
+  model, 7,792 SDRAM writes.
+* ``rates``: 10 passed, 0 failed, the figures of the run of commit e4d76a9
+  below: readout 743.8 Mpix/s at the slowest of 42 full frames against
+  740, crops 245.2 MB/s against 245, the longest list header 205.2 us after
+  the last pixel against 1,000 us, the longest repair list 285.5 us after
+  its band, SDRAM data in 72.2% of cycles against 72%, the host at 133.0
+  MB/s against 125.
+* ``ci``: 12 passed, 0 failed. ``tb`` 3,688 s with all 65 short cases,
+  ``ci-selftest`` 3,189 s with 56 self-tests (``planted_own_build`` among
+  them: no file of the copy in the caller's build folder), ``planted``
+  3,691 s with 11 of 11 rows caught and row 2 listed as equivalent. Every
+  planted copy built in its own ``build/tb/obj``.
+* ``coverage``: 97.3% of the lines under ``rtl/`` (5,951 of 6,117), all 65
+  short cases passing on both coverage models; ``doc/coverage.rst`` is
+  generated from this run's data.
+* ``netlist-sim``: the synthesized netlist runs ``ci_basic`` (49 checks,
+  575 s) and ``ci_band_basic`` (60 checks, 812 s) to PASS.
+* ``pnr-seeds``: seed 10 meets every clock with the figures of run D3 (rx
+  156.99, pix 112.01, plan 109.75, tx 179.18, mem 137.67, usb 117.07 MHz),
+  no hold violation, 39 of 39 crossings within their bounds, and its end
+  points above 90% are those of the run of d202779 below (8 rx, worst 6.37
+  of 6.67 ns, and 6 mem, worst 7.26 of 7.50 ns). All four other seeds were stopped by the 3,000 s
+  wall-clock limit, seeds 1 and 2 among them, which route in 2,277 and
+  2,108 s on a machine with less load (commit d202779 below): the item
+  placed beside the 15 full-size cases and the four-state run, at a load
+  of about 21 on 15 cores, and seed 10 took 2,784 s against 1,906 s.
+  Commit a3800f7 therefore stops a seed after 3,000 s of processor time
+  instead. Under that limit, on this run's netlist, seeds 1 and 2 gave
+  the configurations of the run of d202779 byte for byte (1,916 and 1,707
+  s of user time) and miss as there (seed 1 rx 126.58, pix 78.14, mem
+  125.75 MHz; seed 2 rx 147.36 MHz), and seeds 3 and 4 were stopped at
+  the limit (2,993 s of user time, 2,770 and 2,755 s wall) in router2 with
+  7,128 and 7,307 overused wires and rising, as at 3,000 s wall-clock
+  before. These four seeds ran with ``make BUILD=...`` on a copy of the
+  netlist, not as the release's item.
+* ``bit`` packs seed 10 to 1,716,831 bytes, as in the run of d202779.
+
 Commit d202779
 --------------
 
@@ -31,9 +98,11 @@ configuration byte for byte. Items ended (status, seconds)::
   and miss as in run D3; seeds 3 and 4 were stopped at 3,000 s in router2
   (overuse of about 6,400 and 9,000 wires), so the item fails, as the
   flow's item does whenever a seed of 1 to 4 misses. Seed 10's end points
-  above 90% of the period are all rx (8 of 9,024): pair headers into the
-  line controller's piece compare (6.37 ns) and three trainer paths (6.06
-  to 6.11 ns).
+  above 90% of the period are 8 rx of 9,024 (pair headers into the line
+  controller's piece compare, 6.37 ns, and three trainer paths, 6.06 to
+  6.11 ns) and 6 mem of 4,275 (the record writer's ``head_line_ok`` into
+  ``rec_holes``, 7.26 ns, and ``rec_count``, 7.06 ns, of 7.50 ns). An
+  earlier version of this record named the rx end points only.
 * ``bit`` packs seed 10 to 1,716,831 bytes.
 * ``ci`` failed: its testbench model did not build (the link found no
   objects, and a repeat found invalid precompiled headers), which fits two

@@ -76,22 +76,27 @@ layout of the fixes cut, so that it closes again:
   shape (`tb/unit/bridge/tb_crossing_reset.sv`).
 
 Its RTL is that of commit e4cc138, and its committed seed is 10. Its
-figures come from run D3 (`runs/pnr_fault_fixes.rst`), from a `make release`
-of commit e4d76a9 (the same RTL, before the seed was chosen) and from the
-layout items of a `make release` of commit d202779 (`runs/release_1_3.rst`).
-Each synthesized run D3's netlist byte for byte (MD5 6924ecb7). The commits
-after d202779 change documents only.
+figures come from run D3 (`runs/pnr_fault_fixes.rst`) and from a `make
+release` of commit 8ec80e3 on a fresh clone, which ran every item and
+ended 14 passed, 1 failed (`runs/release_1_3.rst`; the failed item is
+`pnr-seeds`, below). Both synthesized the same netlist byte for byte (MD5
+6924ecb7). The commits after 8ec80e3 change documents, the coverage
+reasons and the place-and-route time limit (commit a3800f7), not the RTL.
 
 Met:
 
-- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,179 s),
+- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,968 s),
   the three calibration cases among them, and so do the three long ones
   of `tb-full-long`. The four-state run passes (524,642 samples, none
-  unknown, both lists equal to the model). `bash .ci/run` on a clean clone of commit d5245a9 (empty HOME, bare
-  PATH) passed 12 of 12 checks in about 61 minutes, `tb` with all 65 short
-  cases in 3,423 s, the four cases of the fixes among them, and the
-  planted bugs 11 of 11.
-- Rates (the release's `rates` command on the logs of that run): readout
+  unknown, both lists equal to the model). The release's `ci` item passed
+  12 of 12 checks (`tb` with all 65 short cases in 3,688 s, the four
+  cases of the fixes among them, the self-tests 56 of 56, the planted bugs
+  11 of 11), and so did `bash .ci/run` on a clean clone of commit d5245a9
+  (empty HOME, bare PATH) in about 61 minutes.
+- Line coverage 97.3% of the lines under `rtl/` over the 65 short cases
+  (5,951 of 6,117, `doc/coverage.rst`), and the synthesized netlist runs
+  `ci_basic` (49 checks) and `ci_band_basic` (60 checks) to PASS.
+- Rates (the release's `rates` item): readout
   743.8 Mpix/s at the slowest of 42 full frames against 740, crops 245.2
   MB/s against 245, the longest list header 205.2 us after the last pixel
   against 1,000 us, the longest repair list 285.5 us after its band, SDRAM
@@ -101,7 +106,8 @@ Met:
 - Place and route, committed seed: seed 10 of run D3
   (`runs/pnr_fault_fixes.rst`) meets every clock with no hold violation and
   all 39 crossings within their bounds, and `make bit` packs it to
-  1,716,831 bytes (release run of d202779);
+  1,716,831 bytes (release run of 8ec80e3, the same configuration byte for
+  byte);
   `runs/placement.png` shows it. The smallest margins are mem (3.3%) and rx
   (4.7%). All four I/O budgets close with the assumed part figures marked,
   the FT601's without a board measurement (`doc/io_timing.rst`, tables from
@@ -128,14 +134,15 @@ Met:
 
 Not met or not run (`doc/known_issues.rst` has each with its cause):
 
-- The line coverage and the netlist simulation of this RTL are not
-  measured (the release run of e4d76a9 was stopped before them), and
-  `doc/coverage.rst` is still release 1.2's. The release run's `ci` item of
-  d202779 failed in its testbench build, cause not found; the CI figure
-  above is from `bash .ci/run`.
-- One seed of the eight that routed meets every clock (seeds 5 to 9 in the
-  run record miss too); seeds 3 and 4 do not route in the flow's 3,000 s.
-  The misses are single long routes in logic the fixes did not touch.
+- The release's `pnr-seeds` item fails, as it does whenever one of seeds
+  1 to 4 misses: one seed of the eight that routed meets every clock
+  (seeds 1, 2 and 5 to 9 miss on single long routes in logic the fixes did
+  not touch), and seeds 3 and 4 do not route in 3,000 s. In the release
+  run of 8ec80e3 seeds 1 and 2 were also stopped, by the wall-clock limit
+  under the load of the full-size cases; the flow now limits processor
+  time (commit a3800f7), under which they route and miss as before.
+- Seed 10's mem margin is 3.3%: six record writer end points lie above
+  90% of the period (7.26 ns of 7.50 ns).
 - Out of context, `pix_top` misses 133 MHz (121.6 to 130.1 MHz, as before
   the fixes, on block RAM outputs), the mem core misses 177 MHz on seed 2
   (175.0 MHz, on the record writer), and `plan_top`'s tx side misses 200
