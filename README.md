@@ -91,8 +91,9 @@ Met:
   unknown, both lists equal to the model). The release's `ci` item passed
   12 of 12 checks (`tb` with all 65 short cases in 3,688 s, the four
   cases of the fixes among them, the self-tests 56 of 56, the planted bugs
-  11 of 11), and so did `bash .ci/run` on a clean clone of commit d5245a9
-  (empty HOME, bare PATH) in about 61 minutes.
+  11 of 11), and so did `bash .ci/run` on a clean clone of commit a3800f7
+  (empty HOME, bare PATH) in about 58 minutes (`tb` 3,362 s, `ci-selftest`
+  2,810 s, `planted` 3,365 s).
 - Line coverage 97.3% of the lines under `rtl/` over the 65 short cases
   (5,951 of 6,117, `doc/coverage.rst`), and the synthesized netlist runs
   `ci_basic` (49 checks) and `ci_band_basic` (60 checks) to PASS.
@@ -108,8 +109,9 @@ Met:
   all 39 crossings within their bounds, and `make bit` packs it to
   1,716,831 bytes (release run of 8ec80e3, the same configuration byte for
   byte);
-  `runs/placement.png` shows it. The smallest margins are mem (3.3%) and rx
-  (4.7%). All four I/O budgets close with the assumed part figures marked,
+  `runs/placement.png` shows it. The smallest margins are mem (3.3%, six
+  record writer end points above 90% of the period) and rx (4.7%, eight
+  end points above 90%). All four I/O budgets close with the assumed part figures marked,
   the FT601's without a board measurement (`doc/io_timing.rst`, tables from
   seed 10).
 
@@ -141,8 +143,6 @@ Not met or not run (`doc/known_issues.rst` has each with its cause):
   run of 8ec80e3 seeds 1 and 2 were also stopped, by the wall-clock limit
   under the load of the full-size cases; the flow now limits processor
   time (commit a3800f7), under which they route and miss as before.
-- Seed 10's mem margin is 3.3%: six record writer end points lie above
-  90% of the period (7.26 ns of 7.50 ns).
 - Out of context, `pix_top` misses 133 MHz (121.6 to 130.1 MHz, as before
   the fixes, on block RAM outputs), the mem core misses 177 MHz on seed 2
   (175.0 MHz, on the record writer), and `plan_top`'s tx side misses 200
