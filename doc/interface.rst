@@ -367,8 +367,8 @@ Where the host meets the record writer:
 * A ``SOFT_RESET`` write is carried out as soon as its data word enters the
   bridge's 512-word command buffer, also while an earlier command waits for
   the read engine or streams an SDRAM read. A command sent while a response
-  streams to an FT601 that never refuses is read when that burst ends. Its
-  response still comes in command order, and the write is not carried out a second time. The host
+  streams to an FT601 that never refuses is read when that burst ends. The
+  ``SOFT_RESET`` write's response still comes in command order, and the write is not carried out a second time. The host
   can therefore end a read that does not progress by resetting mem, and the
   read then ends with bit 4. Only the first data word of a write packet that
   starts at ``SOFT_RESET`` is taken this way. Its later words, and a write

@@ -226,13 +226,9 @@ Function
   the atom count).
 * In a ``K < M`` row the greatest-need choice can move atoms further than a
   least-travel choice would.
-* The specification (Spacing) says that bands closer together than 52 line
-  times are received, planned and recorded as well. Once the pix-to-plan
-  crossing is full, because the planner's column phase outlasts a frame or
-  band, such an item loses its start or rows and is ABORTED, and its list
-  and record say so (``detector.rst``, Tokens). A crossing that takes no
-  token for more than 65,536 frames, about 1.9 s of the shortest frames,
-  wraps the count of owed end tokens and loses lists.
+* A pix-to-plan crossing that takes no token for more than 65,536 frames,
+  about 1.9 s of the shortest frames, wraps the count of owed end tokens and
+  loses lists (``detector.rst``, Tokens).
 * The table grant's rebase after a plan reset does not count a frame that
   starts in the cycle of the ``lists_done`` fall, and up to two end tokens
   of frames that had already ended can still sit in the token queue and add

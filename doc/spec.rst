@@ -340,8 +340,9 @@ Spacing
 
 The head leaves at least 52 line times after a band's last line before the
 next line 0. ``record.rst`` (section Bands) derives the figure. Bands closer
-together are received, planned and recorded as well, and only the host's
-share of the SDRAM falls.
+together are received and recorded as well, and only the host's share of the
+SDRAM falls. They are planned while the pix-to-plan crossing has room, and an
+item that finds it full is ABORTED (detector note, Tokens).
 
 Commit, discard and status
 --------------------------
