@@ -283,6 +283,7 @@ Crossing                      Clocks       Synchronizer                 Rule    
 ``occupancy_read_pointer``    plan to pix  ``sync_bit``                 gray       period
 ``occupancy_storage``         pix to plan  write pointer                handshake  2
 ``lists_done``                plan to pix  ``sync_bit``                 gray       period
+``old_lists_due``             plan to pix  ``sync_bit``                 single     period
 ``descriptor_write_pointer``  plan to tx   ``sync_bit``                 gray       period
 ``descriptor_read_pointer``   tx to plan   ``sync_bit``                 gray       period
 ``descriptor_storage``        plan to tx   write pointer                handshake  2
@@ -313,7 +314,7 @@ bound is the delay bound in destination periods (a gray bus also has its skew
 bound), or for a level whether a hold time is stated. The
 ``reset_levels`` row covers every domain reset that a peer samples as data:
 the peer resets of each FIFO, the domain and usb resets in ``regbus_cdc``,
-``rx_in_reset``, the plan reset of the ``lists_done`` freeze, the tx reset
+``rx_in_reset``, the tx reset
 in the move queue and ``DOMAIN_STATUS``. The data of the mem FIFOs
 (``mem_fifo``) is held in block RAM with one port per clock, so it has no
 fabric path between the clocks.
@@ -329,7 +330,7 @@ PLL D joins ``pll_unlock_request`` as the usb reset's request.
 Top-level crossings
 ~~~~~~~~~~~~~~~~~~~
 
-Three crossings are built at the top level, in ``fyne_top`` and
+Four crossings are built at the top level, in ``fyne_top`` and
 ``clock_reset``. The others belong to the units.
 
 ======================  ==========  ==========  ================================
@@ -337,15 +338,22 @@ Signal                  From        To          Method
 ======================  ==========  ==========  ================================
 occupancy tokens        pix         plan        ``async_fifo``, 32 entries
 ``lists_done``          plan        pix         gray code, ``sync_bit``
+``old_lists_due``       plan        pix         ``sync_bit``, reset value 1
 ``rx_in_reset``         rx          pix         ``sync_bit``, reset value 1
 ======================  ==========  ==========  ================================
 
 ``lists_done`` counts up by one, so it crosses in gray code and is decoded in
 the pix domain. A plan reset clears the count in one step, which gray code
-does not cover. The pix copy is therefore frozen while the plan reset, seen
-through its own synchronizer, is asserted. The gray path has two more
-register stages than that synchronizer, so the freeze always starts before
-the cleared count can arrive, and ends after it is stable.
+does not cover. The pix copy is therefore frozen while the token FIFO's write
+side sees the plan reset (its peer reset flag), the same flag that holds the
+token stream and restarts the grant's count of end tokens, so the three agree
+to the cycle. The gray path has two more register stages than that
+synchronizer, so the freeze always starts before the cleared count can
+arrive, and ends after it is stable. A pix reset clears the planner's count
+while pix itself is in reset, which lasts far longer than the four plan
+cycles that the clear takes. ``old_lists_due`` is a level in a plan register
+and crosses through ``sync_bit`` with reset value 1, so the grant waits for
+its true value after a pix reset.
 
 Routed paths
 ~~~~~~~~~~~~

@@ -374,7 +374,8 @@ when the crossing takes tokens again:
   the first row comes.
 
 Every frame that starts therefore sends one end token, in frame order, either
-after its own start or alone, unless a pix or plan reset takes it first. The
+after its own start or alone, unless a pix reset takes it first or a plan
+reset drops it from the crossing. The
 planner sends one list for each, and an end alone gives an ``ABORTED`` list
 without the band mark. The queue makes a frame ``ABORTED`` in
 ``FRAME_STATUS`` and the record only when it loses the frame's start or a row,
@@ -383,11 +384,10 @@ or a band with no row below 100) keeps its own status with an owed start. The
 count of owed ends covers the 65,536 frame numbers, and a crossing that takes
 nothing for longer than that loses lists.
 
-A fall of ``lists_done``, which only a plan reset causes, clears the owed
-tokens just as the reset flushes the crossing. The grant then restarts its
-counts from the frames still in progress (see Tables), and a list for a frame
-that had already ended would give the grant early. A frame in progress whose
-owed start is cleared gets an ``ABORTED`` list from its end token alone.
+A plan reset drops the tokens in the crossing and in the planner. The queue
+and the owed tokens wait while the reset holds the crossing and enter it
+afterwards, so a frame whose start was dropped gets an ``ABORTED`` list from
+its end token alone.
 
 Every end token also asks for the frame's result. A closed frame that started
 closed and has all its rows divides its drift, and any other frame reports no
@@ -429,16 +429,26 @@ ready in that cycle, and its row roles one cycle earlier. The site unit uses
 ``X0`` and ``ROWS`` directly, and registers the row count comparison once,
 long before the first row of a frame.
 
-The grant follows this rule. We keep a mark, which is the value that
-``lists_done`` will reach once every frame that started closed has its list.
-At every frame start the expected count goes up by one, and a closed frame
-moves the mark up to it. The grant is given while the open request is set and
-``lists_done - mark``, taken as a signed 16-bit number, is not negative. In
-the first cycle after a pix reset, and whenever ``lists_done`` falls (which a
-plan reset causes), both counts restart from ``lists_done``, plus the frames
-that have started and not yet sent their end token. The mark counts those of
-them up to the last one that started closed. Writing 0 to ``TABLES`` clears
-the request and the grant at once, and the next frame starts closed.
+The grant follows this rule. We keep the number of the last frame that
+started closed. When its end token enters the crossing, the count of end
+tokens sent so far becomes the mark. ``lists_done`` counts the lists of the
+tokens that the planner took since the crossing last restarted, and lists end
+in the order of their end tokens, so once ``lists_done - mark``, taken as a
+signed 16-bit number, is not negative, every frame that started closed has
+its list. The grant is given while the open request is set, that end token
+has entered the crossing, the mark has been reached and the planner owes no
+list from before a pix reset (``old_lists_due``). The grant comes two cycles
+after the last of these.
+
+While a plan reset holds the crossing, no token enters it, the count of end
+tokens sent restarts, and the mark counts as reached, because the reset
+discards every list that the crossing and the planner hold. The pix copy of
+``lists_done`` is frozen while the reset holds the crossing and shows the
+restarted count afterwards (``clocks.rst``, Top-level crossings). A pix reset
+clears the pix side's counts and the planner's ``lists_done``, and the
+planner sets ``old_lists_due`` until the lists that it still owes for tokens
+from before the reset have ended. Writing 0 to ``TABLES`` clears the request
+and the grant at once, and the next frame starts closed.
 
 Registers
 ~~~~~~~~~
@@ -1859,7 +1869,7 @@ Case                  Content                                                Res
                       open frame, new tables and geometry, close
 ``token_full``        crossing refuses tokens for 20,000 cycles              pass
 ``pix_reset``         pix reset at line 40, read in the first cycle after    pass
-                      it, ``lists_done`` falling to 0
+                      it, grant held while ``old_lists_due`` is set
 ``back_to_back``      six frames at link rate, ``y0 = 0``, 8 rows, 100       pass
                       lines, frame 2 cut by an rx reset 20 words into line
                       0 while frame 1 divides, a bad line in frame 4
@@ -1888,8 +1898,11 @@ Case                  Content                                                Res
 ``token_backlog``     frames of one row, the crossing held for 9,000 cycles  pass
                       after every OK end token, as by the column phase,
                       with a band of no row and a band of one row
-``token_plan_reset``  crossing held over three frames, then ``lists_done``   pass
-                      falls to 0, so the owed start and ends are cleared
+``token_plan_reset``  crossing held over three frames, then a plan reset,    pass
+                      after which the owed ends enter the crossing
+``grant_plan_reset``  a plan reset grants a closed frame whose list was not  pass
+                      counted, and an end token held through a plan reset
+                      holds the grant until its list is counted
 ====================  =====================================================  ======
 
 ``full_size`` runs with ``make -C tb/unit/pix full`` and is not part of the

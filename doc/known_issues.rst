@@ -228,12 +228,8 @@ Function
   least-travel choice would.
 * A pix-to-plan crossing that takes no token for more than 65,536 frames,
   about 1.9 s of the shortest frames, wraps the count of owed end tokens and
-  loses lists (``detector.rst``, Tokens).
-* The table grant's rebase after a plan reset does not count a frame that
-  starts in the cycle of the ``lists_done`` fall, and up to two end tokens
-  of frames that had already ended can still sit in the token queue and add
-  lists that the rebase did not count. Either can grant the tables early.
-  Found by reading the RTL, not seen in a case.
+  loses lists (``detector.rst``, Tokens). If the lost end token is that of
+  the last frame that started closed, the table grant waits for a pix reset.
 * ``tok_ready`` of the planner stays low for the whole column phase, up to
   about 20,000 plan cycles, while rows of the next frame wait in the 32-token
   crossing (17 rows and a start token derived, 11 measured).

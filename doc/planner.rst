@@ -38,8 +38,11 @@ Port                                   Clock  Use
 ``word``                                      after each descriptor
 ``plan_reset_tx``                      tx     plan reset, for the transmitter
                                               to drop its list
-``lists_done``                         plan   lists committed or discarded,
-                                              wraps
+``lists_done``                         plan   lists committed or discarded
+                                              for tokens taken since the
+                                              crossing last restarted, wraps
+``old_lists_due``                      plan   lists still to end for tokens
+                                              taken before ``up_reset``
 ``rec_valid``, ``rec_ready``,          plan   every list for the record, as
 ``rec_entry``                                 ``list_record_t`` entries
 ``reg_valid``, ``reg_req``,            plan   register port, one answer per
@@ -536,8 +539,19 @@ open at the scheduler.
 A frame that starts while the plan domain still sees the tx side in reset is
 ABORTED as well.
 
-``up_reset`` ends the open frame at once with an ABORTED list, because its
-end token will never come.
+``up_reset`` ends the open frame with an ABORTED list, because its end token
+will never come. The scheduler may be busy with one of the frame's rows then,
+so the frame is marked and ended once the scheduler is back at the token
+state, before it takes another token.
+
+The pix side's table grant compares ``lists_done`` with the end tokens that it
+has sent since the crossing last restarted. A plan reset clears the count. At
+``up_reset`` the lists then owed, for end tokens already taken and for the
+open frame, are kept as old. Lists end in the order in which they are owed,
+so the first old ones to end are not counted, and ``old_lists_due`` is set
+until the last of them has ended. At most 16 list ends wait in the sequence
+FIFO, with one more in the merge and one in the scheduler, so five bits
+count them.
 
 The plan reset passes a chain of ten registers in ``plan_top``, all set at
 once by the reset and released one a cycle. The eight engines leave reset in

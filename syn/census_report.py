@@ -49,7 +49,7 @@ UNITS = [
     (r"^u_bridge\.", "bridge"),
     (r"^u_clk\.", "clocks and resets"),
     (r"^u_occ_fifo\.", "occupancy fifo"),
-    (r"^(u_lists_done_sync|u_plan_in_reset)\.", "top crossings"),
+    (r"^(u_lists_done_sync|u_old_lists_due)\.", "top crossings"),
     (r"^\$gbuf\$", "clocks and resets"),
     (r"^\$PACKER_", "constants"),
 ]

@@ -11,6 +11,8 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   input  logic              tok_ready,
   output occ_token_t        tok,
   input  logic [15:0]       lists_done,     // pix domain, binary, from the planner via a gray crossing
+  input  logic              plan_reset,     // pix domain level, the crossing holds its write side
+  input  logic              old_lists_due,  // pix domain level, lists of tokens from before a pix reset
   output logic              tables_granted, // pix domain level
   input  logic              reg_valid,      // register port: one request at a time, exactly one
   input  reg_req_t          reg_req,        //   rsp_valid pulse per reg_valid pulse;
@@ -118,7 +120,6 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic signed [DRIFT_W-1:0] last_drift_x, last_drift_y;
   logic [15:0]  crop_drops;          // crops recorded with pixels missing
   logic [15:0]  record_losses;       // record entries dropped while the stream was held
-  logic         lists_fell;          // the planner's list count fell, a plan reset
 
   // REGISTER PORT
   // A request is registered as it comes, decoded into registers and acted
@@ -690,7 +691,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   logic [GRID-1:0] row_bits_q;
   occ_token_t queue_entry;
   logic        queue_write, queue_full;
-  logic        owed_any, owed_start, owed_ends, lists_fell_q;
+  logic        owed_any, owed_start, owed_ends;
   logic [16:0] owed_more;         // ends owed less two, negative for the last
   logic [15:0] owed_frame;        // frame of the next owed token
   logic [1:0]  owed_start_flags;
@@ -783,9 +784,9 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // taken owed_any_next, and is dropped if any token is owed then.
   wire owed_last       = owed_more[16];
   wire owed_final      = owed_start ? !owed_ends : owed_last;     // the token sent is the last owed
-  wire owed_start_next = start_hold || (owed_start && !owed_send && !lists_fell_q);
-  wire owed_ends_next  = end_owe || (owed_ends && !lists_fell_q && !(owed_send && !owed_start && owed_last));
-  wire owed_any_next   = start_hold || end_owe || (owed_any && !lists_fell_q && !(owed_send && owed_final));
+  wire owed_start_next = start_hold || (owed_start && !owed_send);
+  wire owed_ends_next  = end_owe || (owed_ends && !(owed_send && !owed_start && owed_last));
+  wire owed_any_next   = start_hold || end_owe || (owed_any && !(owed_send && owed_final));
 
   // queue_write is the write of the queue entry in this cycle, registered
   // from the next values of push_q, frame_push_q, owed_any and the count, so
@@ -823,20 +824,16 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // At most one start is owed, that of the frame of the first owed end. A
   // start that comes while any token is owed is dropped, and its frame ends
   // ABORTED, so every owed end after the first is ABORTED and belongs to the
-  // next frame. A fall of the planner's list count is a plan reset, which
-  // flushes the crossing. The tokens owed then go with it, because the grant
-  // counts only the frames still in progress.
+  // next frame.
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin
-      owed_any     <= 1'b0;
-      owed_start   <= 1'b0;
-      owed_ends    <= 1'b0;
-      lists_fell_q <= 1'b0;
+      owed_any   <= 1'b0;
+      owed_start <= 1'b0;
+      owed_ends  <= 1'b0;
     end else begin
-      owed_any     <= owed_any_next;
-      owed_start   <= owed_start_next;
-      owed_ends    <= owed_ends_next;
-      lists_fell_q <= lists_fell;
+      owed_any   <= owed_any_next;
+      owed_start <= owed_start_next;
+      owed_ends  <= owed_ends_next;
     end
 
   always_ff @(posedge clk or posedge control_rst)
@@ -851,7 +848,7 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
       owed_frame       <= frame_token.frame;
       owed_start_flags <= frame_token.status[1:0];
       owed_start_row   <= frame_token.row;
-    end else if (end_owe && (!owed_ends || lists_fell_q)) begin
+    end else if (end_owe && !owed_ends) begin
       owed_more       <= '1;
       owed_frame      <= frame_token.frame;
       owed_end_row    <= frame_token.row;
@@ -939,38 +936,48 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   );
 
   // TABLE GRANT
-  // closed_mark is the list count at which every frame that started closed
-  // has its list. Both counts are rebased after a pix reset and when the
-  // planner's count falls, which only a plan reset does.
-  logic [15:0] lists_expected, closed_mark, lists_last;
-  logic        lists_synced;
+  // The grant waits for the end token of the last frame that started closed
+  // to enter the crossing, and then for the planner's count of lists to
+  // reach that token. The count of end tokens sent restarts while a plan
+  // reset holds the crossing, because the planner then loses every token it
+  // holds and restarts its own count. After a pix reset the grant also waits
+  // for the lists that the planner still owes for tokens from before it.
+  logic [15:0] closed_frame, ends_sent, closed_mark;
+  logic        closed_waiting, mark_reached;
 
-  // Frames that started and have not yet sent their end token, and those of
-  // them that started closed.
-  wire       receive_open = frame_state == F_RECEIVE || end_due;
-  wire [1:0] in_progress  = 2'(closing) + 2'(receive_open);
-  wire [1:0] closed_held  = (receive_open && !frame_open) ? in_progress : 2'(closing && !close_open);
-
-  assign lists_fell = $signed(lists_done - lists_last) < 0;
+  wire end_sent    = pop && tok.kind == TK_FRAME_END;
+  wire closed_sent = end_sent && tok.frame == closed_frame;
 
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin
-      lists_expected <= '0;
+      closed_frame   <= '0;
+      closed_waiting <= 1'b0;
+      ends_sent      <= '0;
       closed_mark    <= '0;
-      lists_last     <= '0;
-      lists_synced   <= 1'b0;
+      mark_reached   <= 1'b1;
       tables_granted <= 1'b0;
     end else begin
-      lists_last     <= lists_done;
-      lists_synced   <= 1'b1;
-      tables_granted <= tables_request && lists_synced && $signed(lists_done - closed_mark) >= 0;
+      tables_granted <= tables_request && !closed_waiting && mark_reached && !old_lists_due;
 
-      if (!lists_synced || lists_fell) begin
-        lists_expected <= lists_done + 16'(in_progress);
-        closed_mark    <= lists_done + 16'(closed_held);
-      end else if (start_now) begin
-        lists_expected <= lists_expected + 16'd1;
-        if (!tables_request) closed_mark <= lists_expected + 16'd1;
+      if (start_now && !tables_request) begin
+        closed_frame   <= frame_count;
+        closed_waiting <= 1'b1;
+      end else if (closed_sent) begin
+        closed_waiting <= 1'b0;
+      end
+
+      // nothing enters the crossing while plan_reset holds it
+      if (plan_reset) begin
+        ends_sent    <= '0;
+        mark_reached <= 1'b1;
+      end else begin
+        if (end_sent) ends_sent <= ends_sent + 16'd1;
+        if (closed_sent) begin
+          closed_mark  <= ends_sent + 16'd1;
+          mark_reached <= 1'b0;
+        end else if ($signed(lists_done - closed_mark) >= 0) begin
+          mark_reached <= 1'b1;
+        end
       end
 
       if (request_valid && request_write && request_control && !request_data[0])

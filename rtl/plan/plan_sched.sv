@@ -10,6 +10,8 @@ module plan_sched import fyne_pkg::*; #(
   input  occ_token_t          tok,
   input  logic                up_reset,
   input  logic                tx_reset,       // tx side of the move queue in reset
+  output logic                list_begun,     // a list is owed from this cycle
+  output logic                up_reset_seen,  // up_reset as the token registers see it
 
   input  logic [6:0]          target_row0,
   input  logic [6:0]          target_col0,
@@ -67,6 +69,7 @@ module plan_sched import fyne_pkg::*; #(
 
   // FRAME STATE
   logic        open;
+  logic        flush_abort;           // the open frame predates up_reset and ends ABORTED
   logic [15:0] frame;
   logic        planning;              // tables closed and target legal
   logic [3:0]  plan_status;           // TABLES_OPEN, BAD_TARGET or OK
@@ -342,6 +345,8 @@ module plan_sched import fyne_pkg::*; #(
   always_ff @(posedge clk)
     up_reset_q <= up_reset;
 
+  assign up_reset_seen = up_reset_q;
+
   logic [15:0]     token_frame;
   logic [6:0]      token_line;
   logic [3:0]      token_status;
@@ -352,7 +357,7 @@ module plan_sched import fyne_pkg::*; #(
   occ_token_t      raw_token;
   logic            raw_held, raw_next, raw_move;
 
-  assign take_ready  = state == S_TOKEN && !(open && up_reset_q) && !seq_full && !rst;
+  assign take_ready  = state == S_TOKEN && !(open && (up_reset_q || flush_abort)) && !seq_full && !rst;
   assign token_valid = token_held && !up_reset_q;
   assign token_take  = token_valid && take_ready;
   assign raw_move    = raw_held && !token_held;
@@ -379,6 +384,21 @@ module plan_sched import fyne_pkg::*; #(
     token_held <= token_next && !rst && !up_reset_q;
     tok_ready  <= !raw_next && !rst && !up_reset_q;
   end
+
+  // LISTS OWED
+  // A frame still open at up_reset owes its ABORTED list from then, although
+  // the scheduler may end it later, once it is back at S_TOKEN. Counting it
+  // then tells the lists of tokens taken before the crossing restarted from
+  // the lists of tokens taken after it.
+  wire abort_now   = state == S_TOKEN && open && (up_reset_q || flush_abort);
+  wire abort_begun = up_reset_q && open && !flush_abort;
+
+  assign list_begun = abort_begun
+                   || (token_take && (token_frame_end || (token_frame_start && open)));
+
+  always_ff @(posedge clk)
+    if (rst || abort_now) flush_abort <= 1'b0;
+    else if (up_reset_q && open) flush_abort <= 1'b1;
 
   // UPPER JOBS
   // Upper spare rows are planned nearest first but listed in ascending row
@@ -541,7 +561,7 @@ module plan_sched import fyne_pkg::*; #(
       S_TOKEN: begin
         end_time <= now;
         holes    <= 12'd0;
-        if (open && up_reset_q) begin
+        if (abort_now) begin
           end_frame  <= frame;
           end_status <= ST_ABORTED;
           open       <= 1'b0;

@@ -18,7 +18,8 @@ module plan_top import fyne_pkg::*; (
   output logic [31:0] word,
   output logic        plan_reset_tx,    // plan reset seen in tx_clk
 
-  output logic [15:0] lists_done,
+  output logic [15:0] lists_done,       // lists of tokens taken since the crossing restarted
+  output logic        old_lists_due,    // lists of tokens from before the restart still to end
 
   output logic        rec_valid,
   input  logic        rec_ready,
@@ -130,8 +131,6 @@ module plan_top import fyne_pkg::*; (
     if (rst) rsp_valid <= 1'b0;
   end
 
-  assign lists_done = lists[15:0];
-
   // ENGINES
   logic [ENGINES-1:0]      engine_idle, engine_done, load_valid, emit_start;
   logic [ENGINES-1:0]      move_valid, move_last, emit_done;
@@ -167,11 +166,12 @@ module plan_top import fyne_pkg::*; (
   logic [GRID-1:0] grid_q, grid_write_bits;
   logic            grid_write, grid_own;
   logic            tx_reset;
+  logic            list_begun, up_reset_seen;
 
   plan_sched #(.ENGINES(ENGINES)) u_sched (
     .clk,
     .rst         (sched_rst),
-    .tok_valid, .tok_ready, .tok, .up_reset, .tx_reset,
+    .tok_valid, .tok_ready, .tok, .up_reset, .tx_reset, .list_begun, .up_reset_seen,
     .target_row0 (target_row0[6:0]),
     .target_col0 (target_col0[6:0]),
     .target_rows (target_rows[6:0]),
@@ -206,6 +206,37 @@ module plan_top import fyne_pkg::*; (
     .rec_valid, .rec_ready, .rec_entry,
     .lists, .last_list, .last_counts, .overruns, .plan_cycles
   );
+
+  // LISTS SINCE THE CROSSING RESTARTED
+  // A pix reset restarts the crossing, and the lists still owed then belong
+  // to tokens from before it. Lists end in the order in which they are owed,
+  // so those are the first lists_old lists to end. At most 16 ends wait in
+  // the sequence FIFO, with one in the merge and one in the scheduler.
+  logic       list_ended;
+  logic [4:0] lists_owed, lists_old;
+  logic [4:0] owed_next;
+
+  assign list_ended = desc_push;
+  assign owed_next  = lists_owed + 5'(list_begun) - 5'(list_ended);
+
+  always_ff @(posedge clk) begin
+    lists_owed <= owed_next;
+    if (up_reset_seen) begin
+      lists_old     <= owed_next;
+      lists_done    <= '0;
+      old_lists_due <= owed_next != '0;
+    end else if (list_ended) begin
+      if (lists_old != '0) lists_old <= lists_old - 5'd1;
+      else lists_done <= lists_done + 16'd1;
+      old_lists_due <= lists_old > 5'd1;
+    end
+    if (rst) begin
+      lists_owed    <= '0;
+      lists_old     <= '0;
+      lists_done    <= '0;
+      old_lists_due <= 1'b0;
+    end
+  end
 
   // MOVE QUEUE
   move_queue u_queue (

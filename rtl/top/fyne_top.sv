@@ -93,6 +93,7 @@ module fyne_top
   logic        tok_valid, tok_ready, tables_granted;
   occ_token_t  tok;
   logic [15:0] lists_done_pix;
+  logic        plan_reset_pix, old_lists_due_pix;
 
   logic        pix_rec_valid, pix_rec_ready;
   pix_record_t pix_rec_entry;
@@ -106,7 +107,8 @@ module fyne_top
     .stripe_valid(stripe_valid), .stripe_ready(stripe_ready), .stripe_word(stripe_word),
     .link_lost(link_lost), .rx_in_reset(rx_in_reset),
     .tok_valid(tok_valid), .tok_ready(tok_ready), .tok(tok),
-    .lists_done(lists_done_pix), .tables_granted(tables_granted),
+    .lists_done(lists_done_pix), .plan_reset(plan_reset_pix), .old_lists_due(old_lists_due_pix),
+    .tables_granted(tables_granted),
     .reg_valid(dom_reg_valid[1]), .reg_req(dom_reg_req[1]),
     .rsp_valid(dom_rsp_valid[1]), .rsp(dom_rsp[1]),
     .result_valid(result_valid), .drift_x(drift_x), .drift_y(drift_y),
@@ -123,7 +125,6 @@ module fyne_top
 
   // OCCUPANCY CROSSING
   logic       plan_tok_valid, plan_tok_ready, plan_up_reset;
-  logic       unused_wr_peer_reset;   // pix sees a plan reset as tok_ready low
   occ_token_t plan_tok;
 
   async_fifo #(.WIDTH($bits(occ_token_t)), .DEPTH_LOG2(5)) u_occ_fifo (
@@ -131,7 +132,7 @@ module fyne_top
     .wr_valid(tok_valid), .wr_ready(tok_ready), .wr_data(tok),
     .rd_clk(plan_clk), .rd_rst(plan_rst),
     .rd_valid(plan_tok_valid), .rd_ready(plan_tok_ready), .rd_data(plan_tok),
-    .wr_peer_reset(unused_wr_peer_reset), .rd_peer_reset(plan_up_reset)
+    .wr_peer_reset(plan_reset_pix), .rd_peer_reset(plan_up_reset)
   );
 
   // PLANNER
@@ -139,6 +140,7 @@ module fyne_top
   list_desc_t  desc;
   logic [31:0] word;
   logic [15:0] lists_done_plan;
+  logic        old_lists_due_plan;
   logic         list_rec_valid, list_rec_ready;
   list_record_t list_rec_entry;
 
@@ -150,7 +152,7 @@ module fyne_top
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc(desc),
     .word_valid(word_valid), .word_ready(word_ready), .word(word),
     .plan_reset_tx(plan_reset_tx),
-    .lists_done(lists_done_plan),
+    .lists_done(lists_done_plan), .old_lists_due(old_lists_due_plan),
     .rec_valid(list_rec_valid), .rec_ready(list_rec_ready), .rec_entry(list_rec_entry),
     .reg_valid(dom_reg_valid[2]), .reg_req(dom_reg_req[2]),
     .rsp_valid(dom_rsp_valid[2]), .rsp(dom_rsp[2])
@@ -158,11 +160,12 @@ module fyne_top
 
   // LISTS DONE CROSSING
   // The count steps by one, so it crosses in gray code. A plan reset clears it
-  // in one step, so the pix copy is frozen while plan is in reset. The gray
-  // path has two more stages than the reset flag, so the freeze always starts
-  // before the cleared count arrives.
+  // in one step, so the pix copy is frozen while the crossing's write side
+  // sees plan in reset, the same flag that holds the pix token stream and
+  // the grant's count of end tokens. The gray path has two more stages than
+  // that flag, so the freeze always starts before the cleared count arrives.
+  // A pix reset clears the count while pix itself is in reset.
   logic [15:0] lists_done_gray, lists_done_gray_sync, lists_done_gray_late, lists_done_gray_pix;
-  logic        plan_in_reset_pix;
 
   always_ff @(posedge plan_clk or posedge plan_rst)
     if (plan_rst) lists_done_gray <= '0;
@@ -171,8 +174,8 @@ module fyne_top
   sync_bit #(.WIDTH(16)) u_lists_done_sync (
     .clk(pix_clk), .rst(pix_rst), .d(lists_done_gray), .q(lists_done_gray_sync));
 
-  sync_bit #(.RESET_VALUE(1'b1)) u_plan_in_reset (
-    .clk(pix_clk), .rst(pix_rst), .d(plan_rst), .q(plan_in_reset_pix));
+  sync_bit #(.RESET_VALUE(1'b1)) u_old_lists_due (
+    .clk(pix_clk), .rst(pix_rst), .d(old_lists_due_plan), .q(old_lists_due_pix));
 
   always_ff @(posedge pix_clk or posedge pix_rst)
     if (pix_rst) begin
@@ -182,7 +185,7 @@ module fyne_top
     end else begin
       lists_done_gray_late <= lists_done_gray_sync;
       lists_done_gray_pix  <= lists_done_gray_late;
-      if (!plan_in_reset_pix)
+      if (!plan_reset_pix)
         for (int i = 0; i < 16; i++) lists_done_pix[i] <= ^(lists_done_gray_pix >> i);
     end
 

@@ -5,7 +5,7 @@ VERILATOR ?= verilator
 CASES     ?= origin_zero origin_max origin_mixed extremes stalls skew aborts tables token_full pix_reset \
              back_to_back back_to_back_max close_overlap band_origin_zero band_origin_max band_edges \
              band_tables band_aborts band_pix_reset band_link band_overlap pix_reset_busy token_backlog \
-             token_plan_reset
+             token_plan_reset grant_plan_reset
 SEED      ?= 1
 
 RTL := $(ROOT)/rtl/common/fyne_pkg.sv $(ROOT)/rtl/common/reset_sync.sv $(ROOT)/rtl/pix/pix_defs.sv \

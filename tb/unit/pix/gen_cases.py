@@ -422,10 +422,11 @@ def make_cases():
     case.read(0x10, 16)
     cases.append(case)
 
-    # The crossing held over three frames, then a fall of the planner's count,
-    # as a plan reset makes, before it takes tokens again. The first of them
-    # keeps its start and end, and the ends of the other two, which wait in
-    # front of the crossing, go with the reset.
+    # The crossing held over three frames, then a plan reset, which holds the
+    # crossing and restarts the planner's count, before it takes tokens again.
+    # The first of them keeps its start and end. The other two lose their
+    # starts, and their ends, which wait in front of the crossing, enter it
+    # after the reset.
     case = Case("token_plan_reset", 25, 12, 0, 2)
     case.op("gap_prob", 30)
     first = random_frame(case.rng, case.lines, False)
@@ -435,21 +436,59 @@ def make_cases():
     case.op("wait_results", 1)
     case.op("tok_block", 1000000)
     case.frame(lost=True)
-    case.frame(lost=True, tokens="none")
-    case.frame(lost=True, tokens="none")
+    case.frame(lost=True, tokens="lossy")
+    case.frame(lost=True, tokens="lossy")
     case.op("wait_results", 4)
-    case.op("lists_freeze", 1)
-    case.op("lists_force", 0)
+    case.op("plan_reset", 20)
     case.op("idle", 20)
     case.op("tok_block", 0)
-    case.op("lists_freeze", 0)
     case.frame()
     case.op("wait_results", 5)
     case.read(0x12, (4 << 16) | ST_OK, 0xFFFF000F)
     cases.append(case)
 
-    # pix reset in mid-frame, an access in the first cycle after it, and a
-    # planner count that falls back to zero
+    # Grant against a plan reset. A closed frame whose list the planner has
+    # not finished is granted once the reset discards it. A closed frame whose
+    # end token waits in front of the crossing through the reset is granted
+    # only after that token enters the crossing and its list is counted.
+    case = Case("grant_plan_reset", 26, 12, 0, 2)
+    case.op("gap_prob", 30)
+    first = random_frame(case.rng, case.lines, False)
+    open_and_load(case, thresholds_from=first)
+    case.op("sites_by_results")
+    case.frame(pixels=first)
+    case.op("lists_freeze", 1)
+    case.op("wait_results", 1)
+    case.op("idle", 40)
+    case.write(0x0, 1)
+    case.op("idle", 20)
+    case.read(0x0, 0x1, 0x3)
+    case.op("plan_reset", 20)
+    case.op("idle", 6)
+    case.read(0x0, 0x3, 0x3)
+    case.op("lists_freeze", 0)
+    case.write(0x0, 0)
+    case.op("tok_block", 1000000)
+    case.frame(lost=True)
+    case.op("wait_results", 2)
+    case.write(0x0, 1)
+    case.op("plan_reset", 20)
+    case.op("idle", 40)
+    case.read(0x0, 0x1, 0x3)
+    case.op("lists_freeze", 1)
+    case.op("tok_block", 0)
+    case.op("idle", 40)
+    case.read(0x0, 0x1, 0x3)
+    case.op("lists_freeze", 0)
+    case.op("idle", 6)
+    case.read(0x0, 0x3, 0x3)
+    case.write(0x0, 0)
+    case.frame()
+    case.op("wait_results", 3)
+    cases.append(case)
+
+    # pix reset in mid-frame, an access in the first cycle after it, and the
+    # grant held while the planner still owes lists from before it
     case = Case("pix_reset", 10, 29, 8, 5)
     case.op("gap_prob", 100)
     first = random_frame(case.rng, case.lines, False)
@@ -462,13 +501,14 @@ def make_cases():
     case.frame()
     case.op("wait_results", 2)
     case.read(0x12, ST_OK, 0xFFFF000F)
-    case.op("lists_freeze", 1)
-    case.op("lists_force", 0)
+    case.op("old_lists", 1)
     case.write(0x0, 1)
+    case.op("idle", 6)
+    case.read(0x0, 0x1, 0x3)
+    case.op("old_lists", 0)
     case.op("idle", 6)
     case.read(0x0, 0x3, 0x3)
     case.write(0x0, 0)
-    case.op("lists_freeze", 0)
     case.frame()
     case.op("wait_results", 3)
     cases.append(case)

@@ -161,7 +161,7 @@ class Bench {
         int cycles;
         words >> cycles;
         reset(cycles);
-        ends_seen_++;
+        ends_seen_ = 0;
       } else if (op == "reset_busy") {
         // The stripes go on offering their words through the reset. The rest
         // of the frame is then dropped, so the next frame's line 0 is offered
@@ -170,7 +170,7 @@ class Bench {
         words >> cycles;
         if (link_mode_) return fail("reset_busy needs the stripes off the link rate");
         reset(cycles);
-        ends_seen_++;
+        ends_seen_ = 0;
         for (Feed& feed : feeds_) feed = Feed{};
         if (job_frame_ >= 0) jobs_.pop_front();
         job_frame_ = -1;
@@ -178,6 +178,10 @@ class Bench {
       } else if (op == "wait_feed") {
         if (!wait_for([&] { return jobs_.empty() && feeds_empty() && job_frame_ < 0; }, 4000000))
           return fail("timeout waiting for the frames to be sent");
+      } else if (op == "plan_reset") {
+        words >> plan_reset_left_;
+      } else if (op == "old_lists") {
+        words >> old_lists_;
       } else if (op == "lists_force") {
         int value;
         words >> value;
@@ -442,10 +446,19 @@ class Bench {
     top_->link_lost = link_lost_left_ > 0;
     top_->rx_in_reset = rx_reset_left_ > 0;
 
-    if (tok_block_ > 0) tok_block_--;
-    top_->tok_ready = tok_block_ == 0;
+    // A plan reset holds the crossing, which takes no token, and restarts
+    // the planner's count, which the pix copy shows once the hold ends.
+    if (plan_reset_left_ > 0) {
+      plan_reset_left_--;
+      ends_seen_ = 0;
+    }
+    top_->plan_reset = plan_reset_left_ > 0;
+    top_->old_lists_due = old_lists_ != 0;
 
-    if (!lists_frozen_) lists_done_ = ends_seen_;
+    if (tok_block_ > 0) tok_block_--;
+    top_->tok_ready = tok_block_ == 0 && plan_reset_left_ == 0;
+
+    if (!lists_frozen_ && plan_reset_left_ == 0) lists_done_ = ends_seen_;
     top_->lists_done = lists_done_;
 
     top_->hist_addr = hist_reading_ >= 0 ? uint8_t(hist_reading_) : 0;
@@ -751,6 +764,8 @@ class Bench {
   int plan_time_ = 0;           // cycles the crossing is held after an OK end token
   bool sites_by_results_ = false;
   int lists_frozen_ = 0;
+  int plan_reset_left_ = 0;
+  int old_lists_ = 0;
   int ends_seen_ = 0;
   uint16_t lists_done_ = 0;
 

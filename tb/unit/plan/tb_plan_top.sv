@@ -21,6 +21,7 @@ module tb_plan_top;
   list_desc_t  desc;
   logic [31:0] word;
   logic [15:0] lists_done;
+  logic        old_lists_due;
   logic        rec_valid, rec_ready;
   list_record_t rec_entry;
   logic        reg_valid, rsp_valid;
@@ -89,10 +90,28 @@ module tb_plan_top;
   int         end_times [$];
   int         cycle;
 
+  // LISTS SINCE THE CROSSING RESTARTED
+  // Only an end token, or a start that finds a frame open, begins a list, so
+  // lists_done never passes the count of those handed over since the last
+  // up_reset or plan reset.
+  int list_tokens;
+  bit list_count_reported;
+
+  always @(negedge clk) begin
+    if (rst || up_reset) list_tokens = 0;
+    if (!rst && !up_reset && int'(lists_done) > list_tokens && !list_count_reported) begin
+      list_count_reported = 1'b1;
+      $display("lists_done %0d counts more than the %0d end and start tokens since the crossing restarted (cycle %0d)",
+               lists_done, list_tokens, cycle);
+      errors++;
+    end
+  end
+
   always @(negedge clk) begin
     cycle++;
     if (handshake) begin
       if (crossing[0].kind == TK_FRAME_END) end_times.push_back(cycle);
+      if (crossing[0].kind != TK_ROW) list_tokens++;
       void'(crossing.pop_front());
     end
     tok_valid = crossing.size() != 0 && !rst && !up_reset;
@@ -447,6 +466,11 @@ module tb_plan_top;
 
     if (copy_reads == 0) begin
       $display("queue: no read was in flight, so the read copies were never checked");
+      errors++;
+    end
+
+    if (old_lists_due) begin
+      $display("old_lists_due still set after the last list");
       errors++;
     end
 
