@@ -24,6 +24,8 @@ hist_shift         ``HIST_SHIFT``
 photons            mean detected photons of an atom, background and read
                    noise as in ``model/fyne_model/synth.py``
 gap                TRAIN symbols before each frame (at least 86)
+gaps               TRAIN symbols before the items named, as
+                   ``{"23": 10500}``, in place of ``gap``, default none
 skew               lag of each pair behind the bit boundary in ps, one row of
                    16 for every frame, or one row per frame (the last row
                    repeats), default ``12p`` for pair ``p``
@@ -65,9 +67,10 @@ stop_clock          frame, line, us: the forwarded clock stops at the start
 reset               frame, line, domain: ``SOFT_RESET`` of one domain at the
                     start of that line. A tx or plan reset may give
                     ``list_words`` instead of a line, see Reset on the
-                    wires. A plan reset may name in ``may_drop`` the earlier
-                    frames whose lists it may drop, see Plan reset under
-                    queued lists
+                    wires. A plan or pix reset may name in ``may_drop`` the
+                    earlier frames whose lists it may drop, see Plan reset
+                    under queued lists, and may give ``after_us``, see
+                    Table grants
 stall               frame, line, us or ``periods`` (frame periods): the
                     controller holds stall. Optional ``overrun``, allowed
                     or required
@@ -87,6 +90,9 @@ usb_stop            frame, line, us, action (idle, read): ``usb_clk``
                     16,384-word read of slot 0
 capture             frame, line, tap, edge: ``CAPTURE`` of both parts
                     written by the host
+grant               frame, line, site ``[i, j]``, threshold: the host asks
+                    for the tables and writes that site's threshold once
+                    they are granted, see Table grants
 ==================  ========================================================
 
 Output
@@ -117,7 +123,8 @@ overrun.txt               per stall with an overrun key: first and last case
                           frame that may overrun, 1 when one is required
 frame_NNN/cut.txt         list words after which a tx reset fires
 frame_NNN/plan_cut.txt    list words after which a plan reset fires
-frame_NNN/may_drop.txt    the frame's list may be lost to a plan reset
+frame_NNN/may_drop.txt    the frame's list may be lost to a plan or pix
+                          reset
 frame_NNN/aborted.hex     the ABORTED list that an item of ``may_abort`` may
                           send instead
 frame_NNN/aborted_        the summary of such an item recorded as ABORTED
@@ -270,7 +277,10 @@ A plan reset given by line may name in ``may_drop`` the frames before it
 whose committed lists can still be queued when it lands. Each such list is
 expected as for a plan reset on the wires: dropped without a valid trailer 1,
 or sent whole and equal to the model's. Its record was closed with the whole
-list before the reset, so the readback is unchanged.
+list before the reset, so the readback is unchanged. A list that such a
+reset may drop is only allowed to be missing once a pix, plan or tx reset
+has been written after its frame's line 0. A list that goes missing before
+that fails ``list``.
 
 ``ci_plan_reset_held_list`` holds stall from frame 1 line 90 for 210 us.
 Frame 1's list (250 words) is committed about 50 us after the frame and held
@@ -311,6 +321,120 @@ column phase of each frame takes longer than a frame, so the crossing fills,
 and from about frame 18 on the token queue of ``u_pix`` meets it full. Every
 item may come ABORTED, and every record closes as ABORTED because each list
 comes more than two frames late.
+
+Table grants
+------------
+
+The tables are granted once every frame that started closed has its list
+committed or discarded (``interface.rst``, Where the host meets the frame
+flow). Frames from before a pix or plan reset count too, because their lists
+may still be planned after it. A ``grant`` event checks this rule from the
+pins. At the start of its line the host writes 1 to ``TABLES`` and reads
+``TABLES`` every ``poll_us`` (0.5 us by default) until bit 1 shows. It then
+writes ``threshold`` to ``THRESHOLD`` of the site, reads ``LISTS`` and
+``LAST_LIST`` in one command and writes 0 to ``TABLES``. The event's frame is
+then the last frame that started closed, so its list is the one the grant
+waits for.
+
+The model takes the new threshold from the next frame on, which must start
+closed. It refuses an event whose frame is not planned OK, whose site holds
+no atom in that frame, or whose site leaves the frame's list unchanged when
+the atom is removed. A write accepted before the frame's first occupancy row
+therefore shows in that frame's list. It also refuses a grant event in a
+case with ``tables`` events, and any other event later in the grant's frame.
+
+================  =============================================================
+Check             Condition
+================  =============================================================
+``grant_bound``   bit 1 is seen within 50 us after the frame's list header
+                  came on the link, and within 1,050 us of its last pixel
+``grant_early``   ``LISTS``, read after the grant and the threshold write,
+                  counts the frame's list
+``grant_access``  the request, the threshold write, the ``LISTS`` read and the
+                  close are answered without a flag
+``grant_close``   the close is answered before the next item's line 0, so the
+                  next frame starts closed as the model has it
+================  =============================================================
+
+``grant_early`` is judged at the end of the case. ``LISTS`` counts the lists
+committed or discarded since the last plan reset, and every list committed
+after it goes out on the link in order. The frame's list is therefore number
+``n`` of the lists whose header came after that reset's ``SOFT_RESET`` write
+was answered, or after configuration, and ``LISTS`` must be at least ``n``.
+The write takes effect before the answer, and a list committed before the
+reset never reaches the link after it, so no list is counted on the wrong
+side. A list that never came leaves the grant unjudged, which fails.
+
+The bound of ``grant_bound`` follows from the rule. Every list is queued
+within 1 ms of its frame's last pixel, and the grant bit follows the commit
+within a few cycles. The header goes out after the commit, and between two
+polls the host can wait behind one record read of 1,024 words. Polls came
+up to 27 us apart in ``ci_tables_plan_reset_lost``. We allow 50 us after the header, or
+1,050 us after the last pixel when the list never comes. A header is taken
+as the frame's when it carries the frame's number and comes after its line 0
+and after the lists of the frames before it. ``+grant_slack_us=N`` changes
+the 50 us, and ``+grant_plant_early`` takes the first answer to the poll as
+the grant, for the checks' own tests.
+
+A plan or pix reset may give ``after_us``, and the host then writes
+``SOFT_RESET`` that many microseconds after the start of the line. A reset
+that falls after the item's last line aborts nothing. A pix reset there
+restarts the frame numbers and closes the tables for the next item. The
+model refuses such a reset unless it is over 30 us before the next item's
+line 0, which covers a record read holding the bridge and the 2.3 us of the
+reset, and ``reset_in_gap`` checks that the domain answers again before that
+line 0. A pix reset may name ``may_drop`` frames as a plan reset does,
+because the pix-to-plan crossing is flushed and the lists of frames waiting
+in it are lost.
+
+The cases use frames of one site row (16 lines) and a target of 1 by 60
+sites at row 0, column 0. The planner takes about 75 us for such a list, so
+a frame that asks for the tables is followed by a gap of 7,500 symbols
+(150 us) before the next frame, and the grant and close fit in it.
+
+=================================  ===================================================
+Case                               Sequence and checks
+=================================  ===================================================
+``ci_tables_plan_reset_early``     23 frames at the least gap of 86 symbols fill the
+                                   crossing as in ``ci_token_overload``. Plan is reset
+                                   10 us after frame 22's last line, and frames 0 to
+                                   22 may be lost or ABORTED. Frame 23 starts closed
+                                   200 us after the reset, asks for the tables at line
+                                   2 and writes the largest threshold to site (0, 2),
+                                   which holds an atom. Frames 24 to 26 follow 150 us
+                                   apart and each asks at line 2 for a site of its
+                                   own. Each grant must come after its frame's list,
+                                   and frames 23 to 26 must equal the model
+``ci_tables_plan_reset_lost``      two frames 2,000 symbols apart, plan reset at the
+                                   start of frame 1's last line while frame 0's list
+                                   is planned. Frame 0 may be lost or ABORTED, frame
+                                   1 is ABORTED. Frame 2 starts closed 200 us after
+                                   the reset and asks for the tables at line 2. The
+                                   grant must come after frame 2's list and within the
+                                   bound
+``ci_tables_pix_reset``            ten frames at the least gap keep the planner busy.
+                                   Pix is reset just after frame 9's last line, and
+                                   frames 0 to 9 may be lost or ABORTED. Frame 10
+                                   starts closed 32 us later and asks at line 2, and
+                                   so do frames 11 and 12, 150 us apart. Each grant
+                                   must come after its frame's list, which follows the
+                                   lists still planned from before the reset
+=================================  ===================================================
+
+The three cases pass on the RTL of commit f725be9 with 211, 44 and 118 checks,
+in 382, 207 and 293 s of wall-clock time (``make tb``, three cases at a time
+beside nine place-and-route runs).
+
+Each new check was also seen to fail on a bad input. A case of three frames
+with a grant in frame 1 and no reset passes on the RTL of commit 74490f5, with the grant
+seen 0.9 us after frame 1's list header. With ``+grant_slack_us=-2`` it fails
+``grant_bound``, and with ``+grant_plant_early`` the threshold write is
+refused with bit 0 (``grant_access``) and ``LISTS`` reads 0 after the planted
+grant (``grant_early``). With a gap of 86 symbols after frame 1 the close
+comes after frame 2's line 0 (``grant_close``). ``ci_tables_plan_reset_lost``
+with its reset moved 300 us later fails ``reset_in_gap``, and ``ci_basic``
+with frame 1 marked ``may_drop`` and expected under another number fails
+``list`` with a list lost before any reset.
 
 Record readback
 ---------------

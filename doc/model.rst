@@ -248,12 +248,14 @@ Events
 ~~~~~~
 
 Every event has a ``type`` (``crc_error``, ``stop_clock``, ``reset``,
-``stall``, ``tables``) with the fields of the test case note. A ``tables``
-event may carry ``target`` and ``threshold_seed``. Those values take effect at
-the first frame that starts closed after the event, and the new thresholds are
-written to ``threshold_EE.hex``, where ``EE`` is the event's index in the
-list. They are the base thresholds moved per site by up to a fifth of the
-distance between the empty and occupied means.
+``stall``, ``tables``, ``grant`` and others) with the fields of the test case
+note. A ``tables`` event may carry ``target`` and ``threshold_seed``. Those
+values take effect at the first frame that starts closed after the event, and
+the new thresholds are written to ``threshold_EE.hex``, where ``EE`` is the
+event's index in the list. They are the base thresholds moved per site by up
+to a fifth of the distance between the empty and occupied means. A ``grant``
+event sets the threshold of one site, and the changed table takes effect at
+the next frame, which starts closed.
 
 Frame status
 ~~~~~~~~~~~~
@@ -265,7 +267,8 @@ a band also from its rows:
 
 * A ``stop_clock``, or a ``reset`` of rx, pix, plan or tx, during a frame
   aborts it, even if a bad line came before. The next frame is normal, because
-  the gap retrains the link.
+  the gap retrains the link. A plan or pix reset that ``after_us`` puts past
+  the frame's last line aborts nothing.
 * A ``crc_error`` on a line before any abort poisons the frame.
 * A frame that starts after an open request and before the close takes
   effect is TABLES_OPEN. Close takes effect at the next frame start.
@@ -298,6 +301,9 @@ cases, and the generator refuses a definition that would need them:
 * A tx reset that fires on the wires loses the list being sent and aborts the
   next frame, and the generator keeps other events away from both frames.
 * Every ``stop_clock`` is taken to be long enough to be seen as a lost clock.
+* The frame after a ``grant`` event is taken to start closed, and a reset
+  between two items to be over before the next one starts. The testbench
+  checks both (``grant_close`` and ``reset_in_gap``).
 
 Record
 ------

@@ -110,8 +110,8 @@ Check                   Compares
                         a missing list and an extra list both fail. A list that
                         differs fails also when its trailer and CRC-16 are
                         valid. The alternatives that a case allows are in
-                        ``cases.rst`` (OVERRUN, ABORTED, a list that a plan
-                        reset may drop)
+                        ``cases.rst`` (OVERRUN, ABORTED, a list that a plan or
+                        pix reset may drop)
 ``list_framing``        each received list on its own: header, move words with
                         bits 6:0 clear, trailer 0 count and status, CRC-16
 ``lists``               all expected lists arrived and matched
@@ -128,6 +128,16 @@ Check                   Compares
 ``tables_load``         no table write refused, grant given within 3 ms
 ``reset_first_access``  the first access after each domain reset is answered
                         without error
+``reset_in_gap``        a reset written after its item's last line
+                        (``after_us``) is over before the next item's line 0
+``grant_bound``         the tables of a ``grant`` event are granted within 50 us
+                        of its frame's list header on the link
+``grant_early``         ``LISTS``, read after that grant, counts the frame's
+                        list (``cases.rst``, Table grants)
+``grant_access``        the accesses of a ``grant`` event are answered without
+                        a flag
+``grant_close``         the tables are closed again before the next item's
+                        line 0
 ``bridge``              no malformed response, bus fight or partial byte enable
 ``sdram``               no access to a closed bank, no refresh with an open bank,
                         no access before the mode register is loaded
@@ -155,8 +165,9 @@ before its time limit.
 Resets
 ~~~~~~
 
-A ``reset`` event writes the domain's ``SOFT_RESET`` bit and then reads a
-register of that domain back to back (``LOCK``, ``FRAME_COUNT``, ``LISTS``,
+A ``reset`` event writes the domain's ``SOFT_RESET`` bit, ``after_us`` after
+the start of its line when the case gives it, and then reads a register of
+that domain back to back (``LOCK``, ``FRAME_COUNT``, ``LISTS``,
 ``LISTS_SENT``, or a 4-word SDRAM read for mem). Reads refused with flag 1 or
 4 are expected while the domain is in reset. The loop ends with the first
 read that is answered without a flag, which is therefore the first access

@@ -36,6 +36,7 @@ DEFAULTS = {
     "gain": 2.0,
     "drift": 0.3,
     "gap": 86,
+    "gaps": {},
     "loading": [],
     "exact_detection": False,
     "skew": None,
@@ -76,6 +77,7 @@ def complete(definition):
         raise CaseError("lines must cover every window and fit 11 bits")
     if case["gap"] < link.TRAIN_MIN:
         raise CaseError("gap must be at least 86 TRAIN symbols")
+    check_gaps(case)
     if not 0 <= case["hist_shift"] <= 26:
         raise CaseError("hist_shift must lie in 0..26")
     head_skews(case)
@@ -90,7 +92,9 @@ def complete(definition):
 def check_event(event, case, items):
     kind = event.get("type")
     if "may_drop" in event:
-        check_may_drop(event, case)
+        check_may_drop(event, case, items)
+    if kind == "reset" and "after_us" in event:
+        check_reset_after(event, case, items)
     if kind == "reset" and "list_words" in event:
         check_list_reset(event, case)
         return
@@ -99,6 +103,8 @@ def check_event(event, case, items):
         return
     if kind == "stall":
         check_stall(event, case)
+    if kind == "grant":
+        check_grant(event, case)
     if kind in CALIBRATION_EVENTS:
         check_calibration_event(event, case)
     frame, line = event.get("frame"), event.get("line")
@@ -107,7 +113,7 @@ def check_event(event, case, items):
     if not (isinstance(line, int) and 0 <= line < items[frame].lines):
         raise CaseError(f"event {event} names no line of the frame")
 
-    if kind in ("stop_clock", "reset") and line == 0:
+    if kind in ("stop_clock", "reset", "grant") and line == 0:
         raise CaseError(f"event {event} at line 0 leaves the frame start undefined")
     if kind == "crc_error" and not 0 <= event.get("pair", -1) < link.PAIRS:
         raise CaseError(f"event {event} needs a pair 0..15")
@@ -120,7 +126,7 @@ def check_event(event, case, items):
     if kind == "record_hold" and not event.get("us", 0) > 0:
         raise CaseError(f"event {event} needs a duration in us")
     if kind not in ("crc_error", "stop_clock", "reset", "stall", "tables", "record_hold",
-                    *CALIBRATION_EVENTS):
+                    "grant", *CALIBRATION_EVENTS):
         raise CaseError(f"unknown event type in {event}")
     if kind == "record_hold" and items[frame].band:
         raise CaseError(f"event {event}: a record hold in a band is not modelled")
@@ -312,6 +318,14 @@ def frame_outcomes(case, items=None):
                 continue
             if kind == "record_hold":
                 continue
+            if kind == "grant":
+                pending_thresholds = index
+                continue
+            if kind == "reset" and reset_after_item(event, items[f]):
+                if event["domain"] == "pix":
+                    counter = 0
+                    open_request = False
+                continue
             if kind == "tables":
                 if event["action"] == "open":
                     open_request = True
@@ -436,12 +450,12 @@ def check_stall(event, case):
 
 def item_starts(case):
     items = case_items(case)
-    if not any(item.band for item in items):
+    if not any(item.band for item in items) and not case["gaps"]:
         period = frame_period_us(case)
         return [f * period for f in range(case["frames"] + 1)]
     starts = [0.0]
-    for item in items:
-        starts.append(starts[-1] + item.lines * LINE_US + case["gap"] * SYMBOL_US)
+    for f, item in enumerate(items):
+        starts.append(starts[-1] + item.lines * LINE_US + gap_of(case, f) * SYMBOL_US)
     return starts
 
 
@@ -527,13 +541,17 @@ def write_cuts(case, folder, lists):
 # in may_drop. Such a list is either lost, with no valid trailer 1, or sent
 # whole as the model has it.
 
-def check_may_drop(event, case):
+def check_may_drop(event, case, items):
     frames = event["may_drop"]
-    if event.get("type") != "reset" or event.get("domain") != "plan" or "list_words" in event:
-        raise CaseError(f"event {event}: may_drop belongs to a plan reset given by line")
+    if (event.get("type") != "reset" or event.get("domain") not in ("plan", "pix")
+            or "list_words" in event):
+        raise CaseError(f"event {event}: may_drop belongs to a plan or pix reset given by line")
+    last = event.get("frame", 0)
+    if not (0 <= last < len(items) and reset_after_item(event, items[last])):
+        last -= 1
     if not (isinstance(frames, list) and frames
-            and all(isinstance(f, int) and 0 <= f < event.get("frame", 0) for f in frames)):
-        raise CaseError(f"event {event}: may_drop lists frames before the reset's own")
+            and all(isinstance(f, int) and 0 <= f <= last for f in frames)):
+        raise CaseError(f"event {event}: may_drop lists frames that ended before the reset")
 
 
 def droppable_frames(case):
@@ -625,6 +643,126 @@ def list_reset_words(case, f):
 
 def list_reset_before(case, f):
     return f > 0 and list_reset_words(case, f - 1) > 0
+
+
+# ITEM GAPS
+# gaps gives some items a TRAIN gap of their own, by item index, in place of
+# gap. The symbol files carry each item's gap in front of its line 0.
+
+def check_gaps(case):
+    gaps = case["gaps"]
+    if not isinstance(gaps, dict):
+        raise CaseError("gaps maps item indices to TRAIN symbols")
+    for key, symbols in gaps.items():
+        if not (key.isdigit() and int(key) < case["frames"]):
+            raise CaseError(f"gaps names no item of the case: {key}")
+        if not (isinstance(symbols, int) and symbols >= link.TRAIN_MIN):
+            raise CaseError(f"gap of item {key} must be at least {link.TRAIN_MIN} TRAIN symbols")
+
+
+def gap_of(case, f):
+    return case["gaps"].get(str(f), case["gap"])
+
+
+# RESET BETWEEN ITEMS
+# A plan or pix reset may be written after_us microseconds after the start
+# of its line. One that falls past the item's last line aborts nothing, and a
+# pix reset there restarts the numbering and closes the tables for the next
+# item. It must be over RESET_CLEAR_US before the next item's line 0, which
+# covers a host read that holds the bridge and the reset itself.
+
+RESET_CLEAR_US = 30.0
+
+
+def reset_time_us(event):
+    return event["line"] * LINE_US + event.get("after_us", 0.0)
+
+
+def reset_after_item(event, item):
+    return reset_time_us(event) >= item.lines * LINE_US
+
+
+def check_reset_after(event, case, items):
+    after = event["after_us"]
+    if event.get("domain") not in ("plan", "pix") or "list_words" in event:
+        raise CaseError(f"event {event}: after_us belongs to a plan or pix reset given by line")
+    if not (isinstance(after, (int, float)) and after >= 0):
+        raise CaseError(f"event {event}: after_us must be a time in us")
+    f = event.get("frame")
+    if not (isinstance(f, int) and 0 <= f < case["frames"]):
+        return
+    if f + 1 < case["frames"]:
+        next_start = items[f].lines * LINE_US + gap_of(case, f + 1) * SYMBOL_US
+        if reset_time_us(event) + RESET_CLEAR_US > next_start:
+            raise CaseError(f"event {event} is not over {RESET_CLEAR_US:.0f} us before the"
+                            " next item's line 0")
+
+
+# GRANT
+# A grant event asks for the tables at the start of its line and polls
+# TABLES every poll_us (0.5 us) until bit 1 shows. The host then writes
+# threshold to THRESHOLD of site [i, j] and closes the tables again, so that
+# the next frame starts closed with that threshold. The event's frame must be
+# an OK frame whose list the write changes, so that a write accepted before
+# that frame's first occupancy row shows in its list. The grant itself is
+# timed by the testbench, which fails a case whose next frame starts before
+# the tables are closed again.
+
+THRESHOLD_MIN = -(1 << 26)
+THRESHOLD_MAX = (1 << 26) - 1
+
+
+def check_grant(event, case):
+    site = event.get("site")
+    value = event.get("threshold")
+    if any(other["type"] == "tables" for other in case["events"]):
+        raise CaseError(f"event {event}: a grant and a tables event do not mix")
+    if not (isinstance(site, list) and len(site) == 2
+            and 0 <= site[0] < case["rows"] and 0 <= site[1] < GRID):
+        raise CaseError(f"event {event} needs a site [i, j] of the frame's rows")
+    if not (isinstance(value, int) and THRESHOLD_MIN <= value <= THRESHOLD_MAX):
+        raise CaseError(f"event {event} needs a 27-bit threshold")
+    if not event.get("poll_us", 0.5) > 0:
+        raise CaseError(f"event {event}: poll_us must be positive")
+    for other in case["events"]:
+        if (other is not event and other.get("frame") == event.get("frame")
+                and other.get("line", -1) >= event.get("line", 0)):
+            raise CaseError(f"event {other} falls on the frame of {event} after it")
+
+
+def grant_thresholds(case, base):
+    sets = {}
+    current = base
+    ordered = sorted((event["frame"], event["line"], index)
+                     for index, event in enumerate(case["events"]) if event["type"] == "grant")
+    for _, _, index in ordered:
+        event = case["events"][index]
+        current = current.copy()
+        current[event["site"][0], event["site"][1]] = event["threshold"]
+        sets[index] = current
+    return sets
+
+
+def check_grant_site(case, f, occ, target, plan):
+    for event in case["events"]:
+        if event["type"] != "grant" or event["frame"] != f:
+            continue
+        i, j = event["site"]
+        if not occ[i, j]:
+            raise CaseError(f"event {event}: site ({i}, {j}) holds no atom in frame {f}")
+        changed = occ.copy()
+        changed[i, j] = False
+        before = planner.list_words(f, planner.STATUS_OK, plan)
+        if planner.list_words(f, planner.STATUS_OK, planner.plan(changed, target)) == before:
+            raise CaseError(f"event {event}: the list of frame {f} does not depend on"
+                            f" site ({i}, {j})")
+
+
+def check_grant_frames(case, outcomes):
+    for event in case["events"]:
+        outcome = outcomes[event["frame"]] if event["type"] == "grant" else None
+        if outcome is not None and (outcome.band or outcome.status != planner.STATUS_OK):
+            raise CaseError(f"event {event} falls on a band or on a frame that is not planned")
 
 
 # CALIBRATION
@@ -893,6 +1031,7 @@ def generate(definition, out_root, verbose=True):
         if event["type"] == "tables" and "threshold_seed" in event:
             threshold_sets[index] = synth.make_thresholds(
                 wo, classes, camera, jitter=0.2, seed=event["threshold_seed"])
+    threshold_sets.update(grant_thresholds(case, threshold_sets[-1]))
 
     with open(os.path.join(folder, "case.json"), "w") as handle:
         json.dump(case, handle, indent=2)
@@ -906,6 +1045,7 @@ def generate(definition, out_root, verbose=True):
 
     # FRAMES AND BANDS
     outcomes = frame_outcomes(case, items)
+    check_grant_frames(case, outcomes)
     positions = record_positions(case)
     lists = []
     summary = []
@@ -917,7 +1057,7 @@ def generate(definition, out_root, verbose=True):
         head = head_first + f
         hdr0 = link.band_hdr0(item.band_row, head) if item.band else link.frame_hdr0(head)
 
-        symbols = link.frame_symbols(image, hdr0, case["gap"])
+        symbols = link.frame_symbols(image, hdr0, gap_of(case, f))
         for pair in range(link.PAIRS):
             write_lines(os.path.join(frame_folder, f"pair_{pair:02d}.sym"), symbols[pair], 3)
         write_bits(os.path.join(frame_folder, "truth.hex"), truth)
@@ -948,6 +1088,7 @@ def generate(definition, out_root, verbose=True):
                                            outcome.target)
             elif status == planner.STATUS_OK:
                 plan = planner.plan(occ, outcome.target)
+                check_grant_site(case, f, occ, outcome.target, plan)
             if plan is not None:
                 final = replay(occ, planner.move_words(plan))
                 if not (final == plan.grid_final).all():

@@ -26,6 +26,7 @@ module move_controller (
   bit          optional [$];
   int          expected_frame [$];
   int          next_expected = 0;
+  bit          droppable [int];   // case frames whose optional list a reset may have dropped
 
   // RESULTS
   int lists_received = 0;
@@ -39,6 +40,7 @@ module move_controller (
   int      list_frame [$];
   int      overrun_frames [$];    // case frames that came as OVERRUN
   bit      aborted_frames [int];  // case frames that came as their ABORTED list
+  int      header_index_of [int]; // case frame to its entry in list_time
   int      cut_frames [$];        // header frames of lists dropped without a trailer
   event    word_taken;            // after every list word
   realtime last_word_time = 0;
@@ -138,7 +140,11 @@ module move_controller (
       if (expected[n].size() != 0 && !(n < optional.size() && optional[n]))
         fail("list", $sformatf("case frame %0d: expected list never arrived",
                                expected_frame[n]));
+      else if (expected[n].size() != 0 && !droppable.exists(expected_frame[n]))
+        fail("list", $sformatf("case frame %0d: list lost before any reset that may drop it",
+                               expected_frame[n]));
     next_expected = found + 1;
+    header_index_of[expected_frame[found]] = list_time.size() - 1;
 
     if (header_of(expected[found], words[0])) begin
       reference = expected[found];

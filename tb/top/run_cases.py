@@ -18,6 +18,8 @@ SETUP_US = 1000.0
 SETUP_ROW_US = 40.0
 
 
+# A reset's after_us and a grant's poll interval travel in the us field, and
+# a grant's threshold in the value field.
 def event_lines(case, case_dir):
     lines = []
     for index, event in enumerate(case["events"]):
@@ -27,10 +29,17 @@ def event_lines(case, case_dir):
         if kind == "tables" and "threshold_seed" in event:
             thresholds = str(case_dir / f"threshold_{index:02d}.hex")
         value = event.get("edge", 0) << 8 | event.get("tap", 0) if kind == "capture" else 0
+        us = event.get("us", 0.0)
+        if kind == "reset":
+            us = event.get("after_us", 0.0)
+        if kind == "grant":
+            us = event.get("poll_us", 0.5)
+            value = event["threshold"]
+        site = event.get("site", [-1, -1])
         lines.append(" ".join(str(field) for field in (
             kind, event["frame"], event["line"], event.get("pair", 0),
-            float(event.get("us", 0.0)), event.get("domain", "-"), event.get("action", "-"),
-            *target, thresholds, value)))
+            float(us), event.get("domain", "-"), event.get("action", "-"),
+            *target, thresholds, value, *site)))
     return lines
 
 

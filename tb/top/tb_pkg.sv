@@ -201,7 +201,8 @@ package tb_pkg;
     EV_TEST_MODE,
     EV_RECALIBRATE,
     EV_USB_STOP,
-    EV_CAPTURE
+    EV_CAPTURE,
+    EV_GRANT
   } event_kind_e;
 
   typedef struct {
@@ -214,7 +215,8 @@ package tb_pkg;
     int          target [4];  // new target of a tables event, height 0 for none
     string       table_dir;   // new threshold file of a tables event, or "-"
     string       action;
-    int          value;       // {edge, tap} of a capture event
+    int          value;       // {edge, tap} of a capture event, threshold of a grant
+    int          site [2];    // site of a grant's threshold write
   } case_event_t;
 
 endpackage

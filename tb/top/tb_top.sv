@@ -124,10 +124,11 @@ module tb_top;
   endfunction
 
   // Each line: kind frame line pair us domain action r0 c0 height width thresholds
+  // value site_row site_column
   function automatic void read_events();
     int fd;
     string kind, domain, action, thresholds;
-    int frame, line, pair, r0, c0, height, width, value;
+    int frame, line, pair, r0, c0, height, width, value, site_row, site_column;
     real us;
     if (events_path == "") return;
     fd = $fopen(events_path, "r");
@@ -135,8 +136,9 @@ module tb_top;
       fail("setup", {"cannot open ", events_path});
       return;
     end
-    while ($fscanf(fd, "%s %d %d %d %f %s %s %d %d %d %d %s %d\n", kind, frame, line, pair, us,
-                   domain, action, r0, c0, height, width, thresholds, value) == 13) begin
+    while ($fscanf(fd, "%s %d %d %d %f %s %s %d %d %d %d %s %d %d %d\n", kind, frame, line, pair,
+                   us, domain, action, r0, c0, height, width, thresholds, value, site_row,
+                   site_column) == 15) begin
       case_event_t item;
       item.frame = frame;
       item.line = line;
@@ -147,6 +149,7 @@ module tb_top;
       item.target = '{r0, c0, height, width};
       item.action = action;
       item.value = value;
+      item.site = '{site_row, site_column};
       case (kind)
         "crc_error":  item.kind = EV_CRC_ERROR;
         "stop_clock": item.kind = EV_STOP_CLOCK;
@@ -159,6 +162,7 @@ module tb_top;
         "recalibrate": item.kind = EV_RECALIBRATE;
         "usb_stop":   item.kind = EV_USB_STOP;
         "capture":    item.kind = EV_CAPTURE;
+        "grant":      item.kind = EV_GRANT;
         default:      fail("setup", {"unknown event ", kind});
       endcase
       events.push_back(item);
@@ -361,9 +365,29 @@ module tb_top;
 
     host.write_word(REG_SOFT_RESET, 32'(1 << item.domain), flags);
     if (item.domain == DOM_MEM) calibration.mem_reset_seen();
+    if (item.domain inside {DOM_PIX, DOM_PLAN, DOM_TX}) reset_written(item.domain);
     check(flags == 0, "reset_write", $sformatf("domain %0d flags %04x", item.domain, flags));
     first_access(item.domain);
+
+    // A reset between two items must be over before the next line 0.
+    if (item.us > 0.0)
+      check(head.line_zero_time.size() <= item.frame + 1, "reset_in_gap",
+            $sformatf("%s reset %0.1f us after frame %0d line %0d over at %0.1f us, %0d items started",
+                      item.domain == DOM_PIX ? "pix" : "plan", item.us, item.frame, item.line,
+                      $realtime / 1.0e6, head.line_zero_time.size()));
   endtask
+
+  // LISTS A RESET MAY DROP
+  // A list that a reset may drop is optional only once a pix, plan or tx
+  // reset has been written after its frame started. LISTS restarts at a plan
+  // reset, so the time its write was answered is kept for the grant checks.
+  realtime plan_reset_answered = 0.0;
+
+  function automatic void reset_written(int domain);
+    for (int f = 0; f < head.line_zero_time.size() && f < frames; f++)
+      controller.droppable[f] = 1'b1;
+    if (domain == DOM_PLAN) plan_reset_answered = $realtime;
+  endfunction
 
   task automatic first_access(int domain);
     logic [31:0] value;
@@ -435,6 +459,156 @@ module tb_top;
     controller.event_stall = 1'b0;
   endtask
 
+  // TABLE GRANTS
+  // The event's frame is the last that started closed, so LISTS, read after
+  // the grant, must already count its list. LISTS restarts at a plan reset,
+  // so the frame's list is placed at the end of the case among the lists
+  // whose header came after that reset's write was answered. A grant is late
+  // once grant_slack_us have passed after the frame's list header came on
+  // the link, or 1 ms after its last pixel when none comes. The slack covers
+  // a poll that waits behind a record read of 1,024 words.
+  localparam real LIST_DEADLINE_US = 1000.0;
+
+  typedef struct {
+    int          frame;
+    bit          granted;
+    realtime     requested;
+    realtime     seen;
+    realtime     closed;
+    realtime     barrier;
+    logic [31:0] lists;
+    logic [31:0] last_list;
+  } grant_t;
+
+  grant_t grants [$];
+  int     grants_pending = 0;
+  real    grant_slack_us;      // 50 us, changed only to test the check
+  bit     grant_plant_early;   // self-test: the first TABLES answer is taken as the grant
+
+  initial begin
+    if (!$value$plusargs("grant_slack_us=%f", grant_slack_us)) grant_slack_us = 50.0;
+    grant_plant_early = $test$plusargs("grant_plant_early");
+  end
+
+  // The header of case frame f's list, or -1 before it has come: the first
+  // header with the frame's number after its line 0 and after the lists of
+  // earlier case frames. Only a whole list is matched to its case frame, and
+  // that comes a list's length later.
+  function automatic int list_header(int f);
+    int first = 0;
+    if (controller.header_index_of.exists(f)) return controller.header_index_of[f];
+    if (f >= head.line_zero_time.size()) return -1;
+    foreach (controller.header_index_of[g])
+      if (g < f && controller.header_index_of[g] >= first) first = controller.header_index_of[g] + 1;
+    for (int n = first; n < controller.list_time.size(); n++)
+      if (controller.list_time[n] > head.line_zero_time[f]
+          && controller.list_frame[n][15:0] == expected_number[f][15:0])
+        return n;
+    return -1;
+  endfunction
+
+  function automatic string grant_overdue(int f);
+    int header = list_header(f);
+    if (header >= 0 && $realtime > controller.list_time[header] + grant_slack_us * 1.0e6)
+      return $sformatf("%0.1f us after its list header at %0.1f us", grant_slack_us,
+                       controller.list_time[header] / 1.0e6);
+    if (f < head.frame_end_time.size()
+        && $realtime > head.frame_end_time[f] + (LIST_DEADLINE_US + grant_slack_us) * 1.0e6)
+      return $sformatf("%0.1f us after its last pixel at %0.1f us",
+                       LIST_DEADLINE_US + grant_slack_us, head.frame_end_time[f] / 1.0e6);
+    return "";
+  endfunction
+
+  task automatic grant_event(case_event_t item);
+    grant_t      grant;
+    logic [31:0] value;
+    logic [31:0] data[$];
+    logic [15:0] flags;
+    logic [15:0] flags_all;
+    logic [23:0] site_address = REG_THRESHOLD + 24'(128 * item.site[0] + item.site[1]);
+    string       overdue = "";
+    int          polls = 0;
+    realtime     answered = 0.0;
+    realtime     interval_max = 0.0;
+
+    grants_pending++;
+    grant.frame = item.frame;
+    grant.granted = 1'b0;
+    grant.lists = '0;
+    grant.last_list = '0;
+    host.write_word(REG_TABLES, 32'd1, flags_all);
+    grant.requested = $realtime;
+
+    // poll
+    while (!grant.granted && overdue == "") begin
+      host.read_word(REG_TABLES, value, flags);
+      polls++;
+      if (answered > 0.0 && $realtime - answered > interval_max) interval_max = $realtime - answered;
+      answered = $realtime;
+      grant.granted = flags == 0 && (value[1] || grant_plant_early);
+      if (!grant.granted) begin
+        overdue = grant_overdue(item.frame);
+        if (overdue == "") #(item.us * 1.0e6);
+      end
+    end
+    grant.seen = $realtime;
+    grant.barrier = plan_reset_answered;
+    check(grant.granted, "grant_bound",
+          $sformatf("case frame %0d: TABLES %08x at %0.1f us, %0.1f us after the request, %0d polls at most %0.1f us apart%s",
+                    item.frame, value, $realtime / 1.0e6, ($realtime - grant.requested) / 1.0e6,
+                    polls, interval_max / 1.0e6, grant.granted ? "" : {", no grant ", overdue}));
+
+    // threshold, lists and close
+    if (grant.granted) begin
+      host.write_word(site_address, 32'(item.value) & 32'h7FF_FFFF, flags);
+      flags_all |= flags;
+      host.read_words(REG_LISTS, 2, data, flags);
+      flags_all |= flags;
+      if (data.size() == 2) begin
+        grant.lists = data[0];
+        grant.last_list = data[1];
+      end
+    end
+    host.write_word(REG_TABLES, 32'd0, flags);
+    flags_all |= flags;
+    grant.closed = $realtime;
+    check(flags_all == 0, "grant_access",
+          $sformatf("case frame %0d: request, THRESHOLD %06x, LISTS and close answered with flags %04x",
+                    item.frame, site_address, flags_all));
+    $display("tb: tables of case frame %0d requested at %0.1f us, closed at %0.1f us", item.frame,
+             grant.requested / 1.0e6, grant.closed / 1.0e6);
+    grants.push_back(grant);
+    grants_pending--;
+  endtask
+
+  function automatic void check_grants();
+    foreach (grants[g]) begin
+      int f = grants[g].frame;
+      int position = 0;
+      int index;
+
+      // the next frame must start closed, as the model has it
+      if (f + 1 < head.line_zero_time.size())
+        check(grants[g].closed < head.line_zero_time[f + 1], "grant_close",
+              $sformatf("case frame %0d: tables closed at %0.1f us, next line 0 at %0.1f us", f,
+                        grants[g].closed / 1.0e6, head.line_zero_time[f + 1] / 1.0e6));
+      if (!grants[g].granted) continue;
+      if (!controller.header_index_of.exists(f)) begin
+        fail("grant_early", $sformatf("case frame %0d: granted at %0.1f us, but its list never came",
+                                      f, grants[g].seen / 1.0e6));
+        continue;
+      end
+      index = controller.header_index_of[f];
+      for (int n = 0; n <= index; n++) position += controller.list_time[n] > grants[g].barrier;
+      check(grants[g].lists >= 32'(position), "grant_early",
+            $sformatf("case frame %0d: granted at %0.1f us, then LISTS %0d, LAST_LIST frame %0d status %0d. Its list is list %0d since %0.1f us, header at %0.1f us",
+                      f, grants[g].seen / 1.0e6, grants[g].lists, grants[g].last_list[15:0],
+                      grants[g].last_list[19:16], position, grants[g].barrier / 1.0e6,
+                      controller.list_time[index] / 1.0e6));
+    end
+    if (grants_pending != 0) fail("grant_bound", $sformatf("%0d grant polls unfinished", grants_pending));
+  endfunction
+
   // Each handler gets its own copy of the event, taken before the fork.
   initial begin
     forever begin
@@ -444,7 +618,17 @@ module tb_top;
           automatic case_event_t item;
           item = events[e];
           case (item.kind)
-            EV_RESET: fork domain_reset(item); join_none
+            EV_RESET:
+              if (item.us > 0.0)
+                fork
+                  begin
+                    #(item.us * 1.0e6);
+                    domain_reset(item);
+                  end
+                join_none
+              else
+                fork domain_reset(item); join_none
+            EV_GRANT: fork grant_event(item); join_none
             EV_STALL: fork stall_event(item); join_none
             EV_TABLES_OPEN, EV_TABLES_CLOSE: fork tables_event(item); join_none
             EV_RECORD_HOLD: fork record_hold(item); join_none
@@ -689,6 +873,7 @@ module tb_top;
     force dut.soft_reset = 6'(1 << DOM_PLAN);
     @(posedge usb_clk);
     release dut.soft_reset;
+    reset_written(DOM_PLAN);
     first_access(DOM_PLAN);
   endtask
 
@@ -959,7 +1144,8 @@ module tb_top;
     // will send no more, and the lists still due are reported as missing.
     limit = timeout_us * 1.0e6;
     while (!(head.done && controller.next_expected >= controller.expected.size()
-             && !controller.list_open) && $realtime <= limit && !link_quiet())
+             && !controller.list_open && grants_pending == 0)
+           && $realtime <= limit && !(link_quiet() && grants_pending == 0))
       #(1.0e6);
     check($realtime <= limit, "timeout", $sformatf("%0.1f us simulated, limit %0.1f us",
                                                    $realtime / 1.0e6, timeout_us));
@@ -1027,6 +1213,11 @@ module tb_top;
     for (int n = controller.next_expected; n < controller.expected.size(); n++)
       if (controller.expected[n].size() != 0 && !controller.optional[n])
         fail("list", $sformatf("case frame %0d: list never arrived", controller.expected_frame[n]));
+      else if (controller.expected[n].size() != 0
+               && !controller.droppable.exists(controller.expected_frame[n]))
+        fail("list", $sformatf("case frame %0d: list never arrived, and no reset came after its start",
+                               controller.expected_frame[n]));
+    check_grants();
     check(controller.lists_matched == lists_due(), "lists",
           $sformatf("%0d of %0d lists equal the model, %0d cut, %0d ABORTED, %0d optional sent whole",
                     controller.lists_matched, lists_due(), controller.lists_cut,

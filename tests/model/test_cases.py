@@ -9,6 +9,7 @@ import numpy as np
 import pytest
 
 import spec_reference as ref
+from fyne_model import cases as case_model
 
 MODEL_DIR = pathlib.Path(fyne_model.__file__).resolve().parents[1]
 
@@ -160,3 +161,59 @@ def test_crc_error_poisons_frame(generated):
     header = ref.header_word(ref.POISONED, 1)
     trailer0 = ref.trailer0_word(0, ref.POISONED, 0)
     assert read_hex(folder / "moves.hex") == [header, trailer0, ref.trailer1_word(ref.crc16([header, trailer0]))]
+
+
+# GAPS, RESETS BETWEEN ITEMS AND GRANTS
+
+ROW_CASE = {
+    "name": "row",
+    "seed": 76,
+    "frames": 3,
+    "rows": 1,
+    "target": [0, 0, 1, 60],
+    "photons": 400,
+}
+
+
+def generate_row_case(tmp_path, **keys):
+    definition = dict(ROW_CASE, **keys)
+    case, frames = case_model.generate(definition, str(tmp_path), verbose=False)
+    return tmp_path / case["name"], frames
+
+
+def first_atom(folder, f):
+    row = read_hex(folder / f"frame_{f:03d}" / "occ.hex")[0]
+    return next(j for j in range(60) if row >> j & 1)
+
+
+def test_item_gap(tmp_path):
+    folder, _ = generate_row_case(tmp_path, gaps={"1": 500})
+    for f, gap in ((0, 86), (1, 500), (2, 86)):
+        symbols = read_hex(folder / f"frame_{f:03d}" / "pair_00.sym")
+        assert symbols[:gap] == [ref.TRAIN] * gap and symbols[gap] == ref.SOL0
+
+
+def test_reset_after_item(tmp_path):
+    reset = {"type": "reset", "frame": 0, "line": 15, "after_us": 2, "domain": "pix"}
+    _, frames = generate_row_case(tmp_path, gaps={"1": 2000}, events=[reset])
+    assert [(number, status) for _, number, status, *_ in frames] == [(0, 0), (0, 0), (1, 0)]
+
+    with pytest.raises(case_model.CaseError, match="not over"):
+        generate_row_case(tmp_path, events=[reset])
+
+
+def test_grant_threshold(tmp_path):
+    folder, _ = generate_row_case(tmp_path)
+    j = first_atom(folder, 1)
+    grant = {"type": "grant", "frame": 1, "line": 2, "site": [0, j], "threshold": (1 << 26) - 1}
+    folder, _ = generate_row_case(tmp_path, events=[grant])
+    before = read_hex(folder / "frame_001" / "occ.hex")[0]
+    after = read_hex(folder / "frame_002" / "occ.hex")[0]
+    assert before >> j & 1 and not after >> j & 1
+
+    empty = next(k for k in range(60) if not read_hex(folder / "frame_001" / "occ.hex")[0] >> k & 1)
+    with pytest.raises(case_model.CaseError, match="holds no atom"):
+        generate_row_case(tmp_path, events=[dict(grant, site=[0, empty])])
+    with pytest.raises(case_model.CaseError, match="do not mix"):
+        generate_row_case(tmp_path, events=[grant, {"type": "tables", "frame": 0, "line": 5,
+                                                    "action": "open"}])
