@@ -405,52 +405,54 @@ fail.
 Results
 ~~~~~~~
 
-The committed seed of release 1.2 (seed 1 of run R4, commit 753ba5d,
-``runs/pnr_release_1_2.rst``) gives these routed figures, in ns. Every one of
-its 2,674 crossing paths matched one of the 38 rows, and none broke its
+The committed seed (seed 18 of run K, RTL of commit f725be9,
+``runs/pnr_grant_fix.rst``) gives these routed figures, in ns. Every one of
+its 2,699 crossing paths matched one of the 40 rows, and none broke its
 bound.
 
 ================================  ======  ======  ======  ======
 Crossing                          Paths   Worst   Bound   Skew
 ================================  ======  ======  ======  ======
-``power_on_request``              21      5.66    -       -
-``soft_reset_request``            15      4.36    -       -
-``pll_unlock_request``            12      9.40    -       -
-``tx_start_request``              3       2.39    -       -
-``link_lost_request``             3       7.78    -       -
-``tx_clock_start``                2       1.52    -       -
-``pll_c_lock_osc``                1       2.41    -       -
-``pll_lock_status``               3       7.25    -       -
-``reset_levels``                  43      6.67    -       -
-``stripe_write_pointer``          48      1.36    10.00   0.58
-``stripe_read_pointer``           48      1.60    6.67    0.61
-``stripe_storage``                832     3.74    20.00   -
-``occupancy_write_pointer``       6       1.17    11.11   0.20
-``occupancy_read_pointer``        6       1.58    10.00   0.67
-``occupancy_storage``             258     3.21    22.22   -
-``lists_done``                    16      1.62    10.00   0.71
-``descriptor_write_pointer``      6       1.32    6.67    0.40
-``descriptor_read_pointer``       6       1.64    11.11   0.71
-``descriptor_storage``            106     2.37    13.33   -
-``queue_commit``                  15      1.32    6.67    0.56
-``queue_read``                    15      1.37    11.11   0.46
-``queue_flushing``                1       1.34    6.67    -
-``queue_tx_held``                 1       0.91    11.11   -
-``rx_activity``                   1       1.19    10.00   -
-``tables_granted``                1       1.43    10.00   -
-``register_request_level``        5       1.54    6.67    -
-``register_request``              200     2.21    13.33   -
-``register_answer_level``         5       1.53    10.00   -
-``register_answer``               865     6.51    20.00   -
-``staging_write_pointer``         10      1.71    7.50    0.75
-``staging_read_pointer``          10      1.57    10.00   0.61
-``list_write_pointer``            10      1.36    7.50    0.36
-``list_read_pointer``             10      1.52    11.11   0.61
-``host_write_pointer``            8       1.18    10.00   0.26
-``host_read_pointer``             8       1.38    7.50    0.40
-``host_command_level``            1       1.32    7.50    -
-``host_command``                  72      4.26    15.00   -
-``host_answer_level``             1       1.17    10.00   -
+``power_on_request``              21      3.57    -       -
+``soft_reset_request``            15      3.31    -       -
+``pll_unlock_request``            15      10.23   -       -
+``tx_start_request``              3       2.57    -       -
+``link_lost_request``             3       5.73    -       -
+``tx_clock_start``                2       1.73    -       -
+``pll_c_lock_osc``                1       2.94    -       -
+``pll_lock_status``               4       9.09    -       -
+``reset_levels``                  43      6.32    -       -
+``stripe_write_pointer``          48      1.44    10.00   0.67
+``stripe_read_pointer``           48      1.61    6.67    0.76
+``stripe_storage``                832     4.69    20.00   -
+``occupancy_write_pointer``       6       1.38    11.11   0.46
+``occupancy_read_pointer``        6       1.20    10.00   0.26
+``occupancy_storage``             258     3.16    22.22   -
+``lists_done``                    16      2.28    10.00   1.34
+``old_lists_due``                 1       1.49    10.00   -
+``descriptor_write_pointer``      6       1.16    6.67    0.25
+``descriptor_read_pointer``       6       1.35    11.11   0.42
+``descriptor_storage``            106     2.33    13.33   -
+``queue_commit``                  15      1.32    6.67    0.40
+``queue_read``                    15      1.12    11.11   0.34
+``queue_flushing``                1       1.13    6.67    -
+``queue_tx_held``                 1       1.20    11.11   -
+``rx_activity``                   1       1.12    10.00   -
+``tables_granted``                1       1.35    10.00   -
+``register_request_level``        5       1.57    6.67    -
+``register_request``              218     3.53    13.33   -
+``register_answer_level``         5       1.81    10.00   -
+``register_answer``               865     6.22    20.00   -
+``staging_write_pointer``         10      1.22    7.50    0.28
+``staging_read_pointer``          10      1.38    10.00   0.46
+``list_write_pointer``            10      1.10    7.50    0.34
+``list_read_pointer``             10      1.22    11.11   0.45
+``host_write_pointer``            8       1.56    10.00   0.54
+``host_read_pointer``             8       1.76    7.50    0.65
+``host_command_level``            1       2.01    7.50    -
+``host_command``                  72      4.69    15.00   -
+``host_answer_level``             1       0.79    10.00   -
+``capture_sense``                 2       1.32    -       -
 ================================  ======  ======  ======  ======
 
 The check was first used on two images that predate the mem domain, seed 1

@@ -7,26 +7,27 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The RTL with the four fault fixes and the cuts of run D2's paths (commit
-  e4cc138, run D3, ``runs/pnr_fault_fixes.rst``) meets every clock on one
-  of the eight seeds that routed, seed 10, which is the committed seed (rx
-  by 4.7%, mem by 3.3%). Seeds 3 and 4 did not converge in router2 within
-  the flow's 3,000 s, as on run D2, and seeds 11 and 12 were stopped
-  unfinished. The other seeds miss on single long routes in logic that the
-  fixes did not touch: a pair trainer's state into its ``first_sum``
-  enable (seeds 2 and 5), a register write's decode into ``sense_found``'s
-  synchronous clear (seed 6), the record unit's histogram loss count and
-  the site unit's divider start (seeds 5 and 6), the record writer's close
-  logic (seeds 1, 8 and 9). None was cut. Runs D1 and D2 of earlier
-  versions of the fixes closed on no seed. So the release's ``pnr-seeds``
-  item fails (release run of commit 8ec80e3, ``runs/release_1_3.rst``).
+* The RTL of the table grant fix (commit f725be9, run K,
+  ``runs/pnr_grant_fix.rst``) meets every clock on one of the 16 seeds that
+  routed, seed 18, which is the committed seed. Its pix margin is 0.01%
+  (100.01 MHz) and its rx margin 0.6%. Seeds 11, 14 and 17 did not converge
+  in router2 within the flow's 3,000 s of processor time. The other seeds,
+  among them 1 to 4 and run D3's committed seed 10, miss on single long
+  routes in logic that the fix did not touch: a pair trainer's ``state``
+  into ``tried_mark`` or ``first_last`` (seeds 1, 2 and 4), the record
+  unit's row and frame registers (seeds 1, 8 and 10), the pix control
+  reset into the frame result registers (seed 10), the record writer's
+  head compares (seed 3). None was cut, because the change was limited to
+  the grant. So the release's ``pnr-seeds`` item fails. The RTL before the
+  fix (commit e4cc138, run D3) closed on one of eight routed seeds (seed
+  10), and runs D1 and D2 of earlier versions of the fault fixes on none.
 * Until commit a3800f7 the flow stopped a seed after 3,000 s of wall-clock
   time, so a seed's result depended on the machine's load: in the release
   run of commit 8ec80e3, beside the full-size cases, seeds 1 and 2 were
   stopped although they route in about 2,100 to 2,300 s alone, and the
   committed seed 10 took 2,784 s. The limit is now 3,000 s of processor
-  time; seeds 3 and 4 reach it on any load, because router2 does not
-  converge on them.
+  time, which a seed on which router2 does not converge reaches on any load
+  (seeds 3 and 4 of run D3, seeds 11, 14 and 17 of run K).
 * Release 1.3 (run C2, RTL of commit 503aa22, committed seed 4) closes on
   one seed of four, not two. Seed 4 meets every clock with rx at 150.92 MHz
   (0.6% margin). Seed 1 misses rx (146.93), pix (89.08) and mem (127.44),
