@@ -14,7 +14,7 @@ Timing
   in router2 within the flow's 3,000 s of processor time. The other seeds,
   among them 1 to 4 and run D3's committed seed 10, miss on single long
   routes in logic that the fix did not touch: a pair trainer's ``state``
-  into ``tried_mark`` or ``first_last`` (seeds 1, 2 and 4), the record
+  into ``tried_mark`` or ``first_last`` (seeds 1, 2, 4 and 7), the record
   unit's row and frame registers (seeds 1, 8 and 10), the pix control
   reset into the frame result registers (seed 10), the record writer's
   head compares (seed 3). None was cut, because the change was limited to
@@ -44,22 +44,17 @@ Timing
   seed 3 miss on the line controller's ``decide`` broadcast was cut (the
   decision copies per group of four pairs) and did not come back.
 * ``pix_top`` out of context (``make -C tb/unit/pix timing-top``) misses
-  133 MHz at commit e4cc138 (121.61, 130.09 and 126.36 MHz on seeds 1 to
-  3), with the token fix (132.6, 127.3 and 132.4) and before it (129.3,
-  125.1 and 133.1). The worst path of every seed is a block RAM output (a
-  crop key RAM into the record unit, or a lane's kernel RAM), not the token
-  logic or the reset chain.
+  133 MHz at commit f725be9 (131.48, 121.14 and 120.89 MHz on seeds 1 to
+  3), at commit e4cc138 (121.61, 130.09 and 126.36), with the token fix
+  (132.6, 127.3 and 132.4) and before it (129.3, 125.1 and 133.1). The
+  worst paths are a block RAM output (a crop key RAM into the record unit,
+  or a lane's kernel RAM) or, on seed 3 of f725be9, the frame state through
+  the frame start into the site unit's enables (seven LUTs), not the grant,
+  token or reset chain logic.
 * The mem core out of context (``make -f tb/unit/mem/mem.mk ooc-mem``)
   reaches 175.01 MHz on seed 2 at commit e4cc138, 1.1% under its 177.0 MHz
   target, on the record writer's free entry into ``pix_match_found``'s
   enable; seed 1 reaches 183.35 MHz.
-* ``plan_top`` out of context (``make -C tb/unit/plan timing-top``) misses
-  its 200 MHz tx target on seed 2 (182.5 MHz) and reaches 210.1 MHz on seed
-  1, and the RTL before the plan flush into the transmitter missed it on
-  both (184.0 and 197.4 MHz). The worst path runs from the queue's read
-  start through ``fill_next`` into the skid's enables. The queue alone
-  reaches 241.7 MHz and more, so the miss comes from where the whole unit
-  places the queue's tx side.
 * ``syn/place_rules.py`` fixes the 96 lane multipliers to runs of sites on
   rows 34 and 58 (``doc/floorplan.rst``), so the flow holds their placement,
   and a change of device or of the lane count needs new runs.
@@ -378,6 +373,16 @@ Verification
   and its per-frame ``FRAME_STATUS`` and ``DRIFT`` reads are off. The
   testbench reads ``DRIFT`` and then ``FRAME_STATUS`` in one command, which
   can pair two frames when they are 29 us apart.
+* The table grant cases judge ``grant_early`` from ``LISTS`` and the list
+  headers since the last plan reset's write, so a plan reset after a grant
+  event's frame leaves the grant unjudged, which fails, and the model
+  refuses such a case. A grant event cannot be combined with
+  ``exact_detection``, because the removed atom then differs from the
+  loading. The model's ``frame_outcomes`` skips a pix reset that falls in a
+  frame already aborted, so it does not restart the frame numbers after it,
+  and ``report_latency`` matches lists to frames by number only, so after a
+  pix reset it prints negative latencies (``+latency`` only). No case needs
+  either yet.
 * ``ci_band_stale_crops`` spaces its items 200 us apart, not 52 line times,
   because the host must read a band's unused slot space before the slot is
   used again. ``ci_plan_reset_wire`` resets the plan domain at word 292 of

@@ -577,17 +577,18 @@ placer seed, 1 by default). The plan clock is timed at 120 MHz, a third above
 Unit            LUT4   CCU2C  LUT RAM   FF     EBR  clk (MHz)    tx_clk (MHz)
 ==============  =====  =====  ========  =====  ===  ===========  ===========
 assign_engine   398    136    32        398    3    175.8
-plan_top        6,297  1,491  350       7,064  50   133.1        210.1
+plan_top        6,362  1,505  350       7,092  50   140.4        225.5
 ==============  =====  =====  ========  =====  ===  ===========  ===========
 
-The ``plan_top`` row is seed 1 of the RTL with the plan flush into the
-transmitter. Seed 2 gives 131.1 MHz on clk and 182.5 MHz on tx_clk, which
-misses 200 MHz, as the RTL before the flush did on seeds 1 and 2 (184.0 and
-197.4 MHz). The worst tx paths run from the queue's read start through
-``fill_next`` into the skid's enables. ``make -f tb/unit/tx/tx.mk ooc-queue``
-times the queue alone at 245.5 and 241.7 MHz on seeds 1 and 2, so the miss
-comes from the placement of the whole unit. The figures below are of an
-earlier version of the unit.
+The ``plan_top`` row is seed 1 of the RTL of commit f725be9, with the count
+of lists since the crossing restarted. Seed 2 gives 141.1 MHz on clk and
+225.4 MHz on tx_clk. The RTL before, with the plan flush into the
+transmitter, gave 133.1 and 131.1 MHz on clk and 210.1 and 182.5 MHz on
+tx_clk on seeds 1 and 2, seed 2 missing 200 MHz on the queue's read start
+through ``fill_next`` into the skid's enables. ``make -f tb/unit/tx/tx.mk
+ooc-queue`` times the queue alone at 245.5 and 241.7 MHz on seeds 1 and 2,
+so that miss came from the placement of the whole unit. The figures below
+are of an earlier version of the unit.
 
 ``plan_top`` takes 13,235 LUT sites after packing (16% of the device), well
 inside the 20,100 LUTs budgeted for the engines and the merge. Its 50 block
