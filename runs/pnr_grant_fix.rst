@@ -157,4 +157,6 @@ What went unchecked
 The grant logic was not timed alone apart from ``pix_top``. The new
 ``flush_abort`` path of the scheduler, a frame still open when ``up_reset``
 comes while the scheduler is busy with one of its rows, is reasoned about
-but no case was seen to take it.
+but no case was seen to take it. Line coverage counts its line whenever the
+branch before it is not taken, so it does not show whether a case set the
+mark.

@@ -1,10 +1,80 @@
 Release 1.3 runs
 ================
 
-Runs of ``make release`` on the RTL of run C2 (``runs/pnr_release_1_3.rst``)
-and of runs D2 and D3 (``runs/pnr_fault_fixes.rst``), each from a fresh
+Runs of ``make release`` on the RTL of run C2 (``runs/pnr_release_1_3.rst``),
+of runs D2 and D3 (``runs/pnr_fault_fixes.rst``) and of run K
+(``runs/pnr_grant_fix.rst``), each from a fresh
 clone on the 15-core build machine. Release 1.2 and its
 runs are in ``runs/release_1_2.rst``.
+
+Commit dab08d3
+--------------
+
+The RTL of commit f725be9 (the table grant fix, run K) with committed seed
+18 and the copy table following the moved lines. A run of ``make release``
+on a fresh clone of commit dab08d3 (``env -i``, empty HOME, bare PATH)
+took every item. Its synthesis wrote run K's netlist byte for byte (MD5
+5383d757), and seeds 18 and 1 to 4 gave run K's configurations byte for
+byte. Items ended (status, seconds)::
+
+    PASS  tools               8 s
+    PASS  checkout            0 s
+    PASS  build             183 s
+    PASS  synth             519 s
+    PASS  size-check         12 s
+    PASS  copy-check         56 s
+    PASS  four-state       3119 s
+    PASS  tb-full          4069 s
+    PASS  tb-full-long     6019 s
+    PASS  rates              42 s
+    PASS  ci               3415 s
+    PASS  coverage         2732 s
+    -     netlist-sim      not ended
+    FAIL  pnr-seeds        4314 s  exit 2
+    PASS  bit                 6 s
+
+* ``tb-full``: all 15 full-size cases pass bit-exact (28 to 65 checks
+  each), the three calibration cases among them; ``tb-full-long``: its
+  three cases pass (62, 84 and 96 checks).
+* ``four-state``: 524,642 samples, none unknown, both lists equal to the
+  model, 7,792 SDRAM writes.
+* ``pnr-seeds``: seed 18 meets every clock with run K's figures (rx 150.94,
+  pix 100.01, plan 105.25, tx 183.25, mem 136.61, usb 116.47 MHz), no hold
+  violation, 40 of 40 crossings within their bounds. Its end points above
+  90% of the period are 6 pix (worst 10.00 of 10.00 ns, the record unit's
+  stage write into its head key), 20 rx (worst 6.62 of 6.67 ns, a pair
+  trainer's state into ``tried_mark``) and 13 mem (worst 7.32 of 7.50 ns,
+  the record writer's ``head_line_ok``). Seeds 1 to 4 route and miss as in
+  run K (seed 1 rx 138.87 and pix 99.14, seed 2 rx 146.09, seed 3 rx 149.45
+  and mem 121.80, seed 4 rx 138.89 MHz), so the item fails, as it does
+  whenever one of seeds 1 to 4 misses.
+* ``bit`` packs seed 18 to 1,722,927 bytes.
+* ``rates``: 10 passed, 0 failed, with the figures of the run of commit
+  8ec80e3: readout 743.8 Mpix/s at the slowest of 42 full frames against
+  740, crops 245.2 MB/s against 245, the longest list header 205.2 us after
+  the last pixel against 1,000 us, the longest repair list 285.5 us after
+  its band, SDRAM data in 72.2% of cycles against 72%, the host at 133.0
+  MB/s against 125.
+* ``ci``: 12 passed, 0 failed. ``tb`` 3,350 s with all 68 short cases (the
+  three grant cases with 118, 211 and 44 checks), ``ci-selftest`` 2,860 s
+  with 56 self-tests, ``planted`` 3,359 s with 11 of 11 rows caught and row
+  2 listed as equivalent.
+* ``coverage``: 97.3% of the lines under ``rtl/`` (5,977 of 6,140), all 68
+  short cases passing on both coverage models; ``doc/coverage.rst`` is
+  generated from this run's data, with the reason of the plan register
+  reads moved to the LAST_COUNTS line, because the grant cases now read
+  LAST_LIST.
+* ``netlist-sim``: the item had not ended when this record was written.
+  The same target run on the release's netlist in a build folder of its own
+  (``make netlist-sim`` in the release's clone, started beside the
+  coverage item) ran ``ci_basic`` (49 checks, 646 s) and ``ci_band_basic``
+  (60 checks, 878 s) to PASS.
+A first run on commit 1984cee failed ``copy-check``: ``syn/copies.csv``
+named the reset chains of ``pix_top`` and ``plan_top`` by line number, and
+the grant fix had moved them. It was stopped, the table was corrected
+(commit dab08d3), and the run above started again from a fresh clone.
+A run on commit 5dc7269 before it was stopped within a minute, when seed 18
+was found to close and became the committed seed.
 
 Commit 8ec80e3
 --------------

@@ -141,9 +141,9 @@ REASONS = {
     ("rtl/plan/plan_sched.sv", "if (grid_write && grid_raw_write) grid_raw_write <= 1'b1;"):
         "merge writing the grid back in the cycle of a row's raw write, which needs a row "
         "of the next item while the merge still places the moves of the one before",
-    ("rtl/plan/plan_top.sv", "20'h00011: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= last_list;"):
-        "reads of LAST_LIST, LAST_COUNTS, OVERRUNS and PLAN_CYCLES, made by the full-size "
-        "runs only, and unknown addresses",
+    ("rtl/plan/plan_top.sv", "20'h00012: if (reg_req_q.write) rsp.error <= 1'b1; else rsp.rdata <= last_counts;"):
+        "reads of LAST_COUNTS, OVERRUNS and PLAN_CYCLES, made by the full-size runs only, "
+        "and unknown addresses",
     ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_row0;"): TARGET_READ,
     ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_col0;"): TARGET_READ,
     ("rtl/plan/plan_top.sv", "else rsp.rdata <= target_rows;"): TARGET_READ,

@@ -56,9 +56,8 @@ build/ holds every output and may be a link to a cache folder.
 
 ### Main after release 1.3
 
-The head of main is release 1.3 with four faults fixed, each with a case
-that failed before the fix and passes now, and with the paths of the first
-layout of the fixes cut, so that it closes again:
+The head of main is release 1.3 with five faults fixed, each with a case
+that failed before the fix and passes now:
 
 - a band with no rows after a band of the wrong length left stale crop lines
   that blocked the crops of every later frame (`ci_band_stale_crops`, and
@@ -73,81 +72,88 @@ layout of the fixes cut, so that it closes again:
   cases in the move link unit testbench),
 - a usb reset just before a register crossing took its request gave the
   domain a request nobody sent, and the read command crossing had the same
-  shape (`tb/unit/bridge/tb_crossing_reset.sv`).
+  shape (`tb/unit/bridge/tb_crossing_reset.sv`),
+- after a plan or pix reset the table grant came before a closed frame's
+  list, so a threshold write changed an OK list, or never came
+  (`ci_tables_plan_reset_early`, `ci_tables_plan_reset_lost`,
+  `ci_tables_pix_reset`, and `grant_plan_reset` in the pix unit testbench).
+  The grant now counts the end tokens sent into the crossing and the lists
+  of tokens taken since the crossing last restarted (`doc/detector.rst`,
+  Tables).
 
-Its RTL is that of commit e4cc138, and its committed seed is 10. Its
-figures come from run D3 (`runs/pnr_fault_fixes.rst`) and from a `make
-release` of commit 8ec80e3 on a fresh clone, which ran every item and
-ended 14 passed, 1 failed (`runs/release_1_3.rst`; the failed item is
-`pnr-seeds`, below). Both synthesized the same netlist byte for byte (MD5
-6924ecb7). The commits after 8ec80e3 change documents, the coverage
-reasons and the place-and-route time limit (commit a3800f7), not the RTL.
+Its RTL is that of commit f725be9, and its committed seed is 18. Its
+figures come from run K (`runs/pnr_grant_fix.rst`) and from a `make
+release` of commit dab08d3 on a fresh clone (`runs/release_1_3.rst`,
+section Commit dab08d3), which synthesized run K's netlist byte for byte
+(MD5 5383d757). The commits after dab08d3 change documents and the
+coverage reasons of `tb/top/line_coverage.py` only.
 
 Met:
 
-- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,968 s),
+- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,069 s),
   the three calibration cases among them, and so do the three long ones
-  of `tb-full-long`. The four-state run passes (524,642 samples, none
-  unknown, both lists equal to the model). The release's `ci` item passed
-  12 of 12 checks (`tb` with all 65 short cases in 3,688 s, the four
-  cases of the fixes among them, the self-tests 56 of 56, the planted bugs
-  11 of 11), and so did `bash .ci/run` on a clean clone of commit a3800f7
-  (empty HOME, bare PATH) in about 58 minutes (`tb` 3,362 s, `ci-selftest`
-  2,810 s, `planted` 3,365 s).
-- Line coverage 97.3% of the lines under `rtl/` over the 65 short cases
-  (5,951 of 6,117, `doc/coverage.rst`), and the synthesized netlist runs
-  `ci_basic` (49 checks) and `ci_band_basic` (60 checks) to PASS.
+  of `tb-full-long` (6,019 s). The four-state run passes (524,642 samples,
+  none unknown, both lists equal to the model). The release's `ci` item passed
+  12 of 12 checks in 3,415 s (`tb` with all 68 short cases in 3,350 s, the
+  three grant cases among them, the self-tests 56 of 56, the planted bugs
+  11 of 11).
+- Line coverage 97.3% of the lines under `rtl/` over the 68 short cases
+  (5,977 of 6,140, `doc/coverage.rst`, from the release run), and the
+  synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic` (60
+  checks) to PASS, in a `make netlist-sim` on the release's netlist in a
+  build folder of its own; the release's own `netlist-sim` item had not
+  ended when this was written.
 - Rates (the release's `rates` item): readout
   743.8 Mpix/s at the slowest of 42 full frames against 740, crops 245.2
   MB/s against 245, the longest list header 205.2 us after the last pixel
   against 1,000 us, the longest repair list 285.5 us after its band, SDRAM
   data in 72.2% of cycles against 72%, the host at 133.0 MB/s while frames
   stream against 125.
+- Place and route, committed seed: seed 18 of run K
+  (`runs/pnr_grant_fix.rst`) meets every clock with no hold violation and
+  all 40 crossings within their bounds, and the release run gave the same
+  configuration byte for byte, which `make bit` packs to 1,722,927 bytes.
+  `runs/placement.png` shows it. Its margins are thin: pix 0.01% (100.01 MHz, six end points above 90% of the
+  period, the worst at the period), rx 0.6% (20 end points above 90%) and
+  mem 2.5%. All four I/O budgets close with the assumed part figures
+  marked, the FT601's without a board measurement (`doc/io_timing.rst`,
+  tables from seed 18).
 
-- Place and route, committed seed: seed 10 of run D3
-  (`runs/pnr_fault_fixes.rst`) meets every clock with no hold violation and
-  all 39 crossings within their bounds, and `make bit` packs it to
-  1,716,831 bytes (release run of 8ec80e3, the same configuration byte for
-  byte);
-  `runs/placement.png` shows it. The smallest margins are mem (3.3%, six
-  record writer end points above 90% of the period) and rx (4.7%, eight
-  end points above 90%). All four I/O budgets close with the assumed part figures marked,
-  the FT601's without a board measurement (`doc/io_timing.rst`, tables from
-  seed 10).
-
-  | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 10 (committed) |
+  | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 18 (committed) |
   |---|---|---|---|---|---|---|
-  | rx | 150.0 | 126.58 | 147.36 | not routed | not routed | 156.99 |
-  | pix | 100.0 | 78.14 | 103.42 | not routed | not routed | 112.01 |
-  | plan | 90.0 | 110.25 | 101.71 | not routed | not routed | 109.75 |
-  | tx | 150.0 | 170.71 | 166.42 | not routed | not routed | 179.18 |
-  | mem | 133.3 | 125.75 | 145.22 | not routed | not routed | 137.67 |
-  | usb | 100.0 | 117.99 | 123.47 | not routed | not routed | 117.07 |
+  | rx | 150.0 | 138.87 | 146.09 | 149.45 | 138.89 | 150.94 |
+  | pix | 100.0 | 99.14 | 100.98 | 102.50 | 101.29 | 100.01 |
+  | plan | 90.0 | 99.76 | 111.42 | 93.88 | 98.70 | 105.25 |
+  | tx | 150.0 | 152.28 | 183.72 | 201.13 | 167.56 | 183.25 |
+  | mem | 133.3 | 150.15 | 144.47 | 121.80 | 155.50 | 136.61 |
+  | usb | 100.0 | 108.08 | 120.03 | 122.87 | 118.95 | 116.47 |
 
-- The unit testbenches of the changed units pass, and each unit was placed
-  and routed alone (`runs/pnr_fault_fixes.rst`, Units alone): the rx core
-  204.6 to 211.0 MHz against 200, the bridge's usb side 182.9 and 180.2
-  MHz against 133, `tx_link` 250.8 and 242.1 MHz against 200, the record
-  unit 157.5 to 160.2 MHz against 133 (these three on the RTL of commit
-  8ec80e3).
-- The size check passes (36,603 LUT4, 7,513 CCU2C, 1,597 LUT RAM cells,
-  48,962 flip-flops, 66,333 LUT positions), and every register copy that
+- The unit testbenches of the changed units pass (`make -C tb/unit/pix
+  all`, `make -C tb/unit/plan test`), and each was placed and routed alone
+  (`runs/pnr_grant_fix.rst`, Units alone): `plan_top` 140.4 and 141.1 MHz
+  against 120, its tx side 225.5 and 225.4 MHz against 200.
+- The size check passes (36,663 LUT4, 7,498 CCU2C, 1,597 LUT RAM cells,
+  48,992 flip-flops, 66,363 LUT positions), and every register copy that
   the RTL relies on is in the netlist (`make copy-check`, 32 rows).
 
 Not met or not run (`doc/known_issues.rst` has each with its cause):
 
 - The release's `pnr-seeds` item fails, as it does whenever one of seeds
-  1 to 4 misses: one seed of the eight that routed meets every clock
-  (seeds 1, 2 and 5 to 9 miss on single long routes in logic the fixes did
-  not touch), and seeds 3 and 4 do not route in 3,000 s. In the release
-  run of 8ec80e3 seeds 1 and 2 were also stopped, by the wall-clock limit
-  under the load of the full-size cases; the flow now limits processor
-  time (commit a3800f7), under which they route and miss as before.
-- Out of context, `pix_top` misses 133 MHz (121.6 to 130.1 MHz, as before
-  the fixes, on block RAM outputs), the mem core misses 177 MHz on seed 2
-  (175.0 MHz, on the record writer), and `plan_top`'s tx side misses 200
-  MHz on seed 2 (182.5 MHz).
-- CI takes about an hour against the aim of 20 minutes.
+  1 to 4 misses: of seeds 1 to 19, 16 routed and only seed 18 meets every
+  clock. The others miss on single long routes in logic that the grant fix
+  did not touch (a pair trainer's state, the record unit's row and frame
+  registers, the pix and rx control resets, the record writer's head
+  compares), and seeds 11, 14 and 17 do not converge in router2 within
+  3,000 s of processor time. Seed 10, committed before the fix, now misses
+  pix (97.48 MHz).
+- Out of context, `pix_top` misses 133 MHz (131.5, 121.1 and 120.9 MHz, as
+  before the fix, on a crop key RAM output and on the frame start), and the
+  mem core misses 177 MHz on seed 2 (175.0 MHz, on the record writer, run
+  D3's units alone).
+- CI takes about an hour against the aim of 20 minutes (the release's `ci`
+  item 3,415 s with 68 short cases). `bash .ci/run` itself was not run on
+  this head; the release's `ci` item runs the same `make ci` on a fresh
+  clone, without the package install.
 
 ### Release 1.3
 
