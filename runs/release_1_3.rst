@@ -13,7 +13,8 @@ Commit dab08d3
 The RTL of commit f725be9 (the table grant fix, run K) with committed seed
 18 and the copy table following the moved lines. A run of ``make release``
 on a fresh clone of commit dab08d3 (``env -i``, empty HOME, bare PATH)
-took every item. Its synthesis wrote run K's netlist byte for byte (MD5
+took every item, and its summary reads 14 passed, 1 failed. Its synthesis
+wrote run K's netlist byte for byte (MD5
 5383d757), and seeds 18 and 1 to 4 gave run K's configurations byte for
 byte. Items ended (status, seconds)::
 
@@ -29,7 +30,7 @@ byte. Items ended (status, seconds)::
     PASS  rates              42 s
     PASS  ci               3415 s
     PASS  coverage         2732 s
-    -     netlist-sim      not ended
+    PASS  netlist-sim      1335 s
     FAIL  pnr-seeds        4314 s  exit 2
     PASS  bit                 6 s
 
@@ -64,11 +65,9 @@ byte. Items ended (status, seconds)::
   generated from this run's data, with the reason of the plan register
   reads moved to the LAST_COUNTS line, because the grant cases now read
   LAST_LIST.
-* ``netlist-sim``: the item had not ended when this record was written.
-  The same target run on the release's netlist in a build folder of its own
-  (``make netlist-sim`` in the release's clone, started beside the
-  coverage item) ran ``ci_basic`` (49 checks, 646 s) and ``ci_band_basic``
-  (60 checks, 878 s) to PASS.
+* ``netlist-sim``: the synthesized netlist runs ``ci_basic`` (49 checks,
+  598 s) and ``ci_band_basic`` (60 checks, 804 s) to PASS.
+
 A first run on commit 1984cee failed ``copy-check``: ``syn/copies.csv``
 named the reset chains of ``pix_top`` and ``plan_top`` by line number, and
 the grant fix had moved them. It was stopped, the table was corrected

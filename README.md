@@ -84,8 +84,9 @@ that failed before the fix and passes now:
 Its RTL is that of commit f725be9, and its committed seed is 18. Its
 figures come from run K (`runs/pnr_grant_fix.rst`) and from a `make
 release` of commit dab08d3 on a fresh clone (`runs/release_1_3.rst`,
-section Commit dab08d3), which synthesized run K's netlist byte for byte
-(MD5 5383d757). The commits after dab08d3 change documents and the
+section Commit dab08d3), which ran every item and ended 14 passed, 1
+failed (the failed item is `pnr-seeds`, below). It synthesized run K's
+netlist byte for byte (MD5 5383d757). The commits after dab08d3 change documents and the
 coverage reasons of `tb/top/line_coverage.py` only.
 
 Met:
@@ -100,9 +101,7 @@ Met:
 - Line coverage 97.3% of the lines under `rtl/` over the 68 short cases
   (5,977 of 6,140, `doc/coverage.rst`, from the release run), and the
   synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic` (60
-  checks) to PASS, in a `make netlist-sim` on the release's netlist in a
-  build folder of its own; the release's own `netlist-sim` item had not
-  ended when this was written.
+  checks) to PASS.
 - Rates (the release's `rates` item): readout
   743.8 Mpix/s at the slowest of 42 full frames against 740, crops 245.2
   MB/s against 245, the longest list header 205.2 us after the last pixel
