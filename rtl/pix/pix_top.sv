@@ -942,11 +942,13 @@ module pix_top import fyne_pkg::*, pix_defs::*; (
   // reset holds the crossing, because the planner then loses every token it
   // holds and restarts its own count. After a pix reset the grant also waits
   // for the lists that the planner still owes for tokens from before it.
+  // The kept frame number is matched only while that frame is waited for, so
+  // the end token of a frame that started open never moves the mark.
   logic [15:0] closed_frame, ends_sent, closed_mark;
   logic        closed_waiting, mark_reached;
 
   wire end_sent    = pop && tok.kind == TK_FRAME_END;
-  wire closed_sent = end_sent && tok.frame == closed_frame;
+  wire closed_sent = end_sent && closed_waiting && tok.frame == closed_frame;
 
   always_ff @(posedge clk or posedge control_rst)
     if (control_rst) begin
