@@ -262,9 +262,6 @@ Function
   waits, clears it, so the host has a way out.
 * The next tag of each register-bus crossing has a power-up value and no
   reset.
-* The plan domain does not check the table grant itself. Only the usb side's
-  synchronized copy guards target writes, so a target write can still land
-  while a plan reset makes the grant drop for a few cycles.
 * A ``SOFT_RESET`` write is taken early only while it is within the 512-word
   command buffer. One sent more than about 504 words behind an unfinished
   response takes effect once the buffer drains.

@@ -1471,9 +1471,10 @@ The head therefore leaves at least 52 line times after a band's last line
 before the next line 0. Over the band and that gap the 76-row band needs
 258.8 MB/s, under the frame's 259.6. The 100-row band needs 259.7 MB/s, 0.1
 MB/s above a frame, which the 72.2% measured in the release 1.1 run covers
-(section Bandwidth). Bands closer together are received, planned and
-recorded as usual, and at 72.1% the host's share would fall by the
-difference, to about 111 MB/s back to back. In the release 1.1 run the host
+(section Bandwidth). Bands closer together are received and recorded as
+usual, and planned while the pix-to-plan crossing has room (``spec.rst``,
+Spacing). At 72.1% the host's share would fall by the difference, to about
+111 MB/s back to back. In the release 1.1 run the host
 still read 132.3 MB/s with bands one line time apart
 (``full_band_stream_tight``), against 133.1 MB/s at the specification's
 spacing.
