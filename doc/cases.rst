@@ -45,6 +45,8 @@ may_abort          ``[first, last]`` items that may come ABORTED, see Items
                    faster than the plan, default none
 frame_results      false leaves out the ``FRAME_STATUS`` and ``DRIFT`` reads
                    after each item, default true
+request_first      true requests the tables after they are loaded, before the
+                   first item, see Tables held open, default false
 events             list of injected events, below
 =================  ==========================================================
 
@@ -69,8 +71,9 @@ reset               frame, line, domain: ``SOFT_RESET`` of one domain at the
                     ``list_words`` instead of a line, see Reset on the
                     wires. A plan or pix reset may name in ``may_drop`` the
                     earlier frames whose lists it may drop, see Plan reset
-                    under queued lists, and may give ``after_us``, see
-                    Table grants
+                    under queued lists. A plan, pix or tx reset may give
+                    ``after_us``, see Table grants, and a pix reset after
+                    its item may carry ``request``, see Tables held open
 stall               frame, line, us or ``periods`` (frame periods): the
                     controller holds stall. Optional ``overrun``, allowed
                     or required
@@ -93,6 +96,10 @@ capture             frame, line, tap, edge: ``CAPTURE`` of both parts
 grant               frame, line, site ``[i, j]``, threshold: the host asks
                     for the tables and writes that site's threshold once
                     they are granted, see Table grants
+poll                frame, line, after_us, site ``[i, j]``: the host reads
+                    ``TABLES`` and writes the site's threshold back, in
+                    turn, until ``after_us`` after the item's last pixel,
+                    see Tables held open
 ==================  ========================================================
 
 Output
@@ -376,11 +383,13 @@ and after the lists of the frames before it. ``+grant_slack_us=N`` changes
 the 50 us, and ``+grant_plant_early`` takes the first answer to the poll as
 the grant, for the checks' own tests.
 
-A plan or pix reset may give ``after_us``, and the host then writes
+A plan, pix or tx reset may give ``after_us``, and the host then writes
 ``SOFT_RESET`` that many microseconds after the start of the line. A reset
-that falls after the item's last line aborts nothing. A pix reset there
-restarts the frame numbers and closes the tables for the next item. The
-model refuses such a reset unless it is over 30 us before the next item's
+that falls after the item's last line aborts nothing in the model. A pix
+reset there restarts the frame numbers and closes the tables for the next
+item. A plan or tx reset there can still find the item open at the planner,
+because the end token trails the last pixel by about 1.4 us, so that item
+may also come ABORTED, as an item of ``may_abort`` does. The model refuses such a reset unless it is over 30 us before the next item's
 line 0, which covers a record read holding the bridge and the 2.3 us of the
 reset, and ``reset_in_gap`` checks that the domain answers again before that
 line 0. A pix reset may name ``may_drop`` frames as a plan reset does,
@@ -435,6 +444,79 @@ comes after frame 2's line 0 (``grant_close``). ``ci_tables_plan_reset_lost``
 with its reset moved 300 us later fails ``reset_in_gap``, and ``ci_basic``
 with frame 1 marked ``may_drop`` and expected under another number fails
 ``list`` with a list lost before any reset.
+
+Tables held open
+----------------
+
+Once the tables are granted, only a write of 0 to ``TABLES`` or a pix reset
+ends the grant. A frame that starts while the request is set starts open, is
+sent as TABLES_OPEN and leaves the grant in place (``interface.rst``, Where
+the host meets the frame flow). With ``request_first`` the host writes 1 to
+``TABLES`` once the tables are loaded, before the first item, and reads
+``TABLES`` once. A pix reset after its item that carries ``request`` does the
+same as soon as pix answers again. No frame is in flight at either request,
+so the read must show the grant at once. The request then stays set to the
+end of the case. The model refuses ``tables`` and ``grant`` events in such a
+case, and any pix reset that does not carry ``request``, so every item starts
+open.
+
+A ``poll`` event reads ``TABLES`` and writes the site's threshold with the
+value it already holds, in turn, each access sent as soon as the one before
+it is answered. It starts at its line and ends ``after_us`` after the item's
+last pixel. Other host work can take the bridge between two accesses. While
+a poll runs, the probe reads that follow a reset take turns with it, so the
+poll goes on through the reset.
+
+================  =============================================================
+Check             Condition
+================  =============================================================
+``grant_kept``    the read after each request and every read of a poll answer
+                  3 (request and grant) without a flag, and every poll ran to
+                  its end
+``grant_write``   every threshold write of a poll is answered without a flag,
+                  so none is refused with bit 0
+================  =============================================================
+
+``ci_tables_open_frames`` sends four frames of one site row with the target
+of the grant cases, and the tables are requested before frame 0. Frames 0
+and 1 are polled with site (0, 5) from line 13, two lines before their last,
+to 20 us after their last pixel. The host asks for a tx reset 0.08 us after
+frame 0's last pixel (``after_us`` 1.8 in line 15) and writes it as soon as
+the poll's access in progress is answered. Pix is reset 22 us after frame 1's
+last pixel, and the tables are requested again. Frames 2 and 3 then repeat
+frames 0 and 1, with the same frame numbers 0 and 1. Frames 1 and 3 start 50
+us after the frame before them, and frame 2 60 us. Every list must be
+TABLES_OPEN, and frames 0 and 2 may come ABORTED.
+
+The tx reset write is answered 1.3 us after the last pixel, while the frame's
+end token is still on its way to the planner, so frames 0 and 2 come ABORTED.
+Their lists wait until tx leaves reset, about 2.3 us. On the RTL of commit
+b708469 the end token of frame 0 matched the kept frame number 0 and held
+the grant back until that list was counted. That takes about 17 pix cycles,
+and the tx reset stretches it to about 2 us.
+
+==============  ===================  ===============================  ==========
+RTL             Checks               Failed                           Wall-clock
+==============  ===================  ===============================  ==========
+commit 4792eab  66 passed            none                             149 s
+commit b708469  62 passed, 4 failed  ``grant_kept`` and               149 s
+                                     ``grant_write``, frames 0 and 2
+==============  ===================  ===============================  ==========
+
+On the RTL of commit b708469 two reads of frame 0's poll answered
+``TABLES`` 1, at 1.92 and 3.10 us after the last pixel, and two threshold
+writes were refused with bit 0, at 2.38 and 3.55 us. Frame 2 gave the same
+at 2.07 and 3.14 us and at 2.52 and 3.60 us. Frames 1 and 3 passed, because
+their number differs from the kept one. The two runs were made side by side
+with ``make tb``, on a testbench that differs only in its RTL.
+
+``+grant_plant=grant_kept`` expects ``TABLES`` to read 1, and
+``+grant_plant=grant_write`` expects every threshold write to be refused.
+``make ci-selftest`` runs a copy of ``ci_tables_open_frames`` with each, and
+each copy must end on the check that it plants. In a run of that group alone
+(``selftest.py --only open_tables``) they ended on ``grant_kept`` at the
+request after configuration and on ``grant_write`` in frame 0's poll, after
+150 and 155 s.
 
 Record readback
 ---------------

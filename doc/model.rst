@@ -255,7 +255,7 @@ the new thresholds are written to ``threshold_EE.hex``, where ``EE`` is the
 event's index in the list. They are the base thresholds moved per site by up
 to a fifth of the distance between the empty and occupied means. A ``grant``
 event sets the threshold of one site, and the changed table takes effect at
-the next frame, which starts closed.
+the next frame, which starts closed. A ``poll`` event changes no list.
 
 Frame status
 ~~~~~~~~~~~~
@@ -267,18 +267,22 @@ a band also from its rows:
 
 * A ``stop_clock``, or a ``reset`` of rx, pix, plan or tx, during a frame
   aborts it, even if a bad line came before. The next frame is normal, because
-  the gap retrains the link. A plan or pix reset that ``after_us`` puts past
-  the frame's last line aborts nothing.
+  the gap retrains the link. A plan, pix or tx reset that ``after_us`` puts
+  past the frame's last line aborts nothing. A plan or tx reset there may
+  still find the frame open at the planner, so the generator also writes its
+  ABORTED list, as for ``may_abort``.
 * A ``crc_error`` on a line before any abort poisons the frame.
 * A frame that starts after an open request and before the close takes
-  effect is TABLES_OPEN. Close takes effect at the next frame start.
+  effect is TABLES_OPEN. Close takes effect at the next frame start. With
+  ``request_first`` the request is in place before the first frame.
 * A band of the wrong length or reaching row 100 is BAD_BAND.
 * A frame whose latched target is illegal is BAD_TARGET.
 * A band that misses a row of a legal target is BAD_BAND.
 
 Where several apply, the order is that of the list above.
 A reset of mem or usb does not change the lists. A pix reset also returns the
-tables to closed. ``occ.hex``, ``drift.txt`` and ``hist.hex`` are written only
+tables to closed, unless it carries ``request``, which opens them again
+before the next item. ``occ.hex``, ``drift.txt`` and ``hist.hex`` are written only
 for frames that are OK, BAD_TARGET or BAD_BAND, because the others are not
 detected or carry a corrupted pixel. ``truth.hex`` and ``moves.hex`` are
 written for every frame.
@@ -293,7 +297,8 @@ cases, and the generator refuses a definition that would need them:
   frame starts depends on timing.
 * A tx reset in a frame other than the first must come at line 349 or later
   (600 us after the frame start), so that the previous list has gone out
-  before the queue is flushed.
+  before the queue is flushed. With ``request_first`` no frame is planned and
+  every list has three words, so line 12 (20 us) is enough.
 * OVERRUN is not predicted. A case with stalls is refused when the lists of
   all its frames together exceed the 16,384-word queue, unless its stall
   event allows an overrun. The generator then writes the frames whose list

@@ -138,6 +138,10 @@ Check                   Compares
                         a flag
 ``grant_close``         the tables are closed again before the next item's
                         line 0
+``grant_kept``          while the tables stay requested, every ``TABLES`` read
+                        of a request or a ``poll`` event answers 3 without a
+                        flag (``cases.rst``, Tables held open)
+``grant_write``         every threshold write of a ``poll`` event is accepted
 ``bridge``              no malformed response, bus fight or partial byte enable
 ``sdram``               no access to a closed bank, no refresh with an open bank,
                         no access before the mode register is loaded
@@ -171,7 +175,10 @@ that domain back to back (``LOCK``, ``FRAME_COUNT``, ``LISTS``,
 ``LISTS_SENT``, or a 4-word SDRAM read for mem). Reads refused with flag 1 or
 4 are expected while the domain is in reset. The loop ends with the first
 read that is answered without a flag, which is therefore the first access
-after the reset ends, or fails after 50 us.
+after the reset ends, or fails after 50 us. While a ``poll`` event runs, the
+probe reads take turns with it on the bridge. Without that they held the
+bridge for the whole tx reset of ``ci_tables_open_frames``, which is where
+the grant fault of commit b708469 shows.
 
 A usb reset also resets the bridge. The host sends the ``SOFT_RESET`` write,
 waits 20 us, drops a write response if one came, and requires that nothing
@@ -344,7 +351,13 @@ Check            Runs                                        Self-test input
                                                              repair latency limit
                                                              of 0.1 us, three
                                                              wrong calibration
-                                                             figures
+                                                             figures, a wrong
+                                                             ``TABLES`` answer
+                                                             and a refused
+                                                             threshold write
+                                                             expected while
+                                                             the tables are
+                                                             held open
 ``synth``        ``make synth``                              none
 ``pack``         ``make pack``                               none
 ``pins``         ``make pins``                               an LPF with one

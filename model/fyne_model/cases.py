@@ -14,6 +14,7 @@ GRID = 100
 LINE_MAX = 2048
 LINE_US = 1.72
 TX_CLEAR_US = 600.0
+OPEN_CLEAR_US = 20.0
 QUEUE_WORDS = 16384
 SYMBOL_US = 0.02
 BIT_PS = 1666.6667
@@ -48,6 +49,7 @@ DEFAULTS = {
     "crop_drops": None,
     "may_abort": None,
     "frame_results": True,
+    "request_first": False,
     "events": [],
 }
 
@@ -86,6 +88,7 @@ def complete(definition):
     items = case_items(case)
     for event in case["events"]:
         check_event(event, case, items)
+    check_requests(case, items)
     return case
 
 
@@ -105,6 +108,8 @@ def check_event(event, case, items):
         check_stall(event, case)
     if kind == "grant":
         check_grant(event, case)
+    if kind == "poll":
+        check_poll(event, case)
     if kind in CALIBRATION_EVENTS:
         check_calibration_event(event, case)
     frame, line = event.get("frame"), event.get("line")
@@ -126,7 +131,7 @@ def check_event(event, case, items):
     if kind == "record_hold" and not event.get("us", 0) > 0:
         raise CaseError(f"event {event} needs a duration in us")
     if kind not in ("crc_error", "stop_clock", "reset", "stall", "tables", "record_hold",
-                    "grant", *CALIBRATION_EVENTS):
+                    "grant", "poll", *CALIBRATION_EVENTS):
         raise CaseError(f"unknown event type in {event}")
     if kind == "record_hold" and items[frame].band:
         raise CaseError(f"event {event}: a record hold in a band is not modelled")
@@ -134,10 +139,13 @@ def check_event(event, case, items):
         check_record_hold(event, case)
 
     # Lists committed before a tx reset must already be out, because the reset
-    # drops them and the drop depends on link timing.
-    if kind == "reset" and event["domain"] == "tx" and frame > 0 and line * LINE_US < TX_CLEAR_US:
+    # drops them and the drop depends on link timing. While the tables stay
+    # requested no item is planned, and each list of three words is out a few
+    # microseconds after its item.
+    clear_us = OPEN_CLEAR_US if case["request_first"] else TX_CLEAR_US
+    if kind == "reset" and event["domain"] == "tx" and frame > 0 and line * LINE_US < clear_us:
         raise CaseError(f"event {event} may flush the previous list, move it past line "
-                        f"{int(TX_CLEAR_US / LINE_US) + 1}")
+                        f"{int(clear_us / LINE_US) + 1}")
 
 
 def camera_of(case):
@@ -290,7 +298,7 @@ def frame_outcomes(case, items=None):
     by_frame = {f: sorted((item for item in indexed if item[1]["frame"] == f),
                           key=lambda item: item[1]["line"]) for f in range(case["frames"])}
     counter = 0
-    open_request = False
+    open_request = case["request_first"]
     pending_target = tuple(case["target"])
     pending_thresholds = -1
     target = tuple(case["target"])
@@ -324,7 +332,7 @@ def frame_outcomes(case, items=None):
             if kind == "reset" and reset_after_item(event, items[f]):
                 if event["domain"] == "pix":
                     counter = 0
-                    open_request = False
+                    open_request = event.get("request", False)
                 continue
             if kind == "tables":
                 if event["action"] == "open":
@@ -594,9 +602,16 @@ def check_fast_frames(case):
         raise CaseError("crop_drops must be a count of 0 to 65535")
 
 
+# A tx or plan reset that after_us puts past an item's last line can still
+# find the item open at the planner, because its end token trails the last
+# pixel, so that item may come ABORTED as well.
 def may_abort(case, f):
     window = case["may_abort"]
-    return window is not None and window[0] <= f <= window[1]
+    items = case_items(case)
+    trailing = any(event["type"] == "reset" and event["frame"] == f
+                   and event.get("domain") in ("tx", "plan") and "after_us" in event
+                   and reset_after_item(event, items[f]) for event in case["events"])
+    return trailing or window is not None and window[0] <= f <= window[1]
 
 
 # A record that closes before its list came has no target word (word 4).
@@ -665,11 +680,12 @@ def gap_of(case, f):
 
 
 # RESET BETWEEN ITEMS
-# A plan or pix reset may be written after_us microseconds after the start
-# of its line. One that falls past the item's last line aborts nothing, and a
-# pix reset there restarts the numbering and closes the tables for the next
-# item. It must be over RESET_CLEAR_US before the next item's line 0, which
-# covers a host read that holds the bridge and the reset itself.
+# A plan, pix or tx reset may be written after_us microseconds after the
+# start of its line. One that falls past the item's last line aborts nothing,
+# and a pix reset there restarts the numbering and closes the tables for the
+# next item, unless it carries request (TABLES HELD OPEN). It must be over
+# RESET_CLEAR_US before the next item's line 0, which covers a host read that
+# holds the bridge and the reset itself.
 
 RESET_CLEAR_US = 30.0
 
@@ -684,8 +700,9 @@ def reset_after_item(event, item):
 
 def check_reset_after(event, case, items):
     after = event["after_us"]
-    if event.get("domain") not in ("plan", "pix") or "list_words" in event:
-        raise CaseError(f"event {event}: after_us belongs to a plan or pix reset given by line")
+    if event.get("domain") not in ("plan", "pix", "tx") or "list_words" in event:
+        raise CaseError(f"event {event}: after_us belongs to a plan, pix or tx reset given by"
+                        " line")
     if not (isinstance(after, (int, float)) and after >= 0):
         raise CaseError(f"event {event}: after_us must be a time in us")
     f = event.get("frame")
@@ -763,6 +780,51 @@ def check_grant_frames(case, outcomes):
         outcome = outcomes[event["frame"]] if event["type"] == "grant" else None
         if outcome is not None and (outcome.band or outcome.status != planner.STATUS_OK):
             raise CaseError(f"event {event} falls on a band or on a frame that is not planned")
+
+
+# TABLES HELD OPEN
+# With request_first the host writes 1 to TABLES after loading the tables,
+# before the first item, and reads TABLES once. A pix reset between items
+# that carries request writes it again once pix answers. Such a case keeps
+# the tables requested to its end, so every item starts open and is sent as
+# TABLES_OPEN, and the grant must hold throughout. A poll event reads TABLES
+# and writes the site's own threshold back, in turn and back to back, from
+# the start of its line to after_us after the item's last pixel.
+
+def check_poll(event, case):
+    site = event.get("site")
+    after = event.get("after_us")
+    if not (isinstance(site, list) and len(site) == 2
+            and 0 <= site[0] < case["rows"] and 0 <= site[1] < GRID):
+        raise CaseError(f"event {event} needs a site [i, j] of the frame's rows")
+    if not (isinstance(after, (int, float)) and after >= 0):
+        raise CaseError(f"event {event}: after_us must be a time in us")
+
+
+def check_requests(case, items):
+    if not isinstance(case["request_first"], bool):
+        raise CaseError("request_first must be true or false")
+    for event in case["events"]:
+        kind, f = event["type"], event["frame"]
+        pix_between = (kind == "reset" and event["domain"] == "pix"
+                       and reset_after_item(event, items[f]))
+        if event.get("request", False) not in (True, False) or (
+                event.get("request") and not pix_between):
+            raise CaseError(f"event {event}: request belongs to a pix reset after its item")
+        if not case["request_first"]:
+            if kind == "poll" or event.get("request"):
+                raise CaseError(f"event {event} needs request_first")
+            continue
+        if kind in ("tables", "grant"):
+            raise CaseError(f"event {event}: request_first keeps the tables requested")
+        if kind == "reset" and event["domain"] == "pix" and not event.get("request"):
+            raise CaseError(f"event {event} would close the tables, so it must fall after"
+                            " its item and carry request")
+        polls_end = max((items[f].lines * LINE_US + other["after_us"]
+                         for other in case["events"]
+                         if other["type"] == "poll" and other["frame"] == f), default=0.0)
+        if pix_between and reset_time_us(event) < polls_end:
+            raise CaseError(f"event {event} falls inside a poll of its item")
 
 
 # CALIBRATION

@@ -18,8 +18,9 @@ SETUP_US = 1000.0
 SETUP_ROW_US = 40.0
 
 
-# A reset's after_us and a grant's poll interval travel in the us field, and
-# a grant's threshold in the value field.
+# A reset's after_us, a poll's after_us and a grant's poll interval travel in
+# the us field, and a grant's threshold in the value field. A pix reset that
+# carries request has the action request.
 def event_lines(case, case_dir):
     lines = []
     for index, event in enumerate(case["events"]):
@@ -30,15 +31,18 @@ def event_lines(case, case_dir):
             thresholds = str(case_dir / f"threshold_{index:02d}.hex")
         value = event.get("edge", 0) << 8 | event.get("tap", 0) if kind == "capture" else 0
         us = event.get("us", 0.0)
-        if kind == "reset":
+        action = event.get("action", "-")
+        if kind in ("reset", "poll"):
             us = event.get("after_us", 0.0)
+        if kind == "reset" and event.get("request"):
+            action = "request"
         if kind == "grant":
             us = event.get("poll_us", 0.5)
             value = event["threshold"]
         site = event.get("site", [-1, -1])
         lines.append(" ".join(str(field) for field in (
             kind, event["frame"], event["line"], event.get("pair", 0),
-            float(us), event.get("domain", "-"), event.get("action", "-"),
+            float(us), event.get("domain", "-"), action,
             *target, thresholds, value, *site)))
     return lines
 
@@ -326,6 +330,8 @@ def run_case(binary, cases, out, name, timeout, latency, coverage, extra, listed
                f"+verilator+seed+{case['seed'] + 1}"]
     command += record_plusargs(case, out, name)
     command += calibration_plusargs(case)
+    if case.get("request_first"):
+        command.append("+request_first")
     if not record:
         command.append("+no_record")
     if latency:

@@ -263,6 +263,41 @@ def calibration_selftest(out, binary, cases):
                f"first failing check {first}, expected {check}")
 
 
+# TABLES HELD OPEN
+# Each copy of the held-open case gives one check a wrong expected value
+# through +grant_plant. TABLES is then expected to read 1, or every THRESHOLD
+# write to be refused with bit 0.
+OPEN_CASE = "ci_tables_open_frames"
+OPEN_PLANTS = ("grant_kept", "grant_write")
+
+
+def open_tables_selftest(out, binary, cases):
+    folder = out / "open_cases"
+    shutil.rmtree(folder, ignore_errors=True)
+    folder.mkdir(parents=True)
+    if not (cases / OPEN_CASE).is_dir():
+        record("open_tables", False, f"{cases / OPEN_CASE} missing")
+        return
+    for check in OPEN_PLANTS:
+        shutil.copytree(cases / OPEN_CASE, folder / f"bad_{check}")
+
+    def run_plant(check):
+        return run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
+                    str(folder), "--out", str(out / "open_runs"), "--timeout", "2400", "--stop",
+                    "case", "--plusarg", f"+grant_plant={check}", f"bad_{check}"])[1]
+
+    with ThreadPoolExecutor(max_workers=len(OPEN_PLANTS)) as pool:
+        text = "".join(pool.map(run_plant, OPEN_PLANTS))
+    for check in OPEN_PLANTS:
+        name = f"bad_{check}"
+        log = out / "open_runs" / f"{name}.log"
+        body = log.read_text() if log.is_file() else ""
+        failures = [line for line in body.splitlines() if line.startswith("FAIL ")]
+        first = failures[0].split()[1] if failures else "none"
+        record(f"tb_{name}", f"FAIL {name}:" in text and first == check,
+               f"first failing check {first}, expected {check}")
+
+
 # PINS
 def pins_selftest(out):
     lpf = ROOT / "constraints" / "fyne_top.lpf"
@@ -551,6 +586,7 @@ def main():
         "record": lambda: record_selftest(args.out, args.bin, args.cases),
         "bands": lambda: band_selftest(args.out, args.bin, slots2, args.cases),
         "calibration": lambda: calibration_selftest(args.out, args.bin, args.cases),
+        "open_tables": lambda: open_tables_selftest(args.out, args.bin, args.cases),
         "pins": lambda: pins_selftest(args.out),
         "crossings": lambda: crossings_selftest(args.out),
         "planted": lambda: planted_selftest(args.out, args.cases),

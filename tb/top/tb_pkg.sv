@@ -202,7 +202,8 @@ package tb_pkg;
     EV_RECALIBRATE,
     EV_USB_STOP,
     EV_CAPTURE,
-    EV_GRANT
+    EV_GRANT,
+    EV_POLL
   } event_kind_e;
 
   typedef struct {
@@ -216,7 +217,7 @@ package tb_pkg;
     string       table_dir;   // new threshold file of a tables event, or "-"
     string       action;
     int          value;       // {edge, tap} of a capture event, threshold of a grant
-    int          site [2];    // site of a grant's threshold write
+    int          site [2];    // site of a grant's or a poll's threshold write
   } case_event_t;
 
 endpackage

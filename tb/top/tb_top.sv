@@ -163,6 +163,7 @@ module tb_top;
         "usb_stop":   item.kind = EV_USB_STOP;
         "capture":    item.kind = EV_CAPTURE;
         "grant":      item.kind = EV_GRANT;
+        "poll":       item.kind = EV_POLL;
         default:      fail("setup", {"unknown event ", kind});
       endcase
       events.push_back(item);
@@ -364,16 +365,21 @@ module tb_top;
     end
 
     host.write_word(REG_SOFT_RESET, 32'(1 << item.domain), flags);
+    if (item.us > 0.0 && item.frame < head.frame_end_time.size())
+      $display("tb: SOFT_RESET write answered %0.2f us after the last pixel of case frame %0d",
+               ($realtime - head.frame_end_time[item.frame]) / 1.0e6, item.frame);
     if (item.domain == DOM_MEM) calibration.mem_reset_seen();
     if (item.domain inside {DOM_PIX, DOM_PLAN, DOM_TX}) reset_written(item.domain);
     check(flags == 0, "reset_write", $sformatf("domain %0d flags %04x", item.domain, flags));
     first_access(item.domain);
+    if (item.action == "request") request_tables("after the pix reset");
 
     // A reset between two items must be over before the next line 0.
     if (item.us > 0.0)
       check(head.line_zero_time.size() <= item.frame + 1, "reset_in_gap",
             $sformatf("%s reset %0.1f us after frame %0d line %0d over at %0.1f us, %0d items started",
-                      item.domain == DOM_PIX ? "pix" : "plan", item.us, item.frame, item.line,
+                      item.domain == DOM_PIX ? "pix" : item.domain == DOM_TX ? "tx" : "plan",
+                      item.us, item.frame, item.line,
                       $realtime / 1.0e6, head.line_zero_time.size()));
   endtask
 
@@ -402,6 +408,9 @@ module tb_top;
       if (domain == DOM_MEM) host.read_memory(32'h0, 4, data, flags);
       else host.read_word(domain_probe_register(domain), value, flags);
       if (flags[1] || flags[4]) refused++;
+
+      // A poll of the tables keeps its turn on the bridge during the reset.
+      if (polls_pending != 0) #1;
     end while (flags != 0 && (flags & ~16'h0012) == 0 && $realtime < limit);
     check(flags == 0, "reset_first_access",
           $sformatf("domain %0d: %0d accesses, %0d refused in reset, last flags %04x",
@@ -609,6 +618,125 @@ module tb_top;
     if (grants_pending != 0) fail("grant_bound", $sformatf("%0d grant polls unfinished", grants_pending));
   endfunction
 
+  // GRANT KEPT
+  // While the tables stay requested every item starts open, so TABLES must
+  // read 3 at every access and every table write must be taken. The host
+  // writes the request after configuration, or after a pix reset, and reads
+  // TABLES once. A poll event then alternates TABLES reads with writes of
+  // the site's own threshold, each sent as the previous answer comes, until
+  // after_us past the item's last pixel.
+  bit          request_first;
+  logic [31:0] kept_tables;        // 3, changed only to test the check
+  logic [15:0] kept_write_flags;   // 0, changed only to test the check
+  int          polls_pending = 0;
+  int          polls_done = 0;
+
+  initial begin
+    string plant;
+    request_first = $test$plusargs("request_first");
+    if (!$value$plusargs("grant_plant=%s", plant)) plant = "";
+    kept_tables = plant == "grant_kept" ? 32'd1 : 32'd3;
+    kept_write_flags = plant == "grant_write" ? 16'h0001 : 16'h0000;
+  end
+
+  task automatic request_tables(string when);
+    logic [31:0] value;
+    logic [15:0] write_flags;
+    logic [15:0] flags;
+    host.write_word(REG_TABLES, 32'd1, write_flags);
+    host.read_word(REG_TABLES, value, flags);
+    check(write_flags == 0 && flags == 0 && value == kept_tables, "grant_kept",
+          $sformatf("request %s at %0.1f us: write flags %04x, then TABLES %08x flags %04x",
+                    when, $realtime / 1.0e6, write_flags, value, flags));
+  endtask
+
+  function automatic logic [31:0] site_threshold(int site [2]);
+    logic [127:0] values[$];
+    if (!read_hex({case_dir, "/threshold.hex"}, values) || values.size() < 100 * GRID_ROWS)
+      return '0;
+    return values[100 * site[0] + site[1]][31:0] & 32'h7FF_FFFF;
+  endfunction
+
+  task automatic poll_event(case_event_t item);
+    logic [23:0] site_address = REG_THRESHOLD + 24'(128 * item.site[0] + item.site[1]);
+    logic [31:0] threshold = site_threshold(item.site);
+    logic [31:0] value;
+    logic [15:0] flags;
+    int          reads = 0;
+    int          writes = 0;
+    int          bad_reads = 0;
+    int          bad_writes = 0;
+    realtime     first_bad_read = 0.0;
+    realtime     last_bad_read = 0.0;
+    realtime     first_bad_write = 0.0;
+    realtime     last_bad_write = 0.0;
+    realtime     started = $realtime;
+    realtime     answered = $realtime;
+    realtime     interval_max = 0.0;
+    realtime     last_pixel;
+    string       first_read = "";
+    string       first_write = "";
+
+    // A process that waits for the bridge lock gets it only once this one has
+    // let time pass, so each access is followed by 1 ps. Without it a reset
+    // written during the poll waits for the poll's end.
+    polls_pending++;
+    while (!(item.frame < head.frame_end_time.size()
+             && $realtime > head.frame_end_time[item.frame] + item.us * 1.0e6)) begin
+      host.read_word(REG_TABLES, value, flags);
+      #1;
+      reads++;
+      if (flags != 0 || value != kept_tables) begin
+        if (bad_reads == 0) begin
+          first_bad_read = $realtime;
+          first_read = $sformatf("TABLES %08x flags %04x", value, flags);
+        end
+        last_bad_read = $realtime;
+        bad_reads++;
+      end
+
+      host.write_word(site_address, threshold, flags);
+      #1;
+      writes++;
+      if (flags != kept_write_flags) begin
+        if (bad_writes == 0) begin
+          first_bad_write = $realtime;
+          first_write = $sformatf("flags %04x", flags);
+        end
+        last_bad_write = $realtime;
+        bad_writes++;
+      end
+      if ($realtime - answered > interval_max) interval_max = $realtime - answered;
+      answered = $realtime;
+    end
+
+    last_pixel = head.frame_end_time[item.frame];
+    check(bad_reads == 0, "grant_kept",
+          $sformatf("case frame %0d: %0d of %0d TABLES reads from %0.2f us before to %0.2f us after the last pixel differ from %0d%s",
+                    item.frame, bad_reads, reads, (last_pixel - started) / 1.0e6,
+                    (answered - last_pixel) / 1.0e6, kept_tables,
+                    bad_reads == 0 ? "" : $sformatf(", first %s, seen %0.2f to %0.2f us after the last pixel",
+                                                    first_read, (first_bad_read - last_pixel) / 1.0e6,
+                                                    (last_bad_read - last_pixel) / 1.0e6)));
+    check(bad_writes == 0, "grant_write",
+          $sformatf("case frame %0d: %0d of %0d writes of %07x to THRESHOLD %06x answered with flags other than %04x, pairs of accesses at most %0.2f us apart%s",
+                    item.frame, bad_writes, writes, threshold, site_address, kept_write_flags,
+                    interval_max / 1.0e6,
+                    bad_writes == 0 ? "" : $sformatf(", first %s, seen %0.2f to %0.2f us after the last pixel",
+                                                     first_write, (first_bad_write - last_pixel) / 1.0e6,
+                                                     (last_bad_write - last_pixel) / 1.0e6)));
+    polls_done++;
+    polls_pending--;
+  endtask
+
+  function automatic void check_polls();
+    int expected = 0;
+    foreach (events[e]) expected += events[e].kind == EV_POLL;
+    if (expected != 0 || polls_pending != 0)
+      check(polls_done == expected && polls_pending == 0, "grant_kept",
+            $sformatf("%0d of %0d poll windows ran to their end", polls_done, expected));
+  endfunction
+
   // Each handler gets its own copy of the event, taken before the fork.
   initial begin
     forever begin
@@ -629,6 +757,7 @@ module tb_top;
               else
                 fork domain_reset(item); join_none
             EV_GRANT: fork grant_event(item); join_none
+            EV_POLL: fork poll_event(item); join_none
             EV_STALL: fork stall_event(item); join_none
             EV_TABLES_OPEN, EV_TABLES_CLOSE: fork tables_event(item); join_none
             EV_RECORD_HOLD: fork record_hold(item); join_none
@@ -1136,6 +1265,7 @@ module tb_top;
     wait_for_bridge();
     calibration.power_up();
     load_tables();
+    if (request_first) request_tables("after configuration");
     calibration.before_frames();
     head.go = 1'b1;
 
@@ -1144,8 +1274,8 @@ module tb_top;
     // will send no more, and the lists still due are reported as missing.
     limit = timeout_us * 1.0e6;
     while (!(head.done && controller.next_expected >= controller.expected.size()
-             && !controller.list_open && grants_pending == 0)
-           && $realtime <= limit && !(link_quiet() && grants_pending == 0))
+             && !controller.list_open && grants_pending == 0 && polls_pending == 0)
+           && $realtime <= limit && !(link_quiet() && grants_pending == 0 && polls_pending == 0))
       #(1.0e6);
     check($realtime <= limit, "timeout", $sformatf("%0.1f us simulated, limit %0.1f us",
                                                    $realtime / 1.0e6, timeout_us));
@@ -1218,6 +1348,7 @@ module tb_top;
         fail("list", $sformatf("case frame %0d: list never arrived, and no reset came after its start",
                                controller.expected_frame[n]));
     check_grants();
+    check_polls();
     check(controller.lists_matched == lists_due(), "lists",
           $sformatf("%0d of %0d lists equal the model, %0d cut, %0d ABORTED, %0d optional sent whole",
                     controller.lists_matched, lists_due(), controller.lists_cut,

@@ -217,3 +217,27 @@ def test_grant_threshold(tmp_path):
     with pytest.raises(case_model.CaseError, match="do not mix"):
         generate_row_case(tmp_path, events=[grant, {"type": "tables", "frame": 0, "line": 5,
                                                     "action": "open"}])
+
+
+def test_tables_held_open(tmp_path):
+    poll = {"type": "poll", "frame": 0, "line": 13, "after_us": 20, "site": [0, 5]}
+    tx = {"type": "reset", "frame": 0, "line": 15, "after_us": 1.8, "domain": "tx"}
+    pix = {"type": "reset", "frame": 1, "line": 15, "after_us": 23.72, "domain": "pix",
+           "request": True}
+    keys = {"gaps": {"1": 2500, "2": 3000}, "request_first": True}
+    folder, frames = generate_row_case(tmp_path, events=[poll, tx, pix], **keys)
+    assert [(number, status) for _, number, status, *_ in frames] == [(0, 1), (1, 1), (0, 1)]
+    assert (folder / "frame_000" / "aborted.hex").is_file()
+    assert not (folder / "frame_001" / "aborted.hex").is_file()
+
+    refused = {
+        "needs request_first": ([poll], {}),
+        "would close the tables": ([dict(pix, request=False)], keys),
+        "request belongs": ([dict(pix, domain="plan")], keys),
+        "keeps the tables requested": ([{"type": "tables", "frame": 0, "line": 5,
+                                         "action": "close"}], keys),
+        "inside a poll": ([dict(poll, frame=1), dict(pix, after_us=10)], keys),
+    }
+    for message, (events, case_keys) in refused.items():
+        with pytest.raises(case_model.CaseError, match=message):
+            generate_row_case(tmp_path, events=events, **case_keys)
