@@ -405,54 +405,54 @@ fail.
 Results
 ~~~~~~~
 
-The committed seed (seed 18 of run K, RTL of commit f725be9,
-``runs/pnr_grant_fix.rst``) gives these routed figures, in ns. Every one of
-its 2,699 crossing paths matched one of the 40 rows, and none broke its
-bound.
+The committed seed (seed 18 of run L, RTL of commit 4792eab,
+``runs/pnr_open_frames.rst``) gives these routed figures, in ns. Every one
+of its 2,699 crossing paths matched one of the 40 rows, and none broke its
+bound. The seed misses the rx clock inside the fabric.
 
 ================================  ======  ======  ======  ======
 Crossing                          Paths   Worst   Bound   Skew
 ================================  ======  ======  ======  ======
-``power_on_request``              21      3.57    -       -
-``soft_reset_request``            15      3.31    -       -
-``pll_unlock_request``            15      10.23   -       -
-``tx_start_request``              3       2.57    -       -
-``link_lost_request``             3       5.73    -       -
-``tx_clock_start``                2       1.73    -       -
-``pll_c_lock_osc``                1       2.94    -       -
-``pll_lock_status``               4       9.09    -       -
-``reset_levels``                  43      6.32    -       -
-``stripe_write_pointer``          48      1.44    10.00   0.67
-``stripe_read_pointer``           48      1.61    6.67    0.76
-``stripe_storage``                832     4.69    20.00   -
-``occupancy_write_pointer``       6       1.38    11.11   0.46
-``occupancy_read_pointer``        6       1.20    10.00   0.26
-``occupancy_storage``             258     3.16    22.22   -
-``lists_done``                    16      2.28    10.00   1.34
-``old_lists_due``                 1       1.49    10.00   -
-``descriptor_write_pointer``      6       1.16    6.67    0.25
-``descriptor_read_pointer``       6       1.35    11.11   0.42
-``descriptor_storage``            106     2.33    13.33   -
-``queue_commit``                  15      1.32    6.67    0.40
-``queue_read``                    15      1.12    11.11   0.34
-``queue_flushing``                1       1.13    6.67    -
-``queue_tx_held``                 1       1.20    11.11   -
-``rx_activity``                   1       1.12    10.00   -
-``tables_granted``                1       1.35    10.00   -
-``register_request_level``        5       1.57    6.67    -
-``register_request``              218     3.53    13.33   -
-``register_answer_level``         5       1.81    10.00   -
-``register_answer``               865     6.22    20.00   -
-``staging_write_pointer``         10      1.22    7.50    0.28
-``staging_read_pointer``          10      1.38    10.00   0.46
-``list_write_pointer``            10      1.10    7.50    0.34
-``list_read_pointer``             10      1.22    11.11   0.45
-``host_write_pointer``            8       1.56    10.00   0.54
-``host_read_pointer``             8       1.76    7.50    0.65
-``host_command_level``            1       2.01    7.50    -
-``host_command``                  72      4.69    15.00   -
-``host_answer_level``             1       0.79    10.00   -
-``capture_sense``                 2       1.32    -       -
+``power_on_request``              21      3.85    -       -
+``soft_reset_request``            15      3.71    -       -
+``pll_unlock_request``            15      9.05    -       -
+``tx_start_request``              3       1.97    -       -
+``link_lost_request``             3       6.15    -       -
+``tx_clock_start``                2       1.64    -       -
+``pll_c_lock_osc``                1       3.10    -       -
+``pll_lock_status``               4       7.40    -       -
+``reset_levels``                  43      6.68    -       -
+``stripe_write_pointer``          48      1.36    10.00   0.44
+``stripe_read_pointer``           48      1.53    6.67    0.57
+``stripe_storage``                832     4.49    20.00   -
+``occupancy_write_pointer``       6       1.14    11.11   0.22
+``occupancy_read_pointer``        6       1.32    10.00   0.41
+``occupancy_storage``             258     2.77    22.22   -
+``lists_done``                    16      1.53    10.00   0.74
+``old_lists_due``                 1       1.19    10.00   -
+``descriptor_write_pointer``      6       1.16    6.67    0.22
+``descriptor_read_pointer``       6       1.36    11.11   0.58
+``descriptor_storage``            106     2.31    13.33   -
+``queue_commit``                  15      1.56    6.67    0.60
+``queue_read``                    15      1.37    11.11   0.58
+``queue_flushing``                1       0.92    6.67    -
+``queue_tx_held``                 1       1.02    11.11   -
+``rx_activity``                   1       1.38    10.00   -
+``tables_granted``                1       1.49    10.00   -
+``register_request_level``        5       1.44    6.67    -
+``register_request``              218     3.06    13.33   -
+``register_answer_level``         5       1.41    10.00   -
+``register_answer``               865     5.76    20.00   -
+``staging_write_pointer``         10      1.32    7.50    0.41
+``staging_read_pointer``          10      1.33    10.00   0.55
+``list_write_pointer``            10      1.39    7.50    0.63
+``list_read_pointer``             10      1.39    11.11   0.48
+``host_write_pointer``            8       1.32    10.00   0.54
+``host_read_pointer``             8       1.55    7.50    0.64
+``host_command_level``            1       1.62    7.50    -
+``host_command``                  72      4.37    15.00   -
+``host_answer_level``             1       0.94    10.00   -
+``capture_sense``                 2       0.94    -       -
 ================================  ======  ======  ======  ======
 
 The check was first used on two images that predate the mem domain, seed 1

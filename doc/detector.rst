@@ -431,7 +431,10 @@ long before the first row of a frame.
 
 The grant follows this rule. We keep the number of the last frame that
 started closed. When its end token enters the crossing, the count of end
-tokens sent so far becomes the mark. ``lists_done`` counts the lists of the
+tokens sent so far becomes the mark. The kept number is matched only while
+that frame waits for its end token, so the end token of a frame that started
+open never moves the mark, even where it carries the same number, as frame 0
+does after configuration or a pix reset. ``lists_done`` counts the lists of the
 tokens that the planner took since the crossing last restarted, and lists end
 in the order of their end tokens, so once ``lists_done - mark``, taken as a
 signed 16-bit number, is not negative, every frame that started closed has

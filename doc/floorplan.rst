@@ -65,19 +65,20 @@ those registers, or if a lane has other than twelve multipliers.
 Committed seed
 --------------
 
-``runs/placement.png`` shows seed 18 of run K, the committed seed. Between
-the 5th and 95th percentiles of their cells' sites in its routed netlist the
-units lie as follows (x from the left, y from the top):
+``runs/placement.png`` shows seed 18 of run L, the committed seed, which
+misses rx (``runs/pnr_open_frames.rst``). Between the 5th and 95th
+percentiles of their cells' sites in its routed netlist the units lie as
+follows (x from the left, y from the top):
 
 ======  =====  ===========  ========
 Unit    Cells  Columns      Rows
 ======  =====  ===========  ========
-rx      21418  3 to 46      7 to 92
-pix     57080  21 to 102    24 to 83
-plan    19172  76 to 122    5 to 91
-tx      877    99 to 123    5 to 19
-mem     9380   25 to 121    2 to 18
-bridge  2929   81 to 124    11 to 53
+rx      21418  3 to 36      9 to 91
+pix     57140  24 to 103    21 to 84
+plan    19182  76 to 123    5 to 91
+tx      877    96 to 123    5 to 16
+mem     9383   18 to 119    2 to 18
+bridge  2929   79 to 122    7 to 51
 ======  =====  ===========  ========
 
 The cell counts include the packed LUT, carry, register and RAM cells.

@@ -34,8 +34,9 @@ about 4 ns each way. Release 1.2 reported it open for want of a figure for
 the ``usb_clk`` insertion. With PLL D it reported it missed on input hold by
 0.26 ns with the assumed PLL figures, and with the 45-tap input delay it
 reports it met (FT601 below). The tables below come from the routed log of
-seed 18 of run K. Their FT601 rows use no routed figure, because every
-FT601 pin has its register in its I/O cell.
+seed 18 of run L, which misses the rx clock inside the fabric. Their FT601
+rows use no routed figure, because every FT601 pin has its register in its
+I/O cell.
 
 .. include:: io_timing_tables.rst
 

@@ -7,20 +7,22 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The RTL of the table grant fix (commit f725be9, run K,
-  ``runs/pnr_grant_fix.rst``) meets every clock on one of the 16 seeds that
-  routed, seed 18, which is the committed seed. Its pix margin is 0.01%
-  (100.01 MHz) and its rx margin 0.6%. Seeds 11, 14 and 17 did not converge
-  in router2 within the flow's 3,000 s of processor time. The other seeds,
-  among them 1 to 4 and run D3's committed seed 10, miss on single long
-  routes in logic that the fix did not touch: a pair trainer's ``state``
-  into ``tried_mark`` or ``first_last`` (seeds 1, 2, 4 and 7), the record
-  unit's row and frame registers (seeds 1, 8 and 10), the pix control
-  reset into the frame result registers (seed 10), the record writer's
-  head compares (seed 3). None was cut, because the change was limited to
-  the grant. So the release's ``pnr-seeds`` item fails. The RTL before the
-  fix (commit e4cc138, run D3) closed on one of eight routed seeds (seed
-  10), and runs D1 and D2 of earlier versions of the fault fixes on none.
+* The RTL of the head (commit 4792eab, run L, ``runs/pnr_open_frames.rst``)
+  meets every clock on none of seeds 1 to 20 with the committed flow, so
+  the head has no closing layout, the committed seed 18 included (rx
+  139.61 MHz), and the release's ``pnr-seeds`` and ``bit`` items fail.
+  Seeds that routed miss on the same few structures, none in the grant
+  logic that the change touched: a pair trainer's ``state`` into the
+  enables of ``tried_mark``, ``first_last`` and ``first_sum`` (rx, up to
+  8.12 ns against 6.67), the record unit's key stage write into
+  ``head_key``, ``third_key`` and ``follower_key`` (pix, up to 12.21 ns
+  against 10.00) and the record writer's ``head_line_ok`` (mem, up to 7.72
+  ns against 7.50). These need shorter paths in the RTL, which the grant
+  change did not include. The last closing layout is run K's seed 18 on the
+  RTL of commit f725be9 (``runs/pnr_grant_fix.rst``), one of 16 routed
+  seeds, with pix at 100.01 MHz and rx at 150.94, before the open-frame
+  fix. Run D3 (commit e4cc138) closed one of eight routed seeds, runs D1
+  and D2 none.
 * Until commit a3800f7 the flow stopped a seed after 3,000 s of wall-clock
   time, so a seed's result depended on the machine's load: in the release
   run of commit 8ec80e3, beside the full-size cases, seeds 1 and 2 were
@@ -380,6 +382,21 @@ Verification
   and ``report_latency`` matches lists to frames by number only, so after a
   pix reset it prints negative latencies (``+latency`` only). No case needs
   either yet.
+* ``ci_tables_open_frames`` checks the TABLES_OPEN list of frames 1 and 3
+  only. The model cannot place the end token against the tx reset 1.3 us
+  after the last pixel of frames 0 and 2, so those frames may come ABORTED,
+  and they do. A list lost to that reset after its commit is not allowed and
+  would fail the case. The other half of the fix, a later end token that
+  carries the kept frame number after the 16-bit wrap, needs 65,536 frames
+  and is not run. ``FRAME_STATUS`` and ``DRIFT`` are not read for open
+  frames, because the model writes no drift for them.
+* The testbench's bridge lock goes to whichever process asks again in the
+  same time step, so a loop of back-to-back accesses starves the others.
+  The poll event and the reset probe give way to each other with a 1 ps
+  step, but the probe loop still holds the bridge through a reset when no
+  poll runs, and record reads leave gaps of up to 5.9 us between poll
+  accesses. A grant drop of about 170 ns is therefore caught reliably only
+  while a tx reset stretches it.
 * ``ci_band_stale_crops`` spaces its items 200 us apart, not 52 line times,
   because the host must read a band's unused slot space before the slot is
   used again. ``ci_plan_reset_wire`` resets the plan domain at word 292 of

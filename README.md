@@ -56,7 +56,7 @@ build/ holds every output and may be a link to a cache folder.
 
 ### Main after release 1.3
 
-The head of main is release 1.3 with five faults fixed, each with a case
+The head of main is release 1.3 with six faults fixed, each with a case
 that failed before the fix and passes now:
 
 - a band with no rows after a band of the wrong length left stale crop lines
@@ -76,83 +76,62 @@ that failed before the fix and passes now:
 - after a plan or pix reset the table grant came before a closed frame's
   list, so a threshold write changed an OK list, or never came
   (`ci_tables_plan_reset_early`, `ci_tables_plan_reset_lost`,
-  `ci_tables_pix_reset`, and `grant_plan_reset` in the pix unit testbench).
-  The grant now counts the end tokens sent into the crossing and the lists
-  of tokens taken since the crossing last restarted (`doc/detector.rst`,
-  Tables).
+  `ci_tables_pix_reset`, and `grant_plan_reset` in the pix unit testbench),
+- with the tables granted before frame 0, the end of an open frame 0 after
+  configuration or a pix reset took the grant away for 170 ns, or about 2 us
+  with a tx reset, so table writes were refused (`ci_tables_open_frames`).
+  The grant matches the kept number of the last closed frame only while
+  that frame is waited for (`doc/detector.rst`, Tables).
 
-Its RTL is that of commit f725be9, and its committed seed is 18. Its
-figures come from run K (`runs/pnr_grant_fix.rst`) and from a `make
-release` of commit dab08d3 on a fresh clone (`runs/release_1_3.rst`,
-section Commit dab08d3), which ran every item and ended 14 passed, 1
-failed (the failed item is `pnr-seeds`, below). It synthesized run K's
-netlist byte for byte (MD5 5383d757). The commits after dab08d3 change documents and the
-coverage reasons of `tb/top/line_coverage.py` only.
+Its RTL is that of commit 4792eab. No seed of 1 to 20 meets every clock on
+it (run L, `runs/pnr_open_frames.rst`), so the head has no closing layout.
+The committed seed stays 18, which misses rx at 139.61 MHz, and
+`runs/placement.png` shows its placement. The last
+closing layout is seed 18 of run K on the RTL of commit f725be9, before the
+open-frame fix (`runs/pnr_grant_fix.rst`). A `make release` of commit
+e64a16a on a fresh clone was running when this README was written
+(`runs/release_1_3.rst`, section Commit e64a16a). It synthesized run L's
+netlist byte for byte (MD5 437fd6e6).
 
 Met:
 
-- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,069 s),
-  the three calibration cases among them, and so do the three long ones
-  of `tb-full-long` (6,019 s). The four-state run passes (524,642 samples,
-  none unknown, both lists equal to the model). The release's `ci` item passed
-  12 of 12 checks in 3,415 s (`tb` with all 68 short cases in 3,350 s, the
-  three grant cases among them, the self-tests 56 of 56, the planted bugs
-  11 of 11).
-- Line coverage 97.3% of the lines under `rtl/` over the 68 short cases
-  (5,977 of 6,140, `doc/coverage.rst`, from the release run), and the
-  synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic` (60
-  checks) to PASS.
-- Rates (the release's `rates` item): readout
-  743.8 Mpix/s at the slowest of 42 full frames against 740, crops 245.2
-  MB/s against 245, the longest list header 205.2 us after the last pixel
-  against 1,000 us, the longest repair list 285.5 us after its band, SDRAM
-  data in 72.2% of cycles against 72%, the host at 133.0 MB/s while frames
-  stream against 125.
-- Place and route, committed seed: seed 18 of run K
-  (`runs/pnr_grant_fix.rst`) meets every clock with no hold violation and
-  all 40 crossings within their bounds, and the release run gave the same
-  configuration byte for byte, which `make bit` packs to 1,722,927 bytes.
-  `runs/placement.png` shows it. Its margins are thin: pix 0.01% (100.01 MHz, six end points above 90% of the
-  period, the worst at the period), rx 0.6% (20 end points above 90%) and
-  mem 2.5%. All four I/O budgets close with the assumed part figures
-  marked, the FT601's without a board measurement (`doc/io_timing.rst`,
-  tables from seed 18).
-
-  | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 18 (committed) |
-  |---|---|---|---|---|---|---|
-  | rx | 150.0 | 138.87 | 146.09 | 149.45 | 138.89 | 150.94 |
-  | pix | 100.0 | 99.14 | 100.98 | 102.50 | 101.29 | 100.01 |
-  | plan | 90.0 | 99.76 | 111.42 | 93.88 | 98.70 | 105.25 |
-  | tx | 150.0 | 152.28 | 183.72 | 201.13 | 167.56 | 183.25 |
-  | mem | 133.3 | 150.15 | 144.47 | 121.80 | 155.50 | 136.61 |
-  | usb | 100.0 | 108.08 | 120.03 | 122.87 | 118.95 | 116.47 |
-
-- The unit testbenches of the changed units pass (`make -C tb/unit/pix
-  all`, `make -C tb/unit/plan test`), and each was placed and routed alone
-  (`runs/pnr_grant_fix.rst`, Units alone): `plan_top` 140.4 and 141.1 MHz
-  against 120, its tx side 225.5 and 225.4 MHz against 200.
-- The size check passes (36,663 LUT4, 7,498 CCU2C, 1,597 LUT RAM cells,
-  48,992 flip-flops, 66,363 LUT positions), and every register copy that
-  the RTL relies on is in the netlist (`make copy-check`, 32 rows).
+- The new case passes on the RTL of 4792eab (66 checks) and fails on that
+  of b708469 (4 checks). The four other grant cases pass (211, 44, 118 and
+  71 checks), the pix unit testbench passes (26 cases), `pytest tests/model`
+  308 passed. Function figures of the whole short and full-size sets on
+  this RTL come from the release run, which had not ended.
+- The size check and the copy check pass in that release run (36,692 LUT4,
+  7,497 CCU2C, 48,992 flip-flops, 66,390 LUT positions).
+- Every routed seed of run L has no hold violation and all 40 crossings
+  within their bounds, and the I/O budgets close on seed 18 of run L with
+  the assumed part figures marked (`doc/io_timing.rst`).
 
 Not met or not run (`doc/known_issues.rst` has each with its cause):
 
-- The release's `pnr-seeds` item fails, as it does whenever one of seeds
-  1 to 4 misses: of seeds 1 to 19, 16 routed and only seed 18 meets every
-  clock. The others miss on single long routes in logic that the grant fix
-  did not touch (a pair trainer's state, the record unit's row and frame
-  registers, the pix and rx control resets, the record writer's head
-  compares), and seeds 11, 14 and 17 do not converge in router2 within
-  3,000 s of processor time. Seed 10, committed before the fix, now misses
-  pix (97.48 MHz).
-- Out of context, `pix_top` misses 133 MHz (131.5, 121.1 and 120.9 MHz, as
-  before the fix, on a crop key RAM output and on the frame start), and the
+- Place and route: no seed of run L meets every clock. 13 of 20 routed;
+  seeds 2, 5, 9, 10, 11, 15 and 19 did not converge in router2 within
+  3,000 s of processor time. Every routed seed misses on the rx trainer's
+  state into its enables, the record unit's key stage into its key
+  registers or the record writer's `head_line_ok`, none in the changed
+  grant logic. These need shorter paths in the RTL, which the grant fix did
+  not include. So `pnr-seeds` and `bit` fail.
+
+  | Clock | Target MHz | Seed 1 | Seed 3 | Seed 8 | Seed 12 | Seed 18 (committed) |
+  |---|---|---|---|---|---|---|
+  | rx | 150.0 | 123.09 | 155.76 | 142.25 | 161.52 | 139.61 |
+  | pix | 100.0 | 100.84 | 98.11 | 108.26 | 93.58 | 108.90 |
+  | plan | 90.0 | 99.26 | 99.50 | 107.93 | 101.33 | 103.76 |
+  | tx | 150.0 | 169.32 | 169.98 | 190.11 | 168.12 | 204.12 |
+  | mem | 133.3 | 156.62 | 141.32 | 149.25 | 148.41 | 139.76 |
+  | usb | 100.0 | 112.02 | 126.31 | 120.57 | 117.22 | 124.36 |
+
+- Out of context, `pix_top` misses 133 MHz (131.5, 121.1 and 120.9 MHz at
+  commit f725be9, on a crop key RAM output and on the frame start), and the
   mem core misses 177 MHz on seed 2 (175.0 MHz, on the record writer, run
-  D3's units alone).
+  D3's units alone). Neither was run again for a one-term change.
 - CI takes about an hour against the aim of 20 minutes (the release's `ci`
-  item 3,415 s with 68 short cases). `bash .ci/run` itself was not run on
-  this head; the release's `ci` item runs the same `make ci` on a fresh
-  clone, without the package install.
+  item of commit dab08d3 took 3,415 s with 68 short cases; there are 69
+  now). `bash .ci/run` itself was not run on this head.
 
 ### Release 1.3
 
@@ -201,7 +180,7 @@ Met:
 - Place and route, committed seed: seed 4 meets every clock with no hold
   violation and all 39 crossings within their bounds (run C2,
   `runs/pnr_release_1_3.rst`), and `make bit` packs it to 1,717,465 bytes;
-  `runs/placement.png` shows it. The smallest margin is rx at 150.92 MHz
+  `runs/placement.png` showed it then. The smallest margin is rx at 150.92 MHz
   (0.6%). All four I/O budgets close with the assumed part figures marked,
   the FT601's without a board measurement (`doc/io_timing.rst`, tables from
   seed 4).
@@ -268,7 +247,7 @@ Met:
   2 and 4 meet every clock with no hold violation and every routed
   crossing within its bound. The smallest margin on the committed seed is
   rx at 156.99 MHz, 4.7% over its target. `make bit` packs seed 1 to
-  1,664,373 bytes; `runs/placement.png` shows it. The I/O budgets are as in
+  1,664,373 bytes; `runs/placement.png` showed it then. The I/O budgets are as in
   release 1.1 (`doc/io_timing.rst`, tables from seed 1).
 
   | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 |
@@ -335,7 +314,7 @@ Met:
   line time apart the host reads 132.3 MB/s, listed and not held.
 - Place and route: seed 3 meets every clock with no hold violation and every
   routed crossing within its bound, and `make bit` packs it to 1,694,559
-  bytes; `runs/placement.png` shows it. It meets every I/O budget with the
+  bytes; `runs/placement.png` showed it then. It meets every I/O budget with the
   assumed part and board figures marked (`doc/io_timing.rst`), except the
   FT601 input hold, which needs the `usb_clk` insertion below 1.66 ns and
   has no figure for it, so the board must measure it.
