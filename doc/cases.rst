@@ -389,9 +389,10 @@ that falls after the item's last line aborts nothing in the model. A pix
 reset there restarts the frame numbers and closes the tables for the next
 item. A plan or tx reset there can still find the item open at the planner,
 because the end token trails the last pixel by about 1.4 us, so that item
-may also come ABORTED, as an item of ``may_abort`` does. The model refuses such a reset unless it is over 30 us before the next item's
-line 0, which covers a record read holding the bridge and the 2.3 us of the
-reset, and ``reset_in_gap`` checks that the domain answers again before that
+may also come ABORTED, as an item of ``may_abort`` does. The model refuses
+such a reset unless it is over 30 us before the next item's line 0, which
+covers a record read holding the bridge and the 2.3 us of the reset, and
+``reset_in_gap`` checks that the domain answers again before that
 line 0. A pix reset may name ``may_drop`` frames as a plan reset does,
 because the pix-to-plan crossing is flushed and the lists of frames waiting
 in it are lost.
@@ -490,25 +491,11 @@ TABLES_OPEN, and frames 0 and 2 may come ABORTED.
 
 The tx reset write is answered 1.3 us after the last pixel, while the frame's
 end token is still on its way to the planner, so frames 0 and 2 come ABORTED.
-Their lists wait until tx leaves reset, about 2.3 us. On the RTL of commit
-b708469 the end token of frame 0 matched the kept frame number 0 and held
-the grant back until that list was counted. That takes about 17 pix cycles,
-and the tx reset stretches it to about 2 us.
-
-==============  ===================  ===============================  ==========
-RTL             Checks               Failed                           Wall-clock
-==============  ===================  ===============================  ==========
-commit 4792eab  66 passed            none                             149 s
-commit b708469  62 passed, 4 failed  ``grant_kept`` and               149 s
-                                     ``grant_write``, frames 0 and 2
-==============  ===================  ===============================  ==========
-
-On the RTL of commit b708469 two reads of frame 0's poll answered
-``TABLES`` 1, at 1.92 and 3.10 us after the last pixel, and two threshold
-writes were refused with bit 0, at 2.38 and 3.55 us. Frame 2 gave the same
-at 2.07 and 3.14 us and at 2.52 and 3.60 us. Frames 1 and 3 passed, because
-their number differs from the kept one. The two runs were made side by side
-with ``make tb``, on a testbench that differs only in its RTL.
+Their lists wait until tx leaves reset, about 2.3 us, which widens any window
+in which that end token could hold the grant back from about 17 pix cycles to
+about 2 us, long enough for the poll to see it. The case takes about 150 s
+(``runs/pnr_open_frames.rst`` has its runs on the RTL before and after the
+open-frame fix).
 
 ``+grant_plant=grant_kept`` expects ``TABLES`` to read 1, and
 ``+grant_plant=grant_write`` expects every threshold write to be refused.

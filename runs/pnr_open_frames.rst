@@ -25,6 +25,13 @@ Case                         RTL of commit b708469                      RTL of 4
                              frame 2 (the first after the pix reset)
 ===========================  =========================================  ================
 
+On the old RTL two reads of frame 0's poll answered ``TABLES`` 1, at 1.92
+and 3.10 us after the last pixel, and two threshold writes were refused
+with bit 0, at 2.38 and 3.55 us. Frame 2, the first after the pix reset,
+gave the same at 2.07 and 3.14 us and at 2.52 and 3.60 us. Frames 1 and 3
+passed, because their number differs from the kept one. Each run took
+149 s.
+
 The pix unit testbench passes on the fixed RTL (``make -C tb/unit/pix
 test``, 26 cases).
 
