@@ -2,10 +2,60 @@ Release 1.3 runs
 ================
 
 Runs of ``make release`` on the RTL of run C2 (``runs/pnr_release_1_3.rst``),
-of runs D2 and D3 (``runs/pnr_fault_fixes.rst``) and of run K
-(``runs/pnr_grant_fix.rst``), each from a fresh
+of runs D2 and D3 (``runs/pnr_fault_fixes.rst``), of run K
+(``runs/pnr_grant_fix.rst``) and of run L (``runs/pnr_open_frames.rst``),
+each from a fresh
 clone on the 15-core build machine. Release 1.2 and its
 runs are in ``runs/release_1_2.rst``.
+
+Commit e64a16a
+--------------
+
+The RTL of commit 4792eab (the open-frame grant fix, run L) with committed
+seed 18, and the case ``ci_tables_open_frames``. A run of ``make release``
+on a fresh clone of commit e64a16a (``env -i``, empty HOME, bare PATH)
+took every item beside the last four seeds of run L. Its synthesis wrote
+run L's netlist byte for byte (MD5 437fd6e6), and seeds 18, 1, 3 and 4
+gave run L's figures. Items ended (status, seconds)::
+
+    PASS  tools               6 s
+    PASS  checkout            1 s
+    PASS  build             180 s
+    PASS  synth             456 s
+    PASS  size-check         12 s
+    PASS  copy-check         62 s
+    PASS  four-state       3761 s
+    PASS  tb-full          4847 s
+    PASS  tb-full-long     7083 s
+    PASS  rates              67 s
+    PASS  ci               3566 s
+    ....  coverage        running
+    ....  netlist-sim     waiting for coverage
+    FAIL  pnr-seeds        4380 s  exit 2
+    FAIL  bit                 0 s  exit 2
+
+* ``tb-full``: all 15 full-size cases pass bit-exact (28 to 65 checks
+  each), the three calibration cases among them; ``tb-full-long``: its
+  three cases pass (62, 84 and 96 checks).
+* ``four-state``: 524,642 samples, none unknown, both lists equal to the
+  model, 7,792 SDRAM writes.
+* ``pnr-seeds``: no seed meets every clock. Seed 18 misses rx (139.61 MHz),
+  seed 1 rx (123.09), seed 3 pix (98.11), seed 4 pix (84.52), plan (88.79)
+  and rx (142.61), and seed 2 did not converge within 3,000 s of processor
+  time, as in run L. Every routed seed has no hold violation and 40 of 40
+  crossings within their bounds.
+* ``bit`` fails, because seed 18 has no summary.
+* ``rates``: 10 passed, 0 failed: readout 743.8 Mpix/s at the slowest of 42
+  full frames against 740, crops 245.2 MB/s against 245, the longest list
+  header 205.2 us after the last pixel against 1,000 us, the longest repair
+  list 285.5 us after its band, SDRAM data in 72.2% of cycles against 72%,
+  the host at 133.0 MB/s against 125.
+* ``ci``: 12 passed, 0 failed. ``tb`` 3,490 s with all 69 short cases
+  (``ci_tables_open_frames`` with 66 checks), ``ci-selftest`` 3,016 s with
+  58 self-tests (the two of the new checks among them), ``planted`` 3,491 s
+  with 11 of 11 rows caught and row 2 listed as equivalent.
+* ``coverage`` and ``netlist-sim`` had not ended when this record was
+  written.
 
 Commit dab08d3
 --------------

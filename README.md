@@ -86,22 +86,33 @@ that failed before the fix and passes now:
 Its RTL is that of commit 4792eab. No seed of 1 to 20 meets every clock on
 it (run L, `runs/pnr_open_frames.rst`), so the head has no closing layout.
 The committed seed stays 18, which misses rx at 139.61 MHz, and
-`runs/placement.png` shows its placement. The last
-closing layout is seed 18 of run K on the RTL of commit f725be9, before the
-open-frame fix (`runs/pnr_grant_fix.rst`). A `make release` of commit
-e64a16a on a fresh clone was running when this README was written
-(`runs/release_1_3.rst`, section Commit e64a16a). It synthesized run L's
-netlist byte for byte (MD5 437fd6e6).
+`runs/placement.png` shows its placement. The last closing layout is seed
+18 of run K on the RTL of commit f725be9, before the open-frame fix
+(`runs/pnr_grant_fix.rst`). The other figures below come from a `make
+release` of commit e64a16a on a fresh clone (`runs/release_1_3.rst`,
+section Commit e64a16a), which synthesized run L's netlist byte for byte
+(MD5 437fd6e6). Its `coverage` and `netlist-sim` items had not ended when
+this README was written. The commits after e64a16a change documents only.
 
 Met:
 
-- The new case passes on the RTL of 4792eab (66 checks) and fails on that
-  of b708469 (4 checks). The four other grant cases pass (211, 44, 118 and
-  71 checks), the pix unit testbench passes (26 cases), `pytest tests/model`
-  308 passed. Function figures of the whole short and full-size sets on
-  this RTL come from the release run, which had not ended.
-- The size check and the copy check pass in that release run (36,692 LUT4,
-  7,497 CCU2C, 48,992 flip-flops, 66,390 LUT positions).
+- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,847 s),
+  the three calibration cases among them, and so do the three long ones
+  of `tb-full-long` (7,083 s). The four-state run passes (524,642 samples,
+  none unknown, both lists equal to the model). The release's `ci` item
+  passed 12 of 12 checks in 3,566 s (`tb` with all 69 short cases in
+  3,490 s, `ci_tables_open_frames` among them with 66 checks, the
+  self-tests 58 of 58, the planted bugs 11 of 11). The new case fails on
+  the RTL of commit b708469 (4 of 66 checks), and the pix unit testbench
+  passes (26 cases).
+- Rates (the release's `rates` item): readout 743.8 Mpix/s at the slowest
+  of 42 full frames against 740, crops 245.2 MB/s against 245, the longest
+  list header 205.2 us after the last pixel against 1,000 us, the longest
+  repair list 285.5 us after its band, SDRAM data in 72.2% of cycles
+  against 72%, the host at 133.0 MB/s while frames stream against 125.
+- The size check passes (36,692 LUT4, 7,497 CCU2C, 48,992 flip-flops,
+  66,390 LUT positions), and every register copy that the RTL relies on is
+  in the netlist (`make copy-check`).
 - Every routed seed of run L has no hold violation and all 40 crossings
   within their bounds, and the I/O budgets close on seed 18 of run L with
   the assumed part figures marked (`doc/io_timing.rst`).
@@ -114,7 +125,8 @@ Not met or not run (`doc/known_issues.rst` has each with its cause):
   state into its enables, the record unit's key stage into its key
   registers or the record writer's `head_line_ok`, none in the changed
   grant logic. These need shorter paths in the RTL, which the grant fix did
-  not include. So `pnr-seeds` and `bit` fail.
+  not include. So the release's `pnr-seeds` and `bit` items fail, and
+  there is no bitstream of the head.
 
   | Clock | Target MHz | Seed 1 | Seed 3 | Seed 8 | Seed 12 | Seed 18 (committed) |
   |---|---|---|---|---|---|---|
@@ -130,8 +142,9 @@ Not met or not run (`doc/known_issues.rst` has each with its cause):
   mem core misses 177 MHz on seed 2 (175.0 MHz, on the record writer, run
   D3's units alone). Neither was run again for a one-term change.
 - CI takes about an hour against the aim of 20 minutes (the release's `ci`
-  item of commit dab08d3 took 3,415 s with 68 short cases; there are 69
-  now). `bash .ci/run` itself was not run on this head.
+  item 3,566 s with 69 short cases). `bash .ci/run` itself was not run on
+  this head; the release's `ci` item runs the same `make ci` on a fresh
+  clone, without the package install.
 
 ### Release 1.3
 
