@@ -229,68 +229,39 @@ def band_selftest(out, binary, binary_slots2, cases):
                f"{'fails' if failed else 'passes'}, expected a '{reason}' line")
 
 
-# CALIBRATION
-# Each copy of a calibration case gives one check a wrong expected value
-# through +cal_plant, and must end on that check.
+# PLANTED EXPECTATIONS
+# Each copy of a case gives one check a wrong expected value through a
+# plusarg, and must end on that check. The calibration copies plant through
+# +cal_plant, the copies of the held-open case through +grant_plant, where
+# TABLES is then expected to read 1, or every THRESHOLD write to be refused
+# with bit 0.
 CAL_CASE = "ci_cal_error_pairs"
 CAL_PLANTS = ("cal_bit_width", "cal_error_pairs", "cal_capture")
-
-
-def calibration_selftest(out, binary, cases):
-    folder = out / "cal_cases"
-    shutil.rmtree(folder, ignore_errors=True)
-    folder.mkdir(parents=True)
-    if not (cases / CAL_CASE).is_dir():
-        record("calibration", False, f"{cases / CAL_CASE} missing")
-        return
-    for check in CAL_PLANTS:
-        shutil.copytree(cases / CAL_CASE, folder / f"bad_{check}")
-
-    def run_plant(check):
-        return run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
-                    str(folder), "--out", str(out / "cal_runs"), "--timeout", "2400", "--stop",
-                    "case", "--plusarg", f"+cal_plant={check}", f"bad_{check}"])[1]
-
-    with ThreadPoolExecutor(max_workers=len(CAL_PLANTS)) as pool:
-        text = "".join(pool.map(run_plant, CAL_PLANTS))
-    for check in CAL_PLANTS:
-        name = f"bad_{check}"
-        log = out / "cal_runs" / f"{name}.log"
-        body = log.read_text() if log.is_file() else ""
-        failures = [line for line in body.splitlines() if line.startswith("FAIL ")]
-        first = failures[0].split()[1] if failures else "none"
-        record(f"tb_{name}", f"FAIL {name}:" in text and first == check,
-               f"first failing check {first}, expected {check}")
-
-
-# TABLES HELD OPEN
-# Each copy of the held-open case gives one check a wrong expected value
-# through +grant_plant. TABLES is then expected to read 1, or every THRESHOLD
-# write to be refused with bit 0.
 OPEN_CASE = "ci_tables_open_frames"
 OPEN_PLANTS = ("grant_kept", "grant_write")
 
 
-def open_tables_selftest(out, binary, cases):
-    folder = out / "open_cases"
+def plant_selftest(out, binary, cases, group, folder_prefix, case, plusarg, plants):
+    folder = out / f"{folder_prefix}_cases"
+    runs = out / f"{folder_prefix}_runs"
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    if not (cases / OPEN_CASE).is_dir():
-        record("open_tables", False, f"{cases / OPEN_CASE} missing")
+    if not (cases / case).is_dir():
+        record(group, False, f"{cases / case} missing")
         return
-    for check in OPEN_PLANTS:
-        shutil.copytree(cases / OPEN_CASE, folder / f"bad_{check}")
+    for check in plants:
+        shutil.copytree(cases / case, folder / f"bad_{check}")
 
     def run_plant(check):
         return run([sys.executable, "tb/top/run_cases.py", "--bin", str(binary), "--cases",
-                    str(folder), "--out", str(out / "open_runs"), "--timeout", "2400", "--stop",
-                    "case", "--plusarg", f"+grant_plant={check}", f"bad_{check}"])[1]
+                    str(folder), "--out", str(runs), "--timeout", "2400", "--stop",
+                    "case", "--plusarg", f"+{plusarg}={check}", f"bad_{check}"])[1]
 
-    with ThreadPoolExecutor(max_workers=len(OPEN_PLANTS)) as pool:
-        text = "".join(pool.map(run_plant, OPEN_PLANTS))
-    for check in OPEN_PLANTS:
+    with ThreadPoolExecutor(max_workers=len(plants)) as pool:
+        text = "".join(pool.map(run_plant, plants))
+    for check in plants:
         name = f"bad_{check}"
-        log = out / "open_runs" / f"{name}.log"
+        log = runs / f"{name}.log"
         body = log.read_text() if log.is_file() else ""
         failures = [line for line in body.splitlines() if line.startswith("FAIL ")]
         first = failures[0].split()[1] if failures else "none"
@@ -585,8 +556,10 @@ def main():
         "sdram": lambda: sdram_selftest(args.out),
         "record": lambda: record_selftest(args.out, args.bin, args.cases),
         "bands": lambda: band_selftest(args.out, args.bin, slots2, args.cases),
-        "calibration": lambda: calibration_selftest(args.out, args.bin, args.cases),
-        "open_tables": lambda: open_tables_selftest(args.out, args.bin, args.cases),
+        "calibration": lambda: plant_selftest(args.out, args.bin, args.cases, "calibration",
+                                              "cal", CAL_CASE, "cal_plant", CAL_PLANTS),
+        "open_tables": lambda: plant_selftest(args.out, args.bin, args.cases, "open_tables",
+                                              "open", OPEN_CASE, "grant_plant", OPEN_PLANTS),
         "pins": lambda: pins_selftest(args.out),
         "crossings": lambda: crossings_selftest(args.out),
         "planted": lambda: planted_selftest(args.out, args.cases),
