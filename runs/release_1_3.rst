@@ -14,9 +14,10 @@ Commit e64a16a
 The RTL of commit 4792eab (the open-frame grant fix, run L) with committed
 seed 18, and the case ``ci_tables_open_frames``. A run of ``make release``
 on a fresh clone of commit e64a16a (``env -i``, empty HOME, bare PATH)
-took every item beside the last four seeds of run L. Its synthesis wrote
-run L's netlist byte for byte (MD5 437fd6e6), and seeds 18, 1, 3 and 4
-gave run L's figures. Items ended (status, seconds)::
+ran every item, and its summary reads 13 passed, 2 failed. It shared the
+machine with seeds 13 to 20 of run L for its first hour. Its synthesis
+wrote run L's netlist byte for byte (MD5 437fd6e6), and seeds 18, 1, 3
+and 4 gave run L's figures. Items ended (status, seconds)::
 
     PASS  tools               6 s
     PASS  checkout            1 s
@@ -29,8 +30,8 @@ gave run L's figures. Items ended (status, seconds)::
     PASS  tb-full-long     7083 s
     PASS  rates              67 s
     PASS  ci               3566 s
-    ....  coverage        running
-    ....  netlist-sim     waiting for coverage
+    PASS  coverage       2248 s
+    PASS  netlist-sim    1581 s
     FAIL  pnr-seeds        4380 s  exit 2
     FAIL  bit                 0 s  exit 2
 
@@ -54,8 +55,11 @@ gave run L's figures. Items ended (status, seconds)::
   (``ci_tables_open_frames`` with 66 checks), ``ci-selftest`` 3,016 s with
   58 self-tests (the two of the new checks among them), ``planted`` 3,491 s
   with 11 of 11 rows caught and row 2 listed as equivalent.
-* ``coverage`` and ``netlist-sim`` had not ended when this record was
-  written.
+* ``coverage``: 97.3% of the lines under ``rtl/`` (5,977 of 6,140), all 69
+  short cases passing on both coverage models; ``doc/coverage.rst`` is
+  generated from this run's data.
+* ``netlist-sim``: the synthesized netlist runs ``ci_basic`` (49 checks,
+  810 s) and ``ci_band_basic`` (60 checks, 1,057 s) to PASS.
 
 Commit dab08d3
 --------------

@@ -91,8 +91,9 @@ The committed seed stays 18, which misses rx at 139.61 MHz, and
 (`runs/pnr_grant_fix.rst`). The other figures below come from a `make
 release` of commit e64a16a on a fresh clone (`runs/release_1_3.rst`,
 section Commit e64a16a), which synthesized run L's netlist byte for byte
-(MD5 437fd6e6). Its `coverage` and `netlist-sim` items had not ended when
-this README was written. The commits after e64a16a change documents only.
+(MD5 437fd6e6) and ended 13 passed, 2 failed (`pnr-seeds` and `bit`,
+below). The commits after e64a16a change documents and the structure of
+the self-test script only.
 
 Met:
 
@@ -105,6 +106,10 @@ Met:
   self-tests 58 of 58, the planted bugs 11 of 11). The new case fails on
   the RTL of commit b708469 (4 of 66 checks), and the pix unit testbench
   passes (26 cases).
+- Line coverage 97.3% of the lines under `rtl/` over the 69 short cases
+  (5,977 of 6,140, `doc/coverage.rst`, from the release run), and the
+  synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic` (60
+  checks) to PASS.
 - Rates (the release's `rates` item): readout 743.8 Mpix/s at the slowest
   of 42 full frames against 740, crops 245.2 MB/s against 245, the longest
   list header 205.2 us after the last pixel against 1,000 us, the longest
