@@ -388,6 +388,21 @@ bad. A pair fails by a framing error or a lost lock, by an overflow of its
 buffer, or by a flush while its writer is busy. A failed line always ends
 complete.
 
+The pair flags belong to packets, not to starts. While the writer is idle
+they record the packet being taken, so a failure or overflow that comes
+after the admission has decided and before the start stays with that line.
+Once a pair's part of the line is done, a failure belongs to its next packet
+and is held until the LINE_END leaves. A header arriving at an idle writer
+clears the flags of its pair, which removes what a packet left that failed
+before any header reached the admission.
+
+While the FIFO's reader is in reset (``wr_peer_reset``, the pix domain in
+reset) the writer returns to idle, its output registers are emptied, the pair
+buffers are held clear and the parsers of both pairs drop the packets they
+are handing off. No pixel of a line cut by a pix reset therefore reaches a
+later line, including pixels of that packet that arrive after the reset has
+ended.
+
 Pix side
 ~~~~~~~~
 

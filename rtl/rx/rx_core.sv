@@ -100,7 +100,7 @@ module rx_core import fyne_pkg::*; #(
   logic [PAIRS-1:0][23:0] header;
   logic [PAIRS-1:0]       pixel_valid, line_done, line_good, line_failed;
   logic [PAIRS-1:0][11:0] pixel;
-  logic [STRIPES-1:0]     accepting, flush;
+  logic [STRIPES-1:0]     accepting, flush, discard;
   logic [STRIPES-1:0]     start;
   logic                   header_mismatch;
   logic [23:0]            line_header;
@@ -178,7 +178,7 @@ module rx_core import fyne_pkg::*; #(
       .train_start   (train_start[p])
     );
 
-    assign drop[p] = flush[p/2] || overflow[p];
+    assign drop[p] = flush[p/2] || overflow[p] || discard[p/2];
   end
 
   // LINE ADMISSION
@@ -217,6 +217,7 @@ module rx_core import fyne_pkg::*; #(
       .pair_locked      (locked[2*k +: 2]),
       .framing_error    (framing_error[2*k +: 2]),
       .after_gap        (after_gap[2*k +: 2]),
+      .header_valid     (header_valid[2*k +: 2]),
       .stripe_locked    (stripe_locked[k]),
       .stripe_free      (stripe_free[k]),
       .stripe_fault     (stripe_fault[k]),
@@ -227,6 +228,7 @@ module rx_core import fyne_pkg::*; #(
       .line_good        (line_good[2*k +: 2]),
       .line_failed      (line_failed[2*k +: 2]),
       .overflow         (overflow[2*k +: 2]),
+      .discard          (discard[k]),
       .fifo_valid       (fifo_valid[k]),
       .fifo_ready       (fifo_ready[k]),
       .fifo_word        (fifo_word[k])

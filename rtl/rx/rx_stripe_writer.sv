@@ -9,6 +9,7 @@ module rx_stripe_writer import fyne_pkg::*; (
   input  logic [1:0]        pair_locked,
   input  logic [1:0]        framing_error,
   input  logic [1:0]        after_gap,
+  input  logic [1:0]        header_valid,
   output logic              stripe_locked,    // both pairs word-locked
   output logic              stripe_free,      // idle, the FIFO took every word and its reader is out of reset
   output logic              stripe_fault,     // framing error, overflow or FIFO flush
@@ -20,6 +21,7 @@ module rx_stripe_writer import fyne_pkg::*; (
   input  logic [1:0]        line_good,
   input  logic [1:0]        line_failed,
   output logic [1:0]        overflow,
+  output logic              discard,          // drop the pairs' packets, the reader is in reset
 
   output logic              fifo_valid,
   input  logic              fifo_ready,
@@ -37,6 +39,15 @@ module rx_stripe_writer import fyne_pkg::*; (
   logic        last_column;      // column is the last pixel of the line
   logic        idle;
 
+  // READER RESET
+  // While the FIFO's reader is in reset the pair buffers are held clear and
+  // the parsers drop the packets they are handing off, so no pixel of a line
+  // cut by the reset reaches a later line, including the ones that arrive
+  // after the reset has ended.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) discard <= 1'b1;
+    else     discard <= reader_reset;
+
   // PAIR BUFFERS
   logic [1:0]       empty, pop;
   logic [1:0][11:0] head;
@@ -45,7 +56,7 @@ module rx_stripe_writer import fyne_pkg::*; (
     rx_pair_buffer u_buffer (
       .clk       (clk),
       .rst       (rst),
-      .clear     (flush),
+      .clear     (flush || discard),
       .push      (pixel_valid[e]),
       .push_data (pixel[e]),
       .overflow  (overflow[e]),
@@ -58,27 +69,60 @@ module rx_stripe_writer import fyne_pkg::*; (
   // PAIR STATUS
   // A pair that broke off, overflowed or was flushed is dead for the rest of
   // the line. Its buffered pixels still go out, then zeros take their place.
-  logic [1:0] done, good, dead;
+  //
+  // The flags follow the packets, not the starts. While the writer is idle
+  // they belong to the packet being taken, which can fail after the admission
+  // has decided and before the start. Once a pair's part of the line is done,
+  // a failure belongs to its next packet and waits in pending until the
+  // LINE_END leaves. A header clears what a packet that never reached the
+  // admission left behind.
+  logic [1:0] done, good, dead, pending;
+  logic       writing, line_end;
+
+  assign writing  = state != IDLE;
+  assign line_end = state == WRITE_END && take;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      done <= '0;
-      good <= '0;
-      dead <= '0;
-    end else if (start) begin
-      done <= '0;
-      good <= '0;
-      dead <= '0;
+      done    <= '0;
+      good    <= '0;
+      dead    <= '0;
+      pending <= '0;
+    end else if (discard || (flush && (!writing || line_end))) begin
+      done    <= '0;
+      good    <= '0;
+      dead    <= '0;
+      pending <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (line_done[e]) begin
-          done[e] <= 1'b1;
-          good[e] <= line_good[e];
-        end
-        if (line_failed[e] || overflow[e] || (flush && state != IDLE)) begin
-          done[e] <= 1'b1;
-          good[e] <= 1'b0;
-          dead[e] <= 1'b1;
+        if (line_end) begin
+          done[e]    <= pending[e] || line_failed[e] || overflow[e];
+          good[e]    <= 1'b0;
+          dead[e]    <= pending[e] || line_failed[e] || overflow[e];
+          pending[e] <= 1'b0;
+        end else if (writing && flush) begin
+          done[e]    <= 1'b1;
+          good[e]    <= 1'b0;
+          dead[e]    <= 1'b1;
+          pending[e] <= 1'b0;
+        end else if (writing && done[e]) begin
+          if (header_valid[e])                pending[e] <= 1'b0;
+          if (line_failed[e] || overflow[e]) pending[e] <= 1'b1;
+        end else begin
+          if (!writing && header_valid[e]) begin
+            done[e] <= 1'b0;
+            good[e] <= 1'b0;
+            dead[e] <= 1'b0;
+          end
+          if (line_done[e]) begin
+            done[e] <= 1'b1;
+            good[e] <= line_good[e];
+          end
+          if (line_failed[e] || overflow[e]) begin
+            done[e] <= 1'b1;
+            good[e] <= 1'b0;
+            dead[e] <= 1'b1;
+          end
         end
       end
     end
