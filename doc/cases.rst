@@ -73,7 +73,9 @@ reset               frame, line, domain: ``SOFT_RESET`` of one domain at the
                     earlier frames whose lists it may drop, see Plan reset
                     under queued lists. A plan, pix or tx reset may give
                     ``after_us``, see Table grants, and a pix reset after
-                    its item may carry ``request``, see Tables held open
+                    its item may carry ``request``, see Tables held open.
+                    ``hold_next`` holds the next item until the reset is
+                    over, see Reset in the last lines of a frame
 stall               frame, line, us or ``periods`` (frame periods): the
                     controller holds stall. Optional ``overrun``, allowed
                     or required
@@ -504,6 +506,62 @@ each copy must end on the check that it plants. In a run of that group alone
 (``selftest.py --only open_tables``) they ended on ``grant_kept`` at the
 request after configuration and on ``grant_write`` in frame 0's poll, after
 150 and 155 s.
+
+Reset in the last lines of a frame
+----------------------------------
+
+A pix reset alone aborts the frame in progress and restarts the frame
+numbers, and its rule leaves the frames that follow alone (``spec.rst``,
+Resets). The rx-to-pix crossing is flushed while either side is in reset
+and accepts nothing until both are out of it, so the next frame must reach
+pix from its own line 0 with nothing of the cut line ahead of it.
+
+A reset that carries ``hold_next`` holds the head in TRAIN after its item.
+Once the domain answers again, the host reads ``DOMAIN_STATUS`` until the
+domain's bit is clear, and the head then sends the next item with that
+item's own gap. The next item thus starts a fixed number of TRAIN symbols
+after the reset is over, whatever the host's latency, and the clearance of
+a reset between items does not apply. The model takes ``hold_next`` only on
+an rx, pix, plan or tx reset given by line whose item has one after it, and
+not together with ``request``.
+
+================  =============================================================
+Check             Condition
+================  =============================================================
+``reset_hold``    ``DOMAIN_STATUS`` shows the domain out of reset within 50 us
+                  of the first access after the reset. The head is released
+                  either way
+================  =============================================================
+
+The ``ci_pix_reset_line_`` cases send four frames of two site rows (28
+lines, the last one line 27) with the target (0, 20, 2, 60), ``fill`` 0.5
+and no stall event. Frame 1 starts 10,000 TRAIN symbols (200 us) after
+frame 0, so that frame 0's list, status reads and record readback are over
+and the bridge is free when the reset is written. The host writes
+``SOFT_RESET`` of pix ``after_us`` after the start of frame 1's line 26 or
+27, while the line packets of 1.72 us arrive. The head then waits for
+``DOMAIN_STATUS``, sends 300 TRAIN symbols, frame 2 and, after the default
+gap of 86 symbols, frame 3. Nothing else is written.
+
+=============================  =====  ========  ===============================
+Case                           Line   after_us  Reset written
+=============================  =====  ========  ===============================
+``ci_pix_reset_line_27_1p0``   27     1.0       while the last line arrives
+``ci_pix_reset_line_27_1p4``   27     1.4       near the end of the last line
+``ci_pix_reset_line_26_1p0``   26     1.0       while the line before the last
+                                                arrives
+``ci_pix_reset_line_26_1p4``   26     1.4       near the end of the line before
+                                                the last
+=============================  =====  ========  ===============================
+
+Frame 0's list must equal the model's, frame 1's list is ABORTED, and
+frames 2 and 3 are numbered 0 and 1 and must send OK lists equal to the
+model's, with their occupancy rows, drift and records. A list that never
+comes fails ``list`` once the link has been quiet for 2 ms. ``make
+ci-selftest`` runs a copy of ``ci_pix_reset_line_27_1p4`` with
+``+reset_plant=reset_hold``, which waits for the pix bit to show set, and
+the copy must end on ``reset_hold``. The runs that chose these write times
+are in ``runs/pix_reset_last_line.rst``.
 
 Record readback
 ---------------

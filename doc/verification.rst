@@ -130,6 +130,10 @@ Check                   Compares
                         without error
 ``reset_in_gap``        a reset written after its item's last line
                         (``after_us``) is over before the next item's line 0
+``reset_hold``          after a reset with ``hold_next``, ``DOMAIN_STATUS``
+                        shows the domain out of reset before the head sends
+                        the next item (``cases.rst``, Reset in the last lines
+                        of a frame)
 ``grant_bound``         the tables of a ``grant`` event are granted within 50 us
                         of its frame's list header on the link
 ``grant_early``         ``LISTS``, read after that grant, counts the frame's
@@ -357,7 +361,10 @@ Check            Runs                                        Self-test input
                                                              threshold write
                                                              expected while
                                                              the tables are
-                                                             held open
+                                                             held open, and
+                                                             pix expected in
+                                                             reset after a
+                                                             held reset
 ``synth``        ``make synth``                              none
 ``pack``         ``make pack``                               none
 ``pins``         ``make pins``                               an LPF with one

@@ -98,6 +98,8 @@ def check_event(event, case, items):
         check_may_drop(event, case, items)
     if kind == "reset" and "after_us" in event:
         check_reset_after(event, case, items)
+    if kind == "reset" and "hold_next" in event:
+        check_hold_next(event, case)
     if kind == "reset" and "list_words" in event:
         check_list_reset(event, case)
         return
@@ -706,13 +708,32 @@ def check_reset_after(event, case, items):
     if not (isinstance(after, (int, float)) and after >= 0):
         raise CaseError(f"event {event}: after_us must be a time in us")
     f = event.get("frame")
-    if not (isinstance(f, int) and 0 <= f < case["frames"]):
+    if not (isinstance(f, int) and 0 <= f < case["frames"]) or event.get("hold_next"):
         return
     if f + 1 < case["frames"]:
         next_start = items[f].lines * LINE_US + gap_of(case, f + 1) * SYMBOL_US
         if reset_time_us(event) + RESET_CLEAR_US > next_start:
             raise CaseError(f"event {event} is not over {RESET_CLEAR_US:.0f} us before the"
                             " next item's line 0")
+
+
+# HEAD HELD BY A RESET
+# A reset that carries hold_next keeps the head sending TRAIN after its item
+# until DOMAIN_STATUS shows the domain out of reset. The next item then
+# starts with its own gap, so the clearance of a reset between items does
+# not apply to it.
+
+def check_hold_next(event, case):
+    f = event.get("frame")
+    if event["hold_next"] is not True:
+        raise CaseError(f"event {event}: hold_next is true or absent")
+    if event.get("domain") not in ABORTING_DOMAINS or "list_words" in event:
+        raise CaseError(f"event {event}: hold_next belongs to an rx, pix, plan or tx reset"
+                        " given by line")
+    if event.get("request"):
+        raise CaseError(f"event {event}: hold_next and request do not mix")
+    if not (isinstance(f, int) and 0 <= f < case["frames"] - 1):
+        raise CaseError(f"event {event}: hold_next needs an item after the reset's")
 
 
 # GRANT

@@ -20,7 +20,8 @@ SETUP_ROW_US = 40.0
 
 # A reset's after_us, a poll's after_us and a grant's poll interval travel in
 # the us field, and a grant's threshold in the value field. A pix reset that
-# carries request has the action request.
+# carries request has the action request, and a reset that holds the next
+# item the action hold.
 def event_lines(case, case_dir):
     lines = []
     for index, event in enumerate(case["events"]):
@@ -36,6 +37,8 @@ def event_lines(case, case_dir):
             us = event.get("after_us", 0.0)
         if kind == "reset" and event.get("request"):
             action = "request"
+        if kind == "reset" and event.get("hold_next"):
+            action = "hold"
         if kind == "grant":
             us = event.get("poll_us", 0.5)
             value = event["threshold"]

@@ -234,11 +234,14 @@ def band_selftest(out, binary, binary_slots2, cases):
 # plusarg, and must end on that check. The calibration copies plant through
 # +cal_plant, the copies of the held-open case through +grant_plant, where
 # TABLES is then expected to read 1, or every THRESHOLD write to be refused
-# with bit 0.
+# with bit 0. The copy of a held-head case waits through +reset_plant for
+# DOMAIN_STATUS to show pix in reset after the reset has ended.
 CAL_CASE = "ci_cal_error_pairs"
 CAL_PLANTS = ("cal_bit_width", "cal_error_pairs", "cal_capture")
 OPEN_CASE = "ci_tables_open_frames"
 OPEN_PLANTS = ("grant_kept", "grant_write")
+HELD_CASE = "ci_pix_reset_line_27_1p4"
+HELD_PLANTS = ("reset_hold",)
 
 
 def plant_selftest(out, binary, cases, group, folder_prefix, case, plusarg, plants):
@@ -560,6 +563,8 @@ def main():
                                               "cal", CAL_CASE, "cal_plant", CAL_PLANTS),
         "open_tables": lambda: plant_selftest(args.out, args.bin, args.cases, "open_tables",
                                               "open", OPEN_CASE, "grant_plant", OPEN_PLANTS),
+        "held_reset": lambda: plant_selftest(args.out, args.bin, args.cases, "held_reset",
+                                             "held", HELD_CASE, "reset_plant", HELD_PLANTS),
         "pins": lambda: pins_selftest(args.out),
         "crossings": lambda: crossings_selftest(args.out),
         "planted": lambda: planted_selftest(args.out, args.cases),

@@ -23,6 +23,7 @@ module sensor_head #(
 
   // STATE SEEN BY THE TESTBENCH
   bit    go = 1'b0;
+  int    held_item = -1;          // TRAIN goes on before this item until it is cleared
   bit    done = 1'b0;
   int    frame_now = -1;
   int    line_now = -1;
@@ -184,6 +185,7 @@ module sensor_head #(
     while (!go) send_train();
 
     for (int frame = 0; frame < frames; frame++) begin
+      while (held_item == frame) send_train();
       if (!load_frame(frame, gap)) break;
       for (int n = 0; n < symbols[0].size(); n++) begin
         if (n >= gap && (n - gap) % 86 == 0) begin

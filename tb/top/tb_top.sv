@@ -354,6 +354,11 @@ module tb_top;
   // After the reset pulse the host keeps reading a register of that domain,
   // so that one access lands in the first cycles after the reset ends. A read
   // refused with the in-reset flag is expected until then.
+  string   reset_plant;       // self-test: reset_hold waits for the bit to show set
+  realtime hold_line_start;   // start of the line of the last held reset
+
+  initial if (!$value$plusargs("reset_plant=%s", reset_plant)) reset_plant = "";
+
   task automatic domain_reset(case_event_t item);
     logic [15:0] flags;
 
@@ -368,6 +373,9 @@ module tb_top;
     if (item.us > 0.0 && item.frame < head.frame_end_time.size())
       $display("tb: SOFT_RESET write answered %0.2f us after the last pixel of case frame %0d",
                ($realtime - head.frame_end_time[item.frame]) / 1.0e6, item.frame);
+    if (item.action == "hold")
+      $display("tb: SOFT_RESET write answered %0.2f us after the start of frame %0d line %0d",
+               ($realtime - hold_line_start) / 1.0e6, item.frame, item.line);
     if (item.domain == DOM_MEM) calibration.mem_reset_seen();
     if (item.domain inside {DOM_PIX, DOM_PLAN, DOM_TX}) reset_written(item.domain);
     check(flags == 0, "reset_write", $sformatf("domain %0d flags %04x", item.domain, flags));
@@ -381,6 +389,36 @@ module tb_top;
                       item.domain == DOM_PIX ? "pix" : item.domain == DOM_TX ? "tx" : "plan",
                       item.us, item.frame, item.line,
                       $realtime / 1.0e6, head.line_zero_time.size()));
+    if (item.action == "hold") release_head(item);
+  endtask
+
+  // HEAD HELD BY A RESET
+  // A reset with the action hold keeps the head in TRAIN after its item. The
+  // host reads DOMAIN_STATUS once the domain answers again, and the head
+  // starts the next item, with that item's gap, once the domain's bit shows
+  // clear. The head is released after 50 us in any case, so that the rest of
+  // the case still runs.
+  task automatic release_head(case_event_t item);
+    logic [31:0] value;
+    logic [15:0] flags;
+    bit over;
+    int reads = 0;
+    realtime limit = $realtime + 50.0e6;
+    do begin
+      host.read_word(REG_DOMAIN_STATUS, value, flags);
+      reads++;
+      over = flags == 0 && value[item.domain] == (reset_plant == "reset_hold");
+    end while (!over && $realtime < limit);
+    check(over, "reset_hold", $sformatf("DOMAIN_STATUS %08x flags %04x after %0d reads, domain %0d",
+                                        value, flags, reads, item.domain));
+    if (item.frame < head.frame_end_time.size())
+      $display("tb: head released at %0.2f us, %0.2f us after the last pixel of case frame %0d",
+               $realtime / 1.0e6, ($realtime - head.frame_end_time[item.frame]) / 1.0e6,
+               item.frame);
+    else
+      $display("tb: head released at %0.2f us, before the last pixel of case frame %0d",
+               $realtime / 1.0e6, item.frame);
+    head.held_item = -1;
   endtask
 
   // LISTS A RESET MAY DROP
@@ -746,7 +784,11 @@ module tb_top;
           automatic case_event_t item;
           item = events[e];
           case (item.kind)
-            EV_RESET:
+            EV_RESET: begin
+              if (item.action == "hold") begin
+                head.held_item = item.frame + 1;
+                hold_line_start = $realtime;
+              end
               if (item.us > 0.0)
                 fork
                   begin
@@ -756,6 +798,7 @@ module tb_top;
                 join_none
               else
                 fork domain_reset(item); join_none
+            end
             EV_GRANT: fork grant_event(item); join_none
             EV_POLL: fork poll_event(item); join_none
             EV_STALL: fork stall_event(item); join_none

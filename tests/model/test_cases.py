@@ -202,6 +202,27 @@ def test_reset_after_item(tmp_path):
         generate_row_case(tmp_path, events=[reset])
 
 
+def test_reset_holds_next_item(tmp_path):
+    reset = {"type": "reset", "frame": 1, "line": 15, "after_us": 1.3, "domain": "pix",
+             "hold_next": True}
+    _, frames = generate_row_case(tmp_path, gaps={"2": 300}, events=[reset])
+    assert [(number, status) for _, number, status, *_ in frames] == [(0, 0), (1, 3), (0, 0)]
+
+    unheld = dict(reset)
+    del unheld["hold_next"]
+    refused = {
+        "not over": (unheld, {"2": 300}),
+        "needs an item after": (dict(reset, frame=2), {}),
+        "belongs to an rx, pix, plan or tx reset": ({"type": "reset", "frame": 1, "line": 10,
+                                                     "domain": "mem", "hold_next": True}, {}),
+        "do not mix": (dict(reset, request=True), {}),
+        "true or absent": (dict(reset, hold_next=1), {}),
+    }
+    for message, (event, gaps) in refused.items():
+        with pytest.raises(case_model.CaseError, match=message):
+            generate_row_case(tmp_path, gaps=gaps, events=[event])
+
+
 def test_grant_threshold(tmp_path):
     folder, _ = generate_row_case(tmp_path)
     j = first_atom(folder, 1)
