@@ -73,14 +73,14 @@ module rx_stripe_writer import fyne_pkg::*; (
   // The flags follow the packets, not the starts. While the writer is idle
   // they belong to the packet being taken, which can fail after the admission
   // has decided and before the start. Once a pair's part of the line is done,
-  // a failure belongs to its next packet and waits in pending until the
-  // LINE_END leaves. A header clears what a packet that never reached the
-  // admission left behind.
+  // a failure belongs to its next packet and waits in pending until the cycle
+  // after the LINE_END has left. A header clears what a packet that never
+  // reached the admission left behind.
   logic [1:0] done, good, dead, pending;
-  logic       writing, line_end;
+  logic       writing;
+  logic       line_ended;    // first idle cycle after a LINE_END has left
 
-  assign writing  = state != IDLE;
-  assign line_end = state == WRITE_END && take;
+  assign writing = state != IDLE;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -88,17 +88,17 @@ module rx_stripe_writer import fyne_pkg::*; (
       good    <= '0;
       dead    <= '0;
       pending <= '0;
-    end else if (discard || (flush && (!writing || line_end))) begin
+    end else if (discard || (flush && !writing)) begin
       done    <= '0;
       good    <= '0;
       dead    <= '0;
       pending <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        if (line_end) begin
-          done[e]    <= pending[e] || line_failed[e] || overflow[e];
+        if (line_ended) begin
+          done[e]    <= (pending[e] && !header_valid[e]) || line_failed[e] || overflow[e];
           good[e]    <= 1'b0;
-          dead[e]    <= pending[e] || line_failed[e] || overflow[e];
+          dead[e]    <= (pending[e] && !header_valid[e]) || line_failed[e] || overflow[e];
           pending[e] <= 1'b0;
         end else if (writing && flush) begin
           done[e]    <= 1'b1;
@@ -233,10 +233,14 @@ module rx_stripe_writer import fyne_pkg::*; (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state <= IDLE;
+      state      <= IDLE;
+      line_ended <= 1'b0;
     end else if (reader_reset) begin
-      state <= IDLE;
+      state      <= IDLE;
+      line_ended <= 1'b0;
     end else begin
+      line_ended <= state == WRITE_END && take;
+
       unique case (state)
         IDLE:
           if (start) state <= WRITE_START;
