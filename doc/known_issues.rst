@@ -196,15 +196,6 @@ histogram (377 positions) and the second subtractor of the drift divider
 Function
 --------
 
-* A pix reset written while one of the last line packets of a frame
-  arrives reaches the frames after it. The cut line's pixels stay in the
-  receiver's pair buffers, which only a line flush clears, and go out ahead
-  of the next frame's line 0. The four ``ci_pix_reset_line_`` cases
-  therefore fail on the RTL of commit 39ef9c0
-  (``runs/pix_reset_last_line.rst``). With the write 1.4 us into the line,
-  frames 2 and 3 send OK lists with valid CRCs but other moves. With it
-  1.0 us into the line, neither frame sends a list, a row or a
-  ``FRAME_STATUS``. The receiver's repair is not in this tree yet.
 * The receiver's training still rests on two assumed figures, a MOVE every
   second cycle and a two-tap lag in its edge check. The bit order, the DELAYF
   sense and the tap size are now found by the image (Bring-up calibration

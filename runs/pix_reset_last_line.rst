@@ -66,4 +66,39 @@ The self-test copy of ``ci_pix_reset_line_27_1p4`` with
 0x00000F00 after 206 reads in 50 us) after 185 s (``selftest.py --only
 held_reset``).
 
-Nothing here was run on a repaired receiver, and the full CI was not run.
+Repair
+------
+
+While the stripe FIFO's reader was in reset the writer went idle and
+emptied its output registers, but its two pair buffers were cleared only by
+a line flush, and the parsers kept pushing the cut packet into them. The
+first packet admitted after the reset was the next frame's line 0, because
+lines of the cut frame are refused, and each writer sent the cut line's
+leftover pixels (up to 17 a pair) ahead of line 0's own. A few left over
+shifted the stripe for the whole frame, which then went out OK on wrong
+pixels. Full buffers overflowed under line 0, and when the overflow came in
+the cycle of the admission's decision, the writers' start wiped it, so each
+writer waited on empty buffers for good and no line was taken again.
+
+The repair (commits 2aef3ee and 1654f08) holds both pair buffers clear and
+drops the parsers' packets while the reader is in reset, and makes the pair
+flags follow the packets instead of clearing at the start (``rx.rst``,
+Stripe writers). The first version cleared the flags behind the writer's
+take and failed the rx depth check (1,467 register inputs above four LUT
+levels, deepest 7). The second clears them from a register a cycle later
+and passes it (deepest 4).
+
+============================  ==================  ===================
+Case                          RTL of 39ef9c0      RTL of 1654f08
+============================  ==================  ===================
+``ci_pix_reset_line_27_1p0``  FAIL, 11 of 45      PASS, 59 checks
+``ci_pix_reset_line_27_1p4``  FAIL, 20 of 63      PASS, 59 checks
+``ci_pix_reset_line_26_1p0``  FAIL, 11 of 45      PASS, 59 checks
+``ci_pix_reset_line_26_1p4``  FAIL, 20 of 63      PASS, 59 checks
+============================  ==================  ===================
+
+On the repaired RTL the rx unit testbench (``make -C tb/unit/rx all``)
+passes, and ``ci_basic``, ``ci_link_errors``, ``ci_resets``,
+``ci_band_resets``, ``ci_tables_pix_reset``, ``ci_edges``,
+``ci_band_errors`` and ``ci_train_eye`` pass. The sweep's other write times
+were not run on it.
