@@ -117,6 +117,10 @@ module rx_registers import fyne_pkg::*; (
   logic             incoming_valid = 1'b0;
   logic             relay_valid = 1'b0;
   logic             request_valid = 1'b0;
+  logic             order_write = 1'b0;
+  logic             sense_write = 1'b0;
+  logic             width_write = 1'b0;
+  logic             again_write = 1'b0;
   logic [PAIRS-1:0] relay_write_pair = '0;
   logic [PAIRS-1:0] relay_read_pair = '0;
   logic [PAIRS-1:0] relay_eye_pair = '0;
@@ -131,14 +135,26 @@ module rx_registers import fyne_pkg::*; (
   logic [2:0]       incoming_index;
   logic [PAIRS-1:0] incoming_pair;          // pair index, one-hot
   logic [8:0]       incoming_data;         // {wdata[9:8], wdata[6:0]}
-  logic             relay_write, relay_delay, relay_eye, relay_status, relay_odd;
+  logic             incoming_settable, incoming_error;
+  logic             relay_write, relay_delay, relay_eye, relay_status, relay_error;
   logic [2:0]       relay_index;
   logic [8:0]       relay_data;
-  logic             request_write, request_delay, request_eye, request_status, request_odd;
+  logic             relay_taken;
+  logic             request_write, request_delay, request_eye, request_status, request_error;
   logic [2:0]       request_index;
   logic [8:0]       request_data;
   logic             fetch_issue;
   logic [PAIRS-1:0] fetch_pair;
+
+  // A write to a read-only or unknown register, or a width outside 40 to
+  // 100, is refused and has no effect. The refusal is decided before the
+  // relay register and the writes of the figures before the request
+  // register, so each figure's enable is a register of its own.
+  assign incoming_settable = incoming_index == ADDR_BIT_ORDER[2:0] || incoming_index == ADDR_DELAY_SENSE[2:0]
+                             || (incoming_index == ADDR_BIT_WIDTH[2:0] && !incoming_odd);
+  assign incoming_error    = incoming_eye ? incoming_write
+                           : !incoming_delay && (!incoming_status || (incoming_write && !incoming_settable));
+  assign relay_taken       = relay_valid && relay_write && relay_status && !relay_error;
 
   always_ff @(posedge clk) begin
     landed_valid  <= reg_valid;
@@ -162,7 +178,7 @@ module rx_registers import fyne_pkg::*; (
     relay_delay  <= incoming_delay;
     relay_eye    <= incoming_eye;
     relay_status <= incoming_status;
-    relay_odd    <= incoming_odd;
+    relay_error  <= incoming_error;
     relay_index  <= incoming_index;
     relay_data   <= incoming_data;
     for (int p = 0; p < PAIRS; p++) begin
@@ -176,23 +192,18 @@ module rx_registers import fyne_pkg::*; (
     request_delay      <= relay_delay;
     request_eye        <= relay_eye;
     request_status     <= relay_status;
-    request_odd        <= relay_odd;
+    request_error      <= relay_error;
     request_index      <= relay_index;
     request_data       <= relay_data;
     request_write_pair <= relay_write_pair;
     request_read_pair  <= relay_read_pair;
     request_eye_pair   <= relay_eye_pair | (fetch_issue ? fetch_pair : '0);
+
+    order_write <= relay_taken && relay_index == ADDR_BIT_ORDER[2:0];
+    sense_write <= relay_taken && relay_index == ADDR_DELAY_SENSE[2:0];
+    width_write <= relay_taken && relay_index == ADDR_BIT_WIDTH[2:0];
+    again_write <= relay_taken && relay_index == ADDR_BIT_WIDTH[2:0] && relay_data[8];
   end
-
-  // A write to a read-only or unknown register, or a width outside 40 to
-  // 100, is refused and has no effect.
-  logic request_error, request_settable, request_taken;
-
-  assign request_settable = request_index == ADDR_BIT_ORDER[2:0] || request_index == ADDR_DELAY_SENSE[2:0]
-                            || (request_index == ADDR_BIT_WIDTH[2:0] && !request_odd);
-  assign request_error    = request_eye ? request_write
-                          : !request_delay && (!request_status || (request_write && !request_settable));
-  assign request_taken    = request_valid && request_write && request_status && !request_error;
 
   // PAIR STAGES
   // One register stage per pair each way, so no net of the register file
@@ -288,12 +299,6 @@ module rx_registers import fyne_pkg::*; (
       sense_flag_any <= |flag_seen;
     end
 
-  logic order_write, sense_write, width_write;
-
-  assign order_write = request_taken && request_index == ADDR_BIT_ORDER[2:0];
-  assign sense_write = request_taken && request_index == ADDR_DELAY_SENSE[2:0];
-  assign width_write = request_taken && request_index == ADDR_BIT_WIDTH[2:0];
-
   // order_open and sense_open are kept equal to !(found || forced) by
   // registers of their own, so the decision of each figure does not go
   // through the OR that also feeds the calibration word. That OR is placed
@@ -373,7 +378,7 @@ module rx_registers import fyne_pkg::*; (
     end else begin
       fetch_pipe <= {fetch_pipe[2:0], fetch_issue};
       if (fetch_issue) fetch_sent <= 1'b1;
-      if (width_write && request_data[8]) begin
+      if (again_write) begin
         claimed    <= 1'b0;
         fetch_sent <= 1'b0;
         fetch_pipe <= '0;
@@ -387,11 +392,11 @@ module rx_registers import fyne_pkg::*; (
     end
 
   always_ff @(posedge clk) begin
-    measure_again <= width_write && request_data[8];
+    measure_again <= again_write;
     if (width_write) begin
       host_width   <= request_data[6:0];
       width_forced <= request_data[7];
-      if (request_data[8]) begin
+      if (again_write) begin
         width_measured <= 1'b0;
         measured_width <= '0;
         measured_pair  <= '0;

@@ -195,14 +195,21 @@ module rx_train #(
   end
 
   // TRAINING STATE
-  typedef enum logic [2:0] {
-    IDLE,
-    LOAD,
-    SWEEP,
-    WAIT,
-    PLACE,
-    CENTRE
+  // The state is one-hot and every decode tests its bits, so the enables of
+  // the search registers see one state bit each rather than a compare of
+  // the whole code.
+  typedef enum logic [5:0] {
+    IDLE   = 6'b000001,
+    LOAD   = 6'b000010,
+    SWEEP  = 6'b000100,
+    WAIT   = 6'b001000,
+    PLACE  = 6'b010000,
+    CENTRE = 6'b100000
   } state_e;
+
+  function automatic logic in_state(logic [5:0] current, logic [5:0] states);
+    return |(current & states);
+  endfunction
 
   state_e state;
   logic   searching;          // holds the aligner unlocked
@@ -241,7 +248,7 @@ module rx_train #(
           run <= run + 3'd1;
         end
       end
-      if (measuring && state != IDLE && !window_open) armed <= 1'b1;
+      if (measuring && !in_state(state, IDLE) && !window_open) armed <= 1'b1;
       if (gap_seen) armed <= 1'b0;
       gap_start <= gap_seen;
 
@@ -272,15 +279,12 @@ module rx_train #(
   // A sweep from tap 0 walks up. A sweep from the held tap walks towards the
   // middle of the range. A held pair walks to its setting while it is
   // unlocked or in a gap, and a trained pair stays where it is.
-  always_comb begin
-    unique case (state)
-      SWEEP, PLACE: target = {7{!down}};
-      CENTRE:       target = centre;
-      default:      target = hold ? setting : taps;
-    endcase
-  end
+  always_comb
+    if (in_state(state, SWEEP | PLACE)) target = {7{!down}};
+    else if (in_state(state, CENTRE))   target = centre;
+    else                                target = hold ? setting : taps;
 
-  assign may_move = window_open || (state == IDLE && !locked_seen);
+  assign may_move = window_open || (in_state(state, IDLE) && !locked_seen);
 
   // Until the bit order is known an unlocked pair may not lock, because a
   // pair that locked untrained would see no gap start before the first
@@ -314,12 +318,12 @@ module rx_train #(
   // holds.
   always_ff @(posedge clk) begin
     at_end          <= taps == (down ? 7'd0 : 7'd127);
-    at_centre       <= state == CENTRE && taps == centre;
+    at_centre       <= in_state(state, CENTRE) && taps == centre;
     above_load      <= taps > LOAD_TAP_MAX;
     start_measuring <= wanted_q && !tried;
     start_load      <= (wanted_q && !tried) || !sense_known_q || (!held_start_q && !above_load);
-    probe_check     <= probing && taps[1] && !probe_check && state == SWEEP;
-    reload          <= probing && taps[1] && !probe_check && state == SWEEP && flag_seen;
+    probe_check     <= probing && taps[1] && !probe_check && in_state(state, SWEEP);
+    reload          <= probing && taps[1] && !probe_check && in_state(state, SWEEP) && flag_seen;
     width_known     <= !wanted_q || again_q;
     data_block      <= block_done && !block_train;
     stop            <= hold || (!window_open && !measuring && !gap_start);
@@ -337,7 +341,7 @@ module rx_train #(
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
-    if (state == LOAD)              tap_count <= '0;
+    if (in_state(state, LOAD))      tap_count <= '0;
     else if (step_phase && pending) tap_count <= step_down ? tap_count - 7'd1 : tap_count + 7'd1;
 
   assign taps = tap_count;
@@ -405,10 +409,31 @@ module rx_train #(
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk)
-    if (again_q)                                           tried_mark <= 1'b0;
-    else if (measuring && (state == WAIT || state == PLACE)) tried_mark <= 1'b1;
+    if (again_q)                                         tried_mark <= 1'b0;
+    else if (measuring && in_state(state, WAIT | PLACE)) tried_mark <= 1'b1;
 
   assign tried = tried_mark;
+
+  // SEARCH FIGURES
+  // The figures have no reset, so their enables carry no reset term. They
+  // load only in SWEEP and PLACE, which a reset leaves at once.
+  always_ff @(posedge clk) begin
+    if (in_state(state, SWEEP) && edge_seen) begin
+      if (!band) band_first <= taps;
+      band_last <= taps;
+    end
+
+    if (in_state(state, SWEEP) && closed) begin
+      centre_sum <= band_sum;
+      if (measuring && !first_done) first_last <= band_last;
+      else if (first_done)          first_sum  <= centre_sum;
+    end
+
+    if (in_state(state, PLACE)) begin
+      centre_held <= centre_raw;
+      centre      <= centre_held[8] ? 7'd0 : centre_held[7] ? 7'd127 : centre_held[6:0];
+    end
+  end
 
   // COUNT
   // One count serves the load, the guard and the wait. It restarts in IDLE,
@@ -420,10 +445,10 @@ module rx_train #(
   // change off the count, so LOAD lasts 13 cycles.
   logic   count_load, count_step, waited;
 
-  assign count_load = state == IDLE || state != last_state || reload
-                      || (edge_seen && (state == SWEEP || state == CENTRE));
-  assign count_step = !done && window_open && (state != WAIT || block_done)
-                      && (band || (state != SWEEP && state != CENTRE));
+  assign count_load = in_state(state, IDLE) || state != last_state || reload
+                      || (edge_seen && in_state(state, SWEEP | CENTRE));
+  assign count_step = !done && window_open && (!in_state(state, WAIT) || block_done)
+                      && (band || !in_state(state, SWEEP | CENTRE));
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -432,7 +457,7 @@ module rx_train #(
       count      <= '0;
     end else begin
       last_state <= state;
-      waited     <= state == WAIT;
+      waited     <= in_state(state, WAIT);
       if (count_load)      count <= 5'(COUNT_START);
       else if (count_step) count <= count - 5'd1;
     end
@@ -482,8 +507,8 @@ module rx_train #(
       end
 
       // SEARCH
-      unique case (state)
-        IDLE:
+      unique case (1'b1)
+        in_state(state, IDLE):
           if (gap_start && !hold) begin
             searching  <= 1'b1;
             found      <= 1'b0;
@@ -495,7 +520,7 @@ module rx_train #(
             back       <= !start_load;
           end
 
-        LOAD: begin
+        in_state(state, LOAD): begin
           loadn   <= 1'b0;
           move    <= 1'b0;
           pending <= 1'b0;
@@ -510,26 +535,17 @@ module rx_train #(
         // passes the first edge and closes the second. Running out of window
         // or meeting data only stops it until the next gap start, and the
         // edge check sees nothing meanwhile.
-        SWEEP: begin
-          if (edge_seen) begin
-            if (!band) band_first <= taps;
-            band      <= 1'b1;
-            band_last <= taps;
-          end
+        in_state(state, SWEEP): begin
+          if (edge_seen) band <= 1'b1;
 
           if (closed && measuring && !first_done) begin
-            centre_sum <= band_sum;
-            first_last <= band_last;
             first_done <= 1'b1;
             band       <= 1'b0;
           end else if (closed && first_done) begin
-            first_sum     <= centre_sum;
-            centre_sum    <= band_sum;
             second_closed <= 1'b1;
             back          <= 1'b1;
             state         <= WAIT;
           end else if (closed) begin
-            centre_sum <= band_sum;
             state      <= PLACE;
             searching  <= back;
             found      <= 1'b1;
@@ -550,7 +566,7 @@ module rx_train #(
         // measured it. A request to measure again or the end of the count,
         // which steps once a block here (36 cycles), ends the wait with the
         // width in use.
-        WAIT:
+        in_state(state, WAIT):
           if (width_known || (done && waited)) begin
             state     <= PLACE;
             searching <= back;
@@ -559,17 +575,15 @@ module rx_train #(
 
         // A centre back over the edge keeps the aligner unlocked until the
         // walk has crossed the edge, so it cannot lock on the wrong side.
-        PLACE: begin
-          centre_held <= centre_raw;
-          centre      <= centre_held[8] ? 7'd0 : centre_held[7] ? 7'd127 : centre_held[6:0];
-          place_step  <= 1'b1;
+        in_state(state, PLACE): begin
+          place_step <= 1'b1;
           if (place_step) begin
             state <= CENTRE;
             band  <= 1'b0;
           end
         end
 
-        CENTRE: begin
+        in_state(state, CENTRE): begin
           if (searching) begin
             if (edge_seen) band <= 1'b1;
             if (closed)    searching <= 1'b0;
@@ -579,9 +593,6 @@ module rx_train #(
             searching <= 1'b0;
           end
         end
-
-        default:
-          state <= IDLE;
       endcase
 
       if (probe_check) begin
@@ -593,7 +604,7 @@ module rx_train #(
 
       // A held pair or a closed window ends the search where it is. A
       // measuring search only waits for the next window.
-      if (state != IDLE && stop) begin
+      if (!in_state(state, IDLE) && stop) begin
         state     <= IDLE;
         searching <= 1'b0;
         probing   <= 1'b0;
