@@ -22,6 +22,7 @@ module pix_drift_divider import fyne_pkg::*; (
   logic                      decide;         // second cycle of a division step
   logic [5:0]                step;
   logic [38:0]               divisor;
+  logic                      positive;       // total_o > 0 in the cycle before
   logic [NUM_W-1:0]          numerator_x, numerator_y;   // magnitude after LOAD, shifted out from the top
   logic                      negative_x, negative_y;
   logic [NUM_W-1:0]          quotient_x, quotient_y;
@@ -65,6 +66,7 @@ module pix_drift_divider import fyne_pkg::*; (
       decide       <= 1'b0;
       step         <= '0;
       divisor      <= '0;
+      positive     <= 1'b0;
       numerator_x  <= '0;
       numerator_y  <= '0;
       negative_x   <= 1'b0;
@@ -92,8 +94,12 @@ module pix_drift_divider import fyne_pkg::*; (
           divisor     <= total_o[38:0];
           numerator_x <= NUM_W'(($signed(NUM_W'(total_x)) <<< 8) + half);
           numerator_y <= NUM_W'(($signed(NUM_W'(total_y)) <<< 8) + half);
+          positive    <= total_o > 0;
 
-          if (start && enable && total_o > 0) begin
+          // The sign of the total is decided in LOAD from a register, because
+          // the 40-bit compare in front of the result enables missed the pix
+          // clock on a routed seed.
+          if (start && enable) begin
             state  <= LOAD;
             busy   <= 1'b1;
             second <= 1'b0;
@@ -104,7 +110,14 @@ module pix_drift_divider import fyne_pkg::*; (
             drift_valid <= 1'b0;
           end
         end
-        LOAD: begin
+        LOAD: if (!positive) begin
+          done        <= 1'b1;
+          busy        <= 1'b0;
+          drift_x     <= '0;
+          drift_y     <= '0;
+          drift_valid <= 1'b0;
+          state       <= IDLE;
+        end else begin
           state       <= DIVIDE;
           negative_x  <= numerator_x[NUM_W-1];
           negative_y  <= numerator_y[NUM_W-1];
