@@ -48,10 +48,49 @@ module rx_align import fyne_pkg::*; (
       symbol_valid <= at_phase && locked && !unlock;
     end
 
+  // SYMBOL CODES
+  // The bit slip's multiplexer is kept out of the 12-bit compare, which put
+  // four LUT levels behind the landing register. Each nibble that the slip
+  // can select is compared at all four offsets, and the offset then picks a
+  // result. The top nibble of a code is compared as the symbol is assembled.
+  localparam logic [3:0][11:0] CODES = {SYM_TRAIN, SYM_EOL, SYM_SOL1, SYM_SOL0};
+
+  (* keep *) logic [3:0][3:0] middle_match, low_match;   // code, offset
+  (* keep *) logic [3:0][1:0] middle_pick, low_pick;     // code, offset bit 1
+  logic [3:0]                 top_match;                  // assembled[7:4] of the next symbol
+  logic [3:0]                 upper_match;                // assembled matches bits 11:4
+
+  // Each match is a LUT of its own in synthesis, because ABC shares terms
+  // between the compares and puts two levels in front of some.
+  for (genvar c = 0; c < 4; c++) begin : g_code
+    for (genvar k = 0; k < 4; k++) begin : g_offset
+`ifdef SYNTHESIS
+      LUT4 #(.INIT(16'd1 << CODES[c][7:4])) u_middle (.A(recent[k]), .B(recent[k + 1]), .C(recent[k + 2]),
+                                                       .D(recent[k + 3]), .Z(middle_match[c][k]));
+      LUT4 #(.INIT(16'd1 << CODES[c][3:0])) u_low (.A(recent[k]), .B(recent[k + 1]), .C(recent[k + 2]),
+                                                    .D(recent[k + 3]), .Z(low_match[c][k]));
+`else
+      assign middle_match[c][k] = recent[k +: 4] == CODES[c][7:4];
+      assign low_match[c][k]    = recent[k +: 4] == CODES[c][3:0];
+`endif
+    end
+  end
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      for (int h = 0; h < 2; h++) begin
+        middle_pick[c][h] = phase_offset[0] ? middle_match[c][2*h + 1] : middle_match[c][2*h];
+        low_pick[c][h]    = phase_offset[0] ? low_match[c][2*h + 1] : low_match[c][2*h];
+      end
+      top_match[c] = assembled[3:0] == CODES[c][11:8];
+    end
+
   always_ff @(posedge clk) begin
-    symbol      <= candidate;
-    symbol_code <= {candidate == SYM_TRAIN, candidate == SYM_EOL,
-                    candidate == SYM_SOL1, candidate == SYM_SOL0};
+    symbol <= candidate;
+    for (int c = 0; c < 4; c++) begin
+      upper_match[c] <= top_match[c] && middle_pick[c][phase_offset[1]];
+      symbol_code[c] <= upper_match[c] && low_pick[c][phase_offset[1]];
+    end
   end
 
   // TRAIN START
