@@ -142,6 +142,7 @@ module record_writer
   // The offset and line checks and the kind of a pix entry are taken with it.
   logic        head_offset_ok, head_line_ok;
   logic [4:0]  head_is;                     // kind of the entry, one-hot
+  logic        head_matched;                // a word or a frame end
 
   always_ff @(posedge clk) begin
     if (pix_take) begin
@@ -149,6 +150,7 @@ module record_writer
       head_offset_ok <= pix_entry.data[51:32] < 20'(SLOT_BYTES);
       head_line_ok   <= pix_entry.data[6:0] < 7'd100 && pix_entry.data[10:8] < 3'd6;
       head_is        <= 5'(8'd1 << pix_entry.kind);
+      head_matched   <= pix_entry.kind == PR_WORD || pix_entry.kind == PR_FRAME_END;
     end
     if (list_take) begin
       lhead         <= list_entry;
@@ -325,6 +327,7 @@ module record_writer
   logic             opening, open_tables;
   logic             force_old, force_close, force_index;
   logic             frame_ended, end_drift, end_lost;
+  logic [1:0]       frame_ended_entry;  // frame_ended by entry, one-hot
   logic [6:0]       end_rows;
   logic [15:0]      end_mark;
 
@@ -412,7 +415,7 @@ module record_writer
 
   // Each state acts on its own take, which leaves the crop path's longer
   // take out of the record table's enables.
-  logic line_take, open_now, match_take;
+  logic line_take, open_now, match_take, match_load;
   logic free_entry;
   logic [1:0] open_entry;                  // one-hot, the entry that opens in P_OPEN
 
@@ -421,6 +424,7 @@ module record_writer
 
   assign line_take  = pix_state == P_IDLE && head_valid && head_is[PR_CROP_LINE]
                       && packer_idle;
+  assign match_load = pix_state == P_IDLE && head_valid && head_matched;
   assign match_take = pix_state == P_MATCH && head_valid
                       && (head_is[PR_WORD] ? !word_want_q || !pix_held : packer_idle);
 
@@ -464,6 +468,7 @@ module record_writer
   logic [13:0]  move_index;
   logic         list_match_found, list_match, list_found_q, list_match_q, list_found_ok;
   logic         trailer_seen, list_started, list_ended, list_cut, drop_older;
+  logic [1:0]   list_started_entry, list_ended_entry;   // by entry, one-hot
   logic [28:0]  trailer_word;
   logic [31:0]  list_word;
   logic [LIST_WAIT_LOG2:0] list_wait;
@@ -674,6 +679,7 @@ module record_writer
       zero_step        <= '0;
       open_tables      <= 1'b0;
       frame_ended      <= 1'b0;
+      frame_ended_entry <= '0;
       force_close      <= 1'b0;
       force_index      <= 1'b0;
       end_drift        <= 1'b0;
@@ -690,6 +696,8 @@ module record_writer
       trailer_seen     <= 1'b0;
       list_started     <= 1'b0;
       list_ended       <= 1'b0;
+      list_started_entry <= '0;
+      list_ended_entry  <= '0;
       list_cut         <= 1'b0;
       drop_older       <= 1'b0;
       list_wait        <= '0;
@@ -832,7 +840,37 @@ module record_writer
       open_entry[1] <= opening && !pix_flush && rec_valid[0];
 
       // pix stream
-      frame_ended <= 1'b0;
+      frame_ended       <= 1'b0;
+      frame_ended_entry <= '0;
+
+      // A word or frame end is matched from P_IDLE. Its kind rules out a line
+      // take and an open, so the match registers need not wait for them.
+      if (match_load) begin
+        match_found_q <= pix_match_found;
+        match_q       <= pix_match;
+        word_want_q   <= head_is[PR_WORD] && pix_match_found && head_offset_ok;
+      end
+
+      // An open entry is set only in P_OPEN and never beside a flush, so the
+      // table writes of an open take it alone as their enable.
+      if (open_now) begin
+        for (int k = 0; k < 2; k++)
+          if (open_entry[k]) begin
+            rec_valid[k]       <= 1'b1;
+            rec_pix_done[k]    <= 1'b0;
+            rec_list_done[k]   <= 1'b0;
+            rec_list_active[k] <= 1'b0;
+            rec_list_ok[k]     <= 1'b0;
+            rec_drift_valid[k] <= 1'b0;
+            rec_incomplete[k]  <= 1'b0;
+          end
+        newest <= free_entry;
+        if (free_entry == list_current) list_active <= 1'b0;
+
+        reg_slot     <= {head.data[15:0], 7'd0, 1'b1, 1'b0, next_slot};
+        reg_sequence <= next_seq;
+        slot_taken   <= 1'b1;
+      end
 
       case (pix_state)
         P_SCAN:
@@ -846,37 +884,17 @@ module record_writer
             pix_state   <= P_INDEX;
           end else if (opening)
             pix_state <= P_OPEN;
-          else if (head_valid && (head_is[PR_WORD] || head_is[PR_FRAME_END])) begin
-            match_found_q <= pix_match_found;
-            match_q       <= pix_match;
-            word_want_q   <= head_is[PR_WORD] && pix_match_found && head_offset_ok;
-            pix_state     <= P_MATCH;
-          end
+          else if (match_load)
+            pix_state <= P_MATCH;
 
         // a frame start is decided in P_IDLE and applied here from a flop
         P_OPEN:
           if (open_flushing) pix_state <= P_IDLE;
           else if (open_now) begin
-            for (int k = 0; k < 2; k++)
-              if (open_entry[k]) begin
-                rec_valid[k]       <= 1'b1;
-                rec_pix_done[k]    <= 1'b0;
-                rec_list_done[k]   <= 1'b0;
-                rec_list_active[k] <= 1'b0;
-                rec_list_ok[k]     <= 1'b0;
-                rec_drift_valid[k] <= 1'b0;
-                rec_incomplete[k]  <= 1'b0;
-              end
-            newest                      <= free_entry;
-            if (free_entry == list_current) list_active <= 1'b0;
-            open_tables                 <= head.data[16];
-            header_word                 <= '0;
-            header_last                 <= 1'b0;
-            pix_state                   <= P_HEADER;
-
-            reg_slot     <= {head.data[15:0], 7'd0, 1'b1, 1'b0, next_slot};
-            reg_sequence <= next_seq;
-            slot_taken   <= 1'b1;
+            open_tables <= head.data[16];
+            header_word <= '0;
+            header_last <= 1'b0;
+            pix_state   <= P_HEADER;
           end
 
         P_MATCH:
@@ -885,6 +903,7 @@ module record_writer
             pix_state <= P_IDLE;
             if (head_is[PR_FRAME_END] && match_found_q) begin
               frame_ended <= 1'b1;
+              frame_ended_entry[match_q] <= 1'b1;
               end_drift   <= head.data[4];
               end_lost    <= head.data[5];
             end
@@ -987,8 +1006,10 @@ module record_writer
       end
 
       // list stream
-      list_started <= 1'b0;
-      list_ended   <= 1'b0;
+      list_started       <= 1'b0;
+      list_ended         <= 1'b0;
+      list_started_entry <= '0;
+      list_ended_entry   <= '0;
       list_cut     <= 1'b0;
       drop_older   <= 1'b0;
 
@@ -1033,6 +1054,7 @@ module record_writer
               trailer_seen                  <= 1'b0;
               list_state                    <= L_BODY;
               list_started                  <= 1'b1;
+              list_started_entry[list_match_q] <= 1'b1;
               // lists come in frame order, so an older record's list is lost
               drop_older <= rec_valid[!list_match_q] && !rec_list_done[!list_match_q]
                             && list_match_q == newest;
@@ -1073,6 +1095,7 @@ module record_writer
         if (lhead.kind == LR_LAST) begin
           list_active <= 1'b0;
           list_ended  <= 1'b1;
+          list_ended_entry[list_current] <= 1'b1;
           list_state  <= L_HEADER;
         end
       end
@@ -1140,6 +1163,25 @@ module record_writer
     if (pack_emit) pack_addr <= pack_addr + 1'b1;
 
     // pix stream
+    if (match_load) begin
+      word_addr[0] <= {rec_page[0] + 9'(head.data[51:49]), head.data[48:34]};
+      word_addr[1] <= {rec_page[1] + 9'(head.data[51:49]), head.data[48:34]};
+    end
+
+    for (int k = 0; k < 2; k++)
+      if (open_entry[k]) begin
+        rec_frame[k]  <= head.data[15:0];
+        rec_slot[k]   <= next_slot;
+        rec_page[k]   <= next_page;
+        rec_seq[k]    <= next_seq;
+        rec_status[k] <= ST_ABORTED;
+        rec_rows[k]   <= '0;
+        rec_count[k]  <= '0;
+        rec_holes[k]  <= '0;
+        rec_target[k] <= '0;
+      end
+    if (open_now) newest_page <= next_page;
+
     case (pix_state)
       P_SCAN: ;
 
@@ -1148,27 +1190,9 @@ module record_writer
           pack_bits <= '0;
           line_row  <= head.data[6:0];
           line_sub  <= head.data[10:8];
-        end else if (!opening && head_valid && (head_is[PR_WORD] || head_is[PR_FRAME_END])) begin
-          word_addr[0] <= {rec_page[0] + 9'(head.data[51:49]), head.data[48:34]};
-          word_addr[1] <= {rec_page[1] + 9'(head.data[51:49]), head.data[48:34]};
         end
 
-      P_OPEN:
-        if (!open_flushing && open_now) begin
-          for (int k = 0; k < 2; k++)
-            if (open_entry[k]) begin
-              rec_frame[k]  <= head.data[15:0];
-              rec_slot[k]   <= next_slot;
-              rec_page[k]   <= next_page;
-              rec_seq[k]    <= next_seq;
-              rec_status[k] <= ST_ABORTED;
-              rec_rows[k]   <= '0;
-              rec_count[k]  <= '0;
-              rec_holes[k]  <= '0;
-              rec_target[k] <= '0;
-            end
-          newest_page <= next_page;
-        end
+      P_OPEN: ;
 
       P_MATCH:
         if (!pix_flushing && match_take && head_is[PR_FRAME_END] && match_found_q) begin
@@ -1185,19 +1209,24 @@ module record_writer
     endcase
 
     // deferred table writes
-    if (frame_ended) begin
-      rec_rows[match_q]      <= end_rows;
-      rec_crop_mark[match_q] <= end_mark;
-    end
+    // These take one-hot copies of their strobes, so the index compares stay
+    // out of the table's enables.
+    for (int k = 0; k < 2; k++)
+      if (frame_ended_entry[k]) begin
+        rec_rows[k]      <= end_rows;
+        rec_crop_mark[k] <= end_mark;
+      end
 
     if (force_close && !rec_pix_done[force_index]) rec_crop_mark[force_index] <= crop_pushed;
 
-    if (list_started) rec_target[list_current] <= pending_target;
+    for (int k = 0; k < 2; k++) begin
+      if (list_started_entry[k]) rec_target[k] <= pending_target;
 
-    if (list_ended) begin
-      rec_count[list_current]  <= trailer_word[28:16];
-      rec_status[list_current] <= trailer_word[15:12];
-      rec_holes[list_current]  <= trailer_word[11:0];
+      if (list_ended_entry[k]) begin
+        rec_count[k]  <= trailer_word[28:16];
+        rec_status[k] <= trailer_word[15:12];
+        rec_holes[k]  <= trailer_word[11:0];
+      end
     end
 
     if (pix_flushing) begin

@@ -369,14 +369,27 @@ module tb_mem;
         && !(dut.u_core.u_writer.pack_idle && !dut.u_core.u_writer.crop_full))
       fail("the late packer idle flag hid a busy packer");
 
-  // An open is decided a cycle ahead and must meet its frame start in P_OPEN.
+  // An open is decided a cycle ahead and must meet its frame start in P_OPEN,
+  // with no flush. The record table takes the open entry alone as its enable.
   localparam int WRITER_OPEN = 2;          // P_OPEN in the writer's pix states
 
   always @(posedge clk)
     if (!rst && dut.u_core.u_writer.open_now
-        && !(dut.u_core.u_writer.pix_state == WRITER_OPEN && dut.u_core.u_writer.head_valid
+        && !(dut.u_core.u_writer.pix_state == WRITER_OPEN && !dut.u_core.u_writer.open_flushing
+             && dut.u_core.u_writer.head_valid
              && dut.u_core.u_writer.pix_kind == PR_FRAME_START && !dut.u_core.u_writer.rec_valid[dut.u_core.u_writer.free_entry]))
       fail("an open met no frame start or a used entry");
+
+  // The record table's deferred writes take one-hot copies of their strobes,
+  // which must name the entry that the strobe's index gives.
+  always @(posedge clk)
+    if (!rst && (dut.u_core.u_writer.frame_ended_entry
+                   !== (dut.u_core.u_writer.frame_ended ? 2'b01 << dut.u_core.u_writer.match_q : 2'b00)
+                 || dut.u_core.u_writer.list_started_entry
+                   !== (dut.u_core.u_writer.list_started ? 2'b01 << dut.u_core.u_writer.list_current : 2'b00)
+                 || dut.u_core.u_writer.list_ended_entry
+                   !== (dut.u_core.u_writer.list_ended ? 2'b01 << dut.u_core.u_writer.list_current : 2'b00)))
+      fail("a one-hot table strobe names another entry");
 
   // SCHEDULER COPIES
   // The scheduler keeps the tRCD flag of the current request's bank in a
