@@ -754,6 +754,48 @@ register and 4.4 to 4.5 ns from there into the stages. The key then reaches
 its stage a cycle later, so the fetch count and the two cycles after a frame
 is given up must be checked again before the change is made.
 
+In the full image the stage write enables and the three key picks missed the
+pix clock on several seeds (up to 12.21 ns against 10.00), so both now start
+at registers:
+
+* Each lane registers its write place together with its load, and the place
+  is zero when nothing loads. A stage's write enable for one place is then the
+  OR of four registers, one LUT level where ``loaded`` and ``load_hot`` took
+  two.
+* The merger's head place is a register of its own (``walk_hot``), one hot
+  over the eight places of both stages. It takes the next lane's head place
+  at a line start or lane step, turns with each pop of the merger's lane and
+  takes the restart place when the lane FIFOs are emptied. Each key bit is
+  then a 16-input AND-OR of registers, two LUT levels, where the eight-lane
+  select of ``head_hot`` and the stage select by ``lane[0]`` stood in front
+  of it. In simulation ``pix_record`` stops with ``$fatal`` in any cycle in
+  which ``walk_hot`` differs from the select made from the lanes' head
+  places.
+
+``walk_hot`` is reset with the record unit. Its reset asserts together with
+every lane's, and lane 0 keeps its first head place until its own reset
+ends, so the two agree from reset on. Every unit case, crop case and proof
+of ``tb/unit/pix`` passes with the check in place, and with the pop turn
+removed from a copy of the RTL the check stops ``origin_zero`` in its first
+frame.
+
+``make -C tb/unit/pix timing-keys`` at 133 MHz, on the working tree over
+commit 39ef9c0 before and after:
+
+=================================  =====================  =====================
+``record_taps``, seeds 1 / 2 / 3   Before                 After
+=================================  =====================  =====================
+Fmax (MHz)                         129.89 / 121.36 /      133.85 / 133.44 /
+                                   127.65                 126.82
+Worst key selection path (ns)      6.64 / 6.16 / 6.34     4.20 / 4.53 / 4.46
+Its cells                          6 / 5 / 6              3 / 3 / 3
+Stage bits above 7.52 ns           10 / 55 / 18           1 / 4 / 27
+=================================  =====================  =====================
+
+The worst path of every seed before and after is still a key RAM output into
+a stage register. It needs the register beside the RAM that is described
+above.
+
 Words
 ~~~~~
 
@@ -1469,6 +1511,13 @@ Each further change answers a path that a run named:
 * Row start (seed 3 before, 8.2 ns from ``slots_ready`` to the ``owner``
   enable). The column walk returns to its start whenever the site unit is not
   issuing, so a row start only sets ``busy`` and ``issuing``.
+* Row start slot (seed 12 of a full image, 10.69 ns from ``read_slot`` into
+  ``issuing`` and ``idle``). ``rows_done[0]`` also leaves for the lanes as
+  ``read_slot`` and was placed towards them. The row start now picks its slot
+  by ``ready_slot``, a copy of ``rows_done[0]`` taken a cycle late. The late
+  value is never used, because ``hold`` is not zero in the cycle after
+  ``rows_done`` changes, and in simulation ``pix_site`` stops with ``$fatal``
+  if ``hold`` is zero while the copy differs.
 * Multipliers (seed 1 before, 9.8 ns). In synthesis every product uses a
   MULT18X18D with its own input and output registers (``REG_INPUTA_CLK``,
   ``REG_INPUTB_CLK`` and ``REG_OUTPUT_CLK`` on ``CLK0``), which stand in for

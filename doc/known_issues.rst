@@ -18,7 +18,10 @@ Timing
   ``head_key``, ``third_key`` and ``follower_key`` (pix, up to 12.21 ns
   against 10.00) and the record writer's ``head_line_ok`` (mem, up to 7.72
   ns against 7.50). These need shorter paths in the RTL, which the grant
-  change did not include. The last closing layout is run K's seed 18 on the
+  change did not include. The key stage write enables and key picks of the
+  record unit, and the site unit's row start slot, now start at registers
+  (``detector.rst``, Key stages), which no full image has been routed with
+  yet. The last closing layout is run K's seed 18 on the
   RTL of commit f725be9 (``runs/pnr_grant_fix.rst``), one of 16 routed
   seeds, with pix at 100.01 MHz and rx at 150.94, before the open-frame
   fix. Run D3 (commit e4cc138) closed one of eight routed seeds, runs D1
@@ -73,9 +76,9 @@ Timing
 * Each lane's crop key RAM output passes a 4-to-1 select of two LUT levels
   before the record unit's key stage register (commit 753ba5d), behind the
   RAM's 4.10 to 4.26 ns clock-to-output. Timed out of context with the RAMs
-  inside (``make -C tb/unit/pix timing-keys``) it reaches 124.3 to 126.2 MHz
-  on seeds 1 to 3, short of the 133 MHz that a unit is given, so the target
-  fails. A register beside the RAM reached 154.7 to 160.9 MHz in a trial that
+  inside (``make -C tb/unit/pix timing-keys``) it reaches 133.85, 133.44 and
+  126.82 MHz on seeds 1 to 3 with the registered key picks, so seed 3 misses
+  the 133 MHz that a unit is given and the target fails. A register beside the RAM reached 154.7 to 160.9 MHz in a trial that
   was timed and not simulated (``detector.rst``, Key stages); it moves the
   key a cycle later in the merger's lane step and was not made. The path did
   not fail in the full image on run R4.

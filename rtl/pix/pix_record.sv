@@ -293,7 +293,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // counts. The pixels stay in their RAM, which is read at the head pointer.
   localparam int SLOTS = 4;
 
-  logic [LANES-1:0][SLOTS-1:0] head_hot, load_hot;   // head place and place of the key now loaded, one hot
+  logic [LANES-1:0][SLOTS-1:0] head_hot, load_hot;   // head place and place of the key now loaded (none if no key), one hot
+  logic [LANES-1:0][SLOTS-1:0] restart_hot;          // head place after the FIFOs are emptied
   logic [LANES-1:0][2:0]       slot_count;
   logic [LANES-1:0]            reading, crop_pop, lane_empty, loaded;
   logic [LANES-1:0]            staged;                 // the merger's lane and the one after it
@@ -324,7 +325,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   for (genvar k = 0; k < LANES; k++) begin : g_head
     logic [CROP_PTR_W-1:0] seen, pointer, ahead, pixel, load;
     logic                  same, same_ahead, flush_seen, fetched, issued;
-    logic [SLOTS-1:0]      head_place, load_place;
+    logic [SLOTS-1:0]      head_place, write_place;
     logic [2:0]            count;
 
     wire unread = !flush_seen && !(fetched ? same_ahead : same);
@@ -346,27 +347,27 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
 
     always_ff @(posedge clk or posedge lane_rst[k])
       if (lane_rst[k]) begin
-        seen       <= '0;
-        pointer    <= '0;
-        ahead      <= CROP_PTR_W'(1);
-        pixel      <= '0;
-        load       <= '0;
-        fetched    <= 1'b0;
-        issued     <= 1'b0;
-        head_place <= SLOTS'(1);
-        load_place <= SLOTS'(1);
-        count      <= '0;
+        seen        <= '0;
+        pointer     <= '0;
+        ahead       <= CROP_PTR_W'(1);
+        pixel       <= '0;
+        load        <= '0;
+        fetched     <= 1'b0;
+        issued      <= 1'b0;
+        head_place  <= SLOTS'(1);
+        write_place <= '0;
+        count       <= '0;
       end else if (overflow_q) begin
-        seen       <= crop_write_pointer[k];
-        pointer    <= seen;
-        ahead      <= seen + 1'b1;
-        pixel      <= seen;
-        load       <= seen;
-        fetched    <= 1'b0;
-        issued     <= 1'b0;
-        head_place <= SLOTS'(1) << seen[1:0];
-        load_place <= SLOTS'(1) << seen[1:0];
-        count      <= '0;
+        seen        <= crop_write_pointer[k];
+        pointer     <= seen;
+        ahead       <= seen + 1'b1;
+        pixel       <= seen;
+        load        <= seen;
+        fetched     <= 1'b0;
+        issued      <= 1'b0;
+        head_place  <= SLOTS'(1) << seen[1:0];
+        write_place <= '0;
+        count       <= '0;
       end else begin
         seen    <= crop_write_pointer[k];
         fetched <= fetch;
@@ -380,8 +381,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
         end
         count <= count - 3'(crop_pop[k]) + 3'(fetched);
 
-        issued     <= issue;
-        load_place <= SLOTS'(1) << load[1:0];
+        issued      <= issue;
+        write_place <= issue ? SLOTS'(1) << load[1:0] : '0;
         if (!staged[k]) load <= pixel;
         else if (issue) load <= load + 1'b1;
       end
@@ -392,7 +393,8 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     assign slot_count[k]         = count;
     assign loaded[k]             = issued;
     assign head_hot[k]           = head_place;
-    assign load_hot[k]           = load_place;
+    assign load_hot[k]           = write_place;
+    assign restart_hot[k]        = SLOTS'(1) << seen[1:0];
   end
 
   // KEY STAGES
@@ -405,6 +407,10 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // stands on it, and lane 0 has two after a frame is given up. Its first key
   // needs two, and the merger takes the keys after it no faster than one a
   // cycle, so every key that a count shows is in its place when it is read.
+  //
+  // Each lane registers its write place together with the load, zero when
+  // nothing loads, so a stage's write enables are a single OR of four
+  // registers.
   crop_key_t [1:0][SLOTS-1:0] stage;
   crop_key_t [1:0]            stage_key;
   logic      [1:0][SLOTS-1:0] stage_write;
@@ -415,7 +421,7 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
       stage_write[s] = '0;
       for (int k = s; k < LANES; k += 2) begin
         stage_key[s]   = stage_key[s] | (loaded[k] ? crop_key[k] : '0);
-        stage_write[s] = stage_write[s] | (loaded[k] ? load_hot[k] : '0);
+        stage_write[s] = stage_write[s] | load_hot[k];
       end
     end
 
@@ -526,29 +532,29 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
   // The merger's lane reads its keys from the stage of its parity, at the
   // places that follow the lane's head place. After lane 7 no lane is
   // selected and all three keys are zero.
-  logic        [LANES-1:0] lane_onehot;      // lane as one hot, none after lane 7
-  logic        [6:0]       column_next;      // column + 1
-  logic        [SLOTS-1:0] walk_hot;         // head place of the merger's lane
-  crop_key_t   [SLOTS-1:0] walk;
+  logic        [LANES-1:0]      lane_onehot;      // lane as one hot, none after lane 7
+  logic        [6:0]            column_next;      // column + 1
+  logic        [1:0][SLOTS-1:0] walk_hot;         // head place of the merger's lane in its stage
 
-  function automatic crop_key_t slot_pick(crop_key_t [SLOTS-1:0] keys, logic [SLOTS-1:0] hot);
+  function automatic crop_key_t slot_pick(crop_key_t [1:0][SLOTS-1:0] keys, logic [1:0][SLOTS-1:0] hot);
     crop_key_t result;
     result = '0;
-    for (int i = 0; i < SLOTS; i++)
-      result = result | (hot[i] ? keys[i] : '0);
+    for (int s = 0; s < 2; s++)
+      for (int i = 0; i < SLOTS; i++)
+        result = result | (hot[s][i] ? keys[s][i] : '0);
     return result;
   endfunction
 
-  always_comb begin
-    walk_hot = '0;
-    for (int k = 0; k < LANES; k++)
-      walk_hot = walk_hot | (lane_onehot[k] ? head_hot[k] : '0);
-  end
+  function automatic logic [1:0][SLOTS-1:0] slot_turn(logic [1:0][SLOTS-1:0] hot);
+    logic [1:0][SLOTS-1:0] result;
+    for (int s = 0; s < 2; s++)
+      result[s] = {hot[s][SLOTS-2:0], hot[s][SLOTS-1]};
+    return result;
+  endfunction
 
-  assign walk     = stage[lane[0]];
-  assign head     = slot_pick(walk, walk_hot);
-  assign follower = slot_pick(walk, {walk_hot[SLOTS-2:0], walk_hot[SLOTS-1]});
-  assign third    = slot_pick(walk, {walk_hot[SLOTS-3:0], walk_hot[SLOTS-1:SLOTS-2]});
+  assign head     = slot_pick(stage, walk_hot);
+  assign follower = slot_pick(stage, slot_turn(walk_hot));
+  assign third    = slot_pick(stage, slot_turn(slot_turn(walk_hot)));
 
   assign {key_column, key_first, key_last} = advanced ? {follower_key.column, follower_key.first, follower_key.last}
                                                      : {head_key.column, head_key.first, head_key.last};
@@ -631,6 +637,50 @@ module pix_record import fyne_pkg::*, pix_crop_defs::*; #(
     if (rst)                    staged <= LANES'(3);
     else if (merge_abandon)     staged <= LANES'(3);
     else if (chosen.lane_step)  staged <= {staged[LANES-2:0], staged[LANES-1]};
+
+  // MERGER'S HEAD PLACE
+  // walk_hot follows the lane steps and pops of the merger's lane, so the
+  // three key picks start at a register and not behind an eight-lane select
+  // of the head places. It is reset with the record unit, whose reset
+  // asserts together with every lane's, and lane 0 then keeps its first
+  // place until its own reset ends.
+  logic [1:0][SLOTS-1:0] walk_next, walk_step, walk_stay;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      walk_step[s] = '0;
+      walk_stay[s] = '0;
+      for (int k = 2 - s; k < LANES; k += 2)
+        walk_step[s] = walk_step[s] | (lane_onehot[k-1] ? (overflow_q ? restart_hot[k] : head_hot[k]) : '0);
+      for (int k = s; k < LANES; k += 2)
+        walk_stay[s] = walk_stay[s] | (lane_onehot[k] ? restart_hot[k] : '0);
+    end
+
+    if (!overflow_q) walk_stay = chosen.pops ? slot_turn(walk_hot) : walk_hot;
+
+    if (line_start)            walk_next = {SLOTS'(0), overflow_q ? restart_hot[0] : head_hot[0]};
+    else if (chosen.lane_step) walk_next = walk_step;
+    else                       walk_next = walk_stay;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) walk_hot <= {SLOTS'(0), SLOTS'(1)};
+    else     walk_hot <= walk_next;
+
+`ifndef SYNTHESIS
+  // Simulation check against the select from the lanes' head places
+  logic [SLOTS-1:0] lane_place;
+
+  always_comb begin
+    lane_place = '0;
+    for (int k = 0; k < LANES; k++)
+      lane_place = lane_place | (lane_onehot[k] ? head_hot[k] : '0);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && walk_hot != (lane[0] ? {lane_place, SLOTS'(0)} : {SLOTS'(0), lane_place}))
+      $fatal(1, "pix_record: walk_hot %b but lane %0d has head place %b", walk_hot, lane, lane_place);
+`endif
 
   // A site, a step of any other kind and a new head each restart the count
   // of quiet cycles. A frame given up leaves M_SITES in the next cycle, and

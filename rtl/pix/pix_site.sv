@@ -82,9 +82,15 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   // cycle ahead. Their results are stale for a cycle after a row ends, and
   // for up to 15 cycles after a frame begins, while the lanes still flush
   // the aborted frame before. No row starts then and the unit is not idle.
+  //
+  // The slot is chosen by a copy of rows_done[0] taken a cycle late, because
+  // rows_done[0] also leaves as read_slot for the eight lanes and is placed
+  // towards them. hold is never zero in the cycle after rows_done changes,
+  // so the late copy is never seen.
   logic [1:0] slots_ready;       // every lane has this slot full
   logic       rows_left;
   logic [3:0] hold;
+  logic       ready_slot;        // rows_done[0] a cycle late
 
   always_ff @(posedge clk)
     for (int s = 0; s < 2; s++) begin
@@ -98,9 +104,16 @@ module pix_site import fyne_pkg::*, pix_defs::*; (
   always_ff @(posedge clk) begin
     rows_left     <= rows_done < (band_q ? band_limit : rows);
     rows_complete <= band_q || rows_done == rows;
+    ready_slot    <= rows_done[0];
   end
 
-  wire row_ready = active && !busy && hold == '0 && rows_left && slots_ready[rows_done[0]];
+  wire row_ready = active && !busy && hold == '0 && rows_left && slots_ready[ready_slot];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or posedge rst)
+    if (!rst && hold == '0 && ready_slot != rows_done[0])
+      $fatal(1, "pix_site: ready_slot is late while hold is zero");
+`endif
 
   wire [3:0] owner_local = 4'(issue_col - col_low[owner]);
   wire [3:0] next_local  = 4'(issue_col - col_low[3'(owner + 3'd1)]);
