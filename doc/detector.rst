@@ -774,27 +774,10 @@ at registers:
 
 ``walk_hot`` is reset with the record unit. Its reset asserts together with
 every lane's, and lane 0 keeps its first head place until its own reset
-ends, so the two agree from reset on. Every unit case, crop case and proof
-of ``tb/unit/pix`` passes with the check in place, and with the pop turn
-removed from a copy of the RTL the check stops ``origin_zero`` in its first
-frame.
-
-``make -C tb/unit/pix timing-keys`` at 133 MHz, on the working tree over
-commit 39ef9c0 before and after:
-
-=================================  =====================  =====================
-``record_taps``, seeds 1 / 2 / 3   Before                 After
-=================================  =====================  =====================
-Fmax (MHz)                         129.89 / 121.36 /      133.85 / 133.44 /
-                                   127.65                 126.82
-Worst key selection path (ns)      6.64 / 6.16 / 6.34     4.20 / 4.53 / 4.46
-Its cells                          6 / 5 / 6              3 / 3 / 3
-Stage bits above 7.52 ns           10 / 55 / 18           1 / 4 / 27
-=================================  =====================  =====================
-
-The worst path of every seed before and after is still a key RAM output into
-a stage register. It needs the register beside the RAM that is described
-above.
+ends, so the two agree from reset on. Out of context the key picks take 4.2
+to 4.5 ns in three cells (``runs/pnr_timing_repair.rst``), and the worst
+path of every seed of ``timing-keys`` is still a key RAM output into a stage
+register, which needs the register beside the RAM described above.
 
 Words
 ~~~~~

@@ -17,7 +17,7 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v -v syn/ecp5_cells.v
 SLANG_FLAGS := --allow-use-before-declare
 
 # The committed seed comes first, then the seeds of 1 to 4 other than it.
-SEED       ?= 18
+SEED       ?= 5
 SEEDS      := $(SEED) $(filter-out $(SEED),1 2 3 4)
 
 SYN_RTL := rtl/common/fyne_pkg.sv \
