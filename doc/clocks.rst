@@ -405,54 +405,54 @@ fail.
 Results
 ~~~~~~~
 
-The committed seed (seed 18 of run L, RTL of commit 4792eab,
-``runs/pnr_open_frames.rst``) gives these routed figures, in ns. Every one
+The committed seed (seed 5 of run M, RTL of commit 3aa71e8,
+``runs/pnr_timing_repair.rst``) gives these routed figures, in ns. Every one
 of its 2,699 crossing paths matched one of the 40 rows, and none broke its
-bound. The seed misses the rx clock inside the fabric.
+bound.
 
 ================================  ======  ======  ======  ======
 Crossing                          Paths   Worst   Bound   Skew
 ================================  ======  ======  ======  ======
-``power_on_request``              21      3.85    -       -
-``soft_reset_request``            15      3.71    -       -
-``pll_unlock_request``            15      9.05    -       -
-``tx_start_request``              3       1.97    -       -
-``link_lost_request``             3       6.15    -       -
-``tx_clock_start``                2       1.64    -       -
-``pll_c_lock_osc``                1       3.10    -       -
-``pll_lock_status``               4       7.40    -       -
-``reset_levels``                  43      6.68    -       -
-``stripe_write_pointer``          48      1.36    10.00   0.44
-``stripe_read_pointer``           48      1.53    6.67    0.57
-``stripe_storage``                832     4.49    20.00   -
-``occupancy_write_pointer``       6       1.14    11.11   0.22
-``occupancy_read_pointer``        6       1.32    10.00   0.41
-``occupancy_storage``             258     2.77    22.22   -
-``lists_done``                    16      1.53    10.00   0.74
-``old_lists_due``                 1       1.19    10.00   -
-``descriptor_write_pointer``      6       1.16    6.67    0.22
-``descriptor_read_pointer``       6       1.36    11.11   0.58
-``descriptor_storage``            106     2.31    13.33   -
-``queue_commit``                  15      1.56    6.67    0.60
-``queue_read``                    15      1.37    11.11   0.58
-``queue_flushing``                1       0.92    6.67    -
-``queue_tx_held``                 1       1.02    11.11   -
-``rx_activity``                   1       1.38    10.00   -
-``tables_granted``                1       1.49    10.00   -
-``register_request_level``        5       1.44    6.67    -
-``register_request``              218     3.06    13.33   -
-``register_answer_level``         5       1.41    10.00   -
-``register_answer``               865     5.76    20.00   -
-``staging_write_pointer``         10      1.32    7.50    0.41
-``staging_read_pointer``          10      1.33    10.00   0.55
-``list_write_pointer``            10      1.39    7.50    0.63
-``list_read_pointer``             10      1.39    11.11   0.48
-``host_write_pointer``            8       1.32    10.00   0.54
-``host_read_pointer``             8       1.55    7.50    0.64
-``host_command_level``            1       1.62    7.50    -
-``host_command``                  72      4.37    15.00   -
-``host_answer_level``             1       0.94    10.00   -
-``capture_sense``                 2       0.94    -       -
+``power_on_request``              21      2.18    -       -
+``soft_reset_request``            15      3.08    -       -
+``pll_unlock_request``            15      10.95   -       -
+``tx_start_request``              3       2.01    -       -
+``link_lost_request``             3       5.32    -       -
+``tx_clock_start``                2       1.08    -       -
+``pll_c_lock_osc``                1       3.11    -       -
+``pll_lock_status``               4       7.70    -       -
+``reset_levels``                  43      6.02    -       -
+``stripe_write_pointer``          48      1.57    10.00   0.63
+``stripe_read_pointer``           48      1.73    6.67    0.82
+``stripe_storage``                832     4.74    20.00   -
+``occupancy_write_pointer``       6       1.72    11.11   0.81
+``occupancy_read_pointer``        6       1.16    10.00   0.38
+``occupancy_storage``             258     2.76    22.22   -
+``lists_done``                    16      1.58    10.00   0.79
+``old_lists_due``                 1       1.11    10.00   -
+``descriptor_write_pointer``      6       1.35    6.67    0.43
+``descriptor_read_pointer``       6       1.74    11.11   0.78
+``descriptor_storage``            106     2.40    13.33   -
+``queue_commit``                  15      1.56    6.67    0.71
+``queue_read``                    15      1.32    11.11   0.54
+``queue_flushing``                1       1.37    6.67    -
+``queue_tx_held``                 1       1.10    11.11   -
+``rx_activity``                   1       0.94    10.00   -
+``tables_granted``                1       1.57    10.00   -
+``register_request_level``        5       2.62    6.67    -
+``register_request``              218     2.52    13.33   -
+``register_answer_level``         5       1.69    10.00   -
+``register_answer``               865     6.25    20.00   -
+``staging_write_pointer``         10      1.81    7.50    0.62
+``staging_read_pointer``          10      1.63    10.00   0.52
+``list_write_pointer``            10      1.13    7.50    0.35
+``list_read_pointer``             10      1.12    11.11   0.35
+``host_write_pointer``            8       1.54    10.00   0.60
+``host_read_pointer``             8       1.31    7.50    0.40
+``host_command_level``            1       0.97    7.50    -
+``host_command``                  72      4.21    15.00   -
+``host_answer_level``             1       1.13    10.00   -
+``capture_sense``                 2       1.53    -       -
 ================================  ======  ======  ======  ======
 
 The check was first used on two images that predate the mem domain, seed 1

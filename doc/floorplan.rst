@@ -65,20 +65,20 @@ those registers, or if a lane has other than twelve multipliers.
 Committed seed
 --------------
 
-``runs/placement.png`` shows seed 18 of run L, the committed seed, which
-misses rx (``runs/pnr_open_frames.rst``). Between the 5th and 95th
-percentiles of their cells' sites in its routed netlist the units lie as
-follows (x from the left, y from the top):
+``runs/placement.png`` shows seed 5 of run M, the committed seed
+(``runs/pnr_timing_repair.rst``). Between the 5th and 95th percentiles of
+their cells' sites in its routed netlist the units lie as follows (x from
+the left, y from the top):
 
 ======  =====  ===========  ========
 Unit    Cells  Columns      Rows
 ======  =====  ===========  ========
-rx      21418  3 to 36      9 to 91
-pix     57140  24 to 103    21 to 84
-plan    19182  76 to 123    5 to 91
-tx      877    96 to 123    5 to 16
-mem     9383   18 to 119    2 to 18
-bridge  2929   79 to 122    7 to 51
+rx      22525  3 to 39      8 to 90
+pix     57196  24 to 105    24 to 85
+plan    19181  78 to 123    6 to 92
+tx      877    97 to 124    8 to 18
+mem     9404   23 to 116    2 to 18
+bridge  2929   78 to 120    8 to 50
 ======  =====  ===========  ========
 
 The cell counts include the packed LUT, carry, register and RAM cells.

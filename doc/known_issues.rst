@@ -7,25 +7,17 @@ entry gives the reason. Figures name the run that produced them.
 Timing
 ------
 
-* The RTL of the head (commit 4792eab, run L, ``runs/pnr_open_frames.rst``)
-  meets every clock on none of seeds 1 to 20 with the committed flow, so
-  the head has no closing layout, the committed seed 18 included (rx
-  139.61 MHz), and the release's ``pnr-seeds`` and ``bit`` items fail.
-  Seeds that routed miss on the same few structures, none in the grant
-  logic that the change touched: a pair trainer's ``state`` into the
-  enables of ``tried_mark``, ``first_last`` and ``first_sum`` (rx, up to
-  8.12 ns against 6.67), the record unit's key stage write into
-  ``head_key``, ``third_key`` and ``follower_key`` (pix, up to 12.21 ns
-  against 10.00) and the record writer's ``head_line_ok`` (mem, up to 7.72
-  ns against 7.50). These need shorter paths in the RTL, which the grant
-  change did not include. The key stage write enables and key picks of the
-  record unit, and the site unit's row start slot, now start at registers
-  (``detector.rst``, Key stages), which no full image has been routed with
-  yet. The last closing layout is run K's seed 18 on the
-  RTL of commit f725be9 (``runs/pnr_grant_fix.rst``), one of 16 routed
-  seeds, with pix at 100.01 MHz and rx at 150.94, before the open-frame
-  fix. Run D3 (commit e4cc138) closed one of eight routed seeds, runs D1
-  and D2 none.
+* The RTL of commit 3aa71e8 meets every clock on three of twelve routed
+  seeds (5, 9 and 13 of run M, ``runs/pnr_timing_repair.rst``), and the
+  committed seed 5 has 1.2% to spare on rx and 5.97% on pix. Seeds 1 to 3,
+  which the release's ``pnr-seeds`` item runs beside the committed seed,
+  miss pix (92.25 to 95.27 MHz) and seeds 1 and 3 also rx, and seed 4 had
+  not converged in router2 when the record was written. The misses are
+  routes of 8 to 10 ns inside the record unit, which spans most of the die
+  between the eight lanes, and single routes in the rx trainer and rx
+  register unit. The previous structural misses (the trainer's state into
+  its enables, the record unit's key stage, the record writer's open and
+  deferred writes) are no longer the worst path of any seed.
 * Until commit a3800f7 the flow stopped a seed after 3,000 s of wall-clock
   time, so a seed's result depended on the machine's load: in the release
   run of commit 8ec80e3, beside the full-size cases, seeds 1 and 2 were
@@ -49,17 +41,18 @@ Timing
   seed 3 miss on the line controller's ``decide`` broadcast was cut (the
   decision copies per group of four pairs) and did not come back.
 * ``pix_top`` out of context (``make -C tb/unit/pix timing-top``) misses
-  133 MHz at commit f725be9 (131.48, 121.14 and 120.89 MHz on seeds 1 to
-  3), at commit e4cc138 (121.61, 130.09 and 126.36), with the token fix
-  (132.6, 127.3 and 132.4) and before it (129.3, 125.1 and 133.1). The
-  worst paths are a block RAM output (a crop key RAM into the record unit,
-  or a lane's kernel RAM) or, on seed 3 of f725be9, the frame state through
-  the frame start into the site unit's enables (seven LUTs), not the grant,
-  token or reset chain logic.
+  133 MHz with the record unit's registered key picks (118.57, 130.50 and
+  125.50 MHz on seeds 1 to 3, ``runs/pnr_timing_repair.rst``), as it did at
+  commit f725be9 (131.48, 121.14 and 120.89). The worst path of every seed
+  is now a crop key RAM output into a key stage register (below). Before
+  the key picks were registered it was that path, the frame start into the
+  site unit's enables, or a lane's kernel RAM.
 * The mem core out of context (``make -f tb/unit/mem/mem.mk ooc-mem``)
-  reaches 175.01 MHz on seed 2 at commit e4cc138, 1.1% under its 177.0 MHz
-  target, on the record writer's free entry into ``pix_match_found``'s
-  enable; seed 1 reaches 183.35 MHz.
+  meets its 177.0 MHz target on five of seeds 1 to 8 with the record
+  writer's registered writes (seed 1 163.51 MHz, seed 2 175.99, seed 7
+  174.92), as before them. The worst paths are now the FIFO RAM outputs,
+  the calibration logic and the grant of a header or zero word into the
+  record queue.
 * ``syn/place_rules.py`` fixes the 96 lane multipliers to runs of sites on
   rows 34 and 58 (``doc/floorplan.rst``), so the flow holds their placement,
   and a change of device or of the lane count needs new runs.
