@@ -11,8 +11,9 @@ Timing
   seeds (5, 9 and 13 of run M, ``runs/pnr_timing_repair.rst``), and the
   committed seed 5 has 1.2% to spare on rx and 5.97% on pix. Seeds 1 to 3,
   which the release's ``pnr-seeds`` item runs beside the committed seed,
-  miss pix (92.25 to 95.27 MHz) and seeds 1 and 3 also rx, and seed 4 had
-  not converged in router2 when the record was written. The misses are
+  miss pix (92.25 to 95.27 MHz) and seeds 1 and 3 also rx, and seed 4 did
+  not converge in router2 within 3,000 s of processor time, so the release
+  rule that one of the other seeds must meet every clock fails. The misses are
   routes of 8 to 10 ns inside the record unit, which spans most of the die
   between the eight lanes, and single routes in the rx trainer and rx
   register unit. The previous structural misses (the trainer's state into

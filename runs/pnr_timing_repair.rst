@@ -80,9 +80,9 @@ to 13 side by side. The netlist (MD5 962466b9) has 37,696 LUT4, 7,497
 CCU2C and 49,171 flip-flops (67,394 LUT positions, 80.6%), 1,004 LUT4 more
 than run L's, most of them the aligner's offset compares. The size check
 passes. Twelve seeds routed, each with no hold violation and all 40
-crossings within their bounds. Seed 4 had not converged in router2 after
-110 iterations (2,340 overused wires and rising) when this record was
-written.
+crossings within their bounds. Seed 4 did not converge in router2 (4,039
+overused wires at iteration 118, rising) and was stopped at the flow's
+3,000 s of processor time.
 
 =====  ======  ======  ======  ======  ======  ======  ======
 Seed   rx      pix     plan    tx      mem     usb     Meets
@@ -111,13 +111,31 @@ match on seed 3, the merge match into the step feed on seeds 6 and 10),
 the rx trainer's edge check into ``first_sum`` (seed 3) and the rx register
 unit's landing offset into its status (seeds 6 and 10), the record writer's
 close into ``force_old`` (mem, seed 7) and a bridge read into its response
-word (usb, seed 2). These are worst paths per clock from ``report.json``;
-no end point list was made for the failing seeds.
+word (usb, seed 2). These are worst paths per clock from ``report.json``.
+The end point lists of seeds 1 and 6 (``make endpoints SEED=n
+ENDPOINTS_ABOVE=0.97``) show the pix misses spread over a few record unit
+structures, with register names that synthesis took from nearby nets::
+
+    pix   10.000 ns  worst  10.84 ns  15 of 31397 end points failing     (seed 1)
+           4   10.84 ns  u_pix.u_record.merge_read  ->  u_pix.u_record.stream_buffer.0.7
+           2   10.40 ns  u_pix.u_record.frame_start_q  ->  u_pix.u_record.receive_merge_match
+           3    9.98 ns  u_pix.u_record.receive_merge_match  ->  u_pix.u_record.head_valid_q
+    rx     6.667 ns  worst   6.84 ns  2 of 9187 end points failing       (seed 1)
+           1    6.84 ns  u_rx.u_core.g_pair[].u_train.at_end  ->  u_rx.u_core.g_pair[].u_align.hold
+    pix   10.000 ns  worst  10.69 ns  23 of 31397 end points failing     (seed 6)
+          14   10.69 ns  u_pix.u_record.receive_merge_match  ->  u_pix.u_record.step_feed
+           8   10.59 ns  u_pix.u_record.receive_merge_match  ->  u_pix.u_record.walk_next
+           4   10.10 ns  u_pix.g_crop[].u_tap.read_pixels  ->  u_pix.u_record.merge_queue.0.13
+
+The ``walk_next`` end points are the new ``walk_hot`` register, so the
+merger's state now reaches it across the record unit. The next run needs a
+netlist with the register names kept, as the record writer's was, to find
+which registers these are.
 
 Seed 5 is the committed seed (``SEED`` in ``syn/flow.mk``), with the
 largest pix margin of the three (5.97%); its rx margin is 1.2%. Its I/O
 budgets are in ``io_timing.rst``, its unit extents in ``floorplan.rst``
 and its crossing paths in ``clocks.rst`` (Results), and
 ``runs/placement.png`` shows it. The release's ``pnr-seeds`` item runs
-seed 5 and seeds 1 to 4, and seeds 1 to 3 miss here, so it passes only if
-seed 4 routes and meets every clock.
+seed 5 and seeds 1 to 4, and none of seeds 1 to 4 meets every clock here,
+so the item fails its rule that one of the others must.
