@@ -142,7 +142,7 @@ module rx_registers import fyne_pkg::*; (
   logic             relay_taken;
   logic             request_write, request_delay, request_eye, request_status, request_error;
   logic [2:0]       request_index;
-  logic [8:0]       request_data;
+  logic [7:0]       request_data;
   logic             fetch_issue;
   logic [PAIRS-1:0] fetch_pair;
 
@@ -194,7 +194,7 @@ module rx_registers import fyne_pkg::*; (
     request_status     <= relay_status;
     request_error      <= relay_error;
     request_index      <= relay_index;
-    request_data       <= relay_data;
+    request_data       <= relay_data[7:0];
     request_write_pair <= relay_write_pair;
     request_read_pair  <= relay_read_pair;
     request_eye_pair   <= relay_eye_pair | (fetch_issue ? fetch_pair : '0);
