@@ -95,8 +95,6 @@ REASONS = {
     ("rtl/mem/record_writer.sv", "skipping <= 1'b1;"):
         "frame start that finds the writer idle while the SDRAM capture calibration holds "
         "frames, which no short case produces",
-    ("rtl/mem/record_writer.sv", "rec_list_done[!list_current]   <= 1'b1;"):
-        "list of the newer record while the older one still waits for its own",
     ("rtl/mem/record_writer.sv", "pix_state <= P_IDLE;"):
         "pix reset while a crop line is placed",
     ("rtl/mem/record_writer.sv", "list_active <= 1'b0;"):
@@ -109,7 +107,7 @@ REASONS = {
     # pix
     ("rtl/pix/pix_record.sv", "start_next[1]   = start_of(start_frame_q);"):
         "second frame start queued while the first is still held",
-    ("rtl/pix/pix_record.sv", "seen       <= crop_write_pointer[k];"): START_DROP,
+    ("rtl/pix/pix_record.sv", "seen        <= crop_write_pointer[k];"): START_DROP,
     ("rtl/pix/pix_record.sv", "start_count <= 2'd1;"): START_DROP,
     ("rtl/pix/pix_record.sv", "drop_frame[0] <= start_queue[0].frame;"): START_DROP,
     ("rtl/pix/pix_record.sv", "if (row_skip) begin"): START_DROP,
@@ -163,17 +161,21 @@ REASONS = {
     ("rtl/rx/rx_pix_guard.sv", "default:"): DEFAULT,
     ("rtl/rx/rx_registers.sv", "if (order_write) begin"): RX_HOST_WRITE,
     ("rtl/rx/rx_registers.sv", "if (sense_write) begin"): RX_HOST_WRITE,
-    ("rtl/rx/rx_registers.sv", "if (width_write && request_data[8]) begin"): RX_HOST_WRITE,
+    ("rtl/rx/rx_registers.sv", "if (again_write) begin"): RX_HOST_WRITE,
     ("rtl/rx/rx_registers.sv", "if (width_write) begin"): RX_HOST_WRITE,
     ("rtl/rx/rx_registers.sv", "else if (access[2].delay) answer_data <= 24'(delay_word);"):
         "read of a pair's DELAY register, which no short top-level case makes (the rx unit "
         "testbench reads them)",
     ("rtl/rx/rx_stripe_writer.sv", "default:"): DEFAULT,
-    ("rtl/rx/rx_train.sv", "default:"): DEFAULT,
+    ("rtl/rx/rx_stripe_writer.sv", "end else if (writing && flush) begin"):
+        "line refused while the writer still writes the line before, which no short case makes",
+    ("rtl/rx/rx_stripe_writer.sv", "done[e] <= 1'b1;"):
+        "handed-off packet that breaks off or overflows its pair buffer before its part of the "
+        "line is done, which no short case makes",
     ("rtl/rx/rx_train.sv", "state     <= IDLE;"):
         "search ended by a held pair or a closed window, which no short case produces (the rx "
         "unit testbench holds every pair by a DELAY write)",
-    ("rtl/rx/rx_train.sv", "if (again_q)                                           tried_mark <= 1'b0;"):
+    ("rtl/rx/rx_train.sv", "if (again_q)                                         tried_mark <= 1'b0;"):
         RX_HOST_WRITE,
     ("rtl/rx/rx_train.sv", "end else if (pause) begin"): RX_PAUSE,
     ("rtl/rx/rx_train.sv", "pause <= 1'b1;"): RX_PAUSE,
