@@ -365,9 +365,9 @@ Verification
   writer is busy or for a handed-off packet that breaks off or overflows
   before its pair's part of the line is done (``doc/coverage.rst``), and
   the rx unit testbench was not checked for them. The pix reset cases run
-  the reader-reset clear, and the line end's transfer of a pending failure
-  is covered, but the failure between the admission and the start that the
-  flags now keep with its line has no case of its own.
+  the reader-reset clear, and the lines that set and pass on a pending
+  failure run in the short cases, but the failure between the admission and
+  the start that the flags now keep with its line has no case of its own.
 * ``ci_token_overload`` accepts an ABORTED list for every item, because the
   specification does not fix which frames lose rows under a held crossing,
   so a design that aborted every frame would pass its list checks. Its lists
