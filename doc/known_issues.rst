@@ -361,6 +361,12 @@ Bring-up calibration
 Verification
 ------------
 
+* The four-state run (``make four-state``) needs about 6,200 s of
+  simulation beside other work since the aligner's offset compares added
+  512 LUT4 instances to the netlist it simulates, and its limit is 3,600 s.
+  In the release run of commit 89f206e it was stopped at 370 of 537.6 us
+  with no verdict, and run again with ``FOUR_LIMIT=9000`` it passed
+  (``runs/release_1_3.rst``, Commit 89f206e).
 * No short case runs the stripe writer's flag updates for a flush while the
   writer is busy or for a handed-off packet that breaks off or overflows
   before its pair's part of the line is done (``doc/coverage.rst``), and

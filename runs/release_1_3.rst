@@ -3,10 +3,84 @@ Release 1.3 runs
 
 Runs of ``make release`` on the RTL of run C2 (``runs/pnr_release_1_3.rst``),
 of runs D2 and D3 (``runs/pnr_fault_fixes.rst``), of run K
-(``runs/pnr_grant_fix.rst``) and of run L (``runs/pnr_open_frames.rst``),
-each from a fresh
+(``runs/pnr_grant_fix.rst``), of run L (``runs/pnr_open_frames.rst``) and
+of run M (``runs/pnr_timing_repair.rst``), each from a fresh
 clone on the 15-core build machine. Release 1.2 and its
 runs are in ``runs/release_1_2.rst``.
+
+Commit 89f206e
+--------------
+
+The RTL of commit 3aa71e8 (the receiver's pix reset repair and the timing
+repairs, run M) with committed seed 5, and the four ``ci_pix_reset_line_``
+cases. A run of ``make release`` on a fresh clone of commit 89f206e
+(``env -i``, empty HOME, bare PATH) ran every item, and its summary reads
+12 passed, 3 failed. Its synthesis wrote run M's netlist byte for byte (MD5
+962466b9), and seeds 5, 1, 2, 3 and 4 gave run M's figures. Items ended
+(status, seconds)::
+
+    PASS  tools               9 s
+    PASS  checkout            0 s
+    PASS  build             132 s
+    PASS  synth             545 s
+    PASS  size-check          6 s
+    PASS  copy-check         49 s
+    PASS  tb-full-long     5412 s
+    PASS  tb-full          3588 s
+    PASS  rates              42 s
+    FAIL  ci               2643 s  exit 2
+    PASS  coverage         3239 s
+    PASS  netlist-sim      1443 s
+    FAIL  four-state       4132 s  exit 2
+    FAIL  pnr-seeds        5580 s  exit 2
+    PASS  bit                 4 s
+
+* ``tb-full``: all 15 full-size cases pass bit-exact (28 to 65 checks
+  each), the three calibration cases among them; ``tb-full-long``: its
+  three cases pass (62, 84 and 96 checks).
+* ``four-state``: stopped by its own 3,600 s limit at 370 us of simulated
+  time, with no verdict, while the machine ran the 15 full-size cases and
+  four place and route seeds beside it (a load of about 22 on 15 cores).
+  The aligner's offset compares are LUT4 instances in the netlist that it
+  simulates, 512 more than before, and the item took 2,667 to 3,890 s in
+  the earlier release runs. The same target run again on the clone with
+  its limit raised to 9,000 s (``make four-state FOUR_LIMIT=9000``, at
+  lower priority beside the rest of the release and a CI run) passed:
+  524,642 samples from 13.0 to 537.6 us, none unknown, both lists equal to
+  the model, 7,792 SDRAM writes, in 6,183 s of simulation. The committed
+  limit stays 3,600 s, so the item fails under a release's load.
+* ``pnr-seeds``: seed 5 meets every clock (rx 151.75, pix 105.97, plan
+  105.23, tx 192.60, mem 152.84, usb 112.07 MHz) with no hold violation and
+  40 of 40 crossings within their bounds, and its end points above 90% are
+  eleven pix paths in the record unit (9.02 to 9.44 ns) and seven rx paths
+  (up to 6.59 ns, the register unit's answer). Seeds 1 to 3 route with no
+  hold violation and pass the crossing check but miss pix (92.25, 95.27 and
+  92.58 MHz), seeds 1 and 3 also rx (146.26 and 142.78) and seed 2 usb
+  (98.70), and seed 4 did not converge within 3,000 s of processor time.
+  The item fails, because no seed other than the committed one meets every
+  clock.
+* ``bit``: packs seed 5 to 1,727,252 bytes.
+* ``rates``: 10 passed, 0 failed, with the figures of commit e64a16a
+  (readout 743.8 Mpix/s, crops 245.2 MB/s, header 205.2 us, repair list
+  285.5 us, SDRAM 72.2%, host 133.0 MB/s).
+* ``ci``: 9 passed, 3 failed. ``tb`` passed all 73 short cases in 2,592 s,
+  the four ``ci_pix_reset_line_`` cases with 59 checks each. ``lint``
+  failed on an unused bit of the rx register unit's request data
+  (``UNUSEDSIGNAL``, ``request_data[8]``), which the register decode of
+  run M's changes left without a reader, and ``planted`` and the
+  self-test of the planted-bug script failed because the tree failed lint.
+  Commit 09417b6 drops the bit. Its netlist differs from run M's only in
+  an undriven bit of that register's net name, and seed 5 placed and
+  routed from it gives a configuration identical byte for byte to the
+  release's. A ``make ci`` of 09417b6 on a fresh clone passed ``lint``,
+  ``ci-selftest`` and the other checks: 12 passed, 0 failed, ``tb`` with
+  all 73 short cases (3,647 s), ``ci-selftest`` 3,178 s, ``planted`` 11 of
+  11 rows caught (3,653 s), beside the end of the release.
+* ``coverage``: 97.3% of the lines under ``rtl/`` (6,060 of 6,229), all 73
+  short cases passing on both coverage models; ``doc/coverage.rst`` is
+  generated from this run's data.
+* ``netlist-sim``: the synthesized netlist runs ``ci_basic`` (49 checks,
+  697 s) and ``ci_band_basic`` (60 checks, 879 s) to PASS.
 
 Commit e64a16a
 --------------

@@ -56,7 +56,7 @@ build/ holds every output and may be a link to a cache folder.
 
 ### Main after release 1.3
 
-The head of main is release 1.3 with six faults fixed, each with a case
+The head of main is release 1.3 with seven faults fixed, each with a case
 that failed before the fix and passes now:
 
 - a band with no rows after a band of the wrong length left stale crop lines
@@ -81,33 +81,45 @@ that failed before the fix and passes now:
   configuration or a pix reset took the grant away for 170 ns, or about 2 us
   with a tx reset, so table writes were refused (`ci_tables_open_frames`).
   The grant matches the kept number of the last closed frame only while
-  that frame is waited for (`doc/detector.rst`, Tables).
+  that frame is waited for (`doc/detector.rst`, Tables),
+- a pix reset while one of a frame's last lines arrived left the cut line's
+  pixels in the receiver's pair buffers, so the next frames went out OK
+  with other moves, or the receiver stopped taking lines for good
+  (`ci_pix_reset_line_26_1p0`, `ci_pix_reset_line_26_1p4`,
+  `ci_pix_reset_line_27_1p0`, `ci_pix_reset_line_27_1p4`,
+  `runs/pix_reset_last_line.rst`). The pair buffers are held clear and the
+  parsers drop their packets while the pix side is in reset, and the pair
+  flags follow the packets, so a failure between the admission and the
+  start stays with its line (`doc/rx.rst`, Stripe writers).
 
-Its RTL is that of commit 4792eab. No seed of 1 to 20 meets every clock on
-it (run L, `runs/pnr_open_frames.rst`), so the head has no closing layout.
-The committed seed stays 18, which misses rx at 139.61 MHz, and
-`runs/placement.png` shows its placement. The last closing layout is seed
-18 of run K on the RTL of commit f725be9, before the open-frame fix
-(`runs/pnr_grant_fix.rst`). The other figures below come from a `make
-release` of commit e64a16a on a fresh clone (`runs/release_1_3.rst`,
-section Commit e64a16a), which synthesized run L's netlist byte for byte
-(MD5 437fd6e6) and ended 13 passed, 2 failed (`pnr-seeds` and `bit`,
-below). The commits after e64a16a change documents and the structure of
-the self-test script only.
+Its RTL is that of commit 3aa71e8, with one unused register bit dropped in
+commit 09417b6, and it also shortens the paths that run
+L missed on: the rx trainer's and register unit's enables, the aligner's
+symbol compare, the drift divider's start, the record unit's key stage and
+key picks, the site unit's row start and the record writer's table writes
+(`runs/pnr_timing_repair.rst`). Seeds 5, 9 and 13 of seeds 1 to 13 meet
+every clock on it (run M), and seed 5 is the committed seed, shown in
+`runs/placement.png`. The other figures below come from a `make release`
+of commit 89f206e on a fresh clone (`runs/release_1_3.rst`, section
+Commit 89f206e), which ended 12 passed, 3 failed (`ci`, `four-state` and
+`pnr-seeds`, below). Commit 09417b6 after it drops an unused register bit
+that failed lint, and seed 5 routed from its netlist gives the release's
+configuration byte for byte. The later commits change documents, run
+records and the coverage reasons only.
 
 Met:
 
-- Function: the 15 full-size cases of `tb-full` pass bit-exact (4,847 s),
+- Function: the 15 full-size cases of `tb-full` pass bit-exact (3,588 s),
   the three calibration cases among them, and so do the three long ones
-  of `tb-full-long` (7,083 s). The four-state run passes (524,642 samples,
-  none unknown, both lists equal to the model). The release's `ci` item
-  passed 12 of 12 checks in 3,566 s (`tb` with all 69 short cases in
-  3,490 s, `ci_tables_open_frames` among them with 66 checks, the
-  self-tests 58 of 58, the planted bugs 11 of 11). The new case fails on
-  the RTL of commit b708469 (4 of 66 checks), and the pix unit testbench
-  passes (26 cases).
-- Line coverage 97.3% of the lines under `rtl/` over the 69 short cases
-  (5,977 of 6,140, `doc/coverage.rst`, from the release run), and the
+  of `tb-full-long` (5,412 s). All 73 short cases pass (the release's `ci`
+  item, 2,592 s), the four `ci_pix_reset_line_` cases with 59 checks
+  each, and they fail on the RTL of commit 39ef9c0 (11 or 20 checks
+  each).
+  The release's `ci` item failed on lint (an unused register bit, fixed in
+  commit 09417b6), and a `make ci` of 09417b6 on a fresh clone passed 12
+  of 12 checks (`tb` 73 of 73, self-tests, planted bugs 11 of 11).
+- Line coverage 97.3% of the lines under `rtl/` over the 73 short cases
+  (6,060 of 6,229, `doc/coverage.rst`, from the release run). The
   synthesized netlist runs `ci_basic` (49 checks) and `ci_band_basic` (60
   checks) to PASS.
 - Rates (the release's `rates` item): readout 743.8 Mpix/s at the slowest
@@ -115,41 +127,45 @@ Met:
   list header 205.2 us after the last pixel against 1,000 us, the longest
   repair list 285.5 us after its band, SDRAM data in 72.2% of cycles
   against 72%, the host at 133.0 MB/s while frames stream against 125.
-- The size check passes (36,692 LUT4, 7,497 CCU2C, 48,992 flip-flops,
-  66,390 LUT positions), and every register copy that the RTL relies on is
+- Place and route, committed seed: seed 5 meets every clock (rx 151.75,
+  pix 105.97, plan 105.23, tx 192.60, mem 152.84, usb 112.07 MHz) with no
+  hold violation and all 40 crossings within their bounds, in run M and
+  again in the release, and `make bit` packs it to 1,727,252 bytes. The
+  I/O budgets close on it with the assumed part figures marked
+  (`doc/io_timing.rst`).
+- The size check passes (37,696 LUT4, 7,497 CCU2C, 49,171 flip-flops,
+  67,394 LUT positions), and every register copy that the RTL relies on is
   in the netlist (`make copy-check`).
-- Every routed seed of run L has no hold violation and all 40 crossings
-  within their bounds, and the I/O budgets close on seed 18 of run L with
-  the assumed part figures marked (`doc/io_timing.rst`).
 
 Not met or not run (`doc/known_issues.rst` has each with its cause):
 
-- Place and route: no seed of run L meets every clock. 13 of 20 routed;
-  seeds 2, 5, 9, 10, 11, 15 and 19 did not converge in router2 within
-  3,000 s of processor time. Every routed seed misses on the rx trainer's
-  state into its enables, the record unit's key stage into its key
-  registers or the record writer's `head_line_ok`, none in the changed
-  grant logic. These need shorter paths in the RTL, which the grant fix did
-  not include. So the release's `pnr-seeds` and `bit` items fail, and
-  there is no bitstream of the head.
+- Place and route, other seeds: the release rule that one of the other
+  seeds must also meet every clock fails. Seeds 1 to 3 miss pix (92.25,
+  95.27 and 92.58 MHz), seeds 1 and 3 also rx, and seed 4 did not converge
+  in router2 within 3,000 s of processor time, so the release's
+  `pnr-seeds` item fails. Seeds 9 and 13 of run M also meet every clock.
+  The misses are routes of 8 to 10 ns inside the record unit.
 
-  | Clock | Target MHz | Seed 1 | Seed 3 | Seed 8 | Seed 12 | Seed 18 (committed) |
-  |---|---|---|---|---|---|---|
-  | rx | 150.0 | 123.09 | 155.76 | 142.25 | 161.52 | 139.61 |
-  | pix | 100.0 | 100.84 | 98.11 | 108.26 | 93.58 | 108.90 |
-  | plan | 90.0 | 99.26 | 99.50 | 107.93 | 101.33 | 103.76 |
-  | tx | 150.0 | 169.32 | 169.98 | 190.11 | 168.12 | 204.12 |
-  | mem | 133.3 | 156.62 | 141.32 | 149.25 | 148.41 | 139.76 |
-  | usb | 100.0 | 112.02 | 126.31 | 120.57 | 117.22 | 124.36 |
+  | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 5 (committed) |
+  |---|---|---|---|---|---|
+  | rx | 150.0 | 146.26 | 170.36 | 142.78 | 151.75 |
+  | pix | 100.0 | 92.25 | 95.27 | 92.58 | 105.97 |
+  | plan | 90.0 | 101.99 | 100.58 | 113.65 | 105.23 |
+  | tx | 150.0 | 178.95 | 186.22 | 167.98 | 192.60 |
+  | mem | 133.3 | 138.37 | 136.37 | 143.20 | 152.84 |
+  | usb | 100.0 | 127.65 | 98.70 | 127.40 | 112.07 |
 
-- Out of context, `pix_top` misses 133 MHz (131.5, 121.1 and 120.9 MHz at
-  commit f725be9, on a crop key RAM output and on the frame start), and the
-  mem core misses 177 MHz on seed 2 (175.0 MHz, on the record writer, run
-  D3's units alone). Neither was run again for a one-term change.
-- CI takes about an hour against the aim of 20 minutes (the release's `ci`
-  item 3,566 s with 69 short cases). `bash .ci/run` itself was not run on
-  this head; the release's `ci` item runs the same `make ci` on a fresh
-  clone, without the package install.
+- The four-state run missed its 3,600 s limit in the release (370 us of
+  537.6 simulated at a load of about 22). Run again alone with a 9,000 s
+  limit it passed (524,642 samples, none unknown, both lists equal to the
+  model, 6,183 s).
+- Out of context, `pix_top` misses 133 MHz (118.57, 130.50 and 125.50 MHz,
+  on a crop key RAM output into the key stage), and the mem core meets 177
+  MHz on five of seeds 1 to 8. The rx core with the aligner change was not
+  timed out of context.
+- CI takes about 45 minutes against the aim of 20 (the release's `ci` item
+  2,643 s with 73 short cases). `bash .ci/run` itself was not run on this
+  head.
 
 ### Release 1.3
 
