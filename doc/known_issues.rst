@@ -361,9 +361,10 @@ Bring-up calibration
 Verification
 ------------
 
-* The four-state run (``make four-state``) needs about 6,200 s of
-  simulation beside other work since the aligner's offset compares added
-  512 LUT4 instances to the netlist it simulates, and its limit is 3,600 s.
+* The four-state run (``make four-state``) took 6,183 s of simulation
+  beside other work on commit 89f206e, and its limit is 3,600 s. The
+  netlist it simulates gained 512 LUT4 instances with the aligner's offset
+  compares; how much of the time they cost was not measured.
   In the release run of commit 89f206e it was stopped at 370 of 537.6 us
   with no verdict, and run again with ``FOUR_LIMIT=9000`` it passed
   (``runs/release_1_3.rst``, Commit 89f206e).

@@ -41,9 +41,9 @@ cases. A run of ``make release`` on a fresh clone of commit 89f206e
 * ``four-state``: stopped by its own 3,600 s limit at 370 us of simulated
   time, with no verdict, while the machine ran the 15 full-size cases and
   four place and route seeds beside it (a load of about 22 on 15 cores).
-  The aligner's offset compares are LUT4 instances in the netlist that it
-  simulates, 512 more than before, and the item took 2,667 to 3,890 s in
-  the earlier release runs. The same target run again on the clone with
+  The aligner's offset compares are 512 more LUT4 instances in the netlist
+  that it simulates (their share of the time was not measured), and the
+  item took 2,667 to 3,890 s in the earlier release runs. The same target run again on the clone with
   its limit raised to 9,000 s (``make four-state FOUR_LIMIT=9000``, at
   lower priority beside the rest of the release and a CI run) passed:
   524,642 samples from 13.0 to 537.6 us, none unknown, both lists equal to
