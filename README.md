@@ -156,15 +156,15 @@ Not met or not run (`doc/known_issues.rst` has each with its cause):
   | usb | 100.0 | 127.65 | 98.70 | 127.40 | 112.07 |
 
 - The four-state run missed its 3,600 s limit in the release (370 us of
-  537.6 simulated at a load of about 22). Run again alone with a 9,000 s
-  limit it passed (524,642 samples, none unknown, both lists equal to the
+  537.6 simulated at a load of about 22). Run again with a 9,000 s limit,
+  beside the end of the release and a CI run, it passed (524,642 samples, none unknown, both lists equal to the
   model, 6,183 s).
 - Out of context, `pix_top` misses 133 MHz (118.57, 130.50 and 125.50 MHz,
   on a crop key RAM output into the key stage), and the mem core meets 177
   MHz on five of seeds 1 to 8. The rx core with the aligner change was not
   timed out of context.
-- CI takes about 45 minutes against the aim of 20 (the release's `ci` item
-  2,643 s with 73 short cases). `bash .ci/run` itself was not run on this
+- CI takes 45 to 65 minutes against the aim of 20 (the release's `ci` item
+  2,643 s and the `make ci` of 09417b6 about 3,700 s, with 73 short cases). `bash .ci/run` itself was not run on this
   head.
 
 ### Release 1.3
